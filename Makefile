@@ -10,11 +10,11 @@ CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
 FPGA_SRC := $(sort $(wildcard rtl/fpga/*.sv))
 SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: test lint unit model-test pins cases sim sim-faults synth pack faults model ooc pnr full clean
+.PHONY: test lint unit model-test pins cases sim sim-faults synth pack faults flow-checks model ooc pnr full clean
 
 # continuous integration
-test: lint unit model-test pins sim synth pack faults
-	@echo "test: 8 passed, 0 failed"
+test:
+	@MAKE="$(MAKE)" sh scripts/run_targets.sh lint unit model-test pins sim synth pack faults flow-checks
 
 lint:
 	@echo "lint: verilator -Wall on core and FPGA top level"
@@ -50,6 +50,9 @@ pack: synth
 faults:
 	$(PYTHON) scripts/plant_faults.py --table tests/faults/faults.tsv --build $(BUILD)/faults
 
+flow-checks:
+	sh tests/flow_checks/run.sh $(abspath $(BUILD))/flow_checks
+
 # protocol models, outside continuous integration
 -include model/murphi/murphi.mk
 
@@ -58,9 +61,16 @@ ooc:
 	sh flow/ooc_all.sh $(BUILD)/ooc
 
 pnr: synth
-	for seed in $(SEEDS); do sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr/seed$$seed $$seed & done; wait
-	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed1/routed.json runs/placement.png
-	$(PYTHON) flow/timing_summary.py $(BUILD)/pnr
+	rm -rf $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+	@started=""; \
+	for seed in $(SEEDS); do \
+	  sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr/seed$$seed $$seed & started="$$started $$seed:$$!"; \
+	done; \
+	failed=""; \
+	for job in $$started; do wait $${job#*:} || failed="$$failed seed$${job%%:*}"; done; \
+	$(PYTHON) flow/timing_summary.py $(BUILD)/pnr $(SEEDS) || failed="$$failed summary"; \
+	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed1/routed.json runs/placement.png || failed="$$failed placement"; \
+	if [ -n "$$failed" ]; then echo "pnr: failed:$$failed"; exit 1; fi
 
 full: test model ooc pnr
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --set rate --generate

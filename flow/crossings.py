@@ -10,6 +10,7 @@ from collections import defaultdict
 
 SYNC_FILE = "dlrx_sync.sv"
 RESET_SYNC_FILE = "dlrx_reset_sync.sv"
+RESET_LOCAL_FILE = "dlrx_reset_local.sv"
 
 # Mapped memories lose their RTL source attribute, so a RAM is known by the
 # name that synthesis gives it: the instance of the RAM cell, then its array.
@@ -28,6 +29,7 @@ CLOCK_BUFFERS = {
 
 CLOCK_PIN_NAMES = {"CLK", "WCK", "CLKA", "CLKB", "CLK0", "CLK1", "CLK2", "CLK3", "SCLK", "ECLK"}
 SOURCE_CAP = 16
+PASSED = "PASS: every crossing is synchronized and within its bound"
 
 
 class Problem(Exception):
@@ -50,11 +52,12 @@ def split_pin(text):
     return None, sdf_unescape(text)
 
 
+# An empty triple carries no value, so the delay is unknown rather than zero.
 def worst(triples, scale):
     values = []
     for triple in triples:
         values += [float(part) for part in triple.split(":") if part]
-    return max(values) * scale if values else 0.0
+    return max(values) * scale if values else None
 
 
 class Timing:
@@ -99,7 +102,7 @@ class Timing:
                 elif text.startswith(("(SETUPHOLD", "(SETUP", "(RECOVERY", "(RECREM")):
                     match = check.match(text)
                     if match is None:
-                        continue
+                        raise Problem(f"{path}:{number}: cannot read {text[:80]}")
                     data = match.group(2).strip("()").split()[-1]
                     clock = match.group(3).strip("()").split()[-1]
                     triples = re.findall(self.TRIPLE, match.group(4))
@@ -170,7 +173,8 @@ class Design:
         for name, checks in timing.checks.items():
             for data, clock, setup in checks:
                 key = (name, data)
-                if key not in self.clocked_input or setup > self.clocked_input[key][1]:
+                old = self.clocked_input.get(key)
+                if old is None or (setup is not None and (old[1] is None or setup > old[1])):
                     self.clocked_input[key] = (clock, setup)
 
     def pin_bit(self, cell, port):
@@ -361,6 +365,9 @@ class Tracer:
             self.missing.append(f"{driver[0]}/{driver[1]} -> {cell}/{pin}")
             return {}
         (driver_cell, driver_pin), delay = wire
+        if delay is None:
+            self.missing.append(f"{driver[0]}/{driver[1]} -> {cell}/{pin}, interconnect without a value")
+            return {}
         result = {}
         for domain, arrival in self.at_output(driver_cell, driver_pin).items():
             result[domain] = arrival.shifted(delay, 0)
@@ -379,14 +386,21 @@ class Tracer:
         if clocked is not None:
             clock_pin, delay = clocked
             domain = self.domains.of(cell, clock_pin)
-            result[domain] = Arrival(delay, key, frozenset([key]), 0, None)
+            if delay is None:
+                self.missing.append(f"{cell}/{clock_pin} -> {cell}/{pin}, clock-to-out without a value")
+            else:
+                result[domain] = Arrival(delay, key, frozenset([key]), 0, None)
         else:
             # The stored word of a LUT RAM belongs to its write clock.
             if design.is_ram_cell(cell) and pin == "F":
                 domain = self.domains.of(cell, "WCK")
                 merge(result, domain, Arrival(0.0, key, frozenset([key]), 0, frozenset([design.ram_instance(cell)])))
             for source, delay in design.comb_arcs.get(key, []):
-                for domain, arrival in self.at_input(cell, source).items():
+                arrivals = self.at_input(cell, source)
+                if delay is None and arrivals:
+                    self.missing.append(f"{cell}/{source} -> {cell}/{pin}, cell arc without a value")
+                    continue
+                for domain, arrival in arrivals.items():
                     merge(result, domain, arrival.shifted(delay, 1))
         self.active.discard(key)
         self.output_memo[key] = result
@@ -458,6 +472,9 @@ class Checker:
             arrivals = self.tracer.at_input(cell, pin)
             for source_domain, arrival in sorted(arrivals.items(), key=lambda item: str(item[0])):
                 if source_domain is None or source_domain == domain:
+                    continue
+                if setup is None:
+                    self.tracer.missing.append(f"{cell}/{pin}, setup check without a value")
                     continue
                 self.endpoints.append({
                     "cell": cell,
@@ -564,6 +581,8 @@ class Checker:
             if role == "reset":
                 if source_file == RESET_SYNC_FILE:
                     endpoint["kind"] = "reset synchronizer"
+                elif source_file == RESET_LOCAL_FILE:
+                    endpoint["kind"] = "local reset stage"
                 else:
                     endpoint["kind"] = "unsynchronized reset"
                 continue
@@ -631,6 +650,10 @@ class Checker:
             endpoint["bound"] = None
             if kind in ("synchronizer", "reset synchronizer"):
                 endpoint["bound"] = period
+            elif kind == "local reset stage" and period is not None:
+                # The stage's D input is the synchronized reset, which rises two
+                # destination cycles after the raw request releases.
+                endpoint["bound"] = 2 * period
             elif kind == "stopped-clock reset":
                 endpoint["bound"] = source_period
             elif kind in ("Gray synchronizer", "qualified bus", "bus flag synchronizer"):
@@ -784,7 +807,7 @@ def run(args):
     if not checker.endpoints and not args.allow_none:
         say("FAIL: no crossing found; a single-clock design needs --allow-none")
         return 1
-    say("PASS: every crossing is synchronized and within its bound")
+    say(PASSED)
     return 0
 
 

@@ -1,0 +1,254 @@
+#!/bin/sh
+# Flow checks against small good and bad inputs
+set -u
+
+cd "$(dirname "$0")/../.."
+root=$(pwd)
+out=${1:-build/flow_checks}
+rm -rf "$out"
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+cases=$root/tests/flow_checks/cases
+passed=0
+failed=0
+
+pass() {
+  echo "flow_checks:   ok, $1"
+  passed=$((passed + 1))
+}
+
+fail() {
+  echo "flow_checks:   FAIL, $1"
+  failed=$((failed + 1))
+}
+
+# run a check, then compare its exit status and look for a message in its output
+expect() {
+  name=$1
+  want=$2
+  message=$3
+  shift 3
+  echo "flow_checks: $name"
+  "$@" > "$out/$name.txt" 2>&1
+  status=$?
+  if [ "$status" -ne "$want" ]; then
+    fail "exit $status, expected $want"
+    sed 's/^/flow_checks:     /' "$out/$name.txt" | tail -n 8
+  elif ! grep -qF -- "$message" "$out/$name.txt"; then
+    fail "exit $status but no \"$message\""
+    sed 's/^/flow_checks:     /' "$out/$name.txt" | tail -n 8
+  else
+    pass "exit $status, \"$message\""
+  fi
+}
+
+# look for one more message in the output of the last check
+expect_also() {
+  if grep -qF -- "$2" "$out/$1.txt"; then
+    pass "\"$2\""
+  else
+    fail "no \"$2\" in $1"
+  fi
+}
+
+crossing_pass="crossings: PASS: every crossing is synchronized and within its bound"
+
+# one seed folder of a whole-design run
+seed_folder() {
+  mkdir -p "$1"
+  cp "$2" "$1/pnr.log"
+  [ -n "$3" ] && printf 'crossings: 1 crossing endpoints in 1 crossings\n%s\n' "$3" > "$1/crossings.log"
+  return 0
+}
+
+summary="python3 flow/timing_summary.py"
+
+# whole-design summary
+seed_folder "$out/pnr_good/seed1" "$cases/pnr_pass.log" "$crossing_pass"
+expect summary_good 0 "| seed1 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |" $summary "$out/pnr_good" 1
+
+sed '/warnings, .* errors/,$d' "$cases/pnr_pass.log" > "$out/cut.log"
+seed_folder "$out/pnr_cut/seed1" "$out/cut.log" "$crossing_pass"
+expect summary_log_cut_short 1 "no closing count of warnings and errors" $summary "$out/pnr_cut" 1
+
+sed '/Routing complete/,$d' "$cases/pnr_pass.log" > "$out/unrouted.log"
+seed_folder "$out/pnr_unrouted/seed1" "$out/unrouted.log" "$crossing_pass"
+expect summary_not_routed 1 "routing did not complete" $summary "$out/pnr_unrouted" 1
+
+sed '/Routing complete/,$ {/Max frequency/d}' "$cases/pnr_pass.log" > "$out/no_frequency.log"
+seed_folder "$out/pnr_no_frequency/seed1" "$out/no_frequency.log" "$crossing_pass"
+expect summary_no_routed_frequency 1 "no clock frequency after routing" $summary "$out/pnr_no_frequency" 1
+
+seed_folder "$out/pnr_hold/seed1" "$cases/pnr_hold.log" "$crossing_pass"
+expect summary_hold_violation 1 "| seed1 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 1 |" $summary "$out/pnr_hold" 1
+expect_also summary_hold_violation "nextpnr errors: 1"
+
+grep -v " Hold/min time violations " "$cases/pnr_hold.log" > "$out/hold_uncounted.log"
+seed_folder "$out/pnr_hold_uncounted/seed1" "$out/hold_uncounted.log" "$crossing_pass"
+expect summary_hold_without_count 1 "1 hold violations listed without their count" $summary "$out/pnr_hold_uncounted" 1
+
+seed_folder "$out/pnr_no_crossings/seed1" "$cases/pnr_pass.log" ""
+expect summary_no_crossing_log 1 "crossings: FAIL, no crossings.log" $summary "$out/pnr_no_crossings" 1
+
+seed_folder "$out/pnr_crossing_fail/seed1" "$cases/pnr_pass.log" "crossings: FAIL: 1 crossing endpoints or two-clock cells failed"
+expect summary_crossing_failed 1 "crossings: FAIL, FAIL: 1 crossing endpoints" $summary "$out/pnr_crossing_fail" 1
+
+seed_folder "$out/pnr_crossing_cut/seed1" "$cases/pnr_pass.log" "crossings: tracing every clocked input back to its source flops"
+expect summary_crossing_cut_short 1 "crossings: FAIL, tracing every clocked input" $summary "$out/pnr_crossing_cut" 1
+
+expect summary_missing_seed 1 "| seed2 | no pnr.log |" $summary "$out/pnr_good" 1 2
+mkdir -p "$out/pnr_empty"
+expect summary_no_seeds 1 "no seed folder" $summary "$out/pnr_empty"
+
+# clock crossings of a routed netlist and its delays
+check="python3 flow/crossings.py $cases/crossing.json"
+clocks="--clock clk_a=125 --clock clk_b=50"
+expect crossings_good 0 "$crossing_pass" $check "$cases/crossing.sdf" $clocks
+
+sed 's|\(INTERCONNECT invert/F meta/M\) .*|\1 () ())|' "$cases/crossing.sdf" > "$out/wire_empty.sdf"
+expect crossings_wire_without_value 2 "no routed delay for invert/F -> meta/M, interconnect without a value" \
+  $check "$out/wire_empty.sdf" $clocks
+
+grep -v "INTERCONNECT invert/F meta/M" "$cases/crossing.sdf" > "$out/wire_missing.sdf"
+expect crossings_wire_missing 2 "no routed delay for invert/F -> meta/M" $check "$out/wire_missing.sdf" $clocks
+
+sed '/INSTANCE held/,/IOPATH/ s|(430:477:525) (430:477:525)|() ()|' "$cases/crossing.sdf" > "$out/clock_to_out_empty.sdf"
+expect crossings_clock_to_out_without_value 2 "held/CLK -> held/Q, clock-to-out without a value" \
+  $check "$out/clock_to_out_empty.sdf" $clocks
+
+sed 's|(IOPATH A F .*|(IOPATH A F (::) (::))|' "$cases/crossing.sdf" > "$out/arc_empty.sdf"
+expect crossings_cell_arc_without_value 2 "invert/A -> invert/F, cell arc without a value" \
+  $check "$out/arc_empty.sdf" $clocks
+
+sed '/INSTANCE meta/,/SETUPHOLD/ s|(12:14:16)|()|' "$cases/crossing.sdf" > "$out/setup_empty.sdf"
+expect crossings_setup_without_value 2 "meta/M, setup check without a value" $check "$out/setup_empty.sdf" $clocks
+
+sed '/INSTANCE meta/,/SETUPHOLD/ s|(SETUPHOLD .*|(SETUPHOLD (posedge M))|' "$cases/crossing.sdf" > "$out/check_unreadable.sdf"
+expect crossings_check_unreadable 2 "cannot read (SETUPHOLD (posedge M))" $check "$out/check_unreadable.sdf" $clocks
+
+# out-of-context summary
+ooc_run() {
+  mkdir -p "$1/$2"
+  cp "$cases/$3" "$1/$2/pnr.log"
+  echo "$4" > "$1/$2/report.json"
+}
+report='{"fmax": {"clk": {"achieved": 120.5, "constraint": 67.0}}}'
+ooc_run "$out/ooc_good" unit_a/seed1 pnr_pass.log "$report"
+echo "unit_a clk=67 1" > "$out/ooc_good/runs.txt"
+expect ooc_good 0 "| unit_a | clk | seed1 | 67 | 120.5 | met | 0 |" python3 flow/ooc_summary.py "$out/ooc_good"
+
+ooc_run "$out/ooc_no_report" unit_a/seed1 pnr_pass.log "$report"
+printf 'unit_a clk=67 1\nunit_a clk=67 2\n' > "$out/ooc_no_report/runs.txt"
+expect ooc_missing_report 1 "| unit_a | no report.json | seed2 |" python3 flow/ooc_summary.py "$out/ooc_no_report"
+
+ooc_run "$out/ooc_no_clock" unit_b/seed1 pnr_pass.log "$report"
+echo "unit_b clk=67,rx_clk=167 1" > "$out/ooc_no_clock/runs.txt"
+expect ooc_missing_clock 1 "| unit_b | no frequency for rx_clk | seed1 |" python3 flow/ooc_summary.py "$out/ooc_no_clock"
+
+ooc_run "$out/ooc_no_list" unit_c/seed1 pnr_pass.log '{"fmax": {}}'
+echo 'ctx.addClock("clk", 67)' > "$out/ooc_no_list/unit_c/seed1/clocks.py"
+expect ooc_empty_report 1 "| unit_c | no frequency for clk | seed1 |" python3 flow/ooc_summary.py "$out/ooc_no_list"
+
+ooc_run "$out/ooc_hold" unit_a/seed1 pnr_hold.log "$report"
+echo "unit_a clk=67 1" > "$out/ooc_hold/runs.txt"
+expect ooc_hold_violation 1 "| unit_a | 1 hold violations | seed1 |" python3 flow/ooc_summary.py "$out/ooc_hold"
+
+# line-rate summary
+rate="python3 flow/rate_summary.py"
+expect rate_good 0 "| rate_small | 2 | 7,000 | 6,144 | 480 | 0, 0, 0, 0, 0 | 760 | pass |" \
+  $rate "$cases/rate" "$cases/rate" rate_small
+
+cp -r "$cases/rate/rate_small" "$out/rate_small"
+grep -v "^COUNTER 0x304 " "$cases/rate/rate_small/expected.txt" > "$out/rate_small/expected.txt"
+expect rate_missing_counter 1 "FRAMES_DROPPED missing from expected.txt" $rate "$out" "$cases/rate" rate_small
+expect_also rate_missing_counter "0, 0, 0, 0, - | 760 | FAIL |"
+
+grep -v "^tb: slot" "$cases/rate/rate_small.log" > "$out/rate_small.log"
+expect rate_no_symbols 1 "2 expected symbols not reported" $rate "$cases/rate" "$out" rate_small
+
+sed 's/ 0 mismatches/ 3 mismatches/' "$cases/rate/rate_small.log" > "$out/rate_small.log"
+expect rate_mismatches 1 "6 mismatches" $rate "$cases/rate" "$out" rate_small
+
+sed 's/: 6144 REs (6144 expected)/: 6000 REs (6144 expected)/; s/^tb: PASS/tb: FAIL: 1 error/' "$cases/rate/rate_small.log" > "$out/rate_small.log"
+expect rate_testbench_failed 1 "2 symbols with other than the expected RE count" $rate "$cases/rate" "$out" rate_small
+expect_also rate_testbench_failed "| rate_small | tb: FAIL: 1 error |"
+
+expect rate_missing_log 1 "cannot read" $rate "$cases/rate" "$out/nowhere" rate_small
+
+# Run the pnr target of a copy of the Makefile with a stand-in for flow/pnr.sh.
+# Each stand-in seed waits until every seed has started, so seeds run one after
+# another fail, and the last seed finishes late, so a summary that does not
+# wait for it fails.
+tree=$out/make_pnr
+mkdir -p "$tree/flow" "$tree/runs"
+cp Makefile "$tree/"
+cp flow/timing_summary.py flow/crossings.py "$tree/flow/"
+cat > "$tree/flow/pnr.sh" <<EOF
+out=\$2
+seed=\$3
+mkdir -p "\$out"
+touch "\$out/../started.\$seed"
+tries=0
+while [ "\$(ls "\$out"/../started.* | wc -l)" -lt "\$SEED_COUNT" ]; do
+  tries=\$((tries + 1))
+  [ "\$tries" -gt 30 ] && { echo "stand-in: seed \$seed ran alone"; exit 3; }
+  sleep 0.1
+done
+[ "\$seed" = "\$SEED_COUNT" ] && sleep 0.5
+echo "$crossing_pass" > "\$out/crossings.log"
+if [ "\$seed" = "\${FAILING_SEED:-}" ]; then
+  sed 's/PASS at/FAIL at/; s/ 0 errors/ 1 error/' "$cases/pnr_pass.log" > "\$out/pnr.log"
+  exit 1
+fi
+cp "$cases/pnr_pass.log" "\$out/pnr.log"
+[ "\$seed" != "\${BROKEN_SEED:-}" ]
+EOF
+echo 'import sys; open(sys.argv[2], "w").write("picture")' > "$tree/flow/placement_png.py"
+pnr() {
+  (cd "$tree" && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -o synth pnr BUILD=build SEEDS="1 2 3" PYTHON=python3)
+}
+
+export SEED_COUNT=3
+expect make_pnr_good 0 "| seed3 | crossings: PASS" pnr
+expect_also make_pnr_good "| seed3 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |"
+
+export FAILING_SEED=2
+expect make_pnr_failing_seed 2 "pnr: failed: seed2 summary" pnr
+expect_also make_pnr_failing_seed "| seed2 | clk\$TRELLIS_IO_IN | 100 | 371.2 | fail | 0 |"
+expect_also make_pnr_failing_seed "| seed3 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |"
+unset FAILING_SEED
+
+# a seed that fails after writing good figures, as when the bitstream cannot be packed
+export BROKEN_SEED=3
+expect make_pnr_seed_status 2 "pnr: failed: seed3" pnr
+expect_also make_pnr_seed_status "| seed3 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |"
+unset BROKEN_SEED
+
+# test target: every target runs, failures are counted, nothing is made twice
+targets=$out/targets
+mkdir -p "$targets"
+cat > "$targets/Makefile" <<'EOF'
+.PHONY: good bad built later
+good:
+	@echo "good made"
+bad:
+	@echo "bad made"; exit 1
+built:
+	@echo "built made" >> built.txt
+later: built
+	@echo "later made"
+EOF
+run_targets() {
+  (cd "$targets" && rm -f built.txt && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS MAKE=make sh "$root/scripts/run_targets.sh" "$@")
+}
+expect targets_one_failing 1 "test: 3 passed, 1 failed (bad)" run_targets good bad built later
+expect_also targets_one_failing "later made"
+if [ "$(wc -l < "$targets/built.txt")" -eq 1 ]; then
+  pass "built made once"
+else
+  fail "built made $(wc -l < "$targets/built.txt") times"
+fi
+expect targets_all_passing 0 "test: 2 passed, 0 failed" run_targets good later
+
+echo "flow_checks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
