@@ -336,14 +336,11 @@ The clock duty cycle (45% to 55%) is contained in the RGMII figures, because
 they hold for both edges.
 
 The device figure holds only when the clock injection delay of the global
-network is compensated on the data path. The ECP5 and ECP5-5G High-Speed I/O
-Interface technical note builds this interface with a DELAYG cell in mode
-``SCLK_CENTERED`` in front of each IDDRX1F. ``dlrx_top`` feeds each IDDRX1F
-straight from its pad at present, so the capture point moves late by the
-uncompensated injection delay, and nothing in the flow checks that the 1.0 ns
-of hold at the pins still covers it. Until a DELAYG in that mode is placed on
-each of the twenty inputs, the device figure does not apply and the receive
-timing is unproven.
+network is compensated on the data path. As the ECP5 and ECP5-5G High-Speed
+I/O Interface technical note builds this interface, ``dlrx_top`` places a
+DELAYG cell in mode ``SCLK_CENTERED`` in front of each of the twenty IDDRX1F
+inputs. nextpnr does not time the pin-to-register paths, so the margin above
+rests on the data sheet figure alone.
 
 RGMII transmit
 ~~~~~~~~~~~~~~

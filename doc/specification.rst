@@ -289,6 +289,11 @@ RE becomes
 
 The reset value (``gi = 16,384``, ``gq = 0``) passes every value unchanged.
 
+A section takes the gain of its port and layer once, when its header is
+checked, and every RE of the section uses that value. A ``GAIN`` write that
+lands while a section is expanded applies from the next section of that port
+and layer that is checked after the write.
+
 Example: ``I = -416``, ``Q = 1,000``, ``gi = 11,585``, ``gq = 11,585`` (0.7071
 at 45 degrees). ``I' = (-4,819,360 - 11,585,000 + 8,192) >> 14 = -1,001`` and
 ``Q' = (-4,819,360 + 11,585,000 + 8,192) >> 14 = 413``.
@@ -857,8 +862,10 @@ Link loss and rejoin
 
 Each receive clock drives a divide-by-16 toggle that ``core_clk`` samples. A
 port whose toggle has not changed for 64 core cycles (1.28 us, against 0.26 us
-for two toggle periods) is lost. A lost port holds only its receive side in
-reset. Its uncommitted frame is discarded. The core side goes on reading the
+for two toggle periods) is lost. A port whose in-band status has shown link
+down for 64 consecutive core cycles is lost in the same way, so a PHY that keeps
+``RXC`` running while its link is down is treated like one whose clock stops. A
+lost port holds only its receive side in reset. Its uncommitted frame is discarded. The core side goes on reading the
 frames that were committed before the loss, which are whole and good. The
 committed write pointers of the speed bridge are outside the link-loss reset,
 and on release the working write pointer is reloaded from the committed one.
@@ -944,9 +951,20 @@ duplex. The status sampler and the clock toggle are outside the link-loss
 reset and the ``rx[p]`` reset, so that they can watch the link while the port
 is held. An ``rx[p]`` reset alone is therefore never seen as a loss.
 
-The status decides the rejoin only. A port whose PHY keeps ``RXC`` running at
-25 MHz or more while the link is down is not lost. It delivers no frames, so
-its REs fall away, but its sections are accepted as soon as frames come again.
+The status sampler passes the link bit to ``core_clk`` through two
+flip-flops. Link down for 64 core cycles makes the port lost (section Link loss
+and rejoin), and the status must then show link up for a whole symbol before
+the port can rejoin. A shorter dip is ignored. The status holds its last value
+during a frame, so a frame can never make a port lost. Counted from the first
+idle byte with bit 0 low at the pins, the port is lost 67 or 68 core cycles
+later. A port that has been released to rejoin but has not yet joined is held
+again by the same rule, and the loss is counted again.
+
+The sampler and its synchronizer reset to link up with the core, because a
+frame still arriving when a core reset ends would otherwise hide the status
+for up to 610 core cycles. A port whose link is down when a core reset ends is
+therefore lost 64 cycles after its first idle byte, and the loss is counted
+because its clock runs.
 
 Rejoin
 ~~~~~~
@@ -1103,6 +1121,112 @@ words a cycle. The 4,096 words cover 82 us of SDRAM stall at the worst rate.
 The SDRAM holds 0.273 s of ordinary traffic (7,640 symbols) and 0.167 s
 (4,680 symbols) in the worst case. Reading a full trace takes at least 0.56 s
 at the 60 MB/s of the host bus.
+
+Status frames
+-------------
+
+Each port sends its DU one status frame for every strobe that the core takes,
+including the first one after a core reset. The frame tells the DU which symbol
+the receiver has started to send and what became of that port's sections since
+the previous status frame. The four ports send at the same time on the local
+125 MHz transmit clock (``tx_clk``).
+
+The frame is an ordinary Ethernet II frame of 64 bytes, sent after seven
+preamble bytes of ``0x55`` and the SFD ``0xD5``. At least 12 idle bytes
+separate two frames. ``TX_CTL`` carries ``TX_EN`` on both edges, since the
+transmitter never signals an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 5
+     - Destination address
+     - ``FF:FF:FF:FF:FF:FF``
+   * - 6 to 11
+     - Source address
+     - ``UNIT_ADDRESS``
+   * - 12 to 13
+     - Ethertype
+     - ``88B5``
+   * - 14
+     - Version and type
+     - ``0x21``, version 2 and type 1 (status). Section frames carry version
+       1, so a DU tells them apart by this byte.
+   * - 15
+     - Status sequence
+     - Counts the strobes taken since the core reset, modulo 256, starting
+       at 0. A frame lost in a ``tx`` reset leaves a gap.
+   * - 16 to 17
+     - Port
+     - Port number, 0 to 3
+   * - 18 to 19
+     - Symbol
+     - Symbol number whose readout the strobe starts, as in its symbol header
+   * - 20
+     - Strobe sequence count
+     - As in the symbol header
+   * - 21
+     - Reserved
+     - 0
+   * - 22 to 23
+     - Accepted
+     - Sections of this port accepted
+   * - 24 to 25
+     - Late
+     - Sections of this port dropped as late
+   * - 26 to 27
+     - Early
+     - Sections of this port dropped as early
+   * - 28 to 29
+     - Refused
+     - Sections of this port refused as not accepting
+   * - 30 to 31
+     - Malformed
+     - Sections and frames of this port dropped as malformed, codes 1 to 11
+   * - 32 to 59
+     - Padding
+     - 0
+   * - 60 to 63
+     - FCS
+     - IEEE 802.3 CRC-32 of bytes 0 to 59
+
+The five counts cover the header checks from the previous taken strobe, or
+from the end of the core reset, up to this one, and saturate at 65,535. They
+cover the same interval as the symbol record of the trace.
+
+The core takes the counts and the symbol number at the strobe and hands them to
+``tx_clk`` with a request and acknowledge handshake. A frame takes 0.67 us on
+the wire, far less than the minimum strobe interval, so a frame always ends
+before the next one is requested.
+
+PHY management
+--------------
+
+One MDC and MDIO bus serves the four PHYs, each at the address that its board
+strapping gives. ``MDIO_COMMAND`` starts one clause 22 frame of IEEE 802.3,
+and ``MDIO_STATUS`` shows when it has ended and what a read returned.
+
+MDC runs at ``core_clk`` divided by 24 (2.08 MHz, 480 ns period, high and low
+for 240 ns each), only while a frame is sent, and is low otherwise. The master
+changes MDIO on the falling edge of MDC, 240 ns before the rising edge at which
+the PHY samples it, and samples the PHY's read data on the rising edge of MDC.
+A PHY drives its data 0 to 300 ns after the rising edge, so the sample sees the
+bit that the PHY put out one MDC period earlier, stable for at least 180 ns.
+
+A frame is 32 preamble bits of 1, the start code 01, the op code (10 read, 01
+write), five bits of PHY address, five bits of register address, the
+turnaround and 16 data bits, most significant bit first. On a write the master
+drives the turnaround as 10. On a read it releases MDIO from the turnaround on,
+and the PHY drives 0 in the second turnaround bit and then the data. MDIO is
+released whenever the master does not drive it, and the board pulls it up. One
+frame takes 64 MDC periods (30.7 us).
+
+``PHY_CONTROL`` bit 0 holds ``phy_rst_n`` low while it is set. The board reset
+also holds it low. A core reset clears the bit, cuts a frame in progress,
+releases MDIO and stops MDC low.
 
 Host interface
 --------------
@@ -1312,6 +1436,25 @@ which show state kept in ``sdram_clk``.
      - RO
      - 0
      - Words of the current or last capture in the SDRAM
+   * - 0x030
+     - ``MDIO_COMMAND``
+     - RW
+     - 0
+     - A write starts one management frame, unless a frame is running, which
+       ignores the write. Bit 28 read (1) or write (0), bits 25:21 PHY
+       address, bits 20:16 register address, bits 15:0 write data. Reads the
+       last command that started a frame.
+   * - 0x034
+     - ``MDIO_STATUS``
+     - RO
+     - 0
+     - Bit 31 busy, bit 30 read data valid (set when a read frame ends,
+       cleared when a frame starts), bits 15:0 the data of the last read
+   * - 0x038
+     - ``PHY_CONTROL``
+     - RW
+     - 0
+     - Bit 0 holds ``phy_rst_n`` low
    * - 0x040 + 16p + 4L
      - ``GAIN[p][L]``
      - RW
@@ -1334,7 +1477,7 @@ which show state kept in ``sdram_clk``.
      - See below
 
 The registers at 0x020 to 0x02C and the global counters 6 and 7 serve the
-domain resets and the trace.
+domain resets and the trace, and those at 0x030 to 0x038 the PHY management.
 
 Counters are 32 bits, saturate at the top and clear with the core reset. They
 are kept in a memory that collects events in the background, so a read can
@@ -1616,12 +1759,51 @@ which keeps running while the edge clock is stopped.
        phase.
      -
    * - 5
-     - The ``lvds`` logic leaves reset on the second ``lvds_sclk`` edge
-       through its two flip-flops.
+     - The ``lvds`` logic leaves reset on the fourth ``lvds_sclk`` edge,
+       through the two flip-flops of its synchronizer and two local stages
+       beside the logic.
      -
 
 This follows the reset synchronization of the Lattice technical note "ECP5
 and ECP5-5G High-Speed I/O Interface" for x2 gearing.
+
+The local stages are there for timing. Each asserts with the raw reset request
+and releases when the synchronized reset reaches its D input, so the
+synchronizer can be placed anywhere and the release never drives the reset
+inputs of the lvds logic across the device. The raw request releases the
+stages two ``lvds_sclk`` cycles before the synchronized reset can rise, so
+they never see both change together.
+
+Clock gate and divider cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core gates and divides clocks only through two cells of its own, so that
+the chip and the FPGA build share the RTL. Lint and simulation use the chip
+models, and synthesis reads the FPGA maps in their place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Chip model
+     - FPGA map
+   * - ``dlrx_clock_gate``
+     - A latch that is transparent while ``clk`` is low holds ``enable``.
+       ``gated_clk`` is ``clk`` and the latch, and ``gated_enable`` is 1.
+     - ``gated_clk`` is ``clk``, and ``gated_enable`` is ``enable``, which
+       becomes the clock enable of every flop under the gate.
+   * - ``dlrx_clock_divider``
+     - One flip-flop that toggles on every rising edge of ``clk_in``.
+       ``reset`` is active high and clears it at once.
+     - CLKDIVF with ``DIV`` ``"2.0"``
+
+Logic under a gate is clocked by ``gated_clk`` and loads only while
+``gated_enable`` is high, so both versions load in the same cycles. The trace
+capture runs under a gate that is open only while a capture is enabled or
+still running. ``lvds_sclk`` comes from the divider cell. Its reset holds the
+output low, also while the edge clock is stopped, and the first rising edge of
+``lvds_eclk`` after the release is the first rising edge of ``lvds_sclk``,
+which is what the restart sequence above relies on.
 
 Clock crossings
 ---------------
@@ -1719,6 +1901,16 @@ settled before it is used.
      - Any, every domain
      - Asynchronous assertion, release through two flip-flops
      - One period of the destination
+   * - Raw reset request into a local reset stage
+     - Any, ``lvds_sclk``
+     - Asynchronous assertion. The stage releases from the synchronized reset
+       on its D input.
+     - Two periods of the destination
+   * - Status frame snapshot (symbol, counts)
+     - ``core_clk``, ``tx_clk``
+     - Request and acknowledge handshake. The snapshot is held while the
+       request is open.
+     - 8 ns
 
 The RGMII inputs, the RGMII outputs, the SDRAM bus and the USB bus are
 synchronous to their own interface clocks and are budgeted with the pins, not
@@ -1803,9 +1995,9 @@ Requests that meet
        ``PHASE`` entry is read once per symbol, when the readout starts, so a
        write that lands later applies to the next symbol that uses the entry.
    * - A ``GAIN`` write during a section of that port and layer
-     - The decompressor reads the gain for every RE, so one section can carry
-       both values. Change a gain only while its port sends nothing for that
-       layer.
+     - The section keeps the gain that it took at its header check. The new
+       value applies from the next section whose header is checked after the
+       write lands.
    * - A ``T_GUARD`` or ``CONTROL`` write near a header or a frame
      - The new value applies to headers checked, and frames checked, after
        it lands. The order is free within a few cycles.

@@ -9,11 +9,11 @@ seed=${4:-1}
 shift 4 || shift $#
 mkdir -p "$out"
 
-core="rtl/core/dlrx_pkg.sv $(echo rtl/core/cells/*.sv) $(ls rtl/core/*.sv | grep -v dlrx_pkg.sv | tr "\n" " ")"
+sources=$(sh flow/sources.sh core)
 
 echo "ooc: $unit, clocks $clocks, seed $seed"
 yosys -q -l "$out/synth.log" -p "
-  read_slang $core --top $unit $*
+  read_slang $sources --top $unit $*
   synth_ecp5 -nowidelut -top $unit -json $out/$unit.json
   tee -q -o $out/utilization.txt stat
 "

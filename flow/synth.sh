@@ -6,13 +6,12 @@ out=${1:?usage: synth.sh OUTPUT_FOLDER [BLOCKS]}
 blocks=${2:-128}
 mkdir -p "$out"
 
-# collect sources, package first
-core="rtl/core/dlrx_pkg.sv $(echo rtl/core/cells/*.sv) $(ls rtl/core/*.sv | grep -v dlrx_pkg.sv | tr "\n" " ")"
-fpga="$(echo rtl/fpga/*.sv)"
+# collect sources, package first, cells through their FPGA maps
+sources=$(sh flow/sources.sh top)
 
 echo "synth: BLOCKS=$blocks -> $out"
 yosys -q -l "$out/synth.log" -p "
-  read_slang $core $fpga --top dlrx_top -G BLOCKS=$blocks
+  read_slang $sources --top dlrx_top -G BLOCKS=$blocks
   synth_ecp5 -nowidelut -top dlrx_top -json $out/dlrx_top.json
   tee -q -o $out/utilization.txt stat
 "

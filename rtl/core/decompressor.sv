@@ -13,8 +13,7 @@ module decompressor
   input  logic [1:0]      xp_valid,
   output logic            xp_ready,
   input  re_code_t [1:0]  xp_code,
-
-  input  logic [3:0][31:0] cfg_gain,      // per layer, {gi, gq}
+  input  logic [31:0]     xp_gain,        // {gi, gq} of the section, taken at its header check
 
   output logic [1:0]      re_valid,       // a valid lane is written into its queue in this cycle
   output re_write_t [1:0] re_write,
@@ -56,6 +55,7 @@ module decompressor
   // comes from flops and never from q_ready.
   logic [1:0]     spare_valid;
   re_code_t [1:0] spare_code;
+  logic [31:0]    spare_gain;
   logic           take;
   logic           live;
 
@@ -75,15 +75,31 @@ module decompressor
   end
 
   always_ff @(posedge clk) begin
-    if (!advance && take) spare_code <= xp_code;
+    if (!advance && take) begin
+      spare_code <= xp_code;
+      spare_gain <= xp_gain;
+    end
   end
 
   // input beat, from the spare register after a stall
   logic [1:0]     in_valid;
   re_code_t [1:0] in_code;
+  logic [31:0]    in_gain;
 
   assign in_valid = spare_valid[0] ? spare_valid : take ? xp_valid : 2'b00;
   assign in_code  = spare_valid[0] ? spare_code : xp_code;
+  assign in_gain  = spare_valid[0] ? spare_gain : xp_gain;
+
+  // carry the section gain to the gain stage, one copy for both lanes
+  logic [31:0] b_gain, c_gain, d_gain;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      b_gain <= in_gain;
+      c_gain <= b_gain;
+      d_gain <= c_gain;
+    end
+  end
 
   // stage valid bits
   logic [1:0] b_valid, c_valid, d_valid, e_valid, f_valid;
@@ -108,16 +124,12 @@ module decompressor
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     place_t     b_place, c_place, d_place, e_place, f_place;
-    logic [1:0] b_layer, c_layer, d_layer;
     logic [1:0] b_method, c_method, d_method;
     logic [3:0] b_shift, c_shift, d_shift;
     logic [1:0][15:0] e_value;
     logic signed [15:0] e_gi, e_gq;
     logic signed [31:0] f_ii, f_qq, f_iq, f_qi;
     logic signed [33:0] sum_i, sum_q;
-    logic [31:0]        gain;
-
-    assign gain = cfg_gain[d_layer];
 
     // carry the grid position and method
     always_ff @(posedge clk) begin
@@ -128,9 +140,6 @@ module decompressor
         d_place  <= c_place;
         e_place  <= d_place;
         f_place  <= e_place;
-        b_layer  <= in_code[lane].layer;
-        c_layer  <= b_layer;
-        d_layer  <= c_layer;
         b_method <= in_code[lane].method;
         c_method <= b_method;
         d_method <= c_method;
@@ -226,8 +235,8 @@ module decompressor
     // apply the layer gain
     always_ff @(posedge clk) begin
       if (advance) begin
-        e_gi <= $signed(gain[31:16]);
-        e_gq <= $signed(gain[15:0]);
+        e_gi <= $signed(d_gain[31:16]);
+        e_gq <= $signed(d_gain[15:0]);
 
         f_ii <= $signed(e_value[0]) * e_gi;
         f_qq <= $signed(e_value[1]) * e_gq;

@@ -15,7 +15,9 @@ module dlrx_core
   input  logic             core_rst_n,
 
   input  logic             lvds_sclk,
+  input  logic             lvds_arst_n,
   input  logic             lvds_rst_n,
+  input  logic             lvds_por_arst_n,
   input  logic             lvds_por_n,
   input  logic             strobe_in,
 
@@ -31,7 +33,19 @@ module dlrx_core
   output logic [11:0][3:0] lane_data,
   output logic [3:0]       lane_frame,
   output logic [3:0]       status_port_up,
-  output logic             status_store_ready
+  output logic             status_store_ready,
+
+  input  logic             tx_clk,
+  input  logic             tx_rst_n,
+  output logic [3:0][3:0]  tx_data_rise,
+  output logic [3:0][3:0]  tx_data_fall,
+  output logic [3:0]       tx_enable,
+
+  output logic             mdc,
+  output logic             mdio_out,
+  output logic             mdio_oe,
+  input  logic             mdio_in,
+  output logic             phy_reset_n
 );
 
   // configuration
@@ -49,6 +63,7 @@ module dlrx_core
 
   // symbol context
   logic                     strobe_taken;
+  logic [7:0]               taken_count;
   logic                     ctx_started;
   logic [8:0]               ctx_symbol;
   logic [1:0]               ctx_buffer;
@@ -62,9 +77,23 @@ module dlrx_core
   logic [3:0][1:0]          xp_valid;
   logic [3:0]               xp_ready;
   re_code_t [3:0][1:0]      xp_code;
+  logic [3:0][31:0]         xp_gain;
   logic [3:0][1:0]          re_valid;
   re_write_t [3:0][1:0]     re_write;
   logic [3:0][15:0]         q_ready;
+
+  // trace, PHY management
+  logic                     cfg_trace_enable;
+  logic [1:0]               cfg_trace_port;
+  logic                     cfg_phy_reset;
+  logic                     mdio_command_write;
+  logic                     mdio_command_accepted;
+  logic [31:0]              mdio_command_data;
+  logic                     status_trace_running, status_trace_full, status_trace_ready;
+  logic [23:0]              status_trace_words;
+  logic                     status_mdio_busy, status_mdio_valid;
+  logic [15:0]              status_mdio_data;
+  logic                     ev_trace_record, ev_trace_dropped;
 
   // readout
   logic                     ro_read;
@@ -126,9 +155,11 @@ module dlrx_core
       .ctx_cutoff      (ctx_cutoff),
       .accept_near     (accept_near[p]),
       .accept_far      (accept_far[p]),
+      .cfg_gain        (cfg_gain[p]),
       .xp_valid        (xp_valid[p]),
       .xp_ready        (xp_ready[p]),
       .xp_code         (xp_code[p]),
+      .xp_gain         (xp_gain[p]),
       .ev_section      (ev_section[p]),
       .ev_outcome      (ev_outcome[p]),
       .ev_reason       (ev_reason[p]),
@@ -151,7 +182,7 @@ module dlrx_core
       .xp_valid      (xp_valid[p]),
       .xp_ready      (xp_ready[p]),
       .xp_code       (xp_code[p]),
-      .cfg_gain      (cfg_gain[p]),
+      .xp_gain       (xp_gain[p]),
       .re_valid      (re_valid[p]),
       .re_write      (re_write[p]),
       .q_ready       (q_ready[p]),
@@ -191,10 +222,13 @@ module dlrx_core
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .lvds_sclk              (lvds_sclk),
+    .lvds_arst_n            (lvds_arst_n),
     .lvds_rst_n             (lvds_rst_n),
+    .lvds_por_arst_n        (lvds_por_arst_n),
     .lvds_por_n             (lvds_por_n),
     .strobe_in              (strobe_in),
     .strobe_taken           (strobe_taken),
+    .taken_count            (taken_count),
     .ctx_started            (ctx_started),
     .ctx_symbol             (ctx_symbol),
     .ctx_buffer             (ctx_buffer),
@@ -219,6 +253,53 @@ module dlrx_core
     .ev_fifo_overflow       (ev_fifo_overflow)
   );
 
+  // status frames to the DUs
+  status_transmit u_status_transmit (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .strobe_taken     (strobe_taken),
+    .taken_count      (taken_count),
+    .ctx_symbol       (ctx_symbol),
+    .ev_section       (ev_section),
+    .ev_outcome       (ev_outcome),
+    .cfg_unit_address (cfg_unit_address),
+    .tx_clk           (tx_clk),
+    .tx_rst_n         (tx_rst_n),
+    .tx_data_rise     (tx_data_rise),
+    .tx_data_fall     (tx_data_fall),
+    .tx_enable        (tx_enable)
+  );
+
+  // PHY management
+  mdio_master u_mdio_master (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .command_write    (mdio_command_write),
+    .command_data     (mdio_command_data),
+    .command_accepted (mdio_command_accepted),
+    .busy             (status_mdio_busy),
+    .read_valid       (status_mdio_valid),
+    .read_data        (status_mdio_data),
+    .phy_hold         (cfg_phy_reset),
+    .phy_reset_n      (phy_reset_n),
+    .mdc              (mdc),
+    .mdio_out         (mdio_out),
+    .mdio_oe          (mdio_oe),
+    .mdio_in          (mdio_in)
+  );
+
+  // The trace capture is not connected yet, so its status reads idle.
+  assign status_trace_running = 1'b0;
+  assign status_trace_full    = 1'b0;
+  assign status_trace_ready   = 1'b0;
+  assign status_trace_words   = '0;
+  assign ev_trace_record      = 1'b0;
+  assign ev_trace_dropped     = 1'b0;
+
+  // The register block keeps its own copy of the accepted command.
+  logic unused;
+  assign unused = ^{mdio_command_accepted, cfg_trace_enable, cfg_trace_port};
+
   // registers and counters
   reg_block #(.BLOCKS(BLOCKS)) u_reg_block (
     .clk                    (core_clk),
@@ -239,9 +320,21 @@ module dlrx_core
     .cfg_write_valid        (cfg_write_valid),
     .cfg_write_address      (cfg_write_address),
     .cfg_write_data         (cfg_write_data),
+    .cfg_trace_enable       (cfg_trace_enable),
+    .cfg_trace_port         (cfg_trace_port),
+    .cfg_phy_reset          (cfg_phy_reset),
+    .mdio_command_write     (mdio_command_write),
+    .mdio_command_data      (mdio_command_data),
     .status_port_up         (status_port_up),
     .status_store_ready     (status_store_ready),
     .status_symbol_next     (status_symbol_next),
+    .status_trace_running   (status_trace_running),
+    .status_trace_full      (status_trace_full),
+    .status_trace_ready     (status_trace_ready),
+    .status_trace_words     (status_trace_words),
+    .status_mdio_busy       (status_mdio_busy),
+    .status_mdio_valid      (status_mdio_valid),
+    .status_mdio_data       (status_mdio_data),
     .ev_frame_good          (ev_frame_good),
     .ev_frame_dropped       (ev_frame_dropped),
     .ev_frame_overflow      (ev_frame_overflow),
@@ -258,7 +351,9 @@ module dlrx_core
     .ev_framer_miss         (ev_framer_miss),
     .ev_overrun             (ev_overrun),
     .ev_symbol_sent         (ev_symbol_sent),
-    .ev_fifo_overflow       (ev_fifo_overflow)
+    .ev_fifo_overflow       (ev_fifo_overflow),
+    .ev_trace_record        (ev_trace_record),
+    .ev_trace_dropped       (ev_trace_dropped)
   );
 
 endmodule

@@ -49,7 +49,6 @@ package dlrx_pkg;
 
   // one RE from the expander, still compressed
   typedef struct packed {
-    logic [1:0]  layer;
     logic [3:0]  bank;
     logic [8:0]  address;
     logic [1:0]  buffer;

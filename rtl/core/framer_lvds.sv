@@ -112,8 +112,25 @@ module framer_lvds
     end
   end
 
+  // Compare the sequence counts a cycle ahead, on the values that head and
+  // expected take at the next edge, to keep the compare off the decision path.
+  // A reset of either side clears head_valid or want, which covers the cycle
+  // in which the registered compare is stale.
+  logic       sequence_equal;
+  logic [5:0] expected_next;
+  logic       landing_equal;
+  logic       head_equal;
+
+  assign expected_next = strobe_honoured ? strobe_count[5:0] : expected[5:0];
+  assign landing_equal = landing[133:128] == expected_next;
+  assign head_equal    = head_sequence == expected_next;
+
+  always_ff @(posedge clk) begin
+    sequence_equal <= advance ? landing_equal : head_equal;
+  end
+
   // match the head against the expected symbol
-  assign head_match = head_valid && head_first && want && head_sequence == expected[5:0];
+  assign head_match = head_valid && head_first && want && sequence_equal;
 
   // word timing
   // A word is prepared in the cycle before it starts, while the lanes show the
@@ -125,9 +142,11 @@ module framer_lvds
   end
 
   // While sending, the lanes alternate between halves, so a data word is
-  // prepared whenever the upper half is shown.
+  // prepared whenever the upper half is shown. No strobe is honoured while a
+  // symbol is sent, because a symbol ends well inside the minimum strobe
+  // interval (asserted below), so data_prep leaves the strobe out.
   assign header_prep = header_next && !strobe_honoured;
-  assign data_prep   = sending && upper_shown && !strobe_honoured;
+  assign data_prep   = sending && upper_shown;
 
   // gearbox
   assign need_head = gear != 2'd3;
@@ -238,7 +257,10 @@ module framer_lvds
     end else begin
       ev_miss <= miss;
       ev_sent <= data_prep && !broken && last_word;
-      if (miss && missed != '1) missed <= missed + 1'b1;
+
+      // Count a miss a cycle late, off the critical decision path. The next
+      // header is at least a symbol away.
+      if (ev_miss && missed != '1) missed <= missed + 1'b1;
       header_next <= counting && !strobe_honoured && countdown == CW'(2);
 
       if (strobe_honoured) begin

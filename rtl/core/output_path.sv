@@ -9,11 +9,14 @@ module output_path
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             lvds_sclk,
+  input  logic             lvds_arst_n,      // raw lvds reset request, asynchronous
   input  logic             lvds_rst_n,
+  input  logic             lvds_por_arst_n,  // raw board reset, asynchronous
   input  logic             lvds_por_n,       // power-on reset in lvds_sclk, for the strobe toggle and count
   input  logic             strobe_in,        // asynchronous pin
 
   output logic             strobe_taken,     // core pulse
+  output logic [7:0]       taken_count,      // strobe sequence count, with strobe_taken
   output logic             ctx_started,
   output logic [8:0]       ctx_symbol,
   output logic [1:0]       ctx_buffer,
@@ -46,13 +49,18 @@ module output_path
   logic         strobe_ignored;
   logic         strobe_toggle;
   logic [7:0]   strobe_count;
-  logic [5:0]   taken_sequence;
+  logic [7:0]   taken_sequence;
   logic         drop_too_soon;
   logic         too_soon_event;
   logic         ignored_event;
 
+  logic         decision_rst_n;
+  logic         decision_por_n;
+  logic         framer_rst_n;
   logic         fifo_arst_n;
+  logic         fifo_read_arst_n;
   logic         fifo_write_rst_n;
+  logic         fifo_read_sync_n;
   logic         fifo_read_rst_n;
   logic         fifo_write;
   logic [143:0] fifo_write_data;
@@ -66,11 +74,26 @@ module output_path
   logic         framer_miss;
   logic         symbol_sent;
 
+  // Release each lvds reset from flops beside its logic. The synchronizers may
+  // be placed far from the LVDS pins, and a release routed across the device
+  // into many reset inputs does not fit in one sclk cycle.
+  dlrx_reset_local u_decision_reset (
+    .clk(lvds_sclk), .arst_n(lvds_arst_n), .rst_sync_n(lvds_rst_n), .rst_n(decision_rst_n)
+  );
+
+  dlrx_reset_local u_decision_por (
+    .clk(lvds_sclk), .arst_n(lvds_por_arst_n), .rst_sync_n(lvds_por_n), .rst_n(decision_por_n)
+  );
+
+  dlrx_reset_local u_framer_reset (
+    .clk(lvds_sclk), .arst_n(lvds_arst_n), .rst_sync_n(lvds_rst_n), .rst_n(framer_rst_n)
+  );
+
   // strobe decision in lvds_sclk
   strobe_decision u_strobe_decision (
     .clk       (lvds_sclk),
-    .rst_n     (lvds_rst_n),
-    .por_n     (lvds_por_n),
+    .rst_n     (decision_rst_n),
+    .por_n     (decision_por_n),
     .strobe_in (strobe_in),
     .honoured  (strobe_honoured),
     .ignored   (strobe_ignored),
@@ -85,7 +108,7 @@ module output_path
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
     .strobe_toggle         (strobe_toggle),
-    .strobe_sequence       (strobe_count[5:0]),
+    .strobe_sequence       (strobe_count),
     .store_ready           (store_ready),
     .cfg_t_guard           (cfg_t_guard),
     .cfg_symbol_next_write (cfg_symbol_next_write),
@@ -108,7 +131,7 @@ module output_path
     .rst_n          (core_rst_n),
     .strobe_taken   (strobe_taken),
     .ctx_symbol     (ctx_symbol),
-    .taken_sequence (taken_sequence),
+    .taken_sequence (taken_sequence[5:0]),
     .cfg_phase      (cfg_phase),
     .ro_read        (ro_read),
     .ro_index       (ro_index),
@@ -129,10 +152,16 @@ module output_path
   );
 
   dlrx_reset_sync u_fifo_read_reset (
-    .clk(lvds_sclk), .arst_n(fifo_arst_n), .rst_n(fifo_read_rst_n)
+    .clk(lvds_sclk), .arst_n(fifo_arst_n), .rst_n(fifo_read_sync_n)
   );
 
-  dlrx_async_fifo #(.DEPTH(512), .WIDTH(144)) u_output_fifo (
+  assign fifo_read_arst_n = core_rst_n && lvds_arst_n;
+
+  dlrx_reset_local u_fifo_read_local (
+    .clk(lvds_sclk), .arst_n(fifo_read_arst_n), .rst_sync_n(fifo_read_sync_n), .rst_n(fifo_read_rst_n)
+  );
+
+  dlrx_async_fifo #(.DEPTH(512), .WIDTH(144), .OUTPUT_REGISTER(1'b1)) u_output_fifo (
     .write_clk    (core_clk),
     .write_rst_n  (fifo_write_rst_n),
     .write_enable (fifo_write),
@@ -152,7 +181,7 @@ module output_path
   // lane_data nibble PIN_LATENCY cycles after it is presented.
   framer_lvds #(.BLOCKS(BLOCKS), .PIN_LATENCY(PIN_LATENCY)) u_framer (
     .clk             (lvds_sclk),
-    .rst_n           (lvds_rst_n),
+    .rst_n           (framer_rst_n),
     .strobe_honoured (strobe_honoured),
     .strobe_count    (strobe_count),
     .fifo_rst_n      (fifo_read_rst_n),
@@ -165,10 +194,12 @@ module output_path
     .ev_sent         (symbol_sent)
   );
 
+  assign taken_count = taken_sequence;
+
   // lvds events into core_clk
   strobe_event_sync u_ignored_sync (
     .src_clk   (lvds_sclk),
-    .src_por_n (lvds_por_n),
+    .src_por_n (decision_por_n),
     .src_event (strobe_ignored),
     .dst_clk   (core_clk),
     .dst_rst_n (core_rst_n),
@@ -178,7 +209,7 @@ module output_path
 
   strobe_event_sync u_miss_sync (
     .src_clk   (lvds_sclk),
-    .src_por_n (lvds_por_n),
+    .src_por_n (decision_por_n),
     .src_event (framer_miss),
     .dst_clk   (core_clk),
     .dst_rst_n (core_rst_n),
@@ -188,7 +219,7 @@ module output_path
 
   strobe_event_sync u_sent_sync (
     .src_clk   (lvds_sclk),
-    .src_por_n (lvds_por_n),
+    .src_por_n (decision_por_n),
     .src_event (symbol_sent),
     .dst_clk   (core_clk),
     .dst_rst_n (core_rst_n),

@@ -25,10 +25,22 @@ module reg_block
   output logic              cfg_write_valid,
   output logic [11:0]       cfg_write_address,
   output logic [31:0]       cfg_write_data,
+  output logic              cfg_trace_enable,
+  output logic [1:0]        cfg_trace_port,
+  output logic              cfg_phy_reset,
+  output logic              mdio_command_write,
+  output logic [31:0]       mdio_command_data,
 
   input  logic [3:0]        status_port_up,
   input  logic              status_store_ready,
   input  logic [8:0]        status_symbol_next,
+  input  logic              status_trace_running,
+  input  logic              status_trace_full,
+  input  logic              status_trace_ready,
+  input  logic [23:0]       status_trace_words,
+  input  logic              status_mdio_busy,
+  input  logic              status_mdio_valid,
+  input  logic [15:0]       status_mdio_data,
 
   // per port events
   input  logic [3:0]        ev_frame_good,
@@ -49,7 +61,9 @@ module reg_block
   input  logic              ev_framer_miss,
   input  logic              ev_overrun,
   input  logic              ev_symbol_sent,
-  input  logic              ev_fifo_overflow
+  input  logic              ev_fifo_overflow,
+  input  logic              ev_trace_record,
+  input  logic              ev_trace_dropped
 );
 
   logic [3:0][3:0][31:0] cfg_gain;
@@ -107,9 +121,15 @@ module reg_block
       cfg_write_data        <= '0;
       cfg_gain              <= {16{32'h4000_0000}};
       cfg_phase             <= {28{32'h4000_0000}};
+      cfg_trace_enable      <= 1'b0;
+      cfg_trace_port        <= '0;
+      cfg_phy_reset         <= 1'b0;
+      mdio_command_write    <= 1'b0;
+      mdio_command_data     <= '0;
     end else begin
       cfg_symbol_next_write <= 1'b0;
       domain_reset_write    <= 1'b0;
+      mdio_command_write    <= 1'b0;
 
       // broadcast table writes to the local copies
       cfg_write_valid   <= reg_valid && reg_write && (gain_address || phase_address);
@@ -136,6 +156,17 @@ module reg_block
             domain_reset_write <= 1'b1;
             domain_reset_bits  <= reg_write_data[8:0];
           end
+          12'h024: begin
+            cfg_trace_enable <= reg_write_data[0];
+            cfg_trace_port   <= reg_write_data[5:4];
+          end
+          12'h030: begin
+            if (!status_mdio_busy) begin
+              mdio_command_write <= 1'b1;
+              mdio_command_data  <= reg_write_data;
+            end
+          end
+          12'h038: cfg_phy_reset <= reg_write_data[0];
           default: begin
             if (gain_address) cfg_gain[reg_address[5:4]][reg_address[3:2]] <= reg_write_data;
             if (phase_address) cfg_phase[reg_address[6:2]] <= reg_write_data;
@@ -168,8 +199,7 @@ module reg_block
     end
   end
 
-  // trace records and trace drops are counted once the trace unit lands
-  assign global_step = {ev_fifo_overflow, 1'b0, 1'b0, ev_symbol_sent, ev_overrun, ev_framer_miss,
+  assign global_step = {ev_fifo_overflow, ev_trace_dropped, ev_trace_record, ev_symbol_sent, ev_overrun, ev_framer_miss,
                         ev_strobe_during_clear, ev_strobe_ignored, ev_strobe_honoured};
 
   // pending counts, flushed into the counter memory one counter a cycle
@@ -282,6 +312,12 @@ module reg_block
             12'h014: reg_read_data <= {23'd0, status_symbol_next};
             12'h018: reg_read_data <= {16'd0, cfg_unit_address[47:32]};
             12'h01C: reg_read_data <= cfg_unit_address[31:0];
+            12'h024: reg_read_data <= {26'd0, cfg_trace_port, 3'd0, cfg_trace_enable};
+            12'h028: reg_read_data <= {29'd0, status_trace_ready, status_trace_full, status_trace_running};
+            12'h02C: reg_read_data <= {8'd0, status_trace_words};
+            12'h030: reg_read_data <= mdio_command_data;
+            12'h034: reg_read_data <= {status_mdio_busy, status_mdio_valid, 14'd0, status_mdio_data};
+            12'h038: reg_read_data <= {31'd0, cfg_phy_reset};
             default: begin
               if (gain_address)  reg_read_data <= cfg_gain[reg_address[5:4]][reg_address[3:2]];
               if (phase_address) reg_read_data <= cfg_phase[reg_address[6:2]];

@@ -27,7 +27,10 @@ module rx_link (
     UP, LOST
   } state_t;
 
-  // Both flops stay out of the link-loss reset, so the monitor keeps watching a held port.
+  // Both flops stay out of the link-loss reset, so the monitor keeps watching
+  // a held port. The status resets to up, because a frame in progress when a
+  // core reset ends would otherwise hide the real status for longer than the
+  // loss time.
   logic [2:0] divider;
   logic       clock_toggle;
   logic       link_status;
@@ -36,7 +39,7 @@ module rx_link (
     if (!rx_bridge_rst_n) begin
       divider      <= '0;
       clock_toggle <= 1'b0;
-      link_status  <= 1'b0;
+      link_status  <= 1'b1;
     end else begin
       divider <= divider + 1'b1;
       if (divider == 3'd7) clock_toggle <= ~clock_toggle;
@@ -51,7 +54,7 @@ module rx_link (
     .clk(core_clk), .rst_n(core_rst_n), .d(clock_toggle), .q(toggle_at_core)
   );
 
-  dlrx_sync u_status_sync (
+  dlrx_sync #(.RESET_VALUE(1'b1)) u_status_sync (
     .clk(core_clk), .rst_n(core_rst_n), .d(link_status), .q(status_at_core)
   );
 
@@ -79,10 +82,25 @@ module rx_link (
     end
   end
 
-  // Port state. After a core reset the port starts up. A port whose clock
-  // never toggles goes lost 64 cycles later without counting a link loss,
-  // because it was never seen running. A receive-side reset alone is not a
-  // loss and leaves the state alone.
+  // watch the in-band link status
+  logic [6:0] down_count;
+  logic       link_down;
+  logic       loss;
+
+  assign link_down = down_count == 7'(LOSS_CYCLES);
+  assign loss      = clock_lost || link_down;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) down_count <= '0;
+    else if (status_at_core) down_count <= '0;
+    else if (!link_down) down_count <= down_count + 1'b1;
+  end
+
+  // Port state. After a core reset the port starts up. A stopped clock and a
+  // link reported down are the same loss. A port whose clock never toggles
+  // goes lost 64 cycles later without counting a link loss, because it was
+  // never seen running. A receive-side reset alone is not a loss and leaves
+  // the state alone.
   state_t      state;
   logic [10:0] qualify;
   logic        qualified;
@@ -106,14 +124,14 @@ module rx_link (
       else if (!qualified) qualify <= qualify + 1'b1;
 
       if (state == LOST) begin
-        if (clock_lost && !link_hold) begin
+        if (loss && !link_hold) begin
           link_hold    <= 1'b1;
           ev_link_loss <= clock_seen;
         end else if (qualified) begin
           link_hold <= 1'b0;
           if (joining) state <= UP;
         end
-      end else if (clock_lost) begin
+      end else if (loss) begin
         state        <= LOST;
         link_hold    <= 1'b1;
         ev_link_loss <= clock_seen;

@@ -22,10 +22,12 @@ module section_parser
   input  logic           ctx_cutoff,      // distance-1 cutoff has passed
   input  logic           accept_near,
   input  logic           accept_far,
+  input  logic [3:0][31:0] cfg_gain,      // per layer, {gi, gq}
 
   output logic [1:0]     xp_valid,        // lane 1 is valid only with lane 0; both lanes differ in bank
   input  logic           xp_ready,        // both lanes are taken when valid and ready
   output re_code_t [1:0] xp_code,
+  output logic [31:0]    xp_gain,         // layer gain of the section that both lanes belong to
   input  logic [1:0]     re_written,      // per lane, REs of this port entering their queues
 
   output logic           ev_section,      // one pulse per section or frame-level decision
@@ -158,6 +160,7 @@ module section_parser
   logic         seen_far;
   logic [1:0]   seen_buffer;
   logic [1:0]   buffer;
+  logic [31:0]  section_gain;
 
   // expansion
   logic [11:0]  rest_mask;
@@ -181,6 +184,7 @@ module section_parser
   logic [1:0]   r1_layer;
   logic [1:0]   r1_buffer;
   logic [1:0]   r1_priority;
+  logic [31:0]  r1_gain;
 
   assign enable = !xp_valid[0] || xp_ready;
 
@@ -498,10 +502,13 @@ module section_parser
         seen_buffer  <= ctx_buffer;
       end
 
+      // Take the layer gain once, so that a GAIN write during the section
+      // applies from the next section.
       CHECK2: begin
         logic [2:0] sum;
         sum    = 3'(seen_buffer) + 3'(distance[1:0]);
         buffer <= sum >= 3'd3 ? 2'(sum - 3'd3) : sum[1:0];
+        section_gain <= cfg_gain[layer];
         section_left <= section_left - payload_length[10:0];
         skip_left    <= payload_length[10:0];
         rest_mask    <= mask[11:0];
@@ -555,6 +562,7 @@ module section_parser
       r1_layer    <= layer;
       r1_buffer   <= buffer;
       r1_priority <= priority_level;
+      r1_gain     <= section_gain;
     end
   end
 
@@ -579,7 +587,6 @@ module section_parser
     assign k = lane == 0 ? r1_k0 : r1_k1;
 
     always_comb begin
-      next_code[lane].layer   = r1_layer;
       next_code[lane].bank    = block_low + k + {r1_layer, 2'b00};
       next_code[lane].address = layer_base(r1_layer) + stride_times(k) + 9'(block_high);
       next_code[lane].buffer  = r1_buffer;
@@ -593,7 +600,10 @@ module section_parser
   end
 
   always_ff @(posedge clk) begin
-    if (enable && r1_valid[0]) xp_code <= next_code;
+    if (enable && r1_valid[0]) begin
+      xp_code <= next_code;
+      xp_gain <= r1_gain;
+    end
   end
 
 endmodule

@@ -7,7 +7,7 @@ module symbol_sequencer
   input  logic        rst_n,
 
   input  logic        strobe_toggle,
-  input  logic [5:0]  strobe_sequence,
+  input  logic [7:0]  strobe_sequence,
   input  logic        store_ready,
 
   input  logic [10:0] cfg_t_guard,
@@ -16,7 +16,7 @@ module symbol_sequencer
   output logic [8:0]  status_symbol_next,
 
   output logic        strobe_taken,
-  output logic [5:0]  taken_sequence,
+  output logic [7:0]  taken_sequence,
   output logic        ctx_started,
   output logic [8:0]  ctx_symbol,
   output logic [1:0]  ctx_buffer,

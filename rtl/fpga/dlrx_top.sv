@@ -68,17 +68,28 @@ module dlrx_top #(
   logic       board_rst_n;
   logic       pll_lock_sync;
   logic       system_ok;
-  logic [5:0] domain_reset_req;
+  logic [8:0] domain_reset_req;
   logic       lvds_req_sync;
   logic       lvds_request;
   logic       lvds_ready;
   logic       eclk_stop;
   logic       divider_reset;
   logic       core_rst_n;
+  logic       lvds_arst_n;
   logic       lvds_rst_n;
   logic       lvds_por_n;
   logic       sdram_rst_n;
+  logic       tx_rst_n;
   logic [3:0] rx_rst_n;
+
+  // status transmit and PHY management
+  logic [3:0][3:0]  tx_data_rise;
+  logic [3:0][3:0]  tx_data_fall;
+  logic [3:0]       tx_enable;
+  logic             mdc_out;
+  logic             mdio_out;
+  logic             mdio_oe;
+  logic             phy_reset_n;
 
   // core streams and status
   logic [3:0][7:0]  gmii_rxd;
@@ -93,10 +104,11 @@ module dlrx_top #(
   // register bus from the host bridge
   logic             core_por_n;
   logic             usb_rst_n;
+  logic             usb_por_n;
   logic             domain_reset_write;
   logic [8:0]       domain_reset_bits;
   logic [6:0]       domain_reset_count;
-  logic [5:0]       domain_reset_hold;
+  logic [8:0]       domain_reset_hold;
   logic [7:0]       usb_data_out;
   logic             usb_data_oe;
   logic             usb_rd_out_n;
@@ -181,11 +193,10 @@ module dlrx_top #(
     .ECLKO (lvds_eclk)
   );
 
-  CLKDIVF #(.DIV("2.0")) u_sclk_divider (
-    .CLKI    (lvds_eclk),
-    .RST     (divider_reset),
-    .ALIGNWD (1'b0),
-    .CDIVX   (lvds_sclk)
+  dlrx_clock_divider u_sclk_divider (
+    .clk_in  (lvds_eclk),
+    .reset   (divider_reset),
+    .clk_out (lvds_sclk)
   );
 
   // Board reset, asserted at once and released after the button has been
@@ -215,7 +226,8 @@ module dlrx_top #(
   // Domain resets from DOMAIN_RESET: 16 core cycles after the write, the
   // selected domains are held for 64 cycles. The generator is reset by the
   // board only, so it survives the core reset that it makes. The testbench
-  // may force domain_reset_req (bit 0 core, 1 lvds, 2 to 5 rx0 to rx3).
+  // may force domain_reset_req (bit 0 core, 1 lvds, 2 to 5 rx0 to rx3, 6 tx,
+  // 7 sdram, 8 usb). No register bit resets the usb domain.
   dlrx_reset_sync u_core_por (
     .clk(core_clk), .arst_n(board_rst_n), .rst_n(core_por_n)
   );
@@ -228,12 +240,13 @@ module dlrx_top #(
     end else begin
       if (domain_reset_write && domain_reset_count == 7'd0) begin
         domain_reset_count <= 7'd1;
-        domain_reset_hold  <= {domain_reset_bits[3:0], domain_reset_bits[5], domain_reset_bits[8]};
+        domain_reset_hold  <= {1'b0, domain_reset_bits[6], domain_reset_bits[4], domain_reset_bits[3:0],
+                               domain_reset_bits[5], domain_reset_bits[8]};
       end else if (domain_reset_count != 7'd0) begin
         domain_reset_count <= domain_reset_count == 7'd80 ? 7'd0 : domain_reset_count + 1'b1;
       end
       domain_reset_req <= domain_reset_count >= 7'd16 && domain_reset_count < 7'd80
-                          ? domain_reset_hold : 6'b000000;
+                          ? domain_reset_hold : 9'd0;
     end
   end
 
@@ -259,7 +272,12 @@ module dlrx_top #(
   end
 
   dlrx_reset_sync u_sdram_reset (
-    .clk(sdram_clk_pll), .arst_n(system_ok), .rst_n(sdram_rst_n)
+    .clk(sdram_clk_pll), .arst_n(system_ok && !domain_reset_req[7]), .rst_n(sdram_rst_n)
+  );
+
+  // Transmit domain on the oscillator, which runs without the PLL
+  dlrx_reset_sync u_tx_reset (
+    .clk(osc_clk), .arst_n(board_rst_n && !domain_reset_req[6]), .rst_n(tx_rst_n)
   );
 
   // LVDS domain. Every lvds reset stops the edge clock, resets the divider
@@ -343,8 +361,10 @@ module dlrx_top #(
   end
 
   // Release the lvds domain on sclk once the edge clock runs again
+  assign lvds_arst_n = lvds_ready && !lvds_request && !domain_reset_req[1];
+
   dlrx_reset_sync u_lvds_reset (
-    .clk(lvds_sclk), .arst_n(lvds_ready && !lvds_request && !domain_reset_req[1]), .rst_n(lvds_rst_n)
+    .clk(lvds_sclk), .arst_n(lvds_arst_n), .rst_n(lvds_rst_n)
   );
 
   dlrx_reset_sync u_lvds_por (
@@ -380,17 +400,13 @@ module dlrx_top #(
     logic       rx_dv;
     logic       rx_er;
 
-    // RX_CTL carries RX_DV on the rising edge and RX_DV xor RX_ER on the falling edge
-    always_ff @(posedge rx_clk[p] or negedge rx_rst_n[p]) begin
-      if (!rx_rst_n[p]) begin
-        rxd   <= '0;
-        rx_dv <= 1'b0;
-        rx_er <= 1'b0;
-      end else begin
-        rxd   <= {rxd_fall, rxd_rise};
-        rx_dv <= ctl_rise;
-        rx_er <= ctl_rise ^ ctl_fall;
-      end
+    // RX_CTL carries RX_DV on the rising edge and RX_DV xor RX_ER on the
+    // falling edge. These registers have no reset, because the status sampler
+    // must watch the in-band link status while the receive side is held.
+    always_ff @(posedge rx_clk[p]) begin
+      rxd   <= {rxd_fall, rxd_rise};
+      rx_dv <= ctl_rise;
+      rx_er <= ctl_rise ^ ctl_fall;
     end
 
     assign gmii_rxd[p]   = rxd;
@@ -398,27 +414,29 @@ module dlrx_top #(
     assign gmii_rx_er[p] = rx_er;
   end
 
-  // RGMII transmit, idle with a forwarded 125 MHz clock
+  // RGMII transmit on the oscillator, clock and data edge aligned. TXC keeps
+  // running through a tx reset.
   for (genvar p = 0; p < 4; p++) begin : g_rgmii_tx
     ODDRX1F u_txc (
       .SCLK(osc_clk), .RST(!board_rst_n), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc[p])
     );
 
     ODDRX1F u_tx_ctl (
-      .SCLK(osc_clk), .RST(!board_rst_n), .D0(1'b0), .D1(1'b0), .Q(rgmii_tx_ctl[p])
+      .SCLK(osc_clk), .RST(!board_rst_n), .D0(tx_enable[p]), .D1(tx_enable[p]), .Q(rgmii_tx_ctl[p])
     );
 
     for (genvar b = 0; b < 4; b++) begin : g_txd
       ODDRX1F u_txd (
-        .SCLK(osc_clk), .RST(!board_rst_n), .D0(1'b0), .D1(1'b0), .Q(rgmii_txd[4*p+b])
+        .SCLK(osc_clk), .RST(!board_rst_n), .D0(tx_data_rise[p][b]), .D1(tx_data_fall[p][b]),
+        .Q(rgmii_txd[4*p+b])
       );
     end
   end
 
-  // PHY management, idle
-  OB u_mdc_pad (.I(1'b0), .O(mdc));
-  BB u_mdio_pad (.I(1'b0), .T(1'b1), .O(mdio_in), .B(mdio));
-  OB u_phy_reset_pad (.I(board_rst_n), .O(phy_rst_n));
+  // PHY management
+  OB u_mdc_pad (.I(mdc_out), .O(mdc));
+  BB u_mdio_pad (.I(mdio_out), .T(!mdio_oe), .O(mdio_in), .B(mdio));
+  OB u_phy_reset_pad (.I(board_rst_n && phy_reset_n), .O(phy_rst_n));
 
   // Symbol strobe, sampled in the core
   IB u_strobe_pad (.I(strobe_in), .O(strobe));
@@ -501,12 +519,16 @@ module dlrx_top #(
   end
 
   dlrx_reset_sync u_usb_reset (
-    .clk(usb_clk), .arst_n(board_rst_n), .rst_n(usb_rst_n)
+    .clk(usb_clk), .arst_n(board_rst_n && !domain_reset_req[8]), .rst_n(usb_rst_n)
+  );
+
+  dlrx_reset_sync u_usb_por (
+    .clk(usb_clk), .arst_n(board_rst_n), .rst_n(usb_por_n)
   );
 
   host_bridge u_host (
     .usb_clk        (usb_clk),
-    .usb_por_n      (usb_rst_n),
+    .usb_por_n      (usb_por_n),
     .usb_rst_n      (usb_rst_n),
     .usb_data_in    (usb_data_in),
     .usb_data_out   (usb_data_out),
@@ -541,7 +563,9 @@ module dlrx_top #(
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .lvds_sclk          (lvds_sclk),
+    .lvds_arst_n        (lvds_arst_n),
     .lvds_rst_n         (lvds_rst_n),
+    .lvds_por_arst_n    (board_rst_n),
     .lvds_por_n         (lvds_por_n),
     .strobe_in          (strobe),
     .reg_valid          (reg_valid),
@@ -555,12 +579,21 @@ module dlrx_top #(
     .lane_data          (lane_data),
     .lane_frame         (lane_frame),
     .status_port_up     (status_port_up),
-    .status_store_ready (status_store_ready)
+    .status_store_ready (status_store_ready),
+    .tx_clk             (osc_clk),
+    .tx_rst_n           (tx_rst_n),
+    .tx_data_rise       (tx_data_rise),
+    .tx_data_fall       (tx_data_fall),
+    .tx_enable          (tx_enable),
+    .mdc                (mdc_out),
+    .mdio_out           (mdio_out),
+    .mdio_oe            (mdio_oe),
+    .mdio_in            (mdio_in),
+    .phy_reset_n        (phy_reset_n)
   );
 
   // Collect the outputs that nothing reads yet
   logic unused;
-  assign unused = ^{pll_clkos3, pll_intlock, pll_refclk, mdio_in, sdram_dq_in, domain_reset_bits[7:6],
-                    domain_reset_bits[4]};
+  assign unused = ^{pll_clkos3, pll_intlock, pll_refclk, sdram_dq_in, domain_reset_bits[7]};
 
 endmodule

@@ -105,12 +105,12 @@ echo "crossings_test: asynchronous FIFO in LUT RAM must pass"
 check_build fifo_lut 0
 expect_row "$out/fifo_lut.md" "u_write_gray_sync\.meta\[4\]" "Gray synchronizer" "ok"
 expect_row "$out/fifo_lut.md" "u_read_gray_sync\.meta\[4\]" "Gray synchronizer" "ok"
-expect_row "$out/fifo_lut.md" "[^|]*read_data[^|]*" "RAM read port" "ok"
+expect_row "$out/fifo_lut.md" "ram_data\[0\]" "RAM read port" "ok"
 
 echo "crossings_test: asynchronous FIFO in block RAM must pass"
 check_build fifo_block 0
 expect_row "$out/fifo_block.md" "u_write_gray_sync\.meta\[9\]" "Gray synchronizer" "ok"
-grep -E "^\| u_ram\.mem\.[0-9.]+ \| DP16KD \| .* \| dual-clock RAM \| ok \|$" "$out/fifo_block.md" > /dev/null \
+grep -E "^\| g_plain\.u_ram\.mem\.[0-9.]+ \| DP16KD \| .* \| dual-clock RAM \| ok \|$" "$out/fifo_block.md" > /dev/null \
   || fail "fifo_block lists no dual-clock block RAM"
 
 echo "crossings_test: pulse crossing must pass"

@@ -4,11 +4,15 @@
 // Each pointer crosses as Gray code through two flops, so full and empty are
 // pessimistic by the crossing delay and never wrong. The read side keeps three
 // fetched words in registers and fetches from registered state only, so the
-// consumer's pop never reaches the RAM enable in the same cycle.
+// consumer's pop never reaches the RAM enable in the same cycle. With
+// OUTPUT_REGISTER the RAM read takes two cycles, and the second stage maps to
+// the output register of the block RAM.
 module dlrx_async_fifo #(
   parameter int DEPTH = 512,
   parameter int WIDTH = 36,
-  localparam int AW = $clog2(DEPTH)
+  parameter bit OUTPUT_REGISTER = 1'b0,
+  localparam int AW = $clog2(DEPTH),
+  localparam int LATENCY = OUTPUT_REGISTER ? 2 : 1
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
@@ -37,10 +41,12 @@ module dlrx_async_fifo #(
 
   logic [AW:0] write_pointer, write_gray, write_gray_at_read;
   logic [AW:0] read_pointer, read_gray, read_gray_at_write;
-  logic [AW:0] write_pointer_at_read, read_pointer_at_write;
+  logic [AW:0] read_pointer_at_write;
   logic [AW:0] write_pointer_next, write_level_next;
   logic        fetch;
+  logic [LATENCY-1:0] fetched;
   logic        in_flight;
+  logic [1:0]  outstanding;
   logic        pop;
   logic [1:0]  head, tail, count;
   logic [WIDTH-1:0] ram_data;
@@ -75,21 +81,24 @@ module dlrx_async_fifo #(
     .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_at_read)
   );
 
-  assign fetch = write_pointer_at_read != read_pointer && 3'(count) + 3'(in_flight) < 3'd3;
+  // fetches on their way through the RAM
+  assign in_flight   = fetched[LATENCY-1];
+  assign outstanding = LATENCY == 2 ? 2'(fetched[0]) + 2'(fetched[LATENCY-1]) : 2'(fetched[0]);
+
+  // Equal pointers have equal Gray codes, so emptiness needs no conversion.
+  assign fetch = write_gray_at_read != read_gray && 3'(count) + 3'(outstanding) < 3'd3;
   assign pop   = read_enable && read_valid;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      write_pointer_at_read <= '0;
       read_pointer <= '0;
       read_gray    <= '0;
-      in_flight    <= 1'b0;
+      fetched      <= '0;
       head         <= '0;
       tail         <= '0;
       count        <= '0;
     end else begin
-      write_pointer_at_read <= from_gray(write_gray_at_read);
-      in_flight <= fetch;
+      fetched   <= LATENCY == 2 ? LATENCY'({fetched[0], fetch}) : LATENCY'(fetch);
       if (fetch) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray    <= to_gray(read_pointer + 1'b1);
@@ -110,15 +119,29 @@ module dlrx_async_fifo #(
   assign read_valid = count != 2'd0;
   assign read_data  = head == 2'd0 ? held0 : head == 2'd1 ? held1 : held2;
 
-  dlrx_ram_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
-    .write_clk(write_clk),
-    .write_enable(write_enable && !write_full),
-    .write_address(write_pointer[AW-1:0]),
-    .write_data(write_data),
-    .read_clk(read_clk),
-    .read_enable(fetch),
-    .read_address(read_pointer[AW-1:0]),
-    .read_data(ram_data)
-  );
+  if (OUTPUT_REGISTER) begin : g_registered
+    dlrx_ram_2clk_reg #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
+      .write_clk(write_clk),
+      .write_enable(write_enable && !write_full),
+      .write_address(write_pointer[AW-1:0]),
+      .write_data(write_data),
+      .read_clk(read_clk),
+      .read_enable(fetch),
+      .read_address(read_pointer[AW-1:0]),
+      .output_enable(fetched[0]),
+      .read_data(ram_data)
+    );
+  end else begin : g_plain
+    dlrx_ram_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
+      .write_clk(write_clk),
+      .write_enable(write_enable && !write_full),
+      .write_address(write_pointer[AW-1:0]),
+      .write_data(write_data),
+      .read_clk(read_clk),
+      .read_enable(fetch),
+      .read_address(read_pointer[AW-1:0]),
+      .read_data(ram_data)
+    );
+  end
 
 endmodule

@@ -11,3 +11,43 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_asyn
 echo "cells: running"
 "$build/Vtb_async_fifo" | tee "$build/run.log" | grep -E "FAIL|PASS|words"
 grep -q "async_fifo: PASS" "$build/run.log"
+
+# Build one clock cell test on the chip model or the FPGA map and run it in
+# both simulators. Each version must pass alone, and both must leave the same
+# trace in the same simulator.
+run_clock_cell() {
+  test=$1 version=$2 chip=$3
+  shift 3
+  out="$build/$test/$version"
+  mkdir -p "$out"
+  echo "cells: building the $test test ($version)"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "tb_$test" -Mdir "$out" \
+    -GCHIP_MODEL="$chip" "$@" "tests/unit/cells/tb_$test.sv" > "$out/build.log" 2>&1 \
+    || { tail -20 "$out/build.log"; exit 1; }
+  iverilog -g2012 -s "tb_$test" -P "tb_$test.CHIP_MODEL=$chip" -o "$out/tb_$test.vvp" \
+    "$@" "tests/unit/cells/tb_$test.sv"
+  for simulator in verilator icarus; do
+    echo "cells: running the $test test ($version, $simulator)"
+    if [ "$simulator" = verilator ]; then
+      "$out/Vtb_$test" +trace="$out/trace_$simulator.txt" > "$out/run_$simulator.log"
+    else
+      vvp -n "$out/tb_$test.vvp" +trace="$out/trace_$simulator.txt" > "$out/run_$simulator.log"
+    fi
+    grep -E "$test: " "$out/run_$simulator.log"
+    grep -q "$test: PASS" "$out/run_$simulator.log"
+  done
+}
+
+run_clock_cell clock_gate chip 1 rtl/core/cells/dlrx_clock_gate.sv
+run_clock_cell clock_gate map 0 rtl/fpga/map/dlrx_clock_gate.sv
+run_clock_cell clock_divider chip 1 rtl/core/cells/dlrx_clock_divider.sv
+run_clock_cell clock_divider map 0 rtl/sim/CLKDIVF.sv rtl/fpga/map/dlrx_clock_divider.sv
+
+for test in clock_gate clock_divider; do
+  for simulator in verilator icarus; do
+    echo "cells: comparing the $test traces of the chip model and the map ($simulator)"
+    cmp "$build/$test/chip/trace_$simulator.txt" "$build/$test/map/trace_$simulator.txt"
+  done
+done
+
+echo "cells: PASS"

@@ -13,6 +13,7 @@ module output_path_tb;
   localparam int LANE_LATENCY  = LATENCY_SCLK - PIN_LATENCY;
   localparam int STORE_LATENCY = 3;
   localparam int CLEAR_CYCLES  = 1200;
+  localparam int LOCAL_STAGES  = 2;       // local reset stages of the lvds logic
   localparam int SCLK_HALF     = 3333;
   localparam int CORE_HALF     = 3 * SCLK_HALF;
   localparam int MAX_SLOTS     = 256;
@@ -44,6 +45,7 @@ module output_path_tb;
   // device under test
   logic             core_rst_n = 1'b0;
   logic             lvds_rst_n = 1'b0;
+  logic             lvds_request_n = 1'b0;
   logic             lvds_por_n = 1'b0;
   logic             strobe_in  = 1'b0;
   logic             strobe_taken, ctx_started, ctx_cutoff;
@@ -67,10 +69,13 @@ module output_path_tb;
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n),
     .lvds_sclk              (sclk),
-    .lvds_rst_n             (lvds_rst_n),
+    .lvds_arst_n            (lvds_request_n),
+    .lvds_rst_n             (lvds_request_n),
+    .lvds_por_arst_n        (lvds_por_n),
     .lvds_por_n             (lvds_por_n),
     .strobe_in              (strobe_in),
     .strobe_taken           (strobe_taken),
+    .taken_count            (),
     .ctx_started            (ctx_started),
     .ctx_symbol             (ctx_symbol),
     .ctx_buffer             (ctx_buffer),
@@ -332,14 +337,24 @@ module output_path_tb;
     end
   endtask
 
+  // Release the request. The unit's lvds logic leaves reset LOCAL_STAGES
+  // cycles later, through the local stages beside it, and the checks follow
+  // the logic.
+  task automatic release_lvds();
+    lvds_request_n = 1'b1;
+    repeat (LOCAL_STAGES) @(negedge sclk);
+    lvds_rst_n = 1'b1;
+  endtask
+
   task automatic lvds_reset_for(input int cycles, input bit strobe_after);
     @(negedge sclk);
+    lvds_request_n = 1'b0;
     lvds_rst_n = 1'b0;
     $display("[sclk %0d] lvds reset asserted for %0d cycles", sclk_cycle, cycles);
     for (int slot = front; slot < tail; slot++) slot_kind[slot] = KIND_LOST;
     framer_missed = 0;
     repeat (cycles) @(negedge sclk);
-    lvds_rst_n = 1'b1;
+    release_lvds();
     lvds_fresh = 1'b1;
     $display("[sclk %0d] lvds reset released", sclk_cycle);
     if (strobe_after) strobe_now(2);
@@ -590,7 +605,7 @@ module output_path_tb;
     // power-on reset
     repeat (20) @(negedge sclk);
     lvds_por_n = 1'b1;
-    lvds_rst_n = 1'b1;
+    release_lvds();
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
 

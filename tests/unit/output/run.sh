@@ -10,7 +10,9 @@ sources=(
   "$root/rtl/core/dlrx_pkg.sv"
   "$root/rtl/core/cells/dlrx_sync.sv"
   "$root/rtl/core/cells/dlrx_reset_sync.sv"
+  "$root/rtl/core/cells/dlrx_reset_local.sv"
   "$root/rtl/core/cells/dlrx_ram_2clk.sv"
+  "$root/rtl/core/cells/dlrx_ram_2clk_reg.sv"
   "$root/rtl/core/cells/dlrx_async_fifo.sv"
   "$root/rtl/core/strobe_decision.sv"
   "$root/rtl/core/strobe_event_sync.sv"
@@ -24,8 +26,8 @@ sources=(
 
 # lint the unit
 echo "== lint"
-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path "${sources[@]:0:12}"
-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path -GBLOCKS=136 "${sources[@]:0:12}"
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path "${sources[@]:0:14}"
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path -GBLOCKS=136 "${sources[@]:0:14}"
 
 status=0
 

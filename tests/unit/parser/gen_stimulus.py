@@ -166,6 +166,7 @@ class Context:
         self.near = near
         self.far = far
         self.gains = list(gains) if gains else [UNITY] * 4
+        self.switch = None          # (section index in the next frame, layer, gain) of a GAIN write
 
     def outcome(self, symbol):
         if not self.started:
@@ -209,6 +210,10 @@ class Receiver:
         position, end = 4, 4 + section_bytes
         results = []
         while position < end:
+            # a GAIN write that lands at this header check
+            if context.switch is not None and context.switch[0] == len(results):
+                context.gains[context.switch[1]] = context.switch[2]
+                context.switch = None
             left = end - position
             if left < 12:
                 return results + [self.malformed(3)]
@@ -328,6 +333,12 @@ class Stimulus:
             words.append("%08x" % int.from_bytes(padded[index:index + 4], "big"))
         self.lines.append("FRAME %d %d %s" % (len(payload), len(words), " ".join(words)))
         self.receiver.reset()
+
+    def gain_write(self, events, delay, layer, gain, first, end):
+        """Write GAIN of a layer delay cycles after the given number of events, or at the next
+        header check when delay is -1, while REs first to end are being written."""
+        value = ((gain[0] & 0xFFFF) << 16) | (gain[1] & 0xFFFF)
+        self.lines.append("GAIN %d %d %d %08x %d %d" % (events, delay, layer, value, first, end))
 
     def rate(self, minimum):
         self.lines.append("RATE %d" % int(minimum * 100))
@@ -647,6 +658,45 @@ def frame_filling(stimulus):
         stimulus.sections_frame(sections)
 
 
+def gain_writes(stimulus):
+    rng = stimulus.rng
+    receiver = stimulus.receiver
+    for delay, ready in ((40, 100), (150, 60), (-1, 100), (-1, 60)):
+        where = "at the header check after" if delay < 0 else "%d cycles into" % delay
+        stimulus.note("GAIN write %s a long section, queues ready %d percent" % (where, ready))
+        stimulus.ready(ready)
+        stimulus.idle(0)
+        stimulus.set_context(Context(symbol=rng.randrange(SYMBOL_RANGE), buffer=rng.randrange(3),
+                                     gains=random_gains(rng)))
+        context = stimulus.context
+        layer = rng.randrange(4)
+        new_gain = context.gains[layer]
+        while new_gain == context.gains[layer]:
+            new_gain = (rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+
+        # a long section, one of the same layer after it and one of another layer
+        long_section = stimulus.random_section(width=9, mask=0xFFF, count=40)
+        long_section.layer = layer
+        same_layer = stimulus.random_section(max_bytes=170)
+        same_layer.layer = layer
+        other_layer = stimulus.random_section(max_bytes=170)
+        other_layer.layer = (layer + 1 + rng.randrange(3)) % 4
+
+        first = len(receiver.writes)
+        end = first + long_section.count * 12
+        stimulus.gain_write(len(receiver.events) + 1, delay, layer, new_gain, first, end)
+        if delay < 0:
+            context.switch = (1, layer, new_gain)
+            stimulus.sections_frame([long_section, same_layer, other_layer])
+        else:
+            stimulus.sections_frame([long_section])
+            context.gains[layer] = new_gain
+            stimulus.sections_frame([same_layer, other_layer])
+        assert len(receiver.writes) > end and context.switch is None
+    stimulus.ready(70)
+    stimulus.idle(10)
+
+
 def sequence_numbers(stimulus):
     rng = stimulus.rng
     stimulus.note("sequence gaps")
@@ -785,6 +835,7 @@ def main():
     malformed(stimulus)
     small_sections(stimulus)
     frame_filling(stimulus)
+    gain_writes(stimulus)
     sequence_numbers(stimulus)
     backpressure(stimulus)
     rates(stimulus)

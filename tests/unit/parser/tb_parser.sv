@@ -33,6 +33,7 @@ module tb_parser;
   logic [1:0]     xp_valid;
   logic           xp_ready;
   re_code_t [1:0] xp_code;
+  logic [31:0]    xp_gain;
 
   // decompressor side
   logic [3:0][31:0] cfg_gain = {4{32'h4000_0000}};
@@ -50,15 +51,15 @@ module tb_parser;
     .clk, .rst_n,
     .frm_valid, .frm_ready, .frm_data, .frm_first, .frm_last, .frm_length,
     .ctx_started, .ctx_symbol, .ctx_buffer, .ctx_cutoff, .accept_near, .accept_far,
-    .xp_valid, .xp_ready, .xp_code,
+    .cfg_gain,
+    .xp_valid, .xp_ready, .xp_code, .xp_gain,
     .re_written (ev_re_written),
     .ev_section, .ev_outcome, .ev_reason, .ev_sequence_gap
   );
 
   decompressor #(.PORT(PORT)) u_decompressor (
     .clk, .rst_n,
-    .xp_valid, .xp_ready, .xp_code,
-    .cfg_gain,
+    .xp_valid, .xp_ready, .xp_code, .xp_gain,
     .re_valid, .re_write, .q_ready,
     .ev_re_written
   );
@@ -101,6 +102,30 @@ module tb_parser;
   longint latency_most_free = 0;
   int     spans_checked = 0;
   longint calm_since = 0;
+
+  // A GAIN write in the middle of a section lands after a number of events
+  // and a delay, or at the next header check when the delay is -1.
+  localparam logic [2:0] PARSER_CHECK2 = 3'd4;
+  logic        gain_armed = 1'b0;
+  int          gain_events, gain_delay, gain_layer, gain_first, gain_end;
+  logic [31:0] gain_value;
+  int          gain_writes_done = 0;
+
+  task automatic gain_step();
+    if (!gain_armed || events_seen < gain_events) return;
+    if (gain_delay > 0) begin
+      gain_delay--;
+      return;
+    end
+    if (gain_delay < 0 && u_parser.state != PARSER_CHECK2) return;
+    cfg_gain[gain_layer] = gain_value;
+    gain_armed = 1'b0;
+    gain_writes_done++;
+    $display("[%0d] GAIN of layer %0d written with %0d of REs %0d to %0d written", cycle, gain_layer,
+             writes_seen - gain_first, gain_first, gain_end - 1);
+    if (writes_seen <= gain_first || writes_seen >= gain_end)
+      fail("GAIN write outside the section that it should cut");
+  endtask
 
   // reset in mid-traffic
   logic   ignore_outputs = 1'b0;
@@ -252,6 +277,7 @@ module tb_parser;
     @(posedge clk);
     cycle++;
     #1;
+    gain_step();
     for (int bank = 0; bank < 16; bank++) q_ready[bank] = $urandom_range(99) < ready_percent;
     if (reset_hold > 0) begin
       reset_hold--;
@@ -358,6 +384,11 @@ module tb_parser;
         accept_far  = far[0];
         for (int layer = 0; layer < 4; layer++) cfg_gain[layer] = gain[layer];
 
+      end else if (command == "GAIN") begin
+        count = $fscanf(stimulus_file, "%d %d %d %h %d %d", gain_events, gain_delay, gain_layer,
+                        gain_value, gain_first, gain_end);
+        gain_armed = 1'b1;
+
       end else if (command == "READY") begin
         count = $fscanf(stimulus_file, "%d", value);
         if (value == 100 && ready_percent != 100) calm_since = cycle;
@@ -431,6 +462,8 @@ module tb_parser;
              latency_most_free, MAX_LATENCY, latency_most);
     $display("issue time checked on %0d sections without stalls", spans_checked);
     if (spans_checked == 0) fail("no section checked for its issue time");
+    if (gain_armed) fail("a GAIN write never landed");
+    $display("GAIN writes inside sections: %0d", gain_writes_done);
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1, "mismatches");

@@ -26,6 +26,10 @@ module tb_reg_block;
   logic [3:0][1:0] ev_re_written = '0;
   logic ev_strobe_honoured = 0, ev_strobe_ignored = 0, ev_strobe_during_clear = 0;
   logic ev_framer_miss = 0, ev_overrun = 0, ev_symbol_sent = 0, ev_fifo_overflow = 0;
+  logic ev_trace_record = 0, ev_trace_dropped = 0;
+  logic cfg_trace_enable, cfg_phy_reset, mdio_command_write;
+  logic [1:0] cfg_trace_port;
+  logic [31:0] mdio_command_data;
   int errors = 0;
   int expected_written [4];
   int expected_malformed [4][12];
@@ -37,7 +41,10 @@ module tb_reg_block;
     .write_data(cfg_write_data), .entries(gain_copy));
 
   reg_block #(.BLOCKS(128)) dut (.*,
-    .status_port_up(4'b1010), .status_store_ready(1'b1), .status_symbol_next(9'd17));
+    .status_port_up(4'b1010), .status_store_ready(1'b1), .status_symbol_next(9'd17),
+    .status_trace_running(1'b1), .status_trace_full(1'b0), .status_trace_ready(1'b1),
+    .status_trace_words(24'h12_3456), .status_mdio_busy(1'b0), .status_mdio_valid(1'b1),
+    .status_mdio_data(16'hBEEF));
 
   task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] value);

@@ -691,6 +691,79 @@ module tb_rx_port;
     drain("after rejoin");
     check_events("after rejoin");
 
+    // The link goes down with RXC running. A dip shorter than the loss time
+    // changes nothing.
+    phase("link down with the clock running");
+    @(negedge rx_clk);
+    gmii_rxd  = IDLE_DOWN;
+    idle_byte = IDLE_DOWN;
+    repeat (56) @(posedge core_clk);
+    @(negedge rx_clk);
+    gmii_rxd  = IDLE_UP;
+    idle_byte = IDLE_UP;
+    repeat (200) @(posedge core_clk);
+    check_accept(1'b1, 1'b1, 1'b1, "short dip of the link status");
+    if (dut.link_hold !== 1'b0) fail("receive side held after a short dip of the link status");
+    check_events("short dip of the link status");
+    send_good(300, LINE_GAP);
+    want_good++;
+    drain("short dip of the link status");
+
+    // A longer one is a loss, 64 core cycles after the status reaches the core.
+    @(negedge rx_clk);
+    gmii_rxd  = IDLE_DOWN;
+    idle_byte = IDLE_DOWN;
+    count = 0;
+    while (port_up === 1'b1 && count < 200) begin
+      @(posedge core_clk);
+      count++;
+    end
+    $display("%t: port lost %0d core cycles after the link went down", $time, count);
+    if (count < 65 || count > 70) fail($sformatf("link down seen as a loss after %0d core cycles", count));
+    want_loss++;
+    check_events("link down");
+    if (dut.link_hold !== 1'b1) fail("receive side not held after the link went down");
+    check_accept(1'b1, 1'b1, 1'b0, "link down, no strobe");
+
+    // A frame while the link is reported down is not received.
+    build_frame(200, UNIT_ADDRESS, ETHERTYPE);
+    send(-1, -1, LINE_GAP);
+    strobe();
+    check_accept(1'b1, 1'b0, 1'b0, "link down, one strobe");
+    strobe();
+    check_accept(1'b0, 1'b0, 1'b0, "link down, two strobes");
+    repeat (2500) @(posedge core_clk);
+    check_events("link down, held");
+    if (dut.link_hold !== 1'b1) fail("receive side released while the link is down");
+
+    // A dip while the link qualifies starts the symbol of good status again.
+    @(negedge rx_clk);
+    gmii_rxd  = IDLE_UP;
+    idle_byte = IDLE_UP;
+    repeat (1200) @(posedge core_clk);
+    @(negedge rx_clk);
+    gmii_rxd  = IDLE_DOWN;
+    idle_byte = IDLE_DOWN;
+    repeat (20) @(posedge core_clk);
+    @(negedge rx_clk);
+    gmii_rxd  = IDLE_UP;
+    idle_byte = IDLE_UP;
+    repeat (1700) @(posedge core_clk);
+    if (dut.link_hold !== 1'b1) fail("receive side released before a whole symbol of link status after a dip");
+    strobe();
+    check_accept(1'b0, 1'b0, 1'b0, "link qualifying, strobe");
+    repeat (200) @(posedge core_clk);
+    if (dut.link_hold !== 1'b0) fail("receive side not released after a whole symbol of link status");
+    check_events("link qualified");
+    send_good(800, LINE_GAP);
+    want_good++;
+    drain("link qualified");
+    strobe();
+    check_accept(1'b0, 1'b1, 1'b1, "link up, joined");
+    strobe();
+    check_accept(1'b1, 1'b1, 1'b1, "link up, up again");
+    check_events("link up again");
+
     // A port without a clock at core reset goes lost without a link-loss event.
     phase("no clock at core reset");
     rx_clock_run = 1'b0;

@@ -1,0 +1,25 @@
+// Local reset stage
+
+// Asserts with the raw reset request and releases STAGES cycles after the
+// synchronized reset. The synchronizer can then sit anywhere, because its
+// output reaches only D inputs beside the logic that it resets. The raw request
+// releases before the synchronized one, so the stages never sample a change.
+module dlrx_reset_local #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic rst_sync_n,
+  output logic rst_n
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) stage <= '0;
+    else         stage <= {stage[STAGES-2:0], rst_sync_n};
+  end
+
+  assign rst_n = stage[STAGES-1];
+
+endmodule
