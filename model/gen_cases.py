@@ -12,6 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from dlrx_model.grid import NUM_LAYERS  # noqa: E402
 from dlrx_model.receiver import counter_name  # noqa: E402
 from dlrx_model.scenario import CaseError, Scenario  # noqa: E402
+from dlrx_model.status import frame_lines  # noqa: E402
 from dlrx_model.timing import Ambiguous, LATENCY_SCLK  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -23,7 +24,20 @@ CONVENTIONS = [
     "linear from the first to the second PPM figure over duration_ns. It is held low from STOP to "
     "START. Every F and E line starts on a rising edge of RXC.",
     "The link status bit (RXD[0] between frames) is 1 unless a LINK line says otherwise.",
-    "A register write lands in the core within 2 us of its time.",
+    "Host commands are served one at a time in time order. A register write lands in the core within 2 us "
+    "of the time its command is sent, which is its own time unless an earlier command still holds the bus "
+    "(up to 0.6 us a command, and for a trace read 100 ns a word plus 5 us).",
+    "A READ line passes when the register value ANDed with the mask equals the expected value.",
+    "A COMMAND line gives the bytes that the host sends, zero padding bytes first, and the RESPONSE line "
+    "the eight bytes that must come back.",
+    "expected_tx.txt lists the status frames of each port in send order, from the destination address to "
+    "the FCS as sent. A FRAMERANGE line gives the frame with its five counts (accepted, late, early, refused, "
+    "malformed) at their lower bounds, then the lower and upper bound of each count; the other fields must "
+    "match and the FCS must be that of the frame received. TXCUT allows one short frame or none.",
+    "expected_trace.txt has one STATUS line per TRACE_READ, in order, then one line per SDRAM word from "
+    "word 0. A read with stream status 1 returns the listed words up to some word and zero words after it.",
+    "The design is built with INIT_CYCLES = sdram_init_cycles and, where meta.json gives one, "
+    "TRACE_CAPACITY = trace_capacity.",
     "The store clear after a core reset ends between 2 us and 20 us after the reset is released.",
     "The byte index of an E line counts from the first preamble byte of that line.",
     "A reset is released through two flip-flops of its own clock. An access placed just after a "
@@ -36,6 +50,22 @@ def counter_pattern_matches(pattern, name):
     if pattern.endswith("[*]"):
         return name.startswith(pattern[:-3] + "[")
     return pattern == name
+
+
+def trace_summary(result):
+    """Words and records of each capture, and the capture rate while it ran."""
+    summary = []
+    for content in result.trace.contents:
+        words = len(content.words)
+        entry = {"port": content.capture.port, "opened_ns": round(content.opened_lo, 1), "words": words,
+                 "full": content.full}
+        if content.arrivals:
+            span = content.arrivals[-1][0] - content.arrivals[0][0]
+            if span > 0:
+                entry["words_per_core_cycle"] = round(words / (span / 20.0), 3)
+                entry["gbps"] = round(words * 32 / span, 3)
+        summary.append(entry)
+    return summary
 
 
 def write_case(name, case, out):
@@ -67,13 +97,21 @@ def write_case(name, case, out):
     # strobes and events
     strobes = [f"S {cycle} {width}" for cycle, width in scenario.strobes]
     (folder / "strobes.txt").write_text("\n".join(strobes) + "\n")
-    events = []
-    for event in sorted(scenario.events, key=lambda e: e[2]):
-        if event[0] == "RESET":
-            events.append(f"RESET {event[1]} {event[2]:.3f} {event[3]:.3f}")
-        else:
-            events.append(f"WRITE {event[2]:.3f} 0x{event[1]:03X} 0x{event[3]:08X}")
+    events, reads = scenario.event_lines()
     (folder / "events.txt").write_text("".join(line + "\n" for line in events))
+
+    # status frames on the transmit pins
+    (folder / "expected_tx.txt").write_text("".join(line + "\n" for line in frame_lines(result.status_frames)))
+
+    # SDRAM words that the trace reads see
+    contents = {id(content): content for content, _ in reads if content is not None}
+    if len(contents) > 1:
+        raise CaseError("the trace reads of a case must all see one capture")
+    trace_lines = [f"STATUS {status}" for _, status in reads]
+    for content in contents.values():
+        for value, lo, hi in content.words:
+            trace_lines.append(f"W {value:08X}" if lo is None else f"D {value:08X} {lo} {hi}")
+    (folder / "expected_trace.txt").write_text("".join(line + "\n" for line in trace_lines))
 
     # expected symbols and counters
     lines = []
@@ -125,9 +163,13 @@ def write_case(name, case, out):
         "slots": slots,
         "sections": outcomes,
         "frames": frames,
+        "sdram_init_cycles": scenario.sdram_init_cycles,
+        "trace": trace_summary(result),
         "conventions": CONVENTIONS,
         "notes": case.get("notes", []),
     }
+    if "trace_capacity" in case:
+        meta["trace_capacity"] = scenario.trace_capacity
     (folder / "meta.json").write_text(json.dumps(meta, indent=1) + "\n")
     declined = sum(plan.declined for plan in scenario.plans)
     return result, outcomes, frames, declined

@@ -30,10 +30,17 @@ check("mu-law largest magnitude", max(arith.mulaw_expand(c, w, 0) for w in range
 check("mu-law negative zero", arith.mulaw_expand(0x80, 8, 3), 0)
 check("BFP upper nibble ignored", arith.bfp_expand(0x1F3, 9, 0xF5), -416)
 
-# The gain example of the specification gives -1,002 for I'. Floor division of
-# -16,396,168 by 16,384 gives -1,001, which is what the arithmetic defines.
+# complex gain, worked example and corners worked out by hand from the formula
 check("gain 45 degrees", arith.complex_gain(-416, 1000, 11585, 11585), (-1001, 413))
 check("gain unity", arith.complex_gain(-32768, 32767, 16384, 0), (-32768, 32767))
+check("gain saturates both ways", arith.complex_gain(32767, -32768, 32767, 0), (32767, -32768))
+check("gain just inside", arith.complex_gain(16384, -16384, 32767, 0), (32767, -32767))
+check("gain sum of 2^31", arith.complex_gain(-32768, -32768, -32768, -32768), (0, 32767))
+check("gain sum of -2^31 + 2^17", arith.complex_gain(32767, 32767, -32768, -32768), (0, -32768))
+check("gain halves round up", [arith.complex_gain(i, q, 8192, 8192) for i, q in ((1, 0), (0, 1), (-1, 0), (-3, 0))],
+      [(1, 1), (0, 1), (0, 0), (-1, -1)])
+check("gain of one code", [arith.complex_gain(i, i + 1, 1, 0) for i in (8191, -8193, 24575, -24577)],
+      [(0, 1), (-1, 0), (1, 2), (-2, -1)])
 
 # payload sizes
 check("record w9 full", section.payload_length(1, 9, 0xFFF), 28)
@@ -140,6 +147,35 @@ check("lost, one strobe", timeline.accepting(2, takes[2] + 5000), (1,))
 check("joined at the last strobe", timeline.accepting(2, takes[3] + 5000), (2,))
 check("up again", timeline.accepting(2, takes[4] + 5000), (1, 2))
 check("other ports", timeline.accepting(1, takes[3] + 5000), (1, 2))
+
+# in-band link down: 1.6 us is a loss, 0.6 us is not
+receiver = Receiver(128, 600e3)
+for k in range(8):
+    receiver.add_strobe(4800 + 5357 * k, 4)
+receiver.add_link_status(1, takes[1] + 10000, False)
+receiver.add_link_status(1, takes[1] + 11600, True)
+receiver.add_link_status(3, takes[1] + 10000, False)
+receiver.add_link_status(3, takes[1] + 10600, True)
+timeline = receiver.timeline()
+check("in-band loss", [(len(timeline.episodes[1]), timeline.episodes[1][0].join_slot), len(timeline.episodes[3])],
+      [(1, 3), 0])
+
+# status frame fields and FCS
+from dlrx_model import status  # noqa: E402
+
+sample = status.frame_bytes(bytes.fromhex("02444C525800"), 7, 2, 279, 0x9A, [1, 2, 3, 4, 70000])
+check("status frame length", len(sample), 64)
+check("status frame fields", sample[12:32].hex(), "88b52107000201179a000001000200030004ffff")
+check("status frame FCS residue", frame.fcs(sample), 0x2144DF1C)
+
+# trace records
+from dlrx_model import trace  # noqa: E402
+
+words = trace.section_record(1, bytes(range(1, 18)), trace.decision_word("malformed", 7, 511), (5, 9))
+check("section record words", [hex(w) for w, _, _ in words],
+      ["0x50110007", "0x1020304", "0x5060708", "0x90a0b0c", "0xd0e0f10", "0x11000000", "0x8fff0000"])
+check("code 1 record", [hex(w) for w, _, _ in trace.section_record(3, b"", trace.decision_word("malformed", 1, 4), (0, 0))],
+      ["0x70000002", "0x82040000"])
 
 print("self-check", "passed" if not failures else f"failed ({failures})")
 sys.exit(1 if failures else 0)

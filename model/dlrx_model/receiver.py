@@ -7,13 +7,16 @@ from . import frame as eth
 from . import lvds
 from .arith import complex_gain, expand, split_gain
 from .grid import NUM_LAYERS, NUM_PORTS, PHASE_ENTRIES, SYMBOL_RANGE, rank, res_per_layer, word, split_word
-from .section import MalformedSection, decode_sections
+from .section import HEADER_BYTES, MalformedSection, decode_sections
+from .status import count_windows, status_frames
 from .timing import (Ambiguous, ParseClock, RxClock, frame_costs, skip_cost_cycles,
-                     BRIDGE_BYTES, CLEAR_MAX_NS, CLEAR_MIN_NS, CORE_NS, LATENCY_SCLK, LOSS_SPREAD_NS,
-                     MARGIN_NS, MAX_FRAME_WIRE, MIN_INTERVAL_CORE, MIN_INTERVAL_SCLK, MIN_STROBE_WIDTH,
-                     READY_SPREAD_NS, RESET_SYNC_EDGES, RGMII_NS, SCLK_NS,
-                     STROBE_SYNC_SCLK, TAKE_NOMINAL_NS, TAKE_SPREAD_NS, T_GUARD_MAX, T_GUARD_MIN,
-                     T_GUARD_RESET, WRITE_SPREAD_NS)
+                     BRIDGE_BYTES, CLEAR_MAX_NS, CLEAR_MIN_NS, CORE_NS, COUNTER_LAG_NS, INBAND_IGNORED_NS,
+                     INBAND_LOSS_NS, LATENCY_SCLK, LOSS_SPREAD_NS, MARGIN_NS, MAX_FRAME_WIRE,
+                     MIN_INTERVAL_CORE, MIN_INTERVAL_SCLK, MIN_STROBE_WIDTH, PARSE_SLACK_NS,
+                     READY_SPREAD_NS, RESET_SYNC_EDGES, RGMII_NS, SCLK_NS, STROBE_SYNC_SCLK,
+                     TAKE_NOMINAL_NS, TAKE_SPREAD_NS, T_GUARD_MAX, T_GUARD_MIN, T_GUARD_RESET,
+                     WRITE_SPREAD_NS)
+from .trace import DEFAULT_INIT_CYCLES, DEVICE_WORDS, Trace
 
 # registers
 ID = 0x000
@@ -24,6 +27,13 @@ T_GUARD = 0x010
 SYMBOL_NEXT = 0x014
 UNIT_ADDRESS_HIGH = 0x018
 UNIT_ADDRESS_LOW = 0x01C
+DOMAIN_RESET = 0x020
+TRACE_CONTROL = 0x024
+TRACE_STATUS = 0x028
+TRACE_WORDS = 0x02C
+MDIO_COMMAND = 0x030
+MDIO_STATUS = 0x034
+PHY_CONTROL = 0x038
 GAIN_BASE = 0x040
 PHASE_BASE = 0x100
 PORT_COUNTER_BASE = 0x200
@@ -34,15 +44,19 @@ PORT_COUNTERS = ["FRAMES_GOOD", "FRAMES_DROPPED", "FRAMES_OVERFLOW", "SEQUENCE_G
                  "SECTIONS_MALFORMED", "OVERLAPS", "LINK_LOSSES", "RES_WRITTEN"] \
     + [f"MALFORMED_{code}" for code in range(1, 12)]
 GLOBAL_COUNTERS = ["STROBES_HONOURED", "STROBE_IGNORED", "STROBE_DURING_CLEAR", "FRAMER_MISS",
-                   "STORE_OVERRUN", "SYMBOLS_SENT"]
+                   "STORE_OVERRUN", "SYMBOLS_SENT", "TRACE_RECORDS", "TRACE_DROPPED",
+                   "OUTPUT_FIFO_OVERFLOW"]
 
 RESET_VALUES = {ID: 0x444C5258, CONTROL: 0xF, T_GUARD: T_GUARD_RESET, SYMBOL_NEXT: 0,
-                UNIT_ADDRESS_HIGH: 0x0244, UNIT_ADDRESS_LOW: 0x4C525800}
+                UNIT_ADDRESS_HIGH: 0x0244, UNIT_ADDRESS_LOW: 0x4C525800, TRACE_CONTROL: 0,
+                MDIO_COMMAND: 0, PHY_CONTROL: 0}
 for _p in range(NUM_PORTS):
     for _l in range(NUM_LAYERS):
         RESET_VALUES[GAIN_BASE + 16 * _p + 4 * _l] = 0x40000000
 for _i in range(PHASE_ENTRIES):
     RESET_VALUES[PHASE_BASE + 4 * _i] = 0x40000000
+
+RESET_DOMAINS = ("core", "lvds", "tx", "sdram", "usb") + tuple(f"rx{p}" for p in range(NUM_PORTS))
 
 ACCEPTED = "accepted"
 LATE = "late"
@@ -115,6 +129,10 @@ class SectionOutcome:
     parse_lo: float = 0.0
     parse_hi: float = 0.0
     res: int = 0
+    data: bytes = b""
+    done_ns: float = 0.0
+    gain: tuple = None
+    gain_changes_inside: int = 0
 
 
 @dataclass
@@ -136,6 +154,10 @@ class Result:
     sections: list
     frames: list
     duration_ns: float
+    windows: dict = None
+    status_frames: list = None
+    trace: object = None
+    counter_events: object = None
 
     def counter(self, name, port=None):
         address = global_counter_address(name) if port is None else port_counter_address(port, name)
@@ -177,11 +199,14 @@ class _PortEvents:
 class Receiver:
     """Event model of the whole receiver, from RGMII pins to LVDS pins and counters."""
 
-    def __init__(self, blocks=128, duration_ns=1e6):
+    def __init__(self, blocks=128, duration_ns=1e6, trace_capacity=DEVICE_WORDS,
+                 sdram_init_cycles=DEFAULT_INIT_CYCLES):
         if blocks not in (128, 136):
             raise ValueError("blocks must be 128 or 136")
         self.blocks = blocks
         self.duration_ns = duration_ns
+        self.trace_capacity = trace_capacity
+        self.sdram_init_cycles = sdram_init_cycles
         self.ports = [_PortEvents(clock=RxClock(0, 0, duration_ns)) for _ in range(NUM_PORTS)]
         self.strobes = []
         self.resets = []
@@ -215,13 +240,16 @@ class Receiver:
         self._timeline = None
 
     def add_reset(self, domain, t_ns, duration_ns):
-        if domain not in ("core", "lvds") and domain not in (f"rx{p}" for p in range(NUM_PORTS)):
+        if domain not in RESET_DOMAINS:
             raise ValueError(f"unknown reset domain {domain}")
         self.resets.append((domain, t_ns, t_ns + duration_ns))
         self._timeline = None
 
-    def add_write(self, t_ns, address, data):
-        self.writes.append((t_ns, address, data & 0xFFFFFFFF))
+    def add_write(self, t_ns, address, data, latest_ns=None):
+        """A register write issued at t_ns, landing by latest_ns (default: the usual spread)."""
+        if latest_ns is None:
+            latest_ns = t_ns + WRITE_SPREAD_NS[1]
+        self.writes.append((t_ns, address, data & 0xFFFFFFFF, latest_ns))
         self._timeline = None
 
     # timeline of strobes, core resets and port states
@@ -247,8 +275,13 @@ class Receiver:
             _PortRun(self, timeline, port, counters, sections, frames, writes).run()
         slots = _readout(self, timeline, writes, counters)
         timeline.count_strobes(counters)
+        windows = count_windows(timeline, sections)
+        frames_out = status_frames(timeline, windows)
+        trace = Trace(timeline, sections, windows, counters, timeline.sdram_resets, self.trace_capacity,
+                      self.sdram_init_cycles)
         values, ambiguous = counters.final()
-        return Result(self.blocks, slots, values, ambiguous, sections, frames, self.duration_ns)
+        return Result(self.blocks, slots, values, ambiguous, sections, frames, self.duration_ns,
+                      windows, frames_out, trace, counters)
 
 
 class _Registers:
@@ -257,8 +290,8 @@ class _Registers:
     def __init__(self, writes, core_resets):
         self.core_resets = core_resets
         self.writes = {}
-        for t, address, data in sorted(writes):
-            lo, hi = t + WRITE_SPREAD_NS[0], t + WRITE_SPREAD_NS[1]
+        for t, address, data, latest in sorted(writes):
+            lo, hi = t + WRITE_SPREAD_NS[0], latest
             for start, end in core_resets:
                 if lo < end + 4 * CORE_NS and hi > start:
                     raise Ambiguous(f"register write at {t:.0f} ns meets a core reset")
@@ -301,6 +334,9 @@ class _Timeline:
         self.lvds_resets = sorted((s, e) for d, s, e in receiver.resets if d == "lvds")
         self.rx_resets = [sorted((s, e) for d, s, e in receiver.resets if d == f"rx{p}")
                           for p in range(NUM_PORTS)]
+        self.tx_resets = sorted((s, e) for d, s, e in receiver.resets if d == "tx")
+        self.sdram_resets = sorted((s, e) for d, s, e in receiver.resets if d == "sdram")
+        self.usb_resets = sorted((s, e) for d, s, e in receiver.resets if d == "usb")
         self.registers = _Registers(receiver.writes, self.core_resets)
         self.ignored = []
         self.slots = self._strobes()
@@ -500,26 +536,32 @@ class _Timeline:
         link = True
         in_reset = False
         up_since = None
+        def lose(t):
+            if any(t < start <= t + LOSS_SPREAD_NS[1] + 200.0 for start, _ in self.core_resets):
+                raise Ambiguous(f"port {port} loss may be seen before or after a core reset")
+            episode = self._new_episode(port, t)
+
+            # a port lost again before its join strobe never joins
+            previous = episodes[-1] if episodes else None
+            if previous and previous.end_ns is None and (previous.join_ns is None
+                                                         or previous.join_ns > episode.loss_ns):
+                previous.join_slot = None
+                previous.join_ns = None
+                previous.end_ns = episode.loss_ns
+            episodes.append(episode)
+
+        def lost_not_ready(t):
+            return bool(episodes) and episodes[-1].ready_ns is None and episodes[-1].end_ns is None
+
         for number, (t, kind) in enumerate(changes):
             if kind == "stop" and running:
                 running = False
                 if in_reset:
                     continue
-                if any(t < start <= t + LOSS_SPREAD_NS[1] + 200.0 for start, _ in self.core_resets):
-                    raise Ambiguous(f"port {port} loss may be seen before or after a core reset")
-                if episodes and episodes[-1].ready_ns is None and episodes[-1].end_ns is None:
+                if lost_not_ready(t):
                     raise Ambiguous(f"port {port} stops again before it was ready to rejoin")
-                episode = self._new_episode(port, t)
+                lose(t)
                 up_since = None
-
-                # a port lost again before its join strobe never joins
-                previous = episodes[-1] if episodes else None
-                if previous and previous.end_ns is None and (previous.join_ns is None
-                                                             or previous.join_ns > episode.loss_ns):
-                    previous.join_slot = None
-                    previous.join_ns = None
-                    previous.end_ns = episode.loss_ns
-                episodes.append(episode)
             elif kind == "start" and not running:
                 running = True
                 if in_reset:
@@ -532,6 +574,21 @@ class _Timeline:
             elif kind == "down":
                 link = False
                 up_since = None
+                if running and not in_reset:
+                    # In-band link down for 64 core cycles is a loss, a shorter dip is ignored.
+                    recovery = [c for c, k in changes[number + 1:] if k in ("up", "reset")]
+                    dip = (recovery[0] if recovery else float("inf")) - t
+                    waiting = bool(episodes) and episodes[-1].ready_ns is not None \
+                        and episodes[-1].end_ns is None and episodes[-1].join_ns is not None \
+                        and episodes[-1].join_ns > t
+                    if INBAND_IGNORED_NS < dip < INBAND_LOSS_NS:
+                        raise Ambiguous(f"port {port} link is down for {dip:.0f} ns, too close to "
+                                        "the 64 cycles that make a loss")
+                    if dip <= INBAND_IGNORED_NS:
+                        if waiting:
+                            raise Ambiguous(f"port {port} link dips while the port waits to join")
+                    elif not lost_not_ready(t):
+                        lose(t)
             elif kind == "up":
                 link = True
                 if running and up_since is None and not in_reset:
@@ -547,6 +604,8 @@ class _Timeline:
                         episode.release_lo = episode.release_hi = t
             elif kind == "release":
                 in_reset = False
+                if running and not link:
+                    raise Ambiguous(f"port {port} shows link down when a core reset ends")
                 if running:
                     up_since = t if link else None
                 else:
@@ -635,25 +694,25 @@ class _Timeline:
         for port, episodes in enumerate(self.episodes):
             for episode in episodes:
                 if episode.counted:
-                    counters.add(port, "LINK_LOSSES", episode.loss_ns)
+                    counters.add(port, "LINK_LOSSES", episode.loss_lo, latest=episode.loss_hi)
         for t in self.ignored:
-            counters.add(None, "STROBE_IGNORED", t)
+            counters.add(None, "STROBE_IGNORED", t, latest=t + 200.0)
         for slot in self.slots:
             framer_ns = slot.framing_start_ns
             if slot.dontcare:
                 if slot.taken:
-                    counters.add(None, "STROBES_HONOURED", slot.take_ns)
+                    counters.add(None, "STROBES_HONOURED", slot.take_lo, latest=slot.take_hi)
                 counters.unsure(None, "SYMBOLS_SENT", framer_ns, slot.framing_end_ns)
                 if any(start < slot.framing_end_ns and end > slot.edge_ns for start, end in self.core_resets):
                     counters.unsure(None, "FRAMER_MISS", framer_ns, slot.framing_end_ns)
                 continue
             if slot.taken:
-                counters.add(None, "STROBES_HONOURED", slot.take_ns)
-                counters.add(None, "SYMBOLS_SENT", framer_ns)
+                counters.add(None, "STROBES_HONOURED", slot.take_lo, latest=slot.take_hi)
+                counters.add(None, "SYMBOLS_SENT", framer_ns, latest=slot.framing_end_ns)
             else:
                 counters.unsure(None, "STROBES_HONOURED", slot.take_ns, slot.take_ns)
-                counters.add(None, "STROBE_DURING_CLEAR", slot.take_ns)
-                counters.add(None, "FRAMER_MISS", framer_ns)
+                counters.add(None, "STROBE_DURING_CLEAR", slot.take_lo, latest=slot.take_hi)
+                counters.add(None, "FRAMER_MISS", framer_ns, latest=slot.framing_end_ns)
 
 
 class _Counters:
@@ -662,6 +721,7 @@ class _Counters:
         self.final_epoch = len(timeline.core_resets)
         self.values = {}
         self.ambiguous = {}
+        self.events = []
         for port in range(NUM_PORTS):
             for name in PORT_COUNTERS:
                 self.values[port_counter_address(port, name)] = 0
@@ -671,13 +731,35 @@ class _Counters:
     def _address(self, port, name):
         return global_counter_address(name) if port is None else port_counter_address(port, name)
 
-    def add(self, port, name, t, amount=1):
-        if self.timeline.epoch_of(t) == self.final_epoch:
-            self.values[self._address(port, name)] += amount
+    def add(self, port, name, t, amount=1, latest=None):
+        address = self._address(port, name)
+        epoch = self.timeline.epoch_of(t)
+        self.events.append((address, t, t if latest is None else latest, amount, epoch))
+        if epoch == self.final_epoch:
+            self.values[address] += amount
 
     def unsure(self, port, name, lo, hi, reason="timing"):
+        address = self._address(port, name)
+        self.events.append((address, lo, hi, None, self.timeline.epoch_of(hi)))
         if self.timeline.epoch_of(hi) == self.final_epoch:
-            self.ambiguous.setdefault(self._address(port, name), reason)
+            self.ambiguous.setdefault(address, reason)
+
+    def value_at(self, address, lo, hi):
+        """Counter value read by a command that lands within [lo, hi]; raise if it is open."""
+        epoch = self.timeline.epoch_of(lo)
+        if self.timeline.epoch_of(hi) != epoch:
+            raise Ambiguous(f"read of counter {counter_name(address)} meets a core reset")
+        value = 0
+        for event_address, event_lo, event_hi, amount, event_epoch in self.events:
+            if event_address != address or event_epoch != epoch:
+                continue
+            if event_lo > hi + MARGIN_NS:
+                continue
+            if amount is None or event_hi + COUNTER_LAG_NS + MARGIN_NS > lo:
+                raise Ambiguous(f"read of counter {counter_name(address)} at {lo:.0f} ns is too close "
+                                f"to one of its events at {event_lo:.0f} ns")
+            value += amount
+        return min(value, 0xFFFFFFFF)
 
     def final(self):
         return {a: min(v, 0xFFFFFFFF) for a, v in self.values.items()}, dict(self.ambiguous)
@@ -758,13 +840,14 @@ class _PortRun:
             verdict = eth.DISABLED
         record.verdict = verdict
         if verdict != eth.GOOD:
-            self.counters.add(port, "FRAMES_DROPPED", end)
+            self.counters.add(port, "FRAMES_DROPPED", end, latest=end + 200.0)
             return
         if self.parse.occupancy(start) + MAX_FRAME_WIRE > BRIDGE_BYTES:
             raise Ambiguous(f"port {port} frame at {start:.0f} ns may find the speed bridge full")
-        self.counters.add(port, "FRAMES_GOOD", end)
+        self.counters.add(port, "FRAMES_GOOD", end, latest=end + 200.0)
 
         # transport header and sequence
+        hi_first = end + PARSE_SLACK_NS + max(0.0, self.parse.done - end)
         code, sequence, section_bytes = eth.check_transport(payload)
         record.sequence = sequence
         if code:
@@ -777,7 +860,7 @@ class _PortRun:
                 if sequence != 0:
                     self.counters.unsure(port, "SEQUENCE_GAPS", end, end, "first frame after a reset")
             elif sequence != self.expected_sequence:
-                self.counters.add(port, "SEQUENCE_GAPS", end)
+                self.counters.add(port, "SEQUENCE_GAPS", end, latest=hi_first)
             self.expected_sequence = (sequence + 1) & 0xFF
             items = decode_sections(section_bytes, self.receiver.blocks)
             costs, offsets = frame_costs(items, len(section_bytes))
@@ -785,9 +868,15 @@ class _PortRun:
         later_resets = [s for s, e in self.timeline.core_resets if s > end]
         next_reset = later_resets[0] if later_resets else None
         for number, (item, cost, (lo, hi)) in enumerate(zip(items, costs, bounds)):
-            self._section(index, number, item, cost, lo, hi, next_reset)
+            if code:
+                data = b""
+            elif isinstance(item, MalformedSection):
+                data = item.header
+            else:
+                data = section_bytes[offsets[number]:offsets[number] + HEADER_BYTES + item.payload_bytes()]
+            self._section(index, number, item, cost, lo, hi, next_reset, bytes(data))
 
-    def _section(self, frame_index, number, item, cost, lo, hi, next_reset):
+    def _section(self, frame_index, number, item, cost, lo, hi, next_reset, data=b""):
         port = self.port
         timeline = self.timeline
         malformed = isinstance(item, MalformedSection)
@@ -795,6 +884,8 @@ class _PortRun:
                                 -1 if malformed else item.section_id,
                                 -1 if malformed else item.symbol, MALFORMED if malformed else "",
                                 item.code if malformed else 0, None, lo, hi)
+        record.data = data
+        record.done_ns = hi + cost * CORE_NS
         self.sections.append(record)
 
         # a core reset may clear the section before or after it is parsed
@@ -809,8 +900,8 @@ class _PortRun:
             return
 
         if malformed:
-            self.counters.add(port, "SECTIONS_MALFORMED", lo)
-            self.counters.add(port, f"MALFORMED_{item.code}", lo)
+            self.counters.add(port, "SECTIONS_MALFORMED", lo, latest=hi)
+            self.counters.add(port, f"MALFORMED_{item.code}", lo, latest=hi)
             return
 
         outcome, target = timeline.section_outcome(port, item.symbol, lo, hi)
@@ -818,17 +909,25 @@ class _PortRun:
         record.target_slot = target
         name = {ACCEPTED: "SECTIONS_ACCEPTED", LATE: "SECTIONS_LATE", EARLY: "SECTIONS_EARLY",
                 NOT_ACCEPTING: "SECTIONS_NOT_ACCEPTING"}[outcome]
-        self.counters.add(port, name, lo)
+        self.counters.add(port, name, lo, latest=hi)
         if outcome != ACCEPTED:
             return
         record.res = item.count * item.carried()
-        self.counters.add(port, "RES_WRITTEN", lo, record.res)
+        self.counters.add(port, "RES_WRITTEN", lo, record.res, latest=hi)
 
-        # expand and apply the layer gain
+        # The section takes its layer gain once, at its header check.
         gain_address = GAIN_BASE + 16 * port + 4 * item.layer
         done = hi + cost * CORE_NS
-        timeline.registers.check_stable(gain_address, lo, done, f"port {port} section {item.section_id}")
-        gi, gq = split_gain(timeline.registers.value(gain_address, lo))
+        registers = timeline.registers
+        registers.check_stable(gain_address, lo, hi, f"header check of port {port} section {item.section_id}")
+        gi, gq = split_gain(registers.value(gain_address, lo))
+        record.gain = (gi, gq)
+
+        # note writes that surely land while the section is expanded
+        last_re = lo + record.res / 2 * CORE_NS
+        for write_lo, write_hi, value in registers.writes.get(gain_address, []):
+            if write_lo > hi + MARGIN_NS and write_hi < last_re and split_gain(value) != (gi, gq):
+                record.gain_changes_inside += 1
         if target is None:
             return
         entry_rank = rank(item.priority, port)
@@ -895,4 +994,4 @@ def _count_overlaps(by_re, counters):
             if unknown:
                 counters.unsure(order[0], "OVERLAPS", lo, done, "order against a higher rank is open")
             else:
-                counters.add(order[0], "OVERLAPS", lo)
+                counters.add(order[0], "OVERLAPS", lo, latest=done)

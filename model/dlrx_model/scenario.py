@@ -8,8 +8,13 @@ from . import frame as eth
 from . import lvds
 from .arith import BFP
 from .grid import NUM_LAYERS, NUM_PORTS, SYMBOL_RANGE
-from .receiver import (ACCEPTED, CONTROL, GAIN_BASE, MALFORMED, PHASE_BASE, Receiver, SYMBOL_NEXT,
-                       T_GUARD, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW)
+from .host import HOST_KINDS, USB_NS, Host, HostEvent, schedule
+from .receiver import (ACCEPTED, CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBAL_COUNTERS, ID, MALFORMED,
+                       MDIO_COMMAND, MDIO_STATUS, PHASE_BASE, PHY_CONTROL, PORT_COUNTERS, Receiver, STATUS,
+                       SYMBOL_NEXT, TRACE_STATUS, TRACE_WORDS, T_GUARD, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW,
+                       global_counter_address, port_counter_address)
+from .status import TAKE_MARGIN_NS, window_range
+from .trace import DEFAULT_INIT_CYCLES, DEVICE_WORDS, EDGE_MARGIN_NS, TRACE_CONTROL, SdramReadiness
 from .section import MalformedSection, Section, decode_sections, encode_header, encode_payload
 from .timing import (Ambiguous, ParseClock, CORE_NS, LATENCY_SCLK, MIN_INTERVAL_CORE,
                      NOMINAL_INTERVAL_SCLK, RESET_SYNC_EDGES, RGMII_NS, SCLK_NS, STROBE_SYNC_SCLK,
@@ -20,8 +25,11 @@ IFG_BYTES = 12
 FIRST_TRAFFIC_NS = 20000.0
 FIRST_STROBE_NS = 30000.0
 
-REGISTER_NAMES = {"CONTROL": CONTROL, "T_GUARD": T_GUARD, "SYMBOL_NEXT": SYMBOL_NEXT,
-                  "UNIT_ADDRESS_HIGH": UNIT_ADDRESS_HIGH, "UNIT_ADDRESS_LOW": UNIT_ADDRESS_LOW}
+REGISTER_NAMES = {"ID": ID, "CONFIG": CONFIG, "CONTROL": CONTROL, "STATUS": STATUS, "T_GUARD": T_GUARD,
+                  "SYMBOL_NEXT": SYMBOL_NEXT, "UNIT_ADDRESS_HIGH": UNIT_ADDRESS_HIGH,
+                  "UNIT_ADDRESS_LOW": UNIT_ADDRESS_LOW, "DOMAIN_RESET": DOMAIN_RESET,
+                  "TRACE_CONTROL": TRACE_CONTROL, "TRACE_STATUS": TRACE_STATUS, "TRACE_WORDS": TRACE_WORDS,
+                  "MDIO_COMMAND": MDIO_COMMAND, "MDIO_STATUS": MDIO_STATUS, "PHY_CONTROL": PHY_CONTROL}
 
 
 class CaseError(Exception):
@@ -39,6 +47,11 @@ def register_address(name):
     match = re.fullmatch(r"PHASE\[(\d+)\]", name)
     if match:
         return PHASE_BASE + 4 * int(match[1])
+    match = re.fullmatch(r"([A-Z_0-9]+)\[(\d)\]", name)
+    if match and match[1] in PORT_COUNTERS:
+        return port_counter_address(int(match[2]), match[1])
+    if name in GLOBAL_COUNTERS:
+        return global_counter_address(name)
     return int(name, 0)
 
 
@@ -100,7 +113,9 @@ class Scenario:
         words = lvds.words_per_symbol(self.blocks)
         framing_end = (last_cycle + STROBE_SYNC_SCLK + LATENCY_SCLK + 2 * words + 8) * SCLK_NS
         self.duration_ns = float(case.get("duration_ns", round(framing_end + 5000.0, -3)))
-        self.receiver = Receiver(self.blocks, self.duration_ns)
+        self.trace_capacity = case.get("trace_capacity", DEVICE_WORDS)
+        self.sdram_init_cycles = case.get("sdram_init_cycles", DEFAULT_INIT_CYCLES)
+        self.receiver = Receiver(self.blocks, self.duration_ns, self.trace_capacity, self.sdram_init_cycles)
         for cycle, width in self.strobes:
             self.receiver.add_strobe(cycle, width)
         port_specs = case.get("ports", [{}] * NUM_PORTS)
@@ -109,10 +124,19 @@ class Scenario:
             self.receiver.set_ppm(port, ppm[0], ppm[1])
         self.plans = [PortPlan(self, p, port_specs[p].get("ppm", [0, 0])) for p in range(NUM_PORTS)]
         self.events = []
+        self.host = []
         self.taken_res = {}
         for event in case.get("events", []):
             self._event(event)
+        self.host = schedule(self.host)
+        if self.host and self.host[-1].end + 5000.0 > self.duration_ns:
+            raise CaseError(f"host events run until {self.host[-1].end:.0f} ns; set duration_ns beyond it")
+        for event in self.host:
+            if event.kind == "write":
+                self.receiver.add_write(event.t, event.fields["address"], event.spec["data"], event.latest)
         self.timeline = self.receiver.timeline()
+        self.readiness = SdramReadiness(self.timeline.sdram_resets, self.sdram_init_cycles)
+        self.captures = self._captures()
         self._blackouts()
 
     # strobes and time references
@@ -166,10 +190,16 @@ class Scenario:
                 duration = float(event["duration_ns"])
             self.receiver.add_reset(event["domain"], t, duration)
             self.events.append(("RESET", event["domain"], t, duration))
-        elif kind == "write":
-            address = register_address(event["register"])
-            self.receiver.add_write(t, address, event["data"])
-            self.events.append(("WRITE", address, t, event["data"] & 0xFFFFFFFF))
+
+            # The testbench sends commands of its own around core and usb resets.
+            if event["domain"] in ("core", "usb"):
+                for probe in (t - 10 * USB_NS, t + 150.0, t + duration):
+                    self.host.append(HostEvent("probe", probe, {}, len(self.host)))
+        elif kind in HOST_KINDS:
+            host = HostEvent(kind, t, event, len(self.host))
+            if "register" in event:
+                host.fields["address"] = register_address(event["register"])
+            self.host.append(host)
         elif kind in ("stop", "start"):
             port = event["port"]
             t = self.receiver.ports[port].clock.next_edge(t)
@@ -186,10 +216,25 @@ class Scenario:
         else:
             raise CaseError(f"unknown event type {kind}")
 
+    def _captures(self):
+        """Traced port and the landing windows of each capture's start and stop."""
+        captures = []
+        for lo, hi, data in sorted(self.timeline.registers.writes.get(TRACE_CONTROL, [])):
+            if data & 1 and (not captures or captures[-1][3] < float("inf")):
+                captures.append([lo, hi, float("inf"), float("inf"), data >> 4 & 3])
+            elif not data & 1 and captures and captures[-1][3] == float("inf"):
+                captures[-1][2:4] = [lo, hi]
+        return captures
+
     def _blackouts(self):
         timeline = self.timeline
         core = timeline.core_resets
         for plan in self.plans:
+            links = sorted(self.receiver.ports[plan.port].links)
+            for number, (t, up) in enumerate(links):
+                if not up:
+                    later = [u for u, state in links[number + 1:] if state]
+                    plan.blackouts.append((t - 300.0, (later[0] if later else float("inf")) + 300.0))
             edges = (RESET_SYNC_EDGES + 1) * RGMII_NS * 1.01 + 1.0
             for start, end in core + timeline.rx_resets[plan.port]:
                 plan.blackouts.append((start - 250.0, end + edges))
@@ -227,7 +272,58 @@ class Scenario:
         self.result = self.receiver.run()
         self._check_expectations()
         self._check_combos()
+        self._check_gain_changes()
+        wanted = self.case.get("require_straddling_records")
+        if wanted is not None and len(self.result.trace.straddling) != wanted:
+            raise CaseError(f"{len(self.result.trace.straddling)} dropped records are still being read when "
+                            f"the SDRAM becomes ready, the recipe wants {wanted}")
+        self.host_model = Host(self, self.result, self.host)
         return self.result
+
+    def _check_gain_changes(self):
+        """Count sections that a GAIN write surely lands inside, as the recipe asks."""
+        wanted = self.case.get("require_mid_section_gain")
+        if wanted is None:
+            return
+        inside = sum(1 for record in self.result.sections if record.gain_changes_inside)
+        if inside != wanted:
+            raise CaseError(f"{inside} sections have a GAIN write land while they are expanded, "
+                            f"the recipe wants {wanted}")
+
+    def event_lines(self):
+        """Lines of events.txt and the trace reads' content and stream status."""
+        host = self.host_model
+        items = []
+        for number, (_, domain, t, duration) in enumerate(e for e in self.events if e[0] == "RESET"):
+            items.append((t, 0, number, [f"RESET {domain} {t:.3f} {duration:.3f}"]))
+        reads = []
+        for event in self.host:
+            spec = event.spec
+            t = event.t
+            if event.kind == "probe":
+                continue
+            if event.kind == "write":
+                lines = [f"WRITE {t:.3f} 0x{event.fields['address']:03X} 0x{spec['data'] & 0xFFFFFFFF:08X}"]
+            elif event.kind == "read":
+                address = event.fields["address"]
+                value, mask = host.register_value(address, event.start, event.latest)
+                mask &= spec.get("mask", 0xFFFFFFFF)
+                lines = [f"READ {t:.3f} 0x{address:03X} 0x{value & mask:08X} 0x{mask:08X}"]
+            elif event.kind == "mdio_write":
+                lines = [f"MDIO_WRITE {t:.3f} {spec['phy']} {spec['reg']} 0x{spec['data'] & 0xFFFF:04X}"]
+            elif event.kind == "mdio_read":
+                value = next(op.fields["value"] for op in host.mdio.ops if op is event)
+                lines = [f"MDIO_READ {t:.3f} {spec['phy']} {spec['reg']} 0x{value:04X}"]
+            elif event.kind == "trace_read":
+                content, first, count, status = host.trace_stream(event)
+                reads.append((content, status))
+                lines = [f"TRACE_READ {t:.3f} {first} {count} {spec.get('tag', 0)}"]
+            else:
+                answer = host.command_response(event).hex().upper()
+                lines = [f"COMMAND {t:.3f} {spec['bytes'].upper()}", f"RESPONSE {answer}"]
+            items.append((t, 1, event.order, lines))
+        lines = [line for _, _, _, group in sorted(items, key=lambda i: i[:3]) for line in group]
+        return lines, reads
 
     def _check_combos(self):
         """Every method and width pair that the recipe names must reach the grid."""
@@ -297,17 +393,23 @@ class Scenario:
         mix = Mix(item.get("mix", {}), self.blocks)
         until = self.time(item["until"])
 
+        # With shrink, a frame that finds no clear window is cut down before it is put off.
         def maker(plan, desired):
             t = desired
             while t < until:
                 budget = rng.randint(*item.get("bytes", [1400, 1496]))
                 sections = mix.frame_sections(rng, budget, item.get("sections", 64))
-                draft = Draft(sections, ["auto"] * len(sections), [ACCEPTED] * len(sections),
-                              optional=True)
-                end = self.send(plan, t, draft)
+                end = None
+                while end is None and sections:
+                    draft = Draft(sections, ["auto"] * len(sections), [ACCEPTED] * len(sections),
+                                  optional=True)
+                    end = self.send(plan, t, draft)
+                    if not item.get("shrink") or len(sections) < 4:
+                        break
+                    sections = sections[:len(sections) // 2]
                 if end is None:
                     plan.declined += 1
-                t = end if end is not None else max(t, plan.free) + 1000.0
+                t = end if end is not None else max(t, plan.free) + 1000.0 * item.get("retry_us", 1.0)
         return maker
 
     def _frame_maker(self, item, rng):
@@ -348,7 +450,8 @@ class Scenario:
         if "params" in spec:
             section.params = list(spec["params"]) * (section.count // len(spec["params"]))
         if "codes" in spec:
-            codes = [tuple(pair) for pair in spec["codes"]]
+            mask = (1 << section.width) - 1
+            codes = [(int(i) & mask, int(q) & mask) for i, q in spec["codes"]]
             section.codes = (codes * section.count * section.carried())[:section.count * section.carried()]
         return section
 
@@ -462,6 +565,11 @@ class Scenario:
                                         f"has no well-defined outcome")
                     return None
                 symbols[number] = symbol
+            trouble = self._edges(plan.port, bounds)
+            if trouble:
+                if draft.optional:
+                    return None
+                raise CaseError(f"port {plan.port} frame at {start:.0f} ns: {trouble}")
         else:
             symbols = [0 if t == "auto" else self._static_symbol(t) for t in draft.targets]
 
@@ -488,6 +596,32 @@ class Scenario:
             plan.lines.append((start, f"E {start:.3f} {text} {error_byte}"))
         plan.free = plan.clock.after_bytes(end, IFG_BYTES)
         return end
+
+    def _edges(self, port, bounds):
+        """Why the header checks of a frame have no known place against strobes and captures."""
+        timeline = self.timeline
+        exact = self.case.get("exact_status", False)
+        for lo, hi in bounds:
+            if exact or self._captured(port, lo, hi):
+                _, first, last = window_range(timeline, lo, hi, TAKE_MARGIN_NS)
+                if first != last:
+                    return f"a header check in [{lo:.0f}, {hi:.0f}] ns is too close to a strobe"
+            for start_lo, start_hi, stop_lo, stop_hi, traced in self.captures:
+                if traced != port:
+                    continue
+                for edge_lo, edge_hi in ((start_lo, start_hi), (stop_lo, stop_hi)):
+                    if edge_lo - EDGE_MARGIN_NS <= hi and edge_hi + EDGE_MARGIN_NS >= lo:
+                        return f"a header check in [{lo:.0f}, {hi:.0f}] ns meets a TRACE_CONTROL write"
+                if self._captured(port, lo, hi):
+                    try:
+                        self.readiness.ready(lo, hi, "header check")
+                    except Ambiguous as error:
+                        return str(error)
+        return None
+
+    def _captured(self, port, lo, hi):
+        return any(traced == port and hi > start_lo and lo < stop_hi
+                   for start_lo, start_hi, stop_lo, stop_hi, traced in self.captures)
 
     def _parse_plan(self, payload):
         code, _, section_bytes = eth.check_transport(payload)

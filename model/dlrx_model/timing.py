@@ -30,12 +30,19 @@ PARSE_LO_NS = 300.0
 PARSE_SLACK_NS = 2000.0
 MARGIN_NS = 150 * CORE_NS
 
+# A counter read can miss the events of the last 256 core cycles.
+COUNTER_LAG_NS = 256 * CORE_NS
+
 # Register writes travel through the host bridge, so they land up to 2 us late.
 WRITE_SPREAD_NS = (0.0, 2000.0)
 
 # link loss and rejoin
 TOGGLE_TIMEOUT_CORE = 64
 LOSS_SPREAD_NS = (1200.0, 1500.0)
+# In-band link down for 64 core cycles is a loss. The status crosses through two
+# flip-flops, so a dip of 55 cycles or less is never a loss and one of 80 or more always is.
+INBAND_IGNORED_NS = 55 * 20.0
+INBAND_LOSS_NS = 80 * 20.0
 UP_FOR_CORE = 1786
 READY_SPREAD_NS = (UP_FOR_CORE * CORE_NS, UP_FOR_CORE * CORE_NS + 1000.0)
 

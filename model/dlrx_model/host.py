@@ -1,0 +1,340 @@
+# Host commands, register reads and PHY management as the USB pins see them
+
+import math
+from dataclasses import dataclass, field
+
+from .grid import NUM_PORTS
+from .timing import (Ambiguous, CLEAR_MAX_NS, CLEAR_MIN_NS, CORE_NS, MARGIN_NS,
+                     WRITE_SPREAD_NS)
+
+USB_NS = 1000.0 / 60.0
+
+# One register command holds the host bus for its eight bytes each way, the bus
+# turnaround and the handshake with core_clk.
+HOST_COMMAND_NS = 600.0
+
+# A trace stream moves four bytes a word at up to 60 MB/s. The bound allows half again.
+STREAM_NS_PER_WORD = 4 * USB_NS * 1.5
+STREAM_SETUP_NS = 5000.0
+STREAM_FIRST_WORD_NS = 3000.0
+
+# The core's reset state reaches usb_clk through two flip-flops, so a command issued
+# within four usb_clk cycles after the release can still get status 1.
+CORE_STATE_NS = 4 * USB_NS + 2 * CORE_NS
+
+# The device decides a command's status within its eight bytes and 32 usb_clk cycles.
+COMMAND_DECISION_NS = 40 * USB_NS + 100.0
+
+# MDIO frame of 64 MDC periods of 24 core cycles
+MDIO_FRAME_NS = 64 * 24 * CORE_NS
+MDIO_PHYS = range(4, 4 + NUM_PORTS)
+
+READ_COMMAND = 0xA1
+WRITE_COMMAND = 0xA2
+TRACE_COMMAND = 0xA3
+UNKNOWN_RESPONSE = 0xB0
+DEVICE_WORDS = 8388608
+
+# reset values of the testbench's PHY model, whose registers are all read and write
+PHY_RESET_VALUES = {0: 0x1140, 1: 0x796D, 2: 0x4C52, 3: 0x5800}
+
+
+def phy_reset_value(phy, register):
+    value = PHY_RESET_VALUES.get(register, 0)
+    return value + phy if register == 3 else value
+
+
+HOST_KINDS = ("write", "read", "command", "trace_read", "mdio_write", "mdio_read")
+
+
+@dataclass
+class HostEvent:
+    kind: str
+    t: float
+    spec: dict
+    order: int
+    start: float = 0.0
+    end: float = 0.0
+    latest: float = 0.0
+    fields: dict = field(default_factory=dict)
+
+
+def stream_ns(count):
+    return count * STREAM_NS_PER_WORD + STREAM_SETUP_NS
+
+
+def schedule(events):
+    """Serve host events one at a time in time order; set when each lands at the latest."""
+    busy = -math.inf
+    for event in sorted(events, key=lambda e: (e.t, e.order)):
+        event.start = max(event.t, busy)
+        if event.kind == "trace_read":
+            count = event.spec["count"]
+            event.end = event.start + (stream_ns(count) if isinstance(count, int)
+                                       else 1000.0 * event.spec["busy_us"])
+        else:
+            event.end = event.start + HOST_COMMAND_NS
+        event.latest = event.start + WRITE_SPREAD_NS[1]
+        busy = event.end
+    return sorted(events, key=lambda e: (e.t, e.order))
+
+
+def response(command, tag, status, extra=0, data=0):
+    return bytes([command, tag & 0xFF, status, extra]) + (data & 0xFFFFFFFF).to_bytes(4, "big")
+
+
+class CoreState:
+    """Whether a register command issued at t is served, refused or either."""
+
+    def __init__(self, timeline):
+        self.resets = timeline.core_resets
+
+    def outcome(self, lo, hi):
+        served = refused = False
+        for start, end in self.resets:
+            if hi < start - 100.0 or lo > end + CORE_STATE_NS + 100.0:
+                continue
+            if lo > start + 100.0 and hi < end:
+                refused = True
+            else:
+                served = refused = True
+        if not refused:
+            return "served"
+        return "either" if served else "refused"
+
+
+class Mdio:
+    """Management frames, the PHY registers as written, and the MDIO registers."""
+
+    def __init__(self, timeline, host_events):
+        self.timeline = timeline
+        self.registers = timeline.registers
+        self.ops = [e for e in host_events if e.kind in ("mdio_write", "mdio_read")]
+        self.phy = {}
+        previous_end = -math.inf
+        for op in self.ops:
+            phy, reg = op.spec["phy"], op.spec["reg"]
+            if op.start < previous_end + 2000.0:
+                raise Ambiguous(f"MDIO access at {op.t:.0f} ns starts before the previous frame surely ended")
+            op.fields["end_lo"] = op.start + MDIO_FRAME_NS
+            op.fields["end_hi"] = op.latest + MDIO_FRAME_NS + 1000.0
+            previous_end = op.fields["end_hi"]
+            for start, end in timeline.core_resets:
+                if op.start - 1000.0 < end and start < previous_end:
+                    raise Ambiguous(f"MDIO access at {op.t:.0f} ns meets a core reset")
+            self._phy_reset(op)
+            if op.kind == "mdio_write":
+                data = op.spec["data"] & 0xFFFF
+                op.fields["command"] = (phy & 31) << 21 | (reg & 31) << 16 | data
+                if phy in MDIO_PHYS:
+                    self.phy[(phy, reg)] = data
+            else:
+                op.fields["command"] = 1 << 28 | (phy & 31) << 21 | (reg & 31) << 16
+                if "expect" in op.spec:
+                    value = op.spec["expect"] & 0xFFFF
+                elif phy not in MDIO_PHYS:
+                    value = 0xFFFF
+                elif (phy, reg) in self.phy:
+                    value = self.phy[(phy, reg)]
+                else:
+                    value = phy_reset_value(phy, reg)
+                op.fields["value"] = value
+
+    def _phy_reset(self, op):
+        """Forget written PHY registers after a PHY_CONTROL hold, and refuse access during one."""
+        writes = sorted(self.registers.writes.get(0x038, []))
+        for lo, hi, data in writes:
+            if data & 1 and hi < op.start:
+                self.phy.clear()
+        if self.registers.value(0x038, op.start) & 1 or self.registers.value(0x038, op.fields["end_hi"]) & 1:
+            raise Ambiguous(f"MDIO access at {op.t:.0f} ns while PHY_CONTROL holds the PHYs in reset")
+        self.registers.check_stable(0x038, op.start, op.fields["end_hi"], f"MDIO access at {op.t:.0f} ns", 1)
+
+    def command_register(self, lo, hi):
+        value = 0
+        for op in self.ops:
+            if op.start - 100.0 <= hi and op.latest + 100.0 >= lo:
+                raise Ambiguous("MDIO_COMMAND read meets an MDIO access")
+            if op.latest < lo:
+                value = op.fields["command"]
+        return value
+
+    def status_register(self, lo, hi):
+        busy = False
+        valid = 0
+        data = 0
+        for op in self.ops:
+            edges = ((op.start, op.latest), (op.fields["end_lo"], op.fields["end_hi"]))
+            if any(a - 100.0 <= hi and b + 100.0 >= lo for a, b in edges):
+                raise Ambiguous("MDIO_STATUS read meets the start or end of an MDIO frame")
+            if op.latest < lo and hi < op.fields["end_lo"]:
+                busy = True
+            if op.fields["end_hi"] < lo:
+                valid = int(op.kind == "mdio_read")
+                if op.kind == "mdio_read":
+                    data = op.fields["value"]
+            elif op.latest < lo:
+                valid = 0
+        return int(busy) << 31 | valid << 30 | data
+
+    def busy_at(self, lo, hi):
+        for op in self.ops:
+            if op.latest + 100.0 < lo and hi < op.fields["end_lo"] - 100.0:
+                return True
+            if op.start - 100.0 <= hi and op.fields["end_hi"] + 100.0 >= lo:
+                raise Ambiguous("a write to MDIO_COMMAND meets the edge of an MDIO frame")
+        return False
+
+
+class Host:
+    """Expected results of the host events of one case."""
+
+    def __init__(self, scenario, result, events):
+        self.scenario = scenario
+        self.result = result
+        self.timeline = scenario.timeline
+        self.events = events
+        self.core = CoreState(self.timeline)
+        self.mdio = Mdio(self.timeline, events)
+        self._check_usb_resets()
+        self._check_mdio_command_writes()
+
+    def _check_usb_resets(self):
+        for event in self.events:
+            if event.kind == "probe":
+                continue
+            for start, end in self.timeline.usb_resets:
+                if event.start < end + 2 * USB_NS and start < event.end + 200.0:
+                    raise Ambiguous(f"host {event.kind} at {event.t:.0f} ns meets a usb reset")
+
+    def _check_mdio_command_writes(self):
+        for event in self.events:
+            if event.kind == "write" and event.fields.get("address") == 0x030:
+                if not self.mdio.busy_at(event.start, event.latest):
+                    raise Ambiguous("a raw write to MDIO_COMMAND would start a frame; use an MDIO event")
+
+    # register reads
+
+    def register_value(self, address, lo, hi):
+        """(value, mask) that a register read landing within [lo, hi] returns."""
+        timeline = self.timeline
+        registers = timeline.registers
+        result = self.result
+        if self.core.outcome(lo, hi + HOST_COMMAND_NS) != "served":
+            raise Ambiguous(f"register read at {lo:.0f} ns meets a core reset")
+        if address == 0x000:
+            return 0x444C5258, 0xFFFFFFFF
+        if address == 0x004:
+            return result.blocks, 0xFFFFFFFF
+        if address == 0x00C:
+            return self._status(lo, hi)
+        if address == 0x014 and registers.writes.get(address):
+            raise Ambiguous("SYMBOL_NEXT reads are only modelled without writes")
+        if address in (0x008, 0x010, 0x014, 0x018, 0x01C, 0x024, 0x038) or 0x040 <= address < 0x080 \
+                or 0x100 <= address < 0x170:
+            registers.check_stable(address, lo, hi, f"register read at {lo:.0f} ns")
+            return registers.value(address, lo), 0xFFFFFFFF
+        if address == 0x020:
+            return 0, 0xFFFFFFFF
+        if address == 0x028:
+            return result.trace.status_register(lo, hi)
+        if address == 0x02C:
+            return result.trace.words_register(lo, hi), 0xFFFFFFFF
+        if address == 0x030:
+            return self.mdio.command_register(lo, hi), 0xFFFFFFFF
+        if address == 0x034:
+            return self.mdio.status_register(lo, hi), 0xFFFFFFFF
+        if 0x200 <= address < 0x400 or 0x400 <= address < 0x424:
+            if address in result.counters:
+                if address in result.ambiguous_counters:
+                    raise Ambiguous(f"counter {address:#05x} is not well defined")
+                return result.counter_events.value_at(address, lo, hi), 0xFFFFFFFF
+        return 0, 0xFFFFFFFF
+
+    def _status(self, lo, hi):
+        timeline = self.timeline
+        value = 0
+        for port in range(NUM_PORTS):
+            states = {timeline.lost_at(port, t) for t in (lo - MARGIN_NS, hi + MARGIN_NS)}
+            if len(states) > 1:
+                raise Ambiguous(f"STATUS read meets a change of port {port}")
+            if not states.pop():
+                value |= 1 << port
+        release = max([end for start, end in timeline.core_resets if end <= lo] or [0.0])
+        if release + CLEAR_MAX_NS < lo:
+            value |= 1 << 8
+        elif hi > release + CLEAR_MIN_NS:
+            return value, 0x0F
+        return value, 0x10F
+
+    # raw commands
+
+    def command_response(self, event):
+        """The eight response bytes of a raw command."""
+        body = bytes.fromhex(event.spec["bytes"]).lstrip(b"\x00")
+        if len(body) != 8:
+            raise Ambiguous(f"command at {event.t:.0f} ns has {len(body)} bytes after its zero padding")
+        command, tag = body[0], body[1]
+        lo, hi = event.start, event.start + COMMAND_DECISION_NS
+        if command in (READ_COMMAND, WRITE_COMMAND):
+            outcome = self.core.outcome(lo, hi)
+            if outcome == "refused":
+                return response(command + 0x10, tag, 1)
+            if outcome == "either":
+                raise Ambiguous(f"command at {event.t:.0f} ns meets a core reset, where two responses are "
+                                "allowed; the testbench sends such commands itself")
+            if command == WRITE_COMMAND:
+                raise Ambiguous("a raw register write that the core serves must be a write event")
+            value, mask = self.register_value(int.from_bytes(body[2:4], "big"), lo, hi)
+            if mask != 0xFFFFFFFF:
+                raise Ambiguous("a raw register read must have a fully known value")
+            return response(0xB1, tag, 0, 0, value)
+        if command == TRACE_COMMAND:
+            first = int.from_bytes(body[2:5], "big")
+            count = int.from_bytes(body[5:8], "big")
+            ready = self.result.trace.readiness.ready(lo, hi + STREAM_FIRST_WORD_NS, "trace read command")
+            if not ready:
+                return response(0xB3, tag, 1)
+            if first + count > DEVICE_WORDS:
+                return response(0xB3, tag, 3)
+            raise Ambiguous("a trace read that streams words must be a trace_read event")
+        return response(UNKNOWN_RESPONSE, tag, 2, command)
+
+    # trace reads
+
+    def trace_stream(self, event):
+        """Stream status and the content that a trace read returns."""
+        trace = self.result.trace
+        first = event.spec["first"]
+        lo = event.start
+        if not trace.readiness.ready(lo, event.latest + STREAM_FIRST_WORD_NS, "trace read"):
+            raise Ambiguous("a trace read that gets status 1 must be a command event")
+        content = trace.content_at(lo)
+        if content is None and event.spec["count"] == 0:
+            return None, first, 0, 0
+        if content is None:
+            raise Ambiguous(f"trace read at {lo:.0f} ns finds no capture in the SDRAM")
+        final = trace.final_words(content, lo)
+        if first < 0:
+            first += final
+        count = event.spec["count"]
+        if count == "final":
+            count = final - first
+            if event.start + stream_ns(count) > event.end:
+                raise Ambiguous(f"trace read of {count} words at {lo:.0f} ns takes longer than its busy_us")
+        if first + count > final:
+            raise Ambiguous(f"trace read at {lo:.0f} ns asks for words up to {first + count}, "
+                            f"but only {final} are surely written")
+        if first + count > DEVICE_WORDS:
+            raise Ambiguous("an out-of-range trace read must be a command event")
+        status = 0
+        stream_end = event.start + stream_ns(count)
+        for start, end in trace.sdram_resets:
+            if start < lo - 100.0 or start > stream_end + 1000.0:
+                continue
+            if start > event.latest + STREAM_FIRST_WORD_NS and start < lo + count * 4 * USB_NS - 1000.0:
+                status = 1
+            else:
+                raise Ambiguous(f"sdram reset at {start:.0f} ns meets the trace read at {lo:.0f} ns "
+                                "at no well-defined point")
+        return content, first, count, status

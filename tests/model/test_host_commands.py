@@ -1,0 +1,167 @@
+# Host command responses
+
+import pytest
+
+from dlrx_model.scenario import Scenario
+from dlrx_model.timing import Ambiguous
+
+
+def command(us, data):
+    return {"type": "command", "time": {"us": us}, "bytes": data}
+
+
+# Commands with their expected responses, one tag each
+COMMANDS = [
+    # Trace read while the SDRAM is still being initialized, 20 us from the reset
+    (5, "A301000000000010", "B301010000000000"),
+
+    # Unknown command bytes: 0xB0, status 2, the byte itself in byte 3
+    (7, "5A03112233445566", "B003025A00000000"),
+    (7.5, "FF1300000000AAAA", "B01302FF00000000"),
+    (8, "B114000000000000", "B01402B100000000"),
+    (8.5, "A415000000000000", "B01502A400000000"),
+
+    # Zero bytes where a command would start are skipped, but not inside a command
+    (9, "000000A104000000000000", "B1040000444C5258"),
+    (10, "00A1050004FFFFFFFF", "B105000000000080"),
+    (11, "A100000000000000", "B1000000444C5258"),
+
+    # Unused addresses read 0
+    (11.5, "A10C003C00000000", "B10C000000000000"),
+    (11.8, "A10D008000000000", "B10D000000000000"),
+
+    # T_GUARD read back after writes of 1,200, 300 and 2,500, held within 1,000 to 1,700, and ID after a
+    # write to it, which is ignored
+    (19, "A107001000000000", "B1070000000004B0"),
+    (19.5, "A10F000000000000", "B10F0000444C5258"),
+    (31, "A109001000000000", "B1090000000003E8"),
+    (43, "A10B001000000000", "B10B0000000006A4"),
+
+    # Trace ranges that end one word past 8,388,608 (0x800000), or further
+    (44, "A3107FFFF0000011", "B310030000000000"),
+    (44.5, "A3117FFFFF000002", "B311030000000000"),
+    (45, "A312000000800001", "B312030000000000"),
+    (45.5, "A313FFFFFFFFFFFF", "B313030000000000"),
+
+    # Register commands during a core reset from 55 to 60 us get status 1
+    (56.5, "A120000000000000", "B120010000000000"),
+    (57.5, "A2210010000004B0", "B221010000000000"),
+
+    # An unknown byte and a trace range past the end, which no core register serves, keep their status
+    (58.2, "5A23000000000000", "B023025A00000000"),
+    (58.8, "A3247FFFFF000002", "B324030000000000"),
+
+    # After it, T_GUARD is back at its reset value 1,000. The capture starts at 65 us, after the core reset,
+    # and writes the symbol records of the strobes at 85 and 121 us.
+    (63, "A122001000000000", "B1220000000003E8"),
+]
+
+
+@pytest.fixture(scope="module")
+def served():
+    events = [command(us, data) for us, data, _ in COMMANDS]
+    events += [
+        {"type": "write", "time": {"us": 12}, "register": "T_GUARD", "data": 1200},
+        {"type": "write", "time": {"us": 13}, "register": "ID", "data": 0x12345678},
+        {"type": "write", "time": {"us": 24}, "register": "T_GUARD", "data": 300},
+        {"type": "write", "time": {"us": 36}, "register": "T_GUARD", "data": 2500},
+        {"type": "reset", "domain": "core", "time": {"us": 55}, "duration_ns": 5000},
+        {"type": "write", "time": {"us": 65}, "register": "TRACE_CONTROL", "data": 1},
+        {"type": "write", "time": {"take": 1, "us": 75}, "register": "TRACE_CONTROL", "data": 0},
+
+        # Trace reads of the symbol record of strobe 0, of part of it and of no word
+        {"type": "trace_read", "time": {"take": 1, "us": 80}, "first": 0, "count": 6, "tag": 0x30},
+        {"type": "trace_read", "time": {"take": 1, "us": 90}, "first": 1, "count": 3, "tag": 0x31},
+        {"type": "trace_read", "time": {"take": 1, "us": 100}, "first": 0, "count": 0, "tag": 0x32},
+
+        # A read of 1,800 words, 120 us at 60 MB/s, during which the sdram domain is reset
+        {"type": "trace_read", "time": {"take": 1, "us": 110}, "first": 0, "count": 1800, "tag": 0x33},
+        {"type": "reset", "domain": "sdram", "time": {"take": 1, "us": 140}, "duration_ns": 20000},
+    ]
+
+    # Five 78-block sections after strobe 1, records of 376 words
+    big = {"target": {"symbol": 3}, "expect": "accepted", "layer": 0, "priority": 1, "method": 1, "width": 6,
+           "start": 0, "count": 78, "mask": "0xFFF"}
+    traffic = [{"kind": "frame", "port": 0, "time": {"take": 1, "us": 3 + 13 * k}, "sections": [big]}
+               for k in range(5)]
+    case = {"seed": 1, "blocks": 128, "strobes": {"first_sclk": 12750, "count": 2, "width": 4},
+            "duration_ns": 450000, "events": events, "traffic": traffic}
+    scenario = Scenario("host", case)
+    scenario.build()
+    lines, reads = scenario.event_lines()
+    return scenario, lines, reads
+
+
+def responses(lines):
+    answers = {}
+    for sent, answer in zip(lines, lines[1:]):
+        if sent.startswith("COMMAND "):
+            assert answer.startswith("RESPONSE ")
+            answers[sent.split()[2]] = answer.split()[1]
+    return answers
+
+
+@pytest.mark.parametrize("us, data, expected", COMMANDS, ids=[c[1] for c in COMMANDS])
+def test_response(served, us, data, expected):
+    _, lines, _ = served
+    answers = responses(lines)
+    assert data in answers, f"no response to {data}"
+    assert answers[data] == expected
+    assert len(bytes.fromhex(answers[data])) == 8
+
+
+def trace_reads(scenario):
+    return {event.spec["tag"]: event for event in scenario.host if event.kind == "trace_read"}
+
+
+def test_trace_read_stream(served):
+    scenario, _, _ = served
+    events = trace_reads(scenario)
+
+    # Symbol record of strobe 0: 0x80000006, count 1 and symbol 0, four zero count words
+    content, first, count, status = scenario.host_model.trace_stream(events[0x30])
+    assert (first, count, status) == (0, 6, 0)
+    assert [word[0] for word in content.words[:6]] == [0x80000006, 0x01000000, 0, 0, 0, 0]
+
+    _, first, count, status = scenario.host_model.trace_stream(events[0x31])
+    assert (first, count, status) == (1, 3, 0)
+
+
+# A count of 0 sends the header and the trailer only, with stream status 0
+def test_trace_read_of_no_word(served):
+    scenario, _, _ = served
+    _, first, count, status = scenario.host_model.trace_stream(trace_reads(scenario)[0x32])
+    assert (count, status) == (0, 0)
+
+
+def test_sdram_reset_during_stream(served):
+    scenario, _, _ = served
+    content, first, count, status = scenario.host_model.trace_stream(trace_reads(scenario)[0x33])
+    assert (first, count, status) == (0, 1800, 1)
+    assert len(content.words) == 6 + 5 * 376 + 6
+
+
+def test_trace_lines(served):
+    _, lines, reads = served
+    assert [line.split()[4] for line in lines if line.startswith("TRACE_READ")] == ["48", "49", "50", "51"]
+    assert [status for _, status in reads] == [0, 0, 0, 1]
+
+
+# A range that reaches past the written words streams, so it is no raw command of the model
+def test_range_at_the_limit_streams():
+    case = {"seed": 1, "blocks": 128, "strobes": {"first_sclk": 9000, "count": 2, "width": 4},
+            "events": [{"type": "write", "time": {"us": 25}, "register": "TRACE_CONTROL", "data": 1},
+                       command(90, "A3407FFFFF000001")]}
+    scenario = Scenario("limit", case)
+    scenario.build()
+    with pytest.raises(Ambiguous, match="trace_read"):
+        scenario.event_lines()
+
+
+def test_config_at_136_blocks():
+    case = {"seed": 1, "blocks": 136, "strobes": {"first_sclk": 9000, "count": 1, "width": 4},
+            "events": [command(10, "A150000400000000")]}
+    scenario = Scenario("config", case)
+    scenario.build()
+    lines, _ = scenario.event_lines()
+    assert responses(lines)["A150000400000000"] == "B150000000000088"
