@@ -1119,8 +1119,199 @@ at full speed through one-block sections, which is why the FIFO takes two
 words a cycle. The 4,096 words cover 82 us of SDRAM stall at the worst rate.
 
 The SDRAM holds 0.273 s of ordinary traffic (7,640 symbols) and 0.167 s
-(4,680 symbols) in the worst case. Reading a full trace takes at least 0.56 s
-at the 60 MB/s of the host bus.
+(4,680 symbols) in the worst case. The host bridge sends one byte every two
+``usb_clk`` cycles (section Trace reads), so reading a full trace takes at
+least 1.13 s.
+
+Capture control
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What the trace does
+   * - Enable bit set, no capture running
+     - The capture starts in the first cycle in which the bit is seen set.
+       The traced port is taken from bits 5:4 in that cycle.
+   * - Enable bit set while the last capture still drains
+     - The capture starts in the cycle after ``TRACE_STATUS`` bit 0 is seen
+       clear.
+   * - Enable bit cleared
+     - Records that begin from that cycle on are not captured. Admitted
+       records are completed, the FIFO is written out, and then
+       ``TRACE_STATUS`` bit 0 clears.
+   * - A record does not fit in the capacity
+     - That record and every later one are neither written nor counted. The
+       capture stops as above, and ``TRACE_STATUS`` bit 1 is set when bit 0
+       clears. A new capture needs the enable bit cleared and set again.
+   * - ``sdram`` domain in reset or not initialized during a capture
+     - Every record that begins is dropped and counted. When ``TRACE_STATUS``
+       bit 2 rises, the capture restarts at word 0 with the next record.
+
+A record begins in the core cycle of its header check, of its frame-level
+drop, or of the strobe that the core takes. When a section record and a
+symbol record begin in the same cycle, the symbol record goes first. A section
+whose first byte reached the parser before the capture started has no record,
+even when its header is checked afterwards. Keep header checks the 150 core
+cycles of the section Checked results away from a capture start.
+
+The decision word's cycle count runs from the cycle in which the core took the
+last strobe, or from the first cycle after the core reset, to the cycle of the
+header check. The symbol record's counts cover the header checks from the
+start of the capture or from the last strobe taken, up to the cycle before this
+strobe. A header check in the cycle of a strobe counts towards the next record.
+
+The capacity is the top-level parameter ``TRACE_CAPACITY``, 8,388,608 words
+unless a testbench builds the design with less. A record fits when the words
+of all records admitted since the start, or since the restart after an
+``sdram`` reset, plus its own length do not pass the capacity. A record enters
+the capture FIFO when the FIFO has room for it two cycles after it begins. The
+room counts the words of earlier records not yet written and the read pointer
+as the core side last saw it, so it is never more than the true room.
+
+``TRACE_WORDS`` counts the words in completed bursts, so every word below it
+is in the SDRAM. It reaches ``core_clk`` as a Gray count that steps by one, so
+it trails the store by a few hundred nanoseconds at most. It reads 0 from the
+start of a capture until the store has started it.
+
+SDRAM controller
+----------------
+
+The SDRAM is a 256 Mbit part with 32 data bits, 4 banks, 4,096 rows and 512
+columns. The controller runs on ``sdram_clk`` at 100 MHz with CAS latency 3
+and bursts of eight, and serves two ports, the capture writes of the trace
+store and the trace reads of the host. It keeps a row open in each bank until
+another row of that bank or a refresh needs the bank. READ and WRITE carry A10
+low, so no command precharges by itself.
+
+Trace word ``w`` lies at column ``w[8:0]``, bank ``w[10:9]`` and row
+``w[22:11]``, so consecutive 512-word pages rotate over the four banks. Every
+burst covers eight words aligned to eight. The last burst of a capture masks
+its unused words with DQM.
+
+After its reset the controller holds ``sdram_cke`` low, then high with NOP for
+``INIT_CYCLES`` cycles (20,000, 200 us), and then sends PRECHARGE ALL, eight
+AUTO REFRESH and LOAD MODE with 0x033 (burst length 8, sequential, CAS latency
+3). ``TRACE_STATUS`` bit 2 then rises. A refresh falls due 700 cycles after the
+last one and waits for one burst at most, so refreshes are never more than
+about 725 cycles (7.25 us) apart.
+
+The controller keeps these spacings, in ``sdram_clk`` cycles between commands
+at the pins, with the timing of the part that the interface budget assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+     - Reason
+   * - ACTIVE
+     - READ or WRITE, same bank
+     - 2
+     - ``tRCD`` 20 ns
+   * - ACTIVE
+     - PRECHARGE, same bank
+     - 5
+     - ``tRAS`` 42 ns
+   * - ACTIVE
+     - ACTIVE, same bank
+     - 7
+     - ``tRC`` 70 ns
+   * - ACTIVE
+     - ACTIVE, another bank
+     - 2
+     - ``tRRD``
+   * - PRECHARGE
+     - ACTIVE or AUTO REFRESH
+     - 2
+     - ``tRP`` 20 ns
+   * - AUTO REFRESH
+     - ACTIVE, AUTO REFRESH or LOAD MODE
+     - 7
+     - ``tRFC`` 70 ns
+   * - LOAD MODE
+     - Any command
+     - 2
+     - ``tMRD``
+   * - WRITE
+     - PRECHARGE, same bank
+     - 9
+     - Last data word plus ``tWR``
+   * - READ or WRITE
+     - READ, or WRITE after WRITE
+     - 8
+     - One burst on the bus
+   * - READ
+     - WRITE
+     - 12
+     - The last read word has left the bus
+
+When both ports ask, the direction of the last burst is kept until 8 read
+bursts or 32 write bursts have been served in a row. A trace read at the full
+60 MB/s of the host bus then takes 15% of the cycles, bus turnarounds and row
+changes 2.1% and refresh 1.7%, which leaves 81% for the capture, 1.62 words
+per core cycle. The capture FIFO fills only while the parser runs above that
+rate, which it does at 1.65 words a cycle through one-block sections, or while
+a write waits for a read batch and a refresh. Summed over the worst of these,
+the FIFO holds about 600 of its 4,096 words. The unit test of the controller
+ran 12,500 core cycles at 1.65 words a cycle with a trace read at 15 M words/s
+and saw at most 639 words. Through the host bridge a trace read moves at most
+30 MB/s, so the capture then keeps about 90% of the cycles.
+
+Read capture
+~~~~~~~~~~~~
+
+``sdram_clk`` leaves inverted from an I/O register, so the SDRAM registers a
+command half a period after the internal edge that launched it. Take as zero
+the internal rising edge three cycles after the launch of a READ. At CAS
+latency 3 the first word is valid at the SDRAM pins from
+5.0 - (10.0 - 5.4) = 0.4 ns to 5.0 + 3.0 = 8.0 ns, and at the FPGA input
+register a round trip ``d`` later, where ``d`` is the delay of ``sdram_clk`` from
+the internal clock to the SDRAM pin plus that of ``sdram_dq`` back to the input
+register. Every ``sdram_dq`` pin has an IDDRX1F, and the parameter
+``READ_EDGE`` selects its rising-edge or falling-edge sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``READ_EDGE``
+     - Sampling edge
+     - Setup margin, ns
+     - Hold margin, ns
+     - Round trip that works, ns
+   * - ``"rise"``
+     - Next internal rising edge, 10.0
+     - 9.6 - ``d_max`` - ``t_su``
+     - ``d_min`` - 2.0 - ``t_h``
+     - 2.5 to 9.1
+   * - ``"fall"``
+     - Internal falling edge, 5.0
+     - 4.6 - ``d_max`` - ``t_su``
+     - ``d_min`` + 3.0 - ``t_h``
+     - Up to 4.1
+
+The input register's setup ``t_su`` and hold ``t_h`` are taken as 0.5 ns each.
+The round trip is *assumed* at 4.5 ns with a spread of 1.0 ns: about 2.5 ns
+from the internal clock through the ODDRX1F and the output buffer, 0.5 ns of
+board to the SDRAM and 0.5 ns back, and 1.0 ns through the input buffer. The
+rising edge then leaves 4.1 ns of setup margin and 1.5 ns of hold margin,
+while the falling edge fails setup by 0.9 ns, so the design uses ``"rise"``.
+The read latency is then 9 cycles from the READ decision to ``rd_data``.
+
+Trace reads
+~~~~~~~~~~~
+
+The host bridge answers command 0xA3 with status 1 while the ``sdram`` domain
+is in reset or not initialized, and with status 3 when the first word plus the
+count passes 8,388,608. Status 1 is checked first. Otherwise it sends the
+header and asks the read engine for the words, which it fetches in batches of
+eight bursts into a stream FIFO of 512 words, only when the FIFO has room for
+a whole batch. A new trace read starts only when the previous one has ended.
+The bridge sends one byte every two ``usb_clk`` cycles, as for every response,
+because it learns from ``usb_txe_n`` only one edge later whether a byte moved.
+A trace read therefore runs at 29.7 MB/s at most.
 
 Status frames
 -------------
@@ -1879,24 +2070,58 @@ settled before it is used.
      - 16.7 ns
    * - Capture FIFO pointers
      - ``core_clk``, ``sdram_clk`` and back
-     - Gray code, two flip-flops
+     - Two FIFOs of 2,048 words, even and odd words, each with Gray-coded
+       pointers through two flip-flops
      - 10 ns
-   * - ``TRACE_WORDS`` and ``TRACE_STATUS``
+   * - Capture FIFO reset
+     - ``core_clk`` and ``sdram_clk``, both
+     - Asynchronous assertion by either reset, release through two
+       flip-flops in each clock
+     - One period of the destination
+   * - ``sdram`` reset state
      - ``sdram_clk``, ``core_clk``
-     - Gray-coded count and single bits, two flip-flops
-     - 10 ns
-   * - Capture start and stop, traced port
+     - Asynchronous assertion, release through two flip-flops. It clears the
+       status synchronizers below.
+     - 20 ns
+   * - Capture request
      - ``core_clk``, ``sdram_clk``
-     - Request and acknowledge handshake
+     - Level through two flip-flops, acknowledged by the running bit
      - 10 ns
-   * - Trace read command
+   * - Capture word total and full flag
+     - ``core_clk``, ``sdram_clk``
+     - Qualified bus, set before the request falls and loaded when the falling
+       request is seen
+     - 10 ns
+   * - ``TRACE_STATUS`` bits 0 to 2
+     - ``sdram_clk``, ``core_clk``
+     - Single bits through two flip-flops
+     - 20 ns
+   * - ``TRACE_WORDS``
+     - ``sdram_clk``, ``core_clk``
+     - 24-bit Gray-coded count through two flip-flops, stepping by one
+     - 10 ns
+   * - Trace read request
      - ``usb_clk``, ``sdram_clk``
-     - Request and acknowledge handshake
+     - Level through two flip-flops, held until the stream has ended or been
+       cut
      - 10 ns
-   * - Trace stream FIFO pointers, SDRAM reset state
+   * - Trace read first word and count
+     - ``usb_clk``, ``sdram_clk``
+     - Bus held while the request is high, loaded when the synchronized
+       request is seen
+     - 10 ns
+   * - Read engine busy, SDRAM ready
+     - ``sdram_clk``, ``usb_clk``
+     - Single bits through two flip-flops
+     - 16.7 ns
+   * - Stream FIFO pointers
      - ``sdram_clk``, ``usb_clk`` and back
      - Gray code, two flip-flops
      - 10 ns
+   * - ``sdram`` reset to the stream FIFO's read side
+     - ``sdram_clk``, ``usb_clk``
+     - Asynchronous assertion, release through two flip-flops
+     - 16.7 ns
    * - ``DOMAIN_RESET`` pulses, PLL lock, board reset
      - Any, every domain
      - Asynchronous assertion, release through two flip-flops

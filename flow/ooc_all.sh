@@ -5,15 +5,24 @@ set -u
 out=${1:?usage: ooc_all.sh OUTPUT_FOLDER}
 mkdir -p "$out"
 
-# unit, clocks and seed of every run
-for seed in 1 2 3 4; do
-  echo "merge_store clk=67 $seed"
-  echo "rx_port rx_clk=167,core_clk=67 $seed"
-  echo "section_parser clk=67 $seed"
-  echo "decompressor clk=67 $seed"
-  echo "output_path core_clk=67,lvds_sclk=200 $seed"
-  echo "reg_block clk=67 $seed"
-  echo "host_bridge usb_clk=80,core_clk=67 $seed"
+# unit, clocks and seed of every run, the longest first
+units="merge_store:clk=67
+rx_port:rx_clk=167,core_clk=67
+section_parser:clk=67
+decompressor:clk=67
+output_path:core_clk=67,lvds_sclk=200
+reg_block:clk=67
+host_bridge:usb_clk=80,core_clk=67
+trace_capture:clk=67
+trace_store:core_clk=67,sdram_clk=133
+sdram_controller:sdram_clk=133
+trace_reader:sdram_clk=133,usb_clk=80
+status_transmit:core_clk=67,tx_clk=167
+mdio_master:clk=67"
+for unit in $units; do
+  for seed in 1 2 3 4; do
+    echo "${unit%%:*} ${unit#*:} $seed"
+  done
 done > "$out/runs.txt"
 
 xargs -P 8 -L 1 sh -c '

@@ -3,7 +3,9 @@
 module dlrx_core
   import dlrx_pkg::*;
 #(
-  parameter int BLOCKS = 128
+  parameter int BLOCKS         = 128,
+  parameter int TRACE_CAPACITY = 8388608,
+  parameter int INIT_CYCLES    = 20000
 ) (
   input  logic [3:0]       rx_clk,
   input  logic [3:0]       rx_arst_n,
@@ -21,12 +23,18 @@ module dlrx_core
   input  logic             lvds_por_n,
   input  logic             strobe_in,
 
-  input  logic             reg_valid,
-  input  logic             reg_write,
-  input  logic [11:0]      reg_address,
-  input  logic [31:0]      reg_write_data,
-  output logic             reg_ready,
-  output logic [31:0]      reg_read_data,
+  input  logic             usb_clk,
+  input  logic             usb_por_n,
+  input  logic             usb_rst_n,
+  input  logic             core_por_n,
+  input  logic [7:0]       usb_data_in,
+  output logic [7:0]       usb_data_out,
+  output logic             usb_data_oe,
+  input  logic             usb_rxf_n,
+  input  logic             usb_txe_n,
+  output logic             usb_rd_n,
+  output logic             usb_wr_n,
+  output logic             usb_oe_n,
   output logic             domain_reset_write,
   output logic [8:0]       domain_reset_bits,
 
@@ -45,7 +53,21 @@ module dlrx_core
   output logic             mdio_out,
   output logic             mdio_oe,
   input  logic             mdio_in,
-  output logic             phy_reset_n
+  output logic             phy_reset_n,
+
+  input  logic             sdram_clk,
+  input  logic             sdram_rst_n,
+  output logic             sdram_cke,
+  output logic             sdram_ras_n,
+  output logic             sdram_cas_n,
+  output logic             sdram_we_n,
+  output logic [1:0]       sdram_ba,
+  output logic [11:0]      sdram_a,
+  output logic [3:0]       sdram_dqm,
+  output logic [31:0]      sdram_dq_out,
+  output logic             sdram_dq_oe,
+  input  logic [31:0]      sdram_dq_in_rise,
+  input  logic [31:0]      sdram_dq_in_fall
 );
 
   // configuration
@@ -288,17 +310,179 @@ module dlrx_core
     .mdio_in          (mdio_in)
   );
 
-  // The trace capture is not connected yet, so its status reads idle.
-  assign status_trace_running = 1'b0;
-  assign status_trace_full    = 1'b0;
-  assign status_trace_ready   = 1'b0;
-  assign status_trace_words   = '0;
-  assign ev_trace_record      = 1'b0;
-  assign ev_trace_dropped     = 1'b0;
+  // trace capture in core_clk
+  logic [3:0]               frm_push;
+  logic [1:0]               trace_fifo_write;
+  logic [1:0][31:0]         trace_fifo_data;
+  logic [12:0]              trace_fifo_level;
+  logic                     capture_request, capture_full;
+  logic [23:0]              capture_total;
+  logic                     store_running, store_full, store_ready;
+  logic [23:0]              store_words;
+
+  assign frm_push = frm_valid & frm_ready;
+
+  trace_capture #(.TRACE_CAPACITY(TRACE_CAPACITY)) u_trace_capture (
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .frm_push         (frm_push),
+    .frm_data         (frm_data),
+    .frm_first        (frm_first),
+    .frm_length       (frm_length),
+    .ev_section       (ev_section),
+    .ev_outcome       (ev_outcome),
+    .ev_reason        (ev_reason),
+    .strobe_taken     (strobe_taken),
+    .taken_count      (taken_count),
+    .ctx_started      (ctx_started),
+    .ctx_symbol       (ctx_symbol),
+    .cfg_trace_enable (cfg_trace_enable),
+    .cfg_trace_port   (cfg_trace_port),
+    .fifo_write       (trace_fifo_write),
+    .fifo_data        (trace_fifo_data),
+    .fifo_level       (trace_fifo_level),
+    .capture_request  (capture_request),
+    .capture_full     (capture_full),
+    .capture_total    (capture_total),
+    .store_running    (store_running),
+    .store_full       (store_full),
+    .store_ready      (store_ready),
+    .store_words      (store_words),
+    .ev_trace_record  (ev_trace_record),
+    .ev_trace_dropped (ev_trace_dropped),
+    .status_running   (status_trace_running),
+    .status_full      (status_trace_full),
+    .status_ready     (status_trace_ready),
+    .status_words     (status_trace_words)
+  );
+
+  // capture FIFO and SDRAM writes in sdram_clk
+  logic                     mem_ready;
+  logic                     wr_request, wr_accept, wr_pull;
+  logic [19:0]              wr_burst;
+  logic [3:0]               wr_count;
+  logic [31:0]              wr_data;
+  logic                     rd_request, rd_accept, rd_valid;
+  logic [19:0]              rd_burst;
+  logic [31:0]              rd_data;
+
+  trace_store u_trace_store (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .fifo_write      (trace_fifo_write),
+    .fifo_data       (trace_fifo_data),
+    .fifo_level      (trace_fifo_level),
+    .capture_request (capture_request),
+    .capture_full    (capture_full),
+    .capture_total   (capture_total),
+    .store_running   (store_running),
+    .store_full      (store_full),
+    .store_ready     (store_ready),
+    .store_words     (store_words),
+    .sdram_clk       (sdram_clk),
+    .sdram_rst_n     (sdram_rst_n),
+    .mem_ready       (mem_ready),
+    .wr_request      (wr_request),
+    .wr_burst        (wr_burst),
+    .wr_count        (wr_count),
+    .wr_accept       (wr_accept),
+    .wr_pull         (wr_pull),
+    .wr_data         (wr_data)
+  );
+
+  // SDRAM controller
+  sdram_controller #(.INIT_CYCLES(INIT_CYCLES)) u_sdram_controller (
+    .sdram_clk        (sdram_clk),
+    .sdram_rst_n      (sdram_rst_n),
+    .mem_ready        (mem_ready),
+    .wr_request       (wr_request),
+    .wr_burst         (wr_burst),
+    .wr_count         (wr_count),
+    .wr_accept        (wr_accept),
+    .wr_pull          (wr_pull),
+    .wr_data          (wr_data),
+    .rd_request       (rd_request),
+    .rd_burst         (rd_burst),
+    .rd_accept        (rd_accept),
+    .rd_valid         (rd_valid),
+    .rd_data          (rd_data),
+    .sdram_cke        (sdram_cke),
+    .sdram_ras_n      (sdram_ras_n),
+    .sdram_cas_n      (sdram_cas_n),
+    .sdram_we_n       (sdram_we_n),
+    .sdram_ba         (sdram_ba),
+    .sdram_a          (sdram_a),
+    .sdram_dqm        (sdram_dqm),
+    .sdram_dq_out     (sdram_dq_out),
+    .sdram_dq_oe      (sdram_dq_oe),
+    .sdram_dq_in_rise (sdram_dq_in_rise),
+    .sdram_dq_in_fall (sdram_dq_in_fall)
+  );
+
+  // trace reads from the host
+  logic                     trace_request, trace_busy;
+  logic [23:0]              trace_first, trace_count;
+  logic                     stream_pop, stream_valid;
+  logic [31:0]              stream_data;
+
+  trace_reader u_trace_reader (
+    .sdram_clk      (sdram_clk),
+    .sdram_rst_n    (sdram_rst_n),
+    .mem_ready      (mem_ready),
+    .stream_request (trace_request),
+    .stream_first   (trace_first),
+    .stream_count   (trace_count),
+    .stream_busy    (trace_busy),
+    .rd_request     (rd_request),
+    .rd_burst       (rd_burst),
+    .rd_accept      (rd_accept),
+    .rd_valid       (rd_valid),
+    .rd_data        (rd_data),
+    .usb_clk        (usb_clk),
+    .stream_pop     (stream_pop),
+    .stream_data    (stream_data),
+    .stream_valid   (stream_valid)
+  );
+
+  // host bridge and register bus
+  logic                     reg_valid, reg_write, reg_ready;
+  logic [11:0]              reg_address;
+  logic [31:0]              reg_write_data, reg_read_data;
+
+  host_bridge u_host_bridge (
+    .usb_clk        (usb_clk),
+    .usb_por_n      (usb_por_n),
+    .usb_rst_n      (usb_rst_n),
+    .usb_data_in    (usb_data_in),
+    .usb_data_out   (usb_data_out),
+    .usb_data_oe    (usb_data_oe),
+    .usb_rxf_n      (usb_rxf_n),
+    .usb_txe_n      (usb_txe_n),
+    .usb_rd_n       (usb_rd_n),
+    .usb_wr_n       (usb_wr_n),
+    .usb_oe_n       (usb_oe_n),
+    .core_clk       (core_clk),
+    .core_por_n     (core_por_n),
+    .core_rst_n     (core_rst_n),
+    .reg_valid      (reg_valid),
+    .reg_write      (reg_write),
+    .reg_address    (reg_address),
+    .reg_write_data (reg_write_data),
+    .reg_ready      (reg_ready),
+    .reg_read_data  (reg_read_data),
+    .trace_ready    (mem_ready),
+    .trace_request  (trace_request),
+    .trace_first    (trace_first),
+    .trace_count    (trace_count),
+    .trace_busy     (trace_busy),
+    .stream_data    (stream_data),
+    .stream_valid   (stream_valid),
+    .stream_pop     (stream_pop)
+  );
 
   // The register block keeps its own copy of the accepted command.
   logic unused;
-  assign unused = ^{mdio_command_accepted, cfg_trace_enable, cfg_trace_port};
+  assign unused = mdio_command_accepted;
 
   // registers and counters
   reg_block #(.BLOCKS(BLOCKS)) u_reg_block (

@@ -23,7 +23,17 @@ module host_bridge (
   output logic [11:0] reg_address,
   output logic [31:0] reg_write_data,
   input  logic        reg_ready,
-  input  logic [31:0] reg_read_data
+  input  logic [31:0] reg_read_data,
+
+  // trace stream: command and state in sdram_clk, words through the FIFO
+  input  logic        trace_ready,
+  output logic        trace_request,
+  output logic [23:0] trace_first,
+  output logic [23:0] trace_count,
+  input  logic        trace_busy,
+  input  logic [31:0] stream_data,
+  input  logic        stream_valid,
+  output logic        stream_pop
 );
 
   localparam logic [7:0] COMMAND_READ     = 8'hA1;
@@ -34,13 +44,18 @@ module host_bridge (
   localparam logic [7:0] STATUS_DONE      = 8'd0;
   localparam logic [7:0] STATUS_IN_RESET  = 8'd1;
   localparam logic [7:0] STATUS_UNKNOWN   = 8'd2;
+  localparam logic [7:0] STATUS_RANGE     = 8'd3;
+  localparam logic [7:0] TRAILER          = 8'hBF;
+  localparam logic [24:0] TRACE_WORDS     = 25'h80_0000;
+  localparam logic [3:0] QUIET_CYCLES     = 4'd8;
 
   typedef enum logic [2:0] {
     BUS_OPEN,
     BUS_READ,
     BUS_EXECUTE,
     BUS_WAIT,
-    BUS_WRITE
+    BUS_WRITE,
+    BUS_STREAM
   } bus_state_t;
 
   // pins as sampled at the last edge
@@ -64,6 +79,9 @@ module host_bridge (
   logic [63:0] response_next;
   logic        response_load;
   logic [2:0]  sent_count;
+  logic [2:0]  chunk_last;
+  logic [2:0]  chunk_last_next;
+  logic        chunk_load;
   logic        byte_taken;
   logic        byte_accepted;
   logic        byte_sent;
@@ -75,6 +93,23 @@ module host_bridge (
   logic [7:0]  tag;
   logic [15:0] address;
   logic        register_command;
+  logic [24:0] trace_end;
+
+  // trace stream
+  logic        sdram_ready;
+  logic        reader_busy;
+  logic        stream_active;
+  logic        stream_start;
+  logic        stream_cut;
+  logic        stream_cut_now;
+  logic        trailer_loaded;
+  logic [23:0] words_left;
+  logic [3:0]  quiet_count;
+  logic        stream_idle;
+  logic        chunk_ready;
+  logic        chunk_trailer;
+  logic        chunk_pop;
+  logic [31:0] chunk_word;
 
   // crossing to core_clk and back
   logic        issue;
@@ -97,6 +132,7 @@ module host_bridge (
   assign tag              = command[55:48];
   assign address          = command[47:32];
   assign register_command = opcode == COMMAND_READ || opcode == COMMAND_WRITE;
+  assign trace_end        = {1'b0, command[47:24]} + {1'b0, command[23:0]};
 
   // Classify the last edge
   assign byte_taken    = read_seen && !rxf_sampled_n;
@@ -105,6 +141,30 @@ module host_bridge (
 
   assign byte_count_next = byte_count + {3'd0, byte_accepted};
   assign request_idle    = request_toggle == acknowledge_seen && !issue && !issue_seen;
+
+  // A new stream starts only once the reader has let go of the last one and
+  // every word that it wrote has been thrown away.
+  assign stream_idle    = !trace_request && quiet_count == QUIET_CYCLES;
+  assign stream_cut_now = stream_cut || words_left != '0 && !sdram_ready;
+
+  // Next four bytes of a stream: a word, a zero after an sdram reset, or the trailer
+  always_comb begin
+    chunk_ready   = 1'b0;
+    chunk_trailer = 1'b0;
+    chunk_pop     = 1'b0;
+    chunk_word    = '0;
+    if (words_left == '0) begin
+      chunk_ready   = !trailer_loaded;
+      chunk_trailer = 1'b1;
+      chunk_word    = {TRAILER, tag, 7'd0, stream_cut_now, 8'd0};
+    end else if (stream_cut_now) begin
+      chunk_ready = 1'b1;
+    end else if (stream_valid && !stream_pop) begin
+      chunk_ready = 1'b1;
+      chunk_pop   = 1'b1;
+      chunk_word  = stream_data;
+    end
+  end
 
   // Step the bus
   always_comb begin
@@ -115,6 +175,9 @@ module host_bridge (
     issue_next    = 1'b0;
     response_load = 1'b0;
     response_next = response;
+    chunk_load      = 1'b0;
+    chunk_last_next = chunk_last;
+    stream_start    = 1'b0;
 
     case (state)
       BUS_OPEN: begin
@@ -137,8 +200,9 @@ module host_bridge (
       // Answer at once, or open a request once an access left open by a
       // usb reset has completed
       BUS_EXECUTE: begin
-        response_load = 1'b1;
-        state_next    = BUS_WRITE;
+        response_load   = 1'b1;
+        chunk_last_next = 3'd7;
+        state_next      = BUS_WRITE;
         if (register_command) begin
           response_next = {opcode + RESPONSE_OFFSET, tag, STATUS_DONE, 8'd0, 32'd0};
           if (!core_running) begin
@@ -153,6 +217,17 @@ module host_bridge (
           end
         end else if (opcode == COMMAND_TRACE) begin
           response_next = {opcode + RESPONSE_OFFSET, tag, STATUS_IN_RESET, 8'd0, 32'd0};
+          if (!sdram_ready) begin
+            response_next[47:40] = STATUS_IN_RESET;
+          end else if (trace_end > TRACE_WORDS) begin
+            response_next[47:40] = STATUS_RANGE;
+          end else if (stream_idle) begin
+            response_next = {opcode + RESPONSE_OFFSET, tag, STATUS_DONE, 8'd0, 8'd0, command[23:0]};
+            stream_start  = 1'b1;
+          end else begin
+            response_load = 1'b0;
+            state_next    = state;
+          end
         end else begin
           response_next = {RESPONSE_UNKNOWN, tag, STATUS_UNKNOWN, opcode, 32'd0};
         end
@@ -160,7 +235,8 @@ module host_bridge (
 
       // Take the core's answer, or give status 1 at once on a core reset
       BUS_WAIT: begin
-        response_next = {opcode + RESPONSE_OFFSET, tag, STATUS_IN_RESET, 8'd0, 32'd0};
+        response_next   = {opcode + RESPONSE_OFFSET, tag, STATUS_IN_RESET, 8'd0, 32'd0};
+        chunk_last_next = 3'd7;
         if (acknowledge_seen != issued_phase) begin
           response_load = 1'b1;
           state_next    = BUS_WRITE;
@@ -185,12 +261,32 @@ module host_bridge (
           write_next = 1'b1;
         end else if (!byte_sent) begin
           write_next = 1'b1;
-        end else if (sent_count == 3'd7) begin
-          state_next = BUS_OPEN;
-        end else begin
+        end else if (sent_count != chunk_last) begin
           write_next    = 1'b1;
           response_load = 1'b1;
           response_next = {response[55:0], 8'd0};
+        end else if (!stream_active || trailer_loaded) begin
+          state_next = BUS_OPEN;
+        end else if (chunk_ready) begin
+          write_next      = 1'b1;
+          response_load   = 1'b1;
+          response_next   = {chunk_word, 32'd0};
+          chunk_load      = 1'b1;
+          chunk_last_next = 3'd3;
+        end else begin
+          state_next = BUS_STREAM;
+        end
+      end
+
+      // Wait for the next word of a stream with the bus still driven
+      BUS_STREAM: begin
+        if (chunk_ready) begin
+          write_next      = 1'b1;
+          response_load   = 1'b1;
+          response_next   = {chunk_word, 32'd0};
+          chunk_load      = 1'b1;
+          chunk_last_next = 3'd3;
+          state_next      = BUS_WRITE;
         end
       end
 
@@ -219,6 +315,7 @@ module host_bridge (
       byte_count    <= '0;
       response      <= '0;
       sent_count    <= '0;
+      chunk_last    <= 3'd7;
       issue         <= 1'b0;
       issued_phase  <= 1'b0;
     end else begin
@@ -246,11 +343,56 @@ module host_bridge (
       if (response_load) begin
         response     <= response_next;
         usb_data_out <= response_next[63:56];
+        chunk_last   <= chunk_last_next;
       end
-      usb_data_oe <= state_next == BUS_WRITE;
+      usb_data_oe <= state_next == BUS_WRITE || state_next == BUS_STREAM;
 
-      if (state != BUS_WRITE) sent_count <= '0;
-      else if (byte_sent)     sent_count <= sent_count + 1'b1;
+      if (state != BUS_WRITE || chunk_load) sent_count <= '0;
+      else if (byte_sent)                   sent_count <= sent_count + 1'b1;
+    end
+  end
+
+  // Trace stream. A usb reset drops the request, so the reader stops, and
+  // the words that it still writes are thrown away before the next stream.
+  always_ff @(posedge usb_clk or negedge usb_rst_n) begin
+    if (!usb_rst_n) begin
+      trace_request  <= 1'b0;
+      trace_first    <= '0;
+      trace_count    <= '0;
+      stream_active  <= 1'b0;
+      stream_cut     <= 1'b0;
+      trailer_loaded <= 1'b0;
+      words_left     <= '0;
+      quiet_count    <= '0;
+      stream_pop     <= 1'b0;
+    end else begin
+      if (stream_start) begin
+        trace_request  <= command[23:0] != '0;
+        trace_first    <= command[47:24];
+        trace_count    <= command[23:0];
+        stream_active  <= 1'b1;
+        stream_cut     <= 1'b0;
+        trailer_loaded <= 1'b0;
+        words_left     <= command[23:0];
+      end else begin
+        if (stream_cut_now) begin
+          stream_cut    <= 1'b1;
+          trace_request <= 1'b0;
+        end
+        if (chunk_load && chunk_trailer) begin
+          trailer_loaded <= 1'b1;
+          trace_request  <= 1'b0;
+        end else if (chunk_load) begin
+          words_left <= words_left - 1'b1;
+        end
+        if (state == BUS_WRITE && state_next == BUS_OPEN) stream_active <= 1'b0;
+      end
+
+      // take the words of a stream, and discard any outside one
+      stream_pop <= chunk_load && chunk_pop || !stream_active && stream_valid && !stream_pop;
+
+      if (trace_request || reader_busy || stream_valid || stream_pop) quiet_count <= '0;
+      else if (quiet_count != QUIET_CYCLES)                           quiet_count <= quiet_count + 1'b1;
     end
   end
 
@@ -287,6 +429,15 @@ module host_bridge (
 
   dlrx_sync u_core_state_sync (
     .clk(usb_clk), .rst_n(usb_por_n), .d(core_up), .q(core_running)
+  );
+
+  // Synchronize the sdram ready state and the reader's busy flag
+  dlrx_sync u_sdram_state_sync (
+    .clk(usb_clk), .rst_n(usb_por_n), .d(trace_ready), .q(sdram_ready)
+  );
+
+  dlrx_sync u_reader_busy_sync (
+    .clk(usb_clk), .rst_n(usb_por_n), .d(trace_busy), .q(reader_busy)
   );
 
   host_register_port u_register_port (

@@ -37,8 +37,8 @@ module rx_bridge (
 
   function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
     logic [AW:0] value;
-    value[AW] = gray[AW];
-    for (int i = AW - 1; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    // each bit is the parity of those above it, as a tree rather than a chain
+    for (int i = 0; i <= AW; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 

@@ -24,8 +24,8 @@ module strobe_event_sync #(
 
   function automatic logic [WIDTH-1:0] from_gray(input logic [WIDTH-1:0] g);
     logic [WIDTH-1:0] b;
-    b[WIDTH-1] = g[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    // each bit is the parity of those above it, as a tree rather than a chain
+    for (int i = 0; i < WIDTH; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 

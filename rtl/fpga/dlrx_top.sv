@@ -2,7 +2,9 @@
 
 module dlrx_top #(
   parameter int BLOCKS          = 128,
-  parameter int DEBOUNCE_CYCLES = 65536
+  parameter int DEBOUNCE_CYCLES = 65536,
+  parameter int TRACE_CAPACITY  = 8388608,
+  parameter int INIT_CYCLES     = 20000
 ) (
   input  logic        clk125_osc,
   input  logic        strobe_in,
@@ -114,16 +116,25 @@ module dlrx_top #(
   logic             usb_rd_out_n;
   logic             usb_wr_out_n;
   logic             usb_oe_out_n;
-  logic             reg_valid;
-  logic             reg_write;
-  logic [11:0]      reg_address;
-  logic [31:0]      reg_write_data;
-  logic             reg_ready;
-  logic [31:0]      reg_read_data;
 
-  // pad inputs left unread while their interfaces are idle
-  logic             mdio_in;
+  // SDRAM
+  logic             sdram_cke_out;
+  logic             sdram_ras_out_n;
+  logic             sdram_cas_out_n;
+  logic             sdram_we_out_n;
+  logic [1:0]       sdram_ba_out;
+  logic [11:0]      sdram_a_out;
+  logic [3:0]       sdram_dqm_out;
+  logic [31:0]      sdram_dq_out;
+  logic             sdram_dq_oe;
+  logic             sdram_dq_drive;
+  logic [31:0]      sdram_dq_pad;
+  logic [31:0]      sdram_dq_rise;
+  logic [31:0]      sdram_dq_fall;
   logic [31:0]      sdram_dq_in;
+
+  // pads
+  logic             mdio_in;
   logic [7:0]       usb_data_in;
   logic             usb_clk;
   logic             usb_rxf_in_n;
@@ -478,35 +489,42 @@ module dlrx_top #(
     .Q    (lvds_clk)
   );
 
-  // SDRAM, idle: clock running, CKE low, NOP commands, data released. The
-  // clock leaves inverted, so that the SDRAM samples half a cycle after the
-  // outputs change.
+  // SDRAM. The clock leaves inverted, so that the SDRAM samples half a cycle
+  // after the outputs change. Every output leaves from an I/O register, and
+  // the data enable is delayed by one flop to stay in step with the data.
   ODDRX1F u_sdram_clock (
     .SCLK(sdram_clk_pll), .RST(!sdram_rst_n), .D0(1'b0), .D1(1'b1), .Q(sdram_clk)
   );
 
-  OB u_sdram_cke_pad (.I(1'b0), .O(sdram_cke));
-  OB u_sdram_ras_pad (.I(1'b1), .O(sdram_ras_n));
-  OB u_sdram_cas_pad (.I(1'b1), .O(sdram_cas_n));
-  OB u_sdram_we_pad  (.I(1'b1), .O(sdram_we_n));
+  ODDRX1F u_sdram_cke (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_cke_out), .D1(sdram_cke_out), .Q(sdram_cke));
+  ODDRX1F u_sdram_ras (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_ras_out_n), .D1(sdram_ras_out_n), .Q(sdram_ras_n));
+  ODDRX1F u_sdram_cas (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_cas_out_n), .D1(sdram_cas_out_n), .Q(sdram_cas_n));
+  ODDRX1F u_sdram_we  (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_we_out_n), .D1(sdram_we_out_n), .Q(sdram_we_n));
 
   for (genvar i = 0; i < 2; i++) begin : g_sdram_ba
-    OB u_pad (.I(1'b0), .O(sdram_ba[i]));
+    ODDRX1F u_pad (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_ba_out[i]), .D1(sdram_ba_out[i]), .Q(sdram_ba[i]));
   end
 
   for (genvar i = 0; i < 12; i++) begin : g_sdram_a
-    OB u_pad (.I(1'b0), .O(sdram_a[i]));
+    ODDRX1F u_pad (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_a_out[i]), .D1(sdram_a_out[i]), .Q(sdram_a[i]));
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_sdram_dqm
-    OB u_pad (.I(1'b1), .O(sdram_dqm[i]));
+    ODDRX1F u_pad (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_dqm_out[i]), .D1(sdram_dqm_out[i]), .Q(sdram_dqm[i]));
+  end
+
+  always_ff @(posedge sdram_clk_pll or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) sdram_dq_drive <= 1'b0;
+    else              sdram_dq_drive <= sdram_dq_oe;
   end
 
   for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
-    BB u_pad (.I(1'b0), .T(1'b1), .O(sdram_dq_in[i]), .B(sdram_dq[i]));
+    ODDRX1F u_out (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_dq_out[i]), .D1(sdram_dq_out[i]), .Q(sdram_dq_pad[i]));
+    BB u_pad (.I(sdram_dq_pad[i]), .T(!sdram_dq_drive), .O(sdram_dq_in[i]), .B(sdram_dq[i]));
+    IDDRX1F u_in (.D(sdram_dq_in[i]), .SCLK(sdram_clk_pll), .RST(1'b0), .Q0(sdram_dq_rise[i]), .Q1(sdram_dq_fall[i]));
   end
 
-  // USB FIFO bridge and host commands
+  // USB FIFO bridge pads. The host bridge is part of the core.
   IB u_usb_clock_pad (.I(usb_clkout), .O(usb_clk));
   IB u_usb_rxf_pad (.I(usb_rxf_n), .O(usb_rxf_in_n));
   IB u_usb_txe_pad (.I(usb_txe_n), .O(usb_txe_in_n));
@@ -526,35 +544,16 @@ module dlrx_top #(
     .clk(usb_clk), .arst_n(board_rst_n), .rst_n(usb_por_n)
   );
 
-  host_bridge u_host (
-    .usb_clk        (usb_clk),
-    .usb_por_n      (usb_por_n),
-    .usb_rst_n      (usb_rst_n),
-    .usb_data_in    (usb_data_in),
-    .usb_data_out   (usb_data_out),
-    .usb_data_oe    (usb_data_oe),
-    .usb_rxf_n      (usb_rxf_in_n),
-    .usb_txe_n      (usb_txe_in_n),
-    .usb_rd_n       (usb_rd_out_n),
-    .usb_wr_n       (usb_wr_out_n),
-    .usb_oe_n       (usb_oe_out_n),
-    .core_clk       (core_clk),
-    .core_por_n     (core_por_n),
-    .core_rst_n     (core_rst_n),
-    .reg_valid      (reg_valid),
-    .reg_write      (reg_write),
-    .reg_address    (reg_address),
-    .reg_write_data (reg_write_data),
-    .reg_ready      (reg_ready),
-    .reg_read_data  (reg_read_data)
-  );
-
   // Status LEDs
   OB u_led0_pad (.I(status_store_ready), .O(led[0]));
   OB u_led1_pad (.I(|status_port_up), .O(led[1]));
 
   // Core
-  dlrx_core #(.BLOCKS(BLOCKS)) u_core (
+  dlrx_core #(
+    .BLOCKS         (BLOCKS),
+    .TRACE_CAPACITY (TRACE_CAPACITY),
+    .INIT_CYCLES    (INIT_CYCLES)
+  ) u_core (
     .rx_clk             (rx_clk),
     .rx_arst_n          (rx_rst_n),
     .gmii_rxd           (gmii_rxd),
@@ -568,12 +567,18 @@ module dlrx_top #(
     .lvds_por_arst_n    (board_rst_n),
     .lvds_por_n         (lvds_por_n),
     .strobe_in          (strobe),
-    .reg_valid          (reg_valid),
-    .reg_write          (reg_write),
-    .reg_address        (reg_address),
-    .reg_write_data     (reg_write_data),
-    .reg_ready          (reg_ready),
-    .reg_read_data      (reg_read_data),
+    .usb_clk            (usb_clk),
+    .usb_por_n          (usb_por_n),
+    .usb_rst_n          (usb_rst_n),
+    .core_por_n         (core_por_n),
+    .usb_data_in        (usb_data_in),
+    .usb_data_out       (usb_data_out),
+    .usb_data_oe        (usb_data_oe),
+    .usb_rxf_n          (usb_rxf_in_n),
+    .usb_txe_n          (usb_txe_in_n),
+    .usb_rd_n           (usb_rd_out_n),
+    .usb_wr_n           (usb_wr_out_n),
+    .usb_oe_n           (usb_oe_out_n),
     .domain_reset_write (domain_reset_write),
     .domain_reset_bits  (domain_reset_bits),
     .lane_data          (lane_data),
@@ -589,11 +594,24 @@ module dlrx_top #(
     .mdio_out           (mdio_out),
     .mdio_oe            (mdio_oe),
     .mdio_in            (mdio_in),
-    .phy_reset_n        (phy_reset_n)
+    .phy_reset_n        (phy_reset_n),
+    .sdram_clk          (sdram_clk_pll),
+    .sdram_rst_n        (sdram_rst_n),
+    .sdram_cke          (sdram_cke_out),
+    .sdram_ras_n        (sdram_ras_out_n),
+    .sdram_cas_n        (sdram_cas_out_n),
+    .sdram_we_n         (sdram_we_out_n),
+    .sdram_ba           (sdram_ba_out),
+    .sdram_a            (sdram_a_out),
+    .sdram_dqm          (sdram_dqm_out),
+    .sdram_dq_out       (sdram_dq_out),
+    .sdram_dq_oe        (sdram_dq_oe),
+    .sdram_dq_in_rise   (sdram_dq_rise),
+    .sdram_dq_in_fall   (sdram_dq_fall)
   );
 
   // Collect the outputs that nothing reads yet
   logic unused;
-  assign unused = ^{pll_clkos3, pll_intlock, pll_refclk, sdram_dq_in, domain_reset_bits[7]};
+  assign unused = ^{pll_clkos3, pll_intlock, pll_refclk, domain_reset_bits[7]};
 
 endmodule

@@ -34,8 +34,8 @@ module dlrx_async_fifo #(
 
   function automatic logic [AW:0] from_gray(input logic [AW:0] g);
     logic [AW:0] b;
-    b[AW] = g[AW];
-    for (int i = AW - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    // each bit is the parity of those above it, as a tree rather than a chain
+    for (int i = 0; i <= AW; i++) b[i] = ^(g >> i);
     return b;
   endfunction
 

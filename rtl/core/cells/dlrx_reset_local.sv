@@ -4,6 +4,9 @@
 // synchronized reset. The synchronizer can then sit anywhere, because its
 // output reaches only D inputs beside the logic that it resets. The raw request
 // releases before the synchronized one, so the stages never sample a change.
+// The stages hold the reset active high, so that the reset inputs of the
+// logic take the last stage's output without an inverter between them, and
+// the placer keeps that flop beside its loads.
 module dlrx_reset_local #(
   parameter int STAGES = 2
 ) (
@@ -13,13 +16,13 @@ module dlrx_reset_local #(
   output logic rst_n
 );
 
-  logic [STAGES-1:0] stage;
+  logic [STAGES-1:0] asserted;
 
   always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) stage <= '0;
-    else         stage <= {stage[STAGES-2:0], rst_sync_n};
+    if (!arst_n) asserted <= '1;
+    else         asserted <= {asserted[STAGES-2:0], !rst_sync_n};
   end
 
-  assign rst_n = stage[STAGES-1];
+  assign rst_n = !asserted[STAGES-1];
 
 endmodule

@@ -85,7 +85,15 @@ module tb_host_bridge;
     .reg_address    (reg_address),
     .reg_write_data (reg_write_data),
     .reg_ready      (reg_ready),
-    .reg_read_data  (reg_read_data)
+    .reg_read_data  (reg_read_data),
+    .trace_ready    (1'b0),
+    .trace_request  (),
+    .trace_first    (),
+    .trace_count    (),
+    .trace_busy     (1'b0),
+    .stream_data    (32'd0),
+    .stream_valid   (1'b0),
+    .stream_pop     ()
   );
 
   // Results

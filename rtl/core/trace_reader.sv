@@ -1,0 +1,156 @@
+// Trace read engine and stream FIFO
+
+module trace_reader #(
+  parameter int STREAM_DEPTH = 512,
+  parameter int BATCH_BURSTS = 8,
+  localparam int AW = $clog2(STREAM_DEPTH)
+) (
+  input  logic        sdram_clk,
+  input  logic        sdram_rst_n,
+  input  logic        mem_ready,
+
+  // command from usb_clk, held while the request is high
+  input  logic        stream_request,
+  input  logic [23:0] stream_first,
+  input  logic [23:0] stream_count,
+  output logic        stream_busy,
+
+  // controller read port
+  output logic        rd_request,
+  output logic [19:0] rd_burst,
+  input  logic        rd_accept,
+  input  logic        rd_valid,
+  input  logic [31:0] rd_data,
+
+  // usb side of the stream FIFO
+  input  logic        usb_clk,
+  input  logic        stream_pop,
+  output logic [31:0] stream_data,
+  output logic        stream_valid
+);
+
+  localparam int RESERVE_BITS = AW + 1;
+  localparam logic [RESERVE_BITS-1:0] BATCH_WORDS = RESERVE_BITS'(8 * BATCH_BURSTS);
+
+  logic                    request_seen;
+  logic                    take;
+  logic [20:0]             bursts_left;
+  logic [3:0]              batch_left;
+  logic [2:0]              skip_words;
+  logic [23:0]             keep_words;
+  logic [RESERVE_BITS-1:0] reserved;
+  logic [RESERVE_BITS-1:0] room;
+  logic [AW:0]             stream_level;
+  logic                    landing_valid;
+  logic                    landing_keep;
+  logic [31:0]             landing_data;
+  logic                    stream_write;
+  logic                    stream_full;
+  logic                    usb_stream_rst_n;
+
+  dlrx_sync u_request_sync (
+    .clk(sdram_clk), .rst_n(sdram_rst_n), .d(stream_request), .q(request_seen)
+  );
+
+  // Words of the FIFO not yet taken or promised to a burst in flight
+  assign room = RESERVE_BITS'(STREAM_DEPTH) - RESERVE_BITS'(stream_level) - reserved;
+  assign take = request_seen && !stream_busy && mem_ready;
+
+  // Fetch bursts in batches, each only when the FIFO has room for all of it
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      stream_busy <= 1'b0;
+      bursts_left <= '0;
+      batch_left  <= '0;
+      skip_words  <= '0;
+      keep_words  <= '0;
+      reserved    <= '0;
+      rd_request  <= 1'b0;
+      rd_burst    <= '0;
+    end else begin
+      reserved <= reserved + (rd_accept ? RESERVE_BITS'(8) : '0) - RESERVE_BITS'(landing_valid);
+
+      // take a command
+      if (take) begin
+        stream_busy <= 1'b1;
+        rd_burst    <= stream_first[22:3];
+        batch_left  <= '0;
+        skip_words  <= stream_first[2:0];
+        keep_words  <= stream_count;
+        bursts_left <= stream_count == '0 ? '0 : 21'((25'(stream_first[2:0]) + 25'(stream_count) + 25'd7) >> 3);
+      end
+
+      // Stop fetching when the request drops early, and drop what lands
+      if (stream_busy && !request_seen) begin
+        bursts_left <= '0;
+        batch_left  <= '0;
+        keep_words  <= '0;
+      end else if (stream_busy) begin
+        if (rd_request && rd_accept) begin
+          rd_burst    <= rd_burst + 1'b1;
+          bursts_left <= bursts_left - 1'b1;
+          batch_left  <= batch_left - 1'b1;
+        end else if (batch_left == '0 && bursts_left != '0 && room >= BATCH_WORDS) begin
+          batch_left <= 4'(BATCH_BURSTS);
+        end
+      end
+
+      // Hold each request until it is accepted, then show the next burst
+      if (rd_request && rd_accept) begin
+        rd_request <= request_seen && batch_left > 4'd1 && bursts_left > 21'd1;
+      end else if (!rd_request) begin
+        rd_request <= stream_busy && request_seen && batch_left != '0 && bursts_left != '0;
+      end
+
+      // land the words, skipping those before the first word
+      if (rd_valid) begin
+        if (skip_words != '0)      skip_words <= skip_words - 1'b1;
+        else if (keep_words != '0) keep_words <= keep_words - 1'b1;
+      end
+
+      // Free the engine once the request is gone and nothing is in flight
+      if (stream_busy && !request_seen && !rd_request && reserved == '0 && !landing_valid)
+        stream_busy <= 1'b0;
+    end
+  end
+
+  // One register stage between the controller and the FIFO
+  assign landing_keep = skip_words == '0 && keep_words != '0;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      landing_valid <= 1'b0;
+      stream_write  <= 1'b0;
+      landing_data  <= '0;
+    end else begin
+      landing_valid <= rd_valid;
+      stream_write  <= rd_valid && landing_keep;
+      landing_data  <= rd_data;
+    end
+  end
+
+  // Both sides of the FIFO clear with the sdram domain
+  dlrx_reset_sync u_usb_stream_reset (
+    .clk(usb_clk), .arst_n(sdram_rst_n), .rst_n(usb_stream_rst_n)
+  );
+
+  dlrx_async_fifo #(.DEPTH(STREAM_DEPTH), .WIDTH(32)) u_stream_fifo (
+    .write_clk    (sdram_clk),
+    .write_rst_n  (sdram_rst_n),
+    .write_enable (stream_write),
+    .write_data   (landing_data),
+    .write_full   (stream_full),
+    .write_level  (stream_level),
+    .read_clk     (usb_clk),
+    .read_rst_n   (usb_stream_rst_n),
+    .read_enable  (stream_pop),
+    .read_data    (stream_data),
+    .read_valid   (stream_valid)
+  );
+
+  // The reservation keeps every write inside the FIFO. A first word at or
+  // past the end comes only with a count of zero.
+  logic unused;
+  assign unused = ^{stream_full, stream_first[23]};
+
+endmodule
