@@ -11,6 +11,7 @@ from collections import defaultdict
 SYNC_FILE = "dlrx_sync.sv"
 RESET_SYNC_FILE = "dlrx_reset_sync.sv"
 RESET_LOCAL_FILE = "dlrx_reset_local.sv"
+RAM_MAP_FILES = {"dlrx_ram_2clk_reg.sv"}
 
 # Mapped memories lose their RTL source attribute, so a RAM is known by the
 # name that synthesis gives it: the instance of the RAM cell, then its array.
@@ -235,7 +236,12 @@ class Design:
 
     def ram_instance(self, cell):
         match = RAM_NAME.match(cell)
-        return match.group(1) if match else None
+        if match:
+            return match.group(1)
+        # the block RAM map of a RAM cell, one DP16KD per slice
+        if self.cells[cell]["type"] == "DP16KD" and self.source_file(cell) in RAM_MAP_FILES:
+            return cell.rsplit(".g_slice[", 1)[0]
+        return None
 
 
 class Domains:

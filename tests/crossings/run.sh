@@ -99,6 +99,7 @@ tail -n 2 "$out/no_period.log"
 # the project's crossing cells must pass as they are
 build fifo_lut dlrx_async_fifo "$cells/dlrx_sync.sv $cells/dlrx_ram_2clk.sv $cells/dlrx_async_fifo.sv" -G DEPTH=16 -G WIDTH=36
 build fifo_block dlrx_async_fifo "$cells/dlrx_sync.sv $cells/dlrx_ram_2clk.sv $cells/dlrx_async_fifo.sv" -G DEPTH=512 -G WIDTH=144
+build fifo_register dlrx_async_fifo "$cells/dlrx_sync.sv $cells/dlrx_ram_2clk.sv rtl/fpga/map/dlrx_ram_2clk_reg.sv rtl/fpga/ecp5_cells.sv $cells/dlrx_async_fifo.sv" -G DEPTH=512 -G WIDTH=144 -G OUTPUT_REGISTER=1
 build pulse dlrx_pulse_sync "$cells/dlrx_sync.sv $cells/dlrx_pulse_sync.sv"
 
 echo "crossings_test: asynchronous FIFO in LUT RAM must pass"
@@ -112,6 +113,12 @@ check_build fifo_block 0
 expect_row "$out/fifo_block.md" "u_write_gray_sync\.meta\[9\]" "Gray synchronizer" "ok"
 grep -E "^\| g_plain\.u_ram\.mem\.[0-9.]+ \| DP16KD \| .* \| dual-clock RAM \| ok \|$" "$out/fifo_block.md" > /dev/null \
   || fail "fifo_block lists no dual-clock block RAM"
+
+echo "crossings_test: asynchronous FIFO on the block RAM output register must pass"
+check_build fifo_register 0
+expect_row "$out/fifo_register.md" "u_write_gray_sync\.meta\[9\]" "Gray synchronizer" "ok"
+grep -E "^\| g_registered\.u_ram\.g_slice\[[0-9]+\]\.u_block \| DP16KD \| .* \| dual-clock RAM \| ok \|$" "$out/fifo_register.md" > /dev/null \
+  || fail "fifo_register lists no dual-clock block RAM"
 
 echo "crossings_test: pulse crossing must pass"
 check_build pulse 0

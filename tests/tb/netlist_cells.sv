@@ -62,8 +62,9 @@ endmodule
 // Both ports must have the same width. Widths 1 to 18 are true dual port, and
 // width 36 writes through port A ({DIB, DIA}, byte enables on ADA[3:0]) and
 // reads through port B ({DOB, DOA}), as Yosys maps a 36-bit memory. The
-// memory starts at zero, output registers (REGMODE) are not modelled, and the
-// words are kept in logical order, which no port of another width could see.
+// memory starts at zero, and the words are kept in logical order, which no
+// port of another width could see. The only output register modelled is
+// port B's at widths up to 18, loaded on CLKB while OCEB is high.
 module DP16KD #(
   parameter DATA_WIDTH_A        = 18,
   parameter DATA_WIDTH_B        = 18,
@@ -162,6 +163,7 @@ module DP16KD #(
   reg  [35:0] memory [0:DEPTH-1];
   reg  [17:0] out_a;
   reg  [17:0] out_b;
+  reg  [17:0] out_b_register;
 
   wire [13:0] address_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
   wire [13:0] address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
@@ -173,7 +175,8 @@ module DP16KD #(
   wire        select_b  = {CSB2, CSB1, CSB0} == decode(CSDECODE_B);
 
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
+    REGMODE_B == "OUTREG" ? out_b_register : out_b;
 
   // chip select pattern "0bXYZ"
   function automatic [2:0] decode(input [39:0] text);
@@ -189,11 +192,18 @@ module DP16KD #(
 
   integer i;
   initial begin
-    if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD %m: only equal port widths without output registers are modelled");
+    if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG"
+        || (REGMODE_B != "NOREG" && !(REGMODE_B == "OUTREG" && DATA_WIDTH_B <= 18)))
+      $fatal(1, "DP16KD %m: only equal port widths and port B's output register at 18 bits or less are modelled");
     for (i = 0; i < DEPTH; i = i + 1) memory[i] = 36'd0;
     out_a = 18'd0;
     out_b = 18'd0;
+    out_b_register = 18'd0;
+  end
+
+  // port B's output register
+  always @(posedge clock_b) begin
+    if (OCEB) out_b_register <= out_b;
   end
 
   // port A, the write port at width 36

@@ -121,3 +121,43 @@ The fix that follows is one more flip-flop of the released reset inside each
 lvds-domain unit, so that the long route ends at a flip-flop beside the
 synchronizer and the fan-out to the LSR inputs stays local. It is not built or
 run yet.
+
+## Run 5: local reset stages placed away from their loads
+
+Working tree between cfcc3a1 and c2cbf9e (the lvds local reset stages and the
+output FIFO on the block RAM's output register, before the framer's compare
+moved off the decision path), seeds 1 and 2, static placer, router1. Routing
+took 47 and 49 minutes, about twice run 4, on a machine shared with other runs.
+
+| clock | target MHz | seed 1 | seed 2 |
+|---|---|---|---|
+| core_clk | 50 | 67.8 | 72.2 |
+| lvds_sclk | 150 | 130.5 missed | 130.9 missed |
+| rx_clk[0] to rx_clk[3] | 125 | 144.5, 111.9 missed, 142.6, 149.1 | 151.2, 146.4, 142.4, 132.3 |
+| usb_clk | 60 | 165.6 | 162.5 |
+| sdram_clk_pll | 100 | 312.7 | 309.5 |
+| osc_clk | 125 | 212.7 | 215.6 |
+
+lvds_sclk still missed, through the new stages themselves. Yosys maps every
+active-low asynchronous reset with one LUT inverter in front of the reset
+inputs, so the last local stage drove a single LUT and had only three
+connections, all towards the left. The placer put it at X40:
+
+    seed 1  u_fifo_read_local stage Q (11,42) -> (118,29) 5.17 ns, LUT,
+            -> (123,49) 1.63 ns, LSR of the FIFO fetch flops: 7.67 ns
+    seed 2  u_fifo_read_local stage Q (10,53) -> (111,35) 4.84 ns, LUT,
+            -> (117,8) 1.94 ns, LSR of the framer: 7.64 ns
+
+rx_clk[1] missed on seed 1 through the Gray-to-binary conversion of the
+speed bridge's read pointer, which synthesis had left as a ripple chain of
+12 LUTs (8.9 ns).
+
+The crossing check failed on both seeds: the four block RAMs of the output
+FIFO carry the read clock on the output register enable (OCEA), which the
+check did not know as a dual-clock RAM. No bitstream was packed.
+
+Fixes in 103e343: the local stages hold the reset active high, so the last
+stage's output goes straight to the reset inputs (synthesis of output_path
+shows it driving 269 to 338 LSR pins with no LUT between), and every
+Gray-to-binary conversion is written as one parity tree per bit. The
+crossing check's classification of the OCEA pin is the next item.
