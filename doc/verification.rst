@@ -6,8 +6,9 @@ The receiver is verified at its pins. One self-checking testbench,
 simulation models of the ECP5 primitives in ``rtl/sim``. It runs one case at a
 time. A case is a folder that ``model/gen_cases.py`` writes from a recipe in
 ``tests/cases``, with the RGMII byte streams of the four ports, the strobe
-times, the register writes and domain resets, and what the reference model
-expects at the LVDS pins and in the counters. The runner
+times, the host commands and domain resets, and what the reference model
+expects at the LVDS pins, at the RGMII transmit pins, in the registers and
+counters and in the trace. The runner
 ``tests/tb/run_cases.py`` builds the testbench with Verilator, runs a set of
 cases in parallel and prints one line per case.
 
@@ -40,11 +41,14 @@ of sclk cycles, so the sampling edge is always half a period away. If
 ``lvds_sclk`` is stopped at that time (an ``lvds`` reset), the strobe rises at
 the nominal time and the testbench says so.
 
-Register accesses and domain resets are forced on the core's register bus and
-on the domain reset requests of the top level. The USB FIFO pins stay idle
-(``usb_rxf_n`` and ``usb_txe_n`` high), so the host bridge never drives the bus.
-Each ``WRITE`` line becomes one write, and each ``RESET`` line holds its request
-bit for the given time.
+Every register access goes through the USB FIFO pins, as the host would make
+it (sections USB FIFO bridge and Host commands). The domain resets of
+``RESET`` lines are forced on the reset requests of the top level. A request
+vector is forced only while a ``RESET`` line holds one of its bits, so that a
+write to ``DOMAIN_RESET`` reaches the design at other times. When the line
+ends, its bit is forced low at once and the vector is handed back to the design
+after the next core clock edge, because a released variable keeps its forced
+value until the design assigns it again.
 
 .. list-table::
    :header-rows: 1
@@ -56,17 +60,200 @@ bit for the given time.
    * - ``lvds_sclk``
      - Strobe alignment and the sampling edge of every strobe
    * - ``core_clk``
-     - Register bus timing
+     - Hand-back of the reset requests
    * - ``domain_reset_req``
-     - Forced for each ``RESET`` line (bit 0 core, 1 lvds, 2 to 5 rx0 to rx3)
-   * - ``reg_valid``, ``reg_write``, ``reg_address``, ``reg_write_data``
-     - Forced. ``reg_valid`` is a one-cycle pulse
-   * - ``reg_ready``, ``reg_read_data``
-     - Read back. No ready within 64 core cycles is an error
+     - Forced for each ``RESET`` line: bit 0 core, 1 lvds, 2 to 5 rx0 to rx3,
+       6 tx, 7 sdram, 8 usb
+   * - ``usb_data_oe``
+     - Tells the bridge model when the device drives ``usb_data``
+   * - ``core_rst_n``, ``sdram_rst_n``
+     - Reset state for the PHY management model and the SDRAM model
    * - ``u_core.ev_overrun``
      - Watched in every core cycle, because a core reset clears the counter
    * - ``u_pll`` counters
      - Deposited at time 0, see Four-state run
+
+``run_cases.py`` reads the width of ``domain_reset_req`` from the top level and
+passes it to the testbench as ``TB_RESET_BITS``. A ``RESET`` line for a domain
+beyond that width fails the case.
+
+The RGMII transmit monitor (``rgmii_tx_monitor.sv``, one per port), the SDRAM
+model (``sdram_model.sv``) and the PHY management model (``mdio_phy_model.sv``)
+are compiled and instantiated when their files are in ``tests/tb``. Each checks
+its own interface, and its errors count in the verdict.
+
+USB FIFO bridge
+~~~~~~~~~~~~~~~
+
+``tests/tb/usb_bridge_model.sv`` plays the bridge chip in synchronous FIFO mode.
+It drives ``usb_clkout`` at 60 MHz. After every rising edge it sets
+``usb_rxf_n``, ``usb_txe_n`` and the byte it offers on ``usb_data`` after one
+delay drawn between 1.0 and 7.15 ns, the clock-to-out range of the interface
+budget. It drives ``usb_data`` from the same kind of delay after ``usb_oe_n``
+falls until the same kind of delay after it rises. While it has no byte for the
+device it drives a random byte, so that a device which takes a byte while
+``usb_rxf_n`` is high corrupts its own command.
+
+The bridge also holds ``usb_rxf_n`` and ``usb_txe_n`` high for stretches of 1 to
+6 cycles, each starting with a chance of 1 in 24 at every edge. The random
+numbers come from a seed that the testbench derives from the case name and
+prints. ``+usb_seed=N`` sets another seed. A command that the testbench places
+after a reset is offered without a stretch until its last byte has moved.
+
+A byte moves from the bridge at every rising edge at which ``usb_rxf_n``,
+``usb_oe_n`` and ``usb_rd_n`` are all low, and to the bridge at every rising edge
+at which ``usb_txe_n`` and ``usb_wr_n`` are both low. The bridge checks the
+following rules at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+     - What it can and cannot see in RTL simulation
+   * - Launch
+     - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, and ``usb_data`` while the
+       device alone drives it, change only at a rising edge of ``usb_clkout``,
+       except at the instant a ``usb`` reset is asserted. The limit
+       ``LAUNCH_MAX_PS`` is 0, and the change must leave the 8.0 ns setup and
+       0 ns hold of the bridge.
+     - RTL has no clock-to-out, so every output launched by a ``usb_clk`` flip-flop
+       changes exactly at the edge. The check finds an output that changes
+       between edges (logic from another clock, an asynchronous path, a
+       latch). It cannot see the 1.5 to 6.0 ns clock-to-out of the I/O
+       register, the board flight or the 1.67 ns setup margin of the
+       interface budget, which the budget alone covers.
+   * - Known strobes
+     - ``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` are 0 or 1 at every edge
+     - Unknown values only in the four-state run, because Verilator has two states
+   * - Output enable before read
+     - An edge with ``usb_rd_n`` low has ``usb_oe_n`` low at that edge and at
+       the edge before
+     -
+   * - Turnaround
+     - ``usb_oe_n`` is never low at an edge at which the device holds
+       ``usb_wr_n`` low or drives ``usb_data``, and one edge with neither lies
+       between the two uses of the bus, either way
+     - The device's drive comes from the ``usb_data_oe`` hook. In a pins-only
+       build the model infers it from ``usb_wr_n``, and sees a drive while
+       ``usb_oe_n`` is low only through the readback below
+   * - Readback
+     - While the bridge drives ``usb_data``, the pins read what it drives
+     - Verilator resolves two drivers as their OR, so a device byte whose ones
+       are all ones of the bridge's byte is not seen. Icarus shows the
+       conflict as unknown bits
+   * - Write data
+     - At every edge with ``usb_wr_n`` low the device drives a known byte. After
+       an edge at which the byte did not move (``usb_txe_n`` high), the byte
+       at the next edge with ``usb_wr_n`` low is the same
+     -
+   * - Reset
+     - While the testbench holds a ``usb`` reset request, no edge sees
+       ``usb_oe_n``, ``usb_rd_n`` or ``usb_wr_n`` low or the device driving
+       ``usb_data``
+     - The two edges after the request ends, while the reset leaves through
+       its flip-flops, are not checked
+   * - Response time
+     - A register command's response starts (first edge with ``usb_wr_n`` low)
+       at most 33 edges after the edge that took its last byte: the 32 cycles
+       of the specification and the cycle in which the device presents the
+       byte ahead of ``usb_wr_n``
+     - Checked by the host commands, from the edges that the bridge records.
+       A stretch of ``usb_txe_n`` does not delay the first attempt, so it is
+       not subtracted
+
+The host side of the model is a set of tasks. ``send_byte`` and
+``send_command`` queue bytes for the device, ``receive`` waits for a number of
+bytes from it and fails on a time-out, ``purge`` drops everything queued either
+way (as a host does after it resets the device's bus logic), and
+``reset_asserted`` and ``reset_released`` mark a ``usb`` reset for the reset
+rule and the launch check.
+
+Host commands
+~~~~~~~~~~~~~
+
+The testbench sends each command of the case at its time, one command at a
+time and in time order. A command that comes while another is in progress
+waits for it. Register commands carry an incrementing tag, random bytes in the
+unused bytes of a read, and one or two zero bytes ahead of one command in eight.
+Every response header is checked: the command byte plus ``0x10``, the tag,
+status 0 or 1, a zero fourth byte, and zero data for a write or for status 1.
+A command that gets no complete response within 5 us fails the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line in ``events.txt``
+     - What the testbench does
+   * - ``WRITE <t> <address> <data>``
+     - A register write, which must get status 0
+   * - ``READ <t> <address> <expected> <mask>``
+     - A register read with status 0, compared under the mask
+   * - ``COMMAND <t> <bytes>`` and ``RESPONSE <header> ...``
+     - Sends the bytes as they are. The response header must equal one of
+       those listed. ``RESPONSE NONE`` marks a command cut short: no byte may
+       come back within 64 cycles, and the testbench adds no read of its own
+       until the next ``usb`` reset
+   * - ``MDIO_WRITE <t> <phy> <register> <data>``, ``MDIO_READ <t> <phy> <register> <expected>``
+     - Writes ``MDIO_COMMAND``. ``MDIO_STATUS`` must show busy at once, and must
+       show idle within 33 us, with bit 30 set for a read and clear for a
+       write, bits 29:16 clear, and the expected data for a read.
+       ``MDIO_COMMAND`` then reads back the command. The polls run beside the
+       other commands of the case
+   * - ``TRACE_READ <t> <first> <count> <tag>``
+     - A trace read. The header must carry status 3 when the range passes
+       8,388,608 words and status 0 with the count otherwise. The words are
+       compared with ``expected_trace.txt`` from word ``first``: ``W`` lines
+       exactly, ``D`` lines in bits 31:16 with bits 15:0 in the given range.
+       The trailer must carry the tag and the stream status of the ``STATUS``
+       line of that read (the n-th ``STATUS`` line for the n-th read, 0 where
+       there is none). After stream status 1 the words from some point on are
+       zero
+   * - ``RESET <domain> <start> <length>``
+     - Forces the request bit of the domain
+
+Numbers with ``0x`` are hex. Without it, addresses, data, masks and expected
+values are hex, and times, PHY and register numbers, word counts and tags are
+decimal.
+
+The model lets a register write land up to 2 us after it is issued. A command
+of the case must therefore be answered within 2 us of its time, or of the
+answer to the command of the case before it when that comes later.
+
+Around every ``core`` and ``usb`` reset the testbench adds reads of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - When
+     - Outcome required
+   * - ``ID``, before a ``core`` reset
+     - Sent 10 cycles before the reset, so that it is in flight when the reset starts
+     - Status 0 with the ID, or status 1
+   * - ``ID``, during a ``core`` reset of at least 800 ns
+     - Sent 150 ns after the reset starts
+     - Status 1 when the answer comes before the reset ends, else status 0 with
+       the ID or status 1
+   * - ``T_GUARD``, after a ``core`` reset
+     - Offered by the bridge from the first ``usb_clk`` edge after the request
+       ends
+     - Status 0 with the reset value 1,000, or status 1
+   * - ``ID``, before a ``usb`` reset
+     - Sent 4 cycles before the reset, so that the reset cuts it after a few
+       bytes. The host then drops the rest of it and any response bytes
+     - No response, or a whole correct one if the device was quicker
+   * - ``ID``, after a ``usb`` reset
+     - Offered from the first ``usb_clk`` edge after the request ends
+     - Status 0 with the ID (status 1 while a ``core`` reset is held), and no
+       byte of an earlier response before it
+
+A read before or during a reset is left out while another command is in
+progress, and the log says so. The reads before and during a ``core`` reset are
+also left out when a command of the case is due within 3 us after them, because
+they would delay it. The read that a ``usb`` reset cuts holds the bus only
+until the reset. The read after a reset always goes out, and the log says when
+it had to wait for a command in progress.
 
 LVDS receiver
 ~~~~~~~~~~~~~
@@ -111,23 +298,37 @@ sampled that strobe high and lasts until the next slot starts.
    * - ``DONTCARE`` slot
      - Not compared
    * - Counters
-     - Read 300 core cycles after the case ends and the last symbol has left.
-       Each ``COUNTER`` line must match, and ``STORE_OVERRUN`` (0x410) must
-       read 0
+     - Read through the USB pins 300 core cycles after the case ends, the last
+       symbol has left and the last command of the case is answered. Each
+       ``COUNTER`` line must match, and ``STORE_OVERRUN`` (0x410) must read 0
    * - Registers
-     - 1 us after the reset release (when the first event of the case comes
-       after 10 us), ``ID``, ``CONFIG``, ``SYMBOL_NEXT`` and the 48
-       configuration registers (``CONTROL``, ``T_GUARD``,
-       ``UNIT_ADDRESS``, ``GAIN``, ``PHASE``) read their reset values. At the
-       end, the configuration registers read what the case wrote (a core
-       reset restores the reset values, and ``T_GUARD`` is held within 1,000
-       to 1,700), and ``STATUS`` shows the grid store ready
+     - From 1 us after the reset release, ``ID``, ``CONFIG``, ``SYMBOL_NEXT``
+       and the 51 configuration registers (``CONTROL``, ``T_GUARD``,
+       ``UNIT_ADDRESS``, ``TRACE_CONTROL``, ``MDIO_COMMAND``,
+       ``PHY_CONTROL``, ``GAIN``, ``PHASE``) read their reset values, as many
+       of them as fit until 1.5 us before the first event. At the end, the
+       configuration registers read what the case wrote (a core reset restores
+       the reset values, ``T_GUARD`` is held within 1,000 to 1,700, and a write
+       to ``MDIO_COMMAND`` during a frame is ignored), and ``STATUS`` shows
+       the grid store ready
+   * - Status frames
+     - The frames of each port's transmit monitor match the lines of
+       ``expected_tx.txt`` for that port, in order. A ``FRAME`` line gives the
+       bytes from the destination to the FCS exactly. A ``FRAMERANGE`` line
+       adds a low and a high bound for each of the five counts (bytes 22 to
+       31), and the other bytes must match with a valid FCS. At a ``TXCUT``
+       line one frame without a valid FCS, or none, is accepted. A missing or
+       extra frame is an error
+   * - Board models
+     - No error from the bridge, transmit, SDRAM or PHY management model
    * - Overrun
      - The core's overrun event never fires
 
-The testbench prints every register write and domain reset, every strobe that
-finds ``lvds_sclk`` stopped, and every slot as it closes, with its RE count and
-latency. It ends with
+The testbench prints every command of the case with its outcome, every domain
+reset and the reads around it, every strobe that finds ``lvds_sclk`` stopped,
+and every slot as it closes, with its RE count and latency. Before the verdict
+it prints the byte counts and stretches of the bridge and the longest response
+time. It ends with
 ``tb: PASS`` or ``tb: FAIL <n> mismatches`` and a non-zero exit code on
 failure. At most ten errors are printed per slot, and all of them are counted.
 
@@ -201,7 +402,14 @@ Running
 -------
 
 Generate the cases, then run a set. Each grid size is built once, under the
-build folder that you give.
+build folder that you give, and so is each other build that a case asks for in
+``meta.json``: ``trace_capacity`` sets the top-level parameter
+``TRACE_CAPACITY``, and ``sdram_init_cycles`` the SDRAM power-up wait of the
+top level (``SDRAM_INIT_CYCLES`` or ``INIT_CYCLES``, whichever it has) and of
+the SDRAM model. A case whose capacity the top level cannot take fails without
+a build. Where the top level has no power-up parameter, every build keeps the
+default of 20,000 cycles, and a case that expects another value fails if it
+uses the SDRAM.
 
 .. code-block:: sh
 
@@ -237,10 +445,19 @@ Icarus cannot read the RTL, so ``--icarus`` first converts it with Yosys
 leaves ``$bwmux`` cells as instances. The converted netlist keeps the RTL's
 four-state behaviour, including unknown results of out-of-range selects. The
 testbench is built with ``TB_PINS_ONLY``, which uses no hook except the PLL
-deposit, and runs the smoke case for 45 us after the reset release, which
+deposit, and runs the smoke case for 70 us after the reset release, which
 includes the first strobe and the first symbol. It checks the 69 output pins
 and the 41 bidirectional pins (with pull-ups, as on the board) on every change
-from the release on, and also compares the first symbol.
+from the release on, and also compares the first symbol. The reads of reset
+values and the commands of the case that fall in those 70 us go through the
+USB pins, so the bridge model checks the host bridge's pins in four states as
+well. The run leaves out the transmit monitor, because vvp crashes at time 0
+when the monitor is built with the design, and the run ends before status
+frames would be compared.
+
+A converted or synthesized netlist has its parameters applied, so the
+four-state and netlist runs set ``INIT_CYCLES`` and ``TRACE_CAPACITY`` from the
+smoke case's ``meta.json`` when they make the netlist.
 
 The PLL model counts reference edges in integer variables that a four-state
 simulator starts unknown, and the PLL has no reset in this design, so it would
@@ -250,33 +467,39 @@ Netlist run
 ~~~~~~~~~~~
 
 ``--netlist`` synthesizes the top level with ``synth_ecp5 -nowidelut`` at
-``BLOCKS=128`` and ``DEBOUNCE_CYCLES=4``, writes it with ``write_verilog``, and
+``BLOCKS=128`` and ``DEBOUNCE_CYCLES=4``, from the sources that
+``flow/sources.sh`` lists (the core cells through their FPGA maps, as in the
+synthesis flow), writes it with ``write_verilog``, and
 runs the smoke case on it in Verilator with the Yosys ECP5 cell models. The
 cell models that ``rtl/sim`` also defines are removed from the Yosys set, and
 ``tests/tb/netlist_cells.sv`` adds the combinational ``MULT18X18D`` that the
-Yosys set lacks. The register bus is tied off in the top level, so synthesis
-removes the counter read path. The netlist run therefore checks every symbol,
-header and latency but reads no counter. ``--reuse-netlist`` skips the
-synthesis when the netlist is newer than every RTL source. Without the sclk hook, strobes rise on
-falling edges of the forwarded clock, which lie a quarter period from any sclk
-edge, and the sampling edge is found from the phase of the header.
+Yosys set lacks. The netlist run checks every symbol, header and latency, and
+through the USB pins it makes the writes and reads of the case and reads the
+counters and configuration registers at the end. ``--reuse-netlist`` skips the
+synthesis when the netlist is newer than every RTL source. Without the sclk
+hook, strobes rise on falling edges of the forwarded clock, which lie a quarter
+period from any sclk edge, and the sampling edge is found from the phase of the
+header. A pins-only build cannot force resets, so a case with ``RESET`` lines
+fails there.
 
 Results
 -------
 
 The results of each run, with the commit it ran on, are kept in
 ``runs/simulation.md``: every short case, the line-rate cases, the line
-coverage of ``rtl/core``, the four-state run and the netlist run. The short set
-builds both grid sizes in about 50 s, in parallel, and then runs in about 20 s,
-twelve cases at a time, on a 15-core machine.
+coverage of ``rtl/core``, the four-state run and the netlist run. On a 15-core
+machine the 24 cases that predate the trace build both grid sizes in about
+50 s, in parallel, and then run in about 15 s, twelve cases at a time. A case
+takes 3 to 7 s of processor time, about twice what it took when the testbench
+forced the register bus, because every register access now crosses the USB
+pins.
 
-Every file of ``rtl/core`` except the host bridge is above 90% of its lines.
-The host bridge is idle in every case, because the testbench reaches the
-registers through the register bus and not through the USB FIFO pins, and its
-own unit test covers it instead. The other lines that no case reaches are the
-saturation of the phase rotation and of the layer gain, a bad start-of-frame
-delimiter in the MAC, one branch of the link monitor and the default branches
-of state machines.
+Every case now reaches the registers through the host bridge, which the
+coverage figures in ``runs/simulation.md`` predate. There every file of
+``rtl/core`` except the host bridge was above 90% of its lines. The other
+lines that no case reached were the saturation of the phase rotation and of the
+layer gain, a bad start-of-frame delimiter in the MAC, one branch of the link
+monitor and the default branches of state machines.
 
 An ``lvds`` reset keeps ``lvds_sclk`` stopped for a while after its request
 ends (specification, section LVDS clocks). In the top level the ``lvds`` logic
@@ -287,10 +510,12 @@ the reset.
 Limits
 ------
 
-The netlist run reads no counter, because the register bus of the synthesized
-top level is driven only by the host bridge. Synthesis also fixes every gain
-and phase entry at its reset value, so the netlist run covers unity gain and
-phase only.
+The netlist run covers a gain and a phase other than unity only when the smoke
+case writes them.
+
+Each register command over USB takes about 0.6 us (8 bytes each way, the bus
+turnaround and the crossing to ``core_clk``), so the counter and register
+reads at the end add about 100 us of simulated time to every case.
 
 Line coverage leaves out ``rtl/sim`` and the testbench. Verilator's line
 coverage instrumentation changes the timing of the PLL model (its edges drift

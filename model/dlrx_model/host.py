@@ -13,8 +13,10 @@ USB_NS = 1000.0 / 60.0
 # turnaround and the handshake with core_clk.
 HOST_COMMAND_NS = 600.0
 
-# A trace stream moves four bytes a word at up to 60 MB/s. The bound allows half again.
-STREAM_NS_PER_WORD = 4 * USB_NS * 1.5
+# A trace stream moves one byte every two usb_clk cycles (specification, Trace
+# reads), eight cycles a word. The bound allows half again for the bridge's stalls.
+STREAM_MIN_NS_PER_WORD = 8 * USB_NS
+STREAM_NS_PER_WORD = STREAM_MIN_NS_PER_WORD * 1.5
 STREAM_SETUP_NS = 5000.0
 STREAM_FIRST_WORD_NS = 3000.0
 
@@ -332,7 +334,7 @@ class Host:
         for start, end in trace.sdram_resets:
             if start < lo - 100.0 or start > stream_end + 1000.0:
                 continue
-            if start > event.latest + STREAM_FIRST_WORD_NS and start < lo + count * 4 * USB_NS - 1000.0:
+            if start > event.latest + STREAM_FIRST_WORD_NS and start < lo + count * STREAM_MIN_NS_PER_WORD - 1000.0:
                 status = 1
             else:
                 raise Ambiguous(f"sdram reset at {start:.0f} ns meets the trace read at {lo:.0f} ns "

@@ -364,6 +364,7 @@ module dlrx_core
   logic [31:0]              wr_data;
   logic                     rd_request, rd_accept, rd_valid;
   logic [19:0]              rd_burst;
+  logic [7:0]               rd_mask;
   logic [31:0]              rd_data;
 
   trace_store u_trace_store (
@@ -403,6 +404,7 @@ module dlrx_core
     .wr_data          (wr_data),
     .rd_request       (rd_request),
     .rd_burst         (rd_burst),
+    .rd_mask          (rd_mask),
     .rd_accept        (rd_accept),
     .rd_valid         (rd_valid),
     .rd_data          (rd_data),
@@ -435,6 +437,7 @@ module dlrx_core
     .stream_busy    (trace_busy),
     .rd_request     (rd_request),
     .rd_burst       (rd_burst),
+    .rd_mask        (rd_mask),
     .rd_accept      (rd_accept),
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),

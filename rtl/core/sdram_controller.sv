@@ -22,6 +22,7 @@ module sdram_controller #(
   // trace reads
   input  logic        rd_request,
   input  logic [19:0] rd_burst,
+  input  logic [7:0]  rd_mask,
   output logic        rd_accept,
   output logic        rd_valid,
   output logic [31:0] rd_data,
@@ -355,7 +356,17 @@ module sdram_controller #(
   end
 
   // Pull eight words for each WRITE, the first one in step with the WRITE at
-  // the output registers. Words past the count are masked.
+  // the output registers. Words past the count are masked. A READ masks the
+  // words that its reader does not want, two cycles ahead of each word, so
+  // that a read never reaches a word outside the range that was asked for.
+  logic [7:0] read_mask;
+  logic [8:0] read_dqm;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) read_mask <= '1;
+    else if (state == CONTROL_IDLE && !refresh_due && choose_read) read_mask <= rd_mask;
+  end
+
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       wr_pull      <= 1'b0;
@@ -364,7 +375,9 @@ module sdram_controller #(
       sdram_dq_out <= '0;
       sdram_dq_oe  <= 1'b0;
       sdram_dqm    <= 4'hF;
+      read_dqm     <= '0;
     end else begin
+      read_dqm <= command == COMMAND_READ ? {~read_mask, 1'b0} : read_dqm >> 1;
       if (command == COMMAND_WRITE) begin
         wr_pull   <= 1'b1;
         pull_left <= 3'd7;
@@ -379,7 +392,7 @@ module sdram_controller #(
       sdram_dq_oe <= wr_pull;
       if (wr_pull) sdram_dq_out <= wr_data;
       if (wr_pull)        sdram_dqm <= pull_mask[0] ? 4'h0 : 4'hF;
-      else if (mem_ready) sdram_dqm <= 4'h0;
+      else if (mem_ready) sdram_dqm <= read_dqm[0] ? 4'hF : 4'h0;
       else                sdram_dqm <= 4'hF;
     end
   end

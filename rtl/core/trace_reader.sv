@@ -18,6 +18,7 @@ module trace_reader #(
   // controller read port
   output logic        rd_request,
   output logic [19:0] rd_burst,
+  output logic [7:0]  rd_mask,
   input  logic        rd_accept,
   input  logic        rd_valid,
   input  logic [31:0] rd_data,
@@ -38,6 +39,8 @@ module trace_reader #(
   logic [3:0]              batch_left;
   logic [2:0]              skip_words;
   logic [23:0]             keep_words;
+  logic [19:0]             first_burst, last_burst;
+  logic [2:0]              first_low, last_low;
   logic [RESERVE_BITS-1:0] reserved;
   logic [RESERVE_BITS-1:0] room;
   logic [AW:0]             stream_level;
@@ -67,6 +70,10 @@ module trace_reader #(
       reserved    <= '0;
       rd_request  <= 1'b0;
       rd_burst    <= '0;
+      first_burst <= '0;
+      last_burst  <= '0;
+      first_low   <= '0;
+      last_low    <= '0;
     end else begin
       reserved <= reserved + (rd_accept ? RESERVE_BITS'(8) : '0) - RESERVE_BITS'(landing_valid);
 
@@ -77,6 +84,8 @@ module trace_reader #(
         batch_left  <= '0;
         skip_words  <= stream_first[2:0];
         keep_words  <= stream_count;
+        {first_burst, first_low} <= stream_first[22:0];
+        {last_burst, last_low}   <= 23'(stream_first + stream_count - 24'd1);
         bursts_left <= stream_count == '0 ? '0 : 21'((25'(stream_first[2:0]) + 25'(stream_count) + 25'd7) >> 3);
       end
 
@@ -147,6 +156,11 @@ module trace_reader #(
     .read_data    (stream_data),
     .read_valid   (stream_valid)
   );
+
+  // words of the burst inside the range, so that no read reaches a word
+  // outside it
+  assign rd_mask = (rd_burst == first_burst ? 8'hFF << first_low : 8'hFF)
+                 & (rd_burst == last_burst ? 8'hFF >> (3'd7 - last_low) : 8'hFF);
 
   // The reservation keeps every write inside the FIFO. A first word at or
   // past the end comes only with a count of zero.

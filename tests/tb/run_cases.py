@@ -16,19 +16,77 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 RECIPES = ROOT / "tests" / "cases"
 FAULT_CASES = ["smoke", "overlaps"]
 SMOKE = "smoke"
+DEFAULT_TRACE_CAPACITY = 8388608
+DEFAULT_SDRAM_INIT = 20000
 
 
-def rtl_sources():
+# Verilator orders a clock derived by logic after the updates of the clock
+# that it comes from, so the flops behind the chip model of the clock gate
+# would take the new values of their inputs. Verilator builds therefore take
+# the gate's FPGA map, a clock enable on the free clock. Icarus and the unit
+# tests keep the chip model.
+VERILATOR_CELL_MAPS = ["dlrx_clock_gate.sv"]
+
+
+def rtl_sources(verilator=False):
     core = sorted((ROOT / "rtl" / "core").glob("*.sv"))
     package = [path for path in core if path.name == "dlrx_pkg.sv"]
     cells = sorted((ROOT / "rtl" / "core" / "cells").glob("*.sv"))
+    if verilator:
+        cells = [ROOT / "rtl" / "fpga" / "map" / path.name if path.name in VERILATOR_CELL_MAPS else path
+                 for path in cells]
     rest = [path for path in core if path.name != "dlrx_pkg.sv"]
     fpga = sorted((ROOT / "rtl" / "fpga").glob("*.sv"))
     return [str(path) for path in package + cells + rest + fpga]
 
 
+def synthesis_sources():
+    """Sources as synthesis reads them, with the FPGA maps of the core cells."""
+    script = ROOT / "flow" / "sources.sh"
+    if not script.exists():
+        return rtl_sources()
+    listed = subprocess.run(["sh", str(script), "top"], cwd=ROOT, capture_output=True, text=True, check=True)
+    return [str(ROOT / name) for name in listed.stdout.split()]
+
+
 def sim_models():
     return [str(path) for path in sorted((ROOT / "rtl" / "sim").glob("*.sv"))]
+
+
+# Board models that the testbench instantiates when their files are present
+OPTIONAL_MODELS = [("rgmii_tx_monitor.sv", "TB_TX_MONITOR"), ("sdram_model.sv", "TB_SDRAM_MODEL"),
+                   ("mdio_phy_model.sv", "TB_MDIO_PHY_MODEL")]
+
+
+def testbench_sources(leave_out=()):
+    """Testbench files, top last, and the defines that name the optional models."""
+    folder = ROOT / "tests" / "tb"
+    files = [folder / "usb_bridge_model.sv"]
+    defines = []
+    for name, define in OPTIONAL_MODELS:
+        if (folder / name).exists() and name not in leave_out:
+            files.append(folder / name)
+            defines.append(f"-D{define}")
+    return [str(path) for path in files + [folder / "tb_top.sv"]], defines
+
+
+def top_parameters():
+    """Parameter names of the top level."""
+    text = (ROOT / "rtl" / "fpga" / "dlrx_top.sv").read_text()
+    return set(re.findall(r"\bparameter\s+(?:int\s+|string\s+|bit\s+)?(\w+)\s*=", text))
+
+
+def sdram_init_parameter():
+    """Name of the top-level parameter that sets the SDRAM power-up wait, if any."""
+    names = [name for name in ("SDRAM_INIT_CYCLES", "INIT_CYCLES") if name in top_parameters()]
+    return names[0] if names else None
+
+
+def reset_request_bits():
+    """Width of domain_reset_req in the top level, which the testbench forces."""
+    text = (ROOT / "rtl" / "fpga" / "dlrx_top.sv").read_text()
+    match = re.search(r"logic\s*\[(\d+)\s*:\s*0\]\s*domain_reset_req\b", text)
+    return int(match.group(1)) + 1 if match else 1
 
 
 def run(command, log, cwd=None, timeout=None):
@@ -60,8 +118,10 @@ def select_cases(kind, names):
     return chosen, {name: recipes.get(name, {}) for name in chosen}, missing
 
 
-def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None, name=None, jobs=8):
-    folder = build / (name or f"obj_b{blocks}{'_cov' if coverage else ''}")
+def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None, name=None, jobs=8,
+                    trace_capacity=None, sdram_init=None, defines=()):
+    variant = (f"_t{trace_capacity}" if trace_capacity else "") + (f"_i{sdram_init}" if sdram_init else "")
+    folder = build / (name or f"obj_b{blocks}{variant}{'_cov' if coverage else ''}")
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ps/1fs",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
@@ -77,8 +137,16 @@ def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None
         command += ["--coverage-line", str(config)]
     if pins_only:
         command.append("-DTB_PINS_ONLY")
-    command += sources if sources else sim_models() + rtl_sources()
-    command.append(str(ROOT / "tests" / "tb" / "tb_top.sv"))
+    else:
+        command.append(f"-DTB_RESET_BITS={reset_request_bits()}")
+    if trace_capacity:
+        command.append(f"-DTB_TRACE_CAPACITY={trace_capacity}")
+    if sdram_init:
+        command += [f"-DTB_SDRAM_INIT_CYCLES={sdram_init}", f"-DTB_SDRAM_INIT_NAME={sdram_init_parameter()}"]
+    bench, models = testbench_sources()
+    command += models + list(defines)
+    command += sources if sources else sim_models() + rtl_sources(verilator=True)
+    command += bench
     log = folder / "build.log"
     binary = folder / "tb"
 
@@ -87,17 +155,18 @@ def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None
     inputs = [Path(arg) for arg in command if arg.endswith((".sv", ".v"))]
     if (binary.exists() and stamp.exists() and stamp.read_text() == " ".join(command)
             and all(path.stat().st_mtime < binary.stat().st_mtime for path in inputs)):
-        print(f"build: BLOCKS={blocks} is up to date in {folder}", flush=True)
+        print(f"build: BLOCKS={blocks}{variant} is up to date in {folder}", flush=True)
         return binary
 
-    print(f"build: verilator BLOCKS={blocks}{' with line coverage' if coverage else ''} in {folder}", flush=True)
+    print(f"build: verilator BLOCKS={blocks}{variant}{' with line coverage' if coverage else ''} in {folder}",
+          flush=True)
     started = time.monotonic()
     code = run(command, log)
     if code != 0:
         print(f"build: FAILED after {time.monotonic() - started:.0f} s, see {log}\n{tail(log)}", flush=True)
         return None
     stamp.write_text(" ".join(command))
-    print(f"build: BLOCKS={blocks} done in {time.monotonic() - started:.0f} s", flush=True)
+    print(f"build: BLOCKS={blocks}{variant} done in {time.monotonic() - started:.0f} s", flush=True)
     return binary
 
 
@@ -194,12 +263,32 @@ def report_coverage(build, data_files):
     return percent >= 90.0
 
 
-def yosys_rtl_netlist(build, blocks):
+def smoke_settings(cases_dir):
+    """Top-level parameters and testbench defines for the smoke case of a pins-only run.
+
+    A converted or synthesized netlist has its parameters applied, so the case's
+    SDRAM power-up wait and trace capacity are set when it is made."""
+    meta = cases_dir / SMOKE / "meta.json"
+    settings = json.loads(meta.read_text()) if meta.is_file() else {}
+    parameters, defines = [], []
+    init = settings.get("sdram_init_cycles")
+    if init not in (None, DEFAULT_SDRAM_INIT) and sdram_init_parameter():
+        parameters.append(f"-G {sdram_init_parameter()}={int(init)}")
+        defines.append(f"-DTB_SDRAM_INIT_CYCLES={int(init)}")
+    capacity = settings.get("trace_capacity")
+    if capacity not in (None, DEFAULT_TRACE_CAPACITY) and "TRACE_CAPACITY" in top_parameters():
+        parameters.append(f"-G TRACE_CAPACITY={int(capacity)}")
+        defines.append(f"-DTB_TRACE_CAPACITY={int(capacity)}")
+    return parameters, defines
+
+
+def yosys_rtl_netlist(build, blocks, parameters):
     """Plain Verilog of the RTL after proc, for Icarus."""
     out = build / "icarus"
     out.mkdir(parents=True, exist_ok=True)
     netlist = out / "dlrx_top_rtl.v"
-    script = (f"read_slang {' '.join(rtl_sources())} --top dlrx_top -G BLOCKS={blocks} -G DEBOUNCE_CYCLES=4; "
+    script = (f"read_slang {' '.join(rtl_sources())} --top dlrx_top -G BLOCKS={blocks} -G DEBOUNCE_CYCLES=4 "
+              f"{' '.join(parameters)}; "
               f"hierarchy -top dlrx_top; proc; opt_clean; bwmuxmap; write_verilog -noattr {netlist}")
     print("icarus: converting the RTL to plain Verilog with Yosys", flush=True)
     if run(["yosys", "-q", "-p", script], out / "yosys.log") != 0:
@@ -209,13 +298,18 @@ def yosys_rtl_netlist(build, blocks):
 
 
 def icarus_run(args, build, cases_dir):
-    netlist = yosys_rtl_netlist(build, 128)
+    parameters, settings = smoke_settings(cases_dir)
+    netlist = yosys_rtl_netlist(build, 128, parameters)
     if netlist is None:
         return False
     out = netlist.parent
     vvp = out / "tb.vvp"
-    command = ["iverilog", "-g2012", "-DTB_PINS_ONLY", "-s", "tb_top", "-o", str(vvp)] + sim_models() \
-        + [str(netlist), str(ROOT / "tests" / "tb" / "tb_top.sv")]
+
+    # The transmit monitor stops vvp at time 0 when it is built with the
+    # design, and the four-state run ends before status frames are compared.
+    bench, defines = testbench_sources(leave_out=("rgmii_tx_monitor.sv",))
+    command = ["iverilog", "-g2012", "-DTB_PINS_ONLY", "-s", "tb_top", "-o", str(vvp)] + defines + settings \
+        + sim_models() + [str(netlist)] + bench
     print("icarus: compiling", flush=True)
     if run(command, out / "iverilog.log") != 0:
         print(f"icarus: iverilog FAILED\n{tail(out / 'iverilog.log')}", flush=True)
@@ -229,7 +323,8 @@ def icarus_run(args, build, cases_dir):
     code = run(["vvp", "-n", str(vvp), f"+case={folder}", f"+xcheck_us={args.xcheck_us}"], out / "vvp.log")
     text = (out / "vvp.log").read_text(errors="replace")
     for line in text.splitlines():
-        if line.startswith(("tb: checked", "tb: ERROR", "tb: slot", "tb: 3", "tb: pin")) or " pin changes" in line:
+        if line.startswith(("tb: checked", "tb: ERROR", "tb: slot", "tb: pin", "tb: write", "tb: read")) \
+                or " pin changes" in line or "host commands" in line:
             print("icarus: " + line[4:], flush=True)
     passed, detail = parse_result(text, code)
     print(f"icarus: {'PASS' if passed else 'FAIL'} in {time.monotonic() - started:.0f} s ({detail})", flush=True)
@@ -292,17 +387,22 @@ def netlist_run(args, build, cases_dir):
     out = build / "netlist"
     out.mkdir(parents=True, exist_ok=True)
     netlist = out / "dlrx_top_syn.v"
-    script = (f"read_slang {' '.join(rtl_sources())} --top dlrx_top -G BLOCKS=128 -G DEBOUNCE_CYCLES=4; "
-              f"synth_ecp5 -nowidelut -top dlrx_top; write_verilog -noattr {netlist}")
+    parameters, settings = smoke_settings(cases_dir)
+    sources = synthesis_sources()
+    script = (f"read_slang {' '.join(sources)} --top dlrx_top -G BLOCKS=128 -G DEBOUNCE_CYCLES=4 "
+              f"{' '.join(parameters)}; synth_ecp5 -nowidelut -top dlrx_top; write_verilog -noattr {netlist}")
     started = time.monotonic()
-    newest = max(Path(path).stat().st_mtime for path in rtl_sources())
-    if args.reuse_netlist and netlist.exists() and netlist.stat().st_mtime > newest:
+    newest = max(Path(path).stat().st_mtime for path in sources)
+    stamp = out / "synth_script.txt"
+    if (args.reuse_netlist and netlist.exists() and netlist.stat().st_mtime > newest and stamp.exists()
+            and stamp.read_text() == script):
         print(f"netlist: reusing {netlist}, which is newer than every RTL source", flush=True)
     else:
         print("netlist: synthesizing with synth_ecp5", flush=True)
         if run(["yosys", "-q", "-l", str(out / "synth.log"), "-p", script], out / "yosys.log") != 0:
             print(f"netlist: synthesis FAILED\n{tail(out / 'yosys.log')}", flush=True)
             return False
+        stamp.write_text(script)
         print(f"netlist: synthesized in {time.monotonic() - started:.0f} s", flush=True)
     simulated = out / "dlrx_top_sim.v"
     pads = pads_to_sim_models(netlist, simulated)
@@ -310,14 +410,15 @@ def netlist_run(args, build, cases_dir):
     cells = filtered_cell_models(out)
     binary = build_verilator(out, 128, pins_only=True, name="obj",
                              sources=sim_models() + [str(ROOT / "tests" / "tb" / "netlist_cells.sv"), str(cells),
-                                                     str(simulated)], jobs=args.jobs)
+                                                     str(simulated)], jobs=args.jobs, defines=settings)
     if binary is None:
         return False
     folder = cases_dir / SMOKE
     print(f"netlist: running {SMOKE} on the synthesized netlist", flush=True)
     case, passed, detail, seconds = run_case(binary, SMOKE, folder, out, timeout=args.timeout)
     for line in (out / f"{SMOKE}.log").read_text(errors="replace").splitlines():
-        if line.startswith("tb: slot") or line.startswith("tb: ERROR") or line.startswith("tb: counters"):
+        if line.startswith(("tb: slot", "tb: ERROR", "tb: write", "tb: read")) or " counters and " in line \
+                or " configuration registers read" in line:
             print("netlist: " + line[4:], flush=True)
     print(f"netlist: {'PASS' if passed else 'FAIL'} {SMOKE} in {seconds:.0f} s ({detail})", flush=True)
     return passed
@@ -368,21 +469,37 @@ def main():
         print("cases: generation refused some cases, their folders may be missing", flush=True)
     print(f"run: {len(names)} cases of set {args.set} from {cases_dir}", flush=True)
 
-    # grid size from the generated case, else from its recipe
+    # Grid size, trace capacity and SDRAM initialization from the generated
+    # case, else from its recipe. The SDRAM setting applies only where the top
+    # level has the parameter, and the testbench fails a case that needs it.
+    parameters = top_parameters()
+    variants = {}
+    refused = {}
     for name in names:
         meta = cases_dir / name / "meta.json"
-        if meta.is_file():
-            recipes[name] = dict(recipes[name], blocks=json.loads(meta.read_text()).get("blocks", 128))
+        settings = json.loads(meta.read_text()) if meta.is_file() else recipes[name]
+        capacity = settings.get("trace_capacity")
+        capacity = None if capacity in (None, DEFAULT_TRACE_CAPACITY) else int(capacity)
+        init = settings.get("sdram_init_cycles")
+        init = None if init in (None, DEFAULT_SDRAM_INIT) or not sdram_init_parameter() else int(init)
+        if capacity and "TRACE_CAPACITY" not in parameters:
+            refused[name] = f"the case needs TRACE_CAPACITY={capacity}, which dlrx_top does not have"
+        variants[name] = (int(settings.get("blocks", 128)), capacity, init)
+    if not sdram_init_parameter():
+        print("build: dlrx_top has no SDRAM_INIT_CYCLES or INIT_CYCLES parameter, so every build has the default",
+              flush=True)
 
-    # one model per grid size
-    sizes = sorted({int(recipes[name].get("blocks", 128)) for name in names})
+    # one model per variant
+    builds = sorted({variants[name] for name in names if name not in refused},
+                    key=lambda v: (v[0], v[1] or 0, v[2] or 0))
     binaries = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(sizes))) as pool:
-        jobs = max(1, args.jobs // max(1, len(sizes)))
-        futures = {size: pool.submit(build_verilator, build, size, args.coverage, False, None, None, jobs)
-                   for size in sizes}
-        for size, future in futures.items():
-            binaries[size] = future.result()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(builds))) as pool:
+        jobs = max(1, args.jobs // max(1, len(builds)))
+        futures = {variant: pool.submit(build_verilator, build, variant[0], args.coverage, False, None, None, jobs,
+                                        variant[1], variant[2])
+                   for variant in builds}
+        for variant, future in futures.items():
+            binaries[variant] = future.result()
 
     logs = build / "logs"
     logs.mkdir(exist_ok=True)
@@ -398,8 +515,11 @@ def main():
         results.append((name, False, reason, 0.0))
     pending = []
     for name in names:
-        binary = binaries.get(int(recipes[name].get("blocks", 128)))
-        if binary is None:
+        binary = binaries.get(variants[name])
+        if name in refused:
+            print(f"FAIL {name:28s}     -   {refused[name]}", flush=True)
+            results.append((name, False, refused[name], 0.0))
+        elif binary is None:
             print(f"FAIL {name:28s}     -   the model did not build", flush=True)
             results.append((name, False, "the model did not build", 0.0))
         else:

@@ -9,13 +9,16 @@
 `define TB_CORE_CLK   u_top.core_clk
 `define TB_BOARD_RST  u_top.board_rst_n
 `define TB_RESET_REQ  u_top.domain_reset_req
-`define TB_REG_VALID  u_top.reg_valid
-`define TB_REG_WRITE  u_top.reg_write
-`define TB_REG_ADDR   u_top.reg_address
-`define TB_REG_WDATA  u_top.reg_write_data
-`define TB_REG_READY  u_top.reg_ready
-`define TB_REG_RDATA  u_top.reg_read_data
+`define TB_USB_DRIVE  u_top.usb_data_oe
+`define TB_CORE_RST_N u_top.core_rst_n
+`define TB_SDRAM_RST_N u_top.sdram_rst_n
 `define TB_OVERRUN    u_top.u_core.ev_overrun
+`endif
+
+// Width of the reset request vector of the top level: bit 0 core, 1 lvds,
+// 2 to 5 rx0 to rx3, and where present 6 tx, 7 sdram, 8 usb
+`ifndef TB_RESET_BITS
+`define TB_RESET_BITS 6
 `endif
 
 module tb_top #(
@@ -26,6 +29,7 @@ module tb_top #(
   localparam real SCLK_PS    = 20000.0 / 3.0;
   localparam real BIT_PS     = SCLK_PS / 4.0;
   localparam real CORE_PS    = 20000.0;
+  localparam real USB_PS     = 16666.667;
   localparam real RGMII_PS   = 8000.0;
   localparam int  RES        = 12 * BLOCKS;
   localparam int  SLOT_RES   = 4 * RES;
@@ -67,16 +71,22 @@ module tb_top #(
   logic [11:0] sdram_a;
   logic [3:0]  sdram_dqm;
   tri1  [31:0] sdram_dq;
-  logic        usb_clkout = 1'b0;
+  logic        usb_clkout;
   tri1  [7:0]  usb_data;
-  logic        usb_rxf_n = 1'b1;
-  logic        usb_txe_n = 1'b1;
+  logic        usb_rxf_n;
+  logic        usb_txe_n;
   logic        usb_rd_n;
   logic        usb_wr_n;
   logic        usb_oe_n;
 
 `ifndef TB_PINS_ONLY
   dlrx_top #(
+`ifdef TB_TRACE_CAPACITY
+    .TRACE_CAPACITY    (`TB_TRACE_CAPACITY),
+`endif
+`ifdef TB_SDRAM_INIT_CYCLES
+    .`TB_SDRAM_INIT_NAME (`TB_SDRAM_INIT_CYCLES),
+`endif
     .BLOCKS          (BLOCKS),
     .DEBOUNCE_CYCLES (DEBOUNCE)
   ) u_top (.*);
@@ -125,15 +135,144 @@ module tb_top #(
   real   strobe_sample[$];
   int    strobe_waiting = -1;
 
-  // events: reset assertion, reset release, register write
-  real   action_time[$];
-  int    action_kind[$];
-  int    action_arg[$];
+  // events of the case and the host commands that go with the resets
+  localparam int ACT_RESET_ON     = 0;
+  localparam int ACT_RESET_OFF    = 1;
+  localparam int ACT_WRITE        = 2;
+  localparam int ACT_READ         = 3;
+  localparam int ACT_COMMAND      = 4;
+  localparam int ACT_MDIO_WRITE   = 5;
+  localparam int ACT_MDIO_READ    = 6;
+  localparam int ACT_TRACE_READ   = 7;
+  localparam int ACT_PROBE_BEFORE = 8;
+  localparam int ACT_PROBE_DURING = 9;
+  localparam int ACT_PROBE_AFTER  = 10;
+
+  real    action_time[$];
+  int     action_kind[$];
+  int     action_arg[$];
   longint action_data[$];
+  longint action_mask[$];
+  int     action_count[$];
+  real    action_start[$];
+  real    action_end[$];
+  string  action_line[$];
+  string  action_bytes[$];
+  string  action_responses[$];
+  int     action_order[$];
+  int     trace_reads = 0;
+
+  // expected trace words: a mask of the exact bits, and the range of bits 15:0 where not exact
+  logic [31:0] trace_word[$];
+  logic [31:0] trace_exact[$];
+  int          trace_low[$];
+  int          trace_high[$];
+  int          trace_status[$];
+  bit          trace_file_read = 1'b0;
+  int          trace_capacity_case = -1;
+  int          sdram_init_case = -1;
+
+  // Expected status frames: port and bytes from destination to FCS, or "cut".
+  // Where the counts are known only as ranges, tx_range gives the first of
+  // five low and high bounds.
+  int          tx_port[$];
+  string       tx_item[$];
+  int          tx_range[$];
+  int          tx_low[$];
+  int          tx_high[$];
+  bit          tx_file_read = 1'b0;
+
+  // USB FIFO bridge
+  logic usb_drive_hint;
+
+`ifndef TB_PINS_ONLY
+  assign usb_drive_hint = `TB_USB_DRIVE;
+  localparam bit USB_DRIVE_KNOWN = 1'b1;
+`else
+  assign usb_drive_hint = 1'b0;
+  localparam bit USB_DRIVE_KNOWN = 1'b0;
+`endif
+
+  usb_bridge_model #(.DRIVE_KNOWN(USB_DRIVE_KNOWN)) u_usb (
+    .usb_clkout (usb_clkout),
+    .usb_data   (usb_data),
+    .usb_rxf_n  (usb_rxf_n),
+    .usb_txe_n  (usb_txe_n),
+    .usb_rd_n   (usb_rd_n),
+    .usb_wr_n   (usb_wr_n),
+    .usb_oe_n   (usb_oe_n),
+    .drive_hint (usb_drive_hint)
+  );
+
+  // Board models of the other interfaces, where their files are present
+  logic core_held;
+  logic sdram_held;
+
+`ifndef TB_PINS_ONLY
+  assign core_held  = !`TB_CORE_RST_N;
+  assign sdram_held = !`TB_SDRAM_RST_N;
+`else
+  assign core_held  = !started;
+  assign sdram_held = !started;
+`endif
+
+`ifdef TB_SDRAM_INIT_CYCLES
+  localparam int SDRAM_INIT_CYCLES = `TB_SDRAM_INIT_CYCLES;
+`else
+  localparam int SDRAM_INIT_CYCLES = 20000;
+`endif
+
+`ifdef TB_TX_MONITOR
+  for (genvar p = 0; p < 4; p++) begin : g_tx_monitor
+    rgmii_tx_monitor #(.PORT(p)) u_monitor (
+      .rgmii_txc    (rgmii_txc[p]),
+      .rgmii_tx_ctl (rgmii_tx_ctl[p]),
+      .rgmii_txd    (rgmii_txd[4*p +: 4])
+    );
+  end
+`endif
+
+`ifdef TB_SDRAM_MODEL
+  // Board and pad delays of the SDRAM interface. The clock reaches the SDRAM
+  // half the round trip late, and its read data come back the other half late,
+  // which the model adds to its access and hold times. The round trip is the
+  // interface budget's assumed 4.5 ns.
+  localparam real SDRAM_HALF_TRIP_NS = 2.25;
+  logic sdram_clk_at_part;
+
+  assign #(SDRAM_HALF_TRIP_NS * 1000.0) sdram_clk_at_part = sdram_clk;
+
+  sdram_model #(
+    .INIT_CYCLES (SDRAM_INIT_CYCLES),
+    .T_AC_NS     (5.4 + SDRAM_HALF_TRIP_NS),
+    .T_OH_NS     (3.0 + SDRAM_HALF_TRIP_NS),
+    .T_LZ_NS     (1.0 + SDRAM_HALF_TRIP_NS),
+    .T_HZ_NS     (5.4 + SDRAM_HALF_TRIP_NS)
+  ) u_sdram (
+    .sdram_clk    (sdram_clk_at_part),
+    .sdram_cke    (sdram_cke),
+    .sdram_ras_n  (sdram_ras_n),
+    .sdram_cas_n  (sdram_cas_n),
+    .sdram_we_n   (sdram_we_n),
+    .sdram_ba     (sdram_ba),
+    .sdram_a      (sdram_a),
+    .sdram_dqm    (sdram_dqm),
+    .sdram_dq     (sdram_dq),
+    .domain_reset (sdram_held)
+  );
+`endif
+
+`ifdef TB_MDIO_PHY_MODEL
+  mdio_phy_model u_phy (
+    .mdc           (mdc),
+    .mdio          (mdio),
+    .phy_rst_n     (phy_rst_n),
+    .station_reset (core_held)
+  );
+`endif
 
   // clocks
   always #(OSC_PS / 2.0) clk125_osc = !clk125_osc;
-  always #(16666.667 / 2.0) usb_clkout = !usb_clkout;
 
   // error count with a message
   task automatic fail(input string message);
@@ -180,6 +319,8 @@ module tb_top #(
     while ($fgets(line, fd)) begin
       if ($sscanf(line, " \"duration_ns\": %f", number) == 1) duration_ns = number;
       else if ($sscanf(line, " \"blocks\": %d", value) == 1) case_blocks = value;
+      else if ($sscanf(line, " \"trace_capacity\": %d", value) == 1) trace_capacity_case = value;
+      else if ($sscanf(line, " \"sdram_init_cycles\": %d", value) == 1) sdram_init_case = value;
       else if ($sscanf(line, " \"slot\": %d", value) == 1) slot = value;
       else if (slot >= 0 && slot < slot_kind.size()) begin
         if ($sscanf(line, " \"strobe_sclk\": %d", value) == 1) slot_strobe[slot] = value;
@@ -275,16 +416,126 @@ module tb_top #(
     $fclose(fd);
   endtask
 
+  // Split a line into words. Icarus passes no queue as an argument, so the
+  // words go to one shared queue.
+  string words[$];
+
+  task automatic split_words(input string line);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i < line.len(); i++) begin
+      if (line[i] == " " || line[i] == "\t" || line[i] == "\n" || line[i] == "\r") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, line.substr(i, i)};
+      end
+    end
+    if (word.len() > 0) words.push_back(word);
+  endtask
+
+  // Field parsers. Each clears parse_ok on a bad field, because Icarus
+  // allows no output arguments on a function.
+  bit parse_ok;
+
+  // A number with 0x is hex. Without it, it is hex where hex_default is set.
+  function automatic longint number(input string text, input bit hex_default);
+    int     first;
+    int     digit;
+    bit     hex;
+    longint value;
+    first = 0;
+    hex   = hex_default;
+    value = 0;
+    if (text.len() > 2 && text[0] == "0" && (text[1] == "x" || text[1] == "X")) begin
+      first = 2;
+      hex   = 1'b1;
+    end
+    if (text.len() <= first) parse_ok = 1'b0;
+    for (int i = first; i < text.len(); i++) begin
+      digit = hex_value(text[i]);
+      if (digit < 0 || (!hex && digit > 9)) parse_ok = 1'b0;
+      value = hex ? (value << 4) | longint'(digit) : value * 10 + longint'(digit);
+    end
+    return value;
+  endfunction
+
+  function automatic real time_value(input string text);
+    real value;
+    value = 0.0;
+    if ($sscanf(text, "%f", value) != 1) parse_ok = 1'b0;
+    return value;
+  endfunction
+
+  function automatic string lower(input string text);
+    string result;
+    result = "";
+    for (int i = 0; i < text.len(); i++)
+      result = $sformatf("%s%c", result, text[i] >= "A" && text[i] <= "Z" ? text[i] + 8'd32 : text[i]);
+    return result;
+  endfunction
+
+  // one of two texts, as a string rather than a padded literal
+  function automatic string pick(input bit condition, input string first, input string second);
+    return condition ? first : second;
+  endfunction
+
+  function automatic bit is_hex(input string text);
+    for (int i = 0; i < text.len(); i++)
+      if (hex_value(text[i]) < 0) return 1'b0;
+    return text.len() > 0;
+  endfunction
+
+  // bytes in hex, in one word or several
+  function automatic string hex_text(input int first);
+    string text;
+    text = "";
+    for (int i = first; i < words.size(); i++) text = {text, words[i]};
+    text = lower(text);
+    if (text.len() % 2 != 0 || !is_hex(text)) parse_ok = 1'b0;
+    return text;
+  endfunction
+
+  function automatic logic [7:0] hex_byte(input string text, input int index);
+    return 8'(hex_value(text[2 * index]) * 16 + hex_value(text[2 * index + 1]));
+  endfunction
+
+  task automatic add_action(input real t, input int kind, input int arg, input longint data, input longint mask,
+                            input int count, input real start, input real finish, input string line);
+    action_time.push_back(t);
+    action_kind.push_back(kind);
+    action_arg.push_back(arg);
+    action_data.push_back(data);
+    action_mask.push_back(mask);
+    action_count.push_back(count);
+    action_start.push_back(start);
+    action_end.push_back(finish);
+    action_line.push_back(line);
+    action_bytes.push_back("");
+    action_responses.push_back("");
+  endtask
+
+  function automatic int reset_bit(input string domain);
+    string names [9];
+    names = '{"core", "lvds", "rx0", "rx1", "rx2", "rx3", "tx", "sdram", "usb"};
+    for (int i = 0; i < 9; i++)
+      if (domain == names[i]) return i;
+    return -1;
+  endfunction
+
   // read events.txt into time-ordered actions
   task automatic read_events();
-    int    fd;
-    string line;
-    string domain;
-    real   start, length;
-    int    address;
-    longint data;
-    int    bit_index;
-    int    k;
+    int          fd;
+    string       line, text;
+    real         start, length;
+    longint      a, b, c;
+    string       hex, answers;
+    string       keyword, word;
+    bit          good;
+    int          index;
+    int          k;
+    bit          ok;
 
     fd = $fopen({case_dir, "/events.txt"}, "r");
     if (fd == 0) begin
@@ -292,104 +543,535 @@ module tb_top #(
       return;
     end
     while ($fgets(line, fd)) begin
-      if ($sscanf(line, "RESET %s %f %f", domain, start, length) == 3) begin
-        if (domain == "core") bit_index = 0;
-        else if (domain == "lvds") bit_index = 1;
-        else if (domain == "rx0") bit_index = 2;
-        else if (domain == "rx1") bit_index = 3;
-        else if (domain == "rx2") bit_index = 4;
-        else if (domain == "rx3") bit_index = 5;
-        else begin
-          fail({"unknown reset domain: ", strip(line)});
-          continue;
+      text = strip(line);
+      split_words(line);
+      if (words.size() == 0) continue;
+      ok = 1'b0;
+      parse_ok = 1'b1;
+      keyword = words[0];
+      if (keyword == "RESET") begin
+        parse_ok = words.size() == 4;
+        if (parse_ok) begin
+          start  = time_value(words[2]);
+          length = time_value(words[3]);
+          index  = reset_bit(words[1]);
         end
-        action_time.push_back(start);
-        action_kind.push_back(0);
-        action_arg.push_back(bit_index);
-        action_data.push_back(0);
-        action_time.push_back(start + length);
-        action_kind.push_back(1);
-        action_arg.push_back(bit_index);
-        action_data.push_back(0);
-      end else if ($sscanf(line, "WRITE %f %h %h", start, address, data) == 3) begin
-        action_time.push_back(start);
-        action_kind.push_back(2);
-        action_arg.push_back(address);
-        action_data.push_back(data);
-      end else if (!is_blank(line)) begin
-        fail({"unknown line in events.txt: ", strip(line)});
+        ok = parse_ok;
+        if (!parse_ok) begin
+        end else if (index < 0) begin
+          fail({"unknown reset domain: ", text});
+        end else if (index >= `TB_RESET_BITS) begin
+          fail({"this design has no reset request for the domain of ", text});
+        end else begin
+          // Commands around core and usb resets: one in flight at the assertion,
+          // one while the core is held, one in the first cycle after the release
+          if (index == 0 || index == 8)
+            add_action(start - (index == 0 ? 10.0 : 4.0) * USB_PS / 1000.0, ACT_PROBE_BEFORE, index, 0, 0, 0,
+                       start, start + length, text);
+          add_action(start, ACT_RESET_ON, index, 0, 0, 0, start, start + length, text);
+          if (index == 0 && length >= 800.0)
+            add_action(start + 150.0, ACT_PROBE_DURING, index, 0, 0, 0, start, start + length, text);
+          add_action(start + length, ACT_RESET_OFF, index, 0, 0, 0, start, start + length, text);
+          if (index == 0 || index == 8)
+            add_action(start + length, ACT_PROBE_AFTER, index, 0, 0, 0, start, start + length, text);
+        end
+      end else if (keyword == "WRITE") begin
+        parse_ok = words.size() == 4;
+        if (parse_ok) begin
+          start = time_value(words[1]);
+          a     = number(words[2], 1'b1);
+          b     = number(words[3], 1'b1);
+        end
+        ok = parse_ok;
+        if (ok) add_action(start, ACT_WRITE, int'(a), b, 0, 0, 0.0, 0.0, text);
+      end else if (keyword == "READ") begin
+        parse_ok = words.size() == 5;
+        if (parse_ok) begin
+          start = time_value(words[1]);
+          a     = number(words[2], 1'b1);
+          b     = number(words[3], 1'b1);
+          c     = number(words[4], 1'b1);
+        end
+        ok = parse_ok;
+        if (ok) add_action(start, ACT_READ, int'(a), b, c, 0, 0.0, 0.0, text);
+      end else if (keyword == "MDIO_WRITE" || keyword == "MDIO_READ") begin
+        parse_ok = words.size() == 5;
+        if (parse_ok) begin
+          start = time_value(words[1]);
+          a     = number(words[2], 1'b0);
+          b     = number(words[3], 1'b0);
+          c     = number(words[4], 1'b1);
+        end
+        ok = parse_ok && a < 32 && b < 32 && c < 65536;
+        if (ok)
+          add_action(start, keyword == "MDIO_WRITE" ? ACT_MDIO_WRITE : ACT_MDIO_READ, int'(a), c, 0, int'(b),
+                     0.0, 0.0, text);
+      end else if (keyword == "TRACE_READ") begin
+        parse_ok = words.size() == 5;
+        if (parse_ok) begin
+          start = time_value(words[1]);
+          a     = number(words[2], 1'b0);
+          b     = number(words[3], 1'b0);
+          c     = number(words[4], 1'b0);
+        end
+        ok = parse_ok && a < (1 << 24) && b < (1 << 24) && c < 256;
+        if (ok) begin
+          add_action(start, ACT_TRACE_READ, int'(c), a, 0, int'(b), 0.0, 0.0, text);
+          trace_reads++;
+        end
+      end else if (keyword == "COMMAND") begin
+        parse_ok = words.size() >= 3;
+        if (parse_ok) begin
+          start = time_value(words[1]);
+          hex   = hex_text(2);
+        end
+        ok = parse_ok;
+        if (!ok) begin
+        end else if (!$fgets(line, fd)) begin
+          fail({"no RESPONSE line after ", text});
+        end else begin
+          // RESPONSE NONE, or one or more headers of which any one may come
+          split_words(line);
+          answers = "";
+          keyword = "";
+          if (words.size() > 0) keyword = words[0];
+          good = words.size() >= 2 && keyword == "RESPONSE";
+          for (int i = 1; good && i < words.size(); i++) begin
+            word = words[i];
+            if (word == "NONE" && words.size() == 2) answers = "none";
+            else if (word.len() != 16 || !is_hex(word)) good = 1'b0;
+            else answers = {answers, pick(answers == "", "", " "), lower(word)};
+          end
+          if (!good) begin
+            fail({"bad RESPONSE line after ", text, ": ", strip(line)});
+          end else begin
+            add_action(start, ACT_COMMAND, 0, 0, 0, 0, 0.0, 0.0, text);
+            action_bytes[action_bytes.size() - 1] = hex;
+            action_responses[action_responses.size() - 1] = answers;
+          end
+        end
       end
+      if (!ok) fail({"bad line in events.txt: ", text});
     end
     $fclose(fd);
 
-    // sort by time, keeping the file order of equal times
-    for (int i = 1; i < action_time.size(); i++) begin
-      real    held_time;
-      int     held_kind, held_arg;
-      longint held_data;
-      held_time = action_time[i];
-      held_kind = action_kind[i];
-      held_arg  = action_arg[i];
-      held_data = action_data[i];
-      k = i - 1;
-      while (k >= 0 && action_time[k] > held_time) begin
-        action_time[k + 1] = action_time[k];
-        action_kind[k + 1] = action_kind[k];
-        action_arg[k + 1]  = action_arg[k];
-        action_data[k + 1] = action_data[k];
+    // order by time, keeping the file order of equal times
+    for (int i = 0; i < action_time.size(); i++) begin
+      k = action_order.size();
+      action_order.push_back(i);
+      while (k > 0 && action_time[action_order[k - 1]] > action_time[i]) begin
+        action_order[k] = action_order[k - 1];
         k--;
       end
-      action_time[k + 1] = held_time;
-      action_kind[k + 1] = held_kind;
-      action_arg[k + 1]  = held_arg;
-      action_data[k + 1] = held_data;
+      action_order[k] = i;
     end
   endtask
+
+  // read expected_trace.txt
+  task automatic read_trace_file();
+    int     fd;
+    string  line;
+    string  keyword;
+    longint value, low, high;
+    bit     ok;
+
+    fd = $fopen({case_dir, "/expected_trace.txt"}, "r");
+    if (fd == 0) begin
+      if (trace_reads > 0) fail({"the case reads the trace, but ", case_dir, "/expected_trace.txt cannot be opened"});
+      return;
+    end
+    trace_file_read = 1'b1;
+    while ($fgets(line, fd)) begin
+      split_words(line);
+      if (words.size() == 0) continue;
+      ok       = 1'b0;
+      parse_ok = 1'b1;
+      keyword = words[0];
+      if (keyword == "W" && words.size() == 2) begin
+        value = number(words[1], 1'b1);
+        ok    = parse_ok && value < 64'h1_0000_0000;
+        trace_word.push_back(value[31:0]);
+        trace_exact.push_back(32'hFFFF_FFFF);
+        trace_low.push_back(0);
+        trace_high.push_back(0);
+      end else if (keyword == "D" && words.size() == 4) begin
+        value = number(words[1], 1'b1);
+        low   = number(words[2], 1'b0);
+        high  = number(words[3], 1'b0);
+        ok    = parse_ok && value < 64'h1_0000_0000 && value[15:0] == 16'd0 && low <= high && high < 65536;
+        trace_word.push_back(value[31:0]);
+        trace_exact.push_back(32'hFFFF_0000);
+        trace_low.push_back(int'(low));
+        trace_high.push_back(int'(high));
+      end else if (keyword == "STATUS" && words.size() == 2) begin
+        value = number(words[1], 1'b0);
+        ok    = parse_ok && value < 256;
+        trace_status.push_back(int'(value));
+      end
+      if (!ok) fail({"bad line in expected_trace.txt: ", strip(line)});
+    end
+    $fclose(fd);
+    if (trace_status.size() > trace_reads)
+      fail($sformatf("expected_trace.txt has %0d STATUS lines for %0d trace reads", trace_status.size(), trace_reads));
+  endtask
+
+  // read expected_tx.txt
+  task automatic read_tx_file();
+    int     fd;
+    string  line;
+    string  keyword;
+    longint port;
+    string  hex;
+    bit     ok;
+
+    fd = $fopen({case_dir, "/expected_tx.txt"}, "r");
+    if (fd == 0) begin
+`ifdef TB_TX_MONITOR
+      fail({"cannot open ", case_dir, "/expected_tx.txt"});
+`endif
+      return;
+    end
+    tx_file_read = 1'b1;
+    while ($fgets(line, fd)) begin
+      split_words(line);
+      if (words.size() == 0) continue;
+      ok       = 1'b0;
+      parse_ok = 1'b1;
+      keyword = words[0];
+      if (keyword == "FRAME" && words.size() >= 3) begin
+        port = number(words[1], 1'b0);
+        hex  = hex_text(2);
+        ok   = parse_ok && port < 4;
+        tx_port.push_back(int'(port));
+        tx_item.push_back(hex);
+        tx_range.push_back(-1);
+      end else if (keyword == "FRAMERANGE" && words.size() == 13) begin
+        // five count fields given as low and high bounds
+        port = number(words[1], 1'b0);
+        hex  = lower(words[2]);
+        ok   = parse_ok && port < 4 && hex.len() == 128 && is_hex(hex);
+        tx_port.push_back(int'(port));
+        tx_item.push_back(hex);
+        tx_range.push_back(tx_low.size());
+        for (int i = 0; i < 5; i++) begin
+          tx_low.push_back(int'(number(words[3 + 2 * i], 1'b0)));
+          tx_high.push_back(int'(number(words[4 + 2 * i], 1'b0)));
+        end
+        ok = ok && parse_ok;
+      end else if (keyword == "TXCUT" && words.size() == 2) begin
+        port = number(words[1], 1'b0);
+        ok   = parse_ok && port < 4;
+        tx_port.push_back(int'(port));
+        tx_item.push_back("cut");
+        tx_range.push_back(-1);
+      end
+      if (!ok) fail({"bad line in expected_tx.txt: ", strip(line)});
+    end
+    $fclose(fd);
+  endtask
+
+  // A sent frame against expected line i. Under FRAMERANGE the five count
+  // fields (bytes 22 to 31) lie in their ranges and the FCS, which depends on
+  // them, is only required to be valid.
+  function automatic bit frame_matches(input string got, input int i);
+    string expected;
+    int    first;
+    int    value;
+    expected = tx_item[i];
+    if (tx_range[i] < 0) return got == expected;
+    if (got.len() != expected.len() || got.len() != 128) return 1'b0;
+    if (got.substr(0, 43) != expected.substr(0, 43) || got.substr(64, 119) != expected.substr(64, 119))
+      return 1'b0;
+    first = tx_range[i];
+    for (int field = 0; field < 5; field++) begin
+      value = hex_value(got[44 + 4 * field]) * 4096 + hex_value(got[45 + 4 * field]) * 256
+              + hex_value(got[46 + 4 * field]) * 16 + hex_value(got[47 + 4 * field]);
+      if (value < tx_low[first + field] || value > tx_high[first + field]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Compare the frames of each transmit monitor with expected_tx.txt. At a
+  // TXCUT one frame without a valid FCS, or none, is taken.
+  task automatic check_tx_frames();
+`ifdef TB_TX_MONITOR
+    string   got_hex[$];
+    bit      got_good[$];
+    string   hex;
+    string   item;
+    bit      good;
+    realtime ended;
+    int      next;
+    int      expected;
+    int      mismatches;
+
+    for (int p = 0; p < 4; p++) begin
+      got_hex.delete();
+      got_good.delete();
+      for (int guard = 0; guard < 100000; guard++) begin
+        case (p)
+          0: if (g_tx_monitor[0].u_monitor.frames_pending() > 0) g_tx_monitor[0].u_monitor.pop_frame(hex, good, ended);
+             else break;
+          1: if (g_tx_monitor[1].u_monitor.frames_pending() > 0) g_tx_monitor[1].u_monitor.pop_frame(hex, good, ended);
+             else break;
+          2: if (g_tx_monitor[2].u_monitor.frames_pending() > 0) g_tx_monitor[2].u_monitor.pop_frame(hex, good, ended);
+             else break;
+          default: if (g_tx_monitor[3].u_monitor.frames_pending() > 0) g_tx_monitor[3].u_monitor.pop_frame(hex, good, ended);
+                   else break;
+        endcase
+        got_hex.push_back(lower(hex));
+        got_good.push_back(good);
+      end
+
+      next       = 0;
+      expected   = 0;
+      mismatches = 0;
+      for (int i = 0; i < tx_item.size(); i++) begin
+        if (tx_port[i] != p) continue;
+        item = tx_item[i];
+        if (item == "cut") begin
+          if (next < got_hex.size() && !got_good[next]) next++;
+          continue;
+        end
+        expected++;
+        if (next >= got_hex.size()) begin
+          mismatches++;
+          if (mismatches <= 3) fail($sformatf("port %0d: status frame %0d never sent", p, expected));
+        end else if (!got_good[next] || !frame_matches(got_hex[next], i)) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("port %0d: status frame %0d is %s%s, expected %s", p, expected,
+                           pick(got_good[next], "", "a cut frame "), got_hex[next], tx_item[i]));
+          next++;
+        end else begin
+          next++;
+        end
+      end
+      for (int j = next; j < got_hex.size(); j++) begin
+        mismatches++;
+        if (mismatches <= 3) fail($sformatf("port %0d: unexpected status frame %s", p, got_hex[j]));
+      end
+      if (mismatches > 3) errors += mismatches - 3;
+      $display("tb: port %0d: %0d status frames expected, %0d sent, %0d mismatches", p, expected, got_hex.size(),
+               mismatches);
+    end
+`else
+    if (tx_file_read) fail("expected_tx.txt is given, but this build has no RGMII transmit monitor");
+`endif
+  endtask
+
+  // Errors of the board models, with their last checks and summaries
+  task automatic finish_models();
+`ifdef TB_TX_MONITOR
+    g_tx_monitor[0].u_monitor.check_end();
+    g_tx_monitor[1].u_monitor.check_end();
+    g_tx_monitor[2].u_monitor.check_end();
+    g_tx_monitor[3].u_monitor.check_end();
+    g_tx_monitor[0].u_monitor.report();
+    g_tx_monitor[1].u_monitor.report();
+    g_tx_monitor[2].u_monitor.report();
+    g_tx_monitor[3].u_monitor.report();
+    errors += g_tx_monitor[0].u_monitor.errors + g_tx_monitor[1].u_monitor.errors
+              + g_tx_monitor[2].u_monitor.errors + g_tx_monitor[3].u_monitor.errors;
+`endif
+`ifdef TB_SDRAM_MODEL
+    u_sdram.report();
+    errors += u_sdram.errors;
+`endif
+`ifdef TB_MDIO_PHY_MODEL
+    u_phy.check_end();
+    u_phy.report();
+    errors += u_phy.errors;
+`endif
+  endtask
+
+  // The case relies on the SDRAM: trace reads, sdram resets, trace registers
+  function automatic bit case_uses_sdram();
+    string bytes;
+    for (int i = 0; i < action_kind.size(); i++) begin
+      if (action_kind[i] == ACT_TRACE_READ) return 1'b1;
+      if (action_kind[i] == ACT_RESET_ON && action_arg[i] == 7) return 1'b1;
+      if ((action_kind[i] == ACT_WRITE || action_kind[i] == ACT_READ) && action_arg[i] >= 'h024 && action_arg[i] <= 'h02C)
+        return 1'b1;
+      if (action_kind[i] == ACT_COMMAND) begin
+        bytes = action_bytes[i];
+        if (bytes.len() >= 2 && bytes.substr(0, 1) == "a3") return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // wait until an absolute time in ps
   task automatic wait_until(input real t);
     if (t > $realtime) #(t - $realtime);
   endtask
 
-  // Register bus and domain reset requests, forced because the host bridge
-  // is not built
-  logic        tb_reg_valid = 1'b0;
-  logic        tb_reg_write = 1'b0;
-  logic [11:0] tb_reg_address = '0;
-  logic [31:0] tb_reg_write_data = '0;
-  logic [5:0]  tb_reset_req = '0;
+  // Domain reset requests. They are forced only while a RESET line holds one,
+  // so that DOMAIN_RESET writes reach the design at other times.
+  logic [15:0] tb_reset_req = '0;
+  int          reset_holds [16];
+  bit          core_in_reset = 1'b0;
 
+  // A released variable keeps its forced value until the design next assigns
+  // it, so the requests are forced to zero first and handed back to the design
+  // after its next core clock edge.
+  task automatic drive_reset_requests();
 `ifndef TB_PINS_ONLY
-  initial begin
-    force `TB_REG_VALID = tb_reg_valid;
-    force `TB_REG_WRITE = tb_reg_write;
-    force `TB_REG_ADDR  = tb_reg_address;
-    force `TB_REG_WDATA = tb_reg_write_data;
-    force `TB_RESET_REQ = tb_reset_req;
-  end
-
-  task automatic register_access(input bit write, input logic [11:0] address,
-                                 input logic [31:0] data, output logic [31:0] read_data,
-                                 output bit ok);
-    @(negedge `TB_CORE_CLK);
-    tb_reg_valid      = 1'b1;
-    tb_reg_write      = write;
-    tb_reg_address    = address;
-    tb_reg_write_data = data;
-    @(negedge `TB_CORE_CLK);
-    tb_reg_valid = 1'b0;
-    ok = 1'b0;
-    read_data = '0;
-    for (int i = 0; i < 64 && !ok; i++) begin
-      if (`TB_REG_READY) begin
-        ok = 1'b1;
-        read_data = `TB_REG_RDATA;
-      end else begin
-        @(negedge `TB_CORE_CLK);
-      end
+    force `TB_RESET_REQ = tb_reset_req[`TB_RESET_BITS-1:0];
+    if (tb_reset_req == '0) begin
+      fork
+        begin
+          @(posedge `TB_CORE_CLK);
+          #(1.0);
+          if (tb_reset_req == '0) release `TB_RESET_REQ;
+        end
+      join_none
     end
-  endtask
 `endif
+  endtask
+
+  // Host commands over the USB FIFO pins
+  localparam int  DONE      = 0;
+  localparam int  TIMED_OUT = 1;
+  localparam int  CUT       = 2;
+  localparam int  BAD       = 3;
+
+  // Bound from the edge that takes the last command byte to the first edge
+  // with usb_wr_n low: the 32 cycles of the specification, plus the cycle in
+  // which the first byte is presented ahead of usb_wr_n.
+  localparam int  RESPONSE_CYCLES = 33;
+  localparam real COMMAND_TIMEOUT_PS = 5.0e6;
+  localparam real EVENT_LAG_PS = 2.0e6;
+  localparam longint TRACE_WORDS_MAX = 64'd8388608;
+
+  logic [7:0]  host_tag = 8'h01;
+  int          host_ticket_next = 0;
+  int          host_ticket_serving = 0;
+  int unsigned host_random = 32'h2545_F491;
+  longint      response_cycles_worst = 0;
+  real         command_time_worst = 0.0;
+  int          host_commands = 0;
+  real         host_sent_at = 0.0;
+
+  function automatic int unsigned host_next_random();
+    host_random ^= host_random << 13;
+    host_random ^= host_random >> 17;
+    host_random ^= host_random << 5;
+    return host_random;
+  endfunction
+
+  // Commands go out one at a time, in the order in which they were asked for
+  task automatic host_lock();
+    int ticket;
+    ticket = host_ticket_next;
+    host_ticket_next++;
+    wait (host_ticket_serving == ticket);
+    host_sent_at = $realtime;
+  endtask
+
+  task automatic host_unlock();
+    host_ticket_serving++;
+  endtask
+
+  // Take bytes from the bridge model into usb_reply. Icarus passes no queue
+  // as a task argument, so the bytes are copied here.
+  logic [7:0] usb_reply[$];
+
+  task automatic usb_receive(input int count, input real timeout_ps, output int outcome);
+    u_usb.receive(count, timeout_ps, outcome);
+    usb_reply.delete();
+    for (int i = 0; i < u_usb.received.size(); i++) usb_reply.push_back(u_usb.received[i]);
+  endtask
+
+  // Check the time from the last command byte to the response
+  task automatic check_response_time(input string what);
+    longint cycles;
+    cycles = u_usb.response_edge - u_usb.last_read_edge;
+    if (cycles > response_cycles_worst) response_cycles_worst = cycles;
+    if (cycles > RESPONSE_CYCLES || cycles < 1)
+      fail($sformatf("%s: the response starts %0d usb_clk cycles after the last command byte, more than %0d",
+                     what, cycles, RESPONSE_CYCLES));
+  endtask
+
+  // Send one register command and check its response header. When the
+  // outcome is DONE the status is 0 or 1.
+  task automatic register_command(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                  input bit placed, output logic [7:0] status, output logic [31:0] read_data,
+                                  output int outcome);
+    logic [63:0] command;
+    logic [7:0]  tag;
+    logic [7:0]  opcode;
+    string       what;
+
+    host_lock();
+    tag = host_tag;
+    host_tag++;
+    opcode  = write ? 8'hA2 : 8'hA1;
+    command = {opcode, tag, address, write ? data : host_next_random()};
+    what    = $sformatf("%s of 0x%03h (tag %0d)", pick(write, "write", "read"), address, tag);
+
+    // Pad with zero bytes now and then, which the device skips
+    if (!placed && host_next_random() % 8 == 0)
+      repeat (1 + host_next_random() % 2) u_usb.send_byte(8'h00);
+    u_usb.send_command(command, placed);
+    usb_receive(8, COMMAND_TIMEOUT_PS, outcome);
+    host_commands++;
+    status    = 8'hFF;
+    read_data = '0;
+    if (outcome == TIMED_OUT) begin
+      fail({what, ": no response"});
+      u_usb.purge();
+    end else if (outcome == DONE) begin
+      status    = usb_reply[2];
+      read_data = {usb_reply[4], usb_reply[5], usb_reply[6], usb_reply[7]};
+      if (usb_reply[0] !== opcode + 8'h10 || usb_reply[1] !== tag || usb_reply[3] !== 8'h00 || status > 8'd1
+          || ((write || status != 0) && read_data !== 32'd0)) begin
+        fail($sformatf("%s: response %02h %02h %02h %02h %08h, expected %02h %02h, status 0 or 1, 00, %s",
+                       what, usb_reply[0], usb_reply[1], usb_reply[2], usb_reply[3], read_data, opcode + 8'h10, tag,
+                       pick(write, "data 0", "data 0 with status 1")));
+        outcome = BAD;
+        u_usb.purge();
+      end
+      check_response_time(what);
+    end
+    if ($realtime - host_sent_at > command_time_worst) command_time_worst = $realtime - host_sent_at;
+    host_unlock();
+  endtask
+
+  // Read a register, which must answer with status 0
+  task automatic register_read(input logic [15:0] address, input string name, output logic [31:0] value,
+                               output bit ok);
+    logic [7:0] status;
+    int         outcome;
+    register_command(1'b0, address, '0, 1'b0, status, value, outcome);
+    ok = outcome == DONE && status == 8'd0;
+    if (outcome == DONE && status != 8'd0)
+      fail($sformatf("%s (0x%03h): read status %0d", name, address, status));
+    else if (outcome == CUT)
+      fail($sformatf("%s (0x%03h): the read was cut by a usb reset", name, address));
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data, input string name,
+                                output bit ok);
+    logic [7:0]  status;
+    logic [31:0] value;
+    int          outcome;
+    register_command(1'b1, address, data, 1'b0, status, value, outcome);
+    ok = outcome == DONE && status == 8'd0;
+    if (outcome == DONE && status != 8'd0)
+      fail($sformatf("%s (0x%03h): write status %0d", name, address, status));
+    else if (outcome == CUT)
+      fail($sformatf("%s (0x%03h): the write was cut by a usb reset", name, address));
+  endtask
+
+  // read one register and compare it
+  task automatic check_register(input logic [15:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    bit          ok;
+    register_read(address, name, value, ok);
+    if (ok && value !== expected)
+      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+  endtask
 
   // Watch the store overrun event as well, because a core reset clears its counter.
 `ifndef TB_PINS_ONLY
@@ -452,105 +1134,550 @@ module tb_top #(
     end
   end
 
-  // apply resets and register writes
-`ifndef TB_PINS_ONLY
   // Configuration registers as the writes of the case leave them. SYMBOL_NEXT
   // reads the running number, so it is left out.
+  localparam int CONFIGURATION_REGISTERS = 51;
+
   logic [31:0] shadow_control;
   logic [31:0] shadow_t_guard;
   logic [31:0] shadow_unit_high;
   logic [31:0] shadow_unit_low;
+  logic [31:0] shadow_trace_control;
+  logic [31:0] shadow_mdio_command;
+  logic [31:0] shadow_phy_control;
   logic [31:0] shadow_gain [16];
   logic [31:0] shadow_phase [28];
 
   task automatic shadow_reset();
-    shadow_control   = 32'h0000_000F;
-    shadow_t_guard   = 32'd1000;
-    shadow_unit_high = 32'h0000_0244;
-    shadow_unit_low  = 32'h4C52_5800;
+    shadow_control       = 32'h0000_000F;
+    shadow_t_guard       = 32'd1000;
+    shadow_unit_high     = 32'h0000_0244;
+    shadow_unit_low      = 32'h4C52_5800;
+    shadow_trace_control = 32'd0;
+    shadow_mdio_command  = 32'd0;
+    shadow_phy_control   = 32'd0;
     for (int i = 0; i < 16; i++) shadow_gain[i] = 32'h4000_0000;
     for (int i = 0; i < 28; i++) shadow_phase[i] = 32'h4000_0000;
   endtask
 
-  task automatic shadow_write(input logic [11:0] address, input logic [31:0] data);
-    if (address == 12'h008) shadow_control = {28'd0, data[3:0]};
-    else if (address == 12'h010) shadow_t_guard = data < 1000 ? 32'd1000 : data > 1700 ? 32'd1700 : data;
-    else if (address == 12'h018) shadow_unit_high = {16'd0, data[15:0]};
-    else if (address == 12'h01C) shadow_unit_low = data;
-    else if (address >= 12'h040 && address < 12'h080 && address[1:0] == 2'd0) shadow_gain[address[5:2]] = data;
-    else if (address >= 12'h100 && address < 12'h170 && address[1:0] == 2'd0) shadow_phase[address[6:2]] = data;
-  endtask
-
-  // read one register and compare it
-  task automatic check_register(input logic [11:0] address, input logic [31:0] expected, input string name);
-    logic [31:0] read_data;
-    bit          ok;
-    register_access(1'b0, address, '0, read_data, ok);
-    if (!ok) fail($sformatf("%s (0x%03h): no ready", name, address));
-    else if (read_data !== expected)
-      fail($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, read_data, expected));
+  task automatic shadow_write(input logic [15:0] address, input logic [31:0] data);
+    if (address == 16'h008) shadow_control = {28'd0, data[3:0]};
+    else if (address == 16'h010) shadow_t_guard = data < 1000 ? 32'd1000 : data > 1700 ? 32'd1700 : data;
+    else if (address == 16'h018) shadow_unit_high = {16'd0, data[15:0]};
+    else if (address == 16'h01C) shadow_unit_low = data;
+    else if (address == 16'h020 && data[8]) shadow_reset();
+    else if (address == 16'h024) shadow_trace_control = data & 32'h0000_0031;
+    else if (address == 16'h030) shadow_mdio_command = data & 32'h13FF_FFFF;
+    else if (address == 16'h038) shadow_phy_control = data & 32'h0000_0001;
+    else if (address >= 16'h040 && address < 16'h080 && address[1:0] == 2'd0) shadow_gain[address[5:2]] = data;
+    else if (address >= 16'h100 && address < 16'h170 && address[1:0] == 2'd0) shadow_phase[address[6:2]] = data;
   endtask
 
   task automatic check_configuration(input string when);
-    check_register(12'h008, shadow_control, "CONTROL");
-    check_register(12'h010, shadow_t_guard, "T_GUARD");
-    check_register(12'h018, shadow_unit_high, "UNIT_ADDRESS_HIGH");
-    check_register(12'h01C, shadow_unit_low, "UNIT_ADDRESS_LOW");
+    check_register(16'h008, shadow_control, "CONTROL");
+    check_register(16'h010, shadow_t_guard, "T_GUARD");
+    check_register(16'h018, shadow_unit_high, "UNIT_ADDRESS_HIGH");
+    check_register(16'h01C, shadow_unit_low, "UNIT_ADDRESS_LOW");
+    check_register(16'h024, shadow_trace_control, "TRACE_CONTROL");
+    check_register(16'h030, shadow_mdio_command, "MDIO_COMMAND");
+    check_register(16'h038, shadow_phy_control, "PHY_CONTROL");
     for (int i = 0; i < 16; i++)
-      check_register(12'h040 + 12'(4 * i), shadow_gain[i], $sformatf("GAIN[%0d][%0d]", i / 4, i % 4));
+      check_register(16'h040 + 16'(4 * i), shadow_gain[i], $sformatf("GAIN[%0d][%0d]", i / 4, i % 4));
     for (int i = 0; i < 28; i++)
-      check_register(12'h100 + 12'(4 * i), shadow_phase[i], $sformatf("PHASE[%0d]", i));
-    $display("tb: %s: 48 configuration registers read", when);
+      check_register(16'h100 + 16'(4 * i), shadow_phase[i], $sformatf("PHASE[%0d]", i));
+    $display("tb: %s: %0d configuration registers read", when, CONFIGURATION_REGISTERS);
   endtask
 
-  initial begin : event_driver
-    logic [31:0] read_data;
+  // A command of the case must be answered within EVENT_LAG_PS of its time, or
+  // of the answer to the case command before it when that comes later, because
+  // the model lets a register write land anywhere in that time.
+  real last_case_answer = 0.0;
+
+  task automatic check_lag(input int k);
+    real due;
+    due = t0 + action_time[k] * 1000.0;
+    if (last_case_answer > due) due = last_case_answer;
+    if ($realtime - due > EVENT_LAG_PS)
+      fail($sformatf("%s: answered %0.3f us after it was due, later than the %0.1f us the model allows",
+                     action_line[k], ($realtime - due) / 1e6, EVENT_LAG_PS / 1e6));
+    last_case_answer = $realtime;
+  endtask
+
+  // MDIO frames that the testbench started and has not yet seen end
+  int mdio_running = 0;
+
+  task automatic case_write(input int k);
+    logic [15:0] address;
+    logic [31:0] data;
     bit          ok;
-    string       names [6];
-    names = '{"core", "lvds", "rx0", "rx1", "rx2", "rx3"};
+    address = 16'(action_arg[k]);
+    data    = 32'(action_data[k]);
+    register_write(address, data, action_line[k], ok);
+    $display("tb: write 0x%03h = 0x%08h at %0.3f us, answered %0.3f us later", address, data,
+             action_time[k] / 1000.0, ($realtime - t0) / 1e6 - action_time[k] / 1000.0);
+    check_lag(k);
+
+    // A write to MDIO_COMMAND while a frame runs is ignored
+    if (ok && !(address == 16'h030 && mdio_running > 0)) shadow_write(address, data);
+  endtask
+
+  task automatic case_read(input int k);
+    logic [15:0] address;
+    logic [31:0] value, expected, mask;
+    bit          ok;
+    address  = 16'(action_arg[k]);
+    expected = 32'(action_data[k]);
+    mask     = 32'(action_mask[k]);
+    register_read(address, action_line[k], value, ok);
+    check_lag(k);
+    if (ok && (value & mask) !== (expected & mask))
+      fail($sformatf("%s: reads 0x%08h, expected 0x%08h under mask 0x%08h", action_line[k], value, expected, mask));
+    $display("tb: read 0x%03h at %0.3f us: 0x%08h", address, action_time[k] / 1000.0, value);
+  endtask
+
+  // One management frame: write MDIO_COMMAND, and watch MDIO_STATUS in the
+  // background so that other commands of the case can go on meanwhile
+  task automatic mdio_access(input int k);
+    bit          read;
+    bit          ok;
+    logic [4:0]  phy, register;
+    logic [15:0] data;
+    logic [31:0] command;
+
+    read     = action_kind[k] == ACT_MDIO_READ;
+    phy      = 5'(action_arg[k]);
+    register = 5'(action_count[k]);
+    data     = read ? 16'd0 : 16'(action_data[k]);
+    command  = {3'd0, read, 2'd0, phy, register, data};
+    register_write(16'h030, command, "MDIO_COMMAND", ok);
+    check_lag(k);
+    if (!ok) return;
+    shadow_write(16'h030, command);
+    mdio_running++;
+    fork
+      mdio_finish(k, command, $realtime);
+    join_none
+  endtask
+
+  // Poll MDIO_STATUS once at once, then from the end of the frame (64 MDC
+  // periods of 480 ns) until it is no longer busy
+  task automatic mdio_finish(input int k, input logic [31:0] command, input real written);
+    bit          read;
+    bit          ok;
+    logic [31:0] value;
+    logic [15:0] expected;
+    int          polls;
+
+    read     = command[28];
+    expected = 16'(action_data[k]);
+    register_read(16'h034, "MDIO_STATUS", value, ok);
+    if (ok && value[31] !== 1'b1)
+      fail($sformatf("%s: MDIO_STATUS reads 0x%08h right after the command, not busy", action_line[k], value));
+    polls = 1;
+    wait_until(written + 64 * 480.0e3);
+    while (ok) begin
+      register_read(16'h034, "MDIO_STATUS", value, ok);
+      polls++;
+      if (!ok || value[31] !== 1'b1 || $realtime > written + 33.0e6) break;
+      #(1.0e6);
+    end
+
+    if (!ok) begin
+      // reported by the read
+    end else if (value[31] !== 1'b0) begin
+      fail($sformatf("%s: MDIO_STATUS still busy 33 us after the command", action_line[k]));
+    end else if (value[30] !== read || value[29:16] !== 14'd0) begin
+      fail($sformatf("%s: MDIO_STATUS reads 0x%08h, expected bit 30 %0d and bits 29:16 clear", action_line[k],
+                     value, read));
+    end else if (read && value[15:0] !== expected) begin
+      fail($sformatf("%s: read data 0x%04h, expected 0x%04h", action_line[k], value[15:0], expected));
+    end
+    mdio_running--;
+    check_register(16'h030, shadow_mdio_command, "MDIO_COMMAND");
+    $display("tb: %s done at %0.3f us after %0d polls, MDIO_STATUS 0x%08h", action_line[k],
+             ($realtime - t0) / 1e6, polls, value);
+  endtask
+
+  // Read the trace and compare it with expected_trace.txt
+  task automatic trace_read(input int k, input int index);
+    logic [7:0]  tag;
+    logic [7:0]  header [8];
+    logic [7:0]  stream[$];
+    logic [31:0] word;
+    longint      first, count, announced;
+    int          status_expected, stream_expected;
+    int          outcome;
+    int          mismatches;
+    int          cut;
+    string       what;
+
+    tag   = 8'(action_arg[k]);
+    first = action_data[k];
+    count = longint'(action_count[k]);
+    what  = action_line[k];
+    status_expected = first + count > TRACE_WORDS_MAX ? 3 : 0;
+    stream_expected = index < trace_status.size() ? trace_status[index] : 0;
+    if (!trace_file_read) begin
+      fail({what, ": no expected_trace.txt"});
+      return;
+    end
+
+    host_lock();
+    u_usb.send_command({8'hA3, tag, first[23:0], count[23:0]}, 1'b0);
+    usb_receive(8, COMMAND_TIMEOUT_PS, outcome);
+    for (int i = 0; i < 8 && i < usb_reply.size(); i++) header[i] = usb_reply[i];
+    host_commands++;
+    if (outcome != DONE) begin
+      fail({what, pick(outcome == CUT, ": cut by a usb reset", ": no response header")});
+      if (outcome == TIMED_OUT) u_usb.purge();
+      host_unlock();
+      return;
+    end
+    check_lag(k);
+    announced = {header[4], header[5], header[6], header[7]};
+    if (header[0] !== 8'hB3 || header[1] !== tag || header[2] !== 8'(status_expected) || header[3] !== 8'h00
+        || announced != (status_expected == 0 ? count : 0)) begin
+      fail($sformatf("%s: response %02h %02h %02h %02h %08h, expected b3 %02h %02h 00 %08h", what, header[0],
+                     header[1], header[2], header[3], announced, tag, status_expected,
+                     status_expected == 0 ? count : 0));
+      if (header[0] === 8'hB3 && header[2] === 8'h00) count = announced;
+      else begin
+        host_unlock();
+        return;
+      end
+    end else if (status_expected != 0) begin
+      $display("tb: %s: status %0d", what, status_expected);
+      host_unlock();
+      return;
+    end
+
+    // words at up to eight cycles a byte, then the trailer
+    usb_receive(4 * int'(count), 10.0e6 + 32.0 * real'(count) * USB_PS, outcome);
+    stream.delete();
+    for (int i = 0; i < usb_reply.size(); i++) stream.push_back(usb_reply[i]);
+    if (outcome == DONE) usb_receive(4, COMMAND_TIMEOUT_PS, outcome);
+    if (outcome != DONE) begin
+      fail({what, pick(outcome == CUT, ": stream cut by a usb reset", ": stream ended early")});
+      if (outcome == TIMED_OUT) u_usb.purge();
+      host_unlock();
+      return;
+    end
+    if (usb_reply[0] !== 8'hBF || usb_reply[1] !== tag || usb_reply[2] !== 8'(stream_expected) || usb_reply[3] !== 8'h00)
+      fail($sformatf("%s: trailer %02h %02h %02h %02h, expected bf %02h %02h 00", what, usb_reply[0], usb_reply[1],
+                     usb_reply[2], usb_reply[3], tag, stream_expected));
+
+    // After an sdram reset the rest of the stream is zero
+    cut = int'(count);
+    if (usb_reply[2] === 8'h01)
+      while (cut > 0 && {stream[4 * cut - 4], stream[4 * cut - 3], stream[4 * cut - 2], stream[4 * cut - 1]} == 0)
+        cut--;
+
+    mismatches = 0;
+    for (int i = 0; i < int'(count); i++) begin
+      longint position;
+      string  problem;
+      position = first + i;
+      word     = {stream[4 * i], stream[4 * i + 1], stream[4 * i + 2], stream[4 * i + 3]};
+      problem  = "";
+      if (i >= cut) begin
+        // zero after the cut
+      end else if (position >= trace_word.size()) begin
+        problem = "expected_trace.txt has no line for it";
+      end else if ((word & trace_exact[position]) !== (trace_word[position] & trace_exact[position])) begin
+        problem = $sformatf("expected 0x%08h under mask 0x%08h", trace_word[position], trace_exact[position]);
+      end else if (trace_exact[position] != 32'hFFFF_FFFF
+                   && (int'(word[15:0]) < trace_low[position] || int'(word[15:0]) > trace_high[position])) begin
+        problem = $sformatf("bits 15:0 outside %0d to %0d", trace_low[position], trace_high[position]);
+      end
+      if (problem != "") begin
+        mismatches++;
+        if (mismatches <= 10) fail($sformatf("%s: word %0d is 0x%08h, %s", what, position, word, problem));
+        else errors++;
+      end
+    end
+    $display("tb: %s: %0d words, stream status %0d, %0d mismatches", what, count, usb_reply[2], mismatches);
+    last_case_answer = $realtime;
+    host_unlock();
+  endtask
+
+  // A raw command. Its response must be one of those given, or none at all.
+  bit device_partial = 1'b0;
+
+  task automatic raw_command(input int k);
+    string      hex, answers, got, listed;
+    int         outcome;
+    bit         matched;
+
+    hex     = action_bytes[k];
+    answers = action_responses[k];
+    host_lock();
+    for (int i = 0; i < hex.len() / 2; i++) u_usb.send_byte(hex_byte(hex, i));
+    host_commands++;
+
+    // A command cut short stays in the device until a usb reset
+    if (answers == "none") begin
+      device_partial = 1'b1;
+      #(64 * USB_PS);
+      if (u_usb.from_device.size() != 0)
+        fail($sformatf("%s: %0d bytes came back, expected none", action_line[k], u_usb.from_device.size()));
+      check_lag(k);
+      $display("tb: %s: no response, as expected", action_line[k]);
+      host_unlock();
+      return;
+    end
+
+    usb_receive(8, COMMAND_TIMEOUT_PS, outcome);
+    check_lag(k);
+    if (outcome != DONE) begin
+      fail({action_line[k], pick(outcome == CUT, ": cut by a usb reset", ": no response")});
+      if (outcome == TIMED_OUT) u_usb.purge();
+      host_unlock();
+      return;
+    end
+    got = "";
+    for (int i = 0; i < 8; i++) got = {got, $sformatf("%02h", usb_reply[i])};
+    matched = 1'b0;
+    for (int i = 0; i + 16 <= answers.len(); i += 17)
+      if (answers.substr(i, i + 15) == got) matched = 1'b1;
+    if (!matched) begin
+      fail($sformatf("%s: response %s, expected %s", action_line[k], got, answers));
+      u_usb.purge();
+    end
+    $display("tb: %s: response %s", action_line[k], got);
+    host_unlock();
+  endtask
+
+  // A command of the case due between t - earlier and t + later
+  localparam real PROBE_CLEAR_PS = 3.0e6;
+
+  function automatic bit case_command_near(input real t, input real earlier, input real later);
+    for (int i = 0; i < action_kind.size(); i++)
+      if (action_kind[i] >= ACT_WRITE && action_kind[i] <= ACT_TRACE_READ
+          && t0 + action_time[i] * 1000.0 > t - earlier && t0 + action_time[i] * 1000.0 < t + later)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Commands around core and usb resets. The one in the first usb_clk cycle
+  // after the release always goes out. The ones before and during a core reset
+  // go out only where they meet no command of the case, which they would
+  // delay. The one that a usb reset cuts holds the bus only until the reset.
+  task automatic probe(input int k);
+    int          domain;
+    int          kind;
+    int          outcome;
+    logic [7:0]  status;
+    logic [31:0] value;
+    real         release_ps;
+    longint      bytes_before;
+    string       name;
+    string       register_name;
+
+    domain       = action_arg[k];
+    kind         = action_kind[k];
+    release_ps   = t0 + action_end[k] * 1000.0;
+    name          = pick(domain == 0, "core", "usb");
+    register_name = pick(domain == 0, "T_GUARD", "ID");
+    bytes_before = u_usb.bytes_in;
+
+    if (kind != ACT_PROBE_AFTER) begin
+      if (host_ticket_next != host_ticket_serving || device_partial
+          || case_command_near($realtime, 0.0, domain == 8 ? 5.0 * USB_PS : PROBE_CLEAR_PS)) begin
+        $display("tb: no read of ID %s the %s reset at %0.3f us, because commands of the case are near",
+                 pick(kind == ACT_PROBE_BEFORE, "before", "during"), name, action_start[k] / 1000.0);
+        return;
+      end
+    end
+
+    // A read of ID, in flight when the reset starts
+    if (kind == ACT_PROBE_BEFORE) begin
+      register_command(1'b0, 16'h000, '0, 1'b0, status, value, outcome);
+      if (domain == 8) begin
+        if (outcome == CUT)
+          $display("tb: usb reset at %0.3f us cut a read of ID after %0d of its bytes", action_start[k] / 1000.0,
+                   u_usb.bytes_in - bytes_before);
+        else if (outcome == DONE && (status != 0 || value !== 32'h444C_5258))
+          fail($sformatf("read of ID before the usb reset: status %0d, data 0x%08h", status, value));
+      end else if (outcome == DONE) begin
+        if (status == 0 && value !== 32'h444C_5258)
+          fail($sformatf("read of ID in flight at the core reset: status 0 with data 0x%08h", value));
+        $display("tb: read of ID in flight at the core reset of %0.3f us: status %0d", action_start[k] / 1000.0,
+                 status);
+      end else if (outcome == CUT) begin
+        fail("read of ID in flight at the core reset was cut by a usb reset");
+      end
+    end
+
+    // A read of ID while the core is held. A command whose whole exchange
+    // lies inside the reset gets status 1.
+    if (kind == ACT_PROBE_DURING) begin
+      register_command(1'b0, 16'h000, '0, 1'b0, status, value, outcome);
+      if (outcome == DONE) begin
+        if ($realtime < release_ps && status != 1)
+          fail($sformatf("read of ID during the core reset: status %0d, expected 1", status));
+        else if (status == 0 && value !== 32'h444C_5258)
+          fail($sformatf("read of ID near the end of the core reset: status 0 with data 0x%08h", value));
+        $display("tb: read of ID during the core reset, answered at %0.3f us: status %0d",
+                 ($realtime - t0) / 1e6, status);
+      end else if (outcome == CUT) begin
+        fail("read of ID during the core reset was cut by a usb reset");
+      end
+    end
+
+    // A command placed in the first usb_clk cycle after the release. After a
+    // core reset T_GUARD reads its reset value, and after a usb reset ID is
+    // read with status 0.
+    if (kind == ACT_PROBE_AFTER) begin
+      register_command(1'b0, domain == 0 ? 16'h010 : 16'h000, '0, 1'b1, status, value, outcome);
+      if (host_sent_at > release_ps)
+        $display("tb: the read after the %s reset waited %0.3f us for an earlier command", name,
+                 (host_sent_at - release_ps) / 1e6);
+      if (outcome == DONE) begin
+        if (domain == 0 && status == 0 && value !== 32'd1000)
+          fail($sformatf("T_GUARD read in the first cycle after the core reset: 0x%08h, expected the reset value 1000",
+                         value));
+        if (domain == 8 && (status == 1 ? !core_in_reset : value !== 32'h444C_5258))
+          fail($sformatf("ID read in the first cycle after the usb reset: status %0d, data 0x%08h", status, value));
+        $display("tb: read of %s placed in the first usb_clk cycle after the %s reset: status %0d, data 0x%08h",
+                 register_name, name, status, value);
+      end else if (outcome == CUT) begin
+        fail($sformatf("read after the %s reset was cut by a usb reset", name));
+      end
+    end
+  endtask
+
+  // Host driver: runs the commands of the case in time order
+  int host_queue[$];
+  int host_queued = 0;
+  int host_finished = 0;
+  bit events_done = 1'b0;
+
+  initial begin : host_driver
+    int k;
+    int trace_index;
+    trace_index = 0;
+    forever begin
+      wait (host_queued > host_finished);
+      k = host_queue.pop_front();
+      case (action_kind[k])
+        ACT_WRITE:      case_write(k);
+        ACT_READ:       case_read(k);
+        ACT_COMMAND:    raw_command(k);
+        ACT_MDIO_WRITE, ACT_MDIO_READ: mdio_access(k);
+        ACT_TRACE_READ: begin
+          trace_read(k, trace_index);
+          trace_index++;
+        end
+        default:        probe(k);
+      endcase
+      host_finished++;
+    end
+  end
+
+  // Event driver: resets at their times, commands to the host driver
+  initial begin : event_driver
+    int    k;
+    int    domain;
+    string names [9];
+    names = '{"core", "lvds", "rx0", "rx1", "rx2", "rx3", "tx", "sdram", "usb"};
     shadow_reset();
     wait (started);
 
-    // reset values, read while no event of the case can meet them
-    if (action_time.size() == 0 || action_time[0] > 10000.0) begin
-      wait_until(t0 + 1000000.0);
-      check_register(12'h000, 32'h444C_5258, "ID");
-      check_register(12'h004, 32'(BLOCKS), "CONFIG");
-      check_register(12'h014, 32'd0, "SYMBOL_NEXT");
-      check_configuration("reset values");
-    end else begin
-      $display("tb: reset values not read, because the first event comes before 10 us");
-    end
+`ifdef TB_PINS_ONLY
+    for (int i = 0; i < action_kind.size(); i++)
+      if (action_kind[i] == ACT_RESET_ON) fail({"a pins-only build cannot apply ", action_line[i]});
+`endif
 
-    for (int k = 0; k < action_time.size(); k++) begin
+    for (int n = 0; n < action_order.size(); n++) begin
+      k = action_order[n];
+      domain = action_arg[k];
       wait_until(t0 + action_time[k] * 1000.0);
       case (action_kind[k])
-        0: begin
-          tb_reset_req[action_arg[k]] = 1'b1;
-          if (action_arg[k] == 0) shadow_reset();
-          $display("tb: %s reset asserted at %0.3f us", names[action_arg[k]], ($realtime - t0) / 1e6);
+        ACT_RESET_ON: begin
+`ifndef TB_PINS_ONLY
+          if (domain == 8) u_usb.reset_asserted();
+          if (domain == 0) begin
+            shadow_reset();
+            core_in_reset = 1'b1;
+          end
+          reset_holds[domain]++;
+          tb_reset_req[domain] = 1'b1;
+          drive_reset_requests();
+          if (domain == 8) begin
+            u_usb.purge();
+            device_partial = 1'b0;
+          end
+          $display("tb: %s reset asserted at %0.3f us", names[domain], ($realtime - t0) / 1e6);
+`endif
         end
-        1: begin
-          tb_reset_req[action_arg[k]] = 1'b0;
-          $display("tb: %s reset released at %0.3f us", names[action_arg[k]], ($realtime - t0) / 1e6);
+        ACT_RESET_OFF: begin
+`ifndef TB_PINS_ONLY
+          reset_holds[domain]--;
+          if (reset_holds[domain] == 0) begin
+            tb_reset_req[domain] = 1'b0;
+            drive_reset_requests();
+            if (domain == 8) u_usb.reset_released();
+            if (domain == 0) core_in_reset = 1'b0;
+          end
+          $display("tb: %s reset released at %0.3f us", names[domain], ($realtime - t0) / 1e6);
+`endif
         end
         default: begin
-          register_access(1'b1, action_arg[k][11:0], action_data[k][31:0], read_data, ok);
-          $display("tb: write 0x%03h = 0x%08h at %0.3f us", action_arg[k][11:0], action_data[k][31:0],
-                   ($realtime - t0) / 1e6);
-          if (!ok) fail($sformatf("register write to 0x%03h got no ready", action_arg[k][11:0]));
-          else shadow_write(action_arg[k][11:0], action_data[k][31:0]);
+          host_queue.push_back(k);
+          host_queued++;
         end
       endcase
     end
+    events_done = 1'b1;
   end
-`else
-  initial begin
+
+  // Reset values, read while no event of the case can meet them
+  initial begin : reset_values
+    real  next_event;
+    int   read;
+    bit   ok;
+    logic [31:0] value;
     wait (started);
-    if (action_time.size() > 0)
-      fail("the case has resets or register writes, which a pins-only build cannot apply");
+    next_event = 1.0e30;
+    if (action_order.size() > 0) next_event = t0 + action_time[action_order[0]] * 1000.0;
+    wait_until(t0 + 1000000.0);
+
+    // Each read takes well under a microsecond, so stop 1.5 us before the first event.
+    read = 0;
+    for (int i = 0; i < 3 + CONFIGURATION_REGISTERS; i++) begin
+      logic [15:0] address;
+      logic [31:0] expected;
+      string       name;
+      if ($realtime + 1.5e6 > next_event) break;
+      case (i)
+        0: begin address = 16'h000; expected = 32'h444C_5258; name = "ID"; end
+        1: begin address = 16'h004; expected = 32'(BLOCKS); name = "CONFIG"; end
+        2: begin address = 16'h014; expected = 32'd0; name = "SYMBOL_NEXT"; end
+        3: begin address = 16'h008; expected = 32'h0000_000F; name = "CONTROL"; end
+        4: begin address = 16'h010; expected = 32'd1000; name = "T_GUARD"; end
+        5: begin address = 16'h018; expected = 32'h0000_0244; name = "UNIT_ADDRESS_HIGH"; end
+        6: begin address = 16'h01C; expected = 32'h4C52_5800; name = "UNIT_ADDRESS_LOW"; end
+        7: begin address = 16'h024; expected = 32'd0; name = "TRACE_CONTROL"; end
+        8: begin address = 16'h030; expected = 32'd0; name = "MDIO_COMMAND"; end
+        9: begin address = 16'h038; expected = 32'd0; name = "PHY_CONTROL"; end
+        default: begin
+          if (i < 26) begin
+            address = 16'h040 + 16'(4 * (i - 10));
+            name    = $sformatf("GAIN[%0d][%0d]", (i - 10) / 4, (i - 10) % 4);
+          end else begin
+            address = 16'h100 + 16'(4 * (i - 26));
+            name    = $sformatf("PHASE[%0d]", i - 26);
+          end
+          expected = 32'h4000_0000;
+        end
+      endcase
+      check_register(address, expected, name);
+      read++;
+    end
+    $display("tb: reset values: %0d of %0d registers read before the first event", read,
+             3 + CONFIGURATION_REGISTERS);
   end
-`endif
+
 
   // RGMII sources, one per port
   for (genvar p = 0; p < 4; p++) begin : g_port
@@ -1013,6 +2140,10 @@ module tb_top #(
   // Print the verdict and stop. A coverage run ends a failing case with
   // $finish too, because the simulator writes coverage only then.
   task automatic finish_run();
+    u_usb.report();
+    $display("tb: %0d host commands, responses at most %0d usb_clk cycles after the last command byte, register commands at most %0.3f us",
+             host_commands, response_cycles_worst, command_time_worst / 1e6);
+    errors += u_usb.errors;
     if (errors == 0) begin
       $display("tb: PASS");
       $finish;
@@ -1031,6 +2162,7 @@ module tb_top #(
     real last_start;
     logic [31:0] read_data;
     bit ok;
+    int unsigned seed;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("tb: no +case=DIR given");
@@ -1044,6 +2176,8 @@ module tb_top #(
     read_meta();
     read_strobes();
     read_events();
+    read_trace_file();
+    read_tx_file();
     for (int p = 0; p < 4; p++) begin
       case (p)
         0: g_port[0].read_port();
@@ -1053,6 +2187,29 @@ module tb_top #(
       endcase
     end
     if (case_blocks != BLOCKS) fail($sformatf("case has %0d blocks, this build %0d", case_blocks, BLOCKS));
+`ifdef TB_TRACE_CAPACITY
+    if (trace_capacity_case != `TB_TRACE_CAPACITY)
+      fail($sformatf("this build has TRACE_CAPACITY=%0d, the case asks for %0d", `TB_TRACE_CAPACITY,
+                     trace_capacity_case));
+`else
+    if (trace_capacity_case >= 0 && trace_capacity_case != int'(TRACE_WORDS_MAX))
+      fail($sformatf("the case asks for TRACE_CAPACITY=%0d, this build has the default", trace_capacity_case));
+`endif
+    if (sdram_init_case >= 0 && sdram_init_case != SDRAM_INIT_CYCLES) begin
+      if (case_uses_sdram())
+        fail($sformatf("the case expects %0d SDRAM initialization cycles, this build has %0d", sdram_init_case,
+                       SDRAM_INIT_CYCLES));
+      else
+        $display("tb: the case expects %0d SDRAM initialization cycles, this build has %0d, which it does not use",
+                 sdram_init_case, SDRAM_INIT_CYCLES);
+    end
+    // Seed the bridge from the case name, so that a case runs alike in any folder
+    seed = 32'h5EED;
+    for (int i = 0; i < case_dir.len(); i++) seed = case_dir[i] == "/" ? 32'h5EED : seed * 31 + 32'(case_dir[i]);
+    void'($value$plusargs("usb_seed=%d", seed));
+    u_usb.seed(seed);
+    host_random = seed ^ 32'h2545_F491;
+    $display("tb: usb bridge seed %0d", seed);
     $display("tb: %0d slots, %0d strobes, %0d events, %0d counters, %0.1f us", slot_kind.size(),
              strobe_cycle.size(), action_time.size(), counter_address.size(), duration_ns / 1000.0);
 
@@ -1066,6 +2223,7 @@ module tb_top #(
 `endif
     t0 = $realtime;
     started = 1'b1;
+    u_usb.start_checks();
     $display("tb: board reset released at %0.3f us", t0 / 1e6);
 
     // four-state run: outputs only
@@ -1094,27 +2252,27 @@ module tb_top #(
     if (last_start + symbol_ps + 2.0 * SCLK_PS > end_time) end_time = last_start + symbol_ps + 2.0 * SCLK_PS;
     wait_until(t0 + end_time);
 
-`ifndef TB_PINS_ONLY
-    // counters, read 300 core cycles after the last event
+    // counters, read 300 core cycles after the last event and the last command of the case
     #(300 * CORE_PS);
+    wait (events_done && host_finished == host_queued && mdio_running == 0);
     for (int i = 0; i < counter_address.size(); i++) begin
-      register_access(1'b0, counter_address[i][11:0], '0, read_data, ok);
-      if (!ok) fail($sformatf("counter 0x%03h: no ready", counter_address[i]));
-      else if (longint'(read_data) != counter_value[i])
+      register_read(16'(counter_address[i]), $sformatf("counter 0x%03h", counter_address[i]), read_data, ok);
+      if (ok && longint'(read_data) != counter_value[i])
         fail($sformatf("counter 0x%03h is %0d, expected %0d", counter_address[i], read_data, counter_value[i]));
     end
-    register_access(1'b0, 12'h410, '0, read_data, ok);
-    if (!ok || read_data != 0) fail($sformatf("STORE_OVERRUN is %0d", read_data));
-    $display("tb: %0d counters and STORE_OVERRUN read", counter_address.size());
+    register_read(16'h410, "STORE_OVERRUN", read_data, ok);
+    if (ok && read_data != 0) fail($sformatf("STORE_OVERRUN is %0d", read_data));
+    $display("tb: %0d counters and STORE_OVERRUN read at %0.3f us", counter_address.size(), ($realtime - t0) / 1e6);
 
     // configuration and store state at the end
     check_configuration("end of case");
-    register_access(1'b0, 12'h00C, '0, read_data, ok);
-    if (!ok || read_data[8] !== 1'b1 || read_data[31:9] !== '0 || read_data[7:4] !== '0)
+    register_read(16'h00C, "STATUS", read_data, ok);
+    if (ok && (read_data[8] !== 1'b1 || read_data[31:9] !== '0 || read_data[7:4] !== '0))
       fail($sformatf("STATUS reads 0x%08h, expected bit 8 set and bits 31:9 and 7:4 clear", read_data));
-`else
-    $display("tb: counters not read, because a pins-only build has no register bus");
-`endif
+
+    // status frames and the board models
+    check_tx_frames();
+    finish_models();
 
     // close the open slots
     check_word(WORD_IDLE, '0, $realtime);

@@ -286,9 +286,9 @@ module sdram_check_model #(
       fail("sdram_dq driven outside write data");
     end
 
-    // DQM masks the read word two edges later
-    if (due_word.exists(cycle + 2) && dqm != 4'h0) fail("read data masked by DQM");
-
+    // Reads may be masked. The controller masks the words of a burst outside
+    // the range read, and the stream check finds any word in the range that
+    // it masked by mistake.
     if (!cke) begin
       dq_out_driven <= 1'b0;
     end else begin

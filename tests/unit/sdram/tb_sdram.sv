@@ -55,6 +55,7 @@ module tb_sdram;
   logic [31:0] wr_data    = '0;
   logic        rd_request;
   logic [19:0] rd_burst;
+  logic [7:0]  rd_mask;
   logic        rd_accept;
   logic        rd_valid;
   logic [31:0] rd_data;
@@ -79,6 +80,7 @@ module tb_sdram;
     .wr_data          (wr_data),
     .rd_request       (rd_request),
     .rd_burst         (rd_burst),
+    .rd_mask          (rd_mask),
     .rd_accept        (rd_accept),
     .rd_valid         (rd_valid),
     .rd_data          (rd_data),
@@ -119,6 +121,7 @@ module tb_sdram;
     .stream_busy    (reader_busy),
     .rd_request     (rd_request),
     .rd_burst       (rd_burst),
+    .rd_mask        (rd_mask),
     .rd_accept      (rd_accept),
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),

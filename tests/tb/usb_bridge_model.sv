@@ -1,0 +1,346 @@
+// USB FIFO bridge model
+
+`timescale 1ps / 1fs
+
+module usb_bridge_model #(
+  parameter real PERIOD_PS     = 16666.667,
+  parameter real OUT_MIN_PS    = 1000.0,
+  parameter real OUT_MAX_PS    = 7150.0,
+  parameter real SETUP_PS      = 8000.0,
+  parameter real HOLD_PS       = 0.0,
+  // Latest change of a device output after the clock edge that launches it.
+  // Zero-delay simulation launches exactly at the edge.
+  parameter real LAUNCH_MAX_PS = 0.0,
+  // A stretch of usb_rxf_n or usb_txe_n high starts with a chance of one in
+  // STALL_ONE_IN per edge and lasts 1 to STALL_MAX cycles.
+  parameter int  STALL_ONE_IN  = 24,
+  parameter int  STALL_MAX     = 6,
+  // The testbench sees the device's data output enable (drive_hint)
+  parameter bit  DRIVE_KNOWN   = 1'b0
+) (
+  output logic       usb_clkout,
+  inout  wire  [7:0] usb_data,
+  output logic       usb_rxf_n,
+  output logic       usb_txe_n,
+  input  wire        usb_rd_n,
+  input  wire        usb_wr_n,
+  input  wire        usb_oe_n,
+  input  wire        drive_hint
+);
+
+  // outcomes of receive
+  localparam int DONE      = 0;
+  localparam int TIMED_OUT = 1;
+  localparam int CUT       = 2;
+
+  // host side state
+  logic [7:0] to_device[$];
+  logic [7:0] from_device[$];
+  logic [7:0] received[$];
+  int         placed_left = 0;
+  int         epoch = 0;
+  int         errors = 0;
+  bit         checking = 1'b0;
+  bit         in_reset = 1'b0;
+  real        exempt_time = -1.0;
+  real        origin = 0.0;
+
+  // clock and edge bookkeeping
+  real        rise_time = -1.0e30;
+  longint     edge_count = 0;
+  longint     last_read_edge = -1;
+  longint     response_edge = -1;
+  bit         awaiting_response = 1'b0;
+  longint     last_oe_edge = -10;
+  longint     last_write_side_edge = -10;
+  bit         oe_at_previous_edge = 1'b0;
+
+  // statistics
+  longint     bytes_in = 0;
+  longint     bytes_out = 0;
+  longint     read_stalls = 0;
+  longint     write_stalls = 0;
+  longint     empty_reads = 0;
+  int         violations = 0;
+
+  // bridge side state
+  int unsigned random_state = 32'h1234_5678;
+  int         rxf_stall = 0;
+  int         txe_stall = 0;
+  bit         drive_enable = 1'b0;
+  logic [7:0] drive_value = 8'h00;
+  real        drive_change_time = -1.0;
+  bit         held_valid = 1'b0;
+  logic [7:0] held_byte = 8'h00;
+
+  assign usb_data = drive_enable ? drive_value : 8'hzz;
+
+  initial begin
+    usb_rxf_n = 1'b1;
+    usb_txe_n = 1'b1;
+  end
+
+  function automatic real now_us();
+    return ($realtime - origin) / 1.0e6;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    $display("tb: ERROR at %0.3f us: usb bridge: %s", now_us(), message);
+  endtask
+
+  // Count a pin rule violation, printing the first twenty
+  task automatic violation(input string message);
+    violations++;
+    errors++;
+    if (violations <= 20) $display("tb: ERROR at %0.3f us: usb bridge pins: %s", now_us(), message);
+  endtask
+
+  function automatic string pick(input bit condition, input string first, input string second);
+    return condition ? first : second;
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic real output_delay();
+    return OUT_MIN_PS + (OUT_MAX_PS - OUT_MIN_PS) * real'(next_random() % 1001) / 1000.0;
+  endfunction
+
+  // Host API
+
+  task automatic seed(input int unsigned value);
+    random_state = value == 0 ? 32'h1234_5678 : value;
+  endtask
+
+  // Check from now on, and count time in messages from now
+  task automatic start_checks();
+    origin   = $realtime;
+    checking = 1'b1;
+  endtask
+
+  task automatic send_byte(input logic [7:0] value);
+    to_device.push_back(value);
+  endtask
+
+  // Queue a command. A placed command is offered from the next clock edge
+  // on with no stretch of usb_rxf_n until its last byte has moved.
+  task automatic send_command(input logic [63:0] command, input bit placed);
+    for (int i = 7; i >= 0; i--) to_device.push_back(command[8*i +: 8]);
+    if (placed) placed_left = to_device.size();
+  endtask
+
+  // Take count bytes from the device into received, or give up after
+  // timeout_ps or when a purge cuts the wait
+  task automatic receive(input int count, input real timeout_ps, output int outcome);
+    real deadline;
+    int  started_epoch;
+    deadline      = $realtime + timeout_ps;
+    started_epoch = epoch;
+    received.delete();
+    outcome = DONE;
+    while (received.size() < count) begin
+      if (epoch != started_epoch) begin
+        outcome = CUT;
+        return;
+      end
+      if (from_device.size() > 0) begin
+        received.push_back(from_device.pop_front());
+      end else if ($realtime >= deadline) begin
+        outcome = TIMED_OUT;
+        fail($sformatf("timed out after %0.3f us with %0d of %0d bytes from the device", timeout_ps / 1.0e6,
+                       received.size(), count));
+        return;
+      end else begin
+        @(posedge usb_clkout);
+      end
+    end
+  endtask
+
+  // Drop every byte still queued either way, as a host does after it resets
+  // the device's bus logic
+  task automatic purge();
+    to_device.delete();
+    from_device.delete();
+    placed_left = 0;
+    held_valid  = 1'b0;
+    awaiting_response = 1'b0;
+    epoch++;
+  endtask
+
+  // The testbench asserts the usb reset now: the strobes may rise and the
+  // data bus may be released at this instant, off the clock edge.
+  task automatic reset_asserted();
+    exempt_time = $realtime;
+    in_reset    = 1'b1;
+  endtask
+
+  task automatic reset_released();
+    in_reset = 1'b0;
+  endtask
+
+  task automatic report();
+    $display("tb: usb bridge: %0d bytes to the device, %0d from it, %0d cycles with usb_rxf_n held high, %0d with usb_txe_n held high, %0d edges with usb_rd_n low and no byte, %0d pin rule violations",
+             bytes_in, bytes_out, read_stalls, write_stalls, empty_reads, violations);
+  endtask
+
+  // clock
+  initial begin
+    usb_clkout = 1'b0;
+    forever begin
+      #(PERIOD_PS / 2.0);
+      usb_clkout = 1'b1;
+      rise_time  = $realtime;
+      #(PERIOD_PS / 2.0);
+      usb_clkout = 1'b0;
+    end
+  end
+
+  // Device outputs change only within the launch window after an edge
+  task automatic check_change(input string name);
+    real after;
+    if (!checking) return;
+    if (in_reset && $realtime == exempt_time) return;
+    after = $realtime - rise_time;
+    if (after > LAUNCH_MAX_PS + 0.5 || after < HOLD_PS - 0.5 || PERIOD_PS - after < SETUP_PS)
+      violation($sformatf("%s changed %0.3f ns after the clock edge, outside the launch window of %0.3f ns (setup %0.2f ns, hold %0.2f ns)",
+                          name, after / 1000.0, LAUNCH_MAX_PS / 1000.0, SETUP_PS / 1000.0, HOLD_PS / 1000.0));
+  endtask
+
+  always @(usb_rd_n) check_change("usb_rd_n");
+  always @(usb_wr_n) check_change("usb_wr_n");
+  always @(usb_oe_n) check_change("usb_oe_n");
+
+  // Data changes count only while the device alone drives the bus
+  always @(usb_data) begin
+    if ($realtime != drive_change_time && !drive_enable && usb_oe_n === 1'b1) check_change("usb_data");
+  end
+
+  // Drive the bus from OE# low, and release it, after an output delay
+  always @(usb_oe_n) begin
+    bit enable;
+    real delay;
+    enable = usb_oe_n === 1'b0;
+    delay  = output_delay();
+    fork
+      begin
+        #(delay);
+        if ((usb_oe_n === 1'b0) == enable && drive_enable != enable) begin
+          drive_enable      = enable;
+          drive_change_time = $realtime;
+        end
+      end
+    join_none
+  end
+
+  // One edge: check the strobes as they stood before it, move bytes, and
+  // schedule the next flags and data
+  always @(posedge usb_clkout) begin
+    logic       read, write, output_enable, drive;
+    logic       rxf_low, txe_low;
+    logic [2:0] strobes;
+    logic [7:0] bus;
+    logic [7:0] present;
+    bit         available;
+    real        delay;
+    bit         next_rxf_n, next_txe_n;
+
+    edge_count++;
+    strobes       = {usb_rd_n, usb_wr_n, usb_oe_n};
+    bus           = usb_data;
+    read          = strobes[2] === 1'b0;
+    write         = strobes[1] === 1'b0;
+    output_enable = strobes[0] === 1'b0;
+    drive         = DRIVE_KNOWN ? drive_hint === 1'b1 : strobes[0] === 1'b1 && !drive_enable && write;
+    rxf_low       = usb_rxf_n === 1'b0;
+    txe_low       = usb_txe_n === 1'b0;
+
+    if (checking) begin
+      if ($isunknown(strobes))
+        violation($sformatf("usb_rd_n, usb_wr_n, usb_oe_n are %b at the clock edge", strobes));
+      if (in_reset && (read || write || output_enable || drive))
+        violation($sformatf("usb_rd_n, usb_wr_n, usb_oe_n %b, data %s while the usb domain is in reset", strobes,
+                            pick(drive, "driven", "released")));
+      if (output_enable && (write || drive))
+        violation($sformatf("usb_oe_n low while the device %s", pick(write, "holds usb_wr_n low", "drives usb_data")));
+      else if (output_enable && edge_count - last_write_side_edge < 2)
+        violation("usb_oe_n low without a turnaround cycle after the device wrote");
+      else if ((write || drive) && edge_count - last_oe_edge < 2)
+        violation($sformatf("the device %s without a turnaround cycle after usb_oe_n was low",
+                            pick(write, "holds usb_wr_n low", "drives usb_data")));
+      if (read && !(output_enable && oe_at_previous_edge))
+        violation("usb_rd_n low without usb_oe_n low since the previous edge");
+      if (drive_enable && !$isunknown(bus) && bus !== drive_value)
+        violation($sformatf("usb_data reads 0x%02h while the bridge drives 0x%02h", bus, drive_value));
+      else if (drive_enable && $isunknown(bus))
+        violation($sformatf("usb_data is %b while the bridge drives it", bus));
+    end
+    if (output_enable) last_oe_edge = edge_count;
+    if (write || drive) last_write_side_edge = edge_count;
+    oe_at_previous_edge = output_enable;
+
+    // byte from the bridge
+    if (read && output_enable && rxf_low && to_device.size() > 0) begin
+      void'(to_device.pop_front());
+      bytes_in++;
+      last_read_edge    = edge_count;
+      awaiting_response = 1'b1;
+      if (placed_left > 0) placed_left--;
+    end else if (read && output_enable) begin
+      empty_reads++;
+    end
+
+    // byte to the bridge
+    if (write) begin
+      if (checking && !drive)
+        violation("usb_wr_n low while the device does not drive usb_data");
+      else if (checking && $isunknown(bus))
+        violation($sformatf("usb_wr_n low with usb_data %b", bus));
+      if (checking && held_valid && bus !== held_byte)
+        violation($sformatf("usb_data changed from 0x%02h to 0x%02h before the byte moved", held_byte, bus));
+      if (awaiting_response) begin
+        response_edge     = edge_count;
+        awaiting_response = 1'b0;
+      end
+      if (txe_low) begin
+        from_device.push_back(bus);
+        bytes_out++;
+        held_valid = 1'b0;
+      end else begin
+        held_valid = checking;
+        held_byte  = bus;
+      end
+    end
+
+    // stretches of the flags
+    if (rxf_stall > 0) rxf_stall--;
+    else if (placed_left == 0 && next_random() % STALL_ONE_IN == 0) rxf_stall = 1 + next_random() % STALL_MAX;
+    if (txe_stall > 0) txe_stall--;
+    else if (next_random() % STALL_ONE_IN == 0) txe_stall = 1 + next_random() % STALL_MAX;
+    if (rxf_stall > 0 && to_device.size() > 0) read_stalls++;
+    if (txe_stall > 0) write_stalls++;
+
+    // flags and data for the next edge
+    available  = to_device.size() > 0 && rxf_stall == 0;
+    present    = available ? to_device[0] : 8'(next_random());
+    next_rxf_n = !available;
+    next_txe_n = txe_stall > 0;
+    // One delay a cycle for all three, since every extra time step costs the
+    // whole design an evaluation
+    delay = output_delay();
+    fork
+      begin
+        #(delay);
+        drive_value       = present;
+        drive_change_time = $realtime;
+        usb_rxf_n         = next_rxf_n;
+        usb_txe_n         = next_txe_n;
+      end
+    join_none
+  end
+
+endmodule
