@@ -14,9 +14,12 @@ TALLY = re.compile(r"^(\d+) warnings?, (\d+) errors?$", re.MULTILINE)
 
 
 # nextpnr-ecp5 0.11.1 prints its hold count only when it is above zero, in the
-# same routed report as the critical paths and ahead of the closing count of
-# warnings and errors. Zero hold violations is therefore read from a routed
-# report that reached that closing count, never from a missing line.
+# same routed report as the critical paths. It closes every run that ends with
+# "Program finished normally.", and it prints the count of warnings and errors
+# before that only when the count is above zero. Zero hold violations is
+# therefore read from a routed report that reached its closing line, never
+# from a missing line.
+FINISHED = "Info: Program finished normally."
 def read_log(log):
     if not log.exists():
         return None, [f"no {log.name}"]
@@ -34,9 +37,13 @@ def read_log(log):
     if "Critical path report for" not in routed:
         problems.append("no critical path report after routing")
     tally = TALLY.findall(routed)
-    errors = int(tally[-1][1]) if tally else None
-    if errors is None:
-        problems.append("no closing count of warnings and errors, the log is cut short")
+    if tally:
+        errors = int(tally[-1][1])
+    elif FINISHED in routed:
+        errors = 0
+    else:
+        errors = None
+        problems.append("no closing line, the log is cut short")
 
     counts = HOLD_COUNT.findall(routed)
     listed = len(HOLD_PATH.findall(routed))

@@ -128,6 +128,8 @@ module trace_store (
   logic        request_seen;
   logic        request_last;
   logic [23:0] total_held;
+  logic [23:0] total_less_one;
+  logic        total_settled;
   logic        full_held;
 
   dlrx_sync u_request_sync (
@@ -136,14 +138,18 @@ module trace_store (
 
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
-      request_last <= 1'b0;
-      total_held   <= '0;
-      full_held    <= 1'b0;
+      request_last   <= 1'b0;
+      total_held     <= '0;
+      total_less_one <= '0;
+      total_settled  <= 1'b0;
+      full_held      <= 1'b0;
     end else begin
-      request_last <= request_seen;
+      request_last  <= request_seen;
+      total_settled <= !(request_last && !request_seen);
       if (request_last && !request_seen) begin
-        total_held <= capture_total;
-        full_held  <= capture_full;
+        total_held     <= capture_total;
+        total_less_one <= capture_total == '0 ? '0 : capture_total - 1'b1;
+        full_held      <= capture_full;
       end
     end
   end
@@ -174,14 +180,24 @@ module trace_store (
   logic [3:0]  stage_read_address;
   logic [31:0] stage_read_data;
 
+  // Whether every word of a stopping capture has left the FIFO, taken a cycle
+  // ahead so that the 24-bit compare stays off the request logic. It is wrong
+  // only in the cycle after the total is loaded, which total_settled covers.
+  logic popped_all;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) popped_all <= 1'b0;
+    else              popped_all <= pop ? popped >= total_less_one : popped >= total_held;
+  end
+
   assign staged    = 5'(popped[4:0] - written[4:0]);
   assign ahead     = 5'(popped[4:0] - issued[4:0]);
-  assign finishing = state == DRAIN && (abandon || popped >= total_held);
+  assign finishing = state == DRAIN && (abandon || total_settled && popped_all);
   assign last_pull = wr_pull && accepted != '0 && pulls == 3'd7;
   assign ask       = !wr_request && 3'(accepted) + 3'(wr_accept) < 3'd2
                   && (ahead >= 5'd8 || (finishing && ahead != '0));
   assign pop       = bank_valid[read_parity] && staged < 5'd16
-                  && (state == RUN || (state == DRAIN && !abandon && popped < total_held));
+                  && (state == RUN || (state == DRAIN && !abandon && total_settled && !popped_all));
 
   dlrx_ram_lut #(.DEPTH(16), .WIDTH(32)) u_stage (
     .clk           (sdram_clk),

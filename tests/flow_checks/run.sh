@@ -69,7 +69,12 @@ expect summary_good 0 "| seed1 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |" 
 
 sed '/warnings, .* errors/,$d' "$cases/pnr_pass.log" > "$out/cut.log"
 seed_folder "$out/pnr_cut/seed1" "$out/cut.log" "$crossing_pass"
-expect summary_log_cut_short 1 "no closing count of warnings and errors" $summary "$out/pnr_cut" 1
+expect summary_log_cut_short 1 "no closing line, the log is cut short" $summary "$out/pnr_cut" 1
+
+# a clean run closes without a count of warnings and errors
+sed '/warnings, .* errors/d' "$cases/pnr_pass.log" > "$out/clean.log"
+seed_folder "$out/pnr_clean/seed1" "$out/clean.log" "$crossing_pass"
+expect summary_clean_close 0 "| seed1 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |" $summary "$out/pnr_clean" 1
 
 sed '/Routing complete/,$d' "$cases/pnr_pass.log" > "$out/unrouted.log"
 seed_folder "$out/pnr_unrouted/seed1" "$out/unrouted.log" "$crossing_pass"
