@@ -10,7 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dlrx_model.grid import NUM_LAYERS  # noqa: E402
-from dlrx_model.receiver import counter_name  # noqa: E402
+from dlrx_model.receiver import TRACE_WORDS, counter_name  # noqa: E402
 from dlrx_model.scenario import CaseError, Scenario  # noqa: E402
 from dlrx_model.status import frame_lines  # noqa: E402
 from dlrx_model.timing import Ambiguous, LATENCY_SCLK  # noqa: E402
@@ -36,6 +36,11 @@ CONVENTIONS = [
     "match and the FCS must be that of the frame received. TXCUT allows one short frame or none.",
     "expected_trace.txt has one STATUS line per TRACE_READ, in order, then one line per SDRAM word from "
     "word 0. A read with stream status 1 returns the listed words up to some word and zero words after it.",
+    "STALL_WRITES holds every SDRAM write burst for its length. expected_trace.txt then has a DROPS_ALLOWED "
+    "line and lists every record that the capture would hold without the stall. The trace read asks for "
+    "the words that the TRACE_WORDS read before it returned, and they must be whole records that the list "
+    "holds, in its order. TRACE_RECORDS must equal the records read, TRACE_RECORDS plus TRACE_DROPPED the "
+    "two COUNTER values together, and TRACE_DROPPED must be at least 1.",
     "The design is built with INIT_CYCLES = sdram_init_cycles and, where meta.json gives one, "
     "TRACE_CAPACITY = trace_capacity.",
     "The store clear after a core reset ends between 2 us and 20 us after the reset is released.",
@@ -59,6 +64,8 @@ def trace_summary(result):
         words = len(content.words)
         entry = {"port": content.capture.port, "opened_ns": round(content.opened_lo, 1), "words": words,
                  "full": content.full}
+        if content.drops_allowed:
+            entry["drops_allowed"] = True
         if content.arrivals:
             span = content.arrivals[-1][0] - content.arrivals[0][0]
             if span > 0:
@@ -66,6 +73,25 @@ def trace_summary(result):
                 entry["gbps"] = round(words * 32 / span, 3)
         summary.append(entry)
     return summary
+
+
+def check_drop_reads(events, content):
+    """A capture that may drop records is read once, whole, after TRACE_WORDS is read."""
+    words_read = None
+    reads = []
+    for line in events:
+        fields = line.split()
+        if fields[0] == "READ" and int(fields[2], 16) == TRACE_WORDS:
+            words_read = float(fields[1])
+        elif fields[0] == "TRACE_READ":
+            reads.append((float(fields[1]), int(fields[2]), int(fields[3]), words_read))
+    if len(reads) != 1:
+        raise CaseError("a capture behind a write stall must be read by exactly one trace read")
+    t, first, count, words_read = reads[0]
+    if first != 0 or count != len(content.words):
+        raise CaseError("the trace read behind a write stall must ask for every word from word 0")
+    if words_read is None or words_read < content.settled_ns:
+        raise CaseError("TRACE_WORDS must be read after the capture has settled and before the trace read")
 
 
 def write_case(name, case, out):
@@ -109,6 +135,9 @@ def write_case(name, case, out):
         raise CaseError("the trace reads of a case must all see one capture")
     trace_lines = [f"STATUS {status}" for _, status in reads]
     for content in contents.values():
+        if content.drops_allowed:
+            check_drop_reads(events, content)
+            trace_lines.append("DROPS_ALLOWED")
         for value, lo, hi in content.words:
             trace_lines.append(f"W {value:08X}" if lo is None else f"D {value:08X} {lo} {hi}")
     (folder / "expected_trace.txt").write_text("".join(line + "\n" for line in trace_lines))

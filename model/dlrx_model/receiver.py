@@ -211,6 +211,7 @@ class Receiver:
         self.strobes = []
         self.resets = []
         self.writes = []
+        self.write_stalls = []
         self._timeline = None
 
     # event input
@@ -245,6 +246,10 @@ class Receiver:
         self.resets.append((domain, t_ns, t_ns + duration_ns))
         self._timeline = None
 
+    def add_write_stall(self, t_ns, duration_ns):
+        """The SDRAM controller takes no write burst from t_ns for duration_ns."""
+        self.write_stalls.append((t_ns, t_ns + duration_ns))
+
     def add_write(self, t_ns, address, data, latest_ns=None):
         """A register write issued at t_ns, landing by latest_ns (default: the usual spread)."""
         if latest_ns is None:
@@ -278,7 +283,7 @@ class Receiver:
         windows = count_windows(timeline, sections)
         frames_out = status_frames(timeline, windows)
         trace = Trace(timeline, sections, windows, counters, timeline.sdram_resets, self.trace_capacity,
-                      self.sdram_init_cycles)
+                      self.sdram_init_cycles, sorted(self.write_stalls))
         values, ambiguous = counters.final()
         return Result(self.blocks, slots, values, ambiguous, sections, frames, self.duration_ns,
                       windows, frames_out, trace, counters)

@@ -195,6 +195,15 @@ class Scenario:
             if event["domain"] in ("core", "usb"):
                 for probe in (t - 10 * USB_NS, t + 150.0, t + duration):
                     self.host.append(HostEvent("probe", probe, {}, len(self.host)))
+        elif kind == "stall_writes":
+            if "until" in event:
+                duration = self.time(event["until"]) - t
+            else:
+                duration = float(event["duration_ns"])
+            if duration <= 0:
+                raise CaseError("a write stall needs a positive length")
+            self.receiver.add_write_stall(t, duration)
+            self.events.append(("STALL_WRITES", t, duration))
         elif kind in HOST_KINDS:
             host = HostEvent(kind, t, event, len(self.host))
             if "register" in event:
@@ -296,6 +305,8 @@ class Scenario:
         items = []
         for number, (_, domain, t, duration) in enumerate(e for e in self.events if e[0] == "RESET"):
             items.append((t, 0, number, [f"RESET {domain} {t:.3f} {duration:.3f}"]))
+        for number, (_, t, duration) in enumerate(e for e in self.events if e[0] == "STALL_WRITES"):
+            items.append((t, 0, 1000 + number, [f"STALL_WRITES {t:.3f} {duration:.3f}"]))
         reads = []
         for event in self.host:
             spec = event.spec

@@ -15,6 +15,8 @@ SYMBOL_RECORD_WORDS = 6
 NO_SYMBOL = 511
 
 FIFO_WORDS = 4096
+# Words that leave the capture FIFO for the store's staging and accepted bursts while writes are held
+STAGED_WORDS = 64
 DEVICE_WORDS = 8388608
 BURST_WORDS = 8
 
@@ -71,6 +73,7 @@ class Content:
     settled_ns: float = math.inf
     full: bool = False
     full_ns: float = math.inf
+    drops_allowed: bool = False
 
 
 def first_word(kind, port, section_bytes, length):
@@ -129,8 +132,9 @@ class SdramReadiness:
 
 class Trace:
     def __init__(self, timeline, sections, windows, counters, sdram_resets, capacity=DEVICE_WORDS,
-                 init_cycles=DEFAULT_INIT_CYCLES):
+                 init_cycles=DEFAULT_INIT_CYCLES, write_stalls=()):
         self.timeline = timeline
+        self.write_stalls = list(write_stalls)
         self.windows = windows
         self.capacity = capacity
         self.readiness = SdramReadiness(sdram_resets, init_cycles)
@@ -199,7 +203,7 @@ class Trace:
             records.append(Record(SYMBOL_RECORD, slot.take_lo, slot.take_hi, slot.take_hi + 3 * CORE_NS,
                                   words, (slot.take_lo, 0), f"symbol record of slot {slot.index}"))
 
-        for number, record in enumerate(sections):
+        for record in sections:
             if record.port != capture.port:
                 continue
             lo, hi = record.parse_lo, record.parse_hi
@@ -214,7 +218,7 @@ class Trace:
             # the parser reads at most one word a cycle, so the bytes leave it no sooner than this
             data_lo = lo + len(record.data) / 4 * CORE_NS
             records.append(Record(SECTION_RECORD, lo, hi, max(record.done_ns, hi + len(words) * CORE_NS),
-                                  words, (lo, 1, number), what, data_lo))
+                                  words, (lo, 1, (record.frame, record.index)), what, data_lo))
         records.sort(key=lambda r: r.order)
 
         # a symbol record and a section record must begin in a known order
@@ -225,6 +229,20 @@ class Trace:
             for take in takes:
                 if record.begin_lo - TAKE_MARGIN_NS <= take.begin_hi and record.begin_hi + TAKE_MARGIN_NS >= take.begin_lo:
                     raise Ambiguous(f"{record.label} begins too close to the {take.label}")
+
+        # Header check windows of successive frames can overlap, but the parser checks them in
+        # arrival order, so sections keep their stream order (frame, then place in the frame)
+        # between the symbol records.
+        before = 0
+        for record in sorted((r for r in records if r.kind == SECTION_RECORD), key=lambda r: r.order[2]):
+            passed = sum(1 for take in takes if take.begin_hi < record.begin_lo)
+            if passed < before:
+                raise Ambiguous(f"{record.label} is parsed after a section that follows a later strobe")
+            before = passed
+            record.order = (passed, 1, record.order[2])
+        for number, take in enumerate(takes):
+            take.order = (number + 1, 0, 0)
+        records.sort(key=lambda r: r.order)
         return records
 
     def _decision_time(self, lo, hi):
@@ -254,8 +272,13 @@ class Trace:
         records = self._records(capture, sections)
         content = Content(capture, capture.start_lo, capture.start_hi)
         self.contents.append(content)
-        backlog = _Backlog()
+        backlog = _Backlog(self.write_stalls)
         resets = [r for r in self.sdram_resets if capture.start_lo < r[1] and r[0] < capture.stop_hi]
+        stalls = [s for s in self.write_stalls if capture.start_lo < s[1] and s[0] < capture.stop_hi]
+        for start, end in stalls:
+            if any(start < r_end + 1000.0 and r_start < end for r_start, r_end in self.sdram_resets):
+                raise Ambiguous(f"the write stall at {start:.0f} ns meets an sdram reset")
+        content.drops_allowed = bool(stalls)
         for record in records:
             # an sdram reset loses the contents and the capture restarts at word 0
             while resets and resets[0][0] < record.begin_lo:
@@ -264,7 +287,7 @@ class Trace:
                 up_lo, up_hi = self.readiness.up_after(start + 1.0)
                 content = Content(capture, up_lo, up_hi)
                 self.contents.append(content)
-                backlog = _Backlog()
+                backlog = _Backlog(self.write_stalls)
 
             length = len(record.words)
             if not self.readiness.ready(record.begin_lo, record.begin_hi, record.label):
@@ -279,7 +302,9 @@ class Trace:
                 content.full = True
                 content.full_ns = record.begin_hi
                 continue
-            if backlog.reserved(record.begin_lo) + length > FIFO_WORDS:
+            # Behind a write stall any record may find the FIFO full, so the list holds every
+            # record and the testbench accepts any in-order subset of whole records.
+            if backlog.reserved(record.begin_lo) + length > FIFO_WORDS and not content.drops_allowed:
                 raise Ambiguous(f"{record.label} may find the capture FIFO full")
             counters.add(None, "TRACE_RECORDS", record.begin_lo, latest=record.begin_hi)
             if record.kind == SYMBOL_RECORD and not any(r.kind == SYMBOL_RECORD for r in content.records):
@@ -292,6 +317,13 @@ class Trace:
             start, _ = resets[0]
             content.closed_lo = start
 
+        # a stall must surely fill the FIFO, so that some record is dropped
+        for start, end in stalls:
+            held = sum(len(r.words) for r in records if r.begin_lo >= start and r.end_hi <= end)
+            if held < FIFO_WORDS + STAGED_WORDS + max(len(r.words) for r in records):
+                raise Ambiguous(f"the write stall at {start:.0f} ns surely brings only {held} words, "
+                                "too few to fill the capture FIFO")
+
         # the capture ends at the stop or at a full stop, and then drains
         for item in self.contents:
             if item.capture is not capture:
@@ -301,10 +333,13 @@ class Trace:
             end = min(ends)
             if end < math.inf and end < item.closed_lo:
                 item.stopped = True
-                fluid = _Backlog()
+                fluid = _Backlog(self.write_stalls)
                 for begin, arrival, length in item.arrivals:
                     fluid.admit(begin, arrival, length)
                 last = max(end, last_arrival)
+                for start, stop in self.write_stalls:
+                    if start <= last < stop:
+                        last = stop
                 item.settled_ns = last + fluid.reserved(last) * DRAIN_NS_PER_WORD + 2000.0
 
     def _check_first_symbol_record(self, content, first, sections):
@@ -381,7 +416,7 @@ class Trace:
         """Words of a content that are surely in the SDRAM by t."""
         if content.stopped and content.settled_ns < t:
             return len(content.words)
-        backlog = _Backlog()
+        backlog = _Backlog(self.write_stalls)
         for begin, arrival, length in content.arrivals:
             backlog.admit(begin, arrival, length)
         return backlog.drained(t) // BURST_WORDS * BURST_WORDS
@@ -390,10 +425,11 @@ class Trace:
 class _Backlog:
     """Fluid bound of the capture FIFO: words arrive at a record's latest end, drain at one a cycle.
 
-    Queries must come in rising time order.
+    Nothing drains during a write stall. Queries must come in rising time order.
     """
 
-    def __init__(self):
+    def __init__(self, stalls=()):
+        self.stalls = list(stalls)
         self.pending = []
         self.queue = 0.0
         self.drained_words = 0.0
@@ -408,7 +444,7 @@ class _Backlog:
         while True:
             until = min(t, self.pending[0][0]) if self.pending else t
             if until > self.clock and self.clock > -math.inf:
-                step = min(self.queue, (until - self.clock) / DRAIN_NS_PER_WORD)
+                step = min(self.queue, self._open_ns(self.clock, until) / DRAIN_NS_PER_WORD)
                 self.queue -= step
                 self.drained_words += step
             self.clock = max(self.clock, until)
@@ -417,6 +453,10 @@ class _Backlog:
                 self.queue += length
                 continue
             return
+
+    def _open_ns(self, begin, end):
+        held = sum(max(0.0, min(end, stop) - max(begin, start)) for start, stop in self.stalls)
+        return end - begin - held
 
     def drained(self, t):
         self._advance(t)

@@ -74,7 +74,7 @@ def served():
         {"type": "trace_read", "time": {"take": 1, "us": 90}, "first": 1, "count": 3, "tag": 0x31},
         {"type": "trace_read", "time": {"take": 1, "us": 100}, "first": 0, "count": 0, "tag": 0x32},
 
-        # A read of 1,800 words, 120 us at 60 MB/s, during which the sdram domain is reset
+        # A read of 1,800 words, 240 us at 30 MB/s, during which the sdram domain is reset
         {"type": "trace_read", "time": {"take": 1, "us": 110}, "first": 0, "count": 1800, "tag": 0x33},
         {"type": "reset", "domain": "sdram", "time": {"take": 1, "us": 140}, "duration_ns": 20000},
     ]
@@ -85,7 +85,7 @@ def served():
     traffic = [{"kind": "frame", "port": 0, "time": {"take": 1, "us": 3 + 13 * k}, "sections": [big]}
                for k in range(5)]
     case = {"seed": 1, "blocks": 128, "strobes": {"first_sclk": 12750, "count": 2, "width": 4},
-            "duration_ns": 450000, "events": events, "traffic": traffic}
+            "duration_ns": 650000, "events": events, "traffic": traffic}
     scenario = Scenario("host", case)
     scenario.build()
     lines, reads = scenario.event_lines()

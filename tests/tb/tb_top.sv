@@ -13,6 +13,9 @@
 `define TB_CORE_RST_N u_top.core_rst_n
 `define TB_SDRAM_RST_N u_top.sdram_rst_n
 `define TB_OVERRUN    u_top.u_core.ev_overrun
+`define TB_CHOOSE_WRITE u_top.u_core.u_sdram_controller.choose_write
+`define TB_CHOOSE_READ  u_top.u_core.u_sdram_controller.choose_read
+`define TB_WRITE_ASKED  u_top.u_core.u_sdram_controller.wr_request
 `endif
 
 // Width of the reset request vector of the top level: bit 0 core, 1 lvds,
@@ -147,6 +150,8 @@ module tb_top #(
   localparam int ACT_PROBE_BEFORE = 8;
   localparam int ACT_PROBE_DURING = 9;
   localparam int ACT_PROBE_AFTER  = 10;
+  localparam int ACT_STALL_ON     = 11;
+  localparam int ACT_STALL_OFF    = 12;
 
   real    action_time[$];
   int     action_kind[$];
@@ -169,6 +174,13 @@ module tb_top #(
   int          trace_high[$];
   int          trace_status[$];
   bit          trace_file_read = 1'b0;
+
+  // Behind a write stall the trace holds some whole records of the list, in order
+  bit          trace_drops_allowed = 1'b0;
+  longint      trace_words_seen = -1;
+  int          drop_records_found = -1;
+  int          drop_records_listed = 0;
+  logic [31:0] drop_stream[$];
   int          trace_capacity_case = -1;
   int          sdram_init_case = -1;
 
@@ -575,6 +587,17 @@ module tb_top #(
           if (index == 0 || index == 8)
             add_action(start + length, ACT_PROBE_AFTER, index, 0, 0, 0, start, start + length, text);
         end
+      end else if (keyword == "STALL_WRITES") begin
+        parse_ok = words.size() == 3;
+        if (parse_ok) begin
+          start  = time_value(words[1]);
+          length = time_value(words[2]);
+        end
+        ok = parse_ok && length > 0.0;
+        if (ok) begin
+          add_action(start, ACT_STALL_ON, 0, 0, 0, 0, start, start + length, text);
+          add_action(start + length, ACT_STALL_OFF, 0, 0, 0, 0, start, start + length, text);
+        end
       end else if (keyword == "WRITE") begin
         parse_ok = words.size() == 4;
         if (parse_ok) begin
@@ -707,6 +730,9 @@ module tb_top #(
         value = number(words[1], 1'b0);
         ok    = parse_ok && value < 256;
         trace_status.push_back(int'(value));
+      end else if (keyword == "DROPS_ALLOWED" && words.size() == 1) begin
+        trace_drops_allowed = 1'b1;
+        ok = 1'b1;
       end
       if (!ok) fail({"bad line in expected_trace.txt: ", strip(line)});
     end
@@ -1230,7 +1256,10 @@ module tb_top #(
     mask     = 32'(action_mask[k]);
     register_read(address, action_line[k], value, ok);
     check_lag(k);
-    if (ok && (value & mask) !== (expected & mask))
+    if (ok && trace_drops_allowed && address == 16'h02C) begin
+      trace_words_seen = longint'(value);
+      $display("tb: TRACE_WORDS reads %0d, compared with the records found by the trace read", value);
+    end else if (ok && (value & mask) !== (expected & mask))
       fail($sformatf("%s: reads 0x%08h, expected 0x%08h under mask 0x%08h", action_line[k], value, expected, mask));
     $display("tb: read 0x%03h at %0.3f us: 0x%08h", address, action_time[k] / 1000.0, value);
   endtask
@@ -1321,6 +1350,13 @@ module tb_top #(
       fail({what, ": no expected_trace.txt"});
       return;
     end
+    if (trace_drops_allowed) begin
+      if (trace_words_seen < 0 || first != 0) begin
+        fail({what, ": a trace with dropped records is read from word 0 after a TRACE_WORDS read"});
+        return;
+      end
+      count = trace_words_seen;
+    end
 
     host_lock();
     u_usb.send_command({8'hA3, tag, first[23:0], count[23:0]}, 1'b0);
@@ -1372,6 +1408,19 @@ module tb_top #(
       while (cut > 0 && {stream[4 * cut - 4], stream[4 * cut - 3], stream[4 * cut - 2], stream[4 * cut - 1]} == 0)
         cut--;
 
+    if (trace_drops_allowed) begin
+`ifndef TB_PINS_ONLY
+      drop_stream.delete();
+      for (int i = 0; i < cut; i++) drop_stream.push_back({stream[4 * i], stream[4 * i + 1], stream[4 * i + 2], stream[4 * i + 3]});
+      match_dropped_records(what);
+`else
+      fail({what, ": a pins-only build does not check dropped records"});
+`endif
+      last_case_answer = $realtime;
+      host_unlock();
+      return;
+    end
+
     mismatches = 0;
     for (int i = 0; i < int'(count); i++) begin
       longint position;
@@ -1399,6 +1448,84 @@ module tb_top #(
     last_case_answer = $realtime;
     host_unlock();
   endtask
+
+`ifndef TB_PINS_ONLY
+  // One record of the stream against the listed words from position on
+  function automatic bit drop_record_matches(input int at, input int position, input int length);
+    logic [31:0] word;
+    if (position + length > trace_word.size()) return 1'b0;
+    for (int i = 0; i < length; i++) begin
+      word = drop_stream[at + i];
+      if ((word & trace_exact[position + i]) !== (trace_word[position + i] & trace_exact[position + i])) return 1'b0;
+      if (trace_exact[position + i] != 32'hFFFF_FFFF
+          && (int'(word[15:0]) < trace_low[position + i] || int'(word[15:0]) > trace_high[position + i]))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Split the stream into whole records, each the next matching record of the list
+  task automatic match_dropped_records(input string what);
+    int starts[$];
+    int position, length, at, next, found;
+    bit matched;
+    logic [31:0] word;
+
+    // split the list by the length in each first word
+    position = 0;
+    while (position < trace_word.size()) begin
+      // Icarus takes no part-select of a queue element, so copy it first
+      word   = trace_word[position];
+      length = int'(word[11:0]);
+      if (length == 0 || position + length > trace_word.size()) begin
+        fail($sformatf("%s: expected_trace.txt has no whole record at word %0d", what, position));
+        return;
+      end
+      starts.push_back(position);
+      position += length;
+    end
+    drop_records_listed = starts.size();
+
+    // earliest match first, which finds an in-order subsequence whenever one exists
+    at    = 0;
+    next  = 0;
+    found = 0;
+    while (at < drop_stream.size()) begin
+      word    = drop_stream[at];
+      length  = int'(word[11:0]);
+      matched = 1'b0;
+      if (length > 0 && at + length <= drop_stream.size())
+        for (int j = next; j < starts.size() && !matched; j++) begin
+          word = trace_word[starts[j]];
+          if (int'(word[11:0]) == length && drop_record_matches(at, starts[j], length)) begin
+            matched = 1'b1;
+            next    = j + 1;
+          end
+        end
+      if (!matched) begin
+        fail($sformatf("%s: words %0d to %0d (first 0x%08h) are no whole listed record after the %0d found", what,
+                       at, at + length - 1, drop_stream[at], found));
+        break;
+      end
+      found++;
+      at += length;
+    end
+    drop_records_found = found;
+    $display("tb: %s: %0d words hold %0d of the %0d listed records, in order", what, at, found, starts.size());
+  endtask
+
+  // Record counters behind a write stall
+  task automatic check_drop_counters(input longint records, input longint dropped, input longint model_dropped);
+    if (drop_records_found < 0) fail("a trace with dropped records was never read back");
+    else if (records != longint'(drop_records_found))
+      fail($sformatf("TRACE_RECORDS is %0d, the trace read found %0d records", records, drop_records_found));
+    if (records + dropped != longint'(drop_records_listed) + model_dropped)
+      fail($sformatf("TRACE_RECORDS + TRACE_DROPPED is %0d, the model has %0d records and %0d dropped", records + dropped,
+                     drop_records_listed, model_dropped));
+    if (dropped < 1) fail("TRACE_DROPPED is 0, but the write stall must fill the capture FIFO");
+    $display("tb: TRACE_RECORDS %0d, TRACE_DROPPED %0d, %0d records listed", records, dropped, drop_records_listed);
+  endtask
+`endif
 
   // A raw command. Its response must be one of those given, or none at all.
   bit device_partial = 1'b0;
@@ -1575,6 +1702,9 @@ module tb_top #(
   end
 
   // Event driver: resets at their times, commands to the host driver
+  bit write_stall = 1'b0;
+  bit write_stall_forced = 1'b0;
+
   initial begin : event_driver
     int    k;
     int    domain;
@@ -1620,6 +1750,20 @@ module tb_top #(
             if (domain == 0) core_in_reset = 1'b0;
           end
           $display("tb: %s reset released at %0.3f us", names[domain], ($realtime - t0) / 1e6);
+`endif
+        end
+        ACT_STALL_ON, ACT_STALL_OFF: begin
+`ifndef TB_PINS_ONLY
+          // Hold the controller's write choice, which always equals a write request
+          // that the read choice leaves free. It stays forced to that expression,
+          // because a released variable keeps its forced value until the design
+          // assigns it again, and the request port cannot be forced alone.
+          if (!write_stall_forced) force `TB_CHOOSE_WRITE = `TB_WRITE_ASKED && !`TB_CHOOSE_READ && !write_stall;
+          write_stall_forced = 1'b1;
+          write_stall = action_kind[k] == ACT_STALL_ON;
+          $display("tb: SDRAM writes %s at %0.3f us", write_stall ? "held" : "free", ($realtime - t0) / 1e6);
+`else
+          fail({"a pins-only build cannot apply ", action_line[k]});
 `endif
         end
         default: begin
@@ -2163,6 +2307,7 @@ module tb_top #(
     logic [31:0] read_data;
     bit ok;
     int unsigned seed;
+    longint drop_records, drop_dropped, drop_model_dropped;
 
     if (!$value$plusargs("case=%s", case_dir)) begin
       $display("tb: no +case=DIR given");
@@ -2255,11 +2400,24 @@ module tb_top #(
     // counters, read 300 core cycles after the last event and the last command of the case
     #(300 * CORE_PS);
     wait (events_done && host_finished == host_queued && mdio_running == 0);
+    drop_records       = -1;
+    drop_dropped       = -1;
+    drop_model_dropped = 0;
     for (int i = 0; i < counter_address.size(); i++) begin
       register_read(16'(counter_address[i]), $sformatf("counter 0x%03h", counter_address[i]), read_data, ok);
-      if (ok && longint'(read_data) != counter_value[i])
+      if (trace_drops_allowed && counter_address[i] == 'h418) drop_records = ok ? longint'(read_data) : -1;
+      else if (trace_drops_allowed && counter_address[i] == 'h41C) begin
+        drop_dropped = ok ? longint'(read_data) : -1;
+        drop_model_dropped = counter_value[i];
+      end else if (ok && longint'(read_data) != counter_value[i])
         fail($sformatf("counter 0x%03h is %0d, expected %0d", counter_address[i], read_data, counter_value[i]));
     end
+`ifndef TB_PINS_ONLY
+    if (trace_drops_allowed) begin
+      if (drop_records < 0 || drop_dropped < 0) fail("TRACE_RECORDS and TRACE_DROPPED must both be read");
+      else check_drop_counters(drop_records, drop_dropped, drop_model_dropped);
+    end
+`endif
     register_read(16'h410, "STORE_OVERRUN", read_data, ok);
     if (ok && read_data != 0) fail($sformatf("STORE_OVERRUN is %0d", read_data));
     $display("tb: %0d counters and STORE_OVERRUN read at %0.3f us", counter_address.size(), ($realtime - t0) / 1e6);
