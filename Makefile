@@ -74,6 +74,7 @@ pnr: synth
 
 full: test model ooc pnr
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --set rate --generate
+	sh tests/crossings/run.sh $(BUILD)/crossings units
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/coverage --cases $(BUILD)/cases --coverage
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/icarus --cases $(BUILD)/cases --icarus
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/netlist --cases $(BUILD)/cases --netlist

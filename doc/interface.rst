@@ -29,6 +29,14 @@ it.
      - Host interface
    * - Registers and counters
      - Registers
+   * - When a ``GAIN`` write takes effect: every section keeps the gain that
+       it took at its header check, and a write applies from the next section
+       of that port and layer
+     - Complex layer gain, Requests that meet
+   * - Status frames that each port sends its DU
+     - Status frames
+   * - PHY management frames and the PHY reset
+     - PHY management
    * - Trace records in the SDRAM
      - Trace capture
    * - Clocks, domain resets and the state of every port in reset
@@ -121,35 +129,38 @@ pin of the same pair.
      - LVCMOS25, fast slew
      - 7, 6
      - ``tx_clk``, both edges
-     - Transmit enable and error, held low
+     - TX_EN on both edges (status frames, section Status frames of the
+       specification)
    * - ``rgmii_txd``
      - out
      - 16
      - LVCMOS25, fast slew
      - 7, 6
      - ``tx_clk``, both edges
-     - Transmit data, held at zero
+     - Bits 3:0 of each byte on the rising edge, bits 7:4 on the falling
+       edge, zero between frames
    * - ``mdc``
      - out
      - 1
      - LVCMOS25, slow slew
      - 7
-     - none yet
-     - PHY management clock, held low
+     - ``core_clk``, divided by 24
+     - PHY management clock, 2.08 MHz while a frame is sent, low otherwise
    * - ``mdio``
      - inout
      - 1
      - LVCMOS25, pull-up
      - 7
-     - none yet
-     - PHY management data, released
+     - ``core_clk``, changed on the falling edge of ``mdc``
+     - PHY management data, released except while the master drives it
    * - ``phy_rst_n``
      - out
      - 1
      - LVCMOS25, slow slew
      - 7
-     - ``tx_clk``, static
-     - PHY reset, low while the board reset is asserted
+     - static
+     - PHY reset, low while the board reset is asserted or ``PHY_CONTROL``
+       bit 0 is set
    * - ``lvds_data``
      - out
      - 12
@@ -244,29 +255,26 @@ pin of the same pair.
 
 The 3.3 V outputs drive 8 mA.
 
-Pins of units not yet built
----------------------------
-
-The trace unit, the status transmitter and the PHY management are not built
-yet. Until they are, ``dlrx_top`` holds their pins as follows. For the SDRAM
-and RGMII transmit pins this is the state that the specification gives for
-their domains in reset.
+Pins at rest
+------------
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
-     - State
+     - State while their domain is idle or in reset
    * - ``sdram_clk``
-     - Running at 100 MHz
-   * - ``sdram_cke``, ``sdram_ba``, ``sdram_a``
-     - Low
-   * - ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``
+     - Running at 100 MHz, except while the ``sdram`` domain is in reset
+   * - ``sdram_cke``
+     - Low in reset and until the power-up sequence raises it
+   * - ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``
      - High, so every cycle is a NOP
+   * - ``sdram_dqm``
+     - High in reset, low when initialized and idle
    * - ``sdram_dq``, ``mdio``
      - Released
    * - ``rgmii_txc``
-     - Running at 125 MHz
+     - Running at 125 MHz, also in a ``tx`` reset
    * - ``rgmii_tx_ctl``, ``rgmii_txd``, ``mdc``
      - Low
 
@@ -473,8 +481,7 @@ sampling edge, so the RTL always sees 760.
 SDR SDRAM
 ~~~~~~~~~
 
-The SDRAM controller is not built. This budget states what it must meet. The
-memory figures are those of a typical 32-bit SDR part of the 143 MHz grade at
+The memory figures are those of a typical 32-bit SDR part of the 143 MHz grade at
 CAS latency 3, and are *assumed* until the board fixes the part. The values
 are those of the -7E grade in the Micron 256Mb SDRAM data sheet, table
 Electrical Characteristics and Recommended AC Operating Conditions.
@@ -550,17 +557,18 @@ follows the forwarded clock and the round trip across the board.
      - Derived
 
 The room left is longer than half a period, so either the rising or the
-falling internal edge always falls inside the window. The controller must
-capture read data in an I/O input register on that edge. It must choose the
-edge from the routed clock-to-out of ``sdram_clk`` and the input delay of
-``sdram_dq``, and you must record the choice with its margins once the unit is
-built.
+falling internal edge always falls inside the window. Each ``sdram_dq`` pin
+has an IDDRX1F, and the controller takes the sample of the rising internal
+edge, with 4.1 ns of setup and 1.5 ns of hold margin at the assumed round trip
+of 4.5 ns. The specification's section Read capture derives the choice. The
+routed clock-to-out of ``sdram_clk`` and input delay of ``sdram_dq`` are not
+yet compared with the assumed round trip. The top-level testbench adds the
+assumed round trip between the device and its SDRAM model.
 
 USB FIFO bridge
 ~~~~~~~~~~~~~~~
 
-The host bridge is not built. This budget states what it must meet. The
-bridge figures are those of the FT232H in synchronous FIFO mode as generally
+The bridge figures are those of the FT232H in synchronous FIFO mode as generally
 published, and are *assumed* until the board fixes the part. The bridge drives
 ``usb_clkout`` at 60 MHz (16.67 ns), and everything is timed against its rising
 edge at the bridge pins.
@@ -631,8 +639,11 @@ bridge leaves would not cover it.
      -
 
 Every output of the host bridge must therefore come from an I/O output
-register. The setup margin is the smallest of all the interfaces, so check it
-first when the part is fixed.
+register. The host bridge drives ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and
+``usb_data`` from fabric registers at present, which the budget does not
+cover, and it takes its inputs without the zero-hold delay. The setup margin
+is the smallest of all the interfaces, so check it first when the part is
+fixed.
 
 Board reset, LEDs and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,8 +660,10 @@ time that the PHYs require (*assumed* 10 ms).
 The LEDs follow status bits in ``core_clk`` through output buffers without a
 register, so they can glitch for a few nanoseconds when the bits change.
 
-``mdc`` and ``mdio`` are idle. The management unit, when built, must keep the
-clause 22 timing of IEEE 802.3.
+``mdc`` and ``mdio`` keep the clause 22 timing of IEEE 802.3 by construction:
+the master changes MDIO 240 ns before each rising edge of MDC and samples it
+on the rising edge, with a period of 480 ns (section PHY management of the
+specification). Their pins have no cycle budget.
 
 Clock inputs
 ~~~~~~~~~~~~
@@ -740,6 +753,10 @@ Each endpoint is then recognized as one of these kinds.
    * - Reset synchronizer
      - The asynchronous reset pin of a ``dlrx_reset_sync`` flip-flop
      - Destination period
+   * - Local reset stage
+     - The asynchronous reset pin of a ``dlrx_reset_local`` flip-flop, whose
+       D input takes the synchronized reset
+     - Two destination periods
    * - Stopped-clock reset
      - The reset pin of an I/O gearing cell (ODDRX2F), driven from the clock
        that also drives STOP of the ECLKSYNCB feeding the cell's edge clock
@@ -750,7 +767,7 @@ Each endpoint is then recognized as one of these kinds.
      - None
    * - Dual-clock RAM block
      - A block RAM whose ports run on two clocks, named as the array of a RAM
-       cell
+       cell or built by the block RAM map of ``dlrx_ram_2clk_reg``
      - None
    * - I/O gearing cell
      - An I/O cell on an edge clock and on the CLKDIVF output divided from
@@ -803,8 +820,7 @@ The script sees the routed netlist, not the intent of the RTL.
 * A cell whose clocked arcs nextpnr does not model does not appear in the SDF
   as sequential, and crossings into it are not seen.
 * It checks the netlist that synthesis leaves. Logic that nothing reads is
-  removed first, and its crossings go with it. While the host bridge is
-  missing, the counters and their event crossings are such logic.
+  removed first, and its crossings go with it.
 
 Test of the script
 ~~~~~~~~~~~~~~~~~~
@@ -815,8 +831,9 @@ each recognized kind and, in one variant, three raw crossings. It places and
 routes each design out of context with nextpnr-ecp5 (``--85k --package
 CABGA381 --speed 8 --out-of-context``, clocks from
 ``tests/crossings/clocks.py``) and runs the check. It then runs the check on
-``dlrx_async_fifo`` in LUT RAM (16 x 36) and in block RAM (512 x 144, as the
-output FIFO), and on ``dlrx_pulse_sync``, with a 50 MHz write and a 150 MHz
+``dlrx_async_fifo`` in LUT RAM (16 x 36), in block RAM (512 x 144) and on the
+block RAM map with its output register (512 x 144, as the output FIFO), and on
+``dlrx_pulse_sync``, with a 50 MHz write and a 150 MHz
 read clock. With the argument ``units`` it also places and routes the core
 units ``output_path`` (``core_clk`` 50 MHz, ``lvds_sclk`` 150 MHz) and
 ``rx_port`` (``rx_clk`` 125 MHz, ``core_clk`` 50 MHz) and checks them, which

@@ -52,6 +52,11 @@ Every event can happen at any time that the timing assumptions below allow.
    * - SYMBOL_NEXT write
      - Writes any symbol number
 
+The link events stand for any cause of a loss. In-band link down held for 64
+core cycles takes the same path as a stopped receive clock (specification,
+section Link loss and rejoin), so it adds no event and the model was not
+changed for it.
+
 Each section carries a single RE, tagged with its symbol number and port. The
 checks are:
 

@@ -1308,7 +1308,9 @@ is in reset or not initialized, and with status 3 when the first word plus the
 count passes 8,388,608. Status 1 is checked first. Otherwise it sends the
 header and asks the read engine for the words, which it fetches in batches of
 eight bursts into a stream FIFO of 512 words, only when the FIFO has room for
-a whole batch. A new trace read starts only when the previous one has ended.
+a whole batch. The first and last bursts of a range mask the words outside it
+with DQM, so a trace read never reads a word outside the range that you ask
+for. A new trace read starts only when the previous one has ended.
 The bridge sends one byte every two ``usb_clk`` cycles, as for every response,
 because it learns from ``usb_txe_n`` only one edge later whether a byte moved.
 A trace read therefore runs at 29.7 MB/s at most.

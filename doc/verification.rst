@@ -211,10 +211,34 @@ A command that gets no complete response within 5 us fails the case.
        zero
    * - ``RESET <domain> <start> <length>``
      - Forces the request bit of the domain
+   * - ``STALL_WRITES <start> <length>``
+     - Holds every SDRAM write burst, while refreshes go on, by forcing the
+       write choice of the SDRAM controller low (see Dropped trace records)
 
 Numbers with ``0x`` are hex. Without it, addresses, data, masks and expected
 values are hex, and times, PHY and register numbers, word counts and tags are
 decimal.
+
+Dropped trace records
+~~~~~~~~~~~~~~~~~~~~~
+
+A pin-level case cannot fill the capture FIFO, because the SDRAM drains it
+faster than the parser fills it. The case ``trace_fifo_overflow`` therefore
+holds the drain with a ``STALL_WRITES`` line while port 0 is traced at line
+rate, and the FIFO fills. The model cannot tell which records are dropped, so
+``expected_trace.txt`` lists every record that a capture without the stall
+would hold, and a ``DROPS_ALLOWED`` line. The testbench then asks the
+trace read for the number of words that the ``TRACE_WORDS`` read before it
+returned. Those words must split into whole records, each equal to the next
+matching record of the list (decision words within their range), with no word
+left over. ``TRACE_RECORDS`` must equal the number of records found,
+``TRACE_RECORDS`` plus ``TRACE_DROPPED`` the sum of the two counter values of
+the model, and ``TRACE_DROPPED`` must be at least 1. These checks replace the
+word compare and the exact compare of the two counters and of
+``TRACE_WORDS``. Note that the forced write choice equals the controller's own
+value outside the stall, but inside it a read request that the arbiter would
+put behind a waiting write also waits, so the case reads the trace only after
+the stall.
 
 The model lets a register write land up to 2 us after it is issued. A command
 of the case must therefore be answered within 2 us of its time, or of the
@@ -391,11 +415,44 @@ Cases
      - An rx reset of port 3 between frames, with a frame right after it
    * - ``re85_re1536_b136``
      - 136 blocks per layer, with RE 85 and RE 1,536 of layer 0
+   * - ``inband_link_down``
+     - A PHY keeps RXC running with its in-band link down for several
+       symbols, then up in mid-symbol
+   * - ``gain_mid_section``
+     - A ``GAIN`` write in the middle of a long section of that port and layer
+   * - ``gain_phase_saturation``
+     - Layer gain and phase rotation at both saturation limits and at the
+       rounding corners of the worked examples
+   * - ``tx_reset_mid_frame``
+     - A ``tx`` reset while status frames are sent, a whole frame after it
+   * - ``host_commands``
+     - Unknown command bytes, an out-of-range trace read, zero padding, a
+       ``usb`` reset in mid-command and a core reset during a command, each
+       with a command in the first cycle after it
+   * - ``mdio_access``
+     - Reads and writes of every PHY, and the PHY reset through
+       ``PHY_CONTROL``
+   * - ``trace_outcomes``
+     - A record of each outcome and each malformed code, symbol records, a
+       trace read compared word for word
+   * - ``trace_full``
+     - A capture that stops full at a capacity of 2,048 words
+   * - ``trace_overflow``
+     - Records dropped and counted while the ``sdram`` domain is reset
+   * - ``trace_fifo_overflow``
+     - SDRAM writes held until the capture FIFO fills, whole records dropped
+       and counted
+   * - ``sdram_reset_mid_capture``, ``sdram_reset_mid_read``
+     - The ``sdram`` domain reset alone in mid-capture and in mid-read, each
+       with a trace read in the first cycle after it ends
    * - ``rate_bfp9``, ``rate_bfp6``, ``rate_mulaw8``, ``rate_short_sections``
      - Full-length runs of four ports at line rate (the rate set)
+   * - ``trace_rate_one_block``
+     - The trace at its worst case with a trace read running (the rate set,
+       design review R5)
 
 The short set is every recipe without ``"long": true``. The rate set is the
-four rate recipes. The faults set is ``smoke`` and ``overlaps``, which run in a
+five long recipes. The faults set is ``smoke`` and ``overlaps``, which run in a
 few seconds and are used to catch planted faults.
 
 Running
@@ -488,33 +545,41 @@ Results
 The results of each run, with the commit it ran on, are kept in
 ``runs/simulation.md``: every short case, the line-rate cases, the line
 coverage of ``rtl/core``, the four-state run and the netlist run. On a 15-core
-machine the 24 cases that predate the trace build both grid sizes in about
-50 s, in parallel, and then run in about 15 s, twelve cases at a time. A case
+machine the 36 short cases build three variants in about 3 minutes, in
+parallel, and then run in about 2 minutes, twelve cases at a time, on a
+machine that is also routing. A case
 takes 3 to 7 s of processor time, about twice what it took when the testbench
 forced the register bus, because every register access now crosses the USB
 pins.
 
-Every case now reaches the registers through the host bridge, which the
-coverage figures in ``runs/simulation.md`` predate. There every file of
-``rtl/core`` except the host bridge was above 90% of its lines. The other
-lines that no case reached were the saturation of the phase rotation and of the
-layer gain, a bad start-of-frame delimiter in the MAC, one branch of the link
-monitor and the default branches of state machines.
+``runs/simulation.md`` gives the line coverage of ``rtl/core`` over the short
+set, file by file.
 
 An ``lvds`` reset keeps ``lvds_sclk`` stopped for a while after its request
 ends (specification, section LVDS clocks). In the top level the ``lvds`` logic
-leaves reset about 239 ns after the request ends, so ``lvds_reset_mid_traffic``
-ends its request 243 ns before the strobe that must be the first access after
+leaves reset about 252 ns after the request ends, through the restart
+sequence, its synchronizer and two local stages, so ``lvds_reset_mid_traffic``
+ends its request 257 ns before the strobe that must be the first access after
 the reset.
 
 Limits
 ------
 
+Verilator builds of the top level read the FPGA map of the clock gate
+(``rtl/fpga/map/dlrx_clock_gate.sv``, a clock enable on the free clock) in
+place of its chip model. Verilator evaluates a clock that logic derives from
+another after the updates of the flops on that other clock, so flops behind
+the chip model's gated clock take the new values of their inputs, one cycle
+early. In ``trace_outcomes`` the trace then lost 20 of its 33 records. The
+chip model runs in the unit tests of the cells and of the trace, in Verilator
+and Icarus, and in the four-state run.
+
 The netlist run covers a gain and a phase other than unity only when the smoke
 case writes them.
 
-Each register command over USB takes about 0.6 us (8 bytes each way, the bus
-turnaround and the crossing to ``core_clk``), so the counter and register
+Each register command over USB takes 0.6 to 1.04 us (8 bytes each way, the
+bus turnaround, the bridge's stalls and the crossing to ``core_clk``), which
+the model schedules as 0.6 us, so the counter and register
 reads at the end add about 100 us of simulated time to every case.
 
 Line coverage leaves out ``rtl/sim`` and the testbench. Verilator's line

@@ -10,8 +10,10 @@ change. That draw was discarded unrun, the two kinds were taken out of the
 candidates, and the table was drawn again and committed (cd6a84b).
 
 `make faults` plants each row in a copy of the tracked files and runs the
-row's check there. Run on commit cd6a84b, and again by `.ci/run` in clean
-clones of 7568dcc and 6129382:
+row's check there. Run on commit cd6a84b, again by `.ci/run` in clean
+clones of 7568dcc and 6129382, and again on fe9ed4c, where the framer and the
+parser had changed around both lines and the short cases now go through the
+USB pins (F01 caught in 269 s, F02 in 153 s):
 
 | row | file | operator | planted change | check | result |
 |---|---|---|---|---|---|

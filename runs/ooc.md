@@ -1,67 +1,71 @@
 # Out-of-context timing of the units
 
-Each unit alone, `synth_ecp5 -nowidelut`, then nextpnr-ecp5 0.11.1
-`--out-of-context --placer static` for the LFE5U-85F, speed 8, with every clock
-constrained by `flow/ooc.sh`. The targets are about a third above each clock:
-67 MHz for core_clk (50 MHz), 167 MHz for rx_clk (125 MHz), 200 MHz for
-lvds_sclk (150 MHz) and 80 MHz for usb_clk (60 MHz).
+Each unit alone, `synth_ecp5 -nowidelut` with the FPGA maps of the cells
+(`flow/sources.sh core`), then nextpnr-ecp5 0.11.1 `--out-of-context --placer
+static` for the LFE5U-85F, speed 8, with every clock constrained by
+`flow/ooc.sh`. The targets are about a third above each clock: 67 MHz for
+core_clk (50 MHz), 167 MHz for rx_clk and tx_clk (125 MHz), 200 MHz for
+lvds_sclk (150 MHz), 133 MHz for sdram_clk (100 MHz) and 80 MHz for usb_clk
+(60 MHz). The clock of a unit with one clock is its port `clk`.
 
-## Seed 1 of every unit, commit cd6a84b
+## `make ooc` on commit fe9ed4c
 
-| unit | clock | target MHz | achieved MHz | result | LUT4 + CCU2C | FF | DP16KD | MULT18 |
-|---|---|---|---|---|---|---|---|---|
-| rx_port | rx_clk | 167 | 217.1 | met | 403 + 91 | 639 | 9 | 0 |
-| rx_port | core_clk | 67 | 141.9 | met | | | | |
-| section_parser | clk | 67 | 89.9 | met | 1,706 + 191 | 609 | 0 | 0 |
-| decompressor | clk | 67 | 141.2 | met | 1,709 + 162 | 1,207 | 0 | 12 |
-| output_path | core_clk | 67 | 126.6 | met | 2,454 + 231 | 2,239 | 4 | 16 |
-| output_path | lvds_sclk | 200 | 179.4 | missed | | | | |
-| reg_block | clk | 67 | 115.9 | met | 3,300 + 742 | 2,384 | 1 | 0 |
+Every unit on seeds 1 to 4, eight runs side by side, summarized by
+`flow/ooc_summary.py`. No run reported a hold violation. The 52 runs took
+about 25 minutes of wall time, merge_store's four the longest.
 
-merge_store was started with these runs and stopped unfinished after 40
-minutes, because the whole-design routes needed the cores. Its figures below
-come from the runs made while it was written.
-
-## Four seeds, from the runs made while each unit was written
-
-These runs used each unit's source as it stood when the unit was finished,
-which is the committed source except where noted.
-
-| unit | commit of the unit's source | clock | seeds 1 to 4, MHz | target |
+| unit | clock | target MHz | seeds 1 to 4, MHz | result |
 |---|---|---|---|---|
-| rx_port | dff4846 | rx_clk | 208.7, 221.6, 211.2, 203.6 | 167 |
-| rx_port | dff4846 | core_clk | 140.9, 143.2, 143.2, 144.7 | 67 |
-| section_parser | e1f625c | clk | 89.9, 94.1, 89.3, 87.3 | 67 |
-| decompressor | e1f625c | clk | 141.2, 134.0, 142.5, 139.1 | 67 |
-| host_bridge | 2efa2fd | usb_clk | 208, 191, 204, 187 | 80 |
-| host_bridge | 2efa2fd | core_clk | 354, 366, 314, 397 | 67 |
-| merge_store | c8b54cb | clk | 78.25, 80.62, 75.70 (3 seeds) | 67 |
-| merge_store, 136 blocks | c8b54cb | clk | 80.61 (seed 1) | 67 |
-| output_path | 0ef1fb2, before the FIFO change of f8dde49 | lvds_sclk | 165.0, 181.3, 181.4 (3 seeds) | 200 |
-| output_path | 0ef1fb2, before the FIFO change of f8dde49 | core_clk | 129.3, 134.0, 131.0 (3 seeds) | 67 |
+| merge_store | clk | 67 | 78.2, 80.6, 75.7, 74.5 | met |
+| rx_port | rx_clk | 167 | 213.2, 195.8, 215.0, 212.0 | met |
+| rx_port | core_clk | 67 | 143.3, 141.7, 144.2, 144.8 | met |
+| section_parser | clk | 67 | 93.2, 87.5, 90.6, 90.8 | met |
+| decompressor | clk | 67 | 135.2, 137.4, 131.4, 143.3 | met |
+| output_path | lvds_sclk | 200 | 216.4, 218.2, 246.1, 226.9 | met |
+| output_path | core_clk | 67 | 129.0, 131.2, 127.5, 126.6 | met |
+| reg_block | clk | 67 | 117.5, 115.4, 116.0, 115.5 | met |
+| host_bridge | usb_clk | 80 | 121.6, 132.2, 123.9, 124.0 | met |
+| host_bridge | core_clk | 67 | 310.8, 298.9, 371.3, 361.5 | met |
+| trace_capture | clk | 67 | 86.7, 93.5, 88.8, 87.9 | met |
+| trace_store | sdram_clk | 133 | 153.7, 137.4, 127.0, 155.7 | missed on seed 3 |
+| trace_store | core_clk | 67 | 170.5, 164.3, 175.3, 167.6 | met |
+| sdram_controller | sdram_clk | 133 | 149.4, 149.2, 141.7, 150.9 | met |
+| trace_reader | sdram_clk | 133 | 165.4, 158.5, 167.6, 171.3 | met |
+| trace_reader | usb_clk | 80 | 189.8, 189.3, 191.9, 190.3 | met |
+| status_transmit | tx_clk | 167 | 210.1, 191.2, 188.0, 188.9 | met |
+| status_transmit | core_clk | 67 | 255.7, 245.2, 238.5, 234.2 | met |
+| mdio_master | clk | 67 | 237.4, 239.0, 231.6, 220.1 | met |
 
-merge_store at 128 blocks takes 14,084 LUT4, 548 carry cells, 3,539
-flip-flops, 48 DP16KD and 768 TRELLIS_DPR16X4. Its worst path is the compare
-stage: block RAM output (4.1 ns), choice of the stored word or the bypass,
-carry chain of the 36-bit compare, then the memory write enable, about 13.2 ns.
-An earlier version held each memory's write data in early-zeroed registers,
-which saved about 1,700 LUTs but took 750 to 5,800 s to route per seed and did
-not converge on some seeds. c8b54cb drives the write data straight from the
-merge stage and routes in 130 to 250 s.
+trace_store missed on one seed: its path ran from the count of words popped
+from the capture FIFO through the 24-bit compare with the capture total into
+the burst request logic (7.87 ns). Commit ba99e4d takes that compare a cycle
+ahead. Its four seeds, run alone with `flow/ooc.sh` on ba99e4d:
 
-## The lvds_sclk miss
+| unit | clock | target MHz | seeds 1 to 4, MHz | result |
+|---|---|---|---|---|
+| trace_store | sdram_clk | 133 | 172.1, 164.9, 170.2, 161.1 | met |
+| trace_store | core_clk | 67 | 160.2, 168.9, 172.0, 164.3 | met |
 
-The output path's worst lvds_sclk path after f8dde49 is the output FIFO's block
-RAM read port into the first held register:
+## Output path, before and after
 
-    clk-to-q  4.26  4.26  u_output_fifo.u_ram.mem.0.2.DOB8
-    routing   1.31  5.57
-    setup     0.00  5.57  u_output_fifo.held0 ... M
+The output path missed lvds_sclk out of context at 179.4 MHz (commit cd6a84b)
+on the block RAM clock-to-output of the output FIFO. Its read now goes through
+the output register of the block RAM (`dlrx_ram_2clk_reg`, mapped to port B's
+own register), the FIFO takes emptiness on the Gray codes, and the framer's
+sequence compare and miss count leave its decision path. Runs made while the
+changes went in, seeds 1 to 4:
 
-Yosys maps the RAM cell without the block RAM's output register, so the 4.26 ns
-clock-to-output of the unregistered port sets a ceiling near 180 MHz. Before
-f8dde49 the worst path was the read enable, decided by the framer's pop through
-six LUT levels (7.39 ns in the whole design). The remaining fix is an FPGA map
-of the dual-clock RAM cell that instantiates DP16KD with its output register,
-which adds a cycle of read latency. It is not done; see the README's known
-issues.
+| step | lvds_sclk, MHz |
+|---|---|
+| Output register only | 187.5, 204.5 (seeds 1, 2) |
+| And the framer's miss count a cycle late | 196.5, 202.1, 186.2 |
+| And emptiness on Gray codes, the sequence compare registered | 204.1, 208.7, 194.7 |
+| And the strobe left out of the data step of the framer | 188.3, 195.4, 207.6, 203.8 |
+| And the compare split by the landing register, c2cbf9e | 206.5, 179.1, 213.5, 227.5 |
+| `make ooc`, fe9ed4c | 216.4, 218.2, 246.1, 226.9 |
+
+The critical path of seed 1 at c2cbf9e was the FIFO's fetch enable into the
+block RAM (4.84 ns). The 179.1 MHz of seed 2 was not analysed. fe9ed4c maps
+the RAM to independent 18-bit ports, and every seed of `make ooc` then reached
+216 MHz or more.
+

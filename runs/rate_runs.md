@@ -5,8 +5,10 @@ Four ports at line rate for 31 honoured strobes at the nominal interval of
 --generate` (`make full`). Each case fills every frame back to back with a
 12-byte gap on all four ports, each port on its own drifting clock. The
 testbench compares every RE of every symbol, the latency of every symbol and
-every counter with the reference model. First run on commit cd6a84b and again on 3baae03 with the same figures
-(`runs/simulation.md`), summarized by `flow/rate_summary.py`.
+every counter with the reference model. First run on commit cd6a84b, again on
+3baae03 and again on fe9ed4c with the same figures, every register access now
+through the USB pins and every status frame checked, summarized by
+`flow/rate_summary.py`.
 
 | case | symbols | REs offered per symbol | REs out per symbol | sections accepted | late, early, refused, malformed, dropped frames | latency (sclk) | result |
 |---|---|---|---|---|---|---|---|
@@ -23,7 +25,35 @@ strobe. `rate_short_sections` sends two-block sections with two adjacent
 positions, the pattern that loads one bank hardest (0.1 writes per byte, about
 93% of that bank in this case). STORE_OVERRUN read zero in every case.
 
-Each case ran in 12 to 15 s of wall time. The 8-bit mu-law case covers design
+Each case ran in 12 to 15 s of wall time at 3baae03 and in about 40 s at
+fe9ed4c, five cases side by side on a machine that was also routing. The 8-bit mu-law case covers design
 review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 
 Not run: the rate cases at 136 blocks per layer.
+
+## Trace at line rate, design review R5
+
+`trace_rate_one_block` traces port 0 while it carries one-block sections of 17
+bytes (two positions at 8 bits), 88 to a frame, the worst case of the
+specification's section Capture rate, and ports 1 to 3 carry 9-bit sections
+at line rate. The capture runs for 20 symbols. From 10 us after strobe 3 a
+trace read of the first 3,000 words streams through the USB pins while the
+capture goes on, so capture writes and trace reads share the SDRAM for about
+0.4 ms. Commit fe9ed4c with the recipe and model of 8cd9153 (the model's
+record order was fixed there; the RTL is the same).
+
+| figure | value |
+|---|---|
+| Words captured | 35,469 in 0.72 ms |
+| Capture rate | 0.984 words a core cycle, 1.575 Gb/s (specification: 1.607 Gb/s at the worst case, the DUs here hold a frame back near a strobe) |
+| Records dropped (TRACE_DROPPED) | 0 |
+| Trace read | 3,000 words, stream status 0, every word as the model gives it |
+| SDRAM | 4,434 write bursts, 375 read bursts, 138 refreshes, longest refresh gap 7.17 us, no timing violation |
+| Grid | 22 symbols, every RE as the model gives it, latency 760 sclk cycles |
+
+The first run of this case failed: the model listed the section records of
+two frames interleaved, because their header check windows overlap, while the
+design wrote them in stream order. The model now keeps stream order
+(8cd9153). Before that, the recipe asked for every captured word, which the
+bridge's rate of one byte per two `usb_clk` cycles could not stream inside the
+case, so it reads 3,000 words.
