@@ -79,9 +79,11 @@ check. Open means that no test covers the row yet.
        per symbol for all ports. The worst case, one-block sections, is
        1.607 Gb/s against the SDRAM's 2.24 Gb/s. Whole records are dropped
        and counted only when the capture FIFO is full.
-     - None yet. A run at one-block sections that measures the capture rate,
-       and a forced overflow, are needed when the trace is built.
-     - Open
+     - ``trace_rate_one_block``: one-block sections at line rate with a
+       trace read running, 1.575 Gb/s captured, no record dropped.
+       ``trace_fifo_overflow``: writes held until the FIFO fills, whole
+       records dropped and counted
+     - Passes
    * - R6
      - A lost port was held in reset and its speed bridge flushed while the
        parser was inside an accepted, committed frame. A 53-block section half
@@ -185,6 +187,69 @@ check. Open means that no test covers the row yet.
        strobe it discards a symbol whose sequence count is not the expected
        one.
      - ``lvds_reset_mid_symbol``
+     - Passes
+
+   * - R15
+     - A PHY that keeps ``RXC`` running with its link down was never seen as
+       lost. When frames came again in the middle of a symbol, the port's
+       sections were accepted for a symbol whose window had opened while the
+       link was down, so that symbol carried part of the port.
+     - High
+     - In-band link down held for 64 core cycles is a loss by the same path
+       as a stopped clock, and the port rejoins by the same rule.
+     - ``inband_link_down``, receive-port unit test
+     - Passes
+   * - R16
+     - The decompressor read the layer gain for every RE, so a ``GAIN`` write
+       in the middle of a section gave the section two gains, and the grid
+       depended on when the write landed against the traffic.
+     - Medium
+     - Each section takes its gain once, at its header check, and carries it
+       with its REs.
+     - ``gain_mid_section``, parser unit test
+     - Passes
+   * - R17
+     - lvds_sclk missed 150 MHz on every routed seed. The release of an lvds
+       reset ran from a synchronizer placed at the left of the device into
+       reset inputs beside the LVDS pins, 6 to 7 ns of routing.
+     - High
+     - Two local stages beside each lvds unit take the synchronized reset on
+       a D input and assert with the raw request. They hold the reset active
+       high, because an inverter between the last stage and its loads let the
+       placer put the stage at the left again (run 5).
+     - Whole-design place and route, runs 6 to 9
+     - Passes on five routed seeds (runs 6, 7 and 8). Two seeds missed on
+       another path, a far block RAM of the output FIFO, which the floorplan
+       of run 9 addresses
+   * - R18
+     - An rx reset alone was seen as a link loss once the in-band status
+       could make a port lost. The RGMII input registers were in the rx
+       reset, so the status sampler saw link down for the 64 cycles of a
+       ``DOMAIN_RESET`` pulse.
+     - High
+     - The input registers have no reset. The status sampler sees the pins
+       while the receive side is held.
+     - ``rx_reset_mid_traffic``
+     - Passes
+   * - R19
+     - The trace store asked for its next burst only after the last word of
+       the previous one, one burst every 11 cycles. With a trace read running
+       at the same time, the capture FIFO overflowed after about 17,000
+       cycles of one-block sections.
+     - Medium
+     - The store asks for the next burst while the current one is pulled, so
+       bursts follow each other without a gap.
+     - SDRAM controller unit test, ``trace_rate_one_block``
+     - Passes
+   * - R20
+     - The flow checks read a missing figure as a pass: a hold report that
+       was not found counted as no violation, a crossing without a routed
+       delay as 0 ns, a failed seed was lost in a bare ``wait``, and
+       ``make test`` printed a fixed pass count.
+     - Medium
+     - Each check fails on what it cannot read, and ``make test`` counts the
+       real results.
+     - ``tests/flow_checks``, in every CI run
      - Passes
 
 Adding rows

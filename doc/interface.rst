@@ -353,7 +353,7 @@ rests on the data sheet figure alone.
 RGMII transmit
 ~~~~~~~~~~~~~~
 
-The transmit side sends idle only, but its pins toggle, so they have a budget.
+The transmit side sends the status frames of the specification.
 ``rgmii_txc`` comes from an ODDRX1F with ``D0 = 1`` and ``D1 = 0`` on the
 oscillator clock, and every data and control pin from an ODDRX1F on the same
 clock, so clock and data leave edge aligned. The PHY must add its transmit
@@ -891,11 +891,16 @@ takes about four minutes in all.
        acknowledge as synchronizers, the 49 configuration bits as a qualified
        bus with its request flag, two reset synchronizers, nine dual-clock
        block RAMs. Worst delay 1.45 ns against 8 ns.
-   * - ``dlrx_top``, whole design with ``constraints/dlrx.lpf``, seed 1
+   * - ``dlrx_top``, whole design with ``constraints/dlrx.lpf``, before the
+       host bridge was connected, seed 1
      - Exit 0
      - Exit 0. 233 endpoints in 17 crossings among eight clocks, 40
        dual-clock block RAMs and 14 ODDRX2F gearing cells. Worst delay
        5.52 ns, the gearing reset against 8 ns. Worst reset synchronizer
        input 5.11 ns against 8 ns, worst data synchronizer input 1.46 ns.
-       The counters and their event crossings are absent, as the host bridge
-       is not built.
+   * - ``dlrx_top`` with every unit, commit fe9ed4c, seed 4 of the whole-design
+       route
+     - Exit 0
+     - Exit 0. 1,210 endpoints in 25 crossings, 53 dual-clock block RAMs.
+       Worst delay 6.90 ns, the raw lvds reset request into a local reset
+       stage, against 13.3 ns.

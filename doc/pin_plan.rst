@@ -474,3 +474,18 @@ expected check and accepts the committed LPF.
    * - ``duplicate_site``
      - ``led[1]`` on the pin of ``led[0]``
      - ``unique``
+
+Floorplan
+---------
+
+The placer is free everywhere except for the output FIFO, whose eight block
+RAMs ``flow/floorplan.py`` places at the right of the device, on sites
+between X98 and X118 of the block RAM rows Y22 and Y46, beside the framer and
+the LVDS pins. nextpnr runs the script before placement (``--pre-place`` in
+``flow/pnr.sh``). Without it the placer spread these RAMs along a whole row,
+and the routes from the read logic of ``lvds_sclk`` to the leftmost of them
+took 4.8 to 5 ns, so ``lvds_sclk`` missed on two of three finished seeds
+(``runs/pnr_whole_design.md``, runs 7 and 8). Every other unit finds its
+place from its pins and its connections: the receive ports near the RGMII
+pins at the left, the output path near the LVDS pins at the right, the SDRAM
+controller and the host bridge near their pins at the top.

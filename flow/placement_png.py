@@ -14,6 +14,10 @@ UNITS = [
     ("merge_store", (200, 50, 60)),
     ("output_path", (120, 200, 60)),
     ("reg_block", (160, 90, 200)),
+    ("u_trace_", (240, 210, 40)),
+    ("u_sdram_controller", (140, 90, 40)),
+    ("u_status_transmit", (240, 130, 200)),
+    ("u_host_bridge", (30, 60, 150)),
 ]
 OTHER = (150, 150, 150)
 SCALE = 5

@@ -7,14 +7,20 @@ layer gain and merged by priority into one grid of four layers of 1,536 REs per
 symbol, which leaves on twelve LVDS lanes at 600 Mb/s, one symbol per external
 strobe.
 
+Each port also sends its DU one status frame per symbol. The trace captures
+one port's sections and the merge decisions into a 256 Mbit SDR SDRAM, and a
+USB FIFO bridge carries the register bus, the trace readout and the MDIO
+commands for the four PHYs.
+
 The core in `rtl/core/` is chip RTL in SystemVerilog. It contains no FPGA
-primitive: memories go through the RAM cells in `rtl/core/cells/`, which Yosys
-maps to block RAM and distributed RAM, and no clock gate is used.
-`rtl/fpga/dlrx_top.sv` adds the pads, the input delays and DDR cells, the PLL,
-the edge clock bridge and divider with their restart sequence, and the reset
-controller. `rtl/sim/` holds the project's own models of those primitives.
-Blocks per layer is the top-level parameter `BLOCKS` (128, or 136 for the
-widened grid).
+primitive. Memories, the clock gate of the trace capture and the LVDS output
+divider go through the cells in `rtl/core/cells/`, each with a chip model that
+lint and simulation use, and synthesis reads the FPGA maps of
+`rtl/fpga/map/` in their place (`flow/sources.sh`). `rtl/fpga/dlrx_top.sv`
+adds the pads, the input delays and DDR cells, the PLL, the edge clock bridge
+with its restart sequence, and the reset controller. `rtl/sim/` holds the
+project's own models of the FPGA primitives. Blocks per layer is the top-level
+parameter `BLOCKS` (128, or 136 for the widened grid).
 
 ## Documents
 
@@ -40,10 +46,12 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
 It lints the core at 128 and 136 blocks and the FPGA top level, runs the unit
 tests, the reference model's tests, the pin check and its planted bad pins, the
-24 short top-level cases in Verilator, synthesizes the whole design with
-`synth_ecp5`, packs it for the device with the committed constraints, and
-plants the three faults of `tests/faults/faults.tsv` in copies of the design,
-failing unless each is caught.
+short top-level cases in Verilator, synthesizes the whole design with
+`synth_ecp5`, packs it for the device with the committed constraints, plants
+the three faults of `tests/faults/faults.tsv` in copies of the design, failing
+unless each is caught, and feeds the flow checks bad inputs
+(`tests/flow_checks`). It runs every step even after a failure and ends with
+the count of steps passed and failed.
 
 Release runs are outside continuous integration:
 
@@ -51,8 +59,8 @@ Release runs are outside continuous integration:
 |---|---|
 | `make model` | Both Murphi models and their planted faults |
 | `make ooc` | Out-of-context timing of every unit on four seeds |
-| `make pnr` | Place and route of the whole design on four seeds, crossing check, bitstream |
-| `make full` | Everything above, the line-rate cases, coverage, the four-state run and the netlist run |
+| `make pnr` | Place and route of the whole design on four seeds side by side, crossing check, bitstream, summary; fails if any seed fails |
+| `make full` | Everything above, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run |
 
 Build products go to `build/`, which may be a link to a cache folder.
 
@@ -65,69 +73,93 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 
 | Target | Figure | Source |
 |---|---|---|
-| Main path at full size | 4 RGMII ports, 8 lanes, 64 queues, 16 banks, 3 buffers, 4 layers of 1,536 REs, 12 LVDS lanes; 34,047 LUT4, 3,333 carry cells, 816 LUT RAMs, 19,295 flip-flops, 89 of 208 block RAMs, 64 of 156 multipliers | `flow/synth.sh`, commit c8b54cb |
-| Widened grid builds | 136 blocks per layer synthesizes and packs (46,394 of 83,640 TRELLIS_COMB) | `flow/synth.sh` and `flow/pack.sh` with BLOCKS=136, commit cd6a84b |
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, host bridge with register bus and counters, MDIO master; 56,832 of 83,640 TRELLIS_COMB, 24,575 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | `runs/pnr_whole_design.md`, run 8, commit 8cd9153 |
 | Every pin has its site and standard | 153 pins, LVDS on 14 true pairs in banks 2 and 3, 69 of 70 pins at 3.3 V | `make pins`, every CI run |
-| Short top-level cases | 24 of 24 pass, every RE, header field, latency and counter compared | `runs/simulation.md`, commit 3baae03 |
-| Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, `runs/simulation.md`, commit 3baae03 |
-| Line coverage of the RTL | 93.6% of rtl/core (target 90%) | `runs/simulation.md`, commit fee908f |
-| Four-state run | No unknown output after reset (Icarus) | `runs/simulation.md`, commit fee908f |
-| Netlist smoke run | The smoke case passes on the synthesized netlist | `runs/simulation.md`, commit fee908f |
+| Every clock and hold in the whole design | Met on seed 2 of 8cd9153 (lvds_sclk 173.7 MHz, sdram_clk 119.9, core_clk 63.6) and seed 4 of fe9ed4c (lvds_sclk 160.4), no hold violation; see Open for the other seeds | `runs/pnr_whole_design.md`, runs 7 and 8 |
+| Bitstream from a routed design | Packed by `flow/pnr.sh` from seed 4 of fe9ed4c and seed 2 of 8cd9153, each after every clock, hold and crossing passed (not committed) | `runs/pnr_whole_design.md`, runs 7 and 8 |
+| Clock crossings in the routed design | 1,234 endpoints in 25 crossings, each synchronized and within its bound, 53 dual-clock block RAMs; tightest the raw lvds reset into the local stages, 5.71 ns against 13.3 ns. Passed on every seed that finished in runs 7 and 8 | `runs/pnr_whole_design.md`, run 8, seed 2, commit 8cd9153 |
+| Short top-level cases, every register access through the USB pins | 36 of 36 pass: every RE, header field and latency, every status frame on the RGMII transmit pins, every counter and register, MDIO frames, trace words and host responses | `runs/simulation.md`, commit 8cd9153 |
+| Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, commit fe9ed4c |
+| Trace at line rate with a trace read running (design review R5) | One-block sections on the traced port for 20 symbols, 3,000 words read back while the capture runs: every word as the model gives it, no record dropped | `runs/rate_runs.md`, commit fe9ed4c with the recipe of 8cd9153 |
+| Forced capture FIFO overflow | 169 whole records dropped and counted, 589 whole records kept in order, none partly written | `runs/simulation.md`, case `trace_fifo_overflow`, commit 8cd9153 |
+| Line coverage of the RTL | 98.0% of rtl/core over the short set (target 90%); host bridge 93.0%, SDRAM controller 96.9%, trace capture 98.5%, trace store and trace reader 100% | `runs/simulation.md`, commit 8cd9153 |
+| Four-state run | No unknown pin in 70 us after reset, 28 host commands through the USB pins (Icarus) | `runs/simulation.md`, commit 8cd9153 |
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, commit 8d3c640 |
-| Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, every CI run |
-| Out-of-context timing | Every unit and clock at or above its target except one (below) | `runs/ooc.md` |
-| Clock crossings | Every crossing synchronized and within its bound in the routed design on three seeds; tightest osc_clk to lvds_sclk, 6.49 ns against 6.67 ns | `runs/pnr_whole_design.md`, run 4, commit c8b54cb |
-| Continuous integration | `.ci/run` passes on a clean clone with an empty HOME in 12 min 34 s | commit 6129382 |
+| Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, commit fe9ed4c and every CI run |
+| Out-of-context timing, every unit a third above its clock | Every unit and clock on four seeds; tightest merge_store 74.5 MHz against 67, trace_store 161.1 MHz against 133 (after ba99e4d) | `runs/ooc.md`, `make ooc` on commit fe9ed4c |
+| Continuous integration | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps, 22 min 11 s on a machine that was also routing four seeds (aim 20 min) | commit 8cd9153 |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| lvds_sclk at 150 MHz in the whole design | 144.8 MHz (seed 1 of 3; 134.5 and 122.8 on seeds 2 and 3), commit c8b54cb, every other clock met with no hold violation | The release of an lvds-domain reset runs from a synchronizer placed at the left of the device to flip-flops beside the LVDS pins (6 to 7 ns of routing). Two attempts so far: the FIFO fetch fix of f8dde49 (run 1's path) and the local table copies of fee908f (routing). The next fix, a local flip-flop of the released reset in each lvds unit, is not built. See `runs/pnr_whole_design.md` |
-| lvds_sclk out of context at 200 MHz | 179.4 MHz | Block RAM clock-to-output of the output FIFO, see `runs/ooc.md` |
+| Every clock on the committed seed (seed 1) and on at least one other, all four seeds reported | Seed 1 missed lvds_sclk at 125.2 MHz (8cd9153); seed 2 met (173.7); seed 3 still routing and seed 4 stopped after 25 minutes of routing at that commit. At fe9ed4c seed 4 met, seed 2 missed at 148.9 MHz and seeds 1 and 3 were stopped | Both misses are the output FIFO's fetch enable into one of its eight block RAMs, which the placer had put at the left of the device (X13, X60). The floorplan of `flow/floorplan.py` (run 9) keeps those block RAMs at the right; run 9 on seeds 1 and 2 was still routing when this status was written |
 
 ## Known issues
 
-The two open targets above are the first known issues. Because lvds_sclk
-misses, nextpnr exits with an error and no bitstream has been packed from a
-routed design; `make test` packs the synthesized design for the device
-(`nextpnr-ecp5 --pack-only`) only.
-
-1. The trace capture and SDRAM controller are not built. Their pins are held at
-   safe idle levels, the trace counters read zero and the host bridge answers
-   a trace read with status 1. Design review R5 has no covering case.
-2. The RGMII status transmitter and the MDIO master are not built. The
-   transmit pins send idle and MDIO is released.
-3. The top-level testbench reaches the registers by forcing the register bus,
-   not through the USB FIFO pins, so the host bridge is covered only by its
-   own unit test (57.6% of its lines at the top level).
-4. The netlist run reads no counter and covers unity gain and phase only,
-   because in the synthesized top level the register bus is driven only by
-   the host bridge.
-5. The guard time T_GUARD is proved only under three assumptions about the
+1. Verilator runs of the top level take the FPGA map of the clock gate, a
+   clock enable on the free clock, instead of its chip model. Verilator
+   orders a clock that logic derives after the updates of its source clock,
+   so the flops behind the chip model took the new values of their inputs
+   (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
+   in the trace and cell unit tests (Verilator and Icarus) and in the
+   four-state run.
+2. The host bridge drives `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data`
+   from fabric registers, not I/O registers, and takes its inputs without the
+   zero-hold delay, so the USB budget of `doc/interface.rst` is not met by
+   construction. nextpnr does not time those pins, and the bridge model of the
+   testbench sees only zero-delay RTL.
+3. A trace read moves one byte every two `usb_clk` cycles, 29.7 MB/s, half
+   the bus rate, so reading a full SDRAM takes at least 1.13 s.
+4. The SDRAM read capture edge rests on an assumed round trip of 4.5 ns. The
+   routed clock-to-out of `sdram_clk` and input delay of `sdram_dq` are not yet
+   compared with it, and the testbench adds the assumed round trip.
+5. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
+   controller's write choice in the testbench. The forced expression repeats
+   the controller's own arbiter and must follow it if that changes.
+6. The decision word's cycle count is checked within the window that the
+   model can predict, not to the cycle, and 9 short cases and every line-rate
+   case check status frame counts within ranges where a header check can fall
+   on either side of a strobe.
+7. The RGMII transmit monitor crashes Icarus when it is built with the
+   design, so the four-state run leaves it out.
+8. The guard time T_GUARD is proved only under three assumptions about the
    parser and expander, which the parser's unit test measures (specification,
    section Guard time). Every case checks STORE_OVERRUN as zero.
-6. A PHY that keeps RXC running while its link is down is never seen as lost.
-   Its sections are accepted as soon as frames resume, without waiting for a
-   symbol boundary (specification, section Link loss and rejoin).
-7. No case saturates the phase rotation or the layer gain.
-8. The four-state run deposits the PLL model's counters at time zero, because
+9. The four-state run deposits the PLL model's counters at time zero, because
    in four-state simulation they start unknown and the model never locks.
-9. Hold is checked by nextpnr's single timing corner only. Whole-design place
-   and route takes about 30 minutes a seed and was run on three seeds, not four.
-10. The line-rate cases run at 128 blocks per layer only. At 136 blocks only the
+10. Hold is checked by nextpnr's single timing corner only.
+11. The line-rate cases run at 128 blocks per layer only. At 136 blocks only the
     short case `re85_re1536_b136` runs.
-11. The LVDS pair-to-pair skew budget (360 ps against 417 ps) and the RGMII
-    receive budget rest on figures marked assumed in `doc/interface.rst`.
-12. A counter read can miss the last 256 core cycles of events, because
+12. The LVDS pair-to-pair skew budget (360 ps against 417 ps), the RGMII
+    budgets and the SDRAM and USB budgets rest on figures marked assumed in
+    `doc/interface.rst`.
+13. A counter read can miss the last 256 core cycles of events, because
     counters are flushed from pending counts into a block RAM.
-13. Icarus cannot parse the RTL's SystemVerilog, so the four-state run
+14. Icarus cannot parse the RTL's SystemVerilog, so the four-state run
     simulates the plain Verilog that Yosys writes from it.
-14. The merge store takes 14,084 LUT4 out of context against the requirements'
-    estimate of 9,000, mostly in the two-way choice into each of the 64 queues.
-    The whole design already uses 48,001 of 83,640 TRELLIS_COMB without the
-    trace capture and SDRAM controller. The design was neither padded nor cut
-    to meet the estimates.
-15. The OOC runs of the receive port, parser, decompressor and host bridge on
-    four seeds come from the source of the commit named in `runs/ooc.md`, not
-    from one release run of `make ooc`, which has not been run whole.
+15. The merge store takes 14,084 LUT4 out of context against the requirements'
+    estimate of 9,000, mostly in the two-way choice into each of the 64
+    queues, and the trace capture about 3,400 LUT4 and 590 carry cells, of
+    which 1,100 LUT4 are the four section trackers. The design was neither
+    padded nor cut to meet the estimates.
+16. No register bit resets the `usb` domain alone. The testbench forces its
+    reset request, as it does for every domain reset.
+17. The whole-design routes are slow and uneven on this machine. Router1
+    spent over 50 minutes on seeds 1 and 3 of fe9ed4c with under 11% of the
+    arcs routed, and on seed 4 of 8cd9153 likewise, and those runs were
+    stopped, while other seeds routed in 30 to 60 minutes. The routes ran
+    beside simulations, so their times are not a measure of the design alone.
+18. The netlist smoke run was not finished on the final design: the Verilator
+    build of the synthesized netlist takes about two hours here. It last
+    passed on fee908f, before the host path through the pins, and the smoke
+    case now writes a gain and a phase other than unity and reads counters
+    through the USB pins for when it runs.
+19. The reference model schedules a register command as 0.6 us, while the
+    testbench measures up to 1.04 us with the bridge's stalls. Every case
+    passes, but a recipe that packs commands tightly can be refused or can
+    meet a command still in flight.
+20. `make test` took 22 min 11 s in its last clean-clone run, above the aim of
+    20 minutes, on a machine that was also routing. Most of it is the short
+    set (36 cases, three builds) and the planted faults, which run cases
+    twice.

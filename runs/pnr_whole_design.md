@@ -81,10 +81,9 @@ minutes.
 Utilization (seed 1): 48,001 of 83,640 TRELLIS_COMB (57%), 19,295
 TRELLIS_FF (23%), 816 TRELLIS_RAMW, 89 of 208 DP16KD, 64 of 156 MULT18X18D,
 139 of 365 I/O, one EHXPLLL, one ECLKSYNCB, one CLKDIVF.
-`runs/placement.png` is seed 1's placement, drawn by `flow/placement_png.py`:
-receive ports orange, parsers blue, decompressors cyan, merge store red,
-output path green, register block purple, everything else grey. The LVDS pins
-are at the right, the RGMII pins at the left.
+`runs/placement.png` showed seed 1's placement, drawn by
+`flow/placement_png.py`, until run 8 replaced it. The LVDS pins are at the
+right, the RGMII pins at the left.
 
 | clock | target MHz | seed 1 | seed 2 | seed 3 |
 |---|---|---|---|---|
@@ -161,3 +160,120 @@ stage's output goes straight to the reset inputs (synthesis of output_path
 shows it driving 269 to 338 LSR pins with no LUT between), and every
 Gray-to-binary conversion is written as one parity tree per bit. The
 crossing check's classification of the OCEA pin is the next item.
+
+## Run 6: lvds_sclk met with the active-high local stages
+
+Commit 103e343 (every unit in, the active-high local reset stages, the
+parity-tree Gray conversion), seeds 1 to 3, static placer, router1, on a
+machine shared with simulations and the other seeds. Seeds 1 and 3 finished;
+seed 2 was still routing after 100 minutes and was stopped to free a core for
+run 7.
+
+| clock | target MHz | seed 1 | seed 3 |
+|---|---|---|---|
+| core_clk | 50 | 68.0 | 71.5 |
+| lvds_sclk | 150 | 180.2 | 183.2 |
+| rx_clk[0] to rx_clk[3] | 125 | 187.1, 195.2, 189.5, 204.9 | 165.1, 173.7, 175.0, 187.8 |
+| usb_clk | 60 | 96.4 | 98.4 |
+| sdram_clk_pll | 100 | 114.7 | 115.2 |
+| osc_clk | 125 | 166.3 | 173.3 |
+
+Every clock met with no hold violation, and nextpnr exited with 0 on both
+seeds. lvds_sclk went from 122.8 to 144.8 MHz (run 4) and 130.5 to 130.9 MHz
+(run 5) to 180.2 and 183.2 MHz: the local stages now sit beside the logic
+that they reset.
+
+The crossing check failed on both seeds, on the four block RAMs of the output
+FIFO only: the 512 x 36 map put the read clock's output enable on the write
+port's OCEA pin. Commit 391a0c2 maps the RAM to independent 18-bit ports and
+teaches the check the map. No bitstream was packed, because `flow/pnr.sh`
+packs only when the crossing check passes too.
+
+## Run 7: every unit, seeds 1 to 4, commit fe9ed4c
+
+`make synth` and `flow/pnr.sh` on seeds 1 to 4 side by side, in a clean clone
+of fe9ed4c, static placer, router1, on a machine that also ran `make ooc`,
+coverage and the CI check. Placement took about 8 minutes a seed.
+
+Utilization (seed 4): 56,786 of 83,640 TRELLIS_COMB (68%), 24,575 TRELLIS_FF
+(29%), 840 TRELLIS_RAMW, 102 of 208 DP16KD, 64 of 156 MULT18X18D, 139 of 365
+I/O, 58 IOLOGIC and 55 SIOLOGIC, one EHXPLLL, one ECLKSYNCB, one CLKDIVF.
+Synthesis gave 40,000 LUT4 and 4,349 carry cells.
+
+Seed 4 routed in 33 minutes. Every clock met with no hold violation, nextpnr
+exited with 0, the crossing check passed, and `flow/pnr.sh` packed the first
+bitstream from a routed design (`dlrx_top.bit`, 1,394,296 bytes).
+The colours of `runs/placement.png` are: receive ports orange, parsers blue,
+decompressors cyan, merge store red, output path green, register block
+purple, trace capture and store yellow, SDRAM controller brown, status
+transmitter pink, host bridge dark blue, everything else grey.
+
+| clock | target MHz | seed 4 |
+|---|---|---|
+| core_clk | 50 | 68.8 |
+| lvds_sclk | 150 | 160.4 |
+| rx_clk[0] to rx_clk[3] | 125 | 181.6, 150.9, 197.1, 189.4 |
+| usb_clk | 60 | 96.9 |
+| sdram_clk_pll | 100 | 102.0 |
+| osc_clk (tx_clk) | 125 | 164.3 |
+
+Crossing check of seed 4: 1,210 endpoints in 25 crossings, every one
+synchronized and within its bound, 53 dual-clock block RAMs. The tightest was
+osc_clk to lvds_sclk, the raw lvds reset request into the local reset stages,
+6.90 ns against their bound of 13.3 ns.
+
+sdram_clk_pll had 2% of margin. Its critical path is the trace store's
+compare of popped words against the capture total, the same path that missed
+out of context on one seed, which ba99e4d takes a cycle ahead.
+
+Seed 2 routed in about 80 minutes and missed lvds_sclk at 148.9 MHz, with
+every other clock met and no hold violation (core_clk 65.9, sdram_clk_pll
+111.4, usb_clk 101.8, osc_clk 158.3, rx_clk 168.4 to 198.3 MHz). Its path is
+the output FIFO's fetch enable into one of its eight block RAMs, which the
+placer had put at X60, half the device away from the framer at X121: 2.80 ns
+of the 6.71 ns is that one route. The crossing check passed (53 dual-clock
+block RAMs). Seeds 1 and 3 were stopped after 55 minutes of routing with
+fewer than 11% of their arcs routed, to free cores for run 8.
+
+
+## Run 8: commit 8cd9153
+
+The same flow on 8cd9153, which differs from fe9ed4c in the trace store's
+drain compare (ba99e4d) and in the testbench and model. Seeds 1 and 2 first,
+then 3 and 4 when cores came free; seed 4 was stopped at 22,000 iterations
+after 25 minutes of routing, and seed 3 was still routing when this record
+was written.
+
+| clock | target MHz | seed 1 | seed 2 |
+|---|---|---|---|
+| core_clk | 50 | 69.4 | 63.6 |
+| lvds_sclk | 150 | 125.2 missed | 173.7 |
+| rx_clk[0] to rx_clk[3] | 125 | 196.5, 213.4, 202.5, 186.4 | 205.7, 209.5, 191.6, 185.4 |
+| usb_clk | 60 | 89.2 | 86.3 |
+| sdram_clk_pll | 100 | 115.0 | 119.9 |
+| osc_clk (tx_clk) | 125 | 181.0 | 172.4 |
+
+`runs/placement.png` is seed 2's placement. Seed 2 met every clock with no
+hold violation, its crossing check passed
+(1,234 endpoints in 25 crossings, 53 dual-clock block RAMs, tightest the raw
+lvds reset into a local stage at 5.71 ns against 13.3 ns), and
+`flow/pnr.sh` packed its bitstream. sdram_clk_pll now has 20% of margin, the
+trace store's compare being off its path.
+
+Seed 1 missed lvds_sclk through the same kind of path as seed 2 of run 7:
+the fetch enable of the output FIFO routed 4.75 ns to a block RAM that the
+placer had put at X13, at the far left. Across runs 7 and 8 the eight block
+RAMs of the output FIFO lay anywhere along the block RAM row Y22, from X13 to
+X118, because nothing but these few nets ties them to the right.
+
+The fix that follows is a floorplan: `flow/floorplan.py` places the eight
+block RAMs on sites between X98 and X118 of rows Y22 and Y46, sites that the
+placer had chosen itself in these runs, and `flow/pnr.sh` runs it before
+placement (run 9).
+
+## Run 9: the floorplan, commit 36c1da1
+
+The synthesized netlist of run 8 (36c1da1 differs from 8cd9153 in documents
+only) with `flow/pnr.sh` and `flow/floorplan.py` on seeds 1 and 2. nextpnr
+ran the script before placement and printed the eight sites. Both seeds were
+still routing when this record was written.

@@ -1,11 +1,95 @@
 # Simulation runs
 
 Runs of the top-level testbench with `tests/tb/run_cases.py`, Verilator 5.046,
-on a 15-core machine shared with place and route runs. Commit 3baae03
-differs from fee908f, on which the coverage, four-state and netlist runs were
-made, only in the merge store's write data path (c8b54cb).
+on a 15-core machine shared with place and route runs.
 
-## Short set, commit 3baae03
+## Short set, commit 8cd9153
+
+`make sim` on a copy of the working tree equal to 8cd9153 in `rtl/`, `model/`,
+`tests/tb/` and `tests/cases/`: 36 passed, 0 failed, with every register
+access, counter read, MDIO command and trace read through the USB pins, the
+RGMII transmit pins checked by their monitor, the SDRAM by its model and the
+PHY management bus by its model. Three builds (128 blocks, 136 blocks, and
+128 blocks with a trace capacity of 2,048 words), each with the SDRAM's
+`INIT_CYCLES` at 2,000.
+
+| case | wall time, s | case | wall time, s |
+|---|---|---|---|
+| bank_hammer | 9.4 | rejoin | 11.6 |
+| core_reset_mid_traffic | 13.2 | rejoin_then_loss | 14.2 |
+| cutoff_edges | 14.0 | rx_reset_mid_traffic | 13.8 |
+| gain_mid_section | 11.4 | same_re_next_two | 10.4 |
+| gain_phase_saturation | 15.8 | sdram_reset_mid_capture | 11.7 |
+| gains_phase | 12.7 | sdram_reset_mid_read | 10.2 |
+| host_commands | 5.6 | short_sections | 12.3 |
+| inband_link_down | 15.1 | smoke | 8.2 |
+| late_early | 15.0 | stalls | 12.2 |
+| link_loss_committed | 11.4 | strobe_interval_edges | 12.2 |
+| loss_before_first_strobe | 15.7 | strobe_min_width | 9.8 |
+| lvds_reset_mid_symbol | 13.9 | symbol_next_running | 11.8 |
+| lvds_reset_mid_traffic | 11.3 | trace_fifo_overflow | 39.3 |
+| malformed | 14.7 | trace_full | 9.3 |
+| mdio_access | 12.2 | trace_outcomes | 13.6 |
+| methods_widths | 14.2 | trace_overflow | 10.4 |
+| overlaps | 11.8 | tx_reset_mid_frame | 11.2 |
+| re85_re1536_b136 | 12.7 | wrap_symbol | 10.5 |
+
+`trace_fifo_overflow` held the SDRAM writes for 130 us while the traced port
+ran at line rate: TRACE_WORDS read 4,119, and those words held 589 whole
+records of the 758 that the model lists, in order, with TRACE_RECORDS 589 and
+TRACE_DROPPED 169.
+
+What failed on the way, with the fix that followed:
+
+| run | failure | cause and fix |
+|---|---|---|
+| 35 cases, the testbench of fe9ed4c before its SDRAM board delay | 5 trace cases: too few records, trace words unreadable | The Verilator race of the clock gate's chip model (20 of 33 records lost in `trace_outcomes`), and read data sampled at a zero round trip. Verilator builds take the gate's map, and the testbench adds the assumed 4.5 ns round trip. |
+| Same, after those fixes | 5 of 6 trace cases | Reads of never-written words in the last burst of a trace read, and the model's stream rate of 60 MB/s against the bridge's 30 MB/s. The controller masks words outside the range (DQM), and the model and four recipes take the real rate. |
+| Icarus four-state run with the overflow case's checks | Icarus rejected part-selects of queue elements, then crashed at time 0 | The dropped-record checks copy each element first and stay out of pins-only builds. |
+
+## Line coverage, commit 8cd9153
+
+`run_cases.py --coverage` over the 36 short cases in a clean clone of 8cd9153:
+36 passed, and rtl/core has 2,452 of 2,503 lines covered, 98.0%, against a
+target of 90%. Every file is at 90% or more. The host bridge, now driven
+through the USB pins, is at 93.0% (`host_bridge.sv`) and 97.7%
+(`host_register_port.sv`), the SDRAM controller at 96.9%, the trace capture at
+98.5%, and the trace store, the trace reader, the status transmitter and the
+MDIO master at 100%. The lowest is `phase_rotator.sv` at 90.6%. Verilator
+builds take the FPGA map of the clock gate, so the chip model
+`dlrx_clock_gate.sv` is not in the figure.
+
+| file | lines | file | lines |
+|---|---|---|---|
+| decompressor.sv | 97 of 99 | rx_mac.sv | 90 of 95 |
+| host_bridge.sv | 185 of 199 | sdram_controller.sv | 185 of 191 |
+| host_register_port.sv | 43 of 44 | section_parser.sv | 271 of 276 |
+| phase_rotator.sv | 29 of 32 | trace_capture.sv | 461 of 468 |
+| reg_block.sv | 149 of 154 | every other file | all lines |
+| rx_link.sv | 59 of 62 | | |
+
+## Four-state run, commit 8cd9153
+
+`run_cases.py --icarus` in a clean clone of 8cd9153: the smoke case in Icarus
+Verilog 13 on the plain Verilog that Yosys writes from the RTL, with the chip
+model of the clock gate, four-state, for 70 us after the reset release. It
+passed: 69 output pins and 41 bidirectional pins checked, 60,040 pin changes
+with no unknown value, 28 host commands through the USB pins. The RGMII
+transmit monitor is left out of this run, because it crashes Icarus when it is
+built with the design (it runs alone).
+
+## Netlist run
+
+`run_cases.py --netlist` was started on a clean clone of 8cd9153. Its
+synthesis took 752 s, and the Verilator build of the netlist had not finished
+when this record was written, about 80 minutes later, on a machine that was
+also routing. The run has no result at this commit. The smoke case now writes
+GAIN and PHASE entries other than unity and reads registers and counters
+through the USB pins, so the run covers them when it completes.
+
+## Earlier runs
+
+### Short set, commit 3baae03
 
 24 passed, 0 failed, 58 s of wall time including the two builds.
 
@@ -36,7 +120,7 @@ made, only in the merge store's write data path (c8b54cb).
 | symbol_next_running | pass | 3.3 s |
 | wrap_symbol | pass | 4.3 s |
 
-## Line-rate set, commit 3baae03
+### Line-rate set, commit 3baae03
 
 4 passed, 0 failed. Summary by `flow/rate_summary.py`; `runs/rate_runs.md`
 explains the columns.
@@ -48,7 +132,7 @@ explains the columns.
 | rate_mulaw8 | 31 | 8,199 | 6,144 | 510 | 0, 0, 0, 0, 0 | 760 | pass |
 | rate_short_sections | 31 | 3,430 | 6,144 | 24,864 | 0, 0, 0, 0, 0 | 760 | pass |
 
-## Line coverage, commit fee908f
+### Line coverage, commit fee908f
 
 `--coverage` over the short set: rtl/core 1,332 of 1,423 lines, 93.6%, against
 a target of 90%. Every file is at or above 90% except the host bridge
@@ -56,13 +140,13 @@ a target of 90%. Every file is at or above 90% except the host bridge
 case drives because the testbench forces the register bus. Its unit test
 (`tests/unit/host`) covers it, without a coverage figure.
 
-## Four-state run, commit fee908f
+### Four-state run, commit fee908f
 
 `--icarus`: Icarus Verilog 13 on the RTL written out as plain Verilog by Yosys,
 smoke case for 70 us after the reset release. Pass in 53 s: no output or
 bidirectional pin is unknown after reset, and the first symbol matches.
 
-## Netlist run, commit fee908f
+### Netlist run, commit fee908f
 
 `--netlist`: the smoke case on the netlist that `synth_ecp5` writes, with the
 project's models of the ECP5 block RAM and multiplier cells
