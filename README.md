@@ -147,8 +147,8 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     reset request, as it does for every domain reset.
 17. The whole-design routes are slow and uneven on this machine. Router1
     spent over 50 minutes on seeds 1 and 3 of fe9ed4c with under 11% of the
-    arcs routed, and on seed 4 of 8cd9153 likewise, and those runs were
-    stopped, while other seeds routed in 30 to 60 minutes. The routes ran
+    arcs routed, and 25 minutes on seed 4 of 8cd9153 with about 5%, and
+    those runs were stopped, while other seeds routed in 30 to 80 minutes. The routes ran
     beside simulations, so their times are not a measure of the design alone.
 18. The netlist smoke run was not finished on the final design: the Verilator
     build of the synthesized netlist takes about two hours here. It last
@@ -163,3 +163,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     20 minutes, on a machine that was also routing. Most of it is the short
     set (36 cases, three builds) and the planted faults, which run cases
     twice.
+21. The widened grid (136 blocks per layer) was last synthesized and packed
+    at cd6a84b, before the trace, SDRAM, status and MDIO units. Lint runs the
+    core at 136 blocks in every CI run, and the short case `re85_re1536_b136`
+    simulates it.
