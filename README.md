@@ -84,6 +84,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Forced capture FIFO overflow | 169 whole records dropped and counted, 589 whole records kept in order, none partly written | `runs/simulation.md`, case `trace_fifo_overflow`, commit 8cd9153 |
 | Line coverage of the RTL | 98.0% of rtl/core over the short set (target 90%); host bridge 93.0%, SDRAM controller 96.9%, trace capture 98.5%, trace store and trace reader 100% | `runs/simulation.md`, commit 8cd9153 |
 | Four-state run | No unknown pin in 70 us after reset, 28 host commands through the USB pins (Icarus) | `runs/simulation.md`, commit 8cd9153 |
+| Netlist smoke run | The smoke case passes on the synthesized netlist, with a gain and a phase other than unity written and 101 counters read through the USB pins | `runs/simulation.md`, commit 8cd9153 |
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, commit 8d3c640 |
 | Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, commit fe9ed4c and every CI run |
 | Out-of-context timing, every unit a third above its clock | Every unit and clock on four seeds; tightest merge_store 74.5 MHz against 67, trace_store 161.1 MHz against 133 (after ba99e4d) | `runs/ooc.md`, `make ooc` on commit fe9ed4c |
@@ -150,20 +151,15 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     arcs routed, and 25 minutes on seed 4 of 8cd9153 with about 5%, and
     those runs were stopped, while other seeds routed in 30 to 80 minutes. The routes ran
     beside simulations, so their times are not a measure of the design alone.
-18. The netlist smoke run was not finished on the final design: the Verilator
-    build of the synthesized netlist takes about two hours here. It last
-    passed on fee908f, before the host path through the pins, and the smoke
-    case now writes a gain and a phase other than unity and reads counters
-    through the USB pins for when it runs.
-19. The reference model schedules a register command as 0.6 us, while the
+18. The reference model schedules a register command as 0.6 us, while the
     testbench measures up to 1.04 us with the bridge's stalls. Every case
     passes, but a recipe that packs commands tightly can be refused or can
     meet a command still in flight.
-20. `make test` took 22 min 11 s in its last clean-clone run, above the aim of
+19. `make test` took 22 min 11 s in its last clean-clone run, above the aim of
     20 minutes, on a machine that was also routing. Most of it is the short
     set (36 cases, three builds) and the planted faults, which run cases
     twice.
-21. The widened grid (136 blocks per layer) was last synthesized and packed
+20. The widened grid (136 blocks per layer) was last synthesized and packed
     at cd6a84b, before the trace, SDRAM, status and MDIO units. Lint runs the
     core at 136 blocks in every CI run, and the short case `re85_re1536_b136`
     simulates it.
