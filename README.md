@@ -74,6 +74,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Target | Figure | Source |
 |---|---|---|
 | Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, host bridge with register bus and counters, MDIO master; 56,832 of 83,640 TRELLIS_COMB, 24,575 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | `runs/pnr_whole_design.md`, run 8, commit 8cd9153 |
+| Widened grid builds | 136 blocks per layer with every unit synthesizes and packs: 57,129 of 83,640 TRELLIS_COMB, 24,624 flip-flops | `flow/synth.sh` and `flow/pack.sh` with BLOCKS=136, commit 8cd9153 |
 | Every pin has its site and standard | 153 pins, LVDS on 14 true pairs in banks 2 and 3, 69 of 70 pins at 3.3 V | `make pins`, every CI run |
 | Every clock and hold in the whole design | Met on seed 2 of 8cd9153 (lvds_sclk 173.7 MHz, sdram_clk 119.9, core_clk 63.6) and seed 4 of fe9ed4c (lvds_sclk 160.4), no hold violation; see Open for the other seeds | `runs/pnr_whole_design.md`, runs 7 and 8 |
 | Bitstream from a routed design | Packed by `flow/pnr.sh` from seed 4 of fe9ed4c and seed 2 of 8cd9153, each after every clock, hold and crossing passed (not committed) | `runs/pnr_whole_design.md`, runs 7 and 8 |
@@ -159,7 +160,3 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     20 minutes, on a machine that was also routing. Most of it is the short
     set (36 cases, three builds) and the planted faults, which run cases
     twice.
-20. The widened grid (136 blocks per layer) was last synthesized and packed
-    at cd6a84b, before the trace, SDRAM, status and MDIO units. Lint runs the
-    core at 136 blocks in every CI run, and the short case `re85_re1536_b136`
-    simulates it.
