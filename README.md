@@ -95,7 +95,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Every clock on the committed seed (seed 1) and on at least one other, all four seeds reported | Seed 1 missed lvds_sclk at 125.2 MHz (8cd9153); seed 2 met (173.7); seed 3 still routing and seed 4 stopped after 25 minutes of routing at that commit. At fe9ed4c seed 4 met, seed 2 missed at 148.9 MHz and seeds 1 and 3 were stopped | Both misses are the output FIFO's fetch enable into one of its eight block RAMs, which the placer had put at the left of the device (X13, X60). The floorplan of `flow/floorplan.py` (run 9) keeps those block RAMs at the right; run 9 on seeds 1 and 2 was still routing when this status was written |
+| Every clock on the committed seed (seed 1) and on at least one other, all four seeds reported | Seed 1 missed lvds_sclk at 125.2 MHz (8cd9153); seed 2 met (173.7); seeds 3 and 4 were stopped unfinished (75 and 25 minutes of routing) at that commit. At fe9ed4c seed 4 met, seed 2 missed at 148.9 MHz and seeds 1 and 3 were stopped | Both misses are the output FIFO's fetch enable into one of its eight block RAMs, which the placer had put at the left of the device (X13, X60). The floorplan of `flow/floorplan.py` (run 9) keeps those block RAMs at the right; run 9 on seeds 1 and 2 was still routing when this status was written |
 
 ## Known issues
 

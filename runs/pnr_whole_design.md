@@ -240,9 +240,10 @@ fewer than 11% of their arcs routed, to free cores for run 8.
 
 The same flow on 8cd9153, which differs from fe9ed4c in the trace store's
 drain compare (ba99e4d) and in the testbench and model. Seeds 1 and 2 first,
-then 3 and 4 when cores came free; seed 4 was stopped at 22,000 iterations
-after 25 minutes of routing, and seed 3 was still routing when this record
-was written.
+then 3 and 4 when cores came free. Seed 4 was stopped at 22,000 iterations
+after 25 minutes of routing. Seed 3 was stopped after about 75 minutes of
+routing with 18,196 of 228,000 arcs left, when router1 had slowed to 240 s a
+thousand iterations.
 
 | clock | target MHz | seed 1 | seed 2 |
 |---|---|---|---|
