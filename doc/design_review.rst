@@ -218,9 +218,9 @@ check. Open means that no test covers the row yet.
        high, because an inverter between the last stage and its loads let the
        placer put the stage at the left again (run 5).
      - Whole-design place and route, runs 6 to 9
-     - Passes on five routed seeds (runs 6, 7 and 8). Two seeds missed on
-       another path, a far block RAM of the output FIFO, which the floorplan
-       of run 9 addresses
+     - Passes on six routed seeds (runs 6 to 9). Two seeds missed on
+       another path, a far block RAM of the output FIFO, before the floorplan
+       of run 9, which met on its one finished seed
    * - R18
      - An rx reset alone was seen as a link loss once the in-band status
        could make a port lost. The RGMII input registers were in the rx

@@ -76,8 +76,8 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, host bridge with register bus and counters, MDIO master; 56,832 of 83,640 TRELLIS_COMB, 24,575 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | `runs/pnr_whole_design.md`, run 8, commit 8cd9153 |
 | Widened grid builds | 136 blocks per layer with every unit synthesizes and packs: 57,129 of 83,640 TRELLIS_COMB, 24,624 flip-flops | `flow/synth.sh` and `flow/pack.sh` with BLOCKS=136, commit 8cd9153 |
 | Every pin has its site and standard | 153 pins, LVDS on 14 true pairs in banks 2 and 3, 69 of 70 pins at 3.3 V | `make pins`, every CI run |
-| Every clock and hold in the whole design | Met on seed 2 of 8cd9153 (lvds_sclk 173.7 MHz, sdram_clk 119.9, core_clk 63.6) and seed 4 of fe9ed4c (lvds_sclk 160.4), no hold violation; see Open for the other seeds | `runs/pnr_whole_design.md`, runs 7 and 8 |
-| Bitstream from a routed design | Packed by `flow/pnr.sh` from seed 4 of fe9ed4c and seed 2 of 8cd9153, each after every clock, hold and crossing passed (not committed) | `runs/pnr_whole_design.md`, runs 7 and 8 |
+| Every clock and hold in the whole design | Met with no hold violation on seed 2 with the floorplan (lvds_sclk 186.5 MHz, sdram_clk 122.8, core_clk 67.9), seed 2 of 8cd9153 (173.7) and seed 4 of fe9ed4c (160.4); see Open for the other seeds | `runs/pnr_whole_design.md`, runs 7 to 9 |
+| Bitstream from a routed design | Packed by `flow/pnr.sh` from seed 4 of fe9ed4c, seed 2 of 8cd9153 and seed 2 with the floorplan, each after every clock, hold and crossing passed (not committed) | `runs/pnr_whole_design.md`, runs 7 to 9 |
 | Clock crossings in the routed design | 1,234 endpoints in 25 crossings, each synchronized and within its bound, 53 dual-clock block RAMs; tightest the raw lvds reset into the local stages, 5.71 ns against 13.3 ns. Passed on every seed that finished in runs 7 and 8 | `runs/pnr_whole_design.md`, run 8, seed 2, commit 8cd9153 |
 | Short top-level cases, every register access through the USB pins | 36 of 36 pass: every RE, header field and latency, every status frame on the RGMII transmit pins, every counter and register, MDIO frames, trace words and host responses | `runs/simulation.md`, commit 8cd9153 |
 | Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, commit fe9ed4c |
@@ -95,7 +95,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Every clock on the committed seed (seed 1) and on at least one other, all four seeds reported | Seed 1 missed lvds_sclk at 125.2 MHz (8cd9153); seed 2 met (173.7); seeds 3 and 4 were stopped unfinished (75 and 25 minutes of routing) at that commit. At fe9ed4c seed 4 met, seed 2 missed at 148.9 MHz and seeds 1 and 3 were stopped | Both misses are the output FIFO's fetch enable into one of its eight block RAMs, which the placer had put at the left of the device (X13, X60). The floorplan of `flow/floorplan.py` (run 9) keeps those block RAMs at the right; run 9 on seeds 1 and 2 was still routing when this status was written |
+| Every clock on the committed seed (seed 1) and on at least one other, all four seeds reported | Seed 1 missed lvds_sclk at 125.2 MHz (8cd9153); seed 2 met (173.7); seeds 3 and 4 were stopped unfinished (75 and 25 minutes of routing) at that commit. At fe9ed4c seed 4 met, seed 2 missed at 148.9 MHz and seeds 1 and 3 were stopped | Both misses are the output FIFO's fetch enable into one of its eight block RAMs, which the placer had put at the left of the device (X13, X60). The floorplan of `flow/floorplan.py` keeps those block RAMs at the right. With it seed 2 met every clock (run 9, lvds_sclk 186.5 MHz); seed 1 was still routing when this status was written, so the committed seed has no result with the floorplan |
 
 ## Known issues
 

@@ -276,5 +276,21 @@ placement (run 9).
 
 The synthesized netlist of run 8 (36c1da1 differs from 8cd9153 in documents
 only) with `flow/pnr.sh` and `flow/floorplan.py` on seeds 1 and 2. nextpnr
-ran the script before placement and printed the eight sites. Both seeds were
-still routing when this record was written.
+ran the script before placement, and the routed netlist of seed 2 has the
+eight block RAMs on the eight sites.
+
+Seed 2 routed in 41 minutes and met every clock with no hold violation; the
+crossing check passed (1,234 endpoints in 25 crossings, tightest 6.34 ns
+against 13.3 ns) and `flow/pnr.sh` packed the bitstream.
+
+| clock | target MHz | seed 2 |
+|---|---|---|
+| core_clk | 50 | 67.9 |
+| lvds_sclk | 150 | 186.5 |
+| rx_clk[0] to rx_clk[3] | 125 | 183.4, 196.0, 196.0, 175.1 |
+| usb_clk | 60 | 90.6 |
+| sdram_clk_pll | 100 | 122.8 |
+| osc_clk (tx_clk) | 125 | 184.2 |
+
+Seed 1, the committed seed, was still routing when this record was written,
+so the floorplan has one finished seed.
