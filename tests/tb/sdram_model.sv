@@ -3,7 +3,7 @@
 `timescale 1ps / 1fs
 
 // The model sees the part's pins with CS# tied low and checks every command
-// against the timing in clock cycles of the contract (CAS latency 3, tRCD 2,
+// against the timing in clock cycles of the specification (CAS latency 3, tRCD 2,
 // tRP 2, tRAS 5, tRC 7, tRFC 7, tWR 2, tMRD 2, tRRD 2), the clock (10 ns within
 // 1 %), and setup (1.5 ns) and hold (0.8 ns) of every input at the rising edge.
 // Bursts of eight start on a column that is a multiple of 8 while

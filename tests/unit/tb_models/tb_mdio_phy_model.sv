@@ -2,7 +2,7 @@
 
 `timescale 1ps / 1fs
 
-// The testbench plays the station as the contract has it: MDC of 480 ns,
+// The testbench plays the station as the specification has it: MDC of 480 ns,
 // MDIO changed on the falling edge and sampled just before the rising edge.
 // +case=<name> selects one sequence and the outcome it expects.
 module tb_mdio_phy_model;

@@ -2,7 +2,7 @@
 
 `timescale 1ps / 1fs
 
-// The testbench plays the controller as the contract has it: every pin leaves
+// The testbench plays the controller as the specification has it: every pin leaves
 // on the internal rising edge and sdram_clk is the inverted internal clock.
 // +case=<name> selects one sequence. Each case names the outcome it expects:
 // no error, a model error of one kind, or a read data mismatch seen by the
