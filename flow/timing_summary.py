@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Summarize whole-design place and route runs: every clock's frequency and hold result per seed."""
 
+import collections
+import json
 import re
 import sys
 from pathlib import Path
@@ -11,6 +13,16 @@ FREQUENCY = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PA
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 HOLD_PATH = re.compile(r"Hold/min time violation for ")
 TALLY = re.compile(r"^(\d+) warnings?, (\d+) errors?$", re.MULTILINE)
+CONSTRAINED = re.compile(r"constraining clock net '([^']+)' to ([\d.]+) MHz")
+DERIVED = re.compile(r"Derived frequency constraint of ([\d.]+) MHz for net (\S+)")
+BUFFERS = re.compile(r"^Info:\s+DCCA:\s+(\d+)/", re.MULTILINE)
+GLOBAL = re.compile(r"routing clock net (\S+) using global (\d+)")
+
+# Loads through which a clock only reaches other clock cells, and the edge
+# clock pins that nextpnr-ecp5 0.11.1 does not time
+CLOCK_CELL_INPUTS = {("DCCA", "CLKI"), ("EHXPLLL", "CLKI"), ("ECLKSYNCB", "ECLKI"), ("ECLKBRIDGECS", "CLK0"),
+                     ("ECLKBRIDGECS", "CLK1"), ("TRELLIS_ECLKBUF", "ECLKI"), ("CLKDIVF", "CLKI")}
+EDGE_CLOCK_INPUTS = {("IOLOGIC", "ECLK"), ("SIOLOGIC", "ECLK"), ("CLKDIVF", "CLKI")}
 
 
 # nextpnr-ecp5 0.11.1 prints its hold count only when it is above zero, in the
@@ -57,6 +69,82 @@ def read_log(log):
     return {"clocks": clocks, "hold": hold, "errors": errors}, problems
 
 
+def read_globals(text):
+    """Every global buffer's clock must be routed on a global network, not on fabric wires."""
+    buffers = BUFFERS.findall(text)
+    if not buffers:
+        return None, "no DCCA count in the utilisation"
+    start = text.find("Routing globals...")
+    if start < 0:
+        return None, "no global routing in the log"
+    end = text.find("Routing..", start + len("Routing globals..."))
+    routed = GLOBAL.findall(text[start:end if end > 0 else len(text)])
+    wanted = int(buffers[-1])
+    names = ", ".join(f"{name.replace('$glbnet$', '')} {number}" for name, number in routed)
+    if len(routed) != wanted:
+        return False, f"{len(routed)} of {wanted} global buffers routed on a global network ({names})"
+    return True, f"{wanted} of {wanted} global buffers on global networks ({names})"
+
+
+class Netlist:
+    """Loads of each net in a routed netlist, to say why a constrained clock has no timed path."""
+
+    def __init__(self, path):
+        design = json.loads(path.read_text())
+        module = next(iter(design["modules"].values()))
+        self.bits = {name: net["bits"][0] for name, net in module["netnames"].items()}
+        self.loads = collections.defaultdict(set)
+        self.pads = {}
+        self.outputs = {}
+        for name, cell in module["cells"].items():
+            for port, connection in cell["connections"].items():
+                direction = cell["port_directions"].get(port)
+                for bit in connection:
+                    if direction == "input":
+                        self.loads[bit].add((cell["type"], port))
+                    elif direction == "inout" and cell["type"] == "TRELLIS_IO":
+                        self.pads[bit] = cell
+            if cell["type"] == "TRELLIS_IO" and cell["connections"].get("O"):
+                self.outputs[name] = cell["connections"]["O"][0]
+
+    def reason(self, name):
+        bit = self.bits.get(name)
+        if bit is None:
+            return None
+        loads = self.loads.get(bit, set())
+        if not loads and bit in self.pads:
+            pad = self.pads[bit]
+            loads = self.loads.get(pad["connections"].get("O", [None])[0], set())
+        if not loads:
+            return "no load"
+        if loads <= CLOCK_CELL_INPUTS:
+            cells = ", ".join(sorted(f"{cell}.{port}" for cell, port in loads))
+            return f"feeds clock cells only ({cells}), timed on the clocks they drive"
+        if loads <= EDGE_CLOCK_INPUTS:
+            return "edge clock of the ODDRX2F gearing registers and the divider, whose ECLK pins nextpnr does not time"
+        return None
+
+
+def untimed_clocks(text, timed, routed_json):
+    """Constrained and derived clocks without a frequency line, each with its reason."""
+    constrained = {name: float(mhz) for name, mhz in CONSTRAINED.findall(text)}
+    constrained.update({name: float(mhz) for mhz, name in DERIVED.findall(text)})
+    missing = sorted(name for name in constrained if name not in timed)
+    if not missing:
+        return [], []
+    if not routed_json.exists():
+        return [], [f"no {routed_json.name} to explain {len(missing)} clocks without a timed path"]
+    netlist = Netlist(routed_json)
+    rows, problems = [], []
+    for name in missing:
+        reason = netlist.reason(name)
+        if reason is None:
+            problems.append(f"constrained clock {name} has loads but no timed path")
+        else:
+            rows.append((name, constrained[name], reason))
+    return rows, problems
+
+
 def read_crossings(log):
     if not log.exists():
         return False, f"no {log.name}"
@@ -82,6 +170,14 @@ def main():
         print(f"| | no seed folder in {root} | | | | |")
     for folder in seeds:
         result, problems = read_log(folder / "pnr.log")
+        untimed = []
+        if result is not None:
+            text = (folder / "pnr.log").read_text(errors="replace")
+            on_globals, line = read_globals(text)
+            if not on_globals:
+                problems.append(line)
+            untimed, more = untimed_clocks(text, result["clocks"], folder / "routed.json")
+            problems += more
         failed |= bool(problems)
         for problem in problems:
             print(f"| {folder.name} | {problem} | | | | |")
@@ -93,6 +189,10 @@ def main():
             if not result["clocks"]:
                 print(f"| {folder.name} | - | | | | {hold} |")
             failed |= result["hold"] != 0 or result["errors"] != 0
+            for name, target, reason in untimed:
+                print(f"| {folder.name} | {name}: no timed path, {reason} | {target:.0f} | - | - | - |")
+            if on_globals:
+                print(f"| {folder.name} | {line} | | | | |")
             errors = "unknown" if result["errors"] is None else result["errors"]
             print(f"| {folder.name} | nextpnr errors: {errors} | | | | |")
 

@@ -101,6 +101,13 @@ module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE
 endmodule
 
 (* blackbox *)
+module DCCA (
+  input CLKI, CE,
+  output CLKO
+);
+endmodule
+
+(* blackbox *)
 module IB (
   input I,
   output O

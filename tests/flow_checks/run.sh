@@ -57,6 +57,7 @@ crossing_pass="crossings: PASS: every crossing is synchronized and within its bo
 seed_folder() {
   mkdir -p "$1"
   cp "$2" "$1/pnr.log"
+  cp "$cases/pnr_pass_routed.json" "$1/routed.json"
   [ -n "$3" ] && printf 'crossings: 1 crossing endpoints in 1 crossings\n%s\n' "$3" > "$1/crossings.log"
   return 0
 }
@@ -100,6 +101,22 @@ expect summary_crossing_failed 1 "crossings: FAIL, FAIL: 1 crossing endpoints" $
 
 seed_folder "$out/pnr_crossing_cut/seed1" "$cases/pnr_pass.log" "crossings: tracing every clocked input back to its source flops"
 expect summary_crossing_cut_short 1 "crossings: FAIL, tracing every clocked input" $summary "$out/pnr_crossing_cut" 1
+
+sed 's/DCCA:       1\//DCCA:       2\//' "$cases/pnr_pass.log" > "$out/fabric_clock.log"
+seed_folder "$out/pnr_fabric_clock/seed1" "$out/fabric_clock.log" "$crossing_pass"
+expect summary_clock_on_fabric 1 "1 of 2 global buffers routed on a global network" $summary "$out/pnr_fabric_clock" 1
+
+sed '/DCCA: /d' "$cases/pnr_pass.log" > "$out/no_buffers.log"
+seed_folder "$out/pnr_no_buffers/seed1" "$out/no_buffers.log" "$crossing_pass"
+expect summary_no_buffer_count 1 "no DCCA count in the utilisation" $summary "$out/pnr_no_buffers" 1
+
+sed '1a Info: constraining clock net '"'"'count'"'"' to 10.00 MHz' "$cases/pnr_pass.log" > "$out/untimed.log"
+seed_folder "$out/pnr_untimed/seed1" "$out/untimed.log" "$crossing_pass"
+expect summary_untimed_clock 1 "constrained clock count has loads but no timed path" $summary "$out/pnr_untimed" 1
+
+seed_folder "$out/pnr_no_netlist/seed1" "$cases/pnr_pass.log" "$crossing_pass"
+rm "$out/pnr_no_netlist/seed1/routed.json"
+expect summary_untimed_without_netlist 1 "no routed.json to explain 1 clocks" $summary "$out/pnr_no_netlist" 1
 
 expect summary_missing_seed 1 "| seed2 | no pnr.log |" $summary "$out/pnr_good" 1 2
 mkdir -p "$out/pnr_empty"
@@ -203,9 +220,11 @@ done
 echo "$crossing_pass" > "\$out/crossings.log"
 if [ "\$seed" = "\${FAILING_SEED:-}" ]; then
   sed 's/PASS at/FAIL at/; s/ 0 errors/ 1 error/' "$cases/pnr_pass.log" > "\$out/pnr.log"
+  cp "$cases/pnr_pass_routed.json" "\$out/routed.json"
   exit 1
 fi
 cp "$cases/pnr_pass.log" "\$out/pnr.log"
+cp "$cases/pnr_pass_routed.json" "\$out/routed.json"
 [ "\$seed" != "\${BROKEN_SEED:-}" ]
 EOF
 echo 'import sys; open(sys.argv[2], "w").write("picture")' > "$tree/flow/placement_png.py"
