@@ -61,6 +61,22 @@ def worst(triples, scale):
     return max(values) * scale if values else None
 
 
+def least(triples, scale):
+    values = []
+    for triple in triples:
+        values += [float(part) for part in triple.split(":") if part]
+    return min(values) * scale if values else None
+
+
+def top_module(path):
+    with open(path) as handle:
+        netlist = json.load(handle)
+    for module in netlist.get("modules", {}).values():
+        if str(module.get("attributes", {}).get("top", "0")).strip("0") != "":
+            return module
+    raise Problem(f"{path} has no top module")
+
+
 class Timing:
     """Arcs, checks and interconnect delays of an SDF file, in ps."""
 
@@ -69,6 +85,7 @@ class Timing:
     def __init__(self, path):
         self.arcs = defaultdict(list)
         self.checks = defaultdict(list)
+        self.holds = defaultdict(list)
         self.wires = {}
         scale = 1.0
         instance = None
@@ -109,6 +126,8 @@ class Timing:
                     triples = re.findall(self.TRIPLE, match.group(4))
                     setup = worst(triples[:1], scale)
                     self.checks[instance].append((sdf_unescape(data), sdf_unescape(clock), setup))
+                    if len(triples) > 1:
+                        self.holds[instance].append((sdf_unescape(data), sdf_unescape(clock), least(triples[1:2], scale)))
 
 
 class Design:
@@ -190,14 +209,7 @@ class Design:
     # Take the plainest alias of a flop's output from the synthesized netlist,
     # because the routed netlist keeps one, often generated, name per net.
     def read_aliases(self, path):
-        with open(path) as handle:
-            netlist = json.load(handle)
-        top = None
-        for module in netlist.get("modules", {}).values():
-            if str(module.get("attributes", {}).get("top", "0")).strip("0") != "":
-                top = module
-        if top is None:
-            raise Problem(f"{path} has no top module")
+        top = top_module(path)
         names = defaultdict(list)
         for name, net in top["netnames"].items():
             generated = "$" in name or "_TRELLIS_" in name or "_LUT4_" in name

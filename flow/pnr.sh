@@ -26,9 +26,21 @@ echo "pnr: crossing check exit $crossing"
 tail -n 3 "$out/crossings.log" | sed 's/^/pnr:   /'
 [ "$status" -eq 0 ] && status=$crossing
 
+# pin timing in the routed delays, named after this seed and checkout
+pins=0
+python3 flow/io_timing.py "$out/routed.json" "$out/routed.sdf" --netlist "$synth/dlrx_top.json" \
+  --lpf constraints/dlrx.lpf --run "seed $seed, commit $(git describe --always --dirty 2>/dev/null || echo unknown)" \
+  --report "$out/io_timing.md" --fragment "$out/io_timing.rst" > "$out/io_timing.log" 2>&1 || pins=$?
+echo "pnr: pin timing exit $pins"
+tail -n 1 "$out/io_timing.log" | sed 's/^/pnr:   /'
+
 # bitstream only from a routed design that met timing
 if [ "$status" -eq 0 ]; then
   ecppack --compress "$out/dlrx_top.config" "$out/dlrx_top.bit"
   echo "pnr: bitstream packed"
 fi
+
+# A pin that misses its I/O register or budget fails the seed, but the
+# bitstream is still packed, because clocks and crossings decide that.
+[ "$status" -eq 0 ] && status=$pins
 exit "$status"

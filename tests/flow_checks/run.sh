@@ -131,6 +131,55 @@ expect crossings_setup_without_value 2 "meta/M, setup check without a value" $ch
 sed '/INSTANCE meta/,/SETUPHOLD/ s|(SETUPHOLD .*|(SETUPHOLD (posedge M))|' "$cases/crossing.sdf" > "$out/check_unreadable.sdf"
 expect crossings_check_unreadable 2 "cannot read (SETUPHOLD (posedge M))" $check "$out/check_unreadable.sdf" $clocks
 
+# pin timing of a small routed design
+pins=$root/tests/cases/io_timing
+io() {
+  python3 flow/io_timing.py "${1:-$pins/routed.json}" "${2:-$pins/routed.sdf}" \
+    --netlist "${3:-$pins/synth.json}" --lpf "${4:-$pins/pins.lpf}"
+}
+expect io_good 0 "io_timing: PASS" io
+expect_also io_good "LVDS skew across 3 pairs: 0 ps"
+expect_also io_good "rise: setup margin 3.95 ns, hold margin 1.65 ns"
+
+sed '/"usb_rd_n\$tr_io": /{s/"IOLDO"/"I"/g; s/\[40\]/[115]/}' "$pins/routed.json" > "$out/usb_fabric.json"
+sed 's|(INTERCONNECT usb_rd_n\\$tr_io\\$IOL/IOLDO usb_rd_n\\$tr_io/IOLDO .*|(INTERCONNECT usb_rd_out_n/Q usb_rd_n\\$tr_io/I (900:900:900) (900:900:900))|' \
+  "$pins/routed.sdf" > "$out/usb_fabric.sdf"
+expect io_usb_fabric_register 1 "usb_rd_n: no output register, fabric flip-flop usb_rd_out_n" \
+  io "$out/usb_fabric.json" "$out/usb_fabric.sdf"
+
+sed '/"rgmii_rxd\[1\]\$tr_io\$IOL": /s/"DELAY.DEL_VALUE": "0100111"/"DELAY.DEL_VALUE": "0000000"/' "$pins/routed.json" > "$out/taps.json"
+sed '/u_rxd_delay/s/{"DEL_MODE": "SCLK_CENTERED"}/{"DEL_MODE": "SCLK_CENTERED", "DEL_VALUE": "00000000000000000000000000000000"}/' \
+  "$pins/synth.json" > "$out/taps_synth.json"
+expect io_delay_taps 1 "rgmii_rxd[1]: DEL_MODE SCLK_CENTERED asks for 39 delay taps, the routed IOLOGIC has 0" \
+  io "$out/taps.json" "" "$out/taps_synth.json"
+
+sed 's|\(INTERCONNECT u_eclk_sync/ECLKO lvds_eclk\\$eclk3_0\\$buffer/ECLKI\) .*|\1 (700:700:700) (700:700:700))|' \
+  "$pins/routed.sdf" > "$out/skew.sdf"
+expect io_lvds_skew 1 "FAIL LVDS skew" io "" "$out/skew.sdf"
+
+sed '/"rd_data\[0\]": /s/"M": \[100\]/"M": [101]/; /"rd_data\[1\]": /s/"M": \[103\]/"M": [104]/' "$pins/routed.json" > "$out/fall.json"
+sed 's|/RXDATA0 rd_data|/RXDATA1 rd_data|' "$pins/routed.sdf" > "$out/fall.sdf"
+expect io_read_edge 1 "the fall edge misses the read window; the rise edge leaves 3.95 ns setup" \
+  io "$out/fall.json" "$out/fall.sdf"
+
+{ cat "$pins/pins.lpf"; echo 'LOCATE COMP "usb_wr_n" SITE "A10";'; } > "$out/extra_pin.lpf"
+expect io_missing_pin 2 "usb_wr_n is located in $out/extra_pin.lpf but has no pad" io "" "" "" "$out/extra_pin.lpf"
+
+grep -v 'INTERCONNECT lvds_data\\\[1\\\]\\$tr_io\\$IOL/IOLDO' "$pins/routed.sdf" > "$out/wire_missing_io.sdf"
+expect io_wire_missing 2 "no routed delay for lvds_data[1]\$tr_io\$IOL/IOLDO -> lvds_data[1]\$tr_io/IOLDO" \
+  io "" "$out/wire_missing_io.sdf"
+
+sed '/"usb_rd_n\$tr_io\$IOL": /s/IREG_OREG/MIDDRXN_MODDRXN/' "$pins/routed.json" > "$out/mode.json"
+expect io_unknown_mode 2 "cannot classify IOLOGIC mode MIDDRXN_MODDRXN" io "$out/mode.json"
+
+grep -v '"lvds_eclk"' "$pins/pins.lpf" > "$out/no_eclk.lpf"
+expect io_no_bit_time 2 "no FREQUENCY NET for lvds_eclk" io "" "" "" "$out/no_eclk.lpf"
+
+expect io_unrouted 2 "carries no routing" io "$pins/synth.json"
+
+sed 's/(INSTANCE usb_data_oe)/(INSTANCE usb_data_oe_2)/' "$pins/routed.sdf" > "$out/other_run.sdf"
+expect io_other_run 2 "SDF instances are not in the netlist" io "" "$out/other_run.sdf"
+
 # out-of-context summary
 ooc_run() {
   mkdir -p "$1/$2"
