@@ -286,14 +286,153 @@ Timing budgets
 --------------
 
 Each budget below lists its terms with the source of each figure. A figure
-marked *assumed* is not taken from a data sheet that binds this design. It is
-either a typical value of a part that the board has not fixed yet, a board
-property that the layout must meet, or a device figure that has still to be
-checked against the data sheet revision in use. Replace it when the part or
-the layout is known, and check that the margin stays positive.
+marked *measured* is a routed delay of nextpnr, read by ``flow/io_timing.py``
+from run 9, seed 2 of the whole design (commit 8cd9153 with the floorplan of
+7549965, ``runs/pnr_whole_design.md``). A figure marked *assumed* belongs to
+the board or to an external part, or is a device figure for which nextpnr
+gives nothing. Replace it when the part or the layout is known, and check that
+the margin stays positive.
 
-nextpnr times none of the paths between a pin and its I/O register, so the
-budgets below are the only check of the pins.
+Routed delays of the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr writes the delay of every routed connection into its SDF, but it
+models little of the path between a pin and its register.
+``flow/io_timing.py`` reads the routed netlist and the SDF of one seed, follows
+every pin to its first or last register and every register clock back to its
+package pin, and prints each figure that it finds and each term that has none.
+``flow/pnr.sh`` runs it on every seed after the crossing check, writes
+``io_timing.md`` and ``io_timing.rst`` beside the other reports, and fails the
+seed when the script fails. You can also run it on its own:
+
+.. code-block:: sh
+
+   python3 flow/io_timing.py routed.json routed.sdf --netlist synth/dlrx_top.json \
+       --lpf constraints/dlrx.lpf --run "seed 2, commit 8cd9153" \
+       --report io_timing.md --fragment io_timing.rst
+
+The report lists every pin with its register, clock, clock insertion, pad path
+and the terms without a figure. The fragment holds the tables of this section
+in RST, so that you can carry the figures of a new run over. The script exits
+with 1 when a pin lacks its I/O register or its input delay, or when the LVDS
+or the SDRAM read budget fails, and with 2 when it cannot find or read a pin,
+a cell, a routed delay or a clock frequency that it needs. It also warns when
+the first word of an SDRAM write misses its setup (see SDR SDRAM).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Cells of run 9 (count)
+     - Arcs in the SDF, ps
+     - Setup and hold checks in the SDF, ps
+   * - IOLOGIC with IDDRX1F and input delay (20)
+     - CLK to RXDATA0, RXDATA1 and INDD, 500
+     - 100 and 0 at DI, LSR, MOVE, DIRECTION and LOADN
+   * - IOLOGIC with ODDRX1F (24) or ODDRX2F (14)
+     - None
+     - 100 and 0 at TXDATA0 to TXDATA3 and LSR, against CLK
+   * - SIOLOGIC with IDDRX1F and ODDRX1F (32)
+     - CLK to RXDATA0 and RXDATA1, 500
+     - 100 and 0 at TXDATA0, TXDATA1 and LSR. None at the input.
+   * - SIOLOGIC with ODDRX1F (23)
+     - None
+     - 100 and 0 at TXDATA0, TXDATA1 and LSR
+   * - DCCA (9)
+     - CLKI to CLKO, 0
+     - None
+   * - TRELLIS_IO (139), EHXPLLL, ECLKBRIDGECS, ECLKSYNCB, TRELLIS_ECLKBUF (2),
+       CLKDIVF
+     - None
+     - None
+
+So the SDF has no figure for a pad buffer, the clock-to-out of an output
+register, the input delay, the PLL or any edge clock cell. The global network
+has zero delay, in the DCCA and on every connection from it. The routed
+connections that it does give are fixed per kind: 50 ps from a pad to its
+IOLOGIC, 100 ps from the input delay to its register and from an output
+register to its pad, 250 ps from a clock pin to its global buffer, 150 ps from
+a PLL or CLKDIVF output, and 50 ps and 200 ps from ECLKBRIDGECS to ECLKSYNCB
+and on to each edge clock buffer. The oscillator is the exception, because
+U16 reaches its global buffer over 2.51 ns of general routing. Clock insertion
+is therefore only the part before the global buffer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 12 30
+
+   * - Pin
+     - Clock
+     - I/O registers
+     - Measured, ns
+     - No figure for
+   * - ``rgmii_rxc[p]``
+     - ``rx_clk[p]``
+     - 5 IDDRX1F each
+     - 0.25
+     - Input buffer
+   * - ``clk125_osc``
+     - ``osc_clk``
+     - 24 ODDRX1F
+     - 2.51
+     - Input buffer
+   * - ``clk125_osc``
+     - ``sdram_clk_pll``
+     - 55 ODDRX1F, 32 IDDRX1F
+     - 2.66
+     - Input buffer, PLL
+   * - ``clk125_osc``
+     - ``lvds_eclk``
+     - 14 ODDRX2F
+     - 2.91
+     - Input buffer, PLL, ECLKBRIDGECS, ECLKSYNCB, edge clock buffer
+   * - ``usb_clkout``
+     - ``usb_clk``
+     - None, 29 fabric registers at the pins
+     - 0.25
+     - Input buffer
+
+The measured figures cannot replace a device figure of a budget that rests on
+the clock network or on a pad buffer. They do show that the routing adds no
+skew between pins that a budget treats as alike. Each forwarded clock
+(``rgmii_txc[p]``, ``sdram_clk``, ``lvds_clk``) has the same measured delay as
+every output that it times, to 0.00 ns, and so has every LVDS pair.
+
+The script also checks that every RGMII, LVDS, SDRAM and USB pin sits on its
+I/O register, with a tristate register for the enable of ``usb_data``, and
+that every input delay has the taps that its mode asks for. Run 9 fails both
+checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Pins
+     - Finding
+   * - ``usb_data[0]`` to ``usb_data[7]``
+     - No input register (fabric flip-flop ``data_sampled``), no output register
+       (fabric flip-flop ``usb_data_out``), no tristate register (fabric
+       flip-flop behind one LUT, ``host_bridge.sv`` line 300)
+   * - ``usb_rxf_n``, ``usb_txe_n``
+     - No input register (fabric flip-flop, ``host_bridge.sv`` line 300)
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+     - No output register (fabric flip-flops ``usb_rd_out_n``,
+       ``usb_wr_out_n``, ``usb_oe_out_n``)
+   * - ``rgmii_rxd[0]`` to ``rgmii_rxd[15]``, ``rgmii_rx_ctl[0]`` to
+       ``rgmii_rx_ctl[3]``
+     - DEL_MODE SCLK_CENTERED asks for 39 delay taps, and the routed IOLOGIC
+       has 0
+
+Every SDRAM pin sits on its I/O registers. The enable of ``sdram_dq`` comes
+from a fabric flip-flop, which the script reports without failing, and its
+cost is derived under SDR SDRAM.
+
+The input delays have zero taps because the declaration of DELAYG in
+``rtl/fpga/ecp5_cells.sv`` gives DEL_VALUE a default of 0, synthesis writes that
+default into the netlist, and nextpnr takes an explicit DEL_VALUE in place of
+the taps of the mode. The bitstream of run 9 has zero taps on all twenty
+inputs. A DELAYG in mode SCLK_ZEROHOLD for the USB inputs would meet the same
+fault.
 
 RGMII receive
 ~~~~~~~~~~~~~
@@ -334,7 +473,8 @@ period.
      - 0.52
      - ECP5 and ECP5-5G Family Data Sheet, External Switching
        Characteristics, GDDRX1_RX.SCLK.Centered. *Assumed* value, to be
-       checked.
+       checked. nextpnr has no figure for the input buffers, the global
+       network or the delay.
    * - Margin
      - 0.48
      - 0.48
@@ -347,8 +487,12 @@ The device figure holds only when the clock injection delay of the global
 network is compensated on the data path. As the ECP5 and ECP5-5G High-Speed
 I/O Interface technical note builds this interface, ``dlrx_top`` places a
 DELAYG cell in mode ``SCLK_CENTERED`` in front of each of the twenty IDDRX1F
-inputs. nextpnr does not time the pin-to-register paths, so the margin above
-rests on the data sheet figure alone.
+inputs. The measured parts of the path (0.25 ns from ``rgmii_rxc`` to its
+global buffer, 0.05 ns from each pad to its IOLOGIC and 0.10 ns from the delay
+to the IDDRX1F) do not make a capture window, so the margin rests on the data
+sheet figure alone. In run 9 the delays have zero taps (Routed delays of the
+pins). Until they have the taps of their mode, the data sheet figure does not
+apply and this budget does not hold.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -366,10 +510,15 @@ delay (RGMII-ID) to center the clock at its own input register.
    * - Term
      - ns
      - Source
+   * - Routed difference between ``rgmii_txc[p]`` and its data and control
+       pins, clock network and ODDRX1F to pad
+     - 0.00
+     - Measured
    * - Output skew between ODDRX1F outputs of one bank, edge aligned
      - 0.22
      - ECP5 data sheet, GDDRX1_TX.SCLK.Aligned (``tDIA``, ``tDIB``).
-       *Assumed* value, to be checked.
+       *Assumed* value, to be checked. nextpnr has no clock-to-out or buffer
+       figure.
    * - Board trace mismatch between ``rgmii_txc`` and its data
      - 0.2
      - *Assumed*, board requirement
@@ -400,6 +549,28 @@ every lane with that clock. Bank 3 carries ``lvds_frame`` and
 ``lvds_data[11:8]``, and those five lanes see the bridge term. The forwarded
 clock sits in bank 2.
 
+In the routed design ECLKSYNCB drives one edge clock buffer in each bank. From
+ECLKSYNCB on, every pair has the same measured delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs
+     - Bank
+     - ECLKSYNCB to edge clock buffer, ps
+     - ODDRX2F to pad, ps
+     - Against ``lvds_clk``, ps
+   * - ``lvds_data[0]`` to ``lvds_data[7]``, ``lvds_clk``
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_frame``, ``lvds_data[8]`` to ``lvds_data[11]``
+     - 3
+     - 200
+     - 100
+     - 0
+
 .. list-table::
    :header-rows: 1
    :widths: 50 12 38
@@ -407,6 +578,9 @@ clock sits in bank 2.
    * - Term
      - ps
      - Source
+   * - Routed difference between the pairs, edge clock and ODDRX2F to pad
+     - 0
+     - Measured
    * - Data transition against the forwarded clock edge, ODDRX2F in one bank,
        edge aligned (``tDIA_GDDRX2``, ``tDIB_GDDRX2``)
      - 160
@@ -415,7 +589,8 @@ clock sits in bank 2.
        Device data.
    * - Edge clock skew between banks 2 and 3 through ECLKBRIDGECS
      - 100
-     - *Assumed*. No published figure was found.
+     - *Assumed*. No published figure was found, and nextpnr has no delay for
+       the bridge or the edge clock buffers.
    * - Package flight time difference between the pins of the group
      - 50
      - *Assumed*
@@ -431,6 +606,10 @@ clock sits in bank 2.
    * - Margin
      - 57
      -
+
+nextpnr gives the edge clock buffers, the ODDRX2F and the LVDS buffers no
+delay, so the measured 0 ps says only that the routing is alike for every pair.
+The device terms stay as they were.
 
 The data sheet bounds each output against the clock. It does not bound two
 outputs against each other more tightly than the sum of their windows, so the
@@ -460,9 +639,10 @@ sampling edge that sees the strobe high.
        and hold window seen one cycle late
      - 1 sclk cycle
      - Derived
-   * - Delay from the pin to the first flip-flop
-     - Routed, not timed
-     - The same for every edge, so it adds latency, not uncertainty
+   * - Routing from the pad to the first flip-flop, without the input buffer
+     - 2.77 ns
+     - Measured. The same for every edge, so it adds latency, not
+       uncertainty.
    * - Settling time of the first flip-flop before the second samples it
      - About 6 ns
      - The sclk period less the routed clock-to-out and wire delay of the
@@ -488,9 +668,9 @@ Electrical Characteristics and Recommended AC Operating Conditions.
 
 ``sdram_clk`` leaves from an ODDRX1F with ``D0 = 0`` and ``D1 = 1``, so the pin
 rises half a period after the internal rising edge. Every command, address,
-mask and write data pin must leave from an I/O output register on the same
-PLL output, launched on the internal rising edge. The SDRAM then sees each of
-them half a period before its clock edge.
+mask and write data pin leaves from an ODDRX1F on the same PLL output,
+launched on the internal rising edge. The SDRAM then sees each of them half a
+period before its clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +684,17 @@ them half a period before its clock edge.
      - 5.0
      - 5.0
      - Clock and reset plan
+   * - Routed difference between ``sdram_clk`` and the other outputs, clock
+       network and ODDRX1F to pad
+     - 0.00
+     - 0.00
+     - Measured
    * - Output skew between ``sdram_clk`` (bank 1) and the other outputs
        (banks 0 and 1), all from I/O registers
      - 0.5
      - 0.5
-     - *Assumed*
+     - *Assumed*. nextpnr has no clock-to-out or buffer figure and no delay
+       on the global network.
    * - Board trace mismatch between clock and the other signals
      - 0.2
      - 0.2
@@ -523,6 +709,46 @@ them half a period before its clock edge.
      - 3.5
      -
 
+The first word of each write burst has less. ``sdram_dq`` is released between
+bursts, and its enable comes from a fabric flip-flop and one LUT, which change
+on the same internal edge as the ODDRX1F of the first word, so the pin carries
+that word only once the buffer is enabled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Term, first word of a write burst
+     - ns
+     - Source
+   * - Setup margin of the write data at the SDRAM pins, table above
+     - 2.80
+     - Derived
+   * - Enable of ``sdram_dq``, from the clock of the fabric flip-flop to the
+       enable pin of the pad, worst of 32
+     - 3.48
+     - Measured
+   * - Less the routing from the ODDRX1F to the pad of the data
+     - 0.10
+     - Measured
+   * - Enable time of the buffer less the ODDRX1F clock-to-out and output
+       buffer
+     - -0.39
+     - *Assumed*. nextpnr has no figure. The Trellis timing database for
+       speed grade 8 gives 2.54, 0.74 and 2.19 ns (LVCMOS33), which nextpnr
+       does not apply.
+   * - Lag of the enable behind the first word
+     - 2.99
+     - Derived
+   * - Margin of the first word
+     - -0.19
+     -
+
+With these figures the first word of every write burst misses its setup at the
+SDRAM by 0.19 ns, and the SDRAM can take a word that is only partly driven.
+Giving the enable its own tristate register, or raising it a cycle before the
+first word, would remove the lag.
+
 Read data is launched by the SDRAM clock, so its window at the FPGA pins
 follows the forwarded clock and the round trip across the board.
 
@@ -530,7 +756,7 @@ follows the forwarded clock and the round trip across the board.
    :header-rows: 1
    :widths: 60 12 28
 
-   * - Term, read data at the FPGA pins
+   * - Term, read data at the SDRAM pins
      - ns
      - Source
    * - Period
@@ -545,25 +771,72 @@ follows the forwarded clock and the round trip across the board.
    * - Valid window at the SDRAM pins, period less ``tAC`` plus ``tOH``
      - 7.6
      - Derived
-   * - Spread of the round trip, clock out and data back, over the board and
-       the output and input buffers
+
+The window reaches each IDDRX1F a round trip ``d`` later: the delay of
+``sdram_clk`` from the internal clock to the SDRAM pin plus that of
+``sdram_dq`` back to the register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Term, round trip
+     - ns
+     - Source
+   * - Routed part, the clock of the ``sdram_clk`` ODDRX1F less that of each
+       ``sdram_dq`` IDDRX1F, ODDRX1F to pad and pad to IDDRX1F, every pin
+     - 0.15
+     - Measured
+   * - ODDRX1F clock-to-out and output buffer
+     - 2.5
+     - *Assumed*, no figure in nextpnr
+   * - Board, FPGA to SDRAM and back
+     - 1.0
+     - *Assumed*, board requirement
+   * - Input buffer
+     - 1.0
+     - *Assumed*, no figure in nextpnr
+   * - Round trip ``d``
+     - 4.65
+     - Derived
+   * - Spread of the round trip, over the board, the buffers and the clock
+       network
      - 1.0
      - *Assumed*
-   * - Setup plus hold of an I/O input register
-     - 1.0
-     - *Assumed*, to be taken from the ECP5 data sheet
-   * - Room left for the capture edge
-     - 5.6
-     - Derived
 
-The room left is longer than half a period, so either the rising or the
-falling internal edge always falls inside the window. Each ``sdram_dq`` pin
-has an IDDRX1F, and the controller takes the sample of the rising internal
-edge, with 4.1 ns of setup and 1.5 ns of hold margin at the assumed round trip
-of 4.5 ns. The specification's section Read capture derives the choice. The
-routed clock-to-out of ``sdram_clk`` and input delay of ``sdram_dq`` are not
-yet compared with the assumed round trip. The top-level testbench adds the
-assumed round trip between the device and its SDRAM model.
+The input register's setup and hold are taken as 0.5 ns each (*assumed*,
+nextpnr has no check on the input register of these SIOLOGIC cells). With
+``d`` from 4.15 to 5.15 ns, the two internal edges leave these margins, which
+the specification derives in its section Read capture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``READ_EDGE``
+     - Sampling edge
+     - Setup margin, ns
+     - Hold margin, ns
+     - Round trip that works, ns
+   * - ``"rise"``, in use
+     - Next internal rising edge
+     - 3.95
+     - 1.65
+     - 2.5 to 9.1
+   * - ``"fall"``
+     - Internal falling edge
+     - -1.05
+     - 6.65
+     - Up to 4.1
+
+Each ``sdram_dq`` pin has an IDDRX1F, and the routed design reads its
+rising-edge sample, so the rising edge stays inside the window and the
+falling edge would fail setup. The measured part is 0.15 ns of the 4.65 ns,
+so the choice still rests on the assumed figures. With the Trellis timing
+database's figures for the cells (0.74 ns ODDRX1F, 2.19 ns output buffer, 0.97
+ns input buffer) the round trip would be 5.05 ns and the rising edge would keep
+3.55 ns of setup and 2.05 ns of hold margin. The top-level testbench puts a
+round trip of 4.5 ns between the device and its SDRAM model, inside the range
+that works for the rising edge.
 
 USB FIFO bridge
 ~~~~~~~~~~~~~~~
@@ -597,7 +870,8 @@ edge at the bridge pins.
        zero hold (DELAYG mode ``SCLK_ZEROHOLD``)
      - 2.5
      - 0.0
-     - *Assumed*, to be taken from the ECP5 data sheet
+     - *Assumed*, to be taken from the ECP5 data sheet. nextpnr has no figure
+       for the buffer, the global network or the delay.
    * - Margin
      - 6.5
      - 0.5
@@ -624,7 +898,8 @@ bridge leaves would not cover it.
        the output pin through the global network, maximum and minimum
      - 6.0
      - 1.5
-     - *Assumed*, to be taken from the ECP5 data sheet
+     - *Assumed*, to be taken from the ECP5 data sheet. nextpnr gives only
+       the 0.25 ns from ``usb_clkout`` to its global buffer.
    * - Board flight, clock in and signal out
      - 1.0
      - 0.2
@@ -639,11 +914,34 @@ bridge leaves would not cover it.
      -
 
 Every output of the host bridge must therefore come from an I/O output
-register. The host bridge drives ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and
-``usb_data`` from fabric registers at present, which the budget does not
-cover, and it takes its inputs without the zero-hold delay. The setup margin
-is the smallest of all the interfaces, so check it first when the part is
-fixed.
+register. In run 9 none of the USB pins has an I/O register (Routed delays of
+the pins), and the measured paths through the fabric show that the output
+budget cannot hold that way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Path through the fabric, from the register clock to the pad, without
+       buffers
+     - ns
+     - Source
+   * - ``usb_data`` output, worst of 8
+     - 6.25
+     - Measured
+   * - ``usb_data`` enable, one LUT, worst of 8
+     - 7.71
+     - Measured
+   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
+     - 2.62, 2.21, 2.50
+     - Measured
+   * - Pad to register, ``usb_data`` worst of 8, ``usb_rxf_n``, ``usb_txe_n``
+     - 5.24, 5.24, 5.24
+     - Measured
+
+The ``usb_data`` output and its enable alone are above the 6.0 ns that the
+budget allows for the whole path from ``usb_clkout``. The setup margin is the
+smallest of all the interfaces, so check it first when the part is fixed.
 
 Board reset, LEDs and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1293,11 +1293,13 @@ register. Every ``sdram_dq`` pin has an IDDRX1F, and the parameter
      - Up to 4.1
 
 The input register's setup ``t_su`` and hold ``t_h`` are taken as 0.5 ns each.
-The round trip is *assumed* at 4.5 ns with a spread of 1.0 ns: about 2.5 ns
-from the internal clock through the ODDRX1F and the output buffer, 0.5 ns of
-board to the SDRAM and 0.5 ns back, and 1.0 ns through the input buffer. The
-rising edge then leaves 4.1 ns of setup margin and 1.5 ns of hold margin,
-while the falling edge fails setup by 0.9 ns, so the design uses ``"rise"``.
+The round trip is 4.65 ns with a spread of 1.0 ns, of which 0.15 ns is routed
+and measured and the rest assumed: about 2.5 ns from the internal clock
+through the ODDRX1F and the output buffer, 0.5 ns of board to the SDRAM and
+0.5 ns back, and 1.0 ns through the input buffer. The pin-level interface
+description gives the terms and their sources in its section SDR SDRAM. The
+rising edge then leaves 3.95 ns of setup margin and 1.65 ns of hold margin,
+while the falling edge fails setup by 1.05 ns, so the design uses ``"rise"``.
 The read latency is then 9 cycles from the READ decision to ``rd_data``.
 
 Trace reads

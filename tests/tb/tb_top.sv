@@ -247,8 +247,8 @@ module tb_top #(
 `ifdef TB_SDRAM_MODEL
   // Board and pad delays of the SDRAM interface. The clock reaches the SDRAM
   // half the round trip late, and its read data come back the other half late,
-  // which the model adds to its access and hold times. The round trip is the
-  // interface budget's assumed 4.5 ns.
+  // which the model adds to its access and hold times. A round trip of 4.5 ns
+  // lies inside the range that the interface budget allows the rising edge.
   localparam real SDRAM_HALF_TRIP_NS = 2.25;
   logic sdram_clk_at_part;
 

@@ -59,7 +59,7 @@ Release runs are outside continuous integration:
 |---|---|
 | `make model` | Both Murphi models and their planted faults |
 | `make ooc` | Out-of-context timing of every unit on four seeds |
-| `make pnr` | Place and route of the whole design on four seeds side by side, crossing check, bitstream, summary; fails if any seed fails |
+| `make pnr` | Place and route of the whole design on four seeds side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary; fails if any seed fails |
 | `make full` | Everything above, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run |
 
 Build products go to `build/`, which may be a link to a cache folder.
@@ -95,6 +95,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 
 | Target | Best figure | Cause |
 |---|---|---|
+| Every pin on its I/O register and input delay, in the routed design | Run 9, seed 2: the 13 USB pins sit on fabric registers, and the 20 RGMII receive inputs have zero delay taps where mode SCLK_CENTERED asks for 39; every other RGMII, LVDS and SDRAM pin sits on its I/O registers | The host bridge was written with fabric registers (known issue 2). The DELAYG declaration gives DEL_VALUE a default of 0, which nextpnr takes in place of the mode (known issue 20). `flow/io_timing.py` fails the seed on both |
 | Every clock on the committed seed (seed 1) and on at least one other, all four seeds reported | Seed 1 missed lvds_sclk at 125.2 MHz (8cd9153); seed 2 met (173.7); seeds 3 and 4 were stopped unfinished (75 and 25 minutes of routing) at that commit. At fe9ed4c seed 4 met, seed 2 missed at 148.9 MHz and seeds 1 and 3 were stopped | Both misses are the output FIFO's fetch enable into one of its eight block RAMs, which the placer had put at the left of the device (X13, X60). The floorplan of `flow/floorplan.py` keeps those block RAMs at the right. With it seed 2 met every clock (run 9, lvds_sclk 186.5 MHz); seed 1 was still routing when this status was written, so the committed seed has no result with the floorplan |
 
 ## Known issues
@@ -109,13 +110,17 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 2. The host bridge drives `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data`
    from fabric registers, not I/O registers, and takes its inputs without the
    zero-hold delay, so the USB budget of `doc/interface.rst` is not met by
-   construction. nextpnr does not time those pins, and the bridge model of the
-   testbench sees only zero-delay RTL.
+   construction. In run 9, seed 2 the routing from the fabric register to the
+   pad of `usb_data` alone is up to 6.25 ns, and 7.71 ns for its enable,
+   against 6.0 ns that the budget allows for the whole path. `flow/io_timing.py`
+   names each of the 13 pins and fails, and the bridge model of the testbench
+   sees only zero-delay RTL.
 3. A trace read moves one byte every two `usb_clk` cycles, 29.7 MB/s, half
    the bus rate, so reading a full SDRAM takes at least 1.13 s.
-4. The SDRAM read capture edge rests on an assumed round trip of 4.5 ns. The
-   routed clock-to-out of `sdram_clk` and input delay of `sdram_dq` are not yet
-   compared with it, and the testbench adds the assumed round trip.
+4. The SDRAM read capture edge rests mostly on assumed figures. nextpnr gives
+   only 0.15 ns of the 4.65 ns round trip (run 9, seed 2), and nothing for the
+   ODDRX1F, the buffers or the clock network. The rising edge then keeps
+   3.95 ns of setup and 1.65 ns of hold margin. The testbench adds 4.5 ns.
 5. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
    controller's write choice in the testbench. The forced expression repeats
    the controller's own arbiter and must follow it if that changes.
@@ -135,7 +140,10 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     short case `re85_re1536_b136` runs.
 12. The LVDS pair-to-pair skew budget (360 ps against 417 ps), the RGMII
     budgets and the SDRAM and USB budgets rest on figures marked assumed in
-    `doc/interface.rst`.
+    `doc/interface.rst`. nextpnr has no delay for the pad buffers, the
+    clock-to-out of an output register, the input delay, the PLL or the edge
+    clock cells, and none on the global network, so its routed figures (0 ps
+    between the LVDS pairs in run 9, seed 2) replace none of them.
 13. A counter read can miss the last 256 core cycles of events, because
     counters are flushed from pending counts into a block RAM.
 14. Icarus cannot parse the RTL's SystemVerilog, so the four-state run
@@ -160,3 +168,16 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     20 minutes, on a machine that was also routing. Most of it is the short
     set (36 cases, three builds) and the planted faults, which run cases
     twice.
+20. The RGMII receive inputs have zero delay taps in the bitstream. The
+    DELAYG declaration in `rtl/fpga/ecp5_cells.sv` gives DEL_VALUE a default of
+    0, synthesis writes it into the netlist, and nextpnr takes an explicit
+    DEL_VALUE in place of the 39 taps of mode SCLK_CENTERED. The RGMII receive
+    budget rests on a data sheet figure that holds only with that delay, so it
+    does not hold for run 9. `flow/io_timing.py` fails on each of the 20
+    inputs.
+21. The enable of `sdram_dq` comes from a fabric flip-flop and one LUT, 3.48 ns
+    from its clock to the pad in run 9, seed 2, while the first word of a write
+    burst leaves its ODDRX1F on the same edge. With the buffer figures of the
+    Trellis timing database that word misses its setup at the SDRAM by 0.19 ns
+    (`doc/interface.rst`, SDR SDRAM). `flow/io_timing.py` warns but does not
+    fail.

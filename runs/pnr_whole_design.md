@@ -294,3 +294,6 @@ against 13.3 ns) and `flow/pnr.sh` packed the bitstream.
 
 Seed 1, the committed seed, was still routing when this record was written,
 so the floorplan has one finished seed.
+
+The pin timing of seed 2, read from its routed delays by `flow/io_timing.py`,
+is in `runs/pin_timing.md`.
