@@ -93,8 +93,10 @@ module CLKDIVF #(parameter GSR = "DISABLED", parameter DIV = "2.0") (
 );
 endmodule
 
+// DEL_VALUE is left out, because nextpnr takes any value written to the
+// netlist over the tap count of DEL_MODE.
 (* blackbox *)
-module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED") (
   input  wire A,
   output wire Z
 );
