@@ -25,3 +25,69 @@ for index, site in enumerate(SITES):
         raise RuntimeError(f"floorplan: no cell {name}")
     ctx.cells[name].setAttr("BEL", site)
     print(f"floorplan: {name} at {site}")
+
+# nextpnr-ecp5 0.11.1 routes the global buffers in the order in which it holds
+# them, the reverse of promotion, and gives each the lowest free global network.
+# It lets only networks 0 to 7 reach a pin other than a flip-flop, LUT RAM or
+# I/O register clock, so the ninth clock with such a load, core_clk, the
+# largest and always served last, was left unrouted (runs 1 to 9). Here the
+# PLL input goes back to the pad, which reaches it on dedicated routing, so
+# the oscillator's clock has flip-flop and I/O register loads alone. The
+# buffers are alike, so each clock then moves with its buffer's site to the
+# buffer served in its turn: those with other loads first, the oscillator's
+# last, on a network above the eight.
+CLOCK_PINS = {("TRELLIS_FF", "CLK"), ("TRELLIS_COMB", "WCK"), ("TRELLIS_RAMW", "WCK"),
+              ("IOLOGIC", "CLK"), ("SIOLOGIC", "CLK")}
+FABRIC_GLOBALS = 8
+
+
+# The maps and lists of the Python binding iterate in a for statement only
+def cell_names(context):
+    names = []
+    for key in context.cells:
+        names.append(key.first if hasattr(key, "first") else key)
+    return names
+
+
+def users(net):
+    found = []
+    for user in net.users:
+        found.append((str(user.cell.name), str(user.cell.type), str(user.port)))
+    return found
+
+
+buffers = [name for name in cell_names(ctx) if str(ctx.cells[name].type) == "DCCA"]
+clocks = []
+for name in buffers:
+    cell = ctx.cells[name]
+    source = cell.ports["CLKI"].net
+    clock = cell.ports["CLKO"].net
+    if source is None or clock is None or cell.bel is None:
+        raise RuntimeError(f"floorplan: global buffer {name} is not connected or placed")
+
+    # feed each PLL from the buffer's input
+    for user_cell, user_type, user_port in users(clock):
+        if (user_type, user_port) == ("EHXPLLL", "CLKI"):
+            ctx.disconnectPort(user_cell, user_port)
+            ctx.connectPort(str(source.name), user_cell, user_port)
+            print(f"floorplan: {user_cell}.{user_port} from {source.name}, ahead of {name}")
+
+    fabric = any((kind, port) not in CLOCK_PINS for _, kind, port in users(clock))
+    clocks.append((fabric, str(source.name), str(clock.name), cell.bel))
+
+fabric = [clock for clock in clocks if clock[0]]
+if len(fabric) > FABRIC_GLOBALS:
+    raise RuntimeError(f"floorplan: {len(fabric)} clocks need one of {FABRIC_GLOBALS} global networks")
+
+# reconnect and place the buffers in the order that the global router serves them
+ordered = fabric + [clock for clock in clocks if not clock[0]]
+for name in buffers:
+    ctx.disconnectPort(name, "CLKI")
+    ctx.disconnectPort(name, "CLKO")
+    ctx.unbindBel(ctx.cells[name].bel)
+for name, (to_fabric, source, clock, bel) in zip(buffers, ordered):
+    ctx.connectPort(source, name, "CLKI")
+    ctx.connectPort(clock, name, "CLKO")
+    ctx.bindBel(bel, ctx.cells[name], STRENGTH_LOCKED)
+    loads = "other loads" if to_fabric else "flip-flop and I/O register loads only"
+    print(f"floorplan: {clock} through {name} at {bel}, {loads}")

@@ -13,7 +13,7 @@ echo "pnr: seed $seed, placer $placer, router $router -> $out"
 status=0
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/dlrx_top.json" --lpf constraints/dlrx.lpf \
-  --placer "$placer" --router "$router" --seed "$seed" --no-promote-globals --pre-place flow/floorplan.py \
+  --placer "$placer" --router "$router" --seed "$seed" --pre-place flow/floorplan.py \
   --textcfg "$out/dlrx_top.config" --report "$out/report.json" \
   --write "$out/routed.json" --sdf "$out/routed.sdf" --detailed-timing-report --log "$out/pnr.log" --quiet || status=$?
 echo "pnr: nextpnr exit $status"

@@ -52,7 +52,6 @@ module dlrx_top #(
 
   // clocks
   logic       osc_clk;
-  logic       osc_pad_clk;
   logic       pll_clkop;
   logic       pll_feedback;
   logic       pll_lock;
@@ -60,15 +59,11 @@ module dlrx_top #(
   logic       pll_intlock;
   logic       pll_refclk;
   logic       core_clk;
-  logic       core_clk_pll;
   logic       sdram_clk_pll;
-  logic       sdram_clk_unbuffered;
   logic       eclk_bridged;
   logic       lvds_eclk;
   logic       lvds_sclk;
-  logic       lvds_sclk_divided;
   logic [3:0] rx_clk;
-  logic [3:0] rx_pad_clk;
 
   // resets
   logic       button_n;
@@ -142,13 +137,12 @@ module dlrx_top #(
   logic             mdio_in;
   logic [7:0]       usb_data_in;
   logic             usb_clk;
-  logic             usb_pad_clk;
   logic             usb_rxf_in_n;
   logic             usb_txe_in_n;
 
   // Oscillator and PLL. The oscillator pin is the dedicated input of the
   // lower-right PLL and also clocks the RGMII transmit side.
-  IB u_osc_pad (.I(clk125_osc), .O(osc_pad_clk));
+  IB u_osc_pad (.I(clk125_osc), .O(osc_clk));
 
   // The VCO runs at 125 / 5 x 12 x 2 = 600 MHz, and CLKOP, CLKOS and CLKOS2
   // divide it by 2, 6 and 12. The BEL pins the PLL to the lower-right corner,
@@ -169,7 +163,7 @@ module dlrx_top #(
     .CLKOS2_CPHASE (11),
     .FEEDBK_PATH   ("INT_OP")
   ) u_pll (
-    .CLKI         (osc_pad_clk),
+    .CLKI         (osc_clk),
     .CLKFB        (pll_feedback),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
@@ -184,8 +178,8 @@ module dlrx_top #(
     .ENCLKOS2     (1'b1),
     .ENCLKOS3     (1'b0),
     .CLKOP        (pll_clkop),
-    .CLKOS        (sdram_clk_unbuffered),
-    .CLKOS2       (core_clk_pll),
+    .CLKOS        (sdram_clk_pll),
+    .CLKOS2       (core_clk),
     .CLKOS3       (pll_clkos3),
     .LOCK         (pll_lock),
     .INTLOCK      (pll_intlock),
@@ -213,21 +207,8 @@ module dlrx_top #(
   dlrx_clock_divider u_sclk_divider (
     .clk_in  (lvds_eclk),
     .reset   (divider_reset),
-    .clk_out (lvds_sclk_divided)
+    .clk_out (lvds_sclk)
   );
-
-  // Global clock buffers. nextpnr reaches the fabric, block RAM and PLL
-  // inputs from eight of the sixteen global networks only, and hands out the
-  // lowest free network to each buffer in netlist order, reversed. The
-  // oscillator's buffer drives flip-flops and I/O registers alone, so its name
-  // must sort first: it is then served last and takes a network above the
-  // eight, which leaves one of those for each of the other eight clocks.
-  DCCA u_clk125_buffer (.CLKI(osc_pad_clk), .CE(1'b1), .CLKO(osc_clk));
-  DCCA u_core_buffer (.CLKI(core_clk_pll), .CE(1'b1), .CLKO(core_clk));
-  DCCA u_sdram_buffer (.CLKI(sdram_clk_unbuffered), .CE(1'b1), .CLKO(sdram_clk_pll));
-  DCCA u_sclk_buffer (.CLKI(lvds_sclk_divided), .CE(1'b1), .CLKO(lvds_sclk));
-  DCCA u_usb_buffer (.CLKI(usb_pad_clk), .CE(1'b1), .CLKO(usb_clk));
-  DCCA u_rxc_buffer [3:0] (.CLKI(rx_pad_clk), .CE(1'b1), .CLKO(rx_clk));
 
   // Board reset, asserted at once and released after the button has been
   // high for DEBOUNCE_CYCLES oscillator cycles
@@ -408,7 +389,7 @@ module dlrx_top #(
     logic       ctl_rise;
     logic       ctl_fall;
 
-    IB u_rxc_pad (.I(rgmii_rxc[p]), .O(rx_pad_clk[p]));
+    IB u_rxc_pad (.I(rgmii_rxc[p]), .O(rx_clk[p]));
 
     // Delay each input by the clock insertion, since the PHY centres the data on RXC.
     logic [3:0] rxd_delayed;
@@ -544,7 +525,7 @@ module dlrx_top #(
   end
 
   // USB FIFO bridge pads. The host bridge is part of the core.
-  IB u_usb_clock_pad (.I(usb_clkout), .O(usb_pad_clk));
+  IB u_usb_clock_pad (.I(usb_clkout), .O(usb_clk));
   IB u_usb_rxf_pad (.I(usb_rxf_n), .O(usb_rxf_in_n));
   IB u_usb_txe_pad (.I(usb_txe_n), .O(usb_txe_in_n));
   OB u_usb_rd_pad (.I(usb_rd_out_n), .O(usb_rd_n));

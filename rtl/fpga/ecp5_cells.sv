@@ -103,13 +103,6 @@ module DELAYG #(parameter DEL_MODE = "USER_DEFINED") (
 endmodule
 
 (* blackbox *)
-module DCCA (
-  input CLKI, CE,
-  output CLKO
-);
-endmodule
-
-(* blackbox *)
 module IB (
   input I,
   output O
