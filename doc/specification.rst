@@ -1550,6 +1550,84 @@ or 1 when the ``sdram`` domain was reset during the stream and the remaining
 words were sent as zero) and 0. You can read the trace while a capture runs.
 Words below ``TRACE_WORDS`` are final.
 
+Command time
+~~~~~~~~~~~~
+
+A register command holds the bus from the time the host hands its first byte
+to the bridge until the bridge takes the last byte of the response. The
+longest such time is the command time, 114 ``usb_clk`` cycles (1.90 us). The
+reference model refuses a case whose host commands come closer together than
+that, and the top-level testbench fails every register command that takes
+longer.
+
+The figure holds for a bridge that keeps ``usb_rxf_n`` or ``usb_txe_n`` high
+for at most 6 cycles at a time and then low for at least 2 cycles
+(*assumed*, the limits of the testbench's bridge model). A real bridge holds
+``usb_txe_n`` high for as long as the host leaves its buffer full, and the
+command takes that much longer. The 2 low cycles are needed because the
+device tries a response byte, and asks for the last command byte, only at
+every second edge. With single low cycles between stretches, every one of
+those edges could fall inside a stretch, and the time would have no bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 11 8 63
+
+   * - Leg
+     - Without stretches
+     - Worst
+     - Steps
+   * - Hand-over
+     - 1
+     - 1
+     - The bridge offers the first byte from the first edge after the host
+       hands it over
+   * - Command bytes
+     - 8
+     - 32
+     - ``usb_rd_n`` stays low while the device waits for a command, so a
+       byte moves at every edge with ``usb_rxf_n`` low. Every low run moves
+       at least two bytes, or the last one, so at most four stretches of 6
+       cycles fall within the eight bytes
+   * - Decode and request
+     - 4
+     - 4
+     - After the edge of the last byte, the byte is counted, the command
+       decoded and the request issued, and the flip-flop that samples the
+       issue sets the request toggle
+   * - Crossing to ``core_clk`` and back
+     - 11
+     - 11
+     - At most 9 ``core_clk`` cycles (180 ns) from the request toggle to the
+       acknowledge toggle: the first synchronizer edge (up to one cycle),
+       the second synchronizer flip-flop, the start of the access,
+       ``reg_ready`` (one cycle, two for a counter), one cycle to see it,
+       two settling cycles and the acknowledge. With up to one ``usb_clk``
+       cycle to the first edge that samples the acknowledge, that edge comes
+       at most 196.7 ns, so 11 cycles, after the request toggle
+   * - Response start
+     - 4
+     - 4
+     - The second synchronizer flip-flop of the acknowledge, the response
+       loaded, ``usb_wr_n`` driven low, and the edge of the first attempt
+   * - Response bytes
+     - 14
+     - 62
+     - One attempt at every second edge, because the device learns from
+       ``usb_txe_n`` only one edge later whether a byte moved. A stretch of
+       6 cycles covers at most three attempts and every low run holds one,
+       so the first byte moves at most 6 cycles after the first attempt and
+       each later byte at most 8 cycles after the one before
+   * - Total
+     - 42
+     - 114
+     - 1.90 us at 60 MHz
+
+Decode and request, the crossing and the response start give 19 cycles from
+the last command byte to the first attempt, within the 32 cycles of the
+section Commands. Each zero byte of padding ahead of a command adds at most 7
+cycles, one stretch and its own edge.
+
 Registers
 ---------
 
@@ -2170,6 +2248,9 @@ the reference model.
      - Exactly those the model marks as missed
    * - Every counter at the end of a case
      - The model's value, read at least 256 core cycles after the last event
+   * - Time of every register command through the USB pins
+     - At most the command time, 114 ``usb_clk`` cycles (section Command
+       time)
    * - ``STORE_OVERRUN``
      - 0 in every case
    * - Full-length rate runs (four ports at line rate at 6-bit BFP, 8-bit

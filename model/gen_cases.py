@@ -10,6 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from dlrx_model.grid import NUM_LAYERS  # noqa: E402
+from dlrx_model.host import HOST_COMMAND_NS, STREAM_NS_PER_WORD, STREAM_SETUP_NS  # noqa: E402
 from dlrx_model.receiver import TRACE_WORDS, counter_name  # noqa: E402
 from dlrx_model.scenario import CaseError, Scenario  # noqa: E402
 from dlrx_model.status import frame_lines  # noqa: E402
@@ -24,9 +25,10 @@ CONVENTIONS = [
     "linear from the first to the second PPM figure over duration_ns. It is held low from STOP to "
     "START. Every F and E line starts on a rising edge of RXC.",
     "The link status bit (RXD[0] between frames) is 1 unless a LINK line says otherwise.",
-    "Host commands are served one at a time in time order. A register write lands in the core within 2 us "
-    "of the time its command is sent, which is its own time unless an earlier command still holds the bus "
-    "(up to 0.6 us a command, and for a trace read 100 ns a word plus 5 us).",
+    f"Host commands are served one at a time in time order, each at its own time. No command comes while "
+    f"the one before it, of the case or of the testbench, can still hold the bus (up to "
+    f"{HOST_COMMAND_NS / 1000:.2f} us a register command, and for a trace read {STREAM_NS_PER_WORD:.0f} ns a "
+    f"word plus {STREAM_SETUP_NS / 1000:.0f} us). A register write lands in the core within 2 us of its time.",
     "A READ line passes when the register value ANDed with the mask equals the expected value.",
     "A COMMAND line gives the bytes that the host sends, zero padding bytes first, and the RESPONSE line "
     "the eight bytes that must come back.",

@@ -4,14 +4,26 @@ import math
 from dataclasses import dataclass, field
 
 from .grid import NUM_PORTS
-from .timing import (Ambiguous, CLEAR_MAX_NS, CLEAR_MIN_NS, CORE_NS, MARGIN_NS,
+from .timing import (Ambiguous, CaseError, CLEAR_MAX_NS, CLEAR_MIN_NS, CORE_NS, MARGIN_NS,
                      WRITE_SPREAD_NS)
 
 USB_NS = 1000.0 / 60.0
 
-# One register command holds the host bus for its eight bytes each way, the bus
-# turnaround and the handshake with core_clk.
-HOST_COMMAND_NS = 600.0
+# Longest register command in usb_clk cycles, from the host handing its first
+# byte to the bridge until the bridge takes the last response byte, leg by leg
+# (specification, section Command time)
+COMMAND_LEGS = {
+    "hand-over": 1,
+    "command bytes": 32,
+    "decode and request": 4,
+    "core_clk and back": 11,
+    "response start": 4,
+    "response bytes": 62,
+}
+HOST_COMMAND_NS = sum(COMMAND_LEGS.values()) * USB_NS
+
+# A zero byte ahead of a command can wait out one stretch of usb_rxf_n.
+PAD_BYTE_NS = 7 * USB_NS
 
 # A trace stream moves one byte every two usb_clk cycles (specification, Trace
 # reads), eight cycles a word. The bound allows half again for the bridge's stalls.
@@ -48,6 +60,11 @@ def phy_reset_value(phy, register):
 
 HOST_KINDS = ("write", "read", "command", "trace_read", "mdio_write", "mdio_read")
 
+# The testbench leaves out its reads before and during a reset when a command
+# of the case is due this soon after them. Its other commands of its own wait
+# for the command in progress.
+PROBE_CLEAR_NS = {"core": 3000.0, "usb": 5 * USB_NS}
+
 
 @dataclass
 class HostEvent:
@@ -59,26 +76,102 @@ class HostEvent:
     end: float = 0.0
     latest: float = 0.0
     fields: dict = field(default_factory=dict)
+    dropped: bool = False
 
 
 def stream_ns(count):
     return count * STREAM_NS_PER_WORD + STREAM_SETUP_NS
 
 
+def reset_probes(domain, t, duration, order):
+    """The testbench's commands around a core or usb reset: in flight at its start, during it, just after it."""
+    probes = []
+    if domain == "core":
+        probes.append(HostEvent("probe_before", t - 10 * USB_NS, {"domain": domain, "reset": t}, order))
+        if duration >= 800.0:
+            probes.append(HostEvent("probe_during", t + 150.0, {"domain": domain, "reset": t}, order + 1))
+    elif domain == "usb":
+        probes.append(HostEvent("probe_before", t - 4 * USB_NS, {"domain": domain, "reset": t}, order))
+    else:
+        return probes
+    probes.append(HostEvent("probe_after", t + duration, {"domain": domain, "reset": t}, order + len(probes)))
+    return probes
+
+
+def describe(event):
+    """The event as a recipe or the testbench names it, with its time."""
+    spec = event.spec
+    at = f"at {event.t:.0f} ns"
+    if event.kind in ("write", "read"):
+        return f"{event.kind} of {spec['register']} {at}"
+    if event.kind == "command":
+        return f"command {spec['bytes']} {at}"
+    if event.kind == "trace_read":
+        return f"trace read of {spec['count']} words {at}"
+    if event.kind in ("mdio_write", "mdio_read"):
+        return f"{event.kind.replace('_', ' ')} of PHY {spec['phy']} register {spec['reg']} {at}"
+    if event.kind == "mdio_poll":
+        return f"the testbench's MDIO_STATUS poll after the {describe(spec['access'])} (due {at})"
+    when = {"probe_before": "in flight at", "probe_during": "during", "probe_after": "after"}[event.kind]
+    return f"the testbench's read {when} the {spec['domain']} reset of {spec['reset']:.0f} ns (due {at})"
+
+
+def bus_ns(event):
+    """How long the event holds the host bus from its start."""
+    if event.kind == "trace_read":
+        count = event.spec["count"]
+        return stream_ns(count) if isinstance(count, int) else 1000.0 * event.spec["busy_us"]
+    if event.kind == "command":
+        body = bytes.fromhex(event.spec["bytes"])
+        return HOST_COMMAND_NS + (len(body) - len(body.lstrip(b"\x00"))) * PAD_BYTE_NS
+    if event.kind in ("mdio_write", "mdio_read"):
+        return 2 * HOST_COMMAND_NS
+    if event.kind == "mdio_poll":
+        return 3 * HOST_COMMAND_NS
+    if event.kind == "probe_before" and event.spec["domain"] == "usb":
+        return event.spec["reset"] - event.t
+    return HOST_COMMAND_NS
+
+
+def mdio_polls(events):
+    """The testbench's poll of MDIO_STATUS after each frame and its read of MDIO_COMMAND.
+
+    The poll comes one frame time after the write is answered, which is within a
+    command time of its start, so the pair is held within three command times.
+    """
+    polls = []
+    for event in events:
+        if event.kind in ("mdio_write", "mdio_read"):
+            poll = HostEvent("mdio_poll", event.t + MDIO_FRAME_NS, {"access": event}, event.order)
+            polls.append(poll)
+    return polls
+
+
 def schedule(events):
-    """Serve host events one at a time in time order; set when each lands at the latest."""
+    """Serve host events one at a time in time order, and set when each lands at the latest.
+
+    A command of the case never waits for another. A recipe that puts one inside
+    the time that the event before it can hold the bus is refused.
+    """
+    events = events + mdio_polls(events)
+    case = [e.t for e in events if e.kind in HOST_KINDS]
     busy = -math.inf
+    holder = None
     for event in sorted(events, key=lambda e: (e.t, e.order)):
+        if event.kind in ("probe_before", "probe_during"):
+            clear = PROBE_CLEAR_NS[event.spec["domain"]]
+            if busy > event.t or any(event.t < t < event.t + clear for t in case):
+                event.dropped = True
+                continue
+        if event.t < busy and event.kind in HOST_KINDS:
+            raise CaseError(f"{describe(event)} comes before {describe(holder)} can have ended at "
+                            f"{busy:.0f} ns; a register command takes up to {HOST_COMMAND_NS:.0f} ns")
         event.start = max(event.t, busy)
-        if event.kind == "trace_read":
-            count = event.spec["count"]
-            event.end = event.start + (stream_ns(count) if isinstance(count, int)
-                                       else 1000.0 * event.spec["busy_us"])
-        else:
-            event.end = event.start + HOST_COMMAND_NS
+        event.end = event.start + bus_ns(event)
         event.latest = event.start + WRITE_SPREAD_NS[1]
         busy = event.end
-    return sorted(events, key=lambda e: (e.t, e.order))
+        holder = event
+    return sorted((e for e in events if not e.dropped), key=lambda e: (e.t, e.order))
 
 
 def response(command, tag, status, extra=0, data=0):
@@ -203,7 +296,7 @@ class Host:
 
     def _check_usb_resets(self):
         for event in self.events:
-            if event.kind == "probe":
+            if event.kind.startswith("probe"):
                 continue
             for start, end in self.timeline.usb_resets:
                 if event.start < end + 2 * USB_NS and start < event.end + 200.0:

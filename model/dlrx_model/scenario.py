@@ -8,7 +8,7 @@ from . import frame as eth
 from . import lvds
 from .arith import BFP
 from .grid import NUM_LAYERS, NUM_PORTS, SYMBOL_RANGE
-from .host import HOST_KINDS, USB_NS, Host, HostEvent, schedule
+from .host import HOST_KINDS, Host, HostEvent, reset_probes, schedule
 from .receiver import (ACCEPTED, CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBAL_COUNTERS, ID, MALFORMED,
                        MDIO_COMMAND, MDIO_STATUS, PHASE_BASE, PHY_CONTROL, PORT_COUNTERS, Receiver, STATUS,
                        SYMBOL_NEXT, TRACE_STATUS, TRACE_WORDS, T_GUARD, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW,
@@ -16,7 +16,7 @@ from .receiver import (ACCEPTED, CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBA
 from .status import TAKE_MARGIN_NS, window_range
 from .trace import DEFAULT_INIT_CYCLES, DEVICE_WORDS, EDGE_MARGIN_NS, TRACE_CONTROL, SdramReadiness
 from .section import MalformedSection, Section, decode_sections, encode_header, encode_payload
-from .timing import (Ambiguous, ParseClock, CORE_NS, LATENCY_SCLK, MIN_INTERVAL_CORE,
+from .timing import (Ambiguous, CaseError, ParseClock, CORE_NS, LATENCY_SCLK, MIN_INTERVAL_CORE,
                      NOMINAL_INTERVAL_SCLK, RESET_SYNC_EDGES, RGMII_NS, SCLK_NS, STROBE_SYNC_SCLK,
                      TAKE_NOMINAL_NS, T_GUARD_RESET, frame_costs, skip_cost_cycles)
 from .traffic import Mix, fill_section
@@ -30,10 +30,6 @@ REGISTER_NAMES = {"ID": ID, "CONFIG": CONFIG, "CONTROL": CONTROL, "STATUS": STAT
                   "UNIT_ADDRESS_LOW": UNIT_ADDRESS_LOW, "DOMAIN_RESET": DOMAIN_RESET,
                   "TRACE_CONTROL": TRACE_CONTROL, "TRACE_STATUS": TRACE_STATUS, "TRACE_WORDS": TRACE_WORDS,
                   "MDIO_COMMAND": MDIO_COMMAND, "MDIO_STATUS": MDIO_STATUS, "PHY_CONTROL": PHY_CONTROL}
-
-
-class CaseError(Exception):
-    """A case recipe that cannot be turned into a well-defined test."""
 
 
 def register_address(name):
@@ -129,8 +125,9 @@ class Scenario:
         for event in case.get("events", []):
             self._event(event)
         self.host = schedule(self.host)
-        if self.host and self.host[-1].end + 5000.0 > self.duration_ns:
-            raise CaseError(f"host events run until {self.host[-1].end:.0f} ns; set duration_ns beyond it")
+        host_end = max((event.end for event in self.host), default=0.0)
+        if host_end + 5000.0 > self.duration_ns:
+            raise CaseError(f"host events run until {host_end:.0f} ns; set duration_ns beyond it")
         for event in self.host:
             if event.kind == "write":
                 self.receiver.add_write(event.t, event.fields["address"], event.spec["data"], event.latest)
@@ -192,9 +189,7 @@ class Scenario:
             self.events.append(("RESET", event["domain"], t, duration))
 
             # The testbench sends commands of its own around core and usb resets.
-            if event["domain"] in ("core", "usb"):
-                for probe in (t - 10 * USB_NS, t + 150.0, t + duration):
-                    self.host.append(HostEvent("probe", probe, {}, len(self.host)))
+            self.host += reset_probes(event["domain"], t, duration, len(self.host))
         elif kind == "stall_writes":
             if "until" in event:
                 duration = self.time(event["until"]) - t
@@ -311,7 +306,7 @@ class Scenario:
         for event in self.host:
             spec = event.spec
             t = event.t
-            if event.kind == "probe":
+            if event.kind not in HOST_KINDS:
                 continue
             if event.kind == "write":
                 lines = [f"WRITE {t:.3f} 0x{event.fields['address']:03X} 0x{spec['data'] & 0xFFFFFFFF:08X}"]

@@ -61,6 +61,10 @@ class Ambiguous(Exception):
     """The expectation would depend on timing that the specification leaves open."""
 
 
+class CaseError(Exception):
+    """A case recipe that cannot be turned into a well-defined test."""
+
+
 class RxClock:
     """Free-running receive clock whose offset drifts linearly from ppm_start to ppm_end."""
 

@@ -17,43 +17,43 @@ COMMANDS = [
 
     # Unknown command bytes: 0xB0, status 2, the byte itself in byte 3
     (7, "5A03112233445566", "B003025A00000000"),
-    (7.5, "FF1300000000AAAA", "B01302FF00000000"),
-    (8, "B114000000000000", "B01402B100000000"),
-    (8.5, "A415000000000000", "B01502A400000000"),
+    (13, "FF1300000000AAAA", "B01302FF00000000"),
+    (17, "B114000000000000", "B01402B100000000"),
+    (19, "A415000000000000", "B01502A400000000"),
 
     # Zero bytes where a command would start are skipped, but not inside a command
-    (9, "000000A104000000000000", "B1040000444C5258"),
-    (10, "00A1050004FFFFFFFF", "B105000000000080"),
-    (11, "A100000000000000", "B1000000444C5258"),
+    (25, "000000A104000000000000", "B1040000444C5258"),
+    (29.4, "00A1050004FFFFFFFF", "B105000000000080"),
+    (31.5, "A100000000000000", "B1000000444C5258"),
 
     # Unused addresses read 0
-    (11.5, "A10C003C00000000", "B10C000000000000"),
-    (11.8, "A10D008000000000", "B10D000000000000"),
+    (35.5, "A10C003C00000000", "B10C000000000000"),
+    (37.5, "A10D008000000000", "B10D000000000000"),
 
     # T_GUARD read back after writes of 1,200, 300 and 2,500, held within 1,000 to 1,700, and ID after a
     # write to it, which is ignored
-    (19, "A107001000000000", "B1070000000004B0"),
-    (19.5, "A10F000000000000", "B10F0000444C5258"),
-    (31, "A109001000000000", "B1090000000003E8"),
-    (43, "A10B001000000000", "B10B0000000006A4"),
+    (9, "A107001000000000", "B1070000000004B0"),
+    (21, "A109001000000000", "B1090000000003E8"),
+    (23, "A10F000000000000", "B10F0000444C5258"),
+    (33.5, "A10B001000000000", "B10B0000000006A4"),
 
     # Trace ranges that end one word past 8,388,608 (0x800000), or further
-    (44, "A3107FFFF0000011", "B310030000000000"),
-    (44.5, "A3117FFFFF000002", "B311030000000000"),
-    (45, "A312000000800001", "B312030000000000"),
+    (39.5, "A3107FFFF0000011", "B310030000000000"),
+    (41.5, "A3117FFFFF000002", "B311030000000000"),
+    (43.5, "A312000000800001", "B312030000000000"),
     (45.5, "A313FFFFFFFFFFFF", "B313030000000000"),
 
-    # Register commands during a core reset from 55 to 60 us get status 1
-    (56.5, "A120000000000000", "B120010000000000"),
-    (57.5, "A2210010000004B0", "B221010000000000"),
+    # Register commands during a core reset from 48 to 58 us get status 1
+    (49.5, "A120000000000000", "B120010000000000"),
+    (51.5, "A2210010000004B0", "B221010000000000"),
 
     # An unknown byte and a trace range past the end, which no core register serves, keep their status
-    (58.2, "5A23000000000000", "B023025A00000000"),
-    (58.8, "A3247FFFFF000002", "B324030000000000"),
+    (53.5, "5A23000000000000", "B023025A00000000"),
+    (55.5, "A3247FFFFF000002", "B324030000000000"),
 
-    # After it, T_GUARD is back at its reset value 1,000. The capture starts at 65 us, after the core reset,
-    # and writes the symbol records of the strobes at 85 and 121 us.
-    (63, "A122001000000000", "B1220000000003E8"),
+    # After it, T_GUARD is back at its reset value 1,000. The capture starts at 62.5 us, after the core
+    # reset, and writes the symbol records of the strobes at 85 and 121 us.
+    (60.5, "A122001000000000", "B1220000000003E8"),
 ]
 
 
@@ -61,12 +61,12 @@ COMMANDS = [
 def served():
     events = [command(us, data) for us, data, _ in COMMANDS]
     events += [
-        {"type": "write", "time": {"us": 12}, "register": "T_GUARD", "data": 1200},
-        {"type": "write", "time": {"us": 13}, "register": "ID", "data": 0x12345678},
-        {"type": "write", "time": {"us": 24}, "register": "T_GUARD", "data": 300},
-        {"type": "write", "time": {"us": 36}, "register": "T_GUARD", "data": 2500},
-        {"type": "reset", "domain": "core", "time": {"us": 55}, "duration_ns": 5000},
-        {"type": "write", "time": {"us": 65}, "register": "TRACE_CONTROL", "data": 1},
+        {"type": "write", "time": {"us": 3}, "register": "T_GUARD", "data": 1200},
+        {"type": "write", "time": {"us": 11}, "register": "ID", "data": 0x12345678},
+        {"type": "write", "time": {"us": 15}, "register": "T_GUARD", "data": 300},
+        {"type": "write", "time": {"us": 27.5}, "register": "T_GUARD", "data": 2500},
+        {"type": "reset", "domain": "core", "time": {"us": 48}, "duration_ns": 10000},
+        {"type": "write", "time": {"us": 62.5}, "register": "TRACE_CONTROL", "data": 1},
         {"type": "write", "time": {"take": 1, "us": 75}, "register": "TRACE_CONTROL", "data": 0},
 
         # Trace reads of the symbol record of strobe 0, of part of it and of no word

@@ -1,0 +1,70 @@
+# Host command time and the refusal of packed commands
+
+import pytest
+
+from dlrx_model.host import HOST_COMMAND_NS, MDIO_FRAME_NS, PAD_BYTE_NS
+from dlrx_model.scenario import CaseError, Scenario
+
+
+def recipe(events):
+    return {"seed": 1, "blocks": 128, "strobes": {"first_sclk": 9000, "count": 1, "width": 4}, "events": events}
+
+
+def write(ns, register="GAIN[0][0]", data=0x40000000):
+    return {"type": "write", "time": {"ns": ns}, "register": register, "data": data}
+
+
+def read(ns, register="ID"):
+    return {"type": "read", "time": {"ns": ns}, "register": register}
+
+
+# Two writes closer than a command time: the recipe is refused, and the error names both
+def test_packed_writes_are_refused():
+    with pytest.raises(CaseError) as refused:
+        Scenario("packed", recipe([write(21000.0), write(22000.0, "GAIN[0][1]")]))
+    message = str(refused.value)
+    assert "write of GAIN[0][1] at 22000 ns" in message
+    assert "write of GAIN[0][0] at 21000 ns" in message
+
+
+def test_commands_one_command_time_apart_are_kept():
+    scenario = Scenario("spaced", recipe([write(21000.0), read(21000.0 + HOST_COMMAND_NS)]))
+    first, second = scenario.host
+    assert second.start == second.t
+    assert first.end == pytest.approx(second.t)
+
+
+# The zero bytes ahead of a raw command hold the bus as well
+def test_padding_lengthens_a_raw_command():
+    padded = {"type": "command", "time": {"ns": 21000.0}, "bytes": "0000A100000000000000"}
+    after = 21000.0 + HOST_COMMAND_NS + 1.5 * PAD_BYTE_NS
+    with pytest.raises(CaseError, match="command 0000A100000000000000 at 21000 ns"):
+        Scenario("padded", recipe([padded, read(after)]))
+    Scenario("padded", recipe([padded, read(after + PAD_BYTE_NS)]))
+
+
+# The testbench reads T_GUARD in the first cycle after a core reset, and a case
+# command must leave room for it
+def test_command_meets_the_read_after_a_reset():
+    reset = {"type": "reset", "domain": "core", "time": {"ns": 21000.0}, "duration_ns": 1000}
+    with pytest.raises(CaseError, match="the testbench's read after the core reset of 21000 ns"):
+        Scenario("after_reset", recipe([reset, write(22100.0)]))
+    Scenario("after_reset", recipe([reset, write(22000.0 + 2 * HOST_COMMAND_NS)]))
+
+
+# The read before the reset is left out when a case command is due within 3 us,
+# so only the read after the reset holds the bus
+def test_read_before_a_reset_gives_way():
+    reset = {"type": "reset", "domain": "core", "time": {"ns": 23000.0}, "duration_ns": 500}
+    scenario = Scenario("before_reset", recipe([write(19000.0), reset, write(23500.0 + HOST_COMMAND_NS)]))
+    kinds = [event.kind for event in scenario.host]
+    assert kinds == ["write", "probe_after", "write"]
+
+
+# After each management frame the testbench polls MDIO_STATUS and reads MDIO_COMMAND
+def test_command_meets_the_poll_after_a_frame():
+    access = {"type": "mdio_write", "time": {"ns": 21000.0}, "phy": 4, "reg": 16, "data": 0x1234}
+    due = 21000.0 + MDIO_FRAME_NS
+    with pytest.raises(CaseError, match="the testbench's MDIO_STATUS poll after the mdio write"):
+        Scenario("poll", recipe([access, read(due + HOST_COMMAND_NS)]))
+    Scenario("poll", recipe([access, read(due + 3 * HOST_COMMAND_NS)]))
