@@ -95,10 +95,14 @@ device it drives a random byte, so that a device which takes a byte while
 ``usb_rxf_n`` is high corrupts its own command.
 
 The bridge also holds ``usb_rxf_n`` and ``usb_txe_n`` high for stretches of 1 to
-6 cycles, each starting with a chance of 1 in 24 at every edge. The random
-numbers come from a seed that the testbench derives from the case name and
-prints. ``+usb_seed=N`` sets another seed. A command that the testbench places
-after a reset is offered without a stretch until its last byte has moved.
+6 cycles, each starting with a chance of 1 in 24 at every edge, and keeps the
+flag low for at least 2 cycles after each stretch. These are the limits that
+the command time of the specification assumes. The random numbers come from a
+seed that the testbench derives from the case name and prints.
+``+usb_seed=N`` sets another seed, and ``+usb_worst_stalls`` makes every
+stretch 6 cycles long and starts it as soon as the 2 low cycles allow. A
+command that the testbench places after a reset is offered without a stretch
+until its last byte has moved.
 
 A byte moves from the bridge at every rising edge at which ``usb_rxf_n``,
 ``usb_oe_n`` and ``usb_rd_n`` are all low, and to the bridge at every rising edge
@@ -175,10 +179,31 @@ Host commands
 The testbench sends each command of the case at its time, one command at a
 time and in time order. A command that comes while another is in progress
 waits for it. Register commands carry an incrementing tag, random bytes in the
-unused bytes of a read, and one or two zero bytes ahead of one command in eight.
-Every response header is checked: the command byte plus ``0x10``, the tag,
-status 0 or 1, a zero fourth byte, and zero data for a write or for status 1.
-A command that gets no complete response within 5 us fails the case.
+unused bytes of a read, and one or two zero bytes ahead of one command in
+eight. Commands of the case are not padded, and nor is a command that a
+command of the case is due to follow before the padded command could end. Every response header is checked: the command byte plus ``0x10``,
+the tag, status 0 or 1, a zero fourth byte, and zero data for a write or for
+status 1. A command that gets no complete response within 5 us fails the case.
+
+Every register command, and every raw command that gets a response, must take
+at most the command time of 114 ``usb_clk`` cycles (specification, section
+Command time). It is measured from the time at which the bridge model holds
+the first command byte, which is when the host hands it over or, after zero
+bytes, the edge that takes the last of them, to the edge that takes the last
+response byte. A longer command fails the case with the case name, the
+command and its time.
+
+The model refuses a recipe in which a host command comes before the command
+ahead of it can have ended. A register command can hold the bus for the
+command time, a raw command for the command time and 7 cycles for each zero
+byte ahead of it, a trace read for its stream allowance, and an MDIO access
+for two command times, its write and the testbench's first poll of
+``MDIO_STATUS``. The testbench's own commands count as well: the read after
+each ``core`` and ``usb`` reset, the reads before and during a reset where the
+testbench sends them (see below), and the poll of ``MDIO_STATUS`` and read of
+``MDIO_COMMAND`` that follow each management frame from 30.72 us after the
+access, for three command times. ``gen_cases.py`` reports such a case as
+refused and names the two events that meet.
 
 .. list-table::
    :header-rows: 1
@@ -330,7 +355,7 @@ sampled that strobe high and lasts until the next slot starts.
        and the 51 configuration registers (``CONTROL``, ``T_GUARD``,
        ``UNIT_ADDRESS``, ``TRACE_CONTROL``, ``MDIO_COMMAND``,
        ``PHY_CONTROL``, ``GAIN``, ``PHASE``) read their reset values, as many
-       of them as fit until 1.5 us before the first event. At the end, the
+       of them as surely end before the first event. At the end, the
        configuration registers read what the case wrote (a core reset restores
        the reset values, ``T_GUARD`` is held within 1,000 to 1,700, and a write
        to ``MDIO_COMMAND`` during a frame is ignored), and ``STATUS`` shows
@@ -351,8 +376,8 @@ sampled that strobe high and lasts until the next slot starts.
 The testbench prints every command of the case with its outcome, every domain
 reset and the reads around it, every strobe that finds ``lvds_sclk`` stopped,
 and every slot as it closes, with its RE count and latency. Before the verdict
-it prints the byte counts and stretches of the bridge and the longest response
-time. It ends with
+it prints the byte counts and stretches of the bridge, the longest response
+time and the longest register command with its time. It ends with
 ``tb: PASS`` or ``tb: FAIL <n> mismatches`` and a non-zero exit code on
 failure. At most ten errors are printed per slot, and all of them are counted.
 
@@ -406,7 +431,8 @@ Cases
    * - ``loss_before_first_strobe``
      - Ports lost before the first strobe
    * - ``core_reset_mid_traffic``
-     - Core resets in mid-traffic, with a write and a frame just after each
+     - Core resets in mid-traffic, each with a frame just after it, and writes
+       of ``SYMBOL_NEXT`` and a gain after the first
    * - ``lvds_reset_mid_symbol``
      - An ``lvds`` reset in the middle of a symbol
    * - ``lvds_reset_mid_traffic``
@@ -577,10 +603,9 @@ and Icarus, and in the four-state run.
 The netlist run covers a gain and a phase other than unity only when the smoke
 case writes them.
 
-Each register command over USB takes 0.6 to 1.04 us (8 bytes each way, the
-bus turnaround, the bridge's stalls and the crossing to ``core_clk``), which
-the model schedules as 0.6 us, so the counter and register
-reads at the end add about 100 us of simulated time to every case.
+A register command over USB takes up to 42 cycles (0.7 us) while the bridge
+holds no flag high (specification, section Command time), so the counter and
+register reads at the end add about 100 us of simulated time to every case.
 
 Line coverage leaves out ``rtl/sim`` and the testbench. Verilator's line
 coverage instrumentation changes the timing of the PLL model (its edges drift

@@ -292,6 +292,15 @@ module tb_top #(
     $display("tb: ERROR at %0.3f us: %s", ($realtime - t0) / 1e6, message);
   endtask
 
+  // last part of the case folder
+  function automatic string case_name();
+    int last;
+    last = -1;
+    for (int i = 0; i < case_dir.len(); i++)
+      if (case_dir[i] == "/" && i + 1 < case_dir.len()) last = i;
+    return case_dir.substr(last + 1, case_dir.len() - 1);
+  endfunction
+
   function automatic int hex_value(input int c);
     if (c >= "0" && c <= "9") return c - "0";
     if (c >= "a" && c <= "f") return c - "a" + 10;
@@ -966,6 +975,14 @@ module tb_top #(
   // with usb_wr_n low: the 32 cycles of the specification, plus the cycle in
   // which the first byte is presented ahead of usb_wr_n.
   localparam int  RESPONSE_CYCLES = 33;
+
+  // Command time of the specification, from the host offering the first
+  // command byte to the last response byte. Zero padding ahead of a command
+  // adds up to 7 cycles a byte.
+  localparam int  COMMAND_CYCLES = 114;
+  localparam real COMMAND_PS = COMMAND_CYCLES * USB_PS;
+  localparam real PADDED_COMMAND_PS = COMMAND_PS + 2 * 7 * USB_PS;
+
   localparam real COMMAND_TIMEOUT_PS = 5.0e6;
   localparam real EVENT_LAG_PS = 2.0e6;
   localparam longint TRACE_WORDS_MAX = 64'd8388608;
@@ -976,6 +993,7 @@ module tb_top #(
   int unsigned host_random = 32'h2545_F491;
   longint      response_cycles_worst = 0;
   real         command_time_worst = 0.0;
+  string       command_worst = "none";
   int          host_commands = 0;
   real         host_sent_at = 0.0;
 
@@ -1019,6 +1037,19 @@ module tb_top #(
                      what, cycles, RESPONSE_CYCLES));
   endtask
 
+  // Check the time from the first command byte offered to the last response byte
+  task automatic check_command_time(input string what);
+    real elapsed;
+    elapsed = u_usb.last_out_time - u_usb.command_offered;
+    if (elapsed > command_time_worst) begin
+      command_time_worst = elapsed;
+      command_worst      = what;
+    end
+    if (elapsed > COMMAND_PS + 1.0)
+      fail($sformatf("case %s: %s took %0.3f us (%0.1f usb_clk cycles) from its first byte offered to its last response byte, more than the command time of %0d cycles (%0.3f us)",
+                     case_name(), what, elapsed / 1e6, elapsed / USB_PS, COMMAND_CYCLES, COMMAND_PS / 1e6));
+  endtask
+
   // Send one register command and check its response header. When the
   // outcome is DONE the status is 0 or 1.
   task automatic register_command(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -1036,8 +1067,10 @@ module tb_top #(
     command = {opcode, tag, address, write ? data : host_next_random()};
     what    = $sformatf("%s of 0x%03h (tag %0d)", pick(write, "write", "read"), address, tag);
 
-    // Pad with zero bytes now and then, which the device skips
-    if (!placed && host_next_random() % 8 == 0)
+    // Pad with zero bytes now and then, which the device skips. Commands of
+    // the case are not padded, because their answer is due within
+    // EVENT_LAG_PS, and nor is a command that could still run when one is due.
+    if (!placed && host_next_random() % 8 == 0 && !case_command_near($realtime, EVENT_LAG_PS, PADDED_COMMAND_PS))
       repeat (1 + host_next_random() % 2) u_usb.send_byte(8'h00);
     u_usb.send_command(command, placed);
     usb_receive(8, COMMAND_TIMEOUT_PS, outcome);
@@ -1059,8 +1092,8 @@ module tb_top #(
         u_usb.purge();
       end
       check_response_time(what);
+      check_command_time(what);
     end
-    if ($realtime - host_sent_at > command_time_worst) command_time_worst = $realtime - host_sent_at;
     host_unlock();
   endtask
 
@@ -1534,11 +1567,19 @@ module tb_top #(
     string      hex, answers, got, listed;
     int         outcome;
     bit         matched;
+    bit         marked;
 
     hex     = action_bytes[k];
     answers = action_responses[k];
+    marked  = 1'b0;
     host_lock();
-    for (int i = 0; i < hex.len() / 2; i++) u_usb.send_byte(hex_byte(hex, i));
+    for (int i = 0; i < hex.len() / 2; i++) begin
+      if (!marked && hex_byte(hex, i) != 8'h00) begin
+        u_usb.mark_command();
+        marked = 1'b1;
+      end
+      u_usb.send_byte(hex_byte(hex, i));
+    end
     host_commands++;
 
     // A command cut short stays in the device until a usb reset
@@ -1570,6 +1611,7 @@ module tb_top #(
       fail($sformatf("%s: response %s, expected %s", action_line[k], got, answers));
       u_usb.purge();
     end
+    check_command_time(action_line[k]);
     $display("tb: %s: response %s", action_line[k], got);
     host_unlock();
   endtask
@@ -1786,13 +1828,13 @@ module tb_top #(
     if (action_order.size() > 0) next_event = t0 + action_time[action_order[0]] * 1000.0;
     wait_until(t0 + 1000000.0);
 
-    // Each read takes well under a microsecond, so stop 1.5 us before the first event.
+    // Stop while a read, padded or not, still ends before the first event
     read = 0;
     for (int i = 0; i < 3 + CONFIGURATION_REGISTERS; i++) begin
       logic [15:0] address;
       logic [31:0] expected;
       string       name;
-      if ($realtime + 1.5e6 > next_event) break;
+      if ($realtime + PADDED_COMMAND_PS > next_event) break;
       case (i)
         0: begin address = 16'h000; expected = 32'h444C_5258; name = "ID"; end
         1: begin address = 16'h004; expected = 32'(BLOCKS); name = "CONFIG"; end
@@ -2285,8 +2327,9 @@ module tb_top #(
   // $finish too, because the simulator writes coverage only then.
   task automatic finish_run();
     u_usb.report();
-    $display("tb: %0d host commands, responses at most %0d usb_clk cycles after the last command byte, register commands at most %0.3f us",
-             host_commands, response_cycles_worst, command_time_worst / 1e6);
+    $display("tb: %0d host commands, responses at most %0d usb_clk cycles after the last command byte, register commands at most %0.3f us (%0.1f cycles, limit %0d), longest %s",
+             host_commands, response_cycles_worst, command_time_worst / 1e6, command_time_worst / USB_PS,
+             COMMAND_CYCLES, command_worst);
     errors += u_usb.errors;
     if (errors == 0) begin
       $display("tb: PASS");

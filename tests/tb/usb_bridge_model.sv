@@ -12,9 +12,12 @@ module usb_bridge_model #(
   // Zero-delay simulation launches exactly at the edge.
   parameter real LAUNCH_MAX_PS = 0.0,
   // A stretch of usb_rxf_n or usb_txe_n high starts with a chance of one in
-  // STALL_ONE_IN per edge and lasts 1 to STALL_MAX cycles.
+  // STALL_ONE_IN per edge, lasts 1 to STALL_MAX cycles and is followed by at
+  // least STALL_GAP cycles low. A device that tries only at every second edge
+  // could otherwise miss every low cycle.
   parameter int  STALL_ONE_IN  = 24,
   parameter int  STALL_MAX     = 6,
+  parameter int  STALL_GAP     = 2,
   // The testbench sees the device's data output enable (drive_hint)
   parameter bit  DRIVE_KNOWN   = 1'b0
 ) (
@@ -55,6 +58,12 @@ module usb_bridge_model #(
   longint     last_write_side_edge = -10;
   bit         oe_at_previous_edge = 1'b0;
 
+  // time from which the host offers the first byte of the last command, and
+  // when the last byte to the host moved
+  real        command_offered = 0.0;
+  int         command_ahead = 0;
+  real        last_out_time = 0.0;
+
   // statistics
   longint     bytes_in = 0;
   longint     bytes_out = 0;
@@ -67,6 +76,9 @@ module usb_bridge_model #(
   int unsigned random_state = 32'h1234_5678;
   int         rxf_stall = 0;
   int         txe_stall = 0;
+  int         rxf_gap = 0;
+  int         txe_gap = 0;
+  bit         worst_stalls = 1'b0;
   bit         drive_enable = 1'b0;
   logic [7:0] drive_value = 8'h00;
   real        drive_change_time = -1.0;
@@ -78,6 +90,7 @@ module usb_bridge_model #(
   initial begin
     usb_rxf_n = 1'b1;
     usb_txe_n = 1'b1;
+    worst_stalls = $test$plusargs("usb_worst_stalls");
   end
 
   function automatic real now_us();
@@ -107,6 +120,33 @@ module usb_bridge_model #(
     return random_state;
   endfunction
 
+  // Length of a new stretch, or 0 for none. With +usb_worst_stalls every
+  // stretch is as long and as frequent as the limits allow.
+  function automatic int stretch();
+    if (worst_stalls) return STALL_MAX;
+    if (next_random() % STALL_ONE_IN != 0) return 0;
+    return 1 + int'(next_random() % STALL_MAX);
+  endfunction
+
+  // Next {stretch, low cycles} of one flag: count the stretch down, then the
+  // low cycles after it, then maybe start the next one. A function returns
+  // both, because Verilator 5.046 drops what a task writes to inout arguments.
+  function automatic logic [63:0] stretch_step(input int stall, input int gap, input bit allowed);
+    int next_stall;
+    int next_gap;
+    next_stall = stall;
+    next_gap   = gap;
+    if (stall > 0) begin
+      next_stall = stall - 1;
+      if (next_stall == 0) next_gap = STALL_GAP - 1;
+    end else if (gap > 0) begin
+      next_gap = gap - 1;
+    end else if (allowed) begin
+      next_stall = stretch();
+    end
+    return {next_stall, next_gap};
+  endfunction
+
   function automatic real output_delay();
     return OUT_MIN_PS + (OUT_MAX_PS - OUT_MIN_PS) * real'(next_random() % 1001) / 1000.0;
   endfunction
@@ -127,9 +167,17 @@ module usb_bridge_model #(
     to_device.push_back(value);
   endtask
 
+  // The next byte queued starts a command, which is offered from now on, or
+  // from the edge that takes the last byte queued ahead of it
+  task automatic mark_command();
+    command_ahead   = to_device.size();
+    command_offered = $realtime;
+  endtask
+
   // Queue a command. A placed command is offered from the next clock edge
   // on with no stretch of usb_rxf_n until its last byte has moved.
   task automatic send_command(input logic [63:0] command, input bit placed);
+    mark_command();
     for (int i = 7; i >= 0; i--) to_device.push_back(command[8*i +: 8]);
     if (placed) placed_left = to_device.size();
   endtask
@@ -167,6 +215,7 @@ module usb_bridge_model #(
     to_device.delete();
     from_device.delete();
     placed_left = 0;
+    command_ahead = 0;
     held_valid  = 1'b0;
     awaiting_response = 1'b0;
     epoch++;
@@ -290,6 +339,10 @@ module usb_bridge_model #(
       last_read_edge    = edge_count;
       awaiting_response = 1'b1;
       if (placed_left > 0) placed_left--;
+      if (command_ahead > 0) begin
+        command_ahead--;
+        if (command_ahead == 0) command_offered = $realtime;
+      end
     end else if (read && output_enable) begin
       empty_reads++;
     end
@@ -309,6 +362,7 @@ module usb_bridge_model #(
       if (txe_low) begin
         from_device.push_back(bus);
         bytes_out++;
+        last_out_time = $realtime;
         held_valid = 1'b0;
       end else begin
         held_valid = checking;
@@ -317,10 +371,8 @@ module usb_bridge_model #(
     end
 
     // stretches of the flags
-    if (rxf_stall > 0) rxf_stall--;
-    else if (placed_left == 0 && next_random() % STALL_ONE_IN == 0) rxf_stall = 1 + next_random() % STALL_MAX;
-    if (txe_stall > 0) txe_stall--;
-    else if (next_random() % STALL_ONE_IN == 0) txe_stall = 1 + next_random() % STALL_MAX;
+    {rxf_stall, rxf_gap} = stretch_step(rxf_stall, rxf_gap, placed_left == 0);
+    {txe_stall, txe_gap} = stretch_step(txe_stall, txe_gap, 1'b1);
     if (rxf_stall > 0 && to_device.size() > 0) read_stalls++;
     if (txe_stall > 0) write_stalls++;
 

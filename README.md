@@ -152,10 +152,14 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     arcs routed, and 25 minutes on seed 4 of 8cd9153 with about 5%, and
     those runs were stopped, while other seeds routed in 30 to 80 minutes. The routes ran
     beside simulations, so their times are not a measure of the design alone.
-18. The reference model schedules a register command as 0.6 us, while the
-    testbench measures up to 1.04 us with the bridge's stalls. Every case
-    passes, but a recipe that packs commands tightly can be refused or can
-    meet a command still in flight.
+18. The command time of 1.90 us (specification, section Command time), which
+    the model keeps between host commands and the testbench checks on every
+    register command, assumes that the bridge holds `usb_rxf_n` and
+    `usb_txe_n` high for at most 6 cycles at a time with at least 2 low
+    cycles between, the limits of the testbench's bridge model. A real
+    bridge can hold `usb_txe_n` high for longer. The model's allowance for a
+    trace read, 200 ns a word, covers the bridge model's random stretches but
+    not the worst case of those limits, 533 ns a word.
 19. `make test` took 22 min 11 s in its last clean-clone run, above the aim of
     20 minutes, on a machine that was also routing. Most of it is the short
     set (36 cases, three builds) and the planted faults, which run cases
