@@ -87,3 +87,48 @@ Through the USB pins it wrote GAIN[0][1] = 0x2D41_2D41 (45 degrees) and
 PHASE[2] = 0x0000_4000 (90 degrees), read seven registers and counters during
 the case and 101 counters and 51 configuration registers at its end, and every
 RE of the five symbols matched the model with the latency of 760 sclk cycles.
+
+## Command time, commit bb629ef
+
+The register command time of the specification (section Command time) is 114
+`usb_clk` cycles, 1.90 us. These runs use the Verilator builds that `make cases
+sim` made from a working tree equal to bb629ef.
+
+`make cases sim` passed 36 of 36 short cases with the check of every register
+command against the figure. The longest command was a counter read in
+`stalls`, 70.0 cycles (1.167 us), and no response started more than 19 cycles
+after the last command byte, as the legs of the figure give.
+
+The same builds then ran every short case by hand with `+usb_worst_stalls`,
+which holds each flag high for 6 cycles whenever the 2 low cycles allow. The
+longest command was a counter read of `smoke` at 113.4 cycles, the hand-over
+accounting for the fraction, and every case reached 111 to 113 cycles. 35
+passed. `sdram_reset_mid_read` failed, because its trace read of 150 words
+then outlasts the 40 us that the recipe allows it, so the next command is
+answered after the `sdram` reset has ended and gets status 0 instead of 1
+(README, known issue 18).
+
+With `COMMAND_CYCLES` set to 60 for one run of `stalls`, the check failed as
+it should:
+
+    tb: ERROR at 275.140 us: case stalls: read of 0x28c (tag 80) took 1.167 us
+    (70.0 usb_clk cycles) from its first byte offered to its last response byte,
+    more than the command time of 60 cycles (1.000 us)
+
+A copy of `gains_phase` with its 20 writes 200 ns apart, as the recipe had
+them, is refused by `gen_cases.py`:
+
+    case gains_phase_packed: REFUSED: write of GAIN[0][1] at 21200 ns comes before
+    write of GAIN[0][0] at 21000 ns can have ended at 22900 ns; a register
+    command takes up to 1900 ns
+
+`run_cases.py --icarus` passed as well (27 host commands, the longest 58.1
+cycles). The netlist run, the coverage run and the rate set were not run.
+
+| | Before | After |
+|---|---|---|
+| Command time in the model | 600 ns, no derivation | 1,900 ns (114 cycles), leg by leg |
+| Recipes whose commands meet | Queued silently by the model | Refused, both events named; 13 recipes moved apart |
+| Check in the testbench | Longest time printed only | Error beyond 114 cycles, per command |
+| Bridge model stretches | 1 to 6 cycles, 1 low cycle between | 1 to 6 cycles, at least 2 low cycles between |
+| Longest command in the short set | 1.04 us from the host's turn, zero bytes included (README before this change) | 1.167 us (70 cycles); 113.4 cycles with `+usb_worst_stalls` |
