@@ -14,6 +14,7 @@ module dlrx_core
   input  logic [3:0]       gmii_rx_er,
 
   input  logic             core_clk,
+  input  logic             core_arst_n,
   input  logic             core_rst_n,
 
   input  logic             lvds_sclk,
@@ -134,6 +135,77 @@ module dlrx_core
   logic                     ev_strobe_honoured, ev_strobe_ignored, ev_strobe_during_clear;
   logic                     ev_framer_miss, ev_symbol_sent, ev_fifo_overflow;
 
+  // Core reset tree. Each unit takes the core reset through its own two
+  // local stages beside it, so that no single net carries the release to
+  // every flop of the domain.
+  logic [3:0] port_rst_n;
+  logic [3:0] parser_rst_n;
+  logic [3:0] gain_rst_n;
+  logic [3:0] decompressor_rst_n;
+  logic       merge_rst_n;
+  logic       phase_rst_n;
+  logic       output_rst_n;
+  logic       status_rst_n;
+  logic       mdio_rst_n;
+  logic       capture_rst_n;
+  logic       store_rst_n;
+  logic       host_rst_n;
+  logic       register_rst_n;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port_reset
+    dlrx_reset_local u_port (
+      .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(port_rst_n[p])
+    );
+
+    dlrx_reset_local u_parser (
+      .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(parser_rst_n[p])
+    );
+
+    dlrx_reset_local u_gain (
+      .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(gain_rst_n[p])
+    );
+
+    dlrx_reset_local u_decompressor (
+      .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(decompressor_rst_n[p])
+    );
+  end
+
+  dlrx_reset_local u_merge_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(merge_rst_n)
+  );
+
+  dlrx_reset_local u_phase_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(phase_rst_n)
+  );
+
+  dlrx_reset_local u_output_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(output_rst_n)
+  );
+
+  dlrx_reset_local u_status_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(status_rst_n)
+  );
+
+  dlrx_reset_local u_mdio_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(mdio_rst_n)
+  );
+
+  dlrx_reset_local u_capture_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(capture_rst_n)
+  );
+
+  dlrx_reset_local u_store_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(store_rst_n)
+  );
+
+  dlrx_reset_local u_host_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(host_rst_n)
+  );
+
+  dlrx_reset_local u_register_reset (
+    .clk(core_clk), .arst_n(core_arst_n), .rst_sync_n(core_rst_n), .rst_n(register_rst_n)
+  );
+
   // receive ports
   for (genvar p = 0; p < 4; p++) begin : g_port
     rx_port #(.PORT(p)) u_rx_port (
@@ -143,7 +215,7 @@ module dlrx_core
       .gmii_rx_dv       (gmii_rx_dv[p]),
       .gmii_rx_er       (gmii_rx_er[p]),
       .core_clk         (core_clk),
-      .core_rst_n       (core_rst_n),
+      .core_rst_n       (port_rst_n[p]),
       .cfg_enable       (cfg_enable[p]),
       .cfg_unit_address (cfg_unit_address),
       .strobe_taken     (strobe_taken),
@@ -164,7 +236,7 @@ module dlrx_core
 
     section_parser #(.PORT(p), .BLOCKS(BLOCKS)) u_parser (
       .clk             (core_clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (parser_rst_n[p]),
       .frm_valid       (frm_valid[p]),
       .frm_ready       (frm_ready[p]),
       .frm_data        (frm_data[p]),
@@ -191,7 +263,7 @@ module dlrx_core
 
     config_table #(.ENTRIES(4), .BASE(12'(12'h040 + 16 * p))) u_gain_table (
       .clk           (core_clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (gain_rst_n[p]),
       .write_valid   (cfg_write_valid),
       .write_address (cfg_write_address),
       .write_data    (cfg_write_data),
@@ -200,7 +272,7 @@ module dlrx_core
 
     decompressor #(.PORT(p)) u_decompressor (
       .clk           (core_clk),
-      .rst_n         (core_rst_n),
+      .rst_n         (decompressor_rst_n[p]),
       .xp_valid      (xp_valid[p]),
       .xp_ready      (xp_ready[p]),
       .xp_code       (xp_code[p]),
@@ -215,7 +287,7 @@ module dlrx_core
   // merge and store
   merge_store #(.BLOCKS(BLOCKS)) u_merge_store (
     .clk         (core_clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (merge_rst_n),
     .re_valid    (re_valid),
     .re_write    (re_write),
     .q_ready     (q_ready),
@@ -232,7 +304,7 @@ module dlrx_core
   // phase table beside the readout
   config_table #(.ENTRIES(28), .BASE(12'h100)) u_phase_table (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (phase_rst_n),
     .write_valid   (cfg_write_valid),
     .write_address (cfg_write_address),
     .write_data    (cfg_write_data),
@@ -242,7 +314,7 @@ module dlrx_core
   // symbol timing, readout and framing
   output_path #(.BLOCKS(BLOCKS)) u_output_path (
     .core_clk               (core_clk),
-    .core_rst_n             (core_rst_n),
+    .core_rst_n             (output_rst_n),
     .lvds_sclk              (lvds_sclk),
     .lvds_arst_n            (lvds_arst_n),
     .lvds_rst_n             (lvds_rst_n),
@@ -278,7 +350,7 @@ module dlrx_core
   // status frames to the DUs
   status_transmit u_status_transmit (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (status_rst_n),
     .strobe_taken     (strobe_taken),
     .taken_count      (taken_count),
     .ctx_symbol       (ctx_symbol),
@@ -295,7 +367,7 @@ module dlrx_core
   // PHY management
   mdio_master u_mdio_master (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (mdio_rst_n),
     .command_write    (mdio_command_write),
     .command_data     (mdio_command_data),
     .command_accepted (mdio_command_accepted),
@@ -324,7 +396,7 @@ module dlrx_core
 
   trace_capture #(.TRACE_CAPACITY(TRACE_CAPACITY)) u_trace_capture (
     .clk              (core_clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (capture_rst_n),
     .frm_push         (frm_push),
     .frm_data         (frm_data),
     .frm_first        (frm_first),
@@ -369,7 +441,7 @@ module dlrx_core
 
   trace_store u_trace_store (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (store_rst_n),
     .fifo_write      (trace_fifo_write),
     .fifo_data       (trace_fifo_data),
     .fifo_level      (trace_fifo_level),
@@ -466,7 +538,7 @@ module dlrx_core
     .usb_oe_n       (usb_oe_n),
     .core_clk       (core_clk),
     .core_por_n     (core_por_n),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (host_rst_n),
     .reg_valid      (reg_valid),
     .reg_write      (reg_write),
     .reg_address    (reg_address),
@@ -490,7 +562,7 @@ module dlrx_core
   // registers and counters
   reg_block #(.BLOCKS(BLOCKS)) u_reg_block (
     .clk                    (core_clk),
-    .rst_n                  (core_rst_n),
+    .rst_n                  (register_rst_n),
     .reg_valid              (reg_valid),
     .reg_write              (reg_write),
     .reg_address            (reg_address),

@@ -76,6 +76,7 @@ module dlrx_top #(
   logic       lvds_ready;
   logic       eclk_stop;
   logic       divider_reset;
+  logic       core_arst_n;
   logic       core_rst_n;
   logic       lvds_arst_n;
   logic       lvds_rst_n;
@@ -272,8 +273,10 @@ module dlrx_top #(
   end
 
   // Core and receive domains
+  assign core_arst_n = system_ok && !domain_reset_req[0];
+
   dlrx_reset_sync u_core_reset (
-    .clk(core_clk), .arst_n(system_ok && !domain_reset_req[0]), .rst_n(core_rst_n)
+    .clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n)
   );
 
   for (genvar p = 0; p < 4; p++) begin : g_rx_reset
@@ -560,6 +563,7 @@ module dlrx_top #(
     .gmii_rx_dv         (gmii_rx_dv),
     .gmii_rx_er         (gmii_rx_er),
     .core_clk           (core_clk),
+    .core_arst_n        (core_arst_n),
     .core_rst_n         (core_rst_n),
     .lvds_sclk          (lvds_sclk),
     .lvds_arst_n        (lvds_arst_n),

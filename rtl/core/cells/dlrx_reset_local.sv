@@ -18,6 +18,9 @@ module dlrx_reset_local #(
 
   logic [STAGES-1:0] asserted;
 
+  // Keep the stages of every instance, because synthesis would otherwise
+  // merge all the stages of one reset into a single net across the device.
+  (* keep *)
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) asserted <= '1;
     else         asserted <= {asserted[STAGES-2:0], !rst_sync_n};
