@@ -93,8 +93,11 @@ module CLKDIVF #(parameter GSR = "DISABLED", parameter DIV = "2.0") (
 );
 endmodule
 
+// DEL_VALUE keeps the library's string default, because nextpnr takes any
+// value that does not start with DELAY as the tap count and then ignores
+// DEL_MODE, which an integer 0 would turn into no delay at all.
 (* blackbox *)
-module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter integer DEL_VALUE = 0) (
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = "DELAY0") (
   input  wire A,
   output wire Z
 );

@@ -8,7 +8,7 @@
 module DELAYG #(
   /* verilator lint_off UNUSEDPARAM */
   parameter DEL_MODE = "USER_DEFINED",
-  parameter integer DEL_VALUE = 0
+  parameter DEL_VALUE = "DELAY0"
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  wire A,
