@@ -31,13 +31,13 @@ FIFO bridge at 3.3 V. Bank 4 has no bonded pins in this package.
 ====  =====  ===========  =========  ==============
 Bank  VCCIO  Bonded pins  Pins used  Standards
 ====  =====  ===========  =========  ==============
-0     3.3 V  27           26         LVCMOS33
+0     3.3 V  27           27         LVCMOS33
 1     3.3 V  33           33         LVCMOS33
 2     2.5 V  34           18         LVDS
 3     2.5 V  33           12         LVCMOS25, LVDS
 6     2.5 V  33           27         LVCMOS25
 7     2.5 V  32           27         LVCMOS25
-8     3.3 V  13           10         LVCMOS33
+8     3.3 V  13           9          LVCMOS33
 ====  =====  ===========  =========  ==============
 
 Clock pins
@@ -232,26 +232,30 @@ bits has 4,096 rows, so A12 is not needed. CS# is tied low on
 the board. Banks 0 and 1 offer 60 pins. The command, address and mask pins fill
 bank 0 and the clock and data fill bank 1. The USB FIFO bridge keeps its clock
 and the three read, write and output enable strobes in bank 0, and its data
-bus and the two flags in bank 8. SIWU is tied high on the board.
+bus and ``usb_rxf_n`` in bank 8. Every USB pin but the clock must have an
+input, output and tristate register in its IOLOGIC (Pin-level interface,
+section USB FIFO bridge). The Trellis tile of T3 (``WRITEN``, tile type ``SPICB0``) has
+none, so ``usb_txe_n`` takes B6, the bank-0 pin that the SDRAM leaves spare,
+and T3 stays unused. SIWU is tied high on the board.
 
-===============  ====  ====  ===  ============  ========
-Port             Site  Bank  PIO  Function      Standard
-===============  ====  ====  ===  ============  ========
-``usb_clkout``   B11   0     A    PCLKT0_0      LVCMOS33
-``usb_rd_n``     C11   0     B    PCLKC0_0      LVCMOS33
-``usb_wr_n``     A10   0     A    PCLKT0_1      LVCMOS33
-``usb_oe_n``     A11   0     B    PCLKC0_1      LVCMOS33
-``usb_data[0]``  R1    8     A    D7/IO7        LVCMOS33
-``usb_data[1]``  T1    8     B    D6/IO6        LVCMOS33
-``usb_data[2]``  U1    8     A    D5/MISO2/IO5  LVCMOS33
-``usb_data[3]``  V1    8     B    D4/MOSI2/IO4  LVCMOS33
-``usb_data[4]``  W1    8     A    D3/IO3        LVCMOS33
-``usb_data[5]``  Y2    8     B    D2/IO2        LVCMOS33
-``usb_data[6]``  T2    8     A    SN/CSN        LVCMOS33
-``usb_data[7]``  U2    8     B    CS1N          LVCMOS33
-``usb_rxf_n``    R3    8     B    DOUT/CSON     LVCMOS33
-``usb_txe_n``    T3    8     A    WRITEN        LVCMOS33
-===============  ====  ====  ===  ============  ========
+===============  ====  ====  ===  =============  ========
+Port             Site  Bank  PIO  Function       Standard
+===============  ====  ====  ===  =============  ========
+``usb_clkout``   B11   0     A    PCLKT0_0       LVCMOS33
+``usb_rd_n``     C11   0     B    PCLKC0_0       LVCMOS33
+``usb_wr_n``     A10   0     A    PCLKT0_1       LVCMOS33
+``usb_oe_n``     A11   0     B    PCLKC0_1       LVCMOS33
+``usb_data[0]``  R1    8     A    D7/IO7         LVCMOS33
+``usb_data[1]``  T1    8     B    D6/IO6         LVCMOS33
+``usb_data[2]``  U1    8     A    D5/MISO2/IO5   LVCMOS33
+``usb_data[3]``  V1    8     B    D4/MOSI2/IO4   LVCMOS33
+``usb_data[4]``  W1    8     A    D3/IO3         LVCMOS33
+``usb_data[5]``  Y2    8     B    D2/IO2         LVCMOS33
+``usb_data[6]``  T2    8     A    SN/CSN         LVCMOS33
+``usb_data[7]``  U2    8     B    CS1N           LVCMOS33
+``usb_rxf_n``    R3    8     B    DOUT/CSON      LVCMOS33
+``usb_txe_n``    B6    0     B    ULC_GPLL1C_IN  LVCMOS33
+===============  ====  ====  ===  =============  ========
 
 ================  ====  ====  ===  =============  ========
 Port              Site  Bank  PIO  Function       Standard
@@ -323,7 +327,8 @@ flash. Quad SPI would also take ``D2`` (Y2) and ``D3`` (W1), which carry USB
 data here, so it must not be used. The LPF releases the configuration ports
 after configuration (``SYSCONFIG MASTER_SPI_PORT=DISABLE`` and the slave ports
 likewise), which leaves the other ten pins to the design: R1, T1, U1, V1, W1,
-Y2, T2, U2, R3 and T3. The table of the USB FIFO bridge gives their functions.
+Y2, T2, U2, R3 and T3. The USB FIFO bridge uses all but T3, whose tile has no
+I/O registers. The table of the USB FIFO bridge gives their functions.
 
 Pass ``--spimode dual-spi`` or ``--spimode fast-read`` to ``ecppack``.
 
@@ -332,7 +337,7 @@ Pass ``--spimode dual-spi`` or ``--spimode fast-read`` to ``ecppack``.
 
 The 3.3 V pins are the scarce ones. The SDRAM and the USB FIFO bridge need
 55 + 14 = 69 pins, and banks 0, 1 and 8 offer 27 + 33 + 10 = 70, so one 3.3 V
-pin is spare.
+pin is spare. It is T3 in bank 8, which has no I/O registers.
 
 ===================================  =======  ======
 Item                                 Offered  Needed

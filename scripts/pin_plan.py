@@ -20,6 +20,10 @@ STANDARD_VCCIO = {"LVCMOS25": 2.5, "LVCMOS33": 3.3, "LVDS": 2.5}
 LVDS_BANKS = (2, 3)
 THREE_VOLT_BANKS = (0, 1, 8)
 
+# Ports that leave or enter through an I/O register of the pin's IOLOGIC
+IO_REGISTER_PORTS = {"usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_rxf_n", "usb_txe_n"}
+IO_REGISTER_PORTS.update(f"usb_data[{i}]" for i in range(8))
+
 # Flash pins in single or dual SPI mode. Quad mode also takes IO2 and IO3.
 FLASH_FUNCTIONS = {"MOSI", "MISO", "CSSPIN"}
 
@@ -103,6 +107,44 @@ class Device:
             self.pins[name] = Pin(name, loc["row"], loc["col"], loc["pio"],
                                   meta["bank"], meta.get("function", ""), side)
         self.by_location = {(p.row, p.col, p.pio): p for p in self.pins.values()}
+        self.register_pins = self._register_pins(Path(db_root) / "database" / "ECP5")
+
+    def _register_pins(self, ecp5):
+        """Pins whose configuration tile offers the input, output and tristate
+        registers. The tile of a top or bottom pin sits one row in from a top
+        pin, and that of a B or D pin one column to the right."""
+        path = ecp5 / DEVICE / "tilegrid.json"
+        try:
+            grid = json.loads(path.read_text())
+        except OSError as error:
+            raise PlanError(f"cannot read {path}: {error}")
+        tiles = {}
+        for name in grid:
+            match = re.fullmatch(r"MIB_R(\d+)C(\d+):(\w+)", name)
+            if match and "PIC" in match.group(3):
+                tiles.setdefault((int(match.group(1)), int(match.group(2))), []).append(match.group(3))
+        words = {}
+        found = set()
+        for pin in self.pins.values():
+            if pin.side in ("top", "bottom"):
+                key = (pin.row + (pin.side == "top"), pin.col + (pin.pio in "BD"))
+            else:
+                key = (pin.row + (pin.pio in "BD"), pin.col)
+            text = ""
+            for tile in tiles.get(key, []):
+                if tile not in words:
+                    bits = ecp5 / "tiledata" / tile / "bits.db"
+                    try:
+                        words[tile] = bits.read_text()
+                    except OSError as error:
+                        raise PlanError(f"cannot read {bits}: {error}")
+                text += words[tile]
+            needed = [f"IOLOGIC{pin.pio}.{w}" for w in ("FF.INREGMODE", "OUTREG.OUTREGMODE", "TSREG.OUTREGMODE")]
+            if all(w in text for w in needed):
+                found.add(pin.name)
+        if not found:
+            raise PlanError(f"no pin of {path} has I/O registers in the tile database")
+        return found
 
     def bank_pins(self, bank):
         return sorted((p for p in self.pins.values() if p.bank == bank),
@@ -257,15 +299,21 @@ def derive_plan(device):
     for name, pin in zip(["usb_rd_n", "usb_wr_n", "usb_oe_n"], strobes):
         plan.place(group, name, pin, "usb_out")
 
-    # USB data and flags on the bank-8 pins that the flash leaves free
+    # USB data and flags on the bank-8 pins that the flash leaves free and
+    # that have I/O registers. A flag left over takes the bank-0 pin that the
+    # SDRAM leaves spare, the last one of its order below.
     flash = {p.name for p in device.flash_pins()}
-    bank8 = [p for p in device.bank_pins(8) if p.name not in flash]
+    bank8 = [p for p in device.bank_pins(8) if p.name not in flash and p.name in device.register_pins]
     bank8.sort(key=lambda p: (p.col, p.pio))
     usb_ports = [(n, "usb_data") for n in vector("usb_data", 8)]
     usb_ports += [("usb_rxf_n", "usb_in"), ("usb_txe_n", "usb_in")]
-    if len(bank8) < len(usb_ports):
-        raise PlanError(f"bank 8 has {len(bank8)} free pins, {len(usb_ports)} needed")
-    for (name, kind), pin in zip(usb_ports, bank8):
+    spare = [p for p in device.bank_pins(0) if p.name not in plan.taken and p.name in device.register_pins]
+    spare.sort(key=lambda p: (-p.col, p.pio))
+    extra = len(usb_ports) - len(bank8)
+    if extra > 0 and len(spare) < extra:
+        raise PlanError(f"bank 8 has {len(bank8)} free pins with I/O registers, {len(usb_ports)} needed, "
+                        f"and bank 0 has {len(spare)} to spare")
+    for (name, kind), pin in zip(usb_ports, bank8 + spare[len(spare) - max(extra, 0):]):
         plan.place(group, name, pin, kind)
 
     # SDRAM: control, address and masks in bank 0, data and clock in bank 1
@@ -530,6 +578,13 @@ def check_lpf(device, lpf, ports, checker, label):
     checker.report("clocks", problems, ", ".join(
         f"{p} {located[p].name}" for p in clocks if p in located))
 
+    # Registered ports on pins whose IOLOGIC has the registers
+    problems = [f"{port} on {located[port].name}, whose tile has no I/O registers"
+                for port in sorted(IO_REGISTER_PORTS) if port in located
+                and located[port].name not in device.register_pins]
+    registered = sum(1 for port in IO_REGISTER_PORTS if port in located)
+    checker.report("io_registers", problems, f"{registered} registered ports on pins with I/O registers")
+
     # Flash pins stay with the flash
     flash = {p.name for p in device.flash_pins()}
     problems = [f"{port} on flash pin {pin.name} ({pin.function})"
@@ -569,8 +624,9 @@ def check_plan(device, plan, ports, checker):
     if (lvds_banks.count(2), lvds_banks.count(3)) != (9, 5):
         problems.append(f"LVDS pairs per bank 2 and 3 are {lvds_banks.count(2)} and {lvds_banks.count(3)}")
     usb_banks = [e.pin.bank for e in plan.entries if e.group == "USB FIFO bridge"]
-    if usb_banks.count(8) != 10 or usb_banks.count(0) + usb_banks.count(1) != 4:
-        problems.append("USB is not 10 pins in bank 8 and 4 in banks 0 and 1")
+    if usb_banks.count(8) + usb_banks.count(0) + usb_banks.count(1) != 14 or usb_banks.count(8) < 9:
+        problems.append(f"USB is {usb_banks.count(8)} pins in bank 8 and "
+                        f"{usb_banks.count(0) + usb_banks.count(1)} in banks 0 and 1, not 14 with 9 or more in bank 8")
     osc = next(e.pin for e in plan.entries if e.port == "clk125_osc")
     if osc.name != "U16" or osc.pio != "C" or osc.bank != 3:
         problems.append(f"oscillator on {osc.name}, PIO {osc.pio}, bank {osc.bank}, expected U16, C, 3")
