@@ -639,11 +639,19 @@ bridge leaves would not cover it.
      -
 
 Every output of the host bridge must therefore come from an I/O output
-register. The host bridge drives ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n`` and
-``usb_data`` from fabric registers at present, which the budget does not
-cover, and it takes its inputs without the zero-hold delay. The setup margin
+register. The host bridge's pad registers map to the IOLOGIC of each pin:
+``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` leave from an output register,
+each ``usb_data`` pin has an output register for its data and one for its
+output enable, and ``usb_data``, ``usb_rxf_n`` and ``usb_txe_n`` enter through
+an input register behind a DELAYG in mode ``SCLK_ZEROHOLD``. The setup margin
 is the smallest of all the interfaces, so check it first when the part is
 fixed.
+
+The device streams a byte at every edge and learns two edges later whether
+it moved. This is correct only under a property of the bridge that the budget
+*assumes* for an FT232H-style part: once ``usb_txe_n`` is high at a rising
+edge it stays high at the next one. The specification's section Host
+interface gives the rule and what the device reports when a bridge breaks it.
 
 Board reset, LEDs and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1119,9 +1119,8 @@ at full speed through one-block sections, which is why the FIFO takes two
 words a cycle. The 4,096 words cover 82 us of SDRAM stall at the worst rate.
 
 The SDRAM holds 0.273 s of ordinary traffic (7,640 symbols) and 0.167 s
-(4,680 symbols) in the worst case. The host bridge sends one byte every two
-``usb_clk`` cycles (section Trace reads), so reading a full trace takes at
-least 1.13 s.
+(4,680 symbols) in the worst case. A trace read moves at most 60 MB/s (section
+Trace reads), so reading a full trace takes at least 0.56 s.
 
 Capture control
 ~~~~~~~~~~~~~~~
@@ -1258,7 +1257,7 @@ a write waits for a read batch and a refresh. Summed over the worst of these,
 the FIFO holds about 600 of its 4,096 words. The unit test of the controller
 ran 12,500 core cycles at 1.65 words a cycle with a trace read at 15 M words/s
 and saw at most 639 words. Through the host bridge a trace read moves at most
-30 MB/s, so the capture then keeps about 90% of the cycles.
+the full 60 MB/s of the bus, which is the case above.
 
 Read capture
 ~~~~~~~~~~~~
@@ -1311,9 +1310,12 @@ eight bursts into a stream FIFO of 512 words, only when the FIFO has room for
 a whole batch. The first and last bursts of a range mask the words outside it
 with DQM, so a trace read never reads a word outside the range that you ask
 for. A new trace read starts only when the previous one has ended.
-The bridge sends one byte every two ``usb_clk`` cycles, as for every response,
-because it learns from ``usb_txe_n`` only one edge later whether a byte moved.
-A trace read therefore runs at 29.7 MB/s at most.
+The bridge sends the header, the words and the trailer as one stream of bytes,
+one byte on every ``usb_clk`` edge at which the bridge takes one (section Host
+interface). A trace read therefore runs at 60 MB/s at most, four bytes a word
+at 16.67 ns a byte, and reading all 8,388,608 words of the SDRAM takes
+33,554,432 bytes x 16.67 ns = 0.56 s at least. Each stretch of ``usb_txe_n``
+high costs the stream its own length and one or two edges more.
 
 Status frames
 -------------
@@ -1457,10 +1459,29 @@ of that clock in the ``usb`` domain.
 A byte moves from the bridge on every rising edge at which ``usb_rxf_n``,
 ``usb_oe_n`` and ``usb_rd_n`` are all low. ``usb_oe_n`` goes low at least one
 cycle before ``usb_rd_n``. A byte moves to the bridge on every rising edge at
-which ``usb_txe_n`` and ``usb_wr_n`` are both low, and the device keeps the
-byte on ``usb_data`` until it has moved. The device drives ``usb_data`` only
-while ``usb_oe_n`` is high, and leaves one cycle with neither ``usb_oe_n`` nor
-``usb_wr_n`` low whenever it turns the bus round.
+which ``usb_txe_n`` and ``usb_wr_n`` are both low. The device drives
+``usb_data`` only while ``usb_oe_n`` is high, and leaves one cycle with neither
+``usb_oe_n`` nor ``usb_wr_n`` low whenever it turns the bus round.
+
+Every bus signal leaves from an I/O output register and enters through an I/O
+input register, so the device learns whether a byte moved two edges after it
+presented the byte. It does not wait for that. While it has bytes to send it
+holds ``usb_wr_n`` low and presents the next byte at every edge, and a byte
+that the bridge refused (``usb_txe_n`` high at its edge) is presented again,
+followed by the bytes after it. The byte behind a refused one is already on
+the pins when the refusal becomes known, so the device relies on this
+property of the bridge, which is *assumed* for an FT232H-style part: once
+``usb_txe_n`` is high at a rising edge, it stays high at the next rising edge
+as well. To keep that property sufficient, the device presents a byte right
+behind another only when ``usb_txe_n`` was low at the edge before the other
+byte, and otherwise leaves one edge with ``usb_wr_n`` high. The bytes then
+move in order, each exactly once, at one byte on every edge at which
+``usb_txe_n`` stays low.
+
+A bridge that takes a byte while an earlier one is still refused breaks that
+order. The device detects it as a byte moving that is not the first one still
+owed, sets bit 9 of ``STATUS``, which only a board reset clears, and sets bit 1
+of the stream status in the trailer of a trace read that was streaming.
 
 Commands
 ~~~~~~~~
@@ -1545,9 +1566,10 @@ unused address returns 0, and a write to an unused or read-only address is
 ignored, both with status 0.
 
 A trace read with status 0 is followed by the words, most significant byte
-first, and then by four trailer bytes: ``0xBF``, the tag, the stream status (0,
-or 1 when the ``sdram`` domain was reset during the stream and the remaining
-words were sent as zero) and 0. You can read the trace while a capture runs.
+first, and then by four trailer bytes: ``0xBF``, the tag, the stream status and
+0. Bit 0 of the stream status is set when the ``sdram`` domain was reset during
+the stream and the remaining words were sent as zero. Bit 1 is set when the
+bridge took a byte out of order during the stream (section Host interface). You can read the trace while a capture runs.
 Words below ``TRACE_WORDS`` are final.
 
 Registers
@@ -1584,7 +1606,8 @@ which show state kept in ``sdram_clk``.
      - ``STATUS``
      - RO
      - 
-     - Bits 3:0 port not lost (up or joined), bit 8 grid store ready
+     - Bits 3:0 port not lost (up or joined), bit 8 grid store ready, bit 9
+       the USB bridge took a byte out of order (section Host interface)
    * - 0x010
      - ``T_GUARD``
      - RW

@@ -64,7 +64,7 @@ value until the design assigns it again.
    * - ``domain_reset_req``
      - Forced for each ``RESET`` line: bit 0 core, 1 lvds, 2 to 5 rx0 to rx3,
        6 tx, 7 sdram, 8 usb
-   * - ``usb_data_oe``
+   * - ``usb_data_tristate``
      - Tells the bridge model when the device drives ``usb_data``
    * - ``core_rst_n``, ``sdram_rst_n``
      - Reset state for the PHY management model and the SDRAM model
@@ -94,8 +94,11 @@ falls until the same kind of delay after it rises. While it has no byte for the
 device it drives a random byte, so that a device which takes a byte while
 ``usb_rxf_n`` is high corrupts its own command.
 
-The bridge also holds ``usb_rxf_n`` and ``usb_txe_n`` high for stretches of 1 to
-6 cycles, each starting with a chance of 1 in 24 at every edge. The random
+The bridge also holds ``usb_rxf_n`` high for stretches of 1 to 6 cycles and
+``usb_txe_n`` for stretches of 2 to 6 cycles, each starting with a chance of 1
+in 24 at every edge. Stretches of ``usb_txe_n`` shorter than two edges would
+break the property that the device assumes of the bridge (specification,
+section Host interface), so the model makes none. The random
 numbers come from a seed that the testbench derives from the case name and
 prints. ``+usb_seed=N`` sets another seed. A command that the testbench places
 after a reset is offered without a stretch until its last byte has moved.
@@ -134,7 +137,7 @@ following rules at its pins.
      - ``usb_oe_n`` is never low at an edge at which the device holds
        ``usb_wr_n`` low or drives ``usb_data``, and one edge with neither lies
        between the two uses of the bus, either way
-     - The device's drive comes from the ``usb_data_oe`` hook. In a pins-only
+     - The device's drive comes from the ``usb_data_tristate`` hook. In a pins-only
        build the model infers it from ``usb_wr_n``, and sees a drive while
        ``usb_oe_n`` is low only through the readback below
    * - Readback
@@ -144,9 +147,16 @@ following rules at its pins.
        conflict as unknown bits
    * - Write data
      - At every edge with ``usb_wr_n`` low the device drives a known byte. After
-       an edge at which the byte did not move (``usb_txe_n`` high), the byte
-       at the next edge with ``usb_wr_n`` low is the same
-     -
+       an edge at which a byte did not move (``usb_txe_n`` high), the next byte
+       that moves is that byte. The bytes between may differ, since the device
+       presents a byte at every edge
+     - The order of all bytes is checked again by the host commands and trace
+       reads against their expected content
+   * - Refusal length
+     - Every stretch of ``usb_txe_n`` high at the model's own pins lasts two
+       edges at least
+     - Fails if the stretch limits of the model are set below the property
+       that the device assumes
    * - Reset
      - While the testbench holds a ``usb`` reset request, no edge sees
        ``usb_oe_n``, ``usb_rd_n`` or ``usb_wr_n`` low or the device driving

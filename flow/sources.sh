@@ -8,9 +8,16 @@ set -eu
 scope=${1:-top}
 
 list="rtl/core/dlrx_pkg.sv"
+# Out of context there are no pads, and nextpnr stops on a flop marked for an
+# I/O register that it cannot pack, so the core keeps the pad registers' chip
+# models there.
+pads="dlrx_input_register.sv dlrx_output_register.sv"
+
 for cell in rtl/core/cells/*.sv; do
   name=$(basename "$cell")
-  if [ -f "rtl/fpga/map/$name" ]; then
+  if [ "$scope" = core ] && echo " $pads " | grep -q " $name "; then
+    list="$list $cell"
+  elif [ -f "rtl/fpga/map/$name" ]; then
     list="$list rtl/fpga/map/$name"
   else
     list="$list $cell"

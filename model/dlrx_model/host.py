@@ -13,9 +13,10 @@ USB_NS = 1000.0 / 60.0
 # turnaround and the handshake with core_clk.
 HOST_COMMAND_NS = 600.0
 
-# A trace stream moves one byte every two usb_clk cycles (specification, Trace
-# reads), eight cycles a word. The bound allows half again for the bridge's stalls.
-STREAM_MIN_NS_PER_WORD = 8 * USB_NS
+# A trace stream moves one byte on every usb_clk cycle at which the bridge takes
+# one (specification, Trace reads), four cycles a word. The bound allows half
+# again for the bridge's stalls and the cycles that each stall costs the device.
+STREAM_MIN_NS_PER_WORD = 4 * USB_NS
 STREAM_NS_PER_WORD = STREAM_MIN_NS_PER_WORD * 1.5
 STREAM_SETUP_NS = 5000.0
 STREAM_FIRST_WORD_NS = 3000.0

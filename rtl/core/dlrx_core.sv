@@ -29,7 +29,7 @@ module dlrx_core
   input  logic             core_por_n,
   input  logic [7:0]       usb_data_in,
   output logic [7:0]       usb_data_out,
-  output logic             usb_data_oe,
+  output logic [7:0]       usb_data_tristate,
   input  logic             usb_rxf_n,
   input  logic             usb_txe_n,
   output logic             usb_rd_n,
@@ -451,6 +451,8 @@ module dlrx_core
   logic                     reg_valid, reg_write, reg_ready;
   logic [11:0]              reg_address;
   logic [31:0]              reg_write_data, reg_read_data;
+  logic                     usb_order_fault;
+  logic                     status_usb_order_fault;
 
   host_bridge u_host_bridge (
     .usb_clk        (usb_clk),
@@ -458,12 +460,13 @@ module dlrx_core
     .usb_rst_n      (usb_rst_n),
     .usb_data_in    (usb_data_in),
     .usb_data_out   (usb_data_out),
-    .usb_data_oe    (usb_data_oe),
+    .usb_data_tristate (usb_data_tristate),
     .usb_rxf_n      (usb_rxf_n),
     .usb_txe_n      (usb_txe_n),
     .usb_rd_n       (usb_rd_n),
     .usb_wr_n       (usb_wr_n),
     .usb_oe_n       (usb_oe_n),
+    .order_fault    (usb_order_fault),
     .core_clk       (core_clk),
     .core_por_n     (core_por_n),
     .core_rst_n     (core_rst_n),
@@ -481,6 +484,10 @@ module dlrx_core
     .stream_data    (stream_data),
     .stream_valid   (stream_valid),
     .stream_pop     (stream_pop)
+  );
+
+  dlrx_sync u_order_fault_sync (
+    .clk(core_clk), .rst_n(core_rst_n), .d(usb_order_fault), .q(status_usb_order_fault)
   );
 
   // The register block keeps its own copy of the accepted command.
@@ -514,6 +521,7 @@ module dlrx_core
     .mdio_command_data      (mdio_command_data),
     .status_port_up         (status_port_up),
     .status_store_ready     (status_store_ready),
+    .status_usb_order_fault (status_usb_order_fault),
     .status_symbol_next     (status_symbol_next),
     .status_trace_running   (status_trace_running),
     .status_trace_full      (status_trace_full),

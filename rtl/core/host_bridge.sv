@@ -7,12 +7,13 @@ module host_bridge (
   input  logic        usb_rst_n,
   input  logic [7:0]  usb_data_in,
   output logic [7:0]  usb_data_out,
-  output logic        usb_data_oe,
+  output logic [7:0]  usb_data_tristate,
   input  logic        usb_rxf_n,
   input  logic        usb_txe_n,
   output logic        usb_rd_n,
   output logic        usb_wr_n,
   output logic        usb_oe_n,
+  output logic        order_fault,
 
   // register bus
   input  logic        core_clk,
@@ -54,40 +55,53 @@ module host_bridge (
     BUS_READ,
     BUS_EXECUTE,
     BUS_WAIT,
-    BUS_WRITE,
-    BUS_STREAM
+    BUS_WRITE
   } bus_state_t;
 
-  // pins as sampled at the last edge
+  // pins as the input registers sampled them at the last edge
   logic [7:0]  data_sampled;
   logic        rxf_sampled_n;
   logic        txe_sampled_n;
 
   // strobes presented to the next edge, and those the last edge saw
   logic        read_active;
-  logic        write_active;
   logic        read_seen;
+  logic        write_active;
   logic        write_seen;
+  logic [4:0]  active_index;
+  logic [4:0]  seen_index;
 
-  // command and response
+  // command
   bus_state_t  state;
   bus_state_t  state_next;
   logic [3:0]  byte_count;
   logic [3:0]  byte_count_next;
   logic [63:0] command;
-  logic [63:0] response;
-  logic [63:0] response_next;
-  logic        response_load;
-  logic [2:0]  sent_count;
-  logic [2:0]  chunk_last;
-  logic [2:0]  chunk_last_next;
-  logic        chunk_load;
   logic        byte_taken;
   logic        byte_accepted;
-  logic        byte_sent;
   logic        oe_next;
   logic        read_next;
-  logic        write_next;
+
+  // response bytes: four words of send buffer, with byte pointers that wrap
+  // at twice its size
+  logic [3:0][31:0] send_words;
+  logic [4:0]  fill;
+  logic [4:0]  base;
+  logic [4:0]  next;
+  logic        header_load;
+  logic [63:0] header;
+  logic        chunk_load;
+  logic        room;
+  logic        byte_moved;
+  logic        byte_refused;
+  logic        in_order;
+  logic        step_base;
+  logic        out_of_order;
+  logic        go_back;
+  logic        present;
+  logic [4:0]  present_index;
+  logic [7:0]  present_byte;
+  logic        sending;
 
   logic [7:0]  opcode;
   logic [7:0]  tag;
@@ -102,6 +116,7 @@ module host_bridge (
   logic        stream_start;
   logic        stream_cut;
   logic        stream_cut_now;
+  logic        stream_fault;
   logic        trailer_loaded;
   logic [23:0] words_left;
   logic [3:0]  quiet_count;
@@ -137,7 +152,12 @@ module host_bridge (
   // Classify the last edge
   assign byte_taken    = read_seen && !rxf_sampled_n;
   assign byte_accepted = byte_taken && !(byte_count == 4'd0 && data_sampled == 8'h00);
-  assign byte_sent     = write_seen && !txe_sampled_n;
+  assign byte_moved    = write_seen && !txe_sampled_n;
+  assign byte_refused  = write_seen && txe_sampled_n;
+  assign in_order      = seen_index == base;
+  assign step_base     = byte_moved && in_order;
+  assign out_of_order  = byte_moved && !in_order;
+  assign go_back       = byte_refused && in_order;
 
   assign byte_count_next = byte_count + {3'd0, byte_accepted};
   assign request_idle    = request_toggle == acknowledge_seen && !issue && !issue_seen;
@@ -156,7 +176,7 @@ module host_bridge (
     if (words_left == '0) begin
       chunk_ready   = !trailer_loaded;
       chunk_trailer = 1'b1;
-      chunk_word    = {TRAILER, tag, 7'd0, stream_cut_now, 8'd0};
+      chunk_word    = {TRAILER, tag, 6'd0, stream_fault, stream_cut_now, 8'd0};
     end else if (stream_cut_now) begin
       chunk_ready = 1'b1;
     end else if (stream_valid && !stream_pop) begin
@@ -166,18 +186,38 @@ module host_bridge (
     end
   end
 
+  // A word fits once the bytes that it overwrites have moved
+  assign room = 5'(fill - base) <= 5'd12;
+
+  // Choose the byte for the next edge. Whether a byte moved is known two
+  // edges after it was presented, when the byte behind it is already on the
+  // pins. A refusal lasts two edges at least, so that byte is refused as well
+  // if the first one opened the refusal. A byte therefore follows another on
+  // the next edge only when TXE# was low at the edge before the other one.
+  // The first byte still owed is presented again once its refusal is known.
+  always_comb begin
+    present_index = next;
+    present       = 1'b0;
+    if (go_back) begin
+      present_index = base;
+      present       = 1'b1;
+    end else if (!(write_active && txe_sampled_n)) begin
+      present = sending && next != fill;
+    end
+  end
+
+  assign present_byte = send_words[present_index[3:2]][{~present_index[1:0], 3'd0} +: 8];
+
   // Step the bus
   always_comb begin
-    state_next    = state;
-    oe_next       = 1'b0;
-    read_next     = 1'b0;
-    write_next    = 1'b0;
-    issue_next    = 1'b0;
-    response_load = 1'b0;
-    response_next = response;
-    chunk_load      = 1'b0;
-    chunk_last_next = chunk_last;
-    stream_start    = 1'b0;
+    state_next   = state;
+    oe_next      = 1'b0;
+    read_next    = 1'b0;
+    issue_next   = 1'b0;
+    header_load  = 1'b0;
+    header       = {opcode + RESPONSE_OFFSET, tag, STATUS_IN_RESET, 8'd0, 32'd0};
+    chunk_load   = 1'b0;
+    stream_start = 1'b0;
 
     case (state)
       BUS_OPEN: begin
@@ -200,136 +240,126 @@ module host_bridge (
       // Answer at once, or open a request once an access left open by a
       // usb reset has completed
       BUS_EXECUTE: begin
-        response_load   = 1'b1;
-        chunk_last_next = 3'd7;
-        state_next      = BUS_WRITE;
+        header_load = 1'b1;
+        state_next  = BUS_WRITE;
         if (register_command) begin
-          response_next = {opcode + RESPONSE_OFFSET, tag, STATUS_DONE, 8'd0, 32'd0};
+          header[47:40] = STATUS_DONE;
           if (!core_running) begin
-            response_next[47:40] = STATUS_IN_RESET;
+            header[47:40] = STATUS_IN_RESET;
           end else if (address[15:12] == 4'd0) begin
-            response_load = 1'b0;
-            state_next    = state;
+            header_load = 1'b0;
+            state_next  = state;
             if (request_idle) begin
               issue_next = 1'b1;
               state_next = BUS_WAIT;
             end
           end
         end else if (opcode == COMMAND_TRACE) begin
-          response_next = {opcode + RESPONSE_OFFSET, tag, STATUS_IN_RESET, 8'd0, 32'd0};
           if (!sdram_ready) begin
-            response_next[47:40] = STATUS_IN_RESET;
+            header[47:40] = STATUS_IN_RESET;
           end else if (trace_end > TRACE_WORDS) begin
-            response_next[47:40] = STATUS_RANGE;
+            header[47:40] = STATUS_RANGE;
           end else if (stream_idle) begin
-            response_next = {opcode + RESPONSE_OFFSET, tag, STATUS_DONE, 8'd0, 8'd0, command[23:0]};
-            stream_start  = 1'b1;
+            header       = {opcode + RESPONSE_OFFSET, tag, STATUS_DONE, 8'd0, 8'd0, command[23:0]};
+            stream_start = 1'b1;
           end else begin
-            response_load = 1'b0;
-            state_next    = state;
+            header_load = 1'b0;
+            state_next  = state;
           end
         end else begin
-          response_next = {RESPONSE_UNKNOWN, tag, STATUS_UNKNOWN, opcode, 32'd0};
+          header = {RESPONSE_UNKNOWN, tag, STATUS_UNKNOWN, opcode, 32'd0};
         end
       end
 
       // Take the core's answer, or give status 1 at once on a core reset
       BUS_WAIT: begin
-        response_next   = {opcode + RESPONSE_OFFSET, tag, STATUS_IN_RESET, 8'd0, 32'd0};
-        chunk_last_next = 3'd7;
         if (acknowledge_seen != issued_phase) begin
-          response_load = 1'b1;
-          state_next    = BUS_WRITE;
+          header_load = 1'b1;
+          state_next  = BUS_WRITE;
           if (response_served) begin
-            response_next[47:40] = STATUS_DONE;
-            if (opcode == COMMAND_READ) response_next[31:0] = response_data;
+            header[47:40] = STATUS_DONE;
+            if (opcode == COMMAND_READ) header[31:0] = response_data;
           end
         end else if (!core_running) begin
-          response_load = 1'b1;
-          state_next    = BUS_WRITE;
+          header_load = 1'b1;
+          state_next  = BUS_WRITE;
         end
       end
 
-      // Drive the first byte a cycle ahead of WR#. Then hold WR# low for one
-      // edge and learn from TXE# whether the byte moved, since the next
-      // edge is already committed by the time TXE# is known. The bus is
-      // released a cycle before OE# goes low again.
+      // Stream the buffer out and fill it behind. The bus is released a
+      // cycle before OE# goes low again, once every byte has moved.
       BUS_WRITE: begin
-        if (write_active) begin
-          write_next = 1'b0;
-        end else if (!write_seen) begin
-          write_next = 1'b1;
-        end else if (!byte_sent) begin
-          write_next = 1'b1;
-        end else if (sent_count != chunk_last) begin
-          write_next    = 1'b1;
-          response_load = 1'b1;
-          response_next = {response[55:0], 8'd0};
-        end else if (!stream_active || trailer_loaded) begin
-          state_next = BUS_OPEN;
-        end else if (chunk_ready) begin
-          write_next      = 1'b1;
-          response_load   = 1'b1;
-          response_next   = {chunk_word, 32'd0};
-          chunk_load      = 1'b1;
-          chunk_last_next = 3'd3;
-        end else begin
-          state_next = BUS_STREAM;
-        end
-      end
-
-      // Wait for the next word of a stream with the bus still driven
-      BUS_STREAM: begin
-        if (chunk_ready) begin
-          write_next      = 1'b1;
-          response_load   = 1'b1;
-          response_next   = {chunk_word, 32'd0};
-          chunk_load      = 1'b1;
-          chunk_last_next = 3'd3;
-          state_next      = BUS_WRITE;
-        end
+        chunk_load = stream_active && room && chunk_ready;
+        if (base == fill && (!stream_active || trailer_loaded)) state_next = BUS_OPEN;
       end
 
       default: state_next = BUS_OPEN;
     endcase
   end
 
-  // Bus registers. Every output comes straight from a flop with no logic
-  // behind it, and the pins are sampled once before any logic, so that the
-  // top level can place both in the I/O registers.
+  assign sending = state == BUS_WRITE;
+
+  // Pad registers. The I/O registers of the FPGA take their place, so every
+  // output comes straight from one with no logic behind it, and each data pin
+  // has its own register for the output enable.
+  dlrx_input_register #(.RESET_VALUE(1'b1)) u_rxf_register (
+    .clk(usb_clk), .rst_n(usb_rst_n), .pad(usb_rxf_n), .q(rxf_sampled_n)
+  );
+
+  dlrx_input_register #(.RESET_VALUE(1'b1)) u_txe_register (
+    .clk(usb_clk), .rst_n(usb_rst_n), .pad(usb_txe_n), .q(txe_sampled_n)
+  );
+
+  dlrx_output_register #(.RESET_VALUE(1'b1)) u_oe_register (
+    .clk(usb_clk), .rst_n(usb_rst_n), .d(!oe_next), .pad(usb_oe_n)
+  );
+
+  dlrx_output_register #(.RESET_VALUE(1'b1)) u_rd_register (
+    .clk(usb_clk), .rst_n(usb_rst_n), .d(!read_next), .pad(usb_rd_n)
+  );
+
+  dlrx_output_register #(.RESET_VALUE(1'b1)) u_wr_register (
+    .clk(usb_clk), .rst_n(usb_rst_n), .d(!present), .pad(usb_wr_n)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_data
+    dlrx_input_register u_in_register (
+      .clk(usb_clk), .rst_n(usb_rst_n), .pad(usb_data_in[i]), .q(data_sampled[i])
+    );
+
+    dlrx_output_register u_out_register (
+      .clk(usb_clk), .rst_n(usb_rst_n), .d(present_byte[i]), .pad(usb_data_out[i])
+    );
+
+    dlrx_output_register #(.RESET_VALUE(1'b1)) u_tristate_register (
+      .clk(usb_clk), .rst_n(usb_rst_n), .d(state_next != BUS_WRITE), .pad(usb_data_tristate[i])
+    );
+  end
+
+  // Bus state
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
-      data_sampled  <= '0;
-      rxf_sampled_n <= 1'b1;
-      txe_sampled_n <= 1'b1;
-      usb_oe_n      <= 1'b1;
-      usb_rd_n      <= 1'b1;
-      usb_wr_n      <= 1'b1;
-      usb_data_oe   <= 1'b0;
-      usb_data_out  <= '0;
-      read_active   <= 1'b0;
-      write_active  <= 1'b0;
-      read_seen     <= 1'b0;
-      write_seen    <= 1'b0;
-      state         <= BUS_OPEN;
-      byte_count    <= '0;
-      response      <= '0;
-      sent_count    <= '0;
-      chunk_last    <= 3'd7;
-      issue         <= 1'b0;
-      issued_phase  <= 1'b0;
+      read_active  <= 1'b0;
+      read_seen    <= 1'b0;
+      write_active <= 1'b0;
+      write_seen   <= 1'b0;
+      active_index <= '0;
+      seen_index   <= '0;
+      state        <= BUS_OPEN;
+      byte_count   <= '0;
+      send_words   <= '0;
+      fill         <= '0;
+      base         <= '0;
+      next         <= '0;
+      issue        <= 1'b0;
+      issued_phase <= 1'b0;
     end else begin
-      data_sampled  <= usb_data_in;
-      rxf_sampled_n <= usb_rxf_n;
-      txe_sampled_n <= usb_txe_n;
-
       read_seen    <= read_active;
-      write_seen   <= write_active;
       read_active  <= read_next;
-      write_active <= write_next;
-      usb_oe_n     <= !oe_next;
-      usb_rd_n     <= !read_next;
-      usb_wr_n     <= !write_next;
+      write_seen   <= write_active;
+      write_active <= present;
+      seen_index   <= active_index;
+      active_index <= present_index;
 
       state <= state_next;
       issue <= issue_next;
@@ -339,16 +369,21 @@ module host_bridge (
       if (state == BUS_READ) byte_count <= byte_count_next;
       else                   byte_count <= '0;
 
-      // load the response and present its bytes
-      if (response_load) begin
-        response     <= response_next;
-        usb_data_out <= response_next[63:56];
-        chunk_last   <= chunk_last_next;
+      // load the header into the empty buffer, then words behind it
+      if (header_load) begin
+        send_words[0] <= header[63:32];
+        send_words[1] <= header[31:0];
+        fill          <= 5'd8;
+        base          <= '0;
+        next          <= '0;
+      end else begin
+        if (chunk_load) begin
+          send_words[fill[3:2]] <= chunk_word;
+          fill                  <= fill + 5'd4;
+        end
+        base  <= base + {4'd0, step_base};
+        if (present) next <= present_index + 5'd1;
       end
-      usb_data_oe <= state_next == BUS_WRITE || state_next == BUS_STREAM;
-
-      if (state != BUS_WRITE || chunk_load) sent_count <= '0;
-      else if (byte_sent)                   sent_count <= sent_count + 1'b1;
     end
   end
 
@@ -361,6 +396,7 @@ module host_bridge (
       trace_count    <= '0;
       stream_active  <= 1'b0;
       stream_cut     <= 1'b0;
+      stream_fault   <= 1'b0;
       trailer_loaded <= 1'b0;
       words_left     <= '0;
       quiet_count    <= '0;
@@ -372,6 +408,7 @@ module host_bridge (
         trace_count    <= command[23:0];
         stream_active  <= 1'b1;
         stream_cut     <= 1'b0;
+        stream_fault   <= 1'b0;
         trailer_loaded <= 1'b0;
         words_left     <= command[23:0];
       end else begin
@@ -379,6 +416,7 @@ module host_bridge (
           stream_cut    <= 1'b1;
           trace_request <= 1'b0;
         end
+        if (out_of_order) stream_fault <= 1'b1;
         if (chunk_load && chunk_trailer) begin
           trailer_loaded <= 1'b1;
           trace_request  <= 1'b0;
@@ -407,8 +445,13 @@ module host_bridge (
       request_write   <= 1'b0;
       request_address <= '0;
       request_data    <= '0;
+      order_fault     <= 1'b0;
     end else begin
       if (byte_accepted) command <= {command[55:0], data_sampled};
+
+      // A byte moved while an earlier one was still refused, so the host got
+      // them out of order. Only a board reset clears the flag.
+      if (out_of_order) order_fault <= 1'b1;
 
       // Open the request one cycle after the decision, from a single flop
       // that samples it, so that a usb reset never opens half a request.

@@ -33,6 +33,7 @@ module reg_block
 
   input  logic [3:0]        status_port_up,
   input  logic              status_store_ready,
+  input  logic              status_usb_order_fault,
   input  logic [8:0]        status_symbol_next,
   input  logic              status_trace_running,
   input  logic              status_trace_full,
@@ -307,7 +308,7 @@ module reg_block
             12'h000: reg_read_data <= 32'h444C_5258;
             12'h004: reg_read_data <= 32'(BLOCKS);
             12'h008: reg_read_data <= {28'd0, cfg_enable};
-            12'h00C: reg_read_data <= {23'd0, status_store_ready, 4'd0, status_port_up};
+            12'h00C: reg_read_data <= {22'd0, status_usb_order_fault, status_store_ready, 4'd0, status_port_up};
             12'h010: reg_read_data <= {21'd0, cfg_t_guard};
             12'h014: reg_read_data <= {23'd0, status_symbol_next};
             12'h018: reg_read_data <= {16'd0, cfg_unit_address[47:32]};

@@ -112,7 +112,7 @@ module dlrx_top #(
   logic [6:0]       domain_reset_count;
   logic [8:0]       domain_reset_hold;
   logic [7:0]       usb_data_out;
-  logic             usb_data_oe;
+  logic [7:0]       usb_data_tristate;
   logic             usb_rd_out_n;
   logic             usb_wr_out_n;
   logic             usb_oe_out_n;
@@ -524,7 +524,9 @@ module dlrx_top #(
     IDDRX1F u_in (.D(sdram_dq_in[i]), .SCLK(sdram_clk_pll), .RST(1'b0), .Q0(sdram_dq_rise[i]), .Q1(sdram_dq_fall[i]));
   end
 
-  // USB FIFO bridge pads. The host bridge is part of the core.
+  // USB FIFO bridge pads. The host bridge in the core has the pad registers,
+  // which map to the I/O registers behind these buffers, so each buffer
+  // connects straight to its register.
   IB u_usb_clock_pad (.I(usb_clkout), .O(usb_clk));
   IB u_usb_rxf_pad (.I(usb_rxf_n), .O(usb_rxf_in_n));
   IB u_usb_txe_pad (.I(usb_txe_n), .O(usb_txe_in_n));
@@ -533,7 +535,7 @@ module dlrx_top #(
   OB u_usb_oe_pad (.I(usb_oe_out_n), .O(usb_oe_n));
 
   for (genvar i = 0; i < 8; i++) begin : g_usb_data
-    BB u_pad (.I(usb_data_out[i]), .T(!usb_data_oe), .O(usb_data_in[i]), .B(usb_data[i]));
+    BB u_pad (.I(usb_data_out[i]), .T(usb_data_tristate[i]), .O(usb_data_in[i]), .B(usb_data[i]));
   end
 
   dlrx_reset_sync u_usb_reset (
@@ -573,7 +575,7 @@ module dlrx_top #(
     .core_por_n         (core_por_n),
     .usb_data_in        (usb_data_in),
     .usb_data_out       (usb_data_out),
-    .usb_data_oe        (usb_data_oe),
+    .usb_data_tristate  (usb_data_tristate),
     .usb_rxf_n          (usb_rxf_in_n),
     .usb_txe_n          (usb_txe_in_n),
     .usb_rd_n           (usb_rd_out_n),

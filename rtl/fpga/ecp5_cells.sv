@@ -73,6 +73,34 @@ module ODDRX2F #(parameter GSR = "ENABLED") (
 endmodule
 
 (* blackbox *)
+module IFS1P3BX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3BX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3DX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module ECLKSYNCB (
   input ECLKI, STOP,
   output ECLKO

@@ -74,7 +74,7 @@ def served():
         {"type": "trace_read", "time": {"take": 1, "us": 90}, "first": 1, "count": 3, "tag": 0x31},
         {"type": "trace_read", "time": {"take": 1, "us": 100}, "first": 0, "count": 0, "tag": 0x32},
 
-        # A read of 1,800 words, 240 us at 30 MB/s, during which the sdram domain is reset
+        # A read of 1,800 words, 120 us at 60 MB/s, during which the sdram domain is reset
         {"type": "trace_read", "time": {"take": 1, "us": 110}, "first": 0, "count": 1800, "tag": 0x33},
         {"type": "reset", "domain": "sdram", "time": {"take": 1, "us": 140}, "duration_ns": 20000},
     ]

@@ -9,7 +9,7 @@
 `define TB_CORE_CLK   u_top.core_clk
 `define TB_BOARD_RST  u_top.board_rst_n
 `define TB_RESET_REQ  u_top.domain_reset_req
-`define TB_USB_DRIVE  u_top.usb_data_oe
+`define TB_USB_DRIVE  !(&u_top.usb_data_tristate)
 `define TB_CORE_RST_N u_top.core_rst_n
 `define TB_SDRAM_RST_N u_top.sdram_rst_n
 `define TB_OVERRUN    u_top.u_core.ev_overrun
@@ -1339,6 +1339,7 @@ module tb_top #(
     int          mismatches;
     int          cut;
     string       what;
+    real         stream_began;
 
     tag   = 8'(action_arg[k]);
     first = action_data[k];
@@ -1388,10 +1389,14 @@ module tb_top #(
     end
 
     // words at up to eight cycles a byte, then the trailer
+    stream_began = $realtime;
     usb_receive(4 * int'(count), 10.0e6 + 32.0 * real'(count) * USB_PS, outcome);
     stream.delete();
     for (int i = 0; i < usb_reply.size(); i++) stream.push_back(usb_reply[i]);
     if (outcome == DONE) usb_receive(4, COMMAND_TIMEOUT_PS, outcome);
+    if (outcome == DONE && count != 0)
+      $display("tb: %s: %0d bytes after the header in %0.3f us, %0.2f MB/s", what, 4 * count + 4,
+               ($realtime - stream_began) / 1.0e6, real'(4 * count + 4) / (($realtime - stream_began) / 1.0e6));
     if (outcome != DONE) begin
       fail({what, pick(outcome == CUT, ": stream cut by a usb reset", ": stream ended early")});
       if (outcome == TIMED_OUT) u_usb.purge();

@@ -12,9 +12,12 @@ module usb_bridge_model #(
   // Zero-delay simulation launches exactly at the edge.
   parameter real LAUNCH_MAX_PS = 0.0,
   // A stretch of usb_rxf_n or usb_txe_n high starts with a chance of one in
-  // STALL_ONE_IN per edge and lasts 1 to STALL_MAX cycles.
+  // STALL_ONE_IN per edge and lasts 1 (usb_rxf_n) or TXE_STALL_MIN
+  // (usb_txe_n) to STALL_MAX cycles. The device relies on usb_txe_n staying
+  // high for two edges at least, which the model checks at its own pins.
   parameter int  STALL_ONE_IN  = 24,
   parameter int  STALL_MAX     = 6,
+  parameter int  TXE_STALL_MIN = 2,
   // The testbench sees the device's data output enable (drive_hint)
   parameter bit  DRIVE_KNOWN   = 1'b0
 ) (
@@ -61,7 +64,9 @@ module usb_bridge_model #(
   longint     read_stalls = 0;
   longint     write_stalls = 0;
   longint     empty_reads = 0;
+  longint     refusals = 0;
   int         violations = 0;
+  int         txe_high_run = 0;
 
   // bridge side state
   int unsigned random_state = 32'h1234_5678;
@@ -184,8 +189,8 @@ module usb_bridge_model #(
   endtask
 
   task automatic report();
-    $display("tb: usb bridge: %0d bytes to the device, %0d from it, %0d cycles with usb_rxf_n held high, %0d with usb_txe_n held high, %0d edges with usb_rd_n low and no byte, %0d pin rule violations",
-             bytes_in, bytes_out, read_stalls, write_stalls, empty_reads, violations);
+    $display("tb: usb bridge: %0d bytes to the device, %0d from it, %0d cycles with usb_rxf_n held high, %0d with usb_txe_n held high, %0d bytes refused, %0d edges with usb_rd_n low and no byte, %0d pin rule violations",
+             bytes_in, bytes_out, read_stalls, write_stalls, refusals, empty_reads, violations);
   endtask
 
   // clock
@@ -294,33 +299,48 @@ module usb_bridge_model #(
       empty_reads++;
     end
 
-    // byte to the bridge
+    // Byte to the bridge. A refused byte may give way to later ones on the
+    // bus, but the first byte that moves after it must be the same byte.
     if (write) begin
       if (checking && !drive)
         violation("usb_wr_n low while the device does not drive usb_data");
       else if (checking && $isunknown(bus))
         violation($sformatf("usb_wr_n low with usb_data %b", bus));
-      if (checking && held_valid && bus !== held_byte)
-        violation($sformatf("usb_data changed from 0x%02h to 0x%02h before the byte moved", held_byte, bus));
       if (awaiting_response) begin
         response_edge     = edge_count;
         awaiting_response = 1'b0;
       end
       if (txe_low) begin
+        if (checking && held_valid && bus !== held_byte)
+          violation($sformatf("0x%02h moved while the refused 0x%02h had not", bus, held_byte));
         from_device.push_back(bus);
         bytes_out++;
         held_valid = 1'b0;
       end else begin
-        held_valid = checking;
-        held_byte  = bus;
+        refusals++;
+        if (!held_valid) begin
+          held_valid = checking;
+          held_byte  = bus;
+        end
       end
+    end
+
+    // usb_txe_n as the device saw it: every stretch high lasts TXE_STALL_MIN edges
+    if (!txe_low) begin
+      txe_high_run++;
+    end else begin
+      if (checking && txe_high_run > 0 && txe_high_run < 2)
+        violation($sformatf("usb_txe_n was high for %0d edge, fewer than the 2 that the device relies on",
+                            txe_high_run));
+      txe_high_run = 0;
     end
 
     // stretches of the flags
     if (rxf_stall > 0) rxf_stall--;
     else if (placed_left == 0 && next_random() % STALL_ONE_IN == 0) rxf_stall = 1 + next_random() % STALL_MAX;
     if (txe_stall > 0) txe_stall--;
-    else if (next_random() % STALL_ONE_IN == 0) txe_stall = 1 + next_random() % STALL_MAX;
+    else if (next_random() % STALL_ONE_IN == 0)
+      txe_stall = TXE_STALL_MIN + next_random() % (STALL_MAX - TXE_STALL_MIN + 1);
     if (rxf_stall > 0 && to_device.size() > 0) read_stalls++;
     if (txe_stall > 0) write_stalls++;
 

@@ -12,10 +12,10 @@ echo "cells: running"
 "$build/Vtb_async_fifo" | tee "$build/run.log" | grep -E "FAIL|PASS|words"
 grep -q "async_fifo: PASS" "$build/run.log"
 
-# Build one clock cell test on the chip model or the FPGA map and run it in
+# Build one cell test on the chip model or the FPGA map and run it in
 # both simulators. Each version must pass alone, and both must leave the same
 # trace in the same simulator.
-run_clock_cell() {
+run_cell() {
   test=$1 version=$2 chip=$3
   shift 3
   out="$build/$test/$version"
@@ -38,12 +38,16 @@ run_clock_cell() {
   done
 }
 
-run_clock_cell clock_gate chip 1 rtl/core/cells/dlrx_clock_gate.sv
-run_clock_cell clock_gate map 0 rtl/fpga/map/dlrx_clock_gate.sv
-run_clock_cell clock_divider chip 1 rtl/core/cells/dlrx_clock_divider.sv
-run_clock_cell clock_divider map 0 rtl/sim/CLKDIVF.sv rtl/fpga/map/dlrx_clock_divider.sv
+run_cell clock_gate chip 1 rtl/core/cells/dlrx_clock_gate.sv
+run_cell clock_gate map 0 rtl/fpga/map/dlrx_clock_gate.sv
+run_cell clock_divider chip 1 rtl/core/cells/dlrx_clock_divider.sv
+run_cell clock_divider map 0 rtl/sim/CLKDIVF.sv rtl/fpga/map/dlrx_clock_divider.sv
 
-for test in clock_gate clock_divider; do
+run_cell pad_registers chip 1 rtl/core/cells/dlrx_input_register.sv rtl/core/cells/dlrx_output_register.sv
+run_cell pad_registers map 0 rtl/sim/DELAYG.sv rtl/sim/IFS1P3BX.sv rtl/sim/IFS1P3DX.sv rtl/sim/OFS1P3BX.sv \
+  rtl/sim/OFS1P3DX.sv rtl/fpga/map/dlrx_input_register.sv rtl/fpga/map/dlrx_output_register.sv
+
+for test in clock_gate clock_divider pad_registers; do
   for simulator in verilator icarus; do
     echo "cells: comparing the $test traces of the chip model and the map ($simulator)"
     cmp "$build/$test/chip/trace_$simulator.txt" "$build/$test/map/trace_$simulator.txt"

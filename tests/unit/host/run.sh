@@ -9,7 +9,8 @@ seed=${SEED:-1}
 commands=${COMMANDS:-400}
 mkdir -p "$build"
 
-rtl="$rtl_dir/cells/dlrx_sync.sv $rtl_dir/host_register_port.sv $rtl_dir/host_bridge.sv"
+rtl="$rtl_dir/cells/dlrx_sync.sv $rtl_dir/cells/dlrx_input_register.sv $rtl_dir/cells/dlrx_output_register.sv
+     $rtl_dir/host_register_port.sv $rtl_dir/host_bridge.sv"
 tb="$root/tests/unit/host/tb_host_bridge.sv"
 
 finish() {

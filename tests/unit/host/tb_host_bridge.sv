@@ -48,7 +48,9 @@ module tb_host_bridge;
   logic        core_rst_n = 1'b1;
   logic [7:0]  usb_data_in;
   logic [7:0]  usb_data_out;
+  logic [7:0]  usb_data_tristate;
   logic        usb_data_oe;
+  logic        order_fault;
   logic        usb_rd_n;
   logic        usb_wr_n;
   logic        usb_oe_n;
@@ -63,7 +65,18 @@ module tb_host_bridge;
   logic        ft_rxf_n = 1'b1;
   logic        ft_txe_n = 1'b1;
 
+  assign usb_data_oe = !(&usb_data_tristate);
   assign usb_data_in = !usb_oe_n ? ft_data : usb_data_oe ? usb_data_out : 8'hFF;
+
+  // trace stream source
+  logic        trace_ready = 1'b0;
+  logic        trace_request;
+  logic [23:0] trace_first;
+  logic [23:0] trace_count;
+  logic        trace_busy = 1'b0;
+  logic [31:0] stream_data = '0;
+  logic        stream_valid = 1'b0;
+  logic        stream_pop;
 
   host_bridge u_dut (
     .usb_clk        (usb_clk),
@@ -71,12 +84,13 @@ module tb_host_bridge;
     .usb_rst_n      (usb_rst_n),
     .usb_data_in    (usb_data_in),
     .usb_data_out   (usb_data_out),
-    .usb_data_oe    (usb_data_oe),
+    .usb_data_tristate (usb_data_tristate),
     .usb_rxf_n      (ft_rxf_n),
     .usb_txe_n      (ft_txe_n),
     .usb_rd_n       (usb_rd_n),
     .usb_wr_n       (usb_wr_n),
     .usb_oe_n       (usb_oe_n),
+    .order_fault    (order_fault),
     .core_clk       (core_clk),
     .core_por_n     (core_por_n),
     .core_rst_n     (core_rst_n),
@@ -86,14 +100,14 @@ module tb_host_bridge;
     .reg_write_data (reg_write_data),
     .reg_ready      (reg_ready),
     .reg_read_data  (reg_read_data),
-    .trace_ready    (1'b0),
-    .trace_request  (),
-    .trace_first    (),
-    .trace_count    (),
-    .trace_busy     (1'b0),
-    .stream_data    (32'd0),
-    .stream_valid   (1'b0),
-    .stream_pop     ()
+    .trace_ready    (trace_ready),
+    .trace_request  (trace_request),
+    .trace_first    (trace_first),
+    .trace_count    (trace_count),
+    .trace_busy     (trace_busy),
+    .stream_data    (stream_data),
+    .stream_valid   (stream_valid),
+    .stream_pop     (stream_pop)
   );
 
   // Results
@@ -133,6 +147,12 @@ module tb_host_bridge;
   int         txe_busy_percent = 20;
   bit         rxf_hold;
   bit         txe_hold;
+  int         txe_left;
+  int         txe_shortest = 2;
+  int         txe_run = 2;
+  bit         disorder_allowed;
+  int         disorder_seen;
+  longint     refused_bytes;
 
   command_t   outstanding[$];
   command_t   lost[$];
@@ -163,28 +183,36 @@ module tb_host_bridge;
       end
     end
 
-    // bytes to the host
+    // Bytes to the host. A refused byte may give way to later ones on the
+    // bus, but the first byte that moves after it must be the same byte.
     if (wr_low) begin
       if (!usb_data_oe) fail("WR# low with the bus released");
-      if (write_pending && usb_data_out != pending_byte) fail("byte changed before it moved");
-      if (response_bytes.size() == 0 && !attempt_valid) begin
+      if (response_bytes.size() == 0 && stream_left == 0 && !attempt_valid) begin
         attempt_time  = $time;
         attempt_valid = 1'b1;
       end
       if (!ft_txe_n) begin
-        write_pending = 1'b0;
-        response_bytes.push_back(usb_data_out);
-        if (response_bytes.size() == 8) begin
-          check_response();
-          response_bytes.delete();
-          attempt_valid = 1'b0;
+        if (write_pending && usb_data_out != pending_byte) begin
+          if (disorder_allowed) disorder_seen++;
+          else fail($sformatf("0x%02h moved while the refused 0x%02h had not", usb_data_out, pending_byte));
         end
+        write_pending = 1'b0;
+        take_byte(usb_data_out);
       end else begin
-        write_pending = 1'b1;
-        pending_byte  = usb_data_out;
+        refused_bytes++;
+        if (!write_pending) begin
+          write_pending = 1'b1;
+          pending_byte  = usb_data_out;
+        end
       end
-    end else if (write_pending && !(usb_data_oe && usb_data_out == pending_byte)) begin
-      fail("byte not kept on the bus until it moved");
+    end
+
+    // every stretch of TXE# high lasts two edges at least, unless a test wants shorter ones
+    if (ft_txe_n) begin
+      txe_run++;
+    end else begin
+      if (txe_run > 0 && txe_run < 2 && txe_shortest >= 2) fail($sformatf("TXE# high for %0d edge", txe_run));
+      txe_run = 0;
     end
 
     last_oe_low = oe_low;
@@ -195,12 +223,106 @@ module tb_host_bridge;
     #2000;
     ft_data  = host_to_device.size() != 0 ? host_to_device[0] : 8'($urandom);
     ft_rxf_n = !(host_to_device.size() != 0 && !rxf_hold && $urandom_range(99) >= rxf_gap_percent);
-    ft_txe_n = txe_hold || $urandom_range(99) < txe_busy_percent;
+    if (txe_left > 0) txe_left--;
+    else if ($urandom_range(99) < txe_busy_percent)
+      txe_left = $urandom_range(6, stream_left > 0 && stream_bytes.size() + 64 < 4 * stream_count ? txe_shortest : 2);
+    ft_txe_n = txe_hold || txe_left > 0;
   end
 
   always @(negedge usb_clk) begin
     if (usb_data_oe && !usb_oe_n) fail("device drives the bus while OE# is low");
   end
+
+  // ------------------------------------------------------------------------
+  // Trace stream: the reader's side of the stream FIFO, and the bytes that
+  // follow a trace read header
+
+  logic [31:0] source[$];
+  bit          source_running;
+  int          source_made;
+  int          source_percent = 100;
+  int          stream_left;
+  int          stream_count;
+  logic [23:0] stream_first;
+  logic [7:0]  stream_tag;
+  logic [7:0]  stream_bytes[$];
+  longint      stream_first_edge;
+  longint      stream_last_edge;
+  longint      edge_count;
+  longint      last_move_edge;
+  int          streams;
+
+  function automatic logic [31:0] stream_word(logic [23:0] address);
+    return {address[7:0] ^ 8'hA5, address};
+  endfunction
+
+  // Words land in the FIFO at random, and a pop takes the head at the next edge
+  always @(posedge usb_clk) begin
+    edge_count++;
+    if (stream_pop) begin
+      if (source.size() == 0) fail("stream word taken from an empty FIFO");
+      else void'(source.pop_front());
+    end
+    if (trace_request && !source_running) begin
+      source_running = 1'b1;
+      source_made    = 0;
+    end else if (!trace_request) begin
+      source_running = 1'b0;
+    end
+    if (source_running && source_made < int'(trace_count) && source.size() < 16
+        && $urandom_range(99) < source_percent) begin
+      source.push_back(stream_word(trace_first + 24'(source_made)));
+      source_made++;
+    end
+    trace_busy   <= trace_request;
+    stream_valid <= source.size() != 0;
+    stream_data  <= source.size() != 0 ? source[0] : 32'd0;
+  end
+
+  function automatic void check_stream();
+    int mismatches = 0;
+    logic [7:0] status_expected;
+    for (int i = 0; i < stream_count; i++) begin
+      logic [31:0] word;
+      word = {stream_bytes[4*i], stream_bytes[4*i+1], stream_bytes[4*i+2], stream_bytes[4*i+3]};
+      if (word != stream_word(stream_first + 24'(i))) mismatches++;
+    end
+    status_expected = disorder_allowed ? 8'd2 : 8'd0;
+    if (!disorder_allowed && mismatches != 0)
+      fail($sformatf("stream %02h of %0d words: %0d words differ", stream_tag, stream_count, mismatches));
+    if (stream_bytes[4*stream_count] != 8'hBF || stream_bytes[4*stream_count+1] != stream_tag
+        || stream_bytes[4*stream_count+2] != status_expected || stream_bytes[4*stream_count+3] != 8'h00)
+      fail($sformatf("stream %02h: trailer %02h %02h %02h %02h, expected bf %02h %02h 00", stream_tag,
+                     stream_bytes[4*stream_count], stream_bytes[4*stream_count+1], stream_bytes[4*stream_count+2],
+                     stream_bytes[4*stream_count+3], stream_tag, status_expected));
+    streams++;
+    stream_bytes.delete();
+  endfunction
+
+  // Sort each byte that moved into a response header or the stream behind one
+  function automatic void take_byte(logic [7:0] value);
+    last_move_edge = edge_count;
+    if (stream_left > 0 && disorder_allowed) begin
+      stream_bytes.push_back(value);
+      return;
+    end
+    if (stream_left > 0) begin
+      if (stream_bytes.size() == 0) stream_first_edge = edge_count;
+      stream_bytes.push_back(value);
+      stream_left--;
+      if (stream_left == 0) begin
+        stream_last_edge = edge_count;
+        check_stream();
+      end
+      return;
+    end
+    response_bytes.push_back(value);
+    if (response_bytes.size() == 8) begin
+      check_response();
+      response_bytes.delete();
+      attempt_valid = 1'b0;
+    end
+  endfunction
 
   // ------------------------------------------------------------------------
   // Register bus responder in core_clk
@@ -383,8 +505,16 @@ module tb_host_bridge;
       end else begin
         fail($sformatf("command %016h: status %0d", command.bytes, status));
       end
-    end else if (opcode == 8'hA3) begin
+    end else if (opcode == 8'hA3 && !trace_ready) begin
       expected = {8'hB3, command.bytes[55:48], 8'd1, 8'd0, 32'd0};
+    end else if (opcode == 8'hA3 && 25'(command.bytes[47:24]) + 25'(command.bytes[23:0]) > 25'h80_0000) begin
+      expected = {8'hB3, command.bytes[55:48], 8'd3, 8'd0, 32'd0};
+    end else if (opcode == 8'hA3) begin
+      expected = {8'hB3, command.bytes[55:48], 8'd0, 8'd0, 8'd0, command.bytes[23:0]};
+      stream_left  = 4 * int'(command.bytes[23:0]) + 4;
+      stream_count = int'(command.bytes[23:0]);
+      stream_first = command.bytes[47:24];
+      stream_tag   = command.bytes[55:48];
     end else begin
       expected = {8'hB0, command.bytes[55:48], 8'd2, opcode, 32'd0};
     end
@@ -452,7 +582,7 @@ module tb_host_bridge;
 
   task automatic wait_quiet(int limit);
     int cycles = 0;
-    while ((outstanding.size() != 0 || host_to_device.size() != 0) && cycles < limit) begin
+    while ((outstanding.size() != 0 || host_to_device.size() != 0 || stream_left != 0) && cycles < limit) begin
       @(posedge usb_clk);
       cycles++;
     end
@@ -489,6 +619,11 @@ module tb_host_bridge;
   task automatic usb_reset_start();
     #(longint'($urandom_range(int'(USB_PERIOD) - 3000, 3000)));
     usb_rst_n = 1'b0;
+
+    // Let the reset edge be seen before this process goes on. Verilator 5.046
+    // misses the negedge now and then when the process that makes it runs on
+    // in the same time step and then waits for the posedge of the same signal.
+    #1;
     foreach (outstanding[i]) lost.push_back(outstanding[i]);
     outstanding.delete();
     while (host_to_device.size() != 0) begin
@@ -496,6 +631,8 @@ module tb_host_bridge;
       move_time.push_back(-1);
     end
     response_bytes.delete();
+    stream_bytes.delete();
+    stream_left   = 0;
     attempt_valid = 1'b0;
     write_pending = 1'b0;
   endtask
@@ -745,14 +882,70 @@ module tb_host_bridge;
     end
     phase_report("usb reset in mid-response");
 
+    // Trace streams of every length class, with and without stalls and gaps
+    // in the words, then a range beyond the SDRAM
+    trace_ready = 1'b1;
+    repeat (10) @(posedge usb_clk);
+    for (int i = 0; i < 24; i++) begin
+      logic [23:0] first;
+      logic [23:0] count;
+      first = 24'($urandom_range(24'h7F_F000));
+      count = i % 8 == 0 ? 24'd0 : i % 8 == 1 ? 24'd1 : 24'($urandom_range(600, 2));
+      source_percent   = i % 3 == 0 ? 100 : i % 3 == 1 ? 50 : 15;
+      txe_busy_percent = 10 * (i % 4);
+      send_command({8'hA3, 8'(8'hC0 + i), first, count}, 0, ANY_STATUS);
+      wait_quiet(20000);
+    end
+    send_command({8'hA3, 8'hD8, 24'h7F_FFF0, 24'h11}, 0, ANY_STATUS);
+    send_command({8'hA1, 8'hD9, 4'd0, address_pool[0], 32'd0}, 0, 0);
+    wait_quiet(400);
+    phase_report("trace streams");
+
+    // one byte on every edge while TXE# stays low
+    source_percent   = 100;
+    txe_busy_percent = 0;
+    send_command({8'hA3, 8'hDA, 24'h00_1000, 24'd1000}, 0, ANY_STATUS);
+    wait_quiet(20000);
+    $display("tb: 4,004 stream bytes in %0d edges", stream_last_edge - stream_first_edge + 1);
+    if (stream_last_edge - stream_first_edge + 1 != 4004)
+      fail($sformatf("4,004 stream bytes took %0d edges", stream_last_edge - stream_first_edge + 1));
+    txe_busy_percent = 20;
+    trace_ready      = 1'b0;
+    phase_report("stream rate");
+
     // every access accounted for
     send_random(seed_commands / 4, 4);
     wait_quiet(40000);
     drain_lost();
     if (access_log.size() != 0) fail($sformatf("%0d accesses without a command", access_log.size()));
+    if (order_fault) fail("order fault flagged with every TXE# stretch two edges long");
     phase_report("final");
+
+    // TXE# stretches of one edge let a byte pass a refused one. The device
+    // must flag it in the trailer and in its sticky fault bit.
+    trace_ready = 1'b1;
+    repeat (10) @(posedge usb_clk);
+    txe_shortest     = 1;
+    txe_busy_percent = 30;
+    disorder_allowed = 1'b1;
+    send_command({8'hA3, 8'hE0, 24'h00_2000, 24'd400}, 0, ANY_STATUS);
+    wait_moved(100);
+    do @(posedge usb_clk);
+    while (edge_count - last_move_edge < 500);
+    if (stream_bytes.size() < 1604
+        || {stream_bytes[stream_bytes.size() - 4], stream_bytes[stream_bytes.size() - 3],
+            stream_bytes[stream_bytes.size() - 2], stream_bytes[stream_bytes.size() - 1]} != 32'hBFE0_0200)
+      fail($sformatf("disordered stream of %0d bytes does not end in the trailer bf e0 02 00", stream_bytes.size()));
+    stream_left = 0;
+    stream_bytes.delete();
+    if (disorder_seen == 0) fail("no byte passed a refused one with one-edge TXE# stretches");
+    if (!order_fault) fail("order fault not flagged");
+    $display("tb: one-edge TXE# stretches: %0d bytes passed a refused one, order fault %0d", disorder_seen,
+             order_fault);
+    phase_report("one-edge stretches");
     $display("tb: longest answer %0d cycles served, %0d cycles in reset (bound %0d)",
              max_latency_served, max_latency_reset, RESPONSE_BOUND);
+    $display("tb: %0d trace streams, %0d bytes refused", streams, refused_bytes);
 
     if (errors == 0) begin
       $display("tb: PASS");
@@ -765,7 +958,7 @@ module tb_host_bridge;
 
   // Give up on a hang
   initial begin
-    #(64'd2_000_000_000);
+    #(64'd4_000_000_000);
     $display("tb: FAIL timeout with %0d commands open", outstanding.size());
     $fatal(1, "timeout");
   end

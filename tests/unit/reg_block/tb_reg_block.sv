@@ -41,7 +41,8 @@ module tb_reg_block;
     .write_data(cfg_write_data), .entries(gain_copy));
 
   reg_block #(.BLOCKS(128)) dut (.*,
-    .status_port_up(4'b1010), .status_store_ready(1'b1), .status_symbol_next(9'd17),
+    .status_port_up(4'b1010), .status_store_ready(1'b1), .status_usb_order_fault(1'b1),
+    .status_symbol_next(9'd17),
     .status_trace_running(1'b1), .status_trace_full(1'b0), .status_trace_ready(1'b1),
     .status_trace_words(24'h12_3456), .status_mdio_busy(1'b0), .status_mdio_valid(1'b1),
     .status_mdio_data(16'hBEEF));
@@ -73,7 +74,7 @@ module tb_reg_block;
 
     // configuration and clamping
     expect_read(12'h000, 32'h444C5258, "ID");
-    expect_read(12'h00C, 32'h10A, "STATUS");
+    expect_read(12'h00C, 32'h30A, "STATUS");
     access(1, 12'h010, 12, unused);
     expect_read(12'h010, 1000, "T_GUARD clamped low");
     access(1, 12'h010, 5000, unused);

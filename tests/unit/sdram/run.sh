@@ -7,7 +7,8 @@ build=${UNIT_BUILD:-$root/build/unit/sdram}
 mkdir -p "$build"
 
 cells="$root/rtl/core/cells/dlrx_sync.sv $root/rtl/core/cells/dlrx_reset_sync.sv $root/rtl/core/cells/dlrx_ram_2clk_reg.sv
-       $root/rtl/core/cells/dlrx_ram_2clk.sv $root/rtl/core/cells/dlrx_async_fifo.sv"
+       $root/rtl/core/cells/dlrx_ram_2clk.sv $root/rtl/core/cells/dlrx_async_fifo.sv
+       $root/rtl/core/cells/dlrx_input_register.sv $root/rtl/core/cells/dlrx_output_register.sv"
 rtl="$cells $root/rtl/core/sdram_controller.sv $root/rtl/core/trace_reader.sv
      $root/rtl/core/host_register_port.sv $root/rtl/core/host_bridge.sv"
 sim="$root/rtl/sim/ODDRX1F.sv $root/rtl/sim/IDDRX1F.sv"

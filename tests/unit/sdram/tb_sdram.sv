@@ -133,8 +133,10 @@ module tb_sdram;
 
   logic [7:0]  usb_data_in;
   logic [7:0]  usb_data_out;
+  logic [7:0]  usb_data_tristate;
   logic        usb_data_oe;
   logic        usb_rd_n, usb_wr_n, usb_oe_n;
+  logic        order_fault;
   logic [7:0]  ft_data  = 8'h00;
   logic        ft_rxf_n = 1'b1;
   logic        ft_txe_n = 1'b1;
@@ -142,6 +144,7 @@ module tb_sdram;
   logic [11:0] reg_address;
   logic [31:0] reg_write_data, reg_read_data = '0;
 
+  assign usb_data_oe = !(&usb_data_tristate);
   assign usb_data_in = !usb_oe_n ? ft_data : usb_data_oe ? usb_data_out : 8'hFF;
 
   host_bridge u_host (
@@ -150,12 +153,13 @@ module tb_sdram;
     .usb_rst_n      (usb_rst_n),
     .usb_data_in    (usb_data_in),
     .usb_data_out   (usb_data_out),
-    .usb_data_oe    (usb_data_oe),
+    .usb_data_tristate (usb_data_tristate),
     .usb_rxf_n      (ft_rxf_n),
     .usb_txe_n      (ft_txe_n),
     .usb_rd_n       (usb_rd_n),
     .usb_wr_n       (usb_wr_n),
     .usb_oe_n       (usb_oe_n),
+    .order_fault    (order_fault),
     .core_clk       (core_clk),
     .core_por_n     (board_n),
     .core_rst_n     (core_rst_n),
@@ -445,6 +449,7 @@ module tb_sdram;
   bit         last_oe_low, last_wr_low;
   bit         write_pending;
   logic [7:0] pending_byte;
+  int         txe_left;
 
   always @(posedge usb_clk) begin
     bit oe_low, rd_low, wr_low;
@@ -460,17 +465,20 @@ module tb_sdram;
 
       if (!ft_rxf_n && oe_low && rd_low) void'(host_to_device.pop_front());
 
+      // A refused byte may give way to later ones on the bus, but the first
+      // byte that moves after it must be the same byte.
       if (wr_low) begin
         if (!usb_data_oe) fail("WR# low with the bus released");
-        if (write_pending && usb_data_out != pending_byte) fail("byte changed before it moved");
         if (!ft_txe_n) begin
+          if (write_pending && usb_data_out != pending_byte) fail("byte moved ahead of a refused one");
           write_pending = 1'b0;
           device_to_host.push_back(usb_data_out);
-        end else begin
+        end else if (!write_pending) begin
           write_pending = 1'b1;
           pending_byte  = usb_data_out;
         end
       end
+      if (order_fault) fail("order fault flagged");
     end
     last_oe_low = oe_low;
     last_wr_low = wr_low;
@@ -478,7 +486,9 @@ module tb_sdram;
     #2000;
     ft_data  = host_to_device.size() != 0 ? host_to_device[0] : 8'($urandom);
     ft_rxf_n = !(host_to_device.size() != 0 && $urandom_range(99) >= rxf_gap_percent);
-    ft_txe_n = $urandom_range(99) < txe_busy_percent;
+    if (txe_left > 0) txe_left--;
+    else if ($urandom_range(99) < txe_busy_percent) txe_left = $urandom_range(6, 2);
+    ft_txe_n = txe_left > 0;
   end
 
   task automatic send_command(logic [63:0] bytes);

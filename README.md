@@ -106,13 +106,17 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
    (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
    in the trace and cell unit tests (Verilator and Icarus) and in the
    four-state run.
-2. The host bridge drives `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data`
-   from fabric registers, not I/O registers, and takes its inputs without the
-   zero-hold delay, so the USB budget of `doc/interface.rst` is not met by
-   construction. nextpnr does not time those pins, and the bridge model of the
-   testbench sees only zero-delay RTL.
-3. A trace read moves one byte every two `usb_clk` cycles, 29.7 MB/s, half
-   the bus rate, so reading a full SDRAM takes at least 1.13 s.
+2. The USB pins sit on the I/O registers of their IOLOGIC, with the zero-hold
+   delay on the inputs, which `runs/usb_io_registers.md` shows for the host
+   bridge placed and routed alone with the committed pin sites. The whole
+   design has not yet been placed and routed with them. `usb_txe_n` moved
+   from T3, whose tile has no I/O registers in the Trellis database, to B6.
+3. A trace read streams one byte on every `usb_clk` edge at which the bridge
+   takes one, at most 60 MB/s, so reading a full SDRAM takes at least 0.56 s.
+   This rests on the assumed property that `usb_txe_n`, once high, stays high
+   at the next edge (specification, section Host interface). The bridge
+   model makes only such stretches, and the RTL reports a bridge that breaks
+   the property in `STATUS` bit 9 and in the trace trailer.
 4. The SDRAM read capture edge rests on an assumed round trip of 4.5 ns. The
    routed clock-to-out of `sdram_clk` and input delay of `sdram_dq` are not yet
    compared with it, and the testbench adds the assumed round trip.
