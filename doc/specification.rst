@@ -1938,6 +1938,8 @@ What survives a reset
      - ``lvds`` or board reset
    * - Reset pulse generator of ``DOMAIN_RESET`` and the LVDS clock sequencer
      - Board reset only
+   * - USB order fault (``STATUS`` bit 9) in ``usb_clk``
+     - Board reset only. Its copy in ``core_clk`` reads 0 during a core reset.
 
 LVDS clocks
 ~~~~~~~~~~~
@@ -2093,6 +2095,10 @@ settled before it is used.
      - ``core_clk``, ``usb_clk``
      - Two flip-flops on a single bit
      - 16.7 ns
+   * - USB order fault
+     - ``usb_clk``, ``core_clk``
+     - Two flip-flops on a single sticky bit
+     - 20 ns
    * - Capture FIFO pointers
      - ``core_clk``, ``sdram_clk`` and back
      - Two FIFOs of 2,048 words, even and odd words, each with Gray-coded

@@ -82,6 +82,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Short top-level cases, every register access through the USB pins | 36 of 36 pass: every RE, header field and latency, every status frame on the RGMII transmit pins, every counter and register, MDIO frames, trace words and host responses | `runs/simulation.md`, commit 8cd9153 |
 | Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, commit fe9ed4c |
 | Trace at line rate with a trace read running (design review R5) | One-block sections on the traced port for 20 symbols, 3,000 words read back while the capture runs: every word as the model gives it, no record dropped | `runs/rate_runs.md`, commit fe9ed4c with the recipe of 8cd9153 |
+| Trace read rate through the USB pins | One byte on every edge at which the bridge takes one: 4,004 stream bytes in 4,004 edges without stretches of `usb_txe_n` (host unit test), and 3,000 words at 49.7 MB/s with the bridge model's stretches while the capture runs at line rate (`trace_rate_one_block`) | c3bf44c |
 | Forced capture FIFO overflow | 169 whole records dropped and counted, 589 whole records kept in order, none partly written | `runs/simulation.md`, case `trace_fifo_overflow`, commit 8cd9153 |
 | Line coverage of the RTL | 98.0% of rtl/core over the short set (target 90%); host bridge 93.0%, SDRAM controller 96.9%, trace capture 98.5%, trace store and trace reader 100% | `runs/simulation.md`, commit 8cd9153 |
 | Four-state run | No unknown pin in 70 us after reset, 28 host commands through the USB pins (Icarus) | `runs/simulation.md`, commit 8cd9153 |
