@@ -914,34 +914,19 @@ bridge leaves would not cover it.
      -
 
 Every output of the host bridge must therefore come from an I/O output
-register. In run 9 none of the USB pins has an I/O register (Routed delays of
-the pins), and the measured paths through the fabric show that the output
-budget cannot hold that way.
+register. The host bridge's pad registers map to the IOLOGIC of each pin:
+``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` leave from an output register,
+each ``usb_data`` pin has an output register for its data and one for its
+output enable, and ``usb_data``, ``usb_rxf_n`` and ``usb_txe_n`` enter through
+an input register behind a DELAYG in mode ``SCLK_ZEROHOLD``. The setup margin
+is the smallest of all the interfaces, so check it first when the part is
+fixed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 12 28
-
-   * - Path through the fabric, from the register clock to the pad, without
-       buffers
-     - ns
-     - Source
-   * - ``usb_data`` output, worst of 8
-     - 6.25
-     - Measured
-   * - ``usb_data`` enable, one LUT, worst of 8
-     - 7.71
-     - Measured
-   * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
-     - 2.62, 2.21, 2.50
-     - Measured
-   * - Pad to register, ``usb_data`` worst of 8, ``usb_rxf_n``, ``usb_txe_n``
-     - 5.24, 5.24, 5.24
-     - Measured
-
-The ``usb_data`` output and its enable alone are above the 6.0 ns that the
-budget allows for the whole path from ``usb_clkout``. The setup margin is the
-smallest of all the interfaces, so check it first when the part is fixed.
+The device streams a byte at every edge and learns two edges later whether
+it moved. This is correct only under a property of the bridge that the budget
+*assumes* for an FT232H-style part: once ``usb_txe_n`` is high at a rising
+edge it stays high at the next one. The specification's section Host
+interface gives the rule and what the device reports when a bridge breaks it.
 
 Board reset, LEDs and PHY management
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,9 +25,10 @@ HOST_COMMAND_NS = sum(COMMAND_LEGS.values()) * USB_NS
 # A zero byte ahead of a command can wait out one stretch of usb_rxf_n.
 PAD_BYTE_NS = 7 * USB_NS
 
-# A trace stream moves one byte every two usb_clk cycles (specification, Trace
-# reads), eight cycles a word. The bound allows half again for the bridge's stalls.
-STREAM_MIN_NS_PER_WORD = 8 * USB_NS
+# A trace stream moves one byte on every usb_clk cycle at which the bridge takes
+# one (specification, Trace reads), four cycles a word. The bound allows half
+# again for the bridge's stalls and the cycles that each stall costs the device.
+STREAM_MIN_NS_PER_WORD = 4 * USB_NS
 STREAM_NS_PER_WORD = STREAM_MIN_NS_PER_WORD * 1.5
 STREAM_SETUP_NS = 5000.0
 STREAM_FIRST_WORD_NS = 3000.0

@@ -73,6 +73,34 @@ module ODDRX2F #(parameter GSR = "ENABLED") (
 endmodule
 
 (* blackbox *)
+module IFS1P3BX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3BX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, PD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
+module OFS1P3DX #(parameter GSR = "ENABLED") (
+  input D, SP, SCLK, CD,
+  output Q
+);
+endmodule
+
+(* blackbox *)
 module ECLKSYNCB (
   input ECLKI, STOP,
   output ECLKO
@@ -93,10 +121,11 @@ module CLKDIVF #(parameter GSR = "DISABLED", parameter DIV = "2.0") (
 );
 endmodule
 
-// DEL_VALUE is left out, because nextpnr takes any value written to the
-// netlist over the tap count of DEL_MODE.
+// DEL_VALUE keeps the library's string default, because nextpnr takes any
+// value that does not start with DELAY as the tap count and then ignores
+// DEL_MODE, which an integer 0 would turn into no delay at all.
 (* blackbox *)
-module DELAYG #(parameter DEL_MODE = "USER_DEFINED") (
+module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = "DELAY0") (
   input  wire A,
   output wire Z
 );

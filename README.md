@@ -82,6 +82,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Short top-level cases, every register access through the USB pins | 36 of 36 pass: every RE, header field and latency, every status frame on the RGMII transmit pins, every counter and register, MDIO frames, trace words and host responses | `runs/simulation.md`, commit 8cd9153 |
 | Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, commit fe9ed4c |
 | Trace at line rate with a trace read running (design review R5) | One-block sections on the traced port for 20 symbols, 3,000 words read back while the capture runs: every word as the model gives it, no record dropped | `runs/rate_runs.md`, commit fe9ed4c with the recipe of 8cd9153 |
+| Trace read rate through the USB pins | One byte on every edge at which the bridge takes one: 4,004 stream bytes in 4,004 edges without stretches of `usb_txe_n` (host unit test), and 3,000 words at 49.7 MB/s with the bridge model's stretches while the capture runs at line rate (`trace_rate_one_block`) | c3bf44c |
 | Forced capture FIFO overflow | 169 whole records dropped and counted, 589 whole records kept in order, none partly written | `runs/simulation.md`, case `trace_fifo_overflow`, commit 8cd9153 |
 | Line coverage of the RTL | 98.0% of rtl/core over the short set (target 90%); host bridge 93.0%, SDRAM controller 96.9%, trace capture 98.5%, trace store and trace reader 100% | `runs/simulation.md`, commit 8cd9153 |
 | Four-state run | No unknown pin in 70 us after reset, 28 host commands through the USB pins (Icarus) | `runs/simulation.md`, commit 8cd9153 |
@@ -107,16 +108,17 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
    (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
    in the trace and cell unit tests (Verilator and Icarus) and in the
    four-state run.
-2. The host bridge drives `usb_rd_n`, `usb_wr_n`, `usb_oe_n` and `usb_data`
-   from fabric registers, not I/O registers, and takes its inputs without the
-   zero-hold delay, so the USB budget of `doc/interface.rst` is not met by
-   construction. In run 9, seed 2 the routing from the fabric register to the
-   pad of `usb_data` alone is up to 6.25 ns, and 7.71 ns for its enable,
-   against 6.0 ns that the budget allows for the whole path. `flow/io_timing.py`
-   names each of the 13 pins and fails, and the bridge model of the testbench
-   sees only zero-delay RTL.
-3. A trace read moves one byte every two `usb_clk` cycles, 29.7 MB/s, half
-   the bus rate, so reading a full SDRAM takes at least 1.13 s.
+2. The USB pins sit on the I/O registers of their IOLOGIC, with the zero-hold
+   delay on the inputs, which `runs/usb_io_registers.md` shows for the host
+   bridge placed and routed alone with the committed pin sites. The whole
+   design has not yet been placed and routed with them. `usb_txe_n` moved
+   from T3, whose tile has no I/O registers in the Trellis database, to B6.
+3. A trace read streams one byte on every `usb_clk` edge at which the bridge
+   takes one, at most 60 MB/s, so reading a full SDRAM takes at least 0.56 s.
+   This rests on the assumed property that `usb_txe_n`, once high, stays high
+   at the next edge (specification, section Host interface). The bridge
+   model makes only such stretches, and the RTL reports a bridge that breaks
+   the property in `STATUS` bit 9 and in the trace trailer.
 4. The SDRAM read capture edge rests mostly on assumed figures. nextpnr gives
    only 0.15 ns of the 4.65 ns round trip (run 9, seed 2), and nothing for the
    ODDRX1F, the buffers or the clock network. The rising edge then keeps
