@@ -559,7 +559,7 @@ module dlrx_core
   );
 
   dlrx_sync u_order_fault_sync (
-    .clk(core_clk), .rst_n(core_rst_n), .d(usb_order_fault), .q(status_usb_order_fault)
+    .clk(core_clk), .rst_n(register_rst_n), .d(usb_order_fault), .q(status_usb_order_fault)
   );
 
   // The register block keeps its own copy of the accepted command.
