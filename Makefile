@@ -3,6 +3,7 @@
 BUILD   ?= build
 BLOCKS  ?= 128
 SEEDS   ?= 1 2 3 4
+RELEASE_SEED ?= 1
 PYTHON  ?= python3
 
 CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
@@ -68,9 +69,12 @@ pnr: synth
 	done; \
 	failed=""; \
 	for job in $$started; do wait $${job#*:} || failed="$$failed seed$${job%%:*}"; done; \
-	$(PYTHON) flow/timing_summary.py $(BUILD)/pnr $(SEEDS) || failed="$$failed summary"; \
-	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed1/routed.json runs/placement.png || failed="$$failed placement"; \
-	if [ -n "$$failed" ]; then echo "pnr: failed:$$failed"; exit 1; fi
+	summary=""; \
+	$(PYTHON) flow/timing_summary.py --release $(RELEASE_SEED) $(BUILD)/pnr $(SEEDS) || summary=" summary"; \
+	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed$(RELEASE_SEED)/routed.json runs/placement.png || summary="$$summary placement"; \
+	case " $$failed " in *" seed$(RELEASE_SEED) "*) summary="$$summary release seed$(RELEASE_SEED)";; esac; \
+	if [ -n "$$summary" ]; then echo "pnr: failed:$$summary (seeds that failed:$$failed)"; exit 1; fi; \
+	[ -z "$$failed" ] || echo "pnr: release rule met; seeds that failed a check:$$failed"
 
 full: test model ooc pnr
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --set rate --generate

@@ -145,6 +145,18 @@ def untimed_clocks(text, timed, routed_json):
     return rows, problems
 
 
+PINS_PASSED = "io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold"
+
+
+def read_pins(log):
+    if not log.exists():
+        return False, f"no {log.name}"
+    lines = [line.strip() for line in log.read_text(errors="replace").splitlines() if line.strip()]
+    if not lines:
+        return False, f"{log.name} is empty"
+    return lines[-1] == PINS_PASSED, lines[-1].removeprefix("io_timing: ")
+
+
 def read_crossings(log):
     if not log.exists():
         return False, f"no {log.name}"
@@ -156,20 +168,31 @@ def read_crossings(log):
 
 
 def main():
-    if len(sys.argv) < 2:
-        sys.exit("usage: timing_summary.py PNR_FOLDER [SEED ...]")
-    root = Path(sys.argv[1])
-    if len(sys.argv) > 2:
-        seeds = [root / f"seed{seed}" for seed in sys.argv[2:]]
+    arguments = sys.argv[1:]
+    release = None
+    if arguments[:1] == ["--release"]:
+        if len(arguments) < 2:
+            sys.exit("usage: timing_summary.py [--release SEED] PNR_FOLDER [SEED ...]")
+        release = f"seed{arguments[1]}"
+        arguments = arguments[2:]
+    if not arguments:
+        sys.exit("usage: timing_summary.py [--release SEED] PNR_FOLDER [SEED ...]")
+    root = Path(arguments[0])
+    if len(arguments) > 1:
+        seeds = [root / f"seed{seed}" for seed in arguments[1:]]
     else:
         seeds = sorted(path for path in root.iterdir() if path.is_dir()) if root.is_dir() else []
     failed = not seeds
+    reported = {}
+    closed = {}
     print("| seed | clock | target MHz | achieved MHz | setup | hold violations |")
     print("|---|---|---|---|---|---|")
     if not seeds:
         print(f"| | no seed folder in {root} | | | | |")
     for folder in seeds:
+        seed_failed = False
         result, problems = read_log(folder / "pnr.log")
+        reported[folder.name] = result is not None
         untimed = []
         if result is not None:
             text = (folder / "pnr.log").read_text(errors="replace")
@@ -178,17 +201,17 @@ def main():
                 problems.append(line)
             untimed, more = untimed_clocks(text, result["clocks"], folder / "routed.json")
             problems += more
-        failed |= bool(problems)
+        seed_failed |= bool(problems)
         for problem in problems:
             print(f"| {folder.name} | {problem} | | | | |")
         if result is not None:
             hold = "unknown" if result["hold"] is None else result["hold"]
             for name, (achieved, target, verdict) in sorted(result["clocks"].items()):
-                failed |= verdict != "PASS"
+                seed_failed |= verdict != "PASS"
                 print(f"| {folder.name} | {name} | {target:.0f} | {achieved:.1f} | {verdict.lower()} | {hold} |")
             if not result["clocks"]:
                 print(f"| {folder.name} | - | | | | {hold} |")
-            failed |= result["hold"] != 0 or result["errors"] != 0
+            seed_failed |= result["hold"] != 0 or result["errors"] != 0
             for name, target, reason in untimed:
                 print(f"| {folder.name} | {name}: no timed path, {reason} | {target:.0f} | - | - | - |")
             if on_globals:
@@ -196,10 +219,32 @@ def main():
             errors = "unknown" if result["errors"] is None else result["errors"]
             print(f"| {folder.name} | nextpnr errors: {errors} | | | | |")
 
-        # crossing check of the same route
+        # crossing check and pin timing of the same route
         passed, line = read_crossings(folder / "crossings.log")
-        failed |= not passed
+        seed_failed |= not passed
         print(f"| {folder.name} | crossings: {line if passed else 'FAIL, ' + line} | | | | |")
+        if release is not None:
+            passed, line = read_pins(folder / "io_timing.log")
+            seed_failed |= not passed
+            print(f"| {folder.name} | pins: {line if passed else 'FAIL, ' + line} | | | | |")
+            packed = (folder / "dlrx_top.bit").exists()
+            seed_failed |= not packed
+            print(f"| {folder.name} | bitstream: {'packed' if packed else 'FAIL, no dlrx_top.bit'} | | | | |")
+        closed[folder.name] = not seed_failed
+        failed |= seed_failed
+
+    # A release needs every seed reported, and every check met on the
+    # release seed and on at least one other.
+    if release is not None:
+        others = [name for name in closed if name != release and closed[name]]
+        verdict = (all(reported.values()) and closed.get(release, False) and bool(others))
+        unreported = [name for name, done in reported.items() if not done]
+        print()
+        print(f"release: {release} {'met' if closed.get(release) else 'missed or unreported'}; "
+              f"others met: {', '.join(others) if others else 'none'}; "
+              f"unreported: {', '.join(unreported) if unreported else 'none'}; "
+              f"{'PASS' if verdict else 'FAIL'}")
+        sys.exit(0 if verdict else 1)
     sys.exit(1 if failed else 0)
 
 

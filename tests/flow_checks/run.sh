@@ -52,6 +52,7 @@ expect_also() {
 }
 
 crossing_pass="crossings: PASS: every crossing is synchronized and within its bound"
+pins_pass="io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold"
 
 # one seed folder of a whole-design run
 seed_folder() {
@@ -267,14 +268,16 @@ while [ "\$(ls "\$out"/../started.* | wc -l)" -lt "\$SEED_COUNT" ]; do
 done
 [ "\$seed" = "\$SEED_COUNT" ] && sleep 0.5
 echo "$crossing_pass" > "\$out/crossings.log"
-if [ "\$seed" = "\${FAILING_SEED:-}" ]; then
+echo "$pins_pass" > "\$out/io_timing.log"
+if echo " \${FAILING_SEEDS:-} " | grep -q " \$seed "; then
   sed 's/PASS at/FAIL at/; s/ 0 errors/ 1 error/' "$cases/pnr_pass.log" > "\$out/pnr.log"
   cp "$cases/pnr_pass_routed.json" "\$out/routed.json"
   exit 1
 fi
 cp "$cases/pnr_pass.log" "\$out/pnr.log"
 cp "$cases/pnr_pass_routed.json" "\$out/routed.json"
-[ "\$seed" != "\${BROKEN_SEED:-}" ]
+[ "\$seed" = "\${BROKEN_SEED:-}" ] && exit 1
+touch "\$out/dlrx_top.bit"
 EOF
 echo 'import sys; open(sys.argv[2], "w").write("picture")' > "$tree/flow/placement_png.py"
 pnr() {
@@ -282,19 +285,28 @@ pnr() {
 }
 
 export SEED_COUNT=3
-expect make_pnr_good 0 "| seed3 | crossings: PASS" pnr
+expect make_pnr_good 0 "release: seed1 met; others met: seed2, seed3; unreported: none; PASS" pnr
 expect_also make_pnr_good "| seed3 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |"
+expect_also make_pnr_good "| seed1 | bitstream: packed |"
 
-export FAILING_SEED=2
-expect make_pnr_failing_seed 2 "pnr: failed: seed2 summary" pnr
+export FAILING_SEEDS=2
+expect make_pnr_failing_seed 0 "pnr: release rule met; seeds that failed a check: seed2" pnr
 expect_also make_pnr_failing_seed "| seed2 | clk\$TRELLIS_IO_IN | 100 | 371.2 | fail | 0 |"
 expect_also make_pnr_failing_seed "| seed3 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |"
-unset FAILING_SEED
+
+export FAILING_SEEDS=1
+expect make_pnr_release_seed_fails 2 "release: seed1 missed or unreported; others met: seed2, seed3" pnr
+
+export FAILING_SEEDS="2 3"
+expect make_pnr_no_other_seed 2 "release: seed1 met; others met: none" pnr
+unset FAILING_SEEDS
 
 # a seed that fails after writing good figures, as when the bitstream cannot be packed
 export BROKEN_SEED=3
-expect make_pnr_seed_status 2 "pnr: failed: seed3" pnr
-expect_also make_pnr_seed_status "| seed3 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |"
+expect make_pnr_seed_status 0 "seeds that failed a check: seed3" pnr
+expect_also make_pnr_seed_status "| seed3 | bitstream: FAIL, no dlrx_top.bit |"
+export BROKEN_SEED=1
+expect make_pnr_release_seed_status 2 "pnr: failed: summary release seed1" pnr
 unset BROKEN_SEED
 
 # test target: every target runs, failures are counted, nothing is made twice
