@@ -1244,8 +1244,8 @@ at the pins, with the timing of the part that the interface budget assumes.
      - One burst on the bus
    * - READ
      - WRITE
-     - 12
-     - The last read word has left the bus
+     - 13
+     - The last read word has left the bus a cycle before the device drives it
 
 When both ports ask, the direction of the last burst is kept until 8 read
 bursts or 32 write bursts have been served in a row. A trace read at the full

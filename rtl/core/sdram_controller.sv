@@ -73,7 +73,7 @@ module sdram_controller #(
   localparam logic [3:0] WAIT_BURST      = 4'd6;   // burst of eight on the bus
   localparam logic [3:0] WAIT_WRITE_PRE  = 4'd7;   // last data in plus tWR 2
   localparam logic [3:0] WAIT_READ_PRE   = 4'd6;   // no cut of the read burst
-  localparam logic [3:0] WAIT_TURNAROUND = 4'd10;  // READ to WRITE, bus released
+  localparam logic [3:0] WAIT_TURNAROUND = 4'd11;  // READ to WRITE, bus released a cycle early
 
   typedef enum logic [2:0] {
     CONTROL_POWER_UP,

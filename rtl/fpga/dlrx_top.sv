@@ -516,6 +516,10 @@ module dlrx_top #(
     ODDRX1F u_pad (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_dqm_out[i]), .D1(sdram_dqm_out[i]), .Q(sdram_dqm[i]));
   end
 
+  // The data bus is driven from a cycle before the first write word until
+  // the last word's cycle ends, so that the first word does not wait for the
+  // enable's path through the fabric. The controller leaves that cycle free
+  // after a read burst.
   always_ff @(posedge sdram_clk_pll or negedge sdram_rst_n) begin
     if (!sdram_rst_n) sdram_dq_drive <= 1'b0;
     else              sdram_dq_drive <= sdram_dq_oe;
@@ -523,7 +527,7 @@ module dlrx_top #(
 
   for (genvar i = 0; i < 32; i++) begin : g_sdram_dq
     ODDRX1F u_out (.SCLK(sdram_clk_pll), .RST(1'b0), .D0(sdram_dq_out[i]), .D1(sdram_dq_out[i]), .Q(sdram_dq_pad[i]));
-    BB u_pad (.I(sdram_dq_pad[i]), .T(!sdram_dq_drive), .O(sdram_dq_in[i]), .B(sdram_dq[i]));
+    BB u_pad (.I(sdram_dq_pad[i]), .T(!(sdram_dq_oe || sdram_dq_drive)), .O(sdram_dq_in[i]), .B(sdram_dq[i]));
     IDDRX1F u_in (.D(sdram_dq_in[i]), .SCLK(sdram_clk_pll), .RST(1'b0), .Q0(sdram_dq_rise[i]), .Q1(sdram_dq_fall[i]));
   end
 
