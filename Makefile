@@ -4,17 +4,22 @@ BUILD   ?= build
 BLOCKS  ?= 128
 SEEDS   ?= 1 2 3 4
 PYTHON  ?= python3
+JOBS    ?= 8
 
 CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
             $(sort $(filter-out rtl/core/dlrx_pkg.sv,$(wildcard rtl/core/*.sv)))
 FPGA_SRC := $(sort $(wildcard rtl/fpga/*.sv))
 SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: test lint unit model-test pins cases sim sim-faults synth pack faults flow-checks model ooc pnr full clean
+.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks model ooc pnr full clean
 
-# continuous integration
+# continuous integration, in two lanes side by side: synthesis with the short
+# checks on one job, the simulations on the other jobs
+SIM_JOBS := $(shell expr $(JOBS) - 1 \| 1)
+
 test:
-	@MAKE="$(MAKE)" sh scripts/run_targets.sh lint unit model-test pins sim synth pack faults flow-checks
+	@MAKE="$(MAKE)" LOGS="$(BUILD)/test" sh scripts/run_targets.sh \
+	  "lint model-test pins flow-checks synth pack" "unit sim faults JOBS=$(SIM_JOBS)"
 
 lint:
 	@echo "lint: verilator -Wall on core and FPGA top level"
@@ -23,7 +28,7 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME rtl/lint.vlt $(SIM_SRC) $(CORE_SRC) $(FPGA_SRC) --top-module dlrx_top
 
 unit:
-	bash tests/unit/run_all.sh $(abspath $(BUILD))/unit
+	JOBS=$(JOBS) bash tests/unit/run_all.sh $(abspath $(BUILD))/unit
 
 model-test:
 	PYTHONPATH=model $(PYTHON) -m pytest -q tests/model
@@ -36,10 +41,7 @@ cases:
 	PYTHONPATH=model $(PYTHON) model/gen_cases.py --out $(BUILD)/cases
 
 sim: cases
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --set short
-
-sim-faults: cases
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --set short --stop-on-fail
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --set short --jobs $(JOBS)
 
 synth:
 	sh flow/synth.sh $(BUILD)/synth $(BLOCKS)
@@ -48,7 +50,7 @@ pack: synth
 	sh flow/pack.sh $(BUILD)/synth
 
 faults:
-	$(PYTHON) scripts/plant_faults.py --table tests/faults/faults.tsv --build $(BUILD)/faults
+	$(PYTHON) scripts/plant_faults.py --table tests/faults/faults.tsv --build $(BUILD)/faults --jobs $(JOBS)
 
 flow-checks:
 	sh tests/flow_checks/run.sh $(abspath $(BUILD))/flow_checks

@@ -3,6 +3,9 @@
 
 import argparse
 import csv
+import json
+import os
+import re
 import shutil
 import subprocess
 import sys
@@ -11,11 +14,6 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from faults_common import mutate
-
-CHECKS = {
-    "sim": ["make", "--no-print-directory", "sim-faults"],
-    "pins": ["make", "--no-print-directory", "pins"],
-}
 
 
 def copy_tree(destination):
@@ -40,10 +38,53 @@ def plant(row, copy):
     return before.strip(), lines[hits[0]].strip()
 
 
+def generate_cases(tree, out, log):
+    """Write the short cases from the model of a tree. Return True if every case was written."""
+    command = [sys.executable, "model/gen_cases.py", "--out", str(out)]
+    env = dict(os.environ, PYTHONPATH=str(tree / "model"))
+    with open(log, "w") as handle:
+        code = subprocess.run(command, cwd=tree, env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
+    return code == 0
+
+
+def check_sim(copy, cases, jobs, log):
+    """Short cases, fault cases first, until one fails. Only a case that ran and failed catches the fault."""
+    results = copy / "build" / "results.json"
+    command = [sys.executable, "tests/tb/run_cases.py", "--build", str(copy / "build" / "sim"),
+               "--cases", str(cases), "--set", "short", "--stop-on-fail", "--jobs", str(jobs),
+               "--results", str(results)]
+    with open(log, "w") as handle:
+        code = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT).returncode
+    if not results.is_file():
+        return False, f"the case runner ended with code {code} and wrote no results"
+    outcomes = json.loads(results.read_text())
+    failed = [outcome for outcome in outcomes if outcome["ran"] and not outcome["passed"]]
+    if failed:
+        return True, f"case {failed[0]['case']} failed: {failed[0]['detail']}"
+    broken = [outcome for outcome in outcomes if not outcome["passed"] and outcome["ending"] != "stopped"]
+    if broken:
+        return False, f"no case ran to a failure, {broken[0]['case']}: {broken[0]['detail']}"
+    return False, f"{sum(outcome['passed'] for outcome in outcomes)} short cases passed"
+
+
+def check_pins(copy, log):
+    """Pin check of the copy. Only a failed rule of the checker catches the fault."""
+    command = ["make", "--no-print-directory", "pins", f"BUILD={copy / 'build'}", f"PYTHON={sys.executable}"]
+    with open(log, "w") as handle:
+        code = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT).returncode
+    rules = re.findall(r"^FAIL ([\w-]+): (\d+) problem", log.read_text(errors="replace"), re.M)
+    if code != 0 and rules:
+        return True, "pin check " + ", ".join(f"{rule}: {count} problem(s)" for rule, count in rules)
+    if code != 0:
+        return False, f"the pin check ended with code {code} and no failed rule"
+    return False, "the pin check passed"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True)
     parser.add_argument("--build", required=True)
+    parser.add_argument("--jobs", type=int, default=8, help="cases run and compilers started at once")
     args = parser.parse_args()
 
     rows = [row for row in csv.DictReader(open(args.table), delimiter="\t")
@@ -51,7 +92,26 @@ def main():
     if len(rows) < 3:
         print(f"faults: only {len(rows)} usable rows in {args.table}, at least 3 are needed")
         sys.exit(1)
+    unknown = [row["id"] for row in rows if row["check"] not in ("sim", "pins")]
+    if unknown:
+        print(f"faults: no check named for {', '.join(unknown)}")
+        sys.exit(1)
     build = Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    root = Path.cwd()
+
+    # Generate the cases once from the clean tree. A fault in the model or the
+    # recipes would change them, so such a row writes its own.
+    shared_cases = build / "cases"
+    if any(row["check"] == "sim" for row in rows):
+        started = time.time()
+        if shared_cases.exists():
+            shutil.rmtree(shared_cases)
+        if not generate_cases(root, shared_cases, build / "cases.log"):
+            print(f"faults: the short cases could not be generated, see {build / 'cases.log'}")
+            sys.exit(1)
+        print(f"faults: short cases generated in {time.time() - started:.0f} s")
+
     missed = []
     for row in rows:
         copy = build / row["id"]
@@ -61,15 +121,21 @@ def main():
         print(f"faults:   - {before}")
         print(f"faults:   + {after}")
         started = time.time()
-        result = subprocess.run(CHECKS[row["check"]] + [f"BUILD={copy / 'build'}"], cwd=copy,
-                                capture_output=True, text=True)
-        (copy / "check.log").write_text(result.stdout + result.stderr)
-        seconds = time.time() - started
-        if result.returncode == 0:
-            print(f"faults:   MISSED: '{row['check']}' passed with the fault planted ({seconds:.0f} s)")
-            missed.append(row["id"])
+        log = copy / "check.log"
+        if row["check"] == "sim":
+            cases = shared_cases
+            if row["file"].startswith(("model/", "tests/cases/")):
+                cases = copy / "build" / "cases"
+                generate_cases(copy, cases, copy / "cases.log")
+            caught, detail = check_sim(copy, cases, args.jobs, log)
         else:
-            print(f"faults:   caught by '{row['check']}' ({seconds:.0f} s)")
+            caught, detail = check_pins(copy, log)
+        seconds = time.time() - started
+        if caught:
+            print(f"faults:   caught by '{row['check']}' in {seconds:.0f} s, {detail}")
+        else:
+            print(f"faults:   MISSED by '{row['check']}' in {seconds:.0f} s, {detail}, see {log}")
+            missed.append(row["id"])
     print(f"faults: {len(rows) - len(missed)} caught, {len(missed)} missed")
     sys.exit(1 if missed else 0)
 

@@ -229,11 +229,13 @@ expect make_pnr_seed_status 2 "pnr: failed: seed3" pnr
 expect_also make_pnr_seed_status "| seed3 | clk\$TRELLIS_IO_IN | 100 | 371.2 | pass | 0 |"
 unset BROKEN_SEED
 
-# test target: every target runs, failures are counted, nothing is made twice
+# test target: lanes run side by side, every target runs, failures are
+# counted, nothing is made twice. Each of meet_a and meet_b waits for the
+# other to start, so the two fail when they are made one after another.
 targets=$out/targets
 mkdir -p "$targets"
 cat > "$targets/Makefile" <<'EOF'
-.PHONY: good bad built later
+.PHONY: good bad built later broken after_broken meet_a meet_b jobs
 good:
 	@echo "good made"
 bad:
@@ -242,18 +244,43 @@ built:
 	@echo "built made" >> built.txt
 later: built
 	@echo "later made"
+broken:
+	@echo "broken made" >> broken.txt; exit 1
+after_broken: broken
+	@echo "after_broken made"
+meet_a meet_b:
+	@touch started.$@; tries=0; \
+	until [ -f started.meet_a ] && [ -f started.meet_b ]; do \
+	  tries=$$((tries + 1)); [ $$tries -gt 50 ] && { echo "$@ ran alone"; exit 1; }; sleep 0.1; \
+	done; echo "$@ met"
+jobs:
+	@echo "jobs $(JOBS)"
 EOF
 run_targets() {
-  (cd "$targets" && rm -f built.txt && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS MAKE=make sh "$root/scripts/run_targets.sh" "$@")
+  (cd "$targets" && rm -f built.txt broken.txt started.* && \
+    env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS MAKE=make LOGS="$targets/logs" sh "$root/scripts/run_targets.sh" "$@")
 }
-expect targets_one_failing 1 "test: 3 passed, 1 failed (bad)" run_targets good bad built later
+expect targets_one_failing 1 "test: 3 passed, 1 failed (bad)" run_targets "good bad built later"
 expect_also targets_one_failing "later made"
 if [ "$(wc -l < "$targets/built.txt")" -eq 1 ]; then
   pass "built made once"
 else
   fail "built made $(wc -l < "$targets/built.txt") times"
 fi
-expect targets_all_passing 0 "test: 2 passed, 0 failed" run_targets good later
+expect targets_all_passing 0 "test: 2 passed, 0 failed" run_targets "good later"
+
+expect targets_failed_not_remade 1 "test: 1 passed, 1 failed (broken)" run_targets "broken after_broken"
+if [ "$(wc -l < "$targets/broken.txt")" -eq 1 ]; then
+  pass "broken made once"
+else
+  fail "broken made $(wc -l < "$targets/broken.txt") times"
+fi
+
+expect targets_lanes_side_by_side 0 "test: 5 passed, 0 failed" run_targets "meet_a good" "meet_b later jobs JOBS=3"
+expect_also targets_lanes_side_by_side "meet_b met"
+expect_also targets_lanes_side_by_side "jobs 3"
+expect targets_one_lane_in_turn 1 "meet_a ran alone" run_targets "meet_a meet_b"
+expect targets_failure_in_other_lane 1 "test: 3 passed, 1 failed (bad)" run_targets "bad" "good built later"
 
 echo "flow_checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -7,8 +7,10 @@ import json
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -18,6 +20,13 @@ FAULT_CASES = ["smoke", "overlaps"]
 SMOKE = "smoke"
 DEFAULT_TRACE_CAPACITY = 8388608
 DEFAULT_SDRAM_INIT = 20000
+DEFAULT_JOBS = 8
+
+# The short cases run for seconds, so a model compiled at -O1 finishes the set
+# sooner than one at -O2, which takes about twice the compile time. The long
+# rate cases keep -O2.
+QUICK_BUILD = "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"
+FAST_MODEL = "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
 
 # Verilator orders a clock derived by logic after the updates of the clock
@@ -89,12 +98,88 @@ def reset_request_bits():
     return int(match.group(1)) + 1 if match else 1
 
 
-def run(command, log, cwd=None, timeout=None):
+class Process:
+    """A running command that a time-out or another case's failure can kill."""
+
+    def __init__(self, pid):
+        self.pid = pid
+        self.lock = threading.Lock()
+        self.done = False
+        self.killed = False
+
+    def kill(self):
+        with self.lock:
+            if self.done:
+                return
+            self.killed = True
+            try:
+                os.kill(self.pid, signal.SIGKILL)
+            except ProcessLookupError:
+                pass
+
+    def finish(self):
+        with self.lock:
+            self.done = True
+
+
+class Stopper:
+    """Kills the cases still running once one of them has failed."""
+
+    def __init__(self):
+        self.lock = threading.Lock()
+        self.running = set()
+        self.stopped = False
+
+    def add(self, process):
+        with self.lock:
+            self.running.add(process)
+            stopped = self.stopped
+        if stopped:
+            process.kill()
+
+    def remove(self, process):
+        with self.lock:
+            self.running.discard(process)
+
+    def stop(self):
+        with self.lock:
+            self.stopped = True
+            running = list(self.running)
+        for process in running:
+            process.kill()
+
+
+def run_measured(command, log, cwd=None, timeout=None, stopper=None):
+    """Run a command into its log. Return its exit code, processor seconds and how it was stopped."""
     with open(log, "w") as handle:
         handle.write("$ " + " ".join(command) + "\n")
         handle.flush()
-        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
-    return result.returncode
+        child = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd)
+    process = Process(child.pid)
+    timer = None
+    if timeout:
+        timer = threading.Timer(timeout, process.kill)
+        timer.start()
+    if stopper:
+        stopper.add(process)
+
+    # Reap the child here rather than through Popen, so that its processor
+    # time, and that of the compilers below a build, can be read.
+    _, status, usage = os.wait4(child.pid, 0)
+    process.finish()
+    child.returncode = os.waitstatus_to_exitcode(status)
+    if timer:
+        timer.cancel()
+    if stopper:
+        stopper.remove(process)
+    ending = None
+    if process.killed:
+        ending = "stopped" if stopper and stopper.stopped else "timed out"
+    return child.returncode, usage.ru_utime + usage.ru_stime, ending
+
+
+def run(command, log, cwd=None):
+    return run_measured(command, log, cwd=cwd)[0]
 
 
 def tail(path, lines=15):
@@ -118,14 +203,14 @@ def select_cases(kind, names):
     return chosen, {name: recipes.get(name, {}) for name in chosen}, missing
 
 
-def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None, name=None, jobs=8,
-                    trace_capacity=None, sdram_init=None, defines=()):
+def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None, name=None, jobs=DEFAULT_JOBS,
+                    trace_capacity=None, sdram_init=None, defines=(), compiler=QUICK_BUILD):
     variant = (f"_t{trace_capacity}" if trace_capacity else "") + (f"_i{sdram_init}" if sdram_init else "")
     folder = build / (name or f"obj_b{blocks}{variant}{'_cov' if coverage else ''}")
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ps/1fs",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2",
+               "-MAKEFLAGS", compiler,
                "--Mdir", str(folder), "--top-module", "tb_top", f"-GBLOCKS={blocks}",
                "-j", str(jobs), "-o", "tb"]
     if coverage:
@@ -161,12 +246,13 @@ def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None
     print(f"build: verilator BLOCKS={blocks}{variant}{' with line coverage' if coverage else ''} in {folder}",
           flush=True)
     started = time.monotonic()
-    code = run(command, log)
+    code, processor, _ = run_measured(command, log)
     if code != 0:
         print(f"build: FAILED after {time.monotonic() - started:.0f} s, see {log}\n{tail(log)}", flush=True)
         return None
     stamp.write_text(" ".join(command))
-    print(f"build: BLOCKS={blocks}{variant} done in {time.monotonic() - started:.0f} s", flush=True)
+    print(f"build: BLOCKS={blocks}{variant} done in {time.monotonic() - started:.0f} s, "
+          f"{processor:.0f} s of processor time on {jobs} jobs", flush=True)
     return binary
 
 
@@ -187,22 +273,24 @@ def parse_result(log_text, code):
     return False, detail
 
 
-def run_case(binary, case, folder, logs, coverage_file=None, timeout=3600, extra=()):
-    """Run one case folder and return (case, passed, detail, seconds)."""
+def run_case(binary, case, folder, logs, coverage_file=None, timeout=3600, extra=(), stopper=None):
+    """Run one case folder and return (case, passed, detail, seconds, processor seconds, ending)."""
     log = logs / f"{case}.log"
     started = time.monotonic()
     if not folder.is_dir():
         log.write_text(f"case folder {folder} is missing\n")
-        return case, False, f"case folder {folder} is missing", 0.0
+        return case, False, f"case folder {folder} is missing", 0.0, 0.0, None
     command = [str(binary), f"+case={folder}"] + list(extra)
     if coverage_file:
         command += [f"+verilator+coverage+file+{coverage_file}", "+finish_on_fail"]
-    try:
-        code = run(command, log, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return case, False, f"timed out after {timeout} s", time.monotonic() - started
+    code, processor, ending = run_measured(command, log, timeout=timeout, stopper=stopper)
+    seconds = time.monotonic() - started
+    if ending == "timed out":
+        return case, False, f"timed out after {timeout} s", seconds, processor, ending
+    if ending == "stopped":
+        return case, False, "stopped after another case failed", seconds, processor, ending
     passed, detail = parse_result(log.read_text(errors="replace"), code)
-    return case, passed, detail, time.monotonic() - started
+    return case, passed, detail, seconds, processor, None
 
 
 def generate(cases_dir, names):
@@ -415,7 +503,7 @@ def netlist_run(args, build, cases_dir):
         return False
     folder = cases_dir / SMOKE
     print(f"netlist: running {SMOKE} on the synthesized netlist", flush=True)
-    case, passed, detail, seconds = run_case(binary, SMOKE, folder, out, timeout=args.timeout)
+    case, passed, detail, seconds, _, _ = run_case(binary, SMOKE, folder, out, timeout=args.timeout)
     for line in (out / f"{SMOKE}.log").read_text(errors="replace").splitlines():
         if line.startswith(("tb: slot", "tb: ERROR", "tb: write", "tb: read")) or " counters and " in line \
                 or " configuration registers read" in line:
@@ -434,8 +522,10 @@ def main():
     parser.add_argument("--generate", action="store_true",
                         help="write the case folders with model/gen_cases.py first")
     parser.add_argument("--stop-on-fail", action="store_true")
-    parser.add_argument("--jobs", type=int, default=min(12, os.cpu_count() or 1))
+    parser.add_argument("--jobs", type=int, default=min(DEFAULT_JOBS, os.cpu_count() or 1),
+                        help="cases run and compilers started at once")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per case")
+    parser.add_argument("--results", type=Path, help="write each case's outcome to this JSON file")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage and merge it")
     parser.add_argument("--icarus", action="store_true", help="four-state run of the smoke case in Icarus")
     parser.add_argument("--xcheck-us", type=int, default=70, help="length of the four-state run after reset")
@@ -475,9 +565,11 @@ def main():
     parameters = top_parameters()
     variants = {}
     refused = {}
+    duration = {}
     for name in names:
         meta = cases_dir / name / "meta.json"
         settings = json.loads(meta.read_text()) if meta.is_file() else recipes[name]
+        duration[name] = float(settings.get("duration_ns", 0))
         capacity = settings.get("trace_capacity")
         capacity = None if capacity in (None, DEFAULT_TRACE_CAPACITY) else int(capacity)
         init = settings.get("sdram_init_cycles")
@@ -489,17 +581,19 @@ def main():
         print("build: dlrx_top has no SDRAM_INIT_CYCLES or INIT_CYCLES parameter, so every build has the default",
               flush=True)
 
-    # one model per variant
-    builds = sorted({variants[name] for name in names if name not in refused},
-                    key=lambda v: (v[0], v[1] or 0, v[2] or 0))
-    binaries = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(builds))) as pool:
-        jobs = max(1, args.jobs // max(1, len(builds)))
-        futures = {variant: pool.submit(build_verilator, build, variant[0], args.coverage, False, None, None, jobs,
-                                        variant[1], variant[2])
-                   for variant in builds}
-        for variant, future in futures.items():
-            binaries[variant] = future.result()
+    # Order the cases. A run that stops at its first failure takes the fault
+    # cases first, then the rest of their build shortest first, then each
+    # other build. A full run starts the longest cases first, so that none of
+    # them is left running alone at the end.
+    if args.stop_on_fail:
+        first = [name for name in FAULT_CASES if name in names]
+        by_build = {}
+        for name in sorted((name for name in names if name not in first), key=lambda name: duration[name]):
+            by_build.setdefault(variants[name], []).append(name)
+        later = sorted(by_build.items(), key=lambda item: not first or item[0] != variants[first[0]])
+        groups = ([first] if first else []) + [group for _, group in later]
+    else:
+        groups = [sorted(names, key=lambda name: -duration[name])]
 
     logs = build / "logs"
     logs.mkdir(exist_ok=True)
@@ -510,46 +604,87 @@ def main():
         coverage_dir.mkdir(parents=True)
 
     results = []
-    for name, reason in failed_to_start:
-        print(f"FAIL {name:28s}     -   {reason}", flush=True)
-        results.append((name, False, reason, 0.0))
-    pending = []
-    for name in names:
-        binary = binaries.get(variants[name])
-        if name in refused:
-            print(f"FAIL {name:28s}     -   {refused[name]}", flush=True)
-            results.append((name, False, refused[name], 0.0))
-        elif binary is None:
-            print(f"FAIL {name:28s}     -   the model did not build", flush=True)
-            results.append((name, False, "the model did not build", 0.0))
+
+    def report(name, passed, detail, seconds=None, processor=None, ending=None):
+        results.append({"case": name, "passed": passed, "detail": detail, "seconds": seconds,
+                        "processor_seconds": processor, "ran": seconds is not None and ending is None,
+                        "ending": ending})
+        if seconds is None:
+            print(f"FAIL {name:28s}     -   {detail}", flush=True)
         else:
-            pending.append((name, binary))
-
-    stop = False
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = []
-        for name, binary in pending:
-            data = coverage_dir / f"{name}.dat" if args.coverage else None
-            futures.append(pool.submit(run_case, binary, name, cases_dir / name, logs, data, args.timeout))
-        for future in concurrent.futures.as_completed(futures):
-            if future.cancelled():
-                continue
-            name, passed, detail, seconds = future.result()
-            results.append((name, passed, detail, seconds))
-            print(f"{'PASS' if passed else 'FAIL'} {name:28s} {seconds:6.1f} s  {'' if passed else detail}",
+            verdict = "PASS" if passed else "STOP" if ending == "stopped" else "FAIL"
+            print(f"{verdict} {name:28s} {seconds:6.1f} s {processor:6.1f} s cpu  {'' if passed else detail}",
                   flush=True)
-            if not passed and args.stop_on_fail and not stop:
-                stop = True
-                for other in futures:
-                    other.cancel()
-                print("run: stopping after the first failure", flush=True)
 
-    passed = sum(1 for r in results if r[1])
-    failed = sum(1 for r in results if not r[1])
-    skipped = len(names) + len(failed_to_start) - len(results)
+    for name, reason in failed_to_start:
+        report(name, False, reason)
+    for name in names:
+        if name in refused:
+            report(name, False, refused[name])
+
+    compiler = FAST_MODEL if any(recipes[name].get("long") for name in names) else QUICK_BUILD
+    binaries = {}
+    stopper = Stopper()
+    build_time = 0.0
+    for group in groups:
+        # Build each model that the group needs, side by side, sharing the jobs.
+        needed = []
+        for name in group:
+            if name not in refused and variants[name] not in binaries and variants[name] not in needed:
+                needed.append(variants[name])
+        started = time.monotonic()
+        shares = [args.jobs // len(needed) + (1 if index < args.jobs % len(needed) else 0)
+                  for index in range(len(needed))]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(needed))) as pool:
+            futures = {variant: pool.submit(build_verilator, build, variant[0], args.coverage, False, None, None,
+                                            max(1, share), variant[1], variant[2], (), compiler)
+                       for variant, share in zip(needed, shares)}
+            for variant, future in futures.items():
+                binaries[variant] = future.result()
+        build_time += time.monotonic() - started
+        broken = args.stop_on_fail and any(binaries[variant] is None for variant in needed)
+
+        # Run the group's cases, at most one per job.
+        pending = []
+        for name in group:
+            if name in refused:
+                continue
+            if binaries[variants[name]] is None:
+                report(name, False, "the model did not build")
+            else:
+                pending.append(name)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            futures = []
+            for name in pending:
+                data = coverage_dir / f"{name}.dat" if args.coverage else None
+                futures.append(pool.submit(run_case, binaries[variants[name]], name, cases_dir / name, logs, data,
+                                           args.timeout, (), stopper))
+            for future in concurrent.futures.as_completed(futures):
+                if future.cancelled():
+                    continue
+                name, passed, detail, seconds, processor, ending = future.result()
+                report(name, passed, detail, seconds, processor, ending)
+                if not passed and args.stop_on_fail and not stopper.stopped:
+                    print("run: stopping after the first failure", flush=True)
+                    stopper.stop()
+                    for other in futures:
+                        other.cancel()
+        if broken:
+            print("run: stopping after a failed build", flush=True)
+        if stopper.stopped or broken:
+            break
+
+    if args.results:
+        args.results.write_text(json.dumps(results, indent=1) + "\n")
+    passed = sum(1 for result in results if result["passed"])
+    failed = sum(1 for result in results if not result["passed"] and result["ending"] != "stopped")
+    skipped = len(names) + len(failed_to_start) - len(results) + sum(1 for result in results
+                                                                     if result["ending"] == "stopped")
     if skipped:
         print(f"run: {skipped} cases not run", flush=True)
-    print(f"run: logs in {logs}, wall time {time.monotonic() - begin:.0f} s", flush=True)
+    processor = sum(result["processor_seconds"] or 0.0 for result in results)
+    print(f"run: logs in {logs}, wall time {time.monotonic() - begin:.0f} s, {build_time:.0f} s of it building, "
+          f"{processor:.0f} s of processor time in the cases", flush=True)
 
     coverage_ok = True
     if args.coverage:

@@ -1,29 +1,68 @@
 #!/bin/bash
-# Run every unit test side by side and report each result
+# Run the unit tests side by side, at most JOBS at a time, and report each result
 set -u
 
 build=${1:?usage: run_all.sh BUILD_FOLDER}
+jobs=${JOBS:-8}
 mkdir -p "$build"
-declare -A jobs
 
+# list the jobs, one per simulator where a test can run them apart
+tests=()
 for script in tests/unit/*/run.sh; do
   name=$(basename "$(dirname "$script")")
-  echo "unit: starting $name"
-  UNIT_BUILD="$build/$name" BUILD_DIR="$build/$name" bash "$script" > "$build/$name.log" 2>&1 &
-  jobs[$name]=$!
-done
-
-failed=0
-passed=0
-for name in $(echo "${!jobs[@]}" | tr ' ' '\n' | sort); do
-  if wait "${jobs[$name]}"; then
-    echo "unit: $name passed"
-    passed=$((passed + 1))
+  if grep -q '^# Usage: run.sh \[verilator|icarus|all\]' "$script"; then
+    tests+=("$name:verilator" "$name:icarus")
   else
-    echo "unit: $name FAILED, last lines of $build/$name.log:"
-    tail -n 15 "$build/$name.log" | sed 's/^/unit:   /'
-    failed=$((failed + 1))
+    tests+=("$name:")
   fi
 done
+echo "unit: ${#tests[@]} jobs, at most $jobs at a time"
+
+declare -A running=()
+failed=0
+passed=0
+
+# wait for one job and report it
+collect() {
+  local pid
+  wait -n -p pid
+  local status=$?
+  local test=${running[$pid]}
+  unset "running[$pid]"
+  local label=${test%:}
+  local file=${label/:/_}
+  read -r real user system < "$build/$file.time"
+  local processor
+  processor=$(awk -v user="$user" -v kernel="$system" 'BEGIN { printf "%.0f", user + kernel }')
+  if [ "$status" -eq 0 ]; then
+    echo "unit: ${label/:/ in } passed in ${real%.*} s, $processor s of processor time"
+    passed=$((passed + 1))
+  else
+    echo "unit: ${label/:/ in } FAILED in ${real%.*} s, last lines of $build/$file.log:"
+    tail -n 15 "$build/$file.log" | sed 's/^/unit:   /'
+    failed=$((failed + 1))
+  fi
+}
+
+for test in "${tests[@]}"; do
+  while [ "${#running[@]}" -ge "$jobs" ]; do
+    collect
+  done
+  name=${test%%:*}
+  simulator=${test#*:}
+  label=${test%:}
+  file=${label/:/_}
+  echo "unit: starting ${label/:/ in }"
+  (
+    TIMEFORMAT='%R %U %S'
+    time UNIT_BUILD="$build/$file" BUILD_DIR="$build/$file" bash "tests/unit/$name/run.sh" $simulator \
+      > "$build/$file.log" 2>&1
+  ) 2> "$build/$file.time" &
+  running[$!]=$test
+done
+while [ "${#running[@]}" -gt 0 ]; do
+  collect
+done
+
 echo "unit: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
