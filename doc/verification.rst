@@ -453,7 +453,8 @@ Cases
 
 The short set is every recipe without ``"long": true``. The rate set is the
 five long recipes. The faults set is ``smoke`` and ``overlaps``, which run in a
-few seconds and are used to catch planted faults.
+few seconds. A planted fault runs them first and then the rest of the short
+set until a case fails.
 
 Running
 -------
@@ -475,11 +476,28 @@ uses the SDRAM.
 
 ``--generate`` writes the case folders of the chosen set before the run, which
 the rate set needs because ``gen_cases.py`` writes the rate cases only with
-``--all``. You can name cases instead of a set, and ``--stop-on-fail`` stops
-after the first failure. A missing case folder, a build failure, a crash and a
-run without a verdict line all count as failures. The runner ends with the
-line ``N passed, M failed`` and returns 1 if any case failed. The log of each
-case is in ``<build>/logs``.
+``--all``. You can name cases instead of a set. A missing case folder, a build
+failure, a crash and a run without a verdict line all count as failures. The
+runner prints each case's wall and processor time, ends with the line
+``N passed, M failed`` and returns 1 if any case failed. The log of each case
+is in ``<build>/logs``.
+
+``--jobs`` sets how many cases run at once (8 unless you give it), and the
+builds that run side by side share the same number of compiler jobs. A full
+run starts the longest cases first, so that none of them is left running alone
+at the end. Models for the short set are compiled at ``-O1``, which halves the
+compile time and costs little in these short cases, and models for the long
+recipes at ``-O2``.
+
+``--stop-on-fail`` runs the faults set first, then the rest of that build
+shortest first, then each other build, and builds a model only when its cases
+are reached. At the first failing case it kills the cases still running, and
+those and the cases never started count as not run. ``--results`` writes the
+outcome of each case to a JSON file, with whether the case ran to its end.
+``scripts/plant_faults.py`` runs each planted RTL fault this way and counts it
+as caught only when a case ran to its end and failed. A build failure, a case
+that was refused or timed out, and a run in which every case passed are
+misses.
 
 .. code-block:: sh
 
@@ -544,13 +562,14 @@ Results
 
 The results of each run, with the commit it ran on, are kept in
 ``runs/simulation.md``: every short case, the line-rate cases, the line
-coverage of ``rtl/core``, the four-state run and the netlist run. On a 15-core
-machine the 36 short cases build three variants in about 3 minutes, in
-parallel, and then run in about 2 minutes, twelve cases at a time, on a
-machine that is also routing. A case
-takes 3 to 7 s of processor time, about twice what it took when the testbench
-forced the register bus, because every register access now crosses the USB
-pins.
+coverage of ``rtl/core``, the four-state run and the netlist run. In the
+clean-clone run of ``make test`` on commit 688e488 (``runs/ci_time.md``), with
+seven jobs on a 15-core machine at a load average near 25, the three models
+of the short set built side by side in 72 s and the 36 cases then ran in
+41 s. A case takes 3.5 to 9 s of processor time at ``-O1``, and
+``trace_fifo_overflow`` 26 s. That is about twice what a case took when the
+testbench forced the register bus, because every register access now crosses
+the USB pins.
 
 ``runs/simulation.md`` gives the line coverage of ``rtl/core`` over the short
 set, file by file.

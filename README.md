@@ -53,6 +53,19 @@ unless each is caught, and feeds the flow checks bad inputs
 (`tests/flow_checks`). It runs every step even after a failure and ends with
 the count of steps passed and failed.
 
+The steps run in two lanes side by side. One lane makes lint, the model tests,
+the pin check, the flow checks, synthesis and pack in turn on one core. The
+other makes the unit tests, the short cases and the planted faults, and starts
+at most `JOBS` - 1 processes at once. `JOBS` is 8 unless you set it (for
+example `make test JOBS=4`), so continuous integration expects 8 cores that no
+other work is using. The unit tests' own Verilator builds ask for every core
+that they see while they compile, and are not held to `JOBS`. Each step's
+log is printed whole when the step ends, with its wall and processor time, and
+is kept in `build/test/`. On a machine that runs nothing else, `make test`
+should take about 7 minutes, set by synthesis on its one core. That figure is
+estimated from the processor times of the clean-clone run in
+`runs/ci_time.md`.
+
 Release runs are outside continuous integration:
 
 | Target | What it runs |
@@ -89,7 +102,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, commit 8d3c640 |
 | Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, commit fe9ed4c and every CI run |
 | Out-of-context timing, every unit a third above its clock | Every unit and clock on four seeds; tightest merge_store 74.5 MHz against 67, trace_store 161.1 MHz against 133 (after ba99e4d) | `runs/ooc.md`, `make ooc` on commit fe9ed4c |
-| Continuous integration | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps, 22 min 11 s on a machine that was also routing four seeds (aim 20 min) | commit 8cd9153 |
+| Continuous integration within 20 minutes | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps in 11 min 54 s at a load average of 17 to 55 on 15 cores (18 min 44 s at bbdce03 under a lighter load); about 7 minutes expected on a machine that runs nothing else | `runs/ci_time.md`, commit 688e488 |
 
 ### Open
 
@@ -156,7 +169,3 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     testbench measures up to 1.04 us with the bridge's stalls. Every case
     passes, but a recipe that packs commands tightly can be refused or can
     meet a command still in flight.
-19. `make test` took 22 min 11 s in its last clean-clone run, above the aim of
-    20 minutes, on a machine that was also routing. Most of it is the short
-    set (36 cases, three builds) and the planted faults, which run cases
-    twice.

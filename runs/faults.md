@@ -21,6 +21,17 @@ USB pins (F01 caught in 269 s, F02 in 153 s):
 | F02 | rtl/core/section_parser.sv | plus-minus | buffer `seen_buffer + distance` becomes `seen_buffer - distance` | short cases | caught, every case fails (missing REs, STORE_OVERRUN) |
 | F03 | constraints/dlrx.lpf | iotype-swap | `lvds_data[5]` IO_TYPE LVDS becomes LVCMOS25 | pin check | caught (LPF differs from the plan, LVDS group) |
 
+From 688e488 the cases are generated once for every row, an RTL row builds
+only the model of `smoke` and `overlaps`, runs those two first and then the
+rest of the short set until a case fails, and the cases still running are
+killed. A row counts as caught only when a case ran to its end and failed, or
+when a rule of the pin checker failed, so a copy that does not build, a
+refused case or a time-out is reported as a miss. In the clean-clone run of
+688e488 (`runs/ci_time.md`) `smoke` caught F01 in 44 s (idle word after 3 of
+2,048 data words) and F02 in 51 s (RE 252 of layer 1 zero, 2,105
+mismatches), and the rule `lpf-current` caught F03. The step took 103 s and
+293 s of processor time, against 229 s and 1,522 s at bbdce03.
+
 A row leaves the table only if it does not build or its line is deleted. If
 its line is renamed, moved or rewritten, the anchor in the table is updated so
 the same fault follows it; `plant_faults.py` fails when an anchor is not found

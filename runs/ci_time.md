@@ -1,0 +1,132 @@
+# Continuous integration time
+
+`make test` was timed in clean clones with an empty build folder on the
+15-core machine, which other work shared throughout (simulations, synthesis
+and nextpnr seeds of other checkouts). Each figure below gives wall time and
+processor time (user and system, the step and everything it waited for),
+because the wall time depends on that other work. The load is the one-minute
+load average.
+
+## Before, commit bbdce03
+
+Each target of `make test` was made in turn under `/usr/bin/time`, as
+`scripts/run_targets.sh` made them. The load rose from 0.1 at the start to
+between 18 and 35 once the other checkouts started their own runs (median 18).
+
+| step | wall, s | processor, s | load at start |
+|---|---|---|---|
+| lint | 15 | 14 | 0.1 |
+| unit | 293 | 1,513 | 0.5 |
+| model-test | 22 | 22 | 8.7 |
+| pins | 2 | 2 | 8.9 |
+| sim | 151 | 981 | 8.9 |
+| synth | 384 | 404 | 12.9 |
+| pack | 15 | 15 | 20.6 |
+| faults | 229 | 1,522 | 19.7 |
+| flow-checks | 14 | 9 | 17.9 |
+| `make test` | 1,124 (18 min 44 s) | 4,482 | |
+
+    build: BLOCKS=128_t2048_i2000 done in 87 s
+    build: BLOCKS=128_i2000 done in 88 s
+    build: BLOCKS=136_i2000 done in 89 s
+    run: logs in .../sim/logs, wall time 140 s
+    faults:   caught by 'sim' (120 s)
+    faults:   caught by 'sim' (109 s)
+
+## Causes
+
+The steps ran one after another, so synthesis, six minutes on one core, began
+only after the unit tests and the short cases and held the other 14 cores
+idle. The three short-set models were already built side by side, four
+compiler jobs each, but at `-O2`, which costs about 206 s of processor time a
+model against 113 s at `-O1` (`OPT_FAST=-O1 OPT_SLOW=-O0`). In the same
+experiment on bbdce03 the smoke case ran in 5.6 s at `-O2` and 5.7 s at `-O1`,
+and `trace_fifo_overflow` in 27.5 s and 29.6 s, which is within the noise of
+the shared machine.
+
+Each RTL fault generated the 36 cases again, built all three models in its
+copy and started twelve cases at once. The first failure stopped only the
+cases not yet started, so a dozen more ran to their end. The two RTL faults
+cost about 1,500 s of processor time to learn what `smoke` shows in 8 s. The
+unit tests started twelve scripts at once, and the parser test ran both
+simulators for both grid sizes in one script, 217 s alone at a load near 10.
+
+## Fix
+
+`make test` makes two lanes side by side (`scripts/run_targets.sh`): lint,
+model tests, pins, flow checks, synthesis and pack on one core, and unit, sim
+and faults with `JOBS` - 1 jobs, `JOBS` being 8 unless set. A lane never makes
+a target twice, even one that failed, so a failed synthesis is not run again
+by pack.
+
+The short-set models are compiled at `-O1`, and the runner starts the longest
+cases first. The planted faults share one generation of the cases, build only
+the model that `smoke` and `overlaps` need, run those two first and then the
+rest of the short set until a case fails, and kill the cases still running.
+A fault counts as caught only when a case ran to its end and failed, or when a
+rule of the pin checker failed. The unit tests run at most `JOBS` at a time,
+and the parser and testbench-model tests run Verilator and Icarus as separate
+jobs.
+
+No check, case or fault was dropped: 14 unit jobs (12 tests), 36 short cases
+and 3 of 3 faults run as before.
+
+## After, commit 688e488
+
+`.ci/run` as root in a clean clone with an empty HOME, at a load of 17 to 55
+(median 32), heavier than the run before. It passed, 9 of 9 steps, in
+714 s (11 min 54 s), 2,599 s of processor time.
+
+| lane | step | wall, s | processor, s |
+|---|---|---|---|
+| 1 | lint | 42 | 11 |
+| 1 | model-test | 72 | 22 |
+| 1 | pins | 8 | 3 |
+| 1 | flow-checks | 45 | 9 |
+| 1 | synth | 526 | 365 |
+| 1 | pack | 15 | 15 |
+| 2 | unit | 458 | 1,286 |
+| 2 | sim | 120 | 590 |
+| 2 | faults | 103 | 293 |
+| | `make test` | 709 | 2,594 |
+
+    unit: parser in icarus passed in 433 s, 148 s of processor time
+    unit: merge passed in 457 s, 229 s of processor time
+    build: BLOCKS=128_i2000 done in 69 s, 121 s of processor time on 3 jobs
+    build: BLOCKS=136_i2000 done in 72 s, 109 s of processor time on 2 jobs
+    run: logs in .../sim/logs, wall time 113 s, 72 s of it building, 243 s of processor time in the cases
+    faults:   caught by 'sim' in 44 s, case smoke failed: FAIL 11 mismatches; first: ERROR at 37.141 us: slot 0: idle word at 37.129 us after 3 of 2048 data words
+    faults:   caught by 'sim' in 51 s, case smoke failed: FAIL 2105 mismatches; first: ERROR at 77.294 us: slot 1: RE 252 layer 1 is (0, 0), expected (32, 1472)
+    faults:   caught by 'pins' in 0 s, pin check lpf-current: 1 problem(s)
+
+The lanes took 708 s and 681 s. Synthesis sets the first. In the second the
+unit tests take longest, because the merge store, parser and cell tests each
+run their builds and simulations in turn inside their own scripts.
+
+## On a machine that runs nothing else
+
+This was not measured, because the machine was never free. A single-threaded
+step takes about its processor time there, which gives about 425 s for the
+first lane, 330 to 365 s of it synthesis. The second lane used 2,169 s of
+processor time, about 310 s on seven busy jobs, but its unit step cannot end
+before the merge store test (185 s at a load near 10), so about 380 s is
+expected. `make test` should therefore take about 7 minutes, set by
+synthesis.
+
+## Failures shown
+
+A failing case still fails the run. With one RE of `smoke`'s expected grid
+changed (`RE 252 1 32 1472` to `33`), the runner gave
+`FAIL smoke ... slot 1: RE 252 layer 1 is (32, 1472), expected (33, 1472)`,
+`35 passed, 1 failed` and exit code 1. With the F02 change typed into
+`rtl/core/section_parser.sv` of a clean clone of 688e488, the sim lane of
+`run_targets.sh` ended `2 passed, 34 failed`, `test: sim FAILED` and
+`test: 0 passed, 1 failed (sim)`, exit code 1. The flow checks run
+`run_targets.sh` on a small Makefile with two targets that each wait for the
+other, which fail when made in one lane.
+
+## Not covered
+
+The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held
+to `JOBS`. They last a few seconds to a minute each. The merge store, parser
+and cell tests could be split further only inside their own scripts.
