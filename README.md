@@ -102,7 +102,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, commit 8d3c640 |
 | Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, commit fe9ed4c and every CI run |
 | Out-of-context timing, every unit a third above its clock | Every unit and clock on four seeds; tightest merge_store 74.5 MHz against 67, trace_store 161.1 MHz against 133 (after ba99e4d) | `runs/ooc.md`, `make ooc` on commit fe9ed4c |
-| Continuous integration within 20 minutes | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps in 11 min 54 s at a load average of 17 to 55 on 15 cores (18 min 44 s at bbdce03 under a lighter load); about 7 minutes expected on a machine that runs nothing else | `runs/ci_time.md`, commit 688e488 |
+| Continuous integration within 20 minutes | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps in 10 min 9 s at a load average of 16 to 39 on 15 cores (18 min 44 s at bbdce03 under a lighter load); about 7 minutes expected on a machine that runs nothing else | `runs/ci_time.md`, commit 2f7cfd8 |
 
 ### Open
 

@@ -103,6 +103,35 @@ The lanes took 708 s and 681 s. Synthesis sets the first. In the second the
 unit tests take longest, because the merge store, parser and cell tests each
 run their builds and simulations in turn inside their own scripts.
 
+## Again, commit 2f7cfd8
+
+The same `.ci/run` on a clean clone of 2f7cfd8, whose scripts equal those of
+688e488, at a load of 16 to 39 (median 26). It passed, 9 of 9 steps, in 609 s
+(10 min 9 s), 2,881 s of processor time.
+
+| lane | step | wall, s | processor, s |
+|---|---|---|---|
+| 1 | lint | 37 | 14 |
+| 1 | model-test | 33 | 21 |
+| 1 | pins | 4 | 3 |
+| 1 | flow-checks | 33 | 10 |
+| 1 | synth | 481 | 418 |
+| 1 | pack | 17 | 17 |
+| 2 | unit | 325 | 1,384 |
+| 2 | sim | 152 | 694 |
+| 2 | faults | 104 | 316 |
+| | `make test` | 605 | 2,877 |
+
+    unit: cells passed in 202 s, 95 s of processor time
+    unit: parser in icarus passed in 284 s, 168 s of processor time
+    unit: merge passed in 324 s, 261 s of processor time
+    build: BLOCKS=128_i2000 done in 60 s, 109 s of processor time on 3 jobs
+    build: BLOCKS=128_t2048_i2000 done in 81 s, 113 s of processor time on 2 jobs
+    run: logs in .../sim/logs, wall time 143 s, 81 s of it building, 350 s of processor time in the cases
+    faults:   caught by 'sim' in 46 s, case smoke failed: FAIL 11 mismatches; ...
+    faults:   caught by 'sim' in 47 s, case smoke failed: FAIL 2105 mismatches; ...
+    faults:   caught by 'pins' in 0 s, pin check lpf-current: 1 problem(s)
+
 ## On a machine that runs nothing else
 
 This was not measured, because the machine was never free. A single-threaded
@@ -123,7 +152,14 @@ changed (`RE 252 1 32 1472` to `33`), the runner gave
 `run_targets.sh` ended `2 passed, 34 failed`, `test: sim FAILED` and
 `test: 0 passed, 1 failed (sim)`, exit code 1. The flow checks run
 `run_targets.sh` on a small Makefile with two targets that each wait for the
-other, which fail when made in one lane.
+other. In a copy whose `run_targets.sh` made the lanes one after another, the
+check `targets_lanes_side_by_side` failed (`meet_a ran alone`) and the other
+50 flow checks passed.
+
+With `--stop-on-fail` and one RE of `re85_re1536_b136` changed, the runner ran
+`smoke` and `overlaps`, then the other 32 cases of the 128-block build, then
+built the 136-block model, stopped at that case's failure and left
+`trace_full` unbuilt and not run (`34 passed, 2 failed`, exit code 1).
 
 ## Not covered
 
