@@ -53,6 +53,19 @@ unless each is caught, and feeds the flow checks bad inputs
 (`tests/flow_checks`). It runs every step even after a failure and ends with
 the count of steps passed and failed.
 
+The steps run in two lanes side by side. One lane makes lint, the model tests,
+the pin check, the flow checks, synthesis and pack in turn on one core. The
+other makes the unit tests, the short cases and the planted faults, and starts
+at most `JOBS` - 1 processes at once. `JOBS` is 8 unless you set it (for
+example `make test JOBS=4`), so continuous integration expects 8 cores that no
+other work is using. The unit tests' own Verilator builds ask for every core
+that they see while they compile, and are not held to `JOBS`. Each step's
+log is printed whole when the step ends, with its wall and processor time, and
+is kept in `build/test/`. On a machine that runs nothing else, `make test`
+should take about 7 minutes, set by synthesis on its one core. That figure is
+estimated from the processor times of the clean-clone run in
+`runs/ci_time.md`.
+
 Release runs are outside continuous integration:
 
 | Target | What it runs |
@@ -90,7 +103,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, commit 8d3c640 |
 | Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, commit fe9ed4c and every CI run |
 | Out-of-context timing, every unit a third above its clock | Every unit and clock on four seeds; tightest merge_store 74.5 MHz against 67, trace_store 161.1 MHz against 133 (after ba99e4d) | `runs/ooc.md`, `make ooc` on commit fe9ed4c |
-| Continuous integration | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps, 22 min 11 s on a machine that was also routing four seeds (aim 20 min) | commit 8cd9153 |
+| Continuous integration within 20 minutes | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps in 10 min 9 s at a load average of 16 to 39 on 15 cores (18 min 44 s at bbdce03 under a lighter load); about 7 minutes expected on a machine that runs nothing else | `runs/ci_time.md`, commit 2f7cfd8 |
 
 ### Open
 
@@ -170,20 +183,3 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     bridge can hold `usb_txe_n` high for longer. The model's allowance for a
     trace read, 200 ns a word, covers the bridge model's random stretches but
     not the worst case of those limits, 533 ns a word.
-19. `make test` took 22 min 11 s in its last clean-clone run, above the aim of
-    20 minutes, on a machine that was also routing. Most of it is the short
-    set (36 cases, three builds) and the planted faults, which run cases
-    twice.
-20. The RGMII receive inputs have zero delay taps in the bitstream. The
-    DELAYG declaration in `rtl/fpga/ecp5_cells.sv` gives DEL_VALUE a default of
-    0, synthesis writes it into the netlist, and nextpnr takes an explicit
-    DEL_VALUE in place of the 39 taps of mode SCLK_CENTERED. The RGMII receive
-    budget rests on a data sheet figure that holds only with that delay, so it
-    does not hold for run 9. `flow/io_timing.py` fails on each of the 20
-    inputs.
-21. The enable of `sdram_dq` comes from a fabric flip-flop and one LUT, 3.48 ns
-    from its clock to the pad in run 9, seed 2, while the first word of a write
-    burst leaves its ODDRX1F on the same edge. With the buffer figures of the
-    Trellis timing database that word misses its setup at the SDRAM by 0.19 ns
-    (`doc/interface.rst`, SDR SDRAM). `flow/io_timing.py` warns but does not
-    fail.
