@@ -494,3 +494,21 @@ took 4.8 to 5 ns, so ``lvds_sclk`` missed on two of three finished seeds
 place from its pins and its connections: the receive ports near the RGMII
 pins at the left, the output path near the LVDS pins at the right, the SDRAM
 controller and the host bridge near their pins at the top.
+
+The same script hands the nine global clock buffers to the global router.
+nextpnr-ecp5 0.11.1 serves the buffers in the reverse of their promotion and
+gives each the lowest free global network, but lets only networks 0 to 7 reach
+a pin other than a flip-flop, LUT RAM or I/O register clock. Eight clocks
+have block RAM loads, and the oscillator's clock had the PLL input, so the
+ninth buffer served, always ``core_clk`` as the largest, was left without a
+network and with no route at all (``runs/pnr_whole_design.md``, run 10). The
+script feeds the PLL from the oscillator pad again, which reaches it on
+dedicated routing, and moves each clock with its buffer's site so that the
+eight clocks with block RAM loads are served first. The oscillator's clock
+then takes network 8. The summary of ``make pnr`` fails a seed whose buffers
+are not all on global networks.
+
+No region is drawn for any other unit. The stalls of the router in runs 7,
+8 and 10 came from one net, the core reset to 8,121 reset inputs across the
+device, and the local stages of the core reset (specification, section Clock
+and reset plan) replaced it with one short net per unit.

@@ -1920,6 +1920,17 @@ the crossing flags (power-on reset).
    * - ``usb``
      - Board reset
 
+Each unit of the core (each receive port's core side, parser, gain table and
+decompressor, the merge store, the phase table, the output path's core side,
+the status transmitter, the MDIO master, the trace capture and store, the host
+bridge's register port and the register block) takes the core reset through
+two local stages of its own on ``core_clk``, like the ``lvds`` logic (section
+LVDS clocks). Every unit therefore leaves reset in the same cycle, two
+``core_clk`` cycles after the core synchronizer, and no single net carries the
+release to the 8,000 reset inputs of the domain. A register access or a frame
+in the first cycle after a core reset means the first cycle after that
+release.
+
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2238,7 +2249,7 @@ settled before it is used.
      - Asynchronous assertion, release through two flip-flops
      - One period of the destination
    * - Raw reset request into a local reset stage
-     - Any, ``lvds_sclk``
+     - Any, ``lvds_sclk`` or ``core_clk``
      - Asynchronous assertion. The stage releases from the synchronized reset
        on its D input.
      - Two periods of the destination
