@@ -297,3 +297,51 @@ so the floorplan has one finished seed.
 
 The pin timing of seed 2, read from its routed delays by `flow/io_timing.py`,
 is in `runs/pin_timing.md`.
+
+## Run 10: core_clk had no route, and the router stalls on the core reset
+
+Reading the logs of runs 7 to 9 for the stalls showed first that nextpnr had
+promoted nine clocks to global buffers but routed only eight of them
+("Routing globals" lists eight nets in every run). The global router hands
+out the lowest free network to each buffer, in the reverse order of
+promotion, and lets only networks 0 to 7 reach a block RAM or PLL pin. All
+nine clocks had such a load, so the last one served, core_clk with 22,829
+loads, was skipped. Its net is marked global, so router1 left it alone too:
+the routed netlist of run 9, seed 2 has no pip on `$glbnet$core_clk`, and
+the timing analysis took the unrouted clock as ideal. Every bitstream of runs
+7 to 9 therefore had no core clock, and their "met" results do not stand.
+
+Two fixes were tried on a netlist of a699324, seeds 1 to 4, static placer,
+router1, on a machine loaded with simulations (load 15 to 43).
+
+| Attempt | Result |
+|---|---|
+| DCCAs instantiated in the top level, `--no-promote-globals`, the oscillator's buffer named to sort first | The buffers came in an order set by the packer, not by name, and rx_clk[0] was left without a network. router1 then stopped on an assertion (`router1.cc:445`) in every seed, because it routes a net that the global router has already routed unless the net is marked global, which only promotion does |
+| Promoted buffers, and `flow/floorplan.py` moves the PLL input back to the oscillator pad and reconnects the nine buffers, each clock with its site, so that the eight clocks with block RAM loads are served first (a4fcc9f) | Every seed routed all nine clocks on global networks: usb_clk 0, rx_clk[3..0] 1 to 4, lvds_sclk 5, sdram_clk_pll 6, core_clk 7, osc_clk 8 |
+
+With every clock routed, seeds 3 and 4 of a4fcc9f stalled as before, and
+seed 1 slowed later: after 27 minutes of routing seed 3 had routed 40,000
+of 233,188 arcs at 70 to 160 s a thousand, seed 4 120,000, seed 1 181,000,
+seed 2 381,000. They were stopped.
+
+Seed 3 was run again with `--debug-router`, keeping only the net of each
+routed arc and the nodes that its search visited. Over the first 31,736 arc
+routings:
+
+| Net | Arcs routed | Nodes visited |
+|---|---|---|
+| `u_core_reset.meta_TRELLIS_FF_DI_Q_LUT4_D_Z`, the core reset through one inverter to 8,121 LSR pins | 16,187 | 57,686,437 (95%) |
+| The output FIFO's local read reset | 834 | 194,104 |
+| Every other net | 14,715 | 2,892,165 |
+
+The stall is the core reset: one fabric net spanning the device, whose arcs
+are ripped up and searched again and again. In the routed netlist of run 9,
+seed 2 it used 24,241 pips, a tenth more than the next nine nets together.
+No clock enable or other reset came near it; the largest enables, the four
+decompressors' `advance` at 1,050 loads, took under 2% of the search.
+
+The fix (c849e6f) gives every core unit two local reset stages of its own,
+as the lvds units have had since run 6, so the release reaches each unit
+from a flop beside it. The stages carry `keep`, because synthesis had merged
+the stages of one reset into one flop pair (it had done so with two of the
+lvds stages).
