@@ -70,7 +70,7 @@ module dlrx_top #(
   logic       board_rst_n;
   logic       pll_lock_sync;
   logic       system_ok;
-  logic [8:0] domain_reset_req;
+  logic [7:0] domain_reset_req;
   logic       lvds_req_sync;
   logic       lvds_request;
   logic       lvds_ready;
@@ -107,10 +107,11 @@ module dlrx_top #(
   logic             core_por_n;
   logic             usb_rst_n;
   logic             usb_por_n;
+  logic             usb_clock_lost;
   logic             domain_reset_write;
   logic [8:0]       domain_reset_bits;
   logic [6:0]       domain_reset_count;
-  logic [8:0]       domain_reset_hold;
+  logic [7:0]       domain_reset_hold;
   logic [7:0]       usb_data_out;
   logic             usb_data_oe;
   logic             usb_rd_out_n;
@@ -238,7 +239,7 @@ module dlrx_top #(
   // selected domains are held for 64 cycles. The generator is reset by the
   // board only, so it survives the core reset that it makes. The testbench
   // may force domain_reset_req (bit 0 core, 1 lvds, 2 to 5 rx0 to rx3, 6 tx,
-  // 7 sdram, 8 usb). No register bit resets the usb domain.
+  // 7 sdram). The usb domain has no bit, see the usb clock monitor.
   dlrx_reset_sync u_core_por (
     .clk(core_clk), .arst_n(board_rst_n), .rst_n(core_por_n)
   );
@@ -251,13 +252,13 @@ module dlrx_top #(
     end else begin
       if (domain_reset_write && domain_reset_count == 7'd0) begin
         domain_reset_count <= 7'd1;
-        domain_reset_hold  <= {1'b0, domain_reset_bits[6], domain_reset_bits[4], domain_reset_bits[3:0],
+        domain_reset_hold  <= {domain_reset_bits[6], domain_reset_bits[4], domain_reset_bits[3:0],
                                domain_reset_bits[5], domain_reset_bits[8]};
       end else if (domain_reset_count != 7'd0) begin
         domain_reset_count <= domain_reset_count == 7'd80 ? 7'd0 : domain_reset_count + 1'b1;
       end
       domain_reset_req <= domain_reset_count >= 7'd16 && domain_reset_count < 7'd80
-                          ? domain_reset_hold : 9'd0;
+                          ? domain_reset_hold : 8'd0;
     end
   end
 
@@ -536,8 +537,19 @@ module dlrx_top #(
     BB u_pad (.I(usb_data_out[i]), .T(!usb_data_oe), .O(usb_data_in[i]), .B(usb_data[i]));
   end
 
+  // The bridge chip stops CLKOUT while it is suspended or held in reset, so
+  // the usb domain is held in reset while its clock is missing and released
+  // through its synchronizer once the clock runs again.
+  dlrx_clock_monitor u_usb_clock_monitor (
+    .watched_clk   (usb_clk),
+    .watched_rst_n (usb_por_n),
+    .clk           (osc_clk),
+    .rst_n         (board_rst_n),
+    .lost          (usb_clock_lost)
+  );
+
   dlrx_reset_sync u_usb_reset (
-    .clk(usb_clk), .arst_n(board_rst_n && !domain_reset_req[8]), .rst_n(usb_rst_n)
+    .clk(usb_clk), .arst_n(board_rst_n && !usb_clock_lost), .rst_n(usb_rst_n)
   );
 
   dlrx_reset_sync u_usb_por (
