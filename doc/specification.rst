@@ -1611,9 +1611,9 @@ which show state kept in ``sdram_clk``.
      - ``DOMAIN_RESET``
      - WO, reads 0
      - 0
-     - Writing 1 to a bit resets one domain for 64 core cycles, starting 16
+     - Writing 1 to a bit resets one domain for 64 core cycles, starting 17
        cycles after the write: bits 3:0 ``rx[p]``, bit 4 ``tx``, bit 5
-       ``lvds``, bit 6 ``sdram``, bit 8 ``core``
+       ``lvds``, bit 6 ``sdram``, bit 8 ``core``. Bit 7 has no use.
    * - 0x024
      - ``TRACE_CONTROL``
      - RW
@@ -1815,7 +1815,58 @@ the crossing flags (power-on reset).
    * - ``sdram``
      - Board reset, loss of PLL lock, ``DOMAIN_RESET`` bit 6
    * - ``usb``
-     - Board reset
+     - Board reset, loss of ``usb_clkout`` (held while it is missing)
+
+A write to ``DOMAIN_RESET`` raises the reset request of each domain whose bit
+is set 17 core cycles after the write reaches the register bus, and holds it
+for 64 core cycles (1.28 us). Each domain then releases through its own
+synchronizer. A write that comes while a pulse is running is ignored. The
+pulse generator is reset by the board only, so a core reset that it makes does
+not cut it short.
+
+The ``usb`` domain has no bit, because a write that reset it would lose its own
+response. On the board it is reset alone when the bridge chip stops
+``usb_clkout``, which the FT232H does while the USB bus is suspended and while
+its own ``RESET#`` is held (section Loss of the USB clock).
+
+Loss of the USB clock
+~~~~~~~~~~~~~~~~~~~~~
+
+A flip-flop in the ``usb`` domain toggles on every second edge of ``usb_clk``,
+and the oscillator domain samples it through two flip-flops
+(``dlrx_clock_monitor``). When it has not changed for 16 oscillator cycles
+(128 ns), the clock counts as lost, and the ``usb`` reset is asserted at once,
+without a clock. The clock counts as running again after four changes in a
+row, each within 16 cycles of the last, and the ``usb`` domain is then released
+through its own two flip-flops. The monitor starts lost, so after a board reset
+the ``usb`` domain also waits for the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Derivation
+   * - Detection time
+     - At most 0.18 us after the last rising edge of ``usb_clkout``
+     - The last toggle change (up to one 16.7 ns period before that edge), two
+       synchronizer stages (up to 16 ns) and 18 oscillator cycles (144 ns)
+   * - Release
+     - At most 0.2 us after ``usb_clkout`` starts again
+     - Half a period to the first edge and seven more to the fourth change
+       (125 ns), the synchronizer and one cycle (24 ns), and two ``usb_clk``
+       edges (33 ns)
+   * - Pause that is not a loss
+     - Up to 50 ns
+     - A change at least every 83 ns, against 128 ns
+   * - Clock that is never lost
+     - Periods within 10% of 16.7 ns
+     - A change at least every 37 ns
+
+A host that wants the bus logic of the device in its reset state can therefore
+suspend the bridge or hold its ``RESET#``. Commands in flight are lost, and the
+host must drop any partial response, as section Reset of one domain alone
+states.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1880,10 +1931,12 @@ release sees.
      - The bus logic, the command being received and every response not yet
        sent
      - ``usb_oe_n``, ``usb_rd_n`` and ``usb_wr_n`` are high and ``usb_data``
-       is released. A register access in flight completes in the core, and
-       its response is lost.
+       is released, also after ``usb_clkout`` runs again and until the
+       release. A register access in flight completes in the core, and its
+       response is lost.
      - The first byte read is taken as the start of a command, once any
-       register access in flight has completed.
+       register access in flight has completed. A byte that the bridge
+       offers at the release is read from the first cycle on.
 
 A command in flight when the core reset starts gets either its normal response
 or status 1. A command issued within four ``usb_clk`` cycles after the core
@@ -1913,7 +1966,8 @@ What survives a reset
      - ``sdram`` or board reset
    * - Miss count of the symbol header
      - ``lvds`` or board reset
-   * - Reset pulse generator of ``DOMAIN_RESET`` and the LVDS clock sequencer
+   * - Reset pulse generator of ``DOMAIN_RESET``, the LVDS clock sequencer and
+       the monitor of ``usb_clkout``
      - Board reset only
 
 LVDS clocks
@@ -2124,10 +2178,14 @@ settled before it is used.
      - ``sdram_clk``, ``usb_clk``
      - Asynchronous assertion, release through two flip-flops
      - 16.7 ns
-   * - ``DOMAIN_RESET`` pulses, PLL lock, board reset
+   * - ``DOMAIN_RESET`` pulses, PLL lock, board reset, loss of ``usb_clkout``
      - Any, every domain
      - Asynchronous assertion, release through two flip-flops
      - One period of the destination
+   * - Toggle of the ``usb_clkout`` monitor
+     - ``usb_clk``, ``tx_clk`` (oscillator)
+     - Two flip-flops on a bit that changes every second ``usb_clk`` edge
+     - 8 ns
    * - Raw reset request into a local reset stage
      - Any, ``lvds_sclk``
      - Asynchronous assertion. The stage releases from the synchronized reset

@@ -42,13 +42,16 @@ of sclk cycles, so the sampling edge is always half a period away. If
 the nominal time and the testbench says so.
 
 Every register access goes through the USB FIFO pins, as the host would make
-it (sections USB FIFO bridge and Host commands). The domain resets of
-``RESET`` lines are forced on the reset requests of the top level. A request
-vector is forced only while a ``RESET`` line holds one of its bits, so that a
-write to ``DOMAIN_RESET`` reaches the design at other times. When the line
-ends, its bit is forced low at once and the vector is handed back to the design
-after the next core clock edge, because a released variable keeps its forced
-value until the design assigns it again.
+it (sections USB FIFO bridge and Host commands). Domain resets are made as on
+the board (section Domain resets): a ``DOMAIN_RESET`` line writes the register
+through the USB pins, and a ``USB_STOP`` line stops ``usb_clkout``. A
+``RESET`` line forces the reset request of the top level instead, which the
+cases use only for a reset longer than the 64 core cycles of a
+``DOMAIN_RESET`` pulse. A request vector is forced only while a ``RESET`` line
+holds one of its bits, so that a write to ``DOMAIN_RESET`` reaches the design
+at other times. When the line ends, its bit is forced low at once and the
+vector is handed back to the design after the next core clock edge, because a
+released variable keeps its forced value until the design assigns it again.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +63,19 @@ value until the design assigns it again.
    * - ``lvds_sclk``
      - Strobe alignment and the sampling edge of every strobe
    * - ``core_clk``
-     - Hand-back of the reset requests
+     - Hand-back of the reset requests, sampling of the ``DOMAIN_RESET`` pulses
    * - ``domain_reset_req``
-     - Forced for each ``RESET`` line: bit 0 core, 1 lvds, 2 to 5 rx0 to rx3,
-       6 tx, 7 sdram, 8 usb
+     - Watched for each ``DOMAIN_RESET`` line and forced for each ``RESET``
+       line: bit 0 core, 1 lvds, 2 to 5 rx0 to rx3, 6 tx, 7 sdram
+   * - ``usb_rst_n``
+     - Reset state of the ``usb`` domain around a stop of ``usb_clkout``
+   * - ``tx_rst_n``, ``osc_clk``, ``u_core.u_status_transmit.take``
+     - First status snapshot after a ``tx`` reset
+   * - ``rx_rst_n``, ``rx_clk``, ``gmii_rx_dv``
+     - First cycle in which the MAC sees ``RX_DV`` after an rx reset
+   * - ``u_core.u_output_path.decision_rst_n``
+     - First cycle in which the strobe decision samples the strobe after an
+       ``lvds`` reset
    * - ``usb_data_oe``
      - Tells the bridge model when the device drives ``usb_data``
    * - ``core_rst_n``, ``sdram_rst_n``
@@ -86,7 +98,9 @@ USB FIFO bridge
 ~~~~~~~~~~~~~~~
 
 ``tests/tb/usb_bridge_model.sv`` plays the bridge chip in synchronous FIFO mode.
-It drives ``usb_clkout`` at 60 MHz. After every rising edge it sets
+It drives ``usb_clkout`` at 60 MHz, and can hold it low for a given time from
+its next falling edge, with ``usb_rxf_n`` and ``usb_txe_n`` high, as the
+bridge chip does in suspend. After every rising edge it sets
 ``usb_rxf_n``, ``usb_txe_n`` and the byte it offers on ``usb_data`` after one
 delay drawn between 1.0 and 7.15 ns, the clock-to-out range of the interface
 budget. It drives ``usb_data`` from the same kind of delay after ``usb_oe_n``
@@ -114,7 +128,7 @@ following rules at its pins.
    * - Launch
      - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, and ``usb_data`` while the
        device alone drives it, change only at a rising edge of ``usb_clkout``,
-       except at the instant a ``usb`` reset is asserted. The limit
+       except while ``usb_clkout`` is stopped. The limit
        ``LAUNCH_MAX_PS`` is 0, and the change must leave the 8.0 ns setup and
        0 ns hold of the bridge.
      - RTL has no clock-to-out, so every output launched by a ``usb_clk`` flip-flop
@@ -148,11 +162,10 @@ following rules at its pins.
        at the next edge with ``usb_wr_n`` low is the same
      -
    * - Reset
-     - While the testbench holds a ``usb`` reset request, no edge sees
-       ``usb_oe_n``, ``usb_rd_n`` or ``usb_wr_n`` low or the device driving
-       ``usb_data``
-     - The two edges after the request ends, while the reset leaves through
-       its flip-flops, are not checked
+     - From a stop of ``usb_clkout`` until ``usb_rst_n`` rises again, no edge
+       sees ``usb_oe_n``, ``usb_rd_n`` or ``usb_wr_n`` low or the device
+       driving ``usb_data``
+     - The end of the reset is taken from the design
    * - Response time
      - A register command's response starts (first edge with ``usb_wr_n`` low)
        at most 33 edges after the edge that took its last byte: the 32 cycles
@@ -209,6 +222,11 @@ A command that gets no complete response within 5 us fails the case.
        line of that read (the n-th ``STATUS`` line for the n-th read, 0 where
        there is none). After stream status 1 the words from some point on are
        zero
+   * - ``DOMAIN_RESET <n> <t> <bits> <earliest> <latest>``
+     - A placed write of ``DOMAIN_RESET`` with status 0, and a check of its
+       pulse (section Domain resets)
+   * - ``USB_STOP <n> <t> <length>``
+     - Stops ``usb_clkout`` for the length, which resets the ``usb`` domain
    * - ``RESET <domain> <start> <length>``
      - Forces the request bit of the domain
    * - ``STALL_WRITES <start> <length>``
@@ -217,7 +235,8 @@ A command that gets no complete response within 5 us fails the case.
 
 Numbers with ``0x`` are hex. Without it, addresses, data, masks and expected
 values are hex, and times, PHY and register numbers, word counts and tags are
-decimal.
+decimal. The time of a command line can be ``<t>@<n>+<d>``, for a command
+placed ``d`` ns after the release of reset ``n`` (section Domain resets).
 
 Dropped trace records
 ~~~~~~~~~~~~~~~~~~~~~
@@ -263,21 +282,95 @@ Around every ``core`` and ``usb`` reset the testbench adds reads of its own.
      - Offered by the bridge from the first ``usb_clk`` edge after the request
        ends
      - Status 0 with the reset value 1,000, or status 1
-   * - ``ID``, before a ``usb`` reset
-     - Sent 4 cycles before the reset, so that the reset cuts it after a few
+   * - ``ID``, before a ``usb_clkout`` stop
+     - Sent 4 cycles before the stop, so that the stop cuts it after a few
        bytes. The host then drops the rest of it and any response bytes
      - No response, or a whole correct one if the device was quicker
-   * - ``ID``, after a ``usb`` reset
-     - Offered from the first ``usb_clk`` edge after the request ends
+   * - ``ID``, after a ``usb_clkout`` stop
+     - Offered from the restart of the clock, so that the bridge offers it
+       while the device is still in reset and at the first edge after the
+       release
      - Status 0 with the ID (status 1 while a ``core`` reset is held), and no
        byte of an earlier response before it
 
-A read before or during a reset is left out while another command is in
-progress, and the log says so. The reads before and during a ``core`` reset are
+For a ``core`` reset written to ``DOMAIN_RESET`` the read before the reset is
+sent 10 cycles before the earliest rise of the pulse, the read during it 150 ns
+after the latest rise, and the read after it from the first ``usb_clk`` edge
+after the request falls. A read before or during a reset is left out while
+another command is in progress, and the log says so. The reads before and during a ``core`` reset are
 also left out when a command of the case is due within 3 us after them, because
 they would delay it. The read that a ``usb`` reset cuts holds the bus only
 until the reset. The read after a reset always goes out, and the log says when
 it had to wait for a command in progress.
+
+Domain resets
+~~~~~~~~~~~~~
+
+A ``DOMAIN_RESET`` line is sent as a placed command at its time, with no zero
+padding and no stretch of ``usb_rxf_n``, and it must find the bus free. The
+testbench then watches ``domain_reset_req``. Every bit that the write selects
+must rise in one core cycle, between the earliest and the latest time of the
+line, and fall 64 core cycles later, with no other bit, or the case fails. The
+model puts the rise 560 to 700 ns after the command is sent: the eight command
+bytes, the crossing into ``core_clk``, the register write and the 17 cycles of
+the pulse generator. The window leaves room for an extra register on the USB
+pins.
+
+An access that a case places after one of these resets is timed from the
+release that the testbench sees: the fall of the request for a
+``DOMAIN_RESET`` pulse, the rise of ``usb_rst_n`` for a stop of
+``usb_clkout``. The model expects the access near its nominal time, within the
+window of the pulse. Because a pulse lasts exactly 64 core cycles, its release
+is known once it rises, so an offset may be negative. Such an access is a
+command with a time ``t@n+d``, a frame on an ``FR n d t`` line, which starts
+on the first rising edge of RXC at or after the release plus ``d``, or a
+strobe on an ``S`` line with ``n d``, which rises on the first falling edge of
+``lvds_sclk`` at or after that time.
+
+For every reset the testbench prints the first access after the release, in
+cycles of the domain's clock counted from the first edge at which its logic is
+out of reset. Where a case places a frame or a strobe after an rx, ``tx`` or
+``lvds`` reset, that access must come in cycle 1, or the case fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Case
+     - Access placed after the release
+     - Where it lands
+   * - ``core``, bit 8
+     - ``core_reset_mid_traffic``, ``host_commands``
+     - A read of ``T_GUARD`` offered from the first ``usb_clk`` edge after the
+       request falls. A frame on port 0 or 1 26 ns after it
+     - The reset value or status 1, as the reset table allows
+   * - ``lvds``, bit 5
+     - ``lvds_reset_mid_traffic``
+     - Strobe 3, 243.3 ns after the request falls
+     - Sampled high by the strobe decision in ``lvds_sclk`` cycle 1, low at
+       the release
+   * - ``rx3``, bit 3
+     - ``rx_reset_mid_traffic``
+     - A frame from the last RXC edge before the request falls
+     - ``RX_DV`` at the MAC in receive cycle 1, the input registers having no
+       reset
+   * - ``tx``, bit 4
+     - ``tx_reset_mid_frame``
+     - Strobe 2, 90 ns before the request falls
+     - Its status snapshot taken in ``tx_clk`` cycle 1
+   * - ``sdram``, bit 6
+     - ``sdram_reset_mid_capture``, ``trace_overflow``
+     - A trace read 50 ns after the request falls
+     - Status 1, because the SDRAM is being initialized
+   * - ``usb``, ``usb_clkout`` stopped
+     - ``host_commands``
+     - A read of ``ID`` offered from the restart of the clock
+     - Read from the first cycles out of reset (``usb_oe_n`` goes low a
+       cycle ahead of ``usb_rd_n``), status 0
+
+For a ``USB_STOP`` line the testbench requires the ``usb`` domain in reset
+within 180 ns of the last edge of ``usb_clkout`` and out of it within 200 ns of
+the restart (specification, section Loss of the USB clock).
 
 LVDS receiver
 ~~~~~~~~~~~~~
@@ -406,13 +499,16 @@ Cases
    * - ``loss_before_first_strobe``
      - Ports lost before the first strobe
    * - ``core_reset_mid_traffic``
-     - Core resets in mid-traffic, with a write and a frame just after each
+     - Core resets written to ``DOMAIN_RESET`` in mid-traffic, with a read, a
+       write and a frame just after each
    * - ``lvds_reset_mid_symbol``
-     - An ``lvds`` reset in the middle of a symbol
+     - An ``lvds`` reset written to ``DOMAIN_RESET`` in the middle of a symbol
    * - ``lvds_reset_mid_traffic``
-     - An ``lvds`` reset between symbols with a strobe just after it
+     - An ``lvds`` reset written to ``DOMAIN_RESET`` between symbols, with a
+       strobe sampled in the first cycle after it
    * - ``rx_reset_mid_traffic``
-     - An rx reset of port 3 between frames, with a frame right after it
+     - An rx reset of port 3 written to ``DOMAIN_RESET`` between frames, with
+       a frame that the MAC sees in its first cycle after it
    * - ``re85_re1536_b136``
      - 136 blocks per layer, with RE 85 and RE 1,536 of layer 0
    * - ``inband_link_down``
@@ -424,11 +520,14 @@ Cases
      - Layer gain and phase rotation at both saturation limits and at the
        rounding corners of the worked examples
    * - ``tx_reset_mid_frame``
-     - A ``tx`` reset while status frames are sent, a whole frame after it
+     - ``tx`` resets written to ``DOMAIN_RESET``, one while status frames are
+       sent and one that ends as a snapshot arrives, taken in the first cycle,
+       and a forced one over a strobe
    * - ``host_commands``
-     - Unknown command bytes, an out-of-range trace read, zero padding, a
-       ``usb`` reset in mid-command and a core reset during a command, each
-       with a command in the first cycle after it
+     - Unknown command bytes, an out-of-range trace read, zero padding, a stop
+       of ``usb_clkout`` in mid-command and a core reset written to
+       ``DOMAIN_RESET`` during a command, each with a command in the first
+       cycle after it
    * - ``mdio_access``
      - Reads and writes of every PHY, and the PHY reset through
        ``PHY_CONTROL``
@@ -438,13 +537,15 @@ Cases
    * - ``trace_full``
      - A capture that stops full at a capacity of 2,048 words
    * - ``trace_overflow``
-     - Records dropped and counted while the ``sdram`` domain is reset
+     - Records dropped and counted while the ``sdram`` domain is reset through
+       ``DOMAIN_RESET``
    * - ``trace_fifo_overflow``
      - SDRAM writes held until the capture FIFO fills, whole records dropped
        and counted
    * - ``sdram_reset_mid_capture``, ``sdram_reset_mid_read``
-     - The ``sdram`` domain reset alone in mid-capture and in mid-read, each
-       with a trace read in the first cycle after it ends
+     - The ``sdram`` domain reset alone in mid-capture through
+       ``DOMAIN_RESET``, and forced for 40 us in mid-read, each with a trace
+       read in the first cycles after it ends
    * - ``rate_bfp9``, ``rate_bfp6``, ``rate_mulaw8``, ``rate_short_sections``
      - Full-length runs of four ports at line rate (the rate set)
    * - ``trace_rate_one_block``
@@ -536,8 +637,8 @@ counters and configuration registers at the end. ``--reuse-netlist`` skips the
 synthesis when the netlist is newer than every RTL source. Without the sclk
 hook, strobes rise on falling edges of the forwarded clock, which lie a quarter
 period from any sclk edge, and the sampling edge is found from the phase of the
-header. A pins-only build cannot force resets, so a case with ``RESET`` lines
-fails there.
+header. A pins-only build cannot force or watch resets, so a case with
+``RESET``, ``DOMAIN_RESET`` or ``USB_STOP`` lines fails there.
 
 Results
 -------
@@ -556,11 +657,10 @@ pins.
 set, file by file.
 
 An ``lvds`` reset keeps ``lvds_sclk`` stopped for a while after its request
-ends (specification, section LVDS clocks). In the top level the ``lvds`` logic
-leaves reset about 252 ns after the request ends, through the restart
+ends (specification, section LVDS clocks). In the top level the strobe
+decision leaves reset about 240 ns after the request ends, through the restart
 sequence, its synchronizer and two local stages, so ``lvds_reset_mid_traffic``
-ends its request 257 ns before the strobe that must be the first access after
-the reset.
+places its strobe 243.3 ns after the request falls.
 
 Limits
 ------

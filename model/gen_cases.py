@@ -47,6 +47,13 @@ CONVENTIONS = [
     "The byte index of an E line counts from the first preamble byte of that line.",
     "A reset is released through two flip-flops of its own clock. An access placed just after a "
     "reset comes no sooner than the third edge of that clock after the RESET line ends.",
+    "Resets are numbered in the order of the recipe. DOMAIN_RESET n t bits lo hi is a write of DOMAIN_RESET "
+    "sent at t on an idle bus, whose reset request must rise between lo and hi and last 64 core cycles. "
+    "USB_STOP n t length holds usb_clkout low for length from t, which resets the usb domain.",
+    "A time t@n+d, an FR n d t line and an S line with n d place an access d ns after the release of reset n "
+    "(the fall of its request, or the rise of usb_rst_n), which the model expects near t. An FR frame starts "
+    "on the first rising edge of RXC at or after that time, and a strobe on the first falling edge of "
+    "lvds_sclk.",
     "Counters are read after duration_ns. A counter that is not listed is not compared.",
 ]
 
@@ -121,7 +128,10 @@ def write_case(name, case, out):
         (folder / f"port{plan.port}.txt").write_text("\n".join(lines) + "\n")
 
     # strobes and events
-    strobes = [f"S {cycle} {width}" for cycle, width in scenario.strobes]
+    strobes = []
+    for number, (cycle, width) in enumerate(scenario.strobes):
+        key = scenario.strobe_keys.get(number)
+        strobes.append(f"S {cycle} {width}" + ("" if key is None else f" {key[0]} {key[1]:.3f}"))
     (folder / "strobes.txt").write_text("\n".join(strobes) + "\n")
     events, reads = scenario.event_lines()
     (folder / "events.txt").write_text("".join(line + "\n" for line in events))

@@ -210,6 +210,8 @@ class Receiver:
         self.ports = [_PortEvents(clock=RxClock(0, 0, duration_ns)) for _ in range(NUM_PORTS)]
         self.strobes = []
         self.resets = []
+        # strobes whose snapshot the testbench times to the first tx cycle after a tx reset ends
+        self.placed_snapshots = set()
         self.writes = []
         self.write_stalls = []
         self._timeline = None
@@ -221,8 +223,13 @@ class Receiver:
                                          self.duration_ns)
         self._timeline = None
 
-    def add_frame(self, port, start_ns, data, error_byte=None):
-        self.ports[port].frames.append((start_ns, bytes(data), error_byte))
+    def add_frame(self, port, start_ns, data, error_byte=None, spread_ns=0.0, follows=None):
+        """A frame that starts at start_ns, or within spread_ns of it when it follows a reset's release.
+
+        A frame that follows an rx reset ending at follows is placed by the testbench so that the MAC sees
+        its first byte in its first cycle out of reset, and it is received whole.
+        """
+        self.ports[port].frames.append((start_ns, bytes(data), error_byte, spread_ns, follows))
 
     def add_clock_stop(self, port, t_ns):
         self.ports[port].stops.append(t_ns)
@@ -789,15 +796,16 @@ class _PortRun:
 
     def run(self):
         previous_end = -1e9
-        for index, (start, data, error_byte) in enumerate(sorted(self.events.frames, key=lambda f: f[0])):
+        frames = sorted(self.events.frames, key=lambda f: f[0])
+        for index, (start, data, error_byte, spread, follows) in enumerate(frames):
             end = self.clock.after_bytes(start, len(data))
             if start < previous_end + 8 * RGMII_NS:
                 raise ValueError(f"port {self.port} frame {index} at {start:.0f} ns overlaps the "
                                  "previous frame")
-            previous_end = end
-            self._frame(index, start, end, data, error_byte)
+            previous_end = end + spread
+            self._frame(index, start, end, data, error_byte, spread, follows)
 
-    def _visible(self, start, end):
+    def _visible(self, start, end, follows=None):
         """Whether the MAC and bridge see a frame; raise when that is open."""
         events = self.events
         for stop in events.stops:
@@ -810,17 +818,19 @@ class _PortRun:
         first_edge = (RESET_SYNC_EDGES + 1) * RGMII_NS * 1.01
         domain_resets = self.timeline.rx_resets[self.port] + self.timeline.core_resets
         for reset_start, reset_end in domain_resets:
+            if follows is not None and reset_end == follows and reset_start < start:
+                continue
             if reset_start <= start and end <= reset_end:
                 return False
             if start < reset_end + first_edge and end > reset_start - 200.0:
                 raise Ambiguous(f"port {self.port} frame at {start:.0f} ns meets a reset")
         return True
 
-    def _frame(self, index, start, end, data, error_byte):
+    def _frame(self, index, start, end, data, error_byte, spread=0.0, follows=None):
         port = self.port
         record = FrameOutcome(port, index, start, end, "unseen")
         self.frames.append(record)
-        if not self._visible(start, end):
+        if not self._visible(start, end, follows):
             return
 
         # parser and bridge start empty after a core reset
@@ -869,7 +879,7 @@ class _PortRun:
             self.expected_sequence = (sequence + 1) & 0xFF
             items = decode_sections(section_bytes, self.receiver.blocks)
             costs, offsets = frame_costs(items, len(section_bytes))
-        bounds = self.parse.frame(end, costs, len(data), offsets if not code else None)
+        bounds = self.parse.frame(end, costs, len(data), offsets if not code else None, spread)
         later_resets = [s for s, e in self.timeline.core_resets if s > end]
         next_reset = later_resets[0] if later_resets else None
         for number, (item, cost, (lo, hi)) in enumerate(zip(items, costs, bounds)):

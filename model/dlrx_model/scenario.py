@@ -16,9 +16,11 @@ from .receiver import (ACCEPTED, CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBA
 from .status import TAKE_MARGIN_NS, window_range
 from .trace import DEFAULT_INIT_CYCLES, DEVICE_WORDS, EDGE_MARGIN_NS, TRACE_CONTROL, SdramReadiness
 from .section import MalformedSection, Section, decode_sections, encode_header, encode_payload
-from .timing import (Ambiguous, ParseClock, CORE_NS, LATENCY_SCLK, MIN_INTERVAL_CORE,
-                     NOMINAL_INTERVAL_SCLK, RESET_SYNC_EDGES, RGMII_NS, SCLK_NS, STROBE_SYNC_SCLK,
-                     TAKE_NOMINAL_NS, T_GUARD_RESET, frame_costs, skip_cost_cycles)
+from .timing import (Ambiguous, ParseClock, CORE_NS, DOMAIN_RESET_BITS, DOMAIN_RESET_DELAY_NS, DOMAIN_RESET_NS,
+                     LATENCY_SCLK, MIN_INTERVAL_CORE, NOMINAL_INTERVAL_SCLK, RESET_SYNC_EDGES, RGMII_NS, SCLK_NS,
+                     STROBE_SYNC_SCLK, TAKE_NOMINAL_NS, T_GUARD_RESET, USB_RELEASE_NS, MAX_FRAME_WIRE,
+                     frame_costs,
+                     skip_cost_cycles)
 from .traffic import Mix, fill_section
 
 IFG_BYTES = 12
@@ -69,6 +71,24 @@ class Draft:
     fault: str = None
     malformed: int = 0
     transport: dict = field(default_factory=dict)
+    key: tuple = None
+
+
+@dataclass
+class Reset:
+    """A reset of the case. A forced one has exact times. One made by a DOMAIN_RESET write or a stop of
+    usb_clkout ends within spread of its nominal end, and an access placed after it follows its release."""
+    kind: str
+    domains: list
+    start: float
+    duration: float
+    spread: float = 0.0
+    issued: float = 0.0
+    bits: int = 0
+
+    @property
+    def end(self):
+        return self.start + self.duration
 
 
 class PortPlan:
@@ -87,11 +107,13 @@ class PortPlan:
         self.declined = 0
         self.blackouts = []
 
-    def place(self, desired, length):
+    def place(self, desired, length, keyed=False):
         t = max(desired, self.free)
         while True:
             start = self.clock.next_edge(t)
             end = self.clock.after_bytes(start, length)
+            if keyed:
+                return start, end
             hits = [b for b in self.blackouts if start < b[1] and end > b[0]]
             if not hits:
                 return start, end
@@ -116,19 +138,24 @@ class Scenario:
         self.trace_capacity = case.get("trace_capacity", DEVICE_WORDS)
         self.sdram_init_cycles = case.get("sdram_init_cycles", DEFAULT_INIT_CYCLES)
         self.receiver = Receiver(self.blocks, self.duration_ns, self.trace_capacity, self.sdram_init_cycles)
-        for cycle, width in self.strobes:
-            self.receiver.add_strobe(cycle, width)
         port_specs = case.get("ports", [{}] * NUM_PORTS)
         for port in range(NUM_PORTS):
             ppm = port_specs[port].get("ppm", [0, 0])
             self.receiver.set_ppm(port, ppm[0], ppm[1])
         self.plans = [PortPlan(self, p, port_specs[p].get("ppm", [0, 0])) for p in range(NUM_PORTS)]
         self.events = []
+        self.resets = []
         self.host = []
         self.taken_res = {}
         for event in case.get("events", []):
             self._event(event)
+        self._place_strobes()
+        for cycle, width in self.strobes:
+            self.receiver.add_strobe(cycle, width)
         self.host = schedule(self.host)
+        for event in self.host:
+            if event.kind == "domain_reset" and event.start > event.t:
+                raise CaseError(f"the DOMAIN_RESET write at {event.t:.0f} ns waits for an earlier command")
         if self.host and self.host[-1].end + 5000.0 > self.duration_ns:
             raise CaseError(f"host events run until {self.host[-1].end:.0f} ns; set duration_ns beyond it")
         for event in self.host:
@@ -158,8 +185,29 @@ class Scenario:
         strobes = [(c, widths.get(str(k), width)) for k, c in enumerate(cycles)]
         if strobes[0][0] * SCLK_NS < FIRST_STROBE_NS:
             raise CaseError("the first strobe must come at least 30 us after the board reset")
+        self.strobe_keys = {}
         return strobes
 
+    def _place_strobes(self):
+        """Move each strobe that the recipe places after a reset to its nominal time."""
+        for number, ref in self.case["strobes"].get("after_reset", {}).items():
+            number = int(number)
+            key = self.keyed(ref)
+            if key is None:
+                raise CaseError(f"strobe {number} can follow only a DOMAIN_RESET write or a usb_clkout stop")
+            cycle = round(self.time(ref) / SCLK_NS)
+            if number >= len(self.strobes) or number > 0 and cycle <= self.strobes[number - 1][0] \
+                    or number + 1 < len(self.strobes) and cycle >= self.strobes[number + 1][0]:
+                raise CaseError(f"strobe {number} after reset {key[0]} leaves the strobe order")
+            self.strobes[number] = (cycle, self.strobes[number][1])
+            self.strobe_keys[number] = key
+            reset = self.resets[key[0]]
+            if "tx" in reset.domains:
+                self.receiver.placed_snapshots.add((cycle, reset.end))
+        last = self.strobes[-1][0]
+        framing_end = (last + STROBE_SYNC_SCLK + LATENCY_SCLK + 2 * lvds.words_per_symbol(self.blocks) + 8) * SCLK_NS
+        if framing_end + 1000.0 > self.duration_ns:
+            raise CaseError("the last strobe moved past the end of the case; set duration_ns")
     def time(self, ref):
         if isinstance(ref, (int, float)):
             return float(ref)
@@ -173,10 +221,20 @@ class Scenario:
             guard = ref.get("guard", T_GUARD_RESET)
             return take + (MIN_INTERVAL_CORE - guard) * CORE_NS + offset
         if "reset_end" in ref:
-            resets = [e for e in self.events if e[0] == "RESET"]
-            _, domain, start, duration = resets[ref["reset_end"]]
-            return start + duration + offset
+            return self.resets[ref["reset_end"]].end + offset
         return offset
+
+    def keyed(self, ref):
+        """(reset number, offset) of an access that follows the release of a reset with no exact time."""
+        if not isinstance(ref, dict) or "reset_end" not in ref:
+            return None
+        if self.resets[ref["reset_end"]].kind == "forced":
+            return None
+        return ref["reset_end"], ref.get("us", 0.0) * 1000.0 + ref.get("ns", 0.0)
+
+    @staticmethod
+    def key_text(t, key):
+        return f"{t:.3f}" if key is None else f"{t:.3f}@{key[0]}+{key[1]:.3f}"
 
     # events
 
@@ -188,13 +246,45 @@ class Scenario:
                 duration = self.time(event["until"]) - t
             else:
                 duration = float(event["duration_ns"])
+            if event["domain"] == "usb":
+                raise CaseError("the usb domain is reset by a usb_clock_stop event")
             self.receiver.add_reset(event["domain"], t, duration)
+            self.resets.append(Reset("forced", [event["domain"]], t, duration))
             self.events.append(("RESET", event["domain"], t, duration))
 
-            # The testbench sends commands of its own around core and usb resets.
-            if event["domain"] in ("core", "usb"):
+            # The testbench sends commands of its own around core resets.
+            if event["domain"] == "core":
                 for probe in (t - 10 * USB_NS, t + 150.0, t + duration):
                     self.host.append(HostEvent("probe", probe, {}, len(self.host)))
+        elif kind == "domain_reset":
+            # The pulse follows the write by a window and lasts 64 core cycles.
+            domains = event.get("domains", [event.get("domain")])
+            unknown = [d for d in domains if d not in DOMAIN_RESET_BITS]
+            if unknown:
+                raise CaseError(f"DOMAIN_RESET has no bit for {unknown}")
+            bits = sum(1 << DOMAIN_RESET_BITS[d] for d in domains)
+            low, high = DOMAIN_RESET_DELAY_NS
+            start = t + (low + high) / 2
+            reset = Reset("write", domains, start, DOMAIN_RESET_NS, (high - low) / 2, t, bits)
+            index = len(self.resets)
+            self.resets.append(reset)
+            for domain in domains:
+                self.receiver.add_reset(domain, start, DOMAIN_RESET_NS)
+            host = HostEvent("domain_reset", t, {"data": bits, "reset": index}, len(self.host))
+            host.fields["address"] = DOMAIN_RESET
+            self.host.append(host)
+            if "core" in domains:
+                for probe in (t + low - 10 * USB_NS, t + high + 150.0, reset.end):
+                    self.host.append(HostEvent("probe", probe, {}, len(self.host)))
+        elif kind == "usb_clock_stop":
+            # The usb domain is held from the stop until the clock has run again for a while.
+            stopped = float(event["duration_ns"])
+            reset = Reset("usb_stop", ["usb"], t, stopped + USB_RELEASE_NS / 2, USB_RELEASE_NS / 2, t)
+            self.resets.append(reset)
+            self.receiver.add_reset("usb", t, stopped + USB_RELEASE_NS)
+            self.events.append(("USB_STOP", len(self.resets) - 1, t, stopped))
+            for probe in (t - 10 * USB_NS, t + stopped):
+                self.host.append(HostEvent("probe", probe, {}, len(self.host)))
         elif kind == "stall_writes":
             if "until" in event:
                 duration = self.time(event["until"]) - t
@@ -206,6 +296,7 @@ class Scenario:
             self.events.append(("STALL_WRITES", t, duration))
         elif kind in HOST_KINDS:
             host = HostEvent(kind, t, event, len(self.host))
+            host.fields["key"] = self.keyed(event["time"])
             if "register" in event:
                 host.fields["address"] = register_address(event["register"])
             self.host.append(host)
@@ -245,8 +336,9 @@ class Scenario:
                     later = [u for u, state in links[number + 1:] if state]
                     plan.blackouts.append((t - 300.0, (later[0] if later else float("inf")) + 300.0))
             edges = (RESET_SYNC_EDGES + 1) * RGMII_NS * 1.01 + 1.0
-            for start, end in core + timeline.rx_resets[plan.port]:
-                plan.blackouts.append((start - 250.0, end + edges))
+            for reset in self.resets:
+                if "core" in reset.domains or f"rx{plan.port}" in reset.domains:
+                    plan.blackouts.append((reset.start - 250.0 - reset.spread, reset.end + reset.spread + edges))
             for episode in timeline.episodes[plan.port]:
                 until = episode.release_hi + 300.0 if episode.release_hi is not None else float("inf")
                 plan.blackouts.append((episode.stop_ns - 300.0, until))
@@ -275,8 +367,10 @@ class Scenario:
         for number, item in enumerate(self.case.get("traffic", [])):
             for port, desired, maker in self._requests(number, item):
                 requests[port].append((desired, len(requests[port]), maker))
+        # A frame placed after a reset goes ahead of the frames that the reset pushes past its release.
         for plan in self.plans:
-            for desired, _, maker in sorted(requests[plan.port], key=lambda r: (r[0], r[1])):
+            order = sorted(requests[plan.port], key=lambda r: (getattr(r[2], "ahead_of", r[0]), r[1]))
+            for desired, _, maker in order:
                 maker(plan, desired)
         self.result = self.receiver.run()
         self._check_expectations()
@@ -305,6 +399,8 @@ class Scenario:
         items = []
         for number, (_, domain, t, duration) in enumerate(e for e in self.events if e[0] == "RESET"):
             items.append((t, 0, number, [f"RESET {domain} {t:.3f} {duration:.3f}"]))
+        for _, index, t, duration in (e for e in self.events if e[0] == "USB_STOP"):
+            items.append((t, 0, 2000 + index, [f"USB_STOP {index} {t:.3f} {duration:.3f}"]))
         for number, (_, t, duration) in enumerate(e for e in self.events if e[0] == "STALL_WRITES"):
             items.append((t, 0, 1000 + number, [f"STALL_WRITES {t:.3f} {duration:.3f}"]))
         reads = []
@@ -313,13 +409,18 @@ class Scenario:
             t = event.t
             if event.kind == "probe":
                 continue
-            if event.kind == "write":
-                lines = [f"WRITE {t:.3f} 0x{event.fields['address']:03X} 0x{spec['data'] & 0xFFFFFFFF:08X}"]
+            when = self.key_text(t, event.fields.get("key"))
+            if event.kind == "domain_reset":
+                reset = self.resets[spec["reset"]]
+                lines = [f"DOMAIN_RESET {spec['reset']} {t:.3f} 0x{spec['data']:03X} "
+                         f"{reset.start - reset.spread:.3f} {reset.start + reset.spread:.3f}"]
+            elif event.kind == "write":
+                lines = [f"WRITE {when} 0x{event.fields['address']:03X} 0x{spec['data'] & 0xFFFFFFFF:08X}"]
             elif event.kind == "read":
                 address = event.fields["address"]
                 value, mask = host.register_value(address, event.start, event.latest)
                 mask &= spec.get("mask", 0xFFFFFFFF)
-                lines = [f"READ {t:.3f} 0x{address:03X} 0x{value & mask:08X} 0x{mask:08X}"]
+                lines = [f"READ {when} 0x{address:03X} 0x{value & mask:08X} 0x{mask:08X}"]
             elif event.kind == "mdio_write":
                 lines = [f"MDIO_WRITE {t:.3f} {spec['phy']} {spec['reg']} 0x{spec['data'] & 0xFFFF:04X}"]
             elif event.kind == "mdio_read":
@@ -328,10 +429,10 @@ class Scenario:
             elif event.kind == "trace_read":
                 content, first, count, status = host.trace_stream(event)
                 reads.append((content, status))
-                lines = [f"TRACE_READ {t:.3f} {first} {count} {spec.get('tag', 0)}"]
+                lines = [f"TRACE_READ {when} {first} {count} {spec.get('tag', 0)}"]
             else:
                 answer = host.command_response(event).hex().upper()
-                lines = [f"COMMAND {t:.3f} {spec['bytes'].upper()}", f"RESPONSE {answer}"]
+                lines = [f"COMMAND {when} {spec['bytes'].upper()}", f"RESPONSE {answer}"]
             items.append((t, 1, event.order, lines))
         lines = [line for _, _, _, group in sorted(items, key=lambda i: i[:3]) for line in group]
         return lines, reads
@@ -374,7 +475,7 @@ class Scenario:
                 yield port, self.time(item["from"]), self._stream_maker(item, rng)
         elif kind == "frame":
             rng = random.Random(f"{self.seed}:{number}")
-            yield item["port"], self.time(item["time"]), self._frame_maker(item, rng)
+            yield item["port"], self.time(item["time"]), self._frame_maker(item, rng, self.keyed(item["time"]))
         else:
             raise CaseError(f"unknown traffic kind {kind}")
 
@@ -423,7 +524,7 @@ class Scenario:
                 t = end if end is not None else max(t, plan.free) + 1000.0 * item.get("retry_us", 1.0)
         return maker
 
-    def _frame_maker(self, item, rng):
+    def _frame_maker(self, item, rng, key=None):
         def maker(plan, desired):
             sections = []
             targets = []
@@ -433,12 +534,15 @@ class Scenario:
                 targets.append(spec.get("target", "auto"))
                 expects.append(spec.get("expect"))
             draft = Draft(sections, targets, expects, fault=item.get("fault"),
-                          malformed=item.get("malformed", 0), transport=item.get("transport", {}))
+                          malformed=item.get("malformed", 0), transport=item.get("transport", {}), key=key)
             if draft.malformed:
                 self._add_malformed(draft, rng, item)
             end = self.send(plan, desired, draft)
             if end is None:
                 raise CaseError(f"port {plan.port} frame at {desired:.0f} ns could not be sent")
+        if key is not None:
+            reset = self.resets[key[0]]
+            maker.ahead_of = reset.start - reset.spread - 1000.0 - 1.01 * MAX_FRAME_WIRE * RGMII_NS
         return maker
 
     def _section_from_spec(self, spec, rng):
@@ -541,7 +645,12 @@ class Scenario:
         placeholder = [None if t == "auto" or "symbol" not in t else t["symbol"] for t in draft.targets]
         destination, body, padding, options = self._assemble(draft, placeholder)
         data = self._frame_bytes(plan, draft, destination, body, padding, options)
-        start, end = plan.place(desired, len(data))
+        spread = 0.0
+        if draft.key is not None:
+            spread = self.resets[draft.key[0]].spread
+            if desired < plan.free:
+                raise CaseError(f"port {plan.port} frame after reset {draft.key[0]} meets the frame before it")
+        start, end = plan.place(desired, len(data), keyed=draft.key is not None)
         if start < FIRST_TRAFFIC_NS:
             raise CaseError(f"port {plan.port} frame at {start:.0f} ns comes before traffic may start "
                             f"({FIRST_TRAFFIC_NS:.0f} ns)")
@@ -564,7 +673,7 @@ class Scenario:
         symbols = [None] * len(draft.sections)
         if good:
             items, costs, offsets = self._parse_plan(payload)
-            bounds, _ = plan.parse.preview(end, costs, offsets)
+            bounds, _ = plan.parse.spread_preview(end, costs, offsets, spread)
             for number, target in enumerate(draft.targets):
                 if number >= len(bounds):
                     symbols[number] = self._static_symbol(target)
@@ -591,7 +700,7 @@ class Scenario:
         data = self._frame_bytes(plan, draft, destination, body, padding, options)
         if good:
             items, costs, offsets = self._parse_plan(eth.check_frame(data, unit)[1])
-            plan.parse.frame(end, costs, len(data), offsets)
+            plan.parse.frame(end, costs, len(data), offsets, spread)
             self._check_decode(plan, draft, items)
 
         error_byte = None
@@ -599,13 +708,20 @@ class Scenario:
             error_byte = random.Random(len(data) + plan.port).randrange(22, len(data) - 4)
         plan.frames.append((start, end, draft))
         plan.sequence = (plan.sequence + 1) & 0xFF
-        self.receiver.add_frame(plan.port, start, data, error_byte)
+        follows = None
+        if draft.key is not None and f"rx{plan.port}" in self.resets[draft.key[0]].domains:
+            follows = self.resets[draft.key[0]].end
+        self.receiver.add_frame(plan.port, start, data, error_byte, spread, follows)
         text = data.hex().upper()
-        if error_byte is None:
+        if draft.key is not None:
+            if error_byte is not None:
+                raise CaseError("a frame placed after a reset carries no receive error")
+            plan.lines.append((start, f"FR {draft.key[0]} {draft.key[1]:.3f} {start:.3f} {text}"))
+        elif error_byte is None:
             plan.lines.append((start, f"F {start:.3f} {text}"))
         else:
             plan.lines.append((start, f"E {start:.3f} {text} {error_byte}"))
-        plan.free = plan.clock.after_bytes(end, IFG_BYTES)
+        plan.free = plan.clock.after_bytes(end, IFG_BYTES) + spread
         return end
 
     def _edges(self, port, bounds):

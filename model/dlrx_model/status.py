@@ -117,6 +117,8 @@ def _tx_fate(timeline, slot):
     end_hi = arrive_hi + FRAME_WIRE_NS
     fate = "sent"
     for start, end in timeline.tx_resets:
+        if (slot.cycle, end) in timeline.receiver.placed_snapshots:
+            continue
         if end < arrive_lo - 100.0 or start > end_hi + 100.0:
             continue
         if start < arrive_lo - 100.0 and end > arrive_hi + 100.0:

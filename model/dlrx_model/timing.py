@@ -53,6 +53,19 @@ CLEAR_MAX_NS = 20000.0
 # resets are released through two flip-flops of their own clock
 RESET_SYNC_EDGES = 2
 
+# A DOMAIN_RESET write sent on an idle bus raises its reset request within
+# this window after the command is sent, and the request lasts 64 core cycles.
+DOMAIN_RESET_DELAY_NS = (560.0, 700.0)
+DOMAIN_RESET_NS = 64 * CORE_NS
+
+# register bits of DOMAIN_RESET
+DOMAIN_RESET_BITS = {"rx0": 0, "rx1": 1, "rx2": 2, "rx3": 3, "tx": 4, "lvds": 5, "sdram": 6, "core": 8}
+
+# The usb domain goes into reset within USB_DETECT_NS of the last usb_clkout
+# edge and leaves it within USB_RELEASE_NS after the clock starts again.
+USB_DETECT_NS = 180.0
+USB_RELEASE_NS = 200.0
+
 BRIDGE_BYTES = 16384
 MAX_FRAME_WIRE = 1526
 
@@ -156,9 +169,17 @@ class ParseClock:
             elapsed += cost * CORE_NS
         return bounds, elapsed
 
-    def frame(self, end_ns, costs, length, offsets=None):
-        bounds, elapsed = self.preview(end_ns, costs, offsets)
+    def spread_preview(self, end_ns, costs, offsets=None, spread=0.0):
+        """As preview, for a frame that ends within spread of end_ns."""
+        if not spread:
+            return self.preview(end_ns, costs, offsets)
+        early, _ = self.preview(end_ns - spread, costs, offsets)
+        late, elapsed = self.preview(end_ns + spread, costs, offsets)
+        return [(lo, hi) for (lo, _), (_, hi) in zip(early, late)], elapsed
+
+    def frame(self, end_ns, costs, length, offsets=None, spread=0.0):
+        bounds, elapsed = self.spread_preview(end_ns, costs, offsets, spread)
         self.done = elapsed
         self.pending = [entry for entry in self.pending if entry[1] > end_ns - 1e5]
-        self.pending.append((end_ns, elapsed + PARSE_SLACK_NS, length))
+        self.pending.append((end_ns + spread, elapsed + PARSE_SLACK_NS, length))
         return bounds

@@ -12,6 +12,14 @@
 `define TB_USB_DRIVE  u_top.usb_data_oe
 `define TB_CORE_RST_N u_top.core_rst_n
 `define TB_SDRAM_RST_N u_top.sdram_rst_n
+`define TB_USB_RST_N  u_top.usb_rst_n
+`define TB_TX_RST_N   u_top.tx_rst_n
+`define TB_TX_CLK     u_top.osc_clk
+`define TB_TX_TAKE    u_top.u_core.u_status_transmit.take
+`define TB_RX_RST_N   u_top.rx_rst_n
+`define TB_RX_CLK     u_top.rx_clk
+`define TB_RX_DV      u_top.gmii_rx_dv
+`define TB_DECISION_RST_N u_top.u_core.u_output_path.decision_rst_n
 `define TB_OVERRUN    u_top.u_core.ev_overrun
 `define TB_CHOOSE_WRITE u_top.u_core.u_sdram_controller.choose_write
 `define TB_CHOOSE_READ  u_top.u_core.u_sdram_controller.choose_read
@@ -19,7 +27,7 @@
 `endif
 
 // Width of the reset request vector of the top level: bit 0 core, 1 lvds,
-// 2 to 5 rx0 to rx3, and where present 6 tx, 7 sdram, 8 usb
+// 2 to 5 rx0 to rx3, and where present 6 tx, 7 sdram
 `ifndef TB_RESET_BITS
 `define TB_RESET_BITS 6
 `endif
@@ -136,6 +144,8 @@ module tb_top #(
   int    strobe_width[$];
   real   strobe_rise[$];
   real   strobe_sample[$];
+  int    strobe_key[$];
+  real   strobe_offset[$];
   int    strobe_waiting = -1;
 
   // events of the case and the host commands that go with the resets
@@ -152,6 +162,9 @@ module tb_top #(
   localparam int ACT_PROBE_AFTER  = 10;
   localparam int ACT_STALL_ON     = 11;
   localparam int ACT_STALL_OFF    = 12;
+  localparam int ACT_DOMAIN_RESET = 13;
+  localparam int ACT_USB_STOP     = 14;
+  localparam int MAX_RESETS       = 64;
 
   real    action_time[$];
   int     action_kind[$];
@@ -165,6 +178,8 @@ module tb_top #(
   string  action_bytes[$];
   string  action_responses[$];
   int     action_order[$];
+  int     action_key[$];
+  real    action_offset[$];
   int     trace_reads = 0;
 
   // expected trace words: a mask of the exact bits, and the range of bits 15:0 where not exact
@@ -408,7 +423,8 @@ module tb_top #(
   task automatic read_strobes();
     int    fd;
     string line;
-    int    cycle, width;
+    int    cycle, width, key;
+    real   offset;
 
     fd = $fopen({case_dir, "/strobes.txt"}, "r");
     if (fd == 0) begin
@@ -416,7 +432,13 @@ module tb_top #(
       return;
     end
     while ($fgets(line, fd)) begin
-      if ($sscanf(line, "S %d %d", cycle, width) == 2) begin
+      key    = -1;
+      offset = 0.0;
+      if ($sscanf(line, "S %d %d %d %f", cycle, width, key, offset) == 4 && (key < 0 || key >= MAX_RESETS)) begin
+        fail({"bad reset number in strobes.txt: ", strip(line)});
+      end else if ($sscanf(line, "S %d %d", cycle, width) == 2) begin
+        strobe_key.push_back(key);
+        strobe_offset.push_back(offset);
         strobe_cycle.push_back(cycle);
         strobe_width.push_back(width);
         strobe_rise.push_back(-1.0);
@@ -526,7 +548,57 @@ module tb_top #(
     action_line.push_back(line);
     action_bytes.push_back("");
     action_responses.push_back("");
+    action_key.push_back(-1);
+    action_offset.push_back(0.0);
   endtask
+
+  // Time an action from the release of the reset with the given number
+  task automatic key_last_action(input int key, input real offset);
+    action_key[action_key.size() - 1]       = key;
+    action_offset[action_offset.size() - 1] = offset;
+  endtask
+
+  // Resets made by DOMAIN_RESET writes and usb_clkout stops, by the number
+  // that the case gives each reset. An access that the case places after one
+  // of them is timed from its release as seen here, in ps, -1 until then.
+  real reset_release [MAX_RESETS];
+  real pulse_rise_lo [MAX_RESETS];
+  real pulse_rise_hi [MAX_RESETS];
+
+  initial for (int i = 0; i < MAX_RESETS; i++) reset_release[i] = -1.0;
+
+  // Per port, the reset whose release the MAC must see and the reset that a
+  // frame of the case follows
+  int rx_watch [4] = '{-1, -1, -1, -1};
+  int rx_frame_follows [4] = '{-1, -1, -1, -1};
+
+  // A time is "<t>", or "<t>@<n>+<offset>" for an access placed <offset> ns
+  // after the release of reset n, which the model expects near t
+  int  time_key;
+  real time_offset;
+
+  function automatic real event_time(input string text);
+    int at, plus;
+    real value;
+    at   = -1;
+    plus = -1;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "@") at = i;
+      else if (text[i] == "+" && at >= 0 && plus < 0) plus = i;
+    end
+    time_key    = -1;
+    time_offset = 0.0;
+    if (at < 0) return time_value(text);
+    if (plus < at + 2 || plus + 1 >= text.len()) begin
+      parse_ok = 1'b0;
+      return 0.0;
+    end
+    value       = time_value(text.substr(0, at - 1));
+    time_key    = int'(number(text.substr(at + 1, plus - 1), 1'b0));
+    time_offset = time_value(text.substr(plus + 1, text.len() - 1));
+    if (time_key < 0 || time_key >= MAX_RESETS) parse_ok = 1'b0;
+    return value;
+  endfunction
 
   function automatic int reset_bit(input string domain);
     string names [9];
@@ -575,17 +647,58 @@ module tb_top #(
         end else if (index >= `TB_RESET_BITS) begin
           fail({"this design has no reset request for the domain of ", text});
         end else begin
-          // Commands around core and usb resets: one in flight at the assertion,
-          // one while the core is held, one in the first cycle after the release
-          if (index == 0 || index == 8)
-            add_action(start - (index == 0 ? 10.0 : 4.0) * USB_PS / 1000.0, ACT_PROBE_BEFORE, index, 0, 0, 0,
-                       start, start + length, text);
+          // Commands around core resets: one in flight at the assertion, one
+          // while the core is held, one in the first cycle after the release
+          if (index == 0)
+            add_action(start - 10.0 * USB_PS / 1000.0, ACT_PROBE_BEFORE, index, 0, 0, 0, start, start + length, text);
           add_action(start, ACT_RESET_ON, index, 0, 0, 0, start, start + length, text);
           if (index == 0 && length >= 800.0)
             add_action(start + 150.0, ACT_PROBE_DURING, index, 0, 0, 0, start, start + length, text);
           add_action(start + length, ACT_RESET_OFF, index, 0, 0, 0, start, start + length, text);
-          if (index == 0 || index == 8)
+          if (index == 0)
             add_action(start + length, ACT_PROBE_AFTER, index, 0, 0, 0, start, start + length, text);
+        end
+      end else if (keyword == "DOMAIN_RESET") begin
+        // DOMAIN_RESET <n> <t> <bits> <earliest rise> <latest rise>
+        parse_ok = words.size() == 6;
+        if (parse_ok) begin
+          index  = int'(number(words[1], 1'b0));
+          start  = time_value(words[2]);
+          a      = number(words[3], 1'b1);
+          b      = longint'(time_value(words[4]) * 1000.0);
+          c      = longint'(time_value(words[5]) * 1000.0);
+        end
+        ok = parse_ok && index >= 0 && index < MAX_RESETS && a > 0 && a < 512 && c >= b;
+        if (ok) begin
+          pulse_rise_lo[index] = real'(b) / 1000.0;
+          pulse_rise_hi[index] = real'(c) / 1000.0;
+          add_action(start, ACT_DOMAIN_RESET, index, a, 0, 0, pulse_rise_lo[index], pulse_rise_hi[index] + 1280.0,
+                     text);
+
+          // Commands around a core reset, as for a RESET line
+          if (a[8]) begin
+            add_action(pulse_rise_lo[index] - 10.0 * USB_PS / 1000.0, ACT_PROBE_BEFORE, 0, 0, 0, 0,
+                       pulse_rise_lo[index], pulse_rise_lo[index] + 1280.0, text);
+            add_action(pulse_rise_hi[index] + 150.0, ACT_PROBE_DURING, 0, 0, 0, 0, pulse_rise_lo[index],
+                       pulse_rise_lo[index] + 1280.0, text);
+            add_action(pulse_rise_lo[index] + 1280.0, ACT_PROBE_AFTER, 0, 0, 0, 0, pulse_rise_lo[index],
+                       pulse_rise_lo[index] + 1280.0, text);
+            key_last_action(index, 0.0);
+          end
+        end
+      end else if (keyword == "USB_STOP") begin
+        // USB_STOP <n> <t> <length>: usb_clkout stops, which resets the usb domain
+        parse_ok = words.size() == 4;
+        if (parse_ok) begin
+          index  = int'(number(words[1], 1'b0));
+          start  = time_value(words[2]);
+          length = time_value(words[3]);
+        end
+        ok = parse_ok && index >= 0 && index < MAX_RESETS && length > 0.0;
+        if (ok) begin
+          add_action(start - 4.0 * USB_PS / 1000.0, ACT_PROBE_BEFORE, 8, 0, 0, 0, start, start + length, text);
+          add_action(start, ACT_USB_STOP, index, 0, 0, 0, start, start + length, text);
+          add_action(start + length, ACT_PROBE_AFTER, 8, 0, 0, 0, start, start + length, text);
         end
       end else if (keyword == "STALL_WRITES") begin
         parse_ok = words.size() == 3;
@@ -601,22 +714,28 @@ module tb_top #(
       end else if (keyword == "WRITE") begin
         parse_ok = words.size() == 4;
         if (parse_ok) begin
-          start = time_value(words[1]);
+          start = event_time(words[1]);
           a     = number(words[2], 1'b1);
           b     = number(words[3], 1'b1);
         end
         ok = parse_ok;
-        if (ok) add_action(start, ACT_WRITE, int'(a), b, 0, 0, 0.0, 0.0, text);
+        if (ok) begin
+          add_action(start, ACT_WRITE, int'(a), b, 0, 0, 0.0, 0.0, text);
+          key_last_action(time_key, time_offset);
+        end
       end else if (keyword == "READ") begin
         parse_ok = words.size() == 5;
         if (parse_ok) begin
-          start = time_value(words[1]);
+          start = event_time(words[1]);
           a     = number(words[2], 1'b1);
           b     = number(words[3], 1'b1);
           c     = number(words[4], 1'b1);
         end
         ok = parse_ok;
-        if (ok) add_action(start, ACT_READ, int'(a), b, c, 0, 0.0, 0.0, text);
+        if (ok) begin
+          add_action(start, ACT_READ, int'(a), b, c, 0, 0.0, 0.0, text);
+          key_last_action(time_key, time_offset);
+        end
       end else if (keyword == "MDIO_WRITE" || keyword == "MDIO_READ") begin
         parse_ok = words.size() == 5;
         if (parse_ok) begin
@@ -632,7 +751,7 @@ module tb_top #(
       end else if (keyword == "TRACE_READ") begin
         parse_ok = words.size() == 5;
         if (parse_ok) begin
-          start = time_value(words[1]);
+          start = event_time(words[1]);
           a     = number(words[2], 1'b0);
           b     = number(words[3], 1'b0);
           c     = number(words[4], 1'b0);
@@ -640,12 +759,15 @@ module tb_top #(
         ok = parse_ok && a < (1 << 24) && b < (1 << 24) && c < 256;
         if (ok) begin
           add_action(start, ACT_TRACE_READ, int'(c), a, 0, int'(b), 0.0, 0.0, text);
+          key_last_action(time_key, time_offset);
           trace_reads++;
         end
       end else if (keyword == "COMMAND") begin
         parse_ok = words.size() >= 3;
         if (parse_ok) begin
-          start = time_value(words[1]);
+          start = event_time(words[1]);
+          index = time_key;
+          length = time_offset;
           hex   = hex_text(2);
         end
         ok = parse_ok;
@@ -669,6 +791,7 @@ module tb_top #(
             fail({"bad RESPONSE line after ", text, ": ", strip(line)});
           end else begin
             add_action(start, ACT_COMMAND, 0, 0, 0, 0, 0.0, 0.0, text);
+            key_last_action(index, length);
             action_bytes[action_bytes.size() - 1] = hex;
             action_responses[action_responses.size() - 1] = answers;
           end
@@ -917,6 +1040,7 @@ module tb_top #(
     for (int i = 0; i < action_kind.size(); i++) begin
       if (action_kind[i] == ACT_TRACE_READ) return 1'b1;
       if (action_kind[i] == ACT_RESET_ON && action_arg[i] == 7) return 1'b1;
+      if (action_kind[i] == ACT_DOMAIN_RESET && (action_data[i] & 'h040) != 0) return 1'b1;
       if ((action_kind[i] == ACT_WRITE || action_kind[i] == ACT_READ) && action_arg[i] >= 'h024 && action_arg[i] <= 'h02C)
         return 1'b1;
       if (action_kind[i] == ACT_COMMAND) begin
@@ -1142,6 +1266,16 @@ module tb_top #(
     for (int k = 0; k < strobe_cycle.size(); k++) begin
       nominal = t0 + strobe_cycle[k] * SCLK_PS;
       wait_until(nominal);
+
+      // A strobe placed after a reset follows its release
+      if (strobe_key[k] >= 0) begin
+        wait (reset_release[strobe_key[k]] >= 0.0);
+        nominal = reset_release[strobe_key[k]] + strobe_offset[k] * 1000.0;
+        wait_until(nominal);
+        $display("tb: strobe %0d placed %0.3f ns after the release of reset %0d, %0.3f ns from sclk %0d", k,
+                 strobe_offset[k], strobe_key[k], (nominal - t0) / 1000.0 - strobe_cycle[k] * SCLK_PS / 1000.0,
+                 strobe_cycle[k]);
+      end
       rise = next_sclk_fall(nominal);
       if (rise < 0.0) begin
         $display("tb: strobe %0d at sclk %0d finds lvds_sclk stopped", k, strobe_cycle[k]);
@@ -1538,7 +1672,11 @@ module tb_top #(
     hex     = action_bytes[k];
     answers = action_responses[k];
     host_lock();
+    if (action_key[k] >= 0)
+      $display("tb: %s: sent %0.3f ns after the release of reset %0d", action_line[k],
+               ($realtime - reset_release[action_key[k]]) / 1000.0, action_key[k]);
     for (int i = 0; i < hex.len() / 2; i++) u_usb.send_byte(hex_byte(hex, i));
+    if (action_key[k] >= 0) u_usb.place_queued();
     host_commands++;
 
     // A command cut short stays in the device until a usb reset
@@ -1673,6 +1811,216 @@ module tb_top #(
     end
   endtask
 
+  // A DOMAIN_RESET write, placed, which must go out at its time and get status 0
+  task automatic domain_reset_write(input int k);
+    logic [7:0]  status;
+    logic [31:0] value;
+    int          outcome;
+    real         due;
+    due = t0 + action_time[k] * 1000.0;
+    register_command(1'b1, 16'h020, 32'(action_data[k]), 1'b1, status, value, outcome);
+    if (host_sent_at > due + 1.0)
+      fail($sformatf("%s: sent %0.3f us late, behind another command", action_line[k], (host_sent_at - due) / 1e6));
+    if (outcome != DONE || status != 8'd0)
+      fail($sformatf("%s: outcome %0d, status %0d", action_line[k], outcome, status));
+    $display("tb: DOMAIN_RESET write of 0x%03h at %0.3f us, answered %0.3f us later", action_data[k],
+             action_time[k] / 1000.0, ($realtime - due) / 1e6);
+    check_lag(k);
+  endtask
+
+`ifndef TB_PINS_ONLY
+  // Watch the pulse of a DOMAIN_RESET write on the request vector: every bit
+  // written rises in one core cycle within the window of the case, and falls
+  // 64 cycles later. Its release times the accesses placed after it.
+  localparam real PULSE_WAIT_PS = 5.0e6;
+
+  function automatic logic [`TB_RESET_BITS-1:0] request_mask(input logic [8:0] written);
+    logic [8:0] mask;
+    mask = {1'b0, written[6], written[4], written[3:0], written[5], written[8]};
+    return mask[`TB_RESET_BITS-1:0];
+  endfunction
+
+  task automatic watch_pulse(input int k);
+    int  index;
+    int  cycles;
+    real rise;
+    real deadline;
+    logic [`TB_RESET_BITS-1:0] mask;
+    logic [`TB_RESET_BITS-1:0] request_seen;
+    logic [`TB_RESET_BITS-1:0] request_bits;
+    index    = action_arg[k];
+    mask     = request_mask(9'(action_data[k]));
+    deadline = $realtime + PULSE_WAIT_PS;
+    request_seen = '0;
+    while (request_seen == '0 && $realtime < deadline) begin
+      @(posedge `TB_CORE_CLK);
+      #(1.0);
+      request_seen = `TB_RESET_REQ;
+    end
+    rise = $realtime - 1.0;
+    if (request_seen == '0) begin
+      fail($sformatf("%s: no reset pulse within %0.1f us", action_line[k], PULSE_WAIT_PS / 1e6));
+      return;
+    end
+    if (request_seen != mask)
+      fail($sformatf("%s: request bits %b rose, expected %b", action_line[k], request_seen, mask));
+    if ((rise - t0) / 1000.0 < pulse_rise_lo[index] || (rise - t0) / 1000.0 > pulse_rise_hi[index])
+      fail($sformatf("%s: the pulse rose at %0.3f ns, outside %0.3f to %0.3f ns", action_line[k],
+                     (rise - t0) / 1000.0, pulse_rise_lo[index], pulse_rise_hi[index]));
+    if (mask[0]) begin
+      shadow_reset();
+      core_in_reset = 1'b1;
+    end
+    $display("tb: DOMAIN_RESET pulse %0d rose at %0.3f us, %0.3f ns after its write was due", index,
+             (rise - t0) / 1e6, (rise - t0) / 1000.0 - action_time[k]);
+
+    // The pulse lasts 64 core cycles, which is checked below, so an access
+    // can be timed from the release before it comes.
+    reset_release[index] = rise + 64 * CORE_PS;
+    if (mask[6]) fork watch_tx_access(index); join_none
+    if (mask[1]) fork watch_lvds_access(index); join_none
+    for (int p = 0; p < 4; p++) if (mask[2 + p]) rx_watch[p] = index;
+
+    cycles = 0;
+    do begin
+      @(posedge `TB_CORE_CLK);
+      #(1.0);
+      cycles++;
+      request_bits = `TB_RESET_REQ;
+      if (request_bits != '0 && request_bits != mask)
+        fail($sformatf("%s: request bits %b during the pulse", action_line[k], request_bits));
+    end while (request_bits != '0 && cycles < 1000);
+    if (cycles != 64)
+      fail($sformatf("%s: the pulse lasted %0d core cycles, expected 64", action_line[k], cycles));
+    if (mask[0]) core_in_reset = 1'b0;
+    $display("tb: DOMAIN_RESET pulse %0d released at %0.3f us after %0d core cycles", index,
+             ($realtime - 1.0 - t0) / 1e6, cycles);
+  endtask
+
+  // The first access after a reset, in cycles of the domain's clock counted
+  // from the first edge at which its logic is out of reset. A strobe that the
+  // case places after a tx reset must have its snapshot taken in cycle 1.
+  function automatic bit strobe_follows(input int index);
+    for (int k = 0; k < strobe_key.size(); k++) if (strobe_key[k] == index) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic watch_tx_access(input int index);
+    int cycles;
+    @(posedge `TB_TX_RST_N);
+    cycles = 0;
+    do begin
+      @(posedge `TB_TX_CLK);
+      cycles++;
+    end while (`TB_TX_TAKE !== 1'b1 && cycles < 100000);
+    $display("tb: tx reset %0d: first status snapshot taken in tx cycle %0d after the release", index, cycles);
+    if (strobe_follows(index) && cycles != 1)
+      fail($sformatf("tx reset %0d: the snapshot of the strobe placed after it was taken in tx cycle %0d, not 1",
+                     index, cycles));
+  endtask
+
+  // rx: the first cycle in which the MAC sees RX_DV
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx_access
+    initial begin
+      int cycles;
+      forever begin
+        @(posedge `TB_RX_RST_N[p]);
+        if (rx_watch[p] >= 0) begin
+          cycles = 0;
+          do begin
+            @(posedge `TB_RX_CLK[p]);
+            cycles++;
+          end while (`TB_RX_DV[p] !== 1'b1 && cycles < 100000);
+          $display("tb: rx%0d reset %0d: the MAC first sees RX_DV in rx cycle %0d after the release", p,
+                   rx_watch[p], cycles);
+          if (rx_frame_follows[p] == rx_watch[p] && cycles != 1)
+            fail($sformatf("rx%0d reset %0d: the MAC first sees the frame placed after it in rx cycle %0d, not 1", p,
+                           rx_watch[p], cycles));
+          rx_watch[p] = -1;
+        end
+      end
+    end
+  end
+
+  // lvds: the first cycle in which the strobe decision samples the strobe
+  // pin high. A strobe that the case places after the reset must rise after
+  // the release and be sampled in cycle 1.
+  task automatic watch_lvds_access(input int index);
+    int cycles;
+    bit high_at_release;
+    @(posedge `TB_DECISION_RST_N);
+    high_at_release = strobe_in === 1'b1;
+    cycles = 0;
+    do begin
+      @(posedge `TB_SCLK);
+      cycles++;
+    end while (strobe_in !== 1'b1 && cycles < 100000);
+    $display("tb: lvds reset %0d: the strobe decision first samples the strobe high in sclk cycle %0d after the release%s",
+             index, cycles, pick(high_at_release, ", and it was high at the release", ""));
+    if (strobe_follows(index) && (cycles != 1 || high_at_release))
+      fail($sformatf("lvds reset %0d: the strobe placed after it is first sampled in sclk cycle %0d%s, not in cycle 1",
+                     index, cycles, pick(high_at_release, " and was high at the release", "")));
+  endtask
+
+  // Stop usb_clkout. The usb domain must go into reset while the clock is
+  // missing, within the detection time after its last edge, and leave it
+  // within the release time after the clock restarts.
+  localparam real USB_DETECT_MAX_PS  = 180000.0;
+  localparam real USB_RELEASE_MAX_PS = 200000.0;
+
+  task automatic usb_clock_stop(input int k);
+    int  index;
+    int  cycles;
+    bit  offered;
+    real last_edge;
+    real restart;
+    real held;
+    real released;
+    index = action_arg[k];
+    u_usb.reset_asserted();
+    u_usb.stop_clock((action_end[k] - action_start[k]) * 1000.0);
+    u_usb.purge();
+    device_partial = 1'b0;
+    wait (u_usb.clock_stopped);
+    last_edge = u_usb.rise_time;
+    $display("tb: usb_clkout stopped at %0.3f us", ($realtime - t0) / 1e6);
+
+    wait (`TB_USB_RST_N === 1'b0 || !u_usb.clock_stopped);
+    held = $realtime;
+    if (`TB_USB_RST_N !== 1'b0)
+      fail("the usb domain did not go into reset while usb_clkout was stopped");
+    else if (held - last_edge > USB_DETECT_MAX_PS)
+      fail($sformatf("the usb domain went into reset %0.3f ns after the last usb_clkout edge, more than %0.1f ns",
+                     (held - last_edge) / 1000.0, USB_DETECT_MAX_PS / 1000.0));
+    $display("tb: usb domain in reset %0.3f ns after the last usb_clkout edge", (held - last_edge) / 1000.0);
+
+    wait (!u_usb.clock_stopped);
+    restart = $realtime;
+    if (`TB_USB_RST_N !== 1'b0) fail("the usb domain left reset before usb_clkout restarted");
+    $display("tb: usb_clkout restarted at %0.3f us", (restart - t0) / 1e6);
+    wait (`TB_USB_RST_N === 1'b1);
+    released = $realtime;
+    u_usb.reset_released();
+    reset_release[index] = released;
+    if (released - restart > USB_RELEASE_MAX_PS)
+      fail($sformatf("the usb domain left reset %0.3f ns after usb_clkout restarted, more than %0.1f ns",
+                     (released - restart) / 1000.0, USB_RELEASE_MAX_PS / 1000.0));
+    $display("tb: usb domain out of reset %0.3f ns after usb_clkout restarted", (released - restart) / 1000.0);
+
+    // The command offered from the restart is read from the first cycles out of reset
+    offered = usb_rxf_n === 1'b0;
+    cycles  = 0;
+    do begin
+      @(posedge usb_clkout);
+      cycles++;
+    end while (usb_rd_n !== 1'b0 && cycles < 1000);
+    $display("tb: usb reset %0d: a command %s offered at the release, first byte read in usb_clk cycle %0d after it",
+             index, pick(offered, "was", "was not"), cycles);
+    if (!offered) fail("no command was offered when the usb domain left reset");
+  endtask
+`endif
+
   // Host driver: runs the commands of the case in time order
   int host_queue[$];
   int host_queued = 0;
@@ -1695,6 +2043,7 @@ module tb_top #(
           trace_read(k, trace_index);
           trace_index++;
         end
+        ACT_DOMAIN_RESET: domain_reset_write(k);
         default:        probe(k);
       endcase
       host_finished++;
@@ -1722,10 +2071,18 @@ module tb_top #(
       k = action_order[n];
       domain = action_arg[k];
       wait_until(t0 + action_time[k] * 1000.0);
+
+      // Wait for the release that a placed access is timed from
+      if (action_key[k] >= 0) begin
+        wait (reset_release[action_key[k]] >= 0.0);
+        wait_until(reset_release[action_key[k]] + action_offset[k] * 1000.0);
+        action_time[k] = ($realtime - t0) / 1000.0;
+        if (action_kind[k] == ACT_PROBE_AFTER) action_end[k] = (reset_release[action_key[k]] - t0) / 1000.0;
+      end
+
       case (action_kind[k])
         ACT_RESET_ON: begin
 `ifndef TB_PINS_ONLY
-          if (domain == 8) u_usb.reset_asserted();
           if (domain == 0) begin
             shadow_reset();
             core_in_reset = 1'b1;
@@ -1733,10 +2090,6 @@ module tb_top #(
           reset_holds[domain]++;
           tb_reset_req[domain] = 1'b1;
           drive_reset_requests();
-          if (domain == 8) begin
-            u_usb.purge();
-            device_partial = 1'b0;
-          end
           $display("tb: %s reset asserted at %0.3f us", names[domain], ($realtime - t0) / 1e6);
 `endif
         end
@@ -1746,10 +2099,31 @@ module tb_top #(
           if (reset_holds[domain] == 0) begin
             tb_reset_req[domain] = 1'b0;
             drive_reset_requests();
-            if (domain == 8) u_usb.reset_released();
             if (domain == 0) core_in_reset = 1'b0;
           end
           $display("tb: %s reset released at %0.3f us", names[domain], ($realtime - t0) / 1e6);
+`endif
+        end
+        ACT_DOMAIN_RESET: begin
+`ifndef TB_PINS_ONLY
+          fork
+            automatic int pulse_action = k;
+            watch_pulse(pulse_action);
+          join_none
+          host_queue.push_back(k);
+          host_queued++;
+`else
+          fail({"a pins-only build cannot observe ", action_line[k]});
+`endif
+        end
+        ACT_USB_STOP: begin
+`ifndef TB_PINS_ONLY
+          fork
+            automatic int stop_action = k;
+            usb_clock_stop(stop_action);
+          join_none
+`else
+          fail({"a pins-only build cannot observe ", action_line[k]});
 `endif
         end
         ACT_STALL_ON, ACT_STALL_OFF: begin
@@ -1829,6 +2203,8 @@ module tb_top #(
     real    line_time[$];
     string  line_hex[$];
     int     line_arg[$];
+    int     line_key[$];
+    real    line_offset[$];
     real    ppm_start = 0.0;
     real    ppm_end = 0.0;
 
@@ -1848,6 +2224,7 @@ module tb_top #(
       string hex;
       real   t, a, b;
       int    value;
+      int    key;
 
       fd = $fopen($sformatf("%s/port%0d.txt", case_dir, p), "r");
       if (fd == 0) begin
@@ -1858,31 +2235,50 @@ module tb_top #(
         if ($sscanf(line, "PPM %f %f", a, b) == 2) begin
           ppm_start = a;
           ppm_end   = b;
+        end else if ($sscanf(line, "FR %d %f %f %s", key, a, t, hex) == 4) begin
+          if (key < 0 || key >= MAX_RESETS) fail($sformatf("bad reset number in port%0d.txt: %s", p, strip(line)));
+          line_kind.push_back(0);
+          line_time.push_back(t);
+          line_hex.push_back(hex);
+          line_arg.push_back(-1);
+          line_key.push_back(key);
+          line_offset.push_back(a);
+          rx_frame_follows[p] = key;
         end else if ($sscanf(line, "F %f %s", t, hex) == 2) begin
           line_kind.push_back(0);
           line_time.push_back(t);
           line_hex.push_back(hex);
           line_arg.push_back(-1);
+          line_key.push_back(-1);
+          line_offset.push_back(0.0);
         end else if ($sscanf(line, "E %f %s %d", t, hex, value) == 3) begin
           line_kind.push_back(0);
           line_time.push_back(t);
           line_hex.push_back(hex);
           line_arg.push_back(value);
+          line_key.push_back(-1);
+          line_offset.push_back(0.0);
         end else if ($sscanf(line, "STOP %f", t) == 1) begin
           line_kind.push_back(1);
           line_time.push_back(t);
           line_hex.push_back("");
           line_arg.push_back(0);
+          line_key.push_back(-1);
+          line_offset.push_back(0.0);
         end else if ($sscanf(line, "START %f", t) == 1) begin
           line_kind.push_back(2);
           line_time.push_back(t);
           line_hex.push_back("");
           line_arg.push_back(0);
+          line_key.push_back(-1);
+          line_offset.push_back(0.0);
         end else if ($sscanf(line, "LINK %f %d", t, value) == 2) begin
           line_kind.push_back(3);
           line_time.push_back(t);
           line_hex.push_back("");
           line_arg.push_back(value);
+          line_key.push_back(-1);
+          line_offset.push_back(0.0);
         end else if (!is_blank(line)) begin
           fail($sformatf("unknown line in port%0d.txt: %s", p, strip(line)));
         end
@@ -1918,9 +2314,17 @@ module tb_top #(
         period = edge_time(n + 1) - edge_time(n);
         t_ns   = edge_time(n) / 1000.0;
 
-        // take the lines that fall on this edge
-        while (next < line_kind.size() && line_time[next] < t_ns + 4.0) begin
-          if (line_time[next] < t_ns - 0.01 || line_time[next] > t_ns + 0.01)
+        // Take the lines that fall on this edge. A frame placed after a reset
+        // starts on the first edge at its offset from the release.
+        while (next < line_kind.size()
+               && (line_key[next] < 0 ? line_time[next] < t_ns + 4.0
+                   : reset_release[line_key[next]] >= 0.0
+                     && rise >= reset_release[line_key[next]] + line_offset[next] * 1000.0)) begin
+          if (line_key[next] >= 0)
+            $display("tb: port %0d: frame placed %0.3f ns after the release of reset %0d, %0.3f ns from %0.3f ns", p,
+                     (rise - reset_release[line_key[next]]) / 1000.0, line_key[next], t_ns - line_time[next],
+                     line_time[next]);
+          else if (line_time[next] < t_ns - 0.01 || line_time[next] > t_ns + 0.01)
             fail($sformatf("port %0d: line at %0.3f ns is not on an RXC edge (edge %0d at %0.3f ns)",
                            p, line_time[next], n, t_ns));
           case (line_kind[next])

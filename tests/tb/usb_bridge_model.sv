@@ -46,6 +46,8 @@ module usb_bridge_model #(
   real        origin = 0.0;
 
   // clock and edge bookkeeping
+  real        stop_length = 0.0;
+  bit         clock_stopped = 1'b0;
   real        rise_time = -1.0e30;
   longint     edge_count = 0;
   longint     last_read_edge = -1;
@@ -131,7 +133,19 @@ module usb_bridge_model #(
   // on with no stretch of usb_rxf_n until its last byte has moved.
   task automatic send_command(input logic [63:0] command, input bit placed);
     for (int i = 7; i >= 0; i--) to_device.push_back(command[8*i +: 8]);
-    if (placed) placed_left = to_device.size();
+    if (placed) place_queued();
+  endtask
+
+  // Offer every queued byte from the next edge on, ending any stretch
+  task automatic place_queued();
+    placed_left = to_device.size();
+    rxf_stall   = 0;
+  endtask
+
+  // Hold usb_clkout low for length_ps from its next falling edge, with
+  // usb_rxf_n and usb_txe_n high, as the bridge chip does in suspend
+  task automatic stop_clock(input real length_ps);
+    stop_length = length_ps;
   endtask
 
   // Take count bytes from the device into received, or give up after
@@ -193,6 +207,15 @@ module usb_bridge_model #(
     usb_clkout = 1'b0;
     forever begin
       #(PERIOD_PS / 2.0);
+      if (stop_length > 0.0) begin
+        clock_stopped = 1'b1;
+        usb_rxf_n     = 1'b1;
+        usb_txe_n     = 1'b1;
+        #(stop_length);
+        stop_length   = 0.0;
+        clock_stopped = 1'b0;
+        #(PERIOD_PS / 2.0);
+      end
       usb_clkout = 1'b1;
       rise_time  = $realtime;
       #(PERIOD_PS / 2.0);
@@ -204,7 +227,7 @@ module usb_bridge_model #(
   task automatic check_change(input string name);
     real after;
     if (!checking) return;
-    if (in_reset && $realtime == exempt_time) return;
+    if (in_reset && ($realtime == exempt_time || clock_stopped)) return;
     after = $realtime - rise_time;
     if (after > LAUNCH_MAX_PS + 0.5 || after < HOLD_PS - 0.5 || PERIOD_PS - after < SETUP_PS)
       violation($sformatf("%s changed %0.3f ns after the clock edge, outside the launch window of %0.3f ns (setup %0.2f ns, hold %0.2f ns)",

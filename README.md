@@ -145,8 +145,14 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     queues, and the trace capture about 3,400 LUT4 and 590 carry cells, of
     which 1,100 LUT4 are the four section trackers. The design was neither
     padded nor cut to meet the estimates.
-16. No register bit resets the `usb` domain alone. The testbench forces its
-    reset request, as it does for every domain reset.
+16. Two cases still force a reset request in the testbench, because no
+    register makes a reset longer than the 64 core cycles of a `DOMAIN_RESET`
+    pulse: the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 40 us `sdram`
+    reset of `sdram_reset_mid_read`. Every other domain reset of the cases is
+    a `DOMAIN_RESET` write through the USB pins, or for the `usb` domain a stop
+    of `usb_clkout`. After a `core` or `sdram` reset the access in the first
+    cycle is a command offered to the USB pins, which reaches the logic behind
+    the reset some cycles later.
 17. The whole-design routes are slow and uneven on this machine. Router1
     spent over 50 minutes on seeds 1 and 3 of fe9ed4c with under 11% of the
     arcs routed, and 25 minutes on seed 4 of 8cd9153 with about 5%, and
