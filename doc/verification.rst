@@ -46,8 +46,9 @@ it (sections USB FIFO bridge and Host commands). Domain resets are made as on
 the board (section Domain resets): a ``DOMAIN_RESET`` line writes the register
 through the USB pins, and a ``USB_STOP`` line stops ``usb_clkout``. A
 ``RESET`` line forces the reset request of the top level instead, which the
-cases use only for a reset longer than the 64 core cycles of a
-``DOMAIN_RESET`` pulse. A request vector is forced only while a ``RESET`` line
+cases use only where a write cannot make the reset: one longer than the 64
+core cycles of a ``DOMAIN_RESET`` pulse, or a core reset that a command must
+be in flight to meet. A request vector is forced only while a ``RESET`` line
 holds one of its bits, so that a write to ``DOMAIN_RESET`` reaches the design
 at other times. When the line ends, its bit is forced low at once and the
 vector is handed back to the design after the next core clock edge, because a
@@ -293,10 +294,11 @@ Around every ``core`` and ``usb`` reset the testbench adds reads of its own.
      - Status 0 with the ID (status 1 while a ``core`` reset is held), and no
        byte of an earlier response before it
 
-For a ``core`` reset written to ``DOMAIN_RESET`` the read before the reset is
-sent 10 cycles before the earliest rise of the pulse, the read during it 150 ns
-after the latest rise, and the read after it from the first ``usb_clk`` edge
-after the request falls. A read before or during a reset is left out while
+For a ``core`` reset written to ``DOMAIN_RESET`` the read during it is sent
+150 ns after the latest rise of the pulse and the read after it from the first
+``usb_clk`` edge after the request falls. There is no read before it, because
+the write holds the bus until after its pulse has started, so the write is the
+command in flight at the assertion. A read before or during a reset is left out while
 another command is in progress, and the log says so. The reads before and during a ``core`` reset are
 also left out when a command of the case is due within 3 us after them, because
 they would delay it. The read that a ``usb`` reset cuts holds the bus only
@@ -340,7 +342,7 @@ out of reset. Where a case places a frame or a strobe after an rx, ``tx`` or
      - Access placed after the release
      - Where it lands
    * - ``core``, bit 8
-     - ``core_reset_mid_traffic``, ``host_commands``
+     - ``core_reset_mid_traffic``
      - A read of ``T_GUARD`` offered from the first ``usb_clk`` edge after the
        request falls. A frame on port 0 or 1 26 ns after it
      - The reset value or status 1, as the reset table allows
@@ -525,9 +527,8 @@ Cases
        and a forced one over a strobe
    * - ``host_commands``
      - Unknown command bytes, an out-of-range trace read, zero padding, a stop
-       of ``usb_clkout`` in mid-command and a core reset written to
-       ``DOMAIN_RESET`` during a command, each with a command in the first
-       cycle after it
+       of ``usb_clkout`` in mid-command and a forced core reset during a
+       command, each with a command in the first cycle after it
    * - ``mdio_access``
      - Reads and writes of every PHY, and the PHY reset through
        ``PHY_CONTROL``

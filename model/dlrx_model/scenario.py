@@ -274,7 +274,7 @@ class Scenario:
             host.fields["address"] = DOMAIN_RESET
             self.host.append(host)
             if "core" in domains:
-                for probe in (t + low - 10 * USB_NS, t + high + 150.0, reset.end):
+                for probe in (t + high + 150.0, reset.end):
                     self.host.append(HostEvent("probe", probe, {}, len(self.host)))
         elif kind == "usb_clock_stop":
             # The usb domain is held from the stop until the clock has run again for a while.

@@ -675,10 +675,9 @@ module tb_top #(
           add_action(start, ACT_DOMAIN_RESET, index, a, 0, 0, pulse_rise_lo[index], pulse_rise_hi[index] + 1280.0,
                      text);
 
-          // Commands around a core reset, as for a RESET line
+          // Commands around a core reset, as for a RESET line, except the one
+          // in flight at the assertion: the write itself holds the bus then
           if (a[8]) begin
-            add_action(pulse_rise_lo[index] - 10.0 * USB_PS / 1000.0, ACT_PROBE_BEFORE, 0, 0, 0, 0,
-                       pulse_rise_lo[index], pulse_rise_lo[index] + 1280.0, text);
             add_action(pulse_rise_hi[index] + 150.0, ACT_PROBE_DURING, 0, 0, 0, 0, pulse_rise_lo[index],
                        pulse_rise_lo[index] + 1280.0, text);
             add_action(pulse_rise_lo[index] + 1280.0, ACT_PROBE_AFTER, 0, 0, 0, 0, pulse_rise_lo[index],

@@ -145,10 +145,13 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     queues, and the trace capture about 3,400 LUT4 and 590 carry cells, of
     which 1,100 LUT4 are the four section trackers. The design was neither
     padded nor cut to meet the estimates.
-16. Two cases still force a reset request in the testbench, because no
-    register makes a reset longer than the 64 core cycles of a `DOMAIN_RESET`
-    pulse: the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 40 us `sdram`
-    reset of `sdram_reset_mid_read`. Every other domain reset of the cases is
+16. Three resets of the cases still force a reset request in the testbench:
+    the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 40 us `sdram` reset
+    of `sdram_reset_mid_read`, because no register makes a reset longer than
+    the 64 core cycles of a `DOMAIN_RESET` pulse, and the `core` reset of
+    `host_commands`, which a command must be in flight to meet, while a
+    `DOMAIN_RESET` write holds the bus until its own pulse has started.
+    Every other domain reset of the cases is
     a `DOMAIN_RESET` write through the USB pins, or for the `usb` domain a stop
     of `usb_clkout`. After a `core` or `sdram` reset the access in the first
     cycle is a command offered to the USB pins, which reaches the logic behind
