@@ -1936,7 +1936,8 @@ release sees.
        response is lost.
      - The first byte read is taken as the start of a command, once any
        register access in flight has completed. A byte that the bridge
-       offers at the release is read from the first cycle on.
+       offers at the release is read at once, with ``usb_oe_n`` low a cycle
+       ahead of ``usb_rd_n``.
 
 A command in flight when the core reset starts gets either its normal response
 or status 1. A command issued within four ``usb_clk`` cycles after the core

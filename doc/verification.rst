@@ -99,9 +99,9 @@ USB FIFO bridge
 ~~~~~~~~~~~~~~~
 
 ``tests/tb/usb_bridge_model.sv`` plays the bridge chip in synchronous FIFO mode.
-It drives ``usb_clkout`` at 60 MHz, and can hold it low for a given time from
-its next falling edge, with ``usb_rxf_n`` and ``usb_txe_n`` high, as the
-bridge chip does in suspend. After every rising edge it sets
+It drives ``usb_clkout`` at 60 MHz, and can hold it low for a given time in
+place of its next rising edge, with ``usb_rxf_n`` and ``usb_txe_n`` high, as
+the bridge chip does in suspend. After every rising edge it sets
 ``usb_rxf_n``, ``usb_txe_n`` and the byte it offers on ``usb_data`` after one
 delay drawn between 1.0 and 7.15 ns, the clock-to-out range of the interface
 budget. It drives ``usb_data`` from the same kind of delay after ``usb_oe_n``

@@ -142,7 +142,7 @@ module usb_bridge_model #(
     rxf_stall   = 0;
   endtask
 
-  // Hold usb_clkout low for length_ps from its next falling edge, with
+  // Hold usb_clkout low for length_ps in place of its next rising edge, with
   // usb_rxf_n and usb_txe_n high, as the bridge chip does in suspend
   task automatic stop_clock(input real length_ps);
     stop_length = length_ps;

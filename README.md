@@ -80,6 +80,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Bitstream from a routed design | Packed by `flow/pnr.sh` from seed 4 of fe9ed4c, seed 2 of 8cd9153 and seed 2 with the floorplan, each after every clock, hold and crossing passed (not committed) | `runs/pnr_whole_design.md`, runs 7 to 9 |
 | Clock crossings in the routed design | 1,234 endpoints in 25 crossings, each synchronized and within its bound, 53 dual-clock block RAMs; tightest the raw lvds reset into the local stages, 5.71 ns against 13.3 ns. Passed on every seed that finished in runs 7 and 8 | `runs/pnr_whole_design.md`, run 8, seed 2, commit 8cd9153 |
 | Short top-level cases, every register access through the USB pins | 36 of 36 pass: every RE, header field and latency, every status frame on the RGMII transmit pins, every counter and register, MDIO frames, trace words and host responses | `runs/simulation.md`, commit 8cd9153 |
+| Every domain reset with a `DOMAIN_RESET` bit written through it in a case, in mid-traffic, with an access in the first cycle after it; the `usb` domain reset alone by a stop of `usb_clkout` | 36 of 36 short cases pass; `usb` reset 154 ns after the last clock edge and released 158 ns after the restart (limits 180 and 200 ns) | `runs/simulation.md`, commits b4f3c49 and 5d943a6 |
 | Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, commit fe9ed4c |
 | Trace at line rate with a trace read running (design review R5) | One-block sections on the traced port for 20 symbols, 3,000 words read back while the capture runs: every word as the model gives it, no record dropped | `runs/rate_runs.md`, commit fe9ed4c with the recipe of 8cd9153 |
 | Forced capture FIFO overflow | 169 whole records dropped and counted, 589 whole records kept in order, none partly written | `runs/simulation.md`, case `trace_fifo_overflow`, commit 8cd9153 |

@@ -87,3 +87,53 @@ Through the USB pins it wrote GAIN[0][1] = 0x2D41_2D41 (45 degrees) and
 PHASE[2] = 0x0000_4000 (90 degrees), read seven registers and counters during
 the case and 101 counters and 51 configuration registers at its end, and every
 RE of the five symbols matched the model with the latency of 760 sclk cycles.
+
+## Domain resets through their bits, commits b4f3c49 and 5d943a6
+
+`make lint unit model-test pins cases sim synth pack` on b4f3c49, with
+`PYTHON=/usr/bin/python3` because the default `python3` of this machine has no
+pytest: every target passed, in 16 min 28 s. The short set passed 36 of 36,
+with every domain reset that a `DOMAIN_RESET` bit can make written through the
+USB pins and the `usb` domain reset by a stop of `usb_clkout`. 5d943a6 puts
+back the forced core reset of `host_commands`, and its two changed cases pass
+again.
+
+Over the ten pulses of the short set the reset request rose 608.7 to 635.3 ns
+after the write was sent, inside the model's window of 560 to 700 ns, and
+every pulse lasted 64 core cycles. A sweep of the write time of
+`rx_reset_mid_traffic` over 40 ns in twelve steps gave 607.0 to 624.5 ns.
+
+| Reset | Case | First access after the release, as the testbench measured it |
+|---|---|---|
+| `core` | `core_reset_mid_traffic` | `T_GUARD` read offered from the first `usb_clk` edge: status 0 with 1,000, both resets |
+| `lvds` | `lvds_reset_mid_traffic` | Strobe sampled by the strobe decision in `lvds_sclk` cycle 1, low at the release |
+| `rx3` | `rx_reset_mid_traffic` | `RX_DV` at the MAC in receive cycle 1 |
+| `tx` | `tx_reset_mid_frame` | Status snapshot of strobe 2 taken in `tx_clk` cycle 1 |
+| `sdram` | `sdram_reset_mid_capture` | Trace read sent 58 ns after the release: status 1 |
+| `usb` | `host_commands` | Command offered at the release, first byte read in `usb_clk` cycle 3: status 0 |
+
+In `host_commands` the `usb` domain went into reset 154.3 ns after the last
+edge of `usb_clkout` and left it 158.3 ns after the clock restarted (limits
+180 and 200 ns). The unit test of the monitor measured at most 160.0 ns and
+144.7 ns over 300 stops in Verilator and Icarus.
+
+The four-state run of the smoke case (`run_cases.py --icarus`, b4f3c49)
+passed with the monitor in the design: 60,028 pin changes, none unknown, 28
+host commands.
+
+What failed on the way, with the fix that followed:
+
+| run | failure | cause and fix |
+|---|---|---|
+| `tx_reset_mid_frame`, strobe at the release | Snapshot taken in tx cycle 11 | The strobe needs about 80 ns to reach the transmit side. Offsets of -80 to -100 ns gave cycle 1, -105 ns and earlier lost the snapshot (8 mismatches), so the case uses -90 ns. |
+| `lvds_reset_mid_traffic`, strobe 256.7 ns after the request | Sampled in sclk cycle 3 | 243.3 ns gives cycle 1. 236.7 ns has the strobe high at the release, 250 ns gives cycle 2, and the testbench fails both. |
+| `rx_reset_mid_traffic`, frame 26 ns after the request | The MAC saw `RX_DV` in cycle 5 | The two input registers ahead of the MAC have no reset. The frame now starts on the last RXC edge before the request falls. |
+| First testbench build | Every keyed command refused as a bad line | Verilator's `$sscanf` does not match a literal `+`. The time is split by hand. |
+| First `tx_reset_mid_frame` | A pulse watched under the wrong line | A forked task took the loop variable after it had moved on. Each fork takes its own copy. |
+| `host_commands` on b4f3c49 | Passed, but the read meant to be in flight at the written core reset went out during it | The write holds the bus until its pulse has started. The case keeps its forced reset (5d943a6). |
+
+`make test` on 5d943a6 (with the same `PYTHON`) passed 9 of 9 steps in
+18 min 32 s, the planted faults 3 of 3 caught.
+
+Not run for this change: line coverage, the netlist run, the rate set and
+place and route.
