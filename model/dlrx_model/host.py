@@ -59,11 +59,11 @@ def phy_reset_value(phy, register):
     return value + phy if register == 3 else value
 
 
-HOST_KINDS = ("write", "read", "command", "trace_read", "mdio_write", "mdio_read")
+HOST_KINDS = ("write", "read", "command", "trace_read", "mdio_write", "mdio_read", "domain_reset")
 
 # The testbench leaves out its reads before and during a reset when a command
-# of the case is due this soon after them. Its other commands of its own wait
-# for the command in progress.
+# of the case is due this soon after them, or when a command is in progress at
+# their time. Its read after a reset waits for the command in progress.
 PROBE_CLEAR_NS = {"core": 3000.0, "usb": 5 * USB_NS}
 
 
@@ -78,24 +78,32 @@ class HostEvent:
     latest: float = 0.0
     fields: dict = field(default_factory=dict)
     dropped: bool = False
+    spread: float = 0.0
 
 
 def stream_ns(count):
     return count * STREAM_NS_PER_WORD + STREAM_SETUP_NS
 
 
-def reset_probes(domain, t, duration, order):
-    """The testbench's commands around a core or usb reset: in flight at its start, during it, just after it."""
+def reset_probes(domain, start, duration, order, spread=0.0, written=False):
+    """The testbench's commands around a core or usb reset: in flight at its start, during it, just after it.
+
+    A reset whose start or end is known only within spread of its nominal time
+    moves its probes with it. A DOMAIN_RESET write still holds the bus when its
+    own pulse starts, so no probe is in flight then.
+    """
+    reset = {"domain": domain, "reset": start}
     probes = []
     if domain == "core":
-        probes.append(HostEvent("probe_before", t - 10 * USB_NS, {"domain": domain, "reset": t}, order))
+        if not written:
+            probes.append(HostEvent("probe_before", start - 10 * USB_NS, dict(reset), order))
         if duration >= 800.0:
-            probes.append(HostEvent("probe_during", t + 150.0, {"domain": domain, "reset": t}, order + 1))
+            probes.append(HostEvent("probe_during", start + spread + 150.0, dict(reset), order + len(probes)))
     elif domain == "usb":
-        probes.append(HostEvent("probe_before", t - 4 * USB_NS, {"domain": domain, "reset": t}, order))
+        probes.append(HostEvent("probe_before", start - 4 * USB_NS, dict(reset), order))
     else:
         return probes
-    probes.append(HostEvent("probe_after", t + duration, {"domain": domain, "reset": t}, order + len(probes)))
+    probes.append(HostEvent("probe_after", start + duration, dict(reset), order + len(probes), spread=spread))
     return probes
 
 
@@ -105,6 +113,8 @@ def describe(event):
     at = f"at {event.t:.0f} ns"
     if event.kind in ("write", "read"):
         return f"{event.kind} of {spec['register']} {at}"
+    if event.kind == "domain_reset":
+        return f"DOMAIN_RESET write of {spec['data']:#05x} {at}"
     if event.kind == "command":
         return f"command {spec['bytes']} {at}"
     if event.kind == "trace_read":
@@ -134,6 +144,12 @@ def bus_ns(event):
     return HOST_COMMAND_NS
 
 
+def follows(event):
+    """The number of the reset whose release the event is placed after, or None."""
+    key = event.fields.get("key")
+    return None if key is None else key[0]
+
+
 def mdio_polls(events):
     """The testbench's poll of MDIO_STATUS after each frame and its read of MDIO_COMMAND.
 
@@ -152,23 +168,34 @@ def schedule(events):
     """Serve host events one at a time in time order, and set when each lands at the latest.
 
     A command of the case never waits for another. A recipe that puts one inside
-    the time that the event before it can hold the bus is refused.
+    the time that the event before it can hold the bus is refused. An event
+    placed after a reset's release can go out within its spread of its time.
     """
     events = events + mdio_polls(events)
     case = [e.t for e in events if e.kind in HOST_KINDS]
     busy = -math.inf
     holder = None
     for event in sorted(events, key=lambda e: (e.t, e.order)):
+        release = follows(event)
+        earliest, limit = event.t - event.spread, busy
+        if release is not None and holder is not None and holder.kind in HOST_KINDS and follows(holder) == release:
+            # Both follow the same release, so they move together.
+            earliest, limit = event.t, holder.t + bus_ns(holder)
         if event.kind in ("probe_before", "probe_during"):
             clear = PROBE_CLEAR_NS[event.spec["domain"]]
-            if busy > event.t or any(event.t < t < event.t + clear for t in case):
+            near = any(event.t < t < event.t + clear for t in case)
+            if near or busy > earliest:
                 event.dropped = True
+                if not near and event.t + bus_ns(event) > busy:
+                    # The testbench sends it all the same when the command ahead ends early.
+                    busy = event.t + bus_ns(event)
+                    holder = event
                 continue
-        if event.t < busy and event.kind in HOST_KINDS:
+        if earliest < limit and event.kind in HOST_KINDS:
             raise CaseError(f"{describe(event)} comes before {describe(holder)} can have ended at "
-                            f"{busy:.0f} ns; a register command takes up to {HOST_COMMAND_NS:.0f} ns")
+                            f"{limit:.0f} ns; a register command takes up to {HOST_COMMAND_NS:.0f} ns")
         event.start = max(event.t, busy)
-        event.end = event.start + bus_ns(event)
+        event.end = max(event.t + event.spread, busy) + bus_ns(event)
         event.latest = event.start + WRITE_SPREAD_NS[1]
         busy = event.end
         holder = event

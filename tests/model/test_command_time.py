@@ -4,6 +4,7 @@ import pytest
 
 from dlrx_model.host import HOST_COMMAND_NS, MDIO_FRAME_NS, PAD_BYTE_NS
 from dlrx_model.scenario import CaseError, Scenario
+from dlrx_model.timing import DOMAIN_RESET_DELAY_NS, USB_RELEASE_NS
 
 
 def recipe(events):
@@ -68,3 +69,57 @@ def test_command_meets_the_poll_after_a_frame():
     with pytest.raises(CaseError, match="the testbench's MDIO_STATUS poll after the mdio write"):
         Scenario("poll", recipe([access, read(due + HOST_COMMAND_NS)]))
     Scenario("poll", recipe([access, read(due + 3 * HOST_COMMAND_NS)]))
+
+
+# A DOMAIN_RESET write holds the bus like any register command
+def test_command_meets_a_domain_reset_write():
+    reset = {"type": "domain_reset", "domain": "tx", "time": {"ns": 21000.0}}
+    with pytest.raises(CaseError, match="read of ID at 22000 ns comes before DOMAIN_RESET write of 0x010"):
+        Scenario("written", recipe([reset, read(22000.0)]))
+    Scenario("written", recipe([reset, read(21000.0 + HOST_COMMAND_NS)]))
+
+
+# A command placed after a written reset is due from the earliest release, and
+# must leave the testbench's read after a written core reset its whole time
+def test_command_after_a_written_core_reset():
+    reset = {"type": "domain_reset", "domain": "core", "time": {"ns": 21000.0}}
+    alone = Scenario("written_core", recipe([reset]))
+    after = [event for event in alone.host if event.kind == "probe_after"][0]
+    release = alone.resets[0]
+    offset = after.end - release.end + release.spread
+    placed = {"type": "read", "time": {"reset_end": 0, "ns": offset - 10.0}, "register": "ID"}
+    with pytest.raises(CaseError, match="the testbench's read after the core reset"):
+        Scenario("written_core", recipe([reset, placed]))
+    placed["time"]["ns"] = offset
+    scenario = Scenario("written_core", recipe([reset, placed]))
+    assert [event.kind for event in scenario.host] == ["domain_reset", "probe_after", "read"]
+
+
+# The read during a written core reset is left out, since the write still holds
+# the bus at its time, but the read after the release allows for it
+def test_read_during_a_written_core_reset():
+    reset = {"type": "domain_reset", "domain": "core", "time": {"ns": 21000.0}}
+    scenario = Scenario("written_core", recipe([reset]))
+    after = [event for event in scenario.host if event.kind == "probe_after"][0]
+    during = 21000.0 + DOMAIN_RESET_DELAY_NS[1] + 150.0
+    assert after.end == pytest.approx(during + 2 * HOST_COMMAND_NS)
+
+
+# Two commands placed after the same release keep their own distance
+def test_commands_after_one_release_move_together():
+    reset = {"type": "domain_reset", "domain": "sdram", "time": {"ns": 21000.0}}
+    first = {"type": "read", "time": {"reset_end": 0, "ns": 100.0}, "register": "ID"}
+    second = {"type": "read", "time": {"reset_end": 0, "ns": 100.0 + HOST_COMMAND_NS}, "register": "CONFIG"}
+    Scenario("one_release", recipe([reset, first, second]))
+    second["time"]["ns"] -= 10.0
+    with pytest.raises(CaseError, match="read of CONFIG"):
+        Scenario("one_release", recipe([reset, first, second]))
+
+
+# The read after a usb_clkout stop is offered at the restart and taken up at the release
+def test_command_meets_the_read_after_a_clock_stop():
+    stop = {"type": "usb_clock_stop", "time": {"ns": 21000.0}, "duration_ns": 500}
+    latest = 21500.0 + USB_RELEASE_NS + HOST_COMMAND_NS
+    with pytest.raises(CaseError, match="the testbench's read after the usb reset of 21000 ns"):
+        Scenario("stop", recipe([stop, read(latest - 10.0)]))
+    Scenario("stop", recipe([stop, read(latest)]))

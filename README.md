@@ -93,6 +93,7 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
 | Bitstream from a routed design | Packed by `flow/pnr.sh` from seed 4 of fe9ed4c, seed 2 of 8cd9153 and seed 2 with the floorplan, each after every clock, hold and crossing passed (not committed) | `runs/pnr_whole_design.md`, runs 7 to 9 |
 | Clock crossings in the routed design | 1,234 endpoints in 25 crossings, each synchronized and within its bound, 53 dual-clock block RAMs; tightest the raw lvds reset into the local stages, 5.71 ns against 13.3 ns. Passed on every seed that finished in runs 7 and 8 | `runs/pnr_whole_design.md`, run 8, seed 2, commit 8cd9153 |
 | Short top-level cases, every register access through the USB pins | 36 of 36 pass: every RE, header field and latency, every status frame on the RGMII transmit pins, every counter and register, MDIO frames, trace words and host responses | `runs/simulation.md`, commit 8cd9153 |
+| Every domain reset with a `DOMAIN_RESET` bit written through it in a case, in mid-traffic, with an access in the first cycle after it; the `usb` domain reset alone by a stop of `usb_clkout` | 36 of 36 short cases pass; `usb` reset 154 ns after the last clock edge and released 158 ns after the restart (limits 180 and 200 ns) | `runs/simulation.md`, commits b4f3c49 and 5d943a6, and their merge into b5facc0 with the command time |
 | Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, commit fe9ed4c |
 | Trace at line rate with a trace read running (design review R5) | One-block sections on the traced port for 20 symbols, 3,000 words read back while the capture runs: every word as the model gives it, no record dropped | `runs/rate_runs.md`, commit fe9ed4c with the recipe of 8cd9153 |
 | Trace read rate through the USB pins | One byte on every edge at which the bridge takes one: 4,004 stream bytes in 4,004 edges without stretches of `usb_txe_n` (host unit test), and 3,000 words at 49.7 MB/s with the bridge model's stretches while the capture runs at line rate (`trace_rate_one_block`) | c3bf44c |
@@ -168,8 +169,17 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     queues, and the trace capture about 3,400 LUT4 and 590 carry cells, of
     which 1,100 LUT4 are the four section trackers. The design was neither
     padded nor cut to meet the estimates.
-16. No register bit resets the `usb` domain alone. The testbench forces its
-    reset request, as it does for every domain reset.
+16. Three resets of the cases still force a reset request in the testbench:
+    the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 40 us `sdram` reset
+    of `sdram_reset_mid_read`, because no register makes a reset longer than
+    the 64 core cycles of a `DOMAIN_RESET` pulse, and the `core` reset of
+    `host_commands`, which a command must be in flight to meet, while a
+    `DOMAIN_RESET` write holds the bus until its own pulse has started.
+    Every other domain reset of the cases is
+    a `DOMAIN_RESET` write through the USB pins, or for the `usb` domain a stop
+    of `usb_clkout`. After a `core` or `sdram` reset the access in the first
+    cycle is a command offered to the USB pins, which reaches the logic behind
+    the reset some cycles later.
 17. The whole-design routes are slow and uneven on this machine. Router1
     spent over 50 minutes on seeds 1 and 3 of fe9ed4c with under 11% of the
     arcs routed, and 25 minutes on seed 4 of 8cd9153 with about 5%, and
@@ -182,4 +192,11 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     cycles between, the limits of the testbench's bridge model. A real
     bridge can hold `usb_txe_n` high for longer. The model's allowance for a
     trace read, 200 ns a word, covers the bridge model's random stretches but
-    not the worst case of those limits, 533 ns a word.
+    not the worst case of those limits, 533 ns a word. A `DOMAIN_RESET` write
+    may hold the bus for the whole command time, while its own pulse can end
+    1.84 us after it is sent. The model therefore lets the read after a
+    written `core` reset wait for the write, and the trace read that
+    `sdram_reset_mid_capture` places after its written `sdram` reset goes
+    60 ns after the release, the least that the model accepts. A longer
+    command time would refuse that case, unless the model gives a placed
+    command, which sees no stretch of `usb_rxf_n`, a shorter time of its own.

@@ -132,3 +132,106 @@ cycles). The netlist run, the coverage run and the rate set were not run.
 | Check in the testbench | Longest time printed only | Error beyond 114 cycles, per command |
 | Bridge model stretches | 1 to 6 cycles, 1 low cycle between | 1 to 6 cycles, at least 2 low cycles between |
 | Longest command in the short set | 1.04 us from the host's turn, zero bytes included (README before this change) | 1.167 us (70 cycles); 113.4 cycles with `+usb_worst_stalls` |
+
+## Domain resets through their bits, commits b4f3c49 and 5d943a6
+
+`make lint unit model-test pins cases sim synth pack` on b4f3c49, with
+`PYTHON=/usr/bin/python3` because the default `python3` of this machine has no
+pytest: every target passed, in 16 min 28 s. The short set passed 36 of 36,
+with every domain reset that a `DOMAIN_RESET` bit can make written through the
+USB pins and the `usb` domain reset by a stop of `usb_clkout`. 5d943a6 puts
+back the forced core reset of `host_commands`, and its two changed cases pass
+again.
+
+Over the ten pulses of the short set the reset request rose 608.7 to 635.3 ns
+after the write was sent, inside the model's window of 560 to 700 ns, and
+every pulse lasted 64 core cycles. A sweep of the write time of
+`rx_reset_mid_traffic` over 40 ns in twelve steps gave 607.0 to 624.5 ns.
+
+| Reset | Case | First access after the release, as the testbench measured it |
+|---|---|---|
+| `core` | `core_reset_mid_traffic` | `T_GUARD` read offered from the first `usb_clk` edge: status 0 with 1,000, both resets |
+| `lvds` | `lvds_reset_mid_traffic` | Strobe sampled by the strobe decision in `lvds_sclk` cycle 1, low at the release |
+| `rx3` | `rx_reset_mid_traffic` | `RX_DV` at the MAC in receive cycle 1 |
+| `tx` | `tx_reset_mid_frame` | Status snapshot of strobe 2 taken in `tx_clk` cycle 1 |
+| `sdram` | `sdram_reset_mid_capture` | Trace read sent 58 ns after the release: status 1 |
+| `usb` | `host_commands` | Command offered at the release, first byte read in `usb_clk` cycle 3: status 0 |
+
+In `host_commands` the `usb` domain went into reset 154.3 ns after the last
+edge of `usb_clkout` and left it 158.3 ns after the clock restarted (limits
+180 and 200 ns). The unit test of the monitor measured at most 160.0 ns and
+144.7 ns over 300 stops in Verilator and Icarus.
+
+The four-state run of the smoke case (`run_cases.py --icarus`, b4f3c49)
+passed with the monitor in the design: 60,028 pin changes, none unknown, 28
+host commands.
+
+What failed on the way, with the fix that followed:
+
+| run | failure | cause and fix |
+|---|---|---|
+| `tx_reset_mid_frame`, strobe at the release | Snapshot taken in tx cycle 11 | The strobe needs about 80 ns to reach the transmit side. Offsets of -80 to -100 ns gave cycle 1, -105 ns and earlier lost the snapshot (8 mismatches), so the case uses -90 ns. |
+| `lvds_reset_mid_traffic`, strobe 256.7 ns after the request | Sampled in sclk cycle 3 | 243.3 ns gives cycle 1. 236.7 ns has the strobe high at the release, 250 ns gives cycle 2, and the testbench fails both. |
+| `rx_reset_mid_traffic`, frame 26 ns after the request | The MAC saw `RX_DV` in cycle 5 | The two input registers ahead of the MAC have no reset. The frame now starts on the last RXC edge before the request falls. |
+| First testbench build | Every keyed command refused as a bad line | Verilator's `$sscanf` does not match a literal `+`. The time is split by hand. |
+| First `tx_reset_mid_frame` | A pulse watched under the wrong line | A forked task took the loop variable after it had moved on. Each fork takes its own copy. |
+| `host_commands` on b4f3c49 | Passed, but the read meant to be in flight at the written core reset went out during it | The write holds the bus until its pulse has started. The case keeps its forced reset (5d943a6). |
+
+`make test` on 5d943a6 (with the same `PYTHON`) passed 9 of 9 steps in
+18 min 32 s, the planted faults 3 of 3 caught.
+
+Not run for this change: line coverage, the netlist run, the rate set and
+place and route.
+
+## Domain resets under the command time, merge of 53d4125 into b5facc0
+
+The `DOMAIN_RESET` writes, the stops of `usb_clkout` and the testbench's reads
+around them now take part in the model's command-time schedule. A write is a
+register command of the case, refused like any other when it meets the command
+ahead of it. A command placed after a written release or a clock stop is taken
+as due from the earliest release and as holding the bus until a command time
+after the latest, and commands placed after one release keep their own
+distance. The read after a stop is offered at the restart and held until a
+command time after the latest release.
+
+Two rules had to be brought together. The testbench sent its read during a
+written `core` reset once the write ahead of it had ended, while the model
+left that read out, so with `+usb_worst_stalls` the read after the release of
+`core_reset_mid_traffic` waited 1.084 us and 1.398 us for it. The testbench
+now leaves out a read before or during a reset that a command kept from its
+time, and the model counts such a read as holding the bus from its time,
+because the command ahead can end early. The bridge model also keeps
+`usb_txe_n` high for two edges after a restart of `usb_clkout`, since the
+refusal-length check of its pins failed `host_commands` on the first edge back:
+
+    ERROR at 15.531 us: usb bridge pins: usb_txe_n was high for 1 edge, fewer
+    than the 2 that the device relies on
+
+Three recipes moved: the placed command of `host_commands` from 1 us to 2.5 us
+after the release of its clock stop, the trace read of
+`sdram_reset_mid_capture` from 50 ns to 60 ns after its written release (the
+least that the model accepts, README known issue 18), and the command after
+the forced `core` reset of `host_commands` back to 2 us. The model tests add
+the refusals of a command against a written reset, against the read after a
+written `core` reset and against the read after a clock stop.
+
+| | Before the merge | After |
+|---|---|---|
+| `DOMAIN_RESET` write in the schedule | Checked only for waiting behind a command, at 600 ns a command | A register command of the case, refused with both events named |
+| Commands placed after a release | Scheduled at their nominal time | Due from the earliest release, held from the latest |
+| Read after a clock stop | Not counted | Held from the restart to a command time after the latest release |
+| Read during a written `core` reset, worst stalls | Sent late, and the read after the release waited up to 1.398 us | Left out, the read after the release on time |
+
+With `+usb_worst_stalls` the eight reset cases (`host_commands`,
+`core_reset_mid_traffic`, `sdram_reset_mid_capture`, `lvds_reset_mid_traffic`,
+`lvds_reset_mid_symbol`, `rx_reset_mid_traffic`, `tx_reset_mid_frame`,
+`trace_overflow`) passed, with the longest register command at 113.0 cycles.
+In the ordinary runs the pulses rose 608.7 to 635.3 ns after their writes, the
+trace read of `sdram_reset_mid_capture` went out 68 ns after the release with
+status 1, and the `usb` domain went into reset 154.3 ns after the last edge
+and left it 158.3 ns after the restart.
+
+`make test PYTHON=/usr/bin/python3` on the merged tree passed 9 of 9 steps in
+7 min 24 s: the 36 short cases, the model tests (385), the unit tests and the
+planted faults (3 of 3 caught). Not run for the merge: line coverage, the
+four-state run, the netlist run, the rate set and place and route.
