@@ -609,8 +609,11 @@ def sdram_capture(pins, lpf):
             "measured": (min(row["measured"] for row in rows), max(row["measured"] for row in rows))}
 
 
-def sdram_enable(pins):
-    """Lag of the data pins' output enable behind their data, for the first word of a write, in ns."""
+def sdram_enable(pins, period):
+    """Lag of the data pins' output enable behind their data, for the first word of a write, in ns.
+
+    The enable rises a period ahead of the first word, from the controller's
+    own flop, and the top level's delayed copy only holds it after the last."""
     enables = []
     routes = []
     for pin in pins.values():
@@ -623,8 +626,9 @@ def sdram_enable(pins):
         return None
     enable = round(max(enables) / 1000.0, 2)
     route = round(min(routes) / 1000.0, 2)
-    lag = enable - route + SDRAM_ENABLE_LESS_DATA
-    return {"pins": len(enables), "routed": enable, "route": route, "lag": lag, "margin": SDRAM_WRITE_MARGIN - lag}
+    lag = round(enable - period - route + SDRAM_ENABLE_LESS_DATA, 2)
+    return {"pins": len(enables), "routed": enable, "route": route, "lead": period, "lag": lag,
+            "margin": min(SDRAM_WRITE_MARGIN, SDRAM_WRITE_MARGIN - lag)}
 
 
 def buses(names):
@@ -734,7 +738,7 @@ def run(args):
         setup, hold, works = capture["margins"][edge]
         say(f"  {edge}: setup margin {setup:.2f} ns, hold margin {hold:.2f} ns, round trip that works "
             f"{max(works[0], 0.0):.2f} to {works[1]:.2f} ns")
-    enable = sdram_enable(pins)
+    enable = sdram_enable(pins, capture["period"])
     if enable is not None:
         say(f"SDRAM write: {enable['pins']} sdram_dq enables come from fabric, {enable['routed']:.2f} ns to the T pin; "
             f"the enable lags the first word by {enable['lag']:.2f} ns with the assumed buffers, "
@@ -954,6 +958,8 @@ def write_fragment(args, results):
                 [f"Output enable of ``sdram_dq``, {enable['pins']} pins, from the fabric flip-flop's clock to the pad's T pin, worst",
                  f"{enable['routed']:.2f}", measured],
                 ["Less the ODDRX1F to pad routing of the data", f"{enable['route']:.2f}", measured],
+                ["Less the lead of the enable, one ``sdram_clk`` period", f"{enable['lead']:.2f}",
+                 "Clock and reset plan"],
                 ["Enable time of the buffer less the ODDRX1F clock-to-out and output buffer", f"{SDRAM_ENABLE_LESS_DATA:.2f}",
                  "*Assumed*. nextpnr has no figure. The Trellis timing database for speed grade 8 gives 2.54, "
                  "0.74 and 2.19 ns (LVCMOS33), which nextpnr does not apply."],
