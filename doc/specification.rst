@@ -1317,7 +1317,12 @@ one byte on every ``usb_clk`` edge at which the bridge takes one (section Host
 interface). A trace read therefore runs at 60 MB/s at most, four bytes a word
 at 16.67 ns a byte, and reading all 8,388,608 words of the SDRAM takes
 33,554,432 bytes x 16.67 ns = 0.56 s at least. Each stretch of ``usb_txe_n``
-high costs the stream its own length and one or two edges more.
+high costs the stream its own length and one or two edges more. Within the
+stretch limits of the section Command time, a word can take 32 cycles
+(533.3 ns), when every stretch lasts 6 cycles and every low run 2, because
+such a stretch and its low run move one byte. The reference model holds the
+bus for 533.3 ns a word and 5 us more for the command, the header and the
+trailer.
 
 Status frames
 -------------
@@ -1579,7 +1584,7 @@ Command time
 
 A register command holds the bus from the time the host hands its first byte
 to the bridge until the bridge takes the last byte of the response. The
-longest such time is the command time, 114 ``usb_clk`` cycles (1.90 us). The
+longest such time is the command time, 117 ``usb_clk`` cycles (1.95 us). The
 reference model refuses a case whose host commands come closer together than
 that, and the top-level testbench fails every register command that takes
 longer.
@@ -1589,9 +1594,10 @@ for at most 6 cycles at a time and then low for at least 2 cycles
 (*assumed*, the limits of the testbench's bridge model). A real bridge holds
 ``usb_txe_n`` high for as long as the host leaves its buffer full, and the
 command takes that much longer. The 2 low cycles are needed because the
-device tries a response byte, and asks for the last command byte, only at
-every second edge. With single low cycles between stretches, every one of
-those edges could fall inside a stretch, and the time would have no bound.
+device asks for the last command byte only at every second edge, and during
+a stretch of ``usb_txe_n`` it presents the refused byte again only at every
+second edge. With single low cycles between stretches, every one of those
+edges could fall inside a stretch, and the time would have no bound.
 
 .. list-table::
    :header-rows: 1
@@ -1606,13 +1612,21 @@ those edges could fall inside a stretch, and the time would have no bound.
      - 1
      - The bridge offers the first byte from the first edge after the host
        hands it over
+   * - Turnaround
+     - 3
+     - 3
+     - A command handed over on the edge that takes the last byte of the
+       previous response finds the device still sending. The device sees that
+       byte move one edge later, opens the bus and drives ``usb_oe_n`` and then
+       ``usb_rd_n`` low, so the first byte moves 3 edges later than on an idle
+       bus
    * - Command bytes
      - 8
      - 32
      - ``usb_rd_n`` stays low while the device waits for a command, so a
-       byte moves at every edge with ``usb_rxf_n`` low. Every low run moves
-       at least two bytes, or the last one, so at most four stretches of 6
-       cycles fall within the eight bytes
+       byte moves at every edge with ``usb_rxf_n`` low. Every low run after a
+       stretch moves two bytes, or the last one, so at most four stretches of
+       6 cycles fall within the eight bytes
    * - Decode and request
      - 4
      - 4
@@ -1635,22 +1649,28 @@ those edges could fall inside a stretch, and the time would have no bound.
      - The second synchronizer flip-flop of the acknowledge, the response
        loaded, ``usb_wr_n`` driven low, and the edge of the first attempt
    * - Response bytes
-     - 14
+     - 7
      - 62
-     - One attempt at every second edge, because the device learns from
-       ``usb_txe_n`` only one edge later whether a byte moved. A stretch of
-       6 cycles covers at most three attempts and every low run holds one,
-       so the first byte moves at most 6 cycles after the first attempt and
-       each later byte at most 8 cycles after the one before
+     - A byte follows another on the next edge only when ``usb_txe_n`` was
+       low at the edge before the other (section Host interface). After a
+       stretch the first low edge takes a byte and the second carries none, so
+       a stretch of 6 cycles and 2 low cycles move one byte. The first byte
+       moves at most 6 cycles after the first attempt and each later byte at
+       most 8 cycles after the one before
    * - Total
-     - 42
-     - 114
-     - 1.90 us at 60 MHz
+     - 38
+     - 117
+     - 1.95 us at 60 MHz
 
 Decode and request, the crossing and the response start give 19 cycles from
 the last command byte to the first attempt, within the 32 cycles of the
 section Commands. Each zero byte of padding ahead of a command adds at most 7
 cycles, one stretch and its own edge.
+
+A search over every stretch pattern within these limits, with the device
+stepped edge by edge as the RTL has it, gives the same worst case: 114 cycles
+on an idle bus and 117 right behind another command, with every leg as in the
+table. Replayed on the RTL, the longest path takes exactly 117 cycles.
 
 Registers
 ---------
@@ -2280,7 +2300,7 @@ the reference model.
    * - Every counter at the end of a case
      - The model's value, read at least 256 core cycles after the last event
    * - Time of every register command through the USB pins
-     - At most the command time, 114 ``usb_clk`` cycles (section Command
+     - At most the command time, 117 ``usb_clk`` cycles (section Command
        time)
    * - ``STORE_OVERRUN``
      - 0 in every case

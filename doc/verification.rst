@@ -196,7 +196,7 @@ the tag, status 0 or 1, a zero fourth byte, and zero data for a write or for
 status 1. A command that gets no complete response within 5 us fails the case.
 
 Every register command, and every raw command that gets a response, must take
-at most the command time of 114 ``usb_clk`` cycles (specification, section
+at most the command time of 117 ``usb_clk`` cycles (specification, section
 Command time). It is measured from the time at which the bridge model holds
 the first command byte, which is when the host hands it over or, after zero
 bytes, the edge that takes the last of them, to the edge that takes the last
@@ -206,7 +206,8 @@ command and its time.
 The model refuses a recipe in which a host command comes before the command
 ahead of it can have ended. A register command can hold the bus for the
 command time, a raw command for the command time and 7 cycles for each zero
-byte ahead of it, a trace read for its stream allowance, and an MDIO access
+byte ahead of it, a trace read for 533.3 ns a word and 5 us more
+(specification, section Trace reads), and an MDIO access
 for two command times, its write and the testbench's first poll of
 ``MDIO_STATUS``. The testbench's own commands count as well: the read after
 each ``core`` and ``usb`` reset, the reads before and during a reset where the
@@ -214,6 +215,18 @@ testbench sends them (see below), and the poll of ``MDIO_STATUS`` and read of
 ``MDIO_COMMAND`` that follow each management frame from 30.72 us after the
 access, for three command times. ``gen_cases.py`` reports such a case as
 refused and names the two events that meet.
+
+The figure itself comes from ``scripts/command_time.py``, which steps the
+host bridge's ``usb_clk`` side edge by edge as the RTL has it, against the two
+stretch machines of the bridge model, and tries every stretch that their
+limits allow. It prints each leg of the longest register command, the longest
+command with zero bytes ahead, and the longest time of a trace word. The unit
+test ``tests/unit/command_time`` runs it, then replays the longest paths and
+20 random scripts on the RTL of the host bridge and compares every byte that
+moves, edge by edge, with the script's model. It fails if a byte differs, if
+a register command takes longer than the figure on the RTL, if a replayed
+longest path does not reach the figure, or if the reference model or the
+testbench uses another figure.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +626,7 @@ and Icarus, and in the four-state run.
 The netlist run covers a gain and a phase other than unity only when the smoke
 case writes them.
 
-A register command over USB takes up to 42 cycles (0.7 us) while the bridge
+A register command over USB takes up to 38 cycles (0.63 us) while the bridge
 holds no flag high (specification, section Command time), so the counter and
 register reads at the end add about 100 us of simulated time to every case.
 

@@ -11,25 +11,30 @@ USB_NS = 1000.0 / 60.0
 
 # Longest register command in usb_clk cycles, from the host handing its first
 # byte to the bridge until the bridge takes the last response byte, leg by leg
-# (specification, section Command time)
+# (specification, section Command time). scripts/command_time.py finds the same
+# total by trying every stretch that the bridge's limits allow.
 COMMAND_LEGS = {
     "hand-over": 1,
+    "turnaround": 3,
     "command bytes": 32,
     "decode and request": 4,
     "core_clk and back": 11,
     "response start": 4,
     "response bytes": 62,
 }
-HOST_COMMAND_NS = sum(COMMAND_LEGS.values()) * USB_NS
+COMMAND_CYCLES = sum(COMMAND_LEGS.values())
+HOST_COMMAND_NS = COMMAND_CYCLES * USB_NS
 
 # A zero byte ahead of a command can wait out one stretch of usb_rxf_n.
 PAD_BYTE_NS = 7 * USB_NS
 
-# A trace stream moves one byte on every usb_clk cycle at which the bridge takes
-# one (specification, Trace reads), four cycles a word. The bound allows half
-# again for the bridge's stalls and the cycles that each stall costs the device.
+# A trace stream moves at most one byte on every usb_clk cycle (specification,
+# Trace reads), four cycles a word. Under the bridge's stretch limits it can
+# take 32 cycles a word: a stretch of 6 cycles and then 2 low ones move a
+# single byte, because the device presents no byte right behind one that met
+# usb_txe_n high at the edge before.
 STREAM_MIN_NS_PER_WORD = 4 * USB_NS
-STREAM_NS_PER_WORD = STREAM_MIN_NS_PER_WORD * 1.5
+STREAM_NS_PER_WORD = 32 * USB_NS
 STREAM_SETUP_NS = 5000.0
 STREAM_FIRST_WORD_NS = 3000.0
 
@@ -166,7 +171,7 @@ def schedule(events):
                 continue
         if event.t < busy and event.kind in HOST_KINDS:
             raise CaseError(f"{describe(event)} comes before {describe(holder)} can have ended at "
-                            f"{busy:.0f} ns; a register command takes up to {HOST_COMMAND_NS:.0f} ns")
+                            f"{busy:.0f} ns; it holds the host bus for up to {busy - holder.start:.0f} ns")
         event.start = max(event.t, busy)
         event.end = event.start + bus_ns(event)
         event.latest = event.start + WRITE_SPREAD_NS[1]
@@ -356,12 +361,13 @@ class Host:
                 raise Ambiguous(f"STATUS read meets a change of port {port}")
             if not states.pop():
                 value |= 1 << port
+        # Bit 9 stays clear, because the testbench's bridge never takes a byte out of order
         release = max([end for start, end in timeline.core_resets if end <= lo] or [0.0])
         if release + CLEAR_MAX_NS < lo:
             value |= 1 << 8
         elif hi > release + CLEAR_MIN_NS:
-            return value, 0x0F
-        return value, 0x10F
+            return value, 0x20F
+        return value, 0x30F
 
     # raw commands
 

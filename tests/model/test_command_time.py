@@ -2,7 +2,8 @@
 
 import pytest
 
-from dlrx_model.host import HOST_COMMAND_NS, MDIO_FRAME_NS, PAD_BYTE_NS
+from dlrx_model.host import (HOST_COMMAND_NS, MDIO_FRAME_NS, PAD_BYTE_NS, STREAM_NS_PER_WORD, STREAM_SETUP_NS,
+                             USB_NS)
 from dlrx_model.scenario import CaseError, Scenario
 
 
@@ -68,3 +69,13 @@ def test_command_meets_the_poll_after_a_frame():
     with pytest.raises(CaseError, match="the testbench's MDIO_STATUS poll after the mdio write"):
         Scenario("poll", recipe([access, read(due + HOST_COMMAND_NS)]))
     Scenario("poll", recipe([access, read(due + 3 * HOST_COMMAND_NS)]))
+
+
+# A trace read holds the bus for its longest stream, 32 usb_clk cycles a word
+def test_command_waits_for_the_longest_stream():
+    stream = {"type": "trace_read", "time": {"ns": 21000.0}, "first": 0, "count": 100, "tag": 1}
+    longest = STREAM_SETUP_NS + 100 * 32 * USB_NS
+    assert STREAM_NS_PER_WORD == pytest.approx(533.333, abs=0.001)
+    with pytest.raises(CaseError, match="trace read of 100 words at 21000 ns"):
+        Scenario("stream", recipe([stream, read(21000.0 + longest - 100.0)]))
+    Scenario("stream", recipe([stream, read(21000.0 + longest)]))

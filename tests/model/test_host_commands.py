@@ -64,7 +64,7 @@ def served():
         {"type": "write", "time": {"us": 3}, "register": "T_GUARD", "data": 1200},
         {"type": "write", "time": {"us": 11}, "register": "ID", "data": 0x12345678},
         {"type": "write", "time": {"us": 15}, "register": "T_GUARD", "data": 300},
-        {"type": "write", "time": {"us": 27.5}, "register": "T_GUARD", "data": 2500},
+        {"type": "write", "time": {"us": 27.4}, "register": "T_GUARD", "data": 2500},
         {"type": "reset", "domain": "core", "time": {"us": 48}, "duration_ns": 10000},
         {"type": "write", "time": {"us": 62.5}, "register": "TRACE_CONTROL", "data": 1},
         {"type": "write", "time": {"take": 1, "us": 75}, "register": "TRACE_CONTROL", "data": 0},
@@ -74,8 +74,8 @@ def served():
         {"type": "trace_read", "time": {"take": 1, "us": 90}, "first": 1, "count": 3, "tag": 0x31},
         {"type": "trace_read", "time": {"take": 1, "us": 100}, "first": 0, "count": 0, "tag": 0x32},
 
-        # A read of 1,800 words, 120 us at 60 MB/s, during which the sdram domain is reset
-        {"type": "trace_read", "time": {"take": 1, "us": 110}, "first": 0, "count": 1800, "tag": 0x33},
+        # A read of 600 words, 40 us at 60 MB/s, during which the sdram domain is reset
+        {"type": "trace_read", "time": {"take": 1, "us": 110}, "first": 0, "count": 600, "tag": 0x33},
         {"type": "reset", "domain": "sdram", "time": {"take": 1, "us": 140}, "duration_ns": 20000},
     ]
 
@@ -137,7 +137,7 @@ def test_trace_read_of_no_word(served):
 def test_sdram_reset_during_stream(served):
     scenario, _, _ = served
     content, first, count, status = scenario.host_model.trace_stream(trace_reads(scenario)[0x33])
-    assert (first, count, status) == (0, 1800, 1)
+    assert (first, count, status) == (0, 600, 1)
     assert len(content.words) == 6 + 5 * 376 + 6
 
 

@@ -205,6 +205,21 @@ def run_case(binary, case, folder, logs, coverage_file=None, timeout=3600, extra
     return case, passed, detail, time.monotonic() - started
 
 
+def longest_command(logs, names):
+    """Print the longest register command of the cases that ran, from the testbench's summary line."""
+    longest = None
+    for name in names:
+        log = logs / f"{name}.log"
+        text = log.read_text(errors="replace") if log.is_file() else ""
+        match = re.search(r"register commands at most ([\d.]+) us \(([\d.]+) cycles, limit (\d+)\), longest (.*)", text)
+        if match and (longest is None or float(match.group(2)) > longest[1]):
+            longest = (name, float(match.group(2)), float(match.group(1)), int(match.group(3)), match.group(4))
+    if longest:
+        name, cycles, us, limit, what = longest
+        print(f"run: longest register command {us:.3f} us ({cycles:.1f} usb_clk cycles, limit {limit}), "
+              f"{what} in {name}", flush=True)
+
+
 def generate(cases_dir, names):
     command = [sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(cases_dir)] + names
     print(f"cases: generating {len(names)} into {cases_dir}", flush=True)
@@ -436,6 +451,8 @@ def main():
     parser.add_argument("--stop-on-fail", action="store_true")
     parser.add_argument("--jobs", type=int, default=min(12, os.cpu_count() or 1))
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per case")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="plusarg for every case, such as usb_worst_stalls; the logs go to logs-NAME")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage and merge it")
     parser.add_argument("--icarus", action="store_true", help="four-state run of the smoke case in Icarus")
     parser.add_argument("--xcheck-us", type=int, default=70, help="length of the four-state run after reset")
@@ -501,8 +518,9 @@ def main():
         for variant, future in futures.items():
             binaries[variant] = future.result()
 
-    logs = build / "logs"
+    logs = build / "-".join(["logs"] + [plusarg.split("=")[0] for plusarg in args.plusarg])
     logs.mkdir(exist_ok=True)
+    extra = [f"+{plusarg}" for plusarg in args.plusarg]
     coverage_dir = build / "coverage" / "data"
     if args.coverage:
         if coverage_dir.exists():
@@ -530,7 +548,7 @@ def main():
         futures = []
         for name, binary in pending:
             data = coverage_dir / f"{name}.dat" if args.coverage else None
-            futures.append(pool.submit(run_case, binary, name, cases_dir / name, logs, data, args.timeout))
+            futures.append(pool.submit(run_case, binary, name, cases_dir / name, logs, data, args.timeout, extra))
         for future in concurrent.futures.as_completed(futures):
             if future.cancelled():
                 continue
@@ -550,6 +568,7 @@ def main():
     if skipped:
         print(f"run: {skipped} cases not run", flush=True)
     print(f"run: logs in {logs}, wall time {time.monotonic() - begin:.0f} s", flush=True)
+    longest_command(logs, [r[0] for r in results])
 
     coverage_ok = True
     if args.coverage:

@@ -162,14 +162,20 @@ from. Place and route figures are in `runs/pnr_whole_design.md`.
     arcs routed, and 25 minutes on seed 4 of 8cd9153 with about 5%, and
     those runs were stopped, while other seeds routed in 30 to 80 minutes. The routes ran
     beside simulations, so their times are not a measure of the design alone.
-18. The command time of 1.90 us (specification, section Command time), which
+18. The command time of 1.95 us (specification, section Command time), which
     the model keeps between host commands and the testbench checks on every
-    register command, assumes that the bridge holds `usb_rxf_n` and
-    `usb_txe_n` high for at most 6 cycles at a time with at least 2 low
-    cycles between, the limits of the testbench's bridge model. A real
-    bridge can hold `usb_txe_n` high for longer. The model's allowance for a
-    trace read, 200 ns a word, covers the bridge model's random stretches but
-    not the worst case of those limits, 533 ns a word.
+    register command, and the model's 533 ns for each word of a trace read,
+    assume that the bridge holds `usb_rxf_n` and `usb_txe_n` high for at most
+    6 cycles at a time with at least 2 low cycles between, the limits of the
+    testbench's bridge model. A real bridge can hold `usb_txe_n` high for
+    longer. Under those limits a stream of one byte an edge is no faster in
+    the worst case than one of a byte every two edges, 32 cycles a word: a
+    stretch of 6 cycles and 2 low cycles move one byte, because the device
+    presents no byte right behind one that met `usb_txe_n` high at the edge
+    before. The trace cases therefore allow 5.3 times the time of a stream at
+    the full rate, `trace_fifo_overflow` runs for 3.1 ms, and
+    `trace_rate_one_block` reads 1,000 words instead of 3,000 so that its read
+    ends before the capture stops. The rate set has not been run since.
 19. `make test` took 22 min 11 s in its last clean-clone run, above the aim of
     20 minutes, on a machine that was also routing. Most of it is the short
     set (36 cases, three builds) and the planted faults, which run cases
