@@ -88,47 +88,77 @@ PHASE[2] = 0x0000_4000 (90 degrees), read seven registers and counters during
 the case and 101 counters and 51 configuration registers at its end, and every
 RE of the five symbols matched the model with the latency of 760 sclk cycles.
 
-## Command time, commit bb629ef
+## Command time, commit 77e57ce
 
-The register command time of the specification (section Command time) is 114
-`usb_clk` cycles, 1.90 us. These runs use the Verilator builds that `make cases
-sim` made from a working tree equal to bb629ef.
+The register command time of the specification (section Command time) is now
+117 `usb_clk` cycles, 1.95 us, and the model holds 533.3 ns for each word of a
+trace read. The figure of 114 cycles was derived for the host bridge that sent
+one response byte every two edges. The bridge on I/O registers streams a byte
+on every edge that the bridge chip takes, and its legs had to be counted again.
 
-`make cases sim` passed 36 of 36 short cases with the check of every register
-command against the figure. The longest command was a counter read in
-`stalls`, 70.0 cycles (1.167 us), and no response started more than 19 cycles
-after the last command byte, as the legs of the figure give.
+`scripts/command_time.py` steps the bridge's `usb_clk` side edge by edge, as
+the RTL has it, against the bridge model's stretch machines, and tries every
+stretch within the limits (`usb_rxf_n` 1 to 6 cycles, `usb_txe_n` 2 to 6, at
+least 2 low after each):
 
-The same builds then ran every short case by hand with `+usb_worst_stalls`,
-which holds each flag high for 6 cycles whenever the 2 low cycles allow. The
-longest command was a counter read of `smoke` at 113.4 cycles, the hand-over
-accounting for the fraction, and every case reached 111 to 113 cycles. 35
-passed. `sdram_reset_mid_read` failed, because its trace read of 150 words
-then outlasts the 40 us that the recipe allows it, so the next command is
-answered after the `sdram` reset has ended and gets status 0 instead of 1
-(README, known issue 18).
+    idle device: 113 edges after the edge that sees the command
+    queued as the previous response ends: 116 edges, worst of 472 start states
+    1 zero bytes ahead: 123 edges
+    2 zero bytes ahead: 124 edges
+    command time: 117 usb_clk cycles (1950.0 ns) with the hand-over
+    trace stream: 32.00 usb_clk cycles a word (533.3 ns) at the longest
 
-With `COMMAND_CYCLES` set to 60 for one run of `stalls`, the check failed as
-it should:
+An idle bus still gives 114 cycles. A command handed over on the edge that
+takes the last byte of the response before it waits 3 edges more, while the
+device sees that byte move and turns the bus round, and the old derivation
+left that out. The response leg is 62 cycles as before, but for another
+reason: the device presents a byte right behind another only when
+`usb_txe_n` was low at the edge before, so a stretch of 6 cycles and its 2
+low cycles move one byte. The same makes a trace word 32 cycles long in the
+worst case, so streaming a byte on every edge gains nothing there. One zero
+byte of padding adds 7 cycles (124 against the model's 117 + 7), two add 8.
 
-    tb: ERROR at 275.140 us: case stalls: read of 0x28c (tag 80) took 1.167 us
-    (70.0 usb_clk cycles) from its first byte offered to its last response byte,
-    more than the command time of 60 cycles (1.000 us)
+`tests/unit/command_time` replayed 23 scripts on the RTL of the host bridge
+(the longest idle command, the longest command behind another, the longest
+stream of 8 words and 20 random scripts): every byte moved at the edge that
+the script's model gives. The longest path took exactly 117 cycles on the RTL.
+The check failed as it should on a copy of `host_bridge.sv` that presents a
+byte behind a refused one every other edge, and on the old figure:
 
-A copy of `gains_phase` with its 20 writes 200 ns apart, as the recipe had
-them, is refused by `gen_cases.py`:
+    compare: idle.txt: FAIL, move 9 is (98, 'out') in the RTL and (105, 'out') in the model
+    tb: ERROR: byte taken out of order at edge 115
+    compare: back_to_back.txt: FAIL, a register command took 117 cycles, more than 114
 
-    case gains_phase_packed: REFUSED: write of GAIN[0][1] at 21200 ns comes before
-    write of GAIN[0][0] at 21000 ns can have ended at 22900 ns; a register
-    command takes up to 1900 ns
+`make cases sim` on 77e57ce passed 36 of 36 short cases in 136 s after the
+builds, with 7,281 host commands. The longest register command was a counter
+read in `sdram_reset_mid_read`, 58.0 cycles (0.967 us), and no response
+started more than 19 cycles after the last command byte, as the legs give.
+Trace reads ran at 47.8 to 51.3 MB/s.
 
-`run_cases.py --icarus` passed as well (27 host commands, the longest 58.1
-cycles). The netlist run, the coverage run and the rate set were not run.
+`run_cases.py --plusarg usb_worst_stalls` with the same builds passed 36 of 36
+as well (6,985 host commands). Every case had its longest command between 111
+and 112.4 cycles, the longest a counter read of `bank_hammer` at 1.873 us.
+That pattern, every stretch 6 cycles and 2 low cycles between, does not meet
+the turnaround at its worst, which only the replay shows. Every trace read ran
+at 7.50 MB/s, one byte in 8 cycles, which is the 533.3 ns a word of the model.
+`sdram_reset_mid_read`, which failed with these stretches at bb629ef, now
+passes: its 150 words take 80.5 us of the 85 us that the model allows, and the
+trace read after the sdram reset gets status 1.
 
-| | Before | After |
+| | Before (bb629ef and c3bf44c) | After (77e57ce) |
 |---|---|---|
-| Command time in the model | 600 ns, no derivation | 1,900 ns (114 cycles), leg by leg |
-| Recipes whose commands meet | Queued silently by the model | Refused, both events named; 13 recipes moved apart |
-| Check in the testbench | Longest time printed only | Error beyond 114 cycles, per command |
-| Bridge model stretches | 1 to 6 cycles, 1 low cycle between | 1 to 6 cycles, at least 2 low cycles between |
-| Longest command in the short set | 1.04 us from the host's turn, zero bytes included (README before this change) | 1.167 us (70 cycles); 113.4 cycles with `+usb_worst_stalls` |
+| Command time | 114 cycles, legs of the bridge that sent a byte every two edges | 117 cycles, legs of the bridge on I/O registers, found by exhaustive search |
+| Check of the figure | By hand | Search, and replay on the RTL in the unit tests |
+| Model's time for a trace word | 100 ns, below the worst case | 533.3 ns, the worst case of the stretch limits |
+| STATUS in register reads | Bits 0 to 3 and 8 compared | Bit 9 compared too, predicted 0 |
+| Longest command, short set | 1.167 us (70.0 cycles), bb629ef | 0.967 us (58.0 cycles) |
+| Longest command, worst stretches | 113.4 cycles, `sdram_reset_mid_read` failed | 112.4 cycles, 36 of 36 passed |
+| `trace_fifo_overflow` | 1.36 ms simulated, 39 s | 3.12 ms simulated, 101 s |
+
+The new figures refused seven recipes, which were lengthened or had their
+events moved apart: `mdio_access`, `sdram_reset_mid_capture`,
+`sdram_reset_mid_read`, `trace_fifo_overflow`, `trace_full`, `trace_outcomes`
+and `trace_overflow`. `trace_rate_one_block` reads 1,000 words instead of
+3,000. The rate set,
+the coverage run, the four-state run and the netlist run were not run on this
+commit.
