@@ -528,7 +528,9 @@ the rate set needs because ``gen_cases.py`` writes the rate cases only with
 after the first failure. A missing case folder, a build failure, a crash and a
 run without a verdict line all count as failures. The runner ends with the
 line ``N passed, M failed`` and returns 1 if any case failed. The log of each
-case is in ``<build>/logs``.
+case is in ``<build>/logs``, and the runner prints the longest register
+command of the run. ``--plusarg usb_worst_stalls`` passes that plusarg to every
+case and keeps the logs in ``<build>/logs-usb_worst_stalls``.
 
 .. code-block:: sh
 
