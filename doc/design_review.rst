@@ -251,6 +251,81 @@ check. Open means that no test covers the row yet.
        real results.
      - ``tests/flow_checks``, in every CI run
      - Passes
+   * - R21
+     - core_clk had no route in any whole-design run. Nine clocks were
+       promoted to global buffers, each with a block RAM or PLL load, but
+       nextpnr-ecp5 0.11.1 lets only eight global networks reach such loads
+       and skips the last buffer it serves, always the largest clock. The
+       timing analysis took the unrouted clock as ideal, so every clock was
+       reported met (runs 1 to 9).
+     - High
+     - ``flow/floorplan.py`` feeds the PLL from the oscillator pad and hands
+       the eight clocks with block RAM loads to the buffers served first, so
+       the oscillator's clock takes network 8. The summary of ``make pnr``
+       fails a seed with a buffer off the global networks.
+     - ``make pnr``, runs 10 and 11; ``tests/flow_checks``
+     - Passes
+   * - R22
+     - The router stalled on some seeds for an hour or more. 95% of its
+       search went to one net, the core reset through one inverter to 8,121
+       reset inputs across the device, routed 16,187 times in the first
+       40,000 iterations of seed 3 (run 10).
+     - High
+     - Each core unit takes the core reset through two local stages of its
+       own, which release every unit in the same cycle.
+     - ``make pnr``, run 11 (all four seeds route in about 30 minutes);
+       ``core_reset_mid_traffic``
+     - Passes
+   * - R23
+     - The RGMII inputs had no input delay in the bitstream. The DELAYG
+       declaration gave DEL_VALUE a default of 0, which nextpnr takes over the
+       39 taps of mode SCLK_CENTERED, so the receive budget did not hold.
+     - High
+     - The declaration keeps the library's string default, so the mode sets
+       the taps.
+     - ``flow/io_timing.py`` input delay check, in every routed seed
+     - Passes
+   * - R24
+     - The host bridge's pins came from fabric registers, so the USB budget,
+       which assumes I/O registers and the zero-hold input delay, could not
+       hold (6.25 ns of routing to a ``usb_data`` pad in run 9).
+     - High
+     - Pad register cells with FPGA maps on IFS1P3 and OFS1P3 cells, an
+       output enable register for each ``usb_data`` pin, and DELAYG in mode
+       SCLK_ZEROHOLD on every input. ``usb_txe_n`` moved to B6, whose tile has
+       I/O registers.
+     - ``flow/io_timing.py`` I/O register check, cell unit test of the pad
+       registers, every short case through the pins
+     - Passes
+   * - R25
+     - The first word of an SDRAM write burst missed its setup by 0.19 ns
+       with the Trellis buffer figures, because the data enable rose on the
+       same edge as the word, through a LUT.
+     - Medium
+     - The data bus is driven from the cycle before the first word, and READ
+       to WRITE is 13 cycles, so the SDRAM has let go of the bus first.
+     - SDRAM model's contention checks in the short cases;
+       ``flow/io_timing.py`` write row
+     - Passes
+   * - R26
+     - No event on a board reset the ``usb`` domain alone, so the case of a
+       usb reset could only be forced.
+     - Medium
+     - A clock monitor on the oscillator holds the ``usb`` domain in reset
+       while ``usb_clkout`` is stopped, as the bridge chip does when it is
+       suspended or reset.
+     - ``host_commands`` (``usb_clkout`` stopped), monitor unit test
+     - Passes
+   * - R27
+     - The model scheduled a register command as 0.6 us, while the
+       testbench measured up to 1.04 us through the pins, so a recipe could
+       pack commands that were still in flight.
+     - Medium
+     - The specification derives the longest command time through the pins,
+       the model uses it and refuses a recipe that packs commands tighter,
+       and the testbench fails a command that takes longer.
+     - ``tests/model/test_command_time.py``, every short case
+     - Passes
 
 Adding rows
 -----------

@@ -293,6 +293,21 @@ def run_case(binary, case, folder, logs, coverage_file=None, timeout=3600, extra
     return case, passed, detail, seconds, processor, None
 
 
+def longest_command(logs, names):
+    """Print the longest register command of the cases that ran, from the testbench's summary line."""
+    longest = None
+    for name in names:
+        log = logs / f"{name}.log"
+        text = log.read_text(errors="replace") if log.is_file() else ""
+        match = re.search(r"register commands at most ([\d.]+) us \(([\d.]+) cycles, limit (\d+)\), longest (.*)", text)
+        if match and (longest is None or float(match.group(2)) > longest[1]):
+            longest = (name, float(match.group(2)), float(match.group(1)), int(match.group(3)), match.group(4))
+    if longest:
+        name, cycles, us, limit, what = longest
+        print(f"run: longest register command {us:.3f} us ({cycles:.1f} usb_clk cycles, limit {limit}), "
+              f"{what} in {name}", flush=True)
+
+
 def generate(cases_dir, names):
     command = [sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(cases_dir)] + names
     print(f"cases: generating {len(names)} into {cases_dir}", flush=True)
@@ -526,6 +541,8 @@ def main():
                         help="cases run and compilers started at once")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds per case")
     parser.add_argument("--results", type=Path, help="write each case's outcome to this JSON file")
+    parser.add_argument("--plusarg", action="append", default=[],
+                        help="plusarg for every case, such as usb_worst_stalls; the logs go to logs-NAME")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage and merge it")
     parser.add_argument("--icarus", action="store_true", help="four-state run of the smoke case in Icarus")
     parser.add_argument("--xcheck-us", type=int, default=70, help="length of the four-state run after reset")
@@ -595,8 +612,9 @@ def main():
     else:
         groups = [sorted(names, key=lambda name: -duration[name])]
 
-    logs = build / "logs"
+    logs = build / "-".join(["logs"] + [plusarg.split("=")[0] for plusarg in args.plusarg])
     logs.mkdir(exist_ok=True)
+    extra = [f"+{plusarg}" for plusarg in args.plusarg]
     coverage_dir = build / "coverage" / "data"
     if args.coverage:
         if coverage_dir.exists():
@@ -658,7 +676,7 @@ def main():
             for name in pending:
                 data = coverage_dir / f"{name}.dat" if args.coverage else None
                 futures.append(pool.submit(run_case, binaries[variants[name]], name, cases_dir / name, logs, data,
-                                           args.timeout, (), stopper))
+                                           args.timeout, extra, stopper))
             for future in concurrent.futures.as_completed(futures):
                 if future.cancelled():
                     continue
@@ -685,6 +703,7 @@ def main():
     processor = sum(result["processor_seconds"] or 0.0 for result in results)
     print(f"run: logs in {logs}, wall time {time.monotonic() - begin:.0f} s, {build_time:.0f} s of it building, "
           f"{processor:.0f} s of processor time in the cases", flush=True)
+    longest_command(logs, [result["case"] for result in results])
 
     coverage_ok = True
     if args.coverage:
