@@ -2,7 +2,8 @@
 
 import pytest
 
-from dlrx_model.host import HOST_COMMAND_NS, MDIO_FRAME_NS, PAD_BYTE_NS
+from dlrx_model.host import (HOST_COMMAND_NS, MDIO_FRAME_NS, PAD_BYTE_NS, STREAM_NS_PER_WORD, STREAM_SETUP_NS,
+                             USB_NS)
 from dlrx_model.scenario import CaseError, Scenario
 from dlrx_model.timing import DOMAIN_RESET_DELAY_NS, USB_RELEASE_NS
 
@@ -108,8 +109,8 @@ def test_read_during_a_written_core_reset():
 # Two commands placed after the same release keep their own distance
 def test_commands_after_one_release_move_together():
     reset = {"type": "domain_reset", "domain": "sdram", "time": {"ns": 21000.0}}
-    first = {"type": "read", "time": {"reset_end": 0, "ns": 100.0}, "register": "ID"}
-    second = {"type": "read", "time": {"reset_end": 0, "ns": 100.0 + HOST_COMMAND_NS}, "register": "CONFIG"}
+    first = {"type": "read", "time": {"reset_end": 0, "ns": 200.0}, "register": "ID"}
+    second = {"type": "read", "time": {"reset_end": 0, "ns": 200.0 + HOST_COMMAND_NS}, "register": "CONFIG"}
     Scenario("one_release", recipe([reset, first, second]))
     second["time"]["ns"] -= 10.0
     with pytest.raises(CaseError, match="read of CONFIG"):
@@ -123,3 +124,13 @@ def test_command_meets_the_read_after_a_clock_stop():
     with pytest.raises(CaseError, match="the testbench's read after the usb reset of 21000 ns"):
         Scenario("stop", recipe([stop, read(latest - 10.0)]))
     Scenario("stop", recipe([stop, read(latest)]))
+
+
+# A trace read holds the bus for its longest stream, 32 usb_clk cycles a word
+def test_command_waits_for_the_longest_stream():
+    stream = {"type": "trace_read", "time": {"ns": 21000.0}, "first": 0, "count": 100, "tag": 1}
+    longest = STREAM_SETUP_NS + 100 * 32 * USB_NS
+    assert STREAM_NS_PER_WORD == pytest.approx(533.333, abs=0.001)
+    with pytest.raises(CaseError, match="trace read of 100 words at 21000 ns"):
+        Scenario("stream", recipe([stream, read(21000.0 + longest - 100.0)]))
+    Scenario("stream", recipe([stream, read(21000.0 + longest)]))
