@@ -345,3 +345,31 @@ as the lvds units have had since run 6, so the release reaches each unit
 from a flop beside it. The stages carry `keep`, because synthesis had merged
 the stages of one reset into one flop pair (it had done so with two of the
 lvds stages).
+
+## Run 11: the core reset tree, all four seeds route
+
+The netlist of c849e6f (the core reset tree, every clock on a global network,
+the USB pins still on fabric registers), seeds 1 to 4 side by side, static
+placer, router1, `flow/pnr.sh`, on a machine that also ran simulations (load
+7 to 43). Every seed finished.
+
+| | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 554 | 443 | 544 | 579 |
+| Routing, s | 3,269 | 2,169 | 1,733 | 1,757 |
+| core_clk (50) | 66.4 | 67.5 | 65.9 | 65.7 |
+| lvds_sclk (150) | 165.3 | 165.0 | 176.8 | 172.4 |
+| osc_clk (125) | 184.7 | 176.6 | 176.1 | 168.2 |
+| rx_clk[0] to rx_clk[3] (125) | 169.9, 157.8, 187.7, 164.0 | 170.5, 164.1, 198.9, 175.5 | 150.8, 179.1, 174.4, 175.9 | 164.7, 146.2, 195.7, 197.0 |
+| sdram_clk_pll (100) | 104.7 | 114.9 | 105.1 | 113.9 |
+| usb_clk (60) | 95.5 | 100.3 | 91.7 | 91.4 |
+| Hold violations | 0 | 0 | 0 | 0 |
+| Global buffers on global networks | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 |
+| Crossing check | pass | pass | pass | pass |
+
+Routing took 29 to 54 minutes a seed, against stalls of an hour or more at
+under a fifth of the arcs in runs 7, 8 and 10. Each crossing check listed
+1,288 endpoints in 25 crossings. The pin timing failed on every seed only on
+the 13 USB pins, which this netlist still drives from fabric registers; the
+RGMII inputs now have their delay taps (f19375a). Seed 1 slowed to about
+80 s a thousand arcs over its last 40,000 and still finished.
