@@ -472,13 +472,22 @@ def read_delays(path):
     """DELAYG and DELAYF cells of the synthesized netlist, by the port at A."""
     top = crossings.top_module(path)
     names = port_bits(top.get("ports", {}))
+
+    # A bidirectional pin reaches its delay through the output of its pad cell
+    for info in top.get("cells", {}).values():
+        if info["type"] == "TRELLIS_IO":
+            pad = info["connections"].get("B", [None])[0]
+            output = info["connections"].get("O", [None])[0]
+            if pad in names and output is not None and output not in names:
+                names[output] = names[pad]
+
     delays = {}
     for cell, info in top.get("cells", {}).items():
         if info["type"] not in ("DELAYG", "DELAYF"):
             continue
         bit = info["connections"].get("A", [None])[0]
         if bit not in names:
-            raise Problem(f"{info['type']} {cell} is not fed by a port")
+            raise Problem(f"{info['type']} {cell} is not fed by a port or its pad")
         delays[names[bit]] = (cell, info.get("parameters", {}))
     return delays
 

@@ -80,6 +80,8 @@ module host_bridge (
   logic        byte_taken;
   logic        byte_accepted;
   logic        oe_next;
+  logic        drive_next;
+  logic        sent_all;
   logic        read_next;
 
   // response bytes: four words of send buffer, with byte pointers that wrap
@@ -290,14 +292,22 @@ module host_bridge (
       // cycle before OE# goes low again, once every byte has moved.
       BUS_WRITE: begin
         chunk_load = stream_active && room && chunk_ready;
-        if (base == fill && (!stream_active || trailer_loaded)) state_next = BUS_OPEN;
+        if (sent_all) state_next = BUS_OPEN;
       end
 
       default: state_next = BUS_OPEN;
     endcase
   end
 
-  assign sending = state == BUS_WRITE;
+  assign sending  = state == BUS_WRITE;
+  assign sent_all = base == fill && (!stream_active || trailer_loaded);
+
+  // The bus is driven in the next cycle when a header loads or the buffer
+  // still holds bytes. This is state_next == BUS_WRITE, written out so that
+  // the enable does not pass through the command byte logic, which would
+  // take a path from the data pins' input registers back to their tristate
+  // registers through logic placed near the control pins.
+  assign drive_next = header_load || sending && !sent_all;
 
   // Pad registers. The I/O registers of the FPGA take their place, so every
   // output comes straight from one with no logic behind it, and each data pin
@@ -332,7 +342,7 @@ module host_bridge (
     );
 
     dlrx_output_register #(.RESET_VALUE(1'b1)) u_tristate_register (
-      .clk(usb_clk), .rst_n(usb_rst_n), .d(state_next != BUS_WRITE), .pad(usb_data_tristate[i])
+      .clk(usb_clk), .rst_n(usb_rst_n), .d(!drive_next), .pad(usb_data_tristate[i])
     );
   end
 
