@@ -25,10 +25,19 @@ it.
      - LVDS output
    * - Strobe sampling, minimum width and interval, latency
      - Symbol timer
-   * - Byte protocol and commands on the USB bus
+   * - Byte protocol on the USB bus: the strobes, the I/O registers through
+       which the device learns two edges later whether a byte moved, and the
+       property of ``usb_txe_n`` that it assumes
      - Host interface
-   * - Registers and counters
+   * - Commands, responses, status codes and the longest time of a register
+       command
+     - Commands, Command time
+   * - Registers and counters, including ``STATUS`` bit 9 (a byte that the
+       bridge took out of order) and the bits of ``DOMAIN_RESET``
      - Registers
+   * - Trace reads through the USB pins, one byte on every ``usb_clk`` edge at
+       which the bridge takes one
+     - Trace reads
    * - When a ``GAIN`` write takes effect: every section keeps the gain that
        it took at its header check, and a write applies from the next section
        of that port and layer
@@ -39,8 +48,17 @@ it.
      - PHY management
    * - Trace records in the SDRAM
      - Trace capture
-   * - Clocks, domain resets and the state of every port in reset
-     - Clock and reset plan
+   * - Clocks, reset sources, the timing of a ``DOMAIN_RESET`` pulse and the
+       restart of the LVDS clocks
+     - Clock and reset plan, LVDS clocks
+   * - Reset of the ``usb`` domain alone while ``usb_clkout`` is stopped
+     - Loss of the USB clock
+   * - What each port does while the logic behind it is in reset, and what
+       the first access after the release sees
+     - Reset of one domain alone, What survives a reset
+   * - The outcome of requests that meet on one register, command, memory or
+       domain, or that their order is free
+     - Requests that meet
    * - Crossings between the clocks and their bounds
      - Clock crossings
 
@@ -71,7 +89,8 @@ pin of the same pair.
      - 3
      - is ``tx_clk``
      - 125 MHz oscillator on the input of the lower-right PLL. It also clocks
-       the RGMII transmit side and the board reset logic.
+       the RGMII transmit side, the board reset filter, the LVDS clock
+       sequencer and the monitor of ``usb_clkout``.
    * - ``rst_btn_n``
      - in
      - 1
@@ -230,7 +249,8 @@ pin of the same pair.
      - LVCMOS33
      - 0
      - is ``usb_clk``
-     - 60 MHz clock from the bridge, on a ``PCLKT`` pin
+     - 60 MHz clock from the bridge, on a ``PCLKT`` pin. The ``usb`` domain
+       is held in reset while it is stopped.
    * - ``usb_data``
      - inout
      - 8
@@ -238,13 +258,20 @@ pin of the same pair.
      - 8
      - ``usb_clk``
      - Data byte
-   * - ``usb_rxf_n``, ``usb_txe_n``
+   * - ``usb_rxf_n``
      - in
-     - 1 each
+     - 1
      - LVCMOS33, pull-up
      - 8
      - ``usb_clk``
-     - Bridge flags
+     - Bridge flag, low while the bridge holds a byte from the host
+   * - ``usb_txe_n``
+     - in
+     - 1
+     - LVCMOS33, pull-up
+     - 0
+     - ``usb_clk``
+     - Bridge flag, low while the bridge can take a byte for the host
    * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
      - out
      - 1 each
@@ -277,10 +304,61 @@ Pins at rest
      - Running at 125 MHz, also in a ``tx`` reset
    * - ``rgmii_tx_ctl``, ``rgmii_txd``, ``mdc``
      - Low
+   * - ``lvds_clk``, ``lvds_data``, ``lvds_frame``
+     - Clock running and idle words on the lanes while no symbol is sent.
+       Stopped while the edge clock is stopped in an ``lvds`` reset.
+   * - ``usb_oe_n``, ``usb_rd_n``, ``usb_wr_n``
+     - High in a ``usb`` reset
+   * - ``usb_data``
+     - Released in a ``usb`` reset
 
 The host bridge drives the USB FIFO pins. While it waits for a command it
 holds ``usb_oe_n`` and ``usb_rd_n`` low and ``usb_wr_n`` high, with the data
 bus released.
+
+Requests that meet
+------------------
+
+Where two requests can meet on one register, command, memory or domain, the
+specification gives the outcome or says that the order is free. These are the
+cases that you can make from the pins and registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Section of the specification
+   * - Two writes to one register, or a write and a read of it
+     - Requests that meet
+   * - A ``GAIN``, ``PHASE``, ``T_GUARD``, ``CONTROL`` or ``SYMBOL_NEXT``
+       write and the traffic or strobe that uses it
+     - Requests that meet
+   * - A counter read and an event of that counter
+     - Requests that meet
+   * - Two ``DOMAIN_RESET`` writes, and a ``DOMAIN_RESET`` write and traffic
+     - Clock and reset plan, Reset of one domain alone, Requests that meet
+   * - A register command or a trace read while the ``core`` or ``sdram``
+       domain is in reset, or when the reset starts
+     - Commands, Reset of one domain alone, Requests that meet
+   * - A command of any kind while a trace read streams, and two trace reads
+     - Requests that meet, Trace reads
+   * - A trace read and a capture on the SDRAM, and a read of a word that the
+       capture is writing
+     - SDRAM controller, Requests that meet
+   * - A write to ``MDIO_COMMAND`` while a frame runs
+     - Registers, Requests that meet
+   * - A ``TRACE_CONTROL`` write and a running capture
+     - Capture control
+   * - A stop of ``usb_clkout`` and a command or trace read in flight
+     - Loss of the USB clock, Reset of one domain alone, Requests that meet
+   * - A byte for the host taken by the bridge while an earlier one is
+       refused
+     - Host interface
+   * - A strobe inside the minimum interval, or in the cycle in which the
+       core leaves reset
+     - Symbol timer, Requests that meet
+   * - A link loss or rejoin and a frame or a strobe
+     - Link loss and rejoin, Requests that meet
 
 Timing budgets
 --------------

@@ -19,6 +19,39 @@ same script, so you can regenerate them after a change.
 The database is read from ``/usr/local/share/trellis``. Use ``--db`` to point
 to another Trellis installation.
 
+Directions
+----------
+
+The tables of the groups below give the site, bank, PIO, function and
+standard of every port bit. Its direction is that of the port list of
+``dlrx_top``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 72 12
+
+   * - Direction
+     - Ports
+     - Bits
+   * - Input
+     - ``clk125_osc``, ``strobe_in``, ``rst_btn_n``, ``rgmii_rxc[3:0]``,
+       ``rgmii_rx_ctl[3:0]``, ``rgmii_rxd[15:0]``, ``usb_clkout``,
+       ``usb_rxf_n``, ``usb_txe_n``
+     - 30
+   * - Output
+     - ``led[1:0]``, ``rgmii_txc[3:0]``, ``rgmii_tx_ctl[3:0]``,
+       ``rgmii_txd[15:0]``, ``mdc``, ``phy_rst_n``, ``lvds_data[11:0]``,
+       ``lvds_frame``, ``lvds_clk``, ``sdram_clk``, ``sdram_cke``,
+       ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``,
+       ``sdram_a[11:0]``, ``sdram_dqm[3:0]``, ``usb_rd_n``, ``usb_wr_n``,
+       ``usb_oe_n``
+     - 68
+   * - Bidirectional
+     - ``mdio``, ``sdram_dq[31:0]``, ``usb_data[7:0]``
+     - 41
+
+Each LVDS output takes two pins, so the 139 port bits use 153 pins.
+
 Banks and I/O voltages
 ----------------------
 
@@ -376,7 +409,8 @@ I/O settings
      - ``DRIVE=8 SLEWRATE=FAST``, data ``PULLMODE=DOWN``
      - 100 MHz bus. The data pins float while the bus is idle.
    * - USB data, flags and strobes
-     - ``DRIVE=8 SLEWRATE=FAST``, data and flags ``PULLMODE=UP``
+     - Data and strobes ``DRIVE=8 SLEWRATE=FAST``, data and flags
+       ``PULLMODE=UP``
      - The flags are active low and must read inactive when the bridge is
        absent.
    * - ``strobe_in``, ``rst_btn_n``
@@ -487,13 +521,31 @@ The placer is free everywhere except for the output FIFO, whose eight block
 RAMs ``flow/floorplan.py`` places at the right of the device, on sites
 between X98 and X118 of the block RAM rows Y22 and Y46, beside the framer and
 the LVDS pins. nextpnr runs the script before placement (``--pre-place`` in
-``flow/pnr.sh``). Without it the placer spread these RAMs along a whole row,
-and the routes from the read logic of ``lvds_sclk`` to the leftmost of them
-took 4.8 to 5 ns, so ``lvds_sclk`` missed on two of three finished seeds
-(``runs/pnr_whole_design.md``, runs 7 and 8). Every other unit finds its
-place from its pins and its connections: the receive ports near the RGMII
-pins at the left, the output path near the LVDS pins at the right, the SDRAM
-controller and the host bridge near their pins at the top.
+``flow/pnr.sh``), and the script fails when a block RAM is missing. Without
+it the placer spread these RAMs along a whole row, and the routes from the
+read logic of ``lvds_sclk`` to the leftmost of them took 4.8 to 5 ns, so
+``lvds_sclk`` missed on two of three finished seeds
+(``runs/pnr_whole_design.md``, runs 7 and 8). Slice ``i`` of the table is the
+block RAM
+``u_core.u_output_path.u_output_fifo.g_registered.u_ram.g_slice[i].u_block``.
+
+======  =============
+Slice   Site
+======  =============
+0       X118/Y22/EBR2
+1       X114/Y46/EBR0
+2       X109/Y46/EBR2
+3       X109/Y22/EBR2
+4       X107/Y22/EBR1
+5       X105/Y22/EBR0
+6       X100/Y22/EBR2
+7       X98/Y22/EBR1
+======  =============
+
+Every other unit finds its place from its pins and its connections: the
+receive ports near the RGMII pins at the left, the output path near the LVDS
+pins at the right, the SDRAM controller and the host bridge near their pins
+at the top.
 
 The same script hands the nine global clock buffers to the global router.
 nextpnr-ecp5 0.11.1 serves the buffers in the reverse of their promotion and
@@ -506,7 +558,24 @@ script feeds the PLL from the oscillator pad again, which reaches it on
 dedicated routing, and moves each clock with its buffer's site so that the
 eight clocks with block RAM loads are served first. The oscillator's clock
 then takes network 8. The summary of ``make pnr`` fails a seed whose buffers
-are not all on global networks.
+are not all on global networks. In run 10 (commit a4fcc9f) every seed routed
+the nine clocks on these networks:
+
+=======  ==================================================
+Network  Clock
+=======  ==================================================
+0        ``usb_clk``
+1 to 4   ``rx_clk[3]``, ``rx_clk[2]``, ``rx_clk[1]``, ``rx_clk[0]``
+5        ``lvds_sclk``
+6        ``sdram_clk_pll``
+7        ``core_clk``
+8        ``osc_clk`` (``tx_clk``)
+=======  ==================================================
+
+The script fails when more than eight clocks have loads that need networks 0
+to 7. It fixes only that those eight come first and the oscillator's clock
+last, and the order among the eight follows the netlist, so read the handout
+of each run from the lines ``routing clock net ... using global`` of its log.
 
 No region is drawn for any other unit. The stalls of the router in runs 7,
 8 and 10 came from one net, the core reset to 8,121 reset inputs across the

@@ -1889,33 +1889,54 @@ miss the events of the last 256 core cycles. Read a counter at least 256 cycles
 Clock and reset plan
 --------------------
 
+The oscillator pin (``clk125_osc``, U16) is the dedicated input of the
+lower-right PLL. The PLL divides it by 5 and, with CLKOP as its feedback,
+runs its VCO at 600 MHz, from which it makes the core, SDRAM and edge clocks.
+Nine clocks reach the fabric through a global buffer each, and the edge clock
+of the LVDS banks has its own network. The pin and bank plan gives the global
+network that each buffer takes in its section Floorplan.
+
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Frequency
      - Source
+     - Distribution
    * - ``rx_clk[p]``
      - 125 MHz
-     - RXC of port ``p``, each DU's own oscillator, within 100 ppm
+     - Pin ``rgmii_rxc[p]`` (a ``PCLKT`` pin), from the DU's own oscillator
+       within 100 ppm
+     - Global buffer
+   * - ``tx_clk`` (net ``osc_clk``)
+     - 125 MHz
+     - Pin ``clk125_osc``, the local oscillator
+     - Global buffer, reached over general routing, because U16 is a PLL input
+       and not a ``PCLK`` pin
    * - ``core_clk``
      - 50 MHz
-     - PLL, VCO 600 MHz divided by 12
+     - PLL CLKOS2, VCO divided by 12
+     - Global buffer
+   * - ``sdram_clk`` (net ``sdram_clk_pll``)
+     - 100 MHz
+     - PLL CLKOS, VCO divided by 6
+     - Global buffer. The pin ``sdram_clk`` leaves inverted from an ODDRX1F.
    * - ``lvds_eclk``
      - 300 MHz
-     - PLL, VCO 600 MHz divided by 2, through ECLKSYNCB
+     - PLL CLKOP, VCO divided by 2, through ECLKBRIDGECS and ECLKSYNCB
+     - Edge clock buffers of banks 2 and 3, no global buffer
    * - ``lvds_sclk``
      - 150 MHz
-     - CLKDIVF of ``lvds_eclk``
-   * - ``sdram_clk``
-     - 100 MHz
-     - PLL, VCO divided by 6
+     - CLKDIVF, ``lvds_eclk`` divided by 2
+     - Global buffer
    * - ``usb_clk``
      - 60 MHz
-     - CLKOUT of the USB FIFO bridge
-   * - ``tx_clk``
-     - 125 MHz
-     - Local oscillator
+     - Pin ``usb_clkout`` (``PCLKT0_0``), CLKOUT of the USB FIFO bridge
+     - Global buffer
+
+``tx_clk`` clocks the RGMII transmit side and also the logic that must run
+without the PLL: the filter of the board reset, the synchronizer of the PLL
+lock, the LVDS clock sequencer and the monitor of ``usb_clkout``.
 
 Every domain has its own reset, asserted asynchronously and released on its
 own clock through two flip-flops. The board reset pin resets every domain and
@@ -1926,31 +1947,72 @@ the crossing flags (power-on reset).
 
    * - Domain
      - Reset by
-   * - ``rx[p]``
-     - Board reset, a core reset, the loss of port ``p`` (held while it is
-       lost), ``DOMAIN_RESET`` bit ``p``
+     - Released through
+   * - ``rx[p]``, the MAC and the working write pointer of the speed bridge
+     - Board reset, loss of PLL lock, ``DOMAIN_RESET`` bit ``p``, a core
+       reset, the loss of port ``p`` (held while it is lost)
+     - Two flip-flops on ``rx_clk[p]`` after a core reset or a loss, four
+       after the others
+   * - ``rx[p]``, the committed pointers of the speed bridge, the
+       configuration copy, the clock toggle and the status sampler
+     - A core reset only, which the board reset and a loss of PLL lock also
+       make
+     - Two flip-flops on ``rx_clk[p]``
    * - ``tx``
      - Board reset, ``DOMAIN_RESET`` bit 4
+     - Two flip-flops on ``tx_clk``
    * - ``core``
      - Board reset, loss of PLL lock, ``DOMAIN_RESET`` bit 8
+     - Two flip-flops on ``core_clk``, then two local stages in each unit
    * - ``lvds``
      - Board reset, loss of PLL lock, ``DOMAIN_RESET`` bit 5
+     - The clock sequence of section LVDS clocks, two flip-flops on
+       ``lvds_sclk`` and two local stages in each unit
    * - ``sdram``
      - Board reset, loss of PLL lock, ``DOMAIN_RESET`` bit 6
+     - Two flip-flops on ``sdram_clk``
    * - ``usb``
      - Board reset, loss of ``usb_clkout`` (held while it is missing)
+     - The clock monitor, then two flip-flops on ``usb_clk``
+   * - Oscillator logic (reset filter, PLL lock synchronizer, LVDS clock
+       sequencer, ``usb_clkout`` monitor)
+     - Board reset only
+     - The filter, once ``rst_btn_n`` has been high for 65,536 ``tx_clk``
+       cycles behind two flip-flops
+
+After a board reset the ``tx`` domain leaves reset first, because it needs
+only the oscillator. The ``rx``, ``core`` and ``sdram`` domains follow once the
+PLL lock has passed its synchronizer, the ``lvds`` domain once the clock
+sequence has run, and the ``usb`` domain once the monitor has seen
+``usb_clkout`` run. A loss of PLL lock resets the PLL's domains and the
+receive sides, but not ``tx`` or ``usb``.
 
 A write to ``DOMAIN_RESET`` raises the reset request of each domain whose bit
-is set 17 core cycles after the write reaches the register bus, and holds it
-for 64 core cycles (1.28 us). Each domain then releases through its own
-synchronizer. A write that comes while a pulse is running is ignored. The
-pulse generator is reset by the board only, so a core reset that it makes does
-not cut it short.
+is set 17 core cycles after the write is on the register bus, and holds it for
+64 core cycles (1.28 us). Each domain then releases as the table gives. The
+write always gets status 0, also when it resets the core, because the core
+acknowledges the access 4 cycles after it, well before the pulse. A
+``DOMAIN_RESET`` write that reaches the register bus within 80 core cycles of
+an accepted one, before that pulse has ended, is ignored and also gets status
+0. This holds for a write of zero too, which resets nothing. Bits 7 and 31:9
+have no effect. The pulse generator is reset by the board only, so a core
+reset that it makes does not cut it short.
 
 The ``usb`` domain has no bit, because a write that reset it would lose its own
 response. On the board it is reset alone when the bridge chip stops
 ``usb_clkout``, which the FT232H does while the USB bus is suspended and while
 its own ``RESET#`` is held (section Loss of the USB clock).
+
+Each unit of the core (each receive port's core side, parser, gain table and
+decompressor, the merge store, the phase table, the output path's core side,
+the status transmitter, the MDIO master, the trace capture, the trace store's
+core side, the host bridge's register port and the register block) takes the
+core reset through two local stages of its own on ``core_clk``, like the
+``lvds`` logic (section LVDS clocks). Every unit therefore leaves reset in the
+same cycle, two ``core_clk`` cycles after the core synchronizer, and no single
+net carries the release to the 8,000 reset inputs of the domain. A register
+access or a frame in the first cycle after a core reset means the first cycle
+after that release.
 
 Loss of the USB clock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1990,17 +2052,6 @@ A host that wants the bus logic of the device in its reset state can therefore
 suspend the bridge or hold its ``RESET#``. Commands in flight are lost, and the
 host must drop any partial response, as section Reset of one domain alone
 states.
-
-Each unit of the core (each receive port's core side, parser, gain table and
-decompressor, the merge store, the phase table, the output path's core side,
-the status transmitter, the MDIO master, the trace capture and store, the host
-bridge's register port and the register block) takes the core reset through
-two local stages of its own on ``core_clk``, like the ``lvds`` logic (section
-LVDS clocks). Every unit therefore leaves reset in the same cycle, two
-``core_clk`` cycles after the core synchronizer, and no single net carries the
-release to the 8,000 reset inputs of the domain. A register access or a frame
-in the first cycle after a core reset means the first cycle after that
-release.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2119,8 +2170,13 @@ between the framer and the pins, and every lane has the same word phase
 because one CLKDIVF serves all of them.
 
 The phase of ``lvds_sclk`` against ``lvds_eclk`` is set again after every
-board reset, loss of PLL lock or ``lvds`` reset by a sequencer in ``core_clk``,
-which keeps running while the edge clock is stopped.
+board reset, loss of PLL lock or ``lvds`` reset by a sequencer on ``tx_clk``,
+which runs without the PLL and while the edge clock is stopped. It sees the
+``lvds`` reset request through two flip-flops, and each of its waits is 9
+oscillator cycles (72 ns), a count to 8 and the cycle of the step. The
+``lvds`` reset itself is asserted by the request at once, before the edge
+clock stops. After a board reset the sequencer starts at step 2 and waits
+there for the PLL lock.
 
 .. list-table::
    :header-rows: 1
@@ -2130,23 +2186,27 @@ which keeps running while the edge clock is stopped.
      - Then wait
    * - 1
      - STOP of ECLKSYNCB high. ``lvds_eclk`` and ``lvds_sclk`` stop.
-     - 8 core cycles
+     - 9 oscillator cycles
    * - 2
-     - RST of CLKDIVF and of every ODDRX2F high, and the ``lvds`` reset
-       asserted
-     - Until the reset request ends, and at least 8 core cycles
+     - RST of CLKDIVF and of every ODDRX2F high
+     - Until 9 oscillator cycles after the last cycle in which the sequencer
+       sees the reset request or the PLL unlocked
    * - 3
      - RST of CLKDIVF and of every ODDRX2F low, with the clocks still stopped
-     - 8 core cycles
+     - 9 oscillator cycles
    * - 4
      - STOP low. The clocks start with the divider and every cell in the same
        phase.
-     -
+     - 9 oscillator cycles
    * - 5
-     - The ``lvds`` logic leaves reset on the fourth ``lvds_sclk`` edge,
-       through the two flip-flops of its synchronizer and two local stages
-       beside the logic.
+     - The request to the ``lvds`` reset synchronizer ends. The ``lvds`` logic
+       leaves reset on the fourth ``lvds_sclk`` edge after it, through the two
+       flip-flops of its synchronizer and two local stages beside the logic.
      -
+
+An ``lvds`` reset from ``DOMAIN_RESET`` therefore lasts about 0.25 us longer
+than its 64-cycle pulse: 8 to 16 ns in the request synchronizer, 27
+oscillator cycles in steps 2 to 4 and four ``lvds_sclk`` edges.
 
 This follows the reset synchronization of the Lattice technical note "ECP5
 and ECP5-5G High-Speed I/O Interface" for x2 gearing.
@@ -2244,6 +2304,11 @@ settled before it is used.
      - Both ways
      - Gray code, two flip-flops
      - 6.67 ns
+   * - Output FIFO reset
+     - ``core_clk`` and ``lvds_sclk``, both
+     - Asynchronous assertion by either reset, release through two
+       flip-flops in each clock and a local stage on the read side
+     - One period of the destination
    * - Counter events (ignored, miss, sent)
      - ``lvds_sclk``, ``core_clk``
      - Gray-coded event count, two flip-flops
@@ -2251,6 +2316,11 @@ settled before it is used.
    * - Strobe pin
      - Pin, ``lvds_sclk``
      - Two flip-flops
+     - None, asynchronous input
+   * - MDIO read data
+     - Pin, ``core_clk``
+     - Two flip-flops, read as the pin was at the rising edge of MDC
+       (section PHY management)
      - None, asynchronous input
    * - Register commands and responses
      - ``usb_clk``, ``core_clk`` and back
@@ -2326,6 +2396,15 @@ settled before it is used.
    * - Toggle of the ``usb_clkout`` monitor
      - ``usb_clk``, ``tx_clk`` (oscillator)
      - Two flip-flops on a bit that changes every second ``usb_clk`` edge
+     - 8 ns
+   * - ``lvds`` reset request to the clock sequencer
+     - ``core_clk``, ``tx_clk``
+     - Two flip-flops on a level held for 64 core cycles
+     - 8 ns
+   * - Edge clock stop, divider and gearing cell reset
+     - ``tx_clk``, ECLKSYNCB, CLKDIVF and the ODDRX2F cells
+     - The resets change only while the edge clock is stopped, 9 oscillator
+       cycles from any change of STOP (section LVDS clocks)
      - 8 ns
    * - Raw reset request into a local reset stage
      - Any, ``lvds_sclk`` or ``core_clk``
@@ -2431,9 +2510,13 @@ Requests that meet
      - The new value applies to headers checked, and frames checked, after
        it lands. The order is free within a few cycles.
    * - A counter read and an event of that counter
-     - The read returns the count with or without the event.
+     - The read includes every event at least 256 core cycles older than the
+       read. Later events may or may not be included, so their order is free.
    * - A register command and a core reset
-     - Normal response or status 1 (section Clock and reset plan)
+     - Normal response or status 1. A register command decoded while the
+       core is in reset gets status 1, and one decoded up to four ``usb_clk``
+       cycles after the release can still get it (section Reset of one domain
+       alone).
    * - An edge 5,199 or 5,200 sclk cycles after the last honoured edge
      - Ignored and counted, or honoured
    * - A toggle change in the cycle in which the core leaves reset
@@ -2447,3 +2530,45 @@ Requests that meet
      - The whole record is dropped and counted
    * - A trace read of a word that the capture is writing
      - The old or the new value. Words below ``TRACE_WORDS`` are final.
+   * - Two register commands, to one register or to two
+     - The device executes one command at a time, in the order in which the
+       bridge hands the bytes over, and the access is done before its
+       response is sent. A second write to a register leaves its value, and a
+       read after a write returns the register as the write left it (section
+       Registers gives the writes that are clamped or ignored).
+   * - Any command while a trace read streams, including another trace read
+     - The device reads no byte of it until the bridge has taken the
+       trailer. A second trace read then starts once the read engine has let
+       go of the first, which can wait for the words of a stream cut by a
+       ``usb`` reset to be discarded.
+   * - Two ``DOMAIN_RESET`` writes
+     - The second is ignored, with status 0, when it reaches the register bus
+       within 80 core cycles of an accepted one (section Clock and reset plan).
+   * - A ``DOMAIN_RESET`` write and traffic of the domains that it resets
+     - Each domain's ports behave as the section Reset of one domain alone
+       gives, from 17 core cycles after the write. The write itself gets
+       status 0.
+   * - A write to ``MDIO_COMMAND`` while a frame runs
+     - Ignored, with status 0. ``MDIO_COMMAND`` still reads the command of
+       the running frame, so you can tell whether the write started one. A
+       core reset cuts a running frame (section PHY management).
+   * - A trace read and a capture
+     - Both run. The SDRAM controller keeps the direction of its last burst
+       for up to 8 read or 32 write bursts while the other port waits, and the
+       capture FIFO covers the wait (section SDRAM controller).
+   * - A trace read and an ``sdram`` reset or an SDRAM not yet initialized
+     - Status 1 at the start. A stream in progress sends its remaining words
+       as zero and sets bit 0 of the stream status.
+   * - A register command or a trace read and a ``usb`` reset
+     - The command being received and every response not yet sent are lost.
+       A register access in flight completes in the core. A stream stops, and
+       the words that the read engine still fetches are discarded.
+   * - A ``TRACE_CONTROL`` write and a running capture
+     - As the section Capture control gives for each bit change
+   * - Two bytes for the host, the second taken by the bridge while the
+       first is refused
+     - The bridge broke the property of section Host interface. The bytes
+       reach the host out of order, and ``STATUS`` bit 9 is set. In a trace
+       read bit 1 of the stream status is set as well, unless the byte is
+       among roughly the last 16 bytes of the stream, which are already in the
+       send buffer when the trailer is built.
