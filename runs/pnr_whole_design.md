@@ -373,3 +373,46 @@ under a fifth of the arcs in runs 7, 8 and 10. Each crossing check listed
 the 13 USB pins, which this netlist still drives from fabric registers; the
 RGMII inputs now have their delay taps (f19375a). Seed 1 slowed to about
 80 s a thousand arcs over its last 40,000 and still finished.
+
+## Run 12: the USB pins on I/O registers, usb_clk misses
+
+The netlist of 28bf911 with the usb clock monitor of the domain-reset work
+(the same RTL as fd414cb), seeds 1 to 4 side by side, static placer, router1,
+on a machine that also ran simulations. Seeds 1 to 3 finished (placement 400
+to 426 s, routing 2,328 to 2,724 s); seed 4 was stopped unfinished when the
+netlist changed. Every seed had all nine clocks on global networks, no hold
+violation and a passing crossing check.
+
+| clock | target MHz | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|---|
+| core_clk | 50 | 69.4 | 67.4 | 66.5 |
+| lvds_sclk | 150 | 177.7 | 187.6 | 191.8 |
+| osc_clk | 125 | 175.4 | 171.6 | 167.9 |
+| rx_clk[0] to rx_clk[3] | 125 | 202.5, 191.3, 213.9, 166.4 | 191.5, 207.8, 173.4, 168.6 | 198.6, 174.6, 148.5, 205.6 |
+| sdram_clk_pll | 100 | 102.9 | 77.9 missed | 106.8 |
+| usb_clk | 60 | 58.3 missed | 59.5 missed | 55.1 missed |
+
+usb_clk missed on every seed through one path. With the pins on I/O
+registers, the data pins' input and tristate registers sit at the pads at the
+bottom left (Y95) and the control pins' registers at the top left, and the
+tristate enable, `state_next != BUS_WRITE`, passed through the command byte
+logic, which the placer put near the control pins:
+
+    clk-to-q  0.50  g_usb_data[3].u_pad$IOL.INFF
+    routing   3.00  data_sampled[3] (6,95) -> (6,45)
+    ...             byte_accepted, read_next, issue (seven LUT levels near (22,6))
+    routing   2.59  tristate enable (21,6) -> (9,45)
+    routing   3.20  tristate enable (9,45) -> (4,95)
+    setup     0.10  g_usb_data[0].u_pad$IOL.TSDATA0
+    16.80 ns, 14.8 ns of it routing (seed 2)
+
+The enable is the same function without the command bytes: a header load or
+bytes still to send (30f3823). The pin timing of this run stopped on the USB
+input delays, whose DELAYG is fed through the pad of a bidirectional pin, and
+the same commit lets `flow/io_timing.py` follow the pad; rerun on seed 1 it
+passed every check.
+
+sdram_clk_pll missed on seed 2 at 77.9 MHz: the SDRAM controller's command
+decision, 13 LUT levels, was spread along the top edge from X41 to X96 beside
+the SDRAM pins (10.5 ns of routing in 12.8 ns). The other seeds met it with
+3% and 7% to spare. No change was made for it before the release run.
