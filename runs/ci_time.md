@@ -161,6 +161,29 @@ With `--stop-on-fail` and one RE of `re85_re1536_b136` changed, the runner ran
 built the 136-block model, stopped at that case's failure and left
 `trace_full` unbuilt and not run (`34 passed, 2 failed`, exit code 1).
 
+## Release run, commit 30f3823
+
+The first step of the release run (`runs/release.md`) is `make test` in a
+fresh clone with an empty build folder, on a machine that ran nothing else.
+It passed 9 of 9 steps in 585 s (9 min 45 s). `.ci/run` adds the package
+installation to this, which it skips when the packages are there.
+
+| step | wall, s | processor, s |
+|---|---|---|
+| lint | 15 | 13 |
+| model-test | 27 | 25 |
+| pins | 6 | 5 |
+| flow-checks | 34 | 22 |
+| unit | 234 | 1,656 |
+| sim (36 cases, three models) | 235 | 1,050 |
+| synth | 435 | 465 |
+| pack | 15 | 15 |
+| faults (3 caught) | 116 | 379 |
+| `make test` | 585 | |
+
+Synthesis on its one core sets the length of the first lane (532 s with lint,
+the model tests, pins, flow checks and pack); the second lane took 585 s.
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held

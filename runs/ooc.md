@@ -8,6 +8,40 @@ core_clk (50 MHz), 167 MHz for rx_clk and tx_clk (125 MHz), 200 MHz for
 lvds_sclk (150 MHz), 133 MHz for sdram_clk (100 MHz) and 80 MHz for usb_clk
 (60 MHz). The clock of a unit with one clock is its port `clk`.
 
+## Release run, `make ooc` on commit 30f3823
+
+Part of the release run (`runs/release.md`), in a fresh clone with an empty
+build folder, eight runs side by side on a machine that ran nothing else. All
+52 runs met their targets with no hold violation, in about 17 minutes of wall
+time. The sdram controller's 136.2 MHz on seed 2 is the least margin, 2.4%
+above its 133 MHz target, after the READ to WRITE spacing and the data enable
+changed (it was 141.7 to 150.9 MHz at fe9ed4c).
+
+| unit | clock | target MHz | seeds 1 to 4, MHz | result |
+|---|---|---|---|---|
+| merge_store | clk | 67 | 78.2, 80.6, 75.7, 74.5 | met |
+| rx_port | rx_clk | 167 | 213.2, 195.8, 215.0, 212.0 | met |
+| rx_port | core_clk | 67 | 143.3, 141.7, 144.2, 144.8 | met |
+| section_parser | clk | 67 | 93.2, 87.5, 90.6, 90.8 | met |
+| decompressor | clk | 67 | 135.2, 137.4, 131.1, 143.3 | met |
+| output_path | lvds_sclk | 200 | 230.8, 223.1, 214.6, 231.4 | met |
+| output_path | core_clk | 67 | 128.5, 123.6, 126.8, 113.5 | met |
+| reg_block | clk | 67 | 116.5, 113.8, 117.5, 114.3 | met |
+| host_bridge | usb_clk | 80 | 126.3, 126.9, 123.5, 126.7 | met |
+| host_bridge | core_clk | 67 | 320.7, 372.9, 360.2, 376.4 | met |
+| trace_capture | clk | 67 | 86.7, 93.5, 88.8, 87.9 | met |
+| trace_store | sdram_clk | 133 | 172.1, 164.9, 170.2, 161.1 | met |
+| trace_store | core_clk | 67 | 160.2, 168.9, 172.0, 164.3 | met |
+| sdram_controller | sdram_clk | 133 | 143.6, 136.2, 136.9, 138.8 | met |
+| trace_reader | sdram_clk | 133 | 165.4, 158.5, 167.6, 171.3 | met |
+| trace_reader | usb_clk | 80 | 189.8, 189.3, 191.9, 190.3 | met |
+| status_transmit | tx_clk | 167 | 210.1, 191.2, 188.0, 188.9 | met |
+| status_transmit | core_clk | 67 | 255.7, 245.2, 238.5, 234.2 | met |
+| mdio_master | clk | 67 | 237.4, 239.0, 231.6, 220.1 | met |
+
+The host bridge runs out of context with the chip models of its pad
+registers, because nextpnr cannot pack an I/O register without its pad.
+
 ## `make ooc` on commit fe9ed4c
 
 Every unit on seeds 1 to 4, eight runs side by side, summarized by
