@@ -12,3 +12,11 @@
 
 The faults and the cases made from their counterexamples are listed in
 `doc/protocol_models.rst`.
+
+## Release run, commit 30f3823
+
+`make model` as part of the release run (`runs/release.md`), on a machine
+that ran nothing else: buffer_life passed with 3,181,440 states and 44,567,220
+rules fired in 64 s, bank_pipeline with 1,182,071 states and 1,880,146 rules
+in 24 s, the same state counts as at 8d3c640. Each of the nine planted faults
+was caught after 7 to 13 steps.
