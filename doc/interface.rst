@@ -365,11 +365,11 @@ Timing budgets
 
 Each budget below lists its terms with the source of each figure. A figure
 marked *measured* is a routed delay of nextpnr, read by ``flow/io_timing.py``
-from run 9, seed 2 of the whole design (commit 8cd9153 with the floorplan of
-7549965, ``runs/pnr_whole_design.md``). A figure marked *assumed* belongs to
-the board or to an external part, or is a device figure for which nextpnr
-gives nothing. Replace it when the part or the layout is known, and check that
-the margin stays positive.
+from the release run of commit 30f3823, seed 1. The run record Pin timing in
+the routed delays keeps that run. A figure marked *assumed* belongs to the
+board or to an external part, or is a device figure for which nextpnr gives
+nothing. Replace it when the part or the layout is known, and check that the
+margin stays positive.
 
 Routed delays of the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,7 +386,7 @@ seed when the script fails. You can also run it on its own:
 .. code-block:: sh
 
    python3 flow/io_timing.py routed.json routed.sdf --netlist synth/dlrx_top.json \
-       --lpf constraints/dlrx.lpf --run "seed 2, commit 8cd9153" \
+       --lpf constraints/dlrx.lpf --run "seed 1" \
        --report io_timing.md --fragment io_timing.rst
 
 The report lists every pin with its register, clock, clock insertion, pad path
@@ -401,7 +401,7 @@ the first word of an SDRAM write misses its setup (see SDR SDRAM).
    :header-rows: 1
    :widths: 34 33 33
 
-   * - Cells of run 9 (count)
+   * - Cells of the release run, seed 1 (count)
      - Arcs in the SDF, ps
      - Setup and hold checks in the SDF, ps
    * - IOLOGIC with IDDRX1F and input delay (20)
@@ -416,6 +416,15 @@ the first word of an SDRAM write misses its setup (see SDR SDRAM).
    * - SIOLOGIC with ODDRX1F (23)
      - None
      - 100 and 0 at TXDATA0, TXDATA1 and LSR
+   * - SIOLOGIC with input, output and tristate registers and input delay (8)
+     - CLK to INFF and INDD, 500
+     - 100 and 0 at DI, TXDATA0, TSDATA0, CE, LSR, MOVE, DIRECTION and LOADN
+   * - SIOLOGIC with input register and input delay (2)
+     - CLK to INFF and INDD, 500
+     - 100 and 0 at DI, CE, LSR, MOVE, DIRECTION and LOADN
+   * - SIOLOGIC with output register (3)
+     - None
+     - 100 and 0 at TXDATA0, CE and LSR
    * - DCCA (9)
      - CLKI to CLKO, 0
      - None
@@ -429,46 +438,58 @@ register, the input delay, the PLL or any edge clock cell. The global network
 has zero delay, in the DCCA and on every connection from it. The routed
 connections that it does give are fixed per kind: 50 ps from a pad to its
 IOLOGIC, 100 ps from the input delay to its register and from an output
-register to its pad, 250 ps from a clock pin to its global buffer, 150 ps from
-a PLL or CLKDIVF output, and 50 ps and 200 ps from ECLKBRIDGECS to ECLKSYNCB
-and on to each edge clock buffer. The oscillator is the exception, because
-U16 reaches its global buffer over 2.51 ns of general routing. Clock insertion
-is therefore only the part before the global buffer:
+register to its pad, 50 ps from a tristate register to its pad, 250 ps from a
+clock pin to its global buffer or to the PLL, 150 ps from a PLL or CLKDIVF
+output, and 50 ps and 200 ps from ECLKBRIDGECS to ECLKSYNCB and on to each edge
+clock buffer. The global buffer of ``osc_clk`` is the exception, because U16
+reaches it over 2.51 ns of general routing, while the PLL takes U16 on its own
+input. Clock insertion is therefore only the part before the global buffer:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 18 22 12 30
+   :widths: 16 16 26 12 30
 
    * - Pin
      - Clock
-     - I/O registers
+     - Registers at the pins (pins)
      - Measured, ns
      - No figure for
    * - ``rgmii_rxc[p]``
      - ``rx_clk[p]``
-     - 5 IDDRX1F each
+     - IDDRX1F (5 each)
+     - 0.25
+     - Input buffer
+   * - ``usb_clkout``
+     - ``usb_clk``
+     - Input register (10), output register (11), tristate register (8)
      - 0.25
      - Input buffer
    * - ``clk125_osc``
      - ``osc_clk``
-     - 24 ODDRX1F
+     - ODDRX1F (24), fabric flip-flops of ``rst_btn_n`` and ``phy_rst_n`` (2)
      - 2.51
      - Input buffer
    * - ``clk125_osc``
+     - ``core_clk``
+     - Fabric flip-flops of ``led``, ``mdc`` and ``mdio`` (6)
+     - 0.40
+     - Input buffer, PLL
+   * - ``clk125_osc``
      - ``sdram_clk_pll``
-     - 55 ODDRX1F, 32 IDDRX1F
-     - 2.66
+     - ODDRX1F (55), IDDRX1F (32), fabric flip-flop of the ``sdram_dq``
+       enable (32)
+     - 0.40
      - Input buffer, PLL
    * - ``clk125_osc``
      - ``lvds_eclk``
-     - 14 ODDRX2F
-     - 2.91
+     - ODDRX2F (14)
+     - 0.65
      - Input buffer, PLL, ECLKBRIDGECS, ECLKSYNCB, edge clock buffer
-   * - ``usb_clkout``
-     - ``usb_clk``
-     - None, 29 fabric registers at the pins
-     - 0.25
-     - Input buffer
+   * - ``clk125_osc``
+     - ``lvds_sclk``
+     - Fabric flip-flop of ``strobe_in`` (1)
+     - 0.80
+     - Input buffer, PLL, ECLKBRIDGECS, ECLKSYNCB, edge clock buffer, CLKDIVF
 
 The measured figures cannot replace a device figure of a budget that rests on
 the clock network or on a pad buffer. They do show that the routing adds no
@@ -478,39 +499,46 @@ every output that it times, to 0.00 ns, and so has every LVDS pair.
 
 The script also checks that every RGMII, LVDS, SDRAM and USB pin sits on its
 I/O register, with a tristate register for the enable of ``usb_data``, and
-that every input delay has the taps that its mode asks for. Run 9 fails both
-checks.
+that every input delay has the taps that its mode asks for. In the release
+run, seed 1, every pin passes both checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 36 34 30
 
    * - Pins
-     - Finding
-   * - ``usb_data[0]`` to ``usb_data[7]``
-     - No input register (fabric flip-flop ``data_sampled``), no output register
-       (fabric flip-flop ``usb_data_out``), no tristate register (fabric
-       flip-flop behind one LUT, ``host_bridge.sv`` line 300)
+     - Registers in the IOLOGIC
+     - Input delay
+   * - ``rgmii_rxd``, ``rgmii_rx_ctl`` (20)
+     - IDDRX1F
+     - ``SCLK_CENTERED``, 39 taps
+   * - ``rgmii_txc``, ``rgmii_txd``, ``rgmii_tx_ctl`` (24)
+     - ODDRX1F
+     - None
+   * - ``lvds_clk``, ``lvds_data``, ``lvds_frame`` (14)
+     - ODDRX2F
+     - None
+   * - ``sdram_dq`` (32)
+     - IDDRX1F and ODDRX1F. The enable comes from a fabric flip-flop, which
+       the script reports without failing (see SDR SDRAM).
+     - None
+   * - ``sdram_clk`` and the SDRAM commands, addresses and masks (23)
+     - ODDRX1F
+     - None
+   * - ``usb_data`` (8)
+     - Input, output and tristate registers
+     - ``SCLK_ZEROHOLD``, 59 taps
    * - ``usb_rxf_n``, ``usb_txe_n``
-     - No input register (fabric flip-flop, ``host_bridge.sv`` line 300)
+     - Input register
+     - ``SCLK_ZEROHOLD``, 59 taps
    * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``
-     - No output register (fabric flip-flops ``usb_rd_out_n``,
-       ``usb_wr_out_n``, ``usb_oe_out_n``)
-   * - ``rgmii_rxd[0]`` to ``rgmii_rxd[15]``, ``rgmii_rx_ctl[0]`` to
-       ``rgmii_rx_ctl[3]``
-     - DEL_MODE SCLK_CENTERED asks for 39 delay taps, and the routed IOLOGIC
-       has 0
+     - Output register
+     - None
 
-Every SDRAM pin sits on its I/O registers. The enable of ``sdram_dq`` comes
-from a fabric flip-flop, which the script reports without failing, and its
-cost is derived under SDR SDRAM.
-
-The input delays have zero taps because the declaration of DELAYG in
-``rtl/fpga/ecp5_cells.sv`` gives DEL_VALUE a default of 0, synthesis writes that
-default into the netlist, and nextpnr takes an explicit DEL_VALUE in place of
-the taps of the mode. The bitstream of run 9 has zero taps on all twenty
-inputs. A DELAYG in mode SCLK_ZEROHOLD for the USB inputs would meet the same
-fault.
+nextpnr gives each DELAYG the taps of its mode only while its ``DEL_VALUE``
+is a string that begins with ``DELAY``, and takes any other value as the tap
+count. The declaration in ``rtl/fpga/ecp5_cells.sv`` therefore keeps the
+library's default ``DELAY0``.
 
 RGMII receive
 ~~~~~~~~~~~~~
@@ -553,6 +581,12 @@ period.
        Characteristics, GDDRX1_RX.SCLK.Centered. *Assumed* value, to be
        checked. nextpnr has no figure for the input buffers, the global
        network or the delay.
+   * - Routed part of the path inside the device figure: ``rgmii_rxc`` to
+       its global buffer 0.25, pad to IOLOGIC 0.05, delay to IDDRX1F 0.10
+     - Not added
+     - Not added
+     - Measured, the release run, seed 1. The device figure holds at the
+       pins and already contains these connections.
    * - Margin
      - 0.48
      - 0.48
@@ -565,12 +599,9 @@ The device figure holds only when the clock injection delay of the global
 network is compensated on the data path. As the ECP5 and ECP5-5G High-Speed
 I/O Interface technical note builds this interface, ``dlrx_top`` places a
 DELAYG cell in mode ``SCLK_CENTERED`` in front of each of the twenty IDDRX1F
-inputs. The measured parts of the path (0.25 ns from ``rgmii_rxc`` to its
-global buffer, 0.05 ns from each pad to its IOLOGIC and 0.10 ns from the delay
-to the IDDRX1F) do not make a capture window, so the margin rests on the data
-sheet figure alone. In run 9 the delays have zero taps (Routed delays of the
-pins). Until they have the taps of their mode, the data sheet figure does not
-apply and this budget does not hold.
+inputs, and in the release run, seed 1, each of them has the 39 taps of that
+mode. nextpnr gives no delay for the taps, and the measured connections do not
+make a capture window, so the margin rests on the data sheet figure alone.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
@@ -589,9 +620,9 @@ delay (RGMII-ID) to center the clock at its own input register.
      - ns
      - Source
    * - Routed difference between ``rgmii_txc[p]`` and its data and control
-       pins, clock network and ODDRX1F to pad
+       pins, clock network and ODDRX1F to pad (2.61 ns each)
      - 0.00
-     - Measured
+     - Measured, the release run, seed 1
    * - Output skew between ODDRX1F outputs of one bank, edge aligned
      - 0.22
      - ECP5 data sheet, GDDRX1_TX.SCLK.Aligned (``tDIA``, ``tDIB``).
@@ -627,23 +658,99 @@ every lane with that clock. Bank 3 carries ``lvds_frame`` and
 ``lvds_data[11:8]``, and those five lanes see the bridge term. The forwarded
 clock sits in bank 2.
 
-In the routed design ECLKSYNCB drives one edge clock buffer in each bank. From
-ECLKSYNCB on, every pair has the same measured delay:
+In the routed design ECLKSYNCB drives one edge clock buffer in each bank.
+These are the routed delays of each pair from ECLKSYNCB on, measured in the
+release run, seed 1:
 
 .. list-table::
    :header-rows: 1
 
-   * - Pairs
+   * - Pair
+     - Site
      - Bank
      - ECLKSYNCB to edge clock buffer, ps
      - ODDRX2F to pad, ps
      - Against ``lvds_clk``, ps
-   * - ``lvds_data[0]`` to ``lvds_data[7]``, ``lvds_clk``
+   * - ``lvds_clk``
+     - J19
      - 2
      - 200
      - 100
      - 0
-   * - ``lvds_frame``, ``lvds_data[8]`` to ``lvds_data[11]``
+   * - ``lvds_data[0]``
+     - C18
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[1]``
+     - D18
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[2]``
+     - F17
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[3]``
+     - H18
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[4]``
+     - K16
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[5]``
+     - C20
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[6]``
+     - E20
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[7]``
+     - G19
+     - 2
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[8]``
+     - L16
+     - 3
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[9]``
+     - N16
+     - 3
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[10]``
+     - N17
+     - 3
+     - 200
+     - 100
+     - 0
+   * - ``lvds_data[11]``
+     - N19
+     - 3
+     - 200
+     - 100
+     - 0
+   * - ``lvds_frame``
+     - L20
      - 3
      - 200
      - 100
@@ -656,9 +763,10 @@ ECLKSYNCB on, every pair has the same measured delay:
    * - Term
      - ps
      - Source
-   * - Routed difference between the pairs, edge clock and ODDRX2F to pad
+   * - Routed difference between the pairs, edge clock and ODDRX2F to pad,
+       largest of the table above
      - 0
-     - Measured
+     - Measured, the release run, seed 1
    * - Data transition against the forwarded clock edge, ODDRX2F in one bank,
        edge aligned (``tDIA_GDDRX2``, ``tDIB_GDDRX2``)
      - 160
@@ -718,9 +826,13 @@ sampling edge that sees the strobe high.
      - 1 sclk cycle
      - Derived
    * - Routing from the pad to the first flip-flop, without the input buffer
-     - 2.77 ns
-     - Measured. The same for every edge, so it adds latency, not
-       uncertainty.
+     - 6.21 ns
+     - Measured, the release run, seed 1. The same for every edge, so it
+       adds latency, not uncertainty.
+   * - Clock insertion of that flip-flop, without the PLL and the edge clock
+       cells
+     - 0.80 ns
+     - Measured, the release run, seed 1
    * - Settling time of the first flip-flop before the second samples it
      - About 6 ns
      - The sclk period less the routed clock-to-out and wire delay of the
@@ -763,10 +875,10 @@ period before its clock edge.
      - 5.0
      - Clock and reset plan
    * - Routed difference between ``sdram_clk`` and the other outputs, clock
-       network and ODDRX1F to pad
+       network and ODDRX1F to pad (0.50 ns each)
      - 0.00
      - 0.00
-     - Measured
+     - Measured, the release run, seed 1
    * - Output skew between ``sdram_clk`` (bank 1) and the other outputs
        (banks 0 and 1), all from I/O registers
      - 0.5
@@ -787,10 +899,12 @@ period before its clock edge.
      - 3.5
      -
 
-The first word of each write burst has less. ``sdram_dq`` is released between
-bursts, and its enable comes from a fabric flip-flop and one LUT, which change
-on the same internal edge as the ODDRX1F of the first word, so the pin carries
-that word only once the buffer is enabled.
+``sdram_dq`` is released between bursts. Its enable comes from fabric
+flip-flops and one LUT. The controller raises it one ``sdram_clk`` period
+before the first word of a write burst leaves its ODDRX1F, and a copy one
+cycle later in ``dlrx_top`` holds it until the last word's cycle has ended.
+The enable therefore leads the first word, which keeps the margin of the table
+above.
 
 .. list-table::
    :header-rows: 1
@@ -804,28 +918,72 @@ that word only once the buffer is enabled.
      - Derived
    * - Enable of ``sdram_dq``, from the clock of the fabric flip-flop to the
        enable pin of the pad, worst of 32
-     - 3.48
-     - Measured
+     - 3.27
+     - Measured, the release run, seed 1
    * - Less the routing from the ODDRX1F to the pad of the data
      - 0.10
-     - Measured
+     - Measured, the release run, seed 1
+   * - Less the lead of the enable, one ``sdram_clk`` period
+     - 10.00
+     - ``dlrx_top``, with the period of the specification's Clock and reset
+       plan
    * - Enable time of the buffer less the ODDRX1F clock-to-out and output
        buffer
      - -0.39
      - *Assumed*. nextpnr has no figure. The Trellis timing database for
        speed grade 8 gives 2.54, 0.74 and 2.19 ns (LVCMOS33), which nextpnr
        does not apply.
-   * - Lag of the enable behind the first word
-     - 2.99
+   * - Lag of the enable behind the first word, negative when it leads
+     - -7.22
      - Derived
-   * - Margin of the first word
-     - -0.19
+   * - Margin of the first word, the smaller of the data margin and the
+       data margin less the lag
+     - 2.80
      -
 
-With these figures the first word of every write burst misses its setup at the
-SDRAM by 0.19 ns, and the SDRAM can take a word that is only partly driven.
-Giving the enable its own tristate register, or raising it a cycle before the
-first word, would remove the lag.
+Because the device drives ``sdram_dq`` a cycle before the first word, a WRITE
+that follows a READ must wait until the SDRAM has let go of the bus. The
+controller sends READ and WRITE at least 13 cycles apart, and this turnaround
+shows why. Times are counted from the internal rising edge that launches the
+READ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Event, READ then WRITE
+     - ns
+     - Source
+   * - The SDRAM registers the READ, latest: half a period (5.0), ODDRX1F
+       clock-to-out and output buffer (2.5), board (0.5) and the spread of the
+       round trip taken whole (1.0)
+     - 9.0
+     - *Assumed* terms of the round trip below
+   * - The SDRAM clock edge that ends the last read word, ten periods later
+       (CAS latency 3 and seven more words)
+     - 109.0
+     - Derived
+   * - The SDRAM outputs are at high impedance, ``tHZ`` at CAS latency 3
+       (5.4 ns) after that edge
+     - 114.4
+     - *Assumed*, typical part
+   * - The device enables ``sdram_dq`` on the internal edge a period before the
+       WRITE, with no delay taken for the enable path, the buffer or the board
+     - 120.0
+     - Specification, SDRAM controller (READ to WRITE, 13 cycles)
+   * - Margin
+     - 5.6
+     -
+
+The measured 3.27 ns of the enable path and the enable time of the buffer only
+add to that margin. With 12 cycles the enable would rise at 110.0 ns, 4.4 ns
+before the SDRAM is sure to have let go. In the other direction the device
+lets go on the internal edge after the last write word, through the same
+3.27 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
+same edge makes the SDRAM drive no earlier than 28.0 ns later (half a period,
+1.5 ns of output delay with the spread taken off, 0.5 ns of board, two
+periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 24.2 ns less the
+turn-off time, for which nextpnr has no figure.
 
 Read data is launched by the SDRAM clock, so its window at the FPGA pins
 follows the forwarded clock and the round trip across the board.
@@ -864,7 +1022,7 @@ The window reaches each IDDRX1F a round trip ``d`` later: the delay of
    * - Routed part, the clock of the ``sdram_clk`` ODDRX1F less that of each
        ``sdram_dq`` IDDRX1F, ODDRX1F to pad and pad to IDDRX1F, every pin
      - 0.15
-     - Measured
+     - Measured, the release run, seed 1
    * - ODDRX1F clock-to-out and output buffer
      - 2.5
      - *Assumed*, no figure in nextpnr
@@ -924,6 +1082,13 @@ published, and are *assumed* until the board fixes the part. The bridge drives
 ``usb_clkout`` at 60 MHz (16.67 ns), and everything is timed against its rising
 edge at the bridge pins.
 
+Every USB pin sits on the I/O registers of its own IOLOGIC. ``usb_rd_n``,
+``usb_wr_n`` and ``usb_oe_n`` leave from an output register. Each
+``usb_data`` pin has an output register for its data and a tristate register
+for its output enable. ``usb_data``, ``usb_rxf_n`` and ``usb_txe_n`` enter
+through an input register behind a DELAYG in mode ``SCLK_ZEROHOLD``, which has
+its 59 taps in the release run, seed 1.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 12 12 26
@@ -950,6 +1115,13 @@ edge at the bridge pins.
      - 0.0
      - *Assumed*, to be taken from the ECP5 data sheet. nextpnr has no figure
        for the buffer, the global network or the delay.
+   * - Routed part of the path inside the device figure: ``usb_clkout`` to
+       its global buffer 0.25, pad to IOLOGIC 0.05, delay to input register
+       0.10
+     - Not added
+     - Not added
+     - Measured, the release run, seed 1. The device figure holds at the
+       pins and already contains these connections.
    * - Margin
      - 6.5
      - 0.5
@@ -963,8 +1135,8 @@ bridge leaves would not cover it.
    :header-rows: 1
    :widths: 50 12 12 26
 
-   * - Term, FPGA to bridge (``usb_data`` write, ``usb_rd_n``, ``usb_wr_n``,
-       ``usb_oe_n``)
+   * - Term, FPGA to bridge (``usb_data`` write and its enable, ``usb_rd_n``,
+       ``usb_wr_n``, ``usb_oe_n``)
      - Setup, ns
      - Hold, ns
      - Source
@@ -972,12 +1144,18 @@ bridge leaves would not cover it.
      - 16.67
      -
      -
-   * - Clock-to-out of an I/O output register, from the ``usb_clkout`` pin to
-       the output pin through the global network, maximum and minimum
+   * - Clock-to-out of an I/O output or tristate register, from the
+       ``usb_clkout`` pin to the output pin through the global network,
+       maximum and minimum
      - 6.0
      - 1.5
-     - *Assumed*, to be taken from the ECP5 data sheet. nextpnr gives only
-       the 0.25 ns from ``usb_clkout`` to its global buffer.
+     - *Assumed*, to be taken from the ECP5 data sheet. nextpnr has no figure
+       for the buffers or the register.
+   * - Routed part of that path: ``usb_clkout`` to its global buffer 0.25,
+       output register to pad 0.10, tristate register to pad 0.05
+     - Not added
+     - Not added
+     - Measured, the release run, seed 1. Contained in the figure above.
    * - Board flight, clock in and signal out
      - 1.0
      - 0.2
@@ -991,14 +1169,10 @@ bridge leaves would not cover it.
      - 1.7
      -
 
-Every output of the host bridge must therefore come from an I/O output
-register. The host bridge's pad registers map to the IOLOGIC of each pin:
-``usb_rd_n``, ``usb_wr_n`` and ``usb_oe_n`` leave from an output register,
-each ``usb_data`` pin has an output register for its data and one for its
-output enable, and ``usb_data``, ``usb_rxf_n`` and ``usb_txe_n`` enter through
-an input register behind a DELAYG in mode ``SCLK_ZEROHOLD``. The setup margin
-is the smallest of all the interfaces, so check it first when the part is
-fixed.
+The setup margin from the FPGA to the bridge is the smallest of all the
+interfaces, so check it first when the part is fixed. It holds only because
+every output, the enable of ``usb_data`` included, leaves from an I/O
+register.
 
 The device streams a byte at every edge and learns two edges later whether
 it moved. This is correct only under a property of the bridge that the budget
@@ -1011,12 +1185,21 @@ Board reset, LEDs and PHY management
 
 These pins are static and have no cycle budget.
 
-A low level of any length on ``rst_btn_n`` asserts the board reset at once.
-The reset is released after the pin has been seen high for 65,536 oscillator
-cycles (0.52 ms) without a break, and each domain then leaves reset through
-its own two flip-flops once the PLL has locked. ``phy_rst_n`` follows the
-board reset, so the board must hold ``rst_btn_n`` low for at least the reset
-time that the PHYs require (*assumed* 10 ms).
+A low level of any length on ``rst_btn_n`` asserts the board reset in every
+domain at once. The filter releases it after the pin has been seen high for
+65,536 oscillator cycles (0.52 ms) without a break. Each domain then leaves
+reset on its own clock, through the stages that the specification's section
+Clock and reset plan gives, as soon as its clock can run:
+
+* ``tx`` first, because it needs only the oscillator,
+* ``rx[p]``, ``core`` and ``sdram`` once the PLL lock has passed its
+  synchronizer,
+* ``lvds`` once the PLL has locked and the LVDS clock sequence has run,
+* ``usb`` once the monitor has seen ``usb_clkout`` run, so it stays in reset
+  for as long as the bridge holds that clock stopped.
+
+``phy_rst_n`` follows the board reset, so the board must hold ``rst_btn_n``
+low for at least the reset time that the PHYs require (*assumed* 10 ms).
 
 The LEDs follow status bits in ``core_clk`` through output buffers without a
 register, so they can glitch for a few nanoseconds when the bits change.
@@ -1024,7 +1207,9 @@ register, so they can glitch for a few nanoseconds when the bits change.
 ``mdc`` and ``mdio`` keep the clause 22 timing of IEEE 802.3 by construction:
 the master changes MDIO 240 ns before each rising edge of MDC and samples it
 on the rising edge, with a period of 480 ns (section PHY management of the
-specification). Their pins have no cycle budget.
+specification). The routed paths between their pads and flip-flops are at
+most 2.26 ns (measured, the release run, seed 1), which is small against
+those 240 ns.
 
 Clock inputs
 ~~~~~~~~~~~~

@@ -1,5 +1,7 @@
 # Pin timing in the routed delays
 
+## Run 9, seed 2, commit 8cd9153
+
 `flow/io_timing.py` on seed 2 of run 9 of `runs/pnr_whole_design.md`
 (commit 8cd9153 with the floorplan of 7549965), with the synthesized netlist
 of that run and `constraints/dlrx.lpf`. No place and route was run for this
@@ -12,7 +14,7 @@ record. The script took 43 s, most of it reading the 114 MB SDF.
 It exited with 1: 13 USB pins without I/O registers and 20 RGMII inputs
 without their delay taps.
 
-## What nextpnr gives
+### What nextpnr gives
 
 The SDF of nextpnr-ecp5 0.11.1 has no arc for TRELLIS_IO, EHXPLLL,
 ECLKBRIDGECS, ECLKSYNCB, TRELLIS_ECLKBUF or CLKDIVF, and no clock-to-out for
@@ -27,7 +29,7 @@ cells are fixed figures:
     io_timing:   clk125_osc -> lvds_eclk at ODDRX2F (14): 2.908 ns; no figure for clock input buffer, EHXPLLL CLKI to CLKOP, ECLKBRIDGECS CLK0 to ECSOUT, ECLKSYNCB ECLKI to ECLKO, TRELLIS_ECLKBUF ECLKI to ECLKO
     io_timing:   rgmii_rxc[0] -> rx_clk[0] at IDDRX1F (5): 0.250 ns; no figure for clock input buffer
 
-## Results
+### Results
 
 | Figure | Before, assumed | Run 9, seed 2 |
 |---|---|---|
@@ -48,7 +50,7 @@ The routed design reads the rising-edge sample of every `sdram_dq` IDDRX1F,
 and the rising edge stays inside the read window. The budgets of
 `doc/interface.rst`, section Timing budgets, carry these figures.
 
-## Cause of the zero taps
+### Cause of the zero taps
 
 `rtl/fpga/ecp5_cells.sv` declares DELAYG with `DEL_VALUE = 0`. Synthesis keeps
 that default in the netlist, which carries
@@ -57,7 +59,7 @@ and nextpnr's packer takes an explicit DEL_VALUE in place of the 39 taps of the
 mode. The textual configuration of the bitstream has `DELAY.DEL_VALUE 0000000`
 in all 113 IOLOGIC sites. No fix was made; the check now fails until one is.
 
-## Not checked
+### Not checked
 
 The figures that nextpnr does not give stay assumed, and nothing here
 measures them. The check of the script against bad inputs runs in
@@ -66,3 +68,65 @@ measures them. The check of the script against bad inputs runs in
 new step ran once, with nextpnr and ecppack replaced by a stand-in that copied
 this route: the crossing check passed and the pin timing failed the seed with
 exit 1, as above.
+
+## Release run, seed 1, commit 30f3823
+
+`make full` of commit 30f3823, in a clean clone, ran `flow/io_timing.py` on
+each of the four seeds after its crossing check, as `flow/pnr.sh` does. Seed 1
+is the release seed. Nothing was run again for this record, and the figures
+below are read from its `io_timing.log`, `io_timing.md` and `io_timing.rst`.
+The script passed:
+
+    io_timing: 174 I/O registers, 6 clock inputs
+    io_timing:   SIOLOGIC input register and output register and tristate register with input delay (8): CLK to INDD 500, CLK to INFF 500; ...
+    io_timing:   usb_clkout -> usb_clk at tristate register (8): 0.250 ns; no figure for clock input buffer
+    io_timing: SDRAM write: 32 sdram_dq enables come from fabric, 3.27 ns to the T pin; the enable lags the first word by -7.22 ns with the assumed buffers, write setup margin 2.80 ns
+    io_timing: pass I/O registers
+    io_timing: pass input delays
+    io_timing: pass SDRAM read capture
+    io_timing: pass LVDS skew
+    io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold
+
+Both faults of run 9 are gone. The USB pins sit on the I/O registers of the
+host bridge, with a tristate register for the enable of each `usb_data` pin,
+and DELAYG keeps its default `DEL_VALUE` of `DELAY0` (f5dc3f5), so the RGMII
+inputs have the 39 taps of `SCLK_CENTERED` and the USB inputs the 59 taps of
+`SCLK_ZEROHOLD`. The first word of an SDRAM write no longer misses its setup,
+because the data bus is now driven a cycle before it (64ad496). The PLL
+clocks' insertion fell by 2.26 ns because the PLL now takes U16 on its own
+input, where in run 9 it was fed from the global buffer of `osc_clk`.
+
+| Figure | Run 9, seed 2, 8cd9153 | Release run, seed 1, 30f3823 |
+|---|---|---|
+| Pins on their I/O registers | 13 USB pins on fabric flip-flops | Every RGMII, LVDS, SDRAM and USB pin |
+| Input delay taps | 0 on the 20 RGMII inputs | 39 on the 20 RGMII inputs, 59 on the 10 USB inputs |
+| Clock insertion, `rgmii_rxc` and `usb_clkout` | 0.25 ns | 0.25 ns |
+| Clock insertion, `clk125_osc` to `osc_clk` | 2.51 ns | 2.51 ns |
+| Clock insertion, `clk125_osc` to `core_clk` and `sdram_clk_pll` | 2.66 ns | 0.40 ns |
+| Clock insertion, `clk125_osc` to `lvds_eclk` | 2.91 ns | 0.65 ns |
+| Forwarded clocks against their outputs | 0.00 ns | 0.00 ns |
+| LVDS, routed difference between the 14 pairs | 0 ps | 0 ps |
+| LVDS budget against 417 ps | 360 ps, margin 57 ps | 360 ps, margin 57 ps |
+| SDRAM read round trip | 4.65 ns, 0.15 ns routed | 4.65 ns, 0.15 ns routed |
+| SDRAM read, rising edge setup and hold margin | 3.95 and 1.65 ns | 3.95 and 1.65 ns |
+| `sdram_dq` enable, fabric to pad, worst of 32 | 3.48 ns | 3.27 ns |
+| SDRAM write, margin of the first word | -0.19 ns | 2.80 ns, the enable 7.22 ns ahead |
+| `strobe_in` pad to first flip-flop | 2.77 ns | 6.21 ns |
+| Result | Fail, exit 1 | Pass |
+
+The budgets of the Pin-level interface, section Timing budgets, were first
+written from a route of commit 28bf911, seed 1, and then brought to these
+figures. Only fabric paths differed between the two: the `sdram_dq` enable
+(3.43 ns there), `strobe_in` (4.90 ns) and the register that the script names
+for `phy_rst_n`. Its one LUT takes the board reset on `osc_clk` and
+`PHY_CONTROL` on `core_clk`, and the script names the later arrival, which was
+the `core_clk` flip-flop there and the `osc_clk` one here. `strobe_in` is
+asynchronous, so its longer route adds latency and no uncertainty.
+
+Seeds 2, 3 and 4 of the same run also passed, with the `sdram_dq` enable at
+2.87 to 4.14 ns and `strobe_in` at 1.89 to 3.71 ns. Their clock results
+belong to the place and route record.
+
+The terms that nextpnr does not give (pad buffers, clock-to-out, the delay
+taps, the PLL and the edge clock cells) are still assumed, and nothing here
+measures them. No board was timed.
