@@ -132,7 +132,7 @@ if [ "$units" = "units" ]; then
 
   echo "crossings_test: output path must pass"
   check_build output_path 0
-  expect_row "$out/output_path.md" "taken_sequence\[5\]" "qualified bus" "ok"
+  expect_row "$out/output_path.md" "taken_count\[5\]" "qualified bus" "ok"
   expect_row "$out/output_path.md" "u_symbol_sequencer\.u_toggle_sync\.meta" "bus flag synchronizer" "ok"
 
   echo "crossings_test: receive port must pass"
