@@ -217,10 +217,10 @@ check. Open means that no test covers the row yet.
        a D input and assert with the raw request. They hold the reset active
        high, because an inverter between the last stage and its loads let the
        placer put the stage at the left again (run 5).
-     - Whole-design place and route, runs 6 to 9
-     - Passes on six routed seeds (runs 6 to 9). Two seeds missed on
-       another path, a far block RAM of the output FIFO, before the floorplan
-       of run 9, which met on its one finished seed
+     - Whole-design place and route, runs 6 to 13
+     - Passes. lvds_sclk met on every seed of runs 11 to 13 (165.0 to 191.8
+       MHz in runs 11 and 12). Runs 6 to 9 had no route on core_clk (R21), so
+       they count for lvds_sclk only
    * - R18
      - An rx reset alone was seen as a link loss once the in-band status
        could make a port lost. The RGMII input registers were in the rx
@@ -263,7 +263,7 @@ check. Open means that no test covers the row yet.
        the eight clocks with block RAM loads to the buffers served first, so
        the oscillator's clock takes network 8. The summary of ``make pnr``
        fails a seed with a buffer off the global networks.
-     - ``make pnr``, runs 10 and 11; ``tests/flow_checks``
+     - ``make pnr``, runs 11 to 13; ``tests/flow_checks``
      - Passes
    * - R22
      - The router stalled on some seeds for an hour or more. 95% of its
@@ -273,8 +273,8 @@ check. Open means that no test covers the row yet.
      - High
      - Each core unit takes the core reset through two local stages of its
        own, which release every unit in the same cycle.
-     - ``make pnr``, run 11 (all four seeds route in about 30 minutes);
-       ``core_reset_mid_traffic``
+     - ``make pnr``, runs 11 and 13 (every seed routes in 29 to 55
+       minutes); ``core_reset_mid_traffic``
      - Passes
    * - R23
      - The RGMII inputs had no input delay in the bitstream. The DELAYG

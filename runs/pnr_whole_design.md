@@ -416,3 +416,56 @@ sdram_clk_pll missed on seed 2 at 77.9 MHz: the SDRAM controller's command
 decision, 13 LUT levels, was spread along the top edge from X41 to X96 beside
 the SDRAM pins (10.5 ns of routing in 12.8 ns). The other seeds met it with
 3% and 7% to spare. No change was made for it before the release run.
+
+## Run 13: the release run, commit 30f3823
+
+`make pnr` as part of `make full` (`runs/release.md`), in a fresh clone with
+an empty build folder, seeds 1 to 4 side by side on a machine that ran nothing
+else, static placer, router1, release seed 1. `flow/timing_summary.py
+--release 1` ended:
+
+    release: seed1 met; others met: seed3, seed4; unreported: none; PASS
+    pnr: release rule met; seeds that failed a check: seed2
+
+| | seed 1 (release) | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 497 | 415 | 397 | 522 |
+| Routing, s | 2,703 | 1,355 | 1,795 | 2,224 |
+| core_clk (50) | 69.6 | 66.2 | 69.8 | 64.5 |
+| lvds_sclk (150) | 159.4 | 189.4 | 168.1 | 180.4 |
+| osc_clk (125) | 173.6 | 175.5 | 176.2 | 155.6 |
+| rx_clk[0] (125) | 207.2 | 170.9 | 158.2 | 209.2 |
+| rx_clk[1] (125) | 193.7 | 175.0 | 192.7 | 198.4 |
+| rx_clk[2] (125) | 197.8 | 193.8 | 186.3 | 160.5 |
+| rx_clk[3] (125) | 135.6 | 172.0 | 174.6 | 155.1 |
+| sdram_clk_pll (100) | 109.8 | 86.4 missed | 106.3 | 119.4 |
+| usb_clk (60) | 75.9 | 74.5 | 72.7 | 70.7 |
+| Hold violations | 0 | 0 | 0 | 0 |
+| Global buffers on global networks | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 |
+| Crossing check | pass | pass | pass | pass |
+| Pin timing (`flow/io_timing.py`) | pass | pass | pass | pass |
+| Bitstream | packed | none | packed | packed |
+
+Every crossing check listed 1,292 endpoints in 26 crossings, each
+synchronized and within its bound. The constrained clocks without a timed path
+are listed by the summary with their reason: the pad nets of `clk125_osc`,
+`usb_clkout` and `rgmii_rxc[0..3]` and the PLL and edge clock nets
+`pll_clkop`, `eclk_bridged` and `lvds_eclk`, which feed clock cells only and
+are timed on the clocks that those cells drive; `lvds_eclk$eclk2_0` and
+`lvds_eclk$eclk3_0`, the edge clocks of banks 2 and 3, whose loads are the
+ECLK pins of the ODDRX2F cells and the divider, which nextpnr-ecp5 0.11.1 does
+not time; and `pll_clkos3`, a derived clock with no load.
+
+Utilization (seed 3): 57,050 of 83,640 TRELLIS_COMB (68%), 24,754
+TRELLIS_FF (29%), 840 TRELLIS_RAMW, 102 of 208 DP16KD, 64 of 156
+MULT18X18D, 139 of 365 I/O, 58 IOLOGIC and 68 SIOLOGIC, 9 DCCA, one EHXPLLL,
+one ECLKBRIDGECS, one ECLKSYNCB, two edge clock buffers and one CLKDIVF.
+`runs/placement.png` is seed 1's placement.
+
+usb_clk now meets on every seed (70.7 to 75.9 MHz, against 55.1 to 59.5 in
+run 12). sdram_clk_pll missed on seed 2 as in run 12, through the same path:
+the SDRAM controller's command decision from its precharge and bank state,
+nine LUT levels placed along the top edge between X31 and X66 beside the
+SDRAM pins, 11.58 ns with 9.38 ns of routing. Out of context the controller
+reaches 136.2 to 143.6 MHz. The release seed met it at 109.8 MHz. No
+change was made for it in this release; it is listed in the README.

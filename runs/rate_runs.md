@@ -31,6 +31,24 @@ review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 
 Not run: the rate cases at 136 blocks per layer.
 
+## Release run, commit 30f3823
+
+`python3 tests/tb/run_cases.py --set rate --generate` as part of the release
+run (`runs/release.md`): the same figures as at fe9ed4c, each case in 27 to
+37 s, five side by side on a machine that ran nothing else.
+
+| case | symbols | REs offered per symbol | REs out per symbol | sections accepted | late, early, refused, malformed, dropped frames | latency (sclk) | result |
+|---|---|---|---|---|---|---|---|
+| rate_bfp9 | 31 | 7,329 | 6,144 | 516 | 0, 0, 0, 0, 0 | 760 | pass |
+| rate_bfp6 | 31 | 10,792 | 6,144 | 483 | 0, 0, 0, 0, 0 | 760 | pass |
+| rate_mulaw8 | 31 | 8,199 | 6,144 | 510 | 0, 0, 0, 0, 0 | 760 | pass |
+| rate_short_sections | 31 | 3,430 | 6,144 | 24,864 | 0, 0, 0, 0, 0 | 760 | pass |
+
+`trace_rate_one_block` passed: the trace read of 1,000 words moved 4,004
+bytes after its header in 80.017 us, 50.04 MB/s with the bridge model's
+random stretches, one byte on every edge at which the bridge took one, every
+word as the model gives it and no record dropped.
+
 ## Trace at line rate, design review R5
 
 `trace_rate_one_block` traces port 0 while it carries one-block sections of 17
