@@ -33,6 +33,7 @@ parameter `BLOCKS` (128, or 136 for the widened grid).
 | `doc/protocol_models.rst` | The two Murphi models and their counterexamples |
 | `doc/verification.rst` | Testbench, cases and coverage |
 | `runs/` | Figures and records of the runs that decided something, with a placement picture |
+| `RELEASE_NOTES.md` | What release 1.0 contains and how to rebuild every result |
 
 ## Building and testing
 
@@ -61,10 +62,8 @@ example `make test JOBS=4`), so continuous integration expects 8 cores that no
 other work is using. The unit tests' own Verilator builds ask for every core
 that they see while they compile, and are not held to `JOBS`. Each step's
 log is printed whole when the step ends, with its wall and processor time, and
-is kept in `build/test/`. On a machine that runs nothing else, `make test`
-should take about 7 minutes, set by synthesis on its one core. That figure is
-estimated from the processor times of the clean-clone run in
-`runs/ci_time.md`.
+is kept in `build/test/`. In a fresh clone on a machine that ran nothing
+else, `make test` took 9 min 45 s (`runs/ci_time.md`, release run).
 
 Release runs are outside continuous integration:
 
@@ -72,137 +71,133 @@ Release runs are outside continuous integration:
 |---|---|
 | `make model` | Both Murphi models and their planted faults |
 | `make ooc` | Out-of-context timing of every unit on four seeds |
-| `make pnr` | Place and route of the whole design on four seeds side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary; fails if any seed fails |
+| `make pnr` | Place and route of the whole design on seeds 1 to 4 side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary and placement picture; passes when every seed reports and the release seed (`RELEASE_SEED`, 1) and at least one other meet every clock, hold, crossing and pin check and pack a bitstream |
 | `make full` | Everything above, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run |
 
 Build products go to `build/`, which may be a link to a cache folder.
 
 ## Status
 
-Every figure names the commit and the run record in `runs/` that it comes
-from. Place and route figures are in `runs/pnr_whole_design.md`.
+This is release 1.0. Its figures come from the release run, `make full` of
+commit 30f3823 in a fresh clone with an empty build folder, whose last parts
+ran on 5461369 after a fix to a test (`runs/release.md`), unless a row names
+another commit. `RELEASE_NOTES.md` lists what the release contains and
+how to rebuild every result.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, host bridge with register bus and counters, MDIO master; 56,832 of 83,640 TRELLIS_COMB, 24,575 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | `runs/pnr_whole_design.md`, run 8, commit 8cd9153 |
-| Widened grid builds | 136 blocks per layer with every unit synthesizes and packs: 57,129 of 83,640 TRELLIS_COMB, 24,624 flip-flops | `flow/synth.sh` and `flow/pack.sh` with BLOCKS=136, commit 8cd9153 |
-| Every pin has its site and standard | 153 pins, LVDS on 14 true pairs in banks 2 and 3, 69 of 70 pins at 3.3 V | `make pins`, every CI run |
-| Every clock and hold in the whole design | Met with no hold violation on seed 2 with the floorplan (lvds_sclk 186.5 MHz, sdram_clk 122.8, core_clk 67.9), seed 2 of 8cd9153 (173.7) and seed 4 of fe9ed4c (160.4); see Open for the other seeds | `runs/pnr_whole_design.md`, runs 7 to 9 |
-| Bitstream from a routed design | Packed by `flow/pnr.sh` from seed 4 of fe9ed4c, seed 2 of 8cd9153 and seed 2 with the floorplan, each after every clock, hold and crossing passed (not committed) | `runs/pnr_whole_design.md`, runs 7 to 9 |
-| Clock crossings in the routed design | 1,234 endpoints in 25 crossings, each synchronized and within its bound, 53 dual-clock block RAMs; tightest the raw lvds reset into the local stages, 5.71 ns against 13.3 ns. Passed on every seed that finished in runs 7 and 8 | `runs/pnr_whole_design.md`, run 8, seed 2, commit 8cd9153 |
-| Short top-level cases, every register access through the USB pins | 36 of 36 pass: every RE, header field and latency, every status frame on the RGMII transmit pins, every counter and register, MDIO frames, trace words and host responses | `runs/simulation.md`, commit 8cd9153 |
-| Every domain reset with a `DOMAIN_RESET` bit written through it in a case, in mid-traffic, with an access in the first cycle after it; the `usb` domain reset alone by a stop of `usb_clkout` | 36 of 36 short cases pass; `usb` reset 154 ns after the last clock edge and released 158 ns after the restart (limits 180 and 200 ns) | `runs/simulation.md`, commits b4f3c49 and 5d943a6, and their merge into b5facc0 with the command time |
-| Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, commit fe9ed4c |
-| Trace at line rate with a trace read running (design review R5) | One-block sections on the traced port for 20 symbols, 3,000 words read back while the capture runs: every word as the model gives it, no record dropped | `runs/rate_runs.md`, commit fe9ed4c with the recipe of 8cd9153 |
-| Trace read rate through the USB pins | One byte on every edge at which the bridge takes one: 4,004 stream bytes in 4,004 edges without stretches of `usb_txe_n` (host unit test), and 3,000 words at 49.7 MB/s with the bridge model's stretches while the capture runs at line rate (`trace_rate_one_block`) | c3bf44c |
-| Forced capture FIFO overflow | 169 whole records dropped and counted, 589 whole records kept in order, none partly written | `runs/simulation.md`, case `trace_fifo_overflow`, commit 8cd9153 |
-| Line coverage of the RTL | 98.0% of rtl/core over the short set (target 90%); host bridge 93.0%, SDRAM controller 96.9%, trace capture 98.5%, trace store and trace reader 100% | `runs/simulation.md`, commit 8cd9153 |
-| Four-state run | No unknown pin in 70 us after reset, 28 host commands through the USB pins (Icarus) | `runs/simulation.md`, commit 8cd9153 |
-| Netlist smoke run | The smoke case passes on the synthesized netlist, with a gain and a phase other than unity written and 101 counters read through the USB pins | `runs/simulation.md`, commit 8cd9153 |
-| Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, commit 8d3c640 |
-| Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, commit fe9ed4c and every CI run |
-| Out-of-context timing, every unit a third above its clock | Every unit and clock on four seeds; tightest merge_store 74.5 MHz against 67, trace_store 161.1 MHz against 133 (after ba99e4d) | `runs/ooc.md`, `make ooc` on commit fe9ed4c |
-| Continuous integration within 20 minutes | `.ci/run` passes on a clean clone with an empty HOME: 9 of 9 steps in 10 min 9 s at a load average of 16 to 39 on 15 cores (18 min 44 s at bbdce03 under a lighter load); about 7 minutes expected on a machine that runs nothing else | `runs/ci_time.md`, commit 2f7cfd8 |
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 57,050 of 83,640 TRELLIS_COMB, 24,754 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | `runs/pnr_whole_design.md`, run 13, seed 3 |
+| Every clock and hold on the release seed and on at least one other, all four seeds reported | Seed 1 (release) and seeds 3 and 4 meet every clock with no hold violation (seed 1: core_clk 69.6 MHz, lvds_sclk 159.4, sdram_clk_pll 109.8, usb_clk 75.9, rx_clk 135.6 to 207.2, osc_clk 173.6); seed 2 misses sdram_clk_pll (see Open) | `runs/pnr_whole_design.md`, run 13 |
+| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, run 13 |
+| Bitstream | Packed from seeds 1, 3 and 4 after every clock, hold, crossing and pin check passed (not committed) | run 13 |
+| Clock crossings in the routed design | 1,292 endpoints in 26 crossings, each synchronized and within its bound, on every seed | run 13 |
+| Every pin on its I/O register and input delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, checked in the routed netlist of every seed | `flow/io_timing.py`, run 13; `runs/pin_timing.md` |
+| Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed, the rest marked assumed; LVDS pair-to-pair skew within a quarter bit, SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, run 13, seed 1 |
+| Short top-level cases, every register access through the USB pins | 36 of 36 pass, every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.000 us against 1.95 us) | release run, `make test` |
+| Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, release run |
+| Trace at line rate with a trace read running (design review R5), trace read rate | `trace_rate_one_block`: one-block sections on the traced port with no record dropped while 1,000 words stream out at 50.04 MB/s with the bridge model's stretches, one byte on every edge at which the bridge takes one | `runs/rate_runs.md`, release run |
+| Line coverage of the RTL | 98.5% of rtl/core over the short set (target 90%), host bridge 97.7% | `runs/simulation.md`, release run |
+| Four-state run | No unknown pin in 70 us after reset, 31 host commands through the USB pins (Icarus) | `runs/simulation.md`, release run |
+| Netlist smoke run | The smoke case passes on the synthesized netlist, 101 counters and 51 configuration registers read through the USB pins | `runs/simulation.md`, release run |
+| Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
+| Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, release run and every CI run |
+| Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met, tightest the SDRAM controller at 136.2 MHz against 133 and the merge store at 74.5 MHz against 67 | `runs/ooc.md`, release run |
+| Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 9 min 45 s in a fresh clone on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Every pin on its I/O register and input delay, in the routed design | Run 9, seed 2: the 13 USB pins sit on fabric registers, and the 20 RGMII receive inputs have zero delay taps where mode SCLK_CENTERED asks for 39; every other RGMII, LVDS and SDRAM pin sits on its I/O registers | The host bridge was written with fabric registers (known issue 2). The DELAYG declaration gives DEL_VALUE a default of 0, which nextpnr takes in place of the mode (known issue 20). `flow/io_timing.py` fails the seed on both |
-| Every clock on the committed seed (seed 1) and on at least one other, all four seeds reported | Seed 1 missed lvds_sclk at 125.2 MHz (8cd9153); seed 2 met (173.7); seeds 3 and 4 were stopped unfinished (75 and 25 minutes of routing) at that commit. At fe9ed4c seed 4 met, seed 2 missed at 148.9 MHz and seeds 1 and 3 were stopped | Both misses are the output FIFO's fetch enable into one of its eight block RAMs, which the placer had put at the left of the device (X13, X60). The floorplan of `flow/floorplan.py` keeps those block RAMs at the right. With it seed 2 met every clock (run 9, lvds_sclk 186.5 MHz); seed 1 was still routing when this status was written, so the committed seed has no result with the floorplan |
+| sdram_clk_pll on every seed | Met on seeds 1, 3 and 4 (106.3 to 119.4 MHz), missed on seed 2 at 86.4 MHz (run 13), and on seed 2 of run 12 at 77.9 MHz | The SDRAM controller's command decision, nine LUT levels, is placed along the top edge beside the SDRAM pins, 9.4 ns of routing in 11.6 ns. A floorplan region for the controller or a pipeline stage in the decision would remove it; neither is built. The release rule (the release seed and one other) is met |
+| `make full` passing whole on one commit from a clean checkout | Every part passed in a fresh clone: `make test`, `make model`, `make ooc`, `make pnr` and the line-rate cases on 30f3823, where the crossing check's own test then failed on a stale row name; after the one-line fix, that test, coverage, the four-state run and the netlist run on 5461369, which differs from 30f3823 only in that name and in documents | The test expected `taken_sequence[5]`, a name that synthesis no longer keeps; the crossing check itself passed. A whole new run takes about 1 h 40 min and did not fit before this release was written (`runs/release.md`) |
+| The widened grid, 136 blocks per layer | Synthesizes and packs (commit 8cd9153); the short case `re85_re1536_b136` passes in every CI run | Not placed and routed, and no line-rate case runs at 136 blocks |
 
 ## Known issues
 
-1. Verilator runs of the top level take the FPGA map of the clock gate, a
+The first three are the open targets above.
+
+1. sdram_clk_pll misses on some seeds (seed 2 of run 13 at 86.4 MHz), because
+   the SDRAM controller's command decision is placed along the top edge beside
+   the SDRAM pins. The release seed and seeds 3 and 4 meet it.
+2. `make full` has not passed whole on one commit. The release run stopped at
+   the crossing check's own test on a stale row name, and its remaining parts
+   passed on the next commit, which changes that name only.
+3. The widened grid of 136 blocks per layer is synthesized and packed but not
+   placed and routed, and no line-rate case runs at that size.
+4. Verilator runs of the top level take the FPGA map of the clock gate, a
    clock enable on the free clock, instead of its chip model. Verilator
    orders a clock that logic derives after the updates of its source clock,
    so the flops behind the chip model took the new values of their inputs
    (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
    in the trace and cell unit tests (Verilator and Icarus) and in the
    four-state run.
-2. The USB pins sit on the I/O registers of their IOLOGIC, with the zero-hold
-   delay on the inputs, which `runs/usb_io_registers.md` shows for the host
-   bridge placed and routed alone with the committed pin sites. The whole
-   design has not yet been placed and routed with them. `usb_txe_n` moved
-   from T3, whose tile has no I/O registers in the Trellis database, to B6.
-3. A trace read streams one byte on every `usb_clk` edge at which the bridge
-   takes one, at most 60 MB/s, so reading a full SDRAM takes at least 0.56 s.
-   This rests on the assumed property that `usb_txe_n`, once high, stays high
-   at the next edge (specification, section Host interface). The bridge
-   model makes only such stretches, and the RTL reports a bridge that breaks
-   the property in `STATUS` bit 9 and in the trace trailer.
-4. The SDRAM read capture edge rests mostly on assumed figures. nextpnr gives
-   only 0.15 ns of the 4.65 ns round trip (run 9, seed 2), and nothing for the
-   ODDRX1F, the buffers or the clock network. The rising edge then keeps
-   3.95 ns of setup and 1.65 ns of hold margin. The testbench adds 4.5 ns.
-5. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
+5. Streaming one byte on every edge at which the bridge takes one rests on an
+   assumed property of the bridge part: once `usb_txe_n` is high at an edge,
+   it stays high at the next (specification, section Host interface). The
+   bridge model makes only such stretches and checks them at its pins. A
+   bridge that breaks the property sets `STATUS` bit 9, and trailer bit 1
+   when the fault falls before about the last 16 bytes of a stream.
+6. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
+   model allows each trace word assume that the bridge holds `usb_rxf_n` and
+   `usb_txe_n` high for at most 6 cycles at a time with at least 2 low cycles
+   between, the limits of the testbench's bridge model. A real bridge can
+   hold `usb_txe_n` high for longer. Under those limits a stream is no faster
+   in the worst case than 32 cycles a word, so the trace cases allow 5.3
+   times a stream at the full rate. A `DOMAIN_RESET` write may hold the bus
+   for the whole command time while its pulse ends up to 1.84 us after it is
+   sent, so the first command after a written `sdram` reset goes 120 ns after
+   the release, close to the least that the model accepts.
+7. Three resets of the cases still force a reset request in the testbench:
+   the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 80 us `sdram` reset
+   of `sdram_reset_mid_read`, because a `DOMAIN_RESET` pulse lasts 64 core
+   cycles, and the `core` reset of `host_commands`, which a command must be in
+   flight to meet, while a `DOMAIN_RESET` write holds the bus until its pulse
+   has started. After a `core` or `sdram` reset the access in the first cycle
+   is a command offered to the USB pins, which reaches the logic behind the
+   reset some cycles later.
+8. The testbench holds its PHY management model in reset from
+   `u_top.core_rst_n`, which releases two core cycles before the MDIO master's
+   own local reset stages.
+9. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
+   nextpnr-ecp5 0.11.1 serves them, and moves the PLL input back to the
+   oscillator pad. This depends on that version's global router. The summary
+   of `make pnr` fails a seed whose buffers are not all on global networks,
+   so a change of behaviour shows as a failure.
+10. Most pin budget terms rest on figures marked assumed in
+   `doc/interface.rst`. nextpnr-ecp5 0.11.1 has no delay for the pad buffers,
+   the clock-to-out of an output register, the input delay, the PLL or the
+   edge clock cells, and none on the global network, so its routed figures
+   replace only the routing between pads, I/O registers and clock cells. The
+   LVDS skew budget, the SDRAM read capture edge and the USB and RGMII
+   budgets therefore still depend on data-sheet and board figures.
+11. Hold is checked by nextpnr's single timing corner only.
+12. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
    controller's write choice in the testbench. The forced expression repeats
    the controller's own arbiter and must follow it if that changes.
-6. The decision word's cycle count is checked within the window that the
-   model can predict, not to the cycle, and 9 short cases and every line-rate
-   case check status frame counts within ranges where a header check can fall
-   on either side of a strobe.
-7. The RGMII transmit monitor crashes Icarus when it is built with the
-   design, so the four-state run leaves it out.
-8. The guard time T_GUARD is proved only under three assumptions about the
-   parser and expander, which the parser's unit test measures (specification,
-   section Guard time). Every case checks STORE_OVERRUN as zero.
-9. The four-state run deposits the PLL model's counters at time zero, because
-   in four-state simulation they start unknown and the model never locks.
-10. Hold is checked by nextpnr's single timing corner only.
-11. The line-rate cases run at 128 blocks per layer only. At 136 blocks only the
-    short case `re85_re1536_b136` runs.
-12. The LVDS pair-to-pair skew budget (360 ps against 417 ps), the RGMII
-    budgets and the SDRAM and USB budgets rest on figures marked assumed in
-    `doc/interface.rst`. nextpnr has no delay for the pad buffers, the
-    clock-to-out of an output register, the input delay, the PLL or the edge
-    clock cells, and none on the global network, so its routed figures (0 ps
-    between the LVDS pairs in run 9, seed 2) replace none of them.
-13. A counter read can miss the last 256 core cycles of events, because
+13. The decision word's cycle count is checked within the window that the
+    model can predict, not to the cycle, and 9 short cases and every line-rate
+    case check status frame counts within ranges where a header check can fall
+    on either side of a strobe.
+14. The RGMII transmit monitor crashes Icarus when it is built with the
+    design, so the four-state run leaves it out. Icarus cannot parse the RTL's
+    SystemVerilog, so the four-state run simulates the plain Verilog that
+    Yosys writes from it, and it deposits the PLL model's counters at time
+    zero, because in four-state simulation they start unknown and the model
+    never locks.
+15. The guard time T_GUARD is proved only under three assumptions about the
+    parser and expander, which the parser's unit test measures (specification,
+    section Guard time). Every case checks STORE_OVERRUN as zero.
+16. The line-rate cases run at 128 blocks per layer only. At 136 blocks only
+    the short case `re85_re1536_b136` runs.
+17. A counter read can miss the last 256 core cycles of events, because
     counters are flushed from pending counts into a block RAM.
-14. Icarus cannot parse the RTL's SystemVerilog, so the four-state run
-    simulates the plain Verilog that Yosys writes from it.
-15. The merge store takes 14,084 LUT4 out of context against the requirements'
-    estimate of 9,000, mostly in the two-way choice into each of the 64
-    queues, and the trace capture about 3,400 LUT4 and 590 carry cells, of
-    which 1,100 LUT4 are the four section trackers. The design was neither
-    padded nor cut to meet the estimates.
-16. Three resets of the cases still force a reset request in the testbench:
-    the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 40 us `sdram` reset
-    of `sdram_reset_mid_read`, because no register makes a reset longer than
-    the 64 core cycles of a `DOMAIN_RESET` pulse, and the `core` reset of
-    `host_commands`, which a command must be in flight to meet, while a
-    `DOMAIN_RESET` write holds the bus until its own pulse has started.
-    Every other domain reset of the cases is
-    a `DOMAIN_RESET` write through the USB pins, or for the `usb` domain a stop
-    of `usb_clkout`. After a `core` or `sdram` reset the access in the first
-    cycle is a command offered to the USB pins, which reaches the logic behind
-    the reset some cycles later.
-17. The whole-design routes are slow and uneven on this machine. Router1
-    spent over 50 minutes on seeds 1 and 3 of fe9ed4c with under 11% of the
-    arcs routed, and 25 minutes on seed 4 of 8cd9153 with about 5%, and
-    those runs were stopped, while other seeds routed in 30 to 80 minutes. The routes ran
-    beside simulations, so their times are not a measure of the design alone.
-18. The command time of 1.95 us (specification, section Command time), which
-    the model keeps between host commands and the testbench checks on every
-    register command, and the model's 533 ns for each word of a trace read,
-    assume that the bridge holds `usb_rxf_n` and `usb_txe_n` high for at most
-    6 cycles at a time with at least 2 low cycles between, the limits of the
-    testbench's bridge model. A real bridge can hold `usb_txe_n` high for
-    longer. Under those limits a stream of one byte an edge is no faster in
-    the worst case than one of a byte every two edges, 32 cycles a word: a
-    stretch of 6 cycles and 2 low cycles move one byte, because the device
-    presents no byte right behind one that met `usb_txe_n` high at the edge
-    before. The trace cases therefore allow 5.3 times the time of a stream at
-    the full rate, `trace_fifo_overflow` runs for 3.1 ms, and
-    `trace_rate_one_block` reads 1,000 words instead of 3,000 so that its read
-    ends before the capture stops. The rate set has not been run since. A `DOMAIN_RESET` write
-    may hold the bus for the whole command time, while its own pulse can end
-    1.84 us after it is sent. The model therefore lets the read after a
-    written `core` reset wait for the write, and the trace read that
-    `sdram_reset_mid_capture` places after its written `sdram` reset goes
-    110 ns after the release, the least that the model accepts. A longer
-    command time would refuse that case, unless the model gives a placed
-    command, which sees no stretch of `usb_rxf_n`, a shorter time of its own.
+18. The merge store takes 14,084 LUT4 out of context against the
+    requirements' estimate of 9,000, mostly in the two-way choice into each of
+    the 64 queues, and the trace capture about 3,400 LUT4 and 590 carry cells.
+    The design was neither padded nor cut to meet the estimates.
+19. The pin directions table of `doc/pin_plan.rst` is written by hand;
+    `scripts/pin_plan.py --check` compares every other table of that page with
+    the plan.

@@ -43,5 +43,6 @@ empty folder, then run:
 | `make full PYTHON=/usr/bin/python3` | All of the above, then the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run | `runs/release.md` |
 
 `make full` stops at the first part that fails. The release figures come from
-one `make full` in a fresh clone with an empty build folder, recorded in
-`runs/release.md`.
+`make full` of commit 30f3823 in a fresh clone with an empty build folder,
+whose crossing check test stopped on a stale row name; its remaining parts ran
+on 5461369 after the fix. `runs/release.md` records both.

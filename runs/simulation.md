@@ -3,6 +3,20 @@
 Runs of the top-level testbench with `tests/tb/run_cases.py`, Verilator 5.046,
 on a 15-core machine shared with place and route runs.
 
+## Release run, commits 30f3823 and 5461369
+
+The short set ran in `make test` of the release run on 30f3823: 36 of 36
+passed in 223 s, the longest register command 1.000 us (60.0 `usb_clk`
+cycles) against the command time of 1.95 us (117 cycles). Coverage, the
+four-state run and the netlist run ran in the same clone after 5461369
+(`runs/release.md`), which changes no RTL.
+
+| run | result |
+|---|---|
+| Line coverage of rtl/core over the short set | 2,469 of 2,507 lines, 98.5% (target 90%); host bridge 97.7%, decompressor 98.0%, every cell 100%; 36 of 36 cases pass with coverage |
+| Four-state run of smoke in Icarus, 70 us after reset | 59,810 pin changes, none with an unknown pin; 31 host commands through the USB pins, register commands at most 0.833 us |
+| Netlist run of smoke | Pass on the netlist of `synth_ecp5` with the pads mapped back to the buffer models: every RE, latency 760 sclk, 101 counters and 51 configuration registers read through the USB pins |
+
 ## Short set, commit 8cd9153
 
 `make sim` on a copy of the working tree equal to 8cd9153 in `rtl/`, `model/`,

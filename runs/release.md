@@ -1,0 +1,38 @@
+# Release run of release 1.0
+
+`make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
+30f3823 at `/tmp/release`, with `build/` a link to an empty folder, on a
+machine that ran nothing else. It started at 21:49 and stopped after 5,732 s
+with exit 2 at the crossing check's own test. Every part before it passed.
+
+| part | result | wall time |
+|---|---|---|
+| `make test` | 9 of 9 steps (`runs/ci_time.md`) | 585 s |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | about 2 min |
+| `make ooc` | 52 runs of 13 units on four seeds, every one met with no hold violation (`runs/ooc.md`) | about 17 min |
+| `make pnr` | release rule met: seeds 1, 3 and 4 meet every check and pack a bitstream, seed 2 misses sdram_clk_pll at 86.4 MHz (`runs/pnr_whole_design.md`, run 13) | about 63 min |
+| line-rate cases | 5 of 5 pass (`runs/rate_runs.md`) | 4 min |
+| crossing check's own test | failed: it looked for the output path's row `taken_sequence[5]`, which synthesis now names `taken_count[5]`; the crossing check itself passed on the output path and the receive port | |
+
+The failure was in the test's expectation, not in a crossing: the output
+path's table lists all eight bits of `taken_count` as qualified buses, each
+within its bound. 5461369 changes that one name and nothing else outside the
+documents. In the same clone, pulled to 5461369, the rest of the recipe ran
+with the parts already made marked as old. It ended with `full: done` and
+exit 0 after 1,602 s:
+
+    make full -o test -o model -o ooc -o pnr PYTHON=/usr/bin/python3 BUILD=build
+
+| part | result | wall time |
+|---|---|---|
+| line-rate cases, again | 5 of 5 pass, the same figures | 4 min |
+| crossing check's own test | every check passed | about 4 min |
+| coverage | 36 of 36 cases, 98.5% of rtl/core (`runs/simulation.md`) | about 3 min |
+| four-state run | pass, no unknown pin (`runs/simulation.md`) | 57 s |
+| netlist run | smoke passes on the synthesized netlist (`runs/simulation.md`) | about 8 min with synthesis |
+
+So `make full` has not passed whole on a single commit: `make test`, `make
+model`, `make ooc`, `make pnr` and the line-rate cases passed on 30f3823, and
+the line-rate cases again and the four parts after them on 5461369, which
+differs from 30f3823 only in the test's row name and in documents. The RTL,
+constraints and flow scripts are the same in both.
