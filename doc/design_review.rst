@@ -273,7 +273,7 @@ check. Open means that no test covers the row yet.
      - High
      - Each core unit takes the core reset through two local stages of its
        own, which release every unit in the same cycle.
-     - ``make pnr``, runs 11 and 13 (every seed routes in 29 to 55
+     - ``make pnr``, runs 11 and 13 (every seed routes in 23 to 55
        minutes); ``core_reset_mid_traffic``
      - Passes
    * - R23
