@@ -119,6 +119,29 @@ module sdram_controller #(
   logic                   choose_write;
   logic                   row_hit;
 
+  // Ready flags, each a register that holds what its comment says in every
+  // cycle. They are computed a cycle ahead from the next values of the bank
+  // state, the timers and the burst, so that the decision starts from flip-
+  // flops instead of a bank-indexed compare.
+  logic                   hit_ready;        // row_hit
+  logic                   open_ready;       // bank_open[burst_bank]
+  logic                   precharge_ready;  // precharge_wait[burst_bank] == 0
+  logic                   activate_ready;   // activate_wait[burst_bank] == 0
+  logic                   all_ready;        // precharge_wait == 0
+  logic                   read_ready;       // read_wait == 0
+  logic                   write_ready;      // write_wait == 0
+  logic                   sequence_ready;   // sequence_wait == 0
+  logic                   take;
+  logic [1:0]             take_bank;
+  logic [11:0]            take_row;
+  logic [3:0]             stage_loads_precharge;
+  logic [3:0]             stage_loads_activate;
+  logic [3:0]             precharge_zero_next;
+  logic [3:0]             activate_zero_next;
+  logic [3:0]             open_next;
+  logic                   take_hit;
+  logic                   keep_hit;
+
   // decision of this cycle
   logic [2:0]             command;
   logic [1:0]             command_bank;
@@ -143,6 +166,9 @@ module sdram_controller #(
   assign refresh_due     = refresh_timer >= REFRESH_BITS'(REFRESH_INTERVAL);
   assign row_hit         = bank_open[burst_bank] && bank_row[burst_bank] == burst_row;
   assign command_allowed = stage_command == COMMAND_NOP;
+  assign take            = state == CONTROL_IDLE && !refresh_due && (choose_read || choose_write);
+  assign take_bank       = choose_read ? rd_burst[7:6] : wr_burst[7:6];
+  assign take_row        = choose_read ? rd_burst[19:8] : wr_burst[19:8];
 
   // Keep a direction for its batch while the other side waits
   always_comb begin
@@ -172,7 +198,7 @@ module sdram_controller #(
       end
 
       CONTROL_INIT_PRECHARGE, CONTROL_REFRESH_PRECHARGE: begin
-        if (command_allowed && precharge_wait == '0) begin
+        if (command_allowed && all_ready) begin
           command         = COMMAND_PRECHARGE;
           command_address = 12'h400;
           precharge_all   = 1'b1;
@@ -181,14 +207,14 @@ module sdram_controller #(
       end
 
       CONTROL_INIT_REFRESH: begin
-        if (command_allowed && sequence_wait == '0) begin
+        if (command_allowed && sequence_ready) begin
           command = COMMAND_REFRESH;
           if (init_refreshes == 4'd7) state_next = CONTROL_INIT_MODE;
         end
       end
 
       CONTROL_INIT_MODE: begin
-        if (command_allowed && sequence_wait == '0) begin
+        if (command_allowed && sequence_ready) begin
           command         = COMMAND_MODE;
           command_bank    = 2'd0;
           command_address = MODE_VALUE;
@@ -205,22 +231,22 @@ module sdram_controller #(
       CONTROL_BURST: begin
         if (!command_allowed) begin
           command = COMMAND_NOP;
-        end else if (row_hit) begin
-          if (burst_write ? write_wait == '0 : read_wait == '0) begin
+        end else if (hit_ready) begin
+          if (burst_write ? write_ready : read_ready) begin
             command         = burst_write ? COMMAND_WRITE : COMMAND_READ;
             command_address = {3'b000, burst_column, 3'b000};
             state_next      = CONTROL_IDLE;
           end
-        end else if (bank_open[burst_bank]) begin
-          if (precharge_wait[burst_bank] == '0) command = COMMAND_PRECHARGE;
-        end else if (activate_wait[burst_bank] == '0) begin
+        end else if (open_ready) begin
+          if (precharge_ready) command = COMMAND_PRECHARGE;
+        end else if (activate_ready) begin
           command         = COMMAND_ACTIVE;
           command_address = burst_row;
         end
       end
 
       CONTROL_REFRESH: begin
-        if (command_allowed && sequence_wait == '0) begin
+        if (command_allowed && sequence_ready) begin
           command    = COMMAND_REFRESH;
           state_next = CONTROL_IDLE;
         end
@@ -276,10 +302,10 @@ module sdram_controller #(
       // take a burst
       wr_accept <= 1'b0;
       rd_accept <= 1'b0;
-      if (state == CONTROL_IDLE && !refresh_due && (choose_read || choose_write)) begin
+      if (take) begin
         burst_write  <= !choose_read;
-        burst_bank   <= choose_read ? rd_burst[7:6] : wr_burst[7:6];
-        burst_row    <= choose_read ? rd_burst[19:8] : wr_burst[19:8];
+        burst_bank   <= take_bank;
+        burst_row    <= take_row;
         burst_column <= choose_read ? rd_burst[5:0] : wr_burst[5:0];
         burst_count  <= choose_read ? 4'd8 : wr_count;
         rd_accept    <= choose_read;
@@ -327,6 +353,62 @@ module sdram_controller #(
 
       if (stage_command == COMMAND_REFRESH) sequence_wait <= WAIT_RFC;
       else                                  sequence_wait <= sequence_wait - 4'(sequence_wait != '0);
+    end
+  end
+
+  // Next values of the ready flags. A timer reaches zero in the next cycle
+  // when it is at one or zero now and the command stage loads nothing into
+  // it, since every load is above zero. Only an ACTIVE or a PRECHARGE at the
+  // command stage changes the open rows, and neither is ever at the command
+  // stage while a burst is taken (both keep the burst state), so a taken
+  // burst is compared with the rows as they are.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic this_bank;
+      this_bank = stage_bank == 2'(b);
+      stage_loads_precharge[b] = this_bank && (stage_command == COMMAND_ACTIVE
+                                               || stage_command == COMMAND_WRITE
+                                               || stage_command == COMMAND_READ);
+      stage_loads_activate[b]  = this_bank && stage_command == COMMAND_ACTIVE
+                                 || stage_command == COMMAND_REFRESH;
+      precharge_zero_next[b]   = precharge_wait[b] <= 4'd1 && !stage_loads_precharge[b];
+      activate_zero_next[b]    = activate_wait[b] <= 4'd1 && !stage_loads_activate[b];
+      if (stage_command == COMMAND_ACTIVE && this_bank)
+        open_next[b] = 1'b1;
+      else if (stage_command == COMMAND_PRECHARGE && (this_bank || stage_all))
+        open_next[b] = 1'b0;
+      else
+        open_next[b] = bank_open[b];
+    end
+
+    take_hit = bank_open[take_bank] && bank_row[take_bank] == take_row;
+    if (stage_command == COMMAND_ACTIVE && stage_bank == burst_bank)
+      keep_hit = stage_address == burst_row;
+    else if (stage_command == COMMAND_PRECHARGE && (stage_bank == burst_bank || stage_all))
+      keep_hit = 1'b0;
+    else
+      keep_hit = hit_ready;
+  end
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) begin
+      hit_ready       <= 1'b0;
+      open_ready      <= 1'b0;
+      precharge_ready <= 1'b1;
+      activate_ready  <= 1'b1;
+      all_ready       <= 1'b1;
+      read_ready      <= 1'b1;
+      write_ready     <= 1'b1;
+      sequence_ready  <= 1'b1;
+    end else begin
+      hit_ready       <= take ? take_hit : keep_hit;
+      open_ready      <= open_next[take ? take_bank : burst_bank];
+      precharge_ready <= precharge_zero_next[take ? take_bank : burst_bank];
+      activate_ready  <= activate_zero_next[take ? take_bank : burst_bank];
+      all_ready       <= &precharge_zero_next;
+      read_ready      <= read_wait <= 4'd1 && stage_command != COMMAND_READ && stage_command != COMMAND_WRITE;
+      write_ready     <= write_wait <= 4'd1 && stage_command != COMMAND_READ && stage_command != COMMAND_WRITE;
+      sequence_ready  <= sequence_wait <= 4'd1 && stage_command != COMMAND_REFRESH;
     end
   end
 
@@ -413,5 +495,29 @@ module sdram_controller #(
   if (READ_EDGE != "rise" && READ_EDGE != "fall") begin : g_edge_check
     $error("READ_EDGE must be \"rise\" or \"fall\"");
   end
+
+`ifndef SYNTHESIS
+  // Each ready flag equals the expression that it stands for. The formal
+  // check of the SDRAM unit proves the same properties for every input.
+  logic check_enable;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) check_enable <= 1'b0;
+    else              check_enable <= 1'b1;
+  end
+
+  always @(posedge sdram_clk) begin
+    if (check_enable) begin
+      assert (hit_ready == row_hit) else $error("hit_ready differs from row_hit");
+      assert (open_ready == bank_open[burst_bank]) else $error("open_ready differs from the open bank");
+      assert (precharge_ready == (precharge_wait[burst_bank] == '0)) else $error("precharge_ready differs");
+      assert (activate_ready == (activate_wait[burst_bank] == '0)) else $error("activate_ready differs");
+      assert (all_ready == (precharge_wait == '0)) else $error("all_ready differs");
+      assert (read_ready == (read_wait == '0)) else $error("read_ready differs");
+      assert (write_ready == (write_wait == '0)) else $error("write_ready differs");
+      assert (sequence_ready == (sequence_wait == '0)) else $error("sequence_ready differs");
+    end
+  end
+`endif
 
 endmodule

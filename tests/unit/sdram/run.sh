@@ -33,7 +33,7 @@ verilator --lint-only -Wall "$root/rtl/lint.vlt" $rtl --top-module sdram_control
 for edge in rise fall; do
   echo "== verilator build, read edge $edge"
   if [ $edge = rise ]; then model="+define+TOP_MODEL $top_model"; else model=""; fi
-  verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+  verilator --binary --timing --assert -j 0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
     --top-module tb_sdram -GREAD_EDGE="\"$edge\"" -Mdir "$build/$edge" -o sim $rtl $sim $model $tb \
     > "$build/$edge.build.log" 2>&1 &
   eval "build_$edge=\$!"
