@@ -139,8 +139,11 @@ module sdram_controller #(
   logic [3:0]             precharge_zero_next;
   logic [3:0]             activate_zero_next;
   logic [3:0]             open_next;
-  logic                   take_hit;
+  logic                   read_hit;
+  logic                   write_hit;
   logic                   keep_hit;
+  logic [1:0]             read_bank;
+  logic [1:0]             write_bank;
 
   // decision of this cycle
   logic [2:0]             command;
@@ -167,7 +170,9 @@ module sdram_controller #(
   assign row_hit         = bank_open[burst_bank] && bank_row[burst_bank] == burst_row;
   assign command_allowed = stage_command == COMMAND_NOP;
   assign take            = state == CONTROL_IDLE && !refresh_due && (choose_read || choose_write);
-  assign take_bank       = choose_read ? rd_burst[7:6] : wr_burst[7:6];
+  assign read_bank       = rd_burst[7:6];
+  assign write_bank      = wr_burst[7:6];
+  assign take_bank       = choose_read ? read_bank : write_bank;
   assign take_row        = choose_read ? rd_burst[19:8] : wr_burst[19:8];
 
   // Keep a direction for its batch while the other side waits
@@ -381,7 +386,8 @@ module sdram_controller #(
         open_next[b] = bank_open[b];
     end
 
-    take_hit = bank_open[take_bank] && bank_row[take_bank] == take_row;
+    read_hit  = bank_open[read_bank] && bank_row[read_bank] == rd_burst[19:8];
+    write_hit = bank_open[write_bank] && bank_row[write_bank] == wr_burst[19:8];
     if (stage_command == COMMAND_ACTIVE && stage_bank == burst_bank)
       keep_hit = stage_address == burst_row;
     else if (stage_command == COMMAND_PRECHARGE && (stage_bank == burst_bank || stage_all))
@@ -401,10 +407,18 @@ module sdram_controller #(
       write_ready     <= 1'b1;
       sequence_ready  <= 1'b1;
     end else begin
-      hit_ready       <= take ? take_hit : keep_hit;
-      open_ready      <= open_next[take ? take_bank : burst_bank];
-      precharge_ready <= precharge_zero_next[take ? take_bank : burst_bank];
-      activate_ready  <= activate_zero_next[take ? take_bank : burst_bank];
+      // Compare both requests, so that the choice between them comes last
+      if (take) begin
+        hit_ready       <= choose_read ? read_hit : write_hit;
+        open_ready      <= choose_read ? open_next[read_bank] : open_next[write_bank];
+        precharge_ready <= choose_read ? precharge_zero_next[read_bank] : precharge_zero_next[write_bank];
+        activate_ready  <= choose_read ? activate_zero_next[read_bank] : activate_zero_next[write_bank];
+      end else begin
+        hit_ready       <= keep_hit;
+        open_ready      <= open_next[burst_bank];
+        precharge_ready <= precharge_zero_next[burst_bank];
+        activate_ready  <= activate_zero_next[burst_bank];
+      end
       all_ready       <= &precharge_zero_next;
       read_ready      <= read_wait <= 4'd1 && stage_command != COMMAND_READ && stage_command != COMMAND_WRITE;
       write_ready     <= write_wait <= 4'd1 && stage_command != COMMAND_READ && stage_command != COMMAND_WRITE;
