@@ -723,6 +723,75 @@ period from any sclk edge, and the sampling edge is found from the phase of the
 header. A pins-only build cannot force or watch resets, so a case with
 ``RESET``, ``DOMAIN_RESET`` or ``USB_STOP`` lines fails there.
 
+SDRAM ready flags
+-----------------
+
+The SDRAM controller decides each command from eight ready flags. Each flag
+is a register that is loaded a cycle ahead and must equal its expression in
+every cycle. The unit test of the controller proves this with SymbiYosys for
+every input sequence after a reset, before its Verilator runs. The checker
+``tests/unit/sdram/sdram_flags_formal.sv`` instantiates the controller with
+its default parameters and reads its registers by hierarchical reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Must equal
+   * - ``hit_ready``
+     - ``bank_open[burst_bank]`` and ``bank_row[burst_bank] == burst_row``
+   * - ``open_ready``
+     - ``bank_open[burst_bank]``
+   * - ``precharge_ready``
+     - ``precharge_wait[burst_bank] == 0``
+   * - ``activate_ready``
+     - ``activate_wait[burst_bank] == 0``
+   * - ``all_ready``
+     - ``precharge_wait`` of every bank zero
+   * - ``read_ready``, ``write_ready``, ``sequence_ready``
+     - ``read_wait``, ``write_wait``, ``sequence_wait`` zero
+
+Reset is asserted in the first cycle and is free after it, so a reset in the
+middle of a burst is covered. Every other input is free. The properties hold
+in reset cycles too. The power-up count, the count of power-up refreshes and
+``refresh_due`` are made free in every cycle (Yosys ``cutpoint``). This adds
+behaviour and removes none, so the proof holds for every ``INIT_CYCLES`` and
+``REFRESH_INTERVAL``, and the first burst comes about 15 cycles after reset.
+The controller's own simulation assertions are left out by defining
+``SYNTHESIS``.
+
+The proof is by k-induction with yices (``smtbmc``). Induction closes at depth
+2, and the base case runs to depth 20. An undecided induction, an error or a
+time-out fails the test. ``abc pdr`` proved the same properties with the same
+cut points once, in 156 s, which is too long for the unit test. The same check
+then runs on three broken copies of the controller made in the build folder,
+and each must end in a counterexample from reset for its property.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Counterexample
+   * - ``keep_hit``
+     - The hit flag is cleared whenever no burst is taken
+     - ``hit_ready`` at step 16
+   * - ``precharge_stage``
+     - ``precharge_ready`` and ``all_ready`` miss a load from the command stage
+     - ``precharge_ready`` and ``all_ready`` at step 15
+   * - ``open_take``
+     - ``open_ready`` follows the old bank when a burst is taken
+     - ``open_ready`` at step 17
+
+You can run it alone with ``sh tests/unit/sdram/formal.sh`` and
+``sh tests/unit/sdram/formal.sh --mutant``, which take a build folder as their
+argument. With the controller of commit b02b006, the proof took 4 s and the
+three copies 9 s on two cores of a shared 15-core machine, and the whole SDRAM
+unit test took 78 s. The check covers ``READ_EDGE`` rise only, since no flag
+reads the read data path. The command spacings of the specification (section
+SDRAM controller) are checked in simulation by the unit's SDRAM model, not
+formally.
+
 Results
 -------
 

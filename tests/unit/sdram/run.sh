@@ -1,5 +1,5 @@
 #!/bin/sh
-# SDRAM unit test: lint, then Verilator with each read capture edge
+# SDRAM unit test: lint, formal check of the ready flags, then Verilator with each read capture edge
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -26,6 +26,10 @@ for top in sdram_controller trace_reader host_bridge; do
 done
 verilator --lint-only -Wall "$root/rtl/lint.vlt" $rtl --top-module sdram_controller -GREAD_EDGE='"fall"' \
   || { finish FAIL; exit 1; }
+
+# Prove the ready flags, then see the same check fail on broken copies
+sh "$root/tests/unit/sdram/formal.sh" "$build" || { finish FAIL; exit 1; }
+sh "$root/tests/unit/sdram/formal.sh" --mutant "$build" || { finish FAIL; exit 1; }
 
 # The rising edge runs against the top-level testbench's SDRAM model, the
 # falling edge against the unit's own model

@@ -39,7 +39,8 @@ parameter `BLOCKS` (128, or 136 for the widened grid).
 
 The tools are those of the machine image: Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11 and ecppack, Verilator 5.046, Icarus Verilog 13, Python 3
-with pytest, and rumur for the protocol models.
+with pytest, SymbiYosys 0.68 with Yices 2.7 for the formal check of the SDRAM
+controller, and rumur for the protocol models.
 
 The test command, which continuous integration runs through `.ci/run`, is:
 
