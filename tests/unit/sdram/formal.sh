@@ -100,6 +100,7 @@ mutant precharge_stage 'check_precharge check_all' \
   's/\(precharge_zero_next\[b\] *= precharge_wait\[b\] <= 4'"'"'d1\) && !stage_loads_precharge\[b\];/\1;/'
 
 # Take the open flag from the old burst's bank when a new burst is taken
-mutant open_take 'check_open' 's/open_next\[take ? take_bank : burst_bank\]/open_next[burst_bank]/'
+mutant open_take 'check_open' \
+  's/\(open_ready *<= \)choose_read ? open_next\[read_bank\] : open_next\[write_bank\];/\1open_next[burst_bank];/'
 
 if [ $status -eq 0 ]; then finish PASS; else finish FAIL; exit 1; fi
