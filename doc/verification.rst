@@ -79,8 +79,9 @@ released variable keeps its forced value until the design assigns it again.
        ``lvds`` reset
    * - ``usb_data_tristate``
      - Tells the bridge model when the device drives ``usb_data``
-   * - ``core_rst_n``, ``sdram_rst_n``
-     - Reset state for the PHY management model and the SDRAM model
+   * - ``u_core.mdio_rst_n``, ``sdram_rst_n``
+     - Reset state for the PHY management model (the MDIO master's own local
+       reset) and the SDRAM model
    * - ``u_core.ev_overrun``
      - Watched in every core cycle, because a core reset clears the counter
    * - ``u_pll`` counters

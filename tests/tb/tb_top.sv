@@ -10,7 +10,7 @@
 `define TB_BOARD_RST  u_top.board_rst_n
 `define TB_RESET_REQ  u_top.domain_reset_req
 `define TB_USB_DRIVE  !(&u_top.usb_data_tristate)
-`define TB_CORE_RST_N u_top.core_rst_n
+`define TB_MDIO_RST_N u_top.u_core.mdio_rst_n
 `define TB_SDRAM_RST_N u_top.sdram_rst_n
 `define TB_USB_RST_N  u_top.usb_rst_n
 `define TB_TX_RST_N   u_top.tx_rst_n
@@ -232,14 +232,14 @@ module tb_top #(
   );
 
   // Board models of the other interfaces, where their files are present
-  logic core_held;
+  logic mdio_held;
   logic sdram_held;
 
 `ifndef TB_PINS_ONLY
-  assign core_held  = !`TB_CORE_RST_N;
+  assign mdio_held  = !`TB_MDIO_RST_N;
   assign sdram_held = !`TB_SDRAM_RST_N;
 `else
-  assign core_held  = !started;
+  assign mdio_held  = !started;
   assign sdram_held = !started;
 `endif
 
@@ -294,7 +294,7 @@ module tb_top #(
     .mdc           (mdc),
     .mdio          (mdio),
     .phy_rst_n     (phy_rst_n),
-    .station_reset (core_held)
+    .station_reset (mdio_held)
   );
 `endif
 
