@@ -184,6 +184,27 @@ installation to this, which it skips when the packages are there.
 Synthesis on its one core sets the length of the first lane (532 s with lint,
 the model tests, pins, flow checks and pack); the second lane took 585 s.
 
+## Release run, commit 3be62e2
+
+The first step of the release run of 3be62e2 (`runs/release.md`), in a fresh
+clone with an empty build folder. Three nextpnr runs of other checkouts were
+routing on the machine at the same time. It passed 9 of 9 steps in 501 s
+(8 min 21 s). The unit step now includes the formal check of the SDRAM
+controller's ready flags and its three broken copies.
+
+| step | wall, s | processor, s |
+|---|---|---|
+| lint | 17 | 13 |
+| model-test | 26 | 25 |
+| pins | 5 | 5 |
+| flow-checks | 29 | 19 |
+| unit | 221 | 1,504 |
+| sim (36 cases, three models) | 187 | 879 |
+| synth | 366 | 388 |
+| pack | 15 | 14 |
+| faults (3 caught) | 93 | 318 |
+| `make test` | 501 | |
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held

@@ -8,6 +8,18 @@ core_clk (50 MHz), 167 MHz for rx_clk and tx_clk (125 MHz), 200 MHz for
 lvds_sclk (150 MHz), 133 MHz for sdram_clk (100 MHz) and 80 MHz for usb_clk
 (60 MHz). The clock of a unit with one clock is its port `clk`.
 
+## Release run, `make ooc` on commit 3be62e2
+
+Part of the release run of 3be62e2 (`runs/release.md`), in a fresh clone with
+an empty build folder, eight runs side by side. All 52 runs met their targets
+with no hold violation. Every figure is the same as in the run of 30f3823
+below except the SDRAM controller's, whose command decision now starts from
+registered ready flags: 175.9, 179.3, 173.9 and 171.7 MHz on seeds 1 to 4,
+against 143.6, 136.2, 136.9 and 138.8. The least margin is now the output
+path's lvds_sclk at 214.6 MHz against 200 (seed 3), then the merge store at
+74.5 MHz against 67 (seed 4). The release run of 0e29ea9, which has the
+controller of 30f3823, gave the figures of 30f3823 again, every one.
+
 ## Release run, `make ooc` on commit 30f3823
 
 Part of the release run (`runs/release.md`), in a fresh clone with an empty

@@ -469,3 +469,131 @@ nine LUT levels placed along the top edge between X31 and X66 beside the
 SDRAM pins, 11.58 ns with 9.38 ns of routing. Out of context the controller
 reaches 136.2 to 143.6 MHz. The release seed met it at 109.8 MHz. No
 change was made for it in this release; it is listed in the README.
+
+## Run 14: SDRAM command decision from ready flags, commit 58e8228
+
+The SDRAM controller now decides each command from eight registered ready
+flags, each loaded a cycle ahead with the value of the bank compare or timer
+check that it replaces (b02b006), and compares both waiting requests with the
+open rows before it chooses between them (58e8228). The commands at the pins
+are the same cycle for cycle: the SDRAM unit test prints the same lines as
+before, and the formal check of the unit proves that each flag equals its
+expression (`doc/verification.rst`, section SDRAM ready flags). Out of
+context the controller went from 136.2 to 143.6 MHz to 173.9 to 179.3 MHz on
+seeds 1 to 3.
+
+`make pnr` on 58e8228, four seeds side by side, static placer, router1,
+release seed 1. The machine also ran the release run of 0e29ea9 (its own four
+seeds) and two seeds of the widened grid, so the route times are longer than
+on a quiet machine. The RTL of 3be62e2 is the same, and `flow/io_timing.py`
+named that commit because the checkout had moved on by the time it ran.
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS
+
+| | seed 1 (release) | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 407 | 321 | 396 | 416 |
+| Routing, s | 2,516 | 2,029 | 2,255 | 1,986 |
+| core_clk (50) | 63.5 | 67.3 | 68.0 | 63.0 |
+| lvds_sclk (150) | 183.2 | 171.1 | 176.8 | 161.0 |
+| osc_clk (125) | 180.3 | 181.7 | 172.9 | 163.5 |
+| rx_clk[0] (125) | 147.0 | 179.9 | 163.2 | 191.3 |
+| rx_clk[1] (125) | 173.2 | 150.5 | 177.4 | 189.3 |
+| rx_clk[2] (125) | 198.8 | 160.4 | 172.4 | 188.9 |
+| rx_clk[3] (125) | 146.7 | 195.0 | 186.5 | 155.9 |
+| sdram_clk_pll (100) | 137.8 | 127.5 | 125.3 | 134.8 |
+| usb_clk (60) | 71.5 | 75.5 | 72.9 | 76.2 |
+| Hold violations | 0 | 0 | 0 | 0 |
+| Global buffers on global networks | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 |
+| Crossing check | pass | pass | pass | pass |
+| Pin timing | pass | pass | pass | pass |
+| Bitstream | packed | packed | packed | packed |
+
+sdram_clk_pll now has 25% or more of margin on every seed, against 86.4 to
+119.4 MHz in run 13. On seeds 2 and 4 its worst path is still in the
+controller, 7.8 and 7.4 ns with 5.7 and 5.2 ns of routing. On seed 1 it is a
+block RAM read of the trace store's FIFO (7.3 ns), and on seed 3 the trace
+store's compare of its popped count, which crosses the top edge from X76 to
+X35 in 2.42 ns before a carry chain. Utilization (seed 3): 57,071 TRELLIS_COMB and 24,762
+TRELLIS_FF, 21 and 8 more than in run 13. The other clocks moved within the
+spread that seeds give.
+
+## Run 15: the widened grid, 136 blocks per layer, commit 58e8228
+
+`flow/synth.sh build/synth 136` and `flow/pnr.sh` on seeds 1 and 2 of the
+same checkout as run 14, side by side with it and with the release run of
+0e29ea9. It is the first place and route of the widened grid (1,632 REs per
+layer). The LPF and the floorplan are those of the 128-block grid.
+
+| | seed 1 | seed 2 |
+|---|---|---|
+| Placement, s | 389 | 275 |
+| Routing, s | 1,992 | 1,946 |
+| core_clk (50) | 64.6 | 64.4 |
+| lvds_sclk (150) | 148.9 missed | 163.2 |
+| osc_clk (125) | 177.9 | 184.1 |
+| rx_clk[0] to rx_clk[3] (125) | 167.8, 175.1, 160.5, 179.6 | 184.3, 169.9, 180.4, 161.3 |
+| sdram_clk_pll (100) | 120.7 | 132.4 |
+| usb_clk (60) | 72.5 | 69.5 |
+| Hold violations | 0 | 0 |
+| Global buffers on global networks | 9 of 9 | 9 of 9 |
+| Crossing check | pass | pass |
+| Pin timing | pass | pass |
+| Bitstream | none | packed |
+
+Seed 2 meets every clock with no hold violation, passes the crossing and pin
+checks and packs a bitstream. Utilization (seed 1): 57,391 TRELLIS_COMB and
+24,785 TRELLIS_FF, 320 and 23 more than the 128-block grid of run 14, and the
+same 102 block RAMs.
+
+Seed 1 misses lvds_sclk by 0.8%, through the fetch enable of the output FIFO
+to the block RAM of slice 2, 2.25 ns from (116,11) to (109,46), in a path of
+6.72 ns with 5.17 ns of routing. Two of the eight sites that
+`flow/floorplan.py` gives the output FIFO lie in the block RAM row Y46 and the
+other six in row Y22, so the enable has to reach both rows. Placing all eight
+in one row near the framer is the likely fix. It would change the 128-block
+grid as well and was not tried.
+
+## Run 16: the release run, commit 3be62e2
+
+`make pnr` as part of `make full` of 3be62e2 (`runs/release.md`), in a fresh
+clone with an empty build folder, seeds 1 to 4 side by side, static placer,
+router1, release seed 1. The machine ran nothing else during the route.
+3be62e2 has the RTL, constraints and flow scripts of run 14, and every seed
+gave run 14's figures again, to the last digit, with the same placement
+picture and the same pin timing tables.
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS
+
+| | seed 1 (release) | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 386 | 324 | 383 | 416 |
+| Routing, s | 2,570 | 2,094 | 2,316 | 2,047 |
+| core_clk (50) | 63.5 | 67.3 | 68.0 | 63.0 |
+| lvds_sclk (150) | 183.2 | 171.1 | 176.8 | 161.0 |
+| osc_clk (125) | 180.3 | 181.7 | 172.9 | 163.5 |
+| rx_clk[0] (125) | 147.0 | 179.9 | 163.2 | 191.3 |
+| rx_clk[1] (125) | 173.2 | 150.5 | 177.4 | 189.3 |
+| rx_clk[2] (125) | 198.8 | 160.4 | 172.4 | 188.9 |
+| rx_clk[3] (125) | 146.7 | 195.0 | 186.5 | 155.9 |
+| sdram_clk_pll (100) | 137.8 | 127.5 | 125.3 | 134.8 |
+| usb_clk (60) | 71.5 | 75.5 | 72.9 | 76.2 |
+| Hold violations | 0 | 0 | 0 | 0 |
+| Global buffers on global networks | 9 of 9 | 9 of 9 | 9 of 9 | 9 of 9 |
+| Crossing check | pass | pass | pass | pass |
+| Pin timing (`flow/io_timing.py`) | pass | pass | pass | pass |
+| Bitstream | packed | packed | packed | packed |
+
+Every crossing check listed 1,292 endpoints in 26 crossings, each
+synchronized and within its bound. The constrained clocks without a timed path
+are those of run 13, listed by the summary with the same reasons. Utilization
+(seed 3): 57,071 of 83,640 TRELLIS_COMB (68%), 24,762 TRELLIS_FF (29%), 840
+TRELLIS_RAMW, 102 of 208 DP16KD, 64 of 156 MULT18X18D, 139 of 365 I/O, 58
+IOLOGIC and 68 SIOLOGIC, 9 DCCA, one EHXPLLL, one ECLKBRIDGECS, one ECLKSYNCB,
+two edge clock buffers and one CLKDIVF. `runs/placement.png` is seed 1's
+placement.
+
+The least margin on any seed is lvds_sclk at 161.0 MHz on seed 4 (7.3%).
+The release run of 0e29ea9, whose RTL is that of 30f3823, had routed the four
+seeds of run 13 again with the same figures, seed 2 missing sdram_clk_pll at
+86.4 MHz as before.

@@ -13,6 +13,14 @@
 The faults and the cases made from their counterexamples are listed in
 `doc/protocol_models.rst`.
 
+## Release run, commit 3be62e2
+
+`make model` as part of the release run of 3be62e2 (`runs/release.md`):
+buffer_life passed with 3,181,440 states and 44,567,220 rules fired in 59 s,
+bank_pipeline with 1,182,071 states and 1,880,146 rules in 23 s. Each of the
+nine planted faults was caught after 7 to 13 steps. The models do not read
+the RTL, so these are the figures of 30f3823 again.
+
 ## Release run, commit 30f3823
 
 `make model` as part of the release run (`runs/release.md`), on a machine

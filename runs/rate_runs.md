@@ -31,6 +31,16 @@ review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 
 Not run: the rate cases at 136 blocks per layer.
 
+## Release run, commit 3be62e2
+
+`python3 tests/tb/run_cases.py --set rate --generate` as part of the release
+run of 3be62e2 (`runs/release.md`), each case in 26 to 38 s, five side by
+side. For this run and for the release run of 0e29ea9,
+`flow/rate_summary.py` gives the table of 30f3823 below, line for line.
+`trace_rate_one_block` passed again with 4,004 bytes after the header in
+80.017 us, 50.04 MB/s, since the SDRAM controller sends the same commands in
+the same cycles.
+
 ## Release run, commit 30f3823
 
 `python3 tests/tb/run_cases.py --set rate --generate` as part of the release

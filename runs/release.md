@@ -1,4 +1,55 @@
-# Release run of release 1.0
+# Release runs of release 1.0
+
+## Commit 3be62e2, the release run
+
+`make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
+3be62e2 at `/tmp/release3`, with `build/` a link to an empty folder. It
+started at 01:28 and ended with `full: done` and exit 0 after 6,475 s
+(1 h 48 min). While `make test`, `make model` and `make ooc` ran, the machine
+also ran the last parts of the run of 0e29ea9 below and routed the two seeds
+of the widened grid (run 15). From the first minutes of place and route on,
+it ran nothing else.
+
+| part | result | wall time |
+|---|---|---|
+| `make test` | 9 of 9 steps, the formal check of the SDRAM ready flags among the unit tests (`runs/ci_time.md`) | 501 s |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | 140 s |
+| `make ooc` | 52 runs of 13 units on four seeds, every one met with no hold violation (`runs/ooc.md`) | about 9 min |
+| `make pnr` | every seed meets every clock and check and packs a bitstream, release rule met (`runs/pnr_whole_design.md`, run 16) | about 62 min with its synthesis |
+| line-rate cases | 5 of 5 pass (`runs/rate_runs.md`) | about 2 min |
+| crossing check's own test | every check passed | about 4 min |
+| coverage | 36 of 36 cases, 98.5% of rtl/core (`runs/simulation.md`) | about 3 min |
+| four-state run | pass, no unknown pin in 70 us, 31 host commands (`runs/simulation.md`) | about 2 min |
+| netlist run | smoke passes on the synthesized netlist (`runs/simulation.md`) | about 16 min with synthesis |
+
+3be62e2 differs from 0e29ea9 in the SDRAM controller, whose command decision
+now starts from registered ready flags (run 14), in the formal check of
+those flags, and in the testbench, whose PHY management model now leaves
+reset with the MDIO master's own local reset.
+
+## Commit 0e29ea9
+
+`make full` in the same way in a fresh clone of 0e29ea9 at `/tmp/release2`,
+which has the RTL, constraints and flow scripts of 30f3823 below and the fix
+to the crossing check's own test. It started at 00:13 and ended with `full:
+done` and exit 0 after 6,029 s, the first `make full` to pass whole on one
+commit. From 00:25 the machine also ran the four seeds of run 14 and, from
+00:45, the two seeds of run 15, so its route times are not those of a quiet
+machine.
+
+| part | result | wall time |
+|---|---|---|
+| `make test` | 9 of 9 steps | 521 s |
+| `make model` | both models pass, nine planted faults caught | 133 s |
+| `make ooc` | 52 runs all met, every figure that of 30f3823 | about 9 min |
+| `make pnr` | the four seeds of run 13 again, with the same figures: seeds 1, 3 and 4 meet every check and pack a bitstream, seed 2 misses sdram_clk_pll at 86.4 MHz; release rule met | about 56 min with its synthesis |
+| line-rate cases | 5 of 5 pass, trace read 50.04 MB/s | about 3 min |
+| crossing check's own test | every check passed | about 4 min |
+| coverage | 36 of 36 cases, 98.5% of rtl/core | about 3 min |
+| four-state run | pass, no unknown pin | about 1 min |
+| netlist run | smoke passes on the synthesized netlist | about 15 min with synthesis |
+
+## Commit 30f3823
 
 `make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
 30f3823 at `/tmp/release`, with `build/` a link to an empty folder, on a

@@ -3,6 +3,19 @@
 Runs of the top-level testbench with `tests/tb/run_cases.py`, Verilator 5.046,
 on a 15-core machine shared with place and route runs.
 
+## Release run, commit 3be62e2
+
+The short set ran in `make test` of the release run on 3be62e2: 36 of 36
+passed in 187 s, the longest register command 1.000 us (60.0 `usb_clk`
+cycles) against 1.95 us (117 cycles). Coverage, the four-state run and the
+netlist run followed in the same `make full`.
+
+| run | result |
+|---|---|
+| Line coverage of rtl/core over the short set | 2,522 of 2,560 lines, 98.5% (target 90%); SDRAM controller 238 of 244 lines, 97.5% (185 of 191 before the ready flags); host bridge 97.7%; 36 of 36 cases pass with coverage |
+| Four-state run of smoke in Icarus, 70 us after reset | 59,810 pin changes, none with an unknown pin; 31 host commands through the USB pins, register commands at most 0.833 us; the same counts as on 30f3823 |
+| Netlist run of smoke | Pass on the netlist of `synth_ecp5` with the pads mapped back to the buffer models: every RE, latency 760 sclk, 101 counters and 51 configuration registers read through the USB pins |
+
 ## Release run, commits 30f3823 and 5461369
 
 The short set ran in `make test` of the release run on 30f3823: 36 of 36
