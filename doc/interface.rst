@@ -365,7 +365,7 @@ Timing budgets
 
 Each budget below lists its terms with the source of each figure. A figure
 marked *measured* is a routed delay of nextpnr, read by ``flow/io_timing.py``
-from the release run of commit 30f3823, seed 1. The run record Pin timing in
+from the release run of commit 3be62e2, seed 1. The run record Pin timing in
 the routed delays keeps that run. A figure marked *assumed* belongs to the
 board or to an external part, or is a device figure for which nextpnr gives
 nothing. Replace it when the part or the layout is known, and check that the
@@ -826,7 +826,7 @@ sampling edge that sees the strobe high.
      - 1 sclk cycle
      - Derived
    * - Routing from the pad to the first flip-flop, without the input buffer
-     - 6.21 ns
+     - 2.75 ns
      - Measured, the release run, seed 1. The same for every edge, so it
        adds latency, not uncertainty.
    * - Clock insertion of that flip-flop, without the PLL and the edge clock
@@ -918,7 +918,7 @@ above.
      - Derived
    * - Enable of ``sdram_dq``, from the clock of the fabric flip-flop to the
        enable pin of the pad, worst of 32
-     - 3.27
+     - 3.71
      - Measured, the release run, seed 1
    * - Less the routing from the ODDRX1F to the pad of the data
      - 0.10
@@ -934,7 +934,7 @@ above.
        speed grade 8 gives 2.54, 0.74 and 2.19 ns (LVCMOS33), which nextpnr
        does not apply.
    * - Lag of the enable behind the first word, negative when it leads
-     - -7.22
+     - -6.78
      - Derived
    * - Margin of the first word, the smaller of the data margin and the
        data margin less the lag
@@ -975,14 +975,14 @@ READ.
      - 5.6
      -
 
-The measured 3.27 ns of the enable path and the enable time of the buffer only
+The measured 3.71 ns of the enable path and the enable time of the buffer only
 add to that margin. With 12 cycles the enable would rise at 110.0 ns, 4.4 ns
 before the SDRAM is sure to have let go. In the other direction the device
 lets go on the internal edge after the last write word, through the same
-3.27 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
+3.71 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
 same edge makes the SDRAM drive no earlier than 28.0 ns later (half a period,
 1.5 ns of output delay with the spread taken off, 0.5 ns of board, two
-periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 24.2 ns less the
+periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 23.8 ns less the
 turn-off time, for which nextpnr has no figure.
 
 Read data is launched by the SDRAM clock, so its window at the FPGA pins

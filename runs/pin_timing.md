@@ -130,3 +130,28 @@ belong to the place and route record.
 The terms that nextpnr does not give (pad buffers, clock-to-out, the delay
 taps, the PLL and the edge clock cells) are still assumed, and nothing here
 measures them. No board was timed.
+
+## Release run, seed 1, commit 3be62e2
+
+`make full` of commit 3be62e2, in a fresh clone, ran `flow/io_timing.py` on
+each of the four seeds (run 16). Seed 1 is the release seed, and its tables
+are now the measured terms of the Pin-level interface, section Timing
+budgets. The script passed on every seed:
+
+    io_timing: SDRAM write: 32 sdram_dq enables come from fabric, 3.71 ns to the T pin; the enable lags the first word by -6.78 ns with the assumed buffers, write setup margin 2.80 ns
+    io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold
+
+The SDRAM controller changed between the two runs, and so did the placement
+of the fabric. Every figure of the pins on I/O registers, the clock
+insertions, the LVDS skew and the SDRAM read round trip is the same as in the
+run of 30f3823. Only the two fabric paths moved:
+
+| Figure | Release run, seed 1, 30f3823 | Release run, seed 1, 3be62e2 |
+|---|---|---|
+| `sdram_dq` enable, fabric to pad, worst of 32 | 3.27 ns | 3.71 ns |
+| SDRAM write, margin of the first word | 2.80 ns, the enable 7.22 ns ahead | 2.80 ns, the enable 6.78 ns ahead |
+| `strobe_in` pad to first flip-flop | 6.21 ns | 2.75 ns |
+
+Seeds 2, 3 and 4 had the `sdram_dq` enable at 3.65 to 4.16 ns and
+`strobe_in` at 1.50 to 2.60 ns. Run 14 on 58e8228, with the same RTL, gave
+the same tables for seed 1.
