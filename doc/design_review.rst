@@ -217,10 +217,10 @@ check. Open means that no test covers the row yet.
        a D input and assert with the raw request. They hold the reset active
        high, because an inverter between the last stage and its loads let the
        placer put the stage at the left again (run 5).
-     - Whole-design place and route, runs 6 to 13
-     - Passes. lvds_sclk met on every seed of runs 11 to 13 (165.0 to 191.8
-       MHz in runs 11 and 12). Runs 6 to 9 had no route on core_clk (R21), so
-       they count for lvds_sclk only
+     - Whole-design place and route, runs 6 to 16
+     - Passes. lvds_sclk met on every seed of runs 11 to 14 and 16 at 128
+       blocks (161.0 to 191.8 MHz in runs 11, 12, 14 and 16). Runs 6 to 9 had
+       no route on core_clk (R21), so they count for lvds_sclk only
    * - R18
      - An rx reset alone was seen as a link loss once the in-band status
        could make a port lost. The RGMII input registers were in the rx
@@ -263,7 +263,7 @@ check. Open means that no test covers the row yet.
        the eight clocks with block RAM loads to the buffers served first, so
        the oscillator's clock takes network 8. The summary of ``make pnr``
        fails a seed with a buffer off the global networks.
-     - ``make pnr``, runs 11 to 13; ``tests/flow_checks``
+     - ``make pnr``, runs 11 to 16; ``tests/flow_checks``
      - Passes
    * - R22
      - The router stalled on some seeds for an hour or more. 95% of its
@@ -273,7 +273,7 @@ check. Open means that no test covers the row yet.
      - High
      - Each core unit takes the core reset through two local stages of its
        own, which release every unit in the same cycle.
-     - ``make pnr``, runs 11 and 13 (every seed routes in 23 to 55
+     - ``make pnr``, runs 11, 13 and 16 (every seed routes in 23 to 55
        minutes); ``core_reset_mid_traffic``
      - Passes
    * - R23
@@ -326,6 +326,21 @@ check. Open means that no test covers the row yet.
        and the testbench fails a command that takes longer.
      - ``tests/model/test_command_time.py``, every short case
      - Passes
+   * - R28
+     - sdram_clk_pll missed 100 MHz on some seeds (77.9 MHz in run 12 and
+       86.4 MHz in run 13, both seed 2). The SDRAM controller decided each
+       command through a bank-indexed row compare and timer checks, nine LUT
+       levels that the placer strung along the top edge beside the SDRAM
+       pins, 9.4 ns of routing in 11.6 ns.
+     - High
+     - Eight ready flags are loaded a cycle ahead with the values of those
+       compares, and the decision starts from them. Both waiting requests
+       are compared with the open rows before the choice between them. The
+       commands at the pins are the same in every cycle.
+     - Formal check of the ready flags and SDRAM unit test, in every CI run;
+       ``make pnr``, runs 14 and 16
+     - Passes. sdram_clk_pll 125.3 to 137.8 MHz on every seed of runs 14
+       and 16
 
 Adding rows
 -----------

@@ -786,12 +786,11 @@ and each must end in a counterexample from reset for its property.
 
 You can run it alone with ``sh tests/unit/sdram/formal.sh`` and
 ``sh tests/unit/sdram/formal.sh --mutant``, which take a build folder as their
-argument. With the controller of commit b02b006, the proof took 4 s and the
-three copies 9 s on two cores of a shared 15-core machine, and the whole SDRAM
-unit test took 78 s. The check covers ``READ_EDGE`` rise only, since no flag
-reads the read data path. The command spacings of the specification (section
-SDRAM controller) are checked in simulation by the unit's SDRAM model, not
-formally.
+argument. In the release run of commit 3be62e2 the proof took 4 s, each
+broken copy 3 to 4 s, and the whole SDRAM unit test 54 s. The check covers
+``READ_EDGE`` rise only, since no flag reads the read data path. The command
+spacings of the specification (section SDRAM controller) are checked in
+simulation by the unit's SDRAM model, not formally.
 
 Results
 -------

@@ -63,8 +63,8 @@ example `make test JOBS=4`), so continuous integration expects 8 cores that no
 other work is using. The unit tests' own Verilator builds ask for every core
 that they see while they compile, and are not held to `JOBS`. Each step's
 log is printed whole when the step ends, with its wall and processor time, and
-is kept in `build/test/`. In a fresh clone on a machine that ran nothing
-else, `make test` took 9 min 45 s (`runs/ci_time.md`, release run).
+is kept in `build/test/`. In the fresh clone of the release run, `make test`
+took 8 min 21 s (`runs/ci_time.md`).
 
 Release runs are outside continuous integration:
 
@@ -80,68 +80,65 @@ Build products go to `build/`, which may be a link to a cache folder.
 ## Status
 
 This is release 1.0. Its figures come from the release run, `make full` of
-commit 30f3823 in a fresh clone with an empty build folder, whose last parts
-ran on 5461369 after a fix to a test (`runs/release.md`), unless a row names
-another commit. `RELEASE_NOTES.md` lists what the release contains and
+commit 3be62e2, which passed whole in a fresh clone with an empty build
+folder (`runs/release.md`), unless a row names another run. Later commits
+change documents only. `RELEASE_NOTES.md` lists what the release contains and
 how to rebuild every result.
 
 ### Met
 
 | Target | Figure | Source |
 |---|---|---|
-| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 57,050 of 83,640 TRELLIS_COMB, 24,754 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | `runs/pnr_whole_design.md`, run 13, seed 3 |
-| Every clock and hold on the release seed and on at least one other, all four seeds reported | Seed 1 (release) and seeds 3 and 4 meet every clock with no hold violation (seed 1: core_clk 69.6 MHz, lvds_sclk 159.4, sdram_clk_pll 109.8, usb_clk 75.9, rx_clk 135.6 to 207.2, osc_clk 173.6); seed 2 misses sdram_clk_pll (see Open) | `runs/pnr_whole_design.md`, run 13 |
-| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, run 13 |
-| Bitstream | Packed from seeds 1, 3 and 4 after every clock, hold, crossing and pin check passed (not committed) | run 13 |
-| Clock crossings in the routed design | 1,292 endpoints in 26 crossings, each synchronized and within its bound, on every seed | run 13 |
-| Every pin on its I/O register and input delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, checked in the routed netlist of every seed | `flow/io_timing.py`, run 13; `runs/pin_timing.md` |
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 57,071 of 83,640 TRELLIS_COMB, 24,762 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | `runs/pnr_whole_design.md`, run 16, seed 3 |
+| Every clock and hold on the release seed and on at least one other, all four seeds reported | All four seeds meet every clock with no hold violation (release seed 1: core_clk 63.5 MHz, lvds_sclk 183.2, sdram_clk_pll 137.8, usb_clk 71.5, rx_clk 146.7 to 198.8, osc_clk 180.3; the least margin on any seed is lvds_sclk at 161.0 MHz against 150 on seed 4) | `runs/pnr_whole_design.md`, run 16 |
+| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, run 16 |
+| Bitstream | Packed from all four seeds after every clock, hold, crossing and pin check passed (not committed) | run 16 |
+| Clock crossings in the routed design | 1,292 endpoints in 26 crossings, each synchronized and within its bound, on every seed | run 16 |
+| Every pin on its I/O register and input delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, checked in the routed netlist of every seed | `flow/io_timing.py`, run 16; `runs/pin_timing.md` |
 | Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
-| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed, the rest marked assumed; LVDS pair-to-pair skew within a quarter bit, SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, run 13, seed 1 |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed, the rest marked assumed; LVDS pair-to-pair skew within a quarter bit, SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, run 16, seed 1 |
+| SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
 | Short top-level cases, every register access through the USB pins | 36 of 36 pass, every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.000 us against 1.95 us) | release run, `make test` |
 | Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, release run |
 | Trace at line rate with a trace read running (design review R5), trace read rate | `trace_rate_one_block`: one-block sections on the traced port with no record dropped while 1,000 words stream out at 50.04 MB/s with the bridge model's stretches, one byte on every edge at which the bridge takes one | `runs/rate_runs.md`, release run |
-| Line coverage of the RTL | 98.5% of rtl/core over the short set (target 90%), host bridge 97.7% | `runs/simulation.md`, release run |
+| Line coverage of the RTL | 98.5% of rtl/core (2,522 of 2,560 lines) over the short set (target 90%), host bridge 97.7% | `runs/simulation.md`, release run |
 | Four-state run | No unknown pin in 70 us after reset, 31 host commands through the USB pins (Icarus) | `runs/simulation.md`, release run |
 | Netlist smoke run | The smoke case passes on the synthesized netlist, 101 counters and 51 configuration registers read through the USB pins | `runs/simulation.md`, release run |
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
 | Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, release run and every CI run |
-| Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met, tightest the SDRAM controller at 136.2 MHz against 133 and the merge store at 74.5 MHz against 67 | `runs/ooc.md`, release run |
-| Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 9 min 45 s in a fresh clone on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
+| Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met, tightest the output path's lvds_sclk at 214.6 MHz against 200 and the merge store at 74.5 MHz against 67; the SDRAM controller at 171.7 to 179.3 MHz against 133 | `runs/ooc.md`, release run |
+| Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 8 min 21 s in the release run's fresh clone, and took 9 min 45 s in that of 30f3823 on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| sdram_clk_pll on every seed | Met on seeds 1, 3 and 4 (106.3 to 119.4 MHz), missed on seed 2 at 86.4 MHz (run 13), and on seed 2 of run 12 at 77.9 MHz | The SDRAM controller's command decision, nine LUT levels, is placed along the top edge beside the SDRAM pins, 9.4 ns of routing in 11.6 ns. A floorplan region for the controller or a pipeline stage in the decision would remove it; neither is built. The release rule (the release seed and one other) is met |
-| `make full` passing whole on one commit from a clean checkout | Every part passed in a fresh clone: `make test`, `make model`, `make ooc`, `make pnr` and the line-rate cases on 30f3823, where the crossing check's own test then failed on a stale row name; after the one-line fix, that test, coverage, the four-state run and the netlist run on 5461369, which differs from 30f3823 only in that name and in documents | The test expected `taken_sequence[5]`, a name that synthesis no longer keeps; the crossing check itself passed. A whole new run takes about 1 h 40 min and did not fit before this release was written (`runs/release.md`) |
-| The widened grid, 136 blocks per layer | Synthesizes and packs (commit 8cd9153); the short case `re85_re1536_b136` passes in every CI run | Not placed and routed, and no line-rate case runs at 136 blocks |
+| The widened grid, 136 blocks per layer, closing again | Placed and routed on seeds 1 and 2 of 58e8228 (run 15): seed 2 meets every clock with no hold violation and packs a bitstream, seed 1 misses lvds_sclk at 148.9 MHz; the short case `re85_re1536_b136` passes in every CI run | The output FIFO's fetch enable reaches block RAMs in two rows, because two of its eight floorplan sites lie in row Y46 and six in Y22. No line-rate case runs at 136 blocks |
 
 ## Known issues
 
-The first three are the open targets above.
+The first is the open target above.
 
-1. sdram_clk_pll misses on some seeds (seed 2 of run 13 at 86.4 MHz), because
-   the SDRAM controller's command decision is placed along the top edge beside
-   the SDRAM pins. The release seed and seeds 3 and 4 meet it.
-2. `make full` has not passed whole on one commit. The release run stopped at
-   the crossing check's own test on a stale row name, and its remaining parts
-   passed on the next commit, which changes that name only.
-3. The widened grid of 136 blocks per layer is synthesized and packed but not
-   placed and routed, and no line-rate case runs at that size.
-4. Verilator runs of the top level take the FPGA map of the clock gate, a
+1. The widened grid of 136 blocks per layer does not close on every seed.
+   Seed 2 of run 15 meets every clock and packs a bitstream, seed 1 misses
+   lvds_sclk at 148.9 MHz through the output FIFO's fetch enable, because
+   the floorplan puts two of that FIFO's block RAMs in another row. Only
+   the short case `re85_re1536_b136` runs at that size, and no line-rate
+   case.
+2. Verilator runs of the top level take the FPGA map of the clock gate, a
    clock enable on the free clock, instead of its chip model. Verilator
    orders a clock that logic derives after the updates of its source clock,
    so the flops behind the chip model took the new values of their inputs
    (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
    in the trace and cell unit tests (Verilator and Icarus) and in the
    four-state run.
-5. Streaming one byte on every edge at which the bridge takes one rests on an
+3. Streaming one byte on every edge at which the bridge takes one rests on an
    assumed property of the bridge part: once `usb_txe_n` is high at an edge,
    it stays high at the next (specification, section Host interface). The
    bridge model makes only such stretches and checks them at its pins. A
    bridge that breaks the property sets `STATUS` bit 9, and trailer bit 1
    when the fault falls before about the last 16 bytes of a stream.
-6. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
+4. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
    model allows each trace word assume that the bridge holds `usb_rxf_n` and
    `usb_txe_n` high for at most 6 cycles at a time with at least 2 low cycles
    between, the limits of the testbench's bridge model. A real bridge can
@@ -151,7 +148,7 @@ The first three are the open targets above.
    for the whole command time while its pulse ends up to 1.84 us after it is
    sent, so the first command after a written `sdram` reset goes 120 ns after
    the release, close to the least that the model accepts.
-7. Three resets of the cases still force a reset request in the testbench:
+5. Three resets of the cases still force a reset request in the testbench:
    the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 80 us `sdram` reset
    of `sdram_reset_mid_read`, because a `DOMAIN_RESET` pulse lasts 64 core
    cycles, and the `core` reset of `host_commands`, which a command must be in
@@ -159,46 +156,44 @@ The first three are the open targets above.
    has started. After a `core` or `sdram` reset the access in the first cycle
    is a command offered to the USB pins, which reaches the logic behind the
    reset some cycles later.
-8. The testbench holds its PHY management model in reset from
-   `u_top.core_rst_n`, which releases two core cycles before the MDIO master's
-   own local reset stages.
-9. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
+6. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
    nextpnr-ecp5 0.11.1 serves them, and moves the PLL input back to the
    oscillator pad. This depends on that version's global router. The summary
    of `make pnr` fails a seed whose buffers are not all on global networks,
    so a change of behaviour shows as a failure.
-10. Most pin budget terms rest on figures marked assumed in
+7. Most pin budget terms rest on figures marked assumed in
    `doc/interface.rst`. nextpnr-ecp5 0.11.1 has no delay for the pad buffers,
    the clock-to-out of an output register, the input delay, the PLL or the
    edge clock cells, and none on the global network, so its routed figures
    replace only the routing between pads, I/O registers and clock cells. The
    LVDS skew budget, the SDRAM read capture edge and the USB and RGMII
    budgets therefore still depend on data-sheet and board figures.
-11. Hold is checked by nextpnr's single timing corner only.
-12. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
+8. Hold is checked by nextpnr's single timing corner only.
+9. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
    controller's write choice in the testbench. The forced expression repeats
    the controller's own arbiter and must follow it if that changes.
-13. The decision word's cycle count is checked within the window that the
+10. The decision word's cycle count is checked within the window that the
     model can predict, not to the cycle, and 9 short cases and every line-rate
     case check status frame counts within ranges where a header check can fall
     on either side of a strobe.
-14. The RGMII transmit monitor crashes Icarus when it is built with the
+11. The RGMII transmit monitor crashes Icarus when it is built with the
     design, so the four-state run leaves it out. Icarus cannot parse the RTL's
     SystemVerilog, so the four-state run simulates the plain Verilog that
     Yosys writes from it, and it deposits the PLL model's counters at time
     zero, because in four-state simulation they start unknown and the model
     never locks.
-15. The guard time T_GUARD is proved only under three assumptions about the
+12. The guard time T_GUARD is proved only under three assumptions about the
     parser and expander, which the parser's unit test measures (specification,
     section Guard time). Every case checks STORE_OVERRUN as zero.
-16. The line-rate cases run at 128 blocks per layer only. At 136 blocks only
-    the short case `re85_re1536_b136` runs.
-17. A counter read can miss the last 256 core cycles of events, because
+13. A counter read can miss the last 256 core cycles of events, because
     counters are flushed from pending counts into a block RAM.
-18. The merge store takes 14,084 LUT4 out of context against the
+14. The merge store takes 14,084 LUT4 out of context against the
     requirements' estimate of 9,000, mostly in the two-way choice into each of
     the 64 queues, and the trace capture about 3,400 LUT4 and 590 carry cells.
     The design was neither padded nor cut to meet the estimates.
-19. The pin directions table of `doc/pin_plan.rst` is written by hand;
+15. The pin directions table of `doc/pin_plan.rst` is written by hand;
     `scripts/pin_plan.py --check` compares every other table of that page with
     the plan.
+16. `flow/pnr.sh` names the commit of its pin timing report with `git
+    describe` after routing, so a commit made in the same checkout during a
+    run is named instead of the one that was routed (run 14).

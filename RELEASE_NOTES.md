@@ -17,7 +17,7 @@ commit and run record, and the known issues.
 | Pin and bank plan, and the constraints it writes | `scripts/pin_plan.py`, `constraints/dlrx.lpf`, `doc/pin_plan.rst` |
 | Synthesis, place and route, floorplan, crossing check, pin timing, summaries | `flow/` |
 | Reference model, case recipes and case generator | `model/`, `tests/cases/` |
-| Top-level testbench, unit tests, planted faults, flow checks | `tests/` |
+| Top-level testbench, unit tests, formal check of the SDRAM controller's ready flags, planted faults, flow checks | `tests/` |
 | Murphi models of the buffer life cycle and the bank pipeline | `model/murphi/` |
 | Specification, interface, pin plan, design review, verification, protocol models | `doc/` |
 | Run records, pin timing, placement picture | `runs/` |
@@ -30,19 +30,19 @@ bitstream of each seed that meets every check to
 
 Every result comes from the checkout and the tools of the machine image:
 Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1 and ecppack, Verilator
-5.046, Icarus Verilog 13, Python 3 with pytest, and rumur (Debian package
-`rumur`) for the protocol models. Make `build/` a folder or a link to an
+5.046, Icarus Verilog 13, SymbiYosys 0.68 with Yices 2.7, Python 3 with
+pytest, and rumur (Debian package `rumur`) for the protocol models. Make `build/` a folder or a link to an
 empty folder, then run:
 
 | Command | Result | Record |
 |---|---|---|
-| `make test PYTHON=/usr/bin/python3` | Continuous integration: lint, unit tests, model tests, pin check, 36 short cases, synthesis, pack, planted faults, flow checks | `runs/ci_time.md`, `runs/simulation.md`, `runs/faults.md` |
+| `make test PYTHON=/usr/bin/python3` | Continuous integration: lint, unit tests with the formal check, model tests, pin check, 36 short cases, synthesis, pack, planted faults, flow checks | `runs/ci_time.md`, `runs/simulation.md`, `runs/faults.md` |
 | `make model` | Both Murphi models and their planted faults | `runs/protocol_models.md` |
 | `make ooc` | Out-of-context timing of 13 units on four seeds | `runs/ooc.md` |
 | `make pnr` | Whole design on seeds 1 to 4, release seed 1: clocks, hold, crossings, pin timing, bitstream, placement picture | `runs/pnr_whole_design.md`, `runs/pin_timing.md` |
 | `make full PYTHON=/usr/bin/python3` | All of the above, then the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run | `runs/release.md` |
 
 `make full` stops at the first part that fails. The release figures come from
-`make full` of commit 30f3823 in a fresh clone with an empty build folder,
-whose crossing check test stopped on a stale row name; its remaining parts ran
-on 5461369 after the fix. `runs/release.md` records both.
+`make full` of commit 3be62e2, which passed whole in a fresh clone with an
+empty build folder. `runs/release.md` records it with the earlier release
+runs.
