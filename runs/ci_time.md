@@ -205,6 +205,14 @@ controller's ready flags and its three broken copies.
 | faults (3 caught) | 93 | 318 |
 | `make test` | 501 | |
 
+## `.ci/run` on commit 36ad2ce
+
+`.ci/run` on a clean clone of 36ad2ce, the README of the release, with an
+empty HOME, while two syntheses and then six nextpnr runs of another checkout
+shared the machine. It found every tool, sby and yices-smt2 among them, and
+`make test` passed 9 of 9 steps in 517 s. The whole script, with the package
+check, ended 520 s after it started.
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held
