@@ -113,7 +113,7 @@ how to rebuild every result.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| The widened grid, 136 blocks per layer, closing again | Placed and routed on seeds 1 and 2 of 58e8228 (run 15): seed 2 meets every clock with no hold violation and packs a bitstream, seed 1 misses lvds_sclk at 148.9 MHz; the short case `re85_re1536_b136` passes in every CI run | The output FIFO's fetch enable reaches block RAMs in two rows, because two of its eight floorplan sites lie in row Y46 and six in Y22. No line-rate case runs at 136 blocks |
+| The widened grid, 136 blocks per layer, closing again | Placed and routed on seeds 1 and 2 of 58e8228 (run 15): seed 2 meets every clock with no hold violation and packs a bitstream, seed 1 misses lvds_sclk at 148.9 MHz; the short case `re85_re1536_b136` passes in every CI run | The output FIFO's fetch enable reaches block RAMs in two rows, because two of its eight floorplan sites lie in row Y46 and six in Y22. With all eight in row Y22 both seeds of the widened grid met every clock, but the 128-block release seed then missed rx_clk[0] at 120.5 MHz in the speed bridge, so that floorplan is not taken (run 17). No line-rate case runs at 136 blocks |
 
 ## Known issues
 
@@ -122,23 +122,28 @@ The first is the open target above.
 1. The widened grid of 136 blocks per layer does not close on every seed.
    Seed 2 of run 15 meets every clock and packs a bitstream, seed 1 misses
    lvds_sclk at 148.9 MHz through the output FIFO's fetch enable, because
-   the floorplan puts two of that FIFO's block RAMs in another row. Only
-   the short case `re85_re1536_b136` runs at that size, and no line-rate
-   case.
-2. Verilator runs of the top level take the FPGA map of the clock gate, a
+   the floorplan puts two of that FIFO's block RAMs in another row. A
+   floorplan with all eight in one row closed both seeds but is not taken,
+   see the next item. Only the short case `re85_re1536_b136` runs at that
+   size, and no line-rate case.
+2. The speed bridge of each receive port converts the Gray read pointer in
+   six LUT levels before a carry chain. It met rx_clk on every seed of run
+   16, but in run 17 a changed floorplan put it at 120.5 MHz on seed 1 of the
+   128-block grid (8.30 ns with 6.10 ns of routing).
+3. Verilator runs of the top level take the FPGA map of the clock gate, a
    clock enable on the free clock, instead of its chip model. Verilator
    orders a clock that logic derives after the updates of its source clock,
    so the flops behind the chip model took the new values of their inputs
    (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
    in the trace and cell unit tests (Verilator and Icarus) and in the
    four-state run.
-3. Streaming one byte on every edge at which the bridge takes one rests on an
+4. Streaming one byte on every edge at which the bridge takes one rests on an
    assumed property of the bridge part: once `usb_txe_n` is high at an edge,
    it stays high at the next (specification, section Host interface). The
    bridge model makes only such stretches and checks them at its pins. A
    bridge that breaks the property sets `STATUS` bit 9, and trailer bit 1
    when the fault falls before about the last 16 bytes of a stream.
-4. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
+5. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
    model allows each trace word assume that the bridge holds `usb_rxf_n` and
    `usb_txe_n` high for at most 6 cycles at a time with at least 2 low cycles
    between, the limits of the testbench's bridge model. A real bridge can
@@ -148,7 +153,7 @@ The first is the open target above.
    for the whole command time while its pulse ends up to 1.84 us after it is
    sent, so the first command after a written `sdram` reset goes 120 ns after
    the release, close to the least that the model accepts.
-5. Three resets of the cases still force a reset request in the testbench:
+6. Three resets of the cases still force a reset request in the testbench:
    the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 80 us `sdram` reset
    of `sdram_reset_mid_read`, because a `DOMAIN_RESET` pulse lasts 64 core
    cycles, and the `core` reset of `host_commands`, which a command must be in
@@ -156,44 +161,44 @@ The first is the open target above.
    has started. After a `core` or `sdram` reset the access in the first cycle
    is a command offered to the USB pins, which reaches the logic behind the
    reset some cycles later.
-6. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
+7. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
    nextpnr-ecp5 0.11.1 serves them, and moves the PLL input back to the
    oscillator pad. This depends on that version's global router. The summary
    of `make pnr` fails a seed whose buffers are not all on global networks,
    so a change of behaviour shows as a failure.
-7. Most pin budget terms rest on figures marked assumed in
+8. Most pin budget terms rest on figures marked assumed in
    `doc/interface.rst`. nextpnr-ecp5 0.11.1 has no delay for the pad buffers,
    the clock-to-out of an output register, the input delay, the PLL or the
    edge clock cells, and none on the global network, so its routed figures
    replace only the routing between pads, I/O registers and clock cells. The
    LVDS skew budget, the SDRAM read capture edge and the USB and RGMII
    budgets therefore still depend on data-sheet and board figures.
-8. Hold is checked by nextpnr's single timing corner only.
-9. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
+9. Hold is checked by nextpnr's single timing corner only.
+10. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
    controller's write choice in the testbench. The forced expression repeats
    the controller's own arbiter and must follow it if that changes.
-10. The decision word's cycle count is checked within the window that the
+11. The decision word's cycle count is checked within the window that the
     model can predict, not to the cycle, and 9 short cases and every line-rate
     case check status frame counts within ranges where a header check can fall
     on either side of a strobe.
-11. The RGMII transmit monitor crashes Icarus when it is built with the
+12. The RGMII transmit monitor crashes Icarus when it is built with the
     design, so the four-state run leaves it out. Icarus cannot parse the RTL's
     SystemVerilog, so the four-state run simulates the plain Verilog that
     Yosys writes from it, and it deposits the PLL model's counters at time
     zero, because in four-state simulation they start unknown and the model
     never locks.
-12. The guard time T_GUARD is proved only under three assumptions about the
+13. The guard time T_GUARD is proved only under three assumptions about the
     parser and expander, which the parser's unit test measures (specification,
     section Guard time). Every case checks STORE_OVERRUN as zero.
-13. A counter read can miss the last 256 core cycles of events, because
+14. A counter read can miss the last 256 core cycles of events, because
     counters are flushed from pending counts into a block RAM.
-14. The merge store takes 14,084 LUT4 out of context against the
+15. The merge store takes 14,084 LUT4 out of context against the
     requirements' estimate of 9,000, mostly in the two-way choice into each of
     the 64 queues, and the trace capture about 3,400 LUT4 and 590 carry cells.
     The design was neither padded nor cut to meet the estimates.
-15. The pin directions table of `doc/pin_plan.rst` is written by hand;
+16. The pin directions table of `doc/pin_plan.rst` is written by hand;
     `scripts/pin_plan.py --check` compares every other table of that page with
     the plan.
-16. `flow/pnr.sh` names the commit of its pin timing report with `git
+17. `flow/pnr.sh` names the commit of its pin timing report with `git
     describe` after routing, so a commit made in the same checkout during a
     run is named instead of the one that was routed (run 14).

@@ -597,3 +597,41 @@ The least margin on any seed is lvds_sclk at 161.0 MHz on seed 4 (7.3%).
 The release run of 0e29ea9, whose RTL is that of 30f3823, had routed the four
 seeds of run 13 again with the same figures, seed 2 missing sdram_clk_pll at
 86.4 MHz as before.
+
+## Run 17: the output FIFO in one block RAM row, not taken
+
+To remove the cause of run 15's miss, `flow/floorplan.py` was changed in a
+separate checkout of 36ad2ce to put the output FIFO's eight block RAMs on the
+eight rightmost sites of row Y22 (X120/Y22/EBR3, X118/Y22/EBR2,
+X116/Y22/EBR1, X114/Y22/EBR0, X111/Y22/EBR3, X109/Y22/EBR2, X107/Y22/EBR1
+and X105/Y22/EBR0 for slices 0 to 7), and both grids were synthesized and
+routed with it: 136 blocks on seeds 1 and 2 and 128 blocks on seeds 1 to 4,
+six runs side by side. The change is not committed.
+
+| | 136, seed 1 | 136, seed 2 | 128, seed 1 | 128, seed 2 |
+|---|---|---|---|---|
+| Routing, s | 2,919 | 3,050 | 2,695 | 2,370 |
+| core_clk (50) | 60.9 | 62.1 | 65.3 | 64.1 |
+| lvds_sclk (150) | 177.0 | 168.5 | 170.8 | 168.6 |
+| rx_clk[0] to rx_clk[3] (125) | 157.4, 183.0, 168.7, 191.6 | 185.5, 169.2, 191.0, 161.2 | 120.5 missed, 162.0, 203.7, 134.1 | 168.8, 143.3, 143.7, 202.1 |
+| sdram_clk_pll (100) | 127.8 | 133.8 | 131.8 | 137.9 |
+| usb_clk (60) | 67.5 | 70.5 | 70.4 | 64.5 |
+| osc_clk (125) | 176.3 | 184.1 | 172.2 | 179.8 |
+| Crossing check, pin timing | pass, pass | pass, pass | pass, pass | pass, pass |
+| Bitstream | packed | packed | none | packed |
+
+The widened grid now meets every clock on both seeds, with lvds_sclk at 177.0
+and 168.5 MHz against run 15's 148.9 and 163.2. On the 128-block grid,
+however, the release seed 1 misses rx_clk[0] at 120.5 MHz. Its path is the
+speed bridge's Gray-to-binary conversion of the read pointer into the fill
+compare of port 0, six LUT levels and a carry chain, 8.30 ns with 6.10 ns of
+routing. The placement changed with the floorplan. In run 16, rx_clk[0] met
+at 147.0 MHz on the same seed.
+Seeds 3 and 4 of the 128-block grid were still routing after 63 minutes,
+with 102,000 and 26,000 arcs left and slowing, and were stopped to land this
+record. Their logs were not searched for the net that held them.
+
+The floorplan change is therefore not taken for the release. Before it is,
+the speed bridge's pointer conversion needs fewer levels (the reduction XOR
+of each bit as a tree, or a registered stage before the compare), and the
+two stopped seeds need a cause.
