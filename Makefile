@@ -1,7 +1,7 @@
 # Downlink U-plane receiver: build, test and release runs
 
 BUILD   ?= build
-BLOCKS  ?= 128
+BLOCKS  ?= 136
 SEEDS   ?= 1 2 3 4
 RELEASE_SEED ?= 1
 PYTHON  ?= python3
@@ -24,9 +24,9 @@ test:
 
 lint:
 	@echo "lint: verilator -Wall on core and FPGA top level"
-	verilator --lint-only -Wall rtl/lint.vlt $(CORE_SRC) --top-module dlrx_core -GBLOCKS=$(BLOCKS)
+	verilator --lint-only -Wall rtl/lint.vlt $(CORE_SRC) --top-module dlrx_core -GBLOCKS=128
 	verilator --lint-only -Wall rtl/lint.vlt $(CORE_SRC) --top-module dlrx_core -GBLOCKS=136
-	verilator --lint-only -Wall -Wno-DECLFILENAME rtl/lint.vlt $(SIM_SRC) $(CORE_SRC) $(FPGA_SRC) --top-module dlrx_top
+	verilator --lint-only -Wall -Wno-DECLFILENAME rtl/lint.vlt $(SIM_SRC) $(CORE_SRC) $(FPGA_SRC) --top-module dlrx_top -GBLOCKS=$(BLOCKS)
 
 unit:
 	JOBS=$(JOBS) bash tests/unit/run_all.sh $(abspath $(BUILD))/unit
