@@ -9,9 +9,14 @@ placer=${PLACER:-static}
 router=${ROUTER:-router1}
 mkdir -p "$out"
 
-echo "pnr: seed $seed, placer $placer, router $router -> $out"
+# name the checkout before the run, since a commit may land while it routes
+commit=$(git describe --always --dirty 2>/dev/null || echo unknown)
+
+# the floorplan follows the grid size of the netlist
+blocks=$(cat "$synth/blocks")
+echo "pnr: seed $seed, placer $placer, router $router, $blocks blocks, commit $commit -> $out"
 status=0
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+DLRX_BLOCKS=$blocks nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$synth/dlrx_top.json" --lpf constraints/dlrx.lpf \
   --placer "$placer" --router "$router" --seed "$seed" --pre-place flow/floorplan.py \
   --textcfg "$out/dlrx_top.config" --report "$out/report.json" \
@@ -29,7 +34,7 @@ tail -n 3 "$out/crossings.log" | sed 's/^/pnr:   /'
 # pin timing in the routed delays, named after this seed and checkout
 pins=0
 python3 flow/io_timing.py "$out/routed.json" "$out/routed.sdf" --netlist "$synth/dlrx_top.json" \
-  --lpf constraints/dlrx.lpf --run "seed $seed, commit $(git describe --always --dirty 2>/dev/null || echo unknown)" \
+  --lpf constraints/dlrx.lpf --run "seed $seed, commit $commit" \
   --report "$out/io_timing.md" --fragment "$out/io_timing.rst" > "$out/io_timing.log" 2>&1 || pins=$?
 echo "pnr: pin timing exit $pins"
 tail -n 1 "$out/io_timing.log" | sed 's/^/pnr:   /'

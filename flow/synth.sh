@@ -15,4 +15,5 @@ yosys -q -l "$out/synth.log" -p "
   synth_ecp5 -nowidelut -top dlrx_top -json $out/dlrx_top.json
   tee -q -o $out/utilization.txt stat
 "
+echo "$blocks" > "$out/blocks"
 grep -E "Number of cells|LUT4|TRELLIS_FF|DP16KD|PDPW16KD|MULT18X18D|TRELLIS_DPR16X4|CCU2C" "$out/utilization.txt" | sed 's/^/synth:   /'

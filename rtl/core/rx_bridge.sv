@@ -37,14 +37,38 @@ module rx_bridge (
 
   function automatic logic [AW:0] from_gray(input logic [AW:0] gray);
     logic [AW:0] value;
-    // each bit is the parity of those above it, as a tree rather than a chain
     for (int i = 0; i <= AW; i++) value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  // Synthesis shares the parities of neighbouring bits of from_gray, which
+  // made a chain of nine LUTs between two rx_clk flops (run 17). On this side
+  // the conversion is split into two registered steps of one LUT each: the
+  // parity of each bit up to the top of its group of four, then the parities
+  // of the groups above. The extra cycle only makes the full flags earlier.
+  localparam int GROUP = 4;
+
+  function automatic logic [AW:0] group_parity(input logic [AW:0] gray);
+    logic [AW:0] partial;
+    for (int i = 0; i <= AW; i++) begin
+      partial[i] = 1'b0;
+      for (int j = i; j <= AW && j < (i / GROUP + 1) * GROUP; j++) partial[i] ^= gray[j];
+    end
+    return partial;
+  endfunction
+
+  function automatic logic [AW:0] add_groups(input logic [AW:0] partial);
+    logic [AW:0] value;
+    for (int i = 0; i <= AW; i++) begin
+      value[i] = partial[i];
+      for (int g = i / GROUP + 1; g * GROUP <= AW; g++) value[i] ^= partial[g * GROUP];
+    end
     return value;
   endfunction
 
   logic [AW:0] write_pointer, commit_pointer;
   logic [AW:0] read_pointer, read_gray;
-  logic [AW:0] read_gray_at_write, read_pointer_at_write;
+  logic [AW:0] read_gray_at_write, read_partial_at_write, read_pointer_at_write;
   logic [AW:0] fifo_level;
   logic        overflow, fifo_full, fifo_write;
   logic        length_full, commit;
@@ -68,6 +92,7 @@ module rx_bridge (
   // pointer and the length queue always move together.
   always_ff @(posedge rx_clk or negedge rx_bridge_rst_n) begin
     if (!rx_bridge_rst_n) begin
+      read_partial_at_write <= '0;
       read_pointer_at_write <= '0;
       fifo_full             <= 1'b0;
       write_pointer         <= '0;
@@ -78,7 +103,8 @@ module rx_bridge (
       frame_dropped         <= 1'b0;
       frame_overflow        <= 1'b0;
     end else begin
-      read_pointer_at_write <= from_gray(read_gray_at_write);
+      read_partial_at_write <= group_parity(read_gray_at_write);
+      read_pointer_at_write <= add_groups(read_partial_at_write);
       fifo_full             <= fifo_level >= (AW+1)'(DEPTH - 1);
 
       if (frame_start) begin
@@ -119,7 +145,7 @@ module rx_bridge (
   localparam int LW = $clog2(LENGTH_DEPTH);
 
   logic [LW:0]  length_write_pointer, length_write_gray;
-  logic [LW:0]  length_read_gray_at_write, length_read_pointer_at_write;
+  logic [LW:0]  length_read_gray_at_write, length_read_partial_at_write, length_read_pointer_at_write;
   logic [LW:0]  length_read_pointer, length_read_gray;
   logic [LW:0]  length_write_gray_at_read, length_write_pointer_at_read;
   logic [LW:0]  length_level;
@@ -136,6 +162,7 @@ module rx_bridge (
     if (!rx_bridge_rst_n) begin
       length_write_pointer         <= '0;
       length_write_gray            <= '0;
+      length_read_partial_at_write <= '0;
       length_read_pointer_at_write <= '0;
       length_full                  <= 1'b0;
     end else begin
@@ -143,7 +170,8 @@ module rx_bridge (
         length_write_pointer <= length_write_pointer + 1'b1;
         length_write_gray    <= (LW+1)'(to_gray((AW+1)'(length_write_pointer + 1'b1)));
       end
-      length_read_pointer_at_write <= (LW+1)'(from_gray((AW+1)'(length_read_gray_at_write)));
+      length_read_partial_at_write <= (LW+1)'(group_parity((AW+1)'(length_read_gray_at_write)));
+      length_read_pointer_at_write <= (LW+1)'(add_groups((AW+1)'(length_read_partial_at_write)));
       length_full <= length_level >= (LW+1)'(LENGTH_DEPTH - 1);
     end
   end
