@@ -61,7 +61,7 @@ flow-checks:
 
 # release runs, outside continuous integration
 ooc:
-	sh flow/ooc_all.sh $(BUILD)/ooc
+	sh flow/ooc_all.sh $(BUILD)/ooc $(BLOCKS)
 
 pnr: synth
 	rm -rf $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
