@@ -119,6 +119,11 @@ module dlrx_async_fifo #(
   assign read_valid = count != 2'd0;
   assign read_data  = head == 2'd0 ? held0 : head == 2'd1 ? held1 : held2;
 
+  // Read the head address on every cycle and take only fetched words into the
+  // output register. The fetch decision, five LUT levels from the pointers,
+  // missed lvds_sclk where it reached the enables of eight block RAMs (run 15
+  // and the out-of-context runs at 136 blocks), and a streaming FIFO fetches
+  // on most cycles anyway.
   if (OUTPUT_REGISTER) begin : g_registered
     dlrx_ram_2clk_reg #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
       .write_clk(write_clk),
@@ -126,7 +131,7 @@ module dlrx_async_fifo #(
       .write_address(write_pointer[AW-1:0]),
       .write_data(write_data),
       .read_clk(read_clk),
-      .read_enable(fetch),
+      .read_enable(1'b1),
       .read_address(read_pointer[AW-1:0]),
       .output_enable(fetched[0]),
       .read_data(ram_data)
