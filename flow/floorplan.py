@@ -5,28 +5,26 @@ import os
 # The output FIFO's eight block RAMs go to sites at the right of the device,
 # beside the framer and the LVDS pins. Left to itself the placer spread them
 # along a whole row of block RAMs, and the fetch enable of the leftmost took
-# 5 ns of routing (runs 7 and 8). The 128-block grid keeps the sites of
-# release 1.0, which the placer chose itself in those runs, two of them in row
-# Y46. At 136 blocks the enable missed lvds_sclk reaching both rows (run 15),
-# so the widened grid takes the eight rightmost sites of row Y22 (run 17).
+# 5 ns of routing (runs 7 and 8). The sites are ones that the placer chose
+# itself in those runs, six in row Y22 and two in row Y46. Both grid sizes
+# keep them. Eight sites in one row cleared the widened grid's lvds_sclk miss
+# of run 15, but made router1 crawl through the merge store on most seeds
+# (runs 17 and 18), and the fetch enable no longer reaches the block RAMs.
 # nextpnr runs this script before placement, and flow/pnr.sh gives it the
 # grid size of the netlist.
-SITES = {
-    128: ["X118/Y22/EBR2", "X114/Y46/EBR0", "X109/Y46/EBR2", "X109/Y22/EBR2",
-          "X107/Y22/EBR1", "X105/Y22/EBR0", "X100/Y22/EBR2", "X98/Y22/EBR1"],
-    136: ["X120/Y22/EBR3", "X118/Y22/EBR2", "X116/Y22/EBR1", "X114/Y22/EBR0",
-          "X111/Y22/EBR3", "X109/Y22/EBR2", "X107/Y22/EBR1", "X105/Y22/EBR0"],
-}
+SITES = ["X118/Y22/EBR2", "X114/Y46/EBR0", "X109/Y46/EBR2", "X109/Y22/EBR2",
+         "X107/Y22/EBR1", "X105/Y22/EBR0", "X100/Y22/EBR2", "X98/Y22/EBR1"]
+GRIDS = (128, 136)
 
 blocks = int(os.environ.get("DLRX_BLOCKS", "0"))
-if blocks not in SITES:
-    raise RuntimeError(f"floorplan: no sites for a grid of {blocks} blocks (DLRX_BLOCKS)")
+if blocks not in GRIDS:
+    raise RuntimeError(f"floorplan: no floorplan for a grid of {blocks} blocks (DLRX_BLOCKS)")
 print(f"floorplan: grid of {blocks} blocks")
 
 PREFIX = "u_core.u_output_path.u_output_fifo.g_registered.u_ram.g_slice[{}].u_block"
 
 # bind each block RAM to its site
-for index, site in enumerate(SITES[blocks]):
+for index, site in enumerate(SITES):
     name = PREFIX.format(index)
     if name not in ctx.cells:
         raise RuntimeError(f"floorplan: no cell {name}")
