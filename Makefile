@@ -39,10 +39,10 @@ pins:
 	sh tests/pin_check/run.sh
 
 cases:
-	PYTHONPATH=model $(PYTHON) model/gen_cases.py --out $(BUILD)/cases
+	PYTHONPATH=model $(PYTHON) model/gen_cases.py --out $(BUILD)/cases --blocks $(BLOCKS)
 
 sim: cases
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --set short --jobs $(JOBS)
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --blocks $(BLOCKS) --set short --jobs $(JOBS)
 
 synth:
 	sh flow/synth.sh $(BUILD)/synth $(BLOCKS)
@@ -79,11 +79,11 @@ pnr: synth
 	[ -z "$$failed" ] || echo "pnr: release rule met; seeds that failed a check:$$failed"
 
 full: test model ooc pnr
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --set rate --generate
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --blocks $(BLOCKS) --set rate --generate
 	sh tests/crossings/run.sh $(BUILD)/crossings units
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/coverage --cases $(BUILD)/cases --coverage
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/icarus --cases $(BUILD)/cases --icarus
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/netlist --cases $(BUILD)/cases --netlist
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/coverage --cases $(BUILD)/cases --blocks $(BLOCKS) --coverage
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/icarus --cases $(BUILD)/cases --blocks $(BLOCKS) --icarus
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/netlist --cases $(BUILD)/cases --blocks $(BLOCKS) --netlist
 	@echo "full: done"
 
 clean:

@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import shutil
 import sys
 import time
 from pathlib import Path
@@ -12,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from dlrx_model.grid import NUM_LAYERS  # noqa: E402
 from dlrx_model.host import HOST_COMMAND_NS, STREAM_NS_PER_WORD, STREAM_SETUP_NS  # noqa: E402
 from dlrx_model.receiver import TRACE_WORDS, counter_name  # noqa: E402
+from dlrx_model.recipe import grid_size, pinned_size, read_recipe  # noqa: E402
 from dlrx_model.scenario import CaseError, Scenario  # noqa: E402
 from dlrx_model.status import frame_lines  # noqa: E402
 from dlrx_model.timing import Ambiguous, LATENCY_SCLK  # noqa: E402
@@ -216,9 +218,18 @@ def write_case(name, case, out):
     return result, outcomes, frames, declined
 
 
+def long_recipe(folder, name):
+    try:
+        return bool(read_recipe(folder, name).get("long"))
+    except (CaseError, ValueError, OSError):
+        return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write testbench case files from tests/cases/*.json.")
     parser.add_argument("--out", required=True, type=Path, help="output folder")
+    parser.add_argument("--blocks", required=True, type=int,
+                        help="blocks per layer of the build, for every recipe that pins no size")
     parser.add_argument("--all", action="store_true", help="include the long rate cases")
     parser.add_argument("--cases", type=Path, default=CASES, help="folder of case recipes")
     parser.add_argument("names", nargs="*", help="case names (default: every short case)")
@@ -227,29 +238,35 @@ def main():
     recipes = {path.stem: path for path in sorted(args.cases.glob("*.json"))}
     names = args.names
     if not names:
-        names = [n for n, p in recipes.items() if args.all or not json.loads(p.read_text()).get("long")]
+        names = [n for n in recipes if args.all or not long_recipe(args.cases, n)]
     unknown = [n for n in names if n not in recipes]
     if unknown:
         parser.error(f"no recipe for {', '.join(unknown)}")
 
     failures = 0
     begin = time.monotonic()
+    print(f"cases: {args.blocks} blocks per layer, the build's size, for every recipe that pins none", flush=True)
     for name in names:
         started = time.monotonic()
-        print(f"case {name}: generating", flush=True)
-        case = json.loads(recipes[name].read_text())
         try:
-            result, outcomes, frames, declined = write_case(name, case, args.out)
-        except (CaseError, Ambiguous, ValueError) as error:
+            case = read_recipe(args.cases, name)
+            blocks = grid_size(name, case, args.blocks)
+            print(f"case {name}: generating at {blocks} blocks"
+                  + (" (pinned by name)" if pinned_size(name) else ""), flush=True)
+            result, outcomes, frames, declined = write_case(name, dict(case, blocks=blocks), args.out)
+        except (CaseError, Ambiguous, ValueError, OSError) as error:
             failures += 1
             print(f"case {name}: REFUSED: {error}", flush=True)
+
+            # Remove what an earlier run wrote, so that no stale folder runs in its place.
+            shutil.rmtree(args.out / name, ignore_errors=True)
             continue
         kinds = [s.kind for s in result.slots]
         summary = ", ".join(f"{k} {v}" for k, v in sorted(outcomes.items()))
         print(f"case {name}: {len(kinds)} slots ({kinds.count('symbol')} compared, "
               f"{kinds.count('miss')} missed, {kinds.count('dontcare')} open), "
               f"frames {sum(frames.values())} ({', '.join(f'{k} {v}' for k, v in sorted(frames.items()))}), "
-              f"sections: {summary}, {declined} frames not sent for want of a clear window, "
+              f"sections: {summary}, {declined} frames put off for want of a clear window, "
               f"{time.monotonic() - started:.1f} s", flush=True)
     print(f"{len(names) - failures} of {len(names)} cases written to {args.out} "
           f"in {time.monotonic() - begin:.1f} s")

@@ -38,20 +38,28 @@ def plant(row, copy):
     return before.strip(), lines[hits[0]].strip()
 
 
-def generate_cases(tree, out, log):
+def makefile_blocks():
+    """The default grid size of the Makefile, for a run that is given none."""
+    match = re.search(r"^BLOCKS\s*\?=\s*(\d+)\s*$", Path("Makefile").read_text(), re.M)
+    if not match:
+        sys.exit("faults: the Makefile sets no default BLOCKS; give --blocks")
+    return int(match.group(1))
+
+
+def generate_cases(tree, out, log, blocks):
     """Write the short cases from the model of a tree. Return True if every case was written."""
-    command = [sys.executable, "model/gen_cases.py", "--out", str(out)]
+    command = [sys.executable, "model/gen_cases.py", "--out", str(out), "--blocks", str(blocks)]
     env = dict(os.environ, PYTHONPATH=str(tree / "model"))
     with open(log, "w") as handle:
         code = subprocess.run(command, cwd=tree, env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
     return code == 0
 
 
-def check_sim(copy, cases, jobs, log):
+def check_sim(copy, cases, jobs, log, blocks):
     """Short cases, fault cases first, until one fails. Only a case that ran and failed catches the fault."""
     results = copy / "build" / "results.json"
     command = [sys.executable, "tests/tb/run_cases.py", "--build", str(copy / "build" / "sim"),
-               "--cases", str(cases), "--set", "short", "--stop-on-fail", "--jobs", str(jobs),
+               "--cases", str(cases), "--blocks", str(blocks), "--set", "short", "--stop-on-fail", "--jobs", str(jobs),
                "--results", str(results)]
     with open(log, "w") as handle:
         code = subprocess.run(command, cwd=copy, stdout=handle, stderr=subprocess.STDOUT).returncode
@@ -85,7 +93,10 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--jobs", type=int, default=8, help="cases run and compilers started at once")
+    parser.add_argument("--blocks", type=int, help="blocks per layer of the build (default: the Makefile's)")
     args = parser.parse_args()
+    blocks = args.blocks or makefile_blocks()
+    print(f"faults: short cases at BLOCKS={blocks}" + ("" if args.blocks else ", the Makefile's default"))
 
     rows = [row for row in csv.DictReader(open(args.table), delimiter="\t")
             if row["status"] not in ("equivalent",)]
@@ -107,7 +118,7 @@ def main():
         started = time.time()
         if shared_cases.exists():
             shutil.rmtree(shared_cases)
-        if not generate_cases(root, shared_cases, build / "cases.log"):
+        if not generate_cases(root, shared_cases, build / "cases.log", blocks):
             print(f"faults: the short cases could not be generated, see {build / 'cases.log'}")
             sys.exit(1)
         print(f"faults: short cases generated in {time.time() - started:.0f} s")
@@ -126,8 +137,8 @@ def main():
             cases = shared_cases
             if row["file"].startswith(("model/", "tests/cases/")):
                 cases = copy / "build" / "cases"
-                generate_cases(copy, cases, copy / "cases.log")
-            caught, detail = check_sim(copy, cases, args.jobs, log)
+                generate_cases(copy, cases, copy / "cases.log", blocks)
+            caught, detail = check_sim(copy, cases, args.jobs, log, blocks)
         else:
             caught, detail = check_pins(copy, log)
         seconds = time.time() - started

@@ -7,6 +7,7 @@ NUM_PORTS = 4
 POSITIONS = 12
 BANK_DEPTH = 512
 PHASE_ENTRIES = 28
+GRID_SIZES = (128, 136)
 
 
 def res_per_layer(blocks):

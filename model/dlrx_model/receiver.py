@@ -6,7 +6,7 @@ from dataclasses import dataclass, field
 from . import frame as eth
 from . import lvds
 from .arith import complex_gain, expand, split_gain
-from .grid import NUM_LAYERS, NUM_PORTS, PHASE_ENTRIES, SYMBOL_RANGE, rank, res_per_layer, word, split_word
+from .grid import GRID_SIZES, NUM_LAYERS, NUM_PORTS, PHASE_ENTRIES, SYMBOL_RANGE, rank, res_per_layer, word, split_word
 from .section import HEADER_BYTES, MalformedSection, decode_sections
 from .status import count_windows, status_frames
 from .timing import (Ambiguous, ParseClock, RxClock, frame_costs, skip_cost_cycles,
@@ -201,8 +201,8 @@ class Receiver:
 
     def __init__(self, blocks=128, duration_ns=1e6, trace_capacity=DEVICE_WORDS,
                  sdram_init_cycles=DEFAULT_INIT_CYCLES):
-        if blocks not in (128, 136):
-            raise ValueError("blocks must be 128 or 136")
+        if blocks not in GRID_SIZES:
+            raise ValueError(f"blocks must be one of {GRID_SIZES}")
         self.blocks = blocks
         self.duration_ns = duration_ns
         self.trace_capacity = trace_capacity

@@ -20,7 +20,7 @@ from .timing import (Ambiguous, CaseError, ParseClock, CORE_NS, DOMAIN_RESET_BIT
                      DOMAIN_RESET_NS, LATENCY_SCLK, MAX_FRAME_WIRE, MIN_INTERVAL_CORE, NOMINAL_INTERVAL_SCLK,
                      RESET_SYNC_EDGES, RGMII_NS, SCLK_NS, STROBE_SYNC_SCLK, TAKE_NOMINAL_NS, T_GUARD_RESET,
                      USB_RELEASE_NS, frame_costs, skip_cost_cycles)
-from .traffic import Mix, fill_section
+from .traffic import Mix, fill_section, grid_position
 
 IFG_BYTES = 12
 FIRST_TRAFFIC_NS = 20000.0
@@ -124,7 +124,9 @@ class Scenario:
         self.name = name
         self.case = case
         self.seed = case["seed"]
-        self.blocks = case.get("blocks", 128)
+        if "blocks" not in case:
+            raise CaseError("the case has no grid size (blocks)")
+        self.blocks = case["blocks"]
         self.strobes = self._strobes()
         last_cycle = self.strobes[-1][0]
         words = lvds.words_per_symbol(self.blocks)
@@ -542,6 +544,9 @@ class Scenario:
         fields = dict(layer=spec.get("layer"), priority=spec.get("priority"), method=spec.get("method"),
                       width=spec.get("width"), start=spec.get("start"), count=spec.get("count"),
                       mask=spec.get("mask"))
+        for key in ("start", "count"):
+            if fields[key] is not None:
+                fields[key] = grid_position(fields[key], self.blocks)
         if any(value is None for value in fields.values()):
             for _ in range(50):
                 drawn = mix.section(rng, 1496)
@@ -589,6 +594,12 @@ class Scenario:
                 bad.reserved_method_bits = rng.randint(1, 3)
             else:
                 bad.reserved_mask_bits = 1 << rng.randrange(4)
+
+        # place the bad section where the recipe asks, such as one block past the end of the grid
+        for key, value in item.get("bad", {}).items():
+            if key not in ("layer", "priority", "width", "start", "count"):
+                raise CaseError(f"the bad section of a malformed frame has no field {key}")
+            setattr(bad, key, grid_position(value, self.blocks) if key in ("start", "count") else value)
         fill_section(rng, bad)
         if code == 10:
             bad.length_field = bad.payload_bytes() + rng.choice([-1, 1, 28])

@@ -1,5 +1,7 @@
 # DU section synthesis
 
+import re
+
 from .arith import BFP, BLOCK_SCALING
 from .frame import MAX_SECTION_BYTES
 from .grid import NUM_BANKS, POSITIONS
@@ -7,6 +9,17 @@ from .section import HEADER_BYTES, Section, payload_length
 
 FULL_MASK = 0xFFF
 FOUR_BLOCK_MASK = 0xF0F
+
+
+def grid_position(value, blocks):
+    """A block number or count of a recipe: a number, or B, B-n or B+n for the size of the grid."""
+    if isinstance(value, int):
+        return value
+    match = re.fullmatch(r"B(?:([+-])(\d+))?", str(value).replace(" ", ""))
+    if not match:
+        raise ValueError(f"block position {value!r} is not a number, B, B-n or B+n")
+    offset = int(match.group(2) or 0)
+    return blocks - offset if match.group(1) == "-" else blocks + offset
 
 
 def record_bytes(width, mask):
@@ -54,9 +67,9 @@ class Mix:
         self.priorities = spec.get("priorities", [0, 1, 2, 3])
         self.layers = spec.get("layers", [0, 1, 2, 3])
         self.masks = spec.get("masks", "random")
-        self.count = spec.get("count", [1, blocks])
-        self.start = spec.get("start", [0, blocks - 1])
-        self.end = spec.get("end", blocks)
+        self.count = [grid_position(value, blocks) for value in spec.get("count", [1, blocks])]
+        self.start = [grid_position(value, blocks) for value in spec.get("start", [0, blocks - 1])]
+        self.end = grid_position(spec.get("end", blocks), blocks)
         self.shape = spec.get("shape", "free")
         self.hot_bank = spec.get("hot_bank")
         self.saturate = spec.get("saturate", 0.1)

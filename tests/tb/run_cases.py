@@ -16,6 +16,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 RECIPES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "model"))
+
+from dlrx_model.recipe import pinned_size, read_recipe, size_problem  # noqa: E402
 FAULT_CASES = ["smoke", "overlaps"]
 SMOKE = "smoke"
 DEFAULT_TRACE_CAPACITY = 8388608
@@ -190,7 +193,7 @@ def tail(path, lines=15):
 
 
 def select_cases(kind, names):
-    recipes = {path.stem: json.loads(path.read_text()) for path in sorted(RECIPES.glob("*.json"))}
+    recipes = {path.stem: read_recipe(RECIPES, path.stem) for path in sorted(RECIPES.glob("*.json"))}
     if names:
         return names, {name: recipes.get(name, {}) for name in names}, []
     if kind == "faults":
@@ -308,8 +311,9 @@ def longest_command(logs, names):
               f"{what} in {name}", flush=True)
 
 
-def generate(cases_dir, names):
-    command = [sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(cases_dir)] + names
+def generate(cases_dir, names, blocks):
+    command = [sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(cases_dir),
+               "--blocks", str(blocks)] + names
     print(f"cases: generating {len(names)} into {cases_dir}", flush=True)
     env = dict(os.environ, PYTHONPATH=str(ROOT / "model"))
     return subprocess.run(command, env=env).returncode
@@ -366,13 +370,14 @@ def report_coverage(build, data_files):
     return percent >= 90.0
 
 
-def smoke_settings(cases_dir):
-    """Top-level parameters and testbench defines for the smoke case of a pins-only run.
+def smoke_settings(cases_dir, blocks):
+    """Top-level parameters and testbench defines for the smoke case of a pins-only run, and why it cannot run.
 
     A converted or synthesized netlist has its parameters applied, so the case's
     SDRAM power-up wait and trace capacity are set when it is made."""
     meta = cases_dir / SMOKE / "meta.json"
     settings = json.loads(meta.read_text()) if meta.is_file() else {}
+    problem = size_problem(SMOKE, settings.get("blocks"), blocks)
     parameters, defines = [], []
     init = settings.get("sdram_init_cycles")
     if init not in (None, DEFAULT_SDRAM_INIT) and sdram_init_parameter():
@@ -382,7 +387,7 @@ def smoke_settings(cases_dir):
     if capacity not in (None, DEFAULT_TRACE_CAPACITY) and "TRACE_CAPACITY" in top_parameters():
         parameters.append(f"-G TRACE_CAPACITY={int(capacity)}")
         defines.append(f"-DTB_TRACE_CAPACITY={int(capacity)}")
-    return parameters, defines
+    return parameters, defines, problem
 
 
 def yosys_rtl_netlist(build, blocks, parameters):
@@ -401,8 +406,12 @@ def yosys_rtl_netlist(build, blocks, parameters):
 
 
 def icarus_run(args, build, cases_dir):
-    parameters, settings = smoke_settings(cases_dir)
-    netlist = yosys_rtl_netlist(build, 128, parameters)
+    parameters, settings, problem = smoke_settings(cases_dir, args.blocks)
+    print(f"icarus: four-state run at BLOCKS={args.blocks}", flush=True)
+    if problem:
+        print(f"icarus: FAIL, {SMOKE} {problem}", flush=True)
+        return False
+    netlist = yosys_rtl_netlist(build, args.blocks, parameters)
     if netlist is None:
         return False
     out = netlist.parent
@@ -411,8 +420,8 @@ def icarus_run(args, build, cases_dir):
     # The transmit monitor stops vvp at time 0 when it is built with the
     # design, and the four-state run ends before status frames are compared.
     bench, defines = testbench_sources(leave_out=("rgmii_tx_monitor.sv",))
-    command = ["iverilog", "-g2012", "-DTB_PINS_ONLY", "-s", "tb_top", "-o", str(vvp)] + defines + settings \
-        + sim_models() + [str(netlist)] + bench
+    command = ["iverilog", "-g2012", "-DTB_PINS_ONLY", "-s", "tb_top", f"-Ptb_top.BLOCKS={args.blocks}",
+               "-o", str(vvp)] + defines + settings + sim_models() + [str(netlist)] + bench
     print("icarus: compiling", flush=True)
     if run(command, out / "iverilog.log") != 0:
         print(f"icarus: iverilog FAILED\n{tail(out / 'iverilog.log')}", flush=True)
@@ -426,11 +435,12 @@ def icarus_run(args, build, cases_dir):
     code = run(["vvp", "-n", str(vvp), f"+case={folder}", f"+xcheck_us={args.xcheck_us}"], out / "vvp.log")
     text = (out / "vvp.log").read_text(errors="replace")
     for line in text.splitlines():
-        if line.startswith(("tb: checked", "tb: ERROR", "tb: slot", "tb: pin", "tb: write", "tb: read")) \
-                or " pin changes" in line or "host commands" in line:
+        if line.startswith(("tb: case", "tb: checked", "tb: ERROR", "tb: slot", "tb: pin", "tb: write",
+                            "tb: read")) or " pin changes" in line or "host commands" in line:
             print("icarus: " + line[4:], flush=True)
     passed, detail = parse_result(text, code)
-    print(f"icarus: {'PASS' if passed else 'FAIL'} in {time.monotonic() - started:.0f} s ({detail})", flush=True)
+    print(f"icarus: {'PASS' if passed else 'FAIL'} at BLOCKS={args.blocks} in {time.monotonic() - started:.0f} s "
+          f"({detail})", flush=True)
     return passed
 
 
@@ -490,9 +500,13 @@ def netlist_run(args, build, cases_dir):
     out = build / "netlist"
     out.mkdir(parents=True, exist_ok=True)
     netlist = out / "dlrx_top_syn.v"
-    parameters, settings = smoke_settings(cases_dir)
+    parameters, settings, problem = smoke_settings(cases_dir, args.blocks)
+    print(f"netlist: smoke run on the netlist at BLOCKS={args.blocks}", flush=True)
+    if problem:
+        print(f"netlist: FAIL, {SMOKE} {problem}", flush=True)
+        return False
     sources = synthesis_sources()
-    script = (f"read_slang {' '.join(sources)} --top dlrx_top -G BLOCKS=128 -G DEBOUNCE_CYCLES=4 "
+    script = (f"read_slang {' '.join(sources)} --top dlrx_top -G BLOCKS={args.blocks} -G DEBOUNCE_CYCLES=4 "
               f"{' '.join(parameters)}; synth_ecp5 -nowidelut -top dlrx_top; write_verilog -noattr {netlist}")
     started = time.monotonic()
     newest = max(Path(path).stat().st_mtime for path in sources)
@@ -511,7 +525,7 @@ def netlist_run(args, build, cases_dir):
     pads = pads_to_sim_models(netlist, simulated)
     print(f"netlist: {pads} pads mapped back to the rtl/sim buffer models", flush=True)
     cells = filtered_cell_models(out)
-    binary = build_verilator(out, 128, pins_only=True, name="obj",
+    binary = build_verilator(out, args.blocks, pins_only=True, name="obj",
                              sources=sim_models() + [str(ROOT / "tests" / "tb" / "netlist_cells.sv"), str(cells),
                                                      str(simulated)], jobs=args.jobs, defines=settings)
     if binary is None:
@@ -520,10 +534,11 @@ def netlist_run(args, build, cases_dir):
     print(f"netlist: running {SMOKE} on the synthesized netlist", flush=True)
     case, passed, detail, seconds, _, _ = run_case(binary, SMOKE, folder, out, timeout=args.timeout)
     for line in (out / f"{SMOKE}.log").read_text(errors="replace").splitlines():
-        if line.startswith(("tb: slot", "tb: ERROR", "tb: write", "tb: read")) or " counters and " in line \
-                or " configuration registers read" in line:
+        if line.startswith(("tb: case", "tb: slot", "tb: ERROR", "tb: write", "tb: read", "tb: STORE_OVERRUN")) \
+                or " counters and " in line or " configuration registers read" in line:
             print("netlist: " + line[4:], flush=True)
-    print(f"netlist: {'PASS' if passed else 'FAIL'} {SMOKE} in {seconds:.0f} s ({detail})", flush=True)
+    print(f"netlist: {'PASS' if passed else 'FAIL'} {SMOKE} at BLOCKS={args.blocks} in {seconds:.0f} s ({detail})",
+          flush=True)
     return passed
 
 
@@ -531,6 +546,8 @@ def main():
     parser = argparse.ArgumentParser(description="Build the top-level testbench and run generated cases.")
     parser.add_argument("--build", type=Path, default=Path("/var/cache/dlrx-build/tb/sim"),
                         help="build folder")
+    parser.add_argument("--blocks", type=int, required=True,
+                        help="blocks per layer of the build; every case that pins no size by name must have it")
     parser.add_argument("--cases", type=Path, default=None,
                         help="folder of generated cases (default BUILD/cases)")
     parser.add_argument("--set", choices=["short", "rate", "faults"], default="short")
@@ -558,7 +575,7 @@ def main():
     begin = time.monotonic()
 
     if args.icarus or args.netlist:
-        if args.generate and generate(cases_dir, [SMOKE]) != 0:
+        if args.generate and generate(cases_dir, [SMOKE], args.blocks) != 0:
             print("0 passed, 1 failed")
             return 1
         results = []
@@ -572,28 +589,36 @@ def main():
     names, recipes, unknown = select_cases(args.set, args.names)
     failed_to_start = [(name, "no recipe in tests/cases") for name in unknown]
     names = [name for name in names if name not in unknown]
-    if args.generate and names and generate(cases_dir, names) != 0:
+    if args.generate and names and generate(cases_dir, names, args.blocks) != 0:
         print("cases: generation refused some cases, their folders may be missing", flush=True)
     print(f"run: {len(names)} cases of set {args.set} from {cases_dir}", flush=True)
 
     # Grid size, trace capacity and SDRAM initialization from the generated
-    # case, else from its recipe. The SDRAM setting applies only where the top
-    # level has the parameter, and the testbench fails a case that needs it.
+    # case. A case runs at the build's size unless its name pins another. The
+    # SDRAM setting applies only where the top level has the parameter, and
+    # the testbench fails a case that needs it.
     parameters = top_parameters()
     variants = {}
     refused = {}
     duration = {}
     for name in names:
         meta = cases_dir / name / "meta.json"
-        settings = json.loads(meta.read_text()) if meta.is_file() else recipes[name]
+        settings = json.loads(meta.read_text()) if meta.is_file() else {}
+        blocks = settings.get("blocks")
+        problem = size_problem(name, blocks, args.blocks) if meta.is_file() else f"no meta.json in {meta.parent}"
+        if problem:
+            refused[name] = problem
         duration[name] = float(settings.get("duration_ns", 0))
         capacity = settings.get("trace_capacity")
         capacity = None if capacity in (None, DEFAULT_TRACE_CAPACITY) else int(capacity)
         init = settings.get("sdram_init_cycles")
         init = None if init in (None, DEFAULT_SDRAM_INIT) or not sdram_init_parameter() else int(init)
         if capacity and "TRACE_CAPACITY" not in parameters:
-            refused[name] = f"the case needs TRACE_CAPACITY={capacity}, which dlrx_top does not have"
-        variants[name] = (int(settings.get("blocks", 128)), capacity, init)
+            refused.setdefault(name, f"the case needs TRACE_CAPACITY={capacity}, which dlrx_top does not have")
+        variants[name] = (blocks, capacity, init)
+    pinned = [f"{name} at {variants[name][0]}" for name in names if pinned_size(name) and name not in refused]
+    print(f"run: BLOCKS={args.blocks}, the build's size" + (f"; pinned by name: {', '.join(pinned)}" if pinned else ""),
+          flush=True)
     if not sdram_init_parameter():
         print("build: dlrx_top has no SDRAM_INIT_CYCLES or INIT_CYCLES parameter, so every build has the default",
               flush=True)
@@ -624,15 +649,17 @@ def main():
     results = []
 
     def report(name, passed, detail, seconds=None, processor=None, ending=None):
-        results.append({"case": name, "passed": passed, "detail": detail, "seconds": seconds,
+        blocks = variants.get(name, (None,))[0]
+        results.append({"case": name, "blocks": blocks, "passed": passed, "detail": detail, "seconds": seconds,
                         "processor_seconds": processor, "ran": seconds is not None and ending is None,
                         "ending": ending})
+        size = f"BLOCKS={blocks}" if blocks else "BLOCKS=-"
         if seconds is None:
-            print(f"FAIL {name:28s}     -   {detail}", flush=True)
+            print(f"FAIL {name:28s} {size:10s}     -   {detail}", flush=True)
         else:
             verdict = "PASS" if passed else "STOP" if ending == "stopped" else "FAIL"
-            print(f"{verdict} {name:28s} {seconds:6.1f} s {processor:6.1f} s cpu  {'' if passed else detail}",
-                  flush=True)
+            print(f"{verdict} {name:28s} {size:10s} {seconds:6.1f} s {processor:6.1f} s cpu  "
+                  f"{'' if passed else detail}", flush=True)
 
     for name, reason in failed_to_start:
         report(name, False, reason)
