@@ -80,6 +80,7 @@ pnr: synth
 
 full: test model ooc pnr
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --blocks $(BLOCKS) --set rate --generate
+	$(PYTHON) flow/rate_summary.py $(BUILD)/rate/cases $(BUILD)/rate/logs
 	sh tests/crossings/run.sh $(BUILD)/crossings units
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/coverage --cases $(BUILD)/cases --blocks $(BLOCKS) --coverage
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/icarus --cases $(BUILD)/cases --blocks $(BLOCKS) --icarus

@@ -27,6 +27,8 @@ CONVENTIONS = [
     "linear from the first to the second PPM figure over duration_ns. It is held low from STOP to "
     "START. Every F and E line starts on a rising edge of RXC.",
     "The link status bit (RXD[0] between frames) is 1 unless a LINK line says otherwise.",
+    "A WINDOW line gives the span of a port's line-rate traffic, over which the testbench counts the RXC "
+    "cycles with RX_DV high. Without one it counts from the start of the first frame to the end of the last.",
     f"Host commands are served one at a time in time order, each at its own time. No command comes while "
     f"the one before it, of the case or of the testbench, can still hold the bus (up to "
     f"{HOST_COMMAND_NS / 1000:.2f} us a register command, and for a trace read {STREAM_NS_PER_WORD:.0f} ns a "
@@ -128,6 +130,8 @@ def write_case(name, case, out):
     # port stimulus
     for plan in scenario.plans:
         lines = [f"PPM {plan.ppm[0]} {plan.ppm[1]}", "LINK 0.000 1"]
+        if plan.port in scenario.line_windows:
+            lines.append("WINDOW {:.3f} {:.3f}".format(*scenario.line_windows[plan.port]))
         lines += [text for _, text in sorted(plan.lines, key=lambda entry: entry[0])]
         (folder / f"port{plan.port}.txt").write_text("\n".join(lines) + "\n")
 
@@ -206,6 +210,7 @@ def write_case(name, case, out):
         "slots": slots,
         "sections": outcomes,
         "frames": frames,
+        "frames_put_off": [plan.declined for plan in scenario.plans],
         "sdram_init_cycles": scenario.sdram_init_cycles,
         "trace": trace_summary(result),
         "conventions": CONVENTIONS,

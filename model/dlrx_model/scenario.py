@@ -144,6 +144,7 @@ class Scenario:
         self.resets = []
         self.host = []
         self.taken_res = {}
+        self.line_windows = {}
         for event in case.get("events", []):
             self._event(event)
         self._place_strobes()
@@ -466,6 +467,8 @@ class Scenario:
         elif kind == "line_rate":
             for port in ports:
                 rng = random.Random(f"{self.seed}:{number}:{port}")
+                begin, end = self.line_windows.get(port, (float("inf"), 0.0))
+                self.line_windows[port] = (min(begin, self.time(item["from"])), max(end, self.time(item["until"])))
                 yield port, self.time(item["from"]), self._stream_maker(item, rng)
         elif kind == "frame":
             rng = random.Random(f"{self.seed}:{number}")

@@ -227,23 +227,42 @@ expect ooc_hold_violation 1 "| unit_a | 1 hold violations | seed1 |" python3 flo
 
 # line-rate summary
 rate="python3 flow/rate_summary.py"
-expect rate_good 0 "| rate_small | 2 | 7,000 | 6,144 | 480 | 0, 0, 0, 0, 0 | 760 | pass |" \
+expect rate_good 0 "| rate_small | 136 | 2 | 7,000 | 6,528 | 480 | 0, 0, 0, 0, 0 | 760 | 0 | 98.47, 98.47, 96.45, 98.47 | 0, 0, 1, 0 | pass |" \
   $rate "$cases/rate" "$cases/rate" rate_small
 
 cp -r "$cases/rate/rate_small" "$out/rate_small"
 grep -v "^COUNTER 0x304 " "$cases/rate/rate_small/expected.txt" > "$out/rate_small/expected.txt"
 expect rate_missing_counter 1 "FRAMES_DROPPED missing from expected.txt" $rate "$out" "$cases/rate" rate_small
-expect_also rate_missing_counter "0, 0, 0, 0, - | 760 | FAIL |"
+expect_also rate_missing_counter "0, 0, 0, 0, - | 760 | 0 |"
 
-grep -v "^tb: slot" "$cases/rate/rate_small.log" > "$out/rate_small.log"
-expect rate_no_symbols 1 "2 expected symbols not reported" $rate "$cases/rate" "$out" rate_small
+sed 's/^COUNTER 0x214 0$/COUNTER 0x214 1/' "$cases/rate/rate_small/expected.txt" > "$out/rate_small/expected.txt"
+expect rate_section_dropped 1 "sections or frames dropped" $rate "$out" "$cases/rate" rate_small
+expect_also rate_section_dropped "| 1, 0, 0, 0, 0 | 760 |"
+cp "$cases/rate/rate_small/expected.txt" "$out/rate_small/expected.txt"
 
-sed 's/ 0 mismatches/ 3 mismatches/' "$cases/rate/rate_small.log" > "$out/rate_small.log"
-expect rate_mismatches 1 "6 mismatches" $rate "$cases/rate" "$out" rate_small
+# the summary of the log after a sed script
+rate_log() {
+  sed "$2" "$cases/rate/rate_small.log" > "$out/rate_small.log"
+  expect "$1" 1 "$3" $rate "$cases/rate" "$out" rate_small
+}
 
-sed 's/: 6144 REs (6144 expected)/: 6000 REs (6144 expected)/; s/^tb: PASS/tb: FAIL: 1 error/' "$cases/rate/rate_small.log" > "$out/rate_small.log"
-expect rate_testbench_failed 1 "2 symbols with other than the expected RE count" $rate "$cases/rate" "$out" rate_small
+rate_log rate_no_symbols '/^tb: slot/d' "2 expected symbols not reported"
+rate_log rate_mismatches 's/ 0 mismatches/ 3 mismatches/' "6 mismatches"
+rate_log rate_testbench_failed 's/6528 not zero/6400 not zero/; s/^tb: PASS/tb: FAIL: 1 error/' \
+  "2 symbols with other than the expected RE count"
 expect_also rate_testbench_failed "| rate_small | tb: FAIL: 1 error |"
+
+# a symbol of the narrow grid decoded in a run of the wide one
+rate_log rate_res_out '/slot 2 /s/6528 REs decoded/6144 REs decoded/' "1 symbols with other than 6,528 REs decoded"
+expect_also rate_res_out "| 6,144 to 6,528 |"
+
+rate_log rate_other_size 's/BLOCKS=136/BLOCKS=128/' "built with BLOCKS=128, generated at 136"
+expect_also rate_other_size "2 symbols with other than 6,144 REs decoded"
+rate_log rate_no_size '/^tb: case/d' "the log gives no BLOCKS"
+rate_log rate_latency '/slot 1 /s/latency 760.000/latency 761.000/' "latency other than 760 sclk"
+rate_log rate_overrun 's/STORE_OVERRUN reads 0/STORE_OVERRUN reads 2/' "STORE_OVERRUN is 2"
+rate_log rate_no_overrun '/^tb: STORE_OVERRUN/d' "the log gives no STORE_OVERRUN"
+rate_log rate_no_occupancy '/^tb: port 2:/d' "occupancy of ports [2] missing from the log"
 
 expect rate_missing_log 1 "cannot read" $rate "$cases/rate" "$out/nowhere" rate_small
 

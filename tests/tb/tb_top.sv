@@ -2258,6 +2258,29 @@ module tb_top #(
     real    ppm_start = 0.0;
     real    ppm_end = 0.0;
 
+    // line occupancy, over the WINDOW of the port file or else from the first frame to the last
+    real    window_lo = 0.0;
+    real    window_hi = -1.0;
+    longint window_cycles = 0;
+    longint window_valid = 0;
+    longint valid_cycles = 0;
+    longint first_valid = -1;
+    longint last_valid = -1;
+    int     frames = 0;
+
+    task automatic report_occupancy();
+      if (window_hi > window_lo)
+        $display("tb: port %0d: %0d frames, RX_DV high in %0d of %0d RXC cycles from %0.3f to %0.3f us, occupancy %0.2f%%",
+                 p, frames, window_valid, window_cycles, window_lo / 1000.0, window_hi / 1000.0,
+                 100.0 * window_valid / (window_cycles > 0 ? window_cycles : 1));
+      else if (first_valid >= 0)
+        $display("tb: port %0d: %0d frames, RX_DV high in %0d of %0d RXC cycles from the first frame to the last, occupancy %0.2f%%",
+                 p, frames, valid_cycles, last_valid - first_valid + 1,
+                 100.0 * valid_cycles / (last_valid - first_valid + 1));
+      else
+        $display("tb: port %0d: no frames", p);
+    endtask
+
     // rising edge n of RXC, in ps after t0
     function automatic real edge_time(input longint n);
       real offset, slope, x;
@@ -2285,6 +2308,9 @@ module tb_top #(
         if ($sscanf(line, "PPM %f %f", a, b) == 2) begin
           ppm_start = a;
           ppm_end   = b;
+        end else if ($sscanf(line, "WINDOW %f %f", a, b) == 2) begin
+          window_lo = a;
+          window_hi = b;
         end else if ($sscanf(line, "FR %d %f %f %s", key, a, t, hex) == 4) begin
           if (key < 0 || key >= MAX_RESETS) fail($sformatf("bad reset number in port%0d.txt: %s", p, strip(line)));
           line_kind.push_back(0);
@@ -2344,7 +2370,6 @@ module tb_top #(
       int     next;
       bit     stopped;
       bit     link;
-      int     frames;
       longint n;
       real    rise, period, t_ns;
       logic [7:0] data;
@@ -2405,6 +2430,19 @@ module tb_top #(
           data  = link ? 8'hDD : 8'hCC;
           valid = 1'b0;
           error = 1'b0;
+        end
+
+        // count the cycles of the running clock
+        if (!stopped) begin
+          if (valid) begin
+            if (first_valid < 0) first_valid = n;
+            last_valid = n;
+            valid_cycles++;
+          end
+          if (t_ns >= window_lo && t_ns < window_hi) begin
+            window_cycles++;
+            if (valid) window_valid++;
+          end
         end
 
         // Change the data a quarter period before each edge.
@@ -2485,6 +2523,7 @@ module tb_top #(
   int  data_words = 0;
   int  slot_errors = 0;
   int  slot_res = 0;
+  int  slot_decoded = 0;
   bit  slot_reported = 1'b0;
   bit  slot_broken = 1'b0;
   bit  outside_reported = 1'b0;
@@ -2540,8 +2579,8 @@ module tb_top #(
         if (state == 0 && !slot_broken) slot_error("no symbol header");
         else if (state == 1 && !slot_broken)
           slot_error($sformatf("symbol ends after %0d of %0d data words", data_words, DATA_WORDS));
-        $display("tb: slot %0d symbol %0d sequence %0d: %0d REs (%0d expected), latency %0.3f sclk, %0d mismatches",
-                 current, slot_symbol[current], slot_sequence[current], slot_res,
+        $display("tb: slot %0d symbol %0d sequence %0d: %0d REs decoded, %0d not zero (%0d expected), latency %0.3f sclk, %0d mismatches",
+                 current, slot_symbol[current], slot_sequence[current], slot_decoded, slot_res,
                  slot_expected_res[current], slot_latency, slot_errors);
       end
       KIND_MISS:
@@ -2572,6 +2611,7 @@ module tb_top #(
       stream   = 3 * data_words + r;
       got      = word[95 - 32 * r -: 32];
       expected = expected_re[current * SLOT_RES + stream];
+      slot_decoded++;
       if (got != 0) slot_res++;
       if (got !== expected)
         slot_error($sformatf("RE %0d layer %0d is (%0d, %0d), expected (%0d, %0d)", stream / 4, stream % 4,
@@ -2602,6 +2642,7 @@ module tb_top #(
       data_words    = 0;
       slot_errors   = 0;
       slot_res      = 0;
+      slot_decoded  = 0;
       slot_broken   = 1'b0;
       slot_reported = 1'b0;
       slot_latency  = 0.0;
@@ -2770,7 +2811,8 @@ module tb_top #(
       $fatal(1);
     end
     void'($value$plusargs("xcheck_us=%d", xcheck_us));
-    $display("tb: case %s, BLOCKS=%0d", case_dir, BLOCKS);
+    $display("tb: case %s, BLOCKS=%0d, %0d REs per layer, %0d data words a symbol", case_dir, BLOCKS, RES,
+             DATA_WORDS);
 
     read_expected();
     read_meta();
@@ -2874,6 +2916,7 @@ module tb_top #(
     end
 `endif
     register_read(16'h410, "STORE_OVERRUN", read_data, ok);
+    if (ok) $display("tb: STORE_OVERRUN reads %0d", read_data);
     if (ok && read_data != 0) fail($sformatf("STORE_OVERRUN is %0d", read_data));
     $display("tb: %0d counters and STORE_OVERRUN read at %0.3f us", counter_address.size(), ($realtime - t0) / 1e6);
 
@@ -2882,6 +2925,11 @@ module tb_top #(
     register_read(16'h00C, "STATUS", read_data, ok);
     if (ok && (read_data[8] !== 1'b1 || read_data[31:9] !== '0 || read_data[7:4] !== '0))
       fail($sformatf("STATUS reads 0x%08h, expected bit 8 set and bits 31:9 and 7:4 clear", read_data));
+
+    g_port[0].report_occupancy();
+    g_port[1].report_occupancy();
+    g_port[2].report_occupancy();
+    g_port[3].report_occupancy();
 
     // status frames and the board models
     check_tx_frames();
