@@ -35,6 +35,12 @@ Data changes a quarter period before each edge. Between frames, ``RXD`` carries
 the in-band status (``1101`` while the link is up, ``1100`` while it is down).
 ``STOP`` holds the clock low and ``START`` lets it run again.
 
+At the end of a case the testbench prints, for each port, the RXC cycles with
+``RX_DV`` high against all RXC cycles of the running clock. A ``WINDOW`` line
+in the port file, which the line-rate recipes get, sets the span over which
+they are counted. Without one the span runs from the first frame to the end of
+the last.
+
 A strobe for sclk cycle ``c`` rises on the first falling edge of
 ``lvds_sclk`` at or after ``c x 20/3 ns`` from the release and stays high for the given number
 of sclk cycles, so the sampling edge is always half a period away. If
@@ -505,9 +511,13 @@ sampled that strobe high and lasts until the next slot starts.
    * - Overrun
      - The core's overrun event never fires
 
-The testbench prints every command of the case with its outcome, every domain
-reset and the reads around it, every strobe that finds ``lvds_sclk`` stopped,
-and every slot as it closes, with its RE count and latency. Before the verdict
+The testbench prints the grid size that it was built with as its first line,
+every command of the case with its outcome, every domain reset and the reads
+around it, every strobe that finds ``lvds_sclk`` stopped, and every slot as it
+closes, with the REs decoded from the lanes (``4 N`` for a whole symbol), the
+REs that are not zero, the model's count of those and the latency. After the
+counters it prints the value read from ``STORE_OVERRUN`` and the line
+occupancy of each port. Before the verdict
 it prints the byte counts and stretches of the bridge, the longest response
 time and the longest register command with its time. It ends with
 ``tb: PASS`` or ``tb: FAIL <n> mismatches`` and a non-zero exit code on
@@ -521,7 +531,7 @@ Cases
 
    * - Case
      - What it covers
-   * - ``smoke``
+   * - ``smoke``, ``smoke_b128``
      - Two ports, 9-bit block floating point, a few sections per symbol
    * - ``methods_widths``
      - Every method at widths 6, 7, 8, 9, 12, 15 and 16 from all four ports,
@@ -542,14 +552,18 @@ Cases
        expanders
    * - ``late_early``
      - Late and early sections, distance 0 and the far future
-   * - ``cutoff_edges``
-     - Sections either side of the cutoff at three ``T_GUARD`` settings
+   * - ``cutoff_edges``, ``cutoff_edges_b128``
+     - Sections either side of the cutoff at three ``T_GUARD`` settings, a
+       section that ends on the last block of the grid and one that passes it
+       by a block
    * - ``wrap_symbol``
      - The symbol number crosses 279 to 0
    * - ``symbol_next_running``
      - A ``SYMBOL_NEXT`` write while symbols run is ignored
    * - ``malformed``
-     - Each malformed code 1 to 11 and every MAC drop, a disabled port
+     - Each malformed code 1 to 11 and every MAC drop, a disabled port. Code 7
+       is a section one block past the end of the grid, behind an accepted
+       section that ends on its last block
    * - ``strobe_interval_edges``
      - Strobes 5,199, 5,200 and 5,201 sclk cycles after the last honoured one
    * - ``strobe_min_width``
@@ -621,6 +635,41 @@ five long recipes. The faults set is ``smoke`` and ``overlaps``, which run in a
 few seconds. A planted fault runs them first and then the rest of the short
 set until a case fails.
 
+Grid size
+~~~~~~~~~
+
+A case runs at the grid size of the build, the ``BLOCKS`` of the Makefile
+(136 unless you set it). ``gen_cases.py --blocks N`` generates every recipe
+that has no ``"blocks"`` key at ``N`` blocks, and ``run_cases.py --blocks N``
+fails a case whose ``meta.json`` gives another size. A recipe that must run at
+one size whatever the build keeps a ``"blocks"`` key, and its name ends in
+``_b`` and that size. The generator refuses a recipe whose key and name
+disagree. A pinned copy of another case names it under ``"base"`` and takes
+all of its keys but the title and notes.
+
+Positions in a recipe can follow the size. A block number or count may be
+written ``"B"``, ``"B-n"`` or ``"B+n"``, where ``B`` is the case's blocks per
+layer, and a malformed frame of code 7 takes the start and count of its bad
+section from ``"bad"``. ``cutoff_edges``, ``malformed`` and ``overlaps`` use
+these to reach the last block of the grid at either size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Blocks per layer
+   * - Every short case and every rate case but the three below
+     - The build's (136 in ``make test`` and ``make full``)
+   * - ``smoke_b128``, ``cutoff_edges_b128``
+     - 128, so that continuous integration keeps running the first grid size
+   * - ``re85_re1536_b136``
+     - 136, since RE 1,536 exists only in the wide grid
+
+The runner prints the size of each build, of every case in its result line,
+and the cases that are pinned by name. The four-state and netlist runs convert
+or synthesize the design at the build's size, build the testbench at the same
+size, and fail if the smoke case was generated at another.
+
 Running
 -------
 
@@ -636,8 +685,8 @@ uses the SDRAM.
 
 .. code-block:: sh
 
-   python3 model/gen_cases.py --out build/cases
-   python3 tests/tb/run_cases.py --build build/sim --cases build/cases --set short
+   python3 model/gen_cases.py --out build/cases --blocks 136
+   python3 tests/tb/run_cases.py --build build/sim --cases build/cases --blocks 136 --set short
 
 ``--generate`` writes the case folders of the chosen set before the run, which
 the rate set needs because ``gen_cases.py`` writes the rate cases only with
@@ -668,15 +717,25 @@ misses.
 
 .. code-block:: sh
 
-   python3 tests/tb/run_cases.py --build build/cov --cases build/cases --coverage
-   python3 tests/tb/run_cases.py --build build/sim --cases build/cases --icarus
-   python3 tests/tb/run_cases.py --build build/sim --cases build/cases --netlist
+   python3 tests/tb/run_cases.py --build build/cov --cases build/cases --blocks 136 --coverage
+   python3 tests/tb/run_cases.py --build build/sim --cases build/cases --blocks 136 --icarus
+   python3 tests/tb/run_cases.py --build build/sim --cases build/cases --blocks 136 --netlist
 
 ``--coverage`` builds with line coverage of the design only (the ``rtl/sim``
 models and the testbench are excluded), merges the data of all cases with
 ``verilator_coverage``, prints the line coverage of every file of ``rtl/core``
 and writes annotated sources to ``<build>/coverage/annotated``. It fails if
 ``rtl/core`` is below 90%.
+
+``flow/rate_summary.py <cases> <logs>`` summarizes the rate set after its run
+(``make full`` runs it). For each case it gives the grid size from the log,
+the symbols, the REs offered and the REs decoded per symbol, the sections
+accepted and dropped, the latency, ``STORE_OVERRUN``, the ``RX_DV``
+occupancy of each port and the frames that the model put off. It fails a case
+whose log gives another size than ``meta.json``, a symbol with other than
+``4 x 12 x BLOCKS`` REs decoded, a latency other than the one of
+``expected.txt``, a ``STORE_OVERRUN`` other than 0, any section or frame that
+the model counts as dropped, a missing figure, or a testbench failure.
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -709,7 +768,7 @@ Netlist run
 ~~~~~~~~~~~
 
 ``--netlist`` synthesizes the top level with ``synth_ecp5 -nowidelut`` at
-``BLOCKS=128`` and ``DEBOUNCE_CYCLES=4``, from the sources that
+the ``BLOCKS`` of the run and ``DEBOUNCE_CYCLES=4``, from the sources that
 ``flow/sources.sh`` lists (the core cells through their FPGA maps, as in the
 synthesis flow), writes it with ``write_verilog``, and
 runs the smoke case on it in Verilator with the Yosys ECP5 cell models. The

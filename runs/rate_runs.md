@@ -2,8 +2,9 @@
 
 Four ports at line rate for 31 honoured strobes at the nominal interval of
 35.714 us, in Verilator, with `python3 tests/tb/run_cases.py --set rate
---generate` (`make full`). Each case fills every frame back to back with a
-12-byte gap on all four ports, each port on its own drifting clock. The
+--generate` (`make full`). Each case sends full frames with a 12-byte gap on
+all four ports, each port on its own drifting clock, except where the DUs put
+a frame off (see the section on 136 blocks below). The
 testbench compares every RE of every symbol, the latency of every symbol and
 every counter with the reference model. First run on commit cd6a84b, again on
 3baae03 and again on fe9ed4c with the same figures, every register access now
@@ -29,7 +30,63 @@ Each case ran in 12 to 15 s of wall time at 3baae03 and in about 40 s at
 fe9ed4c, five cases side by side on a machine that was also routing. The 8-bit mu-law case covers design
 review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 
-Not run: the rate cases at 136 blocks per layer.
+The runs in this section and in the two release sections below are at 128
+blocks per layer.
+
+## 136 blocks per layer, commit fb6bebd
+
+`python3 tests/tb/run_cases.py --blocks 136 --set rate --generate --jobs 5`
+on commit fb6bebd, then `flow/rate_summary.py`. Every case was generated and
+built at 136 blocks (the log of each begins `tb: case ..., BLOCKS=136, 1632
+REs per layer, 2176 data words a symbol`), and all five passed, each in 31 to
+45 s of wall time after a 59 s build, five side by side.
+
+| case | symbols | REs offered per symbol | REs out per symbol | sections accepted | late, early, refused, malformed, dropped frames | latency (sclk) | STORE_OVERRUN | RX_DV occupancy per port (%) | frames put off per port | result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| rate_bfp9 | 31 | 7,315 | 6,528 | 494 | 0, 0, 0, 0, 0 | 760 | 0 | 99.03, 98.98, 98.64, 99.13 | 1, 2, 6, 0 | pass |
+| rate_bfp6 | 31 | 10,795 | 6,528 | 497 | 0, 0, 0, 0, 0 | 760 | 0 | 99.13, 98.78, 99.02, 99.00 | 0, 4, 2, 1 | pass |
+| rate_mulaw8 | 31 | 8,197 | 6,528 | 514 | 0, 0, 0, 0, 0 | 760 | 0 | 99.13, 98.86, 99.11, 98.86 | 0, 3, 0, 3 | pass |
+| rate_short_sections | 31 | 3,430 | 6,528 | 24,864 | 0, 0, 0, 0, 0 | 760 | 0 | 98.02, 98.02, 98.02, 98.02 | 13, 13, 13, 13 | pass |
+| trace_rate_one_block | 22 | 5,978 | 6,528 | 5,305 | 0, 0, 0, 0, 0 | 760 | 0 | 99.01, 98.86, 98.48, 98.80 | 0, 8, 18, 9 | pass |
+
+REs out is now counted by the testbench from the lanes, per symbol, and the
+summary fails a symbol with other than 4 x 12 x 136 = 6,528. Every symbol of
+every case had 6,528, its header carried 1,632 REs per layer, and its first
+header bit left 760 sclk cycles after the sampling edge. `trace_rate_one_block`
+has 22 symbols, as its recipe has had since it was written, not 31.
+
+The occupancy is the share of RXC cycles with RX_DV high that the testbench
+counted on each port from the start of the line-rate traffic (3.5 us after
+the first strobe is taken) to its end (3 us after the 30th), 129,400 cycles.
+Back-to-back frames of this size with a 12-byte gap give 99.2%
+(`rate_short_sections`: 1,510 bytes with RX_DV high a frame, 1,510 / 1,522).
+
+The DUs do not send every frame back to back. The line-rate stream of the
+reference model (`model/dlrx_model/scenario.py`) targets each section at the
+symbol two ahead of the one under readout, or one ahead, and sends a frame only
+if every section of it has a known outcome in a symbol that the case reads out.
+Otherwise it puts the frame off and tries again 1 us later. At the end of the
+stream this fails: a frame whose headers are checked after the 30th strobe (of
+31) has no symbol two ahead in the case, and for one ahead its header checks
+come within the model's 3 us margin of that strobe's cutoff, where the
+outcome (accepted or late) is open. Every frame put off in the four rate cases
+falls in the last 12.5 us before the stream ends, and all 52 of
+`rate_short_sections` (the same 52 as at 128 blocks) lie from 9.5 us before
+the 30th strobe to 3 us after it, so each port falls silent for its last
+12.5 us. The other three cases lose at most 5.2 us at the end, because a
+smaller frame drawn after a retry can still fit. Within the stream every gap between
+frames was 96 ns (12 bytes), but for one gap of 1.1 us on port 1 of
+`rate_bfp9` and port 3 of `rate_bfp6`, also at the end.
+
+`trace_rate_one_block` is the exception. Its recipe asks for exact status
+frames, so the DUs also put off a frame whose header checks fall within the
+timing spread of a strobe, and ports 1 to 3 show gaps of 0.35 to 1.1 us
+throughout the case (35 frames put off). Port 0 shortens such a frame instead.
+
+So the line-rate figures stand for a stream that is back to back in steady
+state, at 98.5% to 99.1% occupancy over the whole traffic window, and 98.0%
+for `rate_short_sections`. No case keeps its ports full up to the last
+compared symbol, since that would need strobes beyond it.
 
 ## Release run, commit 3be62e2
 
