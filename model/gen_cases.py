@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import shutil
 import sys
 import time
 from pathlib import Path
@@ -12,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from dlrx_model.grid import NUM_LAYERS  # noqa: E402
 from dlrx_model.host import HOST_COMMAND_NS, STREAM_NS_PER_WORD, STREAM_SETUP_NS  # noqa: E402
 from dlrx_model.receiver import TRACE_WORDS, counter_name  # noqa: E402
+from dlrx_model.recipe import grid_size, pinned_size, read_recipe  # noqa: E402
 from dlrx_model.scenario import CaseError, Scenario  # noqa: E402
 from dlrx_model.status import frame_lines  # noqa: E402
 from dlrx_model.timing import Ambiguous, LATENCY_SCLK  # noqa: E402
@@ -25,6 +27,8 @@ CONVENTIONS = [
     "linear from the first to the second PPM figure over duration_ns. It is held low from STOP to "
     "START. Every F and E line starts on a rising edge of RXC.",
     "The link status bit (RXD[0] between frames) is 1 unless a LINK line says otherwise.",
+    "A WINDOW line gives the span of a port's line-rate traffic, over which the testbench counts the RXC "
+    "cycles with RX_DV high. Without one it counts from the start of the first frame to the end of the last.",
     f"Host commands are served one at a time in time order, each at its own time. No command comes while "
     f"the one before it, of the case or of the testbench, can still hold the bus (up to "
     f"{HOST_COMMAND_NS / 1000:.2f} us a register command, and for a trace read {STREAM_NS_PER_WORD:.0f} ns a "
@@ -126,6 +130,8 @@ def write_case(name, case, out):
     # port stimulus
     for plan in scenario.plans:
         lines = [f"PPM {plan.ppm[0]} {plan.ppm[1]}", "LINK 0.000 1"]
+        if plan.port in scenario.line_windows:
+            lines.append("WINDOW {:.3f} {:.3f}".format(*scenario.line_windows[plan.port]))
         lines += [text for _, text in sorted(plan.lines, key=lambda entry: entry[0])]
         (folder / f"port{plan.port}.txt").write_text("\n".join(lines) + "\n")
 
@@ -204,6 +210,7 @@ def write_case(name, case, out):
         "slots": slots,
         "sections": outcomes,
         "frames": frames,
+        "frames_put_off": [plan.declined for plan in scenario.plans],
         "sdram_init_cycles": scenario.sdram_init_cycles,
         "trace": trace_summary(result),
         "conventions": CONVENTIONS,
@@ -216,9 +223,18 @@ def write_case(name, case, out):
     return result, outcomes, frames, declined
 
 
+def long_recipe(folder, name):
+    try:
+        return bool(read_recipe(folder, name).get("long"))
+    except (CaseError, ValueError, OSError):
+        return False
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write testbench case files from tests/cases/*.json.")
     parser.add_argument("--out", required=True, type=Path, help="output folder")
+    parser.add_argument("--blocks", required=True, type=int,
+                        help="blocks per layer of the build, for every recipe that pins no size")
     parser.add_argument("--all", action="store_true", help="include the long rate cases")
     parser.add_argument("--cases", type=Path, default=CASES, help="folder of case recipes")
     parser.add_argument("names", nargs="*", help="case names (default: every short case)")
@@ -227,29 +243,35 @@ def main():
     recipes = {path.stem: path for path in sorted(args.cases.glob("*.json"))}
     names = args.names
     if not names:
-        names = [n for n, p in recipes.items() if args.all or not json.loads(p.read_text()).get("long")]
+        names = [n for n in recipes if args.all or not long_recipe(args.cases, n)]
     unknown = [n for n in names if n not in recipes]
     if unknown:
         parser.error(f"no recipe for {', '.join(unknown)}")
 
     failures = 0
     begin = time.monotonic()
+    print(f"cases: {args.blocks} blocks per layer, the build's size, for every recipe that pins none", flush=True)
     for name in names:
         started = time.monotonic()
-        print(f"case {name}: generating", flush=True)
-        case = json.loads(recipes[name].read_text())
         try:
-            result, outcomes, frames, declined = write_case(name, case, args.out)
-        except (CaseError, Ambiguous, ValueError) as error:
+            case = read_recipe(args.cases, name)
+            blocks = grid_size(name, case, args.blocks)
+            print(f"case {name}: generating at {blocks} blocks"
+                  + (" (pinned by name)" if pinned_size(name) else ""), flush=True)
+            result, outcomes, frames, declined = write_case(name, dict(case, blocks=blocks), args.out)
+        except (CaseError, Ambiguous, ValueError, OSError) as error:
             failures += 1
             print(f"case {name}: REFUSED: {error}", flush=True)
+
+            # Remove what an earlier run wrote, so that no stale folder runs in its place.
+            shutil.rmtree(args.out / name, ignore_errors=True)
             continue
         kinds = [s.kind for s in result.slots]
         summary = ", ".join(f"{k} {v}" for k, v in sorted(outcomes.items()))
         print(f"case {name}: {len(kinds)} slots ({kinds.count('symbol')} compared, "
               f"{kinds.count('miss')} missed, {kinds.count('dontcare')} open), "
               f"frames {sum(frames.values())} ({', '.join(f'{k} {v}' for k, v in sorted(frames.items()))}), "
-              f"sections: {summary}, {declined} frames not sent for want of a clear window, "
+              f"sections: {summary}, {declined} frames put off for want of a clear window, "
               f"{time.monotonic() - started:.1f} s", flush=True)
     print(f"{len(names) - failures} of {len(names)} cases written to {args.out} "
           f"in {time.monotonic() - begin:.1f} s")
