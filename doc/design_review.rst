@@ -342,6 +342,62 @@ check. Open means that no test covers the row yet.
      - Passes. sdram_clk_pll 125.3 to 137.8 MHz on every seed of runs 14
        and 16
 
+Widened grid
+------------
+
+The change to 136 blocks per layer as the product was reviewed in the same
+way, against the requirements, the plan and the specification's figures at
+136 blocks. The timing, width and map budgets held when they were recomputed:
+readout ends at most 1,636 core cycles after a take against 1,731, the last
+LVDS bit leaves 5,114 sclk cycles after the strobe against 5,200, the largest
+store address is 431 of 511, and every field and counter that carries a
+block, RE or word index is wide enough. Two faults were found in how the
+change is closed and signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - W1
+     - The rx_clk[0] miss of the one-row floorplan on the 128-block release
+       seed (120.5 MHz, 8.30 ns, run 17) was to be fixed by registering the
+       speed bridge's Gray conversion, which the RTL already registers, so
+       the netlist would not change. The floorplan also applied to every
+       build, so a 128-block build would miss rx_clk[0] while its published
+       figures were those of release 1.0.
+     - High
+     - The cells that the timing report names were read first: a chain of
+       nine LUTs that synthesis made from the conversion's parities. The
+       conversion now takes two registered steps of one LUT. The floorplan
+       takes the grid size, and both sizes keep release 1.0's sites, since
+       the one-row floorplan slowed the router. The output FIFO's block RAMs
+       read on every cycle, which takes the fetch enable off them.
+     - ``make pnr`` at 136 on four seeds; the 128-block grid of the same
+       checkout on four seeds (``runs/pnr_whole_design.md``, runs 18 and 19)
+     - Passes. 136 and 128 blocks met every clock with no hold violation on
+       all four seeds of run 19 (commit d137c04), rx_clk[0] 185.1 to 218.6
+       MHz, and each seed routed in 1,238 to 2,254 s
+   * - W2
+     - The sign-off simulations ran at 128 whatever the build. The case
+       runner took the grid size from each case file, where the line-rate and
+       smoke cases said 128, and the four-state and netlist runs passed a
+       literal 128. Blocks 128 to 135, store addresses 396 to 431 and LVDS
+       data words 2,048 to 2,175 never ran at line rate or at gate level.
+     - High
+     - The case generator and the runner take the grid size from the build
+       and print it. A case that keeps a size of its own says it in its name
+       (``smoke_b128``, ``cutoff_edges_b128``, ``re85_re1536_b136``), and the
+       runner fails any other case generated at another size.
+     - Line-rate cases, four-state run and netlist run at 136 in the release
+       run
+     - Release run of release 1.1 (commit 52cdfe0), ``runs/release.md``
+
 Adding rows
 -----------
 

@@ -365,8 +365,12 @@ Timing budgets
 
 Each budget below lists its terms with the source of each figure. A figure
 marked *measured* is a routed delay of nextpnr, read by ``flow/io_timing.py``
-from the release run of commit 3be62e2, seed 1. The run record Pin timing in
-the routed delays keeps that run. A figure marked *assumed* belongs to the
+from the release run of release 1.1, commit 52cdfe0, seed 1, at 136 blocks
+per layer. The tables of ``io_timing.rst`` of that seed were compared with
+this section and four figures changed from release 1.0 (commit 3be62e2, 128
+blocks): the routing of ``strobe_in``, the ``sdram_dq`` enable with the lag
+that follows from it, and the longest MDIO path. The run record Pin timing in
+the routed delays keeps both runs. A figure marked *assumed* belongs to the
 board or to an external part, or is a device figure for which nextpnr gives
 nothing. Replace it when the part or the layout is known, and check that the
 margin stays positive.
@@ -797,11 +801,61 @@ nextpnr gives the edge clock buffers, the ODDRX2F and the LVDS buffers no
 delay, so the measured 0 ps says only that the routing is alike for every pair.
 The device terms stay as they were.
 
-The data sheet bounds each output against the clock. It does not bound two
-outputs against each other more tightly than the sum of their windows, so the
-skew between two lanes is proved only to 2 x 160 ps plus the other terms,
-which is above a quarter bit. The downstream receiver does not depend on that
-figure. If a later board samples the lanes against each other, measure it.
+The requirements limit the skew between any two pairs, not only against the
+clock pair. The data sheet bounds each output only against the clock output
+of the same interface, inside a window of 160 ps on either side, and gives no
+tighter figure for two outputs against each other. Two lanes can therefore
+sit at opposite ends of their windows. The bound between two pairs is the sum
+below, at its largest for a pair in bank 2 against a pair in bank 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - Term
+     - Same bank, ps
+     - Banks 2 and 3, ps
+     - Source
+   * - Routed difference between the pairs
+     - 0
+     - 0
+     - Measured, as above
+   * - Data transition windows of the two outputs, one at each end
+       (``tDIA_GDDRX2`` plus ``tDIB_GDDRX2``)
+     - 320
+     - 320
+     - Device data, as above
+   * - Edge clock skew between banks 2 and 3 through ECLKBRIDGECS
+     - 0
+     - 100
+     - *Assumed*, as above
+   * - Package flight time difference between the pins of the group
+     - 50
+     - 50
+     - *Assumed*
+   * - Board trace mismatch, each pair within 50 ps of the clock pair
+     - 100
+     - 100
+     - *Assumed*, board requirement
+   * - Total
+     - 470
+     - 570
+     -
+   * - Limit, a quarter bit
+     - 417
+     - 417
+     - Requirements
+   * - Margin
+     - -53
+     - -153
+     -
+
+The pair-to-pair target is therefore not shown. Every pair, the frame pair
+included, is bounded against the forwarded clock at 360 ps, inside a quarter
+bit, and the downstream receiver samples every lane with that clock. The
+device term alone is 320 ps, so no board rule closes the gap. It needs a
+published output-to-output skew of the ODDRX2F, or a measurement of the lanes
+against each other on a board.
 
 Symbol strobe
 ~~~~~~~~~~~~~
@@ -826,7 +880,7 @@ sampling edge that sees the strobe high.
      - 1 sclk cycle
      - Derived
    * - Routing from the pad to the first flip-flop, without the input buffer
-     - 2.75 ns
+     - 3.11 ns
      - Measured, the release run, seed 1. The same for every edge, so it
        adds latency, not uncertainty.
    * - Clock insertion of that flip-flop, without the PLL and the edge clock
@@ -918,7 +972,7 @@ above.
      - Derived
    * - Enable of ``sdram_dq``, from the clock of the fabric flip-flop to the
        enable pin of the pad, worst of 32
-     - 3.71
+     - 3.24
      - Measured, the release run, seed 1
    * - Less the routing from the ODDRX1F to the pad of the data
      - 0.10
@@ -934,7 +988,7 @@ above.
        speed grade 8 gives 2.54, 0.74 and 2.19 ns (LVCMOS33), which nextpnr
        does not apply.
    * - Lag of the enable behind the first word, negative when it leads
-     - -6.78
+     - -7.25
      - Derived
    * - Margin of the first word, the smaller of the data margin and the
        data margin less the lag
@@ -975,14 +1029,14 @@ READ.
      - 5.6
      -
 
-The measured 3.71 ns of the enable path and the enable time of the buffer only
+The measured 3.24 ns of the enable path and the enable time of the buffer only
 add to that margin. With 12 cycles the enable would rise at 110.0 ns, 4.4 ns
 before the SDRAM is sure to have let go. In the other direction the device
 lets go on the internal edge after the last write word, through the same
-3.71 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
+3.24 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
 same edge makes the SDRAM drive no earlier than 28.0 ns later (half a period,
 1.5 ns of output delay with the spread taken off, 0.5 ns of board, two
-periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 23.8 ns less the
+periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 24.3 ns less the
 turn-off time, for which nextpnr has no figure.
 
 Read data is launched by the SDRAM clock, so its window at the FPGA pins
@@ -1208,7 +1262,7 @@ register, so they can glitch for a few nanoseconds when the bits change.
 the master changes MDIO 240 ns before each rising edge of MDC and samples it
 on the rising edge, with a period of 480 ns (section PHY management of the
 specification). The routed paths between their pads and flip-flops are at
-most 2.26 ns (measured, the release run, seed 1), which is small against
+most 2.27 ns (measured, the release run, seed 1), which is small against
 those 240 ns.
 
 Clock inputs

@@ -525,8 +525,15 @@ the LVDS pins. nextpnr runs the script before placement (``--pre-place`` in
 it the placer spread these RAMs along a whole row, and the routes from the
 read logic of ``lvds_sclk`` to the leftmost of them took 4.8 to 5 ns, so
 ``lvds_sclk`` missed on two of three finished seeds
-(``runs/pnr_whole_design.md``, runs 7 and 8). Slice ``i`` of the table is the
-block RAM
+(``runs/pnr_whole_design.md``, runs 7 and 8). Both grid sizes take the
+same sites. ``flow/pnr.sh`` gives the script the grid size that
+``flow/synth.sh`` recorded beside the netlist, and the script fails on any
+size other than 128 or 136. Putting all eight block RAMs in row Y22 was tried
+for the widened grid (runs 17 and 18). It met every clock but made the
+router take over 3,000 s on five of eight seeds, in a congested merge store,
+so it was dropped. The block RAMs now read on every cycle and only their
+output registers take the fetch, so no enable decided in the same cycle
+reaches both rows. Slice ``i`` of the table is the block RAM
 ``u_core.u_output_path.u_output_fifo.g_registered.u_ram.g_slice[i].u_block``.
 
 ======  =============

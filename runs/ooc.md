@@ -8,6 +8,38 @@ core_clk (50 MHz), 167 MHz for rx_clk and tx_clk (125 MHz), 200 MHz for
 lvds_sclk (150 MHz), 133 MHz for sdram_clk (100 MHz) and 80 MHz for usb_clk
 (60 MHz). The clock of a unit with one clock is its port `clk`.
 
+## The widened grid, 136 blocks, commits 83be7e7 and d478418
+
+`flow/ooc_all.sh OUT 136 merge_store output_path rx_port`, which passes
+`-G BLOCKS=136` to the units with a grid size. The merge store holds the
+store readout, the output path holds the readout engine and the framer, and
+the receive port holds the speed bridge. Commit 83be7e7 has the speed
+bridge's two-step pointer conversion. Three to four runs side by side on a
+machine that was also routing eight seeds of the whole design.
+
+| unit, clock (target MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| merge_store, clk (67) | 80.6 | 75.2 | 81.4 | 80.9 |
+| rx_port, rx_clk (167) | 218.6 | 214.5 | 199.5 | 223.9 |
+| rx_port, core_clk (67) | 144.6 | 144.5 | 143.7 | 147.6 |
+| output_path, lvds_sclk (200), 83be7e7 | 211.3 | 191.5 missed | 203.3 | 201.6 |
+| output_path, lvds_sclk (200), d478418 | 216.9 | 230.3 | 215.5 | 217.4 |
+| output_path, core_clk (67), d478418 | 121.2 | 127.5 | 129.6 | 121.1 |
+
+No run had a hold violation. On 83be7e7 the output path missed on seed 2,
+and its lvds_sclk critical path on every seed was the output FIFO's fetch
+decision, from `read_gray` through five LUT levels to the CEB pin of a block
+RAM, with 1.15 ns of routing in the last net on seed 2:
+
+    Info:   clk-to-q  0.40  0.40 Source u_output_fifo.read_gray_TRELLIS_FF_Q_8.Q
+    Info:    routing  1.15  4.97 Net u_output_fifo.fetch (58,45) -> (73,46)
+    Info:      setup  0.26  5.22 Source u_output_fifo.g_registered.u_ram.g_slice[6].u_block.CEB
+
+This is the path of the whole-design miss of run 15. In d478418 the block
+RAMs read the head address on every cycle, so the fetch decision reaches
+flip-flops only, and every seed met with at least 7.8% to spare. The release
+run repeats all 13 units at 136 blocks.
+
 ## Release run, `make ooc` on commit 3be62e2
 
 Part of the release run of 3be62e2 (`runs/release.md`), in a fresh clone with

@@ -635,3 +635,130 @@ The floorplan change is therefore not taken for the release. Before it is,
 the speed bridge's pointer conversion needs fewer levels (the reduction XOR
 of each bit as a tree, or a registered stage before the compare), and the
 two stopped seeds need a cause.
+
+## Why seeds 3 and 4 of run 17 routed so slowly
+
+Seed 3 of run 17's 128-block netlist was placed and routed again with run 17's
+floorplan and `--debug-router`, keeping the net of each routed arc and the
+nodes that its search visited, as in run 10. The placement is deterministic,
+and the router's progress matched run 17's log line for line. It was stopped
+after 252,803 arc routings (35 minutes of routing), with 140,200 arcs still
+overused or unrouted.
+
+| Nets | Arc routings | Nodes visited |
+|---|---|---|
+| Merge store, bank pipelines and store readout | 67,000 | 69% |
+| Crossbar into the merge queues (`re_write`) | 19,366 | 13% |
+| Decompressors | 4,000 | 7% |
+| Every other net | 162,000 | 11% |
+
+Unlike run 10, no single net holds the router. The largest, a block RAM read
+word of bank 3 (`fetch_word[16]`), took 1.2% of the search. The search is
+spread over the merge store, whose block RAM read words needed 73,445 nodes
+per arc on average against 863 for the words that the bank pipelines write.
+The router was ripping up and rerouting in a congested merge store. Its
+progress shows the same thing: 157,106 arcs were left after 200,000 routings,
+against 116,585 on seed 1 of the release floorplan in run 18.
+
+The cause is the one-row floorplan. In runs 17 and 18 it made five of eight
+seeds route slowly (seeds 3 and 4 of run 17 were stopped, seeds 1, 2 and 4 of
+run 18 took 3,199 to 3,384 s). With release 1.0's sites no seed of runs 15,
+16 or 18 took longer than 2,570 s. The fix is to keep release 1.0's sites at
+both grid sizes and take the fetch enable off the block RAMs instead (run
+19), since that enable was the reason for the one-row floorplan.
+
+## Run 18: two-step bridge conversion, commit 83be7e7
+
+`flow/synth.sh` and `flow/pnr.sh` for both grid sizes on seeds 1 to 4, eight
+runs side by side, static placer, router1. Commit 83be7e7 converts the speed
+bridge's read pointers in two registered steps, and its floorplan takes the
+grid size: one block RAM row (run 17's sites) at 136 blocks, release 1.0's
+sites at 128.
+
+The rx_clk[0] miss of run 17 was read from its timing report first. Its cells
+are the synchronizer flop of `read_gray_at_write[12]`, nine LUT4s in a chain
+and the flop of `read_pointer_at_write`. The names of the last cells contain
+`CCU2C` because nextpnr names a cell after a net that it drives, here the
+pointer's flop that feeds the fill compare's carry chain, but no carry cell is
+on the path. Run 17's record was wrong to count six LUT levels and a carry
+chain. The RTL writes the conversion as one parity per bit, but synthesis
+shares the parities of neighbouring bits, which is a chain of nine LUTs
+between two flops. In 83be7e7 each bit is first the parity up to the top of
+its group of four bits, registered, and then the parity of that and the
+groups above, one LUT in each step.
+
+| 136 blocks | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 494 | 449 | 411 | 421 |
+| Routing, s | 3,384 | 3,311 | 1,920 | 3,199 |
+| core_clk (50) | 67.2 | 70.2 | 65.6 | 60.3 |
+| lvds_sclk (150) | 209.9 | 168.9 | 169.3 | 166.4 |
+| osc_clk (125) | 180.6 | 184.3 | 191.8 | 184.8 |
+| rx_clk[0] to rx_clk[3] (125) | 194.5, 144.4, 192.9, 180.6 | 201.4, 201.7, 140.4, 160.5 | 196.0, 184.7, 152.1, 195.5 | 195.2, 189.8, 211.0, 155.4 |
+| sdram_clk_pll (100) | 124.5 | 118.9 | 134.6 | 132.4 |
+| usb_clk (60) | 77.3 | 72.3 | 78.5 | 77.2 |
+
+| 128 blocks | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 575 | 370 | 418 | 408 |
+| Routing, s | 1,410 | 1,625 | 1,962 | 1,781 |
+| core_clk (50) | 65.6 | 65.5 | 69.9 | 68.9 |
+| lvds_sclk (150) | 163.5 | 182.4 | 160.9 | 174.2 |
+| osc_clk (125) | 175.3 | 176.4 | 171.5 | 176.6 |
+| rx_clk[0] to rx_clk[3] (125) | 209.1, 212.7, 190.4, 148.0 | 201.9, 205.6, 209.3, 193.8 | 201.7, 196.2, 193.3, 191.9 | 218.1, 162.3, 200.9, 187.9 |
+| sdram_clk_pll (100) | 133.6 | 132.0 | 135.5 | 135.7 |
+| usb_clk (60) | 74.3 | 72.9 | 75.2 | 77.1 |
+
+All sixteen seeds meet every clock with no hold violation, route 9 of 9
+global buffers on global networks, pass the crossing and pin checks and pack
+a bitstream. rx_clk[0] is 194.5 to 218.1 MHz on every seed. Of the 32
+rx_clk critical paths (four clocks on eight seeds), 27 lie in the MACs, one
+starts at a pin, three at a bridge's write pointer and one at a converted read
+pointer, which goes on into the fill compare. None is the conversion. Three of the four
+136-block seeds took over 3,000 s to route, which led to the floorplan change
+of run 19.
+
+## Run 19, commit d137c04: release 1.0's output FIFO sites at both sizes
+
+`make pnr BLOCKS=136` and `make pnr BLOCKS=128` side by side on commit
+d137c04, each in its own build folder, seeds 1 to 4, 8 nextpnr processes on
+one machine. The floorplan puts the output FIFO's block RAMs at release 1.0's
+sites for both sizes, and the RAMs read on every cycle (d478418). The first
+try of this run was lost with its machine before its logs were read, so the
+run was made again on the same commit; these figures are from that second
+run.
+
+| 136 blocks | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 465 | 445 | 419 | 443 |
+| Routing, s | 1,866 | 1,475 | 1,238 | 1,795 |
+| core_clk (50) | 68.6 | 65.9 | 73.0 | 65.3 |
+| lvds_sclk (150) | 219.0 | 162.8 | 187.9 | 177.2 |
+| osc_clk (125) | 173.8 | 173.4 | 186.1 | 171.9 |
+| rx_clk[0] to rx_clk[3] (125) | 218.6, 222.1, 186.4, 146.3 | 185.1, 203.1, 154.3, 181.5 | 202.7, 161.4, 147.0, 206.9 | 186.7, 196.3, 203.5, 186.5 |
+| sdram_clk_pll (100) | 125.1 | 127.4 | 149.7 | 133.7 |
+| usb_clk (60) | 75.7 | 76.1 | 75.4 | 78.2 |
+
+| 128 blocks | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| Placement, s | 426 | 406 | 591 | 438 |
+| Routing, s | 2,254 | 1,462 | 2,044 | 1,999 |
+| core_clk (50) | 64.5 | 72.6 | 62.3 | 67.1 |
+| lvds_sclk (150) | 182.2 | 152.8 | 188.0 | 177.3 |
+| osc_clk (125) | 169.9 | 171.2 | 173.1 | 161.1 |
+| rx_clk[0] to rx_clk[3] (125) | 207.3, 181.4, 177.4, 179.5 | 202.8, 186.7, 186.6, 158.3 | 184.8, 173.8, 134.6, 201.4 | 199.6, 196.5, 207.8, 152.9 |
+| sdram_clk_pll (100) | 121.2 | 139.8 | 131.5 | 129.6 |
+| usb_clk (60) | 73.5 | 73.3 | 73.2 | 76.6 |
+
+Both summaries end `release: seed1 met; others met: seed2, seed3, seed4;
+unreported: none; PASS`. Every seed of both sizes meets every clock with no
+hold violation, routes 9 of 9 global buffers on global networks, passes the
+crossing and pin checks and packs a bitstream. The 136-block seeds routed in
+1,238 to 1,866 s against 1,920 to 3,384 s with the one-row floorplan of run
+18, so the cause found in the logs of run 17 (a congested merge store under
+the one-row floorplan) is gone with it. lvds_sclk is 162.8 to 219.0 MHz at
+136 blocks, where run 15 missed it, now that the fetch enable no longer
+reaches the block RAMs. The 128-block grid keeps release 1.0's placement
+constraints and meets on all four seeds with the changed speed bridge and
+output FIFO, so its netlist is closed again on this commit; release 1.0's
+published figures stay those of its own release run.
