@@ -184,6 +184,26 @@ installation to this, which it skips when the packages are there.
 Synthesis on its one core sets the length of the first lane (532 s with lint,
 the model tests, pins, flow checks and pack); the second lane took 585 s.
 
+## Release run of release 1.1, commit 52cdfe0
+
+The first step of the release run of 52cdfe0 (`runs/release.md`), at 136
+blocks per layer, in a fresh clone with an empty build folder, on a machine
+that ran nothing else. It passed 9 of 9 steps in 434 s (7 min 14 s). The
+short set has 38 cases, two of them at 128 blocks in a build of their own.
+
+| step | wall, s | processor, s |
+|---|---|---|
+| lint (core at 128 and 136, top level at 136) | 18 | 16 |
+| model-test | 22 | 22 |
+| pins | 3 | 3 |
+| flow-checks | 25 | 17 |
+| unit | 175 | 1,265 |
+| sim (38 cases, builds at 136 and 128) | 145 | 690 |
+| synth | 347 | 392 |
+| pack | 18 | 18 |
+| faults (3 caught) | 84 | 285 |
+| `make test` | 434 | |
+
 ## Release run, commit 3be62e2
 
 The first step of the release run of 3be62e2 (`runs/release.md`), in a fresh

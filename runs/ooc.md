@@ -40,6 +40,35 @@ RAMs read the head address on every cycle, so the fetch decision reaches
 flip-flops only, and every seed met with at least 7.8% to spare. The release
 run repeats all 13 units at 136 blocks.
 
+## Release run of release 1.1, `make ooc` on commit 52cdfe0
+
+The third step of the release run of 52cdfe0 (`runs/release.md`) at 136
+blocks per layer, 52 runs of 13 units on four seeds, every one met with no
+hold violation. The grid size reaches the merge store, output path, section
+parser and register block. Lowest of four seeds against the target:
+
+| unit | clock | target MHz | lowest MHz | seeds 1 to 4 |
+|---|---|---|---|---|
+| merge_store | clk | 67 | 75.2 | 80.6, 75.2, 81.4, 80.9 |
+| rx_port (speed bridge) | rx_clk | 167 | 199.5 | 218.6, 214.5, 199.5, 223.9 |
+| rx_port | core_clk | 67 | 143.7 | 144.6, 144.5, 143.7, 147.6 |
+| output_path (readout, FIFO, framer) | lvds_sclk | 200 | 215.5 | 216.9, 230.3, 215.5, 217.4 |
+| output_path | core_clk | 67 | 121.1 | 121.2, 127.5, 129.6, 121.1 |
+| section_parser | clk | 67 | 85.6 | 90.1, 88.4, 89.9, 85.6 |
+| decompressor | clk | 67 | 131.4 | 135.2, 137.4, 131.4, 143.3 |
+| reg_block | clk | 67 | 115.1 | 117.2, 115.1, 115.4, 115.7 |
+| trace_capture | clk | 67 | 86.7 | 86.7, 93.5, 88.8, 87.9 |
+| trace_store | sdram_clk | 133 | 161.1 | 172.1, 164.9, 170.2, 161.1 |
+| sdram_controller | sdram_clk | 133 | 171.7 | 175.9, 179.3, 173.9, 171.7 |
+| trace_reader | sdram_clk | 133 | 158.5 | 165.4, 158.5, 167.6, 171.3 |
+| status_transmit | tx_clk | 167 | 188.0 | 210.1, 191.2, 188.0, 188.9 |
+
+The host bridge (usb_clk at least 123.5 MHz against 80, core_clk 320.7),
+the trace reader's usb_clk (189.3) and the MDIO master (220.1) have wide
+margins. The merge store, speed bridge and output path figures are those of
+the runs of 83be7e7 and d478418 above, since the units' netlists did not
+change after them.
+
 ## Release run, `make ooc` on commit 3be62e2
 
 Part of the release run of 3be62e2 (`runs/release.md`), in a fresh clone with

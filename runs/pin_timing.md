@@ -131,6 +131,29 @@ The terms that nextpnr does not give (pad buffers, clock-to-out, the delay
 taps, the PLL and the edge clock cells) are still assumed, and nothing here
 measures them. No board was timed.
 
+## Release run of release 1.1, seed 1, 136 blocks
+
+`flow/io_timing.py` ran on each seed of run 19 (commit d137c04, 136 blocks)
+and of the release run of 52cdfe0, which routed the same netlist. Seed 1 is
+the release seed, and its tables are now the measured terms of the Pin-level
+interface, section Timing budgets. The tables of `io_timing.rst` were
+compared with that section line by line. Every figure of the pins on I/O
+registers, the delay taps, the clock insertions, the LVDS pairs and the
+SDRAM read round trip is the same as in release 1.0. Four fabric paths moved:
+
+| Figure | Release 1.0, seed 1, 3be62e2 (128 blocks) | Release 1.1, seed 1 (136 blocks) |
+|---|---|---|
+| `sdram_dq` enable, fabric to pad, worst of 32 | 3.71 ns | 3.24 ns |
+| SDRAM write, margin of the first word | 2.80 ns, the enable 6.78 ns ahead | 2.80 ns, the enable 7.25 ns ahead |
+| `strobe_in` pad to first flip-flop | 2.75 ns | 3.11 ns |
+| MDIO enable, flip-flop and one LUT to the pad | 2.26 ns | 2.27 ns |
+
+Seeds 2, 3 and 4 of run 19 had the `sdram_dq` enable at 3.25 to 3.93 ns and
+`strobe_in` at 1.97 to 2.81 ns. The script passed on every seed:
+
+    io_timing: SDRAM write: 32 sdram_dq enables come from fabric, 3.24 ns to the T pin; the enable lags the first word by -7.25 ns with the assumed buffers, write setup margin 2.80 ns
+    io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold
+
 ## Release run, seed 1, commit 3be62e2
 
 `make full` of commit 3be62e2, in a fresh clone, ran `flow/io_timing.py` on
