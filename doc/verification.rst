@@ -625,10 +625,10 @@ Cases
        ``DOMAIN_RESET``, and forced for 40 us in mid-read, each with a trace
        read in the first cycles after it ends
    * - ``rate_bfp9``, ``rate_bfp6``, ``rate_mulaw8``, ``rate_short_sections``
-     - Full-length runs of four ports at line rate (the rate set)
+     - Runs of 31 symbols, four ports at line rate (the rate set)
    * - ``trace_rate_one_block``
-     - The trace at its worst case with a trace read running (the rate set,
-       design review R5)
+     - The trace at its worst case with a trace read running, 31 symbols
+       (the rate set, design review R5)
 
 The short set is every recipe without ``"long": true``. The rate set is the
 five long recipes. The faults set is ``smoke`` and ``overlaps``, which run in a

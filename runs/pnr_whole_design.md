@@ -762,3 +762,22 @@ reaches the block RAMs. The 128-block grid keeps release 1.0's placement
 constraints and meets on all four seeds with the changed speed bridge and
 output FIFO, so its netlist is closed again on this commit; release 1.0's
 published figures stay those of its own release run.
+
+## Release run of release 1.1, commit 52cdfe0
+
+`make pnr` at 136 blocks as part of `make full` of commit 52cdfe0 in a fresh
+clone with an empty build folder (`runs/release.md`), four seeds side by
+side, release seed 1 fixed in the Makefile before the run. The RTL, flow and
+constraints are those of run 19, and the netlist routed to the same figures:
+every clock of every seed is the figure of run 19's 136-block table above, to
+the 0.1 MHz, and every table of `io_timing.rst` on every seed equals run 19's
+but for the commit that it names. Placement took 440 to 559 s and routing
+1,356 to 2,197 s (seeds 1 to 4: 2,197, 1,803, 1,356, 2,028 s) of wall
+time, against 1,238 to 1,866 s for the same routes in run 19. The cause of
+that difference in wall time was not looked into.
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS
+
+Every seed meets every clock with no hold violation, routes 9 of 9 global
+buffers on global networks, passes the crossing and pin checks and packs a
+bitstream. `runs/placement.png` is seed 1 of this run.

@@ -33,6 +33,27 @@ review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 The runs in this section and in the two release sections below are at 128
 blocks per layer.
 
+## Release run of release 1.1, commit 52cdfe0, 136 blocks
+
+`python3 tests/tb/run_cases.py --blocks 136 --set rate --generate` and
+`flow/rate_summary.py` as part of the release run of 52cdfe0
+(`runs/release.md`). Every case was generated and built at 136 blocks and all
+five passed; the summary checked every symbol for 6,528 REs decoded from the
+lanes, latency 760, `STORE_OVERRUN` 0 and no drop.
+
+| case | blocks | symbols | REs offered per symbol | REs out per symbol | sections accepted | late, early, refused, malformed, dropped frames | latency (sclk) | STORE_OVERRUN | RX_DV occupancy per port (%) | frames put off per port | result |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| rate_bfp6 | 136 | 31 | 10,795 | 6,528 | 497 | 0, 0, 0, 0, 0 | 760 | 0 | 99.13, 98.78, 99.02, 99.00 | 0, 4, 2, 1 | pass |
+| rate_bfp9 | 136 | 31 | 7,315 | 6,528 | 494 | 0, 0, 0, 0, 0 | 760 | 0 | 99.03, 98.98, 98.64, 99.13 | 1, 2, 6, 0 | pass |
+| rate_mulaw8 | 136 | 31 | 8,197 | 6,528 | 514 | 0, 0, 0, 0, 0 | 760 | 0 | 99.13, 98.86, 99.11, 98.86 | 0, 3, 0, 3 | pass |
+| rate_short_sections | 136 | 31 | 3,430 | 6,528 | 24,864 | 0, 0, 0, 0, 0 | 760 | 0 | 98.02, 98.02, 98.02, 98.02 | 13, 13, 13, 13 | pass |
+| trace_rate_one_block | 136 | 31 | 5,982 | 6,528 | 7,701 | 0, 0, 0, 0, 0 | 760 | 0 | 99.02, 98.75, 98.56, 98.76 | 0, 16, 23, 15 | pass |
+
+The first four rows are those of fb6bebd above. `trace_rate_one_block` now
+runs 31 symbols with the capture stopped after strobe 29, and its trace read
+moved 4,004 bytes after the header in 80.017 us, 50.04 MB/s, with no record
+dropped.
+
 ## 136 blocks per layer, commit fb6bebd
 
 `python3 tests/tb/run_cases.py --blocks 136 --set rate --generate --jobs 5`
@@ -53,7 +74,8 @@ REs out is now counted by the testbench from the lanes, per symbol, and the
 summary fails a symbol with other than 4 x 12 x 136 = 6,528. Every symbol of
 every case had 6,528, its header carried 1,632 REs per layer, and its first
 header bit left 760 sclk cycles after the sampling edge. `trace_rate_one_block`
-has 22 symbols, as its recipe has had since it was written, not 31.
+had 22 symbols in this run, as its recipe had had since it was written;
+from commit 52cdfe0 it runs 31 (release run below).
 
 The occupancy is the share of RXC cycles with RX_DV high that the testbench
 counted on each port from the start of the line-rate traffic (3.5 us after
@@ -81,7 +103,8 @@ frames was 96 ns (12 bytes), but for one gap of 1.1 us on port 1 of
 `trace_rate_one_block` is the exception. Its recipe asks for exact status
 frames, so the DUs also put off a frame whose header checks fall within the
 timing spread of a strobe, and ports 1 to 3 show gaps of 0.35 to 1.1 us
-throughout the case (35 frames put off). Port 0 shortens such a frame instead.
+throughout the case (35 frames put off in 22 symbols at fb6bebd; 54 in 31
+symbols in the release run below, whose gaps were not measured one by one). Port 0 shortens such a frame instead.
 
 So the line-rate figures stand for a stream that is back to back in steady
 state, at 98.5% to 99.1% occupancy over the whole traffic window, and 98.0%
