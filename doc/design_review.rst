@@ -396,7 +396,9 @@ change is closed and signed off.
        runner fails any other case generated at another size.
      - Line-rate cases, four-state run and netlist run at 136 in the release
        run
-     - Release run of release 1.1 (commit 52cdfe0), ``runs/release.md``
+     - Passes. Short cases, line-rate set, coverage, four-state run and
+       netlist run each at 136 blocks, printing that size, in the release run
+       of release 1.1 (commit 52cdfe0, ``runs/release.md``)
 
 Adding rows
 -----------

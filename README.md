@@ -3,7 +3,7 @@
 This is the pre-silicon prototype of the radio unit's downlink U-plane receiver
 on an LFE5U-85F (speed grade 8, CABGA381). Four distributed units send sections
 over four RGMII ports. Each port's sections are parsed, expanded, given their
-layer gain and merged by priority into one grid of four layers of 1,536 REs per
+layer gain and merged by priority into one grid of four layers of 1,632 REs (136 blocks) per
 symbol, which leaves on twelve LVDS lanes at 600 Mb/s, one symbol per external
 strobe.
 
@@ -20,7 +20,11 @@ lint and simulation use, and synthesis reads the FPGA maps of
 adds the pads, the input delays and DDR cells, the PLL, the edge clock bridge
 with its restart sequence, and the reset controller. `rtl/sim/` holds the
 project's own models of the FPGA primitives. Blocks per layer is the top-level
-parameter `BLOCKS` (128, or 136 for the widened grid).
+parameter `BLOCKS`. The product is the widened grid of 136 blocks, the default
+of every build target. 128 blocks, the grid of release 1.0, stays a legal
+value: `make pnr BLOCKS=128` builds it with release 1.0's placement
+constraints, since the floorplan gives the output FIFO the same block RAM sites
+at both sizes.
 
 ## Documents
 
@@ -33,7 +37,7 @@ parameter `BLOCKS` (128, or 136 for the widened grid).
 | `doc/protocol_models.rst` | The two Murphi models and their counterexamples |
 | `doc/verification.rst` | Testbench, cases and coverage |
 | `runs/` | Figures and records of the runs that decided something, with a placement picture |
-| `RELEASE_NOTES.md` | What release 1.0 contains and how to rebuild every result |
+| `RELEASE_NOTES.md` | What releases 1.0 and 1.1 contain and how to rebuild every result |
 
 ## Building and testing
 
@@ -48,7 +52,8 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
 It lints the core at 128 and 136 blocks and the FPGA top level, runs the unit
 tests, the reference model's tests, the pin check and its planted bad pins, the
-short top-level cases in Verilator, synthesizes the whole design with
+short top-level cases in Verilator at the build's grid size (`BLOCKS`, 136)
+with `smoke_b128` and `cutoff_edges_b128` at 128, synthesizes the whole design with
 `synth_ecp5`, packs it for the device with the committed constraints, plants
 the three faults of `tests/faults/faults.tsv` in copies of the design, failing
 unless each is caught, and feeds the flow checks bad inputs
@@ -63,8 +68,8 @@ example `make test JOBS=4`), so continuous integration expects 8 cores that no
 other work is using. The unit tests' own Verilator builds ask for every core
 that they see while they compile, and are not held to `JOBS`. Each step's
 log is printed whole when the step ends, with its wall and processor time, and
-is kept in `build/test/`. In the fresh clone of the release run, `make test`
-took 8 min 21 s (`runs/ci_time.md`).
+is kept in `build/test/`. In the fresh clone of the release run of release 1.1,
+`make test` took 7 min 14 s (`runs/ci_time.md`).
 
 Release runs are outside continuous integration:
 
@@ -75,17 +80,56 @@ Release runs are outside continuous integration:
 | `make pnr` | Place and route of the whole design on seeds 1 to 4 side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary and placement picture; passes when every seed reports and the release seed (`RELEASE_SEED`, 1) and at least one other meet every clock, hold, crossing and pin check and pack a bitstream |
 | `make full` | Everything above, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run |
 
-Build products go to `build/`, which may be a link to a cache folder.
+Every target takes the grid size from `BLOCKS` (136 unless you set it), and
+every sign-off run (the case runner, the four-state run and the netlist run)
+prints the size that it ran. Build products go to `build/`, which may be a
+link to a cache folder.
 
 ## Status
 
-This is release 1.0. Its figures come from the release run, `make full` of
-commit 3be62e2, which passed whole in a fresh clone with an empty build
-folder (`runs/release.md`), unless a row names another run. Later commits
-change documents only. `RELEASE_NOTES.md` lists what the release contains and
-how to rebuild every result.
+This is release 1.1, the widened grid of 136 blocks per layer. Its figures
+come from the release run, `make full` of commit 52cdfe0 at 136 blocks, which
+passed whole in a fresh clone with an empty build folder (`runs/release.md`),
+unless a row names another run. Later commits change documents only.
+`RELEASE_NOTES.md` lists what each release contains and how to rebuild every
+result. Release 1.0's figures at 128 blocks are kept below as its own.
 
-### Met
+### Met at 136 blocks
+
+| Target | Figure | Source |
+|---|---|---|
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout and LVDS framer, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 57,435 of 83,640 TRELLIS_COMB, 24,877 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | release run, pack step of `make test` |
+| Every clock and hold on the release seed and on at least one other, all four seeds reported | All four seeds meet every clock with no hold violation (release seed 1: core_clk 68.6 MHz against 50, lvds_sclk 219.0 against 150, sdram_clk_pll 125.1 against 100, usb_clk 75.7 against 60, rx_clk 146.3 to 222.1 against 125, osc_clk 173.8 against 125; the least margin on any seed is lvds_sclk at 162.8 MHz on seed 2); each seed routed in 1,356 to 2,197 s | `runs/pnr_whole_design.md`, release run; run 19 of d137c04 gave the same figures |
+| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, release run |
+| Bitstream | Packed from all four seeds after every clock, hold, crossing and pin check passed (not committed) | release run |
+| Clock crossings in the routed design | Every crossing synchronized and within its bound on every seed | release run |
+| Every pin on its I/O register and input delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, in the routed netlist of every seed | `flow/io_timing.py`, release run; `runs/pin_timing.md` |
+| Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed, the rest marked assumed; each LVDS pair, the frame pair included, within 360 ps of the forwarded clock pair against a quarter bit of 417 ps; SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, release run, seed 1 |
+| SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
+| Short top-level cases at 136 blocks, every register access through the USB pins | 38 of 38 pass, 36 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128, among them the cutoff and malformed edges at and one past block 136, bank hammer, symbol wrap, strobe interval edges and trace outcomes; every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.050 us against 1.95 us) | release run, `make test` |
+| Line rate at 136 blocks, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law, short sections and `trace_rate_one_block` with a trace read running: no drop of an in-spec section, 6,528 REs out on every symbol as counted from the lanes, latency 760 sclk cycles on every symbol, STORE_OVERRUN 0; RX_DV high on 98.0% to 99.1% of each port's line time (frames put off only at the end of the stream, see `runs/rate_runs.md`) | `runs/rate_runs.md`, release run |
+| Trace at line rate with a trace read running (design review R5), trace read rate | `trace_rate_one_block`: one-block sections on the traced port with no record dropped while 1,000 words stream out at 50.04 MB/s with the bridge model's stretches, one byte on every edge at which the bridge takes one | `runs/rate_runs.md`, release run |
+| Line coverage of the RTL | 98.5% of rtl/core (2,538 of 2,576 lines) over the 36 short cases at 136 blocks (target 90%), the same with the two 128-block cases merged in; SDRAM controller 97.5% | `runs/simulation.md`, release run |
+| Four-state run at 136 blocks | No unknown pin in 70 us after reset (59,810 pin changes), 31 host commands through the USB pins, a symbol of 6,528 REs at latency 760 (Icarus, on the RTL converted at 136 blocks) | `runs/simulation.md`, release run |
+| Netlist smoke run at 136 blocks | The smoke case passes on the synthesized netlist at 136 blocks: every symbol 6,528 REs at latency 760, 101 counters, STORE_OVERRUN and 51 configuration registers read through the USB pins | `runs/simulation.md`, release run |
+| Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
+| Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, release run and every CI run |
+| Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met at 136 blocks, tightest the output path's lvds_sclk at 215.5 MHz against 200 and the merge store at 75.2 MHz against 67 | `runs/ooc.md`, release run |
+| The 128-block grid still closes with release 1.0's placement constraints | All four seeds of commit d137c04 at 128 blocks meet every clock with no hold violation, pass the crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 19 |
+| Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 7 min 14 s in the release run's fresh clone | `runs/ci_time.md` |
+
+### Open
+
+| Target | Best figure | Cause |
+|---|---|---|
+| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output) | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms. No published figure or board measurement bounds two outputs against each other. Each pair is within 360 ps of the forwarded clock, with which the receiver samples every lane |
+
+### Release 1.0, 128 blocks per layer
+
+Release 1.0's figures come from its release run, `make full` of commit
+3be62e2 at 128 blocks, and from run 16 of the same RTL. They were not taken
+again and stand for that release only.
 
 | Target | Figure | Source |
 |---|---|---|
@@ -96,7 +140,7 @@ how to rebuild every result.
 | Clock crossings in the routed design | 1,292 endpoints in 26 crossings, each synchronized and within its bound, on every seed | run 16 |
 | Every pin on its I/O register and input delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, checked in the routed netlist of every seed | `flow/io_timing.py`, run 16; `runs/pin_timing.md` |
 | Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
-| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed, the rest marked assumed; LVDS pair-to-pair skew within a quarter bit, SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, run 16, seed 1 |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed, the rest marked assumed; each LVDS pair within a quarter bit of the forwarded clock pair (360 of 417 ps; pair to pair is not shown, see Open), SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, run 16, seed 1 |
 | SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
 | Short top-level cases, every register access through the USB pins | 36 of 36 pass, every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.000 us against 1.95 us) | release run, `make test` |
 | Line rate, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law and short sections: no drop of an in-spec section, 6,144 REs out per symbol, latency 760 sclk cycles on every symbol | `runs/rate_runs.md`, release run |
@@ -108,42 +152,43 @@ how to rebuild every result.
 | Planted faults | 3 of 3 caught (two in the RTL, one in the LPF) | `runs/faults.md`, release run and every CI run |
 | Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met, tightest the output path's lvds_sclk at 214.6 MHz against 200 and the merge store at 74.5 MHz against 67; the SDRAM controller at 171.7 to 179.3 MHz against 133 | `runs/ooc.md`, release run |
 | Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 8 min 21 s in the release run's fresh clone, and took 9 min 45 s in that of 30f3823 on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
-
-### Open
-
-| Target | Best figure | Cause |
-|---|---|---|
-| The widened grid, 136 blocks per layer, closing again | Placed and routed on seeds 1 and 2 of 58e8228 (run 15): seed 2 meets every clock with no hold violation and packs a bitstream, seed 1 misses lvds_sclk at 148.9 MHz; the short case `re85_re1536_b136` passes in every CI run | The output FIFO's fetch enable reaches block RAMs in two rows, because two of its eight floorplan sites lie in row Y46 and six in Y22. With all eight in row Y22 both seeds of the widened grid met every clock, but the 128-block release seed then missed rx_clk[0] at 120.5 MHz in the speed bridge, so that floorplan is not taken (run 17). No line-rate case runs at 136 blocks |
-
 ## Known issues
 
 The first is the open target above.
 
-1. The widened grid of 136 blocks per layer does not close on every seed.
-   Seed 2 of run 15 meets every clock and packs a bitstream, seed 1 misses
-   lvds_sclk at 148.9 MHz through the output FIFO's fetch enable, because
-   the floorplan puts two of that FIFO's block RAMs in another row. A
-   floorplan with all eight in one row closed both seeds but is not taken,
-   see the next item. Only the short case `re85_re1536_b136` runs at that
-   size, and no line-rate case.
-2. The speed bridge of each receive port converts the Gray read pointer in
-   six LUT levels before a carry chain. It met rx_clk on every seed of run
-   16, but in run 17 a changed floorplan put it at 120.5 MHz on seed 1 of the
-   128-block grid (8.30 ns with 6.10 ns of routing).
-3. Verilator runs of the top level take the FPGA map of the clock gate, a
+1. LVDS skew between two pairs is bounded at 470 ps in one bank and 570 ps
+   across banks 2 and 3, above a quarter bit of 417 ps, because the device
+   data give no output-to-output figure tighter than the two windows of
+   160 ps (the open target above). Each pair is within 360 ps of the
+   forwarded clock.
+2. The line-rate cases keep each port's line full in steady state, but the
+   DUs of the reference model put a frame off when its outcome falls outside
+   the symbols that the case reads out, so each port goes quiet for up to
+   12.5 us at the end of the stream (RX_DV high on 98.0% to 99.1% of the
+   line time). `trace_rate_one_block` also puts off frames whose header
+   checks fall within a strobe's timing spread, since it asks for exact
+   status frames (`runs/rate_runs.md`).
+3. At 128 blocks, release 1.1 runs only `smoke_b128` and `cutoff_edges_b128`
+   and the lint. The line-rate set, coverage, the four-state run and the
+   netlist run at 128 are release 1.0's, on its own RTL; the 128-block
+   netlist of the current RTL was placed and routed in run 19 only.
+4. The speed bridge's pointer conversion, now two registered steps, is
+   checked by the receive port's unit test and the line-rate cases in
+   simulation; no formal equivalence check of it is in the repository.
+5. Verilator runs of the top level take the FPGA map of the clock gate, a
    clock enable on the free clock, instead of its chip model. Verilator
    orders a clock that logic derives after the updates of its source clock,
    so the flops behind the chip model took the new values of their inputs
    (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
    in the trace and cell unit tests (Verilator and Icarus) and in the
    four-state run.
-4. Streaming one byte on every edge at which the bridge takes one rests on an
+6. Streaming one byte on every edge at which the bridge takes one rests on an
    assumed property of the bridge part: once `usb_txe_n` is high at an edge,
    it stays high at the next (specification, section Host interface). The
    bridge model makes only such stretches and checks them at its pins. A
    bridge that breaks the property sets `STATUS` bit 9, and trailer bit 1
    when the fault falls before about the last 16 bytes of a stream.
-5. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
+7. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
    model allows each trace word assume that the bridge holds `usb_rxf_n` and
    `usb_txe_n` high for at most 6 cycles at a time with at least 2 low cycles
    between, the limits of the testbench's bridge model. A real bridge can
@@ -153,7 +198,7 @@ The first is the open target above.
    for the whole command time while its pulse ends up to 1.84 us after it is
    sent, so the first command after a written `sdram` reset goes 120 ns after
    the release, close to the least that the model accepts.
-6. Three resets of the cases still force a reset request in the testbench:
+8. Three resets of the cases still force a reset request in the testbench:
    the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 80 us `sdram` reset
    of `sdram_reset_mid_read`, because a `DOMAIN_RESET` pulse lasts 64 core
    cycles, and the `core` reset of `host_commands`, which a command must be in
@@ -161,44 +206,42 @@ The first is the open target above.
    has started. After a `core` or `sdram` reset the access in the first cycle
    is a command offered to the USB pins, which reaches the logic behind the
    reset some cycles later.
-7. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
+9. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
    nextpnr-ecp5 0.11.1 serves them, and moves the PLL input back to the
    oscillator pad. This depends on that version's global router. The summary
    of `make pnr` fails a seed whose buffers are not all on global networks,
    so a change of behaviour shows as a failure.
-8. Most pin budget terms rest on figures marked assumed in
-   `doc/interface.rst`. nextpnr-ecp5 0.11.1 has no delay for the pad buffers,
-   the clock-to-out of an output register, the input delay, the PLL or the
-   edge clock cells, and none on the global network, so its routed figures
-   replace only the routing between pads, I/O registers and clock cells. The
-   LVDS skew budget, the SDRAM read capture edge and the USB and RGMII
-   budgets therefore still depend on data-sheet and board figures.
-9. Hold is checked by nextpnr's single timing corner only.
-10. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
-   controller's write choice in the testbench. The forced expression repeats
-   the controller's own arbiter and must follow it if that changes.
-11. The decision word's cycle count is checked within the window that the
+10. Most pin budget terms rest on figures marked assumed in
+    `doc/interface.rst`. nextpnr-ecp5 0.11.1 has no delay for the pad buffers,
+    the clock-to-out of an output register, the input delay, the PLL or the
+    edge clock cells, and none on the global network, so its routed figures
+    replace only the routing between pads, I/O registers and clock cells. The
+    LVDS skew budget, the SDRAM read capture edge and the USB and RGMII
+    budgets therefore still depend on data-sheet and board figures.
+11. Hold is checked by nextpnr's single timing corner only.
+12. `trace_fifo_overflow` fills the capture FIFO by forcing the SDRAM
+    controller's write choice in the testbench. The forced expression repeats
+    the controller's own arbiter and must follow it if that changes.
+13. The decision word's cycle count is checked within the window that the
     model can predict, not to the cycle, and 9 short cases and every line-rate
     case check status frame counts within ranges where a header check can fall
     on either side of a strobe.
-12. The RGMII transmit monitor crashes Icarus when it is built with the
+14. The RGMII transmit monitor crashes Icarus when it is built with the
     design, so the four-state run leaves it out. Icarus cannot parse the RTL's
     SystemVerilog, so the four-state run simulates the plain Verilog that
     Yosys writes from it, and it deposits the PLL model's counters at time
     zero, because in four-state simulation they start unknown and the model
     never locks.
-13. The guard time T_GUARD is proved only under three assumptions about the
+15. The guard time T_GUARD is proved only under three assumptions about the
     parser and expander, which the parser's unit test measures (specification,
     section Guard time). Every case checks STORE_OVERRUN as zero.
-14. A counter read can miss the last 256 core cycles of events, because
+16. A counter read can miss the last 256 core cycles of events, because
     counters are flushed from pending counts into a block RAM.
-15. The merge store takes 14,084 LUT4 out of context against the
+17. The merge store takes 13,997 LUT4 out of context at 136 blocks (release
+    run; 14,084 at 128 in release 1.0) against the
     requirements' estimate of 9,000, mostly in the two-way choice into each of
     the 64 queues, and the trace capture about 3,400 LUT4 and 590 carry cells.
     The design was neither padded nor cut to meet the estimates.
-16. The pin directions table of `doc/pin_plan.rst` is written by hand;
+18. The pin directions table of `doc/pin_plan.rst` is written by hand;
     `scripts/pin_plan.py --check` compares every other table of that page with
     the plan.
-17. `flow/pnr.sh` names the commit of its pin timing report with `git
-    describe` after routing, so a commit made in the same checkout during a
-    run is named instead of the one that was routed (run 14).

@@ -1,5 +1,35 @@
 # Release notes
 
+## Release 1.1
+
+Release 1.1 is the widened grid: 136 blocks (1,632 REs) per layer, 6,528 REs
+per symbol on the twelve LVDS lanes, as the product. 136 is the default grid
+size of every build target. The README gives what is met and what is open at
+136 blocks, each figure with its commit and run record, and the known issues.
+Release 1.0 stays as it was for 128 blocks, and 128 remains a legal
+`BLOCKS` value.
+
+### Changes from release 1.0
+
+| Change | Where |
+|---|---|
+| `BLOCKS ?= 136` in every target; lint of the core at 128 and 136 | `Makefile` |
+| The speed bridge converts its Gray read pointers in two registered steps of one LUT each, instead of a parity chain that synthesis made nine LUTs deep | `rtl/core/rx_bridge.sv` |
+| The output FIFO's block RAMs read on every `lvds_sclk` cycle and only their output registers take the fetch, so the fetch decision no longer drives the RAM enables | `rtl/core/cells/dlrx_async_fifo.sv` |
+| The floorplan takes the grid size and gives the output FIFO release 1.0's block RAM sites at both sizes; synthesis records the size beside the netlist, and place and route reads it and names the commit when it starts | `flow/floorplan.py`, `flow/synth.sh`, `flow/pnr.sh` |
+| Out-of-context runs at the build's grid size, for a list of units | `flow/ooc_all.sh` |
+| The case generator, the case runner, the four-state run and the netlist run take the grid size from the build and print it; a recipe that keeps its own size says so in its name (`smoke_b128`, `cutoff_edges_b128`, `re85_re1536_b136`) | `model/`, `tests/tb/`, `tests/cases/` |
+| Grid-end sections of the cutoff and malformed cases follow the grid size | `tests/cases/` |
+| The testbench counts REs decoded per symbol, reads `STORE_OVERRUN` and measures each port's `RX_DV` occupancy; `flow/rate_summary.py` fails a line-rate case on a wrong size, RE count, latency, overrun or any drop | `tests/tb/`, `flow/rate_summary.py` |
+| `trace_rate_one_block` runs 31 symbols like the rest of the line-rate set | `tests/cases/` |
+
+### Rebuilding every result
+
+As for release 1.0 below, with `BLOCKS` 136 by default. `make pnr BLOCKS=128`
+builds the 128-block grid with release 1.0's placement constraints. The
+release figures come from `make full` of commit 52cdfe0, which passed whole
+in a fresh clone with an empty build folder (`runs/release.md`).
+
 ## Release 1.0
 
 Release 1.0 is the downlink U-plane receiver at full size on the LFE5U-85F,

@@ -1,6 +1,37 @@
-# Release runs of release 1.0
+# Release runs
 
-## Commit 3be62e2, the release run
+## Release 1.1, commit 52cdfe0, 136 blocks
+
+`make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
+52cdfe0 at `/tmp/release4`, with `build/` a link to an empty folder and an
+empty HOME, `BLOCKS` at its default of 136. It started at 16:01 and ended
+with `full: done` and exit 0 at 17:53, 6,710 s (1 h 52 min) after it started. The machine ran nothing else.
+
+| part | result | wall time, from the modification times of the build folder |
+|---|---|---|
+| `make test` | 9 of 9 steps; 38 of 38 short cases, 36 at 136 blocks and two at 128 (`runs/ci_time.md`, `runs/simulation.md`) | 434 s |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | about 2.5 min |
+| `make ooc` | 52 runs of 13 units on four seeds at 136 blocks, every one met with no hold violation (`runs/ooc.md`) | about 9 min |
+| `make pnr` | every seed meets every clock and check and packs a bitstream, release rule met (`runs/pnr_whole_design.md`) | about 60 min with its synthesis (7 min) |
+| line-rate cases | 5 of 5 pass at 136 blocks, 31 symbols each, 6,528 REs out per symbol, latency 760, `STORE_OVERRUN` 0 (`runs/rate_runs.md`) | about 3 min |
+| crossing check's own test | every check passed | about 7 min with coverage |
+| coverage | 38 of 38 cases, 98.5% of rtl/core (`runs/simulation.md`) | see above |
+| four-state run | pass at 136 blocks, no unknown pin in 70 us, 31 host commands (`runs/simulation.md`) | about 3 min |
+| netlist run | smoke passes on the synthesized netlist at 136 blocks (`runs/simulation.md`) | about 20 min with synthesis |
+
+Two earlier tries of the same commit in the same clone failed on the
+machine, not on the design, and each was started again with the build folder
+emptied. The first (14:36) failed `make test` at its model-test step,
+`No module named pytest`, since the machine lacked the Debian package
+`python3-pytest` that `.ci/run` installs; the other eight steps passed. The
+second (15:33) passed `make test` and failed `make model`, `rumur: command
+not found`, since the machine lacked the Debian package `rumur`. Both
+packages were installed with apt before the third try. Both checks failed as
+they should on a missing tool.
+
+# Release 1.0
+
+### Commit 3be62e2, the release run
 
 `make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
 3be62e2 at `/tmp/release3`, with `build/` a link to an empty folder. It
@@ -27,7 +58,7 @@ now starts from registered ready flags (run 14), in the formal check of
 those flags, and in the testbench, whose PHY management model now leaves
 reset with the MDIO master's own local reset.
 
-## Commit 0e29ea9
+### Commit 0e29ea9
 
 `make full` in the same way in a fresh clone of 0e29ea9 at `/tmp/release2`,
 which has the RTL, constraints and flow scripts of 30f3823 below and the fix
@@ -49,7 +80,7 @@ machine.
 | four-state run | pass, no unknown pin | about 1 min |
 | netlist run | smoke passes on the synthesized netlist | about 15 min with synthesis |
 
-## Commit 30f3823
+### Commit 30f3823
 
 `make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
 30f3823 at `/tmp/release`, with `build/` a link to an empty folder, on a
@@ -59,7 +90,7 @@ with exit 2 at the crossing check's own test. Every part before it passed.
 | part | result | wall time |
 |---|---|---|
 | `make test` | 9 of 9 steps (`runs/ci_time.md`) | 585 s |
-| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | about 2 min |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | about 2.5 min |
 | `make ooc` | 52 runs of 13 units on four seeds, every one met with no hold violation (`runs/ooc.md`) | about 17 min |
 | `make pnr` | release rule met: seeds 1, 3 and 4 meet every check and pack a bitstream, seed 2 misses sdram_clk_pll at 86.4 MHz (`runs/pnr_whole_design.md`, run 13) | about 63 min |
 | line-rate cases | 5 of 5 pass (`runs/rate_runs.md`) | 4 min |

@@ -3,6 +3,22 @@
 Runs of the top-level testbench with `tests/tb/run_cases.py`, Verilator 5.046,
 on a 15-core machine shared with place and route runs.
 
+## Release run of release 1.1, commit 52cdfe0, 136 blocks
+
+The short set ran in `make test` of the release run on 52cdfe0
+(`runs/release.md`): 38 of 38 passed in 145 s, 36 at 136 blocks and
+`smoke_b128` and `cutoff_edges_b128` in a 128-block build of their own, the
+longest register command 1.050 us (63.0 `usb_clk` cycles) against 1.95 us
+(117 cycles). Each result line names the size of its build. Coverage, the
+four-state run and the netlist run followed in the same `make full`, each at
+the build's size, which it printed.
+
+| run | result |
+|---|---|
+| Line coverage of rtl/core | 2,538 of 2,576 lines, 98.5% (target 90%), over all 38 cases as `make full` merges them; the same 2,538 of 2,576 over the 36 cases at 136 blocks alone, merged afterwards from the same data with the runner's own `report_coverage` |
+| Four-state run of smoke in Icarus, 70 us after reset | `icarus: four-state run at BLOCKS=136`; 59,810 pin changes, none with an unknown pin; slot 0 with 6,528 REs decoded at latency 760; 31 host commands through the USB pins, register commands at most 0.833 us |
+| Netlist run of smoke | `netlist: smoke run on the netlist at BLOCKS=136`; pass on the netlist of `synth_ecp5` (408 s) with 58 pads mapped back to the buffer models: every symbol 6,528 REs decoded at latency 760, STORE_OVERRUN 0, 101 counters and 51 configuration registers read through the USB pins |
+
 ## Release run, commit 3be62e2
 
 The short set ran in `make test` of the release run on 3be62e2: 36 of 36
