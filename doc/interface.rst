@@ -362,6 +362,120 @@ cases that you can make from the pins and registers.
    * - A link loss or rejoin and a frame or a strobe
      - Link loss and rejoin, Requests that meet
 
+Bench files
+-----------
+
+These are the files that pass between the reference model, the host program,
+a traffic generator and the downstream board's capture. All of them are text
+unless stated, with one item per line. A ``#`` starts a comment that runs to
+the end of the line, and blank lines are ignored. A reader must reject a file
+whose first line is not the format line given below, and any line that it
+cannot parse.
+
+Expected output
+~~~~~~~~~~~~~~~
+
+The reference model writes the output that the LVDS data lanes must carry for
+a case. The file starts with the format line ``dlrx-expected 1``, then
+``blocks N`` and ``res_per_layer N``, then one block per honoured strobe in
+the order of the strobes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``slot K symbol S sequence Q misses M``
+     - Strobe ``K`` (from 0) sends symbol ``S``. ``Q`` is the strobe
+       sequence count and ``M`` the missed-symbol count of its header as the
+       model counts them from the board reset of the case. The header word
+       and every data word of the symbol follow.
+   * - ``slot K miss``
+     - The framer sends idle words for the whole symbol and counts a miss.
+   * - ``slot K discard``
+     - The strobe is honoured while the applied output mode is not normal, so
+       no symbol leaves and no miss is counted.
+   * - ``slot K open``
+     - The model cannot tell what this strobe sends. The checker takes a
+       symbol, a miss or nothing here, and checks nothing about its content.
+   * - ``W hhhh...``
+     - The next word, 24 hex digits, bit 95 first. Data lane ``i`` carries
+       byte ``i`` of it.
+   * - ``Z n``
+     - The next ``n`` words are all zero.
+
+A symbol block holds exactly one header word and ``4 * res_per_layer / 3``
+data words. The strobe sequence count steps by one at every honoured strobe,
+and the miss count by one at every miss, both modulo their field widths.
+
+Lane capture
+~~~~~~~~~~~~
+
+A capture holds the bits of the twelve data lanes and the frame lane, each
+sampled on both edges of the forwarded clock, in time order. The file starts
+with the format line ``dlrx-capture 1``. Every other line is one bit time, 4
+hex digits: bit ``i`` is ``lvds_data[i]`` for ``i`` from 0 to 11 and bit 12 is
+``lvds_frame``. Bits 15:13 are 0. A line ``R n`` repeats the bit time before
+it ``n`` more times. The capture may start and end at any bit.
+
+Bench export
+~~~~~~~~~~~~
+
+An export of a case is a folder with these files. Times are in nanoseconds
+from the first honoured strobe, so they can be negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``export.json``
+     - Name of the case, ``blocks``, the ports used, and the files below
+   * - ``port<p>.pcap``
+     - Frames of port ``p`` in nanosecond pcap format (link type 1,
+       Ethernet), destination address to FCS, without preamble or SFD. A
+       frame's time stamp is 1 s plus its time, so that early frames keep a
+       positive time stamp
+   * - ``frames.txt``
+     - ``frame p n t earliest latest``, one line for each frame ``n`` (from
+       0, in the order of its pcap) of port ``p``: its time and the window
+       in which its first preamble byte must reach the pins for the outcome
+       to hold
+   * - ``strobes.txt``
+     - ``strobe t width``, one line for each strobe edge, honoured or not
+   * - ``registers.txt``
+     - Host-program script of the register writes and reads, each with the
+       strobe or frame that it must come before
+   * - ``expected.txt``
+     - Expected output of every strobe, in the format above
+
+Host-program script
+~~~~~~~~~~~~~~~~~~~
+
+A script holds one host action per line, run in order. Registers and fields
+take the names of the register tables of the specification, with the index
+of an array in brackets (``TRIM[3]``, ``GAIN[0][1]``) and a field after a dot
+(``LANE_STATUS.mode``). A value is decimal or ``0x`` hex.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Action
+   * - ``write NAME VALUE [before strobe K | before frame p n]``
+     - Register or field write. A field write reads the register first.
+   * - ``read NAME EXPECTED [MASK]``
+     - Read, and stop with an error on a value that differs under the mask
+   * - ``poll NAME EXPECTED [MASK] within CYCLES``
+     - Read until the value matches, for at most ``CYCLES`` usb_clk cycles
+   * - ``wait CYCLES``
+     - Wait for that many usb_clk cycles
+
+A ``before`` clause says which event the action must reach the core ahead of.
+The host program runs a script in order and does not time it. A bench that
+replays an export issues each action after the one before it and ahead of
+its event.
+
 Timing budgets
 --------------
 
