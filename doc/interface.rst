@@ -388,8 +388,10 @@ the order of the strobes.
    * - ``slot K symbol S sequence Q misses M``
      - Strobe ``K`` (from 0) sends symbol ``S``. ``Q`` is the strobe
        sequence count and ``M`` the missed-symbol count of its header as the
-       model counts them from the board reset of the case. The header word
-       and every data word of the symbol follow.
+       model counts them from the board reset of the case. ``M`` is ``-``
+       where the model cannot tell the miss count, and the checker then takes
+       the count that it finds. The header word, in which the model writes 0
+       for an unknown miss count, and every data word of the symbol follow.
    * - ``slot K miss``
      - The framer sends idle words for the whole symbol and counts a miss.
    * - ``slot K discard``

@@ -10,6 +10,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
+from dlrx_model.expected_output import write_expected  # noqa: E402
 from dlrx_model.grid import NUM_LAYERS  # noqa: E402
 from dlrx_model.host import HOST_COMMAND_NS, STREAM_NS_PER_WORD, STREAM_SETUP_NS  # noqa: E402
 from dlrx_model.receiver import TRACE_WORDS, counter_name  # noqa: E402
@@ -192,6 +193,7 @@ def write_case(name, case, out):
         lines.append(f"COUNTER 0x{address:03X} {result.counters[address]}")
     lines.append(f"LATENCY {LATENCY_SCLK}")
     (folder / "expected.txt").write_text("\n".join(lines) + "\n")
+    write_expected(result, folder / "expected_output.txt", case.get("title", ""))
 
     # meta data
     outcomes = {}
