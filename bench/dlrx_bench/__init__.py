@@ -1,0 +1,1 @@
+# Bench tools of the downlink U-plane receiver
