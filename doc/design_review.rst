@@ -492,6 +492,103 @@ record. Five faults were found.
      - Passes. F04 caught in ``make test`` of the release run of release
        1.2 (commit 261ae2a); ``lane_trim_delayf_map`` passes
 
+Bench use
+---------
+
+The host program, the bench exports, the output check, the trace decoder and
+the lane trim cases that release 1.2 left open were reviewed against the
+requirements, the changed plan, the specification's host, output mode, lane
+trim and reset sections, the reference model, the testbench's bridge model and
+pin checks, and the lane trim RTL. Five faults were found. The command time,
+the SDRAM share of a live trace read and the gating half of the lane trim
+proof held when they were worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - B1
+     - The output check matched symbols by the header's strobe sequence
+       count, which only the power-on reset clears. After 10 s on a bench
+       about 280,000 strobes have been honoured, so a replay of
+       ``rate_bfp9`` after a core reset shows counts from 193 where the model
+       has 1, and the check reports 31 missing and 31 extra symbols on a
+       correct design. The miss count keeps bench history too, and the
+       sequence count wraps every 256 symbols.
+     - High
+     - Symbols are matched in order. The check locks on the first symbol
+       whose header and data match, and from there the counts must step as
+       the model's honoured strobes and misses say.
+     - The output check's tests: counts offset by 192 and misses by 1, a
+       capture of more than 256 symbols
+     - Planned
+   * - B2
+     - The expected output hangs on more than the arrival of frames.
+       ``smoke`` writes ``GAIN[0][1]`` and ``PHASE[2]`` mid-stream,
+       ``strobe_interval_edges`` depends on two strobes being ignored, and
+       ``link_loss_committed`` stops a receive clock. Their pcaps replayed
+       inside every window give another grid.
+     - High
+     - An export holds the pcaps with their windows, the strobe schedule and
+       the register writes as a host-program script. A case with an event
+       that a bench cannot make is refused with its reason.
+     - Exports of ``smoke``, ``strobe_interval_edges`` and a line-rate case
+       replayed from their files alone; the export of ``link_loss_committed``
+       refused
+     - Planned
+   * - B3
+     - The trace decoder took a cut record for an error. ``trace_full``
+       reads the first 256 words and cuts a record of 376 words, and its
+       read of the last 256 words starts inside one. A read of a running
+       capture ends inside a record, and ``sdram_reset_mid_read`` streams zero
+       words ahead of the trailer that says why.
+     - Medium
+     - The decoder reads the trailer first, reports a leading partial record
+       and a cut tail with their offsets, and decodes every whole record
+       between them. A streamed read resumes after the last whole record.
+     - The decoder on the bytes of every trace case, the partial reads among
+       them; ``sdram_reset_mid_read`` with its trailer's reason
+     - Planned
+   * - B4
+     - The simulation transport had no time base. Verilator runs the
+       testbench at about 33 us of simulated time per second, so a time-out
+       sized in wall time for USB expires after a few simulated
+       microseconds. A blocking read in the bridge model deadlocks against a
+       host that waits for its response, and a non-blocking one lets
+       simulated time run on with the machine's load, so mode changes land at
+       times that do not repeat.
+     - Medium
+     - The host program and the testbench run in lock step over a pipe. The
+       program grants usb_clk cycles, and the testbench runs exactly those
+       and returns every byte with its cycle. Every wait and time-out counts
+       usb_clk cycles.
+     - A live session with the trim procedure and a trace read, run twice
+       with identical byte logs
+     - Planned
+   * - B5
+     - A four-state run with a trim fails by construction. The chip model
+       drives an unknown on a moving lane for 8 sclk cycles a tap, and the
+       four-state check allows no unknown on any LVDS pin after reset.
+     - Medium
+     - The check allows an unknown only on the pairs that the model reports
+       moving, until they are reported settled, and stays strict on every
+       other pin and at every other time.
+     - The four-state and netlist runs of a case with a mode and a trim; a
+       planted unknown outside a move window
+     - Planned
+
+An ``lvds`` reset stops ``lvds_sclk`` for about 1.4 us, and both versions of
+the delay cell count their settle time on that clock, so a move that the
+reset interrupts ends later than a count in wall time says. The reference
+model therefore counts a move in ``lvds_sclk`` edges, and the case with an
+``lvds`` reset during a move checks it.
+
 Adding rows
 -----------
 
