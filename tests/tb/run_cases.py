@@ -80,7 +80,7 @@ OPTIONAL_MODELS = [("rgmii_tx_monitor.sv", "TB_TX_MONITOR"), ("sdram_model.sv", 
 def testbench_sources(leave_out=()):
     """Testbench files, top last, and the defines that name the optional models."""
     folder = ROOT / "tests" / "tb"
-    files = [folder / "usb_bridge_model.sv"]
+    files = [folder / "usb_bridge_model.sv", folder / "lane_capture.sv"]
     defines = []
     for name, define in OPTIONAL_MODELS:
         if (folder / name).exists() and name not in leave_out:
@@ -290,7 +290,7 @@ def parse_result(log_text, code):
     return False, detail
 
 
-def run_case(binary, case, folder, logs, coverage_file=None, timeout=3600, extra=(), stopper=None):
+def run_case(binary, case, folder, logs, coverage_file=None, timeout=3600, extra=(), stopper=None, capture=False):
     """Run one case folder and return (case, passed, detail, seconds, processor seconds, ending)."""
     log = logs / f"{case}.log"
     started = time.monotonic()
@@ -298,6 +298,8 @@ def run_case(binary, case, folder, logs, coverage_file=None, timeout=3600, extra
         log.write_text(f"case folder {folder} is missing\n")
         return case, False, f"case folder {folder} is missing", 0.0, 0.0, None
     command = [str(binary), f"+case={folder}"] + list(extra)
+    if capture:
+        command.append(f"+lane_capture={logs / (case + '.capture')}")
     if coverage_file:
         command += [f"+verilator+coverage+file+{coverage_file}", "+finish_on_fail"]
     code, processor, ending = run_measured(command, log, timeout=timeout, stopper=stopper)
@@ -575,6 +577,7 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[],
                         help="plusarg for every case, such as usb_worst_stalls; the logs go to logs-NAME")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage and merge it")
+    parser.add_argument("--capture", action="store_true", help="write each case's lane capture beside its log")
     parser.add_argument("--icarus", action="store_true", help="four-state run of the smoke case in Icarus")
     parser.add_argument("--xcheck-us", type=int, default=70, help="length of the four-state run after reset")
     parser.add_argument("--netlist", action="store_true", help="smoke case on the synthesized netlist")
@@ -717,7 +720,7 @@ def main():
             for name in pending:
                 data = coverage_dir / f"{name}.dat" if args.coverage else None
                 futures.append(pool.submit(run_case, binaries[variants[name]], name, cases_dir / name, logs, data,
-                                           args.timeout, extra, stopper))
+                                           args.timeout, extra, stopper, args.capture))
             for future in concurrent.futures.as_completed(futures):
                 if future.cancelled():
                     continue

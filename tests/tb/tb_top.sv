@@ -246,6 +246,8 @@ module tb_top #(
     .drive_hint (usb_drive_hint)
   );
 
+  lane_capture u_lane_capture (.lvds_clk(lvds_clk), .lvds_frame(lvds_frame), .lvds_data(lvds_data));
+
   // Board models of the other interfaces, where their files are present
   logic mdio_held;
   logic sdram_held;
