@@ -351,6 +351,10 @@ class Report:
             self.hidden[kind] = self.hidden.get(kind, 0) + 1
 
 
+def plural(count, noun):
+    return f"{count} {noun}" if count == 1 else f"{count} {noun}s"
+
+
 def signed(value):
     return value - 0x10000 if value & 0x8000 else value
 
@@ -566,8 +570,8 @@ class Checker:
             self.differing += 1
             self.fields_differing += fields
             self.res_differing += res
-            self.report.add("symbol", f"{place} at bit time {symbol.start}: {res} REs and {fields} header fields "
-                            f"differ" + (", broken" if symbol.end == "broken" else ""))
+            self.report.add("symbol", f"{place} at bit time {symbol.start}: {plural(res, 'RE')} and "
+                            f"{plural(fields, 'header field')} differ" + (", broken" if symbol.end == "broken" else ""))
 
     def wanted_misses(self, slot, found):
         """Miss count due in a header, or None where the model cannot tell it."""
@@ -673,8 +677,9 @@ def check(expected_path, capture_path, limit=20, out=sys.stdout):
     for kind, count in checker.report.hidden.items():
         print(f"{kind}: {count} more lines not shown", file=out)
     verdict = "PASS" if differences == 0 else "FAIL"
-    print(f"total: {checker.compared} symbols compared, {checker.differing} with differences "
-          f"({checker.res_differing} REs, {checker.fields_differing} header fields), {len(checker.missing)} "
+    print(f"total: {plural(checker.compared, 'symbol')} compared, {checker.differing} with differences "
+          f"({plural(checker.res_differing, 'RE')}, {plural(checker.fields_differing, 'header field')}), "
+          f"{len(checker.missing)} "
           f"missing, {len(checker.extra) + len(checker.stray)} extra, {len(checker.broken)} broken, "
           f"{len(checker.cut)} cut by the capture, {checker.open_taken} taken by open slots; {verdict}", file=out)
     return EXIT_MATCH if differences == 0 else EXIT_DIFFERENT

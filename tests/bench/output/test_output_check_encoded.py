@@ -140,7 +140,7 @@ def test_fails_on_one_flipped_bit(short_case):
     assert code == 1
     assert f"mismatch: slot 6 symbol {slot.symbol} layer {layer} RE {number} is ({signed(i ^ 0x1000)}, {q}), " \
            f"expected ({i}, {q}) (lanes {lane})" in lines
-    assert lines[-1].startswith("total: 7 symbols compared, 1 with differences (1 REs, 0 header fields), 0 missing")
+    assert lines[-1].startswith("total: 7 symbols compared, 1 with differences (1 RE, 0 header fields), 0 missing")
 
 
 def test_fails_on_a_dropped_symbol(short_case):

@@ -1,0 +1,107 @@
+# Output check on the testbench's own lane capture
+
+import io
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+from dlrx_bench import output_check
+from lane_capture_encoder import Capture
+
+ROOT = Path(__file__).resolve().parents[3]
+BUILD = Path(os.environ.get("DLRX_BUILD", ROOT / "build")) / "output_check"
+BLOCKS = 136
+JOBS = os.environ.get("DLRX_JOBS", "2")
+
+# short_sections carries four ports at line rate; the others add a miss, test patterns and open slots
+SHORT_CASES = ["short_sections", "output_modes_strobes_discarded", "core_reset_mid_traffic",
+               "lvds_reset_mid_symbol"]
+RATE_CASES = ["rate_bfp9", "rate_short_sections"]
+
+
+def newest_input(name):
+    """Time of the newest file that a case's run depends on."""
+    paths = [ROOT / "tests" / "cases" / f"{name}.json", ROOT / "tests" / "tb" / "run_cases.py"]
+    for folder, pattern in [("rtl", "*.sv"), ("tests/tb", "*.sv"), ("model", "*.py")]:
+        paths += (ROOT / folder).rglob(pattern)
+    return max(path.stat().st_mtime for path in paths)
+
+
+def run_passed(log):
+    lines = log.read_text(errors="replace").splitlines() if log.is_file() else []
+    return "tb: PASS" in lines and not any(line.startswith("tb: ERROR") for line in lines)
+
+
+def captures(names, folder):
+    """Run the cases in the testbench with a lane capture, unless a passing run is newer than every input.
+    Return each case's folder, capture and whether the testbench passed it."""
+    cases = folder / "cases"
+    logs = folder / "logs"
+    stale = [name for name in names
+             if not ((logs / f"{name}.capture").is_file() and run_passed(logs / f"{name}.log")
+                     and (logs / f"{name}.capture").stat().st_mtime > newest_input(name))]
+    if stale:
+        print(f"output check: generating and running {' '.join(stale)} at {BLOCKS} blocks in {folder}", flush=True)
+        environment = dict(os.environ, PYTHONPATH=str(ROOT / "model"), TMPDIR=os.environ.get("TMPDIR", "/tmp"))
+        subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(cases), "--blocks",
+                        str(BLOCKS)] + stale, env=environment, check=True)
+        subprocess.run([sys.executable, str(ROOT / "tests" / "tb" / "run_cases.py"), "--build", str(folder),
+                        "--cases", str(cases), "--blocks", str(BLOCKS), "--jobs", JOBS, "--capture"] + stale,
+                       env=environment)
+    else:
+        print(f"output check: reusing the captures in {logs}", flush=True)
+    return {name: (cases / name, logs / f"{name}.capture", run_passed(logs / f"{name}.log")) for name in names}
+
+
+def run_check(expected, capture):
+    out = io.StringIO()
+    code = output_check.check(str(expected), str(capture), out=out)
+    print(out.getvalue())
+    return code, out.getvalue().splitlines()
+
+
+@pytest.fixture(scope="module")
+def short_captures():
+    return captures(SHORT_CASES, BUILD / "short")
+
+
+@pytest.mark.parametrize("name", SHORT_CASES)
+def test_short_case_capture(short_captures, name):
+    case, capture, passed = short_captures[name]
+    assert passed, f"the testbench failed {name}"
+    code, lines = run_check(case / "expected_output.txt", capture)
+    assert code == 0
+    assert lines[-1].endswith("PASS")
+
+
+def test_flipped_bit_in_testbench_capture(short_captures, tmp_path):
+    case, capture, _ = short_captures["short_sections"]
+    bits = output_check.read_capture(capture)
+    headers = [word for word in output_check.split_words(bits) if word.kind == "header"]
+
+    # flip lane 0 in the first bit of the first data word of slot 2, the sign of I of RE 0 in layer 0
+    flipped = Capture()
+    flipped.times = bits
+    flipped.flip(headers[2].start + 8, 0)
+    code, lines = run_check(case / "expected_output.txt", flipped.write(tmp_path / "flipped.capture"))
+    assert code == 1
+    assert any(line.startswith("mismatch: slot 2 symbol 2 layer 0 RE 0 is (") and line.endswith("(lanes 0)")
+               for line in lines)
+
+
+@pytest.fixture(scope="module")
+def rate_captures():
+    return captures(RATE_CASES, BUILD / "rate")
+
+
+@pytest.mark.rate
+@pytest.mark.parametrize("name", RATE_CASES)
+def test_rate_case_capture(rate_captures, name):
+    case, capture, passed = rate_captures[name]
+    assert passed, f"the testbench failed {name}"
+    code, lines = run_check(case / "expected_output.txt", capture)
+    assert code == 0
+    assert lines[-1].startswith("total: 31 symbols compared, 0 with differences")
