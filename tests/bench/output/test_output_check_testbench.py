@@ -63,6 +63,15 @@ def run_check(expected, capture):
     return code, out.getvalue().splitlines()
 
 
+def check_case(run):
+    """Check a case's capture after the testbench has passed it, and return the verdict line."""
+    case, capture, passed = run
+    assert passed, f"the testbench failed {case.name}"
+    code, lines = run_check(case / "expected_output.txt", capture)
+    assert code == 0
+    return lines[-1]
+
+
 @pytest.fixture(scope="module")
 def short_captures():
     return captures(SHORT_CASES, BUILD / "short")
@@ -70,11 +79,7 @@ def short_captures():
 
 @pytest.mark.parametrize("name", SHORT_CASES)
 def test_short_case_capture(short_captures, name):
-    case, capture, passed = short_captures[name]
-    assert passed, f"the testbench failed {name}"
-    code, lines = run_check(case / "expected_output.txt", capture)
-    assert code == 0
-    assert lines[-1].endswith("PASS")
+    assert check_case(short_captures[name]).endswith("PASS")
 
 
 def test_flipped_bit_in_testbench_capture(short_captures, tmp_path):
@@ -100,8 +105,4 @@ def rate_captures():
 @pytest.mark.rate
 @pytest.mark.parametrize("name", RATE_CASES)
 def test_rate_case_capture(rate_captures, name):
-    case, capture, passed = rate_captures[name]
-    assert passed, f"the testbench failed {name}"
-    code, lines = run_check(case / "expected_output.txt", capture)
-    assert code == 0
-    assert lines[-1].startswith("total: 31 symbols compared, 0 with differences")
+    assert check_case(rate_captures[name]).startswith("total: 31 symbols compared, 0 with differences")
