@@ -105,7 +105,6 @@ def read_expected(path):
                                   f"{item[0]} {field_value(header, item)}, its slot line {value}")
 
     slot = None
-    number = 1
     for number, text in content_lines(path, EXPECTED_FORMAT):
         words = text.split()
         if words[0] in ("blocks", "res_per_layer") and len(words) == 2 and words[1].isdigit() and not slots:
@@ -128,12 +127,17 @@ def read_expected(path):
                     raise FormatError(f"{path}:{number}: a count is out of its field")
             slots.append(slot)
             continue
-        if slot is not None and slot.kind == "symbol":
-            if len(words) == 2 and words[0] == "W" and re.fullmatch(r"[0-9A-Fa-f]{24}", words[1]):
-                slot.words.append(int(words[1], 16))
-                continue
-            if len(words) == 2 and words[0] == "Z" and words[1].isdigit() and int(words[1]) > 0:
-                slot.words.extend([0] * int(words[1]))
+        if slot is not None and slot.kind == "symbol" and len(words) == 2:
+            added = None
+            if words[0] == "W" and re.fullmatch(r"[0-9A-Fa-f]{24}", words[1]):
+                added = [int(words[1], 16)]
+            elif words[0] == "Z" and words[1].isdigit() and int(words[1]) > 0:
+                added = int(words[1])
+            if added is not None:
+                wanted = 1 + LAYERS * settings["res_per_layer"] // RES_PER_WORD
+                if len(slot.words) + (added if words[0] == "Z" else 1) > wanted:
+                    raise FormatError(f"{path}:{number}: slot {slot.index} has more than {wanted} words")
+                slot.words.extend([0] * added if words[0] == "Z" else added)
                 continue
         raise FormatError(f"{path}:{number}: cannot parse '{text}'")
     close(slot)
@@ -182,7 +186,7 @@ def read_capture(path):
     return bits
 
 
-# Word i of the capture gets byte i of the 96-bit word, bit 7 first
+# Data lane i carries byte i of a word, most significant bit first
 SPREAD = [sum(1 << (95 - WORD_BITS * lane) for lane in range(DATA_LANES) if value >> lane & 1)
           for value in range(1 << DATA_LANES)]
 
@@ -428,8 +432,9 @@ class Checker:
         return next((slot for slot in self.expected.slots[start:] if slot.kind in ("symbol", "open")), None)
 
     def keyed_slot(self, symbol, start):
-        """The slot from start on whose sequence count and symbol number a captured header carries.
-        Failing both, the nearer slot of the two that one of them names."""
+        """The slot from start on whose sequence count and symbol number a captured header carries,
+        or else the nearer of the two slots that one of them names. An open slot has no symbol
+        number, so only its sequence count names it."""
         if not symbol.words:
             return None
         window = self.expected.slots[start:start + SEQUENCE_RANGE - 1]
@@ -440,7 +445,7 @@ class Checker:
                        if offset is not None and (slot.sequence + offset) % SEQUENCE_RANGE == sequence]
         by_number = [slot for slot in window if slot.kind == "symbol" and slot.symbol == number]
         for slot in by_sequence:
-            if slot.kind == "open" or slot in by_number:
+            if slot in by_number:
                 return slot
         candidates = by_sequence[:1] + by_number[:1]
         return min(candidates, key=lambda slot: slot.index) if candidates else None

@@ -3,6 +3,7 @@
 import io
 import os
 import random
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -115,6 +116,22 @@ def test_fails_on_a_miss_count_that_does_not_step(short_case):
     code, lines = run_check(expected, capture.write(folder / "flat.capture"))
     assert code == 1
     assert "mismatch: slot 3 symbol 2 header miss count 5, expected 6" in lines
+
+
+def test_fails_on_a_sequence_count_that_skips(short_case):
+    folder, expected, _ = short_case
+
+    # the bench's counts run from 193, and slot 6 carries one more than its strobe
+    capture = Capture()
+    for index, (kind, words) in enumerate(read_expected_words(expected)):
+        capture.idle(20)
+        if kind == "symbol":
+            capture.symbol([with_counts(words[0], 193 if index == 6 else 192)] + words[1:])
+    code, lines = run_check(expected, capture.write(folder / "skip.capture"))
+    assert code == 1
+    assert "mismatch: slot 6 symbol 5 header sequence count 200, expected 199" in lines
+    assert lines[-1].startswith("total: 7 symbols compared, 1 with differences (0 REs, 1 header field), 0 missing, "
+                                "0 extra")
 
 
 def signed(value):
@@ -278,18 +295,21 @@ def test_unreadable_capture(short_case, tmp_path, content, message):
 
 
 @pytest.mark.parametrize("edit, message", [
-    (lambda text: text.replace("dlrx-expected 1", "dlrx-expected"), "the first line is not 'dlrx-expected 1'"),
+    (lambda text: text.replace("dlrx-expected 1", "dlrx-expected"), ":1: the first line is not 'dlrx-expected 1'"),
     (lambda text: text.replace("slot 1 symbol 1", "slot 2 symbol 1"), "slot 2 follows slot 0"),
-    (lambda text: text.replace("\nslot 1 ", "\nZ 1\nslot 1 ", 1), ":5: slot 0 has 2178 words, not 2177"),
+    (lambda text: text.replace("\nslot 1 ", "\nZ 1\nslot 1 ", 1), "slot 0 has more than 2177 words"),
+    (lambda text: re.sub(r"\n[WZ] [0-9A-F]+\nslot 1 ", "\nslot 1 ", text, count=1), "words, not 2177"),
     (lambda text: text.replace("slot 3 symbol 2 sequence 4", "slot 3 symbol 2 sequence 5"),
      "the header word of slot 3 has sequence count 4, its slot line 5"),
     (lambda text: text.replace("slot 2 miss", "slot 2 lost"), "cannot parse 'slot 2 lost'"),
 ])
 def test_unreadable_expected(short_case, tmp_path, edit, message):
-    folder, expected, _ = short_case
+    _, expected, _ = short_case
     path = tmp_path / "bad_expected.txt"
     path.write_text(edit(expected.read_text()))
-    code, lines = run_check(path, folder / "plain.capture")
+    capture = tmp_path / "empty.capture"
+    capture.write_text("dlrx-capture 1\n")
+    code, lines = run_check(path, capture)
     assert code == 2
     assert message in lines[0]
 
