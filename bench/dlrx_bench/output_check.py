@@ -391,7 +391,9 @@ class Checker:
         self.stray = []
         self.open_taken = 0
         self.sequence_offset = None
-        self.miss_offsets = {}
+        self.lock_misses = None
+        self.misses_due = {}
+        self.returned = None
         self.segment_of = self.segments()
         self.lock = self.find_lock()
 
@@ -457,7 +459,7 @@ class Checker:
             symbol, slot = self.lock
             self.sequence_offset = (symbol.field(SEQUENCE_FIELD) - slot.sequence) % SEQUENCE_RANGE
             if slot.misses is not None and self.segment_of[slot.index] == 0:
-                self.miss_offsets[0] = symbol.field(MISS_FIELD) - slot.misses
+                self.lock_misses = symbol.field(MISS_FIELD) - slot.misses
 
         # pair every captured symbol with a slot, in order
         pairs = []
@@ -504,6 +506,7 @@ class Checker:
                 self.missing.append(slot)
         self.open_taken = len({slot.index for _, slot in pairs if slot.kind == "open"})
 
+        self.misses_due = self.due_misses(pairs)
         for symbol, slot in pairs:
             if slot.kind == "symbol":
                 self.compare(symbol, slot)
@@ -543,9 +546,9 @@ class Checker:
                 if item is SEQUENCE_FIELD:
                     wanted = (slot.sequence + self.sequence_offset) % SEQUENCE_RANGE
                 elif item is MISS_FIELD:
-                    wanted = self.wanted_misses(slot, found)
-                    if wanted is None:
+                    if slot.index not in self.misses_due:
                         continue
+                    wanted = self.misses_due[slot.index]
                 else:
                     wanted = field_value(slot.words[0], item)
                 if found != wanted:
@@ -578,21 +581,28 @@ class Checker:
             self.report.add("symbol", f"{place} at bit time {symbol.start}: {plural(res, 'RE')} and "
                             f"{plural(fields, 'header field')} differ" + (", broken" if symbol.end == "broken" else ""))
 
-    def wanted_misses(self, slot, found):
-        """Miss count due in a header, or None where the model cannot tell it."""
-        if slot.misses is None:
-            return None
-        segment = self.segment_of[slot.index]
-        if segment not in self.miss_offsets:
-            self.miss_offsets[segment] = found - slot.misses if segment == 0 else 0
-        offset = self.miss_offsets[segment]
-        wanted = min(slot.misses + offset, MISS_LIMIT)
+    def due_misses(self, pairs):
+        """The miss count due in each compared header with a known count, by slot. Slots after
+        the first stretch count from 0 as the model does; the first adds the bench's offset."""
+        seen = [(slot, symbol.field(MISS_FIELD)) for symbol, slot in pairs
+                if slot.kind == "symbol" and slot.misses is not None and symbol.words]
+        due = {}
+        for segment in sorted({self.segment_of[slot.index] for slot, _ in seen}):
+            stretch = [(slot, found) for slot, found in seen if self.segment_of[slot.index] == segment]
+            offset = 0
+            if segment == 0:
+                offset = self.lock_misses if self.lock_misses is not None else stretch[0][1] - stretch[0][0].misses
 
-        # An lvds reset that the model's count does not show clears the bench's offset
-        if found != wanted and offset and found == slot.misses:
-            self.miss_offsets[segment] = 0
-            return found
-        return wanted
+            # An lvds reset while the model's count stays put clears the bench's offset unseen, so
+            # the headers may return to the model's own count for good
+            back = len(stretch)
+            while offset and back > 0 and stretch[back - 1][1] == stretch[back - 1][0].misses:
+                back -= 1
+            if back < len(stretch):
+                self.returned = stretch[back][0]
+            for position, (slot, found) in enumerate(stretch):
+                due[slot.index] = slot.misses if position >= back else min(slot.misses + offset, MISS_LIMIT)
+        return due
 
     def swapped_lanes(self):
         """Two lanes whose exchange makes every compared data word match."""
@@ -651,13 +661,18 @@ class Checker:
                          "compared: " + " ".join(str(slot.index) for slot in self.uncaptured))
         if self.lock:
             symbol, slot = self.lock
-            misses = self.miss_offsets.get(self.segment_of[slot.index])
+            misses = self.lock_misses
+            if slot.misses is not None and self.segment_of[slot.index] > 0:
+                misses = 0
             lines.append(f"lock: captured symbol {symbol.number} at bit time {symbol.start} is slot {slot.index} "
                          f"symbol {slot.symbol}, sequence offset {self.sequence_offset}, miss offset "
                          f"{'as found' if misses is None else misses}")
         elif self.stream.symbols:
             lines.append("lock: no captured symbol matches an expected symbol in header and data, so the counts "
                          "are taken from the first symbol paired in order")
+        if self.returned is not None:
+            lines.append(f"misses: the miss count returns to the model's own count from slot {self.returned.index} "
+                         "on, as after an lvds reset")
         for symbol, slot in self.cut:
             lines.append(f"cut: slot {slot.index} symbol {slot.symbol} at bit time {symbol.start}, "
                          f"{symbol.detail}, its words compared")

@@ -109,3 +109,21 @@ def with_counts(header, sequence_offset=0, miss_offset=0):
     sequence = (header >> 56 & 0xFF) + sequence_offset & 0xFF
     misses = min((header >> 16 & 0xFFFF) + miss_offset, 0xFFFF)
     return header & ~(0xFF << 56 | 0xFFFF << 16) | sequence << 56 | misses << 16
+
+
+def lane_byte(times, start, lane):
+    return sum((times[start + bit] >> lane & 1) << (7 - bit) for bit in range(8))
+
+
+def set_lane_byte(times, start, lane, value):
+    for bit in range(8):
+        times[start + bit] = times[start + bit] & ~(1 << lane) | (value >> (7 - bit) & 1) << lane
+
+
+def offset_header_counts(times, start, sequence_offset, miss_offset):
+    """Add the bench's offsets to the counts of the header word at a bit time: the sequence count
+    is byte 4, the miss count bytes 8 and 9."""
+    set_lane_byte(times, start, 4, lane_byte(times, start, 4) + sequence_offset & 0xFF)
+    misses = min((lane_byte(times, start, 8) << 8 | lane_byte(times, start, 9)) + miss_offset, 0xFFFF)
+    set_lane_byte(times, start, 8, misses >> 8)
+    set_lane_byte(times, start, 9, misses & 0xFF)

@@ -241,6 +241,29 @@ def test_miss_count_after_an_lvds_reset(tmp_path):
     assert "mismatch: slot 3 symbol 2 header miss count 3, expected 0" in lines
 
 
+def test_miss_count_after_an_lvds_reset_that_the_model_does_not_show(tmp_path):
+    """An lvds reset while the model's count is 0 clears the bench's offset, and the model's file
+    shows nothing of it."""
+    result = model_result(["symbol"] * 5)
+    expected = tmp_path / "expected_output.txt"
+    write_expected(result, expected)
+    slots = read_expected_words(expected)
+    codes = []
+    for name, offsets in [("cleared", [2, 2, 0, 0, 0]), ("back", [2, 2, 0, 2, 2])]:
+        capture = Capture()
+        for (kind, words), offset in zip(slots, offsets):
+            capture.idle(10)
+            capture.symbol([with_counts(words[0], 0, offset)] + words[1:])
+        code, lines = run_check(expected, capture.write(tmp_path / f"{name}.capture"))
+        codes.append(code)
+        if name == "cleared":
+            assert "misses: the miss count returns to the model's own count from slot 2 on, as after an lvds reset" \
+                in lines
+        else:
+            assert "mismatch: slot 2 symbol 2 header miss count 0, expected 2" in lines
+    assert codes == [0, 1]
+
+
 def test_unknown_miss_count_takes_what_it_finds(tmp_path):
     result = model_result(["symbol", "symbol", "symbol"], unknown_misses=(1, 2))
     expected = tmp_path / "expected_output.txt"

@@ -9,7 +9,7 @@ from pathlib import Path
 import pytest
 
 from dlrx_bench import output_check
-from lane_capture_encoder import Capture
+from lane_capture_encoder import Capture, offset_header_counts
 
 ROOT = Path(__file__).resolve().parents[3]
 BUILD = Path(os.environ.get("DLRX_BUILD", ROOT / "build")) / "output_check"
@@ -82,19 +82,41 @@ def test_short_case_capture(short_captures, name):
     assert check_case(short_captures[name]).endswith("PASS")
 
 
+def editable_capture(run):
+    """The expected output of a case, its capture to edit and the bit times of its header words."""
+    case, path, _ = run
+    capture = Capture()
+    capture.times = output_check.read_capture(path)
+    headers = [word.start for word in output_check.split_words(capture.times) if word.kind == "header"]
+    return case / "expected_output.txt", capture, headers
+
+
 def test_flipped_bit_in_testbench_capture(short_captures, tmp_path):
-    case, capture, _ = short_captures["short_sections"]
-    bits = output_check.read_capture(capture)
-    headers = [word for word in output_check.split_words(bits) if word.kind == "header"]
+    expected, flipped, headers = editable_capture(short_captures["short_sections"])
 
     # flip lane 0 in the first bit of the first data word of slot 2, the sign of I of RE 0 in layer 0
-    flipped = Capture()
-    flipped.times = bits
-    flipped.flip(headers[2].start + 8, 0)
-    code, lines = run_check(case / "expected_output.txt", flipped.write(tmp_path / "flipped.capture"))
+    flipped.flip(headers[2] + 8, 0)
+    code, lines = run_check(expected, flipped.write(tmp_path / "flipped.capture"))
     assert code == 1
     assert any(line.startswith("mismatch: slot 2 symbol 2 layer 0 RE 0 is (") and line.endswith("(lanes 0)")
                for line in lines)
+
+
+def test_testbench_capture_with_counts_offset(short_captures, tmp_path):
+    expected, shifted, headers = editable_capture(short_captures["short_sections"])
+
+    # the counts of a bench that has honoured 192 strobes and missed one symbol before the case
+    for header in headers:
+        offset_header_counts(shifted.times, header, 192, 1)
+    code, lines = run_check(expected, shifted.write(tmp_path / "offset.capture"))
+    assert code == 0
+    assert "lock: captured symbol 0 at bit time 22136 is slot 0 symbol 0, sequence offset 192, miss offset 1" in lines
+
+    # the same with one header that keeps its own miss count
+    offset_header_counts(shifted.times, headers[3], 0, -1)
+    code, lines = run_check(expected, shifted.write(tmp_path / "offset_bad.capture"))
+    assert code == 1
+    assert "mismatch: slot 3 symbol 3 header miss count 0, expected 1" in lines
 
 
 @pytest.fixture(scope="module")
