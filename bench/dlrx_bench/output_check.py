@@ -63,7 +63,7 @@ def content_lines(path, format_line):
 
 # expected output
 
-@dataclass
+@dataclass(eq=False)
 class Slot:
     index: int
     kind: str
@@ -247,7 +247,7 @@ def copies_frame(word):
     return all(byte == word.frame for byte in word.value.to_bytes(DATA_LANES, "big"))
 
 
-@dataclass
+@dataclass(eq=False)
 class Captured:
     number: int
     start: int
