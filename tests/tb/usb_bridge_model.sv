@@ -445,4 +445,65 @@ module usb_bridge_model #(
     join_none
   end
 
+  // Trace read log. With +usb_trace_log=FOLDER, each response to a trace
+  // read goes to FOLDER/trace_read_N.bin (N from 1) as its bytes moved at
+  // the pins. A usb reset ends the file of a response that it cuts.
+  string      trace_log_folder = "";
+  string      trace_log_name;
+  int         trace_log_fd = 0;
+  int         trace_log_reads = 0;
+  int         trace_log_epoch = 0;
+  int         trace_log_got = 0;
+  longint     trace_log_left = 0;
+  logic [7:0] trace_log_header[8];
+
+  initial void'($value$plusargs("usb_trace_log=%s", trace_log_folder));
+
+  always @(posedge usb_clkout) begin
+    logic [7:0] value;
+    if (trace_log_folder != "") begin
+      // start again at a response header after a usb reset
+      if (epoch != trace_log_epoch || in_reset) begin
+        if (trace_log_fd != 0) $fclose(trace_log_fd);
+        trace_log_fd    = 0;
+        trace_log_got   = 0;
+        trace_log_left  = 0;
+        trace_log_epoch = epoch;
+      end
+
+      // take the byte that moves at this edge
+      if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0) begin
+        value = usb_data;
+        if (trace_log_got < 8) begin
+          trace_log_header[trace_log_got] = value;
+          trace_log_got++;
+          if (trace_log_got == 8 && trace_log_header[0] == 8'hB3) begin
+            trace_log_reads++;
+            trace_log_name = $sformatf("%s/trace_read_%0d.bin", trace_log_folder, trace_log_reads);
+            trace_log_fd   = $fopen(trace_log_name, "wb");
+            if (trace_log_fd == 0) fail({"cannot open ", trace_log_name});
+            else for (int i = 0; i < 8; i++) $fwrite(trace_log_fd, "%c", trace_log_header[i]);
+            if (trace_log_header[2] == 8'h00)
+              trace_log_left = 4 * longint'({trace_log_header[4], trace_log_header[5], trace_log_header[6],
+                                             trace_log_header[7]}) + 4;
+          end
+        end else begin
+          if (trace_log_fd != 0) $fwrite(trace_log_fd, "%c", value);
+          trace_log_left--;
+        end
+
+        // close the file at the end of the response
+        if (trace_log_got == 8 && trace_log_left == 0) begin
+          if (trace_log_fd != 0) begin
+            $fclose(trace_log_fd);
+            $display("tb: usb bridge: trace read response %0d (tag %0d, status %0d) in %s", trace_log_reads,
+                     trace_log_header[1], trace_log_header[2], trace_log_name);
+          end
+          trace_log_fd  = 0;
+          trace_log_got = 0;
+        end
+      end
+    end
+  end
+
 endmodule
