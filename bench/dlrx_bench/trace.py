@@ -168,18 +168,31 @@ def _walk(words, start, end, first_word):
     return records, position, None
 
 
-def find_boundary(words, end):
-    """Offset of the first record boundary in a read that may start inside a record, or None.
+def find_boundary(words, end, first_word=0):
+    """First record boundary of a read that may start inside a record.
 
     The boundary is the lowest offset below the longest record's length from
     which every record parses up to the end, the last one possibly cut.
+    Returns (offset, records, stop, problem). problem is None for a boundary.
+    Otherwise it is the fault of the candidate that parsed a whole record
+    before the boundary, or, when there is no boundary, of the one that
+    parsed furthest. Returns None when no word there can begin a record.
     """
+    furthest = None
     for offset in range(min(end, MAX_RECORD_WORDS)):
         if first_word_problem(words[offset]):
             continue
-        if _walk(words, offset, end, 0)[2] is None:
-            return offset
-    return None
+        records, stop, problem = _walk(words, offset, end, first_word)
+        if problem is None:
+            return offset, records, stop, None
+
+        # The words before the boundary are the tail of one record, so they
+        # cannot hold a whole record. One that parses there marks a fault after it.
+        if records:
+            return offset, records, stop, problem
+        if furthest is None or stop > furthest[2]:
+            furthest = offset, records, stop, problem
+    return furthest
 
 
 def _words(data):
@@ -254,20 +267,19 @@ def decode_read(data: bytes, first_word: int, aligned=None) -> dict:
         if end < count:
             result["zero_tail"] = {"word": first_word + end, "words": count - end}
 
-    # first record boundary
-    start = 0
-    if not aligned and end:
-        start = find_boundary(words, end)
-        if start is None:
-            if end >= MAX_RECORD_WORDS:
-                raise TraceError(f"no record boundary in words {first_word} to "
-                                 f"{first_word + MAX_RECORD_WORDS - 1}, where the first must lie", result)
-            start = end
+    # first record boundary, then the whole records and the cut tail
+    if aligned or not end:
+        records, stop, problem = _walk(words, 0, end, first_word)
+    else:
+        found = find_boundary(words, end, first_word)
+        if found is None and end >= MAX_RECORD_WORDS:
+            raise TraceError(f"no record can begin in words {first_word} to "
+                             f"{first_word + MAX_RECORD_WORDS - 1}, where the first must lie", result)
+
+        # A read shorter than the longest record may lie inside one
+        start, records, stop, problem = found or (end, [], end, None)
         if start:
             result["leading_partial"] = {"word": first_word, "words": start}
-
-    # whole records, then the cut tail
-    records, stop, problem = _walk(words, start, end, first_word)
     result["records"] = records
     if records:
         result["resume_word"] = first_word + stop

@@ -124,25 +124,40 @@ def test_aligned_read_starts_at_its_first_word():
 
 @pytest.mark.parametrize("where, mask, message", [
     (0, 0x00001000, "reserved bits 15:12"),
-    (0, 0x00000001, "length 27 does not fit 96 section bytes"),
-    (-1, 0xE0000000, "outcome 7"),
-    (-1, 0x1E000000, "malformed code 15 with outcome accepted"),
+    (0, 0x00000001, "length 6 does not fit 17 section bytes"),
+    (-1, 0xC0000000, "outcome 7"),
+    (-1, 0x1E000000, "malformed code 15 with outcome late"),
+    (-2, 0x00000001, "padding bytes"),
 ])
 def test_corrupted_record_is_an_error(where, mask, message):
-    records = capture()
-    words, bounds = flat(records)
-    start, length = bounds[1]
+    words, bounds = flat(capture())
+    start, length = bounds[3]
     words[start + where % length] ^= mask
     with pytest.raises(TraceError, match=message) as error:
         decode_read(response(words), 0)
     assert error.value.result["resume_word"] == start
-    assert len(error.value.result["records"]) == 1
+    assert len(error.value.result["records"]) == 3
+
+    # the same from inside the first record, with a whole record before the fault
+    with pytest.raises(TraceError, match=f"word {start} .*{message}"):
+        decode_read(response(words[2:]), 2)
+
+
+def test_fault_in_the_first_record_of_a_read_inside_one():
+    # A fault in the record after the first boundary cannot be told from the
+    # leading partial, so it is taken into it
+    words, bounds = flat(capture())
+    start, length = bounds[1]
+    words[start] ^= 0x00001000
+    result = decode_read(response(words[2:]), 2)
+    assert result["leading_partial"] == {"word": 2, "words": bounds[2][0] - 2}
+    assert result["records"][0]["word"] == bounds[2][0]
 
 
 def test_record_past_the_longest_start_is_an_error():
     # no first word can be found in the first 376 words of a run of payload
     words = [0x12345678] * (MAX_RECORD_WORDS + 10)
-    with pytest.raises(TraceError, match="no record boundary in words 100 to 475"):
+    with pytest.raises(TraceError, match="no record can begin in words 100 to 475"):
         decode_read(response(words), 100)
 
 

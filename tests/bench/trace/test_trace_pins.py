@@ -33,26 +33,26 @@ def check_case(run):
         assert not problems, f"{run.name} read {number}:\n" + "\n".join(problems[:10])
 
 
-@pytest.mark.parametrize("name", trace_bench.SHORT_CASES)
-def test_pin_bytes_decode_to_model_records(short_runs, name):
-    check_case(short_runs[name])
+@pytest.mark.parametrize("name", trace_bench.TRACE_CASES)
+def test_pin_bytes_decode_to_model_records(case_runs, name):
+    check_case(case_runs[name])
 
 
-def test_partial_reads_of_trace_full(short_runs):
-    (_, first_read, _), (_, last_read, _) = decoded_reads(short_runs["trace_full"])
+def test_partial_reads_of_trace_full(case_runs):
+    (_, first_read, _), (_, last_read, _) = decoded_reads(case_runs["trace_full"])
     assert first_read["cut_tail"] is not None and first_read["leading_partial"] is None
     assert last_read["leading_partial"] is not None and last_read["first_word"] > 0
     assert last_read["cut_tail"] is None
 
 
-def test_sdram_reset_mid_read_reports_trailer_reason(short_runs):
-    (_, decoded, _), *_ = decoded_reads(short_runs["sdram_reset_mid_read"])
+def test_sdram_reset_mid_read_reports_trailer_reason(case_runs):
+    (_, decoded, _), *_ = decoded_reads(case_runs["sdram_reset_mid_read"])
     assert decoded["trailer"] == {"stream_status": 1, "reason": "sdram reset"}
     assert decoded["zero_tail"] is not None and decoded["zero_tail"]["words"] > 0
 
 
-def test_model_check_sees_a_changed_byte(short_runs):
-    read, decoded, records = decoded_reads(short_runs["trace_outcomes"])[0]
+def test_model_check_sees_a_changed_byte(case_runs):
+    read, decoded, records = decoded_reads(case_runs["trace_outcomes"])[0]
     section = next(r for r in decoded["records"] if r["type"] == "section" and r["section_bytes"] > 16)
 
     # flip a payload bit, which still parses
@@ -65,8 +65,8 @@ def test_model_check_sees_a_changed_byte(short_runs):
     assert any("bytes" in problem for problem in problems), problems
 
 
-def test_corrupted_record_fails(short_runs, tmp_path):
-    read, decoded, _ = decoded_reads(short_runs["trace_outcomes"])[0]
+def test_corrupted_record_fails(case_runs, tmp_path):
+    read, decoded, _ = decoded_reads(case_runs["trace_outcomes"])[0]
     second = decoded["records"][1]
 
     # set a reserved bit in the first word of the second record
@@ -82,9 +82,23 @@ def test_corrupted_record_fails(short_runs, tmp_path):
     assert f"word {second['word']}" in done.stderr and "does not parse where a record is due" in done.stderr
 
 
-@pytest.mark.full
-def test_trace_rate_one_block(pytestconfig):
-    capture = pytestconfig.pluginmanager.getplugin("capturemanager")
-    with capture.global_and_fixture_disabled():
-        runs = trace_bench.prepare(trace_bench.LONG_CASES)
-    check_case(runs["trace_rate_one_block"])
+def test_boundary_rule_at_every_start_word(case_runs):
+    # Reads of up to 400 words from every word of the streams read from word 0,
+    # whose records were checked against the model above
+    checked = 0
+    for name in ("trace_outcomes", "trace_overflow", "trace_fifo_overflow", "sdram_reset_mid_capture",
+                 "trace_rate_one_block"):
+        for read, decoded, _ in decoded_reads(case_runs[name]):
+            if read.first != 0 or not decoded["records"]:
+                continue
+            words = read.data[8:-4]
+            starts = [record["word"] for record in decoded["records"]]
+            for first in range(decoded["resume_word"]):
+                end = min(first + 400, decoded["resume_word"])
+                part = read.data[:4] + (end - first).to_bytes(4, "big") + words[4 * first:4 * end] + read.data[-4:]
+                result = decode_read(part, first)
+                boundary = next((start for start in starts if start >= first), end)
+                expected = None if boundary == first else {"word": first, "words": min(boundary, end) - first}
+                assert result["leading_partial"] == expected, f"{name}, read from word {first}"
+                checked += 1
+    print(f"{checked} reads from every start word")

@@ -27,10 +27,10 @@ BUILD = Path(os.environ.get("DLRX_BUILD", ROOT / "build")).resolve() / "bench_tr
 JOBS = int(os.environ.get("DLRX_BENCH_JOBS", "2"))
 CASE_TIMEOUT = 1800
 
-# every short case with a trace read, raw command or not
-SHORT_CASES = ["host_commands", "trace_outcomes", "trace_full", "trace_overflow", "trace_fifo_overflow",
-               "sdram_reset_mid_read", "sdram_reset_mid_capture"]
-LONG_CASES = ["trace_rate_one_block"]
+# Every case with a trace read, raw command or not. trace_rate_one_block, a
+# case of the rate set, runs in about 20 s here.
+TRACE_CASES = ["host_commands", "trace_outcomes", "trace_full", "trace_overflow", "trace_fifo_overflow",
+               "sdram_reset_mid_read", "sdram_reset_mid_capture", "trace_rate_one_block"]
 
 
 def _runner():
@@ -207,7 +207,7 @@ def prepare(names):
             run.result, run.reads, run.drops_allowed = generate(name, cases)
         except Exception as error:
             run.problem = f"the model refused the case: {error}"
-        progress(f"{name}: generated, {len(run.reads)} trace reads")
+        progress(f"{name}: " + (run.problem or f"generated, {len(run.reads)} trace reads"))
 
     # one model per build variant
     binaries = {}
@@ -224,7 +224,8 @@ def prepare(names):
         if binaries[variant] is None:
             run.problem = f"the testbench did not build, see {BUILD}"
 
-    pending = [run for run in runs.values() if not run.problem]
+    # longest first, so that no long run is left alone at the end
+    pending = sorted((run for run in runs.values() if not run.problem), key=lambda run: -run.result.duration_ns)
     with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
         futures = [pool.submit(_run, binaries[_variant(run.name, cases)], run, cases) for run in pending]
         for future in futures:
