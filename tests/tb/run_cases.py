@@ -80,7 +80,7 @@ OPTIONAL_MODELS = [("rgmii_tx_monitor.sv", "TB_TX_MONITOR"), ("sdram_model.sv", 
 def testbench_sources(leave_out=()):
     """Testbench files, top last, and the defines that name the optional models."""
     folder = ROOT / "tests" / "tb"
-    files = [folder / "usb_bridge_model.sv"]
+    files = [folder / "usb_bridge_model.sv", folder / "host_pipe.sv"]
     defines = []
     for name, define in OPTIONAL_MODELS:
         if (folder / name).exists() and name not in leave_out:

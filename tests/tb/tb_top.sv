@@ -246,6 +246,9 @@ module tb_top #(
     .drive_hint (usb_drive_hint)
   );
 
+  // Host program in lock step over a pipe, in place of the host commands of the case
+  host_pipe u_pipe (.usb_clkout (usb_clkout));
+
   // Board models of the other interfaces, where their files are present
   logic mdio_held;
   logic sdram_held;
@@ -2413,7 +2416,7 @@ module tb_top #(
     int   read;
     bit   ok;
     logic [31:0] value;
-    wait (started);
+    wait (started && !u_pipe.active);
     next_event = 1.0e30;
     if (action_order.size() > 0) next_event = t0 + action_time[action_order[0]] * 1000.0;
     wait_until(t0 + 1000000.0);
@@ -2709,7 +2712,7 @@ module tb_top #(
   int  excused_pulses = 0;
 
   always @(lvds_clk) begin
-    if (started && $realtime - last_clock_edge < BIT_PS - 1.0) begin
+    if (started && !u_pipe.active && $realtime - last_clock_edge < BIT_PS - 1.0) begin
       // A moving delay cell on the clock pair breaks its pulses
       if (pair_excused(13, $realtime)) begin
         excused_pulses++;
@@ -3287,6 +3290,8 @@ module tb_top #(
   end
 
   task automatic take_bit(input real at, input logic clock_bit, input logic [12:0] lanes);
+    // The host program sets the output mode, which the case cannot foresee
+    if (u_pipe.active) return;
     if ((at - t0) / 1000.0 >= dump_from_ns && (at - t0) / 1000.0 <= dump_to_ns)
       $display("tb: bit at %0.3f ns: clock %b frame %b data %b", (at - t0) / 1000.0, clock_bit, lanes[12], lanes[11:0]);
     if (mode_next < mode_to.size() && at >= t0 + mode_lo[mode_next] - BIT_PS) begin
@@ -3374,6 +3379,21 @@ module tb_top #(
     end
   end
 
+  // Keep the resets and write stalls of the case, and leave every host
+  // command and usb_clkout stop to the pipe
+  task automatic keep_stimulus();
+    int kept[$];
+    int kind;
+    for (int n = 0; n < action_order.size(); n++) begin
+      kind = action_kind[action_order[n]];
+      if (kind == ACT_RESET_ON || kind == ACT_RESET_OFF || kind == ACT_STALL_ON || kind == ACT_STALL_OFF)
+        kept.push_back(action_order[n]);
+    end
+    $display("tb: host pipe: %0d of %0d events of the case kept, the host commands come from %s",
+             kept.size(), action_order.size(), u_pipe.in_path);
+    action_order = kept;
+  endtask
+
   // Print the verdict and stop. A coverage run ends a failing case with
   // $finish too, because the simulator writes coverage only then.
   task automatic finish_run();
@@ -3416,6 +3436,7 @@ module tb_top #(
     read_meta();
     read_strobes();
     read_events();
+    if (u_pipe.active) keep_stimulus();
     read_trace_file();
     read_tx_file();
     for (int p = 0; p < 4; p++) begin
@@ -3479,6 +3500,16 @@ module tb_top #(
       if (lvds_clk_edges == 0) fail("lvds_clk never toggled");
       check_word(WORD_IDLE, '0, $realtime);
       finish_slot();
+      finish_run();
+    end
+
+    // host program session: no output, counter or configuration checks,
+    // because the program drives the registers
+    if (u_pipe.active) begin
+      wait_until(t0 + 1000000.0);
+      u_pipe.serve();
+      errors += u_pipe.errors;
+      finish_models();
       finish_run();
     end
 

@@ -1,0 +1,7 @@
+# Host program entry point
+
+import sys
+
+from .cli import main
+
+sys.exit(main())
