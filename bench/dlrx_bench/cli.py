@@ -66,6 +66,15 @@ def build_parser():
     return parser
 
 
+def plain_ftdi(argv):
+    """Take a command name right after --ftdi as the command, not as the device."""
+    commands = ("read", "write", "dump", "reset", "trim", "trace", "run", "finish")
+    for index, item in enumerate(argv[:-1]):
+        if item == "--ftdi" and argv[index + 1] in commands:
+            return argv[:index] + ["--ftdi="] + argv[index + 1:]
+    return argv
+
+
 def trim_codes(items):
     codes = {}
     for item in items:
@@ -153,7 +162,7 @@ def main(argv=None):
     transport = None
     log = None
     try:
-        args = build_parser().parse_args(argv)
+        args = build_parser().parse_args(plain_ftdi(sys.argv[1:] if argv is None else list(argv)))
         check(args)
         if args.log:
             log = args.log.open("a")

@@ -132,16 +132,20 @@ def trim(device, mode, codes):
         if not 0 <= pair < registers.PAIRS or not 0 <= code <= 127:
             raise RegisterError(f"pair {pair} code {code}: pairs are 0 to 13 and codes 0 to 127")
 
+    transport = device.transport
+
     # enter the test mode
     write(device, "OUTPUT_MODE", mode)
     report(f"trim: OUTPUT_MODE {mode} ({MODES[mode]}) written, waiting for the framer to apply it")
+    started = transport.cycle
     poll(device, "LANE_STATUS.mode", mode, within=MODE_APPLY_CYCLES)
-    report(f"trim: {MODES[mode]} applied")
+    report(f"trim: {MODES[mode]} applied after {transport.cycle - started} usb_clk cycles")
 
     # move the pairs
     for pair, code in sorted(codes.items()):
         write(device, f"TRIM[{pair}]", code)
     report(f"trim: {len(codes)} codes written, waiting until every pair has settled")
+    started = transport.cycle
     poll(device, "LANE_STATUS.settled", 1, within=SETTLE_CYCLES)
     for pair, code in sorted(codes.items()):
         _, word, _ = read(device, f"TRIM[{pair}]")
@@ -149,12 +153,13 @@ def trim(device, mode, codes):
         if target.field.extract(word) != code:
             raise DeviceError(f"TRIM[{pair}] reads 0x{word:08X}: the pair reached {target.field.extract(word)}, "
                               f"not {code}, although LANE_STATUS shows every pair settled")
-    report("trim: every pair settled at its code")
+    report(f"trim: every pair settled at its code after {transport.cycle - started} usb_clk cycles")
 
     # back to normal output
     write(device, "OUTPUT_MODE", 0)
+    started = transport.cycle
     poll(device, "LANE_STATUS.mode", 0, within=MODE_APPLY_CYCLES)
-    report("trim: normal output applied")
+    report(f"trim: normal output applied after {transport.cycle - started} usb_clk cycles")
 
 
 def trace_setup(device, port):

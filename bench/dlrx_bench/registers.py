@@ -1,7 +1,7 @@
 # Register map
 
 import re
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 
 @dataclass(frozen=True)
@@ -68,7 +68,6 @@ class Target:
     address: int
     register: Register
     field: Field = None
-    counter: bool = False
 
     @property
     def writable(self):
@@ -155,19 +154,16 @@ GLOBAL_COUNTERS = (
     Counter("STROBES_NOT_NORMAL", 9),
 )
 
-COUNTER_REGISTER = Register("counter", 0, "RO", (0,))
-
 _BY_NAME = {register.name: register for register in REGISTERS}
 _PORT_COUNTERS = {counter.name: counter for counter in PORT_COUNTERS}
 _GLOBAL_COUNTERS = {counter.name: counter for counter in GLOBAL_COUNTERS}
 _NAME = re.compile(r"([A-Za-z_][A-Za-z_0-9]*)((?:\[\d+\])*)(?:\.([A-Za-z_][A-Za-z_0-9]*))?")
 
 
-def _counter_target(name, base, indexes, field_name):
+def _counter(name, address, field_name):
     if field_name:
         raise RegisterError(f"counter {name} has no fields")
-    register = Register(name, base, "RO", (0,))
-    return Target(name, base, register, None, True)
+    return Target(name, address, Register(name, address, "RO", (0,)))
 
 
 def resolve(text):
@@ -207,13 +203,12 @@ def resolve(text):
                 raise RegisterError(f"malformed code {indexes[0]} is outside 1 to 11")
             index += indexes[0]
         address = PORT_COUNTER_BASE + PORT_COUNTER_STRIDE * port + 4 * index
-        return _counter_target(shown, address, indexes, field_name)
+        return _counter(shown, address, field_name)
 
     if base_name in _GLOBAL_COUNTERS:
         if indexes:
             raise RegisterError(f"global counter {base_name} takes no index")
-        return _counter_target(shown, GLOBAL_COUNTER_BASE + 4 * _GLOBAL_COUNTERS[base_name].index, indexes,
-                               field_name)
+        return _counter(shown, GLOBAL_COUNTER_BASE + 4 * _GLOBAL_COUNTERS[base_name].index, field_name)
 
     raise RegisterError(f"no register or counter is named {base_name}")
 

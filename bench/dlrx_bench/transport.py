@@ -155,7 +155,7 @@ class FtdiTransport(Transport):
 
     def __init__(self, device=None, log=None, library=None):
         super().__init__(log)
-        self.lib = self._load(library)
+        self.lib = self._load(library or os.environ.get("DLRX_LIBFTDI"))
         self.context = self.lib.ftdi_new()
         if not self.context:
             raise LinkError("libftdi1 could not allocate a context")

@@ -109,7 +109,7 @@ module host_pipe (
       return int'(value ^ 8'h5A);
     end
     // A short stream loses its second half and the trailer, a short header its last three bytes
-    if (break_kind == "short" && ((in_header && position >= 5 && stream_length == 0)
+    if (break_kind == "short" && ((in_header && position >= 5 && header[0] != 8'hB3)
                                   || (!in_header && stream_left < stream_length / 2))) begin
       if (in_header ? position == 5 : stream_left == stream_length / 2 - 1)
         $display("tb: host pipe: response %0d is cut short", response);

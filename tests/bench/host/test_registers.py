@@ -119,6 +119,14 @@ def map_as_spec(registers_module):
     return found, counters
 
 
+def shown(value):
+    if isinstance(value, int):
+        return f"0x{value:X}"
+    if isinstance(value, tuple):
+        return "(" + ", ".join(shown(item) for item in value) + ")"
+    return str(value)
+
+
 def differences(spec_text, registers_module):
     spec_registers, spec_counters = spec_map(spec_text)
     map_registers, map_counters = map_as_spec(registers_module)
@@ -136,8 +144,8 @@ def differences(spec_text, registers_module):
                         found.append(f"{name}: address {value} in the specification, {map_registers[name][key]} "
                                      f"in the map")
                 elif map_registers[name][key] != value:
-                    found.append(f"{name}: {key} {value} in the specification, {map_registers[name][key]} "
-                                 f"in the map")
+                    found.append(f"{name}: {key} {shown(value)} in the specification, "
+                                 f"{shown(map_registers[name][key])} in the map")
     for key in sorted(set(spec_counters) | set(map_counters)):
         if spec_counters.get(key) != map_counters.get(key):
             found.append(f"{key[0]} counter {key[1]}: {spec_counters.get(key)} in the specification, "

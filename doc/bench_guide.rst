@@ -1,0 +1,413 @@
+Bench guide
+===========
+
+The bench tools let you drive the receiver on a board, or its top-level
+simulation, through the same pins and bytes. The host program speaks the
+command protocol of the specification's section Host interface through the
+USB FIFO bridge. It reads and writes registers by name, dumps the counters,
+resets domains, trims the LVDS lanes and captures and reads the trace. It has
+two transports with the same command and response bytes: the bridge chip on
+the board through libftdi, and a pipe to the Verilator testbench, which runs
+in lock step with the program.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Installing and running
+----------------------
+
+The tools are the Python package ``dlrx_bench`` in ``bench/``. It needs
+Python 3.11 or later and its standard library only, and it does not import
+the reference model, so you can copy ``bench/`` to a bench machine alone. The
+board transport also needs the shared library of libftdi1, which Debian ships
+as the package ``libftdi1-2``.
+
+Run the host program from a checkout as::
+
+    PYTHONPATH=bench python3 -m dlrx_bench [--sim PIPE_IN PIPE_OUT | --ftdi [DEVICE]] [--log FILE] COMMAND ...
+
+or install the package with ``pip install ./bench`` and run ``dlrx-bench``
+with the same arguments. Without ``--sim`` the program opens the board's
+bridge. Each run opens the transport, carries out one command and closes it
+again, so a session on the board or in simulation is a sequence of runs.
+``--log FILE`` appends every byte that moves, each with its ``usb_clk`` cycle,
+to ``FILE``.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Command
+     - What it does
+   * - ``read NAME``
+     - Reads a register, a field or a counter and prints its value, with the
+       fields of a whole register
+   * - ``write NAME VALUE``
+     - Writes a register, or a field after reading its register. ``VALUE`` is
+       decimal or ``0x`` hex.
+   * - ``dump [--json OUT]``
+     - Reads ``STATUS``, ``TRACE_STATUS``, ``TRACE_WORDS``, ``LANE_STATUS``,
+       ``OUTPUT_MODE`` and every port and global counter
+   * - ``reset DOMAIN...``
+     - Resets ``core``, ``lvds``, ``sdram``, ``tx`` or ``rx0`` to ``rx3``
+       with one ``DOMAIN_RESET`` write, and returns when they are back
+   * - ``trim [--mode 2|3] PAIR=CODE ...``
+     - Runs the lane trim procedure with the clock pattern (2, the default)
+       or PRBS7 (3) and returns in normal mode
+   * - ``trace setup [--port P]``
+     - Checks that the SDRAM is ready and no capture runs, and selects the
+       traced port with the capture disabled
+   * - ``trace start``, ``trace stop``
+     - Sets or clears the capture enable. ``stop`` waits until the capture
+       has drained and prints ``TRACE_WORDS``.
+   * - ``trace read FIRST COUNT [--json OUT] [--chunk N]``
+     - Streams ``COUNT`` words from word ``FIRST`` (``all`` reads up to
+       ``TRACE_WORDS``) and prints the decoded records
+   * - ``run SCRIPT``
+     - Runs a host-program script
+   * - ``finish``
+     - Ends a simulation session. The testbench runs its final checks and
+       stops.
+
+Every command reports its progress on standard output as it runs, and an
+error as one line on standard error.
+
+Register names
+~~~~~~~~~~~~~~
+
+Registers and counters take the names of the specification's section
+Registers, and arrays take their indexes in brackets: ``TRIM[3]``,
+``GAIN[0][1]``, ``PHASE[27]``. A port counter takes its port last, so
+``SECTIONS_ACCEPTED[2]`` is port 2 and ``MALFORMED[3][1]`` is code 3 of port
+1 (``MALFORMED_3[1]`` is accepted as well). Global counters take no index
+(``FRAMER_MISS``). A field follows the register after a dot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Fields, with their bits
+   * - ``CONTROL``
+     - ``port_enable`` 3:0
+   * - ``STATUS``
+     - ``port_up`` 3:0, ``store_ready`` 8, ``usb_order_fault`` 9
+   * - ``DOMAIN_RESET``
+     - ``rx`` 3:0, ``tx`` 4, ``lvds`` 5, ``sdram`` 6, ``core`` 8
+   * - ``TRACE_CONTROL``
+     - ``enable`` 0, ``port`` 5:4
+   * - ``TRACE_STATUS``
+     - ``running`` 0, ``full`` 1, ``ready`` 2
+   * - ``MDIO_COMMAND``
+     - ``read`` 28, ``phy`` 25:21, ``register`` 20:16, ``data`` 15:0
+   * - ``MDIO_STATUS``
+     - ``busy`` 31, ``valid`` 30, ``data`` 15:0
+   * - ``PHY_CONTROL``
+     - ``reset`` 0
+   * - ``OUTPUT_MODE``
+     - ``mode`` 1:0
+   * - ``GAIN[p][L]``
+     - ``gi`` 31:16, ``gq`` 15:0
+   * - ``LANE_STATUS``
+     - ``mode`` 1:0, ``settled`` 4, ``moved`` 5
+   * - ``TRIM[i]``
+     - ``code`` 6:0, ``reached`` 22:16 (read only)
+   * - ``PHASE[i]``
+     - ``c`` 31:16, ``d`` 15:0
+
+The map lives in ``bench/dlrx_bench/registers.py`` and nowhere else in the
+bench tools. The test ``tests/bench/host/test_registers.py`` reads the
+register tables of the specification and fails on any difference in name,
+address, array size, access, reset value, field bits or counter index.
+
+Lane trim
+~~~~~~~~~
+
+``trim`` follows the specification's section Lane trim. It writes
+``OUTPUT_MODE`` and waits until ``LANE_STATUS.mode`` shows the test mode,
+writes ``TRIM[i]`` for each pair that you name, waits until
+``LANE_STATUS.settled`` is 1, reads back every pair's reached code, writes
+``OUTPUT_MODE`` with 0 and waits until ``LANE_STATUS.mode`` shows normal
+again. It is done only then. Pairs are 0 to 13 (12 is ``lvds_frame`` and 13
+``lvds_clk``) and codes 0 to 127. To measure the lanes between moves, you run
+``write OUTPUT_MODE 3``, the ``TRIM`` writes and the polls yourself, in a
+script.
+
+Trace reads
+~~~~~~~~~~~
+
+``trace read`` splits the range into reads of ``--chunk`` words (4,096 unless
+you say otherwise) and gives each response to the trace decoder. Each read
+after the first starts at the word after the last whole record of the one
+before, so a record that a read cuts is read again whole by the next. A
+record longer than the chunk is read with a chunk of 4,096 words, which holds
+the longest record. The first read may start inside a record, which the
+decoder reports as a leading partial record, and the last read may end inside
+one, which it reports as a cut tail. A read whose trailer shows a nonzero
+stream status stops the command with the trailer's reason.
+
+``--json OUT`` writes ``first_word``, ``words``, ``reads`` (the decoder's
+result for each response, in order), ``records`` (every whole record once,
+in word order) and ``resume_word``.
+
+Scripts
+-------
+
+``run SCRIPT`` takes the host-program script of the interface description's
+section Host-program script: ``write``, ``read``, ``poll`` and ``wait``, one
+per line, with the register and field names above. The program checks every
+line before it opens the transport and then runs the actions in order. It
+does not time them, so a ``before strobe`` or ``before frame`` clause is
+checked for its form and otherwise left to the bench that replays an export.
+A ``read`` that differs under its mask, or a ``poll`` that runs out of
+cycles, stops the script with the line number.
+
+Waits and time-outs
+-------------------
+
+Every wait and time-out of the host program is counted in ``usb_clk`` cycles
+of 16.67 ns, so a procedure runs alike on both transports. In simulation a
+wait of ``N`` cycles is exactly ``N`` edges of ``usb_clkout``. On the board
+the program converts cycles to time at 60 MHz and adds an allowance of
+240,000 cycles (4 ms) to every time-out. The allowance covers the bridge's
+latency timer, which the program sets to 1 ms so that a short response
+reaches the host without waiting for a full USB packet, the USB bulk transfers
+each way in 125 us microframes, and the scheduling of the host's operating
+system. It is an estimate for an ordinary desktop machine and has not been
+measured on a board.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Wait
+     - Cycles
+     - Derivation
+   * - Register response
+     - 234
+     - Twice the command time of 117 cycles (specification, section Command
+       time)
+   * - Trace read
+     - 300 + 32 per word
+     - 5 us for the command, the header and the trailer, and 533.3 ns a word
+       under the bridge's stretch limits (specification, section Trace reads)
+   * - Mode applied by the framer
+     - 2,400
+     - A mode change waits for the symbol in flight, at most 760 sclk cycles
+       of latency and 2,177 words of two sclk cycles (34.1 us, 2,046
+       cycles), plus the crossings and the poll reads
+   * - Every pair settled
+     - 900
+     - A move across the whole range, 127 taps of 93.3 ns (11.9 us, 712
+       cycles), and every pair moves at once
+   * - ``DOMAIN_RESET`` pulse
+     - 100
+     - 17 + 64 core cycles (1.62 us, 98 cycles). The next ``DOMAIN_RESET``
+       write is then more than 80 core cycles later, so it is never ignored.
+   * - Core back after a core reset
+     - 1,200
+     - The store clear of 512 core cycles (614 cycles) with margin, polled
+       on ``STATUS.store_ready``
+   * - ``lvds`` clock sequence
+     - 200
+     - ``lvds_sclk`` stops for about 1.4 us (84 cycles)
+   * - SDRAM initialized after an ``sdram`` reset
+     - 13,000
+     - 200 us of initialization (12,000 cycles) and the commands after it
+   * - Capture drained after ``trace stop``
+     - 3,000
+     - The record in progress and the 4,096 words of the capture FIFO
+
+Errors and exit codes
+---------------------
+
+The program checks every response before it uses a value: the response byte
+against the command, the tag, byte 3, the status, the number of words of a
+trace read and its trailer. It never prints a value from a response that
+fails a check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Exit
+     - Cause
+   * - 0
+     - The command completed
+   * - 1
+     - The device answered with an error status (a domain in reset, a trace
+       range past the SDRAM), a script ``read`` differed, a ``poll`` or a
+       procedure's wait ran out of cycles, a pair did not reach its code, or
+       a trace stream ended with a nonzero stream status
+   * - 2
+     - A bad command line, register name, value, domain or script line. The
+       transport is not opened.
+   * - 3
+     - The link failed: no bridge or no libftdi1, a missing simulation pipe,
+       an unexpected response, a wrong tag, a short response or stream, or
+       no response at all within its time-out
+
+After an exit with code 3 the device may still send the rest of a response.
+On the board the next run purges the bridge's buffers when it opens it. In
+simulation, end the session with ``finish`` and start a new one.
+
+Board transport
+---------------
+
+The board transport opens the first FT232H (``0403:6014``) or FT2232H
+(``0403:6010``), or the device that ``--ftdi DEVICE`` names in libftdi's
+device string form (for example ``s:0x0403:0x6014:SERIAL``), selects
+interface A, resets the bit mode, enters synchronous FIFO mode, sets the
+latency timer to 1 ms and purges the buffers. The bridge must have its
+EEPROM set for a 245 FIFO, as the synchronous FIFO mode requires. The
+variable ``DLRX_LIBFTDI`` names another file of the library.
+
+The board transport cannot be run here: no board or bridge is attached to the
+machines that run the tests. The tests only show that it stops with exit
+code 3 and one line on standard error when no bridge is attached and when
+the library is missing. Nothing of it has been run against a bridge.
+
+Simulation transport
+--------------------
+
+In simulation the host program and the Verilator top-level testbench run in
+lock step over two named pipes. The program sends command bytes and grants of
+``usb_clk`` cycles, and the testbench's bridge model offers the bytes at the
+pins, advances exactly the granted cycles, and returns every byte that the
+device drove with the cycle at which it moved. The testbench waits for the
+next line with simulated time stopped, so no time passes while the program
+works or starts, and a session gives the same bytes at the same cycles under
+any machine load.
+
+To run a session, generate a case folder, which supplies the port traffic and
+the strobes, create the pipes and start the testbench with them::
+
+    PYTHONPATH=model python3 model/gen_cases.py --out build/cases --blocks 136 host_session
+    python3 tests/tb/run_cases.py --build build/sim --cases build/cases --blocks 136 host_session
+    mkfifo to_tb from_tb
+    build/sim/obj_b136_i2000/tb +case=build/cases/host_session +host_pipe_in=to_tb +host_pipe_out=from_tb &
+    PYTHONPATH=bench python3 -m dlrx_bench --sim to_tb from_tb read ID
+    PYTHONPATH=bench python3 -m dlrx_bench --sim to_tb from_tb finish
+
+The second line builds the testbench and runs the case once in its usual
+mode, in which it passes on its own stimulus. With ``+host_pipe_in`` the testbench keeps the case's port traffic, strobes,
+forced resets and write stalls, drops its host commands and ``usb_clkout``
+stops, and leaves the registers to the program. It skips the reads of reset
+values and the checks of the output, the output modes, the counters and the
+configuration, because the program changes them, and keeps the bridge's pin
+checks, the trim assertion, the store overrun watch and the board models. It
+opens the pipes at 1 us after the board reset, serves one program after
+another as each opens them, and ends with its verdict when a program sends
+``finish``. The case ``host_session`` is made for this mode.
+
+The pipe carries lines of text:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - From
+     - Line
+     - Meaning
+   * - Testbench
+     - ``dlrx-pipe 1 cycle C``
+     - Greeting when a program opens the pipes, at edge ``C`` of
+       ``usb_clkout``
+   * - Program
+     - ``send HH HH ...``
+     - Bytes that the bridge model queues and offers from the next edge
+   * - Program
+     - ``run N``
+     - Advance exactly ``N`` rising edges of ``usb_clkout``
+   * - Testbench
+     - ``out C HH``
+     - A byte that the device moved at edge ``C``, one line each, during a
+       run
+   * - Testbench
+     - ``ran C``
+     - The run ended at edge ``C``
+   * - Program
+     - ``finish``
+     - End the session
+   * - Testbench
+     - ``bye C``
+     - The session ended at edge ``C``
+   * - Testbench
+     - ``error TEXT``
+     - A line that it could not take, which also fails the run
+
+The program asks for about two cycles for each byte that it still expects,
+at least 16, and never past its time-out, so a register command takes a few
+exchanges. To test the program's checks, the testbench breaks response ``N``
+(counted from 1 over the whole session) with ``+host_pipe_break=N`` and
+``+host_pipe_break_kind=KIND``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Kind
+     - Change
+   * - ``opcode``
+     - Response byte 0xB1 becomes 0xB2, and any other becomes 0xB1
+   * - ``tag``
+     - The tag is XORed with 0x5A
+   * - ``short``
+     - A trace read loses the second half of its words and its trailer, and
+       another response its last three bytes
+   * - ``silent``
+     - No byte passes from that response on
+
+Tests
+-----
+
+``tests/bench/host`` runs with
+``PYTHONPATH=bench:model python3 -m pytest -q tests/bench/host``. It builds
+the testbench at 136 blocks once under ``$DLRX_BUILD/bench_host`` (``build/``
+by default) and reuses the build while its sources are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - What it shows
+   * - ``test_registers.py``
+     - The map against the specification's register tables, and a changed
+       table and a changed map each seen to fail
+   * - ``test_protocol.py``
+     - Responses, field writes, polls, the trim order, streamed reads and
+       scripts against a stand-in device, with every check of a response
+       seen to fail
+   * - ``test_session.py``
+     - A live session: a capture of port 0, a trim in PRBS7 mode while
+       symbols go out, a streamed read in reads of 256 words and a whole
+       read, a dump and a core reset. It runs twice with identical byte logs,
+       and once with another bridge seed, whose log differs.
+   * - ``test_errors.py``
+     - Each broken response (unexpected response, wrong tag, short stream,
+       silent link) gives exit code 3 and one line naming it
+   * - ``test_ftdi.py``
+     - The board transport with no bridge attached and with the library
+       missing
+
+Bench exports
+-------------
+
+The bench export of a case is written by ``model/export_case.py``.
+
+Output check
+------------
+
+``python3 -m dlrx_bench.output_check`` compares a capture of the LVDS lanes
+with the expected output of a case.
+
+Trace decoder
+-------------
+
+``python3 -m dlrx_bench.trace`` decodes the bytes of one trace read into
+records, as text and JSON.
