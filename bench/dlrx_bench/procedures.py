@@ -207,7 +207,10 @@ def trace_read(device, first, count, chunk=TRACE_CHUNK_WORDS, decode=None):
     while word < end:
         length = min(size, end - word)
         data = device.trace_read(word, length)
-        decoded = decode(data, word)
+        try:
+            decoded = decode(data, word)
+        except ValueError as error:
+            raise DeviceError(f"the trace read from word {word} does not decode: {error}") from None
         reads.append(decoded)
         trailer = decoded.get("trailer") or {}
         if trailer.get("stream_status"):

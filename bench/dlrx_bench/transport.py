@@ -47,17 +47,11 @@ class Transport:
 
 
 class SimTransport(Transport):
-    """Lock step with the top-level testbench over two named pipes.
+    """Lock step with the top-level testbench over two named pipes, in lines of text.
 
-    The program writes lines to pipe_in and reads lines from pipe_out:
-      send HH HH ...   bytes the bridge model offers to the device from the next edge
-      run N            advance exactly N rising edges of usb_clkout
-      finish           end the session; the testbench runs its final checks and stops
-    and the testbench answers:
-      dlrx-pipe 1 cycle C   once, when it opens the pipes
-      out C HH              a byte that the device moved at edge C, for each one during a run
-      ran C                 the run is over at edge C
-      bye C                 the session has ended
+    The program sends "send HH ...", "run N" and "finish"; the testbench
+    greets with "dlrx-pipe 1 cycle C" and answers "out C HH" per byte, "ran C"
+    and "bye C".
     """
 
     def __init__(self, pipe_in, pipe_out, log=None):

@@ -178,3 +178,9 @@ def test_script_parse_and_run(tmp_path):
 def test_script_errors(line, message):
     with pytest.raises(script.ScriptError, match=message):
         script.parse(f"wait 1\n{line}\n", "case.txt")
+
+
+def test_undecodable_trace_stops():
+    words = records(3) + [0x0000_1234] + records(2)
+    with pytest.raises(DeviceError, match="the trace read from word 0 does not decode"):
+        procedures.trace_read(Device(FakeDevice(words)), 0, len(words), 100000, trace_standin.decode_read)
