@@ -386,8 +386,10 @@ by default) and reuses the build while its sources are unchanged.
    * - ``test_session.py``
      - A live session: a capture of port 0, a trim in PRBS7 mode while
        symbols go out, a streamed read in reads of 256 words and a whole
-       read, a dump and a core reset. It runs twice with identical byte logs,
-       and once with another bridge seed, whose log differs.
+       read that agree with each other and with the counters, a dump, an
+       ``lvds`` and ``sdram`` reset and a core reset, after which the trim
+       codes stay. It runs twice with identical byte logs, and once with
+       another bridge seed, whose log differs.
    * - ``test_errors.py``
      - Each broken response (unexpected response, wrong tag, short stream,
        silent link) gives exit code 3 and one line naming it

@@ -32,6 +32,8 @@ def run_session(testbench, name, plusargs=()):
         session.host("trace", "read", 0, "all", "--chunk", 100000, "--json", folder / "whole.json")
         session.host("dump", "--json", folder / "dump.json")
         lanes = session.host("read", "LANE_STATUS").stdout
+        resets = session.host("reset", "lvds", "sdram").stdout
+        after_resets = {name: session.host("read", name).stdout for name in ("TRACE_WORDS", "TRIM[0]", "LANE_STATUS")}
         session.host("reset", "core")
         after_reset = {name: session.host("read", name).stdout for name in ("T_GUARD", "TRIM[5]", "OUTPUT_MODE")}
         log = session.finish()
@@ -40,7 +42,7 @@ def run_session(testbench, name, plusargs=()):
     return {"folder": folder, "streamed": json.loads((folder / "streamed.json").read_text()),
             "whole": json.loads((folder / "whole.json").read_text()),
             "dump": json.loads((folder / "dump.json").read_text()), "text": streamed.stdout, "lanes": lanes, "trim": trim.stdout,
-            "after_reset": after_reset, "bytes": session.bytes_log.read_text(), "log": log}
+            "after_reset": after_reset, "resets": resets, "after_resets": after_resets, "bytes": session.bytes_log.read_text(), "log": log}
 
 
 @pytest.fixture(scope="module")
@@ -122,3 +124,13 @@ def test_core_reset_keeps_trims(sessions):
     assert after["T_GUARD"].startswith("T_GUARD = 0x000003E8")
     assert after["TRIM[5]"].startswith(f"TRIM[5] = 0x{TRIM_CODES[5] << 16 | TRIM_CODES[5]:08X}")
     assert after["OUTPUT_MODE"].startswith("OUTPUT_MODE = 0x00000000")
+
+
+def test_lvds_and_sdram_reset(sessions):
+    result = sessions[0]
+    print(result["resets"].strip())
+    print(result["after_resets"])
+    assert "SDRAM initialized" in result["resets"]
+    assert result["after_resets"]["TRACE_WORDS"].startswith("TRACE_WORDS = 0x00000000")
+    assert result["after_resets"]["TRIM[0]"].startswith(f"TRIM[0] = 0x{TRIM_CODES[0] << 16 | TRIM_CODES[0]:08X}")
+    assert "mode=0 settled=1 moved=1" in result["after_resets"]["LANE_STATUS"]
