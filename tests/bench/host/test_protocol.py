@@ -6,7 +6,10 @@ from dlrx_bench import procedures, registers, script
 from dlrx_bench.protocol import Device, DeviceError, RESPONSE_CYCLES
 from dlrx_bench.transport import LinkError, Transport
 
-import trace_standin
+try:
+    from dlrx_bench.trace import decode_read
+except ImportError:
+    from trace_standin import decode_read
 
 
 class FakeDevice(Transport):
@@ -86,12 +89,22 @@ def test_broken_register_response(change, error, message):
         procedures.read(Device(fake), "ID")
 
 
+def section(index, payload):
+    """Words of a section record with a well-formed 12-byte header and the given payload bytes."""
+    data = index.to_bytes(2, "big") + (index % 280).to_bytes(2, "big") + bytes([0x44, 9, 0, 1, 0x0F, 0xFF]) \
+        + payload.to_bytes(2, "big") + bytes(range(1, payload + 1))
+    length = 2 + (len(data) + 3) // 4
+    first = 1 << 30 | len(data) << 16 | length
+    data += bytes(4 * (length - 2) - len(data))
+    return [first] + [int.from_bytes(data[k:k + 4], "big") for k in range(0, len(data), 4)] \
+        + [(index % 280) << 16 | 7]
+
+
 def records(count):
     """A trace of section records of 5 to 9 words and a symbol record after every fourth."""
     words = []
     for index in range(count):
-        length = 5 + index % 5
-        words += [1 << 30 | 4 * (length - 2) << 16 | length] + [index] * (length - 2) + [index << 16 | 7]
+        words += section(index, 4 * (index % 5) + 1)
         if index % 4 == 3:
             words += [2 << 30 | 6, index << 24 | index, 0x0001_0000, 0, 0, 0]
     return words
@@ -100,8 +113,8 @@ def records(count):
 def test_streamed_read_resumes_after_whole_records():
     words = records(40)
     fake = FakeDevice(words)
-    whole = procedures.trace_read(Device(fake), 0, len(words), 100000, trace_standin.decode_read)
-    streamed = procedures.trace_read(Device(FakeDevice(words)), 0, len(words), 16, trace_standin.decode_read)
+    whole = procedures.trace_read(Device(fake), 0, len(words), 100000, decode_read)
+    streamed = procedures.trace_read(Device(FakeDevice(words)), 0, len(words), 16, decode_read)
     assert len(whole["records"]) == 50
     assert streamed["records"] == whole["records"]
     assert len(streamed["reads"]) > len(words) // 16
@@ -110,9 +123,9 @@ def test_streamed_read_resumes_after_whole_records():
 
 
 def test_streamed_read_grows_past_a_long_record():
-    words = [1 << 30 | 4 * 38 << 16 | 40] + [0] * 38 + [0] + records(3)
-    result = procedures.trace_read(Device(FakeDevice(words)), 0, len(words), 16, trace_standin.decode_read)
-    assert [record["word"] for record in result["records"]] == [0, 40, 45, 51]
+    words = section(99, 140) + records(3)
+    result = procedures.trace_read(Device(FakeDevice(words)), 0, len(words), 16, decode_read)
+    assert [record["word"] for record in result["records"]] == [0, 40, 46, 53]
 
 
 def test_trace_read_checks():
@@ -183,4 +196,4 @@ def test_script_errors(line, message):
 def test_undecodable_trace_stops():
     words = records(3) + [0x0000_1234] + records(2)
     with pytest.raises(DeviceError, match="the trace read from word 0 does not decode"):
-        procedures.trace_read(Device(FakeDevice(words)), 0, len(words), 100000, trace_standin.decode_read)
+        procedures.trace_read(Device(FakeDevice(words)), 0, len(words), 100000, decode_read)
