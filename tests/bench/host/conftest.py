@@ -25,10 +25,7 @@ def build_folder():
 
 
 def host_program():
-    """The host program, with the stand-in decoder until the package has its own."""
-    if (ROOT / "bench" / "dlrx_bench" / "trace.py").is_file():
-        return [PYTHON, "-m", "dlrx_bench"]
-    return [PYTHON, str(HERE / "trace_standin.py")]
+    return [PYTHON, "-m", "dlrx_bench"]
 
 
 def host_environment():

@@ -6,10 +6,7 @@ from dlrx_bench import procedures, registers, script
 from dlrx_bench.protocol import Device, DeviceError, RESPONSE_CYCLES
 from dlrx_bench.transport import LinkError, Transport
 
-try:
-    from dlrx_bench.trace import decode_read
-except ImportError:
-    from trace_standin import decode_read
+from dlrx_bench.trace import decode_read
 
 
 class FakeDevice(Transport):
