@@ -19,6 +19,7 @@ sources=(
   "$root/rtl/core/symbol_sequencer.sv"
   "$root/rtl/core/phase_rotator.sv"
   "$root/rtl/core/readout_engine.sv"
+  "$root/rtl/core/framer_mode.sv"
   "$root/rtl/core/framer_lvds.sv"
   "$root/rtl/core/lane_trim.sv"
   "$root/rtl/core/output_path.sv"
@@ -27,8 +28,8 @@ sources=(
 
 # lint the unit
 echo "== lint"
-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path "${sources[@]:0:15}"
-verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path -GBLOCKS=136 "${sources[@]:0:15}"
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path "${sources[@]:0:16}"
+verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module output_path -GBLOCKS=136 "${sources[@]:0:16}"
 
 status=0
 

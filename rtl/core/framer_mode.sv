@@ -1,0 +1,84 @@
+// Output mode control of the LVDS framer
+
+module framer_mode (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       strobe_honoured,
+  input  logic       counting,
+  input  logic       sending,
+  input  logic       next_header,
+  input  logic       next_data,
+  input  logic       upper_shown,
+
+  input  logic [1:0] mode_request,
+  input  logic       pairs_settled,
+  input  logic       trims_pending,
+  output logic [1:0] applied_mode,
+  output logic       moves_open
+);
+
+  localparam logic [1:0] MODE_NORMAL = 2'd0;
+  localparam logic [1:0] MODE_IDLE   = 2'd1;
+
+  logic mode_boundary;
+  logic quiet;
+  logic mode_apply;
+  logic trims_close;
+  logic trims_opened;
+
+  // apply a new mode at a word boundary with no symbol in flight
+  // A symbol is in flight from its strobe until its last word has been
+  // loaded, so the word after the last one is the first that a new mode can
+  // take. A mode other than normal opens the trims. A return to normal takes
+  // two boundaries: the first closes the trims once every pair has settled
+  // and no code waits, and a later one applies normal once every pair has
+  // settled again. No pair can start a move at the edge that applies normal,
+  // because the trims are closed by then, and pairs_settled lags a move by
+  // less than the two cycles between boundaries.
+  //
+  // After an lvds reset the framer sends idle with the trims closed, so the
+  // reset itself moves no pair. An idle request then opens them like any
+  // other mode.
+  //
+  // The symbol state is taken a cycle early, so that only the strobe and the
+  // word phase of this cycle reach the decision. Nothing starts a symbol
+  // between the two cycles but a strobe.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) quiet <= 1'b0;
+    else        quiet <= !strobe_honoured && !counting && !sending && !next_header && !next_data;
+  end
+
+  assign mode_boundary = quiet && !strobe_honoured && !upper_shown;
+  assign mode_apply    = mode_boundary && (mode_request != MODE_NORMAL
+                                           ? mode_request != applied_mode || !trims_opened
+                                           : applied_mode != MODE_NORMAL && !trims_opened && pairs_settled);
+  assign trims_close   = mode_boundary && mode_request == MODE_NORMAL && applied_mode != MODE_NORMAL
+                         && trims_opened && pairs_settled && !trims_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied_mode <= MODE_IDLE;
+      trims_opened <= 1'b0;
+    end else if (mode_apply) begin
+      applied_mode <= mode_request;
+      trims_opened <= mode_request != MODE_NORMAL;
+    end else if (trims_close) begin
+      trims_opened <= 1'b0;
+    end
+  end
+
+  // let the pairs move two cycles after the trims open
+  // The last word of a symbol is still in the pattern stage and the output
+  // cells when the next word boundary applies a mode, so the moves wait until
+  // it has left the pins. They stop at once when the trims close.
+  logic [1:0] opened_before;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) opened_before <= '0;
+    else        opened_before <= {opened_before[0], trims_opened};
+  end
+
+  assign moves_open = trims_opened && opened_before[1];
+
+endmodule
