@@ -621,7 +621,8 @@ Independently of the pins, the testbench samples the code at every delay
 cell's input and the framer's applied mode on each falling edge of
 ``lvds_sclk``. A code that changes between two samples of which either was in
 normal mode, or a cell whose reached code differs from its code while the
-mode is normal, fails the case.
+mode is normal, fails the case. The same rules are proved for every input
+sequence on ``lane_trim`` and the framer (section Lane trim gating).
 
 A recipe can name FPGA maps of core cells that its build takes in place of
 their chip models (``"cell_maps"``). With the map of ``dlrx_lane_delay``, the
@@ -1076,6 +1077,183 @@ shows that the check is not limited to stable values. You can run the unit
 test alone with ``sh tests/unit/bridge_gray/run.sh``, which takes a build
 folder as its argument. The proof takes under a second and the whole test
 about 3 s.
+
+Lane trim gating
+----------------
+
+A pair may move only while the framer's applied mode is not normal, and a
+return to normal waits for the pairs (specification, sections Output modes
+and Lane trim). The framer's mode control is the module ``framer_mode``, which
+``framer_lvds`` instantiates. It opens the trims when it applies a test mode,
+closes them once every pair has settled and no code is pending, and applies
+normal at a later word boundary. ``lane_trim`` gives a pair a pending code
+only while the framer lets the pairs move.
+
+The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
+rules hold for every input sequence after the board reset. The checker
+``tests/unit/trim_gating/trim_gating_formal.sv`` instantiates
+``framer_lvds.sv``, ``framer_mode.sv`` and ``lane_trim.sv`` unchanged, with
+fourteen pairs, and reads lane_trim's requested codes and the framer's
+``trims_opened`` by hierarchical reference. Each property is checked in every
+``lvds_sclk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Must hold
+   * - ``code_steady``
+     - No pair's code changes at an edge before or after which the applied
+       mode is normal
+   * - ``reached_steady``
+     - No cell's reported code changes at such an edge
+   * - ``normal_settled``
+     - While the applied mode is normal, every cell reports its code
+   * - ``normal_not_owed``
+     - When the framer applies normal, no pair owes a code
+   * - ``code_at_rest``
+     - A pair's code changes only after its cell has reported the old code in
+       the two cycles before the change
+   * - ``owed_open``, ``open_not_normal``
+     - A pair owes a code only while the trims are open, and the trims are
+       open only while the applied mode is not normal. These two hold the
+       induction
+
+A pair owes a code as follows. When a request for normal reaches the framer
+(lane_trim's ``mode_request``) while the trims are open, each pair owes the
+code that came with the request, which is its requested code two cycles
+earlier, unless its code has equalled its requested code since then. The debt
+ends once the pair's code equals its requested code, so a code written later
+replaces it, and an ``lvds`` reset ends it, because the codes are then held.
+A code that reaches lane_trim after the request for normal is not owed.
+
+Model
+~~~~~
+
+The framer, the ``lvds_sclk`` side of lane_trim and the delay cells run on one
+clock. ``core_clk`` is tied to it as well, because the core side reaches the
+``lvds_sclk`` side only through the output of the request synchronizer
+(``control_request_at_lvds``) and the held bus (``control_held``), and both
+are made free in every cycle (Yosys ``cutpoint``). The ``lvds_sclk`` side
+therefore sees every sequence of loads, with any mode and any codes, a load in
+every cycle and a torn load included. No rule of the handshake is assumed. The
+status path back into ``core_clk`` does not reach the properties.
+
+The check rests on these assumptions:
+
+- The board reset is asserted in the first cycle, for lane_trim, the cells
+  and the framer together, and never again.
+- The framer's reset (the ``lvds`` reset), the output FIFO's read reset and the
+  core reset are free after the first cycle, so an ``lvds`` reset can come in
+  any cycle, a move included. A reset is asserted for whole cycles, in which
+  the flops show their reset value, and a stopped ``lvds_sclk`` only removes
+  cycles.
+- Every strobe, strobe count, FIFO word and FIFO flag of the framer is free,
+  so strobes closer than the minimum interval are covered too. The framer has
+  its default ``PIN_LATENCY`` (1), and the proof runs at 128 and at 136
+  blocks.
+- Each delay cell is replaced by its reported code, a free value that is 64
+  in the first cycle and changes only at an edge before which it differed
+  from the cell's code. This is the cell contract, proved below for both
+  versions of the cell.
+- The simulation assertions of ``framer_lvds`` and ``lane_trim`` are left out
+  by defining ``SYNTHESIS``.
+
+The same test proves the cell contract on the chip model of
+``dlrx_lane_delay`` and on its FPGA map, with the ``DELAYF`` as the black box of
+``rtl/fpga/ecp5_cells.sv``. The checker
+``tests/unit/trim_gating/cell_contract_formal.sv`` gives the cell a free code
+that changes only as ``code_at_rest`` allows, and checks that the reported
+code is 64 in reset (``cell_base``, checked a cycle later) and then changes
+only while it differs from the code (``cell_steady``). Three invariants of the
+map's sequencer (``map_code_held``, ``map_compare`` and ``map_stepping``) hold
+its induction. The two checks assume each other's guarantees. This is sound,
+because a guarantee in a cycle rests on the other check's assumption only in
+earlier cycles, and either assumption can always be met in the current cycle
+by a value that does not change.
+
+Results
+~~~~~~~
+
+The proofs are by k-induction with yices (``smtbmc``). Induction closes at
+depth 3 for the gating at both grid sizes, at depth 1 for the chip model and
+at depth 2 for the map. The base case runs to depth 24 for the gating, which
+holds a test mode, a move and a return to normal from reset, and to depth 48
+for the cell, which holds the map's first two steps. A cover run of the gating check to depth 40
+must reach a return to normal after a move (step 12), after a paid debt
+(step 11) and after an ``lvds`` reset during a move (step 12), and a code held
+in normal mode (step 4). With depth 12 the cover run fails, because the
+returns after a move and after a reset are not reached. An undecided
+induction, an unreached cover, an error or a time-out fails the test.
+
+The same checks then run on broken copies made with ``sed`` in the build
+folder, and each must end in a counterexample from reset for the properties
+listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Counterexample
+   * - ``held_release``
+     - lane_trim moves a pending code whatever the framer allows, so a code
+       written in normal mode moves at its register write
+     - ``code_steady`` and ``normal_settled`` at step 4, ``reached_steady`` at
+       step 5
+   * - ``unsettled_update``
+     - lane_trim gives a pair a new code before it has settled
+     - ``code_at_rest`` at step 9
+   * - ``normal_unsettled``
+     - framer_mode applies normal without waiting for the pairs
+     - ``reached_steady`` and ``normal_settled`` at step 11
+   * - ``close_pending``
+     - framer_mode closes the trims with a code pending
+     - ``owed_open`` at step 7, ``normal_not_owed`` at step 9
+   * - ``normal_open``
+     - framer_mode leaves the trims open when it applies normal
+     - ``open_not_normal`` at step 4, ``code_steady`` at step 7
+   * - ``reset_63``
+     - The chip model resets its reported code to 63
+     - ``cell_base`` at step 1
+   * - ``stale_step``
+     - The map steps again on its stale compare at the end of a step
+     - ``cell_steady`` at step 40
+
+Two other changes pass the check, because they break no property above. The
+trims may close without ``pairs_settled``, since the apply still waits for
+it. The moves may start as the trims open, without the two cycles that let
+the last word of a symbol leave the pins, which the check does not model.
+
+You can run the unit test alone with ``sh tests/unit/trim_gating/run.sh``,
+which takes a build folder as its argument. Each gating proof takes about
+3 s, each broken copy 1 to 2 s, the cell proofs under a second each, and the
+whole test about 25 s.
+
+The check leaves out the following:
+
+- The delay itself, the lane that a moving cell breaks and every timing of
+  the ``DELAYF``. The cell is seen only through its reported code.
+- The two-cycle wait between the trims opening and the first move, which
+  only the simulation cases check.
+- A board reset after the first cycle, which returns every pair to 64 by
+  design.
+- The core side, the register map and the status path. Their crossing is
+  checked by the crossing test (section Crossings of the lane trim) and their
+  values by the simulation cases.
+- Progress. The check shows that no pair moves in normal mode and that a
+  return to normal waits, not that a move ends or that the framer returns to
+  normal at all.
+
+A code that reaches lane_trim after the request for normal, while the
+applied mode is still a test mode, is held if the framer has already closed
+the trims, and the framer then applies normal with that code pending. A
+cover run outside the test reached this in 9 cycles, with loads in
+consecutive cycles. The window
+runs from the last code that the pending flags see before the trims close to
+the edge that applies normal. It is a few cycles long, and as long as a move
+when a pair takes a code as the trims close. The check treats such a code like
+a code written in normal mode.
 
 Lane delay cell
 ---------------

@@ -20,18 +20,41 @@ formal_check() {
   [ -f "$1/run/status" ] && read -r result _ < "$1/run/status"
 }
 
-# Prove the design unchanged, in folder $build/proof
-formal_proof() {
-  work=$build/proof
+# Run the check on the design unchanged, in folder $build/$1
+formal_unchanged() {
+  work=$build/$1
   rm -rf "$work"
   mkdir -p "$work"
   cp "$design" "$work/"
   formal_check "$work"
+}
+
+# Prove the design unchanged, in folder $build/proof
+formal_proof() {
+  formal_unchanged proof
   grep -E 'summary: |DONE' "$work/sby.log" | sed 's/^SBY *[0-9:]* */  /'
   if [ "$result" != PASS ] || ! grep -q 'successful proof by k-induction' "$work/sby.log"; then
     echo "formal: the proof gave $result, log in $work/sby.log"
     return 1
   fi
+}
+
+# Run the cover check of the design unchanged, in folder $build/cover, and
+# expect every cover statement listed in $1 to be reached. A failure sets
+# status to 1.
+formal_cover() {
+  formal_unchanged cover
+  grep -E 'reached cover statement|DONE' "$work/sby.log" | sed 's/^SBY *[0-9:]* */  /'
+  if [ "$result" != PASS ]; then
+    echo "  the cover check gave $result, log in $work/sby.log"
+    status=1
+  fi
+  for cover in $1; do
+    if ! grep -q "summary: *reached cover statement $checker\.$cover .* step [0-9]" "$work/sby.log"; then
+      echo "  $cover was not reached"
+      status=1
+    fi
+  done
 }
 
 # Break a copy of the design with the sed script $4, then expect a

@@ -1,0 +1,198 @@
+// Lane trim gating, formal check
+
+module trim_gating_formal #(
+  parameter int BLOCKS = 128
+) (
+  input logic              clock,
+  input logic              board_rst_n,
+  input logic              framer_rst_n,
+  input logic              fifo_rst_n,
+  input logic              core_rst_n,
+  input logic              strobe_honoured,
+  input logic [7:0]        strobe_count,
+  input logic              fifo_valid,
+  input logic [143:0]      fifo_data,
+  input logic              cfg_valid,
+  input logic [1:0]        cfg_mode,
+  input logic [13:0][6:0]  cfg_codes,
+  input logic [13:0][6:0]  reached
+);
+
+  localparam logic [1:0] NORMAL = 2'd0;
+
+  logic [1:0]       applied_mode;
+  logic             moves_open;
+  logic [1:0]       mode_request;
+  logic             pairs_settled;
+  logic             trims_pending;
+  logic [13:0][6:0] code;
+
+  framer_lvds #(.BLOCKS(BLOCKS)) framer (
+    .clk             (clock),
+    .rst_n           (framer_rst_n),
+    .strobe_honoured (strobe_honoured),
+    .strobe_count    (strobe_count),
+    .fifo_rst_n      (fifo_rst_n),
+    .fifo_valid      (fifo_valid),
+    .fifo_data       (fifo_data),
+    .fifo_read       (),
+    .mode_request    (mode_request),
+    .pairs_settled   (pairs_settled),
+    .trims_pending   (trims_pending),
+    .applied_mode    (applied_mode),
+    .moves_open      (moves_open),
+    .lane_data       (),
+    .lane_frame      (),
+    .ev_miss         (),
+    .ev_sent         (),
+    .ev_not_normal   ()
+  );
+
+  // Both sides on one clock, because the core side reaches the lvds side only
+  // through the request synchronizer and the held bus, which are cut
+  lane_trim #(.PAIRS(14)) trim (
+    .core_clk            (clock),
+    .core_rst_n          (core_rst_n),
+    .cfg_valid           (cfg_valid),
+    .cfg_mode            (cfg_mode),
+    .cfg_codes           (cfg_codes),
+    .status_loaded       (),
+    .status_applied_mode (),
+    .status_idle         (),
+    .status_moved        (),
+    .status_cell_codes   (),
+    .status_reached      (),
+    .lvds_sclk           (clock),
+    .lvds_por_n          (board_rst_n),
+    .applied_mode        (applied_mode),
+    .moves_open          (moves_open),
+    .mode_request        (mode_request),
+    .pairs_settled       (pairs_settled),
+    .trims_pending       (trims_pending),
+    .cell_code           (code),
+    .cell_reached        (reached)
+  );
+
+  // Board reset in the first cycle only, every other reset free after it
+  logic [1:0] age = 2'd0;
+
+  always_ff @(posedge clock) begin
+    if (age != 2'd3) age <= age + 1'b1;
+  end
+
+  always_comb begin
+    if (age == 2'd0) assume (!board_rst_n && !framer_rst_n && !fifo_rst_n && !core_rst_n);
+    else             assume (board_rst_n);
+  end
+
+  // keep the last two cycles of codes and reached codes
+  logic [13:0][6:0] code_1, code_2, reached_1, reached_2, requested_1, requested_2;
+  logic [1:0]       applied_1, request_1;
+
+  always_ff @(posedge clock) begin
+    code_1      <= code;
+    code_2      <= code_1;
+    reached_1   <= reached;
+    reached_2   <= reached_1;
+    requested_1 <= trim.requested;
+    requested_2 <= requested_1;
+    applied_1   <= applied_mode;
+    request_1   <= mode_request;
+  end
+
+  // Model each delay cell by its reported code alone. It starts at the base
+  // code, and it changes only while the cell's code differs from it.
+  always_comb begin
+    if (age == 2'd0) assume (reached == {14{7'd64}});
+    for (int pair = 0; pair < 14; pair++) begin
+      if (age != 2'd0 && code_1[pair] == reached_1[pair]) assume (reached[pair] == reached_1[pair]);
+    end
+  end
+
+  // Track the codes owed before a return to normal. A request for normal that
+  // reaches the framer while the trims are open owes every pair the code that
+  // came with it two cycles earlier. The debt ends once the pair's code has
+  // equalled its requested code, since then, so a later code replaces it. An
+  // lvds reset drops it too, since the codes are then held.
+  logic             trims_opened;
+  logic             normal_requested;
+  logic [13:0]      owed = '0;
+  logic [13:0]      owed_next;
+
+  assign trims_opened     = framer.u_mode.trims_opened;
+  assign normal_requested = age == 2'd3 && mode_request == NORMAL && request_1 != NORMAL && trims_opened;
+
+  always_comb begin
+    for (int pair = 0; pair < 14; pair++) begin
+      owed_next[pair] = (normal_requested ? requested_2[pair] != code_2[pair] && requested_1[pair] != code_1[pair]
+                                          : owed[pair])
+                        && code[pair] != trim.requested[pair];
+    end
+  end
+
+  always_ff @(posedge clock or negedge framer_rst_n) begin
+    if (!framer_rst_n) owed <= '0;
+    else               owed <= owed_next;
+  end
+
+  // pairs whose code changed without having rested at the last one
+  logic [13:0] unrested;
+
+  always_comb begin
+    for (int pair = 0; pair < 14; pair++) begin
+      unrested[pair] = code[pair] != code_1[pair]
+                       && (reached_1[pair] != code_1[pair] || age >= 2'd2 && reached_2[pair] != code_2[pair]);
+    end
+  end
+
+  logic normal, normal_before;
+
+  assign normal        = applied_mode == NORMAL;
+  assign normal_before = age != 2'd0 && applied_1 == NORMAL;
+
+  always_comb begin
+    if (normal || normal_before) begin
+      code_steady:    assert (code == code_1);
+      reached_steady: assert (reached == reached_1);
+    end
+    if (normal) begin
+      normal_settled: assert (reached == code);
+    end
+    if (normal && !normal_before && age != 2'd0) begin
+      normal_not_owed: assert (owed == '0);
+    end
+    if (age != 2'd0) begin
+      code_at_rest: assert (unrested == '0);
+    end
+    if (owed != '0) begin
+      owed_open: assert (trims_opened);
+    end
+    if (trims_opened) begin
+      open_not_normal: assert (!normal);
+    end
+  end
+
+  // Reach a return to normal after a move, after a debt and after an lvds
+  // reset during a move, and a code held in normal mode, so that no property
+  // above holds only for want of a case
+  logic moved_before  = 1'b0;
+  logic owed_before   = 1'b0;
+  logic reset_in_move = 1'b0;
+  logic entering_normal;
+
+  always_ff @(posedge clock) begin
+    if (age != 2'd0 && code != code_1)                 moved_before  <= 1'b1;
+    if (owed != '0)                                    owed_before   <= 1'b1;
+    if (age != 2'd0 && !framer_rst_n && reached != code) reset_in_move <= 1'b1;
+  end
+
+  assign entering_normal = normal && !normal_before && age != 2'd0;
+
+  always_comb begin
+    return_after_move:  cover (entering_normal && moved_before);
+    return_after_debt:  cover (entering_normal && owed_before);
+    return_after_reset: cover (entering_normal && reset_in_move);
+    held_in_normal:     cover (normal && trims_pending);
+  end
+
+endmodule
