@@ -1112,8 +1112,8 @@ fourteen pairs, and reads lane_trim's requested codes and the framer's
    * - ``normal_not_owed``
      - When the framer applies normal, no pair owes a code
    * - ``code_at_rest``
-     - A pair's code changes only after its cell has reported the old code in
-       the two cycles before the change
+     - A pair's code changes only after its cell has reported its code in
+       each of the two cycles before the change
    * - ``owed_open``, ``open_not_normal``
      - A pair owes a code only while the trims are open, and the trims are
        open only while the applied mode is not normal. These two hold the

@@ -213,3 +213,24 @@ mode decision (8a0576b).
 The DELAYF map of the delay cell has no out-of-context run: its DELAYF packs
 only beside a pad, so it is timed in the whole design (`make pnr`), where
 run 20 found its path and run 21 met it.
+
+## Mode control in its own module, commit 1b4ccd6
+
+The framer's output mode control moved into `framer_mode`, which
+`framer_lvds` instantiates, with no change of behaviour (a Yosys
+`equiv_make`, `equiv_simple` and `equiv_induct` of the old and new
+`framer_lvds` proved all 1,046 equivalence points). `flow/ooc.sh output_path
+core_clk=67,lvds_sclk=200 OUT SEED -G BLOCKS=136`, the four seeds side by
+side on a machine shared with other runs. Every run met with no hold
+violation.
+
+| output_path, clock (target MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| lvds_sclk (200), release 1.2 | 216.7 | 224.7 | 200.9 | 236.1 |
+| lvds_sclk (200), 1b4ccd6 | 222.3 | 208.3 | 211.1 | 208.3 |
+| core_clk (67), release 1.2 | 129.6 | 129.7 | 128.1 | 130.1 |
+| core_clk (67), 1b4ccd6 | 129.6 | 126.6 | 130.3 | 127.3 |
+
+Synthesis gives 2,746 LUT4 against 2,754 before, and the same 3,079 flops
+and 8 block RAMs. The critical lvds_sclk path of seed 2 is still the framer's
+sequence compare (`release_head` through `advance` into `sequence_equal`).
