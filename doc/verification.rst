@@ -1238,6 +1238,11 @@ The check leaves out the following:
   only the simulation cases check.
 - A board reset after the first cycle, which returns every pair to 64 by
   design.
+- The assertion of an ``lvds`` reset between two edges. It clears the
+  framer's ``trims_opened`` at once, and ``moves_open`` reaches the code flops
+  of lane_trim, which that reset does not clear, so a reset that comes just
+  before an edge at which a pair takes a code can reach those flops inside
+  their setup time. The check asserts every reset for whole cycles.
 - The core side, the register map and the status path. Their crossing is
   checked by the crossing test (section Crossings of the lane trim) and their
   values by the simulation cases.
