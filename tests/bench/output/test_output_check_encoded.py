@@ -197,7 +197,7 @@ def test_fails_on_a_symbol_where_a_miss_is_due(short_case):
 
 
 def test_cut_symbols_at_both_ends(short_case):
-    folder, expected, result = short_case
+    folder, expected, _ = short_case
     capture, starts = encode(expected, sequence_offset=5)
     path = capture.write(folder / "cut.capture", start=starts[1] + 4 + 8 * 900 + 3, end=starts[10] + 4 + 8 * 50)
     code, lines = run_check(expected, path)
@@ -251,7 +251,7 @@ def test_miss_count_after_an_lvds_reset_that_the_model_does_not_show(tmp_path):
     codes = []
     for name, offsets in [("cleared", [2, 2, 0, 0, 0]), ("back", [2, 2, 0, 2, 2])]:
         capture = Capture()
-        for (kind, words), offset in zip(slots, offsets):
+        for (_, words), offset in zip(slots, offsets):
             capture.idle(10)
             capture.symbol([with_counts(words[0], 0, offset)] + words[1:])
         code, lines = run_check(expected, capture.write(tmp_path / f"{name}.capture"))
@@ -269,11 +269,12 @@ def test_unknown_miss_count_takes_what_it_finds(tmp_path):
     expected = tmp_path / "expected_output.txt"
     write_expected(result, expected)
     capture = Capture()
-    for index, (kind, words) in enumerate(read_expected_words(expected)):
+    for index, (_, words) in enumerate(read_expected_words(expected)):
         capture.idle(10)
         capture.symbol([with_counts(words[0], 0, 40 * index)] + words[1:])
     code, lines = run_check(expected, capture.write(tmp_path / "unknown.capture"))
     assert code == 0
+    assert lines[-1].startswith("total: 3 symbols compared, 0 with differences")
 
 
 def test_longer_than_256_symbols(tmp_path):
@@ -338,7 +339,7 @@ def test_unreadable_expected(short_case, tmp_path, edit, message):
 
 
 def test_command_line_exit_codes(short_case, tmp_path):
-    folder, expected, _ = short_case
+    _, expected, _ = short_case
     capture, _ = encode(expected)
     good = capture.write(tmp_path / "good.capture")
     capture.swap_lanes(0, 1)
