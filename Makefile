@@ -12,15 +12,16 @@ CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
 FPGA_SRC := $(sort $(wildcard rtl/fpga/*.sv))
 SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks model ooc pnr full clean
+.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks bench bench-full model ooc pnr full clean
 
-# continuous integration, in two lanes side by side: synthesis with the short
-# checks on one job, the simulations on the other jobs
+# continuous integration, in three lanes side by side: synthesis with the
+# short checks on one job, the simulations on the other jobs, and the bench
+# tools with their own testbench builds
 SIM_JOBS := $(shell expr $(JOBS) - 1 \| 1)
 
 test:
 	@MAKE="$(MAKE)" LOGS="$(BUILD)/test" sh scripts/run_targets.sh \
-	  "lint model-test pins flow-checks synth pack" "unit sim faults JOBS=$(SIM_JOBS)"
+	  "lint model-test pins flow-checks synth pack" "unit sim faults JOBS=$(SIM_JOBS)" "bench"
 
 lint:
 	@echo "lint: verilator -Wall on core and FPGA top level"
@@ -55,6 +56,15 @@ faults:
 
 flow-checks:
 	sh tests/flow_checks/run.sh $(abspath $(BUILD))/flow_checks
+
+# bench tools, each folder in a pytest run of its own
+BENCH_AREAS := host trace output export spec
+
+bench:
+	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" sh scripts/run_bench_tests.sh $(BENCH_AREAS)
+
+bench-full:
+	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" BENCH_MARK=full sh scripts/run_bench_tests.sh $(BENCH_AREAS)
 
 # protocol models, outside continuous integration
 -include model/murphi/murphi.mk
