@@ -124,7 +124,7 @@ def rate_captures():
     return captures(RATE_CASES, BUILD / "rate")
 
 
-@pytest.mark.rate
+@pytest.mark.full
 @pytest.mark.parametrize("name", RATE_CASES)
 def test_rate_case_capture(rate_captures, name):
     assert check_case(rate_captures[name]).startswith("total: 31 symbols compared, 0 with differences")
