@@ -249,6 +249,8 @@ module tb_top #(
   // Host program in lock step over a pipe, in place of the host commands of the case
   host_pipe u_pipe (.usb_clkout (usb_clkout));
 
+  lane_capture u_lane_capture (.lvds_clk(lvds_clk), .lvds_frame(lvds_frame), .lvds_data(lvds_data));
+
   // Board models of the other interfaces, where their files are present
   logic mdio_held;
   logic sdram_held;
