@@ -3,7 +3,8 @@
 from dataclasses import dataclass
 
 from . import lvds
-from .timing import Ambiguous, CORE_NS, LATENCY_SCLK, MARGIN_NS, SCLK_NS, STROBE_SYNC_SCLK
+from .timing import (Ambiguous, CORE_NS, DOMAIN_RESET_DELAY_NS, LATENCY_SCLK, MARGIN_NS, SCLK_NS,
+                     STROBE_SYNC_SCLK)
 
 OUTPUT_MODE = 0x03C
 LANE_STATUS = 0x080
@@ -45,6 +46,17 @@ MOVE_LAG_NS = 8 * SCLK_NS
 # Chip model of the delay cell: 8 lvds_sclk cycles of settling per tap
 CHIP_TAP_SCLK = (8, 8)
 
+# An lvds reset stops lvds_sclk from STOP_DELAY_NS after its request rises
+# until RESTART_NS after the request falls, and the lvds logic leaves reset
+# RELEASE_NS after the fall (the specification's section LVDS clocks). The
+# delay cells and lane_trim count on lvds_sclk, so a move that the stop meets
+# ends that much later. A reset made by a DOMAIN_RESET write starts within
+# RESET_SPREAD_NS of its nominal time.
+STOP_DELAY_NS = (8.0, 40.0)
+RESTART_NS = (145.0, 180.0)
+RELEASE_NS = (220.0, 290.0)
+RESET_SPREAD_NS = (DOMAIN_RESET_DELAY_NS[1] - DOMAIN_RESET_DELAY_NS[0]) / 2
+
 
 def trim_address(pair):
     return TRIM_BASE + 4 * pair
@@ -59,12 +71,37 @@ def trim_pair(address):
 
 @dataclass
 class Segment:
-    """The applied mode becomes mode at a word boundary within [lo, hi], as the pins show it."""
+    """The applied mode becomes mode at a word boundary within [lo, hi], as the pins show it.
+
+    A reset segment is the idle mode that an lvds reset gives the framer, with
+    the trims closed. The testbench follows it from the reset itself, so it
+    has no MODE line."""
     mode: int
     lo: float
     hi: float
     framer_lo: float
     framer_hi: float
+    reset: bool = False
+    started: list = None
+    opens: float = None
+
+
+class Stop:
+    """An lvds reset from start to end of its request: lvds_sclk stops within [begin_lo, begin_hi], runs
+    again within [restart_lo, restart_hi], and the lvds logic leaves reset within [release_lo, release_hi]."""
+
+    def __init__(self, start, end):
+        self.start = start
+        self.end = end
+        self.begin_lo, self.begin_hi = (start + delay for delay in (STOP_DELAY_NS[0] - RESET_SPREAD_NS,
+                                                                    STOP_DELAY_NS[1] + RESET_SPREAD_NS))
+        self.restart_lo, self.restart_hi = (end + delay for delay in (RESTART_NS[0] - RESET_SPREAD_NS,
+                                                                      RESTART_NS[1] + RESET_SPREAD_NS))
+        self.release_lo, self.release_hi = (end + delay for delay in (RELEASE_NS[0] - RESET_SPREAD_NS,
+                                                                      RELEASE_NS[1] + RESET_SPREAD_NS))
+
+        # The spread moves the whole reset, so it leaves the length of the stop alone
+        self.length = (end - start + RESTART_NS[0] - STOP_DELAY_NS[1], end - start + RESTART_NS[1] - STOP_DELAY_NS[0])
 
 
 @dataclass
@@ -96,6 +133,7 @@ class Lanes:
         self.held = {}
         self.target = [BASE_CODE] * PAIRS
         self.request = NORMAL
+        self.stops = [Stop(start, end) for start, end in timeline.lvds_resets]
         self._flights = self._symbol_flights()
         self._run()
         for slot in timeline.slots:
@@ -112,14 +150,18 @@ class Lanes:
         A symbol read out in full is in flight until its last word has left. A
         missed one is given up when its header would have left, and whether
         the framer counts the rest of that symbol as in flight is open, as it is
-        for a symbol that a reset meets.
+        for a symbol that a core reset meets. An lvds reset clears the framer,
+        which ends the flight of a symbol that it meets.
         """
         flights = []
         for slot in self.timeline.slots:
             honour = self.honour_ns(slot)
             header = (slot.cycle + STROBE_SYNC_SCLK + LATENCY_SCLK) * SCLK_NS
             end = header + 2 * self.words * SCLK_NS
-            if slot.dontcare:
+            cleared = [stop.start + RESET_SPREAD_NS for stop in self.stops if honour < stop.start < end + 8 * SCLK_NS]
+            if cleared:
+                flights.append((honour, cleared[0], cleared[0], None))
+            elif slot.dontcare:
                 flights.append((honour, honour, end + 8 * SCLK_NS, f"slot {slot.index} ({slot.dontcare_reason})"))
             elif not slot.taken:
                 flights.append((honour, header, end + 8 * SCLK_NS, f"missed slot {slot.index}"))
@@ -187,11 +229,19 @@ class Lanes:
         return max(lo for lo, _ in ends), max(hi for _, hi in ends)
 
     def _mode_arrives(self, lo, hi, mode, what):
-        if self.segments and lo <= self.segments[-1].framer_hi + 2 * SCLK_NS:
+        # A mode that lands during an lvds reset is applied once the framer leaves it
+        for stop in self.stops:
+            if _overlap(lo, hi, stop.start - RESET_SPREAD_NS - APPLY_NS, stop.release_hi):
+                if lo < stop.start + RESET_SPREAD_NS:
+                    raise Ambiguous(f"{what} may reach the framer before or during the lvds reset at "
+                                    f"{stop.start:.0f} ns")
+                lo, hi = max(lo, stop.release_lo), max(hi, stop.release_hi)
+        last = self.segments[-1] if self.segments else None
+        if last and lo <= last.framer_hi + 2 * SCLK_NS and not (last.reset and lo >= last.framer_lo):
             raise Ambiguous(f"{what} reaches the framer before the mode change ahead of it is surely applied")
-        previous = self.segments[-1].mode if self.segments else NORMAL
+        previous = last.mode if last else NORMAL
         self.request = mode
-        if mode == previous:
+        if mode == previous and not (last and last.reset):
             return
         self._check_honours(lo, hi, what)
         if mode == NORMAL:
@@ -201,14 +251,16 @@ class Lanes:
                 self._check_honours(lo, hi, f"the return to normal of the {what}, behind the moves,")
         framer_lo = self._free_at(lo, what)
         framer_hi = self._free_at(hi, what) + APPLY_NS
-        segment = Segment(mode, framer_lo - 4 * SCLK_NS, framer_hi + PIN_NS, framer_lo, framer_hi)
+        segment = Segment(mode, framer_lo - 4 * SCLK_NS, framer_hi + PIN_NS, framer_lo, framer_hi, started=[])
         self.segments.append(segment)
 
-        # Codes held in normal mode move once the framer leaves it, which the pins may show a little
-        # ahead of the framer's estimate
-        if previous == NORMAL:
+        # Codes held while the trims are closed move once the framer opens them, which the pins may
+        # show a little ahead of the framer's estimate
+        if mode != NORMAL and (previous == NORMAL or last.reset):
+            start_lo = max(segment.lo, last.opens) if last and last.reset else segment.lo
             for pair, code in sorted(self.held.items()):
-                self._start_move(pair, code, segment.lo, framer_hi)
+                segment.started.append((pair, self.target[pair]))
+                self._start_move(pair, code, start_lo, framer_hi)
             self.held = {}
 
     def _start_move(self, pair, code, start_lo, start_hi):
@@ -216,10 +268,32 @@ class Lanes:
         if code == old:
             return
         taps = abs(code - old)
-        self.moves.append(Move(pair, old, code, start_lo, start_hi,
-                               start_lo + taps * self.tap_sclk[0] * SCLK_NS,
-                               start_hi + taps * self.tap_sclk[1] * SCLK_NS + MOVE_LAG_NS))
+        end_lo, end_hi = self._sclk_later(start_lo, start_hi, taps * self.tap_sclk[0] * SCLK_NS,
+                                          taps * self.tap_sclk[1] * SCLK_NS + MOVE_LAG_NS)
+        self.moves.append(Move(pair, old, code, start_lo, start_hi, end_lo, end_hi))
         self.target[pair] = code
+
+    def _sclk_later(self, start_lo, start_hi, span_lo, span_hi):
+        """Bounds of the end of a count of lvds_sclk edges that starts within [start_lo, start_hi] and
+        lasts [span_lo, span_hi] ns of running clock.
+
+        Every stop of lvds_sclk that surely comes inside the count adds its
+        length. A move starts only while the lvds logic is out of reset, so a
+        start from the earliest release on follows the restart of the clock."""
+        lo, hi = start_lo + span_lo, start_hi + span_hi
+        for stop in self.stops:
+            length_lo, length_hi = stop.length
+            if stop.restart_hi < start_lo or start_lo >= stop.release_lo:
+                continue
+            if stop.begin_lo <= start_hi:
+                raise Ambiguous(f"a count on lvds_sclk from [{start_lo:.0f}, {start_hi:.0f}] ns meets the "
+                                f"lvds reset at {stop.start:.0f} ns")
+            if stop.begin_hi < lo:
+                lo, hi = lo + length_lo, hi + length_hi
+            elif stop.begin_lo < hi:
+                raise Ambiguous(f"the lvds reset at {stop.start:.0f} ns may stop lvds_sclk before or after a count "
+                                f"that ends within [{lo:.0f}, {hi:.0f}] ns")
+        return lo, hi
 
     def _trim_written(self, lo, hi, pair, data):
         if data & 0xFF >= CODE_RANGE:
@@ -259,15 +333,51 @@ class Lanes:
                                f"the return to normal after the core reset at {start:.0f} ns")
 
     def _lvds_reset(self, start, end):
+        """The framer sends idle with the trims closed from the request, and applies the requested mode
+        after the release. No pair starts a move meanwhile, and a moving pair counts no tap while
+        lvds_sclk is stopped."""
         what = f"lvds reset at {start:.0f} ns"
-        if self.request != NORMAL or self.mode_at(start, what) != NORMAL or self.held:
-            raise Ambiguous(f"{what} comes while the output mode is not normal or codes are held; "
-                            "only an lvds reset in normal mode with settled pairs is modelled")
+        stop = next(stop for stop in self.stops if stop.start == start)
+
+        # Drop the mode changes that the reset comes ahead of, with the moves that they started
+        while self.segments and self.segments[-1].framer_hi + 2 * SCLK_NS >= stop.start - RESET_SPREAD_NS:
+            segment = self.segments[-1]
+            if segment.framer_lo - 2 * SCLK_NS <= stop.start + RESET_SPREAD_NS:
+                raise Ambiguous(f"{what} meets the change to {MODE_NAMES[segment.mode]} output")
+            for pair, old in segment.started or []:
+                move = next(move for move in reversed(self.moves) if move.pair == pair)
+                self.moves.remove(move)
+                self.held[pair] = self.target[pair]
+                self.target[pair] = old
+            self.segments.pop()
+
+        # Moves already count the stop in their ends, but none may start around the reset
         for move in self.moves:
-            if move.end_hi + STATUS_NS > start - MARGIN_NS:
-                raise Ambiguous(f"{what} meets a move of pair {move.pair}")
+            if _overlap(move.start_lo, move.start_hi, stop.start - RESET_SPREAD_NS - 2 * SCLK_NS, stop.release_hi):
+                raise Ambiguous(f"{what} meets the start of a move of pair {move.pair}")
+
+        # Idle with the trims closed, then the requested mode
+        applied = self.segments[-1].mode if self.segments else NORMAL
+        if applied == NORMAL and self.request == NORMAL:
+            return
+        low = stop.start - RESET_SPREAD_NS
+        self.segments.append(Segment(IDLE, low, stop.release_hi + PIN_NS, low, stop.release_hi, reset=True,
+                                     opens=stop.release_lo))
+        self._mode_arrives(stop.release_lo, stop.release_hi, self.request,
+                           f"the mode after the {what}")
 
     # registers
+
+    def _shown_by(self, t, lag):
+        """Time by which the registers surely show a change made on the lvds side at t.
+
+        The handshakes run on lvds_sclk, so a stop of the clock holds what
+        they carry until it runs again."""
+        by = t + lag
+        for stop in self.stops:
+            if stop.begin_lo <= by and stop.restart_hi >= t:
+                by = max(by, stop.restart_hi + lag)
+        return by
 
     def _code_register(self, pair, lo, hi, what):
         value = BASE_CODE
@@ -289,9 +399,10 @@ class Lanes:
         for move in self.moves:
             if move.pair != pair:
                 continue
-            if _overlap(move.start_lo, move.end_hi + STATUS_NS, lo - STATUS_NS, hi):
+            shown = self._shown_by(move.end_hi, STATUS_NS)
+            if _overlap(move.start_lo, shown, lo - STATUS_NS, hi):
                 return None
-            if move.end_hi + STATUS_NS < lo:
+            if shown < lo:
                 code = move.new
         return code
 
@@ -306,7 +417,11 @@ class Lanes:
         value = 0
         known = 0xFFFFFFCC
         window_lo = lo - STATUS_NS - CROSS_NS
-        if not any(_overlap(s.framer_lo, s.framer_hi + PIN_NS, window_lo, hi) for s in self.segments):
+        changes = [(s.framer_lo, self._shown_by(s.framer_hi + PIN_NS, 0.0)) for s in self.segments]
+
+        # An lvds reset shows idle for a while even where normal mode stays applied
+        changes += [(stop.start - RESET_SPREAD_NS, stop.release_hi + APPLY_NS + PIN_NS) for stop in self.stops]
+        if not any(_overlap(change_lo, change_hi, window_lo, hi) for change_lo, change_hi in changes):
             known |= 0x3
             value |= self.mode_at(lo, "LANE_STATUS read")
         if self.moves:
@@ -314,18 +429,20 @@ class Lanes:
             first_hi = min(move.start_hi for move in self.moves)
         else:
             first_lo = first_hi = float("inf")
-        if first_hi + STATUS_NS < lo:
+        first_shown = self._shown_by(first_hi, STATUS_NS) if first_hi < float("inf") else first_hi
+        if first_shown < lo:
             value |= 0x20
-        if not _overlap(first_lo, first_hi + STATUS_NS, lo, hi):
+        if not _overlap(first_lo, first_shown, lo, hi):
             known |= 0x20
 
         # every pair settled at the code of its register
         edges = []
         for pair in range(PAIRS):
-            edges += [(change_lo, change_hi + CROSS_NS) for change_lo, change_hi, _, _ in self.code_changes[pair][1:]]
-            edges += [(move.start_lo, move.start_hi) for move in self.moves if move.pair == pair]
-            edges += [(move.end_lo, move.end_hi) for move in self.moves if move.pair == pair]
-        if not any(_overlap(edge_lo, edge_hi + STATUS_NS, window_lo, hi) for edge_lo, edge_hi in edges):
+            edges += [(change_lo, self._shown_by(change_hi, CROSS_NS + STATUS_NS))
+                      for change_lo, change_hi, _, _ in self.code_changes[pair][1:]]
+            edges += [(move.start_lo, self._shown_by(move.start_hi, STATUS_NS)) for move in self.moves if move.pair == pair]
+            edges += [(move.end_lo, self._shown_by(move.end_hi, STATUS_NS)) for move in self.moves if move.pair == pair]
+        if not any(_overlap(edge_lo, edge_shown, window_lo, hi) for edge_lo, edge_shown in edges):
             known |= 0x10
             settled = all(self._code_register(pair, lo, lo, "LANE_STATUS read") == self.target_at(pair, lo)
                           and not self._moving(pair, lo) for pair in range(PAIRS))
@@ -379,7 +496,7 @@ class Lanes:
     # lines for the testbench
 
     def mode_lines(self):
-        return [f"MODE {s.mode} {s.lo:.3f} {s.hi:.3f}" for s in self.segments]
+        return [f"MODE {s.mode} {s.lo:.3f} {s.hi:.3f}" for s in self.segments if not s.reset]
 
     def move_lines(self):
         """One MOVES line per start of moves, with the mask of the pairs that may move from then."""

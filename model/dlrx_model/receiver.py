@@ -99,6 +99,7 @@ class Slot:
     take_hi: float
     taken: bool = True
     during_clear: bool = False
+    too_soon: bool = False
     epoch: int = 0
     symbol: int = None
     dontcare: bool = False
@@ -388,10 +389,7 @@ class _Timeline:
             # forget the decision after an lvds reset
             unseen = False
             while pending_lvds and pending_lvds[0][1] + (RESET_SYNC_EDGES + 1) * SCLK_NS <= edge_ns:
-                start, end = pending_lvds.pop(0)
-                if last is not None and cycle - last < MIN_INTERVAL_SCLK:
-                    raise Ambiguous(f"strobe at sclk {cycle} is within the minimum interval of a "
-                                    "strobe honoured before an lvds reset")
+                pending_lvds.pop(0)
                 last = None
             for start, end in self.lvds_resets:
                 if start <= edge_ns and pulse_end <= end:
@@ -414,8 +412,32 @@ class _Timeline:
             slot.framing_start_ns = (cycle + STROBE_SYNC_SCLK + LATENCY_SCLK) * SCLK_NS
             slot.framing_end_ns = slot.framing_start_ns + (2 * words + 4) * SCLK_NS
             slot.readout_end_ns = slot.take_hi + (res_per_layer(self.blocks) + 64) * CORE_NS
+            self._core_interval(slot, [s for s in slots if not s.too_soon])
             slots.append(slot)
         return slots
+
+    def _core_interval(self, slot, earlier):
+        """Drop a strobe that reaches the core sooner than MIN_INTERVAL_CORE after the last one it took.
+
+        Only a strobe honoured right after an lvds reset can come that soon.
+        The core counts it in STROBE_IGNORED and the framer misses it."""
+        if not earlier:
+            return
+        previous = earlier[-1]
+        if any(previous.take_ns < start < slot.take_hi for start, _ in self.core_resets):
+            return
+
+        # The two synchronizations into core_clk can bring the takes two cycles closer or further
+        interval = slot.take_ns - previous.take_ns
+        limit = MIN_INTERVAL_CORE * CORE_NS
+        if interval - 2 * CORE_NS >= limit:
+            return
+        if interval + 3 * CORE_NS < limit:
+            slot.taken = False
+            slot.too_soon = True
+            return
+        raise Ambiguous(f"strobe at sclk {slot.cycle} may reach the core just before or after the minimum "
+                        f"interval from the strobe at sclk {previous.cycle}")
 
     # core side: clear after reset, symbol numbers, slots in flight
 
@@ -727,7 +749,8 @@ class _Timeline:
             if slot.dontcare:
                 if slot.taken:
                     counters.add(None, "STROBES_HONOURED", slot.take_lo, latest=slot.take_hi)
-                counters.unsure(None, "SYMBOLS_SENT", framer_ns, slot.framing_end_ns)
+                if not slot.discarded:
+                    counters.unsure(None, "SYMBOLS_SENT", framer_ns, slot.framing_end_ns)
                 if any(start < slot.framing_end_ns and end > slot.edge_ns for start, end in self.core_resets):
                     counters.unsure(None, "FRAMER_MISS", framer_ns, slot.framing_end_ns)
                 continue
@@ -735,6 +758,10 @@ class _Timeline:
                 counters.add(None, "STROBES_HONOURED", slot.take_lo, latest=slot.take_hi)
                 if not slot.discarded:
                     counters.add(None, "SYMBOLS_SENT", framer_ns, latest=slot.framing_end_ns)
+            elif slot.too_soon:
+                counters.add(None, "STROBES_HONOURED", slot.take_lo, latest=slot.take_hi)
+                counters.add(None, "STROBE_IGNORED", slot.take_lo, latest=slot.take_hi)
+                counters.add(None, "FRAMER_MISS", framer_ns, latest=slot.framing_end_ns)
             else:
                 counters.unsure(None, "STROBES_HONOURED", slot.take_ns, slot.take_ns)
                 counters.add(None, "STROBE_DURING_CLEAR", slot.take_lo, latest=slot.take_hi)

@@ -96,8 +96,71 @@ def test_poll_line_and_its_limit():
         lines(scenario(events), "POLL")
 
 
-def test_lvds_reset_outside_normal_mode_is_refused():
-    events = [write("OUTPUT_MODE", IDLE, strobe=1, us=10),
-              {"type": "domain_reset", "domain": "lvds", "time": {"strobe": 2, "us": 10}}]
-    with pytest.raises(Ambiguous, match="not normal"):
-        scenario(events)
+def lvds_reset(**time):
+    return {"type": "domain_reset", "domain": "lvds", "time": time}
+
+
+def test_lvds_reset_in_a_test_mode_applies_the_mode_again():
+    built = scenario([write("OUTPUT_MODE", PRBS, strobe=1, us=10), lvds_reset(strobe=2, us=14)])
+    lanes = built.timeline.lanes
+    stop = lanes.stops[0]
+    assert [(s.mode, s.reset) for s in lanes.segments] == [(PRBS, False), (IDLE, True), (PRBS, False)]
+    assert lanes.segments[2].framer_lo >= stop.release_lo
+    assert len(lanes.mode_lines()) == 2
+    assert [slot.mode for slot in built.timeline.slots[3:]] == [PRBS, PRBS]
+
+
+def test_lvds_reset_keeps_a_held_code_held():
+    events = [write("TRIM[4]", 100, strobe=1, us=5), lvds_reset(strobe=2, us=14),
+              write("OUTPUT_MODE", IDLE, strobe=3, us=10)]
+    lanes = scenario(events).timeline.lanes
+    assert [(s.mode, s.reset) for s in lanes.segments] == [(IDLE, False)]
+    move = lanes.moves[0]
+    assert (move.pair, move.new) == (4, 100) and move.start_lo == lanes.segments[0].lo
+
+
+# A code held in normal mode starts to move as the clock pattern is applied at
+# the end of symbol 1, about sclk 5,116 after its strobe.
+HELD_MOVE = [write("TRIM[7]", 0, strobe=1, us=3), write("OUTPUT_MODE", CLOCK, strobe=1, sclk=1000)]
+STROBES = [5357, 8000, 5357]
+
+
+def test_move_counts_its_taps_on_lvds_sclk():
+    """An lvds reset in mid-move stops lvds_sclk, and the move ends that much later."""
+    free = scenario(HELD_MOVE, intervals=STROBES).timeline.lanes.moves[0]
+    lanes = scenario(HELD_MOVE + [lvds_reset(strobe=1, sclk=5439)], intervals=STROBES).timeline.lanes
+    move = lanes.moves[0]
+    length_lo, length_hi = lanes.stops[0].length
+    assert 1380 < length_lo < length_hi < 1460
+    assert move.start_hi < lanes.stops[0].begin_lo
+    assert move.end_lo == pytest.approx(free.end_lo + length_lo)
+    assert move.end_hi == pytest.approx(free.end_hi + length_hi)
+    assert move.end_lo > lanes.stops[0].release_hi
+
+
+def test_return_to_normal_across_a_reset_waits_for_the_moves():
+    events = HELD_MOVE + [write("OUTPUT_MODE", NORMAL, strobe=1, sclk=5146), lvds_reset(strobe=1, sclk=5439)]
+    lanes = scenario(events, intervals=STROBES).timeline.lanes
+    modes = [(s.mode, s.reset) for s in lanes.segments]
+    assert modes == [(CLOCK, False), (IDLE, True), (NORMAL, False)]
+    assert lanes.segments[2].framer_lo >= lanes.moves[0].end_lo > lanes.stops[0].release_hi
+
+
+def test_lvds_reset_at_the_end_of_a_move_is_refused():
+    with pytest.raises(Ambiguous, match="before or after a count"):
+        scenario(HELD_MOVE + [lvds_reset(strobe=1, sclk=5540)], intervals=STROBES)
+
+
+def test_strobe_too_soon_after_an_lvds_reset_is_missed():
+    events = [write("OUTPUT_MODE", PRBS, strobe=1, us=10), lvds_reset(strobe=2, us=14)]
+    built = scenario(events, intervals=[5357, 5357, 3000, 5357, 5357])
+    slot = built.timeline.slots[3]
+    assert slot.too_soon and not slot.taken and slot.kind == "discard"
+    assert built.timeline.slots[4].missed == 1
+    counters = built.result.counters
+    assert counters[0x40C] == 1 and counters[0x404] == 1 and counters[0x424] == 4
+
+
+def test_strobe_past_the_core_interval_after_an_lvds_reset_is_taken():
+    built = scenario([lvds_reset(strobe=1, us=14)], intervals=[5357, 5250, 5357])
+    assert built.timeline.slots[2].taken

@@ -2709,6 +2709,9 @@ module tb_top #(
   int  excused_pulses = 0;
 
   always @(lvds_clk) begin
+    if (started && last_clock_edge >= t0 && $realtime - last_clock_edge > 100000.0)
+      $display("tb: lvds_clk stopped at %0.3f us for %0.1f ns", (last_clock_edge - t0) / 1e6,
+               ($realtime - last_clock_edge) / 1000.0);
     if (started && $realtime - last_clock_edge < BIT_PS - 1.0) begin
       // A moving delay cell on the clock pair breaks its pulses
       if (pair_excused(13, $realtime)) begin
@@ -3200,7 +3203,8 @@ module tb_top #(
 
   // Whether the kept bits from index first on are the given mode, started at
   // a word boundary there. Normal output carries only idle words in a window,
-  // since a symbol is never in flight while a mode is applied.
+  // since a symbol is never in flight while a mode is applied. It excuses no
+  // moving pair, because a return to normal waits for every pair to settle.
   function automatic bit pattern_holds(input int mode, input int first);
     logic [6:0]  history;
     logic        expected;
@@ -3212,7 +3216,7 @@ module tb_top #(
       at    = window_time[j];
       if (mode == MODE_CLOCK && !pair_excused(13, at) && window_clock[j] !== ((j - first) % 2 == 0)) return 1'b0;
       for (int lane = 0; lane < 13; lane++) begin
-        if (pair_excused(lane, at)) continue;
+        if (mode != MODE_NORMAL && pair_excused(lane, at)) continue;
         case (mode)
           MODE_NORMAL, MODE_IDLE: expected = lane == 12 ? (j - first) % 8 == 0 : 1'b0;
           MODE_CLOCK:             expected = (j - first) % 2 == 0;
@@ -3228,14 +3232,20 @@ module tb_top #(
   // Find the word boundary at which the mode changed, check the bits before
   // it against the old mode and the bits from it against the new one
   task automatic resolve_window();
-    int  from, to, chosen;
+    int  from, to, chosen, first;
     real lo, hi;
     from   = current_mode;
     to     = mode_to[mode_next];
     lo     = t0 + mode_lo[mode_next];
     hi     = t0 + mode_hi[mode_next];
     chosen = -1;
-    for (int k = 0; k < window_time.size() && chosen < 0; k++)
+
+    // A change never cuts a symbol. Look for it after the rest of the symbol
+    // in flight, so that a moving frame pair cannot hide the end of the symbol.
+    first = 0;
+    if (from == MODE_NORMAL && current >= 0 && slot_kind[current] == KIND_SYMBOL && state == 1 && !slot_broken)
+      first = (DATA_WORDS - data_words) * 8 - (bit_count > 0 ? bit_count : 0);
+    for (int k = first; k < window_time.size() && chosen < 0; k++)
       if (window_time[k] >= lo - SCLK_PS && window_time[k] <= hi + SCLK_PS && word_boundary(window_time[k])
           && pattern_holds(to, k))
         chosen = k;
@@ -3286,9 +3296,45 @@ module tb_top #(
     void'($value$plusargs("dump_bits_to=%f", dump_to_ns));
   end
 
+  // An lvds reset in a test mode gives the framer idle mode, and it applies
+  // the requested mode again after the release. The bits from the request
+  // until the first idle word after the clock restarts are not checked, and
+  // that word restarts the word phase and the idle checker.
+  bit     pattern_restart = 1'b0;
+  logic   restart_frame = 1'b1;
+  longint restart_bits = 0;
+  int     restart_mode = MODE_NORMAL;
+
+`ifndef TB_PINS_ONLY
+  always @(posedge `TB_LVDS_REQUEST) begin
+    if (current_mode != MODE_NORMAL && !pattern_restart) begin
+      if (window_time.size() > 0) resolve_window();
+      pattern_restart = 1'b1;
+      restart_frame   = 1'b1;
+      restart_bits    = 0;
+      restart_mode    = current_mode;
+    end
+  end
+`endif
+
   task automatic take_bit(input real at, input logic clock_bit, input logic [12:0] lanes);
     if ((at - t0) / 1000.0 >= dump_from_ns && (at - t0) / 1000.0 <= dump_to_ns)
       $display("tb: bit at %0.3f ns: clock %b frame %b data %b", (at - t0) / 1000.0, clock_bit, lanes[12], lanes[11:0]);
+
+    // wait for the first idle word after an lvds reset in a test mode
+    if (pattern_restart) begin
+      if (lanes_held || lanes[12] !== 1'b1 || restart_frame === 1'b1) begin
+        restart_frame = lanes[12];
+        restart_bits++;
+        return;
+      end
+      pattern_restart = 1'b0;
+      current_mode    = MODE_IDLE;
+      idle_position   = 0;
+      phase_ref       = at;
+      $display("tb: lvds reset in %s mode: idle words from %0.3f us, %0d bits before them not checked",
+               mode_name(restart_mode), (at - t0) / 1e6, restart_bits);
+    end
     if (mode_next < mode_to.size() && at >= t0 + mode_lo[mode_next] - BIT_PS) begin
       window_time.push_back(at);
       window_clock.push_back(clock_bit);
@@ -3303,6 +3349,8 @@ module tb_top #(
   task automatic finish_patterns();
     string counts;
     if (window_time.size() > 0) resolve_window();
+    if (pattern_restart)
+      fail($sformatf("no idle word on the lanes after the lvds reset in %s mode", mode_name(restart_mode)));
     for (int i = mode_next; i < mode_to.size(); i++)
       fail($sformatf("the change to %s output due between %0.3f and %0.3f us was never seen", mode_name(mode_to[i]),
                      mode_lo[i] / 1e6, mode_hi[i] / 1e6));
