@@ -43,6 +43,7 @@ cases:
 
 sim: cases
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --blocks $(BLOCKS) --set short --jobs $(JOBS)
+	PYTHON=$(PYTHON) sh tests/tb/moves_window_check.sh $(BUILD)/sim $(BUILD)/cases $(BLOCKS)
 
 synth:
 	sh flow/synth.sh $(BUILD)/synth $(BLOCKS)

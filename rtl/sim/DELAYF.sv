@@ -2,11 +2,13 @@
 
 `timescale 1ps / 1fs
 
-// The model passes A on unchanged and keeps the tap count in taps, so that a
-// testbench can compare it with the sequencer. Only DEL_MODE "USER_DEFINED"
-// is modelled. A step is taken at the falling edge of MOVE, DIRECTION high
-// stepping down, and stops at 0 and 127. LOADN low holds the count at
-// DEL_VALUE.
+// The model keeps the tap count in taps, so that a testbench can compare it
+// with the sequencer. Only DEL_MODE "USER_DEFINED" is modelled. A step is
+// taken at the falling edge of MOVE, DIRECTION high stepping down, and stops
+// at 0 and 127. LOADN low holds the count at DEL_VALUE. Z follows A except
+// while a step is under way, from the rise of MOVE until the step has
+// settled, when Z is the inverse of A in Verilator and unknown in a
+// four-state simulator, like the chip model of the cell during a move.
 //
 // The spacing limits are assumed, because no device figure for them was at
 // hand. MOVE is high for 10 ns, DIRECTION holds from 10 ns before MOVE rises
@@ -42,6 +44,8 @@ module DELAYF #(
   reg     move_level;
   reg     loadn_level;
   reg     direction_level;
+  reg     stepping;
+  time    settle_end;
 
   initial begin
     if (DEL_MODE != "USER_DEFINED") $fatal(1, "DELAYF %m: only DEL_MODE \"USER_DEFINED\" is modelled");
@@ -57,9 +61,16 @@ module DELAYF #(
     move_level       = 1'b0;
     loadn_level      = 1'b0;
     direction_level  = 1'b0;
+    stepping         = 1'b0;
+    settle_end       = 0;
   end
 
-  assign Z     = A;
+  // Break the lane while a step is under way
+`ifdef VERILATOR
+  assign Z     = stepping ? !A : A;
+`else
+  assign Z     = stepping ? 1'bx : A;
+`endif
   assign CFLAG = DIRECTION ? taps == 0 : taps == 127;
 
   // Follow the control pins, each change checked against the last edges
@@ -107,6 +118,7 @@ module DELAYF #(
           $error("DELAYF %m: DIRECTION changed %0d ps before MOVE rose, less than %0d ps",
                  $time - direction_change, DIRECTION_SETUP_PS);
         move_rise = $time;
+        stepping  = 1'b1;
       end else if (MOVE === 1'b0 && move_level === 1'b1) begin
         if ($time - move_rise < MOVE_HIGH_PS)
           $error("DELAYF %m: MOVE high for %0d ps, less than %0d ps", $time - move_rise, MOVE_HIGH_PS);
@@ -119,13 +131,20 @@ module DELAYF #(
           taps = taps > 0 ? taps - 1 : 0;
         else if (LOADN === 1'b1)
           taps = taps < 127 ? taps + 1 : 127;
-        move_fall = $time;
-        moved     = 1'b1;
+        move_fall  = $time;
+        moved      = 1'b1;
+        settle_end = $time + STEP_SETTLE_PS;
       end else if (loaded) begin
         $error("DELAYF %m: MOVE is %b", MOVE);
       end
       move_level = MOVE;
     end
+  end
+
+  // end the break once the last step has settled
+  always @(negedge MOVE) begin
+    #(STEP_SETTLE_PS);
+    if ($time >= settle_end && MOVE !== 1'b1) stepping = 1'b0;
   end
 
 endmodule

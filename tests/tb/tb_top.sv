@@ -3044,16 +3044,23 @@ module tb_top #(
   endfunction
 
   // Pairs that may move, each from the time of its MOVES line until the next
-  // LANE_STATUS poll that sees every pair settled
+  // LANE_STATUS poll that sees every pair settled. The plusarg moves_late_ns
+  // opens every window late, which must make a case with a move fail.
   int  move_pair[$];
   real move_open[$];
   real move_close[$];
+  real moves_late_ns = 0.0;
+
+  initial begin
+    if ($value$plusargs("moves_late_ns=%f", moves_late_ns))
+      $display("tb: every MOVES window opens %0.1f ns late, so a move must fail the case", moves_late_ns);
+  end
 
   task automatic open_moves(input real at, input logic [13:0] pairs);
     for (int pair = 0; pair < 14; pair++)
       if (pairs[pair]) begin
         move_pair.push_back(pair);
-        move_open.push_back(at);
+        move_open.push_back(at + moves_late_ns * 1000.0);
         move_close.push_back(1.0e30);
       end
   endtask

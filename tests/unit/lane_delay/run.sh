@@ -76,9 +76,9 @@ for simulator in verilator icarus; do
   count run_version "$simulator" map 8 +define+LANE_DELAY_MAP "$DELAYF" "$MAP"
 done
 
-# Broken copies of the chip model and of the map must fail. Each line gives
-# a name, the version, the simulators to run it in, and the sed expression
-# that breaks the copy.
+# Broken copies of the chip model, of the map and of the DELAYF model must
+# fail. Each line gives a name, the version, the simulators to run it in, and
+# the sed expression that breaks the copy.
 BROKEN=(
   "early_report chip icarus s/target    <= code;/target    <= code; reached <= code;/"
   "short_settle chip icarus s/SETTLE_CYCLES \* int'(distance) - 1/SETTLE_CYCLES * int'(distance) - 2/"
@@ -91,13 +91,19 @@ BROKEN=(
   "early_count map icarus s/^            move  <= 1'b1;/            move  <= 1'b1; reached <= direction ? reached - 1'b1 : reached + 1'b1;/;s/^            reached <= direction ? reached - 1'b1 : reached + 1'b1;//"
   "inverted_direction map icarus s/.DIRECTION (direction),/.DIRECTION (!direction),/"
   "no_loadn map icarus s/loadn     <= 1'b0;/loadn     <= 1'b1;/"
+  "clean_step delayf verilator,icarus s/stepping ? !A : A/A/;s/stepping ? 1'bx : A/A/"
+  "unbroken_settle delayf verilator,icarus s/^        stepping  = 1'b1;//"
+  "endless_step delayf verilator,icarus s/MOVE !== 1'b1) stepping = 1'b0;/MOVE !== 1'b1) stepping = 1'b1;/"
 )
 
 for entry in "${BROKEN[@]}"; do
   read -r name version simulators expression <<< "$entry"
-  original=$CHIP
-  [[ $version == map ]] && original=$MAP
-  copy="$BUILD/broken_$name/dlrx_lane_delay.sv"
+  case $version in
+    chip) original=$CHIP ;;
+    map) original=$MAP ;;
+    *) original=$DELAYF ;;
+  esac
+  copy="$BUILD/broken_$name/$(basename "$original")"
   mkdir -p "$(dirname "$copy")"
   sed "$expression" "$original" > "$copy"
   if cmp -s "$copy" "$original"; then
@@ -105,8 +111,11 @@ for entry in "${BROKEN[@]}"; do
     failed=$((failed + 1))
     continue
   fi
-  sources=("$copy")
-  [[ $version == map ]] && sources=(+define+LANE_DELAY_MAP "$DELAYF" "$copy")
+  case $version in
+    chip) sources=("$copy") ;;
+    map) sources=(+define+LANE_DELAY_MAP "$DELAYF" "$copy") ;;
+    *) sources=(+define+LANE_DELAY_MAP "$copy" "$MAP") ;;
+  esac
   for simulator in verilator icarus; do
     [[ $SIMULATORS == all || $SIMULATORS == "$simulator" ]] || continue
     [[ ,$simulators, == *",$simulator,"* ]] || continue

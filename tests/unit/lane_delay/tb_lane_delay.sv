@@ -159,6 +159,10 @@ module tb_lane_delay #(
 `ifdef LANE_DELAY_MAP
     if (cycles < SETTLE_CYCLES * steps)
       fail($sformatf("%0d taps in %0d cycles, under %0d per tap", steps, cycles, SETTLE_CYCLES));
+
+    // The DELAYF model breaks the lane for longer than a cycle on every step
+    if (broken < steps)
+      fail($sformatf("lane broken in %0d cycles of a move of %0d taps", broken, steps));
 `else
     if (cycles != SETTLE_CYCLES * steps)
       fail($sformatf("%0d taps in %0d cycles, not %0d per tap", steps, cycles, SETTLE_CYCLES));
