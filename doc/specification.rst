@@ -630,7 +630,9 @@ on its lane. The moves start two sclk cycles after the framer applies such a
 mode, once the last word of the symbol before it has left the pins. A code written while the applied mode is normal is held until
 the framer next applies another mode, and then every pair moves to its
 code. The cell moves one tap at a time and withholds the code that it reports
-until the tap has settled. ``TRIM[i]`` reads back the code that the pair must
+until the tap has settled. It counts its settle time on ``lvds_sclk``, so a
+move that an ``lvds`` reset meets ends later by the time that the clock is
+stopped (section LVDS clocks). ``TRIM[i]`` reads back the code that the pair must
 reach and the code that it has reached, and ``LANE_STATUS`` shows when every
 pair has settled at its code.
 

@@ -575,11 +575,14 @@ that the specification leaves open.
 
 The testbench keeps the bits of a window and then looks for the earliest word
 boundary in it from which the bits are the new mode up to the end of the
-window. The bits before it go to the checker of the old mode, those from it on
-to the checker of the new one. A window with no such boundary fails, and so
-does a change that cuts a word or a symbol. The word phase is taken from the
-sampling edge of the latest honoured strobe, or from a word start that the
-lanes show 20 sclk cycles or more after it.
+window. Where the window opens inside a symbol, the search starts after the
+rest of that symbol, so that a moving frame pair cannot make the last data
+word look like the first idle word. The bits before the boundary go to the
+checker of the old mode, those from it on to the checker of the new one. A
+window with no such boundary fails, and so does a change that cuts a word or
+a symbol. The word phase is taken from the sampling edge of the latest
+honoured strobe, or from a word start that the lanes show 20 sclk cycles or
+more after it.
 
 .. list-table::
    :header-rows: 1
@@ -613,9 +616,42 @@ normal, or the earliest pin time of the change that leaves normal mode for a
 code held in normal mode. The testbench excuses errors on that pair's lane,
 and a short pulse of ``lvds_clk`` for the clock pair, until a ``LANE_STATUS``
 poll sees every pair settled. A move that no such poll closes fails the case.
-The word decoder excuses nothing, so a pair that moves during normal output
-breaks the symbols, because the chip model of the delay cell inverts its lane
-while it settles.
+The word decoder excuses nothing, and neither does the search for a return to
+normal, so a pair that moves during normal output breaks the symbols or the
+idle words, because both versions of the delay cell break their lane while it
+moves.
+
+The plusarg ``moves_late_ns`` opens every ``MOVES`` window that many ns late.
+``tests/tb/moves_window_check.sh``, which ``make sim`` runs after the short
+set, runs ``lane_trim_delayf_map`` (the DELAYF model) and
+``lane_trims_each_mode`` (the chip model) as generated and with the windows
+2 us late. Each must pass as generated and fail late on a pattern error of a
+moving lane or a short ``lvds_clk`` pulse.
+
+An ``lvds`` reset gives the framer idle mode with the trims closed, and after
+the release it applies the requested mode again (specification, section Reset
+of one domain alone). The model keeps no ``MODE`` line for that idle mode. If
+the testbench's current mode is not normal when the request rises, it drops
+the bits from the request until the first idle word after the clock restarts,
+takes that word as the new word phase, and checks idle words from it until
+the ``MODE`` line of the mode applied again, PRBS7 starting once more from
+``b[0]``. No idle word after the reset fails the case. In normal mode the
+reset is checked as before, because idle words look the same in both modes.
+
+The model counts a move in ``lvds_sclk`` edges. An ``lvds`` reset stops the
+clock from 8 to 40 ns after its request rises until 145 to 180 ns after the
+request falls, and the ``lvds`` logic leaves reset 220 to 290 ns after the
+fall, each bound widened by the 70 ns spread of a ``DOMAIN_RESET`` write. A
+move that the stop surely meets ends later by the stop, 1,385 to 1,452 ns for
+a pulse of 64 core cycles. The testbench prints each stop of ``lvds_clk``,
+and each of the seven ``lvds`` resets of the short set stops it for
+1,425.0 ns. The model refuses a recipe
+in which the stop may come at the start or the end of a move, a mode change
+may reach the framer just before the request, or a trim may land during the
+reset in a mode other than normal. The handshakes of ``lane_trim`` are stopped
+with the clock, so ``LANE_STATUS`` and the reached codes may show the values
+from before the stop until they run again, and the applied mode in
+``LANE_STATUS`` is open from the request until the mode is applied again.
 
 Independently of the pins, the testbench samples the code at every delay
 cell's input and the framer's applied mode on each falling edge of
@@ -629,7 +665,9 @@ testbench also compares each DELAYF model's tap count with the reached code
 of its sequencer on every falling edge of ``lvds_sclk``, where they may
 differ by the step under way, and at the end of the case with the code of its
 pair. The DELAYF model reports each broken spacing of its control pins with
-``$error``, which stops the run.
+``$error``, which stops the run. It breaks its lane from the rise of MOVE
+until the step has settled 40 ns after MOVE falls, inverted in Verilator and
+unknown in Icarus, so the map's case sees every step on the moving lane.
 
 Cases
 -----
@@ -762,6 +800,29 @@ Cases
    * - ``lane_trim_delayf_map``
      - Trims moved in PRBS7 mode through the FPGA map of the delay cell and the
        DELAYF model, read back, then normal output (design review L5)
+   * - ``lane_trim_lvds_reset_prbs``
+     - An ``lvds`` reset 17.1 us into a symbol discarded in PRBS7 mode, with
+       two pairs trimmed. ``LANE_STATUS``, ``OUTPUT_MODE`` and ``TRIM[13]``
+       read in the first accesses after it, PRBS7 applied again from
+       ``b[0]``, and a strobe 20 us after the last one taken, which the core
+       drops and the framer misses in PRBS7 mode: ``FRAMER_MISS`` and
+       ``STROBE_IGNORED`` read 1, and the first normal symbol's header
+       carries a missed count of 1
+   * - ``lane_trim_lvds_reset_mid_move``
+     - An ``lvds`` reset about 2.8 us into two moves of 127 taps to codes held
+       in normal mode, with a return to normal waiting for them.
+       ``LANE_STATUS``, ``TRIM[5]`` and ``OUTPUT_MODE`` read in the first
+       accesses after it. The moves end about 1.4 us later than in wall time,
+       after the release, and normal output resumes only then
+   * - ``lane_trim_lvds_reset_held``
+     - An ``lvds`` reset in mid-symbol while codes written in normal mode are
+       held. ``OUTPUT_MODE``, ``TRIM[12]`` and ``LANE_STATUS`` read in the
+       first accesses after it, the symbols after it exact with no lane
+       disturbed, and the held codes moved only when idle mode is applied
+   * - ``lane_trim_delayf_lvds_reset``
+     - The recipe of ``lane_trim_lvds_reset_mid_move`` through the FPGA map of
+       the delay cell and the DELAYF model, a tap every 13 to 14 cycles, with
+       lvds_sclk stopped in the middle of a step
    * - ``trace_rate_one_block``
      - The trace at its worst case with a trace read running, 31 symbols
        (the rate set, design review R5)
@@ -1111,7 +1172,8 @@ with a code other than 64 held at the release.
    * - Lane
      - ``lane_out`` equals ``lane_in`` whenever the cell has settled. While
        the chip model moves, its lane is inverted in every cycle in
-       Verilator and unknown in Icarus
+       Verilator and unknown in Icarus. A move of n taps through the map
+       breaks the lane in at least n cycles
    * - DELAYF
      - The model's tap count equals ``reached`` at every change of
        ``reached`` and whenever the cell has settled, and is 64 in reset. The
@@ -1125,15 +1187,19 @@ chip model a code reported as it is taken, a move one cycle short, a target
 reported with bit 0 inverted, a lane that passes or is 0 during a move, a
 lane clean in the last cycle of a move, and a reset to 63; in the map a MOVE
 pulse of one cycle (6.7 ns), a tap counted when MOVE rises, DIRECTION
-inverted at the DELAYF, and LOADN high in reset. Each is caught by the check
-that its change breaks, the MOVE pulse by the DELAYF model's ``$error``.
+inverted at the DELAYF, and LOADN high in reset; in the DELAYF model a lane
+that passes during a step, a step that never breaks the lane, and a break
+that never ends. Each is caught by the check that its change breaks, the MOVE
+pulse by the DELAYF model's ``$error``.
 
 The two versions differ when codes come back to back. The chip model starts
 its count again from the reported code at each new code and never reports a
 code in between. The map finishes the tap in progress, then steps towards the
 code that it reads, one tap every 13 cycles whatever ``SETTLE_CYCLES`` is. The
-DELAYF model passes its input through unchanged, so the map's lane is checked
-only while settled. The Verilator job takes about 63 s and the Icarus job
+DELAYF model breaks its lane only during each step, from the rise of MOVE to
+40 ns after its fall, so a timed move of n taps through the map must show the
+lane broken in at least n sampled cycles, and the lane must pass whenever the
+cell has settled. The Verilator job takes about 63 s and the Icarus job
 20 s.
 
 Crossings of the lane trim
@@ -1229,10 +1295,15 @@ by a few picoseconds per phase-detector period), which corrupts the LVDS bit
 stream, so the models are built without it.
 
 The delay cells have no delay in simulation. The chip model only inverts its
-lane while it settles (unknown in Icarus), and the DELAYF model passes its
-lane on unchanged, so no case shows the lane timing that a trim changes. The
-trim cases show when pairs may move, what the registers read and that normal
-output stays exact. The four-state and netlist runs take the smoke case,
-which writes no mode and no trim. The model does not yet cover an ``lvds``
-reset while the output mode is not normal, while a pair moves or while a code
-is held, and refuses such a recipe.
+lane while it settles and the DELAYF model while it steps (unknown in
+Icarus), so no case shows the lane timing that a trim changes. The trim cases
+show when pairs may move, what the registers read and that normal output
+stays exact. The four-state and netlist runs take the smoke case, which
+writes no mode and no trim.
+
+The stop of ``lvds_sclk`` in the model is bounded from the clock sequence of
+the top level and was measured only in the testbench's own clock models
+(1,425.0 ns for a 64-cycle pulse). The testbench drops the bits of an
+``lvds`` reset in a test mode from the request to the first idle word after
+it, so the few words of zeros before and after the stop are not checked in
+those modes.

@@ -3,6 +3,29 @@
 Runs of the top-level testbench with `tests/tb/run_cases.py`, Verilator 5.046,
 on a 15-core machine shared with place and route runs.
 
+## Lane trim at lvds resets, commit 182757c, 136 blocks
+
+`make sim JOBS=2` on 182757c: 50 of 50 short cases passed in 314 s (129 s of
+it building the two models), 48 at 136 blocks and `smoke_b128` and
+`cutoff_edges_b128` at 128, the longest register command 1.083 us. The four
+new cases each took 6.5 to 8.3 s. The MOVES window check that follows in
+`make sim` passed: both cases pass as generated and fail with every window
+2 us late.
+
+| case | what the log shows |
+|---|---|
+| `lane_trim_lvds_reset_prbs` | `lvds_clk stopped at 120.580 us for 1425.0 ns`; `lvds reset in PRBS7 mode: idle words from 122.105 us, 79 bits before them not checked`; PRBS7 again from 122.119 us; LANE_STATUS 0x33 in the first access; slot 3 missed in PRBS7 mode, FRAMER_MISS 1, STROBE_IGNORED 1, slot 5 header missed count 1 |
+| `lane_trim_lvds_reset_mid_move` | stop 1,425.0 ns from 176.037 us, 2.8 us into the moves; idle words from 177.562 us; normal from 181.442 us, after both moves; 6,037 bits excused on each of `lvds_data[5]` and `lvds_data[9]`, none counted |
+| `lane_trim_lvds_reset_held` | stop 1,425.0 ns; slots 3 and 4 exact with no lane disturbed; pairs 2 and 12 move only once idle mode is applied at 208.962 us (window from 208.940 us), 1,092 and 1,064 bits excused |
+| `lane_trim_delayf_lvds_reset` | DELAYF taps at the end 127 on pairs 5 and 9, 6,061 bits excused on each of their lanes, no DELAYF spacing error across the stop |
+
+Bad inputs, each run once by hand and not kept in the tree:
+
+| change | result |
+|---|---|
+| The model counts moves in wall time (the stop not added) | `lane_trim_lvds_reset_mid_move` fails: `no change from idle to normal output at a word boundary between 179.967 and 180.367 us`, then idle words with `lvds_data[5]` and `[9]` broken |
+| `framer_lvds` applies normal after an lvds reset without waiting for `pairs_settled` | `lane_trim_lvds_reset_mid_move` and `lane_trim_delayf_lvds_reset` stop at 178.621 us on `lane trim: a pair is moving while the applied mode is normal` |
+
 ## Release run of release 1.2, commit 261ae2a, 136 blocks
 
 The short set ran in `make test` of the release run on 261ae2a
