@@ -68,6 +68,9 @@ CONVENTIONS = [
     "A MOVES line says that the pairs of its mask may move from its time until the next LANE_STATUS poll "
     "that sees bit 4 set. A POLL line reads the register until its value under the mask equals the expected "
     "one, within the limit in us.",
+    "An lvds reset gives the framer idle mode, for which no MODE line is written. Where the mode was not "
+    "normal, the next MODE line gives the mode that the framer applies again after the release. A move counts "
+    "its settle time on lvds_sclk, which the reset stops.",
 ]
 
 
