@@ -25,6 +25,7 @@ Bad inputs, each run once by hand and not kept in the tree:
 |---|---|
 | The model counts moves in wall time (the stop not added) | `lane_trim_lvds_reset_mid_move` fails: `no change from idle to normal output at a word boundary between 179.967 and 180.367 us`, then idle words with `lvds_data[5]` and `[9]` broken |
 | `framer_lvds` applies normal after an lvds reset without waiting for `pairs_settled` | `lane_trim_lvds_reset_mid_move` and `lane_trim_delayf_lvds_reset` stop at 178.621 us on `lane trim: a pair is moving while the applied mode is normal` |
+| `framer_lvds` leaves reset in PRBS7 mode, so no idle word follows an lvds reset | `lane_trim_lvds_reset_prbs` fails: `no change from idle to PRBS7 output at a word boundary between 121.960 and 122.383 us`, with idle mode errors on every lane from 122.109 us |
 
 ## Release run of release 1.2, commit 261ae2a, 136 blocks
 
