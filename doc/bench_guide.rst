@@ -405,11 +405,326 @@ The bench export of a case is written by ``model/export_case.py``.
 Output check
 ------------
 
-``python3 -m dlrx_bench.output_check`` compares a capture of the LVDS lanes
-with the expected output of a case.
+The output check compares a capture of the LVDS lanes with the output that
+the reference model expects for a case. It reads the expected output file
+that the model writes beside every case (``expected_output.txt``) and a lane
+capture, both in the formats of the interface document's section Bench
+files, finds the symbols in the capture by the frame lane, and compares every
+word of every symbol.
+
+.. code-block:: sh
+
+   PYTHONPATH=bench python3 -m dlrx_bench.output_check expected_output.txt lanes.capture
+
+``--lines N`` sets how many lines of each kind of difference it prints (20
+unless you give it). The check needs the Python standard library only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exit code
+     - Meaning
+   * - 0
+     - Every expected symbol in the capture matches
+   * - 1
+     - The capture differs, and the report says where
+   * - 2
+     - A file cannot be read or has a line that does not parse
+
+Capturing the lanes
+~~~~~~~~~~~~~~~~~~~
+
+On the bench, sample each data lane and the frame lane in the middle of
+every bit, on both edges of ``lvds_clk``, and write the bits in the lane
+capture format. The capture must take the lanes after the trim procedure,
+since the check does no deskew. Start the capture before the first strobe of
+the case and stop it after the last symbol has left, because a symbol that
+lies wholly outside the capture cannot be told from one that the design
+dropped.
+
+In simulation, the testbench writes the same format from the pins. The
+runner option ``--capture`` writes ``<case>.capture`` beside each case's log
+(the plusarg is ``+lane_capture=FILE``):
+
+.. code-block:: sh
+
+   python3 tests/tb/run_cases.py --build build/sim --cases build/cases --blocks 136 --capture short_sections
+   PYTHONPATH=bench python3 -m dlrx_bench.output_check build/cases/short_sections/expected_output.txt \
+       build/sim/logs/short_sections.capture
+
+Words and symbols
+~~~~~~~~~~~~~~~~~
+
+A word starts at every rising edge of the frame lane. A word of eight bits
+whose frame bits are those of an idle, header or data word is taken as such,
+and an idle word cut after four bits by a strobe is legal. Bits before the
+first rising edge, other frame patterns and bits between words are counted
+but not compared. A symbol is a header word with the sync ``0xA55A``, or any
+header word that a data word follows, and the data words after it. A symbol
+with fewer than ``4 * res_per_layer / 3`` data words is broken, unless the
+capture ends inside it. A word in which every data lane carries the frame
+lane's bit comes from the clock pattern or PRBS7 and never starts a symbol.
+
+Lock and counts
+~~~~~~~~~~~~~~~
+
+The strobe sequence count of the symbol header is cleared only by the
+power-on reset, and the miss count counts from the last lvds reset, so on a
+bench they carry the board's history. The check therefore does not match
+symbols by these counts alone. It locks on the first whole captured symbol whose header, apart from
+the two counts, and data equal those of an expected symbol, and takes the
+difference of the counts there as the bench's offsets. From then on:
+
+* The sequence count of every slot is the model's count plus the sequence
+  offset, modulo 256. It steps by one at every honoured strobe, including
+  missed and discarded ones.
+* The miss count is the model's count plus the miss offset, saturating at
+  65,535. Where the model's count falls, or is known again after ``-``, an
+  lvds reset of the case has cleared it, and the captured count must equal the
+  model's from there. An lvds reset while the model's count stays put does
+  not show in the model's file, so where the captured headers return to the
+  model's own count and keep it until the next reset that the file shows,
+  the offset is dropped from there, and the report says so.
+* A slot whose miss count is ``-`` takes the count that it finds.
+
+Symbols are paired with slots in order. A captured symbol goes to the next
+slot whose sequence count and symbol number it carries. Failing that, it goes
+to the nearer slot that one of the two names (an ``open`` slot has only its
+sequence count), and otherwise to the next slot that takes a symbol, unless
+the symbol after it names that slot, which makes it extra. A ``miss`` or
+``discard`` slot takes no symbol, so a symbol paired with one is extra. An
+``open`` slot takes a symbol, several pieces of one or nothing, and nothing
+in it is compared. A data word outside every symbol is extra, unless it lies
+next to an ``open`` or ``discard`` slot. Symbols before the lock are compared
+with the same offsets. If no symbol locks, the counts are taken from the
+first symbol paired in order.
+
+Cut ends
+~~~~~~~~
+
+A capture may start and end at any bit.
+
+* If the capture starts inside a symbol, the data words before the first
+  header are skipped. The last slot before the first paired one that takes a
+  symbol is taken to be the cut symbol and is not compared, and the symbol
+  slots before it lie before the capture.
+* If the capture ends inside a symbol, the words captured are compared and
+  the symbol is reported as cut, not as a mismatch. Later slots lie after the
+  capture.
+* If the capture starts or ends between symbols, every expected symbol
+  before or after it must be there, and one that is not is missing. A capture
+  that ends within the first three bits of a header word counts as ending
+  between symbols.
+
+Report
+~~~~~~
+
+The report starts with the expected slots, the words found in the capture,
+the cut ends and the lock with its offsets. The differences follow, grouped
+by kind, and a last line gives the totals and ``PASS`` or ``FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``mismatch: slot K symbol S layer L RE N is (I, Q), expected (I, Q) (lanes ...)``
+     - A data RE differs, with the lanes that carry the wrong bits
+   * - ``mismatch: slot K symbol S header FIELD X, expected Y``
+     - A header field differs, the counts with the bench's offsets applied
+   * - ``symbol: slot K symbol S at bit time T: ...``
+     - The REs and header fields of one symbol that differ
+   * - ``broken: slot K symbol S at bit time T, after W of N data words by ...``
+     - The symbol stops early, with the word that broke it
+   * - ``missing: slot K symbol S sequence Q``
+     - No captured symbol for an expected one
+   * - ``extra: symbol S sequence Q at bit time T, where slot K expects a miss``
+     - A symbol that no slot takes
+   * - ``lanes: bit errors in data words: ...``
+     - Bit errors of every compared data word by lane. When exchanging two
+       lanes makes every data word match, a second line says that they are
+       swapped
+   * - ``cut: slot K symbol S ...``
+     - The capture ends inside this symbol
+
+Bit times count from 0 at the first bit time of the capture, with every
+``R n`` line expanded.
+
+Tests
+~~~~~
+
+.. code-block:: sh
+
+   PYTHONPATH=bench:model python3 -m pytest -q -m "not full" tests/bench/output
+   PYTHONPATH=bench:model python3 -m pytest -q -m full tests/bench/output
+
+The first command runs the check on captures that the tests write from the
+model's words and on the testbench's own captures of ``short_sections``,
+``output_modes_strobes_discarded``, ``core_reset_mid_traffic`` and
+``lvds_reset_mid_symbol`` at 136 blocks. The written captures have the counts
+offset by 192 and 1, 300 slots and cut ends, and must pass. A flipped bit, a
+dropped symbol, two swapped lanes, a broken frame lane, an extra symbol, a
+sequence count that skips and a miss count that does not step must each fail
+with its report line, and so must a flipped bit and a lost miss offset in the
+testbench's capture. The second command runs ``rate_bfp9`` and
+``rate_short_sections`` at line rate instead. The testbench runs go to
+``$DLRX_BUILD/output_check`` and are reused while no input is newer than their
+capture. ``DLRX_JOBS`` sets the jobs of the runner (2 unless you set it).
+
+The check has not been run on a capture from a board.
 
 Trace decoder
 -------------
 
-``python3 -m dlrx_bench.trace`` decodes the bytes of one trace read into
-records, as text and JSON.
+The trace decoder turns the bytes of one trace read response into the records
+of the specification's section Records. It takes the response as it came over
+the bus: the 8-byte response header, the words and the 4-byte trailer, or the
+header alone when the status is not 0. Give it the first SDRAM word that the
+read asked for, so that it can number the words::
+
+   python3 -m dlrx_bench.trace read.bin --first-word 1636 --json read.json
+
+A Python program can call ``dlrx_bench.trace.decode_read(data, first_word)``,
+which returns the dictionary that ``--json`` writes, or raises ``TraceError``
+with what was decoded up to the fault in its ``result``. On an error,
+``--json`` still writes what was decoded, with the message under ``error``.
+``--bytes`` prints every byte of each section instead of the first 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exit code
+     - Meaning
+   * - 0
+     - Every whole record in the read parsed
+   * - 1
+     - The response is malformed, or a record does not parse where a whole one
+       is due (the message gives the SDRAM word and the reason)
+   * - 2
+     - The file cannot be read
+
+What it reports
+~~~~~~~~~~~~~~~
+
+The decoder checks the response header and then the trailer, before it reads
+a word, so a stream that an ``sdram`` reset cut is reported with the trailer's
+reason. Every record carries ``word``, its SDRAM word index, and ``length`` in
+words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - Section
+     - ``port``, ``section_bytes``, ``bytes`` (hex), ``header`` (``section_id``,
+       ``symbol_number``, ``layer``, ``priority``, ``method``, ``width``,
+       ``start_block``, ``block_count``, ``re_mask``, ``payload_length``, or null
+       when the record holds fewer than 12 bytes), and from the decision word
+       ``outcome`` (accepted, late, early, not_accepting, malformed), ``code``,
+       ``symbol`` and ``cycles``
+   * - Symbol
+     - ``sequence``, ``symbol``, and ``accepted`` and ``dropped`` for ports 0
+       to 3
+
+Around the whole records the decoder reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``trailer``
+     - ``stream_status`` and ``reason`` (``sdram reset``, ``byte out of order``,
+       both, or null), null for a response without words
+   * - ``leading_partial``
+     - First word and number of words of the record that the read starts
+       inside, or null
+   * - ``cut_tail``
+     - First word and number of words of the record that the end of the read
+       cuts, or null
+   * - ``zero_tail``
+     - After an ``sdram`` reset (stream status bit 0), the first word and
+       number of the zero words that end the stream, or null
+   * - ``resume_word``
+     - The SDRAM word just after the last whole record, or the first word of
+       the read if it holds none
+
+To stream a running capture, read from ``resume_word`` each time, so that a
+record cut at the end of one read is read whole by the next. A record whose
+words lie below ``TRACE_WORDS`` is final.
+
+After an ``sdram`` reset the device sends the rest of the stream as zero
+words. The decoder takes every word after the last nonzero one as such, and
+decodes only the records that end before it. A record that ends in genuine
+zero words, such as a symbol record with no section on port 3, is then
+reported as the cut tail even when it was sent whole. If bit 1 of the stream
+status is set, the bridge took a byte out of order and the words may not be
+those in the SDRAM. The decoder still decodes them, and an error that follows
+names the trailer's reason.
+
+Finding the first record
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``TRACE_WORDS`` counts bursts, not records, so a read of the last words of a
+capture, or any read that does not start at word 0, can start inside a
+record. A read from word 0, or one with ``--aligned`` (as from a
+``resume_word``), starts at a record. For any other read the decoder takes as
+the first record the lowest word offset ``k`` below 376 at which all of these
+hold:
+
+- The word at ``k`` is a valid first word: type 1 or 2, bits 15:12 zero, and a
+  length that fits, which is ``2 + ceil(section bytes / 4)`` with at most
+  1,496 section bytes for a section record, and port 0, no section bytes and
+  length 6 for a symbol record.
+- Every record from ``k`` to the end of the read parses whole, the last one
+  possibly cut by the end.
+
+A record parses when its decision word has an outcome of 0 to 4, a malformed
+code only with outcome 4 and the section bytes that the code leaves (none for
+codes 1 and 2, 1 to 11 for code 3, the 12 header bytes for codes 4 to 11), a
+well-formed section holds its header and the payload length that the header
+gives, the padding bytes are zero, and every symbol number is below 280 or 511.
+Words before ``k`` are the leading partial record. Because they are the tail
+of one record, they cannot hold a whole record, so if records parse from an
+earlier offset and then one fails, that failure is reported as an error. A
+record is at most 376 words long, so a read of 376 words or more with no
+offset that qualifies is an error. A shorter read in which no word can begin a
+record is reported whole as a leading partial record.
+
+The rule has limits that you should know:
+
+- Words inside a section's payload that happen to form valid records up to a
+  true record start would be taken as records. A boundary found this way is
+  therefore strong evidence, not proof, and it weakens as the part of the read
+  after it gets shorter. It can only err towards an earlier start.
+- A fault in the first record after the true start cannot be told from the
+  leading partial record and is taken into it, so only the records after the
+  boundary are checked. A read from word 0, or one given as aligned, checks
+  every word, so give a read that resumes at ``resume_word`` as aligned
+  (``--aligned``, or ``aligned=True`` to ``decode_read``).
+
+In the testbench, reads of up to 400 words from each of 6,239 start words of
+the streams of five trace cases all found the record start that the model
+gives.
+
+Tests
+~~~~~
+
+``tests/bench/trace`` tests the decoder in two ways::
+
+   PYTHONPATH=bench:model python3 -m pytest -q tests/bench/trace
+
+The first builds streams from the reference model's record layout, decodes
+them from every start word to every end word, and checks that corrupted
+records and malformed responses fail. The second runs every case with a
+trace read in the top-level testbench with ``+usb_trace_log=FOLDER``, which
+writes each trace read response as its bytes moved at the USB pins to
+``FOLDER/trace_read_N.bin``. The bytes of each response must decode to the
+records that the model gives for the same words. Among them are the partial
+reads of ``trace_full``, the stream of ``sdram_reset_mid_read`` that the reset
+cuts, the records that remain in ``trace_fifo_overflow`` after the dropped
+ones, the header-only responses of ``host_commands`` and the 1,000 words of
+``trace_rate_one_block`` read while the capture runs. The runs go to
+``bench_trace`` under ``DLRX_BUILD`` (``build`` unless you set it), and a case
+runs again only when its generated files or the testbench model have changed.
