@@ -49,7 +49,7 @@ def main():
         good = [f for f in export.frames if f.verdict == "good"]
         narrowest = min((f.latest - f.earliest for f in good), default=0.0)
         print(f"export {name}: {len(export.frames)} frames on ports {meta['ports']}, "
-              f"{len(export.scenario.strobes)} strobes, {len(export.script)} script lines, "
+              f"{len(export.scenario.strobes)} strobes, {sum(not line.startswith('#') for line in export.script)} script lines, "
               f"narrowest window {narrowest / 1000:.2f} us, written to {folder} "
               f"in {time.monotonic() - started:.1f} s", flush=True)
     return 1 if failures else 0

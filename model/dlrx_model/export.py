@@ -27,6 +27,9 @@ STAMP_OFFSET_NS = 1_000_000_000
 # count times 8 ns within that tolerance.
 GENERATOR_PPM = 100e-6
 
+# A frame starts on an edge of its receive clock, so up to one byte time either side of the time asked for.
+START_SLACK_NS = RGMII_NS
+
 # Windows are searched to this resolution and no further than this from the frame's own time.
 WINDOW_STEP_NS = 10.0
 WINDOW_REACH_NS = 100_000.0
@@ -149,7 +152,7 @@ class Export:
         self.frames = self._frames()
         for port in range(NUM_PORTS):
             self._windows([f for f in self.frames if f.port == port])
-        self.script, self.notes = self._script()
+        self.script = self._script()
         if self.reasons:
             raise Refused("; ".join(self.reasons))
 
@@ -278,7 +281,7 @@ class Export:
         done = []
         for n, frame in enumerate(frames):
             if frame.verdict == eth.GOOD:
-                end = frame.start + late[n] + self._duration(frame.data, GENERATOR_PPM)
+                end = frame.start + late[n] + START_SLACK_NS + self._duration(frame.data, GENERATOR_PPM)
                 clock.done = clock.preview(end, frame.costs, frame.offsets)[1]
             done.append(clock.done)
         return done
@@ -294,8 +297,8 @@ class Export:
         for n, frame in enumerate(frames):
             if last is not None and n > last:
                 break
-            start_lo = frame.start - early[n]
-            start_hi = frame.start + late[n]
+            start_lo = frame.start - early[n] - START_SLACK_NS
+            start_hi = frame.start + late[n] + START_SLACK_NS
             end_lo = start_lo + self._duration(frame.data, -GENERATOR_PPM)
             end_hi = start_hi + self._duration(frame.data, GENERATOR_PPM)
             if frame.verdict != eth.GOOD:
@@ -448,13 +451,13 @@ class Export:
         return f"write {name} 0x{data:08X}" + (f" before {later[0].event}" if later else "")
 
     def _script(self):
+        """Lines of the host-program script, with a comment in place of each action left out."""
         lines = []
-        notes = []
         values = dict(RESET_VALUES)
         for event in self.scenario.host:
             kind = event.kind
             if kind in LEFT_OUT_EVENTS:
-                notes.append(f"{LEFT_OUT_EVENTS[kind]} at {event.t - self.origin:.0f} ns left out, the output "
+                lines.append(f"# {LEFT_OUT_EVENTS[kind]} at {event.t - self.origin:.0f} ns left out, the output "
                              "does not depend on it")
                 continue
             if kind == "write":
@@ -468,14 +471,14 @@ class Export:
                 fixed = self._fixed_read(address, values)
                 value, mask = self.scenario.host_model.register_value(address, event.start, event.latest)
                 if fixed is None or mask != 0xFFFFFFFF:
-                    notes.append(f"read of {name} at {event.t - self.origin:.0f} ns left out, its value "
+                    lines.append(f"# read of {name} at {event.t - self.origin:.0f} ns left out, its value "
                                  "depends on when it runs")
                 elif fixed != value:
                     raise CaseError(f"read of {name}: the model gives 0x{value:08X}, the writes before it "
                                     f"0x{fixed:08X}")
                 else:
                     lines.append(f"read {name} 0x{value:08X}")
-        return lines, notes
+        return lines
 
     def _fixed_read(self, address, values):
         """Value that a read returns wherever the script lets it run, or None."""
@@ -536,7 +539,7 @@ class Export:
         strobes, closest = self.strobe_lines()
         (folder / "strobes.txt").write_text(f"# {self.name}: strobe TIME WIDTH, ns from the first honoured "
                                             "strobe\n" + "\n".join(strobes) + "\n")
-        script = [f"# {self.name}: register writes and reads"] + [f"# {note}" for note in self.notes] + self.script
+        script = [f"# {self.name}: register writes and reads"] + self.script
         (folder / "registers.txt").write_text("\n".join(script) + "\n")
         write_expected(self.result, folder / "expected.txt", self.case.get("title", ""))
 

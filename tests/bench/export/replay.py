@@ -391,7 +391,7 @@ def convert(export, out, name):
         origin += math.ceil(short / SCLK_NS)
     origin_ns = origin * SCLK_NS
 
-    # Start each frame on the first edge of a nominal RXC at or after its time.
+    # Start each frame on the first edge of a nominal RXC at or after its time, or the edge before.
     out.mkdir(parents=True, exist_ok=True)
     for port in range(4):
         lines = ["PPM 0 0", "LINK 0.000 1"]
@@ -400,7 +400,9 @@ def convert(export, out, name):
                 continue
             start = math.ceil((origin_ns + t) / RXC_NS - 1e-9) * RXC_NS
             if start - origin_ns > timing.latest:
-                raise ExportError(f"frame {port} {index}: the first RXC edge after its time is past its window")
+                start -= RXC_NS
+            if start - origin_ns < timing.earliest:
+                raise ExportError(f"frame {port} {index}: its window holds no edge of RXC")
             lines.append(f"F {start:.3f} {(PREAMBLE + body).hex().upper()}")
         (out / f"port{port}.txt").write_text("\n".join(lines) + "\n")
     (out / "strobes.txt").write_text("".join(f"S {origin + cycle} {max(1, round(width / SCLK_NS))}\n"
