@@ -256,7 +256,7 @@ def check_header(slot, index, res_per_layer):
     fields = (word >> 80, word >> 64 & 0xFFFF, word >> 56 & 0xFF, word >> 32 & 0xFFFF, word >> 16 & 0xFFFF)
     wanted = (SYNC, slot.symbol, slot.sequence & 0xFF, res_per_layer,
               fields[4] if slot.misses is None else slot.misses)
-    if fields != wanted or word & 0xFF00_0000_0000_0000_FFFF:
+    if fields != wanted or word & (0xFF << 48 | 0xFFFF):
         raise ExportError(f"expected.txt: the header word of slot {index} does not match its slot line")
 
 
@@ -384,11 +384,12 @@ def convert(export, out, name):
     # the testbench's start, and every write goes ahead of its event.
     origin = max(FIRST_STROBE_SCLK, math.ceil((FIRST_FRAME_NS - min((f[0] for f in frames.values()),
                                                                     default=0.0)) / SCLK_NS))
-    while True:
-        placed, short = place_actions(actions, origin * SCLK_NS, strobes, frames)
-        if short <= 0:
-            break
+    placed, short = place_actions(actions, origin * SCLK_NS, strobes, frames)
+    if short > 0:
         origin += math.ceil(short / SCLK_NS)
+        placed, short = place_actions(actions, origin * SCLK_NS, strobes, frames)
+    if short > 1e-6:
+        raise ExportError(f"the script's actions do not fit ahead of their events ({short:.0f} ns short)")
     origin_ns = origin * SCLK_NS
 
     # Start each frame on the first edge of a nominal RXC at or after its time, or the edge before.
@@ -457,26 +458,33 @@ def convert(export, out, name):
 
 
 def place_actions(actions, origin_ns, strobes, frames):
-    """Times of the script's actions, each after the one before it, and how far the origin must move on."""
+    """Times of the script's actions, each after the one before it, and how far the origin must move on.
+
+    Each write with a before clause is sent as late as its event and the actions after it allow, which
+    is what the clause promises. The other actions follow the one before them.
+    """
+    deadlines = []
+    for action in actions:
+        if action.before is None:
+            deadlines.append(math.inf)
+        elif action.before[0] == "strobe":
+            if action.before[1] >= len(strobes):
+                raise ExportError(f"registers.txt line {action.line}: there is no strobe {action.before[1]}")
+            deadlines.append(origin_ns + strobes[action.before[1]][0] - WRITE_LEAD_NS)
+        else:
+            key = action.before[1:]
+            if key not in frames:
+                raise ExportError(f"registers.txt line {action.line}: there is no frame {key[0]} {key[1]}")
+            deadlines.append(origin_ns + frames[key][2].earliest - WRITE_LEAD_NS)
+    for number in range(len(actions) - 2, -1, -1):
+        deadlines[number] = min(deadlines[number], deadlines[number + 1] - ACTION_SPACING_NS)
+
     placed = []
     cursor = FIRST_ACTION_NS
     short = 0.0
-    for action in actions:
-        t = cursor
-        if action.before is not None:
-            if action.before[0] == "strobe":
-                if action.before[1] >= len(strobes):
-                    raise ExportError(f"registers.txt line {action.line}: there is no strobe {action.before[1]}")
-                event = origin_ns + strobes[action.before[1]][0]
-            else:
-                key = action.before[1:]
-                if key not in frames:
-                    raise ExportError(f"registers.txt line {action.line}: there is no frame {key[0]} {key[1]}")
-                event = origin_ns + frames[key][2].earliest
-
-            # Send the write as late as its event allows, which is what the before clause promises.
-            t = event - WRITE_LEAD_NS
-            short = max(short, cursor - t)
+    for action, deadline in zip(actions, deadlines):
+        t = cursor if deadline == math.inf else deadline
+        short = max(short, cursor - t)
         placed.append((action, t))
         cursor = max(cursor, t) + ACTION_SPACING_NS
     return placed, short

@@ -93,6 +93,17 @@ def test_line_rate_case_replays_at_136():
     assert len(slots) == 31 and all("6528 REs decoded" in line and line.endswith(" 0 mismatches") for line in slots)
 
 
+@pytest.mark.parametrize("name, script", [
+    ("gain_phase_saturation", "write GAIN[1][1] 0x80000000 before frame 1 0"),
+    ("wrap_symbol", "write SYMBOL_NEXT 0x00000115 before strobe 0"),
+])
+def test_case_with_writes_ahead_of_traffic_replays(name, script):
+    folder = exported(name)
+    assert script in (folder / "registers.txt").read_text()
+    done = replay_run(folder)
+    assert done.returncode == 0 and "PASS in the testbench" in done.stdout
+
+
 # replays that must fail
 
 def tampered(source, name):
