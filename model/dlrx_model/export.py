@@ -11,11 +11,12 @@ from .receiver import (ACCEPTED, CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBA
                        MDIO_COMMAND, PHASE_BASE, PHY_CONTROL, PORT_COUNTERS, RESET_VALUES, SYMBOL_NEXT,
                        T_GUARD, TRACE_CONTROL, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW, global_counter_address,
                        port_counter_address)
-from .lanes import LANE_STATUS, OUTPUT_MODE, PAIRS, trim_address
+from .lanes import OUTPUT_MODE, PAIRS, trim_address
 from .scenario import REGISTER_NAMES, Scenario
 from .section import MalformedSection, decode_sections
 from .timing import (Ambiguous, CaseError, BRIDGE_BYTES, MARGIN_NS, MAX_FRAME_WIRE, MIN_INTERVAL_SCLK,
-                     PARSE_SLACK_NS, RGMII_NS, SCLK_NS, T_GUARD_MAX, T_GUARD_MIN, ParseClock, frame_costs)
+                     PARSE_SLACK_NS, RGMII_NS, SCLK_NS, T_GUARD_MAX, T_GUARD_MIN, ParseClock, frame_costs,
+                     skip_cost_cycles)
 
 FORMAT = "dlrx-export 1"
 PCAP_MAGIC_NS = 0xA1B23C4D
@@ -205,7 +206,7 @@ class Export:
                     code, _, section_bytes = eth.check_transport(payload)
                     if code:
                         frame.items = [MalformedSection(code, 0)]
-                        frame.costs = [3 + len(payload) / 4]
+                        frame.costs = [skip_cost_cycles(len(payload))]
                     else:
                         frame.items = decode_sections(section_bytes, self.result.blocks)
                         frame.costs, frame.offsets = frame_costs(frame.items, len(section_bytes))
@@ -440,9 +441,8 @@ class Export:
 
         # The write must land after every use of an older value, and a script can only say before.
         landing = (event.start + event.latest) / 2
-        if address == T_GUARD:
-            data = min(max(data, T_GUARD_MIN), T_GUARD_MAX)
-        changed = [u for u in uses if u.t < landing and u.value != data & u.mask]
+        taken = min(max(data, T_GUARD_MIN), T_GUARD_MAX) if address == T_GUARD else data
+        changed = [u for u in uses if u.t < landing and u.value != taken & u.mask]
         if changed:
             self.reasons.append(f"the write of {name} at {event.t:.0f} ns must come after {changed[-1].event}, "
                                 "and a script can only name the event that a write comes before")
