@@ -1,6 +1,7 @@
 # Bench export and its replay in the testbench
 
 import json
+import math
 import os
 import shutil
 import struct
@@ -100,6 +101,39 @@ def test_line_rate_case_replays_at_136():
 def test_case_with_writes_ahead_of_traffic_replays(name, script):
     folder = exported(name)
     assert script in (folder / "registers.txt").read_text()
+    done = replay_run(folder)
+    assert done.returncode == 0 and "PASS in the testbench" in done.stdout
+
+
+@pytest.mark.parametrize("end", ["earliest", "latest"])
+def test_smoke_replays_with_every_frame_at_one_end_of_its_window(smoke, end):
+    folder = tampered(smoke, f"smoke_{end}")
+    windows = replay.read_frames(folder / "frames.txt")
+    for port in (0, 1):
+        records = replay.read_pcap(folder / f"port{port}.pcap")
+        times = []
+
+        # move every frame to the end of its window that the frames around it allow, in pcap order
+        order = range(len(records)) if end == "earliest" else range(len(records) - 1, -1, -1)
+        for index in order:
+            window = windows[(port, index)]
+            if end == "earliest":
+                wire = (len(records[index - 1][1]) + 20) * 8.0 * 1.0002 if index else 0.0
+                t = max(window.earliest, times[-1] + wire) if times else window.earliest
+            else:
+                wire = (len(records[index][1]) + 20) * 8.0 * 1.0002
+                t = min(window.latest, times[-1] - wire) if times else window.latest
+            assert window.earliest <= t <= window.latest
+            times.append(t)
+        if end == "latest":
+            times.reverse()
+        times = [math.ceil(t) if end == "earliest" else math.floor(t) for t in times]
+        records = [(replay.STAMP_OFFSET_NS + t, body) for t, (_, body) in zip(times, records)]
+        (folder / f"port{port}.pcap").write_bytes(pcap_bytes(records))
+        for index, t in enumerate(times):
+            windows[(port, index)].t = t
+    (folder / "frames.txt").write_text("".join(f"frame {p} {n} {w.t:.3f} {w.earliest:.3f} {w.latest:.3f}\n"
+                                               for (p, n), w in sorted(windows.items())))
     done = replay_run(folder)
     assert done.returncode == 0 and "PASS in the testbench" in done.stdout
 
