@@ -400,7 +400,244 @@ by default) and reuses the build while its sources are unchanged.
 Bench exports
 -------------
 
-The bench export of a case is written by ``model/export_case.py``.
+The reference model can hand a case to a bench as an export: the frames of
+each port as a pcap file with the time and window of every frame, the strobe
+schedule, the register writes as a host-program script and the expected output
+of every strobe. The files are those of the interface document's section
+Bench export. A case is exported only if a traffic generator, a strobe
+generator and the host program can make every event that its output depends
+on. Otherwise it is refused with its reason.
+
+Exporting a case
+~~~~~~~~~~~~~~~~
+
+Give the grid size of the bench image and the names of the recipes in
+``tests/cases``::
+
+    python3 model/export_case.py --out exports --blocks 136 smoke rate_bfp9
+
+Each case goes to its own folder under ``--out``, and one line per case
+reports its frames, strobes, script lines and narrowest window. The command
+exits with 0 when every case was exported and with 1 when any was refused or
+failed. A refusal is printed on stderr as ``export NAME: REFUSED:`` followed by
+every reason found, and no folder is left for that case.
+
+What the files hold
+~~~~~~~~~~~~~~~~~~~
+
+Every time is in nanoseconds from the first honoured strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What you must know on the bench
+   * - ``port<p>.pcap``
+     - Each record runs from the destination address to the FCS as the
+       generator must send it. Frames with a bad FCS, a wrong address or
+       Ethertype, runts, long frames and malformed sections are kept as they
+       are, so the generator must send the FCS from the file, pad nothing and
+       add only the preamble and SFD.
+   * - ``frames.txt``
+     - The comment after each line names the decision that bounds the window
+       at each end (see Windows).
+   * - ``strobes.txt``
+     - Every strobe edge, ignored ones included, with its width in ns. A
+       ``before strobe K`` clause counts lines of this file from 0.
+   * - ``registers.txt``
+     - Writes in the order that the case makes them, each with the event that
+       it must reach the core ahead of, and reads whose value is fixed. An
+       action left out is kept as a comment with its reason.
+   * - ``export.json``
+     - The ``notes`` list says what the strobe generator needs and gives the
+       narrowest window of a good frame.
+
+A write names the first event that takes its new value: the first frame that
+carries a section of the port and layer of a ``GAIN`` write, the strobe whose
+symbol reads a ``PHASE`` entry, the first frame after a ``CONTROL`` or
+``UNIT_ADDRESS`` write, the first frame whose sections a ``T_GUARD`` write
+decides, and strobe 0 for ``SYMBOL_NEXT``. A write that nothing in the output
+takes (``TRACE_CONTROL``, ``MDIO_COMMAND``) has no clause. A read goes in only
+for ``ID``, ``CONFIG`` and the configuration registers, whose value the writes
+before it fix. Counters and status bits depend on when the read runs, which a
+script cannot say, so those reads are left out.
+
+Windows
+~~~~~~~
+
+A window is the span of start times over which the model still gives the
+frame's sections the outcome and target symbol of the export. The exporter
+finds it by moving the frame and asking the model again, with these
+allowances:
+
+* the model keeps every header check 3 us (150 core cycles) clear of any
+  decision that could change its outcome,
+* the generator's clock is within 100 ppm, so a frame lasts its byte count
+  times 8 ns within that tolerance,
+* a frame starts up to one byte time either side of its time.
+
+The decisions that bound a window are the take of a strobe (before it, a
+section for two symbols ahead is early), the cutoff after a strobe (after it,
+a section for the next symbol is late), a ``T_GUARD`` write, a ``GAIN`` write
+that would land while the section is checked, a ``CONTROL`` or
+``UNIT_ADDRESS`` write while the frame arrives, and the room in the speed
+bridge.
+
+The windows of one port hold together. The latest end of each window is found
+with every earlier frame of the port at its own latest start, so the parser
+backlog that a late frame leaves for the frames behind it is counted, and the
+earliest end with the parser free. You can therefore place every frame
+anywhere in its window at once, as long as each port sends its frames in pcap
+order with at least the 12-byte gap. The windows protect the LVDS output only.
+Counters, status frames and the trace may differ inside them.
+
+In the short cases a window is 4 to 42 us wide. In ``smoke`` the first frame
+of each port must come between the take of strobe 0 and the cutoff after it,
+4.8 and 5.8 us, and the others have about 40 us. The
+narrowest window of ``rate_bfp9`` is 9.4 us. A traffic generator and a strobe
+generator started from one trigger meet these easily.
+
+A strobe interval within 2 sclk cycles of the minimum interval of 5,200 cycles
+is decided by one ``lvds_sclk`` edge. ``strobe_interval_edges`` has intervals
+of 5,200, 5,201 and 5,199 cycles, so its strobe generator must count periods
+of the board's own 125 MHz oscillator (``lvds_sclk`` is 6/5 of it), and
+``export.json`` says so.
+
+What is refused
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event of the case
+     - Why a bench cannot make it
+   * - ``RXC`` stop or restart (link or clock loss)
+     - A generator behind a PHY keeps its clock running
+   * - Link down in the in-band status
+     - The board's PHY sends the status bits between frames, not the
+       generator
+   * - ``RX_ER`` at a byte
+     - A pcap cannot hold it, and a generator cannot place it through a PHY
+   * - A frame with its own preamble
+     - The generator's MAC sends the preamble
+   * - Forced reset, ``DOMAIN_RESET`` write, frame or strobe placed after a
+       reset
+     - The pulse lands within a window that no bench can time against the
+       traffic
+   * - ``usb_clkout`` stop, SDRAM write stall
+     - Only the testbench's models can do them
+   * - Raw host command, MDIO write, ``PHY_CONTROL`` bit 0
+     - The host program sends no raw bytes, and the other two change or reset
+       the PHY, which can take its link down
+   * - A write that must land after an event
+     - A script names only the event that a write must come before
+   * - ``OUTPUT_MODE`` and ``TRIM`` writes, ``LANE_STATUS`` polls
+     - The exporter does not follow mode changes and lane moves
+   * - A frame with no window at the bench's tolerance
+     - Its header check lies closer to a decision than the allowances
+   * - A recipe setting of the testbench build (``trace_capacity``,
+       ``sdram_init_cycles``, ``tap_settle_sclk``, ``cell_maps``)
+     - The bench image does not have it
+
+A frame cut in the middle of a byte cannot be exported either, because a pcap
+holds whole bytes. The model makes no such frame. Trace reads and MDIO reads
+do not change the output, so they are left out of the script with a comment.
+
+Of the 49 recipes at 136 blocks, 16 are exported and 33 refused. ``malformed``
+is refused for its one ``RX_ER`` frame only. ``rate_short_sections`` and
+``stalls`` are refused because one frame of each has less than a nanosecond to
+spare against the model's 3 us, which the 100 ppm tolerance takes.
+
+Replaying an export on a bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Load the image of the export's grid size and release the board reset. Run
+``registers.txt`` with the host program and issue each action after the one
+before it and ahead of its event. Start the strobe generator and the traffic
+generator from one trigger, with the first honoured strobe at time 0 and each
+frame at its pcap time stamp less 1 s. Capture the LVDS lanes and compare the
+capture with the export's expected output::
+
+    python3 -m dlrx_bench.output_check expected.txt capture.txt
+
+Replaying an export in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/bench/export/replay.py`` turns an export into a testbench case from
+the exported files alone, and with ``--run`` builds the testbench and runs the
+case::
+
+    python3 tests/bench/export/replay.py exports/smoke --out replay --run
+
+It finds the honoured strobes by the minimum interval and puts the first one
+at ``lvds_sclk`` cycle 4,800 or later, so that every frame starts 20 us or
+more after the board reset and every write fits ahead of its event. Each frame
+starts on the first edge of a nominal ``RXC`` at or after its time. Each write
+with a clause is sent 3 us before its event (before the earliest time of a
+frame's window), as late as the actions after it allow, so that the run tests
+the clause. Register names are resolved from the specification's register
+tables. The testbench then checks every RE of every symbol, the header's
+symbol, sequence and miss count, the latency of 760 ``lvds_sclk`` cycles and
+the script's reads.
+
+The transmit monitor is left out of this build, because an export holds no
+status frames, and no counter or trace word is compared. The build goes to
+``obj_b<blocks>_replay`` under ``--build`` and is reused while its sources
+are unchanged.
+
+The tests run with::
+
+    PYTHONPATH=bench:model python3 -m pytest -q tests/bench/export
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replay
+     - Frames
+     - Strobes
+     - Slots
+     - Simulation
+     - Result
+   * - ``smoke``
+     - 14
+     - 5
+     - 5
+     - 2 s
+     - every RE matches
+   * - ``strobe_interval_edges``
+     - 36
+     - 7
+     - 6
+     - 4 s
+     - every RE matches
+   * - ``rate_bfp9`` at 136 blocks
+     - 378
+     - 31
+     - 31
+     - 11 s
+     - 6,528 REs out and every RE matching in every slot
+   * - ``smoke`` with every frame at the earliest, then the latest, time
+       that its window and the frames around it allow
+     - 14
+     - 5
+     - 5
+     - 2 s each
+     - every RE matches
+   * - ``smoke`` with ``PHASE[2]`` before strobe 3
+     - 14
+     - 5
+     - 5
+     - 2 s
+     - slot 2 fails, as it must
+   * - ``smoke`` with its last port 0 frame 6 us past its window
+     - 14
+     - 5
+     - 5
+     - 2 s
+     - slot 4 fails, as it must
+
+The whole set of 29 tests takes about 50 s with the testbench built, and
+about 130 s on an empty build folder, of which the build takes 60 to 90 s.
 
 Output check
 ------------

@@ -432,7 +432,9 @@ from the first honoured strobe, so they can be negative.
    * - File
      - Contents
    * - ``export.json``
-     - Name of the case, ``blocks``, the ports used, and the files below
+     - Format ``dlrx-export 1``, name and title of the case, ``blocks``, the
+       ports used, the files below, and notes on what the bench needs, such
+       as a strobe generator locked to the board's oscillator
    * - ``port<p>.pcap``
      - Frames of port ``p`` in nanosecond pcap format (link type 1,
        Ethernet), destination address to FCS, without preamble or SFD. A
@@ -444,7 +446,9 @@ from the first honoured strobe, so they can be negative.
        in which its first preamble byte must reach the pins for the outcome
        to hold
    * - ``strobes.txt``
-     - ``strobe t width``, one line for each strobe edge, honoured or not
+     - ``strobe t width``, one line for each rising strobe edge, honoured or
+       not, with its width in nanoseconds. Strobe ``K`` of the script is
+       line ``K`` of this file, from 0
    * - ``registers.txt``
      - Host-program script of the register writes and reads, each with the
        strobe or frame that it must come before

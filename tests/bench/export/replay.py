@@ -13,7 +13,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-SPECIFICATION = ROOT / "doc" / "specification.rst"
+sys.path.insert(0, str(ROOT / "bench"))
 
 # figures of the specification's sections Symbol timer and LVDS output
 SCLK_NS = 20.0 / 3.0
@@ -273,64 +273,20 @@ def re_lines(slot):
     return lines
 
 
-# register names of the specification
+# register names of the host program's register map
 
-def register_map(path=SPECIFICATION):
-    """Resolver of register names, from the register and counter tables of the specification."""
-    text = path.read_text()
-    heading = "\nRegisters\n---------\n"
-    start = text.index(heading) + len(heading)
-    following = re.compile(r"\n[^\n]+\n-{4,}\n").search(text, start)
-    rows = re.findall(r"^   \* - (.+?)\n     - (.+?)\n", text[start:following.start() if following else None], re.M)
-    fixed = {}
-    indexed = []
-    counters = {"Port counter": {}, "Global counter": {}}
-    table = None
-    for first, second in rows:
-        header = re.fullmatch(r"(Port counter|Global counter) ``j``", first)
-        if header:
-            table = header.group(1)
-            continue
-        name = re.fullmatch(r"``([A-Z_]+)((?:\[\w+\])*)``(?:, (\w) = 0 to (\d+))?", second)
-        if table and re.fullmatch(r"\d+( \+ code)?", first) and name:
-            counters[table][name.group(1)] = (int(first.split()[0]), "code" in first)
-        elif re.fullmatch(r"0x[0-9A-F]{3}", first) and name and not name.group(2):
-            fixed[name.group(1)] = int(first, 16)
-        elif re.fullmatch(r"0x[0-9A-F]{3}( \+ \d*[a-zA-Z])+", first):
-            terms = first.split(" + ")
-            scales = {term[-1]: int(term[:-1] or "1") for term in terms[1:]}
-            if name and name.group(2):
-                variables = re.findall(r"\[(\w+)\]", name.group(2))
-                limit = (name.group(3), int(name.group(4))) if name.group(3) else None
-                indexed.append((name.group(1), int(terms[0], 16), [scales[v] for v in variables], limit))
-            elif second.startswith("Port counters"):
-                port_base, port_scale, port_step = int(terms[0], 16), scales["p"], scales["j"]
-            elif second.startswith("Global counters"):
-                global_base, global_step = int(terms[0], 16), scales["j"]
+def register_map():
+    """Resolver of register names, from the register map of the bench package."""
+    from dlrx_bench import registers
 
     def resolve(name):
-        if name in fixed:
-            return fixed[name]
-        match = re.fullmatch(r"([A-Z_]+)((?:\[\d+\])+)", name)
-        if not match:
-            if name in counters["Global counter"]:
-                return global_base + global_step * counters["Global counter"][name][0]
-            raise ExportError(f"register {name} is not in the specification's register tables")
-        base_name, values = match.group(1), [int(v) for v in re.findall(r"\d+", match.group(2))]
-        for register, base, steps, limit in indexed:
-            if register == base_name and len(steps) == len(values):
-                ordered = sorted(steps)
-                for value, step in zip(values, steps):
-                    larger = [s for s in ordered if s > step]
-                    if larger and value * step >= larger[0] or limit and value > limit[1]:
-                        raise ExportError(f"register {name} has an index out of range")
-                return base + sum(value * step for value, step in zip(values, steps))
-        port_counters = counters["Port counter"]
-        if base_name in port_counters and not port_counters[base_name][1] and len(values) == 1:
-            return port_base + port_scale * values[0] + port_step * port_counters[base_name][0]
-        if base_name in port_counters and len(values) == 2 and 1 <= values[0] <= 11:
-            return port_base + port_scale * values[1] + port_step * (port_counters[base_name][0] + values[0])
-        raise ExportError(f"register {name} is not in the specification's register tables")
+        try:
+            target = registers.resolve(name)
+        except registers.RegisterError as error:
+            raise ExportError(f"register {name}: {error}") from None
+        if target.field is not None:
+            raise ExportError(f"register {name}: the replay writes whole registers only")
+        return target.address
     return resolve
 
 

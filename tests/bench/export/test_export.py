@@ -278,7 +278,7 @@ def test_replay_of_an_export_with_a_broken_pcap_stops(smoke):
     assert done.returncode == 2 and "is cut after" in done.stderr
 
 
-def test_register_names_follow_the_specification():
+def test_register_names_follow_the_register_map():
     resolve = replay.register_map()
     names = ["ID", "CONFIG", "CONTROL", "T_GUARD", "SYMBOL_NEXT", "TRACE_CONTROL", "OUTPUT_MODE", "LANE_STATUS",
              "GAIN[0][1]", "GAIN[3][2]", "PHASE[2]", "PHASE[27]", "TRIM[0]", "TRIM[13]", "FRAMES_GOOD[1]",
