@@ -64,8 +64,11 @@ BENCH_AREAS := host trace output export spec
 bench:
 	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" sh scripts/run_bench_tests.sh $(BENCH_AREAS)
 
+# the folders that hold tests marked full
+BENCH_FULL_AREAS := output
+
 bench-full:
-	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" BENCH_MARK=full sh scripts/run_bench_tests.sh $(BENCH_AREAS)
+	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" BENCH_MARK=full sh scripts/run_bench_tests.sh $(BENCH_FULL_AREAS)
 
 # protocol models, outside continuous integration
 -include model/murphi/murphi.mk
@@ -89,7 +92,7 @@ pnr: synth
 	if [ -n "$$summary" ]; then echo "pnr: failed:$$summary (seeds that failed:$$failed)"; exit 1; fi; \
 	[ -z "$$failed" ] || echo "pnr: release rule met; seeds that failed a check:$$failed"
 
-full: test model ooc pnr
+full: test model ooc pnr bench-full
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --blocks $(BLOCKS) --set rate --generate
 	$(PYTHON) flow/rate_summary.py $(BUILD)/rate/cases $(BUILD)/rate/logs
 	sh tests/crossings/run.sh $(BUILD)/crossings units
