@@ -1,0 +1,76 @@
+# Trace records and trace read responses for the decoder tests
+
+import random
+
+SECTION, SYMBOL = 1, 2
+OUTCOMES = ["accepted", "late", "early", "not_accepting", "malformed"]
+READ_TRACE = 0xA3
+TRAILER = 0xBF
+
+
+def first_word(kind, port, section_bytes, length):
+    return (kind << 30) | (port << 28) | (section_bytes << 16) | length
+
+
+def decision_word(outcome, code, symbol, cycles):
+    return (OUTCOMES.index(outcome) << 29) | (code << 25) | (symbol << 16) | cycles
+
+
+class Record:
+    """Words of one record and the fields that the decoder must report for it."""
+
+    def __init__(self, words, fields):
+        self.words = words
+        self.fields = fields
+
+    def __len__(self):
+        return len(self.words)
+
+
+def section_record(port, data, outcome="accepted", code=0, symbol=0, cycles=0):
+    padded = bytes(data) + bytes(-len(data) % 4)
+    length = 2 + len(padded) // 4
+    words = [first_word(SECTION, port, len(data), length)]
+    words += [int.from_bytes(padded[at:at + 4], "big") for at in range(0, len(padded), 4)]
+    words.append(decision_word(outcome, code, symbol, cycles))
+    fields = {"type": "section", "port": port, "section_bytes": len(data), "length": length,
+              "bytes": bytes(data).hex(), "outcome": outcome, "code": code, "symbol": symbol,
+              "cycles": cycles}
+    return Record(words, fields)
+
+
+def symbol_record(sequence, symbol, accepted, dropped):
+    words = [first_word(SYMBOL, 0, 0, 6), (sequence << 24) | symbol]
+    words += [(accepted[port] << 16) | dropped[port] for port in range(4)]
+    fields = {"type": "symbol", "sequence": sequence, "symbol": symbol, "accepted": list(accepted),
+              "dropped": list(dropped)}
+    return Record(words, fields)
+
+
+def section_bytes(count, seed):
+    """Bytes of a section whose words never look like a first word (bits 31:30 of each word clear)."""
+    generator = random.Random(seed)
+    data = bytearray(generator.randrange(256) for _ in range(count))
+    for at in range(0, count, 4):
+        data[at] &= 0x3F
+    return bytes(data)
+
+
+def response(words, tag=0x5C, status=0, stream_status=0, command=READ_TRACE + 0x10, count=None,
+             trailer=None):
+    """Bytes of a trace read response as they come over the bus."""
+    count = len(words) if count is None else count
+    header = bytes([command, tag, status, 0]) + count.to_bytes(4, "big")
+    if status != 0:
+        return header
+    body = b"".join(word.to_bytes(4, "big") for word in words)
+    return header + body + (trailer if trailer is not None else bytes([TRAILER, tag, stream_status, 0]))
+
+
+def stream(records):
+    words = []
+    starts = []
+    for record in records:
+        starts.append(len(words))
+        words += record.words
+    return words, starts
