@@ -215,24 +215,24 @@ def test_capture_without_symbols_fails(smoke, tmp_path):
 
 # files that cannot be read
 
-MALFORMED = {
+BAD_FILES = {
     "no_format_line": "1000\nR 7\n",
     "wrong_format_line": "dlrx-capture 2\n1000\n",
-    "not_hex": "dlrx-capture 1\n1000\n10G0\n",
-    "five_digits": "dlrx-capture 1\n1000\n10000\n",
-    "repeat_without_count": "dlrx-capture 1\n1000\nR\n",
-    "repeat_not_a_number": "dlrx-capture 1\n1000\nR x\n",
     "repeat_first": "dlrx-capture 1\nR 3\n1000\n",
+}
+BAD_TAILS = {
+    "not_hex": "10G0\n",
+    "five_digits": "10000\n",
+    "three_digits": "100\n",
+    "repeat_without_count": "R\n",
+    "repeat_not_a_number": "R x\n",
 }
 
 
-@pytest.mark.parametrize("name", MALFORMED)
+@pytest.mark.parametrize("name", list(BAD_FILES) + list(BAD_TAILS))
 def test_malformed_capture_exits_2(smoke, tmp_path, name):
     path, expected = smoke
-    good = capture_of(expected).text().splitlines()
-    text = MALFORMED[name]
-    if text.startswith("dlrx-capture 1\n"):
-        text = "\n".join(good) + "\n" + text.split("\n", 1)[1]
+    text = BAD_FILES.get(name) or capture_of(expected).text() + BAD_TAILS[name]
     assert output_check(path, text, tmp_path).returncode == UNREADABLE
 
 
