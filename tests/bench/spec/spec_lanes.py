@@ -143,6 +143,12 @@ class LaneCapture:
         for _ in range(count):
             self.word(0, FRAME_IDLE)
 
+    @staticmethod
+    def idle_bits(count):
+        words = LaneCapture()
+        words.idle(count)
+        return words.bits
+
     def cut_idle(self):
         """An idle word cut after its first four bits, as at an honoured strobe."""
         self.bits.extend(self._word_bits(0, FRAME_IDLE)[:4])
@@ -178,13 +184,19 @@ class LaneCapture:
 
 
 def capture_of(expected, sequence_offset=0, miss_offset=0, idle_between=3, cut_before=True,
-               lead_bits=None, misses_found=None):
-    """Capture of what the lanes carry for an expected file, with the counts of a board's history."""
+               lead_bits=None, misses_found=None, fills=None):
+    """Capture of what the lanes carry for an expected file, with the counts of a board's history.
+
+    fills maps a slot index to the bit times sent in place of that slot and the idle words after it.
+    """
     capture = LaneCapture()
     if lead_bits is not None:
         capture.raw(lead_bits)
     capture.idle(idle_between)
     for slot in expected.slots:
+        if fills and slot.index in fills:
+            capture.raw(fills[slot.index])
+            continue
         if slot.kind == "miss":
             capture.idle(expected.symbol_words)
         if slot.kind != "symbol":
@@ -199,6 +211,19 @@ def capture_of(expected, sequence_offset=0, miss_offset=0, idle_between=3, cut_b
         capture.symbol([header] + slot.words[1:])
         capture.idle(idle_between)
     return capture
+
+
+def prbs7(count):
+    """PRBS7 of x^7 + x^6 + 1 from seven ones, b[n] = b[n-6] xor b[n-7]."""
+    bits = [1] * 7
+    for _ in range(count):
+        bits.append(bits[-6] ^ bits[-7])
+    return bits[7:]
+
+
+def on_every_lane(bits):
+    """Bit times that carry the same bit on the twelve data lanes and the frame lane."""
+    return array("H", [0x1FFF if bit else 0 for bit in bits])
 
 
 def swap_lanes(bits, first, second):

@@ -5,9 +5,9 @@ from array import array
 
 import pytest
 
-from spec_lanes import (FRAME_BIT, LaneCapture, Slot, capture_of, expected_text, header_fields,
-                        read_expected, swap_lanes, synthetic_expected)
-from spec_tools import run_tool
+from spec_lanes import (FRAME_BIT, LaneCapture, Slot, capture_of, expected_text, header_fields, header_word,
+                        on_every_lane, prbs7, read_expected, swap_lanes, synthetic_expected)
+from spec_tools import generated_case, run_tool
 
 PASS, DIFFERENCE, UNREADABLE = 0, 1, 2
 
@@ -138,6 +138,64 @@ def test_unknown_miss_count_takes_the_count_found(tmp_path):
     found = {slot.index: 7 for slot in expected.slots}
     capture = capture_of(expected, misses_found=found)
     assert_passes(output_check(written(expected, tmp_path), capture, tmp_path))
+
+
+@pytest.mark.parametrize("name", ["smoke_b128", "cutoff_edges", "lane_trim_core_reset"])
+def test_model_cases_with_offset_counts_pass(tmp_path, name):
+    path = generated_case(name) / "expected_output.txt"
+    expected = read_expected(path)
+    assert_passes(output_check(path, capture_of(expected, sequence_offset=192, miss_offset=1), tmp_path))
+
+
+def pattern_fills(expected, mode):
+    """Test pattern bit times from a word boundary before the first discarded slot to one after the last."""
+    discards = [slot.index for slot in expected.slots if slot.kind == "discard"]
+    assert discards == list(range(discards[0], discards[-1] + 1))
+    length = 8 * 1300 * len(discards)
+    bits = prbs7(length) if mode == "prbs7" else [1, 0] * (length // 2)
+    fills = {index: array("H") for index in discards}
+    fills[discards[0]] = on_every_lane(bits) + LaneCapture.idle_bits(3)
+    return fills
+
+
+@pytest.mark.parametrize("mode", ["clock", "prbs7"])
+def test_test_patterns_in_place_of_discarded_symbols_pass(tmp_path, mode):
+    path = generated_case("output_modes_strobes_discarded") / "expected_output.txt"
+    expected = read_expected(path)
+    capture = capture_of(expected, sequence_offset=192, fills=pattern_fills(expected, mode))
+    assert_passes(output_check(path, capture, tmp_path))
+
+
+def open_fill(expected, index, data_words):
+    """A symbol of no known content with the counts of its slot, cut after some data words."""
+    sequence = expected.slots[index - 1].sequence + 1
+    fill = LaneCapture()
+    fill.cut_idle()
+    symbol = expected.slots[index - 1].symbol + 1
+    fill.symbol([header_word(symbol, sequence, expected.res_per_layer, 0)] + [0x0F0F] * data_words)
+    fill.idle(3)
+    return fill.bits
+
+
+@pytest.mark.parametrize("fill", ["nothing", "cut_symbol", "whole_symbol"])
+def test_open_slot_takes_what_comes(tmp_path, fill):
+    path = generated_case("lvds_reset_mid_symbol") / "expected_output.txt"
+    expected = read_expected(path)
+    assert expected.slots[1].kind == "open"
+    fills = {"nothing": {1: array("H")},
+             "cut_symbol": {1: open_fill(expected, 1, 1000)},
+             "whole_symbol": {1: open_fill(expected, 1, expected.symbol_words - 1)}}[fill]
+    assert_passes(output_check(path, capture_of(expected, fills=fills), tmp_path))
+
+
+def test_unknown_miss_counts_of_the_model_pass(tmp_path):
+    path = generated_case("core_reset_mid_traffic") / "expected_output.txt"
+    expected = read_expected(path)
+    unknown = [slot.index for slot in expected.slots if slot.kind == "symbol" and slot.misses is None]
+    assert unknown == [2, 3, 5, 6]
+    found = {2: 3, 3: 3, 5: 4, 6: 4}
+    capture = capture_of(expected, sequence_offset=192, misses_found=found, fills={1: array("H")})
+    assert_passes(output_check(path, capture, tmp_path))
 
 
 # captures that must fail
