@@ -74,3 +74,43 @@ def stream(records):
         starts.append(len(words))
         words += record.words
     return words, starts
+
+
+def record_length(word):
+    """Length of the record that a first word starts, or None when the word cannot start one."""
+    kind, port, count, reserved, length = word >> 30, (word >> 28) & 3, (word >> 16) & 0xFFF, (word >> 12) & 0xF, word & 0xFFF
+    if reserved:
+        return None
+    if kind == SECTION and length == 2 + (count + 3) // 4:
+        return length
+    if kind == SYMBOL and port == 0 and count == 0 and length == 6:
+        return length
+    return None
+
+
+def record_fields(words, at):
+    """Fields of the whole record at a word, as the decoder must report them."""
+    first = words[at]
+    if first >> 30 == SYMBOL:
+        counts = words[at + 2:at + 6]
+        return {"type": "symbol", "sequence": words[at + 1] >> 24, "symbol": words[at + 1] & 0x1FF,
+                "accepted": [count >> 16 for count in counts], "dropped": [count & 0xFFFF for count in counts]}
+    count, length = (first >> 16) & 0xFFF, first & 0xFFF
+    data = b"".join(word.to_bytes(4, "big") for word in words[at + 1:at + length - 1])[:count]
+    decision = words[at + length - 1]
+    return {"type": "section", "port": (first >> 28) & 3, "section_bytes": count, "length": length,
+            "bytes": data.hex(), "outcome": OUTCOMES[decision >> 29], "code": (decision >> 25) & 0xF,
+            "symbol": (decision >> 16) & 0x1FF, "cycles": decision & 0xFFFF}
+
+
+def record_starts(words):
+    """First word of every record in words that a capture wrote from word 0."""
+    starts = []
+    at = 0
+    while at < len(words):
+        length = record_length(words[at])
+        if length is None:
+            raise ValueError(f"word {at}: {words[at]:08X} starts no record")
+        starts.append(at)
+        at += length
+    return starts
