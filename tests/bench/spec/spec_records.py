@@ -47,11 +47,25 @@ def symbol_record(sequence, symbol, accepted, dropped):
     return Record(words, fields)
 
 
-def section_bytes(count, seed):
-    """Bytes of a section whose words never look like a first word (bits 31:30 of each word clear)."""
+def section_header(symbol=0, layer=0, priority=0, method=1, width=9, start=0, count=1, mask=0xFFF,
+                   payload_length=None, section_id=0x1234):
+    if payload_length is None:
+        carried = bin(mask).count("1")
+        payload_length = count * (1 + (2 * width * carried + 7) // 8)
+    return (section_id.to_bytes(2, "big") + symbol.to_bytes(2, "big")
+            + bytes([(layer << 6) | (priority << 4) | (method << 2), width, start, count])
+            + mask.to_bytes(2, "big") + payload_length.to_bytes(2, "big"))
+
+
+def section(blocks, seed, width=9, mask=0xFFF, **fields):
+    """Header and payload of a well-formed section, whose words never look like a first word."""
+    header = section_header(count=blocks, width=width, mask=mask, **fields)
     generator = random.Random(seed)
-    data = bytearray(generator.randrange(256) for _ in range(count))
-    for at in range(0, count, 4):
+    payload = bytearray(generator.randrange(256) for _ in range(int.from_bytes(header[10:12], "big")))
+    data = bytearray(header) + payload
+
+    # Clear bits 31:30 of every word of the record, as layer 0 does in the header.
+    for at in range(0, len(data), 4):
         data[at] &= 0x3F
     return bytes(data)
 

@@ -67,10 +67,13 @@ def test_reads_of_the_trace_cases(tmp_path, name):
         assert len(read_words) == count
         expected = expected_read(words, starts, first, count)
         if status == 1:
-            # Cut the stream as an sdram reset does: the rest of the words come as zero.
-            kept = expected["records"][len(expected["records"]) // 2]["word"] - first if expected["records"] else 0
+            # Cut the stream as an sdram reset does, the rest of the words sent as zero, after a record
+            # that ends in a word other than zero, so that the last whole record is known.
+            ends = [record["word"] + words[record["word"]] % 4096 for record in expected["records"]]
+            kept = max([end - first for end in ends if words[end - 1]], default=0)
             read_words = read_words[:kept] + [0] * (count - kept)
             expected = expected_read(words, starts, first, kept)
+            assert expected["records"], f"{name}: no whole record to keep ahead of the zero words"
         path = tmp_path / f"read_{tag}.bin"
         path.write_bytes(response(read_words, tag=tag, stream_status=status))
         json_path = tmp_path / f"read_{tag}.json"

@@ -4,7 +4,7 @@ import json
 
 import pytest
 
-from spec_records import response, section_bytes, section_record, stream, symbol_record
+from spec_records import response, section, section_header, section_record, stream, symbol_record
 from spec_tools import run_tool
 
 DECODED, NOT_PARSED, UNREADABLE = 0, 1, 2
@@ -43,15 +43,15 @@ def assert_records(decoded, records, starts, first_word=FIRST_WORD):
 def every_kind():
     return [
         symbol_record(1, 511, [0, 0, 0, 0], [0, 0, 0, 0]),
-        section_record(PORT, section_bytes(29, 1), "accepted", 0, 0, 1234),
-        section_record(PORT, section_bytes(1496, 2), "accepted", 0, 279, 65535),
-        section_record(PORT, section_bytes(40, 3), "late", 0, 17, 3012),
-        section_record(PORT, section_bytes(16, 4), "early", 0, 18, 7),
+        section_record(PORT, section(1, 1), "accepted", 0, 0, 1234),
+        section_record(PORT, section(53, 2), "accepted", 0, 279, 65535),
+        section_record(PORT, section(2, 3, symbol=17, layer=0, priority=3), "late", 0, 17, 3012),
+        section_record(PORT, section(1, 4, width=6, symbol=20), "early", 0, 18, 7),
         symbol_record(0x2A, 19, [3, 65535, 0, 12], [1, 0, 65535, 2]),
-        section_record(PORT, section_bytes(24, 5), "not_accepting", 0, 19, 40000),
-        section_record(PORT, section_bytes(12, 6), "malformed", 5, 19, 512),
-        section_record(PORT, section_bytes(12, 7), "malformed", 11, 19, 600),
-        section_record(PORT, section_bytes(7, 8), "malformed", 3, 19, 700),
+        section_record(PORT, section(3, 5, width=16, mask=0x00F, start=10), "not_accepting", 0, 19, 40000),
+        section_record(PORT, section_header(method=0), "malformed", 5, 19, 512),
+        section_record(PORT, section_header(payload_length=1400), "malformed", 11, 19, 600),
+        section_record(PORT, bytes([0x12, 0x34, 0x00, 0x05, 0x04, 0x09, 0x00]), "malformed", 3, 19, 700),
         section_record(PORT, b"", "malformed", 1, 19, 800),
         section_record(PORT, b"", "malformed", 2, 19, 900),
         symbol_record(0xFF, 20, [1, 2, 3, 4], [5, 6, 7, 8]),
@@ -86,7 +86,7 @@ def test_whole_records_of_each_kind_decode(tmp_path):
 
 @pytest.mark.parametrize("port", [0, 1, 3])
 def test_port_field_decodes(tmp_path, port):
-    records = [section_record(port, section_bytes(20, port), "late", 0, 100, 99), symbol_record(4, 5, [0] * 4, [0] * 4)]
+    records = [section_record(port, section(1, port), "late", 0, 100, 99), symbol_record(4, 5, [0] * 4, [0] * 4)]
     words, starts = stream(records)
     result, decoded = decode(response(words), tmp_path)
     assert result.returncode == DECODED
@@ -120,8 +120,8 @@ def test_empty_read_decodes(tmp_path):
 
 # A decision word of outcome early has type bits 01 and so looks like the start of a section record.
 LEADING = {
-    "section_tail": (section_record(PORT, section_bytes(200, 11), "accepted", 0, 40, 300), 9),
-    "early_decision_word": (section_record(PORT, section_bytes(64, 12), "early", 0, 41, 0x0FFF), 4),
+    "section_tail": (section_record(PORT, section(7, 11), "accepted", 0, 40, 300), 9),
+    "early_decision_word": (section_record(PORT, section(2, 12), "early", 0, 41, 0x0FFF), 4),
 }
 
 
@@ -137,11 +137,12 @@ def test_read_starting_inside_a_record_reports_a_leading_partial(tmp_path, name)
     assert_records(decoded, records, [start + kept for start in starts])
 
 
-@pytest.mark.parametrize("kept", [1, 3, 19])
+@pytest.mark.parametrize("kept", [1, 3, 18])
 def test_read_ending_inside_a_section_record_reports_a_cut_tail(tmp_path, kept):
     records = every_kind()
     words, starts = stream(records)
-    cut = section_record(PORT, section_bytes(80, 13), "late", 0, 42, 301)
+    cut = section_record(PORT, section(2, 13), "late", 0, 42, 301)
+    assert len(cut) == 19
     result, decoded = decode(response(words + cut.words[:kept]), tmp_path)
     assert result.returncode == DECODED
     tail = FIRST_WORD + len(words)
@@ -163,7 +164,7 @@ def test_read_ending_inside_a_symbol_record_reports_a_cut_tail(tmp_path):
 
 
 def test_first_256_words_of_a_376_word_record(tmp_path):
-    record = section_record(PORT, section_bytes(1496, 14), "accepted", 0, 3, 2000)
+    record = section_record(PORT, section(53, 14), "accepted", 0, 3, 2000)
     assert len(record) == 376
     result, decoded = decode(response(record.words[:256]), tmp_path, first_word=0)
     assert result.returncode == DECODED
@@ -173,8 +174,8 @@ def test_first_256_words_of_a_376_word_record(tmp_path):
 
 
 def test_partial_at_both_ends(tmp_path):
-    head = section_record(PORT, section_bytes(100, 15), "accepted", 0, 50, 50)
-    tail = section_record(PORT, section_bytes(100, 16), "accepted", 0, 51, 51)
+    head = section_record(PORT, section(3, 15), "accepted", 0, 50, 50)
+    tail = section_record(PORT, section(3, 16), "accepted", 0, 51, 51)
     records = every_kind()
     words, starts = stream(records)
     result, decoded = decode(response(head.words[-6:] + words + tail.words[:10]), tmp_path)
@@ -243,6 +244,16 @@ def test_corrupted_symbol_first_word_exits_1(tmp_path, change):
     word = words[starts[5]]
     words[starts[5]] = {"length_7": word + 1, "length_5": word - 1, "port_1": word | 1 << 28,
                         "section_bytes": word | 4 << 16}[change]
+    result, _ = decode(response(words), tmp_path)
+    assert result.returncode == NOT_PARSED
+
+
+def test_well_formed_section_of_the_wrong_length_exits_1(tmp_path):
+    records = every_kind()
+    data = bytearray(section(2, 3))
+    data[10:12] = (60).to_bytes(2, "big")
+    records[3] = section_record(PORT, bytes(data), "late", 0, 17, 3012)
+    words, _ = stream(records)
     result, _ = decode(response(words), tmp_path)
     assert result.returncode == NOT_PARSED
 
