@@ -92,8 +92,8 @@ def stream(records):
 
 def record_length(word):
     """Length of the record that a first word starts, or None when the word cannot start one."""
-    kind, port, count, reserved, length = word >> 30, (word >> 28) & 3, (word >> 16) & 0xFFF, (word >> 12) & 0xF, word & 0xFFF
-    if reserved:
+    kind, port, count, length = word >> 30, (word >> 28) & 3, (word >> 16) & 0xFFF, word & 0xFFF
+    if word & 0xF000:
         return None
     if kind == SECTION and length == 2 + (count + 3) // 4:
         return length
