@@ -369,8 +369,9 @@ These are the files that pass between the reference model, the host program,
 a traffic generator and the downstream board's capture. All of them are text
 unless stated, with one item per line. A ``#`` starts a comment that runs to
 the end of the line, and blank lines are ignored. A reader must reject a file
-whose first line is not the format line given below, and any line that it
-cannot parse.
+whose first line is not the format line given below, where the format has one,
+and any line that it cannot parse. The host-program script has none, since
+you may write it by hand.
 
 Expected output
 ~~~~~~~~~~~~~~~
