@@ -21,6 +21,8 @@ sys.path.insert(0, str(ROOT / "model"))
 from dlrx_model.recipe import pinned_size, read_recipe, size_problem  # noqa: E402
 FAULT_CASES = ["smoke", "overlaps"]
 SMOKE = "smoke"
+TRIM_CASE = "lane_trim_one_interval"
+SIGN_OFF_CASES = [SMOKE, TRIM_CASE]
 DEFAULT_TRACE_CAPACITY = 8388608
 DEFAULT_SDRAM_INIT = 20000
 DEFAULT_JOBS = 8
@@ -384,14 +386,13 @@ def report_coverage(build, data_files):
     return percent >= 90.0
 
 
-def smoke_settings(cases_dir, blocks):
-    """Top-level parameters and testbench defines for the smoke case of a pins-only run, and why it cannot run.
-
-    A converted or synthesized netlist has its parameters applied, so the case's
-    SDRAM power-up wait and trace capacity are set when it is made."""
-    meta = cases_dir / SMOKE / "meta.json"
-    settings = json.loads(meta.read_text()) if meta.is_file() else {}
-    problem = size_problem(SMOKE, settings.get("blocks"), blocks)
+def case_parameters(cases_dir, name, blocks):
+    """Top-level parameters and testbench defines of one case in a pins-only run, and why it cannot run."""
+    meta = cases_dir / name / "meta.json"
+    if not meta.is_file():
+        return [], [], f"has no meta.json in {meta.parent}"
+    settings = json.loads(meta.read_text())
+    problem = size_problem(name, settings.get("blocks"), blocks)
     parameters, defines = [], []
     init = settings.get("sdram_init_cycles")
     if init not in (None, DEFAULT_SDRAM_INIT) and sdram_init_parameter():
@@ -402,6 +403,24 @@ def smoke_settings(cases_dir, blocks):
         parameters.append(f"-G TRACE_CAPACITY={int(capacity)}")
         defines.append(f"-DTB_TRACE_CAPACITY={int(capacity)}")
     return parameters, defines, problem
+
+
+def sign_off_settings(cases_dir, blocks):
+    """Top-level parameters and testbench defines that the sign-off cases share, and why they cannot run.
+
+    A converted or synthesized netlist has its parameters applied, so the
+    cases' SDRAM power-up wait and trace capacity are set when it is made, and
+    every case that runs on it must ask for the same ones."""
+    shared = None
+    for name in SIGN_OFF_CASES:
+        parameters, defines, problem = case_parameters(cases_dir, name, blocks)
+        if problem:
+            return [], [], f"{name} {problem}"
+        if shared is None:
+            shared = (parameters, defines)
+        elif shared != (parameters, defines):
+            return [], [], f"{name} needs the top-level parameters {parameters}, {SIGN_OFF_CASES[0]} {shared[0]}"
+    return shared[0], shared[1], None
 
 
 def yosys_rtl_netlist(build, blocks, parameters):
@@ -419,11 +438,83 @@ def yosys_rtl_netlist(build, blocks, parameters):
     return netlist
 
 
+ICARUS_LINES = ("tb: case", "tb: checked", "tb: ERROR", "tb: slot", "tb: pin", "tb: write", "tb: read", "tb: poll",
+                "tb: pairs", "tb: unknown planted", "tb: output mode")
+
+
+def four_state_case(vvp, name, folder, out, args, plant=None):
+    """Run one case in vvp with the unknown check on. Return whether it passed, its detail and its log text."""
+    log = out / (f"{name}.log" if plant is None else f"{name}.plant_{plant[0]}_{plant[1]:.3f}.log")
+    command = ["vvp", "-n", str(vvp), f"+case={folder}", "+xcheck"]
+    if plant is not None:
+        command += [f"+plant_unknown_pair={plant[0]}", f"+plant_unknown_us={plant[1]:.3f}"]
+    code, _, ending = run_measured(command, log, timeout=args.timeout)
+    text = log.read_text(errors="replace")
+    if ending:
+        return False, f"{ending} after {args.timeout} s", text
+    passed, detail = parse_result(text, code)
+    return passed, detail, text
+
+
+def move_windows(folder, text):
+    """Pairs and windows in us that the MOVES lines open and the run's polls close, from events.txt and the log."""
+    opened = []
+    for line in (folder / "events.txt").read_text().splitlines():
+        words = line.split()
+        if words and words[0] == "MOVES":
+            opened.append((float(words[1]) / 1000.0, int(words[2], 16)))
+    closes = [float(match) for match in re.findall(r"pair moves closed at ([\d.]+) us", text)]
+    windows = []
+    for start, mask in opened:
+        end = min((close for close in closes if close >= start), default=None)
+        windows.append((start, end, [pair for pair in range(14) if mask >> pair & 1]))
+    return windows
+
+
+def pin_name(pair):
+    return {12: "lvds_frame", 13: "lvds_clk"}.get(pair, f"lvds_data[{pair}]")
+
+
+def plant_checks(windows):
+    """Unknowns to plant around the first move window: (pair, time in us, whether the run must still pass, why)."""
+    start, end, pairs = windows[0]
+    moving = pairs[0]
+    still = next(pair for pair in range(12) if all(pair not in window[2] for window in windows))
+    middle = (start + end) / 2.0
+    return [(moving, start - 2.0, False, "on the moving pair before its window opens"),
+            (moving, end + 2.0, False, "on the moving pair after its window closes"),
+            (still, middle, False, "on a pair that does not move, inside the window"),
+            (moving, middle, True, "on the moving pair inside its window")]
+
+
+def planted_outcome(text, pair, at, must_pass, passed):
+    """Whether a run with a planted unknown ended as it must, and why not."""
+    planted = re.search(r"tb: unknown planted on (\S+) at ([\d.]+) us", text)
+    if not planted or planted.group(1) != pin_name(pair):
+        return False, "the unknown was never planted"
+    planted_at = float(planted.group(2))
+    if planted_at < at or planted_at > at + 0.01:
+        return False, f"the unknown was planted at {planted_at:.3f} us"
+    errors = [line for line in text.splitlines() if line.startswith("tb: ERROR")]
+    if must_pass:
+        return (True, "passed") if passed else (False, "failed: " + (errors[0] if errors else "no error line"))
+    if passed:
+        return False, "passed, the check did not see the unknown"
+    expected = re.compile(r"tb: ERROR at ([\d.]+) us: unknown output pins: " + re.escape(pin_name(pair)) + r"=x$")
+    seen = [expected.match(line) for line in errors]
+    if not errors or not all(seen):
+        other = next((line for line, match in zip(errors, seen) if not match), "no error line")
+        return False, f"failed for another reason: {other}"
+    if any(abs(float(match.group(1)) - planted_at) > 0.01 for match in seen):
+        return False, "failed on an unknown at another time"
+    return True, f"failed as it must, {len(errors)} error at {planted_at:.3f} us"
+
+
 def icarus_run(args, build, cases_dir):
-    parameters, settings, problem = smoke_settings(cases_dir, args.blocks)
-    print(f"icarus: four-state run at BLOCKS={args.blocks}", flush=True)
+    parameters, settings, problem = sign_off_settings(cases_dir, args.blocks)
+    print(f"icarus: four-state run at BLOCKS={args.blocks} of {', '.join(SIGN_OFF_CASES)}", flush=True)
     if problem:
-        print(f"icarus: FAIL, {SMOKE} {problem}", flush=True)
+        print(f"icarus: FAIL, {problem}", flush=True)
         return False
     netlist = yosys_rtl_netlist(build, args.blocks, parameters)
     if netlist is None:
@@ -432,30 +523,72 @@ def icarus_run(args, build, cases_dir):
     vvp = out / "tb.vvp"
 
     # The transmit monitor stops vvp at time 0 when it is built with the
-    # design, and the four-state run ends before status frames are compared.
+    # design, so it is left out, and the cases run from copies without their
+    # status frames, which the testbench would otherwise fail for want of it.
     bench, defines = testbench_sources(leave_out=("rgmii_tx_monitor.sv",))
+    copies = out / "cases"
+    for name in SIGN_OFF_CASES:
+        if (copies / name).exists():
+            shutil.rmtree(copies / name)
+        if (cases_dir / name).is_dir():
+            shutil.copytree(cases_dir / name, copies / name, ignore=shutil.ignore_patterns("expected_tx.txt"))
+    print("icarus: status frames are not compared, the transmit monitor is left out", flush=True)
     command = ["iverilog", "-g2012", "-DTB_PINS_ONLY", "-s", "tb_top", f"-Ptb_top.BLOCKS={args.blocks}",
                "-o", str(vvp)] + defines + settings + sim_models() + [str(netlist)] + bench
     print("icarus: compiling", flush=True)
     if run(command, out / "iverilog.log") != 0:
         print(f"icarus: iverilog FAILED\n{tail(out / 'iverilog.log')}", flush=True)
         return False
-    folder = cases_dir / SMOKE
-    if not folder.is_dir():
-        print(f"icarus: case folder {folder} is missing", flush=True)
+
+    # run each case with the check on every output pin
+    results = {}
+    texts = {}
+
+    def one_case(name):
+        folder = copies / name
+        if not folder.is_dir():
+            return name, False, f"case folder {cases_dir / name} is missing", ""
+        started = time.monotonic()
+        passed, detail, text = four_state_case(vvp, name, folder, out, args)
+        return name, passed, f"in {time.monotonic() - started:.0f} s ({detail})", text
+
+    print(f"icarus: running {', '.join(SIGN_OFF_CASES)} whole, with every output pin checked", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(SIGN_OFF_CASES)))) as pool:
+        for name, passed, detail, text in pool.map(one_case, SIGN_OFF_CASES):
+            for line in text.splitlines():
+                if line.startswith(ICARUS_LINES) or " pin changes" in line or "host commands" in line \
+                        or " pair moves closed" in line:
+                    print(f"icarus: {name}: {line[4:]}", flush=True)
+            results[name] = passed
+            texts[name] = text
+            print(f"icarus: {'PASS' if passed else 'FAIL'} {name} at BLOCKS={args.blocks} {detail}", flush=True)
+
+    # The trim case must show unknowns inside its move windows, or the
+    # windows were never tried. A planted unknown outside them must fail it.
+    if not results[TRIM_CASE]:
+        print(f"icarus: FAIL planted unknowns not tried, {TRIM_CASE} must pass first", flush=True)
         return False
-    started = time.monotonic()
-    print(f"icarus: four-state run of {SMOKE} for {args.xcheck_us} us after reset", flush=True)
-    code = run(["vvp", "-n", str(vvp), f"+case={folder}", f"+xcheck_us={args.xcheck_us}"], out / "vvp.log")
-    text = (out / "vvp.log").read_text(errors="replace")
-    for line in text.splitlines():
-        if line.startswith(("tb: case", "tb: checked", "tb: ERROR", "tb: slot", "tb: pin", "tb: write",
-                            "tb: read")) or " pin changes" in line or "host commands" in line:
-            print("icarus: " + line[4:], flush=True)
-    passed, detail = parse_result(text, code)
-    print(f"icarus: {'PASS' if passed else 'FAIL'} at BLOCKS={args.blocks} in {time.monotonic() - started:.0f} s "
-          f"({detail})", flush=True)
-    return passed
+    windows = move_windows(copies / TRIM_CASE, texts[TRIM_CASE])
+    excused = re.search(r"tb: (\d+) pin changes with an unknown on a pair inside its move window", texts[TRIM_CASE])
+    if not windows or any(end is None for _, end, _ in windows) or not excused or int(excused.group(1)) == 0:
+        print(f"icarus: FAIL {TRIM_CASE} showed no unknown on a moving pair inside a closed move window, so no "
+              "window was tried and no unknown is planted", flush=True)
+        return False
+    checks = plant_checks(windows)
+
+    def one_plant(check):
+        pair, at, must_pass, why = check
+        passed, _, text = four_state_case(vvp, TRIM_CASE, copies / TRIM_CASE, out, args, plant=(pair, at))
+        return check, planted_outcome(text, pair, at, must_pass, passed)
+
+    print(f"icarus: planting unknowns around the move of {pin_name(windows[0][2][0])} from {windows[0][0]:.3f} "
+          f"to {windows[0][1]:.3f} us", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(checks)))) as pool:
+        for (pair, at, must_pass, why), (ok, detail) in pool.map(one_plant, checks):
+            print(f"icarus: {'PASS' if ok else 'FAIL'} unknown planted on {pin_name(pair)} at {at:.3f} us {why}: "
+                  f"{detail}", flush=True)
+            results[f"plant {pair} {at}"] = ok
+    return all(results.values())
 
 
 def filtered_cell_models(out):
@@ -510,14 +643,18 @@ def pads_to_sim_models(netlist, target):
     return count
 
 
+NETLIST_LINES = ("tb: case", "tb: slot", "tb: ERROR", "tb: write", "tb: read", "tb: poll", "tb: pairs",
+                 "tb: output mode", "tb: pattern errors", "tb: STORE_OVERRUN")
+
+
 def netlist_run(args, build, cases_dir):
     out = build / "netlist"
     out.mkdir(parents=True, exist_ok=True)
     netlist = out / "dlrx_top_syn.v"
-    parameters, settings, problem = smoke_settings(cases_dir, args.blocks)
-    print(f"netlist: smoke run on the netlist at BLOCKS={args.blocks}", flush=True)
+    parameters, settings, problem = sign_off_settings(cases_dir, args.blocks)
+    print(f"netlist: {', '.join(SIGN_OFF_CASES)} on the netlist at BLOCKS={args.blocks}", flush=True)
     if problem:
-        print(f"netlist: FAIL, {SMOKE} {problem}", flush=True)
+        print(f"netlist: FAIL, {problem}", flush=True)
         return False
     sources = synthesis_sources()
     script = (f"read_slang {' '.join(sources)} --top dlrx_top -G BLOCKS={args.blocks} -G DEBOUNCE_CYCLES=4 "
@@ -544,16 +681,18 @@ def netlist_run(args, build, cases_dir):
                                                      str(simulated)], jobs=args.jobs, defines=settings)
     if binary is None:
         return False
-    folder = cases_dir / SMOKE
-    print(f"netlist: running {SMOKE} on the synthesized netlist", flush=True)
-    case, passed, detail, seconds, _, _ = run_case(binary, SMOKE, folder, out, timeout=args.timeout)
-    for line in (out / f"{SMOKE}.log").read_text(errors="replace").splitlines():
-        if line.startswith(("tb: case", "tb: slot", "tb: ERROR", "tb: write", "tb: read", "tb: STORE_OVERRUN")) \
-                or " counters and " in line or " configuration registers read" in line:
-            print("netlist: " + line[4:], flush=True)
-    print(f"netlist: {'PASS' if passed else 'FAIL'} {SMOKE} at BLOCKS={args.blocks} in {seconds:.0f} s ({detail})",
-          flush=True)
-    return passed
+    print(f"netlist: running {', '.join(SIGN_OFF_CASES)} on the synthesized netlist", flush=True)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(SIGN_OFF_CASES)))) as pool:
+        runs = list(pool.map(lambda name: run_case(binary, name, cases_dir / name, out, timeout=args.timeout),
+                             SIGN_OFF_CASES))
+    for name, passed, detail, seconds, _, _ in runs:
+        for line in (out / f"{name}.log").read_text(errors="replace").splitlines():
+            if line.startswith(NETLIST_LINES) or " counters and " in line or " configuration registers read" in line \
+                    or " pair moves closed" in line:
+                print(f"netlist: {name}: {line[4:]}", flush=True)
+        print(f"netlist: {'PASS' if passed else 'FAIL'} {name} at BLOCKS={args.blocks} in {seconds:.0f} s ({detail})",
+              flush=True)
+    return all(passed for _, passed, _, _, _, _ in runs)
 
 
 def main():
@@ -575,9 +714,9 @@ def main():
     parser.add_argument("--plusarg", action="append", default=[],
                         help="plusarg for every case, such as usb_worst_stalls; the logs go to logs-NAME")
     parser.add_argument("--coverage", action="store_true", help="build with line coverage and merge it")
-    parser.add_argument("--icarus", action="store_true", help="four-state run of the smoke case in Icarus")
-    parser.add_argument("--xcheck-us", type=int, default=70, help="length of the four-state run after reset")
-    parser.add_argument("--netlist", action="store_true", help="smoke case on the synthesized netlist")
+    parser.add_argument("--icarus", action="store_true",
+                        help="four-state run of the sign-off cases in Icarus, with unknowns planted in the trim case")
+    parser.add_argument("--netlist", action="store_true", help="sign-off cases on the synthesized netlist")
     parser.add_argument("--reuse-netlist", action="store_true",
                         help="skip synthesis when the netlist is newer than the RTL")
     parser.add_argument("names", nargs="*", help="case names (default: the whole set)")
@@ -589,7 +728,7 @@ def main():
     begin = time.monotonic()
 
     if args.icarus or args.netlist:
-        if args.generate and generate(cases_dir, [SMOKE], args.blocks) != 0:
+        if args.generate and generate(cases_dir, SIGN_OFF_CASES, args.blocks) != 0:
             print("0 passed, 1 failed")
             return 1
         results = []

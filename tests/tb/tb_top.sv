@@ -126,7 +126,6 @@ module tb_top #(
   // case and run state
   string case_dir;
   int    errors = 0;
-  int    xcheck_us = 0;
   bit    started = 1'b0;
   real   t0 = 0.0;
   real   duration_ns = 0.0;
@@ -3202,27 +3201,30 @@ module tb_top #(
   // a word boundary there. Normal output carries only idle words in a window,
   // since a symbol is never in flight while a mode is applied.
   function automatic bit pattern_holds(input int mode, input int first);
+    bit          holds;
     logic [6:0]  history;
     logic        expected;
     logic [12:0] lanes;
     real         at;
+    // A return from inside these loops crashes vvp, so the loops end on a flag.
     history = 7'h7F;
-    for (int j = first; j < window_time.size(); j++) begin
+    holds   = 1'b1;
+    for (int j = first; j < window_time.size() && holds; j++) begin
       lanes = window_lanes[j];
       at    = window_time[j];
-      if (mode == MODE_CLOCK && !pair_excused(13, at) && window_clock[j] !== ((j - first) % 2 == 0)) return 1'b0;
-      for (int lane = 0; lane < 13; lane++) begin
-        if (pair_excused(lane, at)) continue;
-        case (mode)
-          MODE_NORMAL, MODE_IDLE: expected = lane == 12 ? (j - first) % 8 == 0 : 1'b0;
-          MODE_CLOCK:             expected = (j - first) % 2 == 0;
-          default:                expected = history[5] ^ history[6];
-        endcase
-        if (lanes[lane] !== expected) return 1'b0;
-      end
+      if (mode == MODE_CLOCK && !pair_excused(13, at) && window_clock[j] !== ((j - first) % 2 == 0)) holds = 1'b0;
+      for (int lane = 0; lane < 13 && holds; lane++)
+        if (!pair_excused(lane, at)) begin
+          case (mode)
+            MODE_NORMAL, MODE_IDLE: expected = lane == 12 ? (j - first) % 8 == 0 : 1'b0;
+            MODE_CLOCK:             expected = (j - first) % 2 == 0;
+            default:                expected = history[5] ^ history[6];
+          endcase
+          if (lanes[lane] !== expected) holds = 1'b0;
+        end
       history = {history[5:0], history[5] ^ history[6]};
     end
-    return 1'b1;
+    return holds;
   endfunction
 
   // Find the word boundary at which the mode changed, check the bits before
@@ -3322,19 +3324,25 @@ module tb_top #(
     end
   endtask
 
-  // pins that must never be unknown after reset
+  // pins that must never be unknown after reset. An LVDS pair may be unknown
+  // inside its move windows, because the delay cell breaks its lane while it
+  // settles.
   function automatic string unknown_pins();
-    string names;
-    names = "";
+    string       names;
+    logic [13:0] pairs;
+    logic [13:0] moving;
+    pairs  = {lvds_clk, lvds_frame, lvds_data};
+    moving = moving_pairs($realtime);
+    names  = "";
     if ($isunknown(led))          names = {names, $sformatf(" led=%b", led)};
     if ($isunknown(rgmii_txc))    names = {names, $sformatf(" rgmii_txc=%b", rgmii_txc)};
     if ($isunknown(rgmii_tx_ctl)) names = {names, $sformatf(" rgmii_tx_ctl=%b", rgmii_tx_ctl)};
     if ($isunknown(rgmii_txd))    names = {names, $sformatf(" rgmii_txd=%b", rgmii_txd)};
     if ($isunknown(mdc))          names = {names, $sformatf(" mdc=%b", mdc)};
     if ($isunknown(phy_rst_n))    names = {names, $sformatf(" phy_rst_n=%b", phy_rst_n)};
-    if ($isunknown(lvds_data))    names = {names, $sformatf(" lvds_data=%b", lvds_data)};
-    if ($isunknown(lvds_frame))   names = {names, $sformatf(" lvds_frame=%b", lvds_frame)};
-    if ($isunknown(lvds_clk))     names = {names, $sformatf(" lvds_clk=%b", lvds_clk)};
+    for (int pair = 0; pair < 14; pair++)
+      if ($isunknown(pairs[pair]) && !moving[pair])
+        names = {names, $sformatf(" %s=%b", pair_pin_name(pair), pairs[pair])};
     if ($isunknown({sdram_clk, sdram_cke, sdram_ras_n, sdram_cas_n, sdram_we_n}))
       names = {names, $sformatf(" sdram_clk,cke,ras_n,cas_n,we_n=%b",
                                 {sdram_clk, sdram_cke, sdram_ras_n, sdram_cas_n, sdram_we_n})};
@@ -3349,6 +3357,22 @@ module tb_top #(
     return names;
   endfunction
 
+  // Pairs inside a move window. Icarus gets $isunknown of a function result
+  // or of an expression wrong, and crashes on a return from inside a loop, so
+  // the pins are copied to a vector and checked bit by bit against this mask.
+  function automatic logic [13:0] moving_pairs(input real at);
+    logic [13:0] mask;
+    mask = '0;
+    for (int i = 0; i < move_pair.size(); i++)
+      if (move_open[i] <= at && at <= move_close[i]) mask[move_pair[i]] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic string pair_pin_name(input int pair);
+    if (pair == 13) return "lvds_clk";
+    return lane_name(pair);
+  endfunction
+
   bit  xcheck_active = 1'b0;
   int  lvds_clk_edges = 0;
   int  sdram_clk_edges = 0;
@@ -3359,18 +3383,74 @@ module tb_top #(
   always @(lvds_frame) if (xcheck_active) lvds_frame_edges++;
   int  xcheck_events = 0;
   int  xcheck_changes = 0;
+  int  xcheck_excused = 0;
 
   always @(led or rgmii_txc or rgmii_tx_ctl or rgmii_txd or mdc or phy_rst_n or lvds_data or lvds_frame
            or lvds_clk or sdram_clk or sdram_cke or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_ba
            or sdram_a or sdram_dqm or usb_rd_n or usb_wr_n or usb_oe_n or mdio or sdram_dq or usb_data) begin
-    string names;
+    string       names;
+    logic [13:0] moving_unknown;
     if (xcheck_active) begin
       xcheck_changes++;
+      moving_unknown = {lvds_clk, lvds_frame, lvds_data} & moving_pairs($realtime);
+      if ($isunknown(moving_unknown)) xcheck_excused++;
       names = unknown_pins();
       if (names != "") begin
         xcheck_events++;
         if (xcheck_events <= 10) fail({"unknown output pins:", names});
       end
+    end
+  end
+
+  task automatic report_xcheck();
+    $display("tb: checked 69 output pins and 41 bidirectional pins (pulled up) from the reset release to %0.3f us after it",
+             ($realtime - t0) / 1e6);
+    $display("tb: %0d pin changes, %0d with an unknown pin, %0d lvds_clk edges, %0d sdram_clk edges, %0d lvds_frame edges",
+             xcheck_changes, xcheck_events, lvds_clk_edges, sdram_clk_edges, lvds_frame_edges);
+    $display("tb: %0d pin changes with an unknown on a pair inside its move window, %0d move windows", xcheck_excused,
+             move_pair.size());
+    if (lvds_clk_edges == 0) fail("lvds_clk never toggled");
+  endtask
+
+  // Planted unknown on one pair, a quarter bit long from a clock edge. It
+  // ends before the middle of the bit, where the lanes are sampled, so only
+  // the unknown check can see it. The whole bus is forced, because Icarus
+  // cannot force one bit of a variable, and the other lanes keep the value
+  // that they took at the edge.
+  int  plant_pair = -1;
+  real plant_us = -1.0;
+
+  initial begin : plant_unknown
+    logic [11:0] data;
+    if ($value$plusargs("plant_unknown_pair=%d", plant_pair)) begin
+      if (!$value$plusargs("plant_unknown_us=%f", plant_us) || plant_pair < 0 || plant_pair > 13)
+        fail("a planted unknown needs +plant_unknown_pair=0..13 and +plant_unknown_us");
+`ifdef VERILATOR
+      fail("a two-state build cannot plant an unknown");
+`else
+      else begin
+        wait (started);
+        wait_until(t0 + plant_us * 1.0e6);
+        @(lvds_clk);
+        #1;
+        $display("tb: unknown planted on %s at %0.3f us", pair_pin_name(plant_pair), ($realtime - t0) / 1e6);
+        data = lvds_data;
+        case (plant_pair)
+          12: force lvds_frame = 1'bx;
+          13: force lvds_clk = 1'bx;
+          default: begin
+            data[plant_pair] = 1'bx;
+            force lvds_data = data;
+          end
+        endcase
+        #(BIT_PS / 4.0);
+        case (plant_pair)
+          12:      release lvds_frame;
+          13:      release lvds_clk;
+          default: release lvds_data;
+        endcase
+      end
+`endif
     end
   end
 
@@ -3408,7 +3488,6 @@ module tb_top #(
       $display("tb: FAIL 1 mismatches");
       $fatal(1);
     end
-    void'($value$plusargs("xcheck_us=%d", xcheck_us));
     $display("tb: case %s, BLOCKS=%0d, %0d REs per layer, %0d data words a symbol", case_dir, BLOCKS, RES,
              DATA_WORDS);
 
@@ -3466,20 +3545,11 @@ module tb_top #(
     u_usb.start_checks();
     $display("tb: board reset released at %0.3f us", t0 / 1e6);
 
-    // four-state run: outputs only
-    if (xcheck_us > 0) begin
+    // four-state run: outputs checked from here to the end of the case
+    if ($test$plusargs("xcheck")) begin
       xcheck_active = 1'b1;
       names = unknown_pins();
       if (names != "") fail({"unknown output pins:", names});
-      #(xcheck_us * 1000000.0);
-      $display("tb: checked 69 output pins and 41 bidirectional pins (pulled up) from the reset release to %0d us after it",
-               xcheck_us);
-      $display("tb: %0d pin changes, %0d with an unknown pin, %0d lvds_clk edges, %0d sdram_clk edges, %0d lvds_frame edges",
-               xcheck_changes, xcheck_events, lvds_clk_edges, sdram_clk_edges, lvds_frame_edges);
-      if (lvds_clk_edges == 0) fail("lvds_clk never toggled");
-      check_word(WORD_IDLE, '0, $realtime);
-      finish_slot();
-      finish_run();
     end
 
     // run past the case and the last symbol
@@ -3552,6 +3622,7 @@ module tb_top #(
         $display("tb: strobe %0d at sclk %0d was never sampled by lvds_sclk", k, strobe_cycle[k]);
 `endif
     end
+    if (xcheck_active) report_xcheck();
 
     finish_run();
   end
