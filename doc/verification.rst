@@ -762,6 +762,11 @@ Cases
    * - ``lane_trim_delayf_map``
      - Trims moved in PRBS7 mode through the FPGA map of the delay cell and the
        DELAYF model, read back, then normal output (design review L5)
+   * - ``lane_trim_one_interval``
+     - PRBS7 written in mid-symbol with a trim of ``lvds_data[3]`` right
+       behind it, the frame pair trimmed in PRBS7 mode, and normal output
+       again before the next strobe, so that no strobe is honoured while the
+       output is not normal (the trim case of the four-state and netlist runs)
    * - ``trace_rate_one_block``
      - The trace at its worst case with a trace read running, 31 symbols
        (the rate set, design review R5)
@@ -804,7 +809,7 @@ these to reach the last block of the grid at either size.
 The runner prints the size of each build, of every case in its result line,
 and the cases that are pinned by name. The four-state and netlist runs convert
 or synthesize the design at the build's size, build the testbench at the same
-size, and fail if the smoke case was generated at another.
+size, and fail if either of their cases was generated at another.
 
 Running
 -------
@@ -882,21 +887,82 @@ Icarus cannot read the RTL, so ``--icarus`` first converts it with Yosys
 (``read_slang``, ``hierarchy``, ``proc``, ``opt_clean``, ``bwmuxmap``,
 ``write_verilog -noattr``). ``bwmuxmap`` is needed because ``write_verilog``
 leaves ``$bwmux`` cells as instances. The converted netlist keeps the RTL's
-four-state behaviour, including unknown results of out-of-range selects. The
-testbench is built with ``TB_PINS_ONLY``, which uses no hook except the PLL
-deposit, and runs the smoke case for 70 us after the reset release, which
-includes the first strobe and the first symbol. It checks the 69 output pins
-and the 41 bidirectional pins (with pull-ups, as on the board) on every change
-from the release on, and also compares the first symbol. The reads of reset
-values and the commands of the case that fall in those 70 us go through the
-USB pins, so the bridge model checks the host bridge's pins in four states as
-well. The run leaves out the transmit monitor, because vvp crashes at time 0
-when the monitor is built with the design, and the run ends before status
-frames would be compared.
+four-state behaviour, including unknown results of out-of-range selects, and
+takes the chip models of the cells. The testbench is built with
+``TB_PINS_ONLY``, which uses no hook except the PLL deposit, and runs two cases
+whole with ``+xcheck``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it adds to the check
+   * - ``smoke``
+     - Two ports, a gain and a phase written through the USB pins
+   * - ``lane_trim_one_interval``
+     - PRBS7 applied at the end of a symbol, a held trim of ``lvds_data[3]``
+       and a trim of the frame pair moved in PRBS7 mode, and normal output
+       again before the next strobe
+
+``+xcheck`` checks the 69 output pins and the 41 bidirectional pins (with
+pull-ups, as on the board) on every change from the reset release to the end
+of the case, and every other check of the case runs as it does in Verilator.
+The register commands go through the USB pins, so the bridge model checks the
+host bridge's pins in four states as well.
+
+An unknown value on any of these pins fails the run, with one exception. The
+chip model of the delay cell drives an unknown on its lane while it settles,
+so the lane of a pair may be unknown from the time of a ``MOVES`` line that
+names the pair until the response to the ``LANE_STATUS`` poll that sees every
+pair settled (bit 4 set). Every other pin, and that lane at every other time,
+stays strict. The rule looks only at the pins, so it holds for any model of
+the cell that breaks its lane while it moves. The testbench counts the pin
+changes with an unknown inside a window, and the runner fails the trim case if
+there are none, since the windows would then be untried.
+
+``+plant_unknown_pair=N +plant_unknown_us=T`` plants an unknown on pair N
+(0 to 11 for the data lanes, 12 for the frame, 13 for the clock) for a quarter
+bit from the first edge of ``lvds_clk`` at or after T us from the reset
+release. It ends before the middle of the bit, where the lanes are sampled, so
+only the unknown check can see it. A Verilator build fails a run that asks for
+a plant. Once both cases pass, the runner takes the first move window of the
+trim case from its ``MOVES`` lines and the log, and runs the case four more
+times, each with one plant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Required outcome
+   * - On the moving pair, 2 us before its window opens
+     - Fails
+   * - On the moving pair, 2 us after the poll that closes its window
+     - Fails
+   * - On the lowest data pair that never moves, in the middle of the window
+     - Fails
+   * - On the moving pair, in the middle of its window
+     - Passes
+
+A run that must fail counts only when the plant is reported at its time and
+every error of the run is the unknown on the planted pin at that time.
+
+vvp crashes at time 0 when the transmit monitor is built with the design, so
+the monitor is left out and the cases run from copies of their folders
+without ``expected_tx.txt``. Status frames are not compared in this run.
+
+The testbench cannot see when ``lvds_sclk`` samples a strobe in a pins-only
+build, so it takes the word phase from the words on the lanes. A strobe
+honoured while the output is not normal restarts the phase unseen, and when
+it comes an odd number of sclk cycles after the strobe of the last symbol
+seen, the return to normal output fails its window, because the phase has
+moved by half a word. ``mode_then_trim_mid_symbol`` fails in this way in both runs,
+so the trim case of the four-state and netlist runs returns to normal before
+the next strobe.
 
 A converted or synthesized netlist has its parameters applied, so the
-four-state and netlist runs set ``INIT_CYCLES`` and ``TRACE_CAPACITY`` from the
-smoke case's ``meta.json`` when they make the netlist.
+four-state and netlist runs set ``INIT_CYCLES`` and ``TRACE_CAPACITY`` from
+the cases' ``meta.json`` when they make the netlist, and fail if the two
+cases ask for different values.
 
 The PLL model counts reference edges in integer variables that a four-state
 simulator starts unknown, and the PLL has no reset in this design, so it would
@@ -905,21 +971,25 @@ never lock. The testbench deposits zero into these counters at time 0.
 Netlist run
 ~~~~~~~~~~~
 
-``--netlist`` synthesizes the top level with ``synth_ecp5 -nowidelut`` at
-the ``BLOCKS`` of the run and ``DEBOUNCE_CYCLES=4``, from the sources that
+``--netlist`` synthesizes the top level with ``synth_ecp5 -nowidelut`` at the
+``BLOCKS`` of the run and ``DEBOUNCE_CYCLES=4``, from the sources that
 ``flow/sources.sh`` lists (the core cells through their FPGA maps, as in the
-synthesis flow), writes it with ``write_verilog``, and
-runs the smoke case on it in Verilator with the Yosys ECP5 cell models. The
-cell models that ``rtl/sim`` also defines are removed from the Yosys set, and
-``tests/tb/netlist_cells.sv`` adds the combinational ``MULT18X18D`` that the
-Yosys set lacks. The netlist run checks every symbol, header and latency, and
-through the USB pins it makes the writes and reads of the case and reads the
-counters and configuration registers at the end. ``--reuse-netlist`` skips the
+synthesis flow), writes it with ``write_verilog``, and runs ``smoke`` and
+``lane_trim_one_interval`` on it in Verilator with the Yosys ECP5 cell models.
+The cell models that ``rtl/sim`` also defines are removed from the Yosys set,
+and ``tests/tb/netlist_cells.sv`` adds the combinational ``MULT18X18D`` that
+the Yosys set lacks. The netlist run checks every symbol, header and latency,
+the output modes and their windows, and through the USB pins it makes the
+writes, reads and polls of the cases and reads the counters and configuration
+registers at the end. Each pair of the netlist moves through its DELAYF and
+the map's sequencer, more slowly than the chip model's 8 cycles a tap, which
+the polls wait for, and the pattern checkers excuse a pair's lane only inside
+its move windows, as in the other builds. ``--reuse-netlist`` skips the
 synthesis when the netlist is newer than every RTL source. Without the sclk
-hook, strobes rise on falling edges of the forwarded clock, which lie a quarter
-period from any sclk edge, and the sampling edge is found from the phase of the
-header. A pins-only build cannot force or watch resets, so a case with
-``RESET``, ``DOMAIN_RESET`` or ``USB_STOP`` lines fails there.
+hook, strobes rise on falling edges of the forwarded clock, which lie a
+quarter period from any sclk edge, and the sampling edge is found from the
+phase of the header. A pins-only build cannot force or watch resets, so a case
+with ``RESET``, ``DOMAIN_RESET`` or ``USB_STOP`` lines fails there.
 
 SDRAM ready flags
 -----------------
@@ -1232,7 +1302,8 @@ The delay cells have no delay in simulation. The chip model only inverts its
 lane while it settles (unknown in Icarus), and the DELAYF model passes its
 lane on unchanged, so no case shows the lane timing that a trim changes. The
 trim cases show when pairs may move, what the registers read and that normal
-output stays exact. The four-state and netlist runs take the smoke case,
-which writes no mode and no trim. The model does not yet cover an ``lvds``
-reset while the output mode is not normal, while a pair moves or while a code
-is held, and refuses such a recipe.
+output stays exact. The four-state and netlist runs move a data pair and the
+frame pair, never the clock pair, and honour no strobe while the output is not
+normal. The model does not yet cover an ``lvds`` reset while the output mode
+is not normal, while a pair moves or while a code is held, and refuses such a
+recipe.
