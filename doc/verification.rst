@@ -575,11 +575,14 @@ that the specification leaves open.
 
 The testbench keeps the bits of a window and then looks for the earliest word
 boundary in it from which the bits are the new mode up to the end of the
-window. The bits before it go to the checker of the old mode, those from it on
-to the checker of the new one. A window with no such boundary fails, and so
-does a change that cuts a word or a symbol. The word phase is taken from the
-sampling edge of the latest honoured strobe, or from a word start that the
-lanes show 20 sclk cycles or more after it.
+window. Where the window opens inside a symbol, the search starts after the
+rest of that symbol, so that a moving frame pair cannot make the last data
+word look like the first idle word. The bits before the boundary go to the
+checker of the old mode, those from it on to the checker of the new one. A
+window with no such boundary fails, and so does a change that cuts a word or
+a symbol. The word phase is taken from the sampling edge of the latest
+honoured strobe, or from a word start that the lanes show 20 sclk cycles or
+more after it.
 
 .. list-table::
    :header-rows: 1
@@ -613,15 +616,49 @@ normal, or the earliest pin time of the change that leaves normal mode for a
 code held in normal mode. The testbench excuses errors on that pair's lane,
 and a short pulse of ``lvds_clk`` for the clock pair, until a ``LANE_STATUS``
 poll sees every pair settled. A move that no such poll closes fails the case.
-The word decoder excuses nothing, so a pair that moves during normal output
-breaks the symbols, because the chip model of the delay cell inverts its lane
-while it settles.
+The word decoder excuses nothing, and neither does the search for a return to
+normal, so a pair that moves during normal output breaks the symbols or the
+idle words, because both versions of the delay cell break their lane while it
+moves.
+
+The plusarg ``moves_late_ns`` opens every ``MOVES`` window that many ns late.
+``tests/tb/moves_window_check.sh``, which ``make sim`` runs after the short
+set, runs ``lane_trim_delayf_map`` (the DELAYF model) and
+``lane_trims_each_mode`` (the chip model) as generated and with the windows
+2 us late. Each must pass as generated and fail late on a pattern error of a
+moving lane or a short ``lvds_clk`` pulse.
+
+An ``lvds`` reset gives the framer idle mode with the trims closed, and after
+the release it applies the requested mode again (specification, section Reset
+of one domain alone). The model keeps no ``MODE`` line for that idle mode. If
+the testbench's current mode is not normal when the request rises, it drops
+the bits from the request until the first idle word after the clock restarts,
+takes that word as the new word phase, and checks idle words from it until
+the ``MODE`` line of the mode applied again, PRBS7 starting once more from
+``b[0]``. No idle word after the reset fails the case. In normal mode the
+reset is checked as before, because idle words look the same in both modes.
+
+The model counts a move in ``lvds_sclk`` edges. An ``lvds`` reset stops the
+clock from 8 to 40 ns after its request rises until 145 to 180 ns after the
+request falls, and the ``lvds`` logic leaves reset 220 to 290 ns after the
+fall, each bound widened by the 70 ns spread of a ``DOMAIN_RESET`` write. A
+move that the stop surely meets ends later by the stop, 1,385 to 1,452 ns for
+a pulse of 64 core cycles. The testbench prints each stop of ``lvds_clk``,
+and each of the seven ``lvds`` resets of the short set stops it for
+1,425.0 ns. The model refuses a recipe
+in which the stop may come at the start or the end of a move, a mode change
+may reach the framer just before the request, or a trim may land during the
+reset in a mode other than normal. The handshakes of ``lane_trim`` are stopped
+with the clock, so ``LANE_STATUS`` and the reached codes may show the values
+from before the stop until they run again, and the applied mode in
+``LANE_STATUS`` is open from the request until the mode is applied again.
 
 Independently of the pins, the testbench samples the code at every delay
 cell's input and the framer's applied mode on each falling edge of
 ``lvds_sclk``. A code that changes between two samples of which either was in
 normal mode, or a cell whose reached code differs from its code while the
-mode is normal, fails the case.
+mode is normal, fails the case. The same rules are proved for every input
+sequence on ``lane_trim`` and the framer (section Lane trim gating).
 
 A recipe can name FPGA maps of core cells that its build takes in place of
 their chip models (``"cell_maps"``). With the map of ``dlrx_lane_delay``, the
@@ -629,7 +666,9 @@ testbench also compares each DELAYF model's tap count with the reached code
 of its sequencer on every falling edge of ``lvds_sclk``, where they may
 differ by the step under way, and at the end of the case with the code of its
 pair. The DELAYF model reports each broken spacing of its control pins with
-``$error``, which stops the run.
+``$error``, which stops the run. It breaks its lane from the rise of MOVE
+until the step has settled 40 ns after MOVE falls, inverted in Verilator and
+unknown in Icarus, so the map's case sees every step on the moving lane.
 
 Cases
 -----
@@ -762,6 +801,29 @@ Cases
    * - ``lane_trim_delayf_map``
      - Trims moved in PRBS7 mode through the FPGA map of the delay cell and the
        DELAYF model, read back, then normal output (design review L5)
+   * - ``lane_trim_lvds_reset_prbs``
+     - An ``lvds`` reset 17.1 us into a symbol discarded in PRBS7 mode, with
+       two pairs trimmed. ``LANE_STATUS``, ``OUTPUT_MODE`` and ``TRIM[13]``
+       read in the first accesses after it, PRBS7 applied again from
+       ``b[0]``, and a strobe 20 us after the last one taken, which the core
+       drops and the framer misses in PRBS7 mode: ``FRAMER_MISS`` and
+       ``STROBE_IGNORED`` read 1, and the first normal symbol's header
+       carries a missed count of 1
+   * - ``lane_trim_lvds_reset_mid_move``
+     - An ``lvds`` reset about 2.8 us into two moves of 127 taps to codes held
+       in normal mode, with a return to normal waiting for them.
+       ``LANE_STATUS``, ``TRIM[5]`` and ``OUTPUT_MODE`` read in the first
+       accesses after it. The moves end about 1.4 us later than in wall time,
+       after the release, and normal output resumes only then
+   * - ``lane_trim_lvds_reset_held``
+     - An ``lvds`` reset in mid-symbol while codes written in normal mode are
+       held. ``OUTPUT_MODE``, ``TRIM[12]`` and ``LANE_STATUS`` read in the
+       first accesses after it, the symbols after it exact with no lane
+       disturbed, and the held codes moved only when idle mode is applied
+   * - ``lane_trim_delayf_lvds_reset``
+     - The recipe of ``lane_trim_lvds_reset_mid_move`` through the FPGA map of
+       the delay cell and the DELAYF model, a tap every 13 to 14 cycles, with
+       lvds_sclk stopped in the middle of a step
    * - ``lane_trim_one_interval``
      - PRBS7 written in mid-symbol with a trim of ``lvds_data[3]`` right
        behind it, the frame pair trimmed in PRBS7 mode, and normal output
@@ -1147,6 +1209,188 @@ test alone with ``sh tests/unit/bridge_gray/run.sh``, which takes a build
 folder as its argument. The proof takes under a second and the whole test
 about 3 s.
 
+Lane trim gating
+----------------
+
+A pair may move only while the framer's applied mode is not normal, and a
+return to normal waits for the pairs (specification, sections Output modes
+and Lane trim). The framer's mode control is the module ``framer_mode``, which
+``framer_lvds`` instantiates. It opens the trims when it applies a test mode,
+closes them once every pair has settled and no code is pending, and applies
+normal at a later word boundary. ``lane_trim`` gives a pair a pending code
+only while the framer lets the pairs move.
+
+The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
+rules hold for every input sequence after the board reset. The checker
+``tests/unit/trim_gating/trim_gating_formal.sv`` instantiates
+``framer_lvds.sv``, ``framer_mode.sv`` and ``lane_trim.sv`` unchanged, with
+fourteen pairs, and reads lane_trim's requested codes and the framer's
+``trims_opened`` by hierarchical reference. Each property is checked in every
+``lvds_sclk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Must hold
+   * - ``code_steady``
+     - No pair's code changes at an edge before or after which the applied
+       mode is normal
+   * - ``reached_steady``
+     - No cell's reported code changes at such an edge
+   * - ``normal_settled``
+     - While the applied mode is normal, every cell reports its code
+   * - ``normal_not_owed``
+     - When the framer applies normal, no pair owes a code
+   * - ``code_at_rest``
+     - A pair's code changes only after its cell has reported its code in
+       each of the two cycles before the change
+   * - ``owed_open``, ``open_not_normal``
+     - A pair owes a code only while the trims are open, and the trims are
+       open only while the applied mode is not normal. These two hold the
+       induction
+
+A pair owes a code as follows. When a request for normal reaches the framer
+(lane_trim's ``mode_request``) while the trims are open, each pair owes the
+code that came with the request, which is its requested code two cycles
+earlier, unless its code has equalled its requested code since then. The debt
+ends once the pair's code equals its requested code, so a code written later
+replaces it, and an ``lvds`` reset ends it, because the codes are then held.
+A code that reaches lane_trim after the request for normal is not owed.
+
+Model
+~~~~~
+
+The framer, the ``lvds_sclk`` side of lane_trim and the delay cells run on one
+clock. ``core_clk`` is tied to it as well, because the core side reaches the
+``lvds_sclk`` side only through the output of the request synchronizer
+(``control_request_at_lvds``) and the held bus (``control_held``), and both
+are made free in every cycle (Yosys ``cutpoint``). The ``lvds_sclk`` side
+therefore sees every sequence of loads, with any mode and any codes, a load in
+every cycle and a torn load included. No rule of the handshake is assumed. The
+status path back into ``core_clk`` does not reach the properties.
+
+The check rests on these assumptions:
+
+- The board reset is asserted in the first cycle, for lane_trim, the cells
+  and the framer together, and never again.
+- The framer's reset (the ``lvds`` reset), the output FIFO's read reset and the
+  core reset are free after the first cycle, so an ``lvds`` reset can come in
+  any cycle, a move included. A reset is asserted for whole cycles, in which
+  the flops show their reset value, and a stopped ``lvds_sclk`` only removes
+  cycles.
+- Every strobe, strobe count, FIFO word and FIFO flag of the framer is free,
+  so strobes closer than the minimum interval are covered too. The framer has
+  its default ``PIN_LATENCY`` (1), and the proof runs at 128 and at 136
+  blocks.
+- Each delay cell is replaced by its reported code, a free value that is 64
+  in the first cycle and changes only at an edge before which it differed
+  from the cell's code. This is the cell contract, proved below for both
+  versions of the cell.
+- The simulation assertions of ``framer_lvds`` and ``lane_trim`` are left out
+  by defining ``SYNTHESIS``.
+
+The same test proves the cell contract on the chip model of
+``dlrx_lane_delay`` and on its FPGA map, with the ``DELAYF`` as the black box of
+``rtl/fpga/ecp5_cells.sv``. The checker
+``tests/unit/trim_gating/cell_contract_formal.sv`` gives the cell a free code
+that changes only as ``code_at_rest`` allows, and checks that the reported
+code is 64 in reset (``cell_base``, checked a cycle later) and then changes
+only while it differs from the code (``cell_steady``). Three invariants of the
+map's sequencer (``map_code_held``, ``map_compare`` and ``map_stepping``) hold
+its induction. The two checks assume each other's guarantees. This is sound,
+because a guarantee in a cycle rests on the other check's assumption only in
+earlier cycles, and either assumption can always be met in the current cycle
+by a value that does not change.
+
+Results
+~~~~~~~
+
+The proofs are by k-induction with yices (``smtbmc``). Induction closes at
+depth 3 for the gating at both grid sizes, at depth 1 for the chip model and
+at depth 2 for the map. The base case runs to depth 24 for the gating, which
+holds a test mode, a move and a return to normal from reset, and to depth 48
+for the cell, which holds the map's first two steps. A cover run of the gating check to depth 40
+must reach a return to normal after a move (step 12), after a paid debt
+(step 11) and after an ``lvds`` reset during a move (step 12), and a code held
+in normal mode (step 4). With depth 12 the cover run fails, because the
+returns after a move and after a reset are not reached. An undecided
+induction, an unreached cover, an error or a time-out fails the test.
+
+The same checks then run on broken copies made with ``sed`` in the build
+folder, and each must end in a counterexample from reset for the properties
+listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Counterexample
+   * - ``held_release``
+     - lane_trim moves a pending code whatever the framer allows, so a code
+       written in normal mode moves at its register write
+     - ``code_steady`` and ``normal_settled`` at step 4, ``reached_steady`` at
+       step 5
+   * - ``unsettled_update``
+     - lane_trim gives a pair a new code before it has settled
+     - ``code_at_rest`` at step 9
+   * - ``normal_unsettled``
+     - framer_mode applies normal without waiting for the pairs
+     - ``reached_steady`` and ``normal_settled`` at step 11
+   * - ``close_pending``
+     - framer_mode closes the trims with a code pending
+     - ``owed_open`` at step 7, ``normal_not_owed`` at step 9
+   * - ``normal_open``
+     - framer_mode leaves the trims open when it applies normal
+     - ``open_not_normal`` at step 4, ``code_steady`` at step 7
+   * - ``reset_63``
+     - The chip model resets its reported code to 63
+     - ``cell_base`` at step 1
+   * - ``stale_step``
+     - The map steps again on its stale compare at the end of a step
+     - ``cell_steady`` at step 40
+
+Two other changes pass the check, because they break no property above. The
+trims may close without ``pairs_settled``, since the apply still waits for
+it. The moves may start as the trims open, without the two cycles that let
+the last word of a symbol leave the pins, which the check does not model.
+
+You can run the unit test alone with ``sh tests/unit/trim_gating/run.sh``,
+which takes a build folder as its argument. Each gating proof takes about
+3 s, each broken copy 1 to 2 s, the cell proofs under a second each, and the
+whole test about 25 s.
+
+The check leaves out the following:
+
+- The delay itself, the lane that a moving cell breaks and every timing of
+  the ``DELAYF``. The cell is seen only through its reported code.
+- The two-cycle wait between the trims opening and the first move, which
+  only the simulation cases check.
+- A board reset after the first cycle, which returns every pair to 64 by
+  design.
+- The assertion of an ``lvds`` reset between two edges. It clears the
+  framer's ``trims_opened`` at once, and ``moves_open`` reaches the code flops
+  of lane_trim, which that reset does not clear, so a reset that comes just
+  before an edge at which a pair takes a code can reach those flops inside
+  their setup time. The check asserts every reset for whole cycles.
+- The core side, the register map and the status path. Their crossing is
+  checked by the crossing test (section Crossings of the lane trim) and their
+  values by the simulation cases.
+- Progress. The check shows that no pair moves in normal mode and that a
+  return to normal waits, not that a move ends or that the framer returns to
+  normal at all.
+
+A code that reaches lane_trim after the request for normal, while the
+applied mode is still a test mode, is held if the framer has already closed
+the trims, and the framer then applies normal with that code pending. A
+cover run outside the test reached this in 9 cycles, with loads in
+consecutive cycles. The window
+runs from the last code that the pending flags see before the trims close to
+the edge that applies normal. It is a few cycles long, and as long as a move
+when a pair takes a code as the trims close. The check treats such a code like
+a code written in normal mode.
+
 Lane delay cell
 ---------------
 
@@ -1181,7 +1425,8 @@ with a code other than 64 held at the release.
    * - Lane
      - ``lane_out`` equals ``lane_in`` whenever the cell has settled. While
        the chip model moves, its lane is inverted in every cycle in
-       Verilator and unknown in Icarus
+       Verilator and unknown in Icarus. A move of n taps through the map
+       breaks the lane in at least n cycles
    * - DELAYF
      - The model's tap count equals ``reached`` at every change of
        ``reached`` and whenever the cell has settled, and is 64 in reset. The
@@ -1195,15 +1440,19 @@ chip model a code reported as it is taken, a move one cycle short, a target
 reported with bit 0 inverted, a lane that passes or is 0 during a move, a
 lane clean in the last cycle of a move, and a reset to 63; in the map a MOVE
 pulse of one cycle (6.7 ns), a tap counted when MOVE rises, DIRECTION
-inverted at the DELAYF, and LOADN high in reset. Each is caught by the check
-that its change breaks, the MOVE pulse by the DELAYF model's ``$error``.
+inverted at the DELAYF, and LOADN high in reset; in the DELAYF model a lane
+that passes during a step, a step that never breaks the lane, and a break
+that never ends. Each is caught by the check that its change breaks, the MOVE
+pulse by the DELAYF model's ``$error``.
 
 The two versions differ when codes come back to back. The chip model starts
 its count again from the reported code at each new code and never reports a
 code in between. The map finishes the tap in progress, then steps towards the
 code that it reads, one tap every 13 cycles whatever ``SETTLE_CYCLES`` is. The
-DELAYF model passes its input through unchanged, so the map's lane is checked
-only while settled. The Verilator job takes about 63 s and the Icarus job
+DELAYF model breaks its lane only during each step, from the rise of MOVE to
+40 ns after its fall, so a timed move of n taps through the map must show the
+lane broken in at least n sampled cycles, and the lane must pass whenever the
+cell has settled. The Verilator job takes about 63 s and the Icarus job
 20 s.
 
 Crossings of the lane trim
@@ -1299,11 +1548,16 @@ by a few picoseconds per phase-detector period), which corrupts the LVDS bit
 stream, so the models are built without it.
 
 The delay cells have no delay in simulation. The chip model only inverts its
-lane while it settles (unknown in Icarus), and the DELAYF model passes its
-lane on unchanged, so no case shows the lane timing that a trim changes. The
-trim cases show when pairs may move, what the registers read and that normal
-output stays exact. The four-state and netlist runs move a data pair and the
-frame pair, never the clock pair, and honour no strobe while the output is not
-normal. The model does not yet cover an ``lvds`` reset while the output mode
-is not normal, while a pair moves or while a code is held, and refuses such a
-recipe.
+lane while it settles and the DELAYF model while it steps (unknown in
+Icarus), so no case shows the lane timing that a trim changes. The trim cases
+show when pairs may move, what the registers read and that normal output
+stays exact. The four-state and netlist runs move a data pair and the frame
+pair, never the clock pair, and honour no strobe while the output is not
+normal.
+
+The stop of ``lvds_sclk`` in the model is bounded from the clock sequence of
+the top level and was measured only in the testbench's own clock models
+(1,425.0 ns for a 64-cycle pulse). The testbench drops the bits of an
+``lvds`` reset in a test mode from the request to the first idle word after
+it, so the few words of zeros before and after the stop are not checked in
+those modes.
