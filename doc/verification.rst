@@ -974,13 +974,12 @@ host bridge's pins in four states as well.
 
 An unknown value on any of these pins fails the run, with one exception. The
 chip model of the delay cell drives an unknown on its lane while it settles,
-so the lane of a pair may be unknown from the time of a ``MOVES`` line that
-names the pair until the response to the ``LANE_STATUS`` poll that sees every
-pair settled (bit 4 set). Every other pin, and that lane at every other time,
-stays strict. The rule looks only at the pins, so it holds for any model of
-the cell that breaks its lane while it moves. The testbench counts the pin
-changes with an unknown inside a window, and the runner fails the trim case if
-there are none, since the windows would then be untried.
+and the DELAYF model while it steps, so the lane of a pair may be unknown from
+the time of a ``MOVES`` line that names the pair until the response to the
+``LANE_STATUS`` poll that sees every pair settled (bit 4 set). Every other
+pin, and that lane at every other time, stays strict. The testbench counts
+the pin changes with an unknown inside a window, and the runner fails the trim
+case if there are none, since the windows would then be untried.
 
 ``+plant_unknown_pair=N +plant_unknown_us=T`` plants an unknown on pair N
 (0 to 11 for the data lanes, 12 for the frame, 13 for the clock) for a quarter
@@ -1045,8 +1044,9 @@ the output modes and their windows, and through the USB pins it makes the
 writes, reads and polls of the cases and reads the counters and configuration
 registers at the end. Each pair of the netlist moves through its DELAYF and
 the map's sequencer, more slowly than the chip model's 8 cycles a tap, which
-the polls wait for, and the pattern checkers excuse a pair's lane only inside
-its move windows, as in the other builds. ``--reuse-netlist`` skips the
+the polls wait for. The DELAYF model inverts its lane while it steps, and the
+pattern checkers excuse that only inside the pair's move windows, as in the
+other builds. ``--reuse-netlist`` skips the
 synthesis when the netlist is newer than every RTL source. Without the sclk
 hook, strobes rise on falling edges of the forwarded clock, which lie a
 quarter period from any sclk edge, and the sampling edge is found from the

@@ -3518,17 +3518,20 @@ module tb_top #(
 
   // Keep the resets and write stalls of the case, and leave every host
   // command and usb_clkout stop to the pipe
+  // The queue stays out of the task, because vvp crashes at time 0 on the
+  // size of a queue that an automatic task declares.
+  int kept_actions[$];
+
   task automatic keep_stimulus();
-    int kept[$];
     int kind;
     for (int n = 0; n < action_order.size(); n++) begin
       kind = action_kind[action_order[n]];
       if (kind == ACT_RESET_ON || kind == ACT_RESET_OFF || kind == ACT_STALL_ON || kind == ACT_STALL_OFF)
-        kept.push_back(action_order[n]);
+        kept_actions.push_back(action_order[n]);
     end
     $display("tb: host pipe: %0d of %0d events of the case kept, the host commands come from %s",
-             kept.size(), action_order.size(), u_pipe.in_path);
-    action_order = kept;
+             kept_actions.size(), action_order.size(), u_pipe.in_path);
+    action_order = kept_actions;
   endtask
 
   // Print the verdict and stop. A coverage run ends a failing case with
