@@ -3,7 +3,7 @@
 Runs of the top-level testbench with `tests/tb/run_cases.py`, Verilator 5.046,
 on a 15-core machine shared with place and route runs.
 
-## Four-state and netlist runs with a mode and a trim, commit 3aa6c04, 136 blocks
+## Four-state and netlist runs with a mode and a trim, commits 3aa6c04 and ba99ad1, 136 blocks
 
 Design review B5 found that a four-state run with a trim fails by
 construction: the chip model of the delay cell drives an unknown on a moving
@@ -11,29 +11,31 @@ lane, and the check allowed no unknown on any LVDS pin. The check now allows
 an unknown on a pair only inside its move window, from its `MOVES` line to the
 `LANE_STATUS` poll that sees every pair settled, and both runs take
 `lane_trim_one_interval` beside `smoke`. The four-state run covers each case
-to its end instead of the first 70 us. Both ran with `--jobs 2` on a 15-core
-machine at a load average near 7.
+to its end instead of the first 70 us. The runs were made on 3aa6c04 and again
+on ba99ad1, after the merge that brought the DELAYF model that breaks its lane
+while it steps. Both ran with `--jobs 2` on a 15-core machine shared with
+other runs.
 
-| run | result |
-|---|---|
-| Four-state run of `smoke`, whole | `icarus: four-state run at BLOCKS=136`; 325.9 us, 354,356 pin changes, none with an unknown pin; 5 slots of 6,528 REs at latency 760; 192 host commands through the USB pins, register commands at most 0.950 us; 101 s |
-| Four-state run of `lane_trim_one_interval`, whole | 298.3 us, 334,149 pin changes, none with an unknown pin outside a window, 2,191 with an unknown on `lvds_data[3]` or `lvds_frame` inside their windows (from 102.080 and 104.000 us to the poll at 110.000 us); PRBS7 from 102.098 us and normal from 131.498 us, each at a word boundary; 3 slots of 6,528 REs at latency 760; 235 host commands; 123 s |
-| Planted unknowns | 4 of 4 as required: `lvds_data[3]` at 100.080 us (before its window) and at 112.000 us (after the poll) and `lvds_data[0]` at 106.040 us (inside the window of another pair) each failed on that one unknown alone, and `lvds_data[3]` at 106.040 us passed |
-| Whole `--icarus` | 6 min 13 s: conversion and compile, the two cases side by side, then the four plants two at a time |
-| Netlist run | `synth_ecp5` 243 s, Verilator build 524 s on 2 jobs; `smoke` passed in 20 s and `lane_trim_one_interval` in 19 s: every slot 6,528 REs at latency 760, both mode changes at a word boundary, no pattern error, STORE_OVERRUN 0, 102 counters and 52 configuration registers read through the USB pins |
-| Whole `--netlist` | 13 min 8 s |
-| Short set in Verilator | 47 of 47 pass in 338 s with `--jobs 2`, `lane_trim_one_interval` among them in 5.5 s with 772 bits of `lvds_data[3]` and 196 of `lvds_frame` inverted and excused inside their windows; longest register command 1.083 us (65.0 cycles) |
+| run | 3aa6c04 | ba99ad1 |
+|---|---|---|
+| Four-state run of `smoke`, whole | Pass, 325.9 us, 354,356 pin changes, none with an unknown pin; 5 slots of 6,528 REs at latency 760; 192 host commands, register commands at most 0.950 us; 101 s | The same counts, 71 s |
+| Four-state run of `lane_trim_one_interval`, whole | Pass, 298.3 us, 334,149 pin changes, none with an unknown pin outside a window, 2,191 with an unknown on `lvds_data[3]` or `lvds_frame` inside their windows (from 102.080 and 104.000 us to the poll at 110.000 us); PRBS7 from 102.098 us and normal from 131.498 us, each at a word boundary; 3 slots of 6,528 REs at latency 760; 235 host commands; 123 s | The same counts, 67 s |
+| Planted unknowns | 4 of 4 as required: `lvds_data[3]` at 100.080 us (before its window) and at 112.000 us (after the poll) and `lvds_data[0]` at 106.040 us (inside the window of another pair) each failed on that one unknown alone, and `lvds_data[3]` at 106.040 us passed | The same |
+| Whole `--icarus` | 6 min 13 s | 3 min 49 s |
+| Netlist run of `smoke` | Pass in 20 s: every slot 6,528 REs at latency 760, STORE_OVERRUN 0, 102 counters and 52 configuration registers read through the USB pins | The same |
+| Netlist run of `lane_trim_one_interval` | Pass in 19 s: both mode changes at a word boundary, no pattern error, no lane broken by the DELAYF model of that commit | Pass in 20 s: 768 bits of `lvds_data[3]` and 192 of `lvds_frame` inverted by the DELAYF model and excused inside their windows, none outside |
+| Whole `--netlist` | 13 min 8 s (`synth_ecp5` 243 s, Verilator build 524 s) | 10 min 36 s (`synth_ecp5` 166 s, Verilator build 450 s) |
+| `flow/synth.sh` at 136 blocks | Pass in 3 min 42 s: 41,663 LUT4, 26,306 TRELLIS_FF, 102 DP16KD, 64 MULT18X18D | Pass in 2 min 42 s: 41,746 LUT4, 26,306 TRELLIS_FF, 102 DP16KD, 64 MULT18X18D |
+| Verilator, ordinary build | 47 of 47 short cases in 338 s, `lane_trim_one_interval` in 5.5 s with 772 bits of `lvds_data[3]` and 196 of `lvds_frame` excused | `smoke`, `lane_trim_one_interval`, `mode_then_trim_mid_symbol` and `lane_trims_each_mode` pass |
 
-The window rule looks only at the pins, so it was also tried with a copy of
-the DELAYF model, kept outside the repository, that breaks its lane from each
-rise of MOVE until the step has settled (inverted in Verilator, unknown in
-Icarus). On the same netlist, rebuilt with that copy in 518 s,
-`lane_trim_one_interval` passed with 768 bits of `lvds_data[3]` and 192 of
-`lvds_frame` excused inside their windows, and `lane_trim_delayf_map` passed
-with bits of the pairs 0, 5, 11 and 12 excused inside their windows and 12
-short clock pulses excused while the clock pair moved. In Icarus, on the RTL
-converted with the DELAYF map of the delay cell and that copy, `lane_trim_one_interval` passed in 2 min 27 s
-with 2,143 pin changes unknown inside the windows and none outside.
+Before the merge, the window rule was tried with a copy of the DELAYF model,
+kept outside the repository, that broke its lane from each rise of MOVE until
+the step had settled, as the merged model now does. On the netlist,
+`lane_trim_delayf_map` passed with bits of the pairs 0, 5, 11 and 12 excused
+inside their windows and 12 short clock pulses excused while the clock pair
+moved. In Icarus, on the RTL converted with the DELAYF map of the delay cell
+and that copy, `lane_trim_one_interval` passed in 2 min 27 s with 2,143 pin
+changes unknown inside the windows and none outside.
 
 What failed on the way, with the fix that followed:
 
@@ -41,11 +43,13 @@ What failed on the way, with the fix that followed:
 |---|---|---|
 | Four-state run of `mode_then_trim_mid_symbol` | vvp stopped on a segmentation fault at 102.02 us with no verdict, also with the testbench before this change | The first mode window reached `pattern_holds`, and vvp crashes on a return from inside its nested loops. The loops end on a flag. |
 | First plant runs | `unknown output pins: lvds_data[3]=x lvds_data[4]=0 ... sdram_clk,cke,ras_n,cas_n,we_n=01111` | Icarus takes every `$isunknown` of a function result after the first unknown one as unknown, and gets `$isunknown` of an expression such as `{...} & mask` wrong. The pins are copied to a vector and checked bit by bit. |
-| `mode_then_trim_mid_symbol` in Icarus and on the netlist | `no change from PRBS7 to normal output at a word boundary between 137.507 and 137.720 us`, 43 errors on the netlist | A pins-only build cannot see when a strobe is sampled, and slot 2, honoured in PRBS7 mode 5,357 sclk cycles after slot 1, restarted the word phase half a word away from the one that the testbench held. `lane_trim_delayf_map`, whose return to normal follows two such strobes 10,714 cycles after the last symbol, passed. `lane_trim_one_interval` returns to normal before the next strobe. |
+| `mode_then_trim_mid_symbol` in Icarus and on the netlist | `no change from PRBS7 to normal output at a word boundary between 137.507 and 137.720 us`, 43 errors on the netlist | A pins-only build cannot see when a strobe is sampled, and slot 2, honoured in PRBS7 mode 5,357 sclk cycles after slot 1, restarted the word phase half a word away from the one that the testbench held. `lane_trim_delayf_map`, whose return to normal follows two such strobes 10,714 cycles after the last symbol, passed on the netlist. `lane_trim_one_interval` returns to normal before the next strobe. |
 | `smoke` whole in Icarus | `expected_tx.txt is given, but this build has no RGMII transmit monitor` | The monitor stays out because vvp crashes at time 0 with it. The run takes copies of the case folders without `expected_tx.txt`, so status frames are not compared there. |
+| Four-state run after the merge | Both cases stopped at time 0 on a segmentation fault, also with the merged testbench left as it came | vvp crashes while it sets up the size of the queue that the automatic task `keep_stimulus` of the host pipe declared. The queue is now a module variable. |
 
 Not run for this change: `make test` as a whole, `make full`, line coverage,
 the rate set and place and route. No case moves the clock pair in Icarus.
+
 ## Lane trim at lvds resets, commit 182757c, 136 blocks
 
 `make sim JOBS=2` on 182757c: 50 of 50 short cases passed in 314 s (129 s of
