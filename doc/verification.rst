@@ -1455,6 +1455,17 @@ lane broken in at least n sampled cycles, and the lane must pass whenever the
 cell has settled. The Verilator job takes about 63 s and the Icarus job
 20 s.
 
+``tests/unit/cells/tb_lane_delay.sv``, run by ``tests/unit/cells/run.sh``
+with the other cells, is an older and narrower test of the chip model alone.
+It keeps two things that the test above does not do. It changes the code at
+random points of a move, back to the reported code among them, and compares
+``reached`` after every edge with a reference of the chip model's rule (the
+count starts again from the reported code at each new code). It also asserts
+the board reset at a random point of the half period in a move and checks
+that ``reached`` is 64 at once. It does not run the map, the DELAYF model or
+any broken copy, and it does not time whole moves as ``lane_trim`` writes
+them.
+
 Crossings of the lane trim
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
