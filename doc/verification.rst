@@ -1511,6 +1511,74 @@ was a qualified bus through 8 levels of logic from ``core_clk``, 6.79 ns
 against its bound of 6.67 ns, and nextpnr did not meet ``lvds_sclk`` at
 150 MHz (117.1 MHz).
 
+Bench tools
+-----------
+
+The bench tools of the bench guide (the host program, the bench export and
+its replay, the output check and the trace decoder) are tested through the
+top-level testbench at the same pins and bytes that a board uses. ``make
+bench`` runs each folder of ``tests/bench`` in a pytest run of its own, as the
+third lane of ``make test``, and ``make bench-full`` runs the tests marked
+``full`` as part of ``make full``. Each folder builds its own Verilator model
+under the build folder and reuses it while its inputs are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - What it runs
+   * - ``host``
+     - A live session of ``host_session`` at 136 blocks over the lock-step
+       pipe: a trace capture and a streamed read of four reads that decode to
+       the same records as one whole read, the trim procedure in PRBS7 mode
+       while symbols go out, and ``lvds``, ``sdram`` and ``core`` resets that
+       keep the codes. The session runs twice and the two byte logs must be
+       identical. One response at a time is broken by the testbench
+       (``+host_pipe_break=N`` with a wrong command byte, a wrong tag, a short
+       stream or silence), and each gives its own error and exit 3. The
+       register map is compared with the register tables of the
+       specification, and the comparison fails on changed copies of either.
+       The board transport exits 3 with one line when no bridge is attached
+       and when libftdi is missing
+   * - ``trace``
+     - Every case with a trace read runs with ``+usb_trace_log``, and the
+       bytes of each response at the USB pins must decode to the records that
+       the reference model gives for those words, the partial reads of
+       ``trace_full``, the stream that ``sdram_reset_mid_read`` cuts and
+       ``trace_rate_one_block`` among them. Synthetic streams are decoded
+       from every start word to every end word, and corrupted records and
+       malformed responses must fail
+   * - ``output``
+     - The testbench's lane capture of four short cases at 136 blocks must
+       pass the output check, and fail with a flipped bit and a lost miss
+       offset. Captures written from the model's words with the counts offset
+       by 192 and 1, 300 slots and cut ends must pass, and a flipped bit, a
+       dropped symbol and two swapped lanes must each fail with their report
+       line. ``make bench-full`` adds the captures of ``rate_bfp9`` and
+       ``rate_short_sections`` at 136 blocks
+   * - ``export``
+     - ``smoke``, ``strobe_interval_edges`` and ``rate_bfp9`` at 136 blocks are
+       exported and replayed in the testbench from the exported files alone,
+       with every RE of every slot compared. ``smoke`` also replays with every
+       frame at the earliest and at the latest time of its window, and must
+       fail with a write after its event or a frame outside its window.
+       ``link_loss_committed`` and seven other cases must be refused with
+       their reasons, and eight kinds of broken pcap must be rejected
+   * - ``spec``
+     - Tests written from the documents alone by an engineer who did not
+       write the tools, with their own lane capture, record, response and
+       pcap encoders: the output check, the trace decoder on synthetic streams
+       and on the model's words of five trace cases, the script parser, which
+       must refuse a bad line before it opens a link, the board transport
+       without a bridge, and the files of the ``smoke`` export
+
+The replay checks the LVDS output only. An export holds no status frames,
+counters or trace, so the replay builds the testbench without the transmit
+monitor and compares none of them. The windows of ``frames.txt`` were tried
+in the testbench only for ``smoke``. The board transport has not been run with
+a bridge attached, and the output check has not been run on a capture from a
+board.
+
 Results
 -------
 
