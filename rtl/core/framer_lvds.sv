@@ -20,6 +20,7 @@ module framer_lvds
   input  logic [1:0]       mode_request,
   input  logic             pairs_settled,
   input  logic             trims_pending,
+  input  logic             codes_landing,
   output logic [1:0]       applied_mode,
   output logic             moves_open,
 
@@ -273,6 +274,7 @@ module framer_lvds
     .mode_request    (mode_request),
     .pairs_settled   (pairs_settled),
     .trims_pending   (trims_pending),
+    .codes_landing   (codes_landing),
     .applied_mode    (applied_mode),
     .moves_open      (moves_open)
   );

@@ -14,6 +14,7 @@ module framer_mode (
   input  logic [1:0] mode_request,
   input  logic       pairs_settled,
   input  logic       trims_pending,
+  input  logic       codes_landing,
   output logic [1:0] applied_mode,
   output logic       moves_open
 );
@@ -25,7 +26,9 @@ module framer_mode (
   logic quiet;
   logic mode_apply;
   logic trims_close;
+  logic trims_reopen;
   logic trims_opened;
+  logic trims_open_next;
 
   // apply a new mode at a word boundary with no symbol in flight
   // A symbol is in flight from its strobe until its last word has been
@@ -33,9 +36,16 @@ module framer_mode (
   // take. A mode other than normal opens the trims. A return to normal takes
   // two boundaries: the first closes the trims once every pair has settled
   // and no code waits, and a later one applies normal once every pair has
-  // settled again. No pair can start a move at the edge that applies normal,
-  // because the trims are closed by then, and pairs_settled lags a move by
-  // less than the two cycles between boundaries.
+  // settled again and still no code waits. A code that lands after the trims
+  // have closed opens them again at the next boundary. No pair can start a
+  // move at the edge that applies normal, because the trims are closed by
+  // then, and pairs_settled lags a move by less than the two cycles between
+  // boundaries.
+  //
+  // trims_pending lags a load of the codes by two cycles, and codes_landing
+  // covers those two cycles, so a code that lands up to the edge before the
+  // apply holds it. A code that lands at the edge that applies normal is held
+  // like any code written in normal mode.
   //
   // After an lvds reset the framer sends idle with the trims closed, so the
   // reset itself moves no pair. An idle request then opens them like any
@@ -52,19 +62,27 @@ module framer_mode (
   assign mode_boundary = quiet && !strobe_honoured && !upper_shown;
   assign mode_apply    = mode_boundary && (mode_request != MODE_NORMAL
                                            ? mode_request != applied_mode || !trims_opened
-                                           : applied_mode != MODE_NORMAL && !trims_opened && pairs_settled);
+                                           : applied_mode != MODE_NORMAL && !trims_opened && pairs_settled
+                                             && !trims_pending && !codes_landing);
   assign trims_close   = mode_boundary && mode_request == MODE_NORMAL && applied_mode != MODE_NORMAL
                          && trims_opened && pairs_settled && !trims_pending;
+  assign trims_reopen  = mode_boundary && mode_request == MODE_NORMAL && applied_mode != MODE_NORMAL
+                         && !trims_opened && trims_pending;
+
+  always_comb begin
+    trims_open_next = trims_opened;
+    if (mode_apply)        trims_open_next = mode_request != MODE_NORMAL;
+    else if (trims_close)  trims_open_next = 1'b0;
+    else if (trims_reopen) trims_open_next = 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_mode <= MODE_IDLE;
       trims_opened <= 1'b0;
-    end else if (mode_apply) begin
-      applied_mode <= mode_request;
-      trims_opened <= mode_request != MODE_NORMAL;
-    end else if (trims_close) begin
-      trims_opened <= 1'b0;
+    end else begin
+      if (mode_apply) applied_mode <= mode_request;
+      trims_opened <= trims_open_next;
     end
   end
 
@@ -72,13 +90,17 @@ module framer_mode (
   // The last word of a symbol is still in the pattern stage and the output
   // cells when the next word boundary applies a mode, so the moves wait until
   // it has left the pins. They stop at once when the trims close.
-  logic [1:0] opened_before;
+  //
+  // moves_open is given a cycle ahead, because lane_trim takes it through a
+  // flop that the lvds reset does not clear. That reset clears this gate
+  // between two edges, and the flop keeps it away from the code flops.
+  logic opened_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) opened_before <= '0;
-    else        opened_before <= {opened_before[0], trims_opened};
+    if (!rst_n) opened_before <= 1'b0;
+    else        opened_before <= trims_opened;
   end
 
-  assign moves_open = trims_opened && opened_before[1];
+  assign moves_open = trims_open_next && opened_before;
 
 endmodule

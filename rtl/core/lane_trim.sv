@@ -23,6 +23,7 @@ module lane_trim #(
   output logic [1:0]             mode_request,
   output logic                   pairs_settled,
   output logic                   trims_pending,
+  output logic                   codes_landing,
   output logic [PAIRS-1:0][6:0]  cell_code,
   input  logic [PAIRS-1:0][6:0]  cell_reached
 );
@@ -65,9 +66,17 @@ module lane_trim #(
 
   // requested mode and codes in lvds_sclk
   // The mode reaches the framer two cycles after the codes, when the pending
-  // flags already count the codes that came with it.
+  // flags already count the codes that came with it. A load that changes a
+  // code raises codes_landing for the two cycles until trims_pending shows it,
+  // so that the framer never applies normal past a code that it cannot yet
+  // see.
   logic [PAIRS-1:0][6:0] requested;
   logic [1:0]            mode_received, mode_delayed;
+  logic                  control_load;
+  logic [PAIRS-1:0]      landed;
+  logic                  landed_before;
+
+  assign control_load = control_request_at_lvds != control_acknowledge && control_valid;
 
   always_ff @(posedge lvds_sclk or negedge lvds_por_n) begin
     if (!lvds_por_n) begin
@@ -76,16 +85,24 @@ module lane_trim #(
       mode_delayed        <= '0;
       mode_request        <= '0;
       requested           <= {PAIRS{7'(BASE_CODE)}};
+      landed              <= '0;
+      landed_before       <= 1'b0;
     end else begin
       control_acknowledge <= control_request_at_lvds;
-      if (control_request_at_lvds != control_acknowledge && control_valid) begin
+      if (control_load) begin
         mode_received <= control_mode;
         requested     <= control_codes;
       end
       mode_delayed <= mode_received;
       mode_request <= mode_delayed;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        landed[pair] <= control_load && control_codes[pair] != requested[pair];
+      end
+      landed_before <= |landed;
     end
   end
+
+  assign codes_landing = |landed || landed_before;
 
   // move the cells only while the framer has opened the trims
   // The framer opens them when it applies a mode other than normal. A pair
@@ -95,15 +112,22 @@ module lane_trim #(
   // rises a cycle after the pair reports it, and pending follows the codes a
   // cycle late. A stale pending flag cannot move a pair twice, because settled
   // is already low then.
+  //
+  // The lvds reset clears moves_open at any time between two edges, while
+  // lvds_sclk still runs and these flops are out of that reset. moves_open
+  // therefore reaches the update only through moves_allowed, so that every
+  // code flop sees the same decision. The framer gives moves_open a cycle
+  // early to keep the moves in step with its trims.
   logic [PAIRS-1:0][6:0] cell_code_next;
   logic [PAIRS-1:0]      settled;
   logic [PAIRS-1:0]      pending;
   logic [PAIRS-1:0]      update;
+  logic                  moves_allowed;
   logic                  moved;
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
-      update[pair]         = moves_open && settled[pair] && pending[pair];
+      update[pair]         = moves_allowed && settled[pair] && pending[pair];
       cell_code_next[pair] = update[pair] ? requested[pair] : cell_code[pair];
     end
   end
@@ -115,9 +139,11 @@ module lane_trim #(
       pending       <= '0;
       pairs_settled <= 1'b1;
       trims_pending <= 1'b0;
+      moves_allowed <= 1'b0;
       moved         <= 1'b0;
     end else begin
-      cell_code <= cell_code_next;
+      moves_allowed <= moves_open;
+      cell_code     <= cell_code_next;
       for (int pair = 0; pair < PAIRS; pair++) begin
         settled[pair] <= !update[pair] && cell_reached[pair] == cell_code[pair];
         pending[pair] <= requested[pair] != cell_code[pair];

@@ -92,6 +92,7 @@ module output_path
   logic         moves_open;
   logic         pairs_settled;
   logic         trims_pending;
+  logic         codes_landing;
   logic         trim_por_n;
 
   // Release each lvds reset from flops beside its logic. The synchronizers may
@@ -211,6 +212,7 @@ module output_path
     .mode_request    (mode_request),
     .pairs_settled   (pairs_settled),
     .trims_pending   (trims_pending),
+    .codes_landing   (codes_landing),
     .applied_mode    (applied_mode),
     .moves_open      (moves_open),
     .lane_data       (lane_data),
@@ -244,6 +246,7 @@ module output_path
     .mode_request        (mode_request),
     .pairs_settled       (pairs_settled),
     .trims_pending       (trims_pending),
+    .codes_landing       (codes_landing),
     .cell_code           (trim_code),
     .cell_reached        (trim_reached)
   );

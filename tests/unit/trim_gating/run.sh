@@ -63,30 +63,38 @@ build=$base/gating
 echo "== formal cover of the lane trim gating"
 sby_file=$build/trim_gating_cover.sby
 derive_sby "$sby_file" "$here/trim_gating.sby" 's/^mode prove$/mode cover/; s/^depth 24$/depth 40/' || { finish FAIL; exit 1; }
-formal_cover 'return_after_move return_after_debt return_after_reset held_in_normal'
+formal_cover 'return_after_move return_after_debt return_after_reset return_after_reopen held_in_normal'
 sby_file=$here/trim_gating.sby
 
 # Release a code held in normal mode at its register write
 gating_design "$root/rtl/core/lane_trim.sv"
 formal_mutant held_release every 'code_steady reached_steady normal_settled' \
-  's/= moves_open && settled\[pair\] && pending\[pair\];/= settled[pair] \&\& pending[pair];/'
+  's/= moves_allowed && settled\[pair\] && pending\[pair\];/= settled[pair] \&\& pending[pair];/'
 
 # Give a pair a new code before it has settled at its last one
 formal_mutant unsettled_update every 'code_at_rest' \
-  's/= moves_open && settled\[pair\] && pending\[pair\];/= moves_open \&\& pending[pair];/'
+  's/= moves_allowed && settled\[pair\] && pending\[pair\];/= moves_allowed \&\& pending[pair];/'
 
 # Return to normal without waiting for the pairs
 gating_design "$root/rtl/core/framer_mode.sv"
 formal_mutant normal_unsettled every 'reached_steady normal_settled' \
-  's/ && !trims_opened && pairs_settled);/ \&\& !trims_opened);/'
+  's/ && !trims_opened && pairs_settled$/ \&\& !trims_opened/'
+
+# Return to normal with a code pending
+formal_mutant normal_pending every 'normal_not_pending' \
+  's/^\( *\)&& !trims_pending && !codes_landing);/\1);/'
+
+# Return to normal past a code that trims_pending does not show yet
+formal_mutant landing_unseen every 'normal_not_pending' \
+  's/ && !trims_pending && !codes_landing);/ \&\& !trims_pending);/'
 
 # Close the trims with a code still pending
-formal_mutant close_pending every 'normal_not_owed owed_open' \
+formal_mutant close_pending every 'owed_open' \
   's/ && pairs_settled && !trims_pending;/ \&\& pairs_settled;/'
 
 # Leave the trims open in normal mode
 formal_mutant normal_open every 'open_not_normal code_steady' \
-  "s/trims_opened <= mode_request != MODE_NORMAL;/trims_opened <= 1'b1;/"
+  "s/trims_open_next = mode_request != MODE_NORMAL;/trims_open_next = 1'b1;/"
 
 # Prove the contract that the gating check assumes of every delay cell, on the chip model
 checker=cell_contract_formal

@@ -25,6 +25,7 @@ module trim_gating_formal #(
   logic [1:0]       mode_request;
   logic             pairs_settled;
   logic             trims_pending;
+  logic             codes_landing;
   logic [13:0][6:0] code;
 
   framer_lvds #(.BLOCKS(BLOCKS)) framer (
@@ -39,6 +40,7 @@ module trim_gating_formal #(
     .mode_request    (mode_request),
     .pairs_settled   (pairs_settled),
     .trims_pending   (trims_pending),
+    .codes_landing   (codes_landing),
     .applied_mode    (applied_mode),
     .moves_open      (moves_open),
     .lane_data       (),
@@ -69,6 +71,7 @@ module trim_gating_formal #(
     .mode_request        (mode_request),
     .pairs_settled       (pairs_settled),
     .trims_pending       (trims_pending),
+    .codes_landing       (codes_landing),
     .cell_code           (code),
     .cell_reached        (reached)
   );
@@ -159,10 +162,17 @@ module trim_gating_formal #(
       normal_settled: assert (reached == code);
     end
     if (normal && !normal_before && age != 2'd0) begin
-      normal_not_owed: assert (owed == '0);
+      normal_not_owed:    assert (owed == '0);
+      normal_not_pending: assert (requested_1 == code_1);
     end
     if (age != 2'd0) begin
       code_at_rest: assert (unrested == '0);
+    end
+    if (age >= 2'd2 && requested_2 != code_2) begin
+      pending_seen: assert (trims_pending);
+    end
+    if (age >= 2'd2 && (trim.requested != requested_1 || requested_1 != requested_2)) begin
+      landing_seen: assert (codes_landing);
     end
     if (owed != '0) begin
       owed_open: assert (trims_opened);
@@ -172,27 +182,31 @@ module trim_gating_formal #(
     end
   end
 
-  // Reach a return to normal after a move, after a debt and after an lvds
-  // reset during a move, and a code held in normal mode, so that no property
-  // above holds only for want of a case
-  logic moved_before  = 1'b0;
-  logic owed_before   = 1'b0;
-  logic reset_in_move = 1'b0;
+  // Reach a return to normal after a move, after a debt, after an lvds
+  // reset during a move and after the trims opened again for a late code, and
+  // a code held in normal mode, so that no property above holds only for want
+  // of a case
+  logic moved_before    = 1'b0;
+  logic owed_before     = 1'b0;
+  logic reset_in_move   = 1'b0;
+  logic reopened_before = 1'b0;
   logic entering_normal;
 
   always_ff @(posedge clock) begin
-    if (age != 2'd0 && code != code_1)                 moved_before  <= 1'b1;
-    if (owed != '0)                                    owed_before   <= 1'b1;
-    if (age != 2'd0 && !framer_rst_n && reached != code) reset_in_move <= 1'b1;
+    if (age != 2'd0 && code != code_1)                   moved_before    <= 1'b1;
+    if (owed != '0)                                      owed_before     <= 1'b1;
+    if (age != 2'd0 && !framer_rst_n && reached != code) reset_in_move   <= 1'b1;
+    if (framer_rst_n && framer.u_mode.trims_reopen)      reopened_before <= 1'b1;
   end
 
   assign entering_normal = normal && !normal_before && age != 2'd0;
 
   always_comb begin
-    return_after_move:  cover (entering_normal && moved_before);
-    return_after_debt:  cover (entering_normal && owed_before);
-    return_after_reset: cover (entering_normal && reset_in_move);
-    held_in_normal:     cover (normal && trims_pending);
+    return_after_move:   cover (entering_normal && moved_before);
+    return_after_debt:   cover (entering_normal && owed_before);
+    return_after_reset:  cover (entering_normal && reset_in_move);
+    return_after_reopen: cover (entering_normal && reopened_before);
+    held_in_normal:      cover (normal && trims_pending);
   end
 
 endmodule
