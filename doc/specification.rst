@@ -599,9 +599,9 @@ flight. A symbol is in flight from the sclk cycle in which its strobe is
 honoured until its last word has been sent, or until the framer gives it up
 as a miss. A mode written while a symbol is in flight therefore waits for the
 end of that symbol, and a symbol never goes out in part. A return to normal
-mode also waits until no pair is moving and no held trim code is waiting
-(section Lane trim). ``LANE_STATUS`` shows the mode that the framer has
-applied.
+mode also waits until no pair is moving and every pair holds the code last
+written for it (section Lane trim). ``LANE_STATUS`` shows the mode that the
+framer has applied.
 
 While the applied mode is not normal, the strobe decision, the readout and
 the framer run as in normal mode. The readout reads and clears every symbol at
@@ -629,8 +629,9 @@ only while the applied mode is not normal, because a moving cell breaks bits
 on its lane. The moves start two sclk cycles after the framer applies such a
 mode, once the last word of the symbol before it has left the pins. A code written while the applied mode is normal is held until
 the framer next applies another mode, and then every pair moves to its
-code. The cell moves one tap at a time and withholds the code that it reports
-until the tap has settled. ``TRIM[i]`` reads back the code that the pair must
+code. A code that reaches the framer's side in the same sclk cycle as a
+return to normal counts as written in normal mode. The cell moves one tap at
+a time and withholds the code that it reports until the tap has settled. ``TRIM[i]`` reads back the code that the pair must
 reach and the code that it has reached, and ``LANE_STATUS`` shows when every
 pair has settled at its code.
 
@@ -641,8 +642,16 @@ To trim the lanes:
 2. Write ``TRIM[i]`` for the pairs to move, and wait until ``LANE_STATUS``
    bit 4 is 1.
 3. Measure the lanes, and repeat from step 2 as needed.
-4. Write ``OUTPUT_MODE`` with 0. The framer returns to normal mode at the
-   next word boundary between symbols, once every pair has settled.
+4. Write ``OUTPUT_MODE`` with 0. The framer returns to normal mode at a
+   word boundary between symbols, once every pair has settled at its code.
+
+A return to normal takes two word boundaries. At the first, the framer stops
+the moves once every pair has settled and no code is waiting. At a later one
+it applies normal, once every pair has settled again and every pair's code
+equals the code last written for it. A code that arrives after the moves
+have stopped, while the applied mode is still a test mode, lets the pairs
+move again at the next boundary, so normal mode never starts with a code
+waiting.
 
 A trim write with a code of 128 or more is ignored, and ``TRIM[i]`` keeps its
 value. Bits 31:8 of a trim write are ignored.
@@ -653,10 +662,12 @@ lock moves no cell. After a core reset ``TRIM[i]`` takes the code that pair
 ``i`` holds or is moving to, so that no later mode change moves a pair, and
 ``LANE_STATUS`` bit 5 shows whether any pair has moved since the board reset.
 After an ``lvds`` reset the framer sends idle words without letting any pair
-start a move, so a code held before the reset stays held, and a pair that was
-moving when the reset came finishes its move before normal output resumes.
-The framer then applies the mode in ``OUTPUT_MODE`` under the rules above. A
-request for idle mode counts as a change here and lets the pairs move.
+start a move, and a pair that was moving when the reset came finishes its
+move before normal output resumes. The framer then applies the mode in
+``OUTPUT_MODE`` under the rules above. A request for idle mode counts as a
+change here and lets the pairs move. With a request for normal mode, a code
+held before the reset moves while the framer still sends idle words, and
+normal output resumes once it has settled.
 
 Rates and sizes
 ---------------

@@ -1082,12 +1082,21 @@ Lane trim gating
 ----------------
 
 A pair may move only while the framer's applied mode is not normal, and a
-return to normal waits for the pairs (specification, sections Output modes
-and Lane trim). The framer's mode control is the module ``framer_mode``, which
-``framer_lvds`` instantiates. It opens the trims when it applies a test mode,
-closes them once every pair has settled and no code is pending, and applies
-normal at a later word boundary. ``lane_trim`` gives a pair a pending code
-only while the framer lets the pairs move.
+return to normal waits for the pairs and for every code written to them
+(specification, sections Output modes and Lane trim). The framer's mode
+control is the module ``framer_mode``, which ``framer_lvds`` instantiates. It
+opens the trims when it applies a test mode, closes them once every pair has
+settled and no code is pending, and applies normal at a later word boundary
+once every pair has settled again and still no code is pending. A code that
+lands after the trims have closed opens them again at the next boundary.
+``lane_trim`` gives a pair a pending code only while the framer lets the pairs
+move.
+
+lane_trim's ``trims_pending`` lags a load of the codes by two cycles, so
+lane_trim also raises ``codes_landing`` for those two cycles after a load that
+changes a code, and the framer applies normal only with both low. A code that
+lands at the edge that applies normal is held like a code written in normal
+mode.
 
 The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
 rules hold for every input sequence after the board reset. The checker
@@ -1109,6 +1118,9 @@ fourteen pairs, and reads lane_trim's requested codes and the framer's
      - No cell's reported code changes at such an edge
    * - ``normal_settled``
      - While the applied mode is normal, every cell reports its code
+   * - ``normal_not_pending``
+     - When the framer applies normal, every pair's requested code equals its
+       code in the cycle before the edge
    * - ``normal_not_owed``
      - When the framer applies normal, no pair owes a code
    * - ``code_at_rest``
@@ -1118,14 +1130,20 @@ fourteen pairs, and reads lane_trim's requested codes and the framer's
      - A pair owes a code only while the trims are open, and the trims are
        open only while the applied mode is not normal. These two hold the
        induction
+   * - ``pending_seen``, ``landing_seen``
+     - ``trims_pending`` is high while any pair's requested code of two
+       cycles before differs from its code then, and ``codes_landing`` is high
+       while a requested code has changed at either of the last two edges.
+       They state the lag that ``normal_not_pending`` rests on
 
-A pair owes a code as follows. When a request for normal reaches the framer
-(lane_trim's ``mode_request``) while the trims are open, each pair owes the
-code that came with the request, which is its requested code two cycles
-earlier, unless its code has equalled its requested code since then. The debt
-ends once the pair's code equals its requested code, so a code written later
-replaces it, and an ``lvds`` reset ends it, because the codes are then held.
-A code that reaches lane_trim after the request for normal is not owed.
+``normal_not_pending`` counts every pair whose requested code differs from its
+code, whenever the code was written. A pair owes a code in the narrower sense
+below. When a request for normal reaches the framer (lane_trim's
+``mode_request``) while the trims are open, each pair owes the code that came
+with the request, which is its requested code two cycles earlier, unless its
+code has equalled its requested code since then. The debt ends once the
+pair's code equals its requested code, so a code written later replaces it,
+and an ``lvds`` reset ends it, because the codes are then held.
 
 Model
 ~~~~~
@@ -1172,19 +1190,49 @@ because a guarantee in a cycle rests on the other check's assumption only in
 earlier cycles, and either assumption can always be met in the current cycle
 by a value that does not change.
 
+The lvds reset between edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``lvds`` reset is asserted by the raw request at once, through the
+asynchronous inputs of the local reset stages, while ``lvds_sclk`` still runs.
+The edge clock stops only once the clock sequencer has seen the request
+through its two flip-flops on the 125 MHz oscillator and raised STOP at its
+next edge, 16 to 24 ns after the assertion (section LVDS clocks of the
+specification), which is at least two ``lvds_sclk`` edges at 150 MHz. The
+reset clears the framer's ``trims_opened`` and ``moves_open`` between two of
+these edges, and lane_trim's code flops, which only the board reset clears,
+keep being clocked. ``moves_open`` therefore reaches the update of the codes
+only through ``moves_allowed``, a flop of lane_trim on the board reset, so a
+reset just before an edge can upset that one flop and no code flop. Every
+code flop takes the decision that ``moves_allowed`` has settled on a cycle
+later, the old code or the requested one. The framer gives ``moves_open`` a
+cycle ahead, so that the moves start two cycles after the trims open and stop
+at the edge at which they close, as before. The check models this flop like
+any other, with the reset asserted for whole cycles. A pair can therefore
+still take a code at the first edge of an ``lvds`` reset, while the framer
+already sends idle words.
+
+The snapshot of the applied mode that lane_trim sends back to ``core_clk`` is
+taken from the framer in the same way, and a reset just before an edge can
+upset it. The core takes the snapshot only after the request toggle has
+crossed two of its flip-flops, and the next snapshot replaces it, so this is
+left as it is.
+
 Results
 ~~~~~~~
 
-The proofs are by k-induction with yices (``smtbmc``). Induction closes at
-depth 3 for the gating at both grid sizes, at depth 1 for the chip model and
-at depth 2 for the map. The base case runs to depth 24 for the gating, which
-holds a test mode, a move and a return to normal from reset, and to depth 48
-for the cell, which holds the map's first two steps. A cover run of the gating check to depth 40
-must reach a return to normal after a move (step 12), after a paid debt
-(step 11) and after an ``lvds`` reset during a move (step 12), and a code held
-in normal mode (step 4). With depth 12 the cover run fails, because the
-returns after a move and after a reset are not reached. An undecided
-induction, an unreached cover, an error or a time-out fails the test.
+The proofs are by k-induction. The gating check runs with z3 (``smtbmc``),
+because yices did not finish the base case beyond step 13 within 120 s once
+``normal_not_pending`` was added. The cell checks run with yices. Induction
+closes at depth 3 for the gating at both grid sizes, at depth 1 for the chip
+model and at depth 2 for the map. The base case runs to depth 24 for the
+gating, which holds a test mode, a move and a return to normal from reset,
+and to depth 48 for the cell, which holds the map's first two steps. A cover
+run of the gating check to depth 40 must reach a return to normal after a
+move (step 12), after a paid debt (step 11), after an ``lvds`` reset during a
+move (step 12) and after the trims opened again for a late code (step 9),
+and a code held in normal mode (step 6). An undecided induction, an unreached
+cover, an error or a time-out fails the test.
 
 The same checks then run on broken copies made with ``sed`` in the build
 folder, and each must end in a counterexample from reset for the properties
@@ -1199,17 +1247,25 @@ listed.
    * - ``held_release``
      - lane_trim moves a pending code whatever the framer allows, so a code
        written in normal mode moves at its register write
-     - ``code_steady`` and ``normal_settled`` at step 4, ``reached_steady`` at
-       step 5
+     - ``code_steady`` and ``normal_settled`` at step 6, ``reached_steady`` at
+       step 7
    * - ``unsettled_update``
      - lane_trim gives a pair a new code before it has settled
      - ``code_at_rest`` at step 9
    * - ``normal_unsettled``
      - framer_mode applies normal without waiting for the pairs
      - ``reached_steady`` and ``normal_settled`` at step 11
+   * - ``normal_pending``
+     - framer_mode applies normal with a code pending, as it did before
+       ``codes_landing``
+     - ``normal_not_pending`` at step 4
+   * - ``landing_unseen``
+     - framer_mode applies normal on ``trims_pending`` alone, without
+       ``codes_landing``
+     - ``normal_not_pending`` at step 4
    * - ``close_pending``
      - framer_mode closes the trims with a code pending
-     - ``owed_open`` at step 7, ``normal_not_owed`` at step 9
+     - ``owed_open`` at step 7
    * - ``normal_open``
      - framer_mode leaves the trims open when it applies normal
      - ``open_not_normal`` at step 4, ``code_steady`` at step 7
@@ -1220,15 +1276,22 @@ listed.
      - The map steps again on its stale compare at the end of a step
      - ``cell_steady`` at step 40
 
-Two other changes pass the check, because they break no property above. The
-trims may close without ``pairs_settled``, since the apply still waits for
-it. The moves may start as the trims open, without the two cycles that let
-the last word of a symbol leave the pins, which the check does not model.
+``close_pending`` no longer breaks ``normal_not_owed``, because the apply of
+normal now checks the codes itself and the trims open again for the owed
+code. A copy of framer_mode that never opens the trims a second time breaks
+no property, since the framer then stays in the test mode, but its cover run
+must leave the return after the second opening unreached, and the test
+checks that it does. Two other changes pass the check, because they break no
+property above. The trims may close without ``pairs_settled``, since the
+apply still waits for it. The moves may start as the trims open, without the
+two cycles that let the last word of a symbol leave the pins, which the check
+does not model.
 
 You can run the unit test alone with ``sh tests/unit/trim_gating/run.sh``,
-which takes a build folder as its argument. Each gating proof takes about
-3 s, each broken copy 1 to 2 s, the cell proofs under a second each, and the
-whole test about 25 s.
+which takes a build folder as its argument. On a shared machine the gating
+proof took 30 to 75 s at 128 blocks and 40 to 60 s at 136, each broken copy 6
+to 60 s, the cover runs up to 10 s and the cell proofs under a second each,
+and the whole test 4 to 6 minutes.
 
 The check leaves out the following:
 
@@ -1238,27 +1301,14 @@ The check leaves out the following:
   only the simulation cases check.
 - A board reset after the first cycle, which returns every pair to 64 by
   design.
-- The assertion of an ``lvds`` reset between two edges. It clears the
-  framer's ``trims_opened`` at once, and ``moves_open`` reaches the code flops
-  of lane_trim, which that reset does not clear, so a reset that comes just
-  before an edge at which a pair takes a code can reach those flops inside
-  their setup time. The check asserts every reset for whole cycles.
+- The assertion of an ``lvds`` reset between two edges, which the section
+  above argues for.
 - The core side, the register map and the status path. Their crossing is
   checked by the crossing test (section Crossings of the lane trim) and their
   values by the simulation cases.
 - Progress. The check shows that no pair moves in normal mode and that a
   return to normal waits, not that a move ends or that the framer returns to
-  normal at all.
-
-A code that reaches lane_trim after the request for normal, while the
-applied mode is still a test mode, is held if the framer has already closed
-the trims, and the framer then applies normal with that code pending. A
-cover run outside the test reached this in 9 cycles, with loads in
-consecutive cycles. The window
-runs from the last code that the pending flags see before the trims close to
-the edge that applies normal. It is a few cycles long, and as long as a move
-when a pair takes a code as the trims close. The check treats such a code like
-a code written in normal mode.
+  normal at all. The covers show only that each kind of return can happen.
 
 Lane delay cell
 ---------------

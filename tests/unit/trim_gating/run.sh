@@ -64,6 +64,26 @@ echo "== formal cover of the lane trim gating"
 sby_file=$build/trim_gating_cover.sby
 derive_sby "$sby_file" "$here/trim_gating.sby" 's/^mode prove$/mode cover/; s/^depth 24$/depth 40/' || { finish FAIL; exit 1; }
 formal_cover 'return_after_move return_after_debt return_after_reset return_after_reopen held_in_normal'
+
+# Drop the second opening of the trims, which no property needs, and expect
+# the return after it to go unreached
+echo "== formal cover without the second opening, expecting return_after_reopen unreached"
+gating_design "$root/rtl/core/framer_mode.sv"
+work=$build/cover_no_reopen
+rm -rf "$work"
+mkdir -p "$work"
+sed "s/    else if (trims_reopen) trims_open_next = 1'b1;//" "$design" > "$work/framer_mode.sv"
+if cmp -s "$design" "$work/framer_mode.sv"; then
+  echo "  the edit no longer matches framer_mode.sv"
+  status=1
+else
+  formal_check "$work"
+  grep -E 'nreached cover|DONE' "$work/sby.log" | sed 's/^SBY *[0-9:]* */  /'
+  if [ "$result" != FAIL ] || ! grep -q "Unreached cover statement at $checker: return_after_reopen" "$work/sby.log"; then
+    echo "  return_after_reopen was reached or the run gave $result, log in $work/sby.log"
+    status=1
+  fi
+fi
 sby_file=$here/trim_gating.sby
 
 # Release a code held in normal mode at its register write

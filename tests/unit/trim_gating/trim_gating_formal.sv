@@ -91,6 +91,7 @@ module trim_gating_formal #(
   // keep the last two cycles of codes and reached codes
   logic [13:0][6:0] code_1, code_2, reached_1, reached_2, requested_1, requested_2;
   logic [1:0]       applied_1, request_1;
+  logic             opened_1;
 
   always_ff @(posedge clock) begin
     code_1      <= code;
@@ -101,6 +102,7 @@ module trim_gating_formal #(
     requested_2 <= requested_1;
     applied_1   <= applied_mode;
     request_1   <= mode_request;
+    opened_1    <= framer.u_mode.trims_opened;
   end
 
   // Model each delay cell by its reported code alone. It starts at the base
@@ -196,7 +198,7 @@ module trim_gating_formal #(
     if (age != 2'd0 && code != code_1)                   moved_before    <= 1'b1;
     if (owed != '0)                                      owed_before     <= 1'b1;
     if (age != 2'd0 && !framer_rst_n && reached != code) reset_in_move   <= 1'b1;
-    if (framer_rst_n && framer.u_mode.trims_reopen)      reopened_before <= 1'b1;
+    if (age != 2'd0 && trims_opened && !opened_1 && request_1 == NORMAL) reopened_before <= 1'b1;
   end
 
   assign entering_normal = normal && !normal_before && age != 2'd0;
