@@ -1378,8 +1378,8 @@ interface, section Clock crossings in the routed design) places and routes
 150 MHz. The check must pass with both request synchronizers as bus flag
 synchronizers, both acknowledge synchronizers as synchronizers, and every
 other endpoint of ``lane_trim`` a qualified bus within its bound: at least 100
-into ``lvds_sclk`` (fourteen codes and the mode) and 200 back (the held and
-reached codes, the applied mode and two flags). Four broken copies of
+into ``lvds_sclk`` (fourteen codes, the mode and the flags of a changed code)
+and 200 back (the held and reached codes, the applied mode and two flags). Four broken copies of
 ``lane_trim``, made with ``sed`` in the build folder, must each fail with at
 least as many endpoints unsynchronized.
 
@@ -1391,14 +1391,14 @@ least as many endpoints unsynchronized.
      - Result
    * - ``lane_trim``
      - None
-     - Exit 0. 200 qualified bus endpoints each way, worst 1.97 ns into
-       ``lvds_sclk`` and 1.18 ns back against 6.67 ns
+     - Exit 0. 214 qualified bus endpoints into ``lvds_sclk``, worst
+       2.77 ns, and 200 back, worst 1.13 ns, against 6.67 ns
    * - ``trim_codes_unqualified``
      - ``lvds_sclk`` takes the codes and mode without waiting for the request
-     - Exit 1, 200 endpoints unsynchronized
+     - Exit 1, 214 endpoints unsynchronized
    * - ``trim_codes_raw_flag``
      - The request reaches the load enable without its synchronizer
-     - Exit 1, 200 endpoints unsynchronized
+     - Exit 1, 214 endpoints unsynchronized
    * - ``trim_status_unqualified``
      - ``core_clk`` takes the snapshot in every cycle
      - Exit 1, 200 endpoints unsynchronized
@@ -1406,10 +1406,13 @@ least as many endpoints unsynchronized.
      - The snapshot request reaches the load enable without its synchronizer
      - Exit 1, 403 endpoints unsynchronized
 
-These results are for the ``lane_trim`` of commit 8a0576b, and the release
-run of release 1.2 (commit 261ae2a) gave the same, worst 1.970 ns into
-``lvds_sclk`` and 1.197 ns back. The first
-``lane_trim`` (commit 3c28d73) failed the check, because its ``moves_idle``
+The figures above are for the ``lane_trim`` of commit 742dc7b. Its worst
+endpoints into ``lvds_sclk`` are the fourteen flags of a changed code, each
+a compare of a held code with the requested one through three levels of
+logic. The ``lane_trim`` of commit 8a0576b had 200 endpoints each way, and the
+release run of release 1.2 (commit 261ae2a) gave worst 1.970 ns into
+``lvds_sclk`` and 1.197 ns back. The first ``lane_trim`` (commit 3c28d73)
+failed the check, because its ``moves_idle``
 was a qualified bus through 8 levels of logic from ``core_clk``, 6.79 ns
 against its bound of 6.67 ns, and nextpnr did not meet ``lvds_sclk`` at
 150 MHz (117.1 MHz).

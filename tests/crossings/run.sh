@@ -177,10 +177,10 @@ broken_trim() {
 }
 
 broken_trim trim_codes_unqualified \
-  "s/if (control_request_at_lvds != control_acknowledge \&\& control_valid) begin/if (control_valid) begin/" \
+  "s/assign control_load = control_request_at_lvds != control_acknowledge \&\& control_valid;/assign control_load = control_valid;/" \
   core_clk lvds_sclk 100
 broken_trim trim_codes_raw_flag \
-  "s/if (control_request_at_lvds != control_acknowledge \&\& control_valid) begin/if (control_request != control_acknowledge \&\& control_valid) begin/" \
+  "s/assign control_load = control_request_at_lvds != control_acknowledge \&\& control_valid;/assign control_load = control_request != control_acknowledge \&\& control_valid;/" \
   core_clk lvds_sclk 100
 broken_trim trim_status_unqualified \
   "s/end else if (status_request_at_core != status_acknowledge) begin/end else begin/" \

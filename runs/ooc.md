@@ -234,3 +234,45 @@ violation.
 Synthesis gives 2,746 LUT4 against 2,754 before, and the same 3,079 flops
 and 8 block RAMs. The critical lvds_sclk path of seed 2 is still the framer's
 sequence compare (`release_head` through `advance` into `sequence_equal`).
+
+## Return to normal with no code pending, commit 742dc7b
+
+The framer now applies normal only with no trim code pending, through
+`trims_pending` and a new flag `codes_landing` from `lane_trim`, set by a load
+that changes a code (a per-pair compare of the held bus with the requested
+codes), and lane_trim takes `moves_open` through a flop on the board reset.
+`flow/ooc_all.sh OUT 136 output_path`, two runs side by side on a shared
+machine. Every run met with no hold violation.
+
+| output_path, clock (target MHz) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| lvds_sclk (200), 1b4ccd6 | 222.3 | 208.3 | 211.1 | 208.3 |
+| lvds_sclk (200), 742dc7b | 202.9 | 211.7 | 212.3 | 224.5 |
+| core_clk (67), 1b4ccd6 | 129.6 | 126.6 | 130.3 | 127.3 |
+| core_clk (67), 742dc7b | 128.8 | 127.2 | 123.6 | 126.5 |
+
+Synthesis gives 2,848 LUT4 and 3,094 flops against 2,746 and 3,079, and the
+same 8 block RAMs. The fourteen compares of the load take most of the new
+LUT4. The critical lvds_sclk path of seed 1 is new: the honoured strobe
+through the word boundary, the decision to apply a mode and the next state of
+`trims_opened` into `moves_allowed`, five levels and 3.63 ns of routing in
+4.93 ns.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_strobe_decision.honoured_TRELLIS_FF_Q.Q
+Info:      logic  0.18  4.07 Source u_framer.u_mode.trims_open_next_LUT4_Z.F
+Info:      logic  0.18  4.81 Source u_lane_trim.moves_open_LUT4_Z.F
+Info:      setup  0.00  4.93 Source u_lane_trim.moves_open_TRELLIS_FF_DI.DI
+Info: 1.29 ns logic, 3.63 ns routing
+```
+
+Seeds 2 and 4 end at the enable of `applied_mode` from a flop of lane_trim,
+and seed 3 at the framer's sequence compare, as before. Seed 1's margin of
+2.9 MHz is the least since release 1.2's seed 3. The path to
+`moves_allowed` can be cut by taking it from `trims_opened`, `opened_before`
+and `trims_close` alone, which gives the same value as long as two word
+boundaries are two cycles apart, and this was not tried.
+
+The crossing test (`tests/crossings/run.sh`) passes on this `lane_trim`, with
+214 qualified bus endpoints into lvds_sclk, worst 2.77 ns against 6.67 ns (the
+new flags, three levels from the held bus), and 200 back, worst 1.13 ns.
