@@ -631,7 +631,10 @@ mode, once the last word of the symbol before it has left the pins. A code writt
 the framer next applies another mode, and then every pair moves to its
 code. A code that reaches the framer's side in the same sclk cycle as a
 return to normal counts as written in normal mode. The cell moves one tap at
-a time and withholds the code that it reports until the tap has settled. ``TRIM[i]`` reads back the code that the pair must
+a time and withholds the code that it reports until the tap has settled. It
+counts its settle time on ``lvds_sclk``, so a move that an ``lvds`` reset
+meets ends later by the time that the clock is stopped (section LVDS clocks).
+``TRIM[i]`` reads back the code that the pair must
 reach and the code that it has reached, and ``LANE_STATUS`` shows when every
 pair has settled at its code.
 
@@ -662,12 +665,10 @@ lock moves no cell. After a core reset ``TRIM[i]`` takes the code that pair
 ``i`` holds or is moving to, so that no later mode change moves a pair, and
 ``LANE_STATUS`` bit 5 shows whether any pair has moved since the board reset.
 After an ``lvds`` reset the framer sends idle words without letting any pair
-start a move, and a pair that was moving when the reset came finishes its
-move before normal output resumes. The framer then applies the mode in
-``OUTPUT_MODE`` under the rules above. A request for idle mode counts as a
-change here and lets the pairs move. With a request for normal mode, a code
-held before the reset moves while the framer still sends idle words, and
-normal output resumes once it has settled.
+start a move, so a code held before the reset stays held, and a pair that was
+moving when the reset came finishes its move before normal output resumes.
+The framer then applies the mode in ``OUTPUT_MODE`` under the rules above. A
+request for idle mode counts as a change here and lets the pairs move.
 
 Rates and sizes
 ---------------
