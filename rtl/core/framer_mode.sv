@@ -29,6 +29,7 @@ module framer_mode (
   logic trims_reopen;
   logic trims_opened;
   logic trims_open_next;
+  logic test_applied;
 
   // apply a new mode at a word boundary with no symbol in flight
   // A symbol is in flight from its strobe until its last word has been
@@ -40,7 +41,8 @@ module framer_mode (
   // have closed opens them again at the next boundary. No pair can start a
   // move at the edge that applies normal, because the trims are closed by
   // then, and pairs_settled lags a move by less than the two cycles between
-  // boundaries.
+  // boundaries. The trims close only with no code landing, because the pairs
+  // may still move in the cycle after the close.
   //
   // trims_pending lags a load of the codes by two cycles, and codes_landing
   // covers those two cycles, so a code that lands up to the edge before the
@@ -48,8 +50,11 @@ module framer_mode (
   // like any code written in normal mode.
   //
   // After an lvds reset the framer sends idle with the trims closed, so the
-  // reset itself moves no pair. An idle request then opens them like any
-  // other mode.
+  // reset itself moves no pair. The pending codes and the second opening
+  // count only while a test mode that the framer applied is in place
+  // (test_applied), so a request for normal after the reset leaves a held
+  // code held and waits only for a pair that was moving at the reset. An idle
+  // request opens the trims like any other mode.
   //
   // The symbol state is taken a cycle early, so that only the strobe and the
   // word phase of this cycle reach the decision. Nothing starts a symbol
@@ -63,11 +68,11 @@ module framer_mode (
   assign mode_apply    = mode_boundary && (mode_request != MODE_NORMAL
                                            ? mode_request != applied_mode || !trims_opened
                                            : applied_mode != MODE_NORMAL && !trims_opened && pairs_settled
-                                             && !trims_pending && !codes_landing);
+                                             && !(test_applied && (trims_pending || codes_landing)));
   assign trims_close   = mode_boundary && mode_request == MODE_NORMAL && applied_mode != MODE_NORMAL
-                         && trims_opened && pairs_settled && !trims_pending;
+                         && trims_opened && pairs_settled && !trims_pending && !codes_landing;
   assign trims_reopen  = mode_boundary && mode_request == MODE_NORMAL && applied_mode != MODE_NORMAL
-                         && !trims_opened && trims_pending;
+                         && !trims_opened && test_applied && trims_pending;
 
   always_comb begin
     trims_open_next = trims_opened;
@@ -80,8 +85,12 @@ module framer_mode (
     if (!rst_n) begin
       applied_mode <= MODE_IDLE;
       trims_opened <= 1'b0;
+      test_applied <= 1'b0;
     end else begin
-      if (mode_apply) applied_mode <= mode_request;
+      if (mode_apply) begin
+        applied_mode <= mode_request;
+        test_applied <= mode_request != MODE_NORMAL;
+      end
       trims_opened <= trims_open_next;
     end
   end
@@ -89,11 +98,14 @@ module framer_mode (
   // let the pairs move two cycles after the trims open
   // The last word of a symbol is still in the pattern stage and the output
   // cells when the next word boundary applies a mode, so the moves wait until
-  // it has left the pins. They stop at once when the trims close.
+  // it has left the pins.
   //
-  // moves_open is given a cycle ahead, because lane_trim takes it through a
-  // flop that the lvds reset does not clear. That reset clears this gate
-  // between two edges, and the flop keeps it away from the code flops.
+  // lane_trim takes moves_open through a flop that the lvds reset does not
+  // clear. That reset clears this gate between two edges, and the flop keeps
+  // it away from the code flops. The gate is taken from flops alone to keep
+  // the strobe off that path, so the moves stop a cycle after the edge that
+  // closes the trims. No pair can take a code in that cycle, because the
+  // trims close only with no code pending and none landing.
   logic opened_before;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -101,6 +113,6 @@ module framer_mode (
     else        opened_before <= trims_opened;
   end
 
-  assign moves_open = trims_open_next && opened_before;
+  assign moves_open = trims_opened && opened_before;
 
 endmodule

@@ -116,8 +116,7 @@ module lane_trim #(
   // The lvds reset clears moves_open at any time between two edges, while
   // lvds_sclk still runs and these flops are out of that reset. moves_open
   // therefore reaches the update only through moves_allowed, so that every
-  // code flop sees the same decision. The framer gives moves_open a cycle
-  // early to keep the moves in step with its trims.
+  // code flop sees the same decision.
   logic [PAIRS-1:0][6:0] cell_code_next;
   logic [PAIRS-1:0]      settled;
   logic [PAIRS-1:0]      pending;

@@ -63,7 +63,7 @@ build=$base/gating
 echo "== formal cover of the lane trim gating"
 sby_file=$build/trim_gating_cover.sby
 derive_sby "$sby_file" "$here/trim_gating.sby" 's/^mode prove$/mode cover/; s/^depth 24$/depth 40/' || { finish FAIL; exit 1; }
-formal_cover 'return_after_move return_after_debt return_after_reset return_after_reopen held_in_normal'
+formal_cover 'return_after_move return_after_debt return_after_reset return_after_reopen held_in_normal held_over_reset'
 
 # Drop the second opening of the trims, which no property needs, and expect
 # the return after it to go unreached
@@ -102,15 +102,23 @@ formal_mutant normal_unsettled every 'reached_steady normal_settled' \
 
 # Return to normal with a code pending
 formal_mutant normal_pending every 'normal_not_pending' \
-  's/^\( *\)&& !trims_pending && !codes_landing);/\1);/'
+  's/^\( *\)&& !(test_applied && (trims_pending || codes_landing)));/\1);/'
 
 # Return to normal past a code that trims_pending does not show yet
 formal_mutant landing_unseen every 'normal_not_pending' \
-  's/ && !trims_pending && !codes_landing);/ \&\& !trims_pending);/'
+  's/ (trims_pending || codes_landing)));/ trims_pending));/'
+
+# Move a held code after an lvds reset, as for a return from a test mode
+formal_mutant reset_releases every 'held_after_reset' \
+  's/test_applied && //'
 
 # Close the trims with a code still pending
 formal_mutant close_pending every 'owed_open' \
-  's/ && pairs_settled && !trims_pending;/ \&\& pairs_settled;/'
+  's/ && pairs_settled && !trims_pending && !codes_landing;/ \&\& pairs_settled \&\& !codes_landing;/'
+
+# Close the trims as a code lands, which the late gate then lets move
+formal_mutant close_landing every 'moves_closed' \
+  's/ && !trims_pending && !codes_landing;/ \&\& !trims_pending;/'
 
 # Leave the trims open in normal mode
 formal_mutant normal_open every 'open_not_normal code_steady' \

@@ -155,6 +155,29 @@ module trim_gating_formal #(
   assign normal        = applied_mode == NORMAL;
   assign normal_before = age != 2'd0 && applied_1 == NORMAL;
 
+  // Mark a test mode that the framer applied since the last lvds reset. A
+  // return to normal from it waits for every code, while the idle after the
+  // reset leaves a code held.
+  logic trimmed = 1'b0;
+
+  always_ff @(posedge clock or negedge framer_rst_n) begin
+    if (!framer_rst_n)     trimmed <= 1'b0;
+    else if (trims_opened) trimmed <= 1'b1;
+    else if (normal)       trimmed <= 1'b0;
+  end
+
+  // Mark the cycles after an lvds reset in which only normal was requested.
+  // A pair may still take a code at the edge that ends the reset, from a
+  // decision made before it.
+  logic reset_hold   = 1'b0;
+  logic reset_hold_1 = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!framer_rst_n)               reset_hold <= 1'b1;
+    else if (mode_request != NORMAL) reset_hold <= 1'b0;
+    reset_hold_1 <= reset_hold;
+  end
+
   always_comb begin
     if (normal || normal_before) begin
       code_steady:    assert (code == code_1);
@@ -164,8 +187,16 @@ module trim_gating_formal #(
       normal_settled: assert (reached == code);
     end
     if (normal && !normal_before && age != 2'd0) begin
-      normal_not_owed:    assert (owed == '0);
+      normal_not_owed: assert (owed == '0);
+    end
+    if (normal && !normal_before && age != 2'd0 && trimmed) begin
       normal_not_pending: assert (requested_1 == code_1);
+    end
+    if (reset_hold_1) begin
+      held_after_reset: assert (code == code_1);
+    end
+    if (framer_rst_n && !trims_opened) begin
+      moves_closed: assert (trim.update == '0);
     end
     if (age != 2'd0) begin
       code_at_rest: assert (unrested == '0);
@@ -182,16 +213,23 @@ module trim_gating_formal #(
     if (trims_opened) begin
       open_not_normal: assert (!normal);
     end
+    if (trimmed && !normal) begin
+      trimmed_applied: assert (framer.u_mode.test_applied);
+    end
+    if (reset_hold) begin
+      reset_closed: assert (!trims_opened && !framer.u_mode.test_applied && !trim.moves_allowed);
+    end
   end
 
   // Reach a return to normal after a move, after a debt, after an lvds
-  // reset during a move and after the trims opened again for a late code, and
-  // a code held in normal mode, so that no property above holds only for want
-  // of a case
+  // reset during a move, after the trims opened again for a late code and
+  // after an lvds reset that met a held code, and a code held in normal mode,
+  // so that no property above holds only for want of a case
   logic moved_before    = 1'b0;
   logic owed_before     = 1'b0;
   logic reset_in_move   = 1'b0;
   logic reopened_before = 1'b0;
+  logic reset_on_held   = 1'b0;
   logic entering_normal;
 
   always_ff @(posedge clock) begin
@@ -199,6 +237,7 @@ module trim_gating_formal #(
     if (owed != '0)                                      owed_before     <= 1'b1;
     if (age != 2'd0 && !framer_rst_n && reached != code) reset_in_move   <= 1'b1;
     if (age != 2'd0 && trims_opened && !opened_1 && request_1 == NORMAL) reopened_before <= 1'b1;
+    if (age != 2'd0 && !framer_rst_n && trims_pending)   reset_on_held   <= 1'b1;
   end
 
   assign entering_normal = normal && !normal_before && age != 2'd0;
@@ -209,6 +248,7 @@ module trim_gating_formal #(
     return_after_reset:  cover (entering_normal && reset_in_move);
     return_after_reopen: cover (entering_normal && reopened_before);
     held_in_normal:      cover (normal && trims_pending);
+    held_over_reset:     cover (entering_normal && reset_hold && reset_on_held && trims_pending);
   end
 
 endmodule
