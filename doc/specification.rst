@@ -599,9 +599,10 @@ flight. A symbol is in flight from the sclk cycle in which its strobe is
 honoured until its last word has been sent, or until the framer gives it up
 as a miss. A mode written while a symbol is in flight therefore waits for the
 end of that symbol, and a symbol never goes out in part. A return to normal
-mode also waits until no pair is moving and every pair holds the code last
-written for it (section Lane trim). ``LANE_STATUS`` shows the mode that the
-framer has applied.
+mode also waits until no pair is moving and, unless no test mode has been
+applied since an ``lvds`` reset, until every pair holds the code last written
+for it (section Lane trim). ``LANE_STATUS`` shows the mode that the framer has
+applied.
 
 While the applied mode is not normal, the strobe decision, the readout and
 the framer run as in normal mode. The readout reads and clears every symbol at

@@ -1223,6 +1223,15 @@ lands after the trims have closed opens them again at the next boundary.
 ``lane_trim`` gives a pair a pending code only while the framer lets the pairs
 move.
 
+The wait for the codes and the second opening apply only to a return from a
+test mode that the framer has applied since the last ``lvds`` reset, which
+its flag ``test_applied`` records. After an ``lvds`` reset the framer sends
+idle with the trims closed, and with a request for normal it applies normal
+once every pair has settled, so a code held before the reset stays held and
+a pair that was moving finishes first. This is a rule of the design, since
+the reset itself must move no pair (specification, section Lane trim, and
+design review, row L3).
+
 lane_trim's ``trims_pending`` lags a load of the codes by two cycles, so
 lane_trim also raises ``codes_landing`` for those two cycles after a load that
 changes a code, and the framer applies normal only with both low. A code that
@@ -1233,8 +1242,9 @@ The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
 rules hold for every input sequence after the board reset. The checker
 ``tests/unit/trim_gating/trim_gating_formal.sv`` instantiates
 ``framer_lvds.sv``, ``framer_mode.sv`` and ``lane_trim.sv`` unchanged, with
-fourteen pairs, and reads lane_trim's requested codes and the framer's
-``trims_opened`` by hierarchical reference. Each property is checked in every
+fourteen pairs, and reads lane_trim's requested codes, ``update`` and
+``moves_allowed`` and the framer's ``trims_opened`` and ``test_applied`` by
+hierarchical reference. Each property is checked in every
 ``lvds_sclk`` cycle.
 
 .. list-table::
@@ -1250,8 +1260,17 @@ fourteen pairs, and reads lane_trim's requested codes and the framer's
    * - ``normal_settled``
      - While the applied mode is normal, every cell reports its code
    * - ``normal_not_pending``
-     - When the framer applies normal, every pair's requested code equals its
-       code in the cycle before the edge
+     - When the framer applies normal after the trims have opened since the
+       last ``lvds`` reset, every pair's requested code equals its code in the
+       cycle before the edge
+   * - ``held_after_reset``
+     - After an ``lvds`` reset, while every mode request since has been
+       normal, no pair's code changes. The edge that ends the reset cycle is
+       left out, since a pair may still take a code there from a decision
+       made before the reset
+   * - ``moves_closed``
+     - Outside an ``lvds`` reset, no pair takes a code while the trims are
+       closed
    * - ``normal_not_owed``
      - When the framer applies normal, no pair owes a code
    * - ``code_at_rest``
@@ -1266,6 +1285,10 @@ fourteen pairs, and reads lane_trim's requested codes and the framer's
        cycles before differs from its code then, and ``codes_landing`` is high
        while a requested code has changed at either of the last two edges.
        They state the lag that ``normal_not_pending`` rests on
+   * - ``trimmed_applied``
+     - Once the trims have opened since the last ``lvds`` reset,
+       ``test_applied`` is high until normal is applied. This holds the
+       induction of ``normal_not_pending``
 
 ``normal_not_pending`` counts every pair whose requested code differs from its
 code, whenever the code was written. A pair owes a code in the narrower sense
@@ -1274,7 +1297,10 @@ below. When a request for normal reaches the framer (lane_trim's
 with the request, which is its requested code two cycles earlier, unless its
 code has equalled its requested code since then. The debt ends once the
 pair's code equals its requested code, so a code written later replaces it,
-and an ``lvds`` reset ends it, because the codes are then held.
+and an ``lvds`` reset ends it, because the codes are then held. For the same
+reason ``normal_not_pending`` is not checked when normal follows an ``lvds``
+reset with no test mode in between, and ``held_after_reset`` checks that case
+instead.
 
 Model
 ~~~~~
@@ -1336,12 +1362,16 @@ keep being clocked. ``moves_open`` therefore reaches the update of the codes
 only through ``moves_allowed``, a flop of lane_trim on the board reset, so a
 reset just before an edge can upset that one flop and no code flop. Every
 code flop takes the decision that ``moves_allowed`` has settled on a cycle
-later, the old code or the requested one. The framer gives ``moves_open`` a
-cycle ahead, so that the moves start two cycles after the trims open and stop
-at the edge at which they close, as before. The check models this flop like
-any other, with the reset asserted for whole cycles. A pair can therefore
-still take a code at the first edge of an ``lvds`` reset, while the framer
-already sends idle words.
+later, the old code or the requested one. The framer takes ``moves_open``
+from its own flops alone (``trims_opened`` and the copy a cycle older), so
+that the honoured strobe does not reach ``moves_allowed`` through the mode
+decision. The moves start two cycles after the trims open as before, and
+``moves_allowed`` falls a cycle after the edge that closes the trims. No pair
+can take a code in that cycle, because the trims close only with
+``trims_pending`` and ``codes_landing`` both low, and ``moves_closed`` checks
+it. The check models this flop like any other, with the reset asserted for
+whole cycles. A pair can therefore still take a code at the first edge of an
+``lvds`` reset, while the framer already sends idle words.
 
 The snapshot of the applied mode that lane_trim sends back to ``core_clk`` is
 taken from the framer in the same way, and a reset just before an edge can
@@ -1361,9 +1391,10 @@ gating, which holds a test mode, a move and a return to normal from reset,
 and to depth 48 for the cell, which holds the map's first two steps. A cover
 run of the gating check to depth 40 must reach a return to normal after a
 move (step 12), after a paid debt (step 11), after an ``lvds`` reset during a
-move (step 12) and after the trims opened again for a late code (step 9),
-and a code held in normal mode (step 6). An undecided induction, an unreached
-cover, an error or a time-out fails the test.
+move (step 12), after the trims opened again for a late code (step 15) and
+after an ``lvds`` reset that met a held code, with that code still held
+(step 8), and a code held in normal mode (step 4). An undecided induction, an
+unreached cover, an error or a time-out fails the test.
 
 The same checks then run on broken copies made with ``sed`` in the build
 folder, and each must end in a counterexample from reset for the properties
@@ -1378,8 +1409,8 @@ listed.
    * - ``held_release``
      - lane_trim moves a pending code whatever the framer allows, so a code
        written in normal mode moves at its register write
-     - ``code_steady`` and ``normal_settled`` at step 6, ``reached_steady`` at
-       step 7
+     - ``code_steady`` and ``normal_settled`` at step 4, ``reached_steady`` at
+       step 5
    * - ``unsettled_update``
      - lane_trim gives a pair a new code before it has settled
      - ``code_at_rest`` at step 9
@@ -1389,14 +1420,23 @@ listed.
    * - ``normal_pending``
      - framer_mode applies normal with a code pending, as it did before
        ``codes_landing``
-     - ``normal_not_pending`` at step 4
+     - ``normal_not_pending`` at step 9
    * - ``landing_unseen``
      - framer_mode applies normal on ``trims_pending`` alone, without
        ``codes_landing``
-     - ``normal_not_pending`` at step 4
+     - ``normal_not_pending`` at step 9
+   * - ``reset_releases``
+     - framer_mode waits for the codes and opens the trims a second time
+       after an ``lvds`` reset too, so a held code moves in the idle after
+       the reset
+     - ``held_after_reset`` at step 8
    * - ``close_pending``
      - framer_mode closes the trims with a code pending
      - ``owed_open`` at step 7
+   * - ``close_landing``
+     - framer_mode closes the trims on ``trims_pending`` alone, so a code
+       that lands at the close moves in the cycle after it
+     - ``moves_closed`` at step 7
    * - ``normal_open``
      - framer_mode leaves the trims open when it applies normal
      - ``open_not_normal`` at step 4, ``code_steady`` at step 7
@@ -1419,10 +1459,10 @@ two cycles that let the last word of a symbol leave the pins, which the check
 does not model.
 
 You can run the unit test alone with ``sh tests/unit/trim_gating/run.sh``,
-which takes a build folder as its argument. On a shared machine the gating
-proof took 30 to 75 s at 128 blocks and 40 to 60 s at 136, each broken copy 6
-to 60 s, the cover runs up to 10 s and the cell proofs under a second each,
-and the whole test 4 to 6 minutes.
+which takes a build folder as its argument. On a quiet machine the gating
+proof took 27 s at 128 blocks and 31 s at 136, each broken copy 6 to 37 s,
+the cover runs up to 6 s and the cell proofs under a second each, and the
+whole test 4 min 53 s.
 
 The check leaves out the following:
 
