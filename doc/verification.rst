@@ -1233,10 +1233,12 @@ the reset itself must move no pair (specification, section Lane trim, and
 design review, row L3).
 
 lane_trim's ``trims_pending`` lags a load of the codes by two cycles, so
-lane_trim also raises ``codes_landing`` for those two cycles after a load that
-changes a code, and the framer applies normal only with both low. A code that
-lands at the edge that applies normal is held like a code written in normal
-mode.
+lane_trim also raises ``codes_landing`` for those two cycles after every
+load, and the framer applies normal only with both low. The flag does not
+compare the codes, because the compare of fourteen codes ahead of the mode
+decision made lvds_sclk miss out of context, so a load that changes no code
+can put off the return to normal by one word boundary. A code that lands at
+the edge that applies normal is held like a code written in normal mode.
 
 The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
 rules hold for every input sequence after the board reset. The checker
@@ -1459,10 +1461,10 @@ two cycles that let the last word of a symbol leave the pins, which the check
 does not model.
 
 You can run the unit test alone with ``sh tests/unit/trim_gating/run.sh``,
-which takes a build folder as its argument. On a quiet machine the gating
-proof took 27 s at 128 blocks and 31 s at 136, each broken copy 6 to 37 s,
-the cover runs up to 6 s and the cell proofs under a second each, and the
-whole test 4 min 53 s.
+which takes a build folder as its argument. The gating proof took 27 to 51 s
+at 128 blocks and 31 to 38 s at 136, each broken copy 6 to 37 s, the cover
+runs up to 6 s and the cell proofs under a second each, and the whole test 4
+min 53 s alone and 5 min 46 s beside the short set.
 
 The check leaves out the following:
 

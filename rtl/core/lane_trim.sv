@@ -66,14 +66,15 @@ module lane_trim #(
 
   // requested mode and codes in lvds_sclk
   // The mode reaches the framer two cycles after the codes, when the pending
-  // flags already count the codes that came with it. A load that changes a
-  // code raises codes_landing for the two cycles until trims_pending shows it,
-  // so that the framer never applies normal past a code that it cannot yet
-  // see.
+  // flags already count the codes that came with it. Every load raises
+  // codes_landing for the two cycles until trims_pending shows any code that
+  // it changed, so that the framer never applies normal past a code that it
+  // cannot yet see. The flag leaves out a compare of the codes, because a wide
+  // compare ahead of the framer's mode decision missed lvds_sclk.
   logic [PAIRS-1:0][6:0] requested;
   logic [1:0]            mode_received, mode_delayed;
   logic                  control_load;
-  logic [PAIRS-1:0]      landed;
+  logic                  landed;
   logic                  landed_before;
 
   assign control_load = control_request_at_lvds != control_acknowledge && control_valid;
@@ -85,7 +86,7 @@ module lane_trim #(
       mode_delayed        <= '0;
       mode_request        <= '0;
       requested           <= {PAIRS{7'(BASE_CODE)}};
-      landed              <= '0;
+      landed              <= 1'b0;
       landed_before       <= 1'b0;
     end else begin
       control_acknowledge <= control_request_at_lvds;
@@ -95,14 +96,12 @@ module lane_trim #(
       end
       mode_delayed <= mode_received;
       mode_request <= mode_delayed;
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        landed[pair] <= control_load && control_codes[pair] != requested[pair];
-      end
-      landed_before <= |landed;
+      landed        <= control_load;
+      landed_before <= landed;
     end
   end
 
-  assign codes_landing = |landed || landed_before;
+  assign codes_landing = landed || landed_before;
 
   // move the cells only while the framer has opened the trims
   // The framer opens them when it applies a mode other than normal. A pair

@@ -276,3 +276,55 @@ boundaries are two cycles apart, and this was not tried.
 The crossing test (`tests/crossings/run.sh`) passes on this `lane_trim`, with
 214 qualified bus endpoints into lvds_sclk, worst 2.77 ns against 6.67 ns (the
 new flags, three levels from the held bus), and 200 back, worst 1.13 ns.
+
+## Held codes kept over an lvds reset
+
+The framer waits for the codes and opens the trims a second time only after
+a test mode that it applied since the last lvds reset (`test_applied`),
+takes `moves_open` from `trims_opened` and `opened_before` alone, and closes
+the trims only with `codes_landing` low. `flow/ooc_all.sh OUT 136
+output_path`, four seeds side by side on a quiet machine, each build in about
+40 s. The first build kept the fourteen per-pair `landed` flops of 742dc7b
+and missed lvds_sclk on every seed: the OR of those flops was mapped as a
+chain through the mode decision into the enable of `trims_opened`, eight
+levels and 6.63 ns on seed 1.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_framer.u_mode.mode_apply_LUT4_Z_D_..._TRELLIS_FF_Q_2.Q
+Info:      logic  0.18  5.54 Source u_framer.u_mode.mode_apply_LUT4_Z.F
+Info:      setup  0.00  6.63 Source u_framer.u_mode.trims_opened_TRELLIS_FF_Q.CE
+Info: 2.02 ns logic, 4.61 ns routing
+```
+
+A single `landed` flop behind the compare of all fourteen codes moved the
+chain in front of that flop (seven levels, 5.11 to 5.55 ns). The flag now
+follows every load without a compare, which leaves two flops on the mode
+decision and drops the compares.
+
+| lvds_sclk (200 MHz) | LUT4 | flops | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| 742dc7b | 2,848 | 3,094 | 202.9 | 211.7 | 212.3 | 224.5 |
+| fix, per-pair `landed` | 2,845 | 3,095 | 150.8 | 159.5 | 171.7 | 156.5 |
+| fix, compare into one flop | 2,864 | 3,082 | 186.7 | 195.8 | 180.1 | 180.4 |
+| fix, `landed` on every load (this branch) | 2,763 | 3,082 | 227.0 | 205.8 | 193.8 | 213.7 |
+
+core_clk (67 MHz) met on every seed of the last build, at 132.9, 130.4,
+128.0 and 132.9 MHz. No run had a hold violation. Seed 3 still misses
+lvds_sclk by 0.16 ns. Its path runs from `applied_mode` through the mode
+decision into the enable of `trims_opened`, six levels with 3.68 ns of
+routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_framer.u_mode.applied_mode_TRELLIS_FF_Q.Q
+Info:      logic  0.18  3.40 Source u_framer.u_mode.mode_apply_LUT4_Z.F
+Info:      setup  0.00  5.16 Source u_framer.u_mode.trims_opened_TRELLIS_FF_Q.CE
+Info: 1.48 ns logic, 3.68 ns routing
+```
+
+Three other builds of the same logic were tried and not kept, since each
+also missed one seed. The mode flops updated only at a word boundary gave
+207.5, 206.0, 212.1 and 197.6 MHz. The `moves_open` of 742dc7b without the
+close on `codes_landing` gave 203.6, 206.7, 198.4 and 201.6 MHz. The fix
+with the per-pair flops, their OR kept as one net and the old `moves_open`
+gave 203.8, 225.2, 193.6 and 199.5 MHz. 742dc7b rebuilt on this machine gave
+its recorded figures exactly.
