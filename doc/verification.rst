@@ -1569,14 +1569,14 @@ least as many endpoints unsynchronized.
      - Result
    * - ``lane_trim``
      - None
-     - Exit 0. 214 qualified bus endpoints into ``lvds_sclk``, worst
-       2.77 ns, and 200 back, worst 1.13 ns, against 6.67 ns
+     - Exit 0. 201 qualified bus endpoints into ``lvds_sclk``, worst
+       2.20 ns, and 200 back, worst 1.18 ns, against 6.67 ns
    * - ``trim_codes_unqualified``
      - ``lvds_sclk`` takes the codes and mode without waiting for the request
-     - Exit 1, 214 endpoints unsynchronized
+     - Exit 1, 201 endpoints unsynchronized
    * - ``trim_codes_raw_flag``
      - The request reaches the load enable without its synchronizer
-     - Exit 1, 214 endpoints unsynchronized
+     - Exit 1, 201 endpoints unsynchronized
    * - ``trim_status_unqualified``
      - ``core_clk`` takes the snapshot in every cycle
      - Exit 1, 200 endpoints unsynchronized
@@ -1584,9 +1584,10 @@ least as many endpoints unsynchronized.
      - The snapshot request reaches the load enable without its synchronizer
      - Exit 1, 403 endpoints unsynchronized
 
-The figures above are for the ``lane_trim`` of commit 742dc7b. Its worst
-endpoints into ``lvds_sclk`` are the fourteen flags of a changed code, each
-a compare of a held code with the requested one through three levels of
+The figures above are for the ``lane_trim`` that raises ``codes_landing`` on
+every load. The ``lane_trim`` of commit 742dc7b had 214 endpoints into
+``lvds_sclk``, worst 2.77 ns, because its fourteen flags of a changed code
+each compared a held code with the requested one through three levels of
 logic. The ``lane_trim`` of commit 8a0576b had 200 endpoints each way, and the
 release run of release 1.2 (commit 261ae2a) gave worst 1.970 ns into
 ``lvds_sclk`` and 1.197 ns back. The first ``lane_trim`` (commit 3c28d73)

@@ -328,3 +328,8 @@ close on `codes_landing` gave 203.6, 206.7, 198.4 and 201.6 MHz. The fix
 with the per-pair flops, their OR kept as one net and the old `moves_open`
 gave 203.8, 225.2, 193.6 and 199.5 MHz. 742dc7b rebuilt on this machine gave
 its recorded figures exactly.
+
+The crossing test (`tests/crossings/run.sh`) passes on this `lane_trim`, with
+201 qualified bus endpoints into lvds_sclk, worst 2.20 ns against 6.67 ns,
+and 200 back, worst 1.18 ns. Its four broken copies fail as required, with
+201, 201, 200 and 403 endpoints unsynchronized.
