@@ -1556,7 +1556,7 @@ interface, section Clock crossings in the routed design) places and routes
 150 MHz. The check must pass with both request synchronizers as bus flag
 synchronizers, both acknowledge synchronizers as synchronizers, and every
 other endpoint of ``lane_trim`` a qualified bus within its bound: at least 100
-into ``lvds_sclk`` (fourteen codes, the mode and the flags of a changed code)
+into ``lvds_sclk`` (fourteen codes, the mode and the load flag)
 and 200 back (the held and reached codes, the applied mode and two flags). Four broken copies of
 ``lane_trim``, made with ``sed`` in the build folder, must each fail with at
 least as many endpoints unsynchronized.
