@@ -25,6 +25,7 @@ module trim_gating_formal #(
   logic [1:0]       mode_request;
   logic             pairs_settled;
   logic             trims_pending;
+  logic             codes_landing;
   logic [13:0][6:0] code;
 
   framer_lvds #(.BLOCKS(BLOCKS)) framer (
@@ -39,6 +40,7 @@ module trim_gating_formal #(
     .mode_request    (mode_request),
     .pairs_settled   (pairs_settled),
     .trims_pending   (trims_pending),
+    .codes_landing   (codes_landing),
     .applied_mode    (applied_mode),
     .moves_open      (moves_open),
     .lane_data       (),
@@ -69,6 +71,7 @@ module trim_gating_formal #(
     .mode_request        (mode_request),
     .pairs_settled       (pairs_settled),
     .trims_pending       (trims_pending),
+    .codes_landing       (codes_landing),
     .cell_code           (code),
     .cell_reached        (reached)
   );
@@ -88,6 +91,7 @@ module trim_gating_formal #(
   // keep the last two cycles of codes and reached codes
   logic [13:0][6:0] code_1, code_2, reached_1, reached_2, requested_1, requested_2;
   logic [1:0]       applied_1, request_1;
+  logic             opened_1;
 
   always_ff @(posedge clock) begin
     code_1      <= code;
@@ -98,6 +102,7 @@ module trim_gating_formal #(
     requested_2 <= requested_1;
     applied_1   <= applied_mode;
     request_1   <= mode_request;
+    opened_1    <= framer.u_mode.trims_opened;
   end
 
   // Model each delay cell by its reported code alone. It starts at the base
@@ -150,6 +155,29 @@ module trim_gating_formal #(
   assign normal        = applied_mode == NORMAL;
   assign normal_before = age != 2'd0 && applied_1 == NORMAL;
 
+  // Mark a test mode that the framer applied since the last lvds reset. A
+  // return to normal from it waits for every code, while the idle after the
+  // reset leaves a code held.
+  logic trimmed = 1'b0;
+
+  always_ff @(posedge clock or negedge framer_rst_n) begin
+    if (!framer_rst_n)     trimmed <= 1'b0;
+    else if (trims_opened) trimmed <= 1'b1;
+    else if (normal)       trimmed <= 1'b0;
+  end
+
+  // Mark the cycles after an lvds reset in which only normal was requested.
+  // A pair may still take a code at the edge that ends the reset, from a
+  // decision made before it.
+  logic reset_hold   = 1'b0;
+  logic reset_hold_1 = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (!framer_rst_n)               reset_hold <= 1'b1;
+    else if (mode_request != NORMAL) reset_hold <= 1'b0;
+    reset_hold_1 <= reset_hold;
+  end
+
   always_comb begin
     if (normal || normal_before) begin
       code_steady:    assert (code == code_1);
@@ -161,8 +189,23 @@ module trim_gating_formal #(
     if (normal && !normal_before && age != 2'd0) begin
       normal_not_owed: assert (owed == '0);
     end
+    if (normal && !normal_before && age != 2'd0 && trimmed) begin
+      normal_not_pending: assert (requested_1 == code_1);
+    end
+    if (reset_hold_1) begin
+      held_after_reset: assert (code == code_1);
+    end
+    if (framer_rst_n && !trims_opened) begin
+      moves_closed: assert (trim.update == '0);
+    end
     if (age != 2'd0) begin
       code_at_rest: assert (unrested == '0);
+    end
+    if (age >= 2'd2 && requested_2 != code_2) begin
+      pending_seen: assert (trims_pending);
+    end
+    if (age >= 2'd2 && (trim.requested != requested_1 || requested_1 != requested_2)) begin
+      landing_seen: assert (codes_landing);
     end
     if (owed != '0) begin
       owed_open: assert (trims_opened);
@@ -170,29 +213,42 @@ module trim_gating_formal #(
     if (trims_opened) begin
       open_not_normal: assert (!normal);
     end
+    if (trimmed && !normal) begin
+      trimmed_applied: assert (framer.u_mode.test_applied);
+    end
+    if (reset_hold) begin
+      reset_closed: assert (!trims_opened && !framer.u_mode.test_applied && !trim.moves_allowed);
+    end
   end
 
-  // Reach a return to normal after a move, after a debt and after an lvds
-  // reset during a move, and a code held in normal mode, so that no property
-  // above holds only for want of a case
-  logic moved_before  = 1'b0;
-  logic owed_before   = 1'b0;
-  logic reset_in_move = 1'b0;
+  // Reach a return to normal after a move, after a debt, after an lvds
+  // reset during a move, after the trims opened again for a late code and
+  // after an lvds reset that met a held code, and a code held in normal mode,
+  // so that no property above holds only for want of a case
+  logic moved_before    = 1'b0;
+  logic owed_before     = 1'b0;
+  logic reset_in_move   = 1'b0;
+  logic reopened_before = 1'b0;
+  logic reset_on_held   = 1'b0;
   logic entering_normal;
 
   always_ff @(posedge clock) begin
-    if (age != 2'd0 && code != code_1)                 moved_before  <= 1'b1;
-    if (owed != '0)                                    owed_before   <= 1'b1;
-    if (age != 2'd0 && !framer_rst_n && reached != code) reset_in_move <= 1'b1;
+    if (age != 2'd0 && code != code_1)                   moved_before    <= 1'b1;
+    if (owed != '0)                                      owed_before     <= 1'b1;
+    if (age != 2'd0 && !framer_rst_n && reached != code) reset_in_move   <= 1'b1;
+    if (age != 2'd0 && trims_opened && !opened_1 && request_1 == NORMAL) reopened_before <= 1'b1;
+    if (age != 2'd0 && !framer_rst_n && trims_pending)   reset_on_held   <= 1'b1;
   end
 
   assign entering_normal = normal && !normal_before && age != 2'd0;
 
   always_comb begin
-    return_after_move:  cover (entering_normal && moved_before);
-    return_after_debt:  cover (entering_normal && owed_before);
-    return_after_reset: cover (entering_normal && reset_in_move);
-    held_in_normal:     cover (normal && trims_pending);
+    return_after_move:   cover (entering_normal && moved_before);
+    return_after_debt:   cover (entering_normal && owed_before);
+    return_after_reset:  cover (entering_normal && reset_in_move);
+    return_after_reopen: cover (entering_normal && reopened_before);
+    held_in_normal:      cover (normal && trims_pending);
+    held_over_reset:     cover (entering_normal && reset_hold && reset_on_held && trims_pending);
   end
 
 endmodule
