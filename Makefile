@@ -12,7 +12,7 @@ CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
 FPGA_SRC := $(sort $(wildcard rtl/fpga/*.sv))
 SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks bench bench-full model ooc pnr full clean
+.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks bench bench-full model ooc pnr full release-sims clean
 
 # continuous integration, in three lanes side by side: synthesis with the
 # short checks on one job, the simulations on the other jobs, and the bench
@@ -92,14 +92,19 @@ pnr: synth
 	if [ -n "$$summary" ]; then echo "pnr: failed:$$summary (seeds that failed:$$failed)"; exit 1; fi; \
 	[ -z "$$failed" ] || echo "pnr: release rule met; seeds that failed a check:$$failed"
 
-full: test model ooc pnr bench-full
+# every release stage in turn, each run even after one before it failed, so
+# that a release run reports every result; fails when any stage failed
+full:
+	@MAKE="$(MAKE)" LOGS="$(BUILD)/full" sh scripts/run_targets.sh "test model ooc pnr bench-full release-sims"
+
+release-sims:
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --blocks $(BLOCKS) --set rate --generate
 	$(PYTHON) flow/rate_summary.py $(BUILD)/rate/cases $(BUILD)/rate/logs
 	sh tests/crossings/run.sh $(BUILD)/crossings units
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/coverage --cases $(BUILD)/cases --blocks $(BLOCKS) --coverage
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/icarus --cases $(BUILD)/cases --blocks $(BLOCKS) --icarus
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/netlist --cases $(BUILD)/cases --blocks $(BLOCKS) --netlist
-	@echo "full: done"
+	@echo "release-sims: done"
 
 clean:
 	rm -rf $(BUILD)/*
