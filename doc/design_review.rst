@@ -430,7 +430,8 @@ record. Five faults were found.
        until the framer opens the trims, and a return to normal waits until
        no pair moves and no code waits.
      - ``mode_then_trim_mid_symbol``; the assertions in ``lane_trim`` and in
-       the testbench that no code changes while the applied mode is normal
+       the testbench that no code changes while the applied mode is normal;
+       from release 1.3 the lane trim gating proof
      - Passes. ``mode_then_trim_mid_symbol`` passes at 136 blocks and
        the assertions hold in every case, release run of release 1.2
        (commit 261ae2a)
@@ -527,7 +528,9 @@ proof held when they were worked through.
        the model's honoured strobes and misses say.
      - The output check's tests: counts offset by 192 and misses by 1, a
        capture of more than 256 symbols
-     - Planned
+     - Passes. Both pass, and a flipped bit, a dropped symbol and two
+       swapped lanes each fail, in ``make bench`` of the release run of
+       release 1.3 (commit bc39837)
    * - B2
      - The expected output hangs on more than the arrival of frames.
        ``smoke`` writes ``GAIN[0][1]`` and ``PHASE[2]`` mid-stream,
@@ -541,7 +544,9 @@ proof held when they were worked through.
      - Exports of ``smoke``, ``strobe_interval_edges`` and a line-rate case
        replayed from their files alone; the export of ``link_loss_committed``
        refused
-     - Planned
+     - Passes. All three replay with every slot exact and the link-loss
+       export is refused, in ``make bench`` of the release run of release 1.3
+       (commit bc39837)
    * - B3
      - The trace decoder took a cut record for an error. ``trace_full``
        reads the first 256 words and cuts a record of 376 words, and its
@@ -554,7 +559,9 @@ proof held when they were worked through.
        between them. A streamed read resumes after the last whole record.
      - The decoder on the bytes of every trace case, the partial reads among
        them; ``sdram_reset_mid_read`` with its trailer's reason
-     - Planned
+     - Passes. Every response of the eight trace cases decodes to the
+       model's records, in ``make bench`` of the release run of release 1.3
+       (commit bc39837)
    * - B4
      - The simulation transport had no time base. Verilator runs the
        testbench at about 33 us of simulated time per second, so a time-out
@@ -570,7 +577,9 @@ proof held when they were worked through.
        usb_clk cycles.
      - A live session with the trim procedure and a trace read, run twice
        with identical byte logs
-     - Planned
+     - Passes. The two byte logs are identical, and each broken response
+       gives its own error, in ``make bench`` of the release run of release
+       1.3 (commit bc39837)
    * - B5
      - A four-state run with a trim fails by construction. The chip model
        drives an unknown on a moving lane for 8 sclk cycles a tap, and the
@@ -581,7 +590,10 @@ proof held when they were worked through.
        other pin and at every other time.
      - The four-state and netlist runs of a case with a mode and a trim; a
        planted unknown outside a move window
-     - Planned
+     - Passes. Both runs pass ``lane_trim_one_interval`` at 136 blocks, and
+       of four planted unknowns the three outside a window or on a still pair
+       fail and the one inside passes, release run of release 1.3 (commit
+       bc39837)
 
 An ``lvds`` reset stops ``lvds_sclk`` for about 1.4 us, and both versions of
 the delay cell count their settle time on that clock, so a move that the

@@ -14,6 +14,14 @@ one port's sections and the merge decisions into a 256 Mbit SDR SDRAM, and a
 USB FIFO bridge carries the register bus, the trace readout and the MDIO
 commands for the four PHYs.
 
+The bench tools in `bench/` drive the design on a board or in its top-level
+simulation through the same USB bytes: a host program with a libftdi
+transport and a lock-step pipe to the Verilator testbench, a check of a
+capture of the LVDS lanes against the reference model's expected output, and
+a trace decoder. The reference model exports a case for a bench as pcaps,
+a strobe schedule, a register script and the expected output
+(`doc/bench_guide.rst`).
+
 The core in `rtl/core/` is chip RTL in SystemVerilog. It contains no FPGA
 primitive. Memories, the clock gate of the trace capture and the LVDS output
 divider go through the cells in `rtl/core/cells/`, each with a chip model that
@@ -37,16 +45,20 @@ at both sizes.
 | `doc/pin_plan.rst` | Pin and bank plan, derived from the Trellis database by `scripts/pin_plan.py` |
 | `doc/design_review.rst` | Faults found in the plan, their fixes and the cases that cover them |
 | `doc/protocol_models.rst` | The two Murphi models and their counterexamples |
-| `doc/verification.rst` | Testbench, cases and coverage |
+| `doc/verification.rst` | Testbench, cases, proofs, bench tool tests and coverage |
+| `doc/bench_guide.rst` | The host program, bench exports, output check and trace decoder, and how to run them on a board or in simulation |
 | `runs/` | Figures and records of the runs that decided something, with a placement picture |
-| `RELEASE_NOTES.md` | What releases 1.0, 1.1 and 1.2 contain and how to rebuild every result |
+| `RELEASE_NOTES.md` | What releases 1.0 to 1.3 contain and how to rebuild every result |
 
 ## Building and testing
 
 The tools are those of the machine image: Yosys 0.69 with `read_slang`,
 nextpnr-ecp5 0.11 and ecppack, Verilator 5.046, Icarus Verilog 13, Python 3
-with pytest, SymbiYosys 0.68 with Yices 2.7 for the formal checks of the SDRAM
-controller and the speed bridge, and rumur for the protocol models.
+with pytest, SymbiYosys 0.68 with Yices 2.7 and Z3 for the formal checks of
+the SDRAM controller, the speed bridge and the lane trim gating, and rumur for
+the protocol models. The host program's board transport loads libftdi1
+(Debian's `libftdi1-2`), which `.ci/run` installs; it cannot be run here,
+because no bridge is attached.
 
 The test command, which continuous integration runs through `.ci/run`, is:
 
@@ -57,21 +69,24 @@ tests, the reference model's tests, the pin check and its planted bad pins, the
 short top-level cases in Verilator at the build's grid size (`BLOCKS`, 136)
 with `smoke_b128` and `cutoff_edges_b128` at 128, synthesizes the whole design with
 `synth_ecp5`, packs it for the device with the committed constraints, plants
-the three faults of `tests/faults/faults.tsv` in copies of the design, failing
-unless each is caught, and feeds the flow checks bad inputs
-(`tests/flow_checks`). It runs every step even after a failure and ends with
-the count of steps passed and failed.
+the faults of `tests/faults/faults.tsv` in copies of the design, failing
+unless each is caught, feeds the flow checks bad inputs
+(`tests/flow_checks`), and runs the tests of the bench tools
+(`tests/bench`, `make bench`), among them live host sessions over the
+lock-step pipe. It runs every step even after a failure and ends with the
+count of steps passed and failed.
 
-The steps run in two lanes side by side. One lane makes lint, the model tests,
-the pin check, the flow checks, synthesis and pack in turn on one core. The
-other makes the unit tests, the short cases and the planted faults, and starts
-at most `JOBS` - 1 processes at once. `JOBS` is 8 unless you set it (for
+The steps run in three lanes side by side. One lane makes lint, the model
+tests, the pin check, the flow checks, synthesis and pack in turn on one core.
+The second makes the unit tests, the short cases and the planted faults, and
+starts at most `JOBS` - 1 processes at once. The third makes the bench tests,
+whose testbench builds use two jobs each. `JOBS` is 8 unless you set it (for
 example `make test JOBS=4`), so continuous integration expects 8 cores that no
 other work is using. The unit tests' own Verilator builds ask for every core
 that they see while they compile, and are not held to `JOBS`. Each step's
 log is printed whole when the step ends, with its wall and processor time, and
-is kept in `build/test/`. In the fresh clone of the release run of release 1.2,
-`make test` took 8 min 10 s (`runs/ci_time.md`).
+is kept in `build/test/`. In the fresh clone of the release run of release 1.3,
+`make test` took 14 min 17 s (`runs/ci_time.md`).
 
 Release runs are outside continuous integration:
 
@@ -80,7 +95,7 @@ Release runs are outside continuous integration:
 | `make model` | Both Murphi models and their planted faults |
 | `make ooc` | Out-of-context timing of every unit on four seeds |
 | `make pnr` | Place and route of the whole design on seeds 1 to 4 side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary and placement picture; passes when every seed reports and the release seed (`RELEASE_SEED`, 1) and at least one other meet every clock, hold, crossing and pin check and pack a bitstream |
-| `make full` | Everything above, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run |
+| `make full` | Everything above, the bench tests marked `full`, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run (`make release-sims`); every stage runs even after one before it failed, and the target fails if any did |
 
 Every target takes the grid size from `BLOCKS` (136 unless you set it), and
 every sign-off run (the case runner, the four-state run and the netlist run)
@@ -89,16 +104,62 @@ link to a cache folder.
 
 ## Status
 
-This is release 1.2: the widened grid of 136 blocks per layer with output
-test patterns and a trimmed output delay per LVDS pair. Its figures come from
-the release run, `make full` of commit 261ae2a at 136 blocks, which passed
-whole in a fresh clone with an empty build folder (`runs/release.md`), unless
-a row names another run. Later commits change documents only.
+This is release 1.3: the widened grid of 136 blocks per layer with the bench
+tools, and the lane trim closed at `lvds` resets, in test modes and by a
+proof. Its figures come from the release run, `make full` of commit bc39837
+at 136 blocks in a fresh clone with an empty build folder and an empty HOME
+(`runs/release.md`), unless a row names another run. Every stage of that run
+passed except `make ooc`, in which one of 52 runs missed its target (see
+Open). Later commits change documents and run records only.
 `RELEASE_NOTES.md` lists what each release contains and how to rebuild every
-result. The figures of release 1.1 and of release 1.0 (128 blocks) are kept
-below as their own.
+result. The figures of releases 1.2, 1.1 and 1.0 (128 blocks) are kept below
+as their own.
 
 ### Met at 136 blocks
+
+| Target | Figure | Source |
+|---|---|---|
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout, LVDS framer with its output modes and mode control, lane trim and an output delay per pair, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 59,197 of 83,640 TRELLIS_COMB, 26,280 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | release run, pack step of `make test` |
+| Every clock and hold on the release seed and on at least one other, all four seeds reported | All four seeds meet every clock with no hold violation (release seed 1: core_clk 65.4 MHz against 50, lvds_sclk 185.4 against 150, sdram_clk_pll 127.7 against 100, usb_clk 74.5 against 60, rx_clk 177.6 to 198.7 against 125, osc_clk 167.7 against 125; the least margin on any seed is rx_clk[3] at 132.5 MHz on seed 3); each seed routed in 845 to 1,500 s | `runs/pnr_whole_design.md`, run 22 (release run) |
+| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, release run |
+| Bitstream | Packed from all four seeds after every clock, hold, crossing and pin check passed (not committed) | release run |
+| Clock crossings in the routed design | 1,705 endpoints in 26 crossings on every seed, each synchronized and within its bound, among them the two handshakes of the lane trim (223 endpoints from core_clk into `lvds_sclk`, worst 3.66 ns against 6.67, and 239 back) | release run |
+| Every pin on its I/O register, input delay and output delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, and each of the 14 LVDS pairs through its output delay in its IOLOGIC at code 64 with its control pins on `lvds_sclk`, in the routed netlist of every seed | `flow/io_timing.py`, release run; `runs/pin_timing.md` |
+| Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed (three fabric paths moved from release 1.2), the rest marked assumed; each LVDS pair, the frame pair included, within 360 ps of the forwarded clock pair against a quarter bit of 417 ps; SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, release run, seed 1 |
+| Output modes and lane trim (design review L1 to L5, B5) | 13 cases at 136 blocks through the USB pins: release 1.2's eight, and an `lvds` reset in PRBS7 mode in mid-pattern, in mid-move with the move ending after the reset and before normal output resumes (also on the FPGA map with the DELAYF model), and with a code held, each with `OUTPUT_MODE`, `LANE_STATUS` and `TRIM` read right after the reset; a strobe missed in PRBS7 mode with `FRAMER_MISS` at the model's 1; a mode and trim in one strobe interval for the four-state and netlist runs. The pin checks excuse a pair only inside its move window, and fail with the windows opened 2 us late; planted fault F04 is caught | `doc/verification.rst`, Output modes and lane trim; release run, `make test` |
+| Lane trim gating | No pair's code or reached value changes while the applied mode is normal, a return to normal from a test mode applies only with every pair settled and no code pending or landing, and a code held across an `lvds` reset stays held, on lane_trim with the framer's own mode control and both versions of the delay cell, by k-induction at 128 and 136 blocks; eleven broken copies each fail, among them one that releases held codes at the write and one that returns to normal without waiting for the pairs | `doc/verification.rst`, Lane trim gating; every CI run |
+| Speed bridge pointer conversion | The two-step Gray conversion equals the one-step conversion two `rx_clk` cycles later for every input sequence, at both widths used (13 and 10 bits), by k-induction; four broken copies each fail | `doc/verification.rst`, Speed bridge Gray conversion; every CI run |
+| SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
+| Short top-level cases at 136 blocks, every register access through the USB pins | 51 of 51 pass, 49 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128, among them the 13 cases of the output modes and the lane trim, the cutoff and malformed edges at and one past block 136, bank hammer, symbol wrap, strobe interval edges and trace outcomes; every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.083 us against 1.95 us) | release run, `make test` |
+| Host program (design review B4) | A live session over the lock-step pipe at 136 blocks runs the trim procedure in PRBS7 mode while symbols go out and a streamed trace read that decodes to the same records as one whole read; run twice, it gives identical byte logs; a wrong command byte, a wrong tag, a short stream and a silent link each give their own error and exit 3; the register map agrees with the specification's register tables and a changed copy of either fails; the board transport exits 3 with one line when no bridge is attached | `doc/verification.rst`, Bench tools; release run, `make test` |
+| Bench exports (design review B2) | `smoke`, `strobe_interval_edges` and `rate_bfp9` at 136 blocks replay in the testbench from their exported files alone with every RE of every slot exact; `smoke` also with every frame at either end of its window; `link_loss_committed` and seven other cases refused with their reasons | release run, `make test` |
+| Output check (design review B1) | Passes on the testbench's lane captures of four short cases and, in `make full`, of `rate_bfp9` and `rate_short_sections` at 136 blocks; passes with the counts offset by 192 and 1 and on 300 slots; fails on a flipped bit, a dropped symbol and two swapped lanes, each with its report line | release run, `make test` and `make bench-full` |
+| Trace decoder (design review B3) | The bytes of every trace read response of eight cases at the USB pins decode to the model's records, the partial reads of `trace_full` and the stream that `sdram_reset_mid_read` cuts (reported with the trailer's reason) among them; a corrupted record fails | release run, `make test` |
+| Independent tests of the bench tools | 147 tests written from the documents alone, with their own encoders, pass against the four tools | release run, `make test` |
+| Line rate at 136 blocks, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law, short sections and `trace_rate_one_block` with a trace read running: no drop of an in-spec section, 6,528 REs out on every symbol as counted from the lanes, latency 760 sclk cycles on every symbol, STORE_OVERRUN 0; RX_DV high on 98.0% to 99.1% of each port's line time (frames put off only at the end of the stream, see `runs/rate_runs.md`); every figure equals release 1.2's | `runs/rate_runs.md`, release run |
+| Trace at line rate with a trace read running (design review R5), trace read rate | `trace_rate_one_block`: one-block sections on the traced port with no record dropped while 1,000 words stream out at 50.04 MB/s with the bridge model's stretches, one byte on every edge at which the bridge takes one | `runs/rate_runs.md`, release run |
+| Line coverage of the RTL | 98.4% of rtl/core (2,705 of 2,748 lines) over the 51 short cases (target 90%), `lane_trim`, `framer_mode`, `framer_lvds` and the chip model of the delay cell 100% | `runs/simulation.md`, release run |
+| Four-state run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` whole (326 and 298 us after reset) with every output pin checked: 354,356 and 334,149 pin changes with no unknown outside a move window, 2,191 pin changes with an unknown on a moving pair inside its two windows; PRBS7 and a return to normal with every symbol exact at latency 760; of four planted unknowns, the three outside a window or on a pair that does not move each fail and the one inside passes (Icarus, on the RTL converted at 136 blocks, with the chip models of the delay cells) | `runs/simulation.md`, release run |
+| Netlist run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` pass on the synthesized netlist at 136 blocks, with the DELAYF of every pair and its sequencer: every symbol 6,528 REs at latency 760, PRBS7 with no pattern error and the lanes of the two moving pairs broken only inside their windows (768 and 192 bits excused), 102 counters, STORE_OVERRUN and 52 configuration registers read through the USB pins | `runs/simulation.md`, release run |
+| Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
+| Planted faults | 4 of 4 caught (three in the RTL, one in the LPF) | `runs/faults.md`, release run and every CI run |
+| The 128-block grid still closes with release 1.0's placement constraints | All four seeds of commit d137c04 at 128 blocks meet every clock with no hold violation, pass the crossing and pin checks and pack a bitstream (before the output delays); CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 19 |
+| Continuous integration within 20 minutes | `make test` passes 10 of 10 steps in 14 min 17 s in the release run's fresh clone | `runs/ci_time.md` |
+
+### Open
+
+| Target | Best figure | Cause |
+|---|---|---|
+| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
+| Out-of-context timing, every unit a third above its clock | 51 of 52 runs met at 136 blocks; the output path's lvds_sclk missed on seed 3 at 193.8 MHz against 200 (227.0, 205.8 and 213.7 on seeds 1, 2 and 4); the tightest of the rest is the merge store at 75.2 MHz against 67 | The return to normal now waits for every code, so the mode decision (applied mode, request, settled, pending and landing flags) feeds the enable of `trims_opened`, six LUT levels with 3.68 ns of routing on seed 3. Six builds of that decision each missed at least one seed, the best at 198.4 MHz on its worst (`runs/ooc.md`). Registering part of the decision would change the lags that the gating proof rests on and was not tried. In the whole design lvds_sclk meets 150 MHz on every seed at 172.0 MHz or more (run 22) |
+
+### Release 1.2, 136 blocks per layer
+
+Release 1.2's figures come from its release run, `make full` of commit
+261ae2a at 136 blocks, and from run 19 where a row says so. They were not
+taken again and stand for that release only, before the bench tools and the
+changes to the return to normal.
 
 | Target | Figure | Source |
 |---|---|---|
@@ -124,12 +185,6 @@ below as their own.
 | Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met at 136 blocks, tightest the output path's lvds_sclk at 200.9 MHz against 200 and the merge store at 75.2 MHz against 67 | `runs/ooc.md`, release run |
 | The 128-block grid still closes with release 1.0's placement constraints | All four seeds of commit d137c04 at 128 blocks meet every clock with no hold violation, pass the crossing and pin checks and pack a bitstream (before the output delays); CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 19 |
 | Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 8 min 10 s in the release run's fresh clone | `runs/ci_time.md` |
-
-### Open
-
-| Target | Best figure | Cause |
-|---|---|---|
-| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
 
 ### Release 1.1, 136 blocks per layer
 
@@ -190,7 +245,7 @@ again and stand for that release only.
 | Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 8 min 21 s in the release run's fresh clone, and took 9 min 45 s in that of 30f3823 on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
 ## Known issues
 
-The first is the open target above.
+Items 1 and 28 are the open targets above.
 
 1. LVDS skew between two pairs is bounded before trimming at 470 ps in one
    bank and 570 ps across banks 2 and 3, above a quarter bit of 417 ps,
@@ -206,7 +261,7 @@ The first is the open target above.
    line time). `trace_rate_one_block` also puts off frames whose header
    checks fall within a strobe's timing spread, since it asks for exact
    status frames (`runs/rate_runs.md`).
-3. At 128 blocks, releases 1.1 and 1.2 run only `smoke_b128` and
+3. At 128 blocks, releases 1.1 to 1.3 run only `smoke_b128` and
    `cutoff_edges_b128` and the lint. The line-rate set, coverage, the
    four-state run and the netlist run at 128 are release 1.0's, on its own
    RTL. The 128-block netlist was last placed and routed in run 19, before
@@ -290,21 +345,69 @@ The first is the open target above.
     `scripts/pin_plan.py --check` compares every other table of that page with
     the plan.
 19. The delay cells add no delay in simulation, so no case shows the lane
-    timing that a trim changes. The DELAYF model passes its lane on
-    unchanged while it steps, so `lane_trim_delayf_map` cannot see a lane
-    break during a move; only the chip model breaks its lane (inverted in
-    Verilator, unknown in Icarus). The chip model reports a new code at the
-    end of the whole move, the FPGA map after each tap, so `TRIM` bits 22:16
-    differ between the two while a pair moves.
-20. No case gives an `lvds` reset while the output mode is not normal, while
-    a pair moves or while a code is held, because the reference model does
-    not cover those and refuses such a recipe. `FRAMER_MISS` outside normal
-    mode is compared only at 0, since no case makes a miss there.
-21. The four-state run and the netlist run take the smoke case, which writes
-    no output mode and no trim. The delay cells are in both (the chip model
-    in Icarus, the DELAYF map with its model in the netlist), at their base
-    code.
-22. A pair may move only when the framer's flags allow it, and the return to
-    normal mode relies on the settled flag lagging a move by less than the two
-    cycles between word boundaries. This is shown by the assertions in
-    `lane_trim` and the testbench, which every case runs, not by a proof.
+    timing that a trim changes. The chip model reports a new code at the end
+    of the whole move and the FPGA map after each tap, so `TRIM` bits 22:16
+    differ between the two while a pair moves. The chip model breaks its lane
+    for the whole move and the DELAYF model only during each step (inverted
+    in Verilator, unknown in Icarus).
+20. In the `lvds` reset cases only the first of the three reads after the
+    reset is the first access; the other two follow about 2 us and 4 us
+    later, because each command may hold the bus for 1.95 us. A MOVES window
+    stays open until a poll sees every pair settled, so an extra move inside
+    that span would be excused. The stop of `lvds_sclk` that the model counts
+    (1,385 to 1,452 ns) is bounded from the top level's clock sequence and
+    was measured only on the testbench's clock models. In a test mode the
+    testbench does not check the bits from an `lvds` reset request to the
+    first idle word after it.
+21. The four-state and netlist runs move a data pair and the frame pair,
+    never the clock pair, and honour no strobe while the output is not
+    normal. A build that sees only the pins cannot tell when a strobe was
+    sampled, so a strobe honoured in a test mode an odd number of sclk
+    cycles after the last symbol moves the checker's word phase by half a
+    word: `mode_then_trim_mid_symbol` fails that way in Icarus and on the
+    netlist, and those runs take `lane_trim_one_interval` instead.
+22. The lane trim gating proof ties both clocks to one and frees the core
+    side's request and codes in every cycle. It leaves out the delay itself
+    and the DELAYF timing, the two-cycle wait before moves start, a board
+    reset after start-up, a reset asserted between clock edges (argued in
+    `doc/verification.rst`, Lane trim gating, not proved), the core side and
+    the status path, and progress (that a move ever ends). `PIN_LATENCY` was
+    proved at 1 only. No simulation case makes a code land in the cycles
+    before a return to normal, because the reference model cannot place such
+    a write and refuses it; only the proof covers that race.
+23. The board transport of the host program, libftdi in synchronous FIFO
+    mode, has not been run with a bridge attached, because none is attached
+    here. Its time-outs add an allowance of 4 ms for USB latency, an
+    estimate. The testbench's check of the command time does not apply to
+    commands that come over the simulation pipe.
+24. The bench export refuses every case whose outcome hangs on an event that
+    it cannot script: a write that must also follow an event (the script has
+    no `after` clause, so mid-stream writes such as those of `gains_phase`
+    are refused), `OUTPUT_MODE` and `TRIM` writes and `LANE_STATUS` polls,
+    and any link, clock, reset, SDRAM or USB event. `rate_short_sections` and
+    `stalls` are refused because one frame of each has less than 1 ns to
+    spare once a generator's 100 ppm is allowed for. The replay compares the
+    LVDS output only, and the frame windows were tried in the testbench for
+    `smoke` alone.
+25. The output check takes a miss-count offset at its lock. An `lvds` reset
+    that leaves the model's count unchanged does not show in the expected
+    file, so on a bench with a non-zero offset a design that cleared its miss
+    count wrongly would pass there. A symbol wholly outside a capture that
+    starts or ends between symbols is reported missing. The check has not
+    been run on a capture from a board.
+26. The trace decoder finds the first record of a read that starts inside one
+    by a rule (the first offset from which every record parses), which is
+    strong evidence and not proof, and cannot see a fault in the first record
+    after the true start. After an `sdram` reset, a record that ends in zero
+    words is reported as the cut tail. No case resets the `usb` domain during
+    a trace read.
+27. The reference model keeps its own register addresses. The export test
+    compares 18 names through the bench package's register map with the
+    model's addresses, and the host program's test compares the map with the
+    specification, but the model is not compared with the specification
+    whole.
+28. The output path misses its out-of-context target on one seed of four:
+    lvds_sclk at 193.8 MHz against 200 on seed 3, 0.16 ns short, on the path
+    from `applied_mode` through the mode decision into the enable of
+    `trims_opened` (the open target above). The whole design meets lvds_sclk
+    at 150 MHz on all four seeds of the release run.

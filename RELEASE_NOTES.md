@@ -1,5 +1,45 @@
 # Release notes
 
+## Release 1.3
+
+Release 1.3 adds the bench tools: a host program that speaks to the design
+through the USB FIFO bridge, on a board through libftdi and in simulation in
+lock step with the top-level testbench, bench exports of the reference
+model's cases, a check of a capture of the LVDS lanes against the expected
+output, and a trace decoder. It also closes the lane trim cases that release
+1.2 left open: `lvds` resets in a test mode, during a move and with a code
+held, a miss in a test mode, a proof of the gating, and the four-state and
+netlist runs with a trim. The grid stays at 136 blocks per layer, and the skew
+target between pairs stays open at the bound before trimming. The README
+gives what is met and what is open, each figure with its commit and run
+record, and the known issues. Release 1.2's figures stay as its own.
+
+### Changes from release 1.2
+
+| Change | Where |
+|---|---|
+| The framer's mode control in a module of its own. A return to normal from a test mode waits until no code is pending, counting a code that has just landed, and opens the trims again for a code that lands after they closed; a code held across an `lvds` reset stays held. lane_trim takes the moves gate through a flop that the `lvds` reset does not clear | `rtl/core/framer_mode.sv`, `rtl/core/lane_trim.sv`, specification sections Output modes and Lane trim |
+| SymbiYosys proof of the lane trim gating on lane_trim with the framer's own mode control and both versions of the delay cell, with broken copies, in every CI run | `tests/unit/trim_gating/`, verification section Lane trim gating |
+| The reference model covers an `lvds` reset in a test mode, during a move and with a code held, counts a move in `lvds_sclk` edges, and models a strobe missed in a test mode; four new cases, one on the FPGA map | `model/dlrx_model/`, `tests/cases/` |
+| The DELAYF model breaks its lane while it steps; the pin checks excuse a pair only inside its move window, which a check with the windows opened late shows | `rtl/sim/DELAYF.sv`, `tests/tb/` |
+| The four-state and netlist runs take a case with a test mode and a trim, the unknown check allows an unknown only on a moving pair inside its window, and four planted unknowns give their required outcomes | `tests/tb/`, `tests/cases/lane_trim_one_interval.json` |
+| Host program: registers and fields by name from one register map checked against the specification, counters, domain resets, the trim procedure, trace control and a streamed trace read; libftdi board transport and a lock-step pipe to the testbench | `bench/dlrx_bench/`, `tests/tb/host_pipe.sv`, `doc/bench_guide.rst` |
+| Bench exports of the model's cases and their replay from the exported files | `model/dlrx_model/export.py`, `model/export_case.py`, `tests/bench/export/` |
+| Output check of a lane capture, and the testbench's lane capture | `bench/dlrx_bench/output_check.py`, `tests/tb/lane_capture.sv` |
+| Trace decoder, and a log of the trace read bytes at the USB pins | `bench/dlrx_bench/trace.py`, `tests/tb/usb_bridge_model.sv` |
+| The bench file formats | `doc/interface.rst`, Bench files |
+| Tests of the bench tools in a third lane of `make test`, and independent tests written from the documents | `tests/bench/`, `Makefile` |
+| `make full` runs every stage even after one before it failed | `Makefile` |
+
+### Rebuilding every result
+
+As for release 1.2 below. `make full` rebuilds every result from the
+committed files, and `make bench` runs the bench tests alone. The release
+figures come from `make full` of commit bc39837 in a fresh clone with an
+empty build folder (`runs/release.md`). Every stage passed except `make ooc`,
+in which the output path missed its out-of-context target on one seed of
+four (README, Open).
+
 ## Release 1.2
 
 Release 1.2 adds what a board needs to measure the LVDS pairs against each

@@ -259,6 +259,30 @@ shared the machine. It found every tool, sby and yices-smt2 among them, and
 `make test` passed 9 of 9 steps in 517 s. The whole script, with the package
 check, ended 520 s after it started.
 
+## Release run of release 1.3, commit bc39837
+
+The first step of the release run of bc39837 (`runs/release.md`), in a fresh
+clone with an empty build folder and an empty HOME, on a machine that ran
+nothing else. It passed 10 of 10 steps in 857 s (14 min 17 s), against 490 s
+for release 1.2. The second lane sets the time: the unit step now holds the
+lane trim gating proof with its broken copies (324 s of the 401 s), and the
+short set has 51 cases. The new third lane, the bench tests, builds five
+testbench models of its own and ends well before the second.
+
+| step | lane | wall, s | processor, s |
+|---|---|---|---|
+| lint | 1 | 8 | 8 |
+| model-test | 1 | 13 | 10 |
+| pins | 1 | 2 | 2 |
+| flow-checks | 1 | 16 | 5 |
+| synth | 1 | 209 | 235 |
+| pack | 1 | 8 | 8 |
+| unit (19 tests) | 2 | 401 | 1,440 |
+| sim (51 cases) | 2 | 318 | 937 |
+| faults (4 caught) | 2 | 138 | 438 |
+| bench (5 folders, 308 tests) | 3 | 514 | 933 |
+| `make test` | | 857 | 4,017 |
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held

@@ -51,3 +51,20 @@ release run:
 | F04 | rtl/core/lane_trim.sv | and-or | held trims released at the register write | short cases | caught in 52 s, `mode_then_trim_mid_symbol` fails (the assertion that no code changes in normal mode stops the simulation) |
 
 The faults step took 158 s and 482 s of processor time, 4 of 4 caught.
+
+## Release run of release 1.3, commit bc39837
+
+`make test` of the release run (`runs/release.md`). F04's line now reads
+`moves_allowed || settled[pair] && pending[pair]`, since lane_trim takes the
+moves gate through the flop `moves_allowed`. The faults step took 138 s and
+438 s of processor time, 4 of 4 caught.
+
+| row | check | result |
+|---|---|---|
+| F01 | short cases | caught in 42 s, `smoke` fails with 12 mismatches |
+| F02 | short cases | caught in 44 s, `smoke` fails with 2,006 mismatches |
+| F03 | pin check | caught at once, one problem in the planted LPF |
+| F04 | short cases | caught in 45 s, `lane_trim_one_interval` stops with exit code 1 (an assertion that no code changes in normal mode) |
+
+The gating proof also fails on a copy with F04's change (`doc/verification.rst`,
+Lane trim gating), but the faults step runs the short cases only.

@@ -333,3 +333,34 @@ The crossing test (`tests/crossings/run.sh`) passes on this `lane_trim`, with
 201 qualified bus endpoints into lvds_sclk, worst 2.20 ns against 6.67 ns,
 and 200 back, worst 1.18 ns. Its four broken copies fail as required, with
 201, 201, 200 and 403 endpoints unsynchronized.
+
+## Release run of release 1.3, commit bc39837
+
+`make ooc` at 136 blocks in the release run of bc39837 (`runs/release.md`),
+52 runs of 13 units on four seeds, eight side by side on a machine that ran
+nothing else. 51 runs met every clock, and 75 of the 76 clock figures met.
+The output path's lvds_sclk on seed 3 missed at 193.8 MHz against 200, the
+figure of the last build in the section above: the same netlist gave the
+same result. No run had a hold violation, so `make ooc` failed on that one
+figure and `make full` went on to its next stage.
+
+| unit | clock | target MHz | lowest and highest of four seeds |
+|---|---|---|---|
+| decompressor | clk | 67 | 131.4 to 143.3 |
+| host_bridge | core_clk, usb_clk | 67, 80 | 320.7 to 376.4, 123.5 to 126.9 |
+| mdio_master | clk | 67 | 220.1 to 239.0 |
+| merge_store | clk | 67 | 75.2 to 81.4 |
+| output_path | core_clk, lvds_sclk | 67, 200 | 128.0 to 132.9, **193.8** to 227.0 |
+| reg_block | clk | 67 | 109.2 to 114.8 |
+| rx_port | core_clk, rx_clk | 67, 167 | 143.7 to 147.6, 199.5 to 223.9 |
+| sdram_controller | sdram_clk | 133 | 171.7 to 179.3 |
+| section_parser | clk | 67 | 85.6 to 90.1 |
+| status_transmit | core_clk, tx_clk | 67, 167 | 234.2 to 255.7, 188.0 to 210.1 |
+| trace_capture | clk | 67 | 86.7 to 93.5 |
+| trace_reader | sdram_clk, usb_clk | 133, 80 | 158.5 to 171.3, 189.3 to 191.9 |
+| trace_store | core_clk, sdram_clk | 67, 133 | 160.2 to 172.0, 161.1 to 172.1 |
+
+The miss stays listed in the README. Six builds of the decision were tried
+(section above), each of them missing at least one seed, the best at 198.4
+MHz on its worst seed. In the whole design lvds_sclk meets 150 MHz on every
+seed at 172.0 MHz or more (`runs/pnr_whole_design.md`, run 22).

@@ -131,6 +131,28 @@ The terms that nextpnr does not give (pad buffers, clock-to-out, the delay
 taps, the PLL and the edge clock cells) are still assumed, and nothing here
 measures them. No board was timed.
 
+## Release run of release 1.3, seed 1, commit bc39837
+
+`flow/io_timing.py` passed on every seed of the release run of bc39837, the
+output-delay rule included. The tables of seed 1's `io_timing.rst` were
+compared with the Timing budgets of the Pin-level interface. Every pad, cell,
+delay-tap, clock-insertion, LVDS and SDRAM read figure is the same as in
+release 1.2. Three fabric paths moved, and the interface document now takes
+them:
+
+| Figure | Release 1.2, seed 1, 261ae2a | Release 1.3, seed 1, bc39837 |
+|---|---|---|
+| `sdram_dq` enable, fabric to pad, worst of 32 | 3.61 ns | 3.51 ns |
+| SDRAM write, margin of the first word | 2.80 ns, the enable 6.88 ns ahead | 2.80 ns, the enable 6.98 ns ahead |
+| `strobe_in` pad to first flip-flop | 4.94 ns | 5.74 ns |
+| `clk125_osc` to the global buffer of `osc_clk` | 2.51 ns | 2.50 ns |
+
+The READ to WRITE turnaround in the other direction leaves 24.0 ns less the
+turn-off time of the buffer, against 23.9 ns.
+
+    io_timing: pass LVDS skew
+    io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold
+
 ## Release run of release 1.2, seed 1, commit 261ae2a
 
 `flow/io_timing.py` ran on each seed of the release run of 261ae2a, the first

@@ -868,3 +868,39 @@ fourteen sequencers, the two handshakes of `lane_trim` and the output modes.
 The least margin is core_clk at 61.3 MHz against 50 on seed 2. lvds_sclk is
 166.8 to 191.1 MHz, against 162.8 to 219.0 in release 1.1.
 `runs/placement.png` is seed 1 of this run.
+
+## Run 22: release run of release 1.3, commit bc39837
+
+`make pnr` at 136 blocks as part of `make full` of commit bc39837 in a fresh
+clone with an empty build folder (`runs/release.md`), four seeds side by
+side. It is the first place and route of the framer's mode control in its
+own module, the return to normal with no code pending and the moves gate
+through a flop in `lane_trim`. Routing took 845 to 1,500 s (seeds 1 to 4:
+1,500, 965, 867, 845 s). Seed 1's placement estimated core_clk at 45.7 MHz
+and lvds_sclk at 139.0, and its router took the longest, but the routed
+design met every clock.
+
+| 136 blocks | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 65.4 | 64.3 | 65.7 | 70.4 |
+| lvds_sclk (150) | 185.4 | 192.9 | 176.5 | 172.0 |
+| osc_clk (125) | 167.7 | 174.5 | 172.1 | 183.6 |
+| rx_clk[0] to rx_clk[3] (125) | 198.7, 198.7, 194.9, 177.6 | 181.2, 209.9, 176.3, 191.8 | 182.1, 198.6, 185.4, 132.5 | 201.1, 141.2, 181.0, 217.3 |
+| sdram_clk_pll (100) | 127.7 | 142.7 | 143.3 | 129.2 |
+| usb_clk (60) | 74.5 | 77.5 | 72.9 | 67.9 |
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS
+
+Every seed meets every clock with no hold violation, routes 9 of 9 global
+buffers on global networks, passes the crossing check (1,705 endpoints in 26
+crossings; from core_clk into lvds_sclk 223 endpoints, worst 3.66 ns on
+seed 1, and 239 back, worst 1.64 ns) and the pin check with its output-delay
+rule, and packs a bitstream. The design takes 59,197 of 83,640 TRELLIS_COMB,
+26,280 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156
+multipliers and 139 I/O (pack step of `make test`), 92 TRELLIS_COMB and 3
+flip-flops more than release 1.2. The least margin is rx_clk[3] at 132.5 MHz
+against 125 on seed 3. lvds_sclk is 172.0 to 192.9 MHz, against 166.8 to
+191.1 in release 1.2, so the whole design keeps its margin where the output
+path alone misses its out-of-context target on one seed (`runs/ooc.md`).
+`runs/placement.png` is seed 1 of this run.
+

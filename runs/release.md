@@ -1,5 +1,24 @@
 # Release runs
 
+## Release 1.3, commit bc39837, 136 blocks
+
+`make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
+bc39837 at `/tmp/release6`, with `build/` a link to an empty folder, an empty
+HOME and only the tool folders on PATH, `BLOCKS` at its default of 136. It
+started at 03:27 and ended at 04:51:55, 5,072 s (84 min 32 s) later, with
+`test: 5 passed, 1 failed (ooc)` and exit 2. `make full` now runs every stage
+even after one before it failed, so the stages after `make ooc` ran and
+report their own results. The machine ran nothing else.
+
+| part | result | wall time |
+|---|---|---|
+| `make test` | 10 of 10 steps; 51 of 51 short cases, 49 at 136 blocks and two at 128; 4 of 4 planted faults caught; 19 of 19 unit tests with the lane trim gating proof; 5 of 5 bench folders, 308 tests (`runs/ci_time.md`, `runs/simulation.md`, `runs/faults.md`) | 857 s |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | 103 s |
+| `make ooc` | 51 of 52 runs met; the output path's lvds_sclk missed on seed 3 at 193.8 MHz against 200 (`runs/ooc.md`) | 331 s |
+| `make pnr` | every seed meets every clock and check, the output delays included, and packs a bitstream, release rule met (`runs/pnr_whole_design.md`, run 22, `runs/pin_timing.md`) | 2,214 s with its synthesis |
+| `make bench-full` | the output check passes on the lane captures of `rate_bfp9` and `rate_short_sections` at 136 blocks | 197 s |
+| `make release-sims` | 5 of 5 line-rate cases (`runs/rate_runs.md`); the crossing check's own test with every check passed; coverage of 51 cases, 98.4% of rtl/core; the four-state run of `smoke` and `lane_trim_one_interval` with its four planted unknowns; the netlist run of both cases (`runs/simulation.md`) | 1,370 s |
+
 ## Release 1.2, commit 261ae2a, 136 blocks
 
 `make full PYTHON=/usr/bin/python3` in a fresh clone of commit 261ae2a at

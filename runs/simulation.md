@@ -74,6 +74,25 @@ Bad inputs, each run once by hand and not kept in the tree:
 | `framer_lvds` applies normal after an lvds reset without waiting for `pairs_settled` | `lane_trim_lvds_reset_mid_move` and `lane_trim_delayf_lvds_reset` stop at 178.621 us on `lane trim: a pair is moving while the applied mode is normal` |
 | `framer_lvds` leaves reset in PRBS7 mode, so no idle word follows an lvds reset | `lane_trim_lvds_reset_prbs` fails: `no change from idle to PRBS7 output at a word boundary between 121.960 and 122.383 us`, with idle mode errors on every lane from 122.109 us |
 
+## Release run of release 1.3, commit bc39837, 136 blocks
+
+The short set ran in `make test` of the release run on bc39837
+(`runs/release.md`): 51 of 51 passed in 318 s, 49 at 136 blocks and
+`smoke_b128` and `cutoff_edges_b128` at 128, among them the 13 cases of the
+output modes and the lane trim, two of them in a build with the DELAYF map.
+The check of the move windows, which runs `lane_trim_delayf_map` and
+`lane_trims_each_mode` with every window opened 2 us late and wants both to
+fail, passed. The longest register command took 1.083 us (65.0 `usb_clk`
+cycles) against 1.95 us (117 cycles). Coverage, the four-state run and the
+netlist run followed in the same `make full`, each at 136 blocks.
+
+| run | result |
+|---|---|
+| Line coverage of rtl/core | 2,705 of 2,748 lines, 98.4% (target 90%), over all 51 cases; `framer_lvds.sv` 154 of 154, `framer_mode.sv` 21 of 21, `lane_trim.sv` 74 of 74, `cells/dlrx_lane_delay.sv` 16 of 16 |
+| Four-state run in Icarus, `smoke` and `lane_trim_one_interval` whole | `icarus: four-state run at BLOCKS=136 of smoke, lane_trim_one_interval`; 69 output and 41 bidirectional pins checked from the reset release to the end of each case (326 and 298 us); 354,356 and 334,149 pin changes with no unknown outside a move window; 2,191 pin changes with an unknown on a moving pair inside its two windows; PRBS7 and the return to normal seen, every symbol 6,528 REs at latency 760; status frames not compared, the transmit monitor left out |
+| Planted unknowns | on `lvds_data[3]` before its window and after it, and on `lvds_data[0]`, which does not move, inside the window: each failed with its one error; on `lvds_data[3]` inside its window: passed |
+| Netlist run, `smoke` and `lane_trim_one_interval` | `netlist: smoke, lane_trim_one_interval on the netlist at BLOCKS=136`; both pass on the netlist of `synth_ecp5` (233 s), with the DELAYF map of each pair and the DELAYF model, 58 pads mapped back to the buffer models: every symbol 6,528 REs at latency 760, PRBS7 with no pattern error, 768 bits of `lvds_data[3]` and 192 of `lvds_frame` excused inside their move windows, STORE_OVERRUN 0, 102 counters and 52 configuration registers read through the USB pins |
+
 ## Release run of release 1.2, commit 261ae2a, 136 blocks
 
 The short set ran in `make test` of the release run on 261ae2a
