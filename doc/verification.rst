@@ -1661,8 +1661,8 @@ under the build folder and reuses it while its inputs are unchanged.
        ``link_loss_committed`` and seven other cases must be refused with
        their reasons, and eight kinds of broken pcap must be rejected
    * - ``spec``
-     - Tests written from the documents alone by an engineer who did not
-       write the tools, with their own lane capture, record, response and
+     - Tests written from the documents alone, apart from the tools' sources,
+       with their own lane capture, record, response and
        pcap encoders: the output check, the trace decoder on synthetic streams
        and on the model's words of five trace cases, the script parser, which
        must refuse a bad line before it opens a link, the board transport
