@@ -145,7 +145,7 @@ as their own.
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
 | Planted faults | 4 of 4 caught (three in the RTL, one in the LPF) | `runs/faults.md`, release run and every CI run |
 | The 128-block grid still closes with release 1.0's placement constraints | All four seeds of commit d137c04 at 128 blocks meet every clock with no hold violation, pass the crossing and pin checks and pack a bitstream (before the output delays); CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 19 |
-| Continuous integration within 20 minutes | `make test` passes 10 of 10 steps in 14 min 17 s in the release run's fresh clone | `runs/ci_time.md` |
+| Continuous integration within 20 minutes | `make test` passes 10 of 10 steps in 14 min 17 s in the release run's fresh clone; `.ci/run` on 7b85818 in a clean clone with an empty HOME passed in 19 min 8 s | `runs/ci_time.md` |
 
 ### Open
 

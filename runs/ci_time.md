@@ -283,6 +283,30 @@ testbench models of its own and ends well before the second.
 | bench (5 folders, 308 tests) | 3 | 514 | 933 |
 | `make test` | | 857 | 4,017 |
 
+## `.ci/run` on commit 7b85818
+
+`.ci/run` in a clean clone of 7b85818, the README of release 1.3, with an
+empty HOME, `CI=true`, only the tool folders on PATH and no standard input,
+on a machine that ran nothing else. It installed its packages, libftdi1-2
+among them, found every tool, and `make test` passed 10 of 10 steps in
+1,144 s (19 min 4 s); the whole script took 19 min 8 s. This is 287 s more
+than the same steps in the release run, mostly in the unit step (579 s
+against 401 s, 2,135 s of processor time against 1,440 s) and in the bench
+lane (711 s against 514 s), whose testbench builds run beside those of the
+unit tests. The time is close to the twenty minutes that CI aims at. The
+five separate testbench builds of the bench folders are the first place to
+save time.
+
+| step | lane | wall, s | processor, s |
+|---|---|---|---|
+| lint, model-test, pins, flow-checks | 1 | 46 | 33 |
+| synth, pack | 1 | 302 | 335 |
+| unit | 2 | 579 | 2,135 |
+| sim | 2 | 410 | 1,291 |
+| faults | 2 | 155 | 525 |
+| bench | 3 | 711 | 1,267 |
+| `make test` | | 1,144 | |
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held
