@@ -1240,14 +1240,31 @@ decision made lvds_sclk miss out of context, so a load that changes no code
 can put off the return to normal by one word boundary. A code that lands at
 the edge that applies normal is held like a code written in normal mode.
 
+The decision is registered, except for ``codes_landing``. framer_mode takes
+the next values of the request, of the settled reduction over the fourteen
+pairs and of the pending flag from lane_trim (``mode_request_next``,
+``pairs_settled_next`` and ``trims_pending_next``), combines them with its own
+mode state and registers the terms of the apply, the close and the second
+opening a cycle ahead. The mode state changes only at a word boundary, and
+the cycle after a boundary is never one, so every registered term equals its
+unregistered form at each boundary and the decision is the same as before in
+every cycle. ``codes_landing`` stays an unregistered input, so a code that
+arrives in the current cycle or the one before still defers the return to
+the next boundary. Before this change the path from ``applied_mode`` through
+the decision into the enable of ``trims_opened`` missed lvds_sclk out of
+context on one seed in four (``runs/ooc.md``).
+
 The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
 rules hold for every input sequence after the board reset. The checker
 ``tests/unit/trim_gating/trim_gating_formal.sv`` instantiates
 ``framer_lvds.sv``, ``framer_mode.sv`` and ``lane_trim.sv`` unchanged, with
-fourteen pairs, and reads lane_trim's requested codes, ``update`` and
-``moves_allowed`` and the framer's ``trims_opened`` and ``test_applied`` by
-hierarchical reference. Each property is checked in every
-``lvds_sclk`` cycle.
+fourteen pairs, and reads lane_trim's requested codes, ``update``,
+``moves_allowed`` and ``trims_pending`` and the framer's ``trims_opened`` and
+``test_applied`` by hierarchical reference. Each property is checked in every
+``lvds_sclk`` cycle. The properties and assumptions are those of release 1.3,
+unchanged by the registered decision. The checker only connects the three new
+ports and reads ``trims_pending`` by reference, since lane_trim no longer has
+it as a port.
 
 .. list-table::
    :header-rows: 1
@@ -1387,7 +1404,8 @@ Results
 The proofs are by k-induction. The gating check runs with z3 (``smtbmc``),
 because yices did not finish the base case beyond step 13 within 120 s once
 ``normal_not_pending`` was added. The cell checks run with yices. Induction
-closes at depth 3 for the gating at both grid sizes, at depth 1 for the chip
+closes at depth 4 for the gating at both grid sizes (depth 3 before the
+decision was registered), at depth 1 for the chip
 model and at depth 2 for the map. The base case runs to depth 24 for the
 gating, which holds a test mode, a move and a return to normal from reset,
 and to depth 48 for the cell, which holds the map's first two steps. A cover
@@ -1439,6 +1457,10 @@ listed.
      - framer_mode closes the trims on ``trims_pending`` alone, so a code
        that lands at the close moves in the cycle after it
      - ``moves_closed`` at step 7
+   * - ``landing_registered``
+     - framer_mode takes ``codes_landing`` into the registered term of the
+       apply as well, a cycle late
+     - ``normal_not_pending`` at step 9
    * - ``normal_open``
      - framer_mode leaves the trims open when it applies normal
      - ``open_not_normal`` at step 4, ``code_steady`` at step 7
@@ -1461,10 +1483,10 @@ two cycles that let the last word of a symbol leave the pins, which the check
 does not model.
 
 You can run the unit test alone with ``sh tests/unit/trim_gating/run.sh``,
-which takes a build folder as its argument. The gating proof took 27 to 51 s
-at 128 blocks and 31 to 38 s at 136, each broken copy 6 to 37 s, the cover
-runs up to 6 s and the cell proofs under a second each, and the whole test 4
-min 53 s alone and 5 min 46 s beside the short set.
+which takes a build folder as its argument. With the registered decision
+the gating proof took 42 s at 128 blocks and 32 s at 136, each broken copy 5
+to 48 s and the cell proofs under a second each, and the whole test 5 min 38
+s beside four out-of-context runs.
 
 The check leaves out the following:
 

@@ -18,8 +18,9 @@ module framer_lvds
   output logic             fifo_read,
 
   input  logic [1:0]       mode_request,
-  input  logic             pairs_settled,
-  input  logic             trims_pending,
+  input  logic [1:0]       mode_request_next,
+  input  logic             pairs_settled_next,
+  input  logic             trims_pending_next,
   input  logic             codes_landing,
   output logic [1:0]       applied_mode,
   output logic             moves_open,
@@ -263,20 +264,21 @@ module framer_lvds
 
   // output mode control
   framer_mode u_mode (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .strobe_honoured (strobe_honoured),
-    .counting        (counting),
-    .sending         (sending),
-    .next_header     (next_header),
-    .next_data       (next_data),
-    .upper_shown     (upper_shown),
-    .mode_request    (mode_request),
-    .pairs_settled   (pairs_settled),
-    .trims_pending   (trims_pending),
-    .codes_landing   (codes_landing),
-    .applied_mode    (applied_mode),
-    .moves_open      (moves_open)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .strobe_honoured    (strobe_honoured),
+    .counting           (counting),
+    .sending            (sending),
+    .next_header        (next_header),
+    .next_data          (next_data),
+    .upper_shown        (upper_shown),
+    .mode_request       (mode_request),
+    .mode_request_next  (mode_request_next),
+    .pairs_settled_next (pairs_settled_next),
+    .trims_pending_next (trims_pending_next),
+    .codes_landing      (codes_landing),
+    .applied_mode       (applied_mode),
+    .moves_open         (moves_open)
   );
 
   // PRBS7, x^7 + x^6 + 1, four bits a cycle

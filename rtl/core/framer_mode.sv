@@ -12,8 +12,9 @@ module framer_mode (
   input  logic       upper_shown,
 
   input  logic [1:0] mode_request,
-  input  logic       pairs_settled,
-  input  logic       trims_pending,
+  input  logic [1:0] mode_request_next,
+  input  logic       pairs_settled_next,
+  input  logic       trims_pending_next,
   input  logic       codes_landing,
   output logic [1:0] applied_mode,
   output logic       moves_open
@@ -24,11 +25,13 @@ module framer_mode (
 
   logic mode_boundary;
   logic quiet;
+  logic test_requested;
+  logic test_ready;
+  logic normal_ready;
+  logic close_ready;
+  logic reopen_ready;
   logic mode_apply;
-  logic trims_close;
-  logic trims_reopen;
   logic trims_opened;
-  logic trims_open_next;
   logic test_applied;
 
   // apply a new mode at a word boundary with no symbol in flight
@@ -65,22 +68,37 @@ module framer_mode (
   end
 
   assign mode_boundary = quiet && !strobe_honoured && !upper_shown;
-  assign mode_apply    = mode_boundary && (mode_request != MODE_NORMAL
-                                           ? mode_request != applied_mode || !trims_opened
-                                           : applied_mode != MODE_NORMAL && !trims_opened && pairs_settled
-                                             && !(test_applied && (trims_pending || codes_landing)));
-  assign trims_close   = mode_boundary && mode_request == MODE_NORMAL && applied_mode != MODE_NORMAL
-                         && trims_opened && pairs_settled && !trims_pending && !codes_landing;
-  assign trims_reopen  = mode_boundary && mode_request == MODE_NORMAL && applied_mode != MODE_NORMAL
-                         && !trims_opened && test_applied && trims_pending;
 
-  always_comb begin
-    trims_open_next = trims_opened;
-    if (mode_apply)        trims_open_next = mode_request != MODE_NORMAL;
-    else if (trims_close)  trims_open_next = 1'b0;
-    else if (trims_reopen) trims_open_next = 1'b1;
+  // take the decision terms a cycle ahead
+  // Every term but codes_landing is registered, from the values that the
+  // request, the settled reduction and the pending flag take in the next
+  // cycle, and from the mode state of this one. The mode state changes only
+  // at a boundary, and a boundary is never followed by another, so each term
+  // equals its unregistered form at every boundary. codes_landing stays
+  // outside the flops, because a code that arrives in this cycle or the one
+  // before must defer the return to normal at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_requested <= 1'b0;
+      test_ready     <= 1'b0;
+      normal_ready   <= 1'b0;
+      close_ready    <= 1'b0;
+      reopen_ready   <= 1'b0;
+    end else begin
+      test_requested <= mode_request_next != MODE_NORMAL;
+      test_ready     <= mode_request_next != applied_mode || !trims_opened;
+      normal_ready   <= applied_mode != MODE_NORMAL && !trims_opened && pairs_settled_next
+                        && !(test_applied && trims_pending_next);
+      close_ready    <= applied_mode != MODE_NORMAL && trims_opened && pairs_settled_next && !trims_pending_next;
+      reopen_ready   <= applied_mode != MODE_NORMAL && !trims_opened && test_applied && trims_pending_next;
+    end
   end
 
+  assign mode_apply = mode_boundary && (test_requested ? test_ready
+                                                       : normal_ready && !(test_applied && codes_landing));
+
+  // At a boundary the trims open for any test mode, close for normal once no
+  // code waits, and open again for a code that waits after they closed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       applied_mode <= MODE_IDLE;
@@ -91,7 +109,8 @@ module framer_mode (
         applied_mode <= mode_request;
         test_applied <= mode_request != MODE_NORMAL;
       end
-      trims_opened <= trims_open_next;
+      if (mode_boundary)
+        trims_opened <= test_requested || (trims_opened ? !close_ready || codes_landing : reopen_ready);
     end
   end
 

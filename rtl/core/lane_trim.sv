@@ -21,8 +21,9 @@ module lane_trim #(
   input  logic [1:0]             applied_mode,
   input  logic                   moves_open,
   output logic [1:0]             mode_request,
-  output logic                   pairs_settled,
-  output logic                   trims_pending,
+  output logic [1:0]             mode_request_next,
+  output logic                   pairs_settled_next,
+  output logic                   trims_pending_next,
   output logic                   codes_landing,
   output logic [PAIRS-1:0][6:0]  cell_code,
   input  logic [PAIRS-1:0][6:0]  cell_reached
@@ -101,7 +102,8 @@ module lane_trim #(
     end
   end
 
-  assign codes_landing = landed || landed_before;
+  assign codes_landing     = landed || landed_before;
+  assign mode_request_next = mode_delayed;
 
   // move the cells only while the framer has opened the trims
   // The framer opens them when it applies a mode other than normal. A pair
@@ -110,7 +112,8 @@ module lane_trim #(
   // lag the cells: settled falls at the edge that gives a pair a new code and
   // rises a cycle after the pair reports it, and pending follows the codes a
   // cycle late. A stale pending flag cannot move a pair twice, because settled
-  // is already low then.
+  // is already low then. The moved flag follows settled a cycle after the
+  // update, because the wide OR of the updates missed lvds_sclk.
   //
   // The lvds reset clears moves_open at any time between two edges, while
   // lvds_sclk still runs and these flops are out of that reset. moves_open
@@ -122,6 +125,8 @@ module lane_trim #(
   logic [PAIRS-1:0]      update;
   logic                  moves_allowed;
   logic                  moved;
+  logic                  pairs_settled;
+  logic                  trims_pending;
 
   always_comb begin
     for (int pair = 0; pair < PAIRS; pair++) begin
@@ -129,6 +134,10 @@ module lane_trim #(
       cell_code_next[pair] = update[pair] ? requested[pair] : cell_code[pair];
     end
   end
+
+  // The framer registers its decision from the next values of both flags.
+  assign pairs_settled_next = &settled;
+  assign trims_pending_next = |pending;
 
   always_ff @(posedge lvds_sclk or negedge lvds_por_n) begin
     if (!lvds_por_n) begin
@@ -146,9 +155,9 @@ module lane_trim #(
         settled[pair] <= !update[pair] && cell_reached[pair] == cell_code[pair];
         pending[pair] <= requested[pair] != cell_code[pair];
       end
-      pairs_settled <= &settled;
-      trims_pending <= |pending;
-      if (|update) moved <= 1'b1;
+      pairs_settled <= pairs_settled_next;
+      trims_pending <= trims_pending_next;
+      if (!pairs_settled_next) moved <= 1'b1;
     end
   end
 

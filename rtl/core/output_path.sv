@@ -90,8 +90,9 @@ module output_path
   logic [1:0]   mode_request;
   logic [1:0]   applied_mode;
   logic         moves_open;
-  logic         pairs_settled;
-  logic         trims_pending;
+  logic [1:0]   mode_request_next;
+  logic         pairs_settled_next;
+  logic         trims_pending_next;
   logic         codes_landing;
   logic         trim_por_n;
 
@@ -201,25 +202,26 @@ module output_path
   // flop sees the strobe high, on the assumption that the output cells send a
   // lane_data nibble PIN_LATENCY cycles after it is presented.
   framer_lvds #(.BLOCKS(BLOCKS), .PIN_LATENCY(PIN_LATENCY)) u_framer (
-    .clk             (lvds_sclk),
-    .rst_n           (framer_rst_n),
-    .strobe_honoured (strobe_honoured),
-    .strobe_count    (strobe_count),
-    .fifo_rst_n      (fifo_read_rst_n),
-    .fifo_valid      (fifo_valid),
-    .fifo_data       (fifo_read_data),
-    .fifo_read       (fifo_read),
-    .mode_request    (mode_request),
-    .pairs_settled   (pairs_settled),
-    .trims_pending   (trims_pending),
-    .codes_landing   (codes_landing),
-    .applied_mode    (applied_mode),
-    .moves_open      (moves_open),
-    .lane_data       (lane_data),
-    .lane_frame      (lane_frame),
-    .ev_miss         (framer_miss),
-    .ev_sent         (symbol_sent),
-    .ev_not_normal   (not_normal)
+    .clk                (lvds_sclk),
+    .rst_n              (framer_rst_n),
+    .strobe_honoured    (strobe_honoured),
+    .strobe_count       (strobe_count),
+    .fifo_rst_n         (fifo_read_rst_n),
+    .fifo_valid         (fifo_valid),
+    .fifo_data          (fifo_read_data),
+    .fifo_read          (fifo_read),
+    .mode_request       (mode_request),
+    .mode_request_next  (mode_request_next),
+    .pairs_settled_next (pairs_settled_next),
+    .trims_pending_next (trims_pending_next),
+    .codes_landing      (codes_landing),
+    .applied_mode       (applied_mode),
+    .moves_open         (moves_open),
+    .lane_data          (lane_data),
+    .lane_frame         (lane_frame),
+    .ev_miss            (framer_miss),
+    .ev_sent            (symbol_sent),
+    .ev_not_normal      (not_normal)
   );
 
   // output mode and lane trim, kept from the board reset alone
@@ -244,8 +246,9 @@ module output_path
     .applied_mode        (applied_mode),
     .moves_open          (moves_open),
     .mode_request        (mode_request),
-    .pairs_settled       (pairs_settled),
-    .trims_pending       (trims_pending),
+    .mode_request_next   (mode_request_next),
+    .pairs_settled_next  (pairs_settled_next),
+    .trims_pending_next  (trims_pending_next),
     .codes_landing       (codes_landing),
     .cell_code           (trim_code),
     .cell_reached        (trim_reached)

@@ -72,7 +72,7 @@ gating_design "$root/rtl/core/framer_mode.sv"
 work=$build/cover_no_reopen
 rm -rf "$work"
 mkdir -p "$work"
-sed "s/    else if (trims_reopen) trims_open_next = 1'b1;//" "$design" > "$work/framer_mode.sv"
+sed "s/ : reopen_ready);/ : 1'b0);/" "$design" > "$work/framer_mode.sv"
 if cmp -s "$design" "$work/framer_mode.sv"; then
   echo "  the edit no longer matches framer_mode.sv"
   status=1
@@ -98,15 +98,19 @@ formal_mutant unsettled_update every 'code_at_rest' \
 # Return to normal without waiting for the pairs
 gating_design "$root/rtl/core/framer_mode.sv"
 formal_mutant normal_unsettled every 'reached_steady normal_settled' \
-  's/ && !trims_opened && pairs_settled$/ \&\& !trims_opened/'
+  's/ && !trims_opened && pairs_settled_next$/ \&\& !trims_opened/'
 
 # Return to normal with a code pending
 formal_mutant normal_pending every 'normal_not_pending' \
-  's/^\( *\)&& !(test_applied && (trims_pending || codes_landing)));/\1);/'
+  's/^\( *\)&& !(test_applied && trims_pending_next);/\1;/; s/ : normal_ready && !(test_applied && codes_landing));/ : normal_ready);/'
 
 # Return to normal past a code that trims_pending does not show yet
 formal_mutant landing_unseen every 'normal_not_pending' \
-  's/ (trims_pending || codes_landing)));/ trims_pending));/'
+  's/ : normal_ready && !(test_applied && codes_landing));/ : normal_ready);/'
+
+# Take the arrival of a code from the decision's register as well, a cycle late
+formal_mutant landing_registered every 'normal_not_pending' \
+  's/ : normal_ready && !(test_applied && codes_landing));/ : normal_ready);/; s/&& !(test_applied && trims_pending_next);/\&\& !(test_applied \&\& (trims_pending_next || codes_landing));/'
 
 # Move a held code after an lvds reset, as for a return from a test mode
 formal_mutant reset_releases every 'held_after_reset' \
@@ -114,15 +118,15 @@ formal_mutant reset_releases every 'held_after_reset' \
 
 # Close the trims with a code still pending
 formal_mutant close_pending every 'owed_open' \
-  's/ && pairs_settled && !trims_pending && !codes_landing;/ \&\& pairs_settled \&\& !codes_landing;/'
+  's/ && pairs_settled_next && !trims_pending_next;/ \&\& pairs_settled_next;/'
 
 # Close the trims as a code lands, which the late gate then lets move
 formal_mutant close_landing every 'moves_closed' \
-  's/ && !trims_pending && !codes_landing;/ \&\& !trims_pending;/'
+  's/ ? !close_ready || codes_landing : / ? !close_ready : /'
 
 # Leave the trims open in normal mode
 formal_mutant normal_open every 'open_not_normal code_steady' \
-  "s/trims_open_next = mode_request != MODE_NORMAL;/trims_open_next = 1'b1;/"
+  's/trims_opened <= test_requested || /trims_opened <= mode_apply || test_requested || /'
 
 # Prove the contract that the gating check assumes of every delay cell, on the chip model
 checker=cell_contract_formal

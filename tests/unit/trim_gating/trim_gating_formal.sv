@@ -23,7 +23,9 @@ module trim_gating_formal #(
   logic [1:0]       applied_mode;
   logic             moves_open;
   logic [1:0]       mode_request;
-  logic             pairs_settled;
+  logic [1:0]       mode_request_next;
+  logic             pairs_settled_next;
+  logic             trims_pending_next;
   logic             trims_pending;
   logic             codes_landing;
   logic [13:0][6:0] code;
@@ -37,11 +39,12 @@ module trim_gating_formal #(
     .fifo_valid      (fifo_valid),
     .fifo_data       (fifo_data),
     .fifo_read       (),
-    .mode_request    (mode_request),
-    .pairs_settled   (pairs_settled),
-    .trims_pending   (trims_pending),
-    .codes_landing   (codes_landing),
-    .applied_mode    (applied_mode),
+    .mode_request       (mode_request),
+    .mode_request_next  (mode_request_next),
+    .pairs_settled_next (pairs_settled_next),
+    .trims_pending_next (trims_pending_next),
+    .codes_landing      (codes_landing),
+    .applied_mode       (applied_mode),
     .moves_open      (moves_open),
     .lane_data       (),
     .lane_frame      (),
@@ -69,12 +72,16 @@ module trim_gating_formal #(
     .applied_mode        (applied_mode),
     .moves_open          (moves_open),
     .mode_request        (mode_request),
-    .pairs_settled       (pairs_settled),
-    .trims_pending       (trims_pending),
+    .mode_request_next   (mode_request_next),
+    .pairs_settled_next  (pairs_settled_next),
+    .trims_pending_next  (trims_pending_next),
     .codes_landing       (codes_landing),
     .cell_code           (code),
     .cell_reached        (reached)
   );
+
+  // the pending flag that the status reports
+  assign trims_pending = trim.trims_pending;
 
   // Board reset in the first cycle only, every other reset free after it
   logic [1:0] age = 2'd0;

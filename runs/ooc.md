@@ -364,3 +364,48 @@ The miss stays listed in the README. Six builds of the decision were tried
 (section above), each of them missing at least one seed, the best at 198.4
 MHz on its worst seed. In the whole design lvds_sclk meets 150 MHz on every
 seed at 172.0 MHz or more (`runs/pnr_whole_design.md`, run 22).
+
+## Registered mode decision
+
+framer_mode registers every term of its mode decision but `codes_landing`,
+from the next values of the request, the settled reduction and the pending
+flag that lane_trim now gives it (`doc/verification.rst`, Lane trim gating).
+`flow/ooc_all.sh OUT 136 output_path` with `OOC_JOBS=4`, four seeds side by
+side while a whole-design place and route ran beside them. No run had a hold
+violation.
+
+The first build missed on seed 1 at 196.9 MHz. The decision was no longer on
+the critical path of any seed. Seed 1's path now ran from the update flags
+through the OR of the fourteen updates into the enable of lane_trim's sticky
+`moved` flag, five levels with 3.96 ns of routing.
+
+```
+Info:   clk-to-q  0.40  0.40 Source u_lane_trim.update_LUT4_Z_1_C_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.08 Source u_lane_trim.moved_TRELLIS_FF_Q.CE
+Info: 1.12 ns logic, 3.96 ns routing
+```
+
+`moved` (`LANE_STATUS` bit 5) now rises when any pair is unsettled, from the
+reduction that the framer already takes, a cycle after the update. The flag
+only reports that a pair has moved since the board reset, so the cycle does
+not show at the register. The second build met lvds_sclk on every seed.
+
+| output_path, clock (target MHz) | LUT4 | flops | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| lvds_sclk (200), release 1.3 (bc39837) | 2,763 | 3,082 | 227.0 | 205.8 | **193.8** | 213.7 |
+| lvds_sclk (200), registered decision | 2,752 | 3,087 | **196.9** | 222.1 | 212.8 | 212.6 |
+| lvds_sclk (200), and `moved` from the settled reduction | 2,751 | 3,087 | 213.9 | 216.9 | 221.4 | 228.9 |
+| core_clk (67), and `moved` from the settled reduction | | | 131.9 | 126.9 | 133.2 | 124.6 |
+
+The critical paths of the second build end at the lane frame registers from
+the honoured strobe or the framer's `counting` (seeds 1, 2 and 4, 4.37 to
+4.68 ns) and at lane_trim's `landed` flag from the update flags (seed 3, 4.52
+ns). The least margin is 13.9 MHz on seed 1.
+
+The gating proof passes on both builds with release 1.3's properties, at both
+grid sizes, and its twelve broken copies fail, among them the new
+`landing_registered`, which takes `codes_landing` into the registered apply.
+The fifteen cases of the output modes, the lane trim and the lvds resets
+(`lane_trim_*`, `lane_trims_each_mode`, `mode_then_trim_mid_symbol`,
+`output_modes_*`, `lvds_reset_*`) pass at 136 blocks on the second build,
+`run_cases.py --blocks 136` with the names.
