@@ -70,6 +70,15 @@ BENCH_FULL_AREAS := output
 bench-full:
 	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" BENCH_MARK=full sh scripts/run_bench_tests.sh $(BENCH_FULL_AREAS)
 
+# arrival-order case: one seeded section set sent in several orders, the
+# symbol of every order compared bit for bit with the others and the model
+ORDER_SEED ?= 1
+
+.PHONY: order
+order:
+	PYTHONPATH=model $(PYTHON) model/order_case.py --out $(BUILD)/order/recipes --seed $(ORDER_SEED) --blocks $(BLOCKS) --plant
+	$(PYTHON) tests/tb/order_check.py --recipes $(BUILD)/order/recipes --work $(BUILD)/order --build $(BUILD)/sim --blocks $(BLOCKS) --jobs $(JOBS)
+
 # protocol models, outside continuous integration
 -include model/murphi/murphi.mk
 
