@@ -205,15 +205,18 @@ def main():
             failures.append(f"{planted} has no words to compare: {runs[planted]}")
         elif difference(runs[planted], model[planted]):
             failures.append(f"{planted} differs from its own model: {difference(runs[planted], model[planted])}")
-        elif not plant_caught(planted, runs[planted], {name: runs[name] for name in orders}, model):
+        elif not plant_caught(planted, runs[planted], {order: runs[order] for order in orders}, model):
             failures.append(f"the comparison passed {planted}")
     first = orders[0]
     if first in bits_of and not isinstance(runs[first], str):
-        flipped = flip_in_symbol(bits_of[first], symbol, data_words)
         name = f"{first}_flipped"
-        words = captured_words(flipped, symbol, data_words, name)
-        if not plant_caught(name, words, {name: runs[name] for name in orders}, model):
-            failures.append(f"the comparison passed {name}")
+        try:
+            words = captured_words(flip_in_symbol(bits_of[first], symbol, data_words), symbol, data_words, name)
+        except CaptureError as error:
+            failures.append(f"the flipped capture could not be compared: {error}")
+        else:
+            if not plant_caught(name, words, {order: runs[order] for order in orders}, model):
+                failures.append(f"the comparison passed {name}")
     else:
         failures.append(f"no capture of {first} to flip a bit in")
 
