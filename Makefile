@@ -4,6 +4,7 @@ BUILD   ?= build
 BLOCKS  ?= 136
 SEEDS   ?= 1 2 3 4
 RELEASE_SEED ?= 1
+PLACEMENT ?= runs/placement.png
 PYTHON  ?= python3
 JOBS    ?= 8
 
@@ -12,7 +13,7 @@ CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
 FPGA_SRC := $(sort $(wildcard rtl/fpga/*.sv))
 SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks bench bench-full model ooc pnr full release-sims clean
+.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks bench bench-full model ooc pnr pnr-b128 full release-sims clean
 
 # continuous integration, in three lanes side by side: synthesis with the
 # short checks on one job, the simulations on the other jobs, and the bench
@@ -96,15 +97,21 @@ pnr: synth
 	for job in $$started; do wait $${job#*:} || failed="$$failed seed$${job%%:*}"; done; \
 	summary=""; \
 	$(PYTHON) flow/timing_summary.py --release $(RELEASE_SEED) $(BUILD)/pnr $(SEEDS) || summary=" summary"; \
-	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed$(RELEASE_SEED)/routed.json runs/placement.png || summary="$$summary placement"; \
+	$(PYTHON) flow/placement_png.py $(BUILD)/pnr/seed$(RELEASE_SEED)/routed.json $(PLACEMENT) || summary="$$summary placement"; \
 	case " $$failed " in *" seed$(RELEASE_SEED) "*) summary="$$summary release seed$(RELEASE_SEED)";; esac; \
 	if [ -n "$$summary" ]; then echo "pnr: failed:$$summary (seeds that failed:$$failed)"; exit 1; fi; \
 	[ -z "$$failed" ] || echo "pnr: release rule met; seeds that failed a check:$$failed"
 
+# the grid of 128 blocks, placed and routed in a build folder of its own with
+# the same pass rule, its placement picture left in that folder
+pnr-b128:
+	$(MAKE) pnr BLOCKS=128 BUILD=$(BUILD)/b128 PLACEMENT=$(abspath $(BUILD))/b128/placement.png
+
 # every release stage in turn, each run even after one before it failed, so
-# that a release run reports every result; fails when any stage failed
+# that a release run reports every result; fails when any stage failed. The
+# 128-block place and route has its own build folder and runs beside them.
 full:
-	@MAKE="$(MAKE)" LOGS="$(BUILD)/full" sh scripts/run_targets.sh "test model ooc pnr bench-full release-sims"
+	@MAKE="$(MAKE)" LOGS="$(BUILD)/full" sh scripts/run_targets.sh "test model ooc pnr bench-full release-sims" "pnr-b128"
 
 release-sims:
 	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/rate --cases $(BUILD)/rate/cases --blocks $(BLOCKS) --set rate --generate
