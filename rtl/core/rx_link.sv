@@ -142,25 +142,41 @@ module rx_link (
   // Acceptance flags move only at taken strobes, so a section is accepted
   // only for a symbol whose window opened while the port was up. The first
   // strobe after a core reset opens both windows.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      started     <= 1'b0;
-      accept_near <= 1'b0;
-      accept_far  <= 1'b0;
-    end else if (strobe_taken) begin
-      started <= 1'b1;
-      if (joining) begin
-        accept_near <= 1'b0;
-        accept_far  <= 1'b1;
-      end else if (!started) begin
-        accept_near <= state == UP;
-        accept_far  <= state == UP;
-      end else begin
-        accept_near <= accept_far;
-        accept_far  <= state == UP;
-      end
+  //
+  // The symbol context moves at the edge that raises strobe_taken and the
+  // flags a cycle later, so in the cycle of strobe_taken the outputs give the
+  // flags' next values. A header check in that cycle would otherwise pair the
+  // new symbol with the previous window's flags.
+  logic near_open, far_open;
+  logic near_next, far_next;
+
+  always_comb begin
+    if (joining) begin
+      near_next = 1'b0;
+      far_next  = 1'b1;
+    end else if (!started) begin
+      near_next = state == UP;
+      far_next  = state == UP;
+    end else begin
+      near_next = far_open;
+      far_next  = state == UP;
     end
   end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      started   <= 1'b0;
+      near_open <= 1'b0;
+      far_open  <= 1'b0;
+    end else if (strobe_taken) begin
+      started   <= 1'b1;
+      near_open <= near_next;
+      far_open  <= far_next;
+    end
+  end
+
+  assign accept_near = strobe_taken ? near_next : near_open;
+  assign accept_far  = strobe_taken ? far_next : far_open;
 
   assign port_up = state != LOST;
 
