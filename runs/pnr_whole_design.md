@@ -904,3 +904,30 @@ against 125 on seed 3. lvds_sclk is 172.0 to 192.9 MHz, against 166.8 to
 path alone misses its out-of-context target on one seed (`runs/ooc.md`).
 `runs/placement.png` is seed 1 of this run.
 
+
+## Run 23, commit 8b61a3f: 128 blocks with the output delays and the trim sequencer
+
+`make pnr BLOCKS=128` in a separate checkout of commit 8b61a3f (release 1.3's
+RTL) with an empty build folder, four seeds side by side, while other work
+shared the machine. It is the first place and route at 128 blocks since run
+19, which came before the output delays, the trim sequencer and the mode
+control, so run 19's figures no longer described the 128-block netlist.
+Synthesis took 4 min and place and route 18 to 22 min per seed.
+
+| 128 blocks, 8b61a3f | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 70.3 | 67.9 | 71.9 | 69.6 |
+| lvds_sclk (150) | 169.3 | 191.6 | 194.7 | 194.2 |
+| osc_clk (125) | 165.8 | 164.3 | 172.6 | 166.1 |
+| rx_clk[0] to rx_clk[3] (125) | 198.1, 206.2, 189.8, 183.3 | 201.9, 197.5, 163.5, 210.5 | 208.6, 204.9, 196.7, 183.8 | 189.0, 206.8, 190.7, 158.0 |
+| sdram_clk_pll (100) | 140.2 | 140.1 | 139.7 | 139.3 |
+| usb_clk (60) | 74.8 | 75.5 | 75.2 | 72.8 |
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS
+
+Every seed meets every clock with no hold violation, routes 9 of 9 global
+buffers on global networks, passes the crossing check (1,705 endpoints in 26
+crossings; 223 from core_clk into lvds_sclk, worst 2.88 ns on seed 1, and 239
+back) and the pin check, and packs a bitstream. nextpnr counts 55,642 LUT4
+and 26,286 flip-flops. The least margin is rx_clk[3] at 158.0 MHz on seed 4.
+The release run repeats this on the release commit (`make pnr-b128`).
