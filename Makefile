@@ -12,16 +12,16 @@ CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
 FPGA_SRC := $(sort $(wildcard rtl/fpga/*.sv))
 SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: test lint unit model-test pins cases sim synth pack faults flow-checks bench bench-full model ooc pnr full release-sims clean
+.PHONY: test lint unit model-test pins cases testbench sim synth pack faults flow-checks bench bench-full model ooc pnr full release-sims clean
 
 # continuous integration, in three lanes side by side: synthesis with the
-# short checks on one job, the simulations on the other jobs, and the bench
-# tools with their own testbench builds
+# short checks on one job, the simulations on the other jobs, and the
+# testbench models with the bench tools
 SIM_JOBS := $(shell expr $(JOBS) - 1 \| 1)
 
 test:
 	@MAKE="$(MAKE)" LOGS="$(BUILD)/test" sh scripts/run_targets.sh \
-	  "lint model-test pins flow-checks synth pack" "unit sim faults JOBS=$(SIM_JOBS)" "bench"
+	  "lint model-test pins flow-checks synth pack" "unit sim faults JOBS=$(SIM_JOBS)" "testbench bench"
 
 lint:
 	@echo "lint: verilator -Wall on core and FPGA top level"
@@ -42,9 +42,21 @@ pins:
 cases:
 	PYTHONPATH=model $(PYTHON) model/gen_cases.py --out $(BUILD)/cases --blocks $(BLOCKS)
 
+# One Verilator model per build variant serves the short cases and the bench
+# tests. Only the recipes of sim, testbench and bench name the folder, so that
+# the copies of the planted faults never build into it.
+MODELS = $(abspath $(BUILD))/tb
+TESTBENCH_JOBS ?= 4
+unexport DLRX_MODELS
+
+testbench:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/tb/test_model_builds.py
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/tb --cases $(BUILD)/tb/cases --models $(MODELS) --generate \
+	  --blocks $(BLOCKS) --set short --build-only --jobs $(TESTBENCH_JOBS)
+
 sim: cases
-	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --blocks $(BLOCKS) --set short --jobs $(JOBS)
-	PYTHON=$(PYTHON) sh tests/tb/moves_window_check.sh $(BUILD)/sim $(BUILD)/cases $(BLOCKS)
+	$(PYTHON) tests/tb/run_cases.py --build $(BUILD)/sim --cases $(BUILD)/cases --models $(MODELS) --blocks $(BLOCKS) --set short --jobs $(JOBS)
+	DLRX_MODELS=$(MODELS) PYTHON=$(PYTHON) sh tests/tb/moves_window_check.sh $(BUILD)/sim $(BUILD)/cases $(BLOCKS)
 
 synth:
 	sh flow/synth.sh $(BUILD)/synth $(BLOCKS)
@@ -62,13 +74,13 @@ flow-checks:
 BENCH_AREAS := host trace output export spec
 
 bench:
-	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" sh scripts/run_bench_tests.sh $(BENCH_AREAS)
+	@BUILD="$(abspath $(BUILD))" DLRX_MODELS=$(MODELS) PYTHON="$(PYTHON)" sh scripts/run_bench_tests.sh $(BENCH_AREAS)
 
 # the folders that hold tests marked full
 BENCH_FULL_AREAS := output
 
 bench-full:
-	@BUILD="$(abspath $(BUILD))" PYTHON="$(PYTHON)" BENCH_MARK=full sh scripts/run_bench_tests.sh $(BENCH_FULL_AREAS)
+	@BUILD="$(abspath $(BUILD))" DLRX_MODELS=$(MODELS) PYTHON="$(PYTHON)" BENCH_MARK=full sh scripts/run_bench_tests.sh $(BENCH_FULL_AREAS)
 
 # protocol models, outside continuous integration
 -include model/murphi/murphi.mk

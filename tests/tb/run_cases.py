@@ -3,6 +3,8 @@
 
 import argparse
 import concurrent.futures
+import fcntl
+import hashlib
 import json
 import os
 import re
@@ -215,10 +217,59 @@ def select_cases(kind, names):
     return chosen, {name: recipes.get(name, {}) for name in chosen}, missing
 
 
+def shared_models():
+    """Folder of the testbench models that the case runner and the bench tests share."""
+    if os.environ.get("DLRX_MODELS"):
+        return Path(os.environ["DLRX_MODELS"]).resolve()
+    return (Path(os.environ.get("DLRX_BUILD", ROOT / "build")) / "tb").resolve()
+
+
+def verilator_version():
+    found = subprocess.run(["verilator", "--version"], capture_output=True, text=True)
+    return found.stdout.strip() or f"verilator --version exit {found.returncode}"
+
+
+def build_key(command):
+    """Digest of a build: Verilator's version, the command less its job count and every source's content."""
+    digest = hashlib.sha256(verilator_version().encode())
+    words = [word for index, word in enumerate(command)
+             if word != "-j" and (index == 0 or command[index - 1] != "-j")]
+    digest.update("\0".join(words).encode())
+    for word in words:
+        if word.endswith((".sv", ".v", ".vlt")):
+            digest.update(word.encode() + b"\0" + Path(word).read_bytes())
+    return digest.hexdigest()
+
+
+class BuildLock:
+    """Exclusive lock of one model folder, so that two processes never build into it at once."""
+
+    def __init__(self, folder, label):
+        self.path = folder / "build.lock"
+        self.label = label
+        self.handle = None
+
+    def __enter__(self):
+        self.handle = open(self.path, "a")
+        try:
+            fcntl.flock(self.handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+        except BlockingIOError:
+            print(f"build: BLOCKS={self.label} is being built by another process, waiting", flush=True)
+            started = time.monotonic()
+            fcntl.flock(self.handle, fcntl.LOCK_EX)
+            print(f"build: BLOCKS={self.label} free after {time.monotonic() - started:.0f} s", flush=True)
+        return self
+
+    def __exit__(self, *exc):
+        fcntl.flock(self.handle, fcntl.LOCK_UN)
+        self.handle.close()
+
+
 def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None, name=None, jobs=DEFAULT_JOBS,
-                    trace_capacity=None, sdram_init=None, defines=(), compiler=QUICK_BUILD, cell_maps=()):
+                    trace_capacity=None, sdram_init=None, defines=(), compiler=QUICK_BUILD, cell_maps=(),
+                    leave_out=()):
     variant = (f"_t{trace_capacity}" if trace_capacity else "") + (f"_i{sdram_init}" if sdram_init else "") \
-        + "".join(f"_map_{Path(cell).stem}" for cell in cell_maps)
+        + "".join(f"_map_{Path(cell).stem}" for cell in cell_maps) + ("" if compiler == QUICK_BUILD else "_o2")
     folder = build / (name or f"obj_b{blocks}{variant}{'_cov' if coverage else ''}")
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-O2", "--timescale", "1ps/1fs",
@@ -247,29 +298,32 @@ def build_verilator(build, blocks, coverage=False, pins_only=False, sources=None
               flush=True)
         return None
     command += [f"-D{map_define(cell)}" for cell in cell_maps]
-    bench, models = testbench_sources()
+    bench, models = testbench_sources(leave_out)
     command += models + list(defines)
     command += sources if sources else sim_models() + rtl_sources(verilator=True, cell_maps=cell_maps)
     command += bench
     log = folder / "build.log"
     binary = folder / "tb"
+    stamp = folder / "inputs.sha256"
 
-    # reuse a model built by the same command from older sources
-    stamp = folder / "command.txt"
-    inputs = [Path(arg) for arg in command if arg.endswith((".sv", ".v"))]
-    if (binary.exists() and stamp.exists() and stamp.read_text() == " ".join(command)
-            and all(path.stat().st_mtime < binary.stat().st_mtime for path in inputs)):
-        print(f"build: BLOCKS={blocks}{variant} is up to date in {folder}", flush=True)
-        return binary
+    # Reuse a model built from sources of the same content. The lock makes a
+    # second process wait for a build in progress and then take its result.
+    with BuildLock(folder, f"{blocks}{variant}"):
+        key = build_key(command)
+        if binary.is_file() and stamp.is_file() and stamp.read_text().strip() == key:
+            print(f"build: BLOCKS={blocks}{variant} is up to date in {folder}", flush=True)
+            return binary
 
-    print(f"build: verilator BLOCKS={blocks}{variant}{' with line coverage' if coverage else ''} in {folder}",
-          flush=True)
-    started = time.monotonic()
-    code, processor, _ = run_measured(command, log)
-    if code != 0:
-        print(f"build: FAILED after {time.monotonic() - started:.0f} s, see {log}\n{tail(log)}", flush=True)
-        return None
-    stamp.write_text(" ".join(command))
+        print(f"build: verilator BLOCKS={blocks}{variant}{' with line coverage' if coverage else ''} in {folder}",
+              flush=True)
+        stamp.unlink(missing_ok=True)
+        started = time.monotonic()
+        code, processor, _ = run_measured(command, log)
+        if code != 0 or not binary.is_file():
+            print(f"build: FAILED after {time.monotonic() - started:.0f} s, see {log}\n{tail(log)}", flush=True)
+            return None
+        (folder / "command.txt").write_text(" ".join(command))
+        stamp.write_text(key + "\n")
     print(f"build: BLOCKS={blocks}{variant} done in {time.monotonic() - started:.0f} s, "
           f"{processor:.0f} s of processor time on {jobs} jobs", flush=True)
     return binary
@@ -722,11 +776,17 @@ def main():
     parser.add_argument("--netlist", action="store_true", help="sign-off cases on the synthesized netlist")
     parser.add_argument("--reuse-netlist", action="store_true",
                         help="skip synthesis when the netlist is newer than the RTL")
+    parser.add_argument("--models", type=Path, default=None,
+                        help="folder of the Verilator models of the cases, shared with other runs "
+                             "(default DLRX_MODELS if set, else BUILD)")
+    parser.add_argument("--build-only", action="store_true",
+                        help="build the models that the cases need and run none")
     parser.add_argument("names", nargs="*", help="case names (default: the whole set)")
     args = parser.parse_args()
 
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
+    models = (args.models or (Path(os.environ["DLRX_MODELS"]) if os.environ.get("DLRX_MODELS") else build)).resolve()
     cases_dir = (args.cases or build / "cases").resolve()
     begin = time.monotonic()
 
@@ -817,31 +877,48 @@ def main():
             print(f"{verdict} {name:28s} {size:10s} {seconds:6.1f} s {processor:6.1f} s cpu  "
                   f"{'' if passed else detail}", flush=True)
 
+    compiler = FAST_MODEL if any(recipes[name].get("long") for name in names) else QUICK_BUILD
+
+    def build_side_by_side(needed):
+        """Build the models of the variants given, side by side, sharing the jobs."""
+        shares = [args.jobs // len(needed) + (1 if index < args.jobs % len(needed) else 0)
+                  for index in range(len(needed))]
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(needed))) as pool:
+            futures = {variant: pool.submit(build_verilator, models, variant[0], args.coverage, False, None, None,
+                                            max(1, share), variant[1], variant[2], (), compiler, variant[3])
+                       for variant, share in zip(needed, shares)}
+            return {variant: future.result() for variant, future in futures.items()}
+
+    # build every model that the cases need and run none
+    if args.build_only:
+        for name, reason in failed_to_start + [(name, refused[name]) for name in names if name in refused]:
+            print(f"build: no model for {name}, {reason}", flush=True)
+        needed = []
+        for name in names:
+            if name not in refused and variants[name] not in needed:
+                needed.append(variants[name])
+        built = build_side_by_side(needed)
+        broken = [variant for variant, binary in built.items() if binary is None]
+        print(f"build: {len(built) - len(broken)} of {len(built)} models built in {models}, "
+              f"wall time {time.monotonic() - begin:.0f} s", flush=True)
+        return 0 if built and not broken else 1
+
     for name, reason in failed_to_start:
         report(name, False, reason)
     for name in names:
         if name in refused:
             report(name, False, refused[name])
 
-    compiler = FAST_MODEL if any(recipes[name].get("long") for name in names) else QUICK_BUILD
     binaries = {}
     stopper = Stopper()
     build_time = 0.0
     for group in groups:
-        # Build each model that the group needs, side by side, sharing the jobs.
         needed = []
         for name in group:
             if name not in refused and variants[name] not in binaries and variants[name] not in needed:
                 needed.append(variants[name])
         started = time.monotonic()
-        shares = [args.jobs // len(needed) + (1 if index < args.jobs % len(needed) else 0)
-                  for index in range(len(needed))]
-        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(needed))) as pool:
-            futures = {variant: pool.submit(build_verilator, build, variant[0], args.coverage, False, None, None,
-                                            max(1, share), variant[1], variant[2], (), compiler, variant[3])
-                       for variant, share in zip(needed, shares)}
-            for variant, future in futures.items():
-                binaries[variant] = future.result()
+        binaries.update(build_side_by_side(needed))
         build_time += time.monotonic() - started
         broken = args.stop_on_fail and any(binaries[variant] is None for variant in needed)
 

@@ -2,9 +2,9 @@
 # Testbench case from a bench export
 
 import argparse
-import functools
 import json
 import math
+import os
 import re
 import struct
 import sys
@@ -44,8 +44,7 @@ ACTION_SPACING_NS = 2500.0
 WRITE_LEAD_NS = 3000.0
 TAIL_NS = 5000.0
 
-# Builds take the model's FAST_MODEL options and this many jobs, so that the
-# command, and with it the build, stays the same from run to run.
+# Replays take the FAST_MODEL options, since one of them is a line-rate case.
 REPLAY_JOBS = 6
 BUILD_NAME = "obj_b{blocks}_replay"
 
@@ -448,19 +447,17 @@ def place_actions(actions, origin_ns, strobes, frames):
 
 # testbench run
 
-def testbench(build, blocks):
+def testbench(models, blocks):
     """The Verilator testbench without the transmit monitor, whose status frames an export does not hold."""
     sys.path.insert(0, str(ROOT / "tests" / "tb"))
     import run_cases
-    run_cases.testbench_sources = functools.partial(run_cases.testbench_sources,
-                                                    leave_out=("rgmii_tx_monitor.sv",))
-    binary = run_cases.build_verilator(build, blocks, name=BUILD_NAME.format(blocks=blocks), jobs=REPLAY_JOBS,
-                                       compiler=run_cases.FAST_MODEL)
+    binary = run_cases.build_verilator(models, blocks, name=BUILD_NAME.format(blocks=blocks), jobs=REPLAY_JOBS,
+                                       compiler=run_cases.FAST_MODEL, leave_out=("rgmii_tx_monitor.sv",))
     return run_cases, binary
 
 
-def run(case, build, blocks, timeout):
-    run_cases, binary = testbench(build, blocks)
+def run(case, build, models, blocks, timeout):
+    run_cases, binary = testbench(models, blocks)
     if binary is None:
         return False, "the testbench did not build", 0.0
     logs = build / "logs"
@@ -475,7 +472,9 @@ def main():
     parser.add_argument("--out", required=True, type=Path, help="folder that takes the case folder")
     parser.add_argument("--name", help="case name (default: the export's folder name with _replay)")
     parser.add_argument("--run", action="store_true", help="build the testbench and run the case")
-    parser.add_argument("--build", type=Path, help="build folder of the testbench (default: OUT)")
+    parser.add_argument("--build", type=Path, help="folder of the testbench run's logs (default: OUT)")
+    parser.add_argument("--models", type=Path,
+                        help="folder of the testbench model (default: DLRX_MODELS if set, else BUILD)")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the testbench run")
     args = parser.parse_args()
 
@@ -493,7 +492,9 @@ def main():
         return 0
     blocks = json.loads((case / "meta.json").read_text())["blocks"]
     started = time.monotonic()
-    passed, detail, seconds = run(case, (args.build or args.out).resolve(), blocks, args.timeout)
+    build = (args.build or args.out).resolve()
+    models = args.models or (Path(os.environ["DLRX_MODELS"]) if os.environ.get("DLRX_MODELS") else build)
+    passed, detail, seconds = run(case, build, models.resolve(), blocks, args.timeout)
     print(f"replay {name}: {'PASS' if passed else 'FAIL'} in the testbench at BLOCKS={blocks}, {seconds:.0f} s "
           f"of simulation, {time.monotonic() - started:.0f} s in all ({detail})", flush=True)
     return 0 if passed else 1

@@ -15,8 +15,10 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 sys.path.insert(0, str(HERE))
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests" / "tb"))
 
 import replay  # noqa: E402
+import run_cases  # noqa: E402
 from dlrx_model.export import Export, Refused  # noqa: E402
 from dlrx_model.expected_output import expected_lines  # noqa: E402
 from dlrx_model.receiver import Receiver  # noqa: E402
@@ -42,7 +44,8 @@ def export(name):
 
 
 def replay_run(folder, name=None):
-    arguments = [HERE / "replay.py", folder, "--out", CASES, "--build", BUILD, "--run"]
+    arguments = [HERE / "replay.py", folder, "--out", CASES, "--build", BUILD, "--models", run_cases.shared_models(),
+                 "--run"]
     return command(arguments + (["--name", name] if name else []))
 
 

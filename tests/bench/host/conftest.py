@@ -44,9 +44,9 @@ def testbench():
                                capture_output=True, text=True)
     print(generated.stdout.strip().splitlines()[-1] if generated.stdout.strip() else generated.stderr)
     assert generated.returncode == 0, f"case {CASE} was not generated:\n{generated.stdout}{generated.stderr}"
-    binary = run_cases.build_verilator(folder / "sim", BLOCKS, jobs=min(4, os.cpu_count() or 1),
-                                       sdram_init=SDRAM_INIT)
-    assert binary is not None, f"the testbench did not build, see {folder / 'sim'}"
+    models = run_cases.shared_models()
+    binary = run_cases.build_verilator(models, BLOCKS, jobs=min(4, os.cpu_count() or 1), sdram_init=SDRAM_INIT)
+    assert binary is not None, f"the testbench did not build, see {models}"
     print(f"testbench ready in {time.monotonic() - started:.0f} s")
     return binary, folder / "cases" / CASE
 

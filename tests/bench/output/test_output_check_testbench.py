@@ -12,6 +12,10 @@ from dlrx_bench import output_check
 from lane_capture_encoder import Capture, offset_header_counts
 
 ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT / "tests" / "tb"))
+
+import run_cases  # noqa: E402
+
 BUILD = Path(os.environ.get("DLRX_BUILD", ROOT / "build")) / "output_check"
 BLOCKS = 136
 JOBS = os.environ.get("DLRX_JOBS", "2")
@@ -49,7 +53,8 @@ def captures(names, folder):
         subprocess.run([sys.executable, str(ROOT / "model" / "gen_cases.py"), "--out", str(cases), "--blocks",
                         str(BLOCKS)] + stale, env=environment, check=True)
         subprocess.run([sys.executable, str(ROOT / "tests" / "tb" / "run_cases.py"), "--build", str(folder),
-                        "--cases", str(cases), "--blocks", str(BLOCKS), "--jobs", JOBS, "--capture"] + stale,
+                        "--cases", str(cases), "--models", str(run_cases.shared_models()), "--blocks", str(BLOCKS),
+                        "--jobs", JOBS, "--capture"] + stale,
                        env=environment)
     else:
         print(f"output check: reusing the captures in {logs}", flush=True)

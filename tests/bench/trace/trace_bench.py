@@ -217,12 +217,12 @@ def prepare(names):
         variant = _variant(run.name, cases)
         if variant not in binaries:
             started = time.monotonic()
-            binaries[variant] = run_cases.build_verilator(BUILD, variant[0], trace_capacity=variant[1],
-                                                          sdram_init=variant[2], jobs=JOBS, compiler=run_cases.QUICK_BUILD,
-                                                          cell_maps=variant[3])
+            binaries[variant] = run_cases.build_verilator(run_cases.shared_models(), variant[0],
+                                                          trace_capacity=variant[1], sdram_init=variant[2], jobs=JOBS,
+                                                          compiler=run_cases.QUICK_BUILD, cell_maps=variant[3])
             progress(f"model for {variant} ready in {time.monotonic() - started:.0f} s")
         if binaries[variant] is None:
-            run.problem = f"the testbench did not build, see {BUILD}"
+            run.problem = f"the testbench did not build, see {run_cases.shared_models()}"
 
     # longest first, so that no long run is left alone at the end
     pending = sorted((run for run in runs.values() if not run.problem), key=lambda run: -run.result.duration_ns)
