@@ -12,6 +12,8 @@ from .receiver import (ACCEPTED, CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBA
                        T_GUARD, TRACE_CONTROL, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW, global_counter_address,
                        port_counter_address)
 from .lanes import OUTPUT_MODE, PAIRS, trim_address
+from .register_map import (COUNTER_NAMES, GAIN_BY_ADDRESS, PHASE_BY_ADDRESS, PHY_RESET, PORT_ENABLE, gain_address,
+                           trim_pair)
 from .scenario import REGISTER_NAMES, Scenario
 from .section import MalformedSection, decode_sections
 from .timing import (Ambiguous, CaseError, BRIDGE_BYTES, MARGIN_NS, MAX_FRAME_WIRE, MIN_INTERVAL_SCLK,
@@ -75,25 +77,18 @@ class Refused(Exception):
 
 
 def register_name(address):
-    """Name of a register as the specification's register tables give it."""
+    """Name of a register as the register map gives it, the malformed counters as MALFORMED_<code>[p]."""
     for name, value in REGISTER_NAMES.items():
         if value == address:
             return name
-    if GAIN_BASE <= address < GAIN_BASE + 16 * NUM_PORTS:
-        port, layer = divmod(address - GAIN_BASE, 16)
-        return f"GAIN[{port}][{layer // 4}]"
-    if PHASE_BASE <= address < PHASE_BASE + 4 * PHASE_ENTRIES:
-        return f"PHASE[{(address - PHASE_BASE) // 4}]"
-    for pair in range(PAIRS):
-        if trim_address(pair) == address:
-            return f"TRIM[{pair}]"
-    for port in range(NUM_PORTS):
-        for name in PORT_COUNTERS:
-            if port_counter_address(port, name) == address:
-                return f"{name}[{port}]"
-    for name in GLOBAL_COUNTERS:
-        if global_counter_address(name) == address:
-            return name
+    if address in GAIN_BY_ADDRESS:
+        return "GAIN[{}][{}]".format(*GAIN_BY_ADDRESS[address])
+    if address in PHASE_BY_ADDRESS:
+        return f"PHASE[{PHASE_BY_ADDRESS[address]}]"
+    if trim_pair(address) is not None:
+        return f"TRIM[{trim_pair(address)}]"
+    if address in COUNTER_NAMES:
+        return COUNTER_NAMES[address]
     return f"0x{address:03X}"
 
 
@@ -350,7 +345,7 @@ class Export:
     def _mac_trouble(self, frame, lo, hi):
         what = f"{frame.event}"
         try:
-            self.registers.check_stable(CONTROL, lo, hi, what, 1 << frame.port)
+            self.registers.check_stable(CONTROL, lo, hi, what, 1 << PORT_ENABLE.low + frame.port)
             self.registers.check_stable(UNIT_ADDRESS_HIGH, lo, hi, what, 0xFFFF)
             self.registers.check_stable(UNIT_ADDRESS_LOW, lo, hi, what)
         except Ambiguous:
@@ -368,7 +363,7 @@ class Export:
             return f"({record.outcome} for symbol {item.symbol}) would meet {self._boundary(frame.port, lo, hi)}"
         if outcome != ACCEPTED:
             return None
-        address = GAIN_BASE + 16 * frame.port + 4 * item.layer
+        address = gain_address(frame.port, item.layer)
         try:
             self.registers.check_stable(address, lo, hi, "header check")
         except Ambiguous:
@@ -386,15 +381,15 @@ class Export:
     def _uses(self, address):
         """Times at which the design takes the register's value, or None where the exporter has no rule."""
         uses = []
-        if GAIN_BASE <= address < GAIN_BASE + 16 * NUM_PORTS:
-            port, layer = (address - GAIN_BASE) // 16, (address - GAIN_BASE) % 16 // 4
+        if address in GAIN_BY_ADDRESS:
+            port, layer = GAIN_BY_ADDRESS[address]
             for frame in self.frames:
                 for item, record in zip(frame.items, frame.records):
                     if frame.port == port and record.outcome == ACCEPTED and item.layer == layer:
                         uses.append(Use(record.parse_lo, frame.event, frame.earliest,
                                         self.registers.value(address, record.parse_lo)))
-        elif PHASE_BASE <= address < PHASE_BASE + 4 * PHASE_ENTRIES:
-            entry = (address - PHASE_BASE) // 4
+        elif address in PHASE_BY_ADDRESS:
+            entry = PHASE_BY_ADDRESS[address]
             for slot in self.result.slots:
                 if slot.taken and not slot.dontcare and slot.symbol % PHASE_ENTRIES == entry:
                     uses.append(Use(slot.take_ns, f"strobe {self.strobe_number(slot.cycle)}", slot.edge_ns,
@@ -402,7 +397,7 @@ class Export:
         elif address in (CONTROL, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW):
             for frame in self.frames:
                 end = frame.start + self._duration(frame.data)
-                mask = 1 << frame.port if address == CONTROL else 0xFFFFFFFF
+                mask = 1 << PORT_ENABLE.low + frame.port if address == CONTROL else 0xFFFFFFFF
                 uses.append(Use(end, frame.event, frame.earliest, self.registers.value(address, end) & mask, mask))
         elif address == T_GUARD:
             for frame in self.frames:
@@ -424,7 +419,7 @@ class Export:
         address = event.fields["address"]
         data = event.spec["data"] & 0xFFFFFFFF
         name = register_name(address)
-        if address == PHY_CONTROL and data & 1:
+        if address == PHY_CONTROL and PHY_RESET.extract(data):
             self.reasons.append("a PHY_CONTROL write holds phy_rst_n low, which takes every link down on a bench")
             return None
         if address == DOMAIN_RESET:
@@ -487,8 +482,7 @@ class Export:
         if address == CONFIG:
             return self.result.blocks
         if address in (CONTROL, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW, TRACE_CONTROL, PHY_CONTROL) \
-                or GAIN_BASE <= address < GAIN_BASE + 16 * NUM_PORTS \
-                or PHASE_BASE <= address < PHASE_BASE + 4 * PHASE_ENTRIES:
+                or address in GAIN_BY_ADDRESS or address in PHASE_BY_ADDRESS:
             return values.get(address, 0)
         if address == T_GUARD:
             return min(max(values.get(address, 0), T_GUARD_MIN), T_GUARD_MAX)

@@ -5,6 +5,11 @@ from dataclasses import dataclass, field
 
 from .grid import NUM_PORTS
 from .lanes import LANE_STATUS, OUTPUT_MODE, trim_pair
+from .register_map import (CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GAIN_END, GLOBAL_COUNTERS_END, ID, MDIO_BUSY,
+                           MDIO_COMMAND, MDIO_DATA, MDIO_PHY, MDIO_READ, MDIO_READ_DATA, MDIO_REGISTER, MDIO_STATUS,
+                           MDIO_VALID, PHASE_BASE, PHASE_END, PHY_CONTROL, PHY_RESET, PORT_COUNTER_BASE, PORT_UP,
+                           STATUS, STORE_READY, SYMBOL_NEXT, T_GUARD, TRACE_CONTROL, TRACE_STATUS, TRACE_WORDS,
+                           UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW, USB_ORDER_FAULT)
 from .timing import (Ambiguous, CaseError, CLEAR_MAX_NS, CLEAR_MIN_NS, CORE_NS, MARGIN_NS,
                      WRITE_SPREAD_NS)
 
@@ -239,6 +244,13 @@ class CoreState:
         return "either" if served else "refused"
 
 
+def mdio_command(phy, register, data):
+    """MDIO_COMMAND value of an access, the PHY and register numbers cut to their fields."""
+    value = MDIO_PHY.insert(0, phy & MDIO_PHY.mask >> MDIO_PHY.low)
+    value = MDIO_REGISTER.insert(value, register & MDIO_REGISTER.mask >> MDIO_REGISTER.low)
+    return MDIO_DATA.insert(value, data)
+
+
 class Mdio:
     """Management frames, the PHY registers as written, and the MDIO registers."""
 
@@ -260,12 +272,12 @@ class Mdio:
                     raise Ambiguous(f"MDIO access at {op.t:.0f} ns meets a core reset")
             self._phy_reset(op)
             if op.kind == "mdio_write":
-                data = op.spec["data"] & 0xFFFF
-                op.fields["command"] = (phy & 31) << 21 | (reg & 31) << 16 | data
+                data = op.spec["data"] & MDIO_DATA.mask >> MDIO_DATA.low
+                op.fields["command"] = mdio_command(phy, reg, data)
                 if phy in MDIO_PHYS:
                     self.phy[(phy, reg)] = data
             else:
-                op.fields["command"] = 1 << 28 | (phy & 31) << 21 | (reg & 31) << 16
+                op.fields["command"] = MDIO_READ.insert(mdio_command(phy, reg, 0), 1)
                 if "expect" in op.spec:
                     value = op.spec["expect"] & 0xFFFF
                 elif phy not in MDIO_PHYS:
@@ -278,13 +290,15 @@ class Mdio:
 
     def _phy_reset(self, op):
         """Forget written PHY registers after a PHY_CONTROL hold, and refuse access during one."""
-        writes = sorted(self.registers.writes.get(0x038, []))
+        writes = sorted(self.registers.writes.get(PHY_CONTROL, []))
         for lo, hi, data in writes:
-            if data & 1 and hi < op.start:
+            if PHY_RESET.extract(data) and hi < op.start:
                 self.phy.clear()
-        if self.registers.value(0x038, op.start) & 1 or self.registers.value(0x038, op.fields["end_hi"]) & 1:
+        if PHY_RESET.extract(self.registers.value(PHY_CONTROL, op.start)) \
+                or PHY_RESET.extract(self.registers.value(PHY_CONTROL, op.fields["end_hi"])):
             raise Ambiguous(f"MDIO access at {op.t:.0f} ns while PHY_CONTROL holds the PHYs in reset")
-        self.registers.check_stable(0x038, op.start, op.fields["end_hi"], f"MDIO access at {op.t:.0f} ns", 1)
+        self.registers.check_stable(PHY_CONTROL, op.start, op.fields["end_hi"], f"MDIO access at {op.t:.0f} ns",
+                                    PHY_RESET.mask)
 
     def command_register(self, lo, hi):
         value = 0
@@ -311,7 +325,7 @@ class Mdio:
                     data = op.fields["value"]
             elif op.latest < lo:
                 valid = 0
-        return int(busy) << 31 | valid << 30 | data
+        return MDIO_BUSY.insert(MDIO_VALID.insert(MDIO_READ_DATA.insert(0, data), valid), int(busy))
 
     def busy_at(self, lo, hi):
         for op in self.ops:
@@ -345,7 +359,7 @@ class Host:
 
     def _check_mdio_command_writes(self):
         for event in self.events:
-            if event.kind == "write" and event.fields.get("address") == 0x030:
+            if event.kind == "write" and event.fields.get("address") == MDIO_COMMAND:
                 if not self.mdio.busy_at(event.start, event.latest):
                     raise Ambiguous("a raw write to MDIO_COMMAND would start a frame; use an MDIO event")
 
@@ -358,31 +372,31 @@ class Host:
         result = self.result
         if self.core.outcome(lo, hi + HOST_COMMAND_NS) != "served":
             raise Ambiguous(f"register read at {lo:.0f} ns meets a core reset")
-        if address == 0x000:
+        if address == ID:
             return 0x444C5258, 0xFFFFFFFF
-        if address == 0x004:
+        if address == CONFIG:
             return result.blocks, 0xFFFFFFFF
-        if address == 0x00C:
+        if address == STATUS:
             return self._status(lo, hi)
-        if address == 0x014 and registers.writes.get(address):
+        if address == SYMBOL_NEXT and registers.writes.get(address):
             raise Ambiguous("SYMBOL_NEXT reads are only modelled without writes")
-        if address in (0x008, 0x010, 0x014, 0x018, 0x01C, 0x024, 0x038) or 0x040 <= address < 0x080 \
-                or 0x100 <= address < 0x170:
+        if address in (CONTROL, T_GUARD, SYMBOL_NEXT, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW, TRACE_CONTROL, PHY_CONTROL) \
+                or GAIN_BASE <= address < GAIN_END or PHASE_BASE <= address < PHASE_END:
             registers.check_stable(address, lo, hi, f"register read at {lo:.0f} ns")
             return registers.value(address, lo), 0xFFFFFFFF
-        if address == 0x020:
+        if address == DOMAIN_RESET:
             return 0, 0xFFFFFFFF
-        if address == 0x028:
+        if address == TRACE_STATUS:
             return result.trace.status_register(lo, hi)
-        if address == 0x02C:
+        if address == TRACE_WORDS:
             return result.trace.words_register(lo, hi), 0xFFFFFFFF
-        if address == 0x030:
+        if address == MDIO_COMMAND:
             return self.mdio.command_register(lo, hi), 0xFFFFFFFF
-        if address == 0x034:
+        if address == MDIO_STATUS:
             return self.mdio.status_register(lo, hi), 0xFFFFFFFF
         if address == OUTPUT_MODE or address == LANE_STATUS or trim_pair(address) is not None:
             return timeline.lanes.register(address, lo, hi)
-        if 0x200 <= address < 0x400 or 0x400 <= address < 0x428:
+        if PORT_COUNTER_BASE <= address < GLOBAL_COUNTERS_END:
             if address in result.counters:
                 if address in result.ambiguous_counters:
                     raise Ambiguous(f"counter {address:#05x} is not well defined")
@@ -397,14 +411,15 @@ class Host:
             if len(states) > 1:
                 raise Ambiguous(f"STATUS read meets a change of port {port}")
             if not states.pop():
-                value |= 1 << port
-        # Bit 9 stays clear, because the testbench's bridge never takes a byte out of order
+                value |= 1 << PORT_UP.low + port
+        # usb_order_fault stays clear, because the testbench's bridge never takes a byte out of order
+        known = PORT_UP.mask | USB_ORDER_FAULT.mask
         release = max([end for start, end in timeline.core_resets if end <= lo] or [0.0])
         if release + CLEAR_MAX_NS < lo:
-            value |= 1 << 8
+            value |= STORE_READY.mask
         elif hi > release + CLEAR_MIN_NS:
-            return value, 0x20F
-        return value, 0x30F
+            return value, known
+        return value, known | STORE_READY.mask
 
     # raw commands
 

@@ -5,11 +5,9 @@ from dataclasses import dataclass
 from . import lvds
 from .timing import (Ambiguous, CORE_NS, DOMAIN_RESET_DELAY_NS, LATENCY_SCLK, MARGIN_NS, SCLK_NS,
                      STROBE_SYNC_SCLK)
+from .register_map import (LANE_MODE, LANE_MOVED, LANE_SETTLED, LANE_STATUS, MODE, OUTPUT_MODE, PAIRS,
+                           TRIM_BASE, TRIM_CODE, TRIM_REACHED, trim_address, trim_pair)  # noqa: F401
 
-OUTPUT_MODE = 0x03C
-LANE_STATUS = 0x080
-TRIM_BASE = 0x0C0
-PAIRS = 14
 BASE_CODE = 64
 CODE_RANGE = 128
 
@@ -56,17 +54,6 @@ STOP_DELAY_NS = (8.0, 40.0)
 RESTART_NS = (145.0, 180.0)
 RELEASE_NS = (220.0, 290.0)
 RESET_SPREAD_NS = (DOMAIN_RESET_DELAY_NS[1] - DOMAIN_RESET_DELAY_NS[0]) / 2
-
-
-def trim_address(pair):
-    return TRIM_BASE + 4 * pair
-
-
-def trim_pair(address):
-    """Pair of a TRIM register address, or None."""
-    if TRIM_BASE <= address < TRIM_BASE + 4 * PAIRS and address % 4 == 0:
-        return (address - TRIM_BASE) // 4
-    return None
 
 
 @dataclass
@@ -189,7 +176,7 @@ class Lanes:
     def _events(self):
         events = []
         for lo, hi, data in self.registers.writes.get(OUTPUT_MODE, []):
-            events.append((lo, 1, "mode", hi, data & 3))
+            events.append((lo, 1, "mode", hi, MODE.extract(data)))
         for pair in range(PAIRS):
             for lo, hi, data in self.registers.writes.get(trim_address(pair), []):
                 events.append((lo, 2, "trim", hi, (pair, data)))
@@ -298,7 +285,7 @@ class Lanes:
     def _trim_written(self, lo, hi, pair, data):
         if data & 0xFF >= CODE_RANGE:
             return
-        code = data & 0x7F
+        code = TRIM_CODE.extract(data)
         self.code_changes[pair].append((lo, hi, code, MARGIN_NS))
         arrive_lo, arrive_hi = lo, hi + CROSS_NS
         what = f"TRIM[{pair}] write at {lo:.0f} ns"
@@ -415,15 +402,15 @@ class Lanes:
     def lane_status(self, lo, hi):
         """(value, known mask) of LANE_STATUS read within [lo, hi]."""
         value = 0
-        known = 0xFFFFFFCC
+        known = 0xFFFFFFFF & ~(LANE_MODE.mask | LANE_SETTLED.mask | LANE_MOVED.mask)
         window_lo = lo - STATUS_NS - CROSS_NS
         changes = [(s.framer_lo, self._shown_by(s.framer_hi + PIN_NS, 0.0)) for s in self.segments]
 
         # An lvds reset shows idle for a while even where normal mode stays applied
         changes += [(stop.start - RESET_SPREAD_NS, stop.release_hi + APPLY_NS + PIN_NS) for stop in self.stops]
         if not any(_overlap(change_lo, change_hi, window_lo, hi) for change_lo, change_hi in changes):
-            known |= 0x3
-            value |= self.mode_at(lo, "LANE_STATUS read")
+            known |= LANE_MODE.mask
+            value |= self.mode_at(lo, "LANE_STATUS read") << LANE_MODE.low
         if self.moves:
             first_lo = min(move.start_lo for move in self.moves)
             first_hi = min(move.start_hi for move in self.moves)
@@ -431,9 +418,9 @@ class Lanes:
             first_lo = first_hi = float("inf")
         first_shown = self._shown_by(first_hi, STATUS_NS) if first_hi < float("inf") else first_hi
         if first_shown < lo:
-            value |= 0x20
+            value |= LANE_MOVED.mask
         if not _overlap(first_lo, first_shown, lo, hi):
-            known |= 0x20
+            known |= LANE_MOVED.mask
 
         # every pair settled at the code of its register
         edges = []
@@ -443,10 +430,10 @@ class Lanes:
             edges += [(move.start_lo, self._shown_by(move.start_hi, STATUS_NS)) for move in self.moves if move.pair == pair]
             edges += [(move.end_lo, self._shown_by(move.end_hi, STATUS_NS)) for move in self.moves if move.pair == pair]
         if not any(_overlap(edge_lo, edge_shown, window_lo, hi) for edge_lo, edge_shown in edges):
-            known |= 0x10
+            known |= LANE_SETTLED.mask
             settled = all(self._code_register(pair, lo, lo, "LANE_STATUS read") == self.target_at(pair, lo)
                           and not self._moving(pair, lo) for pair in range(PAIRS))
-            value |= 0x10 if settled else 0
+            value |= LANE_SETTLED.mask if settled else 0
         return value, known
 
     def target_at(self, pair, t):
@@ -460,16 +447,16 @@ class Lanes:
         """(value, known mask) of OUTPUT_MODE, LANE_STATUS or TRIM[i] read within [lo, hi]."""
         what = f"register read at {lo:.0f} ns"
         if address == OUTPUT_MODE:
-            self.registers.check_stable(OUTPUT_MODE, lo, hi, what, 3)
-            return self.registers.value(OUTPUT_MODE, lo) & 3, 0xFFFFFFFF
+            self.registers.check_stable(OUTPUT_MODE, lo, hi, what, MODE.mask)
+            return MODE.extract(self.registers.value(OUTPUT_MODE, lo)), 0xFFFFFFFF
         if address == LANE_STATUS:
             return self.lane_status(lo, hi)
         pair = trim_pair(address)
         code = self._code_register(pair, lo, hi, what)
         reached = self._reached(pair, lo, hi)
         if reached is None:
-            return code, 0xFF80FFFF
-        return reached << 16 | code, 0xFFFFFFFF
+            return code, 0xFFFFFFFF & ~TRIM_REACHED.mask
+        return TRIM_REACHED.insert(code, reached), 0xFFFFFFFF
 
     def poll_done(self, address, expected, mask, first_lo, first_hi, end):
         """Time from which a poll whose first read lands within [first_lo, first_hi] surely sees its

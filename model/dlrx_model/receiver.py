@@ -19,43 +19,20 @@ from .timing import (Ambiguous, ParseClock, RxClock, frame_costs, skip_cost_cycl
 from .lanes import CHIP_TAP_SCLK, NORMAL, OUTPUT_MODE, Lanes
 from .trace import DEFAULT_INIT_CYCLES, DEVICE_WORDS, Trace
 
-# registers
-ID = 0x000
-CONFIG = 0x004
-CONTROL = 0x008
-STATUS = 0x00C
-T_GUARD = 0x010
-SYMBOL_NEXT = 0x014
-UNIT_ADDRESS_HIGH = 0x018
-UNIT_ADDRESS_LOW = 0x01C
-DOMAIN_RESET = 0x020
-TRACE_CONTROL = 0x024
-TRACE_STATUS = 0x028
-TRACE_WORDS = 0x02C
-MDIO_COMMAND = 0x030
-MDIO_STATUS = 0x034
-PHY_CONTROL = 0x038
-GAIN_BASE = 0x040
-PHASE_BASE = 0x100
-PORT_COUNTER_BASE = 0x200
-GLOBAL_COUNTER_BASE = 0x400
-
-PORT_COUNTERS = ["FRAMES_GOOD", "FRAMES_DROPPED", "FRAMES_OVERFLOW", "SEQUENCE_GAPS",
-                 "SECTIONS_ACCEPTED", "SECTIONS_LATE", "SECTIONS_EARLY", "SECTIONS_NOT_ACCEPTING",
-                 "SECTIONS_MALFORMED", "OVERLAPS", "LINK_LOSSES", "RES_WRITTEN"] \
-    + [f"MALFORMED_{code}" for code in range(1, 12)]
-GLOBAL_COUNTERS = ["STROBES_HONOURED", "STROBE_IGNORED", "STROBE_DURING_CLEAR", "FRAMER_MISS",
-                   "STORE_OVERRUN", "SYMBOLS_SENT", "TRACE_RECORDS", "TRACE_DROPPED",
-                   "OUTPUT_FIFO_OVERFLOW", "STROBES_NOT_NORMAL"]
+from .register_map import (CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBAL_COUNTER_BASE, GLOBAL_COUNTERS, ID,
+                           MDIO_COMMAND, MDIO_STATUS, PHASE_BASE, PHY_CONTROL, PORT_COUNTER_BASE, PORT_COUNTERS,
+                           PORT_ENABLE, STATUS, SYMBOL_NEXT, T_GUARD, TRACE_CONTROL, TRACE_STATUS, TRACE_WORDS,
+                           UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW, counter_name, gain_address, global_counter_address,
+                           phase_address, port_counter_address)
 
 RESET_VALUES = {ID: 0x444C5258, CONTROL: 0xF, T_GUARD: T_GUARD_RESET, SYMBOL_NEXT: 0,
                 UNIT_ADDRESS_HIGH: 0x0244, UNIT_ADDRESS_LOW: 0x4C525800, TRACE_CONTROL: 0,
                 MDIO_COMMAND: 0, PHY_CONTROL: 0, OUTPUT_MODE: 0}
 for _p in range(NUM_PORTS):
     for _l in range(NUM_LAYERS):
-        RESET_VALUES[GAIN_BASE + 16 * _p + 4 * _l] = 0x40000000
+        RESET_VALUES[gain_address(_p, _l)] = 0x40000000
 for _i in range(PHASE_ENTRIES):
-    RESET_VALUES[PHASE_BASE + 4 * _i] = 0x40000000
+    RESET_VALUES[phase_address(_i)] = 0x40000000
 
 RESET_DOMAINS = ("core", "lvds", "tx", "sdram", "usb") + tuple(f"rx{p}" for p in range(NUM_PORTS))
 
@@ -69,21 +46,6 @@ DISCARDED = "discarded"
 
 def config_value(blocks):
     return blocks
-
-
-def port_counter_address(port, name):
-    return PORT_COUNTER_BASE + 128 * port + 4 * PORT_COUNTERS.index(name)
-
-
-def global_counter_address(name):
-    return GLOBAL_COUNTER_BASE + 4 * GLOBAL_COUNTERS.index(name)
-
-
-def counter_name(address):
-    if address >= GLOBAL_COUNTER_BASE:
-        return GLOBAL_COUNTERS[(address - GLOBAL_COUNTER_BASE) // 4]
-    port, offset = divmod(address - PORT_COUNTER_BASE, 128)
-    return f"{PORT_COUNTERS[offset // 4]}[{port}]"
 
 
 @dataclass
@@ -884,7 +846,7 @@ class _PortRun:
         # MAC checks
         registers = self.timeline.registers
         what = f"port {port} frame at {start:.0f} ns"
-        registers.check_stable(CONTROL, start, end, what, 1 << port)
+        registers.check_stable(CONTROL, start, end, what, 1 << PORT_ENABLE.low + port)
         registers.check_stable(UNIT_ADDRESS_HIGH, start, end, what, 0xFFFF)
         registers.check_stable(UNIT_ADDRESS_LOW, start, end, what)
         unit = (registers.value(UNIT_ADDRESS_HIGH, end) & 0xFFFF).to_bytes(2, "big") \
@@ -892,7 +854,7 @@ class _PortRun:
         verdict, payload = eth.check_frame(data, unit)
         if error_byte is not None:
             verdict = eth.RX_ERROR
-        if verdict == eth.GOOD and not registers.value(CONTROL, end) >> port & 1:
+        if verdict == eth.GOOD and not registers.value(CONTROL, end) >> PORT_ENABLE.low + port & 1:
             verdict = eth.DISABLED
         record.verdict = verdict
         if verdict != eth.GOOD:
@@ -972,16 +934,16 @@ class _PortRun:
         self.counters.add(port, "RES_WRITTEN", lo, record.res, latest=hi)
 
         # The section takes its layer gain once, at its header check.
-        gain_address = GAIN_BASE + 16 * port + 4 * item.layer
+        gain = gain_address(port, item.layer)
         done = hi + cost * CORE_NS
         registers = timeline.registers
-        registers.check_stable(gain_address, lo, hi, f"header check of port {port} section {item.section_id}")
-        gi, gq = split_gain(registers.value(gain_address, lo))
+        registers.check_stable(gain, lo, hi, f"header check of port {port} section {item.section_id}")
+        gi, gq = split_gain(registers.value(gain, lo))
         record.gain = (gi, gq)
 
         # note writes that surely land while the section is expanded
         last_re = lo + record.res / 2 * CORE_NS
-        for write_lo, write_hi, value in registers.writes.get(gain_address, []):
+        for write_lo, write_hi, value in registers.writes.get(gain, []):
             if write_lo > hi + MARGIN_NS and write_hi < last_re and split_gain(value) != (gi, gq):
                 record.gain_changes_inside += 1
         if target is None:
@@ -1011,7 +973,7 @@ def _readout(receiver, timeline, writes, counters):
             by_re.setdefault(key, []).append(entry)
         _count_overlaps(by_re, counters)
 
-        entry = PHASE_BASE + 4 * (slot.symbol % PHASE_ENTRIES)
+        entry = phase_address(slot.symbol % PHASE_ENTRIES)
         timeline.registers.check_stable(entry, slot.take_lo, slot.readout_end_ns,
                                         f"readout of slot {slot.index}")
         c, d = split_gain(timeline.registers.value(entry, slot.take_ns))

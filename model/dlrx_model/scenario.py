@@ -14,6 +14,7 @@ from .receiver import (ACCEPTED, CONFIG, CONTROL, DOMAIN_RESET, GAIN_BASE, GLOBA
                        SYMBOL_NEXT, TRACE_STATUS, TRACE_WORDS, T_GUARD, UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW,
                        global_counter_address, port_counter_address)
 from .lanes import CORE_LOAD_NS, LANE_STATUS, OUTPUT_MODE, PAIRS, trim_address, trim_pair
+from .register_map import PORT_ENABLE, SINGLE_REGISTERS, TRACE_ENABLE, TRACE_PORT, RegisterError, address
 from .status import TAKE_MARGIN_NS, window_range
 from .trace import DEFAULT_INIT_CYCLES, DEVICE_WORDS, EDGE_MARGIN_NS, TRACE_CONTROL, SdramReadiness
 from .section import MalformedSection, Section, decode_sections, encode_header, encode_payload
@@ -27,34 +28,17 @@ IFG_BYTES = 12
 FIRST_TRAFFIC_NS = 20000.0
 FIRST_STROBE_NS = 30000.0
 
-REGISTER_NAMES = {"ID": ID, "CONFIG": CONFIG, "CONTROL": CONTROL, "STATUS": STATUS, "T_GUARD": T_GUARD,
-                  "SYMBOL_NEXT": SYMBOL_NEXT, "UNIT_ADDRESS_HIGH": UNIT_ADDRESS_HIGH,
-                  "UNIT_ADDRESS_LOW": UNIT_ADDRESS_LOW, "DOMAIN_RESET": DOMAIN_RESET,
-                  "TRACE_CONTROL": TRACE_CONTROL, "TRACE_STATUS": TRACE_STATUS, "TRACE_WORDS": TRACE_WORDS,
-                  "MDIO_COMMAND": MDIO_COMMAND, "MDIO_STATUS": MDIO_STATUS, "PHY_CONTROL": PHY_CONTROL,
-                  "OUTPUT_MODE": OUTPUT_MODE, "LANE_STATUS": LANE_STATUS}
+REGISTER_NAMES = dict(SINGLE_REGISTERS)
 
 
 def register_address(name):
+    """Address of a register or counter named as the register map names it, or of a number."""
     if isinstance(name, int):
         return name
-    if name in REGISTER_NAMES:
-        return REGISTER_NAMES[name]
-    match = re.fullmatch(r"GAIN\[(\d)\]\[(\d)\]", name)
-    if match:
-        return GAIN_BASE + 16 * int(match[1]) + 4 * int(match[2])
-    match = re.fullmatch(r"PHASE\[(\d+)\]", name)
-    if match:
-        return PHASE_BASE + 4 * int(match[1])
-    match = re.fullmatch(r"TRIM\[(\d+)\]", name)
-    if match and int(match[1]) < PAIRS:
-        return trim_address(int(match[1]))
-    match = re.fullmatch(r"([A-Z_0-9]+)\[(\d)\]", name)
-    if match and match[1] in PORT_COUNTERS:
-        return port_counter_address(int(match[2]), match[1])
-    if name in GLOBAL_COUNTERS:
-        return global_counter_address(name)
-    return int(name, 0)
+    try:
+        return address(name)
+    except RegisterError:
+        return int(name, 0)
 
 
 def du_address(port):
@@ -324,9 +308,9 @@ class Scenario:
         """Traced port and the landing windows of each capture's start and stop."""
         captures = []
         for lo, hi, data in sorted(self.timeline.registers.writes.get(TRACE_CONTROL, [])):
-            if data & 1 and (not captures or captures[-1][3] < float("inf")):
-                captures.append([lo, hi, float("inf"), float("inf"), data >> 4 & 3])
-            elif not data & 1 and captures and captures[-1][3] == float("inf"):
+            if TRACE_ENABLE.extract(data) and (not captures or captures[-1][3] < float("inf")):
+                captures.append([lo, hi, float("inf"), float("inf"), TRACE_PORT.extract(data)])
+            elif not TRACE_ENABLE.extract(data) and captures and captures[-1][3] == float("inf"):
                 captures[-1][2:4] = [lo, hi]
         return captures
 
@@ -730,7 +714,7 @@ class Scenario:
             + registers.value(UNIT_ADDRESS_LOW, end).to_bytes(4, "big")
         verdict, payload = eth.check_frame(data, unit)
         good = verdict == eth.GOOD and draft.fault not in ("rx_er",) \
-            and registers.value(CONTROL, end) >> plan.port & 1
+            and registers.value(CONTROL, end) >> PORT_ENABLE.low + plan.port & 1
 
         # symbols from the parse-time bounds
         symbols = [None] * len(draft.sections)

@@ -4,6 +4,7 @@ from dataclasses import dataclass, field
 
 from .frame import fcs
 from .grid import NUM_PORTS
+from .register_map import UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW
 from .timing import Ambiguous, CORE_NS, RGMII_NS
 
 # outcome order of the count fields
@@ -154,11 +155,11 @@ def status_frames(timeline, windows):
         if fate == "lost":
             sequence = (sequence + 1) & 0xFF
             continue
-        for address in (0x018, 0x01C):
+        for address in (UNIT_ADDRESS_HIGH, UNIT_ADDRESS_LOW):
             registers.check_stable(address, slot.take_lo, slot.take_hi + 2000.0,
                                    f"status frames of slot {slot.index}")
-        source = (registers.value(0x018, slot.take_ns) & 0xFFFF).to_bytes(2, "big") \
-            + registers.value(0x01C, slot.take_ns).to_bytes(4, "big")
+        source = (registers.value(UNIT_ADDRESS_HIGH, slot.take_ns) & 0xFFFF).to_bytes(2, "big") \
+            + registers.value(UNIT_ADDRESS_LOW, slot.take_ns).to_bytes(4, "big")
         for port in range(NUM_PORTS):
             window = windows[slot.index][port]
             if fate == "cut":

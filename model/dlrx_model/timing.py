@@ -3,6 +3,7 @@
 import math
 
 from .grid import NUM_BANKS
+from .register_map import DOMAIN_RESET_BITS  # noqa: F401
 from .section import HEADER_BYTES, MalformedSection
 
 CORE_NS = 20.0
@@ -58,8 +59,6 @@ RESET_SYNC_EDGES = 2
 DOMAIN_RESET_DELAY_NS = (560.0, 700.0)
 DOMAIN_RESET_NS = 64 * CORE_NS
 
-# register bits of DOMAIN_RESET
-DOMAIN_RESET_BITS = {"rx0": 0, "rx1": 1, "rx2": 2, "rx3": 3, "tx": 4, "lvds": 5, "sdram": 6, "core": 8}
 
 # The usb domain goes into reset within USB_DETECT_NS of the last usb_clkout
 # edge and leaves it within USB_RELEASE_NS after the clock starts again.

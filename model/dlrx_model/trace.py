@@ -6,9 +6,9 @@ from dataclasses import dataclass, field
 
 from .grid import NUM_PORTS
 from .status import OUTCOMES, TAKE_MARGIN_NS, saturate16, window_range
+from .register_map import TRACE_CONTROL, TRACE_ENABLE, TRACE_FULL, TRACE_PORT, TRACE_READY, TRACE_RUNNING
 from .timing import Ambiguous, CORE_NS
 
-TRACE_CONTROL = 0x024
 SECTION_RECORD = 1
 SYMBOL_RECORD = 2
 SYMBOL_RECORD_WORDS = 6
@@ -163,11 +163,11 @@ class Trace:
             if timeline.epoch_of(lo) != epoch:
                 epoch = timeline.epoch_of(lo)
                 enabled = False
-            if data & 1 and not enabled:
-                captures.append(Capture(lo, hi, math.inf, math.inf, data >> 4 & 3, epoch))
-            elif not data & 1 and enabled:
+            if TRACE_ENABLE.extract(data) and not enabled:
+                captures.append(Capture(lo, hi, math.inf, math.inf, TRACE_PORT.extract(data), epoch))
+            elif not TRACE_ENABLE.extract(data) and enabled:
                 captures[-1].stop_lo, captures[-1].stop_hi = lo, hi
-            enabled = bool(data & 1)
+            enabled = bool(TRACE_ENABLE.extract(data))
         for capture in captures:
             for start, end in timeline.core_resets:
                 if capture.start_lo < end and start < capture.stop_hi:
@@ -386,8 +386,8 @@ class Trace:
     def status_register(self, lo, hi):
         """(value, mask) of TRACE_STATUS read within [lo, hi]."""
         ready = self.readiness.ready(lo, hi, "TRACE_STATUS read")
-        value = 4 if ready else 0
-        mask = 4
+        value = TRACE_READY.mask if ready else 0
+        mask = TRACE_READY.mask
         running = None
         full = False
         for content in self.contents:
@@ -405,11 +405,11 @@ class Trace:
             settling = any(c.stopped and c.settled_ns > lo and c.closed_lo > hi for c in self.contents)
             running = None if settling else False
         if ready and running is not None:
-            mask |= 1
-            value |= int(running)
+            mask |= TRACE_RUNNING.mask
+            value |= TRACE_RUNNING.insert(0, int(running))
         if ready:
-            mask |= 2
-            value |= 2 * int(full)
+            mask |= TRACE_FULL.mask
+            value |= TRACE_FULL.insert(0, int(full))
         return value, mask
 
     def final_words(self, content, t):
