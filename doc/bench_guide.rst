@@ -124,6 +124,14 @@ bench tools. The test ``tests/bench/host/test_registers.py`` reads the
 register tables of the specification and fails on any difference in name,
 address, array size, access, reset value, field bits or counter index.
 
+The reference model has no register map of its own. It loads this file by
+its path in the same checkout and takes every address and field from it, so
+a case, its export and the host program always name the same words. If you
+change the map, the model's cases change with it, and
+``tests/model/test_register_map.py`` fails until the specification's tables
+agree. The map must import nothing of the model, which
+``tests/bench/host/test_bench_imports.py`` checks.
+
 Lane trim
 ~~~~~~~~~
 
@@ -287,9 +295,9 @@ To run a session, generate a case folder, which supplies the port traffic and
 the strobes, create the pipes and start the testbench with them::
 
     PYTHONPATH=model python3 model/gen_cases.py --out build/cases --blocks 136 host_session
-    python3 tests/tb/run_cases.py --build build/sim --cases build/cases --blocks 136 host_session
+    python3 tests/tb/run_cases.py --build build/sim --cases build/cases --models build/tb --blocks 136 host_session
     mkfifo to_tb from_tb
-    build/sim/obj_b136_i2000/tb +case=build/cases/host_session +host_pipe_in=to_tb +host_pipe_out=from_tb &
+    build/tb/obj_b136_i2000/tb +case=build/cases/host_session +host_pipe_in=to_tb +host_pipe_out=from_tb &
     PYTHONPATH=bench python3 -m dlrx_bench --sim to_tb from_tb read ID
     PYTHONPATH=bench python3 -m dlrx_bench --sim to_tb from_tb finish
 
@@ -366,9 +374,11 @@ Tests
 -----
 
 ``tests/bench/host`` runs with
-``PYTHONPATH=bench:model python3 -m pytest -q tests/bench/host``. It builds
-the testbench at 136 blocks once under ``$DLRX_BUILD/bench_host`` (``build/``
-by default) and reuses the build while its sources are unchanged.
+``PYTHONPATH=bench:model python3 -m pytest -q tests/bench/host``. It takes
+the testbench at 136 blocks from the models folder that the case runner
+shares (``$DLRX_MODELS``, else ``$DLRX_BUILD/tb``, which is ``build/tb`` by
+default), where it is built once if no other run has built it, and keeps its
+sessions under ``$DLRX_BUILD/bench_host``.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +389,10 @@ by default) and reuses the build while its sources are unchanged.
    * - ``test_registers.py``
      - The map against the specification's register tables, and a changed
        table and a changed map each seen to fail
+   * - ``test_bench_imports.py``
+     - No source of the package names the reference model, and the package
+       imports with every import of ``dlrx_model`` made to fail. A copy that
+       imports the model is seen to fail both checks
    * - ``test_protocol.py``
      - Responses, field writes, polls, the trim order, streamed reads and
        scripts against a stand-in device, with every check of a response
@@ -582,8 +596,9 @@ the script's reads.
 
 The transmit monitor is left out of this build, because an export holds no
 status frames, and no counter or trace word is compared. The build goes to
-``obj_b<blocks>_replay`` under ``--build`` and is reused while its sources
-are unchanged.
+``obj_b<blocks>_replay`` under ``--models`` (``DLRX_MODELS``, else
+``--build``, unless you give it) and is reused while its sources keep their
+content. The tests give it the shared models folder of the case runner.
 
 The tests run with::
 
@@ -963,5 +978,6 @@ reads of ``trace_full``, the stream of ``sdram_reset_mid_read`` that the reset
 cuts, the records that remain in ``trace_fifo_overflow`` after the dropped
 ones, the header-only responses of ``host_commands`` and the 1,000 words of
 ``trace_rate_one_block`` read while the capture runs. The runs go to
-``bench_trace`` under ``DLRX_BUILD`` (``build`` unless you set it), and a case
-runs again only when its generated files or the testbench model have changed.
+``bench_trace`` under ``DLRX_BUILD`` (``build`` unless you set it), the
+testbench models come from the shared models folder, and a case runs again
+only when its generated files or the testbench model have changed.

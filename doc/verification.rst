@@ -876,9 +876,10 @@ size, and fail if either of their cases was generated at another.
 Running
 -------
 
-Generate the cases, then run a set. Each grid size is built once, under the
-build folder that you give, and so is each other build that a case asks for in
-``meta.json``: ``trace_capacity`` sets the top-level parameter
+Generate the cases, then run a set. Each grid size is built once, in the
+models folder (``--models``, else ``DLRX_MODELS`` from the environment, else
+the build folder that you give), and so is each other build that a case asks
+for in ``meta.json``: ``trace_capacity`` sets the top-level parameter
 ``TRACE_CAPACITY``, and ``sdram_init_cycles`` the SDRAM power-up wait of the
 top level (``SDRAM_INIT_CYCLES`` or ``INIT_CYCLES``, whichever it has) and of
 the SDRAM model, and ``cell_maps`` the FPGA maps that the build reads in place
@@ -909,6 +910,45 @@ run starts the longest cases first, so that none of them is left running alone
 at the end. Models for the short set are compiled at ``-O1``, which halves the
 compile time and costs little in these short cases, and models for the long
 recipes at ``-O2``.
+
+The short cases and the bench tests share one models folder, ``build/tb``,
+which ``make testbench``, ``make sim`` and ``make bench`` name. ``make test``
+builds every model of the short set in its third lane first (the
+``testbench`` step, ``--build-only``), while the unit tests run in the
+second, and the steps after it reuse those models. The runs that the planted
+faults and ``make release-sims`` make keep their own folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model in ``build/tb``
+     - Used by
+   * - ``obj_b136_i2000``
+     - 46 short cases, the host session, seven trace cases and the output
+       check's captures
+   * - ``obj_b136_t2048_i2000``
+     - ``trace_full``, in the short set and in the trace decoder's tests
+   * - ``obj_b136_i2000_map_dlrx_lane_delay``
+     - ``lane_trim_delayf_map`` and ``lane_trim_delayf_lvds_reset``
+   * - ``obj_b128_i2000``
+     - ``smoke_b128`` and ``cutoff_edges_b128``
+   * - ``obj_b136_replay``
+     - The replays of bench exports, built at ``-O2`` without the transmit
+       monitor, because an export holds no status frames
+
+A model is reused when its sources have the same content, its Verilator
+command the same words apart from the job count, and Verilator the same
+version. The dates of the files play no part. Each model folder has its own
+lock (``build.lock``), so a process that needs a model while another builds
+it waits and then takes the result, and two runs never build into one folder
+at once. A failed build leaves no stamp, and the next run that needs the
+model builds it again, so each step that needs a model that does not build
+fails. ``tests/tb/test_model_builds.py`` runs with a stand-in for Verilator at
+the start of the ``testbench`` step and checks the reuse, the rebuild after a
+change of content or of Verilator's version, a failed build and the wait. Each
+of its checks was seen to fail on a broken copy of the runner: the wait with
+the lock taken out, the reuse and the rebuilds with a date compare in place of
+the content, and the failed build with the stamp written before the build.
 
 ``--stop-on-fail`` runs the faults set first, then the rest of that build
 shortest first, then each other build, and builds a model only when its cases
@@ -1615,8 +1655,32 @@ its replay, the output check and the trace decoder) are tested through the
 top-level testbench at the same pins and bytes that a board uses. ``make
 bench`` runs each folder of ``tests/bench`` in a pytest run of its own, as the
 third lane of ``make test``, and ``make bench-full`` runs the tests marked
-``full`` as part of ``make full``. Each folder builds its own Verilator model
-under the build folder and reuses it while its inputs are unchanged.
+``full`` as part of ``make full``. The folders take their Verilator models from
+the shared models folder of the case runner (Running), so a model that the
+``testbench`` step or another folder has built is reused.
+
+The reference model takes every register address and field from the bench
+tools' register map, ``bench/dlrx_bench/registers.py``. It loads that file by
+its path in the model's own checkout, so the model's entry points need only
+``PYTHONPATH=model`` and never pick up another installed copy of the bench
+package. The bench package imports nothing of the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``tests/model/test_register_map.py``
+     - Every address that the model gives (75 register words, 92 port and 10
+       global counters) against the specification's register tables. A copy
+       of the model and the map with ``TRIM`` moved from 0x0C0 to 0x0C4 must
+       give the 14 ``TRIM`` words as its only differences, and its
+       ``lane_trims_each_mode`` must write each trim 4 bytes further on. An
+       unchanged copy must give none
+   * - ``tests/bench/host/test_bench_imports.py``
+     - No source of ``bench/`` names ``dlrx_model``, and every module of the
+       package imports with a ``dlrx_model`` on the path that fails when it
+       is imported. A copy whose ``cli.py`` imports the model must fail both
 
 .. list-table::
    :header-rows: 1
