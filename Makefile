@@ -15,13 +15,13 @@ SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 .PHONY: test lint unit model-test pins cases testbench sim synth pack faults flow-checks bench bench-full model ooc pnr full release-sims clean
 
 # continuous integration, in three lanes side by side: synthesis with the
-# short checks on one job, the simulations on the other jobs, and the
-# testbench models with the bench tools
+# short checks on one job, the unit tests and the short cases on the other
+# jobs, and the testbench models, the bench tools and the planted faults
 SIM_JOBS := $(shell expr $(JOBS) - 1 \| 1)
 
 test:
 	@MAKE="$(MAKE)" LOGS="$(BUILD)/test" sh scripts/run_targets.sh \
-	  "lint model-test pins flow-checks synth pack" "unit sim faults JOBS=$(SIM_JOBS)" "testbench bench"
+	  "lint model-test pins flow-checks synth pack" "unit sim JOBS=$(SIM_JOBS)" "testbench bench faults JOBS=$(SIM_JOBS)"
 
 lint:
 	@echo "lint: verilator -Wall on core and FPGA top level"
