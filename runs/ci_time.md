@@ -307,8 +307,71 @@ save time.
 | bench | 3 | 711 | 1,267 |
 | `make test` | | 1,144 | |
 
+## Shared testbench models, commits ea7703a and 15bd51b (2026-12-23)
+
+The bench lane built the testbench five times on top of the four builds of
+the case runner: the host folder at 136 blocks, the trace folder at 136 and
+with the 2,048-word trace capacity, the output check at 136 and the replay
+of the bench exports. The case runner and the bench tests now take their
+models from one folder, `build/tb`, in which each variant is built once and
+reused while its sources keep their content, under a lock per model
+(verification document, Running). The third lane builds the four models of
+the short set first (the new `testbench` step) while the unit tests run, so
+`sim` builds nothing. Only the replay keeps a model of its own, because it
+leaves out the transmit monitor. `make test` builds 5 models where it built 9.
+
+Both runs are `.ci/run` in a fresh clone with an empty build folder and an
+empty HOME (`env -i HOME=<empty> PATH=/usr/local/bin:/usr/bin:/bin CI=true
+bash .ci/run`), while other checkouts ran nextpnr seeds, syntheses and
+regression simulations on the same 15 cores (load average 7 to 16). Each
+passed 11 of 11 steps. 15bd51b differs from ea7703a only in its documents and
+in running `faults` after `bench` in the third lane instead of after `sim`
+in the second.
+
+| step | 7b85818 lane | wall, s | processor, s | ea7703a lane | wall, s | processor, s | 15bd51b lane | wall, s | processor, s |
+|---|---|---|---|---|---|---|---|---|---|
+| lint, model-test, pins, flow-checks | 1 | 46 | 33 | 1 | 44 | 29 | 1 | 75 | 32 |
+| synth, pack | 1 | 302 | 335 | 1 | 250 | 242 | 1 | 317 | 274 |
+| unit | 2 | 579 | 2,135 | 2 | 463 | 1,526 | 2 | 697 | 1,885 |
+| testbench (4 models) | | | | 3 | 180 | 541 | 3 | 274 | 639 |
+| sim | 2 | 410 | 1,291 | 2 | 137 | 451 | 2 | 124 | 474 |
+| bench | 3 | 711 | 1,267 | 3 | 283 | 493 | 3 | 360 | 638 |
+| faults | 2 | 155 | 525 | 2 | 170 | 562 | 3 | 187 | 531 |
+| `make test` | | 1,144 | | | 770 | 3,844 | | 821 | 4,473 |
+| `.ci/run` | | 1,148 (19 min 8 s) | | | 774 (12 min 54 s) | | | 824 (13 min 44 s) | |
+
+    build: BLOCKS=136_i2000 done in 165 s, 133 s of processor time on 1 jobs
+    build: 4 of 4 models built in .../build/tb, wall time 175 s
+    run: logs in .../build/sim/logs, wall time 62 s, 0 s of it building, 412 s of processor time in the cases
+    build: BLOCKS=136_t2048_i2000 is up to date in .../build/tb/obj_b136_t2048_i2000
+
+Against the 19 min 8 s of `.ci/run` on 7b85818, the runs took 12 min 54 s
+and 13 min 44 s, and `make test` 770 s and 821 s against the 857 s of the
+release run of release 1.3. On ea7703a the second lane set the time (unit,
+sim and faults to 770 s) and the third ended at 463 s, which is why 15bd51b
+moves `faults` behind `bench`. On 15bd51b the unit step took 697 s, the lane
+trim gating proof alone 529 s against 361 s in the first run, at a heavier
+load, and the two lanes ended together at 821 s. Two runs on a shared machine
+cannot rank the two orders of the lanes. 15bd51b keeps the one that leaves
+the second lane, to which the regression seeds and the order case go, with
+only `sim` after `unit`. At these loads `.ci/run` has 76 to 126 s left under
+15 minutes, and the second lane is set by the unit step.
+
+A tree with a syntax error added to `rtl/core/dlrx_pkg.sv` showed that a
+failed build fails every step that needs it: `run_targets.sh` with the lanes
+`testbench bench` (host folder only) and `sim` ended
+`test: 0 passed, 3 failed (testbench bench sim) in 15 s`, each short case
+`FAIL ... the model did not build` and the host tests with errors at setup.
+
+No run was made on a machine that runs nothing else.
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held
 to `JOBS`. They last a few seconds to a minute each. The merge store, parser
 and cell tests could be split further only inside their own scripts.
+
+The `testbench` step builds its four models side by side on
+`TESTBENCH_JOBS` (4) compiler jobs beside the unit tests, and the replay's
+model is built with six jobs inside `bench`, so the third lane is not held to
+`JOBS` either.
