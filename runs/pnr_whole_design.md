@@ -931,3 +931,36 @@ crossings; 223 from core_clk into lvds_sclk, worst 2.88 ns on seed 1, and 239
 back) and the pin check, and packs a bitstream. nextpnr counts 55,642 LUT4
 and 26,286 flip-flops. The least margin is rx_clk[3] at 158.0 MHz on seed 4.
 The release run repeats this on the release commit (`make pnr-b128`).
+
+## Run 24, commit c1bae74: the registered mode decision at 136 blocks
+
+`make pnr` at 136 blocks in a separate checkout of commit c1bae74 with an
+empty build folder, four seeds side by side on a machine loaded to about 15
+by other builds and simulations. Synthesis took 3 min and place and route 23
+to 30 min per seed.
+
+| 136 blocks, c1bae74 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 63.4 | 63.8 | 63.4 | 68.9 |
+| lvds_sclk (150) | 178.6 | 162.9 | 198.1 | 179.9 |
+| osc_clk (125) | 173.8 | 168.0 | 136.3 | 173.9 |
+| rx_clk[0] to rx_clk[3] (125) | 151.9, 198.3, 198.7, 186.5 | 198.2, 190.7, 207.5, 200.7 | 176.2, 211.6, 204.2, 161.3 | 211.7, 194.0, 152.8, 186.8 |
+| sdram_clk_pll (100) | 144.7 | 134.4 | 142.4 | 129.7 |
+| usb_clk (60) | 72.6 | 64.5 | 68.7 | 72.9 |
+
+    release: seed1 met; others met: seed2, seed4; unreported: none; PASS
+
+Every seed meets every clock with no hold violation and passes the pin
+check. Seeds 1, 2 and 4 pass the crossing check (1,705 endpoints in 26
+crossings; 223 from core_clk into lvds_sclk, worst 4.32 ns, and 239 back) and
+pack a bitstream. Seed 3 fails the crossing check on two endpoints, so
+`flow/pnr.sh` packs no bitstream for it: the asynchronous input of the lvds
+reset synchronizer (`u_lvds_reset`, `lvds_arst_n` from the clock
+sequencer's flops through two logic levels) arrives 7.11 ns after its osc_clk
+source against the bound of one lvds_sclk period, 6.67 ns. The same input
+took 3.72, 4.45 and 4.87 ns on the other seeds, and 3.3 to 6.3 ns at 128
+blocks in run 23, where seed 4 came within 0.36 ns of the bound. The release
+rule is met. The input is the AND of three flops on osc_clk, and a
+registered copy would move the assertion of the lvds reset one osc_clk cycle
+later, which the argument for the reset between two edges would have to
+take. That change was not made.
