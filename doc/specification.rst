@@ -2324,8 +2324,9 @@ board reset, loss of PLL lock or ``lvds`` reset by a sequencer on ``tx_clk``,
 which runs without the PLL and while the edge clock is stopped. It sees the
 ``lvds`` reset request through two flip-flops, and each of its waits is 9
 oscillator cycles (72 ns), a count to 8 and the cycle of the step. The
-``lvds`` reset itself is asserted by the request at once, before the edge
-clock stops. After a board reset the sequencer starts at step 2 and waits
+``lvds`` reset itself is asserted through one flip-flop on the oscillator,
+at the first edge after the request and two edges before the edge clock
+stops. After a board reset the sequencer starts at step 2 and waits
 there for the PLL lock.
 
 .. list-table::

@@ -435,7 +435,7 @@ out of reset. Where a case places a frame or a strobe after an rx, ``tx`` or
      - The reset value or status 1, as the reset table allows
    * - ``lvds``, bit 5
      - ``lvds_reset_mid_traffic``
-     - Strobe 3, 243.3 ns after the request falls
+     - Strobe 3, 251.3 ns after the request falls
      - Sampled high by the strobe decision in ``lvds_sclk`` cycle 1, low at
        the release
    * - ``rx3``, bit 3
@@ -640,7 +640,7 @@ reset is checked as before, because idle words look the same in both modes.
 
 The model counts a move in ``lvds_sclk`` edges. An ``lvds`` reset stops the
 clock from 8 to 40 ns after its request rises until 145 to 180 ns after the
-request falls, and the ``lvds`` logic leaves reset 220 to 290 ns after the
+request falls, and the ``lvds`` logic leaves reset 228 to 298 ns after the
 fall, each bound widened by the 70 ns spread of a ``DOMAIN_RESET`` write. A
 move that the stop surely meets ends later by the stop, 1,385 to 1,452 ns for
 a pulse of 64 core cycles. The testbench prints each stop of ``lvds_clk``,
@@ -1544,12 +1544,13 @@ by a value that does not change.
 The lvds reset between edges
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``lvds`` reset is asserted by the raw request at once, through the
-asynchronous inputs of the local reset stages, while ``lvds_sclk`` still runs.
-The edge clock stops only once the clock sequencer has seen the request
-through its two flip-flops on the 125 MHz oscillator and raised STOP at its
-next edge, 16 to 24 ns after the assertion (section LVDS clocks of the
-specification), which is at least two ``lvds_sclk`` edges at 150 MHz. The
+The ``lvds`` reset is asserted at the first oscillator edge after the raw
+request, through one flip-flop and the asynchronous inputs of the local reset
+stages, while ``lvds_sclk`` still runs. The edge clock stops only once the
+clock sequencer has seen the request through its two flip-flops on the 125
+MHz oscillator and raised STOP at its next edge, 16 ns after the assertion
+(section LVDS clocks of the specification), which is at least two
+``lvds_sclk`` edges at 150 MHz. The
 reset clears the framer's ``trims_opened`` and ``moves_open`` between two of
 these edges, and lane_trim's code flops, which only the board reset clears,
 keep being clocked. ``moves_open`` therefore reaches the update of the codes
@@ -1915,9 +1916,10 @@ set, file by file.
 
 An ``lvds`` reset keeps ``lvds_sclk`` stopped for a while after its request
 ends (specification, section LVDS clocks). In the top level the strobe
-decision leaves reset about 240 ns after the request ends, through the restart
-sequence, its synchronizer and two local stages, so ``lvds_reset_mid_traffic``
-places its strobe 243.3 ns after the request falls.
+decision leaves reset about 248 ns after the request ends, through the restart
+sequence, the flip-flop of the request, its synchronizer and two local
+stages, so ``lvds_reset_mid_traffic`` places its strobe 251.3 ns after the
+request falls.
 
 Limits
 ------

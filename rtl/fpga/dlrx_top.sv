@@ -381,7 +381,14 @@ module dlrx_top #(
   end
 
   // Release the lvds domain on sclk once the edge clock runs again
-  assign lvds_arst_n = lvds_ready && !lvds_request && !domain_reset_req[1];
+  // One flop drives the asynchronous input of every lvds reset stage, because
+  // the input reached the synchronizer 7.1 ns after the oscillator edge on one
+  // seed with two logic levels in front, more than an lvds_sclk period. The
+  // reset still comes two oscillator edges before STOP.
+  always_ff @(posedge osc_clk or negedge board_rst_n) begin
+    if (!board_rst_n) lvds_arst_n <= 1'b0;
+    else              lvds_arst_n <= lvds_ready && !lvds_request && !domain_reset_req[1];
+  end
 
   dlrx_reset_sync u_lvds_reset (
     .clk(lvds_sclk), .arst_n(lvds_arst_n), .rst_n(lvds_rst_n)
