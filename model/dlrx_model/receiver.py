@@ -225,6 +225,8 @@ class Receiver:
         self.writes = []
         self.write_stalls = []
         self.tap_sclk = CHIP_TAP_SCLK
+        # A recipe can set a smaller margin for header checks against strobes and cutoffs.
+        self.section_margin_ns = MARGIN_NS
         self._timeline = None
 
     # event input
@@ -556,8 +558,9 @@ class _Timeline:
             raise ValueError("parse range is empty")
         # a section parsed after a core reset never saw the time before it
         release = max([end for start, end in self.core_resets if end <= lo] or [0.0])
-        window_lo = max(lo - MARGIN_NS, release)
-        window_hi = hi + MARGIN_NS
+        margin = self.receiver.section_margin_ns
+        window_lo = max(lo - margin, release)
+        window_hi = hi + margin
         points = [window_lo, window_hi, (lo + hi) / 2]
         for spot_lo, spot_hi in self.boundaries(port):
             if spot_lo <= window_hi and spot_hi >= window_lo:

@@ -18,9 +18,9 @@ from .status import TAKE_MARGIN_NS, window_range
 from .trace import DEFAULT_INIT_CYCLES, DEVICE_WORDS, EDGE_MARGIN_NS, TRACE_CONTROL, SdramReadiness
 from .section import MalformedSection, Section, decode_sections, encode_header, encode_payload
 from .timing import (Ambiguous, CaseError, ParseClock, CORE_NS, DOMAIN_RESET_BITS, DOMAIN_RESET_DELAY_NS,
-                     DOMAIN_RESET_NS, LATENCY_SCLK, MAX_FRAME_WIRE, MIN_INTERVAL_CORE, NOMINAL_INTERVAL_SCLK,
-                     RESET_SYNC_EDGES, RGMII_NS, SCLK_NS, STROBE_SYNC_SCLK, TAKE_NOMINAL_NS, T_GUARD_RESET,
-                     USB_RELEASE_NS, frame_costs, skip_cost_cycles)
+                     DOMAIN_RESET_NS, LATENCY_SCLK, MARGIN_NS, MAX_FRAME_WIRE, MIN_INTERVAL_CORE,
+                     NOMINAL_INTERVAL_SCLK, RESET_SYNC_EDGES, RGMII_NS, SCLK_NS, STROBE_SYNC_SCLK,
+                     TAKE_NOMINAL_NS, T_GUARD_RESET, USB_RELEASE_NS, frame_costs, skip_cost_cycles)
 from .traffic import Mix, fill_section, grid_position
 
 IFG_BYTES = 12
@@ -142,6 +142,12 @@ class Scenario:
         self.receiver = Receiver(self.blocks, self.duration_ns, self.trace_capacity, self.sdram_init_cycles)
         if "tap_settle_sclk" in case:
             self.receiver.tap_sclk = tuple(case["tap_settle_sclk"])
+        if "margin_core" in case:
+            margin = case["margin_core"]
+            if not isinstance(margin, int) or not 0 <= margin * CORE_NS <= MARGIN_NS:
+                raise CaseError(f"margin_core {margin!r} is not a whole number of core cycles from 0 to "
+                                f"{MARGIN_NS / CORE_NS:.0f}")
+            self.receiver.section_margin_ns = margin * CORE_NS
         port_specs = case.get("ports", [{}] * NUM_PORTS)
         for port in range(NUM_PORTS):
             ppm = port_specs[port].get("ppm", [0, 0])
