@@ -133,7 +133,8 @@ class _Probe(Scenario):
             return None
 
     def _resolve(self, port, target, expect, lo, hi):
-        self._bounds.append((lo, hi))
+        if expect != MALFORMED and isinstance(target, dict) and "symbol" in target:
+            self._bounds.append((target["symbol"], lo, hi))
         return super()._resolve(port, target, expect, lo, hi)
 
 
@@ -695,26 +696,26 @@ class _Draw:
 
     # exact outcomes
 
-    def _spots(self, timeline, port):
-        spots = list(timeline.boundaries(port))
-        for lo, hi, layer in self.protected[port]:
-            middle = (lo + hi) / 2
-            spots.append((middle - MARGIN_NS, middle + WRITE_SPREAD_NS[1] + MARGIN_NS))
-        return spots
+    @staticmethod
+    def _shift(timeline, port, checks, margin):
+        """Later start that gives every header check of a frame one outcome over its bounds widened by margin.
 
-    def _shift(self, spots, bounds, margin):
-        """Later start that takes every header check of a frame clear of the spots, or None."""
+        checks holds (symbol, lo, hi) of each section. Returns None where no shift up to the limit does it.
+        """
         shift = 0.0
-        for _ in range(8):
-            moved = False
-            for lo, hi in bounds:
+        spots = timeline.boundaries(port)
+        while shift <= MOVE_LIMIT_NS:
+            needed = shift
+            for symbol, lo, hi in checks:
                 low, high = lo + shift - margin, hi + shift + margin
-                for spot_lo, spot_hi in spots:
-                    if spot_lo <= high and spot_hi >= low:
-                        shift = max(shift, spot_hi - (lo - margin) + CORE_NS)
-                        moved = True
-            if not moved:
+                try:
+                    timeline.section_outcome(port, symbol, low, high)
+                except Ambiguous:
+                    met = [spot_hi for spot_lo, spot_hi in spots if spot_lo <= high and spot_hi >= low]
+                    needed = max([needed] + [spot_hi - (lo - margin) + CORE_NS for spot_hi in met])
+            if needed == shift:
                 return shift
+            shift = needed
         return None
 
     def exact(self):
@@ -748,7 +749,9 @@ class _Draw:
                     located[by_draft[id(draft)]] = item
             records = {}
             for record in result.sections:
-                records.setdefault((record.port, record.frame), []).append((record.parse_lo, record.parse_hi))
+                if record.outcome != MALFORMED:
+                    records.setdefault((record.port, record.frame), []).append(
+                        (record.symbol, record.parse_lo, record.parse_hi))
             troubles = []
             for item in self.items:
                 if id(self.copies[id(item)]) in probe.refusals:
@@ -770,7 +773,7 @@ class _Draw:
                 shift = None
                 if number < MOVE_ROUNDS and meta["moves"] < MOVES_PER_FRAME and bounds \
                         and "speed bridge" not in reason:
-                    shift = self._shift(self._spots(probe.timeline, item["port"]), bounds, margin + 10.0)
+                    shift = self._shift(probe.timeline, item["port"], bounds, margin + 10.0)
                 if shift is not None and 0 < shift <= MOVE_LIMIT_NS:
                     item["time"] = {"ns": round(item["time"]["ns"] + shift, 1)}
                     meta["moves"] += 1
@@ -942,6 +945,28 @@ def _bins(draw, scenario, result):
     return dict(sorted(bins.items()))
 
 
+def edge_band(scenario, result, band_core=55):
+    """Sections whose header check begins within band_core cycles after a cutoff (late) or a take (distance 2).
+
+    A cutoff built from the nominal interval would accept the first group, and a
+    window opened one strobe late would refuse the second.
+    """
+    timeline = scenario.timeline
+    late = opened = 0
+    for record in result.sections:
+        current = timeline.last_take(record.parse_lo)
+        if current < 0 or record.outcome not in (ACCEPTED, LATE):
+            continue
+        slot = timeline.taken[current]
+        distance = (record.symbol - slot.symbol) % SYMBOL_RANGE
+        cutoff_hi = timeline.cutoff_ns(slot, slot.take_ns) + slot.take_hi - slot.take_ns
+        if record.outcome == LATE and distance == 1 and 0 <= record.parse_lo - cutoff_hi < band_core * CORE_NS:
+            late += 1
+        if record.outcome == ACCEPTED and distance == 2 and 0 <= record.parse_lo - slot.take_hi < band_core * CORE_NS:
+            opened += 1
+    return {"late_after_cutoff": late, "accepted_after_take": opened}
+
+
 def draw(seed, symbols=31, blocks=136):
     """Draw the case of one seed; return (recipe, report) as plain dicts."""
     started = time.monotonic()
@@ -999,6 +1024,9 @@ def draw(seed, symbols=31, blocks=136):
         "events": {"drawn": events_drawn, "moved": sum(1 for e in case.event_log if e["moved"] and not e["dropped"]),
                    "dropped": sum(1 for e in case.event_log if e["dropped"]), "log": case.event_log},
         "bins": _bins(case, final, result),
+        "edge_band_55": edge_band(final, result),
+        "bursts": [{"begin_ns": round(begin, 1), "end_ns": round(end, 1), "slot": slot, "ports": sorted(members),
+                    "hot_bank": spec["hot_bank"]} for begin, end, slot, members, spec in case.burst_spans],
         "outcomes": dict(sorted(outcomes.items())),
         "omitted_counters": sorted(omit),
         "rounds": case.rounds,

@@ -132,6 +132,9 @@ class Scenario:
         if "blocks" not in case:
             raise CaseError("the case has no grid size (blocks)")
         self.blocks = case["blocks"]
+        drawn = case.get("generator", {}).get("blocks")
+        if drawn is not None and drawn != self.blocks:
+            raise CaseError(f"the case was drawn for {drawn} blocks per layer, not {self.blocks}")
         self.strobes = self._strobes()
         last_cycle = self.strobes[-1][0]
         words = lvds.words_per_symbol(self.blocks)
