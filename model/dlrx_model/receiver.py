@@ -355,6 +355,9 @@ class _Timeline:
     def __init__(self, receiver):
         self.receiver = receiver
         self.blocks = receiver.blocks
+        # boundaries and acceptance flags of each port, kept once the timeline is complete
+        self._spots = {}
+        self._flags = {}
         self.core_resets = sorted((s, e) for d, s, e in receiver.resets if d == "core")
         self.lvds_resets = sorted((s, e) for d, s, e in receiver.resets if d == "lvds")
         self.rx_resets = [sorted((s, e) for d, s, e in receiver.resets if d == f"rx{p}")
@@ -542,16 +545,30 @@ class _Timeline:
         return LATE, None
 
     def boundaries(self, port):
-        spots = []
-        for slot in self.slots:
-            spots.append((slot.take_lo, slot.take_hi))
-            if slot.taken:
-                cutoff = self.cutoff_ns(slot, slot.take_ns)
-                spots.append((cutoff - (slot.take_ns - slot.take_lo), cutoff + slot.take_hi - slot.take_ns))
-        for episode in self.episodes[port]:
-            spots.append((episode.loss_lo, episode.loss_hi))
-        spots.extend(self.registers.boundaries(T_GUARD))
-        return spots
+        return list(self._sorted_boundaries(port)[0])
+
+    def _sorted_boundaries(self, port):
+        """Boundaries of the port sorted by start, their starts and the longest of them."""
+        if port not in self._spots:
+            spots = []
+            for slot in self.slots:
+                spots.append((slot.take_lo, slot.take_hi))
+                if slot.taken:
+                    cutoff = self.cutoff_ns(slot, slot.take_ns)
+                    spots.append((cutoff - (slot.take_ns - slot.take_lo), cutoff + slot.take_hi - slot.take_ns))
+            for episode in self.episodes[port]:
+                spots.append((episode.loss_lo, episode.loss_hi))
+            spots.extend(self.registers.boundaries(T_GUARD))
+            spots.sort()
+            self._spots[port] = (spots, [lo for lo, _ in spots], max((hi - lo for lo, hi in spots), default=0.0))
+        return self._spots[port]
+
+    def boundaries_near(self, port, low, high):
+        """The boundaries of the port that meet [low, high]."""
+        spots, starts, longest = self._sorted_boundaries(port)
+        first = bisect.bisect_left(starts, low - longest)
+        last = bisect.bisect_right(starts, high)
+        return [(lo, hi) for lo, hi in spots[first:last] if lo <= high and hi >= low]
 
     def section_outcome(self, port, symbol, lo, hi):
         if lo > hi:
@@ -562,9 +579,8 @@ class _Timeline:
         window_lo = max(lo - margin, release)
         window_hi = hi + margin
         points = [window_lo, window_hi, (lo + hi) / 2]
-        for spot_lo, spot_hi in self.boundaries(port):
-            if spot_lo <= window_hi and spot_hi >= window_lo:
-                points.extend((spot_lo - 1.0, spot_hi + 1.0))
+        for spot_lo, spot_hi in self.boundaries_near(port, window_lo, window_hi):
+            points.extend((spot_lo - 1.0, spot_hi + 1.0))
         outcomes = {self.outcome_at(port, symbol, t) for t in points}
         if len(outcomes) > 1:
             raise Ambiguous(f"port {port} section for symbol {symbol} parsed in "
@@ -706,6 +722,12 @@ class _Timeline:
     def accepting(self, port, t):
         """Distances that the port accepts at t, from its distance-1 and distance-2 flags."""
         epoch = self.epoch_of(t)
+        key = (port, self.last_take(t), epoch)
+        if key not in self._flags:
+            self._flags[key] = self._accepting(port, t, epoch)
+        return self._flags[key]
+
+    def _accepting(self, port, t, epoch):
         joins = {episode.join_slot for episode in self.episodes[port]}
         near = far = False
         first = True
