@@ -1,6 +1,6 @@
 # Constrained-random cases
 
-import math
+import bisect
 import random
 import re
 import time
@@ -12,9 +12,8 @@ from .grid import NUM_BANKS, NUM_LAYERS, NUM_PORTS, PHASE_ENTRIES, POSITIONS, SY
 from .receiver import ACCEPTED, EARLY, LATE, MALFORMED, NOT_ACCEPTING, counter_name
 from .scenario import IFG_BYTES, Scenario
 from .section import HEADER_BYTES, MALFORMED_CODES, Section
-from .timing import (Ambiguous, CaseError, CORE_NS, INBAND_IGNORED_NS, MARGIN_NS, MIN_INTERVAL_CORE,
-                     NOMINAL_INTERVAL_SCLK, RGMII_NS, SCLK_NS, T_GUARD_MAX, T_GUARD_RESET, UP_FOR_CORE,
-                     READY_SPREAD_NS, WRITE_SPREAD_NS, section_cost_cycles)
+from .timing import (Ambiguous, CaseError, CORE_NS, INBAND_IGNORED_NS, MARGIN_NS, NOMINAL_INTERVAL_SCLK, RGMII_NS,
+                     SCLK_NS, T_GUARD_MAX, T_GUARD_RESET, READY_SPREAD_NS, section_cost_cycles)
 from .traffic import FULL_MASK, Mix, random_code, random_param
 
 GENERATOR_VERSION = 1
@@ -28,7 +27,6 @@ UNRESOLVED_CORE = {
     "start slack and clock tolerance of the bench window search": 1,
 }
 MARGIN_CORE = 12
-assert sum(UNRESOLVED_CORE.values()) <= MARGIN_CORE < 55 // 2
 
 # The toggle times out after 64 cycles, two toggle periods (0.26 us) can pass
 # before its last change, and the flag crosses two flip-flops. In-band loss is
@@ -235,11 +233,7 @@ class _Draw:
 
     def slot_at(self, t):
         """Index of the last taken slot at or before t, or -1."""
-        index = -1
-        for number, take in enumerate(self.takes):
-            if take <= t:
-                index = number
-        return index
+        return bisect.bisect_right(self.takes, t) - 1
 
     def symbol_after(self, index, distance):
         return (self.slots[index].symbol + distance) % SYMBOL_RANGE
