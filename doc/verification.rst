@@ -1698,6 +1698,250 @@ decision leaves reset about 240 ns after the request ends, through the restart
 sequence, its synchronizer and two local stages, so ``lvds_reset_mid_traffic``
 places its strobe 243.3 ns after the request falls.
 
+Random regression
+-----------------
+
+Each directed case was written for one feature, so features meet only where
+its author put them together. The random regression draws whole cases from a
+seed in the same recipe format, and the testbench, its checks and
+``run_cases.py`` treat them like any other case: every RE of every symbol, the
+latency, every counter, ``STORE_OVERRUN`` and the status frames are compared
+with the model.
+
+Random cases
+~~~~~~~~~~~~
+
+``model/random_case.py`` draws the case of one seed and writes its recipe and
+a report. You then expand and run it like a directed case, naming it:
+
+.. code-block:: sh
+
+   PYTHONPATH=model python3 model/random_case.py --seed 7 --out build/random
+   python3 model/gen_cases.py --cases build/random --out build/random_cases --blocks 136 random_v2_s7
+   python3 tests/tb/run_cases.py --build build/sim --cases build/random_cases --blocks 136 --jobs 2 random_v2_s7
+
+The recipe is ``random_v2_s7.json`` and the report
+``random_v2_s7.report.json``, where 2 is ``GENERATOR_VERSION`` of
+``model/dlrx_model/random_case.py``. The generator prints each round of its
+outcome check, the margins and how many frames and events it moved or
+dropped. ``--symbols`` sets the number of strobes (31 unless you give one) and
+``--blocks`` the grid size that the case is drawn for (136). The recipe
+records that size, and the model refuses the case at another, because its
+start blocks and counts use the whole grid. With ``--version V`` the generator
+exits with status 2 and one line when ``V`` is not its own version.
+
+Always name random cases to ``gen_cases.py`` and ``run_cases.py``. The sets of
+``run_cases.py`` hold only the recipes of ``tests/cases``, and ``gen_cases.py``
+without names would take the reports in the folder for recipes. A recipe is
+``"long"`` when it runs at line rate or over more than 31 symbols. That key
+chooses ``-O2`` only for recipes of ``tests/cases``, so a named random case is
+built at ``-O1`` like the short set.
+
+What a case holds
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - What is drawn
+   * - Ports
+     - Both ``PPM`` figures of each port from -100 to +100, and a load: light
+       (5 to 30% of line time per port), medium (30 to 70%), heavy (70 to
+       95%) or line rate on all four ports, in 15, 20, 20 and 45% of the
+       seeds. In a third of the seeds that do not run at line rate one port is
+       disabled through ``CONTROL`` and its frames must be dropped
+   * - Settings
+     - ``T_GUARD`` at its reset value in 60% of the seeds and from 1,001 to
+       1,700 otherwise, ``SYMBOL_NEXT`` from 0 to 279, each written long
+       before the first strobe, and a strobe width of 2 to 8 sclk cycles
+   * - Sections
+     - Every layer, priorities 0 to 3, every method at every width from 6 to
+       16 (the 33 pairs are dealt out first), start blocks over the whole
+       grid, counts from one block to the rest of the grid, and masks that
+       are dense, sparse (one to three positions), striped or random. A
+       quarter of the sections repeat the layer, blocks, mask and priority
+       that another port sent for the same symbol, so ties across ports land
+       on one RE
+   * - Specials, per 31 symbols
+     - One frame of each malformed code 1 to 11 and of each MAC drop (FCS,
+       ``RX_ER``, address, Ethertype, runt, long). Late sections at distance 0
+       and after the cutoff, early ones at distance 3 to 139, far-future ones
+       at 140 to 279, and duplicates of small sections with the same payload
+       from the same port or from another one
+   * - Writes, per 31 symbols
+     - Two to five ``GAIN`` writes and one to three ``PHASE`` writes while
+       symbols run. A ``PHASE`` entry is written while neither the symbol
+       under readout nor the next one uses it
+   * - Link events, per 31 symbols
+     - A stop of ``RXC`` with its restart and an in-band link down with its
+       link up, each on an enabled port and each followed by a rejoin, and an
+       in-band dip of 10 to 45 core cycles, which is not a loss
+   * - Hot-bank bursts
+     - One for every eight symbols, and at least two, each of 3 to 9 us on
+       two to four ports at once and at line rate on each of them whatever
+       the port's load. The frames carry one- and two-block
+       sections at 6 to 8 bits whose REs fall in one bank, so that bank's four
+       queues fill and the expanders stall
+
+Exact outcomes
+^^^^^^^^^^^^^^
+
+No outcome in a random case may depend on timing that the model cannot
+resolve. The generator expands its draft with the model at a margin of zero
+and finds each frame's arrival window with the window search of the bench
+export (``Export._trouble``), with every frame shifted by the margin either
+way at once. A frame that has no exact outcome at its own time, or whose
+window leaves less than the margin either side, is moved later until the
+header checks that meet an edge are clear of it, at most twice and by at most
+6 us, or else dropped. A dropped frame cannot change the outcome of another
+one, and a moved frame is checked again in the next round. Once no frame is in
+trouble, the outcome that the model gives each section is written into the
+recipe as its ``expect``, so that ``gen_cases.py`` refuses the case if its
+expansion ever differs.
+
+The recipe key ``margin_core`` gives the margin, in core cycles, that the
+model keeps between a header check and a take, a cutoff or a loss. A recipe
+without the key keeps the model's own 150 cycles, so every directed case
+expands exactly as before. This was checked by expanding every case of
+``tests/cases`` at 136 and at 128 blocks before and after the change, and the
+folders were identical.
+
+The margin covers once more each spread that the model already keeps as an
+interval, so a bound of the model that is off by as much as that spread still
+gives an exact outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spread that the model does not resolve
+     - Core cycles
+   * - Take of a strobe, 1 to 8 cycles after its detection in ``lvds_sclk``
+     - 7
+   * - Commit of a frame through two flip-flops into ``core_clk``
+     - 2
+   * - Position of a header in the parser's 32-bit words
+     - 1
+   * - Start slack (8 ns) and clock tolerance (100 ppm) of the window search
+     - 1
+   * - Sum
+     - 11
+   * - Margin at the cutoff and at a window's opening
+     - 12
+
+A cutoff built from the nominal interval (1,786 core cycles) instead of the
+minimum one (1,731) would accept sections in a band of 55 cycles that the
+specification calls late, and a margin of 55 or more would keep every frame out
+of that band. The cutoff's own spread reaches 5 cycles past its nominal time,
+so with a margin of 12 a late section can be checked from 17 cycles after the
+cutoff. The report counts, in ``edge_band_55``, the sections whose check
+begins within 55 cycles after a cutoff (late at distance 1) and after a take
+(accepted at distance 2).
+
+The other events keep these margins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Core cycles
+     - Rule
+   * - ``link``
+     - 92
+     - Every stop and restart of ``RXC`` and every in-band link change lies at
+       least the margin plus the loss-detection bound from every take and
+       cutoff. The bound is 80 cycles: the 64-cycle time-out, up to two toggle
+       periods (0.26 us) before the last change and two flip-flops. An in-band
+       loss is seen after 67 or 68 cycles
+   * - ``rejoin``
+     - 92
+     - The good symbol of a rejoin (1,786 cycles from the restart or link up,
+       and up to 1 us more) ends at least as far from every take
+   * - ``stop_after_frame``
+     - 22
+     - A stop comes at least the model's 200 ns after the last byte of a
+       frame of its port, which covers the MAC's commit latency, plus the
+       margin
+   * - ``hot_bank_after_cutoff``, ``hot_bank_before_take``
+     - 100, 400
+     - A burst starts 2 us after a cutoff and ends 8 us before the next take,
+       so that near those edges the spread is only the crossings'
+   * - ``register_write``
+     - 150
+     - The model's own margin between a write and the header checks that use
+       the register. No section of a layer is drawn on a port from 40 us
+       before a ``GAIN`` write of that port and layer until 10 us after it
+
+A link event drawn inside its bound is moved later until it is clear, by up
+to 8 us for a loss and 12 us for a restart or link up, and else dropped and
+drawn again elsewhere. No frame of a port is drawn from 14 us before its loss
+until 1 us after its good symbol, so the model never has to push a frame past
+the loss.
+
+The recipe leaves a counter out of the comparison only where a directed case
+of the same kind does, with the same reason: ``OVERLAPS`` of every port, as in
+the rate cases, when writes of one port meet writes of other ports in an order
+that the arbitration decides, and ``SEQUENCE_GAPS`` of a port that sends a
+frame of malformed code 1 or 2, as in ``malformed``. The generator fails on
+any other counter that the model leaves open.
+
+Report
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Content
+   * - ``seed``, ``version``, ``symbols``, ``blocks``
+     - What was drawn
+   * - ``profile``
+     - Load, enabled ports, load of each port, ``PPM`` figures, ``T_GUARD``,
+       first symbol number and strobe width
+   * - ``margins``
+     - The margins above by name, in core cycles
+   * - ``frames``
+     - Frames drawn, moved and dropped, and sent in the final recipe
+   * - ``events``
+     - Link events and register writes drawn, moved and dropped, with a log of
+       each one's drawn and placed time
+   * - ``bins``
+     - What the case holds, from the model's expansion of the final recipe
+   * - ``edge_band_55``, ``bursts``, ``outcomes``, ``rounds``, ``seconds``
+     - The sections near the edges, the hot-bank bursts, the section
+       outcomes, each round of the outcome check and the time taken
+
+The bins count accepted sections by method and width
+(``method_width:bfp:9``), malformed sections by code, MAC drops by reason,
+late sections by kind (distance 0, after the cutoff, far future), early ones
+before the first strobe and at distance 3 to 139, sections refused by a lost
+port, REs by the number of accepted sections that write them in one symbol
+(``writes_per_re:1`` to ``writes_per_re:5+``), REs whose highest priority comes
+from two, three or four ports (``priority_tie:``), duplicates, hot-bank
+sections, masks by kind, one-block sections and sections that end on the last
+block, register writes, and link events, losses and joins. They count what the
+generator drew. What only the RTL's timing decides, such as writes to one
+bank in one cycle, cannot be counted here.
+
+Adding seeds
+^^^^^^^^^^^^
+
+A seed names a case only together with the generator version. Any change to
+the generator that alters what some seed draws must raise
+``GENERATOR_VERSION``, and ``--version`` then refuses every seed listed under
+the old one. To add a seed, draw it with ``--version``, expand it and run it as
+above, and list it with its version. Keep the recipe of a failing seed as it
+was drawn, so that the same case runs again after the fix.
+
+``tests/model/test_random_case.py`` draws seeds 2 (line rate) and 11 (medium
+load) and checks the drawn recipes: one case per seed and version, every
+bench window at least the margin wide, every link event, stop and burst clear
+of its edges, every malformed code and bin reached, and a case that expands.
+Each of these checks is also run on a recipe broken on purpose (a frame a few
+cycles after a cutoff, a stop inside the bound, a frame ending at a stop, a
+burst at a cutoff, a missing code) and must fail. One test draws an event
+inside the bound and shows the placement rule refusing it and moving it clear.
+
 Limits
 ------
 

@@ -16,7 +16,7 @@ from .timing import (Ambiguous, CaseError, CORE_NS, INBAND_IGNORED_NS, MARGIN_NS
                      SCLK_NS, T_GUARD_MAX, T_GUARD_RESET, READY_SPREAD_NS, section_cost_cycles)
 from .traffic import FULL_MASK, Mix, random_code, random_param
 
-GENERATOR_VERSION = 1
+GENERATOR_VERSION = 2
 
 # Spread that the model does not resolve, in core cycles, each counted once
 # more on top of the intervals that the model already keeps for it.
@@ -655,9 +655,12 @@ class _Draw:
                     t = max(hi for lo, hi in self.quiet[port] if lo < end and t < hi)
                     continue
                 self._add(item)
+                # a burst runs at line rate whatever the port's load
                 gap = IFG_BYTES * RGMII_NS
-                if not line_rate:
+                if not line_rate and self.burst_at(port, end + gap) is None:
                     gap += wire * RGMII_NS * (1.0 / self.port_load[port] - 1.0) * rng.uniform(0.3, 1.7)
+                    begins = [begin for begin, _, _, members, _ in self.burst_spans if port in members and begin > end]
+                    gap = min([gap] + [begin - end for begin in begins])
                 t = end + gap
         self.frames_drawn = len(self.items)
 

@@ -21,7 +21,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BLOCKS = 136
 
 # seeds of each load, drawn once for the whole module
-SEEDS = {"line_rate": 1, "medium": 2}
+SEEDS = {"line_rate": 2, "medium": 11}
 
 
 @pytest.fixture(scope="module")
@@ -203,17 +203,20 @@ def test_window_check_fails_on_a_frame_at_the_cutoff(drawn):
     recipe, report = drawn["medium"]
     scenario = Scenario("check", dict(recipe, blocks=BLOCKS))
     timeline = scenario.timeline
-    slot = timeline.taken[5]
-    spot_hi = timeline.cutoff_ns(slot, slot.take_ns) + slot.take_hi - slot.take_ns
-    linked = {event["port"] for event in recipe["events"] if "port" in event}
-    port = next(p for p in range(4) if p not in linked)
+    port = report["profile"]["enabled"].index(True)
+    events = [scenario.time(event["time"]) for event in recipe["events"] if event.get("port") == port]
+    slot = next(slot for slot in timeline.taken[3:-3]
+                if all(abs(t - slot.take_ns) > 80000.0 for t in events))
+    cutoff = timeline.cutoff_ns(slot, slot.take_ns)
+    spot_hi = cutoff + slot.take_hi - slot.take_ns
 
     # One 72-byte frame whose single header is checked from 300 ns after its end,
     # a few cycles after the cutoff: exact at its own time, late, and inside the margin.
     section = {"target": {"symbol": (slot.symbol + 1) % 280}, "layer": 0, "priority": 0, "method": 1,
                "width": 9, "start": 0, "count": 1, "mask": "0x001"}
     bad = copy.deepcopy(recipe)
-    bad["traffic"] = [item for item in bad["traffic"] if item["port"] != port]
+    bad["traffic"] = [item for item in bad["traffic"]
+                      if item["port"] != port or not cutoff - 40000.0 < item["time"]["ns"] < cutoff + 20000.0]
     start = spot_hi + 5 * CORE_NS - 300.0 - 72 * 8.0
     bad["traffic"].append({"kind": "frame", "port": port, "time": {"ns": start}, "sections": [section]})
     troubles = window_violations(bad)
