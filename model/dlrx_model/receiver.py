@@ -1009,8 +1009,10 @@ class _PortRun:
         for write_lo, write_hi, value in registers.writes.get(gain_address, []):
             if write_lo > hi + MARGIN_NS and write_hi < last_re and split_gain(value) != (gi, gq):
                 record.gain_changes_inside += 1
+        # A symbol that no strobe of the case reads out still takes its writes,
+        # and they count overlaps, so keep them by epoch and symbol.
         if target is None:
-            return
+            target = ("unread", timeline.epoch_of(lo), item.symbol)
         entry_rank = rank(item.priority, port)
         order = (port, frame_index, number)
         entries = self.writes.setdefault(target, [])
@@ -1024,6 +1026,12 @@ class _PortRun:
 def _readout(receiver, timeline, writes, counters):
     """Merge every slot's writes and apply the phase compensation."""
     size = res_per_layer(receiver.blocks)
+    for key, entries in writes.items():
+        if isinstance(key, tuple):
+            by_re = {}
+            for entry in entries:
+                by_re.setdefault((entry[0], entry[1]), []).append(entry)
+            _count_overlaps(by_re, counters)
     for slot in timeline.slots:
         if not slot.taken:
             continue
