@@ -1717,11 +1717,11 @@ a report. You then expand and run it like a directed case, naming it:
 .. code-block:: sh
 
    PYTHONPATH=model python3 model/random_case.py --seed 7 --out build/random
-   python3 model/gen_cases.py --cases build/random --out build/random_cases --blocks 136 random_v2_s7
-   python3 tests/tb/run_cases.py --build build/sim --cases build/random_cases --blocks 136 --jobs 2 random_v2_s7
+   python3 model/gen_cases.py --cases build/random --out build/random_cases --blocks 136 random_v3_s7
+   python3 tests/tb/run_cases.py --build build/sim --cases build/random_cases --blocks 136 --jobs 2 random_v3_s7
 
-The recipe is ``random_v2_s7.json`` and the report
-``random_v2_s7.report.json``, where 2 is ``GENERATOR_VERSION`` of
+The recipe is ``random_v3_s7.json`` and the report
+``random_v3_s7.report.json``, where 3 is ``GENERATOR_VERSION`` of
 ``model/dlrx_model/random_case.py``. The generator prints each round of its
 outcome check, the margins and how many frames and events it moved or
 dropped. ``--symbols`` sets the number of strobes (31 unless you give one) and
@@ -1933,7 +1933,7 @@ the old one. To add a seed, draw it with ``--version``, expand it and run it as
 above, and list it with its version. Keep the recipe of a failing seed as it
 was drawn, so that the same case runs again after the fix.
 
-``tests/model/test_random_case.py`` draws seeds 2 (line rate) and 11 (medium
+``tests/model/test_random_case.py`` draws seeds 4 (line rate) and 1 (medium
 load) and checks the drawn recipes: one case per seed and version, every
 bench window at least the margin wide, every link event, stop and burst clear
 of its edges, every malformed code and bin reached, and a case that expands.

@@ -16,7 +16,7 @@ from .timing import (Ambiguous, CaseError, CORE_NS, INBAND_IGNORED_NS, MARGIN_NS
                      SCLK_NS, T_GUARD_MAX, T_GUARD_RESET, READY_SPREAD_NS, section_cost_cycles)
 from .traffic import FULL_MASK, Mix, random_code, random_param
 
-GENERATOR_VERSION = 2
+GENERATOR_VERSION = 3
 
 # Spread that the model does not resolve, in core cycles, each counted once
 # more on top of the intervals that the model already keeps for it.

@@ -21,7 +21,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BLOCKS = 136
 
 # seeds of each load, drawn once for the whole module
-SEEDS = {"line_rate": 2, "medium": 11}
+SEEDS = {"line_rate": 4, "medium": 1}
 
 
 @pytest.fixture(scope="module")
