@@ -1080,7 +1080,12 @@ def _count_overlaps(by_re, counters):
                     unknown = True
             if higher_before:
                 continue
+
+            # The store cannot tell a word of rank 0 and value zero from an empty one,
+            # so a write that meets such a word counts no overlap.
+            empty = entry_rank == 0 and all(other[2] == 0 for other in entries
+                                            if other[4][0] == order[0] and other[4] < order)
             if unknown:
                 counters.unsure(order[0], "OVERLAPS", lo, done, "order against a higher rank is open")
-            else:
+            elif not empty:
                 counters.add(order[0], "OVERLAPS", lo, latest=done)
