@@ -1942,6 +1942,178 @@ cycles after a cutoff, a stop inside the bound, a frame ending at a stop, a
 burst at a cutoff, a missing code) and must fail. One test draws an event
 inside the bound and shows the placement rule refusing it and moving it clear.
 
+Seeds run
+^^^^^^^^^
+
+Seeds 1 to 14 of version 3 were drawn, expanded at 136 blocks and run one at a
+time with ``run_cases.py --jobs 1`` on commit 5d35e15. Thirteen passed.
+Seed 3 failed on ``OVERLAPS[3]`` (715 against 722) because the model counted
+overlaps that meet a stored word of rank 0 and value zero, which the store
+cannot tell from an empty one. The model was corrected in ef4acbd, and seed 3
+then passed. Of the fourteen expansions only seed 3's changed with the
+correction, so the other thirteen results stand for ef4acbd too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Load
+     - ``T_GUARD``
+     - Frames drawn, moved, dropped
+     - Events drawn, moved
+     - Late within 55 cycles of a cutoff
+     - Accepted within 55 cycles of a take
+     - Draw, expand, run (s)
+   * - 1
+     - medium
+     - 1,000
+     - 337, 38, 0
+     - 11, 4
+     - 28
+     - 29
+     - 3.8, 1.1, 23.9
+   * - 2
+     - heavy
+     - 1,000
+     - 570, 52, 2
+     - 11, 1
+     - 36
+     - 33
+     - 11.5, 1.7, 24.6
+   * - 3
+     - light
+     - 1,627
+     - 103, 7, 5
+     - 11, 2
+     - 14
+     - 1
+     - 1.3, 0.4, 26.2
+   * - 4
+     - line rate
+     - 1,000
+     - 466, 53, 18
+     - 13, 3
+     - 25
+     - 28
+     - 24.6, 2.4, 21.3
+   * - 5
+     - line rate
+     - 1,518
+     - 468, 71, 45
+     - 12, 2
+     - 92
+     - 18
+     - 13.2, 1.8, 22.8
+   * - 6
+     - light
+     - 1,000
+     - 160, 19, 0
+     - 9, 1
+     - 7
+     - 13
+     - 1.4, 0.6, 22.1
+   * - 7
+     - light
+     - 1,000
+     - 146, 9, 2
+     - 8, 2
+     - 4
+     - 11
+     - 1.5, 0.4, 24.5
+   * - 8
+     - line rate
+     - 1,620
+     - 477, 69, 46
+     - 11, 2
+     - 105
+     - 8
+     - 21.4, 1.6, 26.7
+   * - 9
+     - line rate
+     - 1,285
+     - 464, 71, 25
+     - 11, 2
+     - 32
+     - 29
+     - 18.4, 1.7, 29.2
+   * - 10
+     - line rate
+     - 1,162
+     - 463, 59, 15
+     - 12, 2
+     - 34
+     - 23
+     - 20.6, 1.9, 24.6
+   * - 11
+     - line rate
+     - 1,000
+     - 464, 51, 20
+     - 13, 4
+     - 30
+     - 27
+     - 19.8, 2.1, 28.2
+   * - 12
+     - heavy
+     - 1,000
+     - 542, 54, 1
+     - 9, 2
+     - 39
+     - 25
+     - 9.2, 1.5, 26.5
+   * - 13
+     - light
+     - 1,000
+     - 111, 9, 0
+     - 12, 3
+     - 12
+     - 2
+     - 1.3, 0.3, 26.9
+   * - 14
+     - medium
+     - 1,000
+     - 436, 29, 0
+     - 12, 2
+     - 21
+     - 24
+     - 3.6, 1.2, 26.3
+
+No event was dropped. Every bin was reached in every seed but the ties of three
+or four ports in some light seeds. The draw times were taken with two other
+heavy jobs of the project on the machine.
+
+Two earlier versions of the generator found two more faults. Version 2's seed
+10 read ``OVERLAPS[0]`` 478 against the model's 414, because the model did not
+count overlaps of sections accepted for a symbol after the last strobe of the
+case; the model was corrected in 674a76c. Version 1's seed 6 fails on the RTL
+and is kept as ``tests/cases/random_v1_s6`` (a rate case, since it runs at line
+rate), whose notes give the cause. In the cycle after the core takes a strobe,
+``ctx_symbol`` already holds the new symbol while a port's acceptance flags
+still hold those of the previous strobe, because ``rx_link`` moves them on
+``strobe_taken``, one cycle after the take. A header checked in that cycle
+pairs the new distance with the old flags, so a port that joins at that strobe
+accepts a distance-1 section that the specification refuses. The same cause
+failed a 280-symbol case of version 2 (seed 2): two sections of port 1 checked
+just after its join strobes were accepted, ``SECTIONS_ACCEPTED[1]`` read 7,101
+against 7,100 and ``SECTIONS_NOT_ACCEPTING[1]`` 119 against 120. In that case
+the model's earliest header check lay 6.6 and 10.8 core cycles after the
+latest take of the join strobe, so either the take comes later or the header
+check sooner than the model bounds allow, by at least 6 cycles. This was not
+resolved. The RTL was not changed.
+
+A 280-symbol case at line rate on four ports (seed 1 of version 1) drew in
+146 s, expanded in 21 s and passed in 376 s of simulation, 3,950 frames and
+26,602 accepted sections over a whole frame with the symbol number wrapping.
+Seed 2 of version 2 drew in 147 s, expanded in 20 s and ran in 372 s, and failed
+as described above. No 280-symbol case of version 3 was run.
+
+A random case has no domain reset, trace capture, output mode, lane trim,
+strobe off the nominal interval or register write after the first strobe
+other than ``GAIN`` and ``PHASE``, so those stay with the directed cases. The
+margin's parts come from the structure of the crossings and the model's
+bounds, not from a measurement at the pins. A frame is only ever moved later,
+and the window search uses the bench's tolerances, which are a little wider
+than the testbench's exact clocks.
+
 Limits
 ------
 
