@@ -1778,7 +1778,7 @@ What a case holds
        link up, each on an enabled port and each followed by a rejoin, and an
        in-band dip of 10 to 45 core cycles, which is not a loss
    * - Hot-bank bursts
-     - One for every eight symbols, and at least two, each of 3 to 9 us on
+     - One for every eight symbols, and at least two, each of 1.5 to 9 us on
        two to four ports at once and at line rate on each of them whatever
        the port's load. The frames carry one- and two-block
        sections at 6 to 8 bits whose REs fall in one bank, so that bank's four
