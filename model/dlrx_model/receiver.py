@@ -187,6 +187,8 @@ class Receiver:
         self.writes = []
         self.write_stalls = []
         self.tap_sclk = CHIP_TAP_SCLK
+        # A recipe can set a smaller margin for header checks against strobes and cutoffs.
+        self.section_margin_ns = MARGIN_NS
         self._timeline = None
 
     # event input
@@ -315,6 +317,9 @@ class _Timeline:
     def __init__(self, receiver):
         self.receiver = receiver
         self.blocks = receiver.blocks
+        # boundaries and acceptance flags of each port, kept once the timeline is complete
+        self._spots = {}
+        self._flags = {}
         self.core_resets = sorted((s, e) for d, s, e in receiver.resets if d == "core")
         self.lvds_resets = sorted((s, e) for d, s, e in receiver.resets if d == "lvds")
         self.rx_resets = [sorted((s, e) for d, s, e in receiver.resets if d == f"rx{p}")
@@ -502,28 +507,42 @@ class _Timeline:
         return LATE, None
 
     def boundaries(self, port):
-        spots = []
-        for slot in self.slots:
-            spots.append((slot.take_lo, slot.take_hi))
-            if slot.taken:
-                cutoff = self.cutoff_ns(slot, slot.take_ns)
-                spots.append((cutoff - (slot.take_ns - slot.take_lo), cutoff + slot.take_hi - slot.take_ns))
-        for episode in self.episodes[port]:
-            spots.append((episode.loss_lo, episode.loss_hi))
-        spots.extend(self.registers.boundaries(T_GUARD))
-        return spots
+        return list(self._sorted_boundaries(port)[0])
+
+    def _sorted_boundaries(self, port):
+        """Boundaries of the port sorted by start, their starts and the longest of them."""
+        if port not in self._spots:
+            spots = []
+            for slot in self.slots:
+                spots.append((slot.take_lo, slot.take_hi))
+                if slot.taken:
+                    cutoff = self.cutoff_ns(slot, slot.take_ns)
+                    spots.append((cutoff - (slot.take_ns - slot.take_lo), cutoff + slot.take_hi - slot.take_ns))
+            for episode in self.episodes[port]:
+                spots.append((episode.loss_lo, episode.loss_hi))
+            spots.extend(self.registers.boundaries(T_GUARD))
+            spots.sort()
+            self._spots[port] = (spots, [lo for lo, _ in spots], max((hi - lo for lo, hi in spots), default=0.0))
+        return self._spots[port]
+
+    def boundaries_near(self, port, low, high):
+        """The boundaries of the port that meet [low, high]."""
+        spots, starts, longest = self._sorted_boundaries(port)
+        first = bisect.bisect_left(starts, low - longest)
+        last = bisect.bisect_right(starts, high)
+        return [(lo, hi) for lo, hi in spots[first:last] if lo <= high and hi >= low]
 
     def section_outcome(self, port, symbol, lo, hi):
         if lo > hi:
             raise ValueError("parse range is empty")
         # a section parsed after a core reset never saw the time before it
         release = max([end for start, end in self.core_resets if end <= lo] or [0.0])
-        window_lo = max(lo - MARGIN_NS, release)
-        window_hi = hi + MARGIN_NS
+        margin = self.receiver.section_margin_ns
+        window_lo = max(lo - margin, release)
+        window_hi = hi + margin
         points = [window_lo, window_hi, (lo + hi) / 2]
-        for spot_lo, spot_hi in self.boundaries(port):
-            if spot_lo <= window_hi and spot_hi >= window_lo:
-                points.extend((spot_lo - 1.0, spot_hi + 1.0))
+        for spot_lo, spot_hi in self.boundaries_near(port, window_lo, window_hi):
+            points.extend((spot_lo - 1.0, spot_hi + 1.0))
         outcomes = {self.outcome_at(port, symbol, t) for t in points}
         if len(outcomes) > 1:
             raise Ambiguous(f"port {port} section for symbol {symbol} parsed in "
@@ -665,6 +684,12 @@ class _Timeline:
     def accepting(self, port, t):
         """Distances that the port accepts at t, from its distance-1 and distance-2 flags."""
         epoch = self.epoch_of(t)
+        key = (port, self.last_take(t), epoch)
+        if key not in self._flags:
+            self._flags[key] = self._accepting(port, t, epoch)
+        return self._flags[key]
+
+    def _accepting(self, port, t, epoch):
         joins = {episode.join_slot for episode in self.episodes[port]}
         near = far = False
         first = True
@@ -946,8 +971,10 @@ class _PortRun:
         for write_lo, write_hi, value in registers.writes.get(gain, []):
             if write_lo > hi + MARGIN_NS and write_hi < last_re and split_gain(value) != (gi, gq):
                 record.gain_changes_inside += 1
+        # A symbol that no strobe of the case reads out still takes its writes,
+        # and they count overlaps, so keep them by epoch and symbol.
         if target is None:
-            return
+            target = ("unread", timeline.epoch_of(lo), item.symbol)
         entry_rank = rank(item.priority, port)
         order = (port, frame_index, number)
         entries = self.writes.setdefault(target, [])
@@ -961,6 +988,12 @@ class _PortRun:
 def _readout(receiver, timeline, writes, counters):
     """Merge every slot's writes and apply the phase compensation."""
     size = res_per_layer(receiver.blocks)
+    for key, entries in writes.items():
+        if isinstance(key, tuple):
+            by_re = {}
+            for entry in entries:
+                by_re.setdefault((entry[0], entry[1]), []).append(entry)
+            _count_overlaps(by_re, counters)
     for slot in timeline.slots:
         if not slot.taken:
             continue
@@ -1009,7 +1042,12 @@ def _count_overlaps(by_re, counters):
                     unknown = True
             if higher_before:
                 continue
+
+            # The store cannot tell a word of rank 0 and value zero from an empty one,
+            # so a write that meets such a word counts no overlap.
+            empty = entry_rank == 0 and all(other[2] == 0 for other in entries
+                                            if other[4][0] == order[0] and other[4] < order)
             if unknown:
                 counters.unsure(order[0], "OVERLAPS", lo, done, "order against a higher rank is open")
-            else:
+            elif not empty:
                 counters.add(order[0], "OVERLAPS", lo, latest=done)
