@@ -16,7 +16,7 @@ from .timing import (Ambiguous, CaseError, CORE_NS, INBAND_IGNORED_NS, MARGIN_NS
                      SCLK_NS, T_GUARD_MAX, T_GUARD_RESET, READY_SPREAD_NS, section_cost_cycles)
 from .traffic import FULL_MASK, Mix, random_code, random_param
 
-GENERATOR_VERSION = 3
+GENERATOR_VERSION = 4
 
 # Spread that the model does not resolve, in core cycles, each counted once
 # more on top of the intervals that the model already keeps for it.
@@ -368,14 +368,17 @@ class _Draw:
         self.burst_spans = []
         for _ in range(max(2, self.symbols // 8)):
             slot = rng.randrange(1, len(self.slots) - 3)
-            begin = self.cutoffs[slot] + HOT_AFTER_CUTOFF_NS + rng.uniform(0.0, 3000.0)
-            latest = self.takes[slot + 1] - HOT_BEFORE_TAKE_NS
-            end = min(latest, begin + rng.uniform(3000.0, 9000.0))
+            begin = self.cutoffs[slot] + HOT_AFTER_CUTOFF_NS + rng.uniform(0.0, 1000.0)
+            end = self.takes[slot + 1] - HOT_BEFORE_TAKE_NS
             if end - begin < 1500.0:
                 continue
-            members = rng.sample(ports, rng.randint(min(2, len(ports)), len(ports)))
-            spec = {"shape": ["hot_pair", "hot_pair", "hot_single"], "hot_bank": rng.randrange(NUM_BANKS),
-                    "widths": [6, 7, 8], "methods": [BFP, BLOCK_SCALING, MU_LAW]}
+
+            # Two adjacent positions at the narrowest width give the most writes
+            # to one bank per byte, and every port must send them for the bank's
+            # queues to fill, as in rate_short_sections.
+            members = list(ports)
+            spec = {"shape": "hot_pair", "hot_bank": rng.randrange(NUM_BANKS),
+                    "widths": [6], "methods": [BFP, BLOCK_SCALING, MU_LAW]}
             self.burst_spans.append((begin, end, slot, members, spec))
 
     def burst_at(self, port, t):
