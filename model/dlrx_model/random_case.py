@@ -42,6 +42,8 @@ STOP_AFTER_FRAME_NS = COMMIT_NS + MARGIN_CORE * CORE_NS
 # Hot-bank bursts start this long after a cutoff and end this long before the next take.
 HOT_AFTER_CUTOFF_NS = 2000.0
 HOT_BEFORE_TAKE_NS = 8000.0
+MAX_WIRE_NS = 1526 * RGMII_NS
+BURST_FRAME_MIN_NS = 3000.0
 
 # Sections whose header is due this close to a take or a cutoff mostly get a
 # symbol whose outcome is the same on both sides, and a few one that tests the edge.
@@ -369,8 +371,9 @@ class _Draw:
         for _ in range(max(2, self.symbols // 8)):
             slot = rng.randrange(1, len(self.slots) - 3)
             begin = self.cutoffs[slot] + HOT_AFTER_CUTOFF_NS + rng.uniform(0.0, 1000.0)
-            end = self.takes[slot + 1] - HOT_BEFORE_TAKE_NS
-            if end - begin < 1500.0:
+            # the take estimate here can lead the model's by a few hundred ns
+            end = self.takes[slot + 1] - HOT_BEFORE_TAKE_NS - 500.0
+            if end - begin < 1500.0 + BURST_FRAME_MIN_NS:
                 continue
 
             # Two adjacent positions at the narrowest width give the most writes
@@ -382,9 +385,14 @@ class _Draw:
             self.burst_spans.append((begin, end, slot, members, spec))
 
     def burst_at(self, port, t):
+        """Slot and mix of the burst that a frame of port starting at t belongs to, or None.
+
+        A burst frame must end inside the burst, so that no hot-bank frame is
+        parsed near the take after it.
+        """
         for begin, end, slot, members, spec in self.burst_spans:
-            if port in members and begin <= t < end:
-                return slot, spec
+            if port in members and begin <= t <= end - BURST_FRAME_MIN_NS:
+                return slot, spec, end
         return None
 
     # sections
@@ -520,7 +528,9 @@ class _Draw:
     def frame(self, port, t, line_rate, debt):
         rng = self.rng
         burst = self.burst_at(port, t)
-        if line_rate:
+        if burst:
+            budget = min(1496, int((burst[2] - t) / RGMII_NS) - 60)
+        elif line_rate:
             budget = rng.randint(1200, 1496) if rng.random() < 0.85 else rng.randint(60, 600)
         else:
             budget = rng.randint(40, 1496)
@@ -535,7 +545,7 @@ class _Draw:
         tags = []
         parse = t + (budget + 40) * RGMII_NS + 300.0 + debt[0] * CORE_NS
         if burst:
-            slot, spec = burst
+            slot, spec, _ = burst
             symbol = self.symbol_after(slot, 2)
             tags.append("hot_bank")
         while used + HEADER_BYTES + 2 <= budget and len(sections) < (80 if burst else 10):
@@ -643,6 +653,14 @@ class _Draw:
                 quiet = [hi for lo, hi in self.quiet[port] if lo - 14000.0 < t < hi]
                 if quiet:
                     t = max(quiet)
+                    continue
+                # Wait for a burst that a frame would run into, so that every port
+                # starts the burst at once with frames of one length and the
+                # parsers meet at the hot bank.
+                begins = [begin for begin, _, _, members, _ in self.burst_spans
+                          if port in members and t < begin < t + MAX_WIRE_NS]
+                if begins and self.burst_at(port, t) is None:
+                    t = min(begins)
                     continue
                 if specials and specials[0][1] <= t:
                     item = self.special_item(*specials.pop(0))

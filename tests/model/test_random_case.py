@@ -15,13 +15,13 @@ from dlrx_model.random_case import (GENERATOR_VERSION, HOT_AFTER_CUTOFF_NS, HOT_
 from dlrx_model.receiver import MALFORMED
 from dlrx_model.scenario import Scenario
 from dlrx_model.section import MALFORMED_CODES
-from dlrx_model.timing import MARGIN_NS, CORE_NS, CaseError
+from dlrx_model.timing import MARGIN_NS, CORE_NS, INBAND_IGNORED_NS, CaseError
 
 ROOT = Path(__file__).resolve().parents[2]
 BLOCKS = 136
 
 # seeds of each load, drawn once for the whole module
-SEEDS = {"line_rate": 4, "medium": 1}
+SEEDS = {"line_rate": 1, "medium": 4}
 
 
 @pytest.fixture(scope="module")
@@ -61,6 +61,7 @@ def link_violations(recipe):
     scenario = Scenario("check", dict(recipe, blocks=BLOCKS))
     spots = edges(scenario)
     found = []
+    down = {}
     for event in recipe["events"]:
         if event["type"] not in ("stop", "start", "link"):
             continue
@@ -68,7 +69,12 @@ def link_violations(recipe):
         near = link_conflict(t, spots, LINK_CLEAR_NS)
         if near:
             found.append(f"{event['type']} of port {event['port']} at {t:.0f} ns is near the {near}")
-        if event["type"] == "start" or event["type"] == "link" and event["up"]:
+        if event["type"] == "link" and not event["up"]:
+            down[event["port"]] = t
+
+        # a dip too short to be a loss has no rejoin
+        dip = event["type"] == "link" and event["up"] and t - down.get(event["port"], -1e12) <= INBAND_IGNORED_NS
+        if (event["type"] == "start" or event["type"] == "link" and event["up"]) and not dip:
             near = ready_conflict(t, spots, LINK_CLEAR_NS)
             if near:
                 found.append(f"good symbol after {t:.0f} ns ends near the {near}")
