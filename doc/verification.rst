@@ -2001,11 +2001,14 @@ What a case holds
        link up, each on an enabled port and each followed by a rejoin, and an
        in-band dip of 10 to 45 core cycles, which is not a loss
    * - Hot-bank bursts
-     - One for every eight symbols, and at least two, each of 1.5 to 9 us on
-       two to four ports at once and at line rate on each of them whatever
-       the port's load. The frames carry one- and two-block
-       sections at 6 to 8 bits whose REs fall in one bank, so that bank's four
-       queues fill and the expanders stall
+     - One for every eight symbols, and at least two, each on every enabled
+       port from 2 to 3 us after a cutoff until 8.5 us before the next take,
+       at line rate on each port whatever its load. Every port waits for the
+       burst's start, so that its frames start together and end inside the
+       burst. The frames carry two-block sections of two adjacent positions
+       at 6 bits, one of each pair in one bank, so that bank's four queues
+       fill and the expanders stall. With three ports enabled the bank keeps
+       up and no expander stalls
 
 Exact outcomes
 ^^^^^^^^^^^^^^
@@ -2087,7 +2090,8 @@ The other events keep these margins:
        margin
    * - ``hot_bank_after_cutoff``, ``hot_bank_before_take``
      - 100, 400
-     - A burst starts 2 us after a cutoff and ends 8 us before the next take,
+     - A burst starts 2 us after a cutoff and its last frame ends 8 us before
+       the next take,
        so that near those edges the spread is only the crossings'
    * - ``register_write``
      - 150
