@@ -90,7 +90,8 @@ ORDER_SEED ?= 1
 .PHONY: order
 order:
 	PYTHONPATH=model $(PYTHON) model/order_case.py --out $(BUILD)/order/recipes --seed $(ORDER_SEED) --blocks $(BLOCKS) --plant
-	$(PYTHON) tests/tb/order_check.py --recipes $(BUILD)/order/recipes --work $(BUILD)/order --build $(BUILD)/sim --blocks $(BLOCKS) --jobs $(JOBS)
+	DLRX_MODELS=$(MODELS) $(PYTHON) tests/tb/order_check.py --recipes $(BUILD)/order/recipes --work $(BUILD)/order \
+	  --build $(BUILD)/order/sim --blocks $(BLOCKS) --jobs $(JOBS)
 
 # protocol models, outside continuous integration
 -include model/murphi/murphi.mk
