@@ -1311,6 +1311,14 @@ port instantiates it alike at 128 and at 136 blocks, so these are the only
 widths in the design. The core side converts the write pointers in one step
 and is not part of this check.
 
+Each side also sends the Gray code of its own next pointer. The length
+queue's pointers are 10 bits wide, and their next values wrap at that width
+before ``to_gray`` takes them. Taken at 13 bits and cut to 10, the code of
+the 1,024th entry came out as 512 instead of 0, so the core side did not see
+the 1,024th frame of a port until the next one was committed. Seed 1001 of
+generator version 2, which runs 280 symbols at line rate, found it
+(``runs/regression.md``).
+
 The unit test ``tests/unit/bridge_gray`` proves with SymbiYosys that each
 two-step pointer equals the bridge's own one-step conversion of the
 synchronized value two cycles earlier. The checker
@@ -1331,13 +1339,18 @@ unchanged, reads its registers by hierarchical reference and calls its
        of ``length_read_gray_at_write`` two cycles earlier
    * - ``check_frame_gray``, ``check_length_gray``
      - ``to_gray`` of each pointer equals that Gray value
+   * - ``sent_frame_gray``, ``sent_length_write_gray``,
+       ``sent_length_read_gray``
+     - Each Gray code that a side sends (``read_gray``,
+       ``length_write_gray``, ``length_read_gray``) is the code of its
+       pointer at the pointer's own width
 
 The two synchronizer outputs are made free in every cycle (Yosys
 ``cutpoint``), so the pipeline sees every sequence of values, a new value in
 consecutive cycles and a change of several bits included. No value is assumed
-stable. Reset is asserted in the first cycle and is free after it, and the
-checker's history resets with the pipeline, so a reset counts as a zero
-value. Both clocks of the bridge are tied to one clock, because the core side
+stable. Both resets are asserted in the first cycle and are free after it,
+and the checker's history resets with the pipeline, so a reset counts as a
+zero value. Both clocks of the bridge are tied to one clock, because the core side
 reaches the check only through the synchronizers, which are cut. The proof
 therefore shows that the two-step result equals the one-step result with a
 latency of exactly two ``rx_clk`` cycles. Each step reads only the register
@@ -1376,6 +1389,11 @@ listed.
      - The frame pointer is converted in one cycle, so it is right a cycle
        early
      - ``check_frame`` and ``check_frame_gray`` at step 2
+
+A fifth copy, ``wide_increment``, takes the length queue's write code at 13
+bits and cuts it, as before the fix. Its wrap lies 1,024 commits after reset,
+beyond the base case, so this copy must fail the induction step on
+``sent_length_write_gray`` and must not be proved, and the test checks both.
 
 The ``one_cycle`` copy fails only because the synchronized value changes in
 consecutive cycles (from 0 to ``1100000000000`` and back in its trace), so it

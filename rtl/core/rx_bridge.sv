@@ -144,9 +144,9 @@ module rx_bridge (
   // entry early to cover that cycle.
   localparam int LW = $clog2(LENGTH_DEPTH);
 
-  logic [LW:0]  length_write_pointer, length_write_gray;
+  logic [LW:0]  length_write_pointer, length_write_next, length_write_gray;
   logic [LW:0]  length_read_gray_at_write, length_read_partial_at_write, length_read_pointer_at_write;
-  logic [LW:0]  length_read_pointer, length_read_gray;
+  logic [LW:0]  length_read_pointer, length_read_next, length_read_gray;
   logic [LW:0]  length_write_gray_at_read, length_write_pointer_at_read;
   logic [LW:0]  length_level;
   logic         length_fetch, length_valid;
@@ -158,6 +158,12 @@ module rx_bridge (
 
   assign length_level = length_write_pointer - length_read_pointer_at_write;
 
+  // The next pointers wrap at the queue's own width before the Gray code is
+  // taken, because a code taken at the data pointers' width and cut to this
+  // one gave 512 instead of 0 at the wrap and hid the 1,024th frame.
+  assign length_write_next = length_write_pointer + 1'b1;
+  assign length_read_next  = length_read_pointer + 1'b1;
+
   always_ff @(posedge rx_clk or negedge rx_bridge_rst_n) begin
     if (!rx_bridge_rst_n) begin
       length_write_pointer         <= '0;
@@ -167,8 +173,8 @@ module rx_bridge (
       length_full                  <= 1'b0;
     end else begin
       if (commit) begin
-        length_write_pointer <= length_write_pointer + 1'b1;
-        length_write_gray    <= (LW+1)'(to_gray((AW+1)'(length_write_pointer + 1'b1)));
+        length_write_pointer <= length_write_next;
+        length_write_gray    <= (LW+1)'(to_gray((AW+1)'(length_write_next)));
       end
       length_read_partial_at_write <= (LW+1)'(group_parity((AW+1)'(length_read_gray_at_write)));
       length_read_pointer_at_write <= (LW+1)'(add_groups((AW+1)'(length_read_partial_at_write)));
@@ -204,8 +210,8 @@ module rx_bridge (
       length_write_pointer_at_read <= (LW+1)'(from_gray((AW+1)'(length_write_gray_at_read)));
       length_valid <= length_fetch;
       if (length_fetch) begin
-        length_read_pointer <= length_read_pointer + 1'b1;
-        length_read_gray    <= (LW+1)'(to_gray((AW+1)'(length_read_pointer + 1'b1)));
+        length_read_pointer <= length_read_next;
+        length_read_gray    <= (LW+1)'(to_gray((AW+1)'(length_read_next)));
       end
     end
   end

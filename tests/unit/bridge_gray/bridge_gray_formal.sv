@@ -30,13 +30,13 @@ module bridge_gray_formal (
     .frm_length      ()
   );
 
-  // Reset in the first cycle only
+  // Both resets in the first cycle, each free after it
   logic started = 1'b0;
 
   always_ff @(posedge clock) started <= 1'b1;
 
   always_comb begin
-    if (!started) assume (!rx_bridge_rst_n);
+    if (!started) assume (!rx_bridge_rst_n && !core_rst_n);
   end
 
   // Keep the synchronized Gray values of the last two cycles. They reset with
@@ -71,6 +71,19 @@ module bridge_gray_formal (
     check_length:      assert (length_pointer == 10'(bridge.from_gray(13'(length_gray_2))));
     check_frame_gray:  assert (bridge.to_gray(frame_pointer) == frame_gray_2);
     check_length_gray: assert (10'(bridge.to_gray(13'(length_pointer))) == length_gray_2);
+  end
+
+  // Each Gray code that a side sends is that of its own pointer at the
+  // pointer's width, the wrap included
+  logic [9:0] length_write_pointer, length_read_pointer;
+
+  assign length_write_pointer = bridge.length_write_pointer;
+  assign length_read_pointer  = bridge.length_read_pointer;
+
+  always_comb begin
+    sent_frame_gray:        assert (bridge.read_gray == bridge.to_gray(bridge.read_pointer));
+    sent_length_write_gray: assert (bridge.length_write_gray == (length_write_pointer ^ (length_write_pointer >> 1)));
+    sent_length_read_gray:  assert (bridge.length_read_gray == (length_read_pointer ^ (length_read_pointer >> 1)));
   end
 
 endmodule

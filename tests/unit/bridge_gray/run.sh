@@ -46,4 +46,26 @@ formal_mutant length_stage every 'check_length check_length_gray' \
 formal_mutant one_cycle every 'check_frame check_frame_gray' \
   's/\(read_pointer_at_write <= \)add_groups(read_partial_at_write);/\1add_groups(group_parity(read_gray_at_write));/'
 
+# Take the length queue's Gray code at the data pointers' width and cut it,
+# as before the fix, which sends 512 in place of 0 at the wrap. The wrap is
+# 1,024 commits from reset, beyond the base case, so this copy must fail the
+# induction step on the sent code and must not be proved.
+echo "== formal mutant wide_increment, expecting sent_length_write_gray to fail the induction step"
+work=$build/mutant_wide_increment
+rm -rf "$work"
+mkdir -p "$work"
+sed 's/to_gray((AW+1)'"'"'(length_write_next))/to_gray((AW+1)'"'"'(length_write_pointer + 1'"'"'b1))/' \
+  "$design" > "$work/rx_bridge.sv"
+if cmp -s "$design" "$work/rx_bridge.sv"; then
+  echo "  the edit no longer matches rx_bridge.sv"
+  status=1
+else
+  formal_check "$work"
+  grep -E 'failed assertion|DONE' "$work/sby.log" | sed 's/^SBY *[0-9:]* */  /'
+  if [ "$result" = PASS ] || ! grep -q 'induction: .*Assert failed in bridge_gray_formal: sent_length_write_gray' "$work/sby.log"; then
+    echo "  the copy gave $result without an induction failure of sent_length_write_gray, log in $work/sby.log"
+    status=1
+  fi
+fi
+
 if [ $status -eq 0 ]; then finish PASS; else finish FAIL; exit 1; fi
