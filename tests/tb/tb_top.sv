@@ -3534,10 +3534,81 @@ module tb_top #(
     action_order = kept_actions;
   endtask
 
+  // Merge store bins
+  // Counted from the design's own signals in Verilator builds only, because
+  // the four-state and netlist runs have no hierarchy to reach into. A bank
+  // takes at most one write from each of its four port queues in a cycle.
+`ifdef VERILATOR
+`ifndef TB_PINS_ONLY
+  longint store_writes [5];
+  longint queue_full_cycles [4];
+  longint queue_full_stalls [4];
+  longint bypasses_taken;
+  logic [3:0] queue_full_before = '0;
+
+  logic [3:0][15:0] bin_queue_push;
+  logic [3:0]       bin_stalled;
+  logic [15:0]      bin_bypass;
+
+  assign bin_queue_push = u_top.u_core.u_merge_store.queue_push;
+
+  for (genvar p = 0; p < 4; p++) begin : g_stall_bin
+    assign bin_stalled[p] = !u_top.u_core.g_port[p].u_decompressor.advance;
+  end
+
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bypass_bin
+    assign bin_bypass[bank] = u_top.u_core.u_merge_store.bank_gen[bank].pipeline.merge_valid
+                           && u_top.u_core.u_merge_store.bank_gen[bank].pipeline.bypass_select;
+  end
+
+  initial begin
+    foreach (store_writes[n]) store_writes[n] = 0;
+    foreach (queue_full_cycles[p]) begin
+      queue_full_cycles[p] = 0;
+      queue_full_stalls[p] = 0;
+    end
+    bypasses_taken = 0;
+  end
+
+  // count every core cycle out of the merge store's reset
+  always @(posedge `TB_CORE_CLK) begin
+    int writes;
+    if (u_top.u_core.merge_rst_n) begin
+      for (int bank = 0; bank < 16; bank++) begin
+        writes = 0;
+        for (int p = 0; p < 4; p++) writes += int'(bin_queue_push[p][bank]);
+        store_writes[writes]++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (bin_stalled[p]) queue_full_cycles[p]++;
+        if (bin_stalled[p] && !queue_full_before[p]) queue_full_stalls[p]++;
+      end
+      bypasses_taken += $countones(bin_bypass);
+      queue_full_before <= bin_stalled;
+    end else begin
+      queue_full_before <= '0;
+    end
+  end
+
+  // print one line per bin for the regression
+  task automatic report_store_bins();
+    for (int n = 0; n < 5; n++) $display("tb: bin store_writes_%0d %0d", n, store_writes[n]);
+    for (int p = 0; p < 4; p++) $display("tb: bin queue_full_cycles_p%0d %0d", p, queue_full_cycles[p]);
+    for (int p = 0; p < 4; p++) $display("tb: bin queue_full_stalls_p%0d %0d", p, queue_full_stalls[p]);
+    $display("tb: bin bypasses_taken %0d", bypasses_taken);
+  endtask
+`endif
+`endif
+
   // Print the verdict and stop. A coverage run ends a failing case with
   // $finish too, because the simulator writes coverage only then.
   task automatic finish_run();
     u_usb.report();
+`ifdef VERILATOR
+`ifndef TB_PINS_ONLY
+    report_store_bins();
+`endif
+`endif
     $display("tb: %0d host commands, responses at most %0d usb_clk cycles after the last command byte, register commands at most %0.3f us (%0.1f cycles, limit %0d), longest %s",
              host_commands, response_cycles_worst, command_time_worst / 1e6, command_time_worst / USB_PS,
              COMMAND_CYCLES, command_worst);
