@@ -92,6 +92,17 @@ pnr: synth
 	if [ -n "$$summary" ]; then echo "pnr: failed:$$summary (seeds that failed:$$failed)"; exit 1; fi; \
 	[ -z "$$failed" ] || echo "pnr: release rule met; seeds that failed a check:$$failed"
 
+# random regression at the build's grid size, outside continuous integration;
+# JOBS is 12 here unless you set it
+.PHONY: regress regress-ci
+REGRESS_JOBS = $(if $(filter file,$(origin JOBS)),12,$(JOBS))
+
+regress:
+	$(PYTHON) scripts/regress.py --build $(BUILD)/regress --blocks $(BLOCKS) --jobs $(REGRESS_JOBS)
+
+regress-ci:
+	$(PYTHON) scripts/regress.py --build $(BUILD)/regress-ci --blocks $(BLOCKS) --jobs $(REGRESS_JOBS) --ci
+
 # every release stage in turn, each run even after one before it failed, so
 # that a release run reports every result; fails when any stage failed
 full:

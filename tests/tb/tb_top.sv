@@ -3544,11 +3544,13 @@ module tb_top #(
   longint queue_full_cycles [4];
   longint queue_full_stalls [4];
   longint bypasses_taken;
+  longint bypasses_deciding;
   logic [3:0] queue_full_before = '0;
 
   logic [3:0][15:0] bin_queue_push;
   logic [3:0]       bin_stalled;
   logic [15:0]      bin_bypass;
+  logic [15:0]      bin_deciding;
 
   assign bin_queue_push = u_top.u_core.u_merge_store.queue_push;
 
@@ -3556,9 +3558,24 @@ module tb_top #(
     assign bin_stalled[p] = !u_top.u_core.g_port[p].u_decompressor.advance;
   end
 
+  // A bypass decides when the write would go the other way on the word that
+  // the memory returned, which is the stored word before the bypassed write.
   for (genvar bank = 0; bank < 16; bank++) begin : g_bypass_bin
+    logic [35:0] memory_word;
+    logic [35:0] incoming;
+
+    assign incoming    = u_top.u_core.u_merge_store.bank_gen[bank].pipeline.merge_word;
+    assign memory_word = (u_top.u_core.u_merge_store.bank_gen[bank].pipeline.merge_select[0]
+                            ? u_top.u_core.u_merge_store.bank_gen[bank].pipeline.memory_data[0] : '0)
+                       | (u_top.u_core.u_merge_store.bank_gen[bank].pipeline.merge_select[1]
+                            ? u_top.u_core.u_merge_store.bank_gen[bank].pipeline.memory_data[1] : '0)
+                       | (u_top.u_core.u_merge_store.bank_gen[bank].pipeline.merge_select[2]
+                            ? u_top.u_core.u_merge_store.bank_gen[bank].pipeline.memory_data[2] : '0);
     assign bin_bypass[bank] = u_top.u_core.u_merge_store.bank_gen[bank].pipeline.merge_valid
                            && u_top.u_core.u_merge_store.bank_gen[bank].pipeline.bypass_select;
+    assign bin_deciding[bank] = bin_bypass[bank] && !u_top.u_core.u_merge_store.bank_gen[bank].pipeline.dropped
+                             && ((incoming > memory_word)
+                                 != (incoming > u_top.u_core.u_merge_store.bank_gen[bank].pipeline.last_word));
   end
 
   initial begin
@@ -3568,6 +3585,7 @@ module tb_top #(
       queue_full_stalls[p] = 0;
     end
     bypasses_taken = 0;
+    bypasses_deciding = 0;
   end
 
   // count every core cycle out of the merge store's reset
@@ -3584,6 +3602,7 @@ module tb_top #(
         if (bin_stalled[p] && !queue_full_before[p]) queue_full_stalls[p]++;
       end
       bypasses_taken += $countones(bin_bypass);
+      bypasses_deciding += $countones(bin_deciding);
       queue_full_before <= bin_stalled;
     end else begin
       queue_full_before <= '0;
@@ -3596,6 +3615,7 @@ module tb_top #(
     for (int p = 0; p < 4; p++) $display("tb: bin queue_full_cycles_p%0d %0d", p, queue_full_cycles[p]);
     for (int p = 0; p < 4; p++) $display("tb: bin queue_full_stalls_p%0d %0d", p, queue_full_stalls[p]);
     $display("tb: bin bypasses_taken %0d", bypasses_taken);
+    $display("tb: bin bypasses_deciding %0d", bypasses_deciding);
   endtask
 `endif
 `endif
