@@ -216,6 +216,15 @@ def plant_copy(plant_id, build):
     return copy, row, before.strip(), row["replacement"]
 
 
+def profile_label(report):
+    """Load and enabled ports of a report's profile, such as 'line rate, 4 ports'."""
+    profile = report["profile"]
+    if not isinstance(profile, dict):
+        return str(profile)
+    ports = sum(1 for enabled in profile.get("enabled", []) if enabled)
+    return f"{str(profile.get('load')).replace('_', ' ')}, {ports} ports"
+
+
 def survey(args, model):
     """Draw a range of seeds and print each one's profile, as seed list lines."""
     version, problem = current_version(model)
@@ -233,7 +242,7 @@ def survey(args, model):
         if entry.report is None:
             print(f"# seed {entry.seed}: {entry.detail}")
         else:
-            print(f"{entry.seed}\t{version}\t{entry.symbols}\t-\t{entry.report['profile']}")
+            print(f"{entry.seed}\t{version}\t{entry.symbols}\t-\t{profile_label(entry.report)}")
     return 0 if all(entry.report is not None for entry in entries) else 1
 
 
@@ -285,7 +294,8 @@ def summarize(entries, began, args, version, summary_path, plant_row):
                   "in one seed")
     profiles = {}
     for entry in drawn:
-        profiles[entry.report["profile"]] = profiles.get(entry.report["profile"], 0) + 1
+        label = profile_label(entry.report)
+        profiles[label] = profiles.get(label, 0) + 1
     print("regress: profiles: " + ", ".join(f"{name} {count}" for name, count in sorted(profiles.items())))
 
     # generator bins and testbench bins
@@ -310,7 +320,7 @@ def summarize(entries, began, args, version, summary_path, plant_row):
                "entries": [{"name": entry.name, "seed": entry.seed, "version": entry.version,
                             "symbols": entry.symbols, "ci": entry.ci, "note": entry.note, "state": entry.state,
                             "detail": entry.detail, "seconds": entry.seconds, "bins": entry.bins,
-                            "profile": entry.report["profile"] if entry.report else None}
+                            "profile": profile_label(entry.report) if entry.report else None}
                            for entry in entries]}
     summary_path.write_text(json.dumps(summary, indent=1) + "\n")
     print(f"regress: summary in {summary_path}")
