@@ -1195,10 +1195,14 @@ profiles as lines of the list, then append the lines that you choose:
 The survey draws at 31 symbols unless you give ``--symbols``.
 
 When a seed fails, copy its drawn recipe from ``<build>/drawn`` to
-``tests/cases`` under the same name (``random_vV_sN.json``) and add the cause
-to the note of its line. The regression then runs that recipe by name as well,
-and fails if the seed no longer draws it. The miss is closed only when that
-same case passes, even after the generator's version has moved on.
+``tests/cases`` under the same name (``random_vV_sN.json``), add the key
+``"set": "random"`` and add the cause to the note of its line. The key keeps
+the recipe out of the short and rate sets of ``run_cases.py``, because a
+random case has drops by design that the rate summary fails. The regression
+then runs that recipe by name, and it fails the seed's line if the seed draws
+anything else than the committed recipe without that key. The miss is closed
+only when that same case passes, even after the generator's version has moved
+on.
 
 SDRAM ready flags
 -----------------

@@ -411,11 +411,15 @@ def main():
     print(f"regress: {sum(entry.report is not None for entry in to_draw)} of {len(to_draw)} seeds drawn in "
           f"{time.monotonic() - started:.0f} s", flush=True)
 
-    # a committed recipe of a listed seed must be what the seed draws now
+    # A committed recipe of a listed seed must be what the seed draws now. Its
+    # "set" key only keeps it out of the case runner's short and rate sets.
     for entry in listed:
         if entry.committed and entry.report is not None:
             fresh = json.loads((drawn_dir / f"{entry.name}.json").read_text())
-            if fresh != json.loads((RECIPES / f"{entry.name}.json").read_text()):
+            kept = json.loads((RECIPES / f"{entry.name}.json").read_text())
+            if kept.get("set") == "random":
+                del kept["set"]
+            if fresh != kept:
                 entry.fail("the seed now draws another case than the one committed in tests/cases")
 
     # expand every case, drawn ones from the draw folder and committed ones from tests/cases
