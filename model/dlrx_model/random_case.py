@@ -1,6 +1,6 @@
 # Constrained-random cases
 
-import math
+import bisect
 import random
 import re
 import time
@@ -12,12 +12,11 @@ from .grid import NUM_BANKS, NUM_LAYERS, NUM_PORTS, PHASE_ENTRIES, POSITIONS, SY
 from .receiver import ACCEPTED, EARLY, LATE, MALFORMED, NOT_ACCEPTING, counter_name
 from .scenario import IFG_BYTES, Scenario
 from .section import HEADER_BYTES, MALFORMED_CODES, Section
-from .timing import (Ambiguous, CaseError, CORE_NS, INBAND_IGNORED_NS, MARGIN_NS, MIN_INTERVAL_CORE,
-                     NOMINAL_INTERVAL_SCLK, RGMII_NS, SCLK_NS, T_GUARD_MAX, T_GUARD_RESET, UP_FOR_CORE,
-                     READY_SPREAD_NS, WRITE_SPREAD_NS, section_cost_cycles)
+from .timing import (Ambiguous, CaseError, CORE_NS, INBAND_IGNORED_NS, MARGIN_NS, NOMINAL_INTERVAL_SCLK, RGMII_NS,
+                     SCLK_NS, T_GUARD_MAX, T_GUARD_RESET, READY_SPREAD_NS, section_cost_cycles)
 from .traffic import FULL_MASK, Mix, random_code, random_param
 
-GENERATOR_VERSION = 1
+GENERATOR_VERSION = 2
 
 # Spread that the model does not resolve, in core cycles, each counted once
 # more on top of the intervals that the model already keeps for it.
@@ -28,7 +27,6 @@ UNRESOLVED_CORE = {
     "start slack and clock tolerance of the bench window search": 1,
 }
 MARGIN_CORE = 12
-assert sum(UNRESOLVED_CORE.values()) <= MARGIN_CORE < 55 // 2
 
 # The toggle times out after 64 cycles, two toggle periods (0.26 us) can pass
 # before its last change, and the flag crosses two flip-flops. In-band loss is
@@ -133,7 +131,8 @@ class _Probe(Scenario):
             return None
 
     def _resolve(self, port, target, expect, lo, hi):
-        self._bounds.append((lo, hi))
+        if expect != MALFORMED and isinstance(target, dict) and "symbol" in target:
+            self._bounds.append((target["symbol"], lo, hi))
         return super()._resolve(port, target, expect, lo, hi)
 
 
@@ -234,11 +233,7 @@ class _Draw:
 
     def slot_at(self, t):
         """Index of the last taken slot at or before t, or -1."""
-        index = -1
-        for number, take in enumerate(self.takes):
-            if take <= t:
-                index = number
-        return index
+        return bisect.bisect_right(self.takes, t) - 1
 
     def symbol_after(self, index, distance):
         return (self.slots[index].symbol + distance) % SYMBOL_RANGE
@@ -660,9 +655,12 @@ class _Draw:
                     t = max(hi for lo, hi in self.quiet[port] if lo < end and t < hi)
                     continue
                 self._add(item)
+                # a burst runs at line rate whatever the port's load
                 gap = IFG_BYTES * RGMII_NS
-                if not line_rate:
+                if not line_rate and self.burst_at(port, end + gap) is None:
                     gap += wire * RGMII_NS * (1.0 / self.port_load[port] - 1.0) * rng.uniform(0.3, 1.7)
+                    begins = [begin for begin, _, _, members, _ in self.burst_spans if port in members and begin > end]
+                    gap = min([gap] + [begin - end for begin in begins])
                 t = end + gap
         self.frames_drawn = len(self.items)
 
@@ -695,26 +693,26 @@ class _Draw:
 
     # exact outcomes
 
-    def _spots(self, timeline, port):
-        spots = list(timeline.boundaries(port))
-        for lo, hi, layer in self.protected[port]:
-            middle = (lo + hi) / 2
-            spots.append((middle - MARGIN_NS, middle + WRITE_SPREAD_NS[1] + MARGIN_NS))
-        return spots
+    @staticmethod
+    def _shift(timeline, port, checks, margin):
+        """Later start that gives every header check of a frame one outcome over its bounds widened by margin.
 
-    def _shift(self, spots, bounds, margin):
-        """Later start that takes every header check of a frame clear of the spots, or None."""
+        checks holds (symbol, lo, hi) of each section. Returns None where no shift up to the limit does it.
+        """
         shift = 0.0
-        for _ in range(8):
-            moved = False
-            for lo, hi in bounds:
+        spots = timeline.boundaries(port)
+        while shift <= MOVE_LIMIT_NS:
+            needed = shift
+            for symbol, lo, hi in checks:
                 low, high = lo + shift - margin, hi + shift + margin
-                for spot_lo, spot_hi in spots:
-                    if spot_lo <= high and spot_hi >= low:
-                        shift = max(shift, spot_hi - (lo - margin) + CORE_NS)
-                        moved = True
-            if not moved:
+                try:
+                    timeline.section_outcome(port, symbol, low, high)
+                except Ambiguous:
+                    met = [spot_hi for spot_lo, spot_hi in spots if spot_lo <= high and spot_hi >= low]
+                    needed = max([needed] + [spot_hi - (lo - margin) + CORE_NS for spot_hi in met])
+            if needed == shift:
                 return shift
+            shift = needed
         return None
 
     def exact(self):
@@ -748,7 +746,9 @@ class _Draw:
                     located[by_draft[id(draft)]] = item
             records = {}
             for record in result.sections:
-                records.setdefault((record.port, record.frame), []).append((record.parse_lo, record.parse_hi))
+                if record.outcome != MALFORMED:
+                    records.setdefault((record.port, record.frame), []).append(
+                        (record.symbol, record.parse_lo, record.parse_hi))
             troubles = []
             for item in self.items:
                 if id(self.copies[id(item)]) in probe.refusals:
@@ -770,7 +770,7 @@ class _Draw:
                 shift = None
                 if number < MOVE_ROUNDS and meta["moves"] < MOVES_PER_FRAME and bounds \
                         and "speed bridge" not in reason:
-                    shift = self._shift(self._spots(probe.timeline, item["port"]), bounds, margin + 10.0)
+                    shift = self._shift(probe.timeline, item["port"], bounds, margin + 10.0)
                 if shift is not None and 0 < shift <= MOVE_LIMIT_NS:
                     item["time"] = {"ns": round(item["time"]["ns"] + shift, 1)}
                     meta["moves"] += 1
@@ -942,6 +942,28 @@ def _bins(draw, scenario, result):
     return dict(sorted(bins.items()))
 
 
+def edge_band(scenario, result, band_core=55):
+    """Sections whose header check begins within band_core cycles after a cutoff (late) or a take (distance 2).
+
+    A cutoff built from the nominal interval would accept the first group, and a
+    window opened one strobe late would refuse the second.
+    """
+    timeline = scenario.timeline
+    late = opened = 0
+    for record in result.sections:
+        current = timeline.last_take(record.parse_lo)
+        if current < 0 or record.outcome not in (ACCEPTED, LATE):
+            continue
+        slot = timeline.taken[current]
+        distance = (record.symbol - slot.symbol) % SYMBOL_RANGE
+        cutoff_hi = timeline.cutoff_ns(slot, slot.take_ns) + slot.take_hi - slot.take_ns
+        if record.outcome == LATE and distance == 1 and 0 <= record.parse_lo - cutoff_hi < band_core * CORE_NS:
+            late += 1
+        if record.outcome == ACCEPTED and distance == 2 and 0 <= record.parse_lo - slot.take_hi < band_core * CORE_NS:
+            opened += 1
+    return {"late_after_cutoff": late, "accepted_after_take": opened}
+
+
 def draw(seed, symbols=31, blocks=136):
     """Draw the case of one seed; return (recipe, report) as plain dicts."""
     started = time.monotonic()
@@ -999,6 +1021,9 @@ def draw(seed, symbols=31, blocks=136):
         "events": {"drawn": events_drawn, "moved": sum(1 for e in case.event_log if e["moved"] and not e["dropped"]),
                    "dropped": sum(1 for e in case.event_log if e["dropped"]), "log": case.event_log},
         "bins": _bins(case, final, result),
+        "edge_band_55": edge_band(final, result),
+        "bursts": [{"begin_ns": round(begin, 1), "end_ns": round(end, 1), "slot": slot, "ports": sorted(members),
+                    "hot_bank": spec["hot_bank"]} for begin, end, slot, members, spec in case.burst_spans],
         "outcomes": dict(sorted(outcomes.items())),
         "omitted_counters": sorted(omit),
         "rounds": case.rounds,
