@@ -1053,157 +1053,6 @@ quarter period from any sclk edge, and the sampling edge is found from the
 phase of the header. A pins-only build cannot force or watch resets, so a case
 with ``RESET``, ``DOMAIN_RESET`` or ``USB_STOP`` lines fails there.
 
-Random regression
------------------
-
-Running the regression
-~~~~~~~~~~~~~~~~~~~~~~
-
-``make regress`` runs every seed of ``tests/regress/seeds.tsv`` and every
-committed ``random_*`` recipe of ``tests/cases`` in Verilator at the build's
-grid size (``BLOCKS``, 136), ``JOBS`` cases at once (12 unless you set it). It
-is not part of continuous integration. ``make regress-ci`` runs only the seeds
-marked ``ci`` and the committed recipes. Both call ``scripts/regress.py``,
-which you can also run on a few seeds of the list:
-
-.. code-block:: sh
-
-   python3 scripts/regress.py --build build/regress --blocks 136 --jobs 12
-   python3 scripts/regress.py --build build/regress --blocks 136 --jobs 2 --seed 17 --seed 40
-
-Each listed seed is drawn with ``model/random_case.py`` at the symbols and
-generator version of its line. The drawn recipes and the committed ones are
-expanded with ``model/gen_cases.py`` in several processes side by side, and
-all the cases then run in one call of ``tests/tb/run_cases.py``, so that they
-share one testbench build. The script prints each case's result as it ends,
-then a summary of the run:
-
-* the count of cases passed, failed and not run, each failure and each case
-  not run with its reason, and the wall time;
-* the range of every margin that the reports give, in core cycles;
-* the frames and link events that the generator moved or dropped, as a share
-  of those drawn over the run and the largest share of one seed;
-* the load profiles drawn;
-* every generator bin and every testbench bin, with its total and the count
-  of cases that reached it, and the bins that no case reached.
-
-The summary is also written to ``<build>/summary.json``, next to the drawn
-recipes (``drawn``), the case folders (``cases``), the case logs
-(``sim/logs``) and the case runner's output (``run_cases.log``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Result
-     - When
-   * - Passed
-     - The case ran and passed, and its log holds every bin line.
-   * - Failed
-     - The generator failed or wrote an incomplete report, ``gen_cases.py``
-       refused the recipe, the build failed, the case failed or timed out,
-       its log lacks a bin line, or the committed recipe of a listed seed
-       differs from what the seed draws now.
-   * - Not run
-     - The line names a generator version other than the current one, so
-       the seed cannot be drawn again.
-
-The script exits with 1 if any case failed or was not run.
-
-``--plant ID`` copies the tracked files into ``<build>/plant_ID/tree``,
-plants one row of ``tests/faults/faults.tsv`` there as
-``scripts/plant_faults.py`` does, and runs the copy's case runner, so that
-the testbench is built from the planted RTL. The cases are still drawn and
-expanded by the clean model. The run lists the cases that failed, and it
-exits with 0 only if at least one case ran to its end and failed. A row of
-``tests/regress/probes.tsv`` can be planted the same way. It replaces its
-anchor line whole and names a bin that must then total a given value over
-the run, which shows that the bin counts the design's own signal. Probe
-``B01`` turns off the bypass of every bank pipeline and expects
-``bypasses_taken`` to total 0.
-
-Bins
-~~~~
-
-In every Verilator build of the RTL the testbench counts what only the
-design's timing decides, from signals of the merge store, and prints one line
-``tb: bin NAME COUNT`` per bin before its verdict. The four-state and netlist
-runs have no such lines, because their builds have no hierarchy to reach.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bin
-     - Counted
-   * - ``store_writes_N``, N from 0 to 4
-     - Bank cycles in which N of the bank's four port queues take an entry
-       (``queue_push`` of ``merge_store``), over all sixteen banks and every
-       core cycle out of the merge store's reset
-   * - ``queue_full_cycles_pP``
-     - Core cycles in which the decompressor of port P holds its output
-       because the queue of one of its lanes is full (``advance`` low)
-   * - ``queue_full_stalls_pP``
-     - Runs of such cycles, counted at their first cycle
-   * - ``bypasses_taken``
-     - Entries of a bank's merge stage that take the stored word from the
-       write of the edge before (``bypass_select`` with ``merge_valid``)
-   * - ``bypasses_deciding``
-     - Bypasses taken in which the entry would be written or not the other
-       way round on the word that the memory returned
-
-A bank takes at most four writes in a cycle, one from the queue of each port,
-because the expander of a port sends two REs in one cycle only to two
-different banks.
-
-The generator's bins come from the report of each drawn seed (see Random
-cases). Only the drawn seeds give them, so a committed recipe adds testbench
-bins alone.
-
-Seed list
-~~~~~~~~~
-
-``tests/regress/seeds.tsv`` has a header line and one line per seed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Column
-     - Content
-   * - ``seed``
-     - The seed given to ``random_case.py``
-   * - ``version``
-     - The generator version that drew the seed when it was listed
-   * - ``symbols``
-     - Honoured strobes of the case, 31, or 280 for the long seed
-   * - ``ci``
-     - ``ci`` for the seeds that ``make regress-ci`` runs, otherwise ``-``
-   * - ``note``
-     - The load profile that the seed drew, and for a failing seed its cause
-       and the name of its committed recipe
-
-A change of the generator or its margins changes what every seed draws, so a
-seed is a case only together with its version. The list therefore only grows.
-No line is removed or renumbered, and a line whose version is no longer the
-current one is reported as not run.
-
-To add seeds, let the current generator draw a range of seeds and print their
-profiles as lines of the list, then append the lines that you choose:
-
-.. code-block:: sh
-
-   python3 scripts/regress.py --survey 1001 1100 --jobs 4 >> build/survey.tsv
-
-The survey draws at 31 symbols unless you give ``--symbols``.
-
-When a seed fails, copy its drawn recipe from ``<build>/drawn`` to
-``tests/cases`` under the same name (``random_vV_sN.json``), add the key
-``"set": "random"`` and add the cause to the note of its line. The key keeps
-the recipe out of the short and rate sets of ``run_cases.py``, because a
-random case has drops by design that the rate summary fails. The regression
-then runs that recipe by name, and it fails the seed's line if the seed draws
-anything else than the committed recipe without that key. The miss is closed
-only when that same case passes, even after the generator's version has moved
-on.
-
 SDRAM ready flags
 -----------------
 
@@ -2092,6 +1941,158 @@ Each of these checks is also run on a recipe broken on purpose (a frame a few
 cycles after a cutoff, a stop inside the bound, a frame ending at a stop, a
 burst at a cutoff, a missing code) and must fail. One test draws an event
 inside the bound and shows the placement rule refusing it and moving it clear.
+
+Running the regression
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make regress`` runs every seed of ``tests/regress/seeds.tsv`` and every
+committed ``random_*`` recipe of ``tests/cases`` in Verilator at the build's
+grid size (``BLOCKS``, 136), ``JOBS`` cases at once (12 unless you set it). It
+is not part of continuous integration. ``make regress-ci`` runs only the seeds
+marked ``ci`` and the committed recipes. Both call ``scripts/regress.py``,
+which you can also run on a few seeds of the list:
+
+.. code-block:: sh
+
+   python3 scripts/regress.py --build build/regress --blocks 136 --jobs 12
+   python3 scripts/regress.py --build build/regress --blocks 136 --jobs 2 --seed 17 --seed 40
+
+Each listed seed is drawn with ``model/random_case.py`` at the symbols and
+generator version of its line. The drawn recipes and the committed ones are
+expanded with ``model/gen_cases.py`` in several processes side by side, and
+all the cases then run in one call of ``tests/tb/run_cases.py``, so that they
+share one testbench build. The script prints each case's result as it ends,
+then a summary of the run:
+
+* the count of cases passed, failed and not run, each failure and each case
+  not run with its reason, and the wall time;
+* the range of every margin that the reports give, in core cycles;
+* the frames and link events that the generator moved or dropped, as a share
+  of those drawn over the run and the largest share of one seed;
+* the load profiles drawn;
+* every generator bin and every testbench bin, with its total and the count
+  of cases that reached it, and the bins that no case reached.
+
+The summary is also written to ``<build>/summary.json``, next to the drawn
+recipes (``drawn``), the case folders (``cases``), the case logs
+(``sim/logs``) and the case runner's output (``run_cases.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - When
+   * - Passed
+     - The case ran and passed, and its log holds every bin line.
+   * - Failed
+     - The generator failed or wrote an incomplete report, ``gen_cases.py``
+       refused the recipe, the build failed, the case failed or timed out,
+       its log lacks a bin line, or the committed recipe of a listed seed
+       differs from what the seed draws now.
+   * - Not run
+     - The line names a generator version other than the current one, so
+       the seed cannot be drawn again.
+
+The script exits with 1 if any case failed. A line that was not run does not
+fail the run, because it can never run again and the list keeps it. If it
+failed when it was listed, its committed recipe still runs by name.
+
+``--plant ID`` copies the tracked files into ``<build>/plant_ID/tree``,
+plants one row of ``tests/faults/faults.tsv`` there as
+``scripts/plant_faults.py`` does, and runs the copy's case runner, so that
+the testbench is built from the planted RTL. The cases are still drawn and
+expanded by the clean model. The run lists the cases that failed, and it
+exits with 0 only if at least one case ran to its end and failed. A row of
+``tests/regress/probes.tsv`` can be planted the same way. It replaces its
+anchor line whole and names a bin that must then total a given value over
+the run, which shows that the bin counts the design's own signal. Probe
+``B01`` turns off the bypass of every bank pipeline and expects
+``bypasses_taken`` to total 0.
+
+Bins
+~~~~
+
+In every Verilator build of the RTL the testbench counts what only the
+design's timing decides, from signals of the merge store, and prints one line
+``tb: bin NAME COUNT`` per bin before its verdict. The four-state and netlist
+runs have no such lines, because their builds have no hierarchy to reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin
+     - Counted
+   * - ``store_writes_N``, N from 0 to 4
+     - Bank cycles in which N of the bank's four port queues take an entry
+       (``queue_push`` of ``merge_store``), over all sixteen banks and every
+       core cycle out of the merge store's reset
+   * - ``queue_full_cycles_pP``
+     - Core cycles in which the decompressor of port P holds its output
+       because the queue of one of its lanes is full (``advance`` low)
+   * - ``queue_full_stalls_pP``
+     - Runs of such cycles, counted at their first cycle
+   * - ``bypasses_taken``
+     - Entries of a bank's merge stage that take the stored word from the
+       write of the edge before (``bypass_select`` with ``merge_valid``)
+   * - ``bypasses_deciding``
+     - Bypasses taken in which the entry would be written or not the other
+       way round on the word that the memory returned
+
+A bank takes at most four writes in a cycle, one from the queue of each port,
+because the expander of a port sends two REs in one cycle only to two
+different banks.
+
+The generator's bins come from the report of each drawn seed (see Random
+cases). Only the drawn seeds give them, so a committed recipe adds testbench
+bins alone.
+
+Seed list
+~~~~~~~~~
+
+``tests/regress/seeds.tsv`` has a header line and one line per seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``seed``
+     - The seed given to ``random_case.py``
+   * - ``version``
+     - The generator version that drew the seed when it was listed
+   * - ``symbols``
+     - Honoured strobes of the case, 31, or 280 for the long seed
+   * - ``ci``
+     - ``ci`` for the seeds that ``make regress-ci`` runs, otherwise ``-``
+   * - ``note``
+     - The load profile that the seed drew, and for a failing seed its cause
+       and the name of its committed recipe
+
+Because a seed is a case only together with its version (see Adding seeds),
+the list only grows. No line is removed, a seed number can be listed once for
+each version, and a line whose version is no longer the current one is
+reported as not run. When the version changes, new lines are added at the new
+version and the ``ci`` marks move to three of them, so that continuous
+integration keeps running seeds that can be drawn.
+
+To add seeds, let the current generator draw a range of seeds and print their
+profiles as lines of the list, then append the lines that you choose:
+
+.. code-block:: sh
+
+   python3 scripts/regress.py --survey 1001 1100 --jobs 4 >> build/survey.tsv
+
+The survey draws at 31 symbols unless you give ``--symbols``.
+
+When a seed fails, copy its drawn recipe from ``<build>/drawn`` to
+``tests/cases`` under the same name (``random_vV_sN.json``), add the key
+``"set": "random"`` and add the cause to the note of its line. The key keeps
+the recipe out of the short and rate sets of ``run_cases.py``, because a
+random case has drops by design that the rate summary fails. The regression
+then runs that recipe by name, and it fails the seed's line if the seed draws
+anything else than the committed recipe without that key. The miss is closed
+only when that same case passes, even after the generator's version has moved
+on.
 
 Limits
 ------

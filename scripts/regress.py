@@ -110,7 +110,7 @@ def draw(entry, model, blocks, folder):
     recipe = folder / f"{entry.name}.json"
     report = folder / f"{entry.name}.report.json"
     if code == 2:
-        entry.skip(f"generator version {entry.version} is not the current one")
+        entry.fail(f"the generator refused version {entry.version}, which its module gives as current")
     elif code != 0:
         entry.fail(f"the generator ended with code {code}, see {log}")
     elif not recipe.is_file() or not report.is_file():
@@ -266,8 +266,8 @@ def summarize(entries, began, args, version, summary_path, plant_row):
     passed = [entry for entry in entries if entry.state == "passed"]
     failed = [entry for entry in entries if entry.state == "failed"]
     skipped = [entry for entry in entries if entry.state == "not run"]
-    print(f"regress: {len(passed)} passed, {len(failed)} failed, {len(skipped)} not run, "
-          f"wall time {time.monotonic() - began:.0f} s")
+    print(f"regress: {len(passed)} passed, {len(failed)} failed, {len(skipped)} not run (another generator "
+          f"version), wall time {time.monotonic() - began:.0f} s")
     for entry in failed:
         print(f"regress:   failed {entry.label()}: {entry.detail}")
     for entry in skipped:
@@ -511,7 +511,10 @@ def main():
                   f"{'as expected' if ok else 'NOT as expected'}")
             return 0 if ok else 1
         return 0 if caught else 1
-    return 0 if not failed and not skipped else 1
+    # A line of another generator version can never run again, and the list
+    # only grows, so such lines are listed but do not fail the run. Its
+    # committed recipe, if it failed, still runs by name.
+    return 0 if not failed else 1
 
 
 if __name__ == "__main__":
