@@ -1,0 +1,152 @@
+# Random regression
+
+`scripts/regress.py` draws each seed of `tests/regress/seeds.tsv` with the
+random case generator, expands it with `model/gen_cases.py` and runs every
+case in one call of `tests/tb/run_cases.py` at 136 blocks (see the
+verification document, section Random regression). Every run below was made
+on this machine at 2 jobs while other builds and place-and-route runs shared
+it, so the wall times are those of a loaded machine. The full list of 401
+lines has not been run. It is left for a run at up to 10 jobs once the
+machine is free, and no figure here comes from it.
+
+## Runs
+
+| Run | Commit | Command | Cases | Result | Wall time |
+|---|---|---|---|---|---|
+| 1 | b1d6572 | `run_cases.py --blocks 136 smoke bank_hammer`, then `rate_short_sections` | 3 directed | 3 passed | 74 s, 160 s |
+| 2 | 1021fde | `regress.py --model <stand-in> --plant B01` on copies of `bank_hammer` and `stalls` | 2 | probe met, `stalls` failed | 73 s |
+| 3 | a97ed30 | `regress.py --build build/regress --jobs 2 --seed 1 ... --seed 8` | seeds 1 to 8 of version 1 | 7 passed, seed 6 failed | 228 s |
+| 4 | 41bb0b9 | `make regress-ci JOBS=2` | seeds 1, 2, 4 of version 1 and `random_v1_s6` | 3 passed, `random_v1_s6` failed | 230 s |
+| 5 | 41bb0b9 | `regress.py --jobs 2 --no-committed` on seeds 1 to 5 and 7 to 11 of version 1 | 10 | 10 passed | 279 s |
+| 6 | 41bb0b9 | the same with `--plant F01` | 10 | 10 failed, F01 caught | 362 s |
+| 7 | 41bb0b9 | the same with `--plant F02` | 10 | 10 failed, F02 caught | 298 s |
+| 8 | b4f05ab | `regress.py --jobs 2 --no-committed --seed 1 ... --seed 12` | seeds 1 to 12 of version 2 | 11 passed, seed 10 failed | 222 s |
+| 9 | b4f05ab | the same with `--plant F01` | 12 | 12 failed, F01 caught | 221 s |
+
+Run 2 used a stand-in generator in the build folder, never committed, that
+wrote copies of directed recipes, because the generator had not landed yet.
+Run 3 used the seed list of 41bb0b9 before it was committed. In runs 8 and 9
+the 12 lines of version 1 with the same seed numbers were listed as not run.
+
+## Bins
+
+The testbench bins of runs 1, 5 and 8, totals over the run:
+
+| Bin | `smoke` | `bank_hammer` | `rate_short_sections` | run 5 (10 seeds of version 1) | run 8 (12 seeds of version 2) |
+|---|---|---|---|---|---|
+| `store_writes_3` | 0 | 7 | 3,501 | 2,039 | 2,097 |
+| `store_writes_4` | 0 | 546 | 1,761 | 17 (7 seeds) | 19 (8 seeds) |
+| `queue_full_cycles_p0` to `p3` | 0 | 813 to 843 | 16,024 to 16,294 | 0 | 0 |
+| `queue_full_stalls_p0` to `p3` | 0 | 332 to 353 | 7,171 to 7,281 | 0 | 0 |
+| `bypasses_taken` | 0 | 1,169 | 84 | 590 | 488 |
+| `bypasses_deciding` | 0 | 1,169 | 42 | 326 | 185 (11 seeds) |
+
+The bins that no seed reached are the eight queue-full bins, in every random
+run of both versions. Every generator bin was reached in runs 5 and 8. Version
+2 sends its hot-bank bursts at line rate on every port that takes part so that
+the expanders stall, but its first 12 seeds stalled no expander for a single
+cycle, while `bank_hammer` and `rate_short_sections` stall every port. The
+generator's `hot_bank:sections` bin counts what was drawn, and the testbench
+shows that it does not reach the queue depth.
+
+To show that the counts come from the design, the probe `B01` of
+`tests/regress/probes.tsv` turns `bypass_next` of every bank pipeline into
+`1'b0`. Run 2 then counted `bypasses_taken` 0 where the clean run counted
+1,175 and the stand-in of `stalls` failed on data (RE 892 of layer 2 is
+(16, -80), expected (22000, 32767)). A probe row whose replacement equals its
+anchor was then planted the same way and ended `counted 1175: NOT as expected`
+with exit status 1. The stand-in of `bank_hammer` passed with the bypass off
+although it takes 1,169 deciding bypasses in the clean run. Its sections
+repeat the same REs from all four ports many times, so a later write restores
+the maximum that a missed bypass lost. This is an inference from the recipe,
+not a checked trace.
+
+## Margins and moved frames
+
+Every drawn seed of both versions reports the same margins, in core cycles:
+cutoff 12, window opening 12, link 92, rejoin 92, stop after a frame 22,
+hot-bank burst 100 after a cutoff and 400 before a take, register write 150.
+
+| Run | Frames moved | Frames dropped | Events moved | Events dropped |
+|---|---|---|---|---|
+| 5, version 1 | 452 of 4,229 (10.7%, at most 15.2% in a seed) | 240 (5.7%, at most 10.7%) | 11 of 116 (9.5%) | 0 |
+| 8, version 2 | 541 of 5,164 (10.5%, at most 14.7%) | 94 (1.8%, at most 4.7%) | 9 of 119 (7.6%, at most 33.3%) | 2 (1.7%, at most 20.0%) |
+
+## Faults caught
+
+| Fault | Planted change | Seeds of version 1 (run 6, 7) | Seeds of version 2 (run 9) |
+|---|---|---|---|
+| F01 | `gear != 2'd3` becomes `gear == 2'd3` in `framer_lvds` | 10 of 10, each with an idle word after 3 of 2,176 data words | 12 of 12 |
+| F02 | `seen_buffer + distance` becomes `seen_buffer - distance` in `section_parser` | 10 of 10, missing REs or `STORE_OVERRUN` | not run |
+
+Both faults were caught by the three seeds that were then marked for
+continuous integration and by every other seed run. No fault escaped.
+
+## Seed 6 of version 1: acceptance flags one cycle behind the symbol
+
+Seed 6 failed with 145 mismatches: 142 REs of slot 11 (symbol 96) layer 0 are
+not zero where the model expects zero, and port 2 counts one section accepted
+more and one refused less than the model, with 182 REs written more.
+
+    tb: ERROR at 433.389 us: slot 11: RE 193 layer 0 is (6820, -354), expected (0, 0)
+    tb: ERROR at 1181.690 us: counter 0x310 is 810, expected 809
+    tb: ERROR at 1183.673 us: counter 0x31c is 22, expected 23
+    tb: ERROR at 1185.673 us: counter 0x32c is 32622, expected 32440
+
+Port 2 loses its clock from 319.7 to 327.0 us and rejoins at the take of
+slot 10 (symbol 95, 389.2 us). The window of symbol 96 opened at the take of
+slot 9, before the rejoin, so every section of port 2 for symbol 96 must be
+refused, and the model refuses all of them on both sides of the take. One
+such section (182 REs, layer 0, blocks 16 to 41) has its header check between
+389.1 and 391.2 us. A monitor in a copy of the testbench, not committed,
+showed the check in the cycle of `strobe_taken`:
+
+    dbg: 389232.0 ns strobe_taken ctx_symbol 95 near 1 far 0
+    dbg: 389232.0 ns port 2 CHECK1 symbol 96 ctx_symbol 95 near 1 far 0
+
+`symbol_sequencer` steps `ctx_symbol` on the edge after `take`, but
+`rx_link` moves `accept_near` and `accept_far` on `strobe_taken`, which is
+`take` through one more flop. In that one cycle the parser computes the
+distance from the new symbol and takes the flags of the old windows, so a
+section for the new distance 1 gets the flag of the previous distance-1
+symbol. Here that flag was 1, because symbol 95's window opened before the
+loss. By the same reading, a distance-2 section checked in that cycle at the
+first take after a loss is accepted, which no run has shown. The RTL has not been changed. Updating the flags on the same edge as
+`ctx_symbol`, or holding the header check while `strobe_taken` is high, would
+remove the cycle. The recipe is committed as `tests/cases/random_v1_s6.json`
+and stays a miss until that case passes.
+
+## Seed 10 of version 2: overlaps after the last strobe
+
+Seed 10 failed on one counter, with every RE of every symbol equal to the
+model.
+
+    tb: ERROR at 1155.573 us: counter 0x224 is 478, expected 414
+
+A monitor of the merge stage in a copy of the testbench listed each write
+that met a stored word of its own rank. The 64 counts of port 0 that the model
+lacks are 32 REs of layer 3 (REs 578 to 950 in steps of 12), each met twice
+by the same word at about 1,073.6 us, in buffer 2 while symbol 247 is under
+readout. That is the buffer of symbol 249, and the last strobe of the case
+takes symbol 248. The model counts overlaps only over the slots that are
+taken, so sections accepted for a symbol after the last strobe add to
+`SECTIONS_ACCEPTED` and `RES_WRITTEN` but not to `OVERLAPS`. The RTL count is
+the one that the specification's rule gives. The recipe is committed as
+`tests/cases/random_v2_s10.json`, and the seed's ci mark moved to seed 5.
+
+## Continuous integration
+
+`make regress-ci JOBS=2` of run 4 took 230 s, of which 165 s built the
+testbench at `-O2` on 2 jobs and 21 s drew the three seeds. The build is at
+`-O2` because the committed recipes carry `"long"`, which makes the case
+runner build every case of the call at `-O2`. The build folder is
+`build/regress-ci`, so the build is not shared with `make sim`.
+
+## Not run or not shown
+
+- The full seed list, the long seeds (1003 of version 1 and 1001 of
+  version 2) and F02 on seeds of version 2.
+- A miss that escapes every seed: none was seen, but only 10 and 12 seeds ran
+  with a fault planted.
+- No random seed reached a queue-full stall, so the regression has not shown
+  the expanders' stall path under random traffic.
