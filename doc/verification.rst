@@ -1993,16 +1993,18 @@ recipes (``drawn``), the case folders (``cases``), the case logs
      - The line names a generator version other than the current one, so
        the seed cannot be drawn again.
 
-The script exits with 1 if any case failed. A line that was not run does not
-fail the run, because it can never run again and the list keeps it. If it
+The script exits with 1 if any case failed or if no case ran. A line that was
+not run does not fail the run, because it can never run again and the list keeps it. If it
 failed when it was listed, its committed recipe still runs by name.
 
 ``--plant ID`` copies the tracked files into ``<build>/plant_ID/tree``,
 plants one row of ``tests/faults/faults.tsv`` there as
 ``scripts/plant_faults.py`` does, and runs the copy's case runner, so that
 the testbench is built from the planted RTL. The cases are still drawn and
-expanded by the clean model. The run lists the cases that failed, and it
-exits with 0 only if at least one case ran to its end and failed. A row of
+expanded by the clean model. The committed random recipes and their seeds are
+left out, because they are known misses of the clean design. The run lists
+the cases that failed, and it exits with 0 only if at least one case ran to
+its end and failed. A row of
 ``tests/regress/probes.tsv`` can be planted the same way. It replaces its
 anchor line whole and names a bin that must then total a given value over
 the run, which shows that the bin counts the design's own signal. Probe

@@ -55,7 +55,7 @@ class Entry:
     def label(self):
         if self.seed is None:
             return f"{self.name} (committed)"
-        return f"seed {self.seed} v{self.version} {self.symbols} symbols"
+        return f"seed {self.seed} v{self.version} {self.symbols} symbols" + (" (committed)" if self.committed else "")
 
     def fail(self, detail):
         self.state = "failed"
@@ -367,6 +367,13 @@ def main():
     if not entries:
         sys.exit(f"regress: no seed of {args.seeds} is chosen")
     committed = [] if args.no_committed else sorted(path.stem for path in RECIPES.glob("random_*.json"))
+
+    # A committed recipe is a known miss, so a planted fault run leaves it and
+    # its seed out, or a case that fails on the clean design would count as a catch.
+    if args.plant and committed:
+        print(f"regress: with a plant, the known misses {', '.join(committed)} are left out", flush=True)
+        entries = [entry for entry in entries if entry.name not in committed]
+        committed = []
     for name in committed + args.case:
         if not (RECIPES / f"{name}.json").is_file():
             sys.exit(f"regress: no recipe {name} in tests/cases")
@@ -401,10 +408,12 @@ def main():
     for entry in listed:
         if version is None:
             entry.fail(f"the generator cannot be imported: {problem}")
-        elif entry.version != version:
+        elif entry.version != version and not entry.committed:
             entry.skip(f"drawn by generator version {entry.version}, the current one is {version}, so it cannot "
                        "be drawn again")
-    to_draw = [entry for entry in listed if entry.state == "pending"]
+
+    # a seed of an older version with a committed recipe runs that recipe undrawn
+    to_draw = [entry for entry in listed if entry.state == "pending" and entry.version == version]
     started = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         list(pool.map(lambda entry: draw(entry, model, args.blocks, drawn_dir), to_draw))
@@ -513,7 +522,11 @@ def main():
         return 0 if caught else 1
     # A line of another generator version can never run again, and the list
     # only grows, so such lines are listed but do not fail the run. Its
-    # committed recipe, if it failed, still runs by name.
+    # committed recipe, if it failed, still runs by name. A run in which no
+    # case ran at all fails.
+    if not passed and not failed:
+        print("regress: FAIL, no case ran")
+        return 1
     return 0 if not failed else 1
 
 
