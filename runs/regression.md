@@ -3,11 +3,11 @@
 `scripts/regress.py` draws each seed of `tests/regress/seeds.tsv` with the
 random case generator, expands it with `model/gen_cases.py` and runs every
 case in one call of `tests/tb/run_cases.py` at 136 blocks (see the
-verification document, section Random regression). Every run below was made
-on this machine at 2 jobs while other builds and place-and-route runs shared
-it, so the wall times are those of a loaded machine. The full list of 401
-lines has not been run. It is left for a run at up to 10 jobs once the
-machine is free, and no figure here comes from it.
+verification document, section Random regression). Every run below was made on
+this machine at 2 jobs while other builds and place-and-route runs shared it,
+so the wall times are those of a loaded machine. The full list of 401 lines
+has not been run. It is left for a run at up to 10 jobs once the machine is
+free, and no figure here comes from it.
 
 ## Runs
 
@@ -22,29 +22,35 @@ machine is free, and no figure here comes from it.
 | 7 | 41bb0b9 | the same with `--plant F02` | 10 | 10 failed, F02 caught | 298 s |
 | 8 | b4f05ab | `regress.py --jobs 2 --no-committed --seed 1 ... --seed 12` | seeds 1 to 12 of version 2 | 11 passed, seed 10 failed | 222 s |
 | 9 | b4f05ab | the same with `--plant F01` | 12 | 12 failed, F01 caught | 221 s |
+| 10 | b4f05ab | the same with `--plant F02` | 12 | 12 failed, F02 caught | 228 s |
+| 11 | 097d4f7 | the same with `--plant B01` | 12 | 11 failed, `bypasses_taken` 0 as expected | 292 s |
+| 12 | 097d4f7 | `regress.py --build build/regress-long --jobs 2 --no-committed --seed 1001` | the long seed of version 2, 280 symbols | failed | 631 s |
 
 Run 2 used a stand-in generator in the build folder, never committed, that
 wrote copies of directed recipes, because the generator had not landed yet.
-Run 3 used the seed list of 41bb0b9 before it was committed. In runs 8 and 9
+Run 3 used the seed list of 41bb0b9 before it was committed. In runs 8 to 11
 the 12 lines of version 1 with the same seed numbers were listed as not run.
+Runs 11 and 12 ran at 097d4f7 while the changes of 9d9c1c5 were made to
+`scripts/regress.py`, which take no effect with `--no-committed`.
 
 ## Bins
 
-The testbench bins of runs 1, 5 and 8, totals over the run:
+The testbench bins of runs 1, 5, 8 and 12, totals over the run:
 
-| Bin | `smoke` | `bank_hammer` | `rate_short_sections` | run 5 (10 seeds of version 1) | run 8 (12 seeds of version 2) |
-|---|---|---|---|---|---|
-| `store_writes_3` | 0 | 7 | 3,501 | 2,039 | 2,097 |
-| `store_writes_4` | 0 | 546 | 1,761 | 17 (7 seeds) | 19 (8 seeds) |
-| `queue_full_cycles_p0` to `p3` | 0 | 813 to 843 | 16,024 to 16,294 | 0 | 0 |
-| `queue_full_stalls_p0` to `p3` | 0 | 332 to 353 | 7,171 to 7,281 | 0 | 0 |
-| `bypasses_taken` | 0 | 1,169 | 84 | 590 | 488 |
-| `bypasses_deciding` | 0 | 1,169 | 42 | 326 | 185 (11 seeds) |
+| Bin | `smoke` | `bank_hammer` | `rate_short_sections` | run 5 (10 seeds of version 1) | run 8 (12 seeds of version 2) | run 12 (seed 1001, 280 symbols) |
+|---|---|---|---|---|---|---|
+| `store_writes_3` | 0 | 7 | 3,501 | 2,039 | 2,097 | 2,728 |
+| `store_writes_4` | 0 | 546 | 1,761 | 17 (7 seeds) | 19 (8 seeds) | 26 |
+| `queue_full_cycles_p0` to `p3` | 0 | 813 to 843 | 16,024 to 16,294 | 0 | 0 | 3 on port 0, 0 on the others |
+| `queue_full_stalls_p0` to `p3` | 0 | 332 to 353 | 7,171 to 7,281 | 0 | 0 | 3 on port 0, 0 on the others |
+| `bypasses_taken` | 0 | 1,169 | 84 | 590 | 488 | 832 |
+| `bypasses_deciding` | 0 | 1,169 | 42 | 326 | 185 (11 seeds) | 287 |
 
-The bins that no seed reached are the eight queue-full bins, in every random
-run of both versions. Every generator bin was reached in runs 5 and 8. Version
-2 sends its hot-bank bursts at line rate on every port that takes part so that
-the expanders stall, but its first 12 seeds stalled no expander for a single
+The bins that no seed reached in runs 5 and 8 are the eight queue-full bins.
+In run 12 port 0 stalled three times for one cycle each, and ports 1 to 3
+never. Every generator bin was reached in runs 5 and 8. Version 2 sends its
+hot-bank bursts at line rate on every port that takes part so that the
+expanders stall, but its first 12 seeds stalled no expander for a single
 cycle, while `bank_hammer` and `rate_short_sections` stall every port. The
 generator's `hot_bank:sections` bin counts what was drawn, and the testbench
 shows that it does not reach the queue depth.
@@ -52,8 +58,8 @@ shows that it does not reach the queue depth.
 To show that the counts come from the design, the probe `B01` of
 `tests/regress/probes.tsv` turns `bypass_next` of every bank pipeline into
 `1'b0`. Run 2 then counted `bypasses_taken` 0 where the clean run counted
-1,175 and the stand-in of `stalls` failed on data (RE 892 of layer 2 is
-(16, -80), expected (22000, 32767)). A probe row whose replacement equals its
+1,175 and the stand-in of `stalls` failed on data (RE 892 of layer 2 is (16,
+-80), expected (22000, 32767)). A probe row whose replacement equals its
 anchor was then planted the same way and ended `counted 1175: NOT as expected`
 with exit status 1. The stand-in of `bank_hammer` passed with the bypass off
 although it takes 1,169 deciding bypasses in the clean run. Its sections
@@ -74,13 +80,16 @@ hot-bank burst 100 after a cutoff and 400 before a take, register write 150.
 
 ## Faults caught
 
-| Fault | Planted change | Seeds of version 1 (run 6, 7) | Seeds of version 2 (run 9) |
+| Fault | Planted change | Seeds of version 1 (runs 6 and 7) | Seeds of version 2 (runs 9 to 11) |
 |---|---|---|---|
 | F01 | `gear != 2'd3` becomes `gear == 2'd3` in `framer_lvds` | 10 of 10, each with an idle word after 3 of 2,176 data words | 12 of 12 |
-| F02 | `seen_buffer + distance` becomes `seen_buffer - distance` in `section_parser` | 10 of 10, missing REs or `STORE_OVERRUN` | not run |
+| F02 | `seen_buffer + distance` becomes `seen_buffer - distance` in `section_parser` | 10 of 10, missing REs or `STORE_OVERRUN` | 12 of 12 |
+| B01 (probe) | `bypass_next` tied to 0 in `merge_bank` | not run | 10 of the 11 seeds that pass clean (seed 1 passes), data mismatches of 1 to 29 REs |
 
-Both faults were caught by the three seeds that were then marked for
-continuous integration and by every other seed run. No fault escaped.
+Both faults were caught by the seeds marked for continuous integration and by
+every other seed run. Seed 10 of version 2 fails on the clean design too, so
+it adds nothing to runs 9 to 11. No fault escaped. With the bypass off the
+random seeds fail on data where the stand-in of `bank_hammer` did not.
 
 ## Seed 6 of version 1: acceptance flags one cycle behind the symbol
 
@@ -93,28 +102,28 @@ more and one refused less than the model, with 182 REs written more.
     tb: ERROR at 1183.673 us: counter 0x31c is 22, expected 23
     tb: ERROR at 1185.673 us: counter 0x32c is 32622, expected 32440
 
-Port 2 loses its clock from 319.7 to 327.0 us and rejoins at the take of
-slot 10 (symbol 95, 389.2 us). The window of symbol 96 opened at the take of
-slot 9, before the rejoin, so every section of port 2 for symbol 96 must be
-refused, and the model refuses all of them on both sides of the take. One
-such section (182 REs, layer 0, blocks 16 to 41) has its header check between
-389.1 and 391.2 us. A monitor in a copy of the testbench, not committed,
-showed the check in the cycle of `strobe_taken`:
+Port 2 loses its clock from 319.7 to 327.0 us and rejoins at the take of slot
+10 (symbol 95, 389.2 us). The window of symbol 96 opened at the take of slot
+9, before the rejoin, so every section of port 2 for symbol 96 must be
+refused, and the model refuses all of them on both sides of the take. One such
+section (182 REs, layer 0, blocks 16 to 41) has its header check between 389.1
+and 391.2 us. A monitor in a copy of the testbench, not committed, showed the
+check in the cycle of `strobe_taken`:
 
     dbg: 389232.0 ns strobe_taken ctx_symbol 95 near 1 far 0
     dbg: 389232.0 ns port 2 CHECK1 symbol 96 ctx_symbol 95 near 1 far 0
 
-`symbol_sequencer` steps `ctx_symbol` on the edge after `take`, but
-`rx_link` moves `accept_near` and `accept_far` on `strobe_taken`, which is
-`take` through one more flop. In that one cycle the parser computes the
-distance from the new symbol and takes the flags of the old windows, so a
-section for the new distance 1 gets the flag of the previous distance-1
-symbol. Here that flag was 1, because symbol 95's window opened before the
-loss. By the same reading, a distance-2 section checked in that cycle at the
-first take after a loss is accepted, which no run has shown. The RTL has not been changed. Updating the flags on the same edge as
-`ctx_symbol`, or holding the header check while `strobe_taken` is high, would
-remove the cycle. The recipe is committed as `tests/cases/random_v1_s6.json`
-and stays a miss until that case passes.
+`symbol_sequencer` steps `ctx_symbol` on the edge after `take`, but `rx_link`
+moves `accept_near` and `accept_far` on `strobe_taken`, which is `take`
+through one more flop. In that one cycle the parser computes the distance from
+the new symbol and takes the flags of the old windows, so a section for the
+new distance 1 gets the flag of the previous distance-1 symbol. Here that flag
+was 1, because symbol 95's window opened before the loss. By the same reading,
+a distance-2 section checked in that cycle at the first take after a loss is
+accepted, which no run has shown. The RTL has not been changed. Updating the
+flags on the same edge as `ctx_symbol`, or holding the header check while
+`strobe_taken` is high, would remove the cycle. The recipe is committed as
+`tests/cases/random_v1_s6.json` and stays a miss until that case passes.
 
 ## Seed 10 of version 2: overlaps after the last strobe
 
@@ -123,16 +132,52 @@ model.
 
     tb: ERROR at 1155.573 us: counter 0x224 is 478, expected 414
 
-A monitor of the merge stage in a copy of the testbench listed each write
-that met a stored word of its own rank. The 64 counts of port 0 that the model
-lacks are 32 REs of layer 3 (REs 578 to 950 in steps of 12), each met twice
-by the same word at about 1,073.6 us, in buffer 2 while symbol 247 is under
+A monitor of the merge stage in a copy of the testbench listed each write that
+met a stored word of its own rank. The 64 counts of port 0 that the model
+lacks are 32 REs of layer 3 (REs 578 to 950 in steps of 12), each met twice by
+the same word at about 1,073.6 us, in buffer 2 while symbol 247 is under
 readout. That is the buffer of symbol 249, and the last strobe of the case
 takes symbol 248. The model counts overlaps only over the slots that are
 taken, so sections accepted for a symbol after the last strobe add to
 `SECTIONS_ACCEPTED` and `RES_WRITTEN` but not to `OVERLAPS`. The RTL count is
 the one that the specification's rule gives. The recipe is committed as
 `tests/cases/random_v2_s10.json`, and the seed's ci mark moved to seed 5.
+
+## The long seed: the 1,024th frame of a port stays in its bridge
+
+Seed 1001 of version 2 runs 280 symbols at line rate on four ports. Every RE
+of every symbol matched, and two counters of port 3 did not:
+
+    tb: ERROR at 10087.374 us: counter 0x390 is 6959, expected 6966
+    tb: ERROR at 10091.474 us: counter 0x3ac is 362582, expected 363026
+
+The seven sections (444 REs) are those of port 3's last frame, which starts at
+9,986.3 us and carries sections for symbol 87, after the last strobe. A
+monitor of port 3's parser in a copy of the testbench, not committed, showed
+the last header check at 9,991.3 us, so that frame was never parsed in the 96
+us before the counters were read. Every other counter of the port matched,
+`FRAMES_GOOD[3]` among them at 1,024. Port 3 is the only port with 1,024 good
+frames (the others have 1,001 to 1,014), and in the passing seeds of 31
+symbols the last frame of every port carries accepted sections, so a last
+frame is parsed in general.
+
+The length queue of `rx_bridge` has 512 entries and 10-bit pointers, but each
+next Gray code is computed at the 13 bits of the data queue and then
+truncated:
+
+    length_write_gray <= (LW+1)'(to_gray((AW+1)'(length_write_pointer + 1'b1)));
+
+The sum is evaluated at 13 bits, so at the wrap from 1,023 it is 1,024, whose
+Gray code truncates to 512, the code of 1,023. A four-line Verilator check of
+the same expression printed `pointer 1023, next gray truncated 512`. The core
+side therefore sees no new length for the 1,024th commit, and by the code it
+will see it only when the next frame commits, about one frame time later at
+line rate, which can turn accepted sections late. The read pointer's Gray code
+is built the same way, so after each 1,024th read the write side sees one
+entry more in the queue until the next read. The RTL has not been changed.
+Taking the sum at `LW+1` bits before the conversion would remove the fault. No
+directed case reaches 1,024 frames on a port, and no random seed of 31 symbols
+does either. The recipe is committed as `tests/cases/random_v2_s1001.json`.
 
 ## Continuous integration
 
@@ -144,9 +189,11 @@ runner build every case of the call at `-O2`. The build folder is
 
 ## Not run or not shown
 
-- The full seed list, the long seeds (1003 of version 1 and 1001 of
-  version 2) and F02 on seeds of version 2.
+- The full seed list, and the long seed 1003 of version 1, whose draw was
+  stopped when version 2 landed.
+- Whether the frame behind the Gray fault arrives with the next commit was
+  read from the code and not shown in a run.
 - A miss that escapes every seed: none was seen, but only 10 and 12 seeds ran
   with a fault planted.
-- No random seed reached a queue-full stall, so the regression has not shown
-  the expanders' stall path under random traffic.
+- Only the long seed reached a queue-full stall, three single cycles on one
+  port, so the expanders' stall path is hardly shown under random traffic.
