@@ -181,11 +181,25 @@ does either. The recipe is committed as `tests/cases/random_v2_s1001.json`.
 
 ## Continuous integration
 
-`make regress-ci JOBS=2` of run 4 took 230 s, of which 165 s built the
-testbench at `-O2` on 2 jobs and 21 s drew the three seeds. The build is at
-`-O2` because the committed recipes carry `"long"`, which makes the case
-runner build every case of the call at `-O2`. The build folder is
-`build/regress-ci`, so the build is not shared with `make sim`.
+`make regress-ci JOBS=2` on 80da73d ran seeds 2, 5 and 11 of version 2 and
+the three committed recipes in 449 s. The seeds passed and the three
+recipes failed as above, so the target failed. Drawing took 13 s, expansion
+23 s and the testbench build 150 s on 2 jobs, and the long recipe alone ran
+for 263 s. Run 4 on 41bb0b9, with one committed recipe, took 230 s.
+
+| Part of the 449 s | Seconds |
+|---|---|
+| Draw of three seeds | 13 |
+| Expansion of six cases | 23 |
+| Testbench build at `-O2`, 2 jobs | 150 |
+| `random_v2_s1001`, 280 symbols | 263 |
+| The other five cases, two at a time | about 20 each |
+
+The build is at `-O2` because the committed recipes carry `"long"`, which
+makes the case runner build every case of the call at `-O2`. The build folder
+is `build/regress-ci`, so it is not shared with `make sim`. While the long
+recipe stays committed, `regress-ci` costs at least its 263 s in continuous
+integration.
 
 ## Not run or not shown
 
