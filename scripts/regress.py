@@ -421,13 +421,16 @@ def main():
           f"{time.monotonic() - started:.0f} s", flush=True)
 
     # A committed recipe of a listed seed must be what the seed draws now. Its
-    # "set" key only keeps it out of the case runner's short and rate sets.
+    # "set" key only keeps it out of the case runner's short and rate sets, and
+    # its "notes" give the cause of the miss.
     for entry in listed:
         if entry.committed and entry.report is not None:
             fresh = json.loads((drawn_dir / f"{entry.name}.json").read_text())
             kept = json.loads((RECIPES / f"{entry.name}.json").read_text())
             if kept.get("set") == "random":
                 del kept["set"]
+            if "notes" not in fresh:
+                kept.pop("notes", None)
             if fresh != kept:
                 entry.fail("the seed now draws another case than the one committed in tests/cases")
 
