@@ -5,8 +5,8 @@ random case generator, expands it with `model/gen_cases.py` and runs every
 case in one call of `tests/tb/run_cases.py` at 136 blocks (see the
 verification document, section Random regression). Every run below was made on
 this machine at 2 jobs while other builds and place-and-route runs shared it,
-so the wall times are those of a loaded machine. The full list of 401 lines
-has not been run. It is left for a run at up to 10 jobs once the machine is
+so the wall times are those of a loaded machine. The full list, now 603
+lines over three generator versions, has not been run. It is left for a run at up to 10 jobs once the machine is
 free, and no figure here comes from it.
 
 ## Runs
@@ -25,6 +25,8 @@ free, and no figure here comes from it.
 | 10 | b4f05ab | the same with `--plant F02` | 12 | 12 failed, F02 caught | 228 s |
 | 11 | 097d4f7 | the same with `--plant B01` | 12 | 11 failed, `bypasses_taken` 0 as expected | 292 s |
 | 12 | 097d4f7 | `regress.py --build build/regress-long --jobs 2 --no-committed --seed 1001` | the long seed of version 2, 280 symbols | failed | 631 s |
+| 13 | 80da73d | `make regress-ci JOBS=2` | seeds 2, 5, 11 of version 2 and three committed recipes | 3 seeds passed, the three recipes failed | 449 s |
+| 14 | 2529147 | `make regress-ci JOBS=2` | seeds 2, 3, 4 of version 3 and three committed recipes | 4 passed, `random_v1_s6` and `random_v2_s1001` failed | 433 s |
 
 Run 2 used a stand-in generator in the build folder, never committed, that
 wrote copies of directed recipes, because the generator had not landed yet.
@@ -142,6 +144,9 @@ taken, so sections accepted for a symbol after the last strobe add to
 `SECTIONS_ACCEPTED` and `RES_WRITTEN` but not to `OVERLAPS`. The RTL count is
 the one that the specification's rule gives. The recipe is committed as
 `tests/cases/random_v2_s10.json`, and the seed's ci mark moved to seed 5.
+The model was then corrected to count those overlaps (674a76c, on the
+generator's branch), and in run 14 the same committed case passed, which
+closes the miss.
 
 ## The long seed: the 1,024th frame of a port stays in its bridge
 
@@ -181,11 +186,12 @@ does either. The recipe is committed as `tests/cases/random_v2_s1001.json`.
 
 ## Continuous integration
 
-`make regress-ci JOBS=2` on 80da73d ran seeds 2, 5 and 11 of version 2 and
-the three committed recipes in 449 s. The seeds passed and the three
-recipes failed as above, so the target failed. Drawing took 13 s, expansion
-23 s and the testbench build 150 s on 2 jobs, and the long recipe alone ran
-for 263 s. Run 4 on 41bb0b9, with one committed recipe, took 230 s.
+`make regress-ci JOBS=2` on 2529147 (run 14) ran seeds 2, 3 and 4 of version
+3 and the three committed recipes in 433 s. The seeds and `random_v2_s10`
+passed, and `random_v1_s6` and `random_v2_s1001` failed on the two RTL faults
+above, so the target fails until they are fixed. Drawing took 21 s, expansion
+19 s and the testbench build 137 s on 2 jobs, and the long recipe alone ran
+for 255 s. Run 13 on 80da73d split its 449 s as follows.
 
 | Part of the 449 s | Seconds |
 |---|---|
@@ -205,6 +211,7 @@ integration.
 
 - The full seed list, and the long seed 1003 of version 1, whose draw was
   stopped when version 2 landed.
+- Of version 3 only the three ci seeds ran here, and not its long seed 1002.
 - Whether the frame behind the Gray fault arrives with the next commit was
   read from the code and not shown in a run.
 - A miss that escapes every seed: none was seen, but only 10 and 12 seeds ran
