@@ -120,6 +120,17 @@ pnr: synth
 pnr-b128:
 	$(MAKE) pnr BLOCKS=128 BUILD=$(BUILD)/b128 PLACEMENT=$(abspath $(BUILD))/b128/placement.png
 
+# random regression at the build's grid size, outside continuous integration;
+# JOBS is 12 here unless you set it
+.PHONY: regress regress-ci
+REGRESS_JOBS = $(if $(filter file,$(origin JOBS)),12,$(JOBS))
+
+regress:
+	$(PYTHON) scripts/regress.py --build $(BUILD)/regress --blocks $(BLOCKS) --jobs $(REGRESS_JOBS)
+
+regress-ci:
+	$(PYTHON) scripts/regress.py --build $(BUILD)/regress-ci --blocks $(BLOCKS) --jobs $(REGRESS_JOBS) --ci
+
 # every release stage in turn, each run even after one before it failed, so
 # that a release run reports every result; fails when any stage failed. The
 # 128-block place and route has its own build folder and runs beside them.
