@@ -16,13 +16,15 @@ SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 .PHONY: test lint unit model-test pins cases testbench sim synth pack faults flow-checks bench bench-full model ooc pnr pnr-b128 full release-sims clean
 
 # continuous integration, in three lanes side by side: synthesis with the
-# short checks on one job, the unit tests and the short cases on the other
-# jobs, and the testbench models, the bench tools and the planted faults
+# short checks, the order case and the random seeds of CI on two jobs, the
+# unit tests and the short cases on the other jobs, and the testbench models,
+# the bench tools and the planted faults
 SIM_JOBS := $(shell expr $(JOBS) - 1 \| 1)
 
 test:
 	@MAKE="$(MAKE)" LOGS="$(BUILD)/test" sh scripts/run_targets.sh \
-	  "lint model-test pins flow-checks synth pack" "unit sim JOBS=$(SIM_JOBS)" "testbench bench faults JOBS=$(SIM_JOBS)"
+	  "lint model-test pins flow-checks synth pack order regress-ci JOBS=2" "unit sim JOBS=$(SIM_JOBS)" \
+	  "testbench bench faults JOBS=$(SIM_JOBS)"
 
 lint:
 	@echo "lint: verilator -Wall on core and FPGA top level"
@@ -129,7 +131,8 @@ regress:
 	$(PYTHON) scripts/regress.py --build $(BUILD)/regress --blocks $(BLOCKS) --jobs $(REGRESS_JOBS)
 
 regress-ci:
-	$(PYTHON) scripts/regress.py --build $(BUILD)/regress-ci --blocks $(BLOCKS) --jobs $(REGRESS_JOBS) --ci
+	DLRX_MODELS=$(MODELS) $(PYTHON) scripts/regress.py --build $(BUILD)/regress-ci --blocks $(BLOCKS) \
+	  --jobs $(REGRESS_JOBS) --ci
 
 # every release stage in turn, each run even after one before it failed, so
 # that a release run reports every result; fails when any stage failed. The

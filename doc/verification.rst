@@ -1958,11 +1958,11 @@ a report. You then expand and run it like a directed case, naming it:
 .. code-block:: sh
 
    PYTHONPATH=model python3 model/random_case.py --seed 7 --out build/random
-   python3 model/gen_cases.py --cases build/random --out build/random_cases --blocks 136 random_v3_s7
-   python3 tests/tb/run_cases.py --build build/sim --cases build/random_cases --blocks 136 --jobs 2 random_v3_s7
+   python3 model/gen_cases.py --cases build/random --out build/random_cases --blocks 136 random_v4_s7
+   python3 tests/tb/run_cases.py --build build/sim --cases build/random_cases --blocks 136 --jobs 2 random_v4_s7
 
-The recipe is ``random_v3_s7.json`` and the report
-``random_v3_s7.report.json``, where 3 is ``GENERATOR_VERSION`` of
+The recipe is ``random_v4_s7.json`` and the report
+``random_v4_s7.report.json``, where 4 is ``GENERATOR_VERSION`` of
 ``model/dlrx_model/random_case.py``. The generator prints each round of its
 outcome check, the margins and how many frames and events it moved or
 dropped. ``--symbols`` sets the number of strobes (31 unless you give one) and
@@ -2365,8 +2365,13 @@ Running the regression
 ``make regress`` runs every seed of ``tests/regress/seeds.tsv`` and every
 committed ``random_*`` recipe of ``tests/cases`` in Verilator at the build's
 grid size (``BLOCKS``, 136), ``JOBS`` cases at once (12 unless you set it). It
-is not part of continuous integration. ``make regress-ci`` runs only the seeds
-marked ``ci`` and the committed recipes. Both call ``scripts/regress.py``,
+is not part of continuous integration. ``make regress-ci``, a step of ``make
+test``, runs only the seeds marked ``ci`` and the committed recipes of 31
+symbols, on the testbench model that the short cases share, and leaves a
+longer committed recipe to ``make regress`` with a line that says so. The
+three seeds of CI (3, 14 and 15 of version 4) are not at line rate, so that
+their cases need no model built at ``-O2``, and two of them have four ports,
+whose hot-bank bursts stall the expanders. Both call ``scripts/regress.py``,
 which you can also run on a few seeds of the list:
 
 .. code-block:: sh

@@ -25,6 +25,7 @@ PROBES = ROOT / "tests" / "regress" / "probes.tsv"
 FAULTS = ROOT / "tests" / "faults" / "faults.tsv"
 RECIPES = ROOT / "tests" / "cases"
 SEED_COLUMNS = ["seed", "version", "symbols", "ci", "note"]
+CI_SYMBOLS = 31
 RANDOM_NAME = re.compile(r"^random_v(\d+)_s(\d+)$")
 RESULT_LINE = re.compile(r"^(PASS|FAIL|STOP) (\S+)\s+BLOCKS=\S+\s+(?:([\d.]+) s\s+[\d.]+ s cpu)?\s*(.*)$")
 BIN_LINE = re.compile(r"^tb: bin (\w+) (\d+)$")
@@ -368,6 +369,14 @@ def main():
         sys.exit(f"regress: no seed of {args.seeds} is chosen")
     committed = [] if args.no_committed else sorted(path.stem for path in RECIPES.glob("random_*.json"))
 
+    # leave the long committed recipes to make regress, to keep CI within its time
+    if args.ci:
+        for name in list(committed):
+            symbols = json.loads((RECIPES / f"{name}.json").read_text())["strobes"]["count"]
+            if symbols > CI_SYMBOLS:
+                print(f"regress: CI leaves out {name} ({symbols} symbols), which make regress runs", flush=True)
+                committed.remove(name)
+
     # A committed recipe is a known miss, so a planted fault run leaves it and
     # its seed out, or a case that fails on the clean design would count as a catch.
     if args.plant and committed:
@@ -468,8 +477,13 @@ def main():
         log = build / "run_cases.log"
         print(f"regress: running {len(ready)} cases with {tree / 'tests' / 'tb' / 'run_cases.py'}, log {log}",
               flush=True)
+        # a planted copy builds its own model, never the shared one of the clean tree
+        environment = dict(os.environ)
+        if args.plant:
+            environment.pop("DLRX_MODELS", None)
         with open(log, "w") as handle:
-            child = subprocess.Popen(command, cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            child = subprocess.Popen(command, cwd=tree, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                     env=environment)
             for line in child.stdout:
                 handle.write(line)
                 handle.flush()
