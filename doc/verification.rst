@@ -873,141 +873,6 @@ and the cases that are pinned by name. The four-state and netlist runs convert
 or synthesize the design at the build's size, build the testbench at the same
 size, and fail if either of their cases was generated at another.
 
-Random regression
------------------
-
-Arrival order
-~~~~~~~~~~~~~
-
-The store keeps the greatest ``{rank, I, Q}`` of all writes to an RE, so the
-grid must not depend on the order in which sections arrive, how the ports
-interleave or which bank requests collide (specification, section Merge
-rule). The order case shows this on the RTL. ``model/order_case.py`` draws
-one set of sections for slot 2 from a seed and writes it in several arrival
-orders, one recipe each in the format of ``tests/cases``, with every section
-expected accepted for slot 2. The set of seed 1 holds 76 sections on 299 REs:
-
-- five shapes on two layers that all four ports send on the same REs, each
-  port with its own priority and values, and two or more ports tied at the
-  top priority in most of them,
-- two groups of six single-RE sections that every port sends and that all
-  fall into one bank (24 writes into bank 8 and 24 into bank 10),
-- for each port, a shape moved over one of the shared shapes at its top
-  priority, and a repeat of one of its own shapes at the same priority, which
-  the store resolves by value.
-
-Of the 299 REs, 174 are named by more than one port, 133 go to their winner by
-the tie order of the ports, and 128 are named twice by one port at one
-priority. Every port runs at 0 ppm, because a clock offset moves a frame by
-about one core cycle over its window and so reorders nothing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Order
-     - How the frames arrive
-   * - ``order_aligned``
-     - Every port sends three frames back to back from 9 us after the take of
-       strobe 0. The frames hold the shared shapes in the same places, so the
-       ports' writes to one RE reach the same bank in the same cycles
-   * - ``order_reordered``
-     - The same frames, in another order on each port
-   * - ``order_interleaved``
-     - The same frames, with the ports started in another order, each a
-       quarter of the shortest frame behind the one before
-   * - ``order_regrouped``
-     - Each port's sections shuffled into four frames, none of which holds
-       the sections of a frame of ``order_aligned``
-   * - ``order_spread``
-     - The frames of ``order_aligned``, with even ports starting earlier and
-       odd ports later by their longest frame and 0.5 us, and every gap that
-       much longer, plus 0.25 us for each port number
-   * - ``order_mixed``
-     - Shuffled into three other frames a port, the ports started in another
-       order, and the start delays and gaps of ``order_spread`` the other way
-       round
-   * - ``order_planted``
-     - ``order_aligned`` with the priority of one section raised by one, where
-       the section then wins an RE that it lost on the tie order
-
-No order may need a frame moved or dropped. The builder runs the model and
-the bench export on every order (bench guide, section Windows) and refuses
-the seed when:
-
-- the model would start a frame one receive clock edge or more later than the
-  recipe asks,
-- a section has no exact outcome in the model, or is not accepted for slot 2,
-- a frame starts less than 2 us after the earliest or before the latest start
-  of its export window,
-- a counter other than ``OVERLAPS`` is not well defined,
-- the model gives slot 2 of two orders different grids.
-
-The command then prints the order, the frame and the reason and exits 1. The
-overlap counts are left out of the compare of an order whose counts the model
-finds open, because a repeat within a port counts as an overlap only when no
-higher rank was stored first. Of the seeds 1 to 40, seed 20 alone is refused:
-in ``order_mixed`` the last section of a port 0 frame 38.9 us after the take
-of strobe 0 has no exact outcome.
-
-``tests/tb/order_check.py`` expands the recipes with ``gen_cases.py``, runs
-them with ``run_cases.py --capture`` at the build's grid size, and reads each
-lane capture as the output check does (bench guide, section Output check).
-Every order must pass the testbench, and the header and 2,176 data words of
-slot 2 in its capture must equal the model's words and those of every other
-order bit for bit. The check must then fail on two planted inputs, and the
-run fails if either passes: ``order_planted``, which must match its own model
-and differ from the unchanged orders, and a copy of the capture of
-``order_aligned`` with one bit of lane 5 flipped in slot 2. You run it with:
-
-.. code-block:: sh
-
-   make order ORDER_SEED=1 JOBS=2
-
-which runs:
-
-.. code-block:: sh
-
-   python3 model/order_case.py --out build/order/recipes --seed 1 --blocks 136 --plant
-   python3 tests/tb/order_check.py --recipes build/order/recipes --work build/order --build build/sim --blocks 136 --jobs 2
-
-The check builds the testbench in ``build/sim``, so it takes the model that
-``make sim`` built when that is up to date. ``tests/model/test_order_case.py``,
-part of ``make model-test``, checks that every order holds the same sections,
-that the orders differ in the ways of the table, that the planted order
-changes one priority and the grid, that a start 40 us after the take, frames
-that overlap and a margin of 15 us are each refused, and that the comparison
-fails an encoded capture with one bit flipped or without the symbol.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``make order JOBS=2`` at commit e17f6ca, 136 blocks
-     - Result
-   * - Orders
-     - Six orders pass the testbench in 3.4 to 5.4 s each, and slot 2, with
-       299 REs not zero, is equal in all of them and to the model
-   * - ``order_planted``
-     - Differs in 48 words and 820 bits, the first at layer 0 RE 805, so it is
-       caught
-   * - Flipped bit
-     - Differs in 1 word, at layer 3 RE 139, so it is caught
-   * - Wall time
-     - 1 min 31 s with an empty build folder (74 s of it building the
-       testbench), 19 s with the testbench built, at a load average near 9
-
-For one run at commit e17f6ca the testbench was built with a probe bound
-into ``merge_store`` that counted, for each bank and core cycle, how many
-ports pushed a write. The probe is not kept in the repository. Four ports
-wrote one bank in the same cycle in 168 bank cycles of ``order_aligned`` and
-in none of the other orders, which met at most three ports in a bank at once
-(``order_spread`` in 11 bank cycles). The case therefore shows one grid under
-several serving orders of the bank arbiters, not under every order.
-
-The case covers one symbol. Slots 0 and 1 are read out empty, the clocks have
-no offset, and every frame is well inside its window, so the case says
-nothing about sections near the cutoff or the opening of a window, which the
-directed cutoff cases cover.
-
 Running
 -------
 
@@ -2517,6 +2382,138 @@ then runs that recipe by name, and it fails the seed's line if the seed draws
 anything else than the committed recipe without that key and its ``notes``. The miss is closed
 only when that same case passes, even after the generator's version has moved
 on.
+
+Arrival order
+~~~~~~~~~~~~~
+
+The store keeps the greatest ``{rank, I, Q}`` of all writes to an RE, so the
+grid must not depend on the order in which sections arrive, how the ports
+interleave or which bank requests collide (specification, section Merge
+rule). The order case shows this on the RTL. ``model/order_case.py`` draws
+one set of sections for slot 2 from a seed and writes it in several arrival
+orders, one recipe each in the format of ``tests/cases``, with every section
+expected accepted for slot 2. The set of seed 1 holds 76 sections on 299 REs:
+
+- five shapes on two layers that all four ports send on the same REs, each
+  port with its own priority and values, and two or more ports tied at the
+  top priority in most of them,
+- two groups of six single-RE sections that every port sends and that all
+  fall into one bank (24 writes into bank 8 and 24 into bank 10),
+- for each port, a shape moved over one of the shared shapes at its top
+  priority, and a repeat of one of its own shapes at the same priority, which
+  the store resolves by value.
+
+Of the 299 REs, 174 are named by more than one port, 133 go to their winner by
+the tie order of the ports, and 128 are named twice by one port at one
+priority. Every port runs at 0 ppm, because a clock offset moves a frame by
+about one core cycle over its window and so reorders nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - How the frames arrive
+   * - ``order_aligned``
+     - Every port sends three frames back to back from 9 us after the take of
+       strobe 0. The frames hold the shared shapes in the same places, so the
+       ports' writes to one RE reach the same bank in the same cycles
+   * - ``order_reordered``
+     - The same frames, in another order on each port
+   * - ``order_interleaved``
+     - The same frames, with the ports started in another order, each a
+       quarter of the shortest frame behind the one before
+   * - ``order_regrouped``
+     - Each port's sections shuffled into four frames, none of which holds
+       the sections of a frame of ``order_aligned``
+   * - ``order_spread``
+     - The frames of ``order_aligned``, with even ports starting earlier and
+       odd ports later by their longest frame and 0.5 us, and every gap that
+       much longer, plus 0.25 us for each port number
+   * - ``order_mixed``
+     - Shuffled into three other frames a port, the ports started in another
+       order, and the start delays and gaps of ``order_spread`` the other way
+       round
+   * - ``order_planted``
+     - ``order_aligned`` with the priority of one section raised by one, where
+       the section then wins an RE that it lost on the tie order
+
+No order may need a frame moved or dropped. The builder runs the model and
+the bench export on every order (bench guide, section Windows) and refuses
+the seed when:
+
+- the model would start a frame one receive clock edge or more later than the
+  recipe asks,
+- a section has no exact outcome in the model, or is not accepted for slot 2,
+- a frame starts less than 2 us after the earliest or before the latest start
+  of its export window,
+- a counter other than ``OVERLAPS`` is not well defined,
+- the model gives slot 2 of two orders different grids.
+
+The command then prints the order, the frame and the reason and exits 1. The
+overlap counts are left out of the compare of an order whose counts the model
+finds open, because a repeat within a port counts as an overlap only when no
+higher rank was stored first. Of the seeds 1 to 40, seed 20 alone is refused:
+in ``order_mixed`` the last section of a port 0 frame 38.9 us after the take
+of strobe 0 has no exact outcome.
+
+``tests/tb/order_check.py`` expands the recipes with ``gen_cases.py``, runs
+them with ``run_cases.py --capture`` at the build's grid size, and reads each
+lane capture as the output check does (bench guide, section Output check).
+Every order must pass the testbench, and the header and 2,176 data words of
+slot 2 in its capture must equal the model's words and those of every other
+order bit for bit. The check must then fail on two planted inputs, and the
+run fails if either passes: ``order_planted``, which must match its own model
+and differ from the unchanged orders, and a copy of the capture of
+``order_aligned`` with one bit of lane 5 flipped in slot 2. You run it with:
+
+.. code-block:: sh
+
+   make order ORDER_SEED=1 JOBS=2
+
+which runs:
+
+.. code-block:: sh
+
+   python3 model/order_case.py --out build/order/recipes --seed 1 --blocks 136 --plant
+   python3 tests/tb/order_check.py --recipes build/order/recipes --work build/order --build build/sim --blocks 136 --jobs 2
+
+The check builds the testbench in ``build/sim``, so it takes the model that
+``make sim`` built when that is up to date. ``tests/model/test_order_case.py``,
+part of ``make model-test``, checks that every order holds the same sections,
+that the orders differ in the ways of the table, that the planted order
+changes one priority and the grid, that a start 40 us after the take, frames
+that overlap and a margin of 15 us are each refused, and that the comparison
+fails an encoded capture with one bit flipped or without the symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``make order JOBS=2`` at commit e17f6ca, 136 blocks
+     - Result
+   * - Orders
+     - Six orders pass the testbench in 3.4 to 5.4 s each, and slot 2, with
+       299 REs not zero, is equal in all of them and to the model
+   * - ``order_planted``
+     - Differs in 48 words and 820 bits, the first at layer 0 RE 805, so it is
+       caught
+   * - Flipped bit
+     - Differs in 1 word, at layer 3 RE 139, so it is caught
+   * - Wall time
+     - 1 min 31 s with an empty build folder (74 s of it building the
+       testbench), 19 s with the testbench built, at a load average near 9
+
+For one run at commit e17f6ca the testbench was built with a probe bound
+into ``merge_store`` that counted, for each bank and core cycle, how many
+ports pushed a write. The probe is not kept in the repository. Four ports
+wrote one bank in the same cycle in 168 bank cycles of ``order_aligned`` and
+in none of the other orders, which met at most three ports in a bank at once
+(``order_spread`` in 11 bank cycles). The case therefore shows one grid under
+several serving orders of the bank arbiters, not under every order.
+
+The case covers one symbol. Slots 0 and 1 are read out empty, the clocks have
+no offset, and every frame is well inside its window, so the case says
+nothing about sections near the cutoff or the opening of a window, which the
+directed cutoff cases cover.
 
 Limits
 ------
