@@ -22,6 +22,11 @@ a trace decoder. The reference model exports a case for a bench as pcaps,
 a strobe schedule, a register script and the expected output
 (`doc/bench_guide.rst`).
 
+The design is checked at its pins against the reference model by directed
+cases, by a constrained-random regression whose generator draws a whole case
+from one seed, and by an arrival-order case that sends one symbol's sections
+in six orders and compares the lanes bit for bit (`doc/verification.rst`).
+
 The core in `rtl/core/` is chip RTL in SystemVerilog. It contains no FPGA
 primitive. Memories, the clock gate of the trace capture and the LVDS output
 divider go through the cells in `rtl/core/cells/`, each with a chip model that
@@ -67,26 +72,31 @@ The test command, which continuous integration runs through `.ci/run`, is:
 It lints the core at 128 and 136 blocks and the FPGA top level, runs the unit
 tests, the reference model's tests, the pin check and its planted bad pins, the
 short top-level cases in Verilator at the build's grid size (`BLOCKS`, 136)
-with `smoke_b128` and `cutoff_edges_b128` at 128, synthesizes the whole design with
-`synth_ecp5`, packs it for the device with the committed constraints, plants
-the faults of `tests/faults/faults.tsv` in copies of the design, failing
-unless each is caught, feeds the flow checks bad inputs
-(`tests/flow_checks`), and runs the tests of the bench tools
-(`tests/bench`, `make bench`), among them live host sessions over the
-lock-step pipe. It runs every step even after a failure and ends with the
-count of steps passed and failed.
+with `smoke_b128` and `cutoff_edges_b128` at 128, the arrival-order case
+(`make order`), three random seeds and the committed random recipes of 31
+symbols (`make regress-ci`), synthesizes the whole design with `synth_ecp5`,
+packs it for the device with the committed constraints, plants the faults of
+`tests/faults/faults.tsv` in copies of the design, failing unless each is
+caught, feeds the flow checks bad inputs (`tests/flow_checks`), and runs the
+tests of the bench tools (`tests/bench`, `make bench`), among them live host
+sessions over the lock-step pipe. It runs every step even after a failure and
+ends with the count of steps passed and failed.
 
 The steps run in three lanes side by side. One lane makes lint, the model
-tests, the pin check, the flow checks, synthesis and pack in turn on one core.
-The second makes the unit tests, the short cases and the planted faults, and
-starts at most `JOBS` - 1 processes at once. The third makes the bench tests,
-whose testbench builds use two jobs each. `JOBS` is 8 unless you set it (for
-example `make test JOBS=4`), so continuous integration expects 8 cores that no
-other work is using. The unit tests' own Verilator builds ask for every core
-that they see while they compile, and are not held to `JOBS`. Each step's
-log is printed whole when the step ends, with its wall and processor time, and
-is kept in `build/test/`. In the fresh clone of the release run of release 1.3,
-`make test` took 14 min 17 s (`runs/ci_time.md`).
+tests, the pin check, the flow checks, synthesis, pack, the order case and
+the random seeds in turn, the last two on two jobs. The second makes the unit
+tests and the short cases, and starts at most `JOBS` - 1 processes at once.
+The third builds the testbench models (`make testbench`), then runs the bench
+tests and the planted faults. One Verilator model per build variant, kept in
+`build/tb`, serves the short cases, the order case, the random seeds and the
+bench tests, and is built again only when the content of a source or the
+build command changes (`doc/verification.rst`, Running). `JOBS` is 8 unless
+you set it (for example `make test JOBS=4`), so continuous integration expects
+8 cores that no other work is using. The unit tests' own Verilator builds ask
+for every core that they see while they compile, and the testbench models are
+built four at a time, so neither is held to `JOBS`. Each step's log is printed
+whole when the step ends, with its wall and processor time, and is kept in
+`build/test/`.
 
 Release runs are outside continuous integration:
 
@@ -95,7 +105,9 @@ Release runs are outside continuous integration:
 | `make model` | Both Murphi models and their planted faults |
 | `make ooc` | Out-of-context timing of every unit on four seeds |
 | `make pnr` | Place and route of the whole design on seeds 1 to 4 side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary and placement picture; passes when every seed reports and the release seed (`RELEASE_SEED`, 1) and at least one other meet every clock, hold, crossing and pin check and pack a bitstream |
-| `make full` | Everything above, the bench tests marked `full`, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run (`make release-sims`); every stage runs even after one before it failed, and the target fails if any did |
+| `make pnr-b128` | `make pnr` at 128 blocks in `build/b128`, with the same pass rule; its placement picture stays in that folder |
+| `make full` | Everything above, the bench tests marked `full`, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run (`make release-sims`), with `make pnr-b128` beside them; every stage runs even after one before it failed, and the target fails if any did |
+| `make regress` | The random regression: every seed of `tests/regress/seeds.tsv` and every committed random recipe at 136 blocks, 12 cases side by side, with each result as it ends and a summary of the margins, the frames moved and the bins (`doc/verification.rst`, Random regression) |
 
 Every target takes the grid size from `BLOCKS` (136 unless you set it), and
 every sign-off run (the case runner, the four-state run and the netlist run)
