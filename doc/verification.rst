@@ -2234,9 +2234,11 @@ is not part of continuous integration. ``make regress-ci``, a step of ``make
 test``, runs only the seeds marked ``ci`` and the committed recipes of 31
 symbols, on the testbench model that the short cases share, and leaves a
 longer committed recipe to ``make regress`` with a line that says so. The
-three seeds of CI (3, 14 and 15 of version 4) are not at line rate, so that
-their cases need no model built at ``-O2``, and two of them have four ports,
-whose hot-bank bursts stall the expanders. Both call ``scripts/regress.py``,
+three seeds of CI are 1, 3 and 15 of version 4: one at line rate on four
+ports, one light on three and one heavy on four. A case at line rate makes
+the case runner build every case of its call at ``-O2``, and the committed
+``random_v1_s6`` is one, so the call builds that variant of the model once
+(about 100 s on three jobs). Both call ``scripts/regress.py``,
 which you can also run on a few seeds of the list:
 
 .. code-block:: sh
