@@ -122,10 +122,13 @@ the new symbol and takes the flags of the old windows, so a section for the
 new distance 1 gets the flag of the previous distance-1 symbol. Here that flag
 was 1, because symbol 95's window opened before the loss. By the same reading,
 a distance-2 section checked in that cycle at the first take after a loss is
-accepted, which no run has shown. The RTL has not been changed. Updating the
-flags on the same edge as `ctx_symbol`, or holding the header check while
-`strobe_taken` is high, would remove the cycle. The recipe is committed as
-`tests/cases/random_v1_s6.json` and stays a miss until that case passes.
+accepted, which no run has shown. The recipe is committed as
+`tests/cases/random_v1_s6.json`.
+
+The fix (09986f4) gives `accept_near` and `accept_far` their next values in
+the cycle of `strobe_taken`, so the flags move with `ctx_symbol`. The same
+committed case then passed at 136 blocks, with the ten link, late and reset
+cases and the rx_port unit test in both simulators, which closes the miss.
 
 ## Seed 10 of version 2: overlaps after the last strobe
 
@@ -179,10 +182,16 @@ side therefore sees no new length for the 1,024th commit, and by the code it
 will see it only when the next frame commits, about one frame time later at
 line rate, which can turn accepted sections late. The read pointer's Gray code
 is built the same way, so after each 1,024th read the write side sees one
-entry more in the queue until the next read. The RTL has not been changed.
-Taking the sum at `LW+1` bits before the conversion would remove the fault. No
-directed case reaches 1,024 frames on a port, and no random seed of 31 symbols
-does either. The recipe is committed as `tests/cases/random_v2_s1001.json`.
+entry more in the queue until the next read. No directed case reaches 1,024
+frames on a port, and no random seed of 31 symbols does either. The recipe is
+committed as `tests/cases/random_v2_s1001.json`.
+
+The fix (2bc4aa7) takes both Gray codes from next pointers that wrap at 10
+bits. The Gray proof of the speed bridge gained three properties on the codes
+that each side sends, and a copy with the old increment fails their induction
+step, since its wrap lies 1,024 commits past the base case. The same
+committed case then passed at 136 blocks in 7 min of simulation, which closes
+the miss.
 
 ## Continuous integration
 
