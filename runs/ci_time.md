@@ -365,6 +365,28 @@ failed build fails every step that needs it: `run_targets.sh` with the lanes
 
 No run was made on a machine that runs nothing else.
 
+## .ci/run with the random seeds and the order case, commit af27b9c
+
+`env -i HOME=<empty folder> PATH=/usr/local/bin:/usr/bin:/bin bash .ci/run`
+in a fresh clone of af27b9c at `/tmp/ci7`, on a machine that ran nothing else
+until its last three minutes, when two planted-fault runs of the regression
+started. It passed in 650 s (10 min 50 s), with `test: 13 passed, 0 failed in
+648 s`, against the aim of 15 minutes.
+
+| Lane | Steps and wall times (s) | Lane ends at (s) |
+|---|---|---|
+| 1 | lint 9, model-test 72, pins 3, flow-checks 16, synth 231, pack 9, order 17, regress-ci 228 | about 585 |
+| 2 | unit 534, sim 114 | 648 |
+| 3 | testbench 161, bench 295, faults 155 | about 611 |
+
+`order` took 17 s on the model that `testbench` had built. `regress-ci` ran
+seeds 3, 14 and 15 of generator version 4 and the committed `random_v1_s6`
+and `random_v2_s10`, and left out the committed 280-symbol `random_v2_s1001`
+with a line that says so. 103 s of its 228 s was the build of the `-O2`
+model that the line-rate recipe asks for. The CI seeds were changed to 1, 3
+and 15 after this run (seed 1 at line rate in place of seed 14), which the
+`-O2` build already covers.
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held
