@@ -964,3 +964,31 @@ rule is met. The input is the AND of three flops on osc_clk, and a
 registered copy would move the assertion of the lvds reset one osc_clk cycle
 later, which the argument for the reset between two edges would have to
 take. That change was not made.
+
+## Run 25, commit 172bd69: the lvds reset request from one flip-flop
+
+`make pnr` at 136 blocks in a separate checkout of commit 172bd69, which adds
+the acceptance flag fix of `rx_link` and the flip-flop that now drives the
+asynchronous input of every lvds reset stage, four seeds side by side while
+other simulations shared the machine. Synthesis took 4 min and place and
+route 25 to 53 min per seed (seed 3 the longest).
+
+| 136 blocks, 172bd69 | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 62.9 | 68.1 | 60.6 | 67.6 |
+| lvds_sclk (150) | 187.2 | 196.3 | 206.4 | 211.9 |
+| osc_clk (125) | 150.2 | 153.8 | 128.9 | 137.4 |
+| rx_clk[0] to rx_clk[3] (125) | 195.7, 161.0, 196.9, 209.5 | 204.0, 185.6, 192.1, 148.9 | 197.8, 186.9, 186.2, 206.1 | 194.1, 214.8, 146.2, 204.8 |
+| sdram_clk_pll (100) | 123.2 | 127.7 | 131.8 | 122.7 |
+| usb_clk (60) | 74.7 | 75.3 | 72.8 | 74.6 |
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS
+
+Every seed meets every clock with no hold violation, passes the crossing
+check (217 endpoints from core_clk into lvds_sclk, worst 4.11 ns on seed 1,
+and 239 back) and the pin check, and packs a bitstream. The input of the lvds
+reset synchronizer now arrives 2.43 to 4.66 ns after its osc_clk flop
+against the bound of 6.67 ns, where run 24 reached 7.11 ns. osc_clk is lower
+than in run 24 (128.9 to 153.8 MHz against 136.3 to 173.9), and seed 3 keeps
+3.9 MHz over its 125 MHz target. nextpnr counts 55,893 LUT4 and 26,315
+flip-flops.
