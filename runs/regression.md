@@ -27,6 +27,11 @@ free, and no figure here comes from it.
 | 12 | 097d4f7 | `regress.py --build build/regress-long --jobs 2 --no-committed --seed 1001` | the long seed of version 2, 280 symbols | failed | 631 s |
 | 13 | 80da73d | `make regress-ci JOBS=2` | seeds 2, 5, 11 of version 2 and three committed recipes | 3 seeds passed, the three recipes failed | 449 s |
 | 14 | 2529147 | `make regress-ci JOBS=2` | seeds 2, 3, 4 of version 3 and three committed recipes | 4 passed, `random_v1_s6` and `random_v2_s1001` failed | 433 s |
+| 15 | 2bc4aa7 | `run_cases.py --blocks 136` on the three committed recipes | `random_v1_s6`, `random_v2_s10`, `random_v2_s1001` | 3 passed | about 8 min |
+| 16 | c50803a, ae8ac12 | `run_cases.py --blocks 136 --jobs 8` on seeds 1 to 8 of version 4, drawn and expanded by hand | 8 | 8 passed | 24 s after the build |
+| 17 | af27b9c | `make regress-ci JOBS=3` | seeds 3, 14 and 15 of version 4 and the two committed recipes of 31 symbols | 5 passed | 161 s |
+| 18 | 904611e | `regress.py --jobs 3 --ci --plant F01` | seeds 1, 3 and 15 of version 4 | 3 failed, F01 caught | about 4 min |
+| 19 | 904611e | the same with `--plant F02` | seeds 1, 3 and 15 of version 4 | 3 failed, F02 caught | about 4 min |
 
 Run 2 used a stand-in generator in the build folder, never committed, that
 wrote copies of directed recipes, because the generator had not landed yet.
@@ -92,6 +97,35 @@ Both faults were caught by the seeds marked for continuous integration and by
 every other seed run. Seed 10 of version 2 fails on the clean design too, so
 it adds nothing to runs 9 to 11. No fault escaped. With the bypass off the
 random seeds fail on data where the stand-in of `bank_hammer` did not.
+
+In runs 18 and 19 F01 left an idle word among the data words of every seed
+(seed 1: 89,931 mismatches), and F02 gave missing REs on seeds 1 and 3 and
+`STORE_OVERRUN` on seed 15.
+
+## Version 4: hot-bank bursts that stall the expanders
+
+The bins of runs 5, 8 and 14 show that the hot-bank bursts of versions 1 to
+3 filled no queue. A burst of those versions lasted 1.5 to 9 us on two to four
+ports, about one frame a port, with sections of 6 to 8 bits, and its frames
+started wherever each port's stream happened to be. Version 4 sends every
+burst on every enabled port from 2 to 3 us after a cutoff until 8.5 us
+before the next take, as two-block sections of two adjacent positions at 6
+bits, the pattern of `rate_short_sections`. Each port waits for the burst's
+start, so that the frames start together and the four parsers meet at the
+bank, and a burst frame ends inside its burst. In run 16 every seed with four
+ports enabled stalled every port's expander, and no seed with three did:
+
+| Seed of version 4 | Load, ports | 4 writes to one bank in a cycle | Queue-full stalls, ports 0 to 3 |
+|---|---|---|---|
+| 1 | line rate, 4 | 267 | 261, 259, 260, 258 |
+| 5 | line rate, 4 | 149 | 118, 114, 113, 114 |
+| 6 | line rate, 4 | 360 | 180, 180, 150, 185 |
+| 8 | line rate, 4 | 122 | 289, 331, 339, 313 |
+| 2, 3, 4, 7 | heavy, light, medium, medium; 3 | 0 | 0 |
+
+With three ports the bank serves each queue faster than its port fills it.
+Run 16 used a copy of the testbench with the bins and the RTL of 172bd69,
+before the speed bridge fix.
 
 ## Seed 6 of version 1: acceptance flags one cycle behind the symbol
 
