@@ -991,7 +991,10 @@ strobe the distance-1 flag takes the old value of the distance-2 flag, and the
 distance-2 flag is set if the port is up and cleared if it is lost. A port
 that joins at the strobe sets its distance-2 flag and clears its distance-1
 flag. A loss clears neither flag when it is seen, so the flags set before it
-are shifted out by the next two honoured strobes.
+are shifted out by the next two honoured strobes. The flags that a header
+check sees change in the same cycle as the symbol under readout from which its
+distance is taken, so every check pairs a distance with the flags of the same
+strobe.
 
 The first honoured strobe after a core reset opens the windows of both
 following symbols at once (section Buffers and symbols). It therefore sets

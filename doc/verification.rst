@@ -2194,9 +2194,9 @@ heavy jobs of the project on the machine.
 Two earlier versions of the generator found two more faults. Version 2's seed
 10 read ``OVERLAPS[0]`` 478 against the model's 414, because the model did not
 count overlaps of sections accepted for a symbol after the last strobe of the
-case; the model was corrected in 674a76c. Version 1's seed 6 fails on the RTL
-and is kept as ``tests/cases/random_v1_s6`` (a rate case, since it runs at line
-rate), whose notes give the cause. In the cycle after the core takes a strobe,
+case; the model was corrected in 674a76c. Version 1's seed 6 failed on the RTL
+and is kept as ``tests/cases/random_v1_s6``, whose notes give the cause. In
+the cycle after the core takes a strobe,
 ``ctx_symbol`` already holds the new symbol while a port's acceptance flags
 still hold those of the previous strobe, because ``rx_link`` moves them on
 ``strobe_taken``, one cycle after the take. A header checked in that cycle
@@ -2208,7 +2208,8 @@ against 7,100 and ``SECTIONS_NOT_ACCEPTING[1]`` 119 against 120. In that case
 the model's earliest header check lay 6.6 and 10.8 core cycles after the
 latest take of the join strobe, so either the take comes later or the header
 check sooner than the model bounds allow, by at least 6 cycles. This was not
-resolved. The RTL was not changed.
+resolved. ``rx_link`` now gives the flags their next values in the cycle of
+``strobe_taken`` (09986f4), and ``random_v1_s6`` passes since.
 
 A 280-symbol case at line rate on four ports (seed 1 of version 1) drew in
 146 s, expanded in 21 s and passed in 376 s of simulation, 3,950 frames and
