@@ -409,3 +409,28 @@ The fifteen cases of the output modes, the lane trim and the lvds resets
 (`lane_trim_*`, `lane_trims_each_mode`, `mode_then_trim_mid_symbol`,
 `output_modes_*`, `lvds_reset_*`) pass at 136 blocks on the second build,
 `run_cases.py --blocks 136` with the names.
+
+## Release run of release 1.4, commit 904611e
+
+`make ooc` at 136 blocks in the release run of 904611e (`runs/release.md`),
+52 runs of 13 units on four seeds, eight side by side while the 128-block
+place and route ran beside them. Every run met every clock, 76 of 76 clock
+figures, with no hold violation, in 375 s. The output path gave the figures of
+the registered decision above exactly. The rx_port figures moved with the
+acceptance flag fix of `rx_link` and the length queue fix of `rx_bridge`.
+
+| unit | clock | target MHz | lowest and highest of four seeds |
+|---|---|---|---|
+| decompressor | clk | 67 | 131.4 to 143.3 |
+| host_bridge | core_clk, usb_clk | 67, 80 | 320.7 to 376.4, 123.5 to 126.9 |
+| mdio_master | clk | 67 | 220.1 to 239.0 |
+| merge_store | clk | 67 | 75.2 to 81.4 |
+| output_path | core_clk, lvds_sclk | 67, 200 | 124.6 to 133.2, 213.9 to 228.9 |
+| reg_block | clk | 67 | 109.2 to 114.8 |
+| rx_port | core_clk, rx_clk | 67, 167 | 140.3 to 144.8, 203.0 to 222.6 |
+| sdram_controller | sdram_clk | 133 | 171.7 to 179.3 |
+| section_parser | clk | 67 | 85.6 to 90.1 |
+| status_transmit | core_clk, tx_clk | 67, 167 | 234.2 to 255.7, 188.0 to 210.1 |
+| trace_capture | clk | 67 | 86.7 to 93.5 |
+| trace_reader | sdram_clk, usb_clk | 133, 80 | 158.5 to 171.3, 189.3 to 191.9 |
+| trace_store | core_clk, sdram_clk | 67, 133 | 160.2 to 172.0, 161.1 to 172.1 |
