@@ -992,3 +992,44 @@ against the bound of 6.67 ns, where run 24 reached 7.11 ns. osc_clk is lower
 than in run 24 (128.9 to 153.8 MHz against 136.3 to 173.9), and seed 3 keeps
 3.9 MHz over its 125 MHz target. nextpnr counts 55,893 LUT4 and 26,315
 flip-flops.
+
+## Runs 26 and 27: release run of release 1.4, commit 904611e
+
+`make pnr` at 136 blocks (run 27) and `make pnr-b128` at 128 blocks (run 26)
+as part of `make full` of commit 904611e in a fresh clone with an empty build
+folder (`runs/release.md`). The 128-block run started with `make test` and
+the 136-block run after `make ooc`, so eight place and route runs shared the
+machine for a while. Synthesis took about 4 min each; place and route took 23
+to 33 min per seed at 128 and 18 to 26 min at 136, and the stages 2,325 s and
+1,885 s.
+
+| 136 blocks, 904611e (run 27) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 61.8 | 64.9 | 67.0 | 68.7 |
+| lvds_sclk (150) | 191.3 | 201.8 | 196.6 | 206.4 |
+| osc_clk (125) | 158.3 | 154.1 | 168.4 | 145.8 |
+| rx_clk[0] to rx_clk[3] (125) | 163.6, 205.3, 194.8, 192.8 | 194.0, 185.0, 147.0, 196.4 | 190.9, 195.6, 188.6, 164.9 | 185.8, 180.3, 203.8, 172.0 |
+| sdram_clk_pll (100) | 141.0 | 148.5 | 139.0 | 131.7 |
+| usb_clk (60) | 70.4 | 72.4 | 64.8 | 68.0 |
+
+| 128 blocks, 904611e (run 26) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 64.3 | 66.5 | 68.8 | 71.1 |
+| lvds_sclk (150) | 199.1 | 198.6 | 201.5 | 203.0 |
+| osc_clk (125) | 174.3 | 168.9 | 173.5 | 170.0 |
+| rx_clk[0] to rx_clk[3] (125) | 207.7, 185.0, 182.1, 180.3 | 191.7, 202.3, 194.6, 187.8 | 207.3, 200.5, 169.9, 196.0 | 231.3, 190.6, 182.1, 174.8 |
+| sdram_clk_pll (100) | 131.1 | 131.9 | 143.2 | 135.2 |
+| usb_clk (60) | 75.5 | 74.4 | 70.8 | 74.2 |
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS   (both runs)
+
+At both sizes every seed meets every clock with no hold violation, routes 9
+of 9 global buffers on global networks, passes the crossing check (1,700
+endpoints in 26 crossings; 217 from core_clk into lvds_sclk, worst 4.86 ns at
+136 and 3.87 ns at 128, and 239 back) and the pin check with its output-delay
+rule, and packs a bitstream. The input of the lvds reset synchronizer arrives
+3.66 to 4.97 ns after its flop at 136 blocks. nextpnr counts 55,848 LUT4 and
+26,307 flip-flops at 136 and 55,634 and 26,284 at 128. The least margin is
+core_clk at 61.8 MHz against 50 on seed 1 at 136 blocks. These 128-block
+figures replace those of run 19, which came before the output delays.
+`runs/placement.png` is seed 1 of run 27.
