@@ -488,12 +488,14 @@ Timing budgets
 
 Each budget below lists its terms with the source of each figure. A figure
 marked *measured* is a routed delay of nextpnr, read by ``flow/io_timing.py``
-from the release run of release 1.3, commit bc39837, seed 1, at 136 blocks
+from the release run of release 1.4, commit 904611e, seed 1, at 136 blocks
 per layer. The tables of ``io_timing.rst`` of that seed were compared with
-this section and three figures changed from release 1.2 (commit 261ae2a): the
-routing of ``strobe_in`` (4.94 to 5.74 ns), the ``sdram_dq`` enable (3.61 to
-3.51 ns) with the lag and the turnaround that follow from it, and the routing
-from ``clk125_osc`` to the global buffer of ``osc_clk`` (2.51 to 2.50 ns).
+this section and three figures changed from release 1.3 (commit bc39837): the
+routing of ``strobe_in`` (5.74 to 5.47 ns), the ``sdram_dq`` enable (3.51 to
+3.33 ns) with the lag and the turnaround that follow from it, and the routing
+from ``clk125_osc`` to the global buffer of ``osc_clk`` (2.50 to 2.51 ns).
+The table of clock insertion also counts ``phy_rst_n`` under ``core_clk``, the
+clock of its flip-flop in ``mdio_master``, as the report gives it.
 Every other pad and cell figure and every LVDS figure
 is unchanged. The run record Pin timing in the routed delays keeps the runs. A figure marked *assumed* belongs to the
 board or to an external part, or is a device figure for which nextpnr gives
@@ -576,7 +578,7 @@ register to its pad, 50 ps from a tristate register to its pad, 250 ps from a
 clock pin to its global buffer or to the PLL, 150 ps from a PLL or CLKDIVF
 output, and 50 ps and 200 ps from ECLKBRIDGECS to ECLKSYNCB and on to each edge
 clock buffer. The global buffer of ``osc_clk`` is the exception, because U16
-reaches it over 2.50 ns of general routing, while the PLL takes U16 on its own
+reaches it over 2.51 ns of general routing, while the PLL takes U16 on its own
 input. Clock insertion is therefore only the part before the global buffer:
 
 .. list-table::
@@ -600,12 +602,12 @@ input. Clock insertion is therefore only the part before the global buffer:
      - Input buffer
    * - ``clk125_osc``
      - ``osc_clk``
-     - ODDRX1F (24), fabric flip-flops of ``rst_btn_n`` and ``phy_rst_n`` (2)
-     - 2.50
+     - ODDRX1F (24), fabric flip-flop of ``rst_btn_n`` (1)
+     - 2.51
      - Input buffer
    * - ``clk125_osc``
      - ``core_clk``
-     - Fabric flip-flops of ``led``, ``mdc`` and ``mdio`` (6)
+     - Fabric flip-flops of ``led``, ``mdc``, ``mdio`` and ``phy_rst_n`` (7)
      - 0.40
      - Input buffer, PLL
    * - ``clk125_osc``
@@ -1155,7 +1157,7 @@ sampling edge that sees the strobe high.
      - 1 sclk cycle
      - Derived
    * - Routing from the pad to the first flip-flop, without the input buffer
-     - 5.74 ns
+     - 5.47 ns
      - Measured, the release run, seed 1. The same for every edge, so it
        adds latency, not uncertainty.
    * - Clock insertion of that flip-flop, without the PLL and the edge clock
@@ -1247,7 +1249,7 @@ above.
      - Derived
    * - Enable of ``sdram_dq``, from the clock of the fabric flip-flop to the
        enable pin of the pad, worst of 32
-     - 3.51
+     - 3.33
      - Measured, the release run, seed 1
    * - Less the routing from the ODDRX1F to the pad of the data
      - 0.10
@@ -1263,7 +1265,7 @@ above.
        speed grade 8 gives 2.54, 0.74 and 2.19 ns (LVCMOS33), which nextpnr
        does not apply.
    * - Lag of the enable behind the first word, negative when it leads
-     - -6.98
+     - -7.16
      - Derived
    * - Margin of the first word, the smaller of the data margin and the
        data margin less the lag
@@ -1304,11 +1306,11 @@ READ.
      - 5.6
      -
 
-The measured 3.51 ns of the enable path and the enable time of the buffer only
+The measured 3.33 ns of the enable path and the enable time of the buffer only
 add to that margin. With 12 cycles the enable would rise at 110.0 ns, 4.4 ns
 before the SDRAM is sure to have let go. In the other direction the device
 lets go on the internal edge after the last write word, through the same
-3.51 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
+3.33 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
 same edge makes the SDRAM drive no earlier than 28.0 ns later (half a period,
 1.5 ns of output delay with the spread taken off, 0.5 ns of board, two
 periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 24.0 ns less the
