@@ -131,6 +131,27 @@ The terms that nextpnr does not give (pad buffers, clock-to-out, the delay
 taps, the PLL and the edge clock cells) are still assumed, and nothing here
 measures them. No board was timed.
 
+## Release run of release 1.4, seed 1, commit 904611e
+
+`flow/io_timing.py` passed on every seed of the release run of 904611e, the
+output-delay rule included. The tables of seed 1's `io_timing.rst` were
+compared with the Timing budgets of the Pin-level interface. Every pad, cell,
+delay-tap, LVDS and SDRAM read figure is the same as in release 1.3. Three
+fabric paths moved, and the interface document now takes them. The report
+also counts `phy_rst_n` under `core_clk`, which the document's table of clock
+insertion had under `osc_clk`; that table now follows the report.
+
+| Figure | Release 1.3, seed 1, bc39837 | Release 1.4, seed 1, 904611e |
+|---|---|---|
+| `sdram_dq` enable, fabric to pad, worst of 32 | 3.51 ns | 3.33 ns |
+| SDRAM write, margin of the first word | 2.80 ns, the enable 6.98 ns ahead | 2.80 ns, the enable 7.16 ns ahead |
+| `strobe_in` pad to first flip-flop | 5.74 ns | 5.47 ns |
+| `clk125_osc` to the global buffer of `osc_clk` | 2.50 ns | 2.51 ns |
+
+Seeds 2, 3 and 4 had the `sdram_dq` enable at 3.43 to 3.91 ns.
+
+    io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold
+
 ## Release run of release 1.3, seed 1, commit bc39837
 
 `flow/io_timing.py` passed on every seed of the release run of bc39837, the
