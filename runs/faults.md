@@ -52,6 +52,13 @@ release run:
 
 The faults step took 158 s and 482 s of processor time, 4 of 4 caught.
 
+## Release run of release 1.4, commit 904611e
+
+`make faults` in `make test` of the release run of 904611e
+(`runs/release.md`): 4 caught, 0 missed, F04 by `lane_trim_one_interval`. The
+random regression ran F01 and F02 on its three CI seeds as well, and every
+seed caught both (`runs/regression.md`, runs 18 and 19).
+
 ## Release run of release 1.3, commit bc39837
 
 `make test` of the release run (`runs/release.md`). F04's line now reads

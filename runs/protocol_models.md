@@ -13,6 +13,12 @@
 The faults and the cases made from their counterexamples are listed in
 `doc/protocol_models.rst`.
 
+## Release run of release 1.4, commit 904611e
+
+`make model` in the release run of 904611e (`runs/release.md`): both models
+completed without error and each of the nine planted faults was caught, in
+115 s.
+
 ## Release run of release 1.2, commit 261ae2a
 
 `make model` as part of the release run of 261ae2a (`runs/release.md`):

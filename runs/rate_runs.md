@@ -33,6 +33,18 @@ review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 The runs in this section and in the two release sections below are at 128
 blocks per layer.
 
+## Release run of release 1.4, commit 904611e, 136 blocks
+
+The same run as part of the release run of 904611e (`runs/release.md`), with
+the registered mode decision, the acceptance flag fix and the length queue
+fix in the design. All five cases passed in 18 to 20 s each, and every figure
+of the summary equals release 1.3's row for row: 6,528 REs out on every one
+of 31 symbols, latency 760, `STORE_OVERRUN` 0, no drop, the same sections
+accepted and the same RX_DV occupancy (98.02% to 99.13%). The trace read of
+`trace_rate_one_block` moved 4,004 bytes after the header in 80.017 us,
+50.04 MB/s, with no record dropped. `make bench-full` then passed the output
+check on the lane captures of `rate_bfp9` and `rate_short_sections`.
+
 ## Release run of release 1.3, commit bc39837, 136 blocks
 
 The same run as part of the release run of bc39837 (`runs/release.md`), with

@@ -1,5 +1,25 @@
 # Release runs
 
+## Release 1.4, commit 904611e, 136 blocks
+
+`make full PYTHON=/usr/bin/python3 BUILD=build` and then `make regress
+PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit 904611e at
+`/tmp/release7`, with `build/` a link to an empty folder, an empty HOME and
+only the tool folders on PATH, `BLOCKS` at its default of 136. `make full`
+started at 08:46:52 and ended at 10:02:03, 4,511 s (75 min 11 s) later, with
+`test: 7 passed, 0 failed` and exit 0. `make pnr-b128` ran beside the other
+stages from the start. The machine ran nothing else.
+
+| part | result | wall time |
+|---|---|---|
+| `make test` | 13 of 13 steps; 51 of 51 short cases, 49 at 136 blocks and two at 128; the order case with six orders equal and both plants caught; 5 of 5 random cases of CI; 4 of 4 planted faults caught; 19 of 19 unit tests with both Gray and gating proofs; 5 of 5 bench folders, 311 tests (`runs/ci_time.md`, `runs/simulation.md`, `runs/faults.md`, `runs/regression.md`) | 751 s |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | 115 s |
+| `make ooc` | 52 of 52 runs met, 76 of 76 clock figures, the output path's lvds_sclk at 213.9 to 228.9 MHz against 200 (`runs/ooc.md`) | 375 s |
+| `make pnr` | every seed meets every clock and check and packs a bitstream, release rule met (`runs/pnr_whole_design.md`, run 27, `runs/pin_timing.md`) | 1,885 s with its synthesis |
+| `make pnr-b128` | every seed at 128 blocks meets every clock and check and packs a bitstream, release rule met (run 26) | 2,325 s with its synthesis, beside the stages above |
+| `make bench-full` | the output check passes on the lane captures of `rate_bfp9` and `rate_short_sections` at 136 blocks | 26 s |
+| `make release-sims` | 5 of 5 line-rate cases (`runs/rate_runs.md`); the crossing check's own test with every check passed; coverage of 51 cases, 98.4% of rtl/core; the four-state run of `smoke` and `lane_trim_one_interval` with its four planted unknowns; the netlist run of both cases (`runs/simulation.md`) | 1,359 s |
+
 ## Release 1.3, commit bc39837, 136 blocks
 
 `make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
