@@ -40,6 +40,28 @@ the 12 lines of version 1 with the same seed numbers were listed as not run.
 Runs 11 and 12 ran at 097d4f7 while the changes of 9d9c1c5 were made to
 `scripts/regress.py`, which take no effect with `--no-committed`.
 
+## Release run of release 1.4, commit 904611e
+
+`make regress PYTHON=/usr/bin/python3 BUILD=build` after `make full` in the
+fresh clone of the release run (`runs/release.md`), 12 jobs on a machine that
+ran nothing else. It took 805 s: 307 s to draw the 201 seeds of version 4, 48
+s to expand 204 cases, 69 s to build the `-O2` model and the rest to run the
+cases. It ended `204 passed, 0 failed, 600 not run (another generator
+version)` with exit 0.
+
+| Part | Result |
+|---|---|
+| Seeds of version 4, 31 symbols | 200 of 200 passed, 121 at line rate on four ports, 18 heavy and 22 medium and 13 light on four, 27 on three ports |
+| The long seed 1000 of version 4, 280 symbols at line rate on four ports | Passed in 272 s, the symbol number wrapping |
+| Committed recipes | `random_v1_s6`, `random_v2_s10` and `random_v2_s1001` (280 symbols) passed, which closes the misses of seed 6 of version 1 and seed 1001 of version 2 |
+| Lines of versions 1 to 3 | 600 not run, since this checkout cannot draw them again |
+| Margins, every seed | cutoff and window opening 12, link and rejoin 92, stop after a frame 22, hot-bank burst 100 after a cutoff and 400 before a take, register write 150 core cycles |
+| Sections checked within 55 core cycles of an edge (`edge_band_55`) | 7,751 late ones after a cutoff and 4,990 accepted ones after a take over 201 seeds, at least 2 and 1 in every seed |
+| Frames moved and dropped | 10,006 and 3,203 of 87,046 drawn (11.5% and 3.7%), at most 19.5% and 12.9% in one seed |
+| Link events moved and dropped | 251 and 21 of 2,203 drawn (11.4% and 1.0%), at most 37.5% and 22.2% in one seed |
+| Generator bins | every bin reached; `priority_tie:4_ports` in 166 of 201 seeds, `mac_drop:disabled` in 27 |
+| Testbench bins | every bin reached: four writes to one bank in one cycle 28,082 times in 173 of 204 cases, queue-full stalls 25,594 to 25,815 a port in 167 to 169 cases, 13,204 bypasses taken in 203 cases |
+
 ## Bins
 
 The testbench bins of runs 1, 5, 8 and 12, totals over the run:
@@ -246,18 +268,21 @@ for 255 s. Run 13 on 80da73d split its 449 s as follows.
 
 The build is at `-O2` because the committed recipes carry `"long"`, which
 makes the case runner build every case of the call at `-O2`. The build folder
-is `build/regress-ci`, so it is not shared with `make sim`. While the long
-recipe stays committed, `regress-ci` costs at least its 263 s in continuous
-integration.
+is `build/regress-ci`, so it is not shared with `make sim`. `regress-ci` now
+leaves a committed recipe of more than 31 symbols to `make regress`, runs on
+the shared testbench model, and took 228 s in `.ci/run` on af27b9c and 242 s
+in the release run (`runs/ci_time.md`).
 
 ## Not run or not shown
 
-- The full seed list, and the long seed 1003 of version 1, whose draw was
-  stopped when version 2 landed.
+- The seeds of versions 1 to 3 beyond those in the runs above, which this
+  checkout cannot draw again, and the long seed 1003 of version 1, whose draw
+  was stopped when version 2 landed.
 - Of version 3 only the three ci seeds ran here, and not its long seed 1002.
 - Whether the frame behind the Gray fault arrives with the next commit was
   read from the code and not shown in a run.
-- A miss that escapes every seed: none was seen, but only 10 and 12 seeds ran
-  with a fault planted.
-- Only the long seed reached a queue-full stall, three single cycles on one
-  port, so the expanders' stall path is hardly shown under random traffic.
+- A miss that escapes every seed: none was seen, but only 10, 12 and 3 seeds
+  of versions 1, 2 and 4 ran with a fault planted, and the whole list never.
+- Up to version 3 only the long seed reached a queue-full stall, three
+  single cycles on one port. Version 4 stalls every port in every seed with
+  four ports enabled, and none with three.
