@@ -601,6 +601,149 @@ reset interrupts ends later than a count in wall time says. The reference
 model therefore counts a move in ``lvds_sclk`` edges, and the case with an
 ``lvds`` reset during a move checks it.
 
+Random regression
+-----------------
+
+The plan for a constrained-random regression at the top level, an
+arrival-order case, the registered mode decision, the shared testbench build
+and the 128-block closure was reviewed against the requirements, the changed
+plan, the reference model's timing bounds, the framer's mode control and the
+gating proof. Seven faults were found, three of them serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - V1
+     - A random link loss has no exact outcome. A port's clock stops about
+       1 us before the strobe that starts the readout of symbol s, while a
+       committed frame for s + 2 waits in its bridge. Loss detection takes up
+       to about 2 us, so whether those sections are accepted or dropped
+       depends on the side of the strobe on which the loss is seen. A
+       rejoin's good symbol that ends near a strobe moves the rejoin by one
+       symbol in the same way, and a stop within the MAC's commit latency
+       after a frame's end leaves the frame uncommitted. Correct RTL fails
+       such seeds.
+     - High
+     - The generator places every clock stop, restart and in-band link
+       change at least the margin plus the loss-detection bound from every
+       take and cutoff, every stop at least the commit latency after a
+       frame's end, and every rejoin's good symbol clear of a strobe by the
+       same bound, and reports the margins.
+     - Link losses and rejoins in the seed list; the placement rule's test
+       on an event drawn inside the bound
+     - Passes. Every seed of version 4 draws a clock stop with its restart and
+       an in-band loss with its rejoin, 412 joins over the 201 seeds of ``make
+       regress`` in the release run of release 1.4 (commit 904611e), all
+       passing; the placement rule's test refuses an event drawn inside the
+       bound in every CI run
+   * - V2
+     - A registered mode decision hides a code. In cycle n - 1 the applied
+       mode is PRBS7 with every pair settled and no code pending, so a term
+       registered then reads 1 at n. In cycle n the trim handshake lands a
+       code for pair 4 and the framer applies normal on the stale term. Pair
+       4 then moves in normal mode or keeps its old code while the host
+       believes the trim is in. A proof restated with a one-cycle lag passes
+       this trace.
+     - High
+     - framer_mode registers its terms from the next values of the request,
+       the settled reduction and the pending flag, and from its own mode
+       state, which changes only at a word boundary. ``codes_landing``, the
+       arrival of a code in this cycle or the one before, stays an
+       unregistered input and defers the return to the next boundary. The
+       gating proof keeps release 1.3's properties.
+     - The gating proof with release 1.3's properties at 128 and 136
+       blocks; the broken copy ``landing_registered``; ``make ooc`` on four
+       seeds
+     - Passes. The gating proof holds with release 1.3's properties at both
+       sizes and the twelve broken copies fail, ``landing_registered`` on
+       ``normal_not_pending`` at step 9; ``make ooc`` of the release run of
+       release 1.4 (commit 904611e) met lvds_sclk at 213.9 to 228.9 MHz on the
+       four seeds
+   * - V3
+     - A seed number is not a stable case. A seed that fails on a bypass
+       fault is listed. A later generator change draws one more field per
+       section, every seed's stream shifts, the seed passes on unchanged RTL
+       and its miss is closed.
+     - High
+     - Each listed seed names the generator version that drew it. A failing
+       seed's drawn recipe is committed to ``tests/cases`` and its miss
+       closes only when that recipe passes.
+     - ``tests/regress/seeds.tsv`` with a version on every line; the
+       committed random recipes, run by name
+     - Passes. The list holds 804 lines of versions 1 to 4. The three committed
+       recipes of the seeds that failed passed by name in ``make regress`` of
+       the release run of release 1.4 (commit 904611e), after the two RTL fixes
+       and the model fix
+   * - V4
+     - Bank-collision bins counted by the generator do not show what the RTL
+       did. Four ports sending hot-bank bursts reach the bank in staggered
+       cycles through their own bridges, so a bin of four writes in one cycle
+       can be reported as reached when it never happened. Eight lanes in one
+       bank cannot occur, since each bank has four queues of one write a
+       cycle.
+     - Medium
+     - The testbench counts writes per bank per cycle (0 to 4) from the
+       crossbar's queue write enables, queue-full stalls per port and the
+       bypasses taken, and the regression reports those bins and the ones
+       that no seed reached.
+     - The regression's bin report
+     - Passes. In ``make regress`` of the release run of release 1.4 (commit
+       904611e) every testbench bin was reached: four writes to one bank in a
+       cycle in 173 of 204 cases, queue-full stalls on every port in 167 to
+       169. No bin was unreached
+   * - V5
+     - An unbounded margin can hide a cutoff error. RTL that builds the
+       cutoff from the nominal interval (1,786 core cycles) instead of the
+       minimum (1,731) accepts sections in a 55-cycle band that the
+       specification calls late, and ``STORE_OVERRUN`` does not flag it. A
+       margin of 55 cycles or more removes every frame from that band, so
+       every seed passes.
+     - Medium
+     - The margin is 12 core cycles at the cutoff and at a window's opening,
+       the sum of the spreads that the model keeps there rounded up.
+       Hot-bank bursts are kept away from frames near those edges. Each
+       report counts the sections checked within 55 cycles of an edge.
+     - The margins and ``edge_band_55`` in every report; the directed cutoff
+       edge cases in CI
+     - Passes. Every report of ``make regress`` in the release run of release
+       1.4 (commit 904611e) gives 12 core cycles at the cutoff and at a
+       window's opening, and every seed checks sections within 55 cycles of an
+       edge (7,751 late after a cutoff and 4,990 accepted after a take over 201
+       seeds)
+   * - V6
+     - Releases 1.2 and 1.3 kept release 1.0's 128-block figures for a
+       netlist that had since gained the output delays and the trim
+       sequencer, and the plan let the 128-block closure go after one miss.
+     - Medium
+     - The README said that release 1.0's figures did not describe the
+       128-block netlist until it closed again. The release run places and
+       routes it on four seeds with the pass rule of 136 blocks, and a miss
+       is a known issue with its attempts.
+     - ``make pnr-b128`` in the release run
+     - Passes. ``make pnr-b128`` of the release run of release 1.4 (commit
+       904611e): all four seeds at 128 blocks meet every clock, hold, crossing
+       and pin check and pack a bitstream (run 26)
+   * - V7
+     - The order case's clock-offset variant reorders nothing: moving a port
+       from -100 to +100 ppm shifts its frames by about 30 ns over the
+       window. A drop rule run per order could also remove a frame from one
+       regrouped order, so correct RTL would differ between runs.
+     - Low
+     - The order case varies each port's start delay and inter-frame gaps by
+       more than a frame time, and generation fails if any order needs a
+       frame moved or dropped.
+     - ``make order`` at 136 blocks, in CI
+     - Passes. Six orders of 76 sections are equal bit for bit to each other
+       and to the model at 136 blocks, and a planted order and a flipped bit
+       are caught, in every CI run and in the release run of release 1.4
+
 Adding rows
 -----------
 
