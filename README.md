@@ -53,7 +53,7 @@ at both sizes.
 | `doc/verification.rst` | Testbench, cases, proofs, bench tool tests and coverage |
 | `doc/bench_guide.rst` | The host program, bench exports, output check and trace decoder, and how to run them on a board or in simulation |
 | `runs/` | Figures and records of the runs that decided something, with a placement picture |
-| `RELEASE_NOTES.md` | What releases 1.0 to 1.3 contain and how to rebuild every result |
+| `RELEASE_NOTES.md` | What releases 1.0 to 1.4 contain and how to rebuild every result |
 
 ## Building and testing
 
@@ -116,18 +116,66 @@ link to a cache folder.
 
 ## Status
 
-This is release 1.3: the widened grid of 136 blocks per layer with the bench
-tools, and the lane trim closed at `lvds` resets, in test modes and by a
-proof. Its figures come from the release run, `make full` of commit bc39837
-at 136 blocks in a fresh clone with an empty build folder and an empty HOME
-(`runs/release.md`), unless a row names another run. Every stage of that run
-passed except `make ooc`, in which one of 52 runs missed its target (see
-Open). Later commits change documents and run records only.
-`RELEASE_NOTES.md` lists what each release contains and how to rebuild every
-result. The figures of releases 1.2, 1.1 and 1.0 (128 blocks) are kept below
-as their own.
+This is release 1.4: the widened grid of 136 blocks per layer with a
+constrained-random regression at the top level, an arrival-order case, the
+registered mode decision, one testbench build per variant and the 128-block
+grid closed again. Its figures come from the release run, `make full` and
+`make regress` of commit 904611e at 136 blocks in a fresh clone with an empty
+build folder and an empty HOME (`runs/release.md`), unless a row names another
+run. Every stage of that run passed. Later commits change documents, run
+records and the notes of the seed list only. `RELEASE_NOTES.md` lists what
+each release contains and how to rebuild every result. The figures of releases
+1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
 
 ### Met at 136 blocks
+
+| Target | Figure | Source |
+|---|---|---|
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout, LVDS framer with its output modes and mode control, lane trim and an output delay per pair, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 59,122 of 83,640 TRELLIS_COMB, 26,278 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | release run, pack step of `make test` |
+| Every clock and hold on the release seed and on at least one other, all four seeds reported | All four seeds meet every clock with no hold violation (release seed 1: core_clk 61.8 MHz against 50, lvds_sclk 191.3 against 150, sdram_clk_pll 141.0 against 100, usb_clk 70.4 against 60, rx_clk 163.6 to 205.3 against 125, osc_clk 158.3 against 125; the least margin on any seed is usb_clk at 64.8 MHz on seed 3); each seed placed and routed in 18 to 26 min | `runs/pnr_whole_design.md`, run 27 (release run) |
+| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, release run |
+| Bitstream | Packed from all four seeds after every clock, hold, crossing and pin check passed (not committed) | release run |
+| Clock crossings in the routed design | 1,700 endpoints in 26 crossings on every seed, each synchronized and within its bound, among them the two handshakes of the lane trim (217 endpoints from core_clk into `lvds_sclk`, worst 4.86 ns against 6.67, and 239 back) and the input of the lvds reset synchronizer (3.66 to 4.97 ns against 6.67) | release run |
+| Every pin on its I/O register, input delay and output delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, and each of the 14 LVDS pairs through its output delay in its IOLOGIC at code 64 with its control pins on `lvds_sclk`, in the routed netlist of every seed | `flow/io_timing.py`, release run; `runs/pin_timing.md` |
+| Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed (three fabric paths moved from release 1.3), the rest marked assumed; each LVDS pair, the frame pair included, within 360 ps of the forwarded clock pair against a quarter bit of 417 ps; SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, release run, seed 1 |
+| Output modes and lane trim (design review L1 to L5, B5) | 13 cases at 136 blocks through the USB pins: release 1.2's eight, and an `lvds` reset in PRBS7 mode in mid-pattern, in mid-move with the move ending after the reset and before normal output resumes (also on the FPGA map with the DELAYF model), and with a code held, each with `OUTPUT_MODE`, `LANE_STATUS` and `TRIM` read right after the reset; a strobe missed in PRBS7 mode with `FRAMER_MISS` at the model's 1; a mode and trim in one strobe interval for the four-state and netlist runs. The pin checks excuse a pair only inside its move window, and fail with the windows opened 2 us late; planted fault F04 is caught | `doc/verification.rst`, Output modes and lane trim; release run, `make test` |
+| Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met at 136 blocks, 76 of 76 clock figures; the output path's lvds_sclk at 213.9 to 228.9 MHz against 200 with the registered mode decision, the tightest the merge store at 75.2 MHz against 67 | `runs/ooc.md`, release run |
+| Lane trim gating (design review V2) | No pair's code or reached value changes while the applied mode is normal, a return to normal from a test mode applies only with every pair settled and no code pending or landing, and a code held across an `lvds` reset stays held, on lane_trim with the framer's own mode control and both versions of the delay cell, by k-induction at 128 and 136 blocks, with the properties of release 1.3 on the registered decision; twelve broken copies each fail, among them one that takes the arrival of a code into the registered decision | `doc/verification.rst`, Lane trim gating; every CI run |
+| Speed bridge pointer conversion | The two-step Gray conversion equals the one-step conversion two `rx_clk` cycles later for every input sequence, at both widths used (13 and 10 bits), and every Gray code that a side sends is that of its own pointer at the pointer's width, by k-induction; five broken copies each fail, the one with the old increment of the length queue by its induction step | `doc/verification.rst`, Speed bridge Gray conversion; every CI run |
+| SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
+| Short top-level cases at 136 blocks, every register access through the USB pins | 51 of 51 pass, 49 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128, among them the 13 cases of the output modes and the lane trim, the cutoff and malformed edges at and one past block 136, bank hammer, symbol wrap, strobe interval edges and trace outcomes; every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.083 us against 1.95 us) | release run, `make test` |
+| Constrained-random regression at the top level (design review V1, V3 to V5) | `make regress`: 200 seeds of 31 symbols of generator version 4, 121 of them at line rate on four ports, and one of 280 symbols at line rate on four ports with the symbol number wrapping, all passing against the model at 136 blocks, with every RE of every symbol, every counter, STORE_OVERRUN and the status frames compared; frames kept 12 core cycles clear of every cutoff and window opening and link events 92 cycles clear, 11.5% of frames moved and 3.7% dropped; every generator bin and every testbench bin reached, four writes to one bank in one cycle in 173 of 204 cases and queue-full stalls on every port in 167; the committed recipes of the three seeds that failed (two RTL faults and one model fault, all fixed) pass by name; F01 and F02 caught by each CI seed | `runs/regression.md`, release run |
+| Arrival order (design review V7) | One symbol of 76 sections on 299 REs, 174 of them written by several ports and 133 won on the tie order by port, with two hot banks, sent in six orders (reordered within each port, ports interleaved, sections regrouped into frames, start delays and gaps moved by more than a frame time, and all of these at once): every order's LVDS words bit-identical to the others and to the model at 136 blocks; an order with one priority changed and a capture with one bit flipped each fail | `doc/verification.rst`, Arrival order; release run and every CI run |
+| One register map for the model, the host program and the specification | The reference model takes every register address and field from the bench register map, which its test compares with the specification's tables (177 addresses); a copy of the map with `TRIM` moved is caught; the bench package imports nothing of the model | `doc/verification.rst`, Bench tools; every CI run |
+| Host program (design review B4) | A live session over the lock-step pipe at 136 blocks runs the trim procedure in PRBS7 mode while symbols go out and a streamed trace read that decodes to the same records as one whole read; run twice, it gives identical byte logs; a wrong command byte, a wrong tag, a short stream and a silent link each give their own error and exit 3; the register map agrees with the specification's register tables and a changed copy of either fails; the board transport exits 3 with one line when no bridge is attached | `doc/verification.rst`, Bench tools; release run, `make test` |
+| Bench exports (design review B2) | `smoke`, `strobe_interval_edges` and `rate_bfp9` at 136 blocks replay in the testbench from their exported files alone with every RE of every slot exact; `smoke` also with every frame at either end of its window; `link_loss_committed` and seven other cases refused with their reasons | release run, `make test` |
+| Output check (design review B1) | Passes on the testbench's lane captures of four short cases and, in `make full`, of `rate_bfp9` and `rate_short_sections` at 136 blocks; passes with the counts offset by 192 and 1 and on 300 slots; fails on a flipped bit, a dropped symbol and two swapped lanes, each with its report line | release run, `make test` and `make bench-full` |
+| Trace decoder (design review B3) | The bytes of every trace read response of eight cases at the USB pins decode to the model's records, the partial reads of `trace_full` and the stream that `sdram_reset_mid_read` cuts (reported with the trailer's reason) among them; a corrupted record fails | release run, `make test` |
+| Independent tests of the bench tools | 147 tests written from the documents alone, with their own encoders, pass against the four tools | release run, `make test` |
+| Line rate at 136 blocks, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law, short sections and `trace_rate_one_block` with a trace read running: no drop of an in-spec section, 6,528 REs out on every symbol as counted from the lanes, latency 760 sclk cycles on every symbol, STORE_OVERRUN 0; RX_DV high on 98.0% to 99.1% of each port's line time (frames put off only at the end of the stream, see `runs/rate_runs.md`); every figure equals release 1.3's | `runs/rate_runs.md`, release run |
+| Trace at line rate with a trace read running (design review R5), trace read rate | `trace_rate_one_block`: one-block sections on the traced port with no record dropped while 1,000 words stream out at 50.04 MB/s with the bridge model's stretches, one byte on every edge at which the bridge takes one | `runs/rate_runs.md`, release run |
+| Line coverage of the RTL | 98.4% of rtl/core (2,720 of 2,763 lines) over the 51 short cases (target 90%), `lane_trim`, `framer_mode`, `framer_lvds`, `rx_bridge` and the chip model of the delay cell 100% | `runs/simulation.md`, release run |
+| Four-state run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` whole (326 and 298 us after reset) with every output pin checked: 354,356 and 334,149 pin changes with no unknown outside a move window, 2,191 pin changes with an unknown on a moving pair inside its two windows; PRBS7 and a return to normal with every symbol exact at latency 760; of four planted unknowns, the three outside a window or on a pair that does not move each fail and the one inside passes (Icarus, on the RTL converted at 136 blocks, with the chip models of the delay cells) | `runs/simulation.md`, release run |
+| Netlist run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` pass on the synthesized netlist at 136 blocks, with the DELAYF of every pair and its sequencer: every symbol 6,528 REs at latency 760, PRBS7 with no pattern error and the lanes of the two moving pairs broken only inside their windows (768 and 192 bits excused), 102 counters, STORE_OVERRUN and 52 configuration registers read through the USB pins | `runs/simulation.md`, release run |
+| Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
+| Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
+| The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 904611e at 128 blocks, with the output delays, the trim sequencer and the registered mode decision, meet every clock with no hold violation (least margin usb_clk at 70.8 MHz against 60 on seed 3), pass the crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 26 (release run) |
+| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` on af27b9c, with the order case and the random seeds of CI, passed 13 of 13 steps in 10 min 50 s in a clean clone with an empty HOME; `make test` passed 13 of 13 in 12 min 31 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
+
+### Open
+
+| Target | Best figure | Cause |
+|---|---|---|
+| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
+
+### Release 1.3, 136 blocks per layer
+
+Release 1.3's figures come from its release run, `make full` of commit
+bc39837 at 136 blocks, and from run 19 where a row says so. They were not
+taken again and stand for that release only, before the registered mode
+decision, the random regression and its two RTL fixes. That run's `make ooc`
+missed one of 52 runs, and its skew target was open as it is now.
 
 | Target | Figure | Source |
 |---|---|---|
@@ -158,13 +206,7 @@ as their own.
 | Planted faults | 4 of 4 caught (three in the RTL, one in the LPF) | `runs/faults.md`, release run and every CI run |
 | The 128-block grid still closes with release 1.0's placement constraints | All four seeds of commit d137c04 at 128 blocks meet every clock with no hold violation, pass the crossing and pin checks and pack a bitstream (before the output delays); CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 19 |
 | Continuous integration within 20 minutes | `make test` passes 10 of 10 steps in 14 min 17 s in the release run's fresh clone; `.ci/run` on 7b85818 in a clean clone with an empty HOME passed in 19 min 8 s | `runs/ci_time.md` |
-
-### Open
-
-| Target | Best figure | Cause |
-|---|---|---|
-| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
-| Out-of-context timing, every unit a third above its clock | 51 of 52 runs met at 136 blocks; the output path's lvds_sclk missed on seed 3 at 193.8 MHz against 200 (227.0, 205.8 and 213.7 on seeds 1, 2 and 4); the tightest of the rest is the merge store at 75.2 MHz against 67 | The return to normal now waits for every code, so the mode decision (applied mode, request, settled, pending and landing flags) feeds the enable of `trims_opened`, six LUT levels with 3.68 ns of routing on seed 3. Six builds of that decision each missed at least one seed, the best at 198.4 MHz on its worst (`runs/ooc.md`). Registering part of the decision would change the lags that the gating proof rests on and was not tried. In the whole design lvds_sclk meets 150 MHz on every seed at 172.0 MHz or more (run 22) |
+| Out-of-context timing, every unit a third above its clock | 51 of 52 runs met; the output path's lvds_sclk missed on seed 3 at 193.8 MHz against 200, on the path from `applied_mode` through the mode decision into the enable of `trims_opened` | `runs/ooc.md`, release run |
 
 ### Release 1.2, 136 blocks per layer
 
@@ -257,61 +299,60 @@ again and stand for that release only.
 | Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 8 min 21 s in the release run's fresh clone, and took 9 min 45 s in that of 30f3823 on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
 ## Known issues
 
-Items 1 and 28 are the open targets above.
+Item 1 is the open target above.
 
 1. LVDS skew between two pairs is bounded before trimming at 470 ps in one
    bank and 570 ps across banks 2 and 3, above a quarter bit of 417 ps,
    because the device data give no output-to-output figure tighter than the
    two windows of 160 ps (the open target above). The trim per pair cannot
    close it on device data. Only a board measurement by the procedure of
-   `doc/interface.rst` can, and none exists. Each pair is within 360 ps of
-   the forwarded clock.
-2. The line-rate cases keep each port's line full in steady state, but the
-   DUs of the reference model put a frame off when its outcome falls outside
-   the symbols that the case reads out, so each port goes quiet for up to
-   12.5 us at the end of the stream (RX_DV high on 98.0% to 99.1% of the
-   line time). `trace_rate_one_block` also puts off frames whose header
-   checks fall within a strobe's timing spread, since it asks for exact
-   status frames (`runs/rate_runs.md`).
-3. At 128 blocks, releases 1.1 to 1.3 run only `smoke_b128` and
-   `cutoff_edges_b128` and the lint. The line-rate set, coverage, the
-   four-state run and the netlist run at 128 are release 1.0's, on its own
-   RTL. The 128-block netlist was last placed and routed in run 19, before
-   the output delays and the output modes.
+   `doc/interface.rst` can, and none exists. Each pair is within 360 ps of the
+   forwarded clock.
+2. The line-rate cases keep each port's line full in steady state, but the DUs
+   of the reference model put a frame off when its outcome falls outside the
+   symbols that the case reads out, so each port goes quiet for up to 12.5 us
+   at the end of the stream (RX_DV high on 98.0% to 99.1% of the line time).
+   `trace_rate_one_block` also puts off frames whose header checks fall within
+   a strobe's timing spread, since it asks for exact status frames
+   (`runs/rate_runs.md`).
+3. At 128 blocks, releases 1.1 to 1.4 run only `smoke_b128` and
+   `cutoff_edges_b128` and the lint, and release 1.4 places and routes the
+   grid (`make pnr-b128`). The line-rate set, coverage, the four-state run,
+   the netlist run and the random regression at 128 are not run; the first
+   four are release 1.0's, on its own RTL.
 4. The figures of the output delay cell are assumed, because the DELAYF
    sections of the ECP5 High-Speed I/O Interface technical note and of the
-   family data sheet were not at hand: the tap of 25 ps and its drift of
-   5 ps, which DIRECTION level increases the delay, and every spacing of
-   MOVE, DIRECTION and LOADN that the sequencer keeps (at least 10 ns each,
-   40 ns for a step to settle). The sequencer, the DELAYF model that checks
-   it and the acceptance bound of the trim rest on them (`doc/interface.rst`,
-   LVDS lane trim). Only the 7-bit code range comes from the device database.
+   family data sheet were not at hand: the tap of 25 ps and its drift of 5 ps,
+   which DIRECTION level increases the delay, and every spacing of MOVE,
+   DIRECTION and LOADN that the sequencer keeps (at least 10 ns each, 40 ns
+   for a step to settle). The sequencer, the DELAYF model that checks it and
+   the acceptance bound of the trim rest on them (`doc/interface.rst`, LVDS
+   lane trim). Only the 7-bit code range comes from the device database.
 5. Verilator runs of the top level take the FPGA map of the clock gate, a
-   clock enable on the free clock, instead of its chip model. Verilator
-   orders a clock that logic derives after the updates of its source clock,
-   so the flops behind the chip model took the new values of their inputs
-   (the trace lost 20 of 33 records in `trace_outcomes`). The chip model runs
-   in the trace and cell unit tests (Verilator and Icarus) and in the
-   four-state run.
+   clock enable on the free clock, instead of its chip model. Verilator orders
+   a clock that logic derives after the updates of its source clock, so the
+   flops behind the chip model took the new values of their inputs (the trace
+   lost 20 of 33 records in `trace_outcomes`). The chip model runs in the
+   trace and cell unit tests (Verilator and Icarus) and in the four-state run.
 6. Streaming one byte on every edge at which the bridge takes one rests on an
    assumed property of the bridge part: once `usb_txe_n` is high at an edge,
    it stays high at the next (specification, section Host interface). The
    bridge model makes only such stretches and checks them at its pins. A
-   bridge that breaks the property sets `STATUS` bit 9, and trailer bit 1
-   when the fault falls before about the last 16 bytes of a stream.
+   bridge that breaks the property sets `STATUS` bit 9, and trailer bit 1 when
+   the fault falls before about the last 16 bytes of a stream.
 7. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
    model allows each trace word assume that the bridge holds `usb_rxf_n` and
    `usb_txe_n` high for at most 6 cycles at a time with at least 2 low cycles
-   between, the limits of the testbench's bridge model. A real bridge can
-   hold `usb_txe_n` high for longer. Under those limits a stream is no faster
-   in the worst case than 32 cycles a word, so the trace cases allow 5.3
-   times a stream at the full rate. A `DOMAIN_RESET` write may hold the bus
-   for the whole command time while its pulse ends up to 1.84 us after it is
-   sent, so the first command after a written `sdram` reset goes 120 ns after
-   the release, close to the least that the model accepts.
-8. Three resets of the cases still force a reset request in the testbench:
-   the 2.2 us `tx` reset of `tx_reset_mid_frame` and the 80 us `sdram` reset
-   of `sdram_reset_mid_read`, because a `DOMAIN_RESET` pulse lasts 64 core
+   between, the limits of the testbench's bridge model. A real bridge can hold
+   `usb_txe_n` high for longer. Under those limits a stream is no faster in
+   the worst case than 32 cycles a word, so the trace cases allow 5.3 times a
+   stream at the full rate. A `DOMAIN_RESET` write may hold the bus for the
+   whole command time while its pulse ends up to 1.84 us after it is sent, so
+   the first command after a written `sdram` reset goes 120 ns after the
+   release, close to the least that the model accepts.
+8. Three resets of the cases still force a reset request in the testbench: the
+   2.2 us `tx` reset of `tx_reset_mid_frame` and the 80 us `sdram` reset of
+   `sdram_reset_mid_read`, because a `DOMAIN_RESET` pulse lasts 64 core
    cycles, and the `core` reset of `host_commands`, which a command must be in
    flight to meet, while a `DOMAIN_RESET` write holds the bus until its pulse
    has started. After a `core` or `sdram` reset the access in the first cycle
@@ -320,8 +361,8 @@ Items 1 and 28 are the open targets above.
 9. `flow/floorplan.py` hands the global buffers to nextpnr in the order that
    nextpnr-ecp5 0.11.1 serves them, and moves the PLL input back to the
    oscillator pad. This depends on that version's global router. The summary
-   of `make pnr` fails a seed whose buffers are not all on global networks,
-   so a change of behaviour shows as a failure.
+   of `make pnr` fails a seed whose buffers are not all on global networks, so
+   a change of behaviour shows as a failure.
 10. Most pin budget terms rest on figures marked assumed in
     `doc/interface.rst`. nextpnr-ecp5 0.11.1 has no delay for the pad buffers,
     the clock-to-out of an output register, the input delay, the PLL or the
@@ -360,24 +401,24 @@ Items 1 and 28 are the open targets above.
     timing that a trim changes. The chip model reports a new code at the end
     of the whole move and the FPGA map after each tap, so `TRIM` bits 22:16
     differ between the two while a pair moves. The chip model breaks its lane
-    for the whole move and the DELAYF model only during each step (inverted
-    in Verilator, unknown in Icarus).
+    for the whole move and the DELAYF model only during each step (inverted in
+    Verilator, unknown in Icarus).
 20. In the `lvds` reset cases only the first of the three reads after the
-    reset is the first access; the other two follow about 2 us and 4 us
-    later, because each command may hold the bus for 1.95 us. A MOVES window
-    stays open until a poll sees every pair settled, so an extra move inside
-    that span would be excused. The stop of `lvds_sclk` that the model counts
-    (1,385 to 1,452 ns) is bounded from the top level's clock sequence and
-    was measured only on the testbench's clock models. In a test mode the
+    reset is the first access; the other two follow about 2 us and 4 us later,
+    because each command may hold the bus for 1.95 us. A MOVES window stays
+    open until a poll sees every pair settled, so an extra move inside that
+    span would be excused. The stop of `lvds_sclk` that the model counts
+    (1,385 to 1,452 ns) is bounded from the top level's clock sequence and was
+    measured only on the testbench's clock models. In a test mode the
     testbench does not check the bits from an `lvds` reset request to the
     first idle word after it.
-21. The four-state and netlist runs move a data pair and the frame pair,
-    never the clock pair, and honour no strobe while the output is not
-    normal. A build that sees only the pins cannot tell when a strobe was
-    sampled, so a strobe honoured in a test mode an odd number of sclk
-    cycles after the last symbol moves the checker's word phase by half a
-    word: `mode_then_trim_mid_symbol` fails that way in Icarus and on the
-    netlist, and those runs take `lane_trim_one_interval` instead.
+21. The four-state and netlist runs move a data pair and the frame pair, never
+    the clock pair, and honour no strobe while the output is not normal. A
+    build that sees only the pins cannot tell when a strobe was sampled, so a
+    strobe honoured in a test mode an odd number of sclk cycles after the last
+    symbol moves the checker's word phase by half a word:
+    `mode_then_trim_mid_symbol` fails that way in Icarus and on the netlist,
+    and those runs take `lane_trim_one_interval` instead.
 22. The lane trim gating proof ties both clocks to one and frees the core
     side's request and codes in every cycle. It leaves out the delay itself
     and the DELAYF timing, the two-cycle wait before moves start, a board
@@ -385,41 +426,70 @@ Items 1 and 28 are the open targets above.
     `doc/verification.rst`, Lane trim gating, not proved), the core side and
     the status path, and progress (that a move ever ends). `PIN_LATENCY` was
     proved at 1 only. No simulation case makes a code land in the cycles
-    before a return to normal, because the reference model cannot place such
-    a write and refuses it; only the proof covers that race.
-23. The board transport of the host program, libftdi in synchronous FIFO
-    mode, has not been run with a bridge attached, because none is attached
-    here. Its time-outs add an allowance of 4 ms for USB latency, an
-    estimate. The testbench's check of the command time does not apply to
-    commands that come over the simulation pipe.
+    before a return to normal, because the reference model cannot place such a
+    write and refuses it; only the proof covers that race.
+23. The board transport of the host program, libftdi in synchronous FIFO mode,
+    has not been run with a bridge attached, because none is attached here.
+    Its time-outs add an allowance of 4 ms for USB latency, an estimate. The
+    testbench's check of the command time does not apply to commands that come
+    over the simulation pipe.
 24. The bench export refuses every case whose outcome hangs on an event that
     it cannot script: a write that must also follow an event (the script has
-    no `after` clause, so mid-stream writes such as those of `gains_phase`
-    are refused), `OUTPUT_MODE` and `TRIM` writes and `LANE_STATUS` polls,
-    and any link, clock, reset, SDRAM or USB event. `rate_short_sections` and
-    `stalls` are refused because one frame of each has less than 1 ns to
-    spare once a generator's 100 ppm is allowed for. The replay compares the
-    LVDS output only, and the frame windows were tried in the testbench for
-    `smoke` alone.
+    no `after` clause, so mid-stream writes such as those of `gains_phase` are
+    refused), `OUTPUT_MODE` and `TRIM` writes and `LANE_STATUS` polls, and any
+    link, clock, reset, SDRAM or USB event. `rate_short_sections` and `stalls`
+    are refused because one frame of each has less than 1 ns to spare once a
+    generator's 100 ppm is allowed for. The replay compares the LVDS output
+    only, and the frame windows were tried in the testbench for `smoke` alone.
 25. The output check takes a miss-count offset at its lock. An `lvds` reset
     that leaves the model's count unchanged does not show in the expected
     file, so on a bench with a non-zero offset a design that cleared its miss
     count wrongly would pass there. A symbol wholly outside a capture that
-    starts or ends between symbols is reported missing. The check has not
-    been run on a capture from a board.
+    starts or ends between symbols is reported missing. The check has not been
+    run on a capture from a board.
 26. The trace decoder finds the first record of a read that starts inside one
     by a rule (the first offset from which every record parses), which is
     strong evidence and not proof, and cannot see a fault in the first record
     after the true start. After an `sdram` reset, a record that ends in zero
     words is reported as the cut tail. No case resets the `usb` domain during
     a trace read.
-27. The reference model keeps its own register addresses. The export test
-    compares 18 names through the bench package's register map with the
-    model's addresses, and the host program's test compares the map with the
-    specification, but the model is not compared with the specification
-    whole.
-28. The output path misses its out-of-context target on one seed of four:
-    lvds_sclk at 193.8 MHz against 200 on seed 3, 0.16 ns short, on the path
-    from `applied_mode` through the mode decision into the enable of
-    `trims_opened` (the open target above). The whole design meets lvds_sclk
-    at 150 MHz on all four seeds of the release run.
+27. A random case has no domain reset, trace capture, output mode, lane trim,
+    strobe off the nominal interval or register write after the first strobe
+    other than `GAIN` and `PHASE`, and the generator only ever moves a frame
+    later. Those features meet other features only in the directed cases. The
+    12-cycle margin is the sum of the spreads that the model keeps at the
+    cutoff and at a window's opening, derived from the RTL's structure and the
+    model's bounds, not measured at the pins. In some light seeds no RE is
+    written by three or four ports at one priority (`doc/verification.rst`,
+    Random regression).
+28. In a 280-symbol seed of generator version 2 the model put the earliest
+    header check of a section 6.6 core cycles after the latest take of a join
+    strobe, while the RTL checked it in the cycle after the take, so the
+    model's bound of the take or of the header check is off by at least 5.6
+    cycles there. This was not resolved. The margin of 12 cycles covers it,
+    and the acceptance fix of `rx_link` removed the mismatch that showed it.
+29. Only seeds with four ports enabled stall the expanders: with three, the
+    hot bank serves each queue faster than its port fills it, so their
+    hot-bank bursts reach no queue-full bin. The testbench's bins are taken
+    from the design's signals by hierarchical reference in the Verilator build
+    only, and `bypasses_deciding` shows only that a bypass changed a write
+    decision, not that a missed bypass would change the grid.
+30. The seed list keeps the 603 lines of generator versions 1 to 3, which this
+    checkout cannot draw again. `make regress` lists them as not run, and of
+    them only the committed recipes of the seeds that failed run, by name. CI
+    leaves out the committed 280-symbol recipe `random_v2_s1001`, which `make
+    regress` runs.
+31. The order case covers one symbol at 136 blocks with no clock offset and
+    every frame far from the cutoff, in six orders. Four ports wrote one bank
+    in the same cycle only in the aligned order, so the case shows one grid
+    under several serving orders of the bank arbiters, not under every order.
+32. The reference model takes every register address and field from the bench
+    register map, but its reset values are still its own copies, checked only
+    through the cases.
+33. The copy of the speed bridge with the old increment fails the Gray proof
+    only in its induction step, because its wrap lies 1,024 commits after
+    reset, beyond the base case of depth 8. The 280-symbol recipe
+    `random_v2_s1001` shows the fault and its fix in simulation.
+34. The lvds reset request now goes through one flip-flop on `osc_clk`.
+    osc_clk fell to 128.9 to 153.8 MHz in run 25 from 136.3 to 173.9 in run
+    24, and the release run gave 145.8 to 168.4 against 125.

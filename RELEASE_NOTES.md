@@ -1,5 +1,45 @@
 # Release notes
 
+## Release 1.4
+
+Release 1.4 adds a constrained-random regression at the top level and an
+arrival-order case, closes the out-of-context miss of release 1.3 by
+registering the framer's mode decision, shares one testbench build per
+variant between the case runner and the bench tests, takes the reference
+model's register addresses from the one register map, and places and routes
+the 128-block grid again. The random seeds found two RTL faults, both fixed:
+the acceptance flags of a port one cycle behind the symbol at a taken strobe,
+and the speed bridge hiding a port's 1,024th frame. The grid stays at 136
+blocks per layer, and the skew target between pairs stays open at the bound
+before trimming. The README gives what is met and what is open, each figure
+with its commit and run record, and the known issues. Release 1.3's figures
+stay as its own.
+
+### Changes from release 1.3
+
+| Change | Where |
+|---|---|
+| The mode decision of framer_mode registered from the next values of the request, the settled reduction and the pending flag, with `codes_landing` left unregistered; lane_trim's moved flag from the settled reduction | `rtl/core/framer_mode.sv`, `rtl/core/lane_trim.sv`, verification section Lane trim gating |
+| A twelfth broken copy of the gating proof, which takes the arrival flag into the registered decision | `tests/unit/trim_gating/run.sh` |
+| A port's acceptance flags take their next values in the cycle of `strobe_taken`, so they move with the symbol context | `rtl/core/rx_link.sv` |
+| The Gray codes of the speed bridge's length queue wrap at the queue's width; three new properties of the Gray proof and a broken copy | `rtl/core/rx_bridge.sv`, `tests/unit/bridge_gray/`, verification section Speed bridge Gray conversion |
+| The asynchronous input of every lvds reset stage from one flip-flop on the oscillator, so that it keeps within an lvds_sclk period | `rtl/fpga/dlrx_top.sv`, specification section LVDS clocks |
+| The random case generator, with its margins, reports and bins, and the model's per-recipe margin for header checks; two model fixes of the overlap counts | `model/dlrx_model/random_case.py`, `model/random_case.py`, `model/dlrx_model/receiver.py` |
+| `make regress` over a seed list that names each seed's generator version, `make regress-ci` in `make test`, the testbench's bins of bank writes, queue-full stalls and bypasses, planted faults and probes, and the committed recipes of the seeds that failed | `scripts/regress.py`, `tests/regress/`, `tests/tb/tb_top.sv`, `tests/cases/random_*.json` |
+| The arrival-order case, in `make test` | `model/dlrx_model/order_case.py`, `tests/tb/order_check.py` |
+| One Verilator model per build variant shared between the case runner, the order case, the random seeds and the bench tests | `tests/tb/run_cases.py`, `Makefile` |
+| The reference model takes every register address and field from the bench register map | `model/dlrx_model/register_map.py` |
+| `make pnr-b128` in `make full` | `Makefile` |
+
+### Rebuilding every result
+
+As for release 1.3 below. `make full` rebuilds every result from the
+committed files, the 128-block place and route among them, and `make regress`
+runs the random regression. The release figures come from `make full` and
+`make regress` of commit 904611e in a fresh clone with an empty build folder
+(`runs/release.md`). Every stage passed: `make full` in 75 min 11 s and `make
+regress` in 13 min 25 s, with 204 of 204 random cases.
+
 ## Release 1.3
 
 Release 1.3 adds the bench tools: a host program that speaks to the design
