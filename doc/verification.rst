@@ -2191,6 +2191,11 @@ No event was dropped. Every bin was reached in every seed but the ties of three
 or four ports in some light seeds. The draw times were taken with two other
 heavy jobs of the project on the machine.
 
+In the release run of release 1.4 (commit 904611e), ``make regress`` ran the
+200 seeds of 31 symbols and the long seed of version 4 and the three
+committed recipes, 204 cases, and every one passed in 805 s on 12 jobs
+(``runs/regression.md``).
+
 Two earlier versions of the generator found two more faults. Version 2's seed
 10 read ``OVERLAPS[0]`` 478 against the model's 414, because the model did not
 count overlaps of sections accepted for a symbol after the last strobe of the

@@ -387,6 +387,14 @@ model that the line-rate recipe asks for. The CI seeds were changed to 1, 3
 and 15 after this run (seed 1 at line rate in place of seed 14), which the
 `-O2` build already covers.
 
+## Release run of release 1.4, commit 904611e
+
+`make test` in `make full` of the release run (`runs/release.md`) passed 13
+of 13 steps in 751 s (12 min 31 s), with the 128-block place and route
+running beside it from the start. The third lane ended last: testbench 186
+s, bench 362 s and faults 157 s. `regress-ci` took 242 s and `order` 19 s in
+the first lane, and unit 630 s and sim 121 s in the second.
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held

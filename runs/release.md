@@ -20,6 +20,11 @@ stages from the start. The machine ran nothing else.
 | `make bench-full` | the output check passes on the lane captures of `rate_bfp9` and `rate_short_sections` at 136 blocks | 26 s |
 | `make release-sims` | 5 of 5 line-rate cases (`runs/rate_runs.md`); the crossing check's own test with every check passed; coverage of 51 cases, 98.4% of rtl/core; the four-state run of `smoke` and `lane_trim_one_interval` with its four planted unknowns; the netlist run of both cases (`runs/simulation.md`) | 1,359 s |
 
+`make regress` followed in the same clone at 10:02:03 and ended at 10:15:28,
+805 s later, with `204 passed, 0 failed, 600 not run (another generator
+version)` and exit 0: the 200 seeds of 31 symbols and the long seed of
+generator version 4 and the three committed recipes (`runs/regression.md`).
+
 ## Release 1.3, commit bc39837, 136 blocks
 
 `make full PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit
