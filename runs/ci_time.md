@@ -391,9 +391,10 @@ and 15 after this run (seed 1 at line rate in place of seed 14), which the
 
 `make test` in `make full` of the release run (`runs/release.md`) passed 13
 of 13 steps in 751 s (12 min 31 s), with the 128-block place and route
-running beside it from the start. The third lane ended last: testbench 186
-s, bench 362 s and faults 157 s. `regress-ci` took 242 s and `order` 19 s in
-the first lane, and unit 630 s and sim 121 s in the second.
+running beside it from the start. The second lane ended last, with unit 630
+s and sim 121 s. The first lane took about 659 s, `regress-ci` 242 s and
+`order` 19 s of it, and the third about 705 s (testbench 186 s, bench 362 s
+and faults 157 s).
 
 ## Not covered
 
