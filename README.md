@@ -161,7 +161,7 @@ each release contains and how to rebuild every result. The figures of releases
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
 | Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
 | The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 904611e at 128 blocks, with the output delays, the trim sequencer and the registered mode decision, meet every clock with no hold violation (least margin usb_clk at 70.8 MHz against 60 on seed 3), pass the crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 26 (release run) |
-| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` on af27b9c, with the order case and the random seeds of CI, passed 13 of 13 steps in 10 min 50 s in a clean clone with an empty HOME; `make test` passed 13 of 13 in 12 min 31 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
+| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` with the order case and the random seeds of CI passed 13 of 13 steps in a clean clone with an empty HOME, in 10 min 50 s on af27b9c and in 8 min 16 s on 3211cda on a machine that ran nothing else; `make test` passed 13 of 13 in 12 min 31 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
 
 ### Open
 

@@ -387,6 +387,14 @@ model that the line-rate recipe asks for. The CI seeds were changed to 1, 3
 and 15 after this run (seed 1 at line rate in place of seed 14), which the
 `-O2` build already covers.
 
+## .ci/run on commit 3211cda
+
+The same command in a fresh clone of 3211cda, the landing commit of release
+1.4, on a machine that ran nothing else: 13 of 13 steps passed and `.ci/run`
+ended with exit 0 after 496 s (8 min 16 s). The first lane took about 462 s
+(`regress-ci` 193 s, `order` 14 s), the second 477 s (unit 386 s, sim 91 s)
+and the third 494 s (testbench 126 s, bench 239 s, faults 129 s).
+
 ## Release run of release 1.4, commit 904611e
 
 `make test` in `make full` of the release run (`runs/release.md`) passed 13
