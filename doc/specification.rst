@@ -320,7 +320,8 @@ The comparison is a total order, so the stored word is the maximum over all
 writes to that RE, whatever their order, interleaving or timing. Two sections
 of one port and one priority that carry the same RE are resolved by value, and
 each such write that meets a stored word of equal rank increments the port's
-overlap counter.
+overlap counter. A write of rank 0 whose I' and Q' are zero leaves the word
+empty, and a write that meets an empty word is not counted.
 
 Each output RE is the phase-compensated I and Q of the stored word, or zero
 when no accepted section carried it.
@@ -1271,8 +1272,11 @@ even when its header is checked afterwards. Keep header checks the 150 core
 cycles of the section Checked results away from a capture start.
 
 The decision word's cycle count runs from the cycle in which the core took the
-last strobe, or from the first cycle after the core reset, to the cycle of the
-header check. The symbol record's counts cover the header checks from the
+last strobe, or from the first cycle after the core reset, to a cycle two core
+cycles after the header check. Its symbol number and cycle count are both
+taken in that later cycle, while the cutoff and the windows are compared at
+the header check, so the cutoff shows in the trace at
+``MIN_INTERVAL_CORE - T_GUARD + 2`` (733 at the reset values). The symbol record's counts cover the header checks from the
 start of the capture or from the last strobe taken, up to the cycle before this
 strobe. A header check in the cycle of a strobe counts towards the next record.
 
@@ -1790,7 +1794,8 @@ table. Replayed on the RTL, the longest path takes exactly 117 cycles.
 Registers
 ---------
 
-The register bus is 32 bits wide with byte addresses, in ``core_clk``. Every
+The register bus is 32 bits wide with byte addresses, in ``core_clk``. An
+address that is not a multiple of four is unused. Every
 register resets with the core, except ``TRACE_STATUS`` and ``TRACE_WORDS``,
 which show state kept in ``sdram_clk``, and ``LANE_STATUS`` and the trim
 codes, which show state kept in ``lvds_sclk`` (section Lane trim).
@@ -1952,7 +1957,8 @@ miss the events of the last 256 core cycles. Read a counter at least 256 cycles
        port disabled)
    * - 2
      - ``FRAMES_OVERFLOW``
-     - Frames dropped because the speed bridge had no room
+     - Frames that pass every MAC check and are dropped because the speed
+       bridge had no room
    * - 3
      - ``SEQUENCE_GAPS``
      - Frames whose sequence number is not one more than that of the
@@ -2011,7 +2017,8 @@ miss the events of the last 256 core cycles. Read a counter at least 256 cycles
      - Writes that reach a buffer under readout
    * - 5
      - ``SYMBOLS_SENT``
-     - Symbols sent with a header
+     - Symbols sent whole in normal mode. A symbol that an ``lvds`` reset cuts
+       is not counted.
    * - 6
      - ``TRACE_RECORDS``
      - Trace records written into the capture FIFO

@@ -1,6 +1,8 @@
 // Pulse crossing by toggle
 
 // Pulses on the source side must be at least three destination cycles apart.
+// Reset both sides together. A reset of one side alone after an odd number of
+// pulses gives one dst_pulse.
 module dlrx_pulse_sync (
   input  logic src_clk,
   input  logic src_rst_n,
