@@ -5,6 +5,7 @@ module rx_mac
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   input  logic [7:0]  rxd,
   input  logic        rx_dv,
   input  logic        rx_er,
@@ -50,6 +51,10 @@ module rx_mac
       rxd_q <= '0;
       dv_q  <= 1'b0;
       er_q  <= 1'b0;
+    end else if (clear) begin
+      rxd_q <= '0;
+      dv_q  <= 1'b0;
+      er_q  <= 1'b0;
     end else begin
       rxd_q <= rxd;
       dv_q  <= rx_dv;
@@ -65,6 +70,14 @@ module rx_mac
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      state          <= IDLE;
+      error_seen     <= 1'b0;
+      count          <= '0;
+      frame_start    <= 1'b0;
+      frame_done     <= 1'b0;
+      frame_ok       <= 1'b0;
+      payload_length <= '0;
+    end else if (clear) begin
       state          <= IDLE;
       error_seen     <= 1'b0;
       count          <= '0;
@@ -121,6 +134,10 @@ module rx_mac
       destination  <= '0;
       type_high_ok <= 1'b0;
       type_ok      <= 1'b0;
+    end else if (clear) begin
+      destination  <= '0;
+      type_high_ok <= 1'b0;
+      type_ok      <= 1'b0;
     end else if (state == IDLE) begin
       type_ok <= 1'b0;
     end else if (in_data) begin
@@ -145,6 +162,11 @@ module rx_mac
       short_frame <= 1'b1;
       long_frame  <= 1'b0;
       address_ok  <= 1'b0;
+    end else if (clear) begin
+      crc_ok      <= 1'b0;
+      short_frame <= 1'b1;
+      long_frame  <= 1'b0;
+      address_ok  <= 1'b0;
     end else begin
       crc_ok      <= crc == CRC32_RESIDUE;
       short_frame <= count < 11'(FRAME_MIN_BYTES);
@@ -156,6 +178,12 @@ module rx_mac
   // pack payload words, first byte in bits 31:24
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      delay      <= '0;
+      pack       <= '0;
+      lane       <= '0;
+      word_valid <= 1'b0;
+      word_data  <= '0;
+    end else if (clear) begin
       delay      <= '0;
       pack       <= '0;
       lane       <= '0;

@@ -10,7 +10,7 @@ module rx_port
 ) (
   // receive side, GMII-like byte stream from the DDR input cells
   input  logic        rx_clk,
-  input  logic        rx_arst_n,          // board or soft reset of this receive domain, not synchronized
+  input  logic        rx_arst_n,          // reset of this receive domain alone, not synchronized
   input  logic [7:0]  gmii_rxd,
   input  logic        gmii_rx_dv,
   input  logic        gmii_rx_er,
@@ -39,18 +39,28 @@ module rx_port
   output logic        ev_link_loss
 );
 
-  // Receive resets. The bridge domain holds the committed pointers, the
-  // configuration and the link monitor, and only a core reset clears it. The
-  // MAC domain also follows the port's own reset and the link-loss hold.
-  logic rx_bridge_rst_n, mac_rst_n, link_hold;
+  // Receive resets
+  // Only a core reset clears the receive side asynchronously. The port's own
+  // reset and the link-loss hold clear the MAC on rx_clk edges, after two
+  // flip-flops, because the bridge samples the MAC on the same clock and
+  // outlives both. A clear that landed between two edges would let the bridge
+  // commit a frame with a partly cleared length.
+  logic rx_bridge_rst_n, link_hold, mac_clear;
+  logic reset_at_rx, hold_at_rx;
 
   dlrx_reset_sync u_bridge_reset (
     .clk(rx_clk), .arst_n(core_rst_n), .rst_n(rx_bridge_rst_n)
   );
 
-  dlrx_reset_sync u_mac_reset (
-    .clk(rx_clk), .arst_n(core_rst_n && rx_arst_n && !link_hold), .rst_n(mac_rst_n)
+  dlrx_sync u_port_reset_sync (
+    .clk(rx_clk), .rst_n(rx_bridge_rst_n), .d(!rx_arst_n), .q(reset_at_rx)
   );
+
+  dlrx_sync u_link_hold_sync (
+    .clk(rx_clk), .rst_n(rx_bridge_rst_n), .d(link_hold), .q(hold_at_rx)
+  );
+
+  assign mac_clear = reset_at_rx || hold_at_rx;
 
   // configuration into rx_clk
   logic        rx_enable;
@@ -74,7 +84,8 @@ module rx_port
 
   rx_mac u_mac (
     .clk(rx_clk),
-    .rst_n(mac_rst_n),
+    .rst_n(rx_bridge_rst_n),
+    .clear(mac_clear),
     .rxd(gmii_rxd),
     .rx_dv(gmii_rx_dv),
     .rx_er(gmii_rx_er),

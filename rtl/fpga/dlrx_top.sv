@@ -285,11 +285,8 @@ module dlrx_top #(
     .clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n)
   );
 
-  for (genvar p = 0; p < 4; p++) begin : g_rx_reset
-    dlrx_reset_sync u_rx_reset (
-      .clk(rx_clk[p]), .arst_n(system_ok && !domain_reset_req[2+p]), .rst_n(rx_rst_n[p])
-    );
-  end
+  // Each receive port takes its own reset through a synchronizer, and the core reset covers the PLL lock.
+  assign rx_rst_n = ~domain_reset_req[5:2];
 
   dlrx_reset_sync u_sdram_reset (
     .clk(sdram_clk_pll), .arst_n(system_ok && !domain_reset_req[7]), .rst_n(sdram_rst_n)

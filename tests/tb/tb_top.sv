@@ -16,7 +16,6 @@
 `define TB_TX_RST_N   u_top.tx_rst_n
 `define TB_TX_CLK     u_top.osc_clk
 `define TB_TX_TAKE    u_top.u_core.u_status_transmit.take
-`define TB_RX_RST_N   u_top.rx_rst_n
 `define TB_RX_CLK     u_top.rx_clk
 `define TB_RX_DV      u_top.gmii_rx_dv
 `define TB_DECISION_RST_N u_top.u_core.u_output_path.decision_rst_n
@@ -2182,7 +2181,7 @@ module tb_top #(
     initial begin
       int cycles;
       forever begin
-        @(posedge `TB_RX_RST_N[p]);
+        @(negedge u_top.u_core.g_port[p].u_rx_port.mac_clear);
         if (rx_watch[p] >= 0) begin
           cycles = 0;
           do begin
