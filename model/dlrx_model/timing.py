@@ -18,8 +18,9 @@ LATENCY_SCLK = 760
 MIN_STROBE_WIDTH = 2
 STROBE_SYNC_SCLK = 2
 
-# The core takes a strobe about three core cycles after the sclk detection.
-TAKE_NOMINAL_NS = 3 * CORE_NS
+# The core takes a strobe about three core cycles after the crossing flag
+# changes, which is two sclk cycles after the sclk detection.
+TAKE_NOMINAL_NS = 3 * CORE_NS + 2 * SCLK_NS
 TAKE_SPREAD_NS = (1 * CORE_NS, 8 * CORE_NS)
 
 T_GUARD_RESET = 1000

@@ -66,23 +66,51 @@ module lane_trim #(
   assign {control_valid, control_mode, control_codes} = control_held;
 
   // requested mode and codes in lvds_sclk
-  // The mode reaches the framer two cycles after the codes, when the pending
-  // flags already count the codes that came with it. Every load raises
-  // codes_landing for the two cycles until trims_pending shows any code that
-  // it changed, so that the framer never applies normal past a code that it
-  // cannot yet see. The flag leaves out a compare of the codes, because a wide
-  // compare ahead of the framer's mode decision missed lvds_sclk.
-  logic [PAIRS-1:0][6:0] requested;
-  logic [1:0]            mode_received, mode_delayed;
-  logic                  control_load;
+  // A core reset clears the held bus between two lvds edges, so a load may
+  // take some bits cleared and others not. Each load therefore waits in a
+  // stage for four cycles and is dropped if the core reset shows in that time,
+  // since the synchronized reset state falls within three cycles of the
+  // assertion. The acknowledge waits for the stage, so that loads never
+  // overlap. The mode reaches the framer two cycles after the codes, when the
+  // pending flags already count the codes that came with it. Every applied
+  // load raises codes_landing for the two cycles until trims_pending shows
+  // any code that it changed, so that the framer never applies normal past a
+  // code that it cannot yet see. The flag leaves out a compare of the codes,
+  // because a wide compare ahead of the framer's mode decision missed
+  // lvds_sclk.
+  localparam int STAGE_CYCLES = 4;
+
+  logic [PAIRS-1:0][6:0] requested, staged_codes;
+  logic [1:0]            mode_received, mode_delayed, staged_mode;
+  logic                  control_open, control_load, control_apply;
+  logic                  core_up_at_lvds;
+  logic                  staged;
+  logic [1:0]            staged_age;
   logic                  landed;
   logic                  landed_before;
 
-  assign control_load = control_request_at_lvds != control_acknowledge && control_valid;
+  logic core_running;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_running <= 1'b0;
+    else             core_running <= 1'b1;
+  end
+
+  dlrx_sync u_core_state_sync (
+    .clk(lvds_sclk), .rst_n(lvds_por_n), .d(core_running), .q(core_up_at_lvds)
+  );
+
+  assign control_open  = control_request_at_lvds != control_acknowledge;
+  assign control_load  = control_open && !staged && control_valid;
+  assign control_apply = staged && core_up_at_lvds && staged_age == 2'(STAGE_CYCLES - 1);
 
   always_ff @(posedge lvds_sclk or negedge lvds_por_n) begin
     if (!lvds_por_n) begin
       control_acknowledge <= 1'b0;
+      staged              <= 1'b0;
+      staged_age          <= '0;
+      staged_mode         <= '0;
+      staged_codes        <= {PAIRS{7'(BASE_CODE)}};
       mode_received       <= '0;
       mode_delayed        <= '0;
       mode_request        <= '0;
@@ -90,14 +118,29 @@ module lane_trim #(
       landed              <= 1'b0;
       landed_before       <= 1'b0;
     end else begin
-      control_acknowledge <= control_request_at_lvds;
+      // stage each load, and drop it when the core reset shows
       if (control_load) begin
-        mode_received <= control_mode;
-        requested     <= control_codes;
+        staged       <= 1'b1;
+        staged_age   <= '0;
+        staged_mode  <= control_mode;
+        staged_codes <= control_codes;
+      end else if (staged && (!core_up_at_lvds || control_apply)) begin
+        staged <= 1'b0;
+      end else if (staged) begin
+        staged_age <= staged_age + 1'b1;
       end
-      mode_delayed <= mode_received;
-      mode_request <= mode_delayed;
-      landed        <= control_load;
+
+      // acknowledge an invalid bus at once, and a load when its stage ends
+      if (control_open && !staged && !control_valid) control_acknowledge <= control_request_at_lvds;
+      if (staged && (!core_up_at_lvds || control_apply)) control_acknowledge <= control_request_at_lvds;
+
+      if (control_apply) begin
+        mode_received <= staged_mode;
+        requested     <= staged_codes;
+      end
+      mode_delayed  <= mode_received;
+      mode_request  <= mode_delayed;
+      landed        <= control_apply;
       landed_before <= landed;
     end
   end

@@ -62,6 +62,7 @@ module output_path
   logic         strobe_ignored;
   logic         strobe_toggle;
   logic [7:0]   strobe_count;
+  logic [7:0]   honoured_count;
   logic [7:0]   taken_sequence;
   logic         drop_too_soon;
   logic         too_soon_event;
@@ -120,7 +121,8 @@ module output_path
     .honoured  (strobe_honoured),
     .ignored   (strobe_ignored),
     .toggle    (strobe_toggle),
-    .count     (strobe_count)
+    .count     (strobe_count),
+    .next_count(honoured_count)
   );
 
   // symbol context in core_clk
@@ -205,7 +207,7 @@ module output_path
     .clk                (lvds_sclk),
     .rst_n              (framer_rst_n),
     .strobe_honoured    (strobe_honoured),
-    .strobe_count       (strobe_count),
+    .strobe_count       (honoured_count),
     .fifo_rst_n         (fifo_read_rst_n),
     .fifo_valid         (fifo_valid),
     .fifo_data          (fifo_read_data),

@@ -11,7 +11,8 @@ module strobe_decision
   output logic       honoured,
   output logic       ignored,
   output logic       toggle,
-  output logic [7:0] count
+  output logic [7:0] count,
+  output logic [7:0] next_count         // the count that the next honoured strobe takes
 );
 
   localparam int IW = $clog2(MIN_INTERVAL_SCLK + 1);
@@ -51,14 +52,25 @@ module strobe_decision
   end
 
   // crossing flag and sequence count
-  // Both survive an lvds reset, so the core never sees a strobe that was not honoured.
+  // Both survive an lvds reset, so the core never sees a strobe that was not
+  // honoured. That reset clears honoured between two edges, so both are
+  // loaded from one copy of it that the reset does not reach. The reset can
+  // then only drop a strobe, never make one or change one of the two alone.
+  logic honoured_held;
+
   always_ff @(posedge clk or negedge por_n) begin
     if (!por_n) begin
-      toggle <= 1'b0;
-      count  <= '0;
-    end else if (rise && interval_met) begin
-      toggle <= !toggle;
-      count  <= count + 1'b1;
+      honoured_held <= 1'b0;
+      toggle        <= 1'b0;
+      count         <= '0;
+      next_count    <= 8'd1;
+    end else begin
+      honoured_held <= honoured;
+      next_count    <= count + 1'b1;
+      if (honoured_held) begin
+        toggle <= !toggle;
+        count  <= count + 1'b1;
+      end
     end
   end
 

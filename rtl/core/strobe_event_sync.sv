@@ -37,13 +37,22 @@ module strobe_event_sync #(
   logic             dst_pending;
 
   // count events at the source
+  // An lvds reset clears the event flag between two edges. The count takes it
+  // through one flop of its own, so that reset can drop an event but never
+  // step some bits of the count and not others.
+  logic src_event_held;
+
   always_ff @(posedge src_clk or negedge src_por_n) begin
     if (!src_por_n) begin
-      src_count <= '0;
-      src_gray  <= '0;
-    end else if (src_event) begin
-      src_count <= src_count + 1'b1;
-      src_gray  <= to_gray(src_count + 1'b1);
+      src_event_held <= 1'b0;
+      src_count      <= '0;
+      src_gray       <= '0;
+    end else begin
+      src_event_held <= src_event;
+      if (src_event_held) begin
+        src_count <= src_count + 1'b1;
+        src_gray  <= to_gray(src_count + 1'b1);
+      end
     end
   end
 
