@@ -13,7 +13,7 @@ CORE_SRC := rtl/core/dlrx_pkg.sv $(sort $(wildcard rtl/core/cells/*.sv)) \
 FPGA_SRC := $(sort $(wildcard rtl/fpga/*.sv))
 SIM_SRC  := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: test lint unit model-test pins cases testbench sim synth pack faults flow-checks bench bench-full model ooc pnr pnr-b128 full release-sims clean
+.PHONY: test lint unit model-test pins cases testbench sim synth resets pack faults flow-checks bench bench-full model ooc pnr pnr-b128 full release-sims clean
 
 # continuous integration, in three lanes side by side: synthesis with the
 # short checks, the order case and the random seeds of CI on two jobs, the
@@ -23,7 +23,7 @@ SIM_JOBS := $(shell expr $(JOBS) - 1 \| 1)
 
 test:
 	@MAKE="$(MAKE)" LOGS="$(BUILD)/test" sh scripts/run_targets.sh \
-	  "lint model-test pins flow-checks synth pack order regress-ci JOBS=2" "unit sim JOBS=$(SIM_JOBS)" \
+	  "lint model-test pins flow-checks synth resets pack order regress-ci JOBS=2" "unit sim JOBS=$(SIM_JOBS)" \
 	  "testbench bench faults JOBS=$(SIM_JOBS)"
 
 lint:
@@ -64,6 +64,11 @@ sim: cases
 synth:
 	sh flow/synth.sh $(BUILD)/synth $(BLOCKS)
 
+# reset crossings of the synthesized design against their listed reasons
+resets: synth
+	$(PYTHON) flow/reset_crossings.py $(BUILD)/synth/dlrx_top.json --accepted flow/reset_crossings.tsv \
+	  --table $(BUILD)/synth/reset_crossings.md
+
 pack: synth
 	sh flow/pack.sh $(BUILD)/synth
 
@@ -102,7 +107,7 @@ order:
 ooc:
 	sh flow/ooc_all.sh $(BUILD)/ooc $(BLOCKS)
 
-pnr: synth
+pnr: synth resets
 	rm -rf $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
 	@started=""; \
 	for seed in $(SEEDS); do \

@@ -1698,6 +1698,9 @@ The script sees the routed netlist, not the intent of the RTL.
   as sequential, and crossings into it are not seen.
 * It checks the netlist that synthesis leaves. Logic that nothing reads is
   removed first, and its crossings go with it.
+* It does not follow asynchronous reset arcs. A reset that clears flip-flops
+  which a flip-flop outside that reset samples, on the same clock or another,
+  is not a crossing to it. The reset crossing check below finds those paths.
 
 Test of the script
 ~~~~~~~~~~~~~~~~~~
@@ -1787,3 +1790,114 @@ places and routes the core units ``output_path`` (``core_clk`` 50 MHz,
      - Exit 0. 1,210 endpoints in 25 crossings, 53 dual-clock block RAMs.
        Worst delay 6.90 ns, the raw lvds reset request into a local reset
        stage, against 13.3 ns.
+
+Reset crossings in the synthesized design
+-----------------------------------------
+
+``flow/reset_crossings.py`` finds every path on which a reset asserts into
+logic that a flip-flop outside that reset then samples (specification,
+section Reset crossings). It reads the netlist that ``synth_ecp5`` writes, so
+it sees the same cells as the place and route, and ``make resets`` runs it
+after synthesis in continuous integration and before every place and route.
+
+.. code-block:: sh
+
+   make resets
+
+Method
+~~~~~~
+
+For each reset net the script collects the sources that can assert it
+between two clock edges. It follows the net back through logic and through
+the asynchronous input of each flip-flop, and it passes over the flip-flops of
+reset synchronizers and local reset stages, which change on a clock edge only
+to release. What remains are pins and the flip-flops that request a reset,
+such as the bits of the ``DOMAIN_RESET`` generator.
+
+It then follows every data, enable and synchronous reset input of each
+flip-flop with an asynchronous reset back through logic, through flip-flops
+without a reset, which hold data but no state of their own, and through RAM,
+to the flip-flops with a reset behind it. A path is a reset crossing when the
+source flip-flop can be cleared by a reset source that does not also clear
+the destination. For each crossing it prints the largest number of source
+bits behind one destination flip-flop and the largest number of destination
+flip-flops behind one source bit. One bit into one flip-flop is the form of
+a synchronizer, which the reset can change but not split.
+
+``flow/reset_crossings.tsv`` gives each crossing, by patterns on the names
+that the script prints, its form from the specification or the word open,
+and the reason. The check fails on a crossing that no row matches and on a
+row that matches no crossing, so a change to the design that makes or
+removes a path must change the list too. An open path passes, and the check
+counts it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Status and form
+   * - The held mode and codes of the lane trim into the framer's side
+     - Accepted, staged and dropped
+   * - The register bus response into the register port
+     - Accepted, staged and dropped
+   * - Levels and toggles into two-flop synchronizers, and the strobe,
+       ignored, miss, sent and not-normal flags into their own flip-flops
+     - Accepted, one flip-flop
+   * - The move gate into the lane trim, the output FIFO full flag into the
+       overflow event, the transmit side's busy flag into the acknowledge
+     - Accepted, falls only
+   * - The applied mode into the lane status snapshot
+     - Accepted, refreshed snapshot
+   * - RGMII transmit data and enable, LVDS lane data and frame, into their
+       output cells
+     - Accepted, cut output
+   * - ``DOMAIN_RESET`` bits and write into its generator
+     - Accepted, not sampled
+   * - ``usb`` logic that the loss of ``usb_clkout`` clears into ``usb`` logic
+       on the board reset
+     - Accepted, clock stopped
+   * - The output FIFO read side into the framer, on a core reset
+     - Open
+   * - The core state into the status frame snapshot, on a core reset
+     - Open
+   * - The capture FIFO, the trace status synchronizers and the trace store,
+       on a core or ``sdram`` reset alone
+     - Open
+   * - The stream FIFO read side into the host bridge, on an ``sdram`` reset
+       alone
+     - Open
+   * - The trace read request, first word and count into the read engine, on
+       a loss of ``usb_clkout``
+     - Open
+
+The MAC of each receive port clears on ``rx_clk`` edges, so none of its paths
+into the speed bridge appears.
+
+Limits
+~~~~~~
+
+* It checks structure, not time. A form such as staged and dropped rests on a
+  cycle count that the RTL and its tests give, not on routed delays.
+* It names a flip-flop by its output net, or by its RTL line where synthesis
+  renamed that net, so a row may need a new pattern after a change that only
+  renames a net.
+* It treats a flip-flop without a reset, and RAM, as data that passes on. A
+  path that such a flip-flop holds for later use is reported at the first
+  flip-flop with a reset behind it.
+* It follows every input of a LUT, even one that the LUT's function ignores,
+  and every input of a carry cell to each of its outputs.
+* A reset source that is itself a clock, such as the lock output of the PLL,
+  appears as the pin or cell that drives it.
+
+Test of the check
+~~~~~~~~~~~~~~~~~
+
+``tests/flow_checks/run.sh`` synthesizes ``tests/flow_checks/cases/reset_pair.sv``
+twice with ``synth_ecp5``. In one version a second reset clears a four-bit
+bus and its valid flag asynchronously while the main reset's logic samples
+them, and in the other the second reset clears them on clock edges. The check
+must list the three paths of the first version and no path of the second,
+accept or leave them open as a list gives, and fail on a stale row, a list
+with a missing column, an unknown cell type, a netlist cut short and a
+missing list.
+

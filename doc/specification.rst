@@ -467,7 +467,10 @@ ignored and counted in ``STROBE_IGNORED``. An edge exactly 5,200 cycles after it
 is honoured. Each honoured strobe toggles a crossing flag and increments an
 8-bit strobe sequence count, both of which the core samples. The toggle and the
 count are cleared only by the power-on reset, so an lvds reset alone never makes
-the core see a strobe. The core takes a strobe when it sees the toggle change,
+the core see a strobe. Both change two sclk cycles after the honoured edge,
+from one flip-flop that copies the decision and that the lvds reset does not
+clear, so that the reset can drop a strobe that it meets but never change the
+toggle or the count alone. The core takes a strobe when it sees the toggle change,
 and ignores it (counting ``STROBE_DURING_CLEAR``) while the grid store is still
 being cleared after a core reset.
 
@@ -663,7 +666,10 @@ value. Bits 31:8 of a trim write are ignored.
 
 The codes that the cells hold are cleared only by the board reset, which
 returns every pair to 64. A core reset, an ``lvds`` reset or a loss of PLL
-lock moves no cell. After a core reset ``TRIM[i]`` takes the code that pair
+lock moves no cell. The framer's side takes a mode and its codes four sclk
+cycles after they arrive, and drops them if a core reset shows in that time,
+because the reset may have cleared some of their bits. After a core reset
+``TRIM[i]`` takes the code that pair
 ``i`` holds or is moving to, so that no later mode change moves a pair, and
 ``LANE_STATUS`` bit 5 shows whether any pair has moved since the board reset.
 After an ``lvds`` reset the framer sends idle words without letting any pair
@@ -2087,7 +2093,9 @@ without the PLL: the filter of the board reset, the synchronizer of the PLL
 lock, the LVDS clock sequencer and the monitor of ``usb_clkout``.
 
 Every domain has its own reset, asserted asynchronously and released on its
-own clock through two flip-flops. The board reset pin resets every domain and
+own clock through two flip-flops. The MAC of each receive port is the
+exception: its own reset and the loss of its port clear it on ``rx_clk``
+edges (section Reset crossings). The board reset pin resets every domain and
 the crossing flags (power-on reset).
 
 .. list-table::
@@ -2097,10 +2105,10 @@ the crossing flags (power-on reset).
      - Reset by
      - Released through
    * - ``rx[p]``, the MAC and the working write pointer of the speed bridge
-     - Board reset, loss of PLL lock, ``DOMAIN_RESET`` bit ``p``, a core
-       reset, the loss of port ``p`` (held while it is lost)
-     - Two flip-flops on ``rx_clk[p]`` after a core reset or a loss, four
-       after the others
+     - Asynchronously a core reset, which the board reset and a loss of PLL
+       lock also make. On ``rx_clk[p]`` edges ``DOMAIN_RESET`` bit ``p`` and
+       the loss of port ``p`` (held while it is lost).
+     - Two flip-flops on ``rx_clk[p]``
    * - ``rx[p]``, the committed pointers of the speed bridge, the
        configuration copy, the clock toggle and the status sampler
      - A core reset only, which the board reset and a loss of PLL lock also
@@ -2221,7 +2229,9 @@ release sees.
        committed pointers and the frames behind them stay.
      - Frames that arrive are not seen and not counted. The bridge takes no
        byte. The core side goes on reading the committed frames. The port
-       state does not change.
+       state does not change. The MAC clears on ``rx_clk`` edges, two or three
+       cycles after the reset asserts, so a frame that ends in those cycles is
+       committed whole.
      - The working pointer is reloaded from the committed one, and the MAC
        takes the first frame whose preamble begins after the release.
    * - ``tx``
@@ -2452,9 +2462,14 @@ settled before it is used.
      - Request and acknowledge handshake. The bus is held while the request
        is open.
      - 8 ns
-   * - Link-loss hold and core reset
+   * - Core reset
      - ``core_clk``, ``rx_clk[p]``
      - Asynchronous assertion, release through two flip-flops
+     - 8 ns
+   * - ``rx[p]`` reset and link-loss hold
+     - ``core_clk``, ``rx_clk[p]``
+     - Two flip-flops on each level. The MAC clears on ``rx_clk`` edges, so
+       the bridge never samples it while a reset is clearing it.
      - 8 ns
    * - Strobe toggle and sequence count
      - ``lvds_sclk``, ``core_clk``
@@ -2561,10 +2576,16 @@ settled before it is used.
      - ``sdram_clk``, ``usb_clk``
      - Asynchronous assertion, release through two flip-flops
      - 16.7 ns
-   * - ``DOMAIN_RESET`` pulses, PLL lock, board reset, loss of ``usb_clkout``
+   * - ``DOMAIN_RESET`` pulses except ``rx[p]``, PLL lock, board reset, loss
+       of ``usb_clkout``
      - Any, every domain
      - Asynchronous assertion, release through two flip-flops
      - One period of the destination
+   * - Core reset state to the framer's side of the lane trim
+     - ``core_clk``, ``lvds_sclk``
+     - Two flip-flops on a single bit. A mode and codes wait four sclk cycles
+       and are dropped if the core reset shows meanwhile (section Lane trim).
+     - 6.67 ns
    * - Toggle of the ``usb_clkout`` monitor
      - ``usb_clk``, ``tx_clk`` (oscillator)
      - Two flip-flops on a bit that changes every second ``usb_clk`` edge
@@ -2592,6 +2613,58 @@ settled before it is used.
 The RGMII inputs, the RGMII outputs, the SDRAM bus and the USB bus are
 synchronous to their own interface clocks and are budgeted with the pins, not
 as crossings.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A reset that asserts between two clock edges clears its flip-flops one by one,
+each through a route of its own. A flip-flop outside that reset that samples
+them, on the same clock or another, can then take some bits cleared and others
+not, and keep a value that neither the old nor the cleared state gives. Each
+such path takes one of the forms below, or is open. The reset crossing check
+of the interface document finds every such path and gives its form or marks
+it open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Rule
+     - Used by
+   * - Clear on edges
+     - The reset reaches the logic through two flip-flops of its clock and
+       clears it synchronously, so no path is left.
+     - The MAC of each receive port (``rx[p]`` reset, link-loss hold)
+   * - Staged and dropped
+     - The sample waits until the synchronized state of the reset has caught
+       up with it, and is dropped if the reset shows.
+     - Trim handshake (four sclk cycles), register port answer (three core
+       cycles)
+   * - One flip-flop
+     - A single flag enters one flip-flop that the reset does not clear, and
+       the logic behind takes only that flip-flop, so the reset can drop the
+       flag but never split it.
+     - Strobe toggle and count, the event counts of the ``lvds`` domain, every
+       two-flop synchronizer of a level or toggle
+   * - Falls only
+     - The sampled logic can only fall while its flip-flops clear, so a partly
+       cleared value is one that the reset gives a cycle later.
+     - The move gate of the lane trim, the output FIFO overflow event, the
+       acknowledge of the status frame handshake
+   * - Refreshed snapshot
+     - A register snapshot that the next handshake takes whole again
+     - ``LANE_STATUS`` while an ``lvds`` reset asserts
+   * - Cut output
+     - The reset cuts the traffic that the output cells are sending, and the
+       far end sees a cut frame or symbol in any case.
+     - RGMII transmit cells (``tx`` reset), LVDS output cells (``lvds`` reset)
+   * - Not sampled
+     - The destination takes the path only in a state that excludes the reset.
+     - The ``DOMAIN_RESET`` generator, which loads a write only while it is
+       idle and makes a core reset only while it runs
+   * - Clock stopped
+     - The reset asserts only while the destination's clock is stopped.
+     - The loss of ``usb_clkout`` into the ``usb`` logic on the board reset
 
 Verification
 ------------

@@ -322,7 +322,7 @@ touch "\$out/dlrx_top.bit"
 EOF
 echo 'import sys; open(sys.argv[2], "w").write("picture")' > "$tree/flow/placement_png.py"
 pnr() {
-  (cd "$tree" && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -o synth pnr BUILD=build SEEDS="1 2 3" PYTHON=python3)
+  (cd "$tree" && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make -o synth -o resets pnr BUILD=build SEEDS="1 2 3" PYTHON=python3)
 }
 
 export SEED_COUNT=3
@@ -410,6 +410,40 @@ expect_also targets_lanes_side_by_side "meet_b met"
 expect_also targets_lanes_side_by_side "jobs 3"
 expect targets_one_lane_in_turn 1 "meet_a ran alone" run_targets "meet_a meet_b"
 expect targets_failure_in_other_lane 1 "test: 3 passed, 1 failed (bad)" run_targets "bad" "good built later"
+
+# reset crossing check on a small design synthesized here, with a partly
+# cleared bus into the main reset and, in the second version, a clear on edges
+resets="python3 flow/reset_crossings.py"
+echo "flow_checks: synthesizing the reset crossing test design"
+for version in bad good; do
+  define=""
+  [ "$version" = good ] && define="-D CLEAR_ON_EDGE"
+  yosys -q -p "read_slang $define $cases/reset_pair.sv --top reset_pair; synth_ecp5 -nowidelut -top reset_pair -json $out/reset_$version.json" \
+    > "$out/reset_$version.log" 2>&1 || fail "yosys on the $version reset design"
+done
+: > "$out/resets_empty.tsv"
+printf 'part_(data|valid)\t(data|valid)_out\taccepted\tThe test accepts it.\n' > "$out/resets_accept.tsv"
+printf 'part_(data|valid)\t(data|valid)_out\topen\tThe test leaves it open.\n' > "$out/resets_open.tsv"
+cp "$out/resets_accept.tsv" "$out/resets_stale.tsv"
+printf 'nothing\tnowhere\taccepted\tMatches no crossing.\n' >> "$out/resets_stale.tsv"
+printf 'part_data\tdata_out\tThe status column is missing.\n' > "$out/resets_malformed.tsv"
+sed 's/"type": "LUT4"/"type": "LUT9"/' "$out/reset_bad.json" > "$out/reset_unknown.json"
+head -c 2000 "$out/reset_bad.json" > "$out/reset_cut.json"
+
+expect resets_unlisted 1 "UNLISTED part_data -> data_out" $resets "$out/reset_bad.json" --accepted "$out/resets_empty.tsv"
+expect_also resets_unlisted "UNLISTED part_valid -> valid_out, 1 source bit(s), 1 load(s)"
+expect resets_clear_on_edges 0 "PASS: every reset crossing is listed with its reason" \
+  $resets "$out/reset_good.json" --accepted "$out/resets_empty.tsv"
+expect_also resets_clear_on_edges "0 reset crossing(s)"
+expect resets_accepted 0 "3 reset crossing(s): 3 accepted, 0 open" $resets "$out/reset_bad.json" --accepted "$out/resets_accept.tsv"
+expect resets_open 0 "3 of them open" $resets "$out/reset_bad.json" --accepted "$out/resets_open.tsv"
+expect resets_stale_row 1 "STALE row matches no crossing: nothing -> nowhere" \
+  $resets "$out/reset_bad.json" --accepted "$out/resets_stale.tsv"
+expect resets_malformed_list 1 "expected source, destination, accepted or open" \
+  $resets "$out/reset_bad.json" --accepted "$out/resets_malformed.tsv"
+expect resets_unknown_cell 1 "which this check does not know" $resets "$out/reset_unknown.json" --accepted "$out/resets_empty.tsv"
+expect resets_netlist_cut 1 "reset crossings: FAIL" $resets "$out/reset_cut.json" --accepted "$out/resets_empty.tsv"
+expect resets_no_list 1 "reset crossings: FAIL" $resets "$out/reset_bad.json" --accepted "$out/missing.tsv"
 
 echo "flow_checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,58 @@
+# Reset crossings
+
+The crossing check of the routed design follows clock arcs only, so a path on
+which a reset asserts into logic that a flip-flop outside that reset samples
+was never listed. An `rx[p]` reset cleared the MAC's result flip-flops
+(`frame_done`, `frame_ok`, `payload_length`) between two `rx_clk` edges while
+the speed bridge, which only a core reset clears, sampled them on the next
+edge. With reset routes nanoseconds apart, the bridge could commit a frame
+with a partly cleared length, and the core side then read every later frame
+of the port from the wrong word until a core reset. Zero-delay simulation
+clears every bit at once, so no case showed it.
+
+`flow/reset_crossings.py` was written to find every such path in the netlist
+that `synth_ecp5` writes (`doc/interface.rst`, Reset crossings in the
+synthesized design). These are its runs at 136 blocks, each on the netlist of
+`make synth`, with an empty list of accepted paths unless the row says
+otherwise.
+
+| Run | RTL | Crossings | Note |
+|---|---|---|---|
+| 1 | 43a70ce | 146 | First run. Among them 26 from the MAC into the bridge and the port's event flags, for example `u_core.g_port[0].u_rx_port.payload_length -> u_core.g_port[0].u_rx_port.u_bridge.commit_length`, cleared by the `DOMAIN_RESET` bit of the port and the link-loss hold |
+| 2 | MAC cleared on `rx_clk` edges, trim loads staged | 122 | No path from any MAC left. The held trim bus now reaches the stage flip-flops, `control_held -> staged_codes` |
+| 3 | strobe toggle and count from one flip-flop | 117 | `strobe_sync -> strobe_toggle` (15 source bits into 9 flip-flops) became `strobe_honoured -> honoured_held` (1 bit into 1) |
+| 4 | event counts from one flip-flop each | 113 | The four event flags of the `lvds` domain reach one flip-flop each instead of the 8 bits of each count |
+| 5 | same, with `flow/reset_crossings.tsv` | 113 | 52 accepted, 61 open, 0 unlisted, 0 stale; PASS |
+| 6 | same, the script now also following block RAM | 129 | 16 more through the block RAMs of the trace FIFOs and the stream FIFO, all in the open trace paths; 52 accepted, 77 open; PASS |
+
+Lines from run 1:
+
+```
+reset crossings: 27394 clocked elements, 14575 with an asynchronous reset, 128 in reset synchronizers
+reset crossings: UNACCEPTED u_core.g_port[0].u_rx_port.payload_length -> u_core.g_port[0].u_rx_port.u_bridge.commit_length, reset by 2 source(s) that do not reset the destination, such as rtl/core/rx_link.sv:113
+reset crossings: FAIL: 146 problem(s)
+```
+
+Lines from run 6:
+
+```
+reset crossings: 27512 clocked elements, 14693 with an asynchronous reset, 112 in reset synchronizers
+reset crossings: 129 reset crossing(s): 52 accepted, 77 open, 0 unlisted, 0 stale row(s)
+reset crossings: PASS: every reset crossing is listed with its reason, 77 of them open
+```
+
+Before run 1, a first version counted a local reset stage as a source of its
+own reset and listed 43,799 paths. A flip-flop that loads another reset
+flip-flop through a buffer or an inverter, with no reset source of its own
+beyond that one's, only releases on a clock edge, and the script now passes
+over it, which gave the 146 of run 1. Runs 1 to 4 printed the names of the first version of the script, so
+their names differ in form from those of run 5.
+
+The 77 open paths are in the trace capture, the trace store and the stream
+FIFO (an `sdram` reset or a core reset alone), in the framer behind the output
+FIFO and in the status frame snapshot (a core reset), and in the trace read
+engine (a loss of `usb_clkout`). They were found by this check and not mended
+here. The README lists them as a known issue.
+
+Not run: the check on the 128-block netlist outside the release run, and any
+delay figure, since the check sees structure only.
