@@ -1267,6 +1267,103 @@ test alone with ``sh tests/unit/bridge_gray/run.sh``, which takes a build
 folder as its argument. The proof takes under a second and the whole test
 about 3 s.
 
+Receive reset skew
+------------------
+
+A receive reset alone must leave the committed frames whole and every later
+frame aligned (specification, section Reset of one domain alone, row
+``rx[p]``). In a zero-delay simulation every flip-flop of the MAC clears in the
+same instant, so the bridge samples either the whole result of a frame or none
+of it. On the device each flip-flop's reset arrives through its own route. A
+reset that lands in the cycle after the MAC's ``CHECK`` state can leave
+``frame_done`` and ``frame_ok`` set while some bits of ``payload_length`` are
+already cleared, and the bridge then commits the frame with a wrong length.
+
+The unit test ``tests/unit/reset_skew`` therefore runs on a netlist. Yosys
+reads the sources of the receive port's unit test, flattens ``rx_port``, keeps
+the memories as arrays and maps every flip-flop to a single-bit cell.
+``skew_resets.py`` then gives each asynchronous reset, set or load of each
+flip-flop its own copy of the control net, delayed by a continuous assignment.
+The delay is drawn uniformly from a seeded generator, between 0 and 0.85 of the
+period of the flip-flop's own clock. The bound keeps the release of every
+synchronized reset ahead of the next edge, as the recovery check of place and
+route does. The script stops at any line of the netlist that it does not know,
+and the test fails unless it delays exactly as many flip-flops as Yosys counts
+with an asynchronous control (668 at release 1.4). It must also refuse the
+netlist with a latch added.
+
+The Icarus testbench ``tb_reset_skew.sv`` sees only the ports of ``rx_port``.
+For each sweep point it sends one frame, then the target frame, then frames
+at line rate until two have begun at least 4 ``rx_clk`` cycles after the
+release. ``rx_arst_n`` falls at the point's offset from the falling edge of
+``RX_DV`` at the end of the target frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``rx_clk``, ``core_clk``
+     - 8 ns, 19.993 ns (the phase moves from one point to the next)
+   * - ``rx_arst_n`` low
+     - 64 core cycles, as a ``DOMAIN_RESET`` pulse
+   * - Offsets
+     - -24 ns to +48 ns in steps of 0.5 ns, 145 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+   * - Payload of frame ``n``
+     - 46 + (37 ``n`` mod 64) bytes. Each word holds the low 16 bits of
+       ``n``, the word's index and a check byte.
+
+Every frame that the core side reads must equal, length and every byte, the
+next frame sent. It may skip only frames that the reset may have dropped, which
+are those whose ``RX_DV`` falls less than 40 ns before the reset and which
+begin less than 32 ns after the release. The RTL of release 1.4 commits a frame
+28 ns after the fall, so the margin allows a design one more cycle. A point
+fails on any difference, or if a frame that must be read is not read within 600
+core cycles. The testbench then resets the core, which clears both sides of the
+bridge, and goes on with the next point. Each run reports its points and failed
+points, and the test fails unless every run passes.
+
+On the RTL of release 1.4 the run with every delay 0 passes. With skew,
+seeds 1, 3 and 4 fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Points failed
+     - What was read at the first failed point
+   * - Every delay 0
+     - 0 of 145
+     -
+   * - Seed 1
+     - 6 of 145, 23.5 to 26.0 ns
+     - The target frame with 52 bytes in place of 53, then frames from the
+       wrong word
+   * - Seed 2
+     - 0 of 145
+     -
+   * - Seed 3
+     - 1 of 145, 20.5 ns
+     - The target frame with 1 byte in place of 65, then frames from the
+       wrong word
+   * - Seed 4
+     - 4 of 145, 20.0 to 21.5 ns
+     - The target frame with length 0, read as 512 words without
+       ``frm_last``
+
+With a byte of value ``3C`` changed in a copy of the MAC, every run fails
+(29 to 32 failed points a run). You can run the test alone with
+``sh tests/unit/reset_skew/run.sh``. It writes to ``build/unit/reset_skew``
+unless ``UNIT_BUILD`` names another folder, and ``SKEW_SEEDS`` chooses the
+seeds. The five runs take 2.5 to 3 min of processor time.
+
+Only the asynchronous controls are delayed. Data and clock paths have no
+delay, so the test shows nothing of setup or hold. Only ``rx_arst_n`` is
+swept. The link-loss hold reaches the MAC through the same synchronizer and
+is not swept, and neither is the core reset.
+
 Lane trim gating
 ----------------
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 out=${UNIT_BUILD:-build/unit/reset_skew}
 mkdir -p "$out"
 here=tests/unit/reset_skew
-seeds=${SKEW_SEEDS:-1 2 3 4}
+seeds=${SKEW_SEEDS-1 2 3 4}
 spread=0.85
 
 rtl="rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv
@@ -15,6 +15,7 @@ rtl="rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_
 
 # Map every flip-flop to a single-bit cell and keep the memories as arrays.
 echo "reset_skew: synthesis of rx_port"
+rm -f "$out/rx_port_netlist.v" "$out/async_count.txt"
 async='t:$_DFF_??[01]_ t:$_DFFE_??[01]?_ t:$_DFFSR_* t:$_DFFSRE_* t:$_ALDFF_* t:$_ALDFFE_*'
 yosys -q -l "$out/yosys.log" -p "
   read_slang $(echo $rtl)
@@ -49,12 +50,20 @@ run_sweep() {
   name=$1
   seed=$2
   skew=$3
+  rm -f "$out/netlist_$name.v" "$out/tb_$name.vvp" "$out/$name.log"
   python3 "$here/skew_resets.py" "$out/rx_port_netlist.v" "$out/netlist_$name.v" --expect "$flops" \
-    --clock rx_clk=8 --clock core_clk=20 --spread "$skew" --seed "$seed" | sed 's/^/reset_skew: /'
+    --clock rx_clk=8 --clock core_clk=20 --spread "$skew" --seed "$seed" > "$out/skew_$name.log" 2>&1 ||
+    { sed 's/^/reset_skew: /' "$out/skew_$name.log"; return 1; }
+  sed 's/^/reset_skew: /' "$out/skew_$name.log"
   iverilog -g2012 -o "$out/tb_$name.vvp" -s tb_reset_skew rtl/core/dlrx_pkg.sv "$out/netlist_$name.v" \
-    "$here/tb_reset_skew.sv"
+    "$here/tb_reset_skew.sv" || return 1
   vvp -n "$out/tb_$name.vvp" +label="$name" 2>&1 | tee "$out/$name.log"
   grep -q "^$name: PASS$" "$out/$name.log"
+}
+
+# Take the counts of a run from its log.
+counts() {
+  sed -n "s/^$1: \([0-9]* points, [0-9]* failed\).*/\1/p" "$out/$1.log" 2>/dev/null | grep . || echo "no result"
 }
 
 result=PASS
@@ -62,13 +71,13 @@ summary=""
 echo "reset_skew: zero skew, every reset at once"
 if run_sweep zero_skew 0 0; then verdict=passed; else verdict=FAILED; result=FAIL; fi
 summary="$summary
-zero skew: $verdict, $(sed -n 's/^zero_skew: \([0-9]* points, [0-9]* failed\).*/\1/p' "$out/zero_skew.log")"
+zero skew: $verdict, $(counts zero_skew)"
 
 for seed in $seeds; do
   echo "reset_skew: seed $seed, delays up to $spread of the clock period"
   if run_sweep "seed$seed" "$seed" "$spread"; then verdict=passed; else verdict=FAILED; result=FAIL; fi
   summary="$summary
-seed $seed: $verdict, $(sed -n "s/^seed$seed: \([0-9]* points, [0-9]* failed\).*/\1/p" "$out/seed$seed.log")"
+seed $seed: $verdict, $(counts "seed$seed")"
 done
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'

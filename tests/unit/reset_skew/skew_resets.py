@@ -112,14 +112,13 @@ def skew_module(lines, periods, spread, seed):
     module_ended = False
     header_end = 0
 
-    def declared_width(signal, number, line):
+    def check_single_bit(signal, number, line):
         name = squeeze(re.sub(r"\[\d+\]\s*$", "", signal))
         if name not in widths:
             fail(number, f"flip-flop output {signal.strip()} is not declared", line)
         has_index = re.search(r"\[\d+\]\s*$", signal) is not None
         if widths[name] != 1 and not has_index:
             fail(number, f"flip-flop of {widths[name]} bits, where single-bit cells were expected", line)
-        return name
 
     while index < len(lines):
         line = lines[index]
@@ -209,7 +208,7 @@ def skew_module(lines, periods, spread, seed):
                     if index == len(lines):
                         fail(number, "always block without its end")
                     body = lines[index]
-                    if re.search(r"\b(posedge|negedge|always|initial|assign|#)", body):
+                    if re.search(r"\b(posedge|negedge|always|initial|assign)\b|#", body):
                         fail(index + 1, "timing control inside a clocked block", body)
                     depth += len(re.findall(r"\bbegin\b", body)) - len(re.findall(r"\bend\b", body))
                     output.append(body)
@@ -235,7 +234,7 @@ def skew_module(lines, periods, spread, seed):
         targets = {squeeze(target) for _, _, target, _, _ in chain}
         if len(targets) != 1:
             fail(number, "flip-flop chain that assigns more than one signal", line)
-        declared_width(chain[0][2], number, line)
+        check_single_bit(chain[0][2], number, line)
 
         # The first conditions test the controls, each at its own polarity.
         if len(chain) < len(controls) + 1:

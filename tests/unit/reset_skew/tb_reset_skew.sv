@@ -188,12 +188,22 @@ module tb_reset_skew;
     return 1'b1;
   endfunction
 
+  function automatic string first_difference(input int number);
+    for (int i = 0; i < read_bytes.size() && i < frame_length(number); i++)
+      if (read_bytes[i] !== payload_byte(number, i))
+        return $sformatf(", byte %0d is %02h, expected %02h", i, read_bytes[i], payload_byte(number, i));
+    return "";
+  endfunction
+
   // A frame read must be the first frame still waiting or come after frames
   // that the reset may have dropped.
   task automatic check_read();
     int found;
+    int last;
     found = -1;
+    last = -1;
     for (int j = 0; j < sent_number.size(); j++) begin
+      last = j;
       if (read_matches(sent_number[j])) begin
         found = j;
         break;
@@ -201,9 +211,9 @@ module tb_reset_skew;
       if (!may_drop(j)) break;
     end
     if (found < 0) begin
-      if (sent_number.size() == 0) report_error($sformatf("read %s, with no frame waiting", describe_read()));
-      else report_error($sformatf("read %s, expected frame %0d of %0d bytes", describe_read(), sent_number[0],
-                           frame_length(sent_number[0])));
+      if (last < 0) report_error($sformatf("read %s, with no frame waiting", describe_read()));
+      else report_error($sformatf("read %s, expected frame %0d of %0d bytes%s", describe_read(), sent_number[last],
+                                  frame_length(sent_number[last]), first_difference(sent_number[last])));
       return;
     end
     if (sent_number[found] == target_number) read_target++;
@@ -253,7 +263,7 @@ module tb_reset_skew;
       waiting = in_frame;
       foreach (sent_number[j]) if (!may_drop(j)) waiting = 1'b1;
       cycles++;
-    end while (waiting && cycles < 2000);
+    end while (waiting && cycles < 600);
     if (waiting && sent_number.size() == 0) report_error("last frame read never ended");
     else if (waiting) report_error($sformatf("%0d frames never read, the first frame %0d", sent_number.size(),
                                              sent_number[0]));
