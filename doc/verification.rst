@@ -1289,7 +1289,7 @@ period of the flip-flop's own clock. The bound keeps the release of every
 synchronized reset ahead of the next edge, as the recovery check of place and
 route does. The script stops at any line of the netlist that it does not know,
 and the test fails unless it delays exactly as many flip-flops as Yosys counts
-with an asynchronous control (668 at release 1.4). It must also refuse the
+with an asynchronous control (670). It must also refuse the
 netlist with a latch added.
 
 The Icarus testbench ``tb_reset_skew.sv`` sees only the ports of ``rx_port``.
@@ -1318,40 +1318,18 @@ release. ``rx_arst_n`` falls at the point's offset from the falling edge of
 Every frame that the core side reads must equal, length and every byte, the
 next frame sent. It may skip only frames that the reset may have dropped, which
 are those whose ``RX_DV`` falls less than 40 ns before the reset and which
-begin less than 32 ns after the release. The RTL of release 1.4 commits a frame
-28 ns after the fall, so the margin allows a design one more cycle. A point
+begin less than 32 ns after the release. The RTL commits a frame 28 ns after the
+fall, so the margin allows a design one more cycle. A point
 fails on any difference, or if a frame that must be read is not read within 600
 core cycles. The testbench then resets the core, which clears both sides of the
 bridge, and goes on with the next point. Each run reports its points and failed
 points, and the test fails unless every run passes.
 
-On the RTL of release 1.4 the run with every delay 0 passes. With skew,
-seeds 1, 3 and 4 fail.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Points failed
-     - What was read at the first failed point
-   * - Every delay 0
-     - 0 of 145
-     -
-   * - Seed 1
-     - 6 of 145, 23.5 to 26.0 ns
-     - The target frame with 52 bytes in place of 53, then frames from the
-       wrong word
-   * - Seed 2
-     - 0 of 145
-     -
-   * - Seed 3
-     - 1 of 145, 20.5 ns
-     - The target frame with 1 byte in place of 65, then frames from the
-       wrong word
-   * - Seed 4
-     - 4 of 145, 20.0 to 21.5 ns
-     - The target frame with length 0, read as 512 words without
-       ``frm_last``
+The MAC now clears on ``rx_clk`` edges, and every run passes: 145 of 145
+points with every delay 0 and on each of seeds 1 to 4 (``make test`` of the
+release run). On the RTL of release 1.4, whose MAC cleared at once, seeds 1,
+3 and 4 fail with frames committed at a cut length and the frames after them
+read from the wrong word (``runs/reset_crossings.md``).
 
 With a byte of value ``3C`` changed in a copy of the MAC, every run fails
 (29 to 32 failed points a run). You can run the test alone with
@@ -1361,8 +1339,8 @@ seeds. The five runs take 2.5 to 3 min of processor time.
 
 Only the asynchronous controls are delayed. Data and clock paths have no
 delay, so the test shows nothing of setup or hold. Only ``rx_arst_n`` is
-swept. The link-loss hold reaches the MAC through the same synchronizer and
-is not swept, and neither is the core reset.
+swept. The link-loss hold clears the MAC on ``rx_clk`` edges in the same way
+and is not swept, and neither is the core reset.
 
 Lane trim gating
 ----------------

@@ -56,3 +56,21 @@ here. The README lists them as a known issue.
 
 Not run: the check on the 128-block netlist outside the release run, and any
 delay figure, since the check sees structure only.
+
+## Receive reset skew test
+
+`tests/unit/reset_skew` sweeps `rx_arst_n` across the end of a frame on a
+netlist of `rx_port` whose asynchronous controls each arrive through a delay
+of their own (`doc/verification.rst`, Receive reset skew). 145 points a run,
+-24 to +48 ns in steps of 0.5 ns.
+
+| RTL | Every delay 0 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 43a70ce, the MAC cleared at once | 0 failed | 6 failed, 23.5 to 26.0 ns | 0 failed | 1 failed, 20.5 ns | 4 failed, 20.0 to 21.5 ns |
+| 172261c, the MAC cleared on `rx_clk` edges | 0 failed | 0 failed | 0 failed | 0 failed | 0 failed |
+
+At the first failed point of 43a70ce, seed 1 read the target frame with 52
+bytes in place of 53 and then frames from the wrong word, seed 3 read it with
+1 byte in place of 65, and seed 4 committed a length of 0 and read 512 words
+without `frm_last`. Seeds 1, 3 and 4 gave the same points on three and four
+repeated runs. The run on 172261c took 2 min 30 s.
