@@ -46,6 +46,20 @@ def squeeze(signal):
     return re.sub(r"\s+", "", signal)
 
 
+def split_select(signal):
+    """Return the name of a signal and whether a bit select follows it.
+
+    An escaped name runs to the first space and may itself end in brackets,
+    as in the cells that Yosys splits off a register.
+    """
+    text = signal.strip()
+    if text.startswith("\\"):
+        name, _, select = text.partition(" ")
+    else:
+        name, select = re.match(r"([^\s\[]+)\s*(.*)$", text).groups()
+    return squeeze(name), select.strip() != ""
+
+
 def split_edges(sensitivity, number, line):
     edges = []
     for item in sensitivity.split(","):
@@ -113,10 +127,9 @@ def skew_module(lines, periods, spread, seed):
     header_end = 0
 
     def check_single_bit(signal, number, line):
-        name = squeeze(re.sub(r"\[\d+\]\s*$", "", signal))
+        name, has_index = split_select(signal)
         if name not in widths:
             fail(number, f"flip-flop output {signal.strip()} is not declared", line)
-        has_index = re.search(r"\[\d+\]\s*$", signal) is not None
         if widths[name] != 1 and not has_index:
             fail(number, f"flip-flop of {widths[name]} bits, where single-bit cells were expected", line)
 
