@@ -6,12 +6,16 @@ build=${1:?usage: run_all.sh BUILD_FOLDER}
 jobs=${JOBS:-8}
 mkdir -p "$build"
 
-# list the jobs, one per simulator where a test can run them apart
+# List the jobs, one per part where a test's usage line names parts that
+# run apart, such as one per simulator.
 tests=()
 for script in tests/unit/*/run.sh; do
   name=$(basename "$(dirname "$script")")
-  if grep -q '^# Usage: run.sh \[verilator|icarus|all\]' "$script"; then
-    tests+=("$name:verilator" "$name:icarus")
+  parts=$(sed -n 's/^# Usage: run.sh \[\([a-z_|]*\)|all\].*/\1/p' "$script" | tr '|' ' ')
+  if [ -n "$parts" ]; then
+    for part in $parts; do
+      tests+=("$name:$part")
+    done
   else
     tests+=("$name:")
   fi
@@ -49,13 +53,13 @@ for test in "${tests[@]}"; do
     collect
   done
   name=${test%%:*}
-  simulator=${test#*:}
+  part=${test#*:}
   label=${test%:}
   file=${label/:/_}
   echo "unit: starting ${label/:/ in }"
   (
     TIMEFORMAT='%R %U %S'
-    time UNIT_BUILD="$build/$file" BUILD_DIR="$build/$file" bash "tests/unit/$name/run.sh" $simulator \
+    time UNIT_BUILD="$build/$file" BUILD_DIR="$build/$file" bash "tests/unit/$name/run.sh" $part \
       > "$build/$file.log" 2>&1
   ) 2> "$build/$file.time" &
   running[$!]=$test

@@ -1,49 +1,62 @@
 #!/bin/sh
-# Receive reset sweep on a netlist of the receive port with skewed resets
+# Reset sweeps on netlists with skewed resets
+#
+# Usage: run.sh [receive|all] (default all)
+# UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
+# folder whose files replace the core sources of the same name.
 set -eu
 cd "$(dirname "$0")/../../.."
+part=${1:-all}
+case $part in
+  receive | all) ;;
+  *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
+esac
+if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
+  echo "reset_skew: no folder $SKEW_RTL"
+  echo "reset_skew unit test: FAIL"
+  exit 1
+fi
 out=${UNIT_BUILD:-build/unit/reset_skew}
 mkdir -p "$out"
 here=tests/unit/reset_skew
 seeds=${SKEW_SEEDS-1 2 3 4}
 spread=0.85
 
-rtl="rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv
-     rtl/core/cells/dlrx_ram_2clk.sv rtl/core/cells/dlrx_ram_lut.sv
-     rtl/core/rx_crc32.sv rtl/core/rx_mac.sv rtl/core/rx_bridge.sv rtl/core/rx_link.sv
-     rtl/core/rx_config.sv rtl/core/rx_event_sync.sv rtl/core/rx_port.sv"
+# List the sources, each from SKEW_RTL where that folder has a file of its name.
+sources() {
+  for file in "$@"; do
+    if [ -n "${SKEW_RTL:-}" ] && [ -f "$SKEW_RTL/$(basename "$file")" ]; then
+      echo "reset_skew: $file taken from $SKEW_RTL" >&2
+      file="$SKEW_RTL/$(basename "$file")"
+    fi
+    echo "$file"
+  done
+}
 
-# Map every flip-flop to a single-bit cell and keep the memories as arrays.
-echo "reset_skew: synthesis of rx_port"
-rm -f "$out/rx_port_netlist.v" "$out/async_count.txt"
-async='t:$_DFF_??[01]_ t:$_DFFE_??[01]?_ t:$_DFFSR_* t:$_DFFSRE_* t:$_ALDFF_* t:$_ALDFFE_*'
-yosys -q -l "$out/yosys.log" -p "
-  read_slang $(echo $rtl)
-  hierarchy -top rx_port
-  proc
-  flatten
-  opt
-  memory -nomap
-  opt_clean
-  techmap t:\$*dff* t:\$*dlatch* t:\$sr
-  opt_clean
-  tee -q -o $out/async_count.txt select -count $async
-  write_verilog -noattr $out/rx_port_netlist.v
-"
-flops=$(sed -n 's/^\([0-9][0-9]*\) objects\.$/\1/p' "$out/async_count.txt")
-[ -n "$flops" ] || { echo "reset_skew: FAIL, no count of asynchronous flip-flops from synthesis"; exit 1; }
-echo "reset_skew: $flops flip-flops with an asynchronous control"
-
-# The rewriter must refuse a construct that it does not know.
-echo "reset_skew: the rewriter on a netlist with a latch added"
-sed 's/^endmodule$/  always @*\n    if (rx_arst_n) latch_bit = gmii_rx_dv;\nendmodule/' "$out/rx_port_netlist.v" \
-  > "$out/latch_netlist.v"
-if python3 "$here/skew_resets.py" "$out/latch_netlist.v" "$out/latch_skewed.v" \
-     --clock rx_clk=8 --clock core_clk=20 --spread "$spread" > "$out/latch.log" 2>&1; then
-  echo "reset_skew: FAIL, the rewriter took a netlist with a latch"
-  exit 1
-fi
-sed 's/^/reset_skew:   /' "$out/latch.log"
+# Map every flip-flop of a module to a single-bit cell and keep the memories as arrays.
+synthesize() {
+  top=$1
+  shift
+  echo "reset_skew: synthesis of $top"
+  rm -f "$out/${top}_netlist.v" "$out/${top}_async_count.txt"
+  async='t:$_DFF_??[01]_ t:$_DFFE_??[01]?_ t:$_DFFSR_* t:$_DFFSRE_* t:$_ALDFF_* t:$_ALDFFE_*'
+  yosys -q -l "$out/${top}_yosys.log" -p "
+    read_slang $(sources "$@" | tr '\n' ' ')
+    hierarchy -top $top
+    proc
+    flatten
+    opt
+    memory -nomap
+    opt_clean
+    techmap t:\$*dff* t:\$*dlatch* t:\$sr
+    opt_clean
+    tee -q -o $out/${top}_async_count.txt select -count $async
+    write_verilog -noattr $out/${top}_netlist.v
+  "
+  flops=$(sed -n 's/^\([0-9][0-9]*\) objects\.$/\1/p' "$out/${top}_async_count.txt")
+  [ -n "$flops" ] || { echo "reset_skew: FAIL, no count of asynchronous flip-flops from synthesis of $top"; exit 1; }
+  echo "reset_skew: $flops flip-flops of $top with an asynchronous control"
+}
 
 # Run one sweep on a netlist rewritten with the given seed and spread.
 run_sweep() {
@@ -51,12 +64,12 @@ run_sweep() {
   seed=$2
   skew=$3
   rm -f "$out/netlist_$name.v" "$out/tb_$name.vvp" "$out/$name.log"
-  python3 "$here/skew_resets.py" "$out/rx_port_netlist.v" "$out/netlist_$name.v" --expect "$flops" \
-    --clock rx_clk=8 --clock core_clk=20 --spread "$skew" --seed "$seed" > "$out/skew_$name.log" 2>&1 ||
+  python3 "$here/skew_resets.py" "$out/${top}_netlist.v" "$out/netlist_$name.v" --expect "$flops" \
+    $clocks --spread "$skew" --seed "$seed" > "$out/skew_$name.log" 2>&1 ||
     { sed 's/^/reset_skew: /' "$out/skew_$name.log"; return 1; }
   sed 's/^/reset_skew: /' "$out/skew_$name.log"
-  iverilog -g2012 -o "$out/tb_$name.vvp" -s tb_reset_skew rtl/core/dlrx_pkg.sv "$out/netlist_$name.v" \
-    "$here/tb_reset_skew.sv" || return 1
+  iverilog -g2012 -I "$here" -o "$out/tb_$name.vvp" -s "$bench" rtl/core/dlrx_pkg.sv "$out/netlist_$name.v" \
+    "$here/$bench.sv" || return 1
   vvp -n "$out/tb_$name.vvp" +label="$name" 2>&1 | tee "$out/$name.log"
   grep -q "^$name: PASS$" "$out/$name.log"
 }
@@ -66,19 +79,46 @@ counts() {
   sed -n "s/^$1: \([0-9]* points, [0-9]* failed\).*/\1/p" "$out/$1.log" 2>/dev/null | grep . || echo "no result"
 }
 
+# Sweep with every delay 0, then with each seed.
 result=PASS
 summary=""
-echo "reset_skew: zero skew, every reset at once"
-if run_sweep zero_skew 0 0; then verdict=passed; else verdict=FAILED; result=FAIL; fi
-summary="$summary
-zero skew: $verdict, $(counts zero_skew)"
 
-for seed in $seeds; do
-  echo "reset_skew: seed $seed, delays up to $spread of the clock period"
-  if run_sweep "seed$seed" "$seed" "$spread"; then verdict=passed; else verdict=FAILED; result=FAIL; fi
+sweep_all() {
+  prefix=$1
+  echo "reset_skew: $top, zero skew, every reset at once"
+  if run_sweep "${prefix}_zero_skew" 0 0; then verdict=passed; else verdict=FAILED; result=FAIL; fi
   summary="$summary
-seed $seed: $verdict, $(counts "seed$seed")"
-done
+$top, zero skew: $verdict, $(counts "${prefix}_zero_skew")"
+  for seed in $seeds; do
+    echo "reset_skew: $top, seed $seed, delays up to $spread of the clock period"
+    if run_sweep "${prefix}_seed$seed" "$seed" "$spread"; then verdict=passed; else verdict=FAILED; result=FAIL; fi
+    summary="$summary
+$top, seed $seed: $verdict, $(counts "${prefix}_seed$seed")"
+  done
+}
+
+# receive reset across the end of a frame
+if [ "$part" = receive ] || [ "$part" = all ]; then
+  synthesize rx_port rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv \
+    rtl/core/cells/dlrx_ram_2clk.sv rtl/core/cells/dlrx_ram_lut.sv \
+    rtl/core/rx_crc32.sv rtl/core/rx_mac.sv rtl/core/rx_bridge.sv rtl/core/rx_link.sv \
+    rtl/core/rx_config.sv rtl/core/rx_event_sync.sv rtl/core/rx_port.sv
+
+  # The rewriter must refuse a construct that it does not know.
+  echo "reset_skew: the rewriter on a netlist with a latch added"
+  sed 's/^endmodule$/  always @*\n    if (rx_arst_n) latch_bit = gmii_rx_dv;\nendmodule/' "$out/rx_port_netlist.v" \
+    > "$out/latch_netlist.v"
+  if python3 "$here/skew_resets.py" "$out/latch_netlist.v" "$out/latch_skewed.v" \
+       --clock rx_clk=8 --clock core_clk=20 --spread "$spread" > "$out/latch.log" 2>&1; then
+    echo "reset_skew: FAIL, the rewriter took a netlist with a latch"
+    exit 1
+  fi
+  sed 's/^/reset_skew:   /' "$out/latch.log"
+
+  clocks="--clock rx_clk=8 --clock core_clk=20"
+  bench=tb_reset_skew
+  sweep_all receive
+fi
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
 echo "reset_skew unit test: $result"

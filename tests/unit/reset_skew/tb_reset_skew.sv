@@ -60,19 +60,7 @@ module tb_reset_skew;
 
   rx_port dut (.*);
 
-  // run settings
-  string label = "run";
-  int    first_offset = -24000;
-  int    last_offset = 48000;
-  int    step = 500;
-
-  // errors of the sweep point, the first few printed
-  int point_errors = 0;
-
-  task automatic report_error(input string message);
-    point_errors++;
-    if (point_errors <= 4) $display("%t: %s: ERROR %s", $time, label, message);
-  endtask
+`include "sweep.svh"
 
   // Every frame has its own number, and its length and every payload
   // word name it, so a cut or shifted frame matches no frame sent.
@@ -287,7 +275,6 @@ module tb_reset_skew;
     int after;
     assert_time = 1.0e12;
     release_time = 1.0e12;
-    point_errors = 0;
     send_frame(1'b0, 0);
     target_number = next_number;
     send_frame(1'b1, offset);
@@ -297,20 +284,14 @@ module tb_reset_skew;
       send_frame(1'b0, 0);
     end
     drain();
+
+    // start the next point from a core reset after a failure
+    if (point_errors != 0) core_reset();
   endtask
 
-  int points = 0;
-  int failed = 0;
-  int group_points = 0;
-  int group_failed = 0;
-  int group_first = 0;
-
   initial begin
-    $timeformat(-9, 1, " ns", 0);
-    void'($value$plusargs("label=%s", label));
-    void'($value$plusargs("first_offset=%d", first_offset));
-    void'($value$plusargs("last_offset=%d", last_offset));
-    void'($value$plusargs("step=%d", step));
+    $timeformat(-9, 3, " ns", 0);
+    read_settings(-24000, 48000, 500);
 
     // check the reference CRC on its standard check string
     begin
@@ -331,38 +312,11 @@ module tb_reset_skew;
 
     $display("%s: sweeping the receive reset from %0.1f to %0.1f ns around the end of a frame in steps of %0.1f ns",
              label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    group_first = first_offset;
-    for (int offset = first_offset; offset <= last_offset; offset += step) begin
-      sweep_point(offset);
-      points++;
-      group_points++;
-      if (point_errors != 0) begin
-        failed++;
-        group_failed++;
-        $display("%t: %s: point at %0.1f ns FAILED with %0d errors, core reset", $time, label, offset / 1000.0,
-                 point_errors);
-        core_reset();
-      end
-
-      // report every rx_clk cycle of offsets
-      if (group_points == int'(RX_PERIOD * 1000.0) / step || offset + step > last_offset) begin
-        $display("%t: %s: offsets %0.1f to %0.1f ns, %0d points, %0d failed", $time, label, group_first / 1000.0,
-                 offset / 1000.0, group_points, group_failed);
-        group_first = offset + step;
-        group_points = 0;
-        group_failed = 0;
-      end
-    end
+    sweep(RX_PERIOD);
 
     $display("%s: %0d points, %0d failed, %0d frames read, the target frame read at %0d points",
              label, points, failed, read_frames, read_target);
-    if (points == 0 || read_frames < 3 * points) begin
-      $display("%s: too few points or frames read", label);
-      failed++;
-    end
-    if (failed != 0) $display("%s: FAIL", label);
-    else $display("%s: PASS", label);
-    $finish(0);
+    finish_run(read_frames >= 3 * points, "too few frames read");
   end
 
   // watchdog
