@@ -1,14 +1,14 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|all] (default all)
+# Usage: run.sh [receive|trim|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
 set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | all) ;;
+  receive | trim | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -118,6 +118,14 @@ if [ "$part" = receive ] || [ "$part" = all ]; then
   clocks="--clock rx_clk=8 --clock core_clk=20"
   bench=tb_reset_skew
   sweep_all receive
+fi
+
+# core reset across a load of trim codes
+if [ "$part" = trim ] || [ "$part" = all ]; then
+  synthesize lane_trim rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/lane_trim.sv
+  clocks="--clock core_clk=20 --clock lvds_sclk=6.667"
+  bench=tb_trim_skew
+  sweep_all trim
 fi
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
