@@ -1,14 +1,14 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|trim|all] (default all)
+# Usage: run.sh [receive|trim|strobe|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
 set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | trim | all) ;;
+  receive | trim | strobe | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -126,6 +126,14 @@ if [ "$part" = trim ] || [ "$part" = all ]; then
   clocks="--clock core_clk=20 --clock lvds_sclk=6.667"
   bench=tb_trim_skew
   sweep_all trim
+fi
+
+# lvds reset across a strobe
+if [ "$part" = strobe ] || [ "$part" = all ]; then
+  synthesize strobe_decision rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/strobe_decision.sv
+  clocks="--clock clk=6.667"
+  bench=tb_strobe_skew
+  sweep_all strobe
 fi
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
