@@ -1354,15 +1354,223 @@ seeds 1, 3 and 4 fail.
        ``frm_last``
 
 With a byte of value ``3C`` changed in a copy of the MAC, every run fails
-(29 to 32 failed points a run). You can run the test alone with
-``sh tests/unit/reset_skew/run.sh``. It writes to ``build/unit/reset_skew``
-unless ``UNIT_BUILD`` names another folder, and ``SKEW_SEEDS`` chooses the
-seeds. The five runs take 2.5 to 3 min of processor time.
+(29 to 32 failed points a run). You can run this part alone with
+``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim`` and
+``run.sh strobe`` run the parts of the next two sections, as ``make unit``
+does. Without a part the script runs all three. It writes to
+``build/unit/reset_skew`` unless ``UNIT_BUILD`` names another folder, and
+``SKEW_SEEDS`` chooses the seeds. ``SKEW_RTL`` names a folder whose files
+replace the core sources of the same name, so that you can run a part on an
+older copy of a module. The five runs of this part take 2 to 3 min of
+processor time.
 
 Only the asynchronous controls are delayed. Data and clock paths have no
 delay, so the test shows nothing of setup or hold. Only ``rx_arst_n`` is
 swept. The link-loss hold reaches the MAC through the same synchronizer and
-is not swept, and neither is the core reset.
+is not swept.
+
+Lane trim reset skew
+--------------------
+
+A core reset must move no cell (specification, section Lane trim). The core
+side of ``lane_trim`` holds the mode and the fourteen codes in
+``control_held`` while a request is open, and the core reset clears that bus
+between two ``lvds_sclk`` edges. A load on the framer's side can then take
+some bits cleared and others not, and a pair would be sent to a code that
+nobody wrote. The framer's side therefore stages each load for four sclk
+cycles and drops it if the synchronized core reset state falls meanwhile
+(specification, section Reset crossings, form staged and dropped).
+
+The trim part of ``tests/unit/reset_skew`` synthesizes ``lane_trim`` with 14
+pairs as the receive part does ``rx_port``, and ``skew_resets.py`` delays its
+resets with the periods of ``core_clk`` and ``lvds_sclk``. The Icarus
+testbench ``tb_trim_skew.sv`` drives the ports as the register block and the
+framer would. The framer applies each requested mode in the next cycle and
+opens the moves a cycle later, and each cell reaches its code 6 sclk cycles
+after it is given. Every write has mode 3 and one of two sets of codes. In set
+A pair ``i`` gets 1 + (23 ``i`` + 5) mod 62, and in set B the complement of
+that code in bits 0 to 5. A code with some of its bits cleared is therefore
+neither of the two, nor 64, nor zero.
+
+For each sweep point the cells have settled at one set, and the other set is
+written at a falling ``core_clk`` edge. ``core_rst_n`` falls at the point's
+offset from that write, as the core reset asserts, and rises 1 ns after the
+eighth rising ``core_clk`` edge that follows. ``cfg_valid`` is low from the
+assertion until 24 core cycles after the release, as the register block keeps
+it until it has taken the cells' codes, and the new set is then written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``lvds_sclk``
+     - 19.993 ns, 6.667 ns (the phase moves from one point to the next)
+   * - ``core_rst_n`` low
+     - 8 core cycles
+   * - Offsets
+     - 0 to 160 ns in steps of 0.5 ns, 321 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+At every rising ``lvds_sclk`` edge each ``cell_code`` must be 64 or the
+pair's code in set A or B, and ``mode_request`` must be 0 before the first
+load and 3 after it. 24 core cycles after the release the cells must hold one
+set whole, and they must reach the new set within 200 core cycles of the
+second write. A run fails unless the new set landed before the reset at some
+points and was dropped at others, so that the sweep is seen to cross the
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of release 1.4, points failed
+     - Current RTL, points failed
+   * - Every delay 0
+     - 0 of 321
+     - 0 of 321
+   * - Seed 1
+     - 55 of 321, 0 to 9.0, 57.5 to 66.5 and 118.5 to 126.5 ns
+     - 0 of 321
+   * - Seed 2
+     - 56 of 321, 0 to 9.5, 57.5 to 66.5 and 118.5 to 126.5 ns
+     - 0 of 321
+   * - Seed 3
+     - 85 of 321, 0 to 9.5, 50.0 to 66.5 and 110.0 to 125.0 ns
+     - 0 of 321
+   * - Seed 4
+     - 49 of 321, 0 to 9.5, 60.5 to 66.5 and 119.0 to 126.5 ns
+     - 0 of 321
+
+The RTL of release 1.4 loads the bus in the cycle in which the request
+arrives. The failed points come in three groups about 60 ns apart, one for
+each load that the sweep crosses, whether it carries the new set or the held
+one again. At the first failed point of seed 1 pair 3 is given code 1, a part
+of the held code 13, where 13 and 50 were written. On the current RTL the new
+set landed before the reset at 122 to 147 points of a run. The five runs take
+about 1 min.
+
+The current RTL fails with seeds 5 and 8, at 15 and 2 of 321 points, and
+passes with seeds 6 and 7. In seed 5 the core reset reaches ``core_running``
+16.2 ns after the assertion, and in seed 8 14.2 ns, while some bits of the bus
+clear almost at once. The synchronized state then falls only after the stage
+has applied a load that it took with bits already cleared. The four cycles
+hold while the reset reaches ``core_running`` at most about two sclk cycles
+(13.3 ns) later than the bits of the bus, and the model allows up to 17 ns. A
+copy with a stage of five cycles passes both seeds.
+
+Strobe reset skew
+-----------------
+
+An ``lvds`` reset clears the strobe decision but not the strobe toggle and
+sequence count, so the core must never see a strobe that was not honoured
+(specification, section Reset of one domain alone, row ``lvds``). The reset
+clears the synchronizer, ``strobe_last``, the interval count and
+``honoured`` each through its own route, and logic that samples them as they
+clear can honour an edge that was already honoured, or change the toggle
+while ``honoured`` is already cleared. The current RTL loads toggle and count
+from one flip-flop that copies ``honoured`` and that only the power-on reset
+clears (specification, section Reset crossings, form one flip-flop).
+
+The strobe part synthesizes ``strobe_decision`` and delays its resets with the
+period of ``lvds_sclk``. ``por_n`` stays high and ``rst_n`` is the ``lvds``
+reset. The Icarus testbench ``tb_strobe_skew.sv`` raises the strobe pin 2 ns
+after a rising clock edge and holds it for 4 cycles. Each sweep point sends
+the first strobe 64 cycles after the last release, a second one 100 cycles
+after it, which is too soon, and a third 5,201 cycles after the first, at the
+minimum interval. ``rst_n`` falls at the point's offset from the rising edge
+of the third strobe and rises 0.1 ns after the 24th rising edge that follows,
+when the pin is low again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``lvds_sclk``
+     - 6.667 ns, with every strobe at the same phase, so that the offset
+       moves the reset against the sampling edges in exact steps
+   * - ``rst_n`` low
+     - 24 sclk cycles
+   * - Offsets
+     - -8 to +48 ns in steps of 0.25 ns, 225 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+At every rising edge the testbench takes ``toggle``, ``count`` and
+``honoured`` as the flip-flops behind them would sample them. A change of
+``toggle`` must come with ``count`` one higher, and ``count`` must never
+change alone. ``honoured`` must have been high within the three cycles before
+the change. It counts at any time and not only at an edge, because the reset
+can clear it in the cycle after a correct decision, before any edge samples
+it. Each change of ``toggle`` must also take a pin edge of its own that rose
+1 to 7 cycles earlier. The strobe that is too soon must never be taken, and
+the first strobe of each point must be. The reset may drop the third strobe
+if it falls less than 7 cycles after its edge. A run fails with fewer toggle
+changes than points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL of release 1.4, points failed
+     - Current RTL, points failed
+   * - Every delay 0
+     - 0 of 225
+     - 0 of 225
+   * - Seed 1
+     - 1 of 225, 13.75 ns
+     - 0 of 225
+   * - Seed 2
+     - 0 of 225
+     - 0 of 225
+   * - Seed 3
+     - 20 of 225, 13.5 to 17.0, 20.0, 20.25, 26.75, 27.0 and 33.5 ns
+     - 0 of 225
+   * - Seed 4
+     - 0 of 225
+     - 0 of 225
+
+On the RTL of release 1.4 the toggle changes with ``honoured`` cleared when
+the reset reaches ``honoured`` before the edge that takes the strobe but
+reaches the second synchronizer flip-flop after it. In seed 3 the reset also
+clears ``strobe_last`` and sets the interval count while the synchronizer
+still holds the pin high, and the toggle changes again for a strobe that was
+honoured already (5 points). In seeds 2 and 4 the reset reaches ``honoured``
+later than the synchronizer, so neither can happen. A larger spread scales
+every delay of a seed alike and keeps that order, so it does not help there.
+Of seeds 1 to 8, seeds 1, 3, 6 and 7 fail on the RTL of release 1.4, and
+every one passes on the current RTL. The five runs take about 1.5 min.
+
+The same sweep cannot show the fault that ``strobe_event_sync`` had, in which
+one event flag enabled every bit of its count. With delays only on the
+asynchronous controls the flag reaches every count flip-flop at the same
+instant, so the count cannot split in this simulation.
+
+The failures of each check were seen with copies of the modules that
+``SKEW_RTL`` names, every delay 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Check that failed
+   * - ``strobe_decision`` with the count stepping by 2
+     - Toggle change with the count not one higher (225 of 225 points)
+   * - ``strobe_decision`` that changes the toggle only at even counts
+     - Count change alone, a strobe never honoured, too few toggle changes
+   * - ``strobe_decision`` without the interval rule
+     - A strobe too soon taken (225 of 225 points)
+   * - ``strobe_decision`` whose toggle never changes
+     - A strobe never honoured, too few toggle changes
+   * - ``lane_trim`` that loads the last pair at once and not through the
+       stage
+     - Cells holding neither set whole after the reset (15 of 321 points)
+   * - ``lane_trim`` that clears bit 0 of the mode
+     - Mode request 2 where 3 was written, at the first write
+   * - ``lane_trim`` that applies only its first load
+     - Cells that never reach the set written after the reset
 
 Lane trim gating
 ----------------
