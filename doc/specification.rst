@@ -666,7 +666,7 @@ value. Bits 31:8 of a trim write are ignored.
 
 The codes that the cells hold are cleared only by the board reset, which
 returns every pair to 64. A core reset, an ``lvds`` reset or a loss of PLL
-lock moves no cell. The framer's side takes a mode and its codes four sclk
+lock moves no cell. The framer's side takes a mode and its codes eight sclk
 cycles after they arrive, and drops them if a core reset shows in that time,
 because the reset may have cleared some of their bits. After a core reset
 ``TRIM[i]`` takes the code that pair
@@ -2583,7 +2583,7 @@ settled before it is used.
      - One period of the destination
    * - Core reset state to the framer's side of the lane trim
      - ``core_clk``, ``lvds_sclk``
-     - Two flip-flops on a single bit. A mode and codes wait four sclk cycles
+     - Two flip-flops on a single bit. A mode and codes wait eight sclk cycles
        and are dropped if the core reset shows meanwhile (section Lane trim).
      - 6.67 ns
    * - Toggle of the ``usb_clkout`` monitor
@@ -2638,8 +2638,7 @@ it open.
    * - Staged and dropped
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
-     - Trim handshake (four sclk cycles), register port answer (three core
-       cycles)
+     - Trim handshake (eight sclk cycles)
    * - One flip-flop
      - A single flag enters one flip-flop that the reset does not clear, and
        the logic behind takes only that flip-flop, so the reset can drop the

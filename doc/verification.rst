@@ -1355,7 +1355,7 @@ side of ``lane_trim`` holds the mode and the fourteen codes in
 ``control_held`` while a request is open, and the core reset clears that bus
 between two ``lvds_sclk`` edges. A load on the framer's side can then take
 some bits cleared and others not, and a pair would be sent to a code that
-nobody wrote. The framer's side therefore stages each load for four sclk
+nobody wrote. The framer's side therefore stages each load for eight sclk
 cycles and drops it if the synchronized core reset state falls meanwhile
 (specification, section Reset crossings, form staged and dropped).
 
@@ -1387,9 +1387,9 @@ it until it has taken the cells' codes, and the new set is then written again.
    * - ``core_rst_n`` low
      - 8 core cycles
    * - Offsets
-     - 0 to 160 ns in steps of 0.5 ns, 321 points
+     - 0 to 240 ns in steps of 0.5 ns, 481 points
    * - Runs
-     - Every delay 0, then seeds 1 to 4
+     - Every delay 0, then seeds 1 to 8
 
 At every rising ``lvds_sclk`` edge each ``cell_code`` must be 64 or the
 pair's code in set A or B, and ``mode_request`` must be 0 before the first
@@ -1406,37 +1406,22 @@ load.
      - RTL of release 1.4, points failed
      - Current RTL, points failed
    * - Every delay 0
-     - 0 of 321
-     - 0 of 321
-   * - Seed 1
-     - 55 of 321, 0 to 9.0, 57.5 to 66.5 and 118.5 to 126.5 ns
-     - 0 of 321
-   * - Seed 2
-     - 56 of 321, 0 to 9.5, 57.5 to 66.5 and 118.5 to 126.5 ns
-     - 0 of 321
-   * - Seed 3
-     - 85 of 321, 0 to 9.5, 50.0 to 66.5 and 110.0 to 125.0 ns
-     - 0 of 321
-   * - Seed 4
-     - 49 of 321, 0 to 9.5, 60.5 to 66.5 and 119.0 to 126.5 ns
-     - 0 of 321
+     - 0 of 481
+     - 0 of 481
+   * - Seeds 1 to 8
+     - 86, 64, 129, 50, 89, 130, 75 and 48 of 481
+     - 0 of 481 each
 
 The RTL of release 1.4 loads the bus in the cycle in which the request
-arrives. The failed points come in three groups about 60 ns apart, one for
-each load that the sweep crosses, whether it carries the new set or the held
-one again. At the first failed point of seed 1 pair 3 is given code 1, a part
-of the held code 13, where 13 and 50 were written. On the current RTL the new
-set landed before the reset at 122 to 147 points of a run. The five runs take
-about 1 min.
-
-The current RTL fails with seeds 5 and 8, at 15 and 2 of 321 points, and
-passes with seeds 6 and 7. In seed 5 the core reset reaches ``core_running``
-16.2 ns after the assertion, and in seed 8 14.2 ns, while some bits of the bus
-clear almost at once. The synchronized state then falls only after the stage
-has applied a load that it took with bits already cleared. The four cycles
-hold while the reset reaches ``core_running`` at most about two sclk cycles
-(13.3 ns) later than the bits of the bus, and the model allows up to 17 ns. A
-copy with a stage of five cycles passes both seeds.
+arrives, and a pair is then given a part of its held code. The current RTL
+lands the new set before the reset at 142 to 174 points of a run, so every
+run crosses the load. A copy of the current RTL with a stage of four cycles
+fails with seeds 5 and 8, at 15 and 2 of 481 points: there the core reset
+reaches ``core_running`` 16.2 and 14.2 ns after the assertion while some bits
+of the bus clear at once, and the synchronized state falls only after the
+shorter stage has applied a load taken with bits already cleared. The stage
+of eight cycles covers routes that differ by up to a core cycle, and the model
+allows 17 ns. The nine runs take about 3 min.
 
 Strobe reset skew
 -----------------
@@ -1599,13 +1584,18 @@ The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
 rules hold for every input sequence after the board reset. The checker
 ``tests/unit/trim_gating/trim_gating_formal.sv`` instantiates
 ``framer_lvds.sv``, ``framer_mode.sv`` and ``lane_trim.sv`` unchanged, with
-fourteen pairs, and reads lane_trim's requested codes, ``update``,
+fourteen pairs and a stage of four cycles in place of the design's eight, and
+reads lane_trim's requested codes, ``update``,
 ``moves_allowed`` and ``trims_pending`` and the framer's ``trims_opened`` and
 ``test_applied`` by hierarchical reference. Each property is checked in every
 ``lvds_sclk`` cycle. The properties and assumptions are those of release 1.3,
 unchanged by the registered decision. The checker only connects the three new
 ports and reads ``trims_pending`` by reference, since lane_trim no longer has
-it as a port.
+it as a port. The shorter stage keeps a test mode, a move and a return to
+normal within the base case of 24 cycles. With eight cycles the broken copies
+ran out of depth and gave no counterexample. The properties concern the loads
+that the framer's side applies, and a shorter stage only lets those loads
+follow each other sooner. This is an argument, not part of the proof.
 
 .. list-table::
    :header-rows: 1

@@ -1,8 +1,9 @@
 // Lane trim and output mode control
 
 module lane_trim #(
-  parameter int PAIRS     = 14,
-  parameter int BASE_CODE = 64
+  parameter int PAIRS        = 14,
+  parameter int BASE_CODE    = 64,
+  parameter int STAGE_CYCLES = 8
 ) (
   input  logic                   core_clk,
   input  logic                   core_rst_n,
@@ -68,24 +69,24 @@ module lane_trim #(
   // requested mode and codes in lvds_sclk
   // A core reset clears the held bus between two lvds edges, so a load may
   // take some bits cleared and others not. Each load therefore waits in a
-  // stage for four cycles and is dropped if the core reset shows in that time,
-  // since the synchronized reset state falls within three cycles of the
-  // assertion. The acknowledge waits for the stage, so that loads never
-  // overlap. The mode reaches the framer two cycles after the codes, when the
-  // pending flags already count the codes that came with it. Every applied
-  // load raises codes_landing for the two cycles until trims_pending shows
-  // any code that it changed, so that the framer never applies normal past a
-  // code that it cannot yet see. The flag leaves out a compare of the codes,
-  // because a wide compare ahead of the framer's mode decision missed
-  // lvds_sclk.
-  localparam int STAGE_CYCLES = 4;
-
+  // stage for eight cycles and is dropped if the core reset shows in that
+  // time. Each flop takes the reset through its own route, so it may reach
+  // core_running well after the held bus, and its state then takes up to three
+  // cycles through the synchronizer. Eight cycles cover routes that differ by
+  // up to a core cycle. The acknowledge waits for the stage, so that
+  // loads never overlap. The mode reaches the framer two cycles after the
+  // codes, when the pending flags already count the codes that came with it.
+  // Every applied load raises codes_landing for the two cycles until
+  // trims_pending shows any code that it changed, so that the framer never
+  // applies normal past a code that it cannot yet see. The flag leaves out a
+  // compare of the codes, because a wide compare ahead of the framer's mode
+  // decision missed lvds_sclk.
   logic [PAIRS-1:0][6:0] requested, staged_codes;
   logic [1:0]            mode_received, mode_delayed, staged_mode;
   logic                  control_open, control_load, control_apply;
   logic                  core_up_at_lvds;
   logic                  staged;
-  logic [1:0]            staged_age;
+  logic [$clog2(STAGE_CYCLES)-1:0] staged_age;
   logic                  landed;
   logic                  landed_before;
 
@@ -102,7 +103,7 @@ module lane_trim #(
 
   assign control_open  = control_request_at_lvds != control_acknowledge;
   assign control_load  = control_open && !staged && control_valid;
-  assign control_apply = staged && core_up_at_lvds && staged_age == 2'(STAGE_CYCLES - 1);
+  assign control_apply = staged && core_up_at_lvds && staged_age == ($clog2(STAGE_CYCLES))'(STAGE_CYCLES - 1);
 
   always_ff @(posedge lvds_sclk or negedge lvds_por_n) begin
     if (!lvds_por_n) begin

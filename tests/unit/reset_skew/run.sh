@@ -125,11 +125,14 @@ if [ "$part" = trim ] || [ "$part" = all ]; then
   synthesize lane_trim rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/lane_trim.sv
   clocks="--clock core_clk=20 --clock lvds_sclk=6.667"
   bench=tb_trim_skew
+  # Seeds 5 and 8 reach core_running latest, so the trim part runs eight.
+  seeds=${SKEW_SEEDS-1 2 3 4 5 6 7 8}
   sweep_all trim
 fi
 
 # lvds reset across a strobe
 if [ "$part" = strobe ] || [ "$part" = all ]; then
+  seeds=${SKEW_SEEDS-1 2 3 4}
   synthesize strobe_decision rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/strobe_decision.sv
   clocks="--clock clk=6.667"
   bench=tb_strobe_skew

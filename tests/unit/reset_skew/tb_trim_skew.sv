@@ -170,7 +170,7 @@ module tb_trim_skew;
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
-    read_settings(0, 160000, 500);
+    read_settings(0, 240000, 500);
 
     // power-on reset, then the first set
     repeat (10) @(posedge core_clk);

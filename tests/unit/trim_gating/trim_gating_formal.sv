@@ -54,8 +54,11 @@ module trim_gating_formal #(
   );
 
   // Both sides on one clock, because the core side reaches the lvds side only
-  // through the request synchronizer and the held bus, which are cut
-  lane_trim #(.PAIRS(14)) trim (
+  // through the request synchronizer and the held bus, which are cut. The
+  // stage of four cycles in place of eight keeps the traces within the base
+  // case. The properties concern the loads that the framer's side applies,
+  // and a shorter stage only lets those loads follow each other sooner.
+  lane_trim #(.PAIRS(14), .STAGE_CYCLES(4)) trim (
     .core_clk            (clock),
     .core_rst_n          (core_rst_n),
     .cfg_valid           (cfg_valid),
