@@ -177,10 +177,10 @@ broken_trim() {
 }
 
 broken_trim trim_codes_unqualified \
-  "s/assign control_load = control_request_at_lvds != control_acknowledge \&\& control_valid;/assign control_load = control_valid;/" \
+  "s/assign control_load  = control_open \&\& !staged \&\& control_valid;/assign control_load  = !staged \&\& control_valid;/" \
   core_clk lvds_sclk 100
 broken_trim trim_codes_raw_flag \
-  "s/assign control_load = control_request_at_lvds != control_acknowledge \&\& control_valid;/assign control_load = control_request != control_acknowledge \&\& control_valid;/" \
+  "s/assign control_open  = control_request_at_lvds != control_acknowledge;/assign control_open  = control_request != control_acknowledge;/" \
   core_clk lvds_sclk 100
 broken_trim trim_status_unqualified \
   "s/end else if (status_request_at_core != status_acknowledge) begin/end else begin/" \
