@@ -467,10 +467,10 @@ ignored and counted in ``STROBE_IGNORED``. An edge exactly 5,200 cycles after it
 is honoured. Each honoured strobe toggles a crossing flag and increments an
 8-bit strobe sequence count, both of which the core samples. The toggle and the
 count are cleared only by the power-on reset, so an lvds reset alone never makes
-the core see a strobe. Both change two sclk cycles after the honoured edge,
-from one flip-flop that copies the decision and that the lvds reset does not
-clear, so that the reset can drop a strobe that it meets but never change the
-toggle or the count alone. The core takes a strobe when it sees the toggle change,
+the core see a strobe. Both change two sclk cycles after the decision that
+honours an edge, from one flip-flop that copies the decision and that the
+lvds reset does not clear, so that the reset can drop a strobe that it meets
+but never change the toggle or the count alone. The core takes a strobe when it sees the toggle change,
 and ignores it (counting ``STROBE_DURING_CLEAR``) while the grid store is still
 being cleared after a core reset.
 

@@ -53,7 +53,7 @@ at both sizes.
 | `doc/verification.rst` | Testbench, cases, proofs, bench tool tests and coverage |
 | `doc/bench_guide.rst` | The host program, bench exports, output check and trace decoder, and how to run them on a board or in simulation |
 | `runs/` | Figures and records of the runs that decided something, with a placement picture |
-| `RELEASE_NOTES.md` | What releases 1.0 to 1.4 contain and how to rebuild every result |
+| `RELEASE_NOTES.md` | What releases 1.0 to 1.5 contain and how to rebuild every result |
 
 ## Building and testing
 
@@ -75,7 +75,8 @@ short top-level cases in Verilator at the build's grid size (`BLOCKS`, 136)
 with `smoke_b128` and `cutoff_edges_b128` at 128, the arrival-order case
 (`make order`), three random seeds and the committed random recipes of 31
 symbols (`make regress-ci`), synthesizes the whole design with `synth_ecp5`,
-packs it for the device with the committed constraints, plants the faults of
+checks its reset crossings against `flow/reset_crossings.tsv` (`make
+resets`), packs it for the device with the committed constraints, plants the faults of
 `tests/faults/faults.tsv` in copies of the design, failing unless each is
 caught, feeds the flow checks bad inputs (`tests/flow_checks`), and runs the
 tests of the bench tools (`tests/bench`, `make bench`), among them live host
@@ -83,8 +84,8 @@ sessions over the lock-step pipe. It runs every step even after a failure and
 ends with the count of steps passed and failed.
 
 The steps run in three lanes side by side. One lane makes lint, the model
-tests, the pin check, the flow checks, synthesis, pack, the order case and
-the random seeds in turn, the last two on two jobs. The second makes the unit
+tests, the pin check, the flow checks, synthesis, the reset crossing check,
+pack, the order case and the random seeds in turn, the last two on two jobs. The second makes the unit
 tests and the short cases, and starts at most `JOBS` - 1 processes at once.
 The third builds the testbench models (`make testbench`), then runs the bench
 tests and the planted faults. One Verilator model per build variant, kept in
@@ -104,7 +105,7 @@ Release runs are outside continuous integration:
 |---|---|
 | `make model` | Both Murphi models and their planted faults |
 | `make ooc` | Out-of-context timing of every unit on four seeds |
-| `make pnr` | Place and route of the whole design on seeds 1 to 4 side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary and placement picture; passes when every seed reports and the release seed (`RELEASE_SEED`, 1) and at least one other meet every clock, hold, crossing and pin check and pack a bitstream |
+| `make pnr` | The reset crossing check, then place and route of the whole design on seeds 1 to 4 side by side, crossing check, pin timing (`flow/io_timing.py`), bitstream, summary and placement picture; passes when every seed reports and the release seed (`RELEASE_SEED`, 1) and at least one other meet every clock, hold, crossing and pin check and pack a bitstream |
 | `make pnr-b128` | `make pnr` at 128 blocks in `build/b128`, with the same pass rule; its placement picture stays in that folder |
 | `make full` | Everything above, the bench tests marked `full`, the line-rate cases, the crossing check's own test, coverage, the four-state run and the netlist run (`make release-sims`), with `make pnr-b128` beside them; every stage runs even after one before it failed, and the target fails if any did |
 | `make regress` | The random regression: every seed of `tests/regress/seeds.tsv` and every committed random recipe at 136 blocks, 12 cases side by side, with each result as it ends and a summary of the margins, the frames moved and the bins (`doc/verification.rst`, Random regression) |
@@ -116,18 +117,72 @@ link to a cache folder.
 
 ## Status
 
-This is release 1.4: the widened grid of 136 blocks per layer with a
-constrained-random regression at the top level, an arrival-order case, the
-registered mode decision, one testbench build per variant and the 128-block
-grid closed again. Its figures come from the release run, `make full` and
-`make regress` of commit 904611e at 136 blocks in a fresh clone with an empty
-build folder and an empty HOME (`runs/release.md`), unless a row names another
-run. Every stage of that run passed. Later commits change documents, run
-records and the notes of the seed list only. `RELEASE_NOTES.md` lists what
-each release contains and how to rebuild every result. The figures of releases
-1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
+This is release 1.5: release 1.4 with the reset crossings of the receive
+ports, the lane trim and the strobe decision mended, a check that finds every
+reset crossing of the synthesized design, reset skew tests on netlists, and
+five behaviours and the decision word's count stated in the specification.
+Its figures come from the release run, `make full` and `make regress` of
+commit 6c48708 at 136 blocks in a fresh clone with an empty build folder and
+an empty HOME (`runs/release.md`), unless a row names another run. Every stage
+of that run passed except `make ooc`, where the output path missed its
+out-of-context target on two of four seeds (the first open target below).
+The layout was placed and routed again from the changed RTL, with no ECO.
+Later commits change documents and run records only. `RELEASE_NOTES.md` lists
+what each release contains and how to rebuild every result. The figures of
+releases 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
 
 ### Met at 136 blocks
+
+| Target | Figure | Source |
+|---|---|---|
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout, LVDS framer with its output modes and mode control, lane trim and an output delay per pair, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 59,821 of 83,640 TRELLIS_COMB, 26,396 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | release run, pack step of `make test` |
+| Every clock and hold on the release seed and on at least one other, all four seeds reported | All four seeds meet every clock with no hold violation (release seed 1: core_clk 59.7 MHz against 50, lvds_sclk 190.8 against 150, sdram_clk_pll 131.5 against 100, usb_clk 69.0 against 60, rx_clk 165.4 to 187.3 against 125, osc_clk 162.7 against 125; the least margin on any seed is rx_clk[2] at 133.3 MHz on seed 4); each seed placed and routed in 19 to 36 min | `runs/pnr_whole_design.md`, run 29 (release run) |
+| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, release run |
+| Bitstream | Packed from all four seeds after every clock, hold, crossing and pin check passed (not committed) | release run |
+| Clock crossings in the routed design | 1,693 endpoints in 22 crossings on every seed, each synchronized and within its bound, among them the two handshakes of the lane trim (worst 3.42 to 4.08 ns from core_clk into `lvds_sclk` against 6.67) and each receive port's `DOMAIN_RESET` request and link-loss hold through synchronizers of their own | release run |
+| Reset crossings found and listed | `make resets` finds 129 paths in the synthesized design on which a reset asserts into logic that a flip-flop outside that reset samples, and each matches a row of `flow/reset_crossings.tsv`: 50 in an accepted form (clear on edges, staged and dropped, one flip-flop, falls only, refreshed snapshot, cut output, not sampled, clock stopped) and 79 open (the last open target); none of them runs from a receive port's MAC into its speed bridge; the check fails on an unlisted path, a stale row, an unknown cell and a bad list | `runs/reset_crossings.md`, every CI run and before each place and route at both sizes |
+| Reset skew tests (each reset alone safe in mid-traffic) | On netlists whose asynchronous controls each arrive through a delay of their own: an `rx[p]` reset swept across the end of a frame (145 points, every delay 0 and seeds 1 to 4), a core reset across a trim load (481 points, seeds 1 to 8) and an lvds reset across a strobe (225 points, seeds 1 to 4), every run with no failed point; on release 1.4's RTL the receive sweep fails on seeds 1, 3 and 4 (a frame committed with a cut length, later frames misaligned), the trim sweep on every seed and the strobe sweep on seeds 1 and 3 | `doc/verification.rst`, Receive, Lane trim and Strobe reset skew; `runs/reset_crossings.md`; every CI run |
+| Every pin on its I/O register, input delay and output delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, and each of the 14 LVDS pairs through its output delay in its IOLOGIC at code 64 with its control pins on `lvds_sclk`, in the routed netlist of every seed | `flow/io_timing.py`, release run; `runs/pin_timing.md` |
+| Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed (two fabric paths moved from release 1.4: `strobe_in` 5.77 ns, the `sdram_dq` enable 4.04 ns), the rest marked assumed; each LVDS pair, the frame pair included, within 360 ps of the forwarded clock pair against a quarter bit of 417 ps; SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, release run, seed 1 |
+| Output modes and lane trim (design review L1 to L5, B5) | 13 cases at 136 blocks through the USB pins: release 1.2's eight, and an `lvds` reset in PRBS7 mode in mid-pattern, in mid-move with the move ending after the reset and before normal output resumes (also on the FPGA map with the DELAYF model), and with a code held, each with `OUTPUT_MODE`, `LANE_STATUS` and `TRIM` read right after the reset; a strobe missed in PRBS7 mode with `FRAMER_MISS` at the model's 1; a mode and trim in one strobe interval for the four-state and netlist runs. The pin checks excuse a pair only inside its move window, and fail with the windows opened 2 us late; planted fault F04 is caught | `doc/verification.rst`, Output modes and lane trim; release run, `make test` |
+| Lane trim gating (design review V2) | No pair's code or reached value changes while the applied mode is normal, a return to normal from a test mode applies only with every pair settled and no code pending or landing, and a code held across an `lvds` reset stays held, on lane_trim with the framer's own mode control and both versions of the delay cell, by k-induction at 128 and 136 blocks, with the properties of release 1.3 on the registered decision and lane_trim's load stage at four cycles in place of eight; twelve broken copies each fail, among them one that takes the arrival of a code into the registered decision | `doc/verification.rst`, Lane trim gating; every CI run |
+| Speed bridge pointer conversion | The two-step Gray conversion equals the one-step conversion two `rx_clk` cycles later for every input sequence, at both widths used (13 and 10 bits), and every Gray code that a side sends is that of its own pointer at the pointer's width, by k-induction; five broken copies each fail, the one with the old increment of the length queue by its induction step | `doc/verification.rst`, Speed bridge Gray conversion; every CI run |
+| SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
+| Short top-level cases at 136 blocks, every register access through the USB pins | 51 of 51 pass, 49 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128, among them the 13 cases of the output modes and the lane trim, the cutoff and malformed edges at and one past block 136, bank hammer, symbol wrap, strobe interval edges and trace outcomes; every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.083 us against 1.95 us) | release run, `make test` |
+| Constrained-random regression at the top level (design review V1, V3 to V5) | `make regress`: 200 seeds of 31 symbols of generator version 4, 120 of them at line rate on four ports, and one of 280 symbols at line rate on four ports with the symbol number wrapping, all passing against the model at 136 blocks, with every RE of every symbol, every counter, STORE_OVERRUN and the status frames compared; frames kept 12 core cycles clear of every cutoff and window opening and link events 92 cycles clear, 11.6% of frames moved and 3.7% dropped; every generator bin and every testbench bin reached, four writes to one bank in one cycle in 173 of 204 cases and queue-full stalls on every port in 167; the committed recipes of the three seeds that failed in release 1.4 (two RTL faults and one model fault, all fixed) pass by name; F01 and F02 caught by each CI seed | `runs/regression.md`, release run |
+| Arrival order (design review V7) | One symbol of 76 sections on 299 REs, 174 of them written by several ports and 133 won on the tie order by port, with two hot banks, sent in six orders (reordered within each port, ports interleaved, sections regrouped into frames, start delays and gaps moved by more than a frame time, and all of these at once): every order's LVDS words bit-identical to the others and to the model at 136 blocks; an order with one priority changed and a capture with one bit flipped each fail | `doc/verification.rst`, Arrival order; release run and every CI run |
+| One register map for the model, the host program and the specification | The reference model takes every register address and field from the bench register map, which its test compares with the specification's tables (177 addresses); a copy of the map with `TRIM` moved is caught; the bench package imports nothing of the model | `doc/verification.rst`, Bench tools; every CI run |
+| Host program (design review B4) | A live session over the lock-step pipe at 136 blocks runs the trim procedure in PRBS7 mode while symbols go out and a streamed trace read that decodes to the same records as one whole read; run twice, it gives identical byte logs; a wrong command byte, a wrong tag, a short stream and a silent link each give their own error and exit 3; the register map agrees with the specification's register tables and a changed copy of either fails; the board transport exits 3 with one line when no bridge is attached | `doc/verification.rst`, Bench tools; release run, `make test` |
+| Bench exports (design review B2) | `smoke`, `strobe_interval_edges` and `rate_bfp9` at 136 blocks replay in the testbench from their exported files alone with every RE of every slot exact; `smoke` also with every frame at either end of its window; `link_loss_committed` and seven other cases refused with their reasons | release run, `make test` |
+| Output check (design review B1) | Passes on the testbench's lane captures of four short cases and, in `make full`, of `rate_bfp9` and `rate_short_sections` at 136 blocks; passes with the counts offset by 192 and 1 and on 300 slots; fails on a flipped bit, a dropped symbol and two swapped lanes, each with its report line | release run, `make test` and `make bench-full` |
+| Trace decoder (design review B3) | The bytes of every trace read response of eight cases at the USB pins decode to the model's records, the partial reads of `trace_full` and the stream that `sdram_reset_mid_read` cuts (reported with the trailer's reason) among them; a corrupted record fails | release run, `make test` |
+| Independent tests of the bench tools | 147 tests written from the documents alone, with their own encoders, pass against the four tools | release run, `make test` |
+| Line rate at 136 blocks, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law, short sections and `trace_rate_one_block` with a trace read running: no drop of an in-spec section, 6,528 REs out on every symbol as counted from the lanes, latency 760 sclk cycles on every symbol, STORE_OVERRUN 0; RX_DV high on 98.0% to 99.1% of each port's line time (frames put off only at the end of the stream, see `runs/rate_runs.md`); the four cases without a trace give every figure of release 1.4, and `trace_rate_one_block` puts off other frames, since the model's strobe take moved two sclk cycles | `runs/rate_runs.md`, release run |
+| Trace at line rate with a trace read running (design review R5), trace read rate | `trace_rate_one_block`: one-block sections on the traced port with no record dropped while 1,000 words stream out at 49.90 MB/s with the bridge model's stretches, one byte on every edge at which the bridge takes one | `runs/rate_runs.md`, release run |
+| Line coverage of the RTL | 98.5% of rtl/core (2,772 of 2,815 lines) over the 51 short cases (target 90%), `lane_trim`, `framer_mode`, `framer_lvds`, `rx_bridge`, `strobe_decision` and `strobe_event_sync` 100%, `rx_mac` 95.9% | `runs/simulation.md`, release run |
+| Four-state run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` whole (326 and 298 us after reset) with every output pin checked: 354,591 and 334,172 pin changes with no unknown outside a move window, 2,193 pin changes with an unknown on a moving pair inside its two windows; PRBS7 and a return to normal with every symbol exact at latency 760; of four planted unknowns, the three outside a window or on a pair that does not move each fail and the one inside passes (Icarus, on the RTL converted at 136 blocks, with the chip models of the delay cells) | `runs/simulation.md`, release run |
+| Netlist run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` pass on the synthesized netlist at 136 blocks, with the DELAYF of every pair and its sequencer: every symbol 6,528 REs at latency 760, PRBS7 with no pattern error and the lanes of the two moving pairs broken only inside their windows (768 and 192 bits excused), 102 counters, STORE_OVERRUN and 52 configuration registers read through the USB pins | `runs/simulation.md`, release run |
+| Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
+| Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI on 904611e (runs 18 and 19) | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
+| The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 6c48708 at 128 blocks, with the output delays, the trim sequencer, the registered mode decision and this release's reset mends, meet every clock with no hold violation (least margin usb_clk at 67.7 MHz against 60 on seed 2), pass the reset crossing, crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 28 (release run) |
+| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` with the order case and the random seeds of CI passed 13 of 13 steps in a clean clone with an empty HOME, in 10 min 50 s on af27b9c and in 8 min 16 s on 3211cda on a machine that ran nothing else; `make test` passed 13 of 13 in 12 min 31 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
+
+### Open
+
+| Target | Best figure | Cause |
+|---|---|---|
+| Out-of-context timing, every unit a third above its clock | 50 of 52 runs met, 74 of 76 clock figures; the output path's lvds_sclk at 226.0, 188.1, 205.8 and 193.2 MHz on seeds 1 to 4 against 200, the misses 25% and 29% above the 150 MHz clock; every other unit as in release 1.4 | The path from a pair's `pending` flag through the OR over the fourteen pairs and the mode decision into the registered decision of `framer_mode`, release 1.4's path, took 0.9 ns more routing after the staged trim load changed the unit's placement. The whole design meets lvds_sclk at 190.8 MHz or more on every seed. Splitting the OR would move the pending flag a cycle against the decision that the gating proof covers, so no fix was tried (`runs/ooc.md`) |
+| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
+| Each domain's reset alone safe in mid-traffic, with no flip-flop sampling a value that a reset is clearing | Of the 129 reset crossings that `make resets` finds in the synthesized design, 50 take an accepted form and 79 are open: the trace capture, trace store and stream FIFO on a core or `sdram` reset alone, the framer behind the output FIFO, the status frame snapshot and the register port's answer on a core reset, and the trace read engine on a loss of `usb_clkout` (`doc/interface.rst`, Reset crossings in the synthesized design) | The check was written in this release and found these paths; the receive ports, the trim load and the strobe toggle and count were mended, the rest were not analyzed path by path or mended. A partly cleared value there can corrupt a trace record, a status frame or the symbol that the reset cuts, or answer a register read with a cleared value |
+
+### Release 1.4, 136 blocks per layer
+
+Release 1.4's figures come from its release run, `make full` and `make
+regress` of commit 904611e at 136 blocks (`runs/release.md`), and from the runs
+that a row names. They were not taken again and stand for that release only,
+before the reset crossings were mended. Every stage of that run passed, and
+its skew target was open as it is now.
 
 | Target | Figure | Source |
 |---|---|---|
@@ -162,12 +217,6 @@ each release contains and how to rebuild every result. The figures of releases
 | Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
 | The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 904611e at 128 blocks, with the output delays, the trim sequencer and the registered mode decision, meet every clock with no hold violation (least margin usb_clk at 70.8 MHz against 60 on seed 3), pass the crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 26 (release run) |
 | Continuous integration within 20 minutes, aimed at 15 | `.ci/run` with the order case and the random seeds of CI passed 13 of 13 steps in a clean clone with an empty HOME, in 10 min 50 s on af27b9c and in 8 min 16 s on 3211cda on a machine that ran nothing else; `make test` passed 13 of 13 in 12 min 31 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
-
-### Open
-
-| Target | Best figure | Cause |
-|---|---|---|
-| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
 
 ### Release 1.3, 136 blocks per layer
 
@@ -299,7 +348,7 @@ again and stand for that release only.
 | Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 8 min 21 s in the release run's fresh clone, and took 9 min 45 s in that of 30f3823 on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
 ## Known issues
 
-Item 1 is the open target above.
+Items 1, 35 and 40 are the open targets above.
 
 1. LVDS skew between two pairs is bounded before trimming at 470 ps in one
    bank and 570 ps across banks 2 and 3, above a quarter bit of 417 ps,
@@ -493,3 +542,44 @@ Item 1 is the open target above.
 34. The lvds reset request now goes through one flip-flop on `osc_clk`.
     osc_clk fell to 128.9 to 153.8 MHz in run 25 from 136.3 to 173.9 in run
     24, and the release run gave 145.8 to 168.4 against 125.
+35. 79 reset crossings are open (the last open target above). The reset
+    crossing check lists them in `flow/reset_crossings.tsv` with what a
+    partly cleared value can do on each, but they were neither analyzed path
+    by path nor mended. The register port's answer is among them: it waits
+    three core cycles for the synchronized core state, which covers reset
+    routes that differ by less than about a core cycle, and a longer wait
+    would change the command time.
+36. The reset crossing check sees structure, not time. The forms that it
+    accepts rest on cycle counts in the RTL and on arguments in
+    `flow/reset_crossings.tsv`, and only the receive port, the lane trim and
+    the strobe decision have a reset skew test. It follows every LUT input,
+    whether the LUT uses it or not, and names a flip-flop by its net or its
+    RTL line, so a rename can make a row stale (`doc/interface.rst`, Reset
+    crossings in the synthesized design).
+37. The trim stage of eight sclk cycles covers reset routes to
+    `core_running` and to the held bus that differ by up to a core cycle. No
+    check bounds the routes of an asynchronous reset, so this rests on the
+    reset skew model of the test (up to 0.85 of a period) and on nextpnr
+    timing each reset net against its clock. The gating proof runs lane_trim
+    with a stage of four cycles, because its broken copies ran out of depth at
+    eight (`doc/verification.rst`, Lane trim gating).
+38. The reset skew tests delay only the asynchronous controls, with one
+    spread per run, and sweep one reset each: `rx_arst_n` (not the link-loss
+    hold or the core reset), the core reset at a trim load, and the lvds
+    reset at a strobe. Receive seed 2 and strobe seeds 2 and 4 never show the
+    fault of release 1.4's RTL. The event count of `strobe_event_sync` is not
+    swept, because with delays on the resets only its flag reaches every count
+    flip-flop at once.
+39. An `rx[p]` reset or a link loss now clears the MAC two or three `rx_clk`
+    cycles after its request, so a frame that ends in those cycles is still
+    committed whole. A trim load reaches the cells eight sclk cycles later,
+    and the core takes a strobe two sclk cycles later, than in release 1.4. The
+    model's nominal strobe take moved with it, so a seed of generator version
+    4 draws a case that can differ slightly from the one that release 1.4
+    drew.
+40. The output path misses its out-of-context target of 200 MHz on lvds_sclk
+    on two of four seeds (188.1 and 193.2 MHz, the first open target above),
+    on the path from the pending flags of the lane trim into the registered
+    mode decision. The release run's place and route of the whole design
+    meets lvds_sclk at 190.8 MHz or more on every seed at 136 blocks and
+    184.2 MHz or more at 128.

@@ -1,5 +1,48 @@
 # Release notes
 
+## Release 1.5
+
+Release 1.5 mends the reset crossings that release 1.4 left in the receive
+ports and the lvds side, and adds a check that finds every such path. A reset
+that asserts between two clock edges clears its flip-flops one at a time, and
+a flip-flop outside that reset that samples them could take some bits cleared
+and others not. The `rx[p]` reset could make a speed bridge commit a frame
+with a cut length and read every later frame of the port from the wrong word,
+a core reset could load a partly cleared code into a trim cell, and an lvds
+reset could flip the strobe toggle or step the sequence count alone. The new
+check lists 129 paths of the whole design: 50 accepted with their forms and 79
+open in the trace, in the framer behind the output FIFO, in the status frame
+snapshot and in the register port's answer. The documents also state five behaviours that they left open
+and the decision word's count against the cutoff. The README gives what is
+met and what is open, each figure with its commit and run record, and the
+known issues. Release 1.4's figures stay as its own.
+
+### Changes from release 1.4
+
+| Change | Where |
+|---|---|
+| The MAC clears on `rx_clk` edges after two flip-flops for the port's own reset and the link-loss hold, and at once only with the core reset and the bridge | `rtl/core/rx_mac.sv`, `rtl/core/rx_port.sv`, `rtl/fpga/dlrx_top.sv`, specification sections Reset of one domain alone and Reset crossings |
+| A trim load waits eight sclk cycles and is dropped if the synchronized core reset state falls, and the acknowledge waits for it | `rtl/core/lane_trim.sv`, specification section Lane trim |
+| The strobe toggle and count, and each event count of the lvds domain, load from one flip-flop of their own; the framer takes the strobe's count from a registered next count | `rtl/core/strobe_decision.sv`, `rtl/core/strobe_event_sync.sv`, `rtl/core/output_path.sv` |
+| The reset crossing check of the synthesized netlist and its list of forms, `make resets` in `make test` and before every place and route, with its flow checks | `flow/reset_crossings.py`, `flow/reset_crossings.tsv`, interface document section Reset crossings in the synthesized design |
+| Reset skew tests of the receive port, the lane trim and the strobe decision on netlists whose asynchronous controls each have a delay of their own, each failing on release 1.4's RTL | `tests/unit/reset_skew/`, verification sections Receive reset skew, Lane trim reset skew and Strobe reset skew |
+| The gating proof takes lane_trim with a stage of four cycles | `tests/unit/trim_gating/trim_gating_formal.sv`, verification section Lane trim gating |
+| The model's nominal strobe take two sclk cycles later; `tx_reset_mid_frame` places its strobe two sclk cycles earlier | `model/dlrx_model/timing.py`, `tests/cases/tx_reset_mid_frame.json` |
+| The decision word's count, the rank-0 write of zero, `SYMBOLS_SENT`, unaligned addresses, `FRAMES_OVERFLOW` and the one-sided reset of `dlrx_pulse_sync` stated | specification, `rtl/core/cells/dlrx_pulse_sync.sv` |
+
+### Rebuilding every result
+
+As for release 1.4 below. `make full` rebuilds every result from the
+committed files, the 128-block place and route among them, and `make regress`
+runs the random regression. The release figures come from `make full` and
+`make regress` of commit 6c48708 in a fresh clone with an empty build folder,
+and from the last four commands of `make release-sims` run by hand at 121d4d3,
+which changes only the crossing check's own test (`runs/release.md`). `make
+full` took 67 min 40 s. Every stage passed except `make ooc`, where the output
+path missed its out-of-context target on two of four seeds, and `make
+release-sims`, which stopped at the crossing check's own test until 121d4d3.
+`make regress` passed 204 of 204 random cases in 13 min 28 s.
+
 ## Release 1.4
 
 Release 1.4 adds a constrained-random regression at the top level and an

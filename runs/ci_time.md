@@ -404,6 +404,17 @@ s and sim 121 s. The first lane took about 659 s, `regress-ci` 242 s and
 `order` 19 s of it, and the third about 705 s (testbench 186 s, bench 362 s
 and faults 157 s).
 
+## Release run of release 1.5, commit 6c48708
+
+`make test` in `make full` of the release run (`runs/release.md`) passed 14
+of 14 steps in 781 s (13 min 1 s), with the 128-block place and route running
+beside it from the start. The first lane ended last, at 781 s, with the new
+step `resets` taking 30 s of it, `regress-ci` 324 s and `order` 21 s. The
+second lane took 773 s (unit 616 s, sim 157 s). Inside `unit` the three parts
+of the reset skew test ran as jobs of their own, receive 163 s, trim 222 s and
+strobe 109 s, beside the gating proof's 459 s. The third lane took 763 s
+(testbench 198 s, bench 355 s and faults 210 s).
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held

@@ -52,6 +52,16 @@ release run:
 
 The faults step took 158 s and 482 s of processor time, 4 of 4 caught.
 
+## Release run of release 1.5, commit 6c48708
+
+`make faults` in `make test` of the release run of 6c48708 (`runs/release.md`)
+caught 4 of 4 in 210 s and 649 s of processor time: F01 by `smoke` in 54 s
+(idle word after 3 of 2,176 data words), F02 by `smoke` in 72 s (2,006
+mismatches), F03 by the pin check rule `lpf-current`, and F04 by
+`lane_trim_one_interval` in 72 s, which stops with exit code 1 on the
+assertion that no code changes in normal mode. Each anchor still matched its
+line exactly once.
+
 ## Release run of release 1.4, commit 904611e
 
 `make faults` in `make test` of the release run of 904611e

@@ -434,3 +434,38 @@ acceptance flag fix of `rx_link` and the length queue fix of `rx_bridge`.
 | trace_capture | clk | 67 | 86.7 to 93.5 |
 | trace_reader | sdram_clk, usb_clk | 133, 80 | 158.5 to 171.3, 189.3 to 191.9 |
 | trace_store | core_clk, sdram_clk | 67, 133 | 160.2 to 172.0, 161.1 to 172.1 |
+
+## Release run of release 1.5, `make ooc` on commit 6c48708
+
+`make ooc` at 136 blocks in the release run of 6c48708 (`runs/release.md`),
+52 runs of 13 units on four seeds, eight side by side while the 128-block
+place and route ran beside them, in 358 s. 50 of 52 runs met every clock, 74
+of 76 clock figures, with no hold violation. The output path missed its
+lvds_sclk target on seeds 2 and 4. The units whose netlists this release did
+not change gave release 1.4's figures exactly.
+
+| unit | clock | target MHz | release 1.4 | release 1.5 |
+|---|---|---|---|---|
+| rx_port | rx_clk | 167 | 203.0 to 222.6 | 187.9 to 210.4 |
+| rx_port | core_clk | 67 | 140.3 to 144.8 | 140.9 to 143.4 |
+| output_path | lvds_sclk | 200 | 213.9 to 228.9 | 226.0, 188.1 missed, 205.8, 193.2 missed |
+| output_path | core_clk | 67 | 124.6 to 133.2 | 123.3 to 132.1 |
+
+On every seed the output path's lvds_sclk critical path runs from a pair's
+`pending` flag through the OR over the fourteen pairs (`trims_pending_next`)
+and the mode decision into the registered decision of `framer_mode`, five LUT
+levels with 1.48 ns of logic. Only its routing moved, from 2.95 ns on seed 1
+to 3.84 ns on seed 2:
+
+    Info:   clk-to-q  0.40  0.40 Source u_lane_trim.update_LUT4_Z_2_C_TRELLIS_FF_Q_1.Q
+    Info:    routing  0.82  4.51 Net trims_pending_next (77,43) -> (77,47)
+    Info:      setup  0.00  5.32 Source u_lane_trim.landed_LUT4_D_Z_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D_Z_TRELLIS_FF_DI.DI
+    Info: 1.48 ns logic, 3.84 ns routing
+
+The path is release 1.4's. The staged load of this release does not lie on
+it, but it changed the unit's netlist and so its placement. The aborted
+release run of d0dbdc9, with a stage of four cycles, met on all four seeds
+(204.9 to 224.8 MHz). The two misses are 25% and 29% above the 150 MHz clock,
+short of the third that out-of-context runs aim for. No fix was tried, since
+splitting the OR would move the pending flag a cycle later against the
+decision that the gating proof covers.

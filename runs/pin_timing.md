@@ -249,3 +249,26 @@ run of 30f3823. Only the two fabric paths moved:
 Seeds 2, 3 and 4 had the `sdram_dq` enable at 3.65 to 4.16 ns and
 `strobe_in` at 1.50 to 2.60 ns. Run 14 on 58e8228, with the same RTL, gave
 the same tables for seed 1.
+
+## Release run of release 1.5, commit 6c48708
+
+`flow/io_timing.py` in `make pnr` of the release run of 6c48708
+(`runs/release.md`) passed on every seed at 136 blocks, and in `make
+pnr-b128` on every seed at 128 blocks. At 136 blocks, seed 1:
+
+    io_timing: SDRAM write: 32 sdram_dq enables come from fabric, 4.04 ns to the T pin; the enable lags the first word by -6.45 ns with the assumed buffers, write setup margin 2.80 ns
+    io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold
+
+Every figure of the pins on I/O registers, the clock insertions, the LVDS
+skew and the SDRAM read round trip is release 1.4's. Only the two fabric paths
+moved, and the interface document now takes them from this run:
+
+| Figure, seed 1 | Release 1.4, 904611e | Release 1.5, 6c48708 |
+|---|---|---|
+| `sdram_dq` enable, fabric to pad, worst of 32 | 3.33 ns | 4.04 ns |
+| Lag of the enable behind the first word | -7.16 ns | -6.45 ns |
+| `strobe_in` pad to first flip-flop | 5.47 ns | 5.77 ns |
+
+Seeds 2, 3 and 4 had the `sdram_dq` enable at 3.43 to 4.35 ns and `strobe_in`
+at 3.71 to 4.10 ns. The margin of the first word stays 2.80 ns on every seed,
+since the enable leads the word.

@@ -1033,3 +1033,56 @@ rule, and packs a bitstream. The input of the lvds reset synchronizer arrives
 core_clk at 61.8 MHz against 50 on seed 1 at 136 blocks. These 128-block
 figures replace those of run 19, which came before the output delays.
 `runs/placement.png` is seed 1 of run 27.
+
+## Release run of d0dbdc9, stopped
+
+`make full` of commit d0dbdc9 in a fresh clone started at 23:59:19 and was
+stopped during `make pnr`, after `make test` (14 of 14 steps), `make model`
+and `make ooc` (52 of 52 runs met) had passed and seed 4 of the 128-block run
+had met every clock and check. The trim part of the reset skew test had just
+shown that the trim stage of four cycles fails seeds 5 and 8
+(`runs/reset_crossings.md`), so the RTL changed and its layout with it. No
+figure of this run is used elsewhere.
+
+## Runs 28 and 29: release run of release 1.5, commit 6c48708
+
+`make pnr-b128` at 128 blocks (run 28) and `make pnr` at 136 blocks (run 29)
+as part of `make full` of commit 6c48708 in a fresh clone with an empty build
+folder (`runs/release.md`). The 128-block run started with `make test` and
+the 136-block run after `make ooc`. Each first ran the new reset crossing
+check of its own synthesis (129 crossings, 50 accepted, 79 open, PASS at both
+sizes). Place and route took 28 to 34 min per seed at 128 and 19 to 36 min at
+136, and the stages 2,434 s and 2,489 s with their synthesis.
+
+| 136 blocks, 6c48708 (run 29) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 59.7 | 68.9 | 65.3 | 62.2 |
+| lvds_sclk (150) | 190.8 | 196.9 | 196.1 | 202.3 |
+| osc_clk (125) | 162.7 | 168.3 | 161.0 | 178.2 |
+| rx_clk[0] to rx_clk[3] (125) | 165.4, 176.2, 187.3, 169.0 | 170.9, 173.8, 183.9, 147.0 | 193.6, 192.7, 181.3, 190.5 | 183.2, 182.1, 133.3, 180.0 |
+| sdram_clk_pll (100) | 131.5 | 123.8 | 121.4 | 129.2 |
+| usb_clk (60) | 69.0 | 72.9 | 67.7 | 75.2 |
+
+| 128 blocks, 6c48708 (run 28) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 64.8 | 67.3 | 68.6 | 65.3 |
+| lvds_sclk (150) | 195.2 | 194.9 | 184.2 | 195.8 |
+| osc_clk (125) | 168.6 | 177.6 | 162.7 | 163.6 |
+| rx_clk[0] to rx_clk[3] (125) | 192.1, 158.4, 178.6, 192.1 | 174.5, 184.0, 183.6, 175.2 | 198.5, 186.6, 178.5, 177.7 | 198.9, 202.3, 171.2, 193.1 |
+| sdram_clk_pll (100) | 129.2 | 138.5 | 124.1 | 128.2 |
+| usb_clk (60) | 68.7 | 67.7 | 69.1 | 70.0 |
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS   (both runs)
+
+At both sizes every seed meets every clock with no hold violation, routes 9
+of 9 global buffers on global networks, passes the crossing check and the pin
+check with its output-delay rule, and packs a bitstream. The crossing check
+finds 1,693 endpoints in 22 crossings, against 1,700 in 26 before: the two
+reset synchronizers in front of each receive port's MAC are gone, and each
+port now takes its `DOMAIN_RESET` request and its link-loss hold through a
+two-flop synchronizer each. The trim handshake's worst delay from core_clk into
+lvds_sclk is 3.42 to 4.08 ns at 136 blocks and 2.76 to 5.50 ns at 128,
+against 6.67. nextpnr counts 56,457 LUT4 and 26,397 flip-flops at 136 and
+56,218 and 26,374 at 128. The least margin is rx_clk[2] at 133.3 MHz against
+125 on seed 4 at 136 blocks, then core_clk at 59.7 MHz against 50 on seed 1.
+`runs/placement.png` is seed 1 of run 29.

@@ -33,6 +33,25 @@ review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 The runs in this section and in the two release sections below are at 128
 blocks per layer.
 
+## Release run of release 1.5, commit 6c48708, 136 blocks
+
+The same run as part of the release run of 6c48708 (`runs/release.md`), with
+this release's reset mends and the model's strobe take two sclk cycles later.
+All five cases passed in 18 to 25 s each. The four cases without a trace give
+every figure of release 1.4 row for row: 6,528 REs out on every one of 31
+symbols, latency 760, `STORE_OVERRUN` 0, no drop, the same sections accepted
+and the same RX_DV occupancy. `trace_rate_one_block` moved, because the model
+puts off the frames whose header checks fall within a strobe's timing spread,
+and that spread now sits two sclk cycles later:
+
+| case | symbols | REs offered per symbol | REs out per symbol | sections accepted | late, early, refused, malformed, dropped frames | latency (sclk) | STORE_OVERRUN | RX_DV occupancy per port (%) | frames put off per port | result |
+|---|---|---|---|---|---|---|---|---|---|---|
+| trace_rate_one_block | 31 | 5,982 | 6,528 | 7,701 | 0, 0, 0, 0, 0 | 760 | 0 | 99.02, 98.75, 98.56, 98.76 | 0, 16, 23, 15 | pass |
+
+Its trace read moved 4,004 bytes after the header in 80.233 us, 49.90 MB/s,
+with no record dropped. `make bench-full` then passed the output check on the
+lane captures of `rate_bfp9` and `rate_short_sections`.
+
 ## Release run of release 1.4, commit 904611e, 136 blocks
 
 The same run as part of the release run of 904611e (`runs/release.md`), with

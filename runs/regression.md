@@ -40,6 +40,32 @@ the 12 lines of version 1 with the same seed numbers were listed as not run.
 Runs 11 and 12 ran at 097d4f7 while the changes of 9d9c1c5 were made to
 `scripts/regress.py`, which take no effect with `--no-committed`.
 
+## Release run of release 1.5, commit 6c48708
+
+`make regress PYTHON=/usr/bin/python3 BUILD=build` after `make full` in the
+fresh clone of the release run (`runs/release.md`), 12 jobs, while the last
+simulations of the release run ran beside it. It took 808 s: 288 s to draw the
+201 seeds of version 4, 40 s to expand 204 cases, 66 s to build the `-O2`
+model and the rest to run the cases. It ended `204 passed, 0 failed, 600 not
+run (another generator version)` with exit 0.
+
+The model's nominal strobe take moved two sclk cycles in this release, and
+the generator keeps frames clear of the cutoffs and window openings that it
+derives from it, so a seed can draw a slightly different case than in release
+1.4: one seed fewer is at line rate on four ports, and 91 more frames moved.
+
+| Part | Result |
+|---|---|
+| Seeds of version 4, 31 symbols | 200 of 200 passed, 120 at line rate on four ports, 18 heavy and 22 medium and 13 light on four, 27 on three ports |
+| The long seed 1000 of version 4, 280 symbols at line rate on four ports | Passed in 292 s, the symbol number wrapping |
+| Committed recipes | `random_v1_s6`, `random_v2_s10` and `random_v2_s1001` (280 symbols, 306 s) passed |
+| Lines of versions 1 to 3 | 600 not run, since this checkout cannot draw them again |
+| Margins, every seed | cutoff and window opening 12, link and rejoin 92, stop after a frame 22, hot-bank burst 100 after a cutoff and 400 before a take, register write 150 core cycles |
+| Frames moved and dropped | 10,097 and 3,243 of 87,051 drawn (11.6% and 3.7%), at most 19.3% and 12.9% in one seed |
+| Link events moved and dropped | 253 and 21 of 2,203 drawn (11.5% and 1.0%), at most 37.5% and 22.2% in one seed |
+| Generator bins | every bin reached; `priority_tie:4_ports` in 166 of 201 seeds, `mac_drop:disabled` in 27 |
+| Testbench bins | every bin reached: four writes to one bank in one cycle 26,843 times in 173 of 204 cases, queue-full stalls 25,371 to 25,558 a port in 167 to 169 cases, 12,815 bypasses taken in 204 cases |
+
 ## Release run of release 1.4, commit 904611e
 
 `make regress PYTHON=/usr/bin/python3 BUILD=build` after `make full` in the

@@ -1,5 +1,43 @@
 # Release runs
 
+## Release 1.5, commit 6c48708, 136 blocks
+
+`make full PYTHON=/usr/bin/python3 BUILD=build` and then `make regress
+PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit 6c48708 at
+`/tmp/release9`, with `build/` a link to an empty folder, an empty HOME and
+only the tool folders on PATH, `BLOCKS` at its default of 136. `make full`
+started at 00:52:53 and ended at 02:00:33, 4,060 s (67 min 40 s) later, with
+`test: 5 passed, 2 failed (ooc release-sims)` and exit 2. `make pnr-b128` ran
+beside the other stages from the start, and two reset skew runs of the lane
+trim ran on the same machine for a while.
+
+| part | result | wall time |
+|---|---|---|
+| `make test` | 14 of 14 steps; 51 of 51 short cases, 49 at 136 blocks and two at 128; the reset crossing check with 129 paths listed, 50 accepted and 79 open; the order case; 5 of 5 random cases of CI; 4 of 4 planted faults caught; 22 of 22 unit test jobs, the reset skew test in its three parts among them; 5 of 5 bench folders, 311 tests (`runs/ci_time.md`, `runs/reset_crossings.md`, `runs/faults.md`) | 781 s |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | 129 s |
+| `make ooc` | FAILED: 50 of 52 runs met, the output path's lvds_sclk at 188.1 and 193.2 MHz against 200 on seeds 2 and 4 (`runs/ooc.md`) | 358 s |
+| `make pnr` | every seed meets every clock and check and packs a bitstream, release rule met (`runs/pnr_whole_design.md`, run 29, `runs/pin_timing.md`) | 2,489 s with its synthesis |
+| `make pnr-b128` | every seed at 128 blocks meets every clock and check and packs a bitstream, release rule met (run 28) | 2,434 s with its synthesis, beside the stages above |
+| `make bench-full` | the output check passes on the lane captures of `rate_bfp9` and `rate_short_sections` at 136 blocks | 35 s |
+| `make release-sims` | FAILED: 5 of 5 line-rate cases passed (`runs/rate_runs.md`), then the crossing check's own test failed, because two of its broken copies of lane_trim no longer applied to the staged load, and the recipe stopped before coverage, the four-state run and the netlist run | 267 s |
+
+Commit 121d4d3 changed only `tests/crossings/run.sh`, so that both broken
+copies apply to the staged load again. The clone was moved to 121d4d3, which
+has the same RTL as 6c48708, and the four remaining commands of `make
+release-sims` ran by hand, in the clone with the same environment, beside
+`make regress`: the crossing check's own test passed (every check, both broken
+copies with 200 unsynchronized endpoints), coverage of the 51 cases gave 98.5%
+of rtl/core, and the four-state run and the netlist run passed
+(`runs/simulation.md`).
+
+`make regress` followed `make full` in the same clone at 02:00:33 and ended at
+02:14:01, 808 s later, with `204 passed, 0 failed, 600 not run (another
+generator version)` and exit 0 (`runs/regression.md`).
+
+An earlier release run of d0dbdc9 was stopped during its place and route,
+when the trim part of the reset skew test showed that the trim stage of four
+cycles was too short (`runs/reset_crossings.md`, `runs/pnr_whole_design.md`).
+
 ## Release 1.4, commit 904611e, 136 blocks
 
 `make full PYTHON=/usr/bin/python3 BUILD=build` and then `make regress

@@ -24,6 +24,7 @@ otherwise.
 | 4 | event counts from one flip-flop each | 113 | The four event flags of the `lvds` domain reach one flip-flop each instead of the 8 bits of each count |
 | 5 | same, with `flow/reset_crossings.tsv` | 113 | 52 accepted, 61 open, 0 unlisted, 0 stale; PASS |
 | 6 | same, the script now also following block RAM | 129 | 16 more through the block RAMs of the trace FIFOs and the stream FIFO, all in the open trace paths; 52 accepted, 77 open; PASS |
+| 7 | trim stage of eight cycles, the register port's answer listed as open | 129 | 50 accepted, 79 open; PASS |
 
 Lines from run 1:
 
@@ -48,16 +49,18 @@ beyond that one's, only releases on a clock edge, and the script now passes
 over it, which gave the 146 of run 1. Runs 1 to 4 printed the names of the first version of the script, so
 their names differ in form from those of run 5.
 
-The 77 open paths are in the trace capture, the trace store and the stream
+The 79 open paths are in the trace capture, the trace store and the stream
 FIFO (an `sdram` reset or a core reset alone), in the framer behind the output
-FIFO and in the status frame snapshot (a core reset), and in the trace read
-engine (a loss of `usb_clkout`). They were found by this check and not mended
+FIFO, the status frame snapshot and the register port's answer (a core
+reset), and in the trace read engine (a loss of `usb_clkout`). They were found by this check and not mended
 here. The README lists them as a known issue.
 
 Not run: the check on the 128-block netlist outside the release run, and any
 delay figure, since the check sees structure only.
 
-## Receive reset skew test
+## Reset skew tests
+
+### Receive
 
 `tests/unit/reset_skew` sweeps `rx_arst_n` across the end of a frame on a
 netlist of `rx_port` whose asynchronous controls each arrive through a delay
@@ -73,4 +76,26 @@ At the first failed point of 43a70ce, seed 1 read the target frame with 52
 bytes in place of 53 and then frames from the wrong word, seed 3 read it with
 1 byte in place of 65, and seed 4 committed a length of 0 and read 512 words
 without `frm_last`. Seeds 1, 3 and 4 gave the same points on three and four
-repeated runs. The run on 172261c took 2 min 30 s.
+repeated runs. The run on 172261c took 2 min 30 s, and `make test` of the release run of 6c48708 gave 0 failed points on every run again.
+
+### Lane trim and strobe decision
+
+The same method on `lane_trim` (a core reset swept after a trim write) and on
+`strobe_decision` (an lvds reset swept -8 to +48 ns around a strobe at the
+minimum interval, 225 points), each with every delay 0 and with seeds of its
+own (`doc/verification.rst`, Lane trim reset skew and Strobe reset skew).
+Points failed:
+
+| RTL | trim sweep | trim, delay 0 | trim, seeds 1 to 8 | strobe, delay 0 | strobe, seeds 1 to 4 |
+|---|---|---|---|---|---|
+| 43a70ce | 0 to 240 ns, 481 points | 0 | 86, 64, 129, 50, 89, 130, 75, 48 | 0 | 1, 0, 20, 0 |
+| 7a13525, trim stage of four cycles | 0 to 160 ns, 321 points | 0 | 0, 0, 0, 0, 15, 0, 0, 2 | 0 | 0, 0, 0, 0 |
+| 6c48708, trim stage of eight cycles | 0 to 240 ns, 481 points | 0 | 0 each | 0 | 0 each |
+
+On 7a13525 seeds 5 and 8 saw the core reset reach `core_running` 16.2 and
+14.2 ns after bits of the held bus had cleared, and the four-cycle stage
+applied a load taken with those bits. The same copy failed the same 15 and 2
+points over the wider sweep of 481 points. This decided the stage of eight
+cycles and stopped the release run of d0dbdc9 (`runs/release.md`). The
+strobe decision did not change between 7a13525 and 6c48708; its 6c48708 row
+is from `make test` of the release run.

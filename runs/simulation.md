@@ -74,6 +74,24 @@ Bad inputs, each run once by hand and not kept in the tree:
 | `framer_lvds` applies normal after an lvds reset without waiting for `pairs_settled` | `lane_trim_lvds_reset_mid_move` and `lane_trim_delayf_lvds_reset` stop at 178.621 us on `lane trim: a pair is moving while the applied mode is normal` |
 | `framer_lvds` leaves reset in PRBS7 mode, so no idle word follows an lvds reset | `lane_trim_lvds_reset_prbs` fails: `no change from idle to PRBS7 output at a word boundary between 121.960 and 122.383 us`, with idle mode errors on every lane from 122.109 us |
 
+## Release run of release 1.5, commit 6c48708, 136 blocks
+
+The short set ran in `make test` of the release run on 6c48708
+(`runs/release.md`): 51 of 51 passed in 157 s on the shared testbench models,
+49 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128. The check of
+the move windows passed. The longest register command took 1.083 us (65.0
+`usb_clk` cycles) against 1.95 us (117 cycles). Coverage, the four-state run
+and the netlist run ran by hand at 121d4d3, which has the RTL of 6c48708,
+each at 136 blocks in the clone of the release run, since `make
+release-sims` had stopped before them at the crossing check's own test.
+
+| run | result |
+|---|---|
+| Line coverage of rtl/core | 2,772 of 2,815 lines, 98.5% (target 90%), over all 51 cases; `lane_trim`, `strobe_decision` and `strobe_event_sync` 100%, `rx_mac` 117 of 122 |
+| Four-state run in Icarus, `smoke` and `lane_trim_one_interval` whole | Pass in 83 and 90 s; 354,591 and 334,172 pin changes with no unknown outside a move window; 2,193 pin changes with an unknown on a moving pair inside its two windows |
+| Planted unknowns | 4 of 4 as required |
+| Netlist run, `smoke` and `lane_trim_one_interval` | Both pass on the netlist of `synth_ecp5` (207 s), in 20 and 19 s: every symbol 6,528 REs at latency 760, PRBS7 with no pattern error, 768 bits of `lvds_data[3]` and 192 of `lvds_frame` excused inside their move windows, STORE_OVERRUN 0, 102 counters and 52 configuration registers read through the USB pins |
+
 ## Release run of release 1.4, commit 904611e, 136 blocks
 
 The short set ran in `make test` of the release run on 904611e
