@@ -125,9 +125,13 @@ Its figures come from the release run, `make full` and `make regress` of
 commit 6c48708 at 136 blocks in a fresh clone with an empty build folder and
 an empty HOME (`runs/release.md`), unless a row names another run. Every stage
 of that run passed except `make ooc`, where the output path missed its
-out-of-context target on two of four seeds (the first open target below).
-The layout was placed and routed again from the changed RTL, with no ECO.
-Later commits change documents and run records only. `RELEASE_NOTES.md` lists
+out-of-context target on two of four seeds (the first open target below), and
+`make release-sims`, which stopped at the crossing check's own test because
+two of its broken copies of lane_trim no longer applied. Commit 121d4d3 mends
+only that test, and the test and the simulations after it then passed at
+121d4d3 in the same clone. The layout was placed and routed again from the
+changed RTL, with no ECO. Later commits change documents and run records
+only. `RELEASE_NOTES.md` lists
 what each release contains and how to rebuild every result. The figures of
 releases 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
 
@@ -140,8 +144,8 @@ releases 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
 | Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, release run |
 | Bitstream | Packed from all four seeds after every clock, hold, crossing and pin check passed (not committed) | release run |
 | Clock crossings in the routed design | 1,693 endpoints in 22 crossings on every seed, each synchronized and within its bound, among them the two handshakes of the lane trim (worst 3.42 to 4.08 ns from core_clk into `lvds_sclk` against 6.67) and each receive port's `DOMAIN_RESET` request and link-loss hold through synchronizers of their own | release run |
-| Reset crossings found and listed | `make resets` finds 129 paths in the synthesized design on which a reset asserts into logic that a flip-flop outside that reset samples, and each matches a row of `flow/reset_crossings.tsv`: 50 in an accepted form (clear on edges, staged and dropped, one flip-flop, falls only, refreshed snapshot, cut output, not sampled, clock stopped) and 79 open (the last open target); none of them runs from a receive port's MAC into its speed bridge; the check fails on an unlisted path, a stale row, an unknown cell and a bad list | `runs/reset_crossings.md`, every CI run and before each place and route at both sizes |
-| Reset skew tests (each reset alone safe in mid-traffic) | On netlists whose asynchronous controls each arrive through a delay of their own: an `rx[p]` reset swept across the end of a frame (145 points, every delay 0 and seeds 1 to 4), a core reset across a trim load (481 points, seeds 1 to 8) and an lvds reset across a strobe (225 points, seeds 1 to 4), every run with no failed point; on release 1.4's RTL the receive sweep fails on seeds 1, 3 and 4 (a frame committed with a cut length, later frames misaligned), the trim sweep on every seed and the strobe sweep on seeds 1 and 3 | `doc/verification.rst`, Receive, Lane trim and Strobe reset skew; `runs/reset_crossings.md`; every CI run |
+| Reset crossings found and listed | `make resets` finds 129 paths in the synthesized design on which a reset asserts into logic that a flip-flop outside that reset samples, and each matches a row of `flow/reset_crossings.tsv`: 50 in an accepted form (staged and dropped, one flip-flop, falls only, refreshed snapshot, cut output, not sampled, clock stopped) and 79 open (the last open target); none of them runs from a receive port's MAC into its speed bridge; the check fails on an unlisted path, a stale row, an unknown cell and a bad list | `runs/reset_crossings.md`, every CI run and before each place and route at both sizes |
+| Reset skew tests of the mended paths | On netlists whose asynchronous controls each arrive through a delay of their own: an `rx[p]` reset swept across the end of a frame (145 points, every delay 0 and seeds 1 to 4), a core reset across a trim load (481 points, seeds 1 to 8) and an lvds reset across a strobe (225 points, seeds 1 to 4), every run with no failed point; on release 1.4's RTL the receive sweep fails on seeds 1, 3 and 4 (a frame committed with a cut length, later frames misaligned), the trim sweep on every seed and the strobe sweep on seeds 1 and 3 | `doc/verification.rst`, Receive, Lane trim and Strobe reset skew; `runs/reset_crossings.md`; every CI run |
 | Every pin on its I/O register, input delay and output delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, and each of the 14 LVDS pairs through its output delay in its IOLOGIC at code 64 with its control pins on `lvds_sclk`, in the routed netlist of every seed | `flow/io_timing.py`, release run; `runs/pin_timing.md` |
 | Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
 | External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed (two fabric paths moved from release 1.4: `strobe_in` 5.77 ns, the `sdram_dq` enable 4.04 ns), the rest marked assumed; each LVDS pair, the frame pair included, within 360 ps of the forwarded clock pair against a quarter bit of 417 ps; SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, release run, seed 1 |
@@ -166,7 +170,7 @@ releases 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
 | Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI on 904611e (runs 18 and 19) | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
 | The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 6c48708 at 128 blocks, with the output delays, the trim sequencer, the registered mode decision and this release's reset mends, meet every clock with no hold violation (least margin usb_clk at 67.7 MHz against 60 on seed 2), pass the reset crossing, crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 28 (release run) |
-| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` with the order case and the random seeds of CI passed 13 of 13 steps in a clean clone with an empty HOME, in 10 min 50 s on af27b9c and in 8 min 16 s on 3211cda on a machine that ran nothing else; `make test` passed 13 of 13 in 12 min 31 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
+| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` passed 14 of 14 steps in a clean clone of ca9a956 with an empty HOME in 10 min 17 s on a machine that ran nothing else, the reset crossing check and the three parts of the reset skew test among them; `make test` passed 14 of 14 in 13 min 1 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
 
 ### Open
 

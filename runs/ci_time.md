@@ -415,6 +415,16 @@ of the reset skew test ran as jobs of their own, receive 163 s, trim 222 s and
 strobe 109 s, beside the gating proof's 459 s. The third lane took 763 s
 (testbench 198 s, bench 355 s and faults 210 s).
 
+## .ci/run on commit ca9a956
+
+`.ci/run` in a fresh clone of ca9a956, the commit that states release 1.5,
+with an empty HOME and only the tool folders on PATH, on a machine that ran
+nothing else: 14 of 14 steps passed and it ended with exit 0 after 617 s
+(10 min 17 s). The three lanes ended within 7 s of each other: the first at
+611 s (synth 215 s, resets 22 s, `regress-ci` 226 s), the second at 605 s
+(unit 486 s, sim 119 s) and the third at 612 s (testbench 174 s, bench 282 s,
+faults 156 s).
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held
