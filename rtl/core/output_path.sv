@@ -185,15 +185,24 @@ module output_path
     .clk(lvds_sclk), .arst_n(fifo_read_arst_n), .rst_sync_n(fifo_read_sync_n), .rst_n(fifo_read_rst_n)
   );
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic fifo_write_cleared;
+  logic fifo_read_cleared;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   dlrx_async_fifo #(.DEPTH(512), .WIDTH(144), .OUTPUT_REGISTER(1'b1)) u_output_fifo (
     .write_clk    (core_clk),
     .write_rst_n  (fifo_write_rst_n),
+    .write_peer_rst_n (1'b1),
+    .write_cleared    (fifo_write_cleared),
     .write_enable (fifo_write),
     .write_data   (fifo_write_data),
     .write_full   (fifo_full),
     .write_level  (fifo_level),
     .read_clk     (lvds_sclk),
     .read_rst_n   (fifo_read_rst_n),
+    .read_peer_rst_n  (1'b1),
+    .read_cleared     (fifo_read_cleared),
     .read_enable  (fifo_read),
     .read_data    (fifo_read_data),
     .read_valid   (fifo_valid)

@@ -143,15 +143,24 @@ module trace_reader #(
     .clk(usb_clk), .arst_n(sdram_rst_n), .rst_n(usb_stream_rst_n)
   );
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic fifo_write_cleared;
+  logic fifo_read_cleared;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   dlrx_async_fifo #(.DEPTH(STREAM_DEPTH), .WIDTH(32)) u_stream_fifo (
     .write_clk    (sdram_clk),
     .write_rst_n  (sdram_rst_n),
+    .write_peer_rst_n (1'b1),
+    .write_cleared    (fifo_write_cleared),
     .write_enable (stream_write),
     .write_data   (landing_data),
     .write_full   (stream_full),
     .write_level  (stream_level),
     .read_clk     (usb_clk),
     .read_rst_n   (usb_stream_rst_n),
+    .read_peer_rst_n  (1'b1),
+    .read_cleared     (fifo_read_cleared),
     .read_enable  (stream_pop),
     .read_data    (stream_data),
     .read_valid   (stream_valid)

@@ -91,15 +91,24 @@ module trace_store (
   assign fifo_level = 13'(bank_level[0]) + 13'(bank_level[1]);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic fifo_write_cleared;
+    logic fifo_read_cleared;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     dlrx_async_fifo #(.DEPTH(2048), .WIDTH(32)) u_fifo (
       .write_clk    (core_clk),
       .write_rst_n  (fifo_write_rst_n),
+      .write_peer_rst_n (1'b1),
+      .write_cleared    (fifo_write_cleared),
       .write_enable (bank_write[b]),
       .write_data   (bank_write_data[b]),
       .write_full   (bank_full[b]),
       .write_level  (bank_level[b]),
       .read_clk     (sdram_clk),
       .read_rst_n   (fifo_read_rst_n),
+      .read_peer_rst_n  (1'b1),
+      .read_cleared     (fifo_read_cleared),
       .read_enable  (bank_pop[b]),
       .read_data    (bank_head[b]),
       .read_valid   (bank_valid[b])

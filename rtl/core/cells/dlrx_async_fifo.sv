@@ -1,8 +1,13 @@
 // Asynchronous FIFO with Gray-coded pointers
 
 // The read side shows the head word without a pop (first word fall through).
-// Each pointer crosses as Gray code through two flops, so full and empty are
-// pessimistic by the crossing delay and never wrong. The read side keeps three
+// Each pointer crosses as Gray code through three flops, so full and empty are
+// pessimistic by the crossing delay and never wrong. Each side has an
+// asynchronous reset of its own domain, and the reset of the other side's
+// domain clears it on its own edges through two flops. The logic that uses one
+// side then never sees a value that the other domain's reset has split, and a
+// pointer that such a reset splits reaches the pointer logic one edge after
+// the side that it enters is cleared. The read side keeps three
 // fetched words in registers and fetches from registered state only, so the
 // consumer's pop never reaches the RAM enable in the same cycle. With
 // OUTPUT_REGISTER the RAM read takes two cycles, and the second stage maps to
@@ -16,6 +21,8 @@ module dlrx_async_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_peer_rst_n,
+  output logic             write_cleared,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
@@ -23,6 +30,8 @@ module dlrx_async_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst_n,
+  input  logic             read_peer_rst_n,
+  output logic             read_cleared,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
   output logic             read_valid
@@ -39,8 +48,8 @@ module dlrx_async_fifo #(
     return b;
   endfunction
 
-  logic [AW:0] write_pointer, write_gray, write_gray_at_read;
-  logic [AW:0] read_pointer, read_gray, read_gray_at_write;
+  logic [AW:0] write_pointer, write_gray, write_gray_crossed, write_gray_at_read;
+  logic [AW:0] read_pointer, read_gray, read_gray_crossed, read_gray_at_write;
   logic [AW:0] read_pointer_at_write;
   logic [AW:0] write_pointer_next, write_level_next;
   logic        fetch;
@@ -52,17 +61,24 @@ module dlrx_async_fifo #(
   logic [WIDTH-1:0] ram_data;
   logic [WIDTH-1:0] held0, held1, held2;
 
+  // clear each side on its own edges while the other domain is in reset
+  dlrx_sync #(.RESET_VALUE(1'b1)) u_write_clear_sync (
+    .clk(write_clk), .rst_n(write_rst_n), .d(!write_peer_rst_n), .q(write_cleared)
+  );
+
+  dlrx_sync #(.RESET_VALUE(1'b1)) u_read_clear_sync (
+    .clk(read_clk), .rst_n(read_rst_n), .d(!read_peer_rst_n), .q(read_cleared)
+  );
+
   // write side; level and full are registered and may lag a freed entry
   assign write_pointer_next = write_pointer + (AW+1)'(write_enable && !write_full);
   assign write_level_next   = write_pointer_next - read_pointer_at_write;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
-      write_pointer         <= '0;
-      write_gray            <= '0;
-      read_pointer_at_write <= '0;
-      write_level           <= '0;
-      write_full            <= 1'b0;
+      {write_pointer, write_gray, read_pointer_at_write, write_level, write_full} <= '0;
+    end else if (write_cleared) begin
+      {write_pointer, write_gray, read_pointer_at_write, write_level, write_full} <= '0;
     end else begin
       write_pointer         <= write_pointer_next;
       write_gray            <= to_gray(write_pointer_next);
@@ -72,14 +88,25 @@ module dlrx_async_fifo #(
     end
   end
 
+  // Give each pointer a third flop, one more than the clear takes.
   dlrx_sync #(.WIDTH(AW+1)) u_read_gray_sync (
-    .clk(write_clk), .rst_n(write_rst_n), .d(read_gray), .q(read_gray_at_write)
+    .clk(write_clk), .rst_n(write_rst_n), .d(read_gray), .q(read_gray_crossed)
   );
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) read_gray_at_write <= '0;
+    else              read_gray_at_write <= read_gray_crossed;
+  end
 
   // read side
   dlrx_sync #(.WIDTH(AW+1)) u_write_gray_sync (
-    .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_at_read)
+    .clk(read_clk), .rst_n(read_rst_n), .d(write_gray), .q(write_gray_crossed)
   );
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) write_gray_at_read <= '0;
+    else             write_gray_at_read <= write_gray_crossed;
+  end
 
   // fetches on their way through the RAM
   assign in_flight   = fetched[LATENCY-1];
@@ -91,12 +118,9 @@ module dlrx_async_fifo #(
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      read_pointer <= '0;
-      read_gray    <= '0;
-      fetched      <= '0;
-      head         <= '0;
-      tail         <= '0;
-      count        <= '0;
+      {read_pointer, read_gray, fetched, head, tail, count} <= '0;
+    end else if (read_cleared) begin
+      {read_pointer, read_gray, fetched, head, tail, count} <= '0;
     end else begin
       fetched   <= LATENCY == 2 ? LATENCY'({fetched[0], fetch}) : LATENCY'(fetch);
       if (fetch) begin
@@ -127,7 +151,7 @@ module dlrx_async_fifo #(
   if (OUTPUT_REGISTER) begin : g_registered
     dlrx_ram_2clk_reg #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
       .write_clk(write_clk),
-      .write_enable(write_enable && !write_full),
+      .write_enable(write_enable && !write_full && !write_cleared),
       .write_address(write_pointer[AW-1:0]),
       .write_data(write_data),
       .read_clk(read_clk),
@@ -139,7 +163,7 @@ module dlrx_async_fifo #(
   end else begin : g_plain
     dlrx_ram_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
       .write_clk(write_clk),
-      .write_enable(write_enable && !write_full),
+      .write_enable(write_enable && !write_full && !write_cleared),
       .write_address(write_pointer[AW-1:0]),
       .write_data(write_data),
       .read_clk(read_clk),

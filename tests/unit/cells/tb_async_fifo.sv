@@ -7,6 +7,7 @@ module tb_async_fifo;
   logic write_enable = 0, read_enable;
   logic [15:0] write_data = 0, read_data;
   logic write_full, read_valid;
+  logic write_peer_rst_n = 1, read_peer_rst_n = 1, write_cleared, read_cleared;
   logic [4:0] write_level;
   int sent = 0, received = 0, errors = 0;
 
@@ -25,7 +26,7 @@ module tb_async_fifo;
   end
 
   always @(negedge write_clk) begin
-    write_enable <= write_rst_n && sent < 4000 && $urandom_range(0, 3) != 0;
+    write_enable <= write_rst_n && !write_cleared && sent < 4000 && $urandom_range(0, 3) != 0;
     write_data   <= 16'(sent);
   end
 
