@@ -1835,7 +1835,9 @@ counts it.
 
    * - Paths
      - Status and form
-   * - The held mode and codes of the lane trim into the framer's side
+   * - The held mode and codes of the lane trim into the framer's side, the
+       core fields and request of the status frame into the transmit side's
+       stage
      - Accepted, staged and dropped
    * - Levels and toggles into two-flop synchronizers, and the strobe,
        ignored, miss, sent and not-normal flags into their own flip-flops
@@ -1854,8 +1856,6 @@ counts it.
        on the board reset
      - Accepted, clock stopped
    * - The output FIFO read side into the framer, on a core reset
-     - Open
-   * - The core state into the status frame snapshot, on a core reset
      - Open
    * - The capture FIFO, the trace status synchronizers and the trace store,
        on a core or ``sdram`` reset alone

@@ -1529,6 +1529,19 @@ The core takes the counts and the symbol number at the strobe and hands them to
 the wire, far less than the minimum strobe interval, so a frame always ends
 before the next one is requested.
 
+The transmit side keeps each snapshot in a stage for eight ``tx_clk`` cycles
+(64 ns) before it queues the frame. It drops the snapshot if the core reset
+state, which reaches ``tx_clk`` through two flip-flops, falls in that time, so
+a snapshot that a core reset meets as it is taken never goes out with some
+fields cleared (section Reset crossings). The reset can reach the core state
+up to one core cycle (20 ns) after the first field, and the synchronizer adds
+up to three ``tx_clk`` cycles (24 ns), one of them for metastability. The
+stage starts at least two cycles after the snapshot is taken, because the
+request also crosses through two flip-flops, so it covers reset routes up to
+48 ns apart. A core reset that asserts less than 100 ns after the core takes
+the snapshot can drop the frame of that strobe, and the frame is then not sent
+at all.
+
 PHY management
 --------------
 
@@ -2609,6 +2622,12 @@ settled before it is used.
      - Request and acknowledge handshake. The snapshot is held while the
        request is open.
      - 8 ns
+   * - Core reset state to the status transmitter
+     - ``core_clk``, ``tx_clk``
+     - Two flip-flops on a single bit. A snapshot waits eight ``tx_clk``
+       cycles and is dropped if the core reset shows meanwhile (section
+       Status frames).
+     - 8 ns
 
 The RGMII inputs, the RGMII outputs, the SDRAM bus and the USB bus are
 synchronous to their own interface clocks and are budgeted with the pins, not
@@ -2638,7 +2657,8 @@ it open.
    * - Staged and dropped
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
-     - Trim handshake (eight sclk cycles)
+     - Trim handshake (eight sclk cycles), status frame snapshot (eight
+       ``tx_clk`` cycles)
    * - One flip-flop
      - A single flag enters one flip-flop that the reset does not clear, and
        the logic behind takes only that flip-flop, so the reset can drop the

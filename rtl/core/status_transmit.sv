@@ -19,9 +19,10 @@ module status_transmit
   output logic [3:0]          tx_enable
 );
 
-  localparam int          OUTCOMES   = 5;
-  localparam int          IDLE_BYTES = 12;
-  localparam logic [6:0]  LAST_BYTE  = 7'd71;
+  localparam int          OUTCOMES     = 5;
+  localparam int          IDLE_BYTES   = 12;
+  localparam logic [6:0]  LAST_BYTE    = 7'd71;
+  localparam int          STAGE_CYCLES = 8;
 
   typedef struct packed {
     logic [47:0]                              unit_address;
@@ -38,11 +39,16 @@ module status_transmit
   logic        acknowledge_at_core;
   logic        hand_over;
   snapshot_t   held;
+  logic        core_up;
 
   logic        request_at_tx;
   logic        acknowledge;
   logic        take;
   logic        transmit_busy;
+  logic        core_up_at_tx;
+  logic        staged;
+  logic [$clog2(STAGE_CYCLES)-1:0] staged_age;
+  logic        stage_apply;
   snapshot_t   snapshot;
   logic        pending;
   logic        sending;
@@ -99,13 +105,14 @@ module status_transmit
 
   // The handshake flags run outside both resets, so each side takes the
   // current value of the other when it leaves reset and a reset on either side
-  // never makes a request. A new request waits while a frame is being sent. In
-  // a tx reset it is acknowledged at once and the snapshot is lost.
+  // never makes a request. A new request waits while a snapshot is staged or a
+  // frame is being sent. In a tx reset it is acknowledged at once and the
+  // snapshot is lost.
   dlrx_sync u_request_sync (
     .clk(tx_clk), .rst_n(1'b1), .d(request), .q(request_at_tx)
   );
 
-  assign transmit_busy = sending || pending;
+  assign transmit_busy = staged || sending || pending;
   assign take          = request_at_tx && !acknowledge && !transmit_busy;
 
   always_ff @(posedge tx_clk) begin
@@ -116,19 +123,47 @@ module status_transmit
     .clk(core_clk), .rst_n(1'b1), .d(acknowledge), .q(acknowledge_at_core)
   );
 
-  // take the snapshot and pace the frames
+  // mark the core out of reset
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) core_up <= 1'b0;
+    else             core_up <= 1'b1;
+  end
+
+  dlrx_sync u_core_state_sync (
+    .clk(tx_clk), .rst_n(tx_rst_n), .d(core_up), .q(core_up_at_tx)
+  );
+
+  // A core reset clears the sources of the held snapshot one by one, so a
+  // snapshot taken as it asserts can mix loaded and cleared fields. Each one
+  // therefore waits in a stage for eight tx cycles (64 ns), which starts at
+  // least two cycles after the load, and is dropped if the core reset shows.
+  // The reset can reach core_up a core cycle (20 ns) after the first source,
+  // and core_up_at_tx falls up to three cycles later, one of them for
+  // metastability, so the stage covers reset routes up to 48 ns apart.
+  assign stage_apply = staged && core_up_at_tx && staged_age == ($clog2(STAGE_CYCLES))'(STAGE_CYCLES - 1);
+
+  // take the snapshot, stage it and pace the frames
   always_ff @(posedge tx_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       snapshot   <= '0;
+      staged     <= 1'b0;
+      staged_age <= '0;
       pending    <= 1'b0;
       sending    <= 1'b0;
       position   <= '0;
       idle_count <= '0;
     end else begin
       if (take) begin
-        snapshot <= held;
-        pending  <= 1'b1;
+        snapshot   <= held;
+        staged     <= 1'b1;
+        staged_age <= '0;
+      end else if (staged && (!core_up_at_tx || stage_apply)) begin
+        staged <= 1'b0;
+      end else if (staged) begin
+        staged_age <= staged_age + 1'b1;
       end
+
+      if (stage_apply) pending <= 1'b1;
 
       if (!sending) begin
         position <= '0;

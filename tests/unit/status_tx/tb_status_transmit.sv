@@ -421,7 +421,7 @@ module tb_status_transmit;
     wait_quiet();
     measure_latency = 1'b0;
     $display("status_tx: strobe to TX_EN %0.1f to %0.1f ns", latency_min, latency_max);
-    if (latency_max > 100.0) fail("strobe to frame latency over 100 ns");
+    if (latency_max > 150.0) fail("strobe to frame latency over 150 ns");
 
     // pairs of strobes closer than a frame and its gap
     $display("status_tx: close strobes");
