@@ -196,8 +196,8 @@ measured on a board.
      - Cycles
      - Derivation
    * - Register response
-     - 234
-     - Twice the command time of 117 cycles (specification, section Command
+     - 240
+     - Twice the command time of 120 cycles (specification, section Command
        time)
    * - Trace read
      - 300 + 32 per word

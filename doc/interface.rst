@@ -1837,7 +1837,7 @@ counts it.
      - Status and form
    * - The held mode and codes of the lane trim into the framer's side, the
        core fields and request of the status frame into the transmit side's
-       stage
+       stage, the register bus response into the register port
      - Accepted, staged and dropped
    * - Levels and toggles into two-flop synchronizers, and the strobe,
        ignored, miss, sent and not-normal flags into their own flip-flops
@@ -1866,10 +1866,6 @@ counts it.
    * - The trace read request, first word and count into the read engine, on
        a loss of ``usb_clkout``
      - Open
-   * - The register bus response into the register port, on a core reset
-     - Open. The port answers three cycles after it captures the response and
-       answers with status 1 if the synchronized core state falls meanwhile,
-       which covers reset routes that differ by less than about a core cycle.
 
 The MAC of each receive port clears on ``rx_clk`` edges, so none of its paths
 into the speed bridge appears.

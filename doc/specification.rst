@@ -1722,7 +1722,7 @@ Command time
 
 A register command holds the bus from the time the host hands its first byte
 to the bridge until the bridge takes the last byte of the response. The
-longest such time is the command time, 117 ``usb_clk`` cycles (1.95 us). The
+longest such time is the command time, 120 ``usb_clk`` cycles (2.00 us). The
 reference model refuses a case whose host commands come closer together than
 that, and the top-level testbench fails every register command that takes
 longer.
@@ -1772,15 +1772,16 @@ edges could fall inside a stretch, and the time would have no bound.
        decoded and the request issued, and the flip-flop that samples the
        issue sets the request toggle
    * - Crossing to ``core_clk`` and back
-     - 11
-     - 11
-     - At most 9 ``core_clk`` cycles (180 ns) from the request toggle to the
+     - 14
+     - 14
+     - At most 11 ``core_clk`` cycles (220 ns) from the request toggle to the
        acknowledge toggle: the first synchronizer edge (up to one cycle),
        the second synchronizer flip-flop, the start of the access,
        ``reg_ready`` (one cycle, two for a counter), one cycle to see it,
-       two settling cycles and the acknowledge. With up to one ``usb_clk``
-       cycle to the first edge that samples the acknowledge, that edge comes
-       at most 196.7 ns, so 11 cycles, after the request toggle
+       four settling cycles (section Reset of one domain alone) and the
+       acknowledge. With up to one ``usb_clk`` cycle to the first edge that
+       samples the acknowledge, that edge comes at most 236.7 ns, so 14
+       cycles, after the request toggle
    * - Response start
      - 4
      - 4
@@ -1796,19 +1797,19 @@ edges could fall inside a stretch, and the time would have no bound.
        moves at most 6 cycles after the first attempt and each later byte at
        most 8 cycles after the one before
    * - Total
-     - 38
-     - 117
-     - 1.95 us at 60 MHz
+     - 41
+     - 120
+     - 2.00 us at 60 MHz
 
-Decode and request, the crossing and the response start give 19 cycles from
+Decode and request, the crossing and the response start give 22 cycles from
 the last command byte to the first attempt, within the 32 cycles of the
 section Commands. Each zero byte of padding ahead of a command adds at most 7
 cycles, one stretch and its own edge.
 
 A search over every stretch pattern within these limits, with the device
-stepped edge by edge as the RTL has it, gives the same worst case: 114 cycles
-on an idle bus and 117 right behind another command, with every leg as in the
-table. Replayed on the RTL, the longest path takes exactly 117 cycles.
+stepped edge by edge as the RTL has it, gives the same worst case: 117 cycles
+on an idle bus and 120 right behind another command, with every leg as in the
+table. Replayed on the RTL, the longest path takes exactly 120 cycles.
 
 Registers
 ---------
@@ -2160,7 +2161,7 @@ A write to ``DOMAIN_RESET`` raises the reset request of each domain whose bit
 is set 17 core cycles after the write is on the register bus, and holds it for
 64 core cycles (1.28 us). Each domain then releases as the table gives. The
 write always gets status 0, also when it resets the core, because the core
-acknowledges the access 4 cycles after it, well before the pulse. A
+acknowledges the access 6 cycles after it, well before the pulse. A
 ``DOMAIN_RESET`` write that reaches the register bus within 80 core cycles of
 an accepted one, before that pulse has ended, is ignored and also gets status
 0. This holds for a write of zero too, which resets nothing. Bits 7 and 31:9
@@ -2307,6 +2308,14 @@ A command in flight when the core reset starts gets either its normal response
 or status 1. A command issued within four ``usb_clk`` cycles after the core
 leaves reset can still get status 1, because the ``usb`` domain sees the
 release through two flip-flops. After that it is served.
+
+The register port runs on the board reset. It answers five core cycles after
+it captures the read data, and with status 1 if the core reset state, which it
+takes through two flip-flops, has fallen by then. A read that a core reset
+clears as it is captured therefore gets status 1, never a partly cleared
+value. The five cycles cover reset routes to the register block and to the
+core state up to two core cycles (40 ns) apart, with a cycle lost to
+metastability in the synchronizer.
 
 What survives a reset
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2658,7 +2667,8 @@ it open.
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
      - Trim handshake (eight sclk cycles), status frame snapshot (eight
-       ``tx_clk`` cycles)
+       ``tx_clk`` cycles), answer of the register port (five core cycles,
+       status 1 in place of the read data)
    * - One flip-flop
      - A single flag enters one flip-flop that the reset does not clear, and
        the logic behind takes only that flip-flop, so the reset can drop the
@@ -2713,7 +2723,7 @@ the reference model.
    * - Every counter at the end of a case
      - The model's value, read at least 256 core cycles after the last event
    * - Time of every register command through the USB pins
-     - At most the command time, 117 ``usb_clk`` cycles (section Command
+     - At most the command time, 120 ``usb_clk`` cycles (section Command
        time)
    * - ``STORE_OVERRUN``
      - 0 in every case

@@ -223,7 +223,7 @@ the tag, status 0 or 1, a zero fourth byte, and zero data for a write or for
 status 1. A command that gets no complete response within 5 us fails the case.
 
 Every register command, and every raw command that gets a response, must take
-at most the command time of 117 ``usb_clk`` cycles (specification, section
+at most the command time of 120 ``usb_clk`` cycles (specification, section
 Command time). It is measured from the time at which the bridge model holds
 the first command byte, which is when the host hands it over or, after zero
 bytes, the edge that takes the last of them, to the edge that takes the last
@@ -252,10 +252,14 @@ limits allow. It prints each leg of the longest register command, the longest
 command with zero bytes ahead, and the longest time of a trace word. The unit
 test ``tests/unit/command_time`` runs it, then replays the longest paths and
 20 random scripts on the RTL of the host bridge and compares every byte that
-moves, edge by edge, with the script's model. It fails if a byte differs, if
-a register command takes longer than the figure on the RTL, if a replayed
-longest path does not reach the figure, or if the reference model or the
-testbench uses another figure.
+moves, edge by edge, with the script's model. A longest path runs the core
+clock at a phase that gives its request toggle the longest crossing. The path
+right behind another command moves the phase between the two commands,
+because their toggles lie 65 edges apart and no single phase gives both the
+longest crossing. The test fails if a byte differs, if a register command
+takes longer than the figure on the RTL, if a replayed longest path does not
+reach the figure, or if the reference model or the testbench uses another
+figure.
 
 A command placed after the release of a written reset or a ``usb_clkout`` stop
 goes out anywhere within the window of that release (section Domain resets).

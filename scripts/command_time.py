@@ -17,9 +17,9 @@ TXE_SHORTEST = 2
 STALL_GAP = 2
 
 # Edges from the request toggle to the first edge that samples the
-# acknowledge: 9 core_clk cycles (180 ns) for a counter read, and up to one
+# acknowledge: 11 core_clk cycles (220 ns) for a counter read, and up to one
 # usb_clk cycle more.
-CROSSING_EDGES = 11
+CROSSING_EDGES = 14
 
 OPEN, READ, EXECUTE, WAIT, WRITE = range(5)
 
@@ -318,8 +318,9 @@ def show(rows):
 # Replay scripts for the RTL hold one action a line: an edge, an operation and
 # a value. At that edge, after the bytes have moved, a stretch machine takes its
 # choice (rxf, txe), or the host queues zero bytes (zeros) and a command (read,
-# or trace with a number of words). phase gives the core_clk phase in ps, and
-# end the last edge. The file holds each operation as its number in CODES.
+# or trace with a number of words). phase gives the core_clk phase in ps from
+# that edge on, and end the last edge. The file holds each operation as its
+# number in CODES.
 
 CODES = ["phase", "rxf", "txe", "zeros", "read", "trace", "end"]
 SETUP_EDGES = 40
@@ -446,11 +447,11 @@ def edge_ps(number):
 def core_phase(toggle_edges):
     """A core_clk phase that makes every request toggle at these edges take the longest crossing.
 
-    The first core edge after the toggle must come more than 6.67 ns after it,
-    so that the acknowledge (160 ns after that core edge) misses the tenth usb_clk edge.
+    The first core edge after the toggle must come more than 16.67 ns after it,
+    so that the acknowledge (200 ns after that core edge) misses the 13th usb_clk edge.
     """
     for phase in range(0, 20000, 250):
-        if all(8000 <= (phase - edge_ps(number) - 1) % 20000 + 1 <= 19000 for number in toggle_edges):
+        if all(17000 <= (phase - edge_ps(number) - 1) % 20000 + 1 <= 19500 for number in toggle_edges):
             return phase
     raise RuntimeError(f"no core phase gives the longest crossing at edges {toggle_edges}")
 
@@ -544,11 +545,15 @@ def write_scripts(args, found):
     write_script(folder / "idle.txt", witness_script(idle_rows, core_phase([toggle])))
     expected.append(("idle.txt", SETUP_EDGES + len(idle_rows), len(idle_rows) + 1))
 
+    # No single core phase may give both request toggles the longest crossing,
+    # so the second command takes its own phase from the edge that queues it.
     before = path_to(worst_next, parents)
     rows = before + next_rows
     toggles = [number for number, (_, b, a) in enumerate(rows, SETUP_EDGES + 1)
                if a.device.waiting >= 0 > b.device.waiting]
-    write_script(folder / "back_to_back.txt", witness_script(rows, core_phase(toggles), len(before)))
+    lines = witness_script(rows, core_phase(toggles[:1]), len(before))
+    lines.append((SETUP_EDGES + len(before), "phase", core_phase(toggles[1:])))
+    write_script(folder / "back_to_back.txt", lines)
     expected.append(("back_to_back.txt", SETUP_EDGES + len(rows), total))
 
     stream_start = max(idle_starts(args.witness_words), key=lambda bus: longest(bus, args.crossing)[0])

@@ -13,7 +13,7 @@ SDRAM_WORDS = 8_388_608
 # Command time of the specification in usb_clk cycles, under the stretch
 # limits of the bridge. A register response that has not ended after twice
 # that time counts as missing.
-COMMAND_CYCLES = 117
+COMMAND_CYCLES = 120
 RESPONSE_CYCLES = 2 * COMMAND_CYCLES
 
 # A trace read holds the bus for at most 32 cycles a word and 300 cycles for

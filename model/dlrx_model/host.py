@@ -24,7 +24,7 @@ COMMAND_LEGS = {
     "turnaround": 3,
     "command bytes": 32,
     "decode and request": 4,
-    "core_clk and back": 11,
+    "core_clk and back": 14,
     "response start": 4,
     "response bytes": 62,
 }

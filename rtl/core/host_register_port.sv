@@ -32,11 +32,13 @@ module host_register_port (
     PORT_SETTLE
   } port_state_t;
 
+  localparam int SETTLE_CYCLES = 4;
+
   port_state_t state;
   logic        request_seen;
   logic        core_running;
   logic        ready_seen;
-  logic        settled;
+  logic [$clog2(SETTLE_CYCLES)-1:0] settle_count;
   logic        start;
 
   // Mark the core out of reset
@@ -63,7 +65,7 @@ module host_register_port (
     if (!core_por_n) begin
       state              <= PORT_IDLE;
       ready_seen         <= 1'b0;
-      settled            <= 1'b0;
+      settle_count       <= '0;
       acknowledge_toggle <= 1'b0;
       response_served    <= 1'b0;
       response_data      <= '0;
@@ -95,17 +97,20 @@ module host_register_port (
           PORT_ACCESS: begin
             if (reg_ready) response_data <= reg_read_data;
             if (ready_seen) begin
-              state   <= PORT_SETTLE;
-              settled <= 1'b0;
+              state        <= PORT_SETTLE;
+              settle_count <= '0;
             end
           end
 
           // Answer only once the core reset state has caught up with the
           // cycle that captured the read data. A reset that cleared the data
-          // while it was captured turns the answer into status 1.
+          // while it was captured turns the answer into status 1. The answer
+          // comes five cycles after the capture, so it covers reset routes to
+          // the register bus and to core_up up to two cycles (40 ns) apart,
+          // with a cycle lost to metastability in u_running_sync.
           PORT_SETTLE: begin
-            settled <= 1'b1;
-            if (settled) begin
+            settle_count <= settle_count + 1'b1;
+            if (settle_count == ($clog2(SETTLE_CYCLES))'(SETTLE_CYCLES - 1)) begin
               state              <= PORT_IDLE;
               acknowledge_toggle <= ~acknowledge_toggle;
               response_served    <= 1'b1;

@@ -58,12 +58,12 @@ def test_write_behind_a_command_is_refused():
 
 def test_access_follows_the_release():
     events = [write_reset("core", 5),
-              {"type": "write", "time": {"reset_end": 0, "ns": 3000}, "register": "T_GUARD", "data": 1200},
+              {"type": "write", "time": {"reset_end": 0, "ns": 3100}, "register": "T_GUARD", "data": 1200},
               {"type": "read", "time": {"us": 40}, "register": "ID"}]
     built = scenario(events)
     end = built.resets[0].end
     writes = lines_of(built, "WRITE")
-    assert writes == [f"WRITE {end + 3000:.3f}@0+3000.000 0x010 0x000004B0"]
+    assert writes == [f"WRITE {end + 3100:.3f}@0+3100.000 0x010 0x000004B0"]
     assert lines_of(built, "READ")[0].startswith("READ 40000.000 ")
 
 

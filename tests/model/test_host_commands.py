@@ -23,7 +23,7 @@ COMMANDS = [
 
     # Zero bytes where a command would start are skipped, but not inside a command
     (25, "000000A104000000000000", "B1040000444C5258"),
-    (29.4, "00A1050004FFFFFFFF", "B105000000000080"),
+    (29.37, "00A1050004FFFFFFFF", "B105000000000080"),
     (31.5, "A100000000000000", "B1000000444C5258"),
 
     # Unused addresses read 0
@@ -64,7 +64,7 @@ def served():
         {"type": "write", "time": {"us": 3}, "register": "T_GUARD", "data": 1200},
         {"type": "write", "time": {"us": 11}, "register": "ID", "data": 0x12345678},
         {"type": "write", "time": {"us": 15}, "register": "T_GUARD", "data": 300},
-        {"type": "write", "time": {"us": 27.4}, "register": "T_GUARD", "data": 2500},
+        {"type": "write", "time": {"us": 27.36}, "register": "T_GUARD", "data": 2500},
         {"type": "reset", "domain": "core", "time": {"us": 48}, "duration_ns": 10000},
         {"type": "write", "time": {"us": 62.5}, "register": "TRACE_CONTROL", "data": 1},
         {"type": "write", "time": {"take": 1, "us": 75}, "register": "TRACE_CONTROL", "data": 0},

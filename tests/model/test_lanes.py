@@ -139,7 +139,7 @@ def test_move_counts_its_taps_on_lvds_sclk():
 
 
 def test_return_to_normal_across_a_reset_waits_for_the_moves():
-    events = HELD_MOVE + [write("OUTPUT_MODE", NORMAL, strobe=1, sclk=5146), lvds_reset(strobe=1, sclk=5439)]
+    events = HELD_MOVE + [write("OUTPUT_MODE", NORMAL, strobe=1, sclk=5146), lvds_reset(strobe=1, sclk=5450)]
     lanes = scenario(events, intervals=STROBES).timeline.lanes
     modes = [(s.mode, s.reset) for s in lanes.segments]
     assert modes == [(CLOCK, False), (IDLE, True), (NORMAL, False)]

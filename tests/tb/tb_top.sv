@@ -1169,7 +1169,7 @@ module tb_top #(
   // Command time of the specification, from the host offering the first
   // command byte to the last response byte. Zero padding ahead of a command
   // adds up to 7 cycles a byte.
-  localparam int  COMMAND_CYCLES = 117;
+  localparam int  COMMAND_CYCLES = 120;
   localparam real COMMAND_PS = COMMAND_CYCLES * USB_PS;
   localparam real PADDED_COMMAND_PS = COMMAND_PS + 2 * 7 * USB_PS;
 

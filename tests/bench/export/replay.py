@@ -37,7 +37,7 @@ FIRST_STROBE_SCLK = 4800
 FIRST_FRAME_NS = 20000.0
 FIRST_ACTION_NS = 20000.0
 
-# A register command holds the bus for up to 1.95 us and a write lands within
+# A register command holds the bus for up to 2 us and a write lands within
 # 2 us of its command, so actions go 2.5 us apart and a write is sent 3 us
 # before the event that it must reach the core ahead of.
 ACTION_SPACING_NS = 2500.0

@@ -9,7 +9,7 @@ BREAKS = {
     "opcode": (("read", "ID"), "unexpected response 0xB2 to read of ID (tag 1), expected 0xB1"),
     "tag": (("read", "TRIM[2]"), "wrong tag 91 in the response to read of TRIM[2] (tag 1), expected 1"),
     "silent": (("read", "LANE_STATUS"), "the link stopped answering: no response to read of LANE_STATUS (tag 1) "
-                                        "within 234 usb_clk cycles"),
+                                        "within 240 usb_clk cycles"),
     "short": (("trace", "read", 0, 64), "short stream in the response to trace read of 64 words from word 0 "
                                         "(tag 1): 130 of 260 bytes after the header within 2348 usb_clk cycles"),
 }

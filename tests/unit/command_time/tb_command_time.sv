@@ -16,11 +16,15 @@ module tb_command_time;
     end
   end
 
+  // A script may move the phase between two commands. The core clock then
+  // stays low until the first edge of the new phase.
   initial begin
+    longint next_edge;
     wait (core_phase >= 0);
-    #(core_phase);
     forever begin
-      core_clk = 1'b1;
+      next_edge = $time - $time % 20000 + core_phase;
+      if (next_edge < $time) next_edge += 20000;
+      #(next_edge - $time) core_clk = 1'b1;
       #10000 core_clk = 1'b0;
       #10000;
     end
@@ -137,7 +141,7 @@ module tb_command_time;
       $finish;
     end
     while ($fscanf(script_file, "%d %d %d", number, operation, value) == 3) begin
-      if (operation == PHASE) core_phase = value;
+      if (operation == PHASE && number == 0) core_phase = value;
       else if (operation == STOP) last_edge = number;
       else begin
         script_edge.push_back(number);
@@ -213,6 +217,7 @@ module tb_command_time;
         RXF:   rxf_choice = script_value[next_action];
         TXE:   txe_choice = script_value[next_action];
         ZEROS: zeros_next += script_value[next_action];
+        PHASE: core_phase = script_value[next_action];
         default: begin
           pending_kind.push_back(script_operation[next_action]);
           pending_value.push_back(script_value[next_action]);

@@ -393,7 +393,7 @@ Items 1, 35 and 40 are the open targets above.
    bridge model makes only such stretches and checks them at its pins. A
    bridge that breaks the property sets `STATUS` bit 9, and trailer bit 1 when
    the fault falls before about the last 16 bytes of a stream.
-7. The command time of 1.95 us (117 `usb_clk` cycles) and the 533 ns that the
+7. The command time of 2.00 us (120 `usb_clk` cycles) and the 533 ns that the
    model allows each trace word assume that the bridge holds `usb_rxf_n` and
    `usb_txe_n` high for at most 6 cycles at a time with at least 2 low cycles
    between, the limits of the testbench's bridge model. A real bridge can hold
@@ -401,7 +401,7 @@ Items 1, 35 and 40 are the open targets above.
    the worst case than 32 cycles a word, so the trace cases allow 5.3 times a
    stream at the full rate. A `DOMAIN_RESET` write may hold the bus for the
    whole command time while its pulse ends up to 1.84 us after it is sent, so
-   the first command after a written `sdram` reset goes 120 ns after the
+   the first command after a written `sdram` reset goes 170 ns after the
    release, close to the least that the model accepts.
 8. Three resets of the cases still force a reset request in the testbench: the
    2.2 us `tx` reset of `tx_reset_mid_frame` and the 80 us `sdram` reset of
