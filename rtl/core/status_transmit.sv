@@ -129,8 +129,10 @@ module status_transmit
     else             core_up <= 1'b1;
   end
 
+  // The core state crosses outside the tx reset too, so that a snapshot taken
+  // in the first cycle after a tx reset is checked against the core at once.
   dlrx_sync u_core_state_sync (
-    .clk(tx_clk), .rst_n(tx_rst_n), .d(core_up), .q(core_up_at_tx)
+    .clk(tx_clk), .rst_n(1'b1), .d(core_up), .q(core_up_at_tx)
   );
 
   // A core reset clears the sources of the held snapshot one by one, so a
