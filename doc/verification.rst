@@ -620,6 +620,9 @@ normal, or the earliest pin time of the change that leaves normal mode for a
 code held in normal mode. The testbench excuses errors on that pair's lane,
 and a short pulse of ``lvds_clk`` for the clock pair, until a ``LANE_STATUS``
 poll sees every pair settled. A move that no such poll closes fails the case.
+A strobe can restart the word phase while the frame pair moves, so after a
+move of that pair the idle checker takes the phase again from the first frame
+bit within eight bits, and fails the lane if none comes.
 The word decoder excuses nothing, and neither does the search for a return to
 normal, so a pair that moves during normal output breaks the symbols or the
 idle words, because both versions of the delay cell break their lane while it

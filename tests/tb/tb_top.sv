@@ -3148,12 +3148,26 @@ module tb_top #(
 
   // Idle words: frame lane 1000 0000 and data lanes 0. A strobe restarts the
   // word phase, which cuts an idle word after its first four bits.
+  //
+  // A strobe can also come while the frame pair moves and its bits are
+  // excused, so the word phase is taken again from the first frame bit within
+  // a word after its move.
+  bit frame_moving = 1'b0;
+  int frame_search = 0;
+
   task automatic idle_bit(input real at, input logic [12:0] lanes);
+    if (frame_moving && !pair_excused(12, at)) frame_search = 8;
+    frame_moving = pair_excused(12, at);
+    if (frame_search > 0 && lanes[12] === 1'b1) begin
+      idle_position = 0;
+      frame_search  = 0;
+    end
     if (idle_position == 4 && lanes[12] === 1'b1 && !pair_excused(12, at)) idle_position = 0;
     if (idle_position == 0) note_word_start(at);
     for (int lane = 0; lane < 12; lane++)
       if (lanes[lane] !== 1'b0) pattern_error(lane, at, 1'b0, lanes[lane], MODE_IDLE);
-    if (lanes[12] !== (idle_position == 0)) pattern_error(12, at, idle_position == 0, lanes[12], MODE_IDLE);
+    if (frame_search > 0) frame_search--;
+    else if (lanes[12] !== (idle_position == 0)) pattern_error(12, at, idle_position == 0, lanes[12], MODE_IDLE);
     idle_position = (idle_position + 1) % 8;
   endtask
 
