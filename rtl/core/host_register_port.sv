@@ -38,7 +38,8 @@ module host_register_port (
   logic        request_seen;
   logic        core_running;
   logic        ready_seen;
-  logic [$clog2(SETTLE_CYCLES)-1:0] settle_count;
+  logic [1:0]  settle_count;
+  logic        settled;
   logic        start;
 
   // Mark the core out of reset
@@ -66,6 +67,7 @@ module host_register_port (
       state              <= PORT_IDLE;
       ready_seen         <= 1'b0;
       settle_count       <= '0;
+      settled            <= 1'b0;
       acknowledge_toggle <= 1'b0;
       response_served    <= 1'b0;
       response_data      <= '0;
@@ -78,7 +80,8 @@ module host_register_port (
       // Drop the open request while the core is in reset, so that no access
       // starts after the release on behalf of a command that has been answered.
       if (!core_running) begin
-        state <= PORT_IDLE;
+        state        <= PORT_IDLE;
+        settle_count <= '0;
         if (request_seen != acknowledge_toggle) begin
           acknowledge_toggle <= request_seen;
           response_served    <= 1'b0;
@@ -97,8 +100,8 @@ module host_register_port (
           PORT_ACCESS: begin
             if (reg_ready) response_data <= reg_read_data;
             if (ready_seen) begin
-              state        <= PORT_SETTLE;
-              settle_count <= '0;
+              state   <= PORT_SETTLE;
+              settled <= 1'b0;
             end
           end
 
@@ -110,8 +113,10 @@ module host_register_port (
           // with a cycle lost to metastability in u_running_sync.
           PORT_SETTLE: begin
             settle_count <= settle_count + 1'b1;
-            if (settle_count == ($clog2(SETTLE_CYCLES))'(SETTLE_CYCLES - 1)) begin
+            if (settle_count == 2'(SETTLE_CYCLES - 2)) settled <= 1'b1;
+            if (settled) begin
               state              <= PORT_IDLE;
+              settle_count       <= '0;
               acknowledge_toggle <= ~acknowledge_toggle;
               response_served    <= 1'b1;
             end
