@@ -601,7 +601,10 @@ the rest of the sequence.
 The framer applies a new mode at a word boundary at which no symbol is in
 flight. A symbol is in flight from the sclk cycle in which its strobe is
 honoured until its last word has been sent, or until the framer gives it up
-as a miss. A mode written while a symbol is in flight therefore waits for the
+as a miss. The framer honours a strobe two sclk cycles after the sampling edge
+that first sees it high, and a mode that it applies reaches the pins two sclk
+cycles later, so a strobe takes the mode that the pins show four sclk cycles
+after that edge. A mode written while a symbol is in flight therefore waits for the
 end of that symbol, and a symbol never goes out in part. A return to normal
 mode also waits until no pair is moving and, unless no test mode has been
 applied since an ``lvds`` reset, until every pair holds the code last written
