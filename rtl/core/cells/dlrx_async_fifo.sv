@@ -52,6 +52,10 @@ module dlrx_async_fifo #(
   logic [AW:0] read_pointer, read_gray, read_gray_crossed, read_gray_at_write;
   logic [AW:0] read_pointer_at_write;
   logic [AW:0] write_pointer_next, write_level_next;
+  logic        write_accepted;
+  logic        staged_write;
+  logic [AW-1:0]    staged_address;
+  logic [WIDTH-1:0] staged_data;
   logic        fetch;
   logic [LATENCY-1:0] fetched;
   logic        in_flight;
@@ -71,7 +75,8 @@ module dlrx_async_fifo #(
   );
 
   // write side; level and full are registered and may lag a freed entry
-  assign write_pointer_next = write_pointer + (AW+1)'(write_enable && !write_full);
+  assign write_accepted     = write_enable && !write_full;
+  assign write_pointer_next = write_pointer + (AW+1)'(write_accepted);
   assign write_level_next   = write_pointer_next - read_pointer_at_write;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
@@ -81,10 +86,27 @@ module dlrx_async_fifo #(
       {write_pointer, write_gray, read_pointer_at_write, write_level, write_full} <= '0;
     end else begin
       write_pointer         <= write_pointer_next;
-      write_gray            <= to_gray(write_pointer_next);
+      write_gray            <= to_gray(write_pointer);
       read_pointer_at_write <= from_gray(read_gray_at_write);
       write_level           <= write_level_next;
       write_full            <= write_level_next == (AW+1)'(DEPTH);
+    end
+  end
+
+  // Write the RAM a cycle after the word is taken, from a stage whose enable
+  // the write reset clears. A reset between two edges can split the pointer
+  // that the next edge samples, but the enable that goes with that address is
+  // cleared before it reaches the RAM, so no unread word is overwritten. The
+  // Gray pointer follows the RAM write.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) staged_write <= 1'b0;
+    else              staged_write <= write_accepted && !write_cleared;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_accepted) begin
+      staged_address <= write_pointer[AW-1:0];
+      staged_data    <= write_data;
     end
   end
 
@@ -151,9 +173,9 @@ module dlrx_async_fifo #(
   if (OUTPUT_REGISTER) begin : g_registered
     dlrx_ram_2clk_reg #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
       .write_clk(write_clk),
-      .write_enable(write_enable && !write_full && !write_cleared),
-      .write_address(write_pointer[AW-1:0]),
-      .write_data(write_data),
+      .write_enable(staged_write),
+      .write_address(staged_address),
+      .write_data(staged_data),
       .read_clk(read_clk),
       .read_enable(1'b1),
       .read_address(read_pointer[AW-1:0]),
@@ -163,9 +185,9 @@ module dlrx_async_fifo #(
   end else begin : g_plain
     dlrx_ram_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
       .write_clk(write_clk),
-      .write_enable(write_enable && !write_full && !write_cleared),
-      .write_address(write_pointer[AW-1:0]),
-      .write_data(write_data),
+      .write_enable(staged_write),
+      .write_address(staged_address),
+      .write_data(staged_data),
       .read_clk(read_clk),
       .read_enable(fetch),
       .read_address(read_pointer[AW-1:0]),
