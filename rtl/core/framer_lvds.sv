@@ -13,6 +13,7 @@ module framer_lvds
   input  logic [7:0]       strobe_count,
 
   input  logic             fifo_rst_n,
+  input  logic             fifo_cleared,
   input  logic             fifo_valid,
   input  logic [143:0]     fifo_data,
   output logic             fifo_read,
@@ -120,8 +121,15 @@ module framer_lvds
   assign head_symbol   = head[142:134];
   assign head_sequence = head[133:128];
 
+  // Clear with the FIFO's read side on its own edges, so that a core reset
+  // never reaches these registers between two edges.
   always_ff @(posedge clk or negedge fifo_rst_n) begin
     if (!fifo_rst_n) begin
+      landing       <= '0;
+      landing_valid <= 1'b0;
+      head          <= '0;
+      head_valid    <= 1'b0;
+    end else if (fifo_cleared) begin
       landing       <= '0;
       landing_valid <= 1'b0;
       head          <= '0;
@@ -205,8 +213,9 @@ module framer_lvds
                                 : head_valid && !head_match && !consume;
 
   always_ff @(posedge clk or negedge fifo_rst_n) begin
-    if (!fifo_rst_n) consume <= 1'b0;
-    else             consume <= release_head;
+    if (!fifo_rst_n)       consume <= 1'b0;
+    else if (fifo_cleared) consume <= 1'b0;
+    else                   consume <= release_head;
   end
 
   // prepare the next word

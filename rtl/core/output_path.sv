@@ -71,11 +71,8 @@ module output_path
   logic         decision_rst_n;
   logic         decision_por_n;
   logic         framer_rst_n;
-  logic         fifo_arst_n;
-  logic         fifo_read_arst_n;
-  logic         fifo_write_rst_n;
-  logic         fifo_read_sync_n;
   logic         fifo_read_rst_n;
+  logic         fifo_read_cleared;
   logic         fifo_write;
   logic [143:0] fifo_write_data;
   logic         fifo_full;
@@ -168,44 +165,33 @@ module output_path
   );
 
   // output FIFO
-  // Either domain reset clears both sides, each released in its own clock.
-  assign fifo_arst_n = core_rst_n && lvds_rst_n;
-
-  dlrx_reset_sync u_fifo_write_reset (
-    .clk(core_clk), .arst_n(fifo_arst_n), .rst_n(fifo_write_rst_n)
-  );
-
-  dlrx_reset_sync u_fifo_read_reset (
-    .clk(lvds_sclk), .arst_n(fifo_arst_n), .rst_n(fifo_read_sync_n)
-  );
-
-  assign fifo_read_arst_n = core_rst_n && lvds_arst_n;
-
+  // Each side takes its own domain's reset at once and the other's through two
+  // flops of its own clock, so a reset of either domain clears both sides and
+  // neither side samples the other while a reset is clearing it.
   dlrx_reset_local u_fifo_read_local (
-    .clk(lvds_sclk), .arst_n(fifo_read_arst_n), .rst_sync_n(fifo_read_sync_n), .rst_n(fifo_read_rst_n)
+    .clk(lvds_sclk), .arst_n(lvds_arst_n), .rst_sync_n(lvds_rst_n), .rst_n(fifo_read_rst_n)
   );
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic fifo_write_cleared;
-  logic fifo_read_cleared;
   /* verilator lint_on UNUSEDSIGNAL */
 
   dlrx_async_fifo #(.DEPTH(512), .WIDTH(144), .OUTPUT_REGISTER(1'b1)) u_output_fifo (
-    .write_clk    (core_clk),
-    .write_rst_n  (fifo_write_rst_n),
-    .write_peer_rst_n (1'b1),
+    .write_clk        (core_clk),
+    .write_rst_n      (core_rst_n),
+    .write_peer_rst_n (fifo_read_rst_n),
     .write_cleared    (fifo_write_cleared),
-    .write_enable (fifo_write),
-    .write_data   (fifo_write_data),
-    .write_full   (fifo_full),
-    .write_level  (fifo_level),
-    .read_clk     (lvds_sclk),
-    .read_rst_n   (fifo_read_rst_n),
-    .read_peer_rst_n  (1'b1),
+    .write_enable     (fifo_write),
+    .write_data       (fifo_write_data),
+    .write_full       (fifo_full),
+    .write_level      (fifo_level),
+    .read_clk         (lvds_sclk),
+    .read_rst_n       (fifo_read_rst_n),
+    .read_peer_rst_n  (core_rst_n),
     .read_cleared     (fifo_read_cleared),
-    .read_enable  (fifo_read),
-    .read_data    (fifo_read_data),
-    .read_valid   (fifo_valid)
+    .read_enable      (fifo_read),
+    .read_data        (fifo_read_data),
+    .read_valid       (fifo_valid)
   );
 
   // framer in lvds_sclk
@@ -218,6 +204,7 @@ module output_path
     .strobe_honoured    (strobe_honoured),
     .strobe_count       (honoured_count),
     .fifo_rst_n         (fifo_read_rst_n),
+    .fifo_cleared       (fifo_read_cleared),
     .fifo_valid         (fifo_valid),
     .fifo_data          (fifo_read_data),
     .fifo_read          (fifo_read),

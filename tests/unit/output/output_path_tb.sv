@@ -14,6 +14,7 @@ module output_path_tb;
   localparam int STORE_LATENCY = 3;
   localparam int CLEAR_CYCLES  = 1200;
   localparam int LOCAL_STAGES  = 2;       // local reset stages of the lvds logic
+  localparam int SHORT_LVDS    = 12;      // shortest lvds reset, four core cycles
   localparam int SCLK_HALF     = 3333;
   localparam int CORE_HALF     = 3 * SCLK_HALF;
   localparam int MAX_SLOTS     = 256;
@@ -427,17 +428,27 @@ module output_path_tb;
     end
   end
 
-  // FIFO level watch, both sides empty in either reset
+  // FIFO level watch
+  // Each side is empty in its own reset, and from the third edge of its own
+  // clock in the other's, when the clear has passed two flops.
   int fifo_peak = 0;
+  int lvds_reset_edges = 0;
+  int core_reset_edges = 0;
+
   always @(posedge core_clk) begin
     #1;
     if (int'(dut.u_output_fifo.write_level) > fifo_peak) fifo_peak = int'(dut.u_output_fifo.write_level);
-    if ((!core_rst_n || !lvds_rst_n) && dut.u_output_fifo.write_level != '0) fail("FIFO write side not cleared in reset");
+    lvds_reset_edges = dut.fifo_read_rst_n ? 0 : lvds_reset_edges + 1;
+    if ((!core_rst_n || lvds_reset_edges >= 3) && dut.u_output_fifo.write_level != '0)
+      fail("FIFO write side not cleared in reset");
   end
 
   always @(posedge sclk) begin
     #1;
-    if ((!core_rst_n || !lvds_rst_n) && dut.fifo_valid) fail("FIFO read side not cleared in reset");
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    if ((!lvds_rst_n || core_reset_edges >= 3) && dut.fifo_valid) fail("FIFO read side not cleared in reset");
+    if ((!lvds_rst_n || core_reset_edges >= 3) && (dut.u_framer.landing_valid || dut.u_framer.head_valid))
+      fail("framer landing or head register not cleared in reset");
   end
 
   // expected LVDS words
@@ -717,7 +728,7 @@ module output_path_tb;
     at_cycle(last_honoured + 3000);
     for (int pulse = 0; pulse < 8; pulse++) strobe_at(last_honoured + 3000 + 2 * pulse, 1);
     at_cycle(last_honoured + 3020);
-    lvds_reset_for(2, 1'b1);
+    lvds_reset_for(SHORT_LVDS, 1'b1);
     strobe_at(last_honoured + NOMINAL, 2);
     check_counters("glitches and short lvds reset");
 
@@ -740,7 +751,7 @@ module output_path_tb;
     $display("-- lvds reset after the core took a strobe, strobe in the first cycle after release");
     strobe_at(last_honoured + NOMINAL, 2);
     at_cycle(last_honoured + 12);
-    lvds_reset_for(3, 1'b1);
+    lvds_reset_for(SHORT_LVDS, 1'b1);
     strobe_at(last_honoured + 4, 1);
     strobe_at(last_honoured + NOMINAL, 2);
     strobe_at(last_honoured + NOMINAL, 2);
