@@ -1769,6 +1769,13 @@ places and routes the core units ``output_path`` (``core_clk`` 50 MHz,
      - Exit 0
      - Exit 0. 212 endpoints into ``lvds_sclk`` and 237 back, worst delay
        2.13 ns against 6.67 ns
+   * - ``output_path`` with each side of the output FIFO cleared by the
+       other domain's reset
+     - Exit 0, the write side's clear synchronizer listed
+     - Exit 0. 460 endpoints, one synchronizer more into ``core_clk`` than
+       before (the read side's reset into the write side's clear), worst
+       delay 2.73 ns against 6.67 ns. On the FIFO with its peer resets tied
+       off the clear synchronizer is missing, and the test's row for it fails.
    * - ``rx_port``
      - Exit 0
      - Exit 0. The frame and length FIFO pointers and three event counts as
@@ -1840,8 +1847,12 @@ counts it.
    * - Levels and toggles into two-flop synchronizers, and the strobe,
        ignored, miss, sent and not-normal flags into their own flip-flops
      - Accepted, one flip-flop
-   * - The move gate into the lane trim, the output FIFO full flag into the
-       overflow event, the transmit side's busy flag into the acknowledge
+   * - The output FIFO's Gray pointers into the other side, and its words
+       through the block RAM into the framer's landing register, on the
+       other domain's reset
+     - Accepted, clear on edges
+   * - The move gate into the lane trim, the transmit side's busy flag into
+       the acknowledge
      - Accepted, falls only
    * - The applied mode into the lane status snapshot
      - Accepted, refreshed snapshot
@@ -1853,8 +1864,6 @@ counts it.
    * - ``usb`` logic that the loss of ``usb_clkout`` clears into ``usb`` logic
        on the board reset
      - Accepted, clock stopped
-   * - The output FIFO read side into the framer, on a core reset
-     - Open
    * - The core state into the status frame snapshot, on a core reset
      - Open
    * - The capture FIFO, the trace status synchronizers and the trace store,

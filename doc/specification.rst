@@ -2240,11 +2240,15 @@ release sees.
      - The transmit side stays idle.
    * - ``core``
      - Every register, counter, parser, queue and bank pipeline, the port
-       states (to Up), both sides of every speed bridge, both sides of the
-       output FIFO and of the capture FIFO
+       states (to Up), both sides of every speed bridge and of the capture
+       FIFO, and both sides of the output FIFO, the read side with the
+       framer's landing and head registers on ``lvds_sclk`` edges (section
+       Reset crossings)
      - The speed bridges take no frame and the core reads none. The output
        and capture FIFOs take no word. Register commands get status 1.
-       Strobes are not taken or counted.
+       Strobes are not taken or counted. A symbol that the framer is sending
+       stops when the read side clears, and the next symbol header counts it
+       as missed.
      - A register read in the first cycle returns the reset value. The
        receive sides take the configuration within a few cycles, and a frame
        that they check before that is dropped. The grid store is cleared
@@ -2258,9 +2262,10 @@ release sees.
        or after the ``lvds`` domain leaves reset if it is in reset too.
    * - ``lvds``
      - The strobe decision and its interval count, the framer, the miss count
-       of the symbol header, both sides of the output FIFO, and the LVDS
-       output cells through the clock sequence below. The strobe toggle and
-       sequence count keep their values.
+       of the symbol header, both sides of the output FIFO, the write side on
+       ``core_clk`` edges (section Reset crossings), and the LVDS output cells
+       through the clock sequence below. The strobe toggle and sequence count
+       keep their values.
      - The strobe is not sampled and the lanes are stopped. The output FIFO
        takes no word, so the readout discards its words and goes on reading
        and clearing the store.
@@ -2478,12 +2483,12 @@ settled before it is used.
      - 6.67 ns
    * - Output FIFO pointers
      - Both ways
-     - Gray code, two flip-flops
+     - Gray code, three flip-flops
      - 6.67 ns
-   * - Output FIFO reset
+   * - Output FIFO clear
      - ``core_clk`` and ``lvds_sclk``, both
-     - Asynchronous assertion by either reset, release through two
-       flip-flops in each clock and a local stage on the read side
+     - Each side's reset as a level through two flip-flops into the other
+       side, which it clears on that side's edges (section Reset crossings)
      - One period of the destination
    * - Counter events (ignored, miss, sent, not normal)
      - ``lvds_sclk``, ``core_clk``
@@ -2633,8 +2638,12 @@ it open.
      - Used by
    * - Clear on edges
      - The reset reaches the logic through two flip-flops of its clock and
-       clears it synchronously, so no path is left.
-     - The MAC of each receive port (``rx[p]`` reset, link-loss hold)
+       clears it synchronously. A bus that crosses into the cleared logic
+       takes one flip-flop more than the clear, so a value that the reset
+       splits arrives while the logic is cleared.
+     - The MAC of each receive port (``rx[p]`` reset, link-loss hold), each
+       side of the output FIFO and the framer's landing and head registers
+       (the other domain's reset)
    * - Staged and dropped
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
@@ -2648,8 +2657,8 @@ it open.
    * - Falls only
      - The sampled logic can only fall while its flip-flops clear, so a partly
        cleared value is one that the reset gives a cycle later.
-     - The move gate of the lane trim, the output FIFO overflow event, the
-       acknowledge of the status frame handshake
+     - The move gate of the lane trim, the acknowledge of the status frame
+       handshake
    * - Refreshed snapshot
      - A register snapshot that the next handshake takes whole again
      - ``LANE_STATUS`` while an ``lvds`` reset asserts
@@ -2664,6 +2673,26 @@ it open.
    * - Clock stopped
      - The reset asserts only while the destination's clock is stopped.
      - The loss of ``usb_clkout`` into the ``usb`` logic on the board reset
+
+Each side of the output FIFO takes its own domain's reset at once and the
+other domain's reset through two flip-flops of its own clock, so a reset of
+either domain clears both sides. The far side clears on its own edges from the
+third or fourth edge after the reset asserts until the second or third edge
+after it ends, and the framer's landing and head registers clear with the read
+side. Each side also stays cleared for two edges after its own release.
+
+Each Gray pointer crosses through three flip-flops, so a pointer that the far
+domain's reset splits reaches the pointer logic while the side is cleared. The
+side in reset must not sample the far pointer again before the far side has
+cleared it, so a reset of either domain must last at least four core cycles.
+The shortest that the design makes is the 64-cycle pulse of ``DOMAIN_RESET``.
+
+A core reset that asserts while the readout writes a word can store it in the
+block RAM with some bits of its address or data cleared, and the read side can
+fetch it before it clears. The readout writes the first word of a symbol more
+than 4 us before the header that takes it (section Grid size), so such a word
+is never taken by a header. It can reach the lanes only as data of the symbol
+that the reset cuts, as in the form Cut output.
 
 Verification
 ------------

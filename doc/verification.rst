@@ -1668,11 +1668,11 @@ The check rests on these assumptions:
 
 - The board reset is asserted in the first cycle, for lane_trim, the cells
   and the framer together, and never again.
-- The framer's reset (the ``lvds`` reset), the output FIFO's read reset and the
-  core reset are free after the first cycle, so an ``lvds`` reset can come in
-  any cycle, a move included. A reset is asserted for whole cycles, in which
-  the flops show their reset value, and a stopped ``lvds_sclk`` only removes
-  cycles.
+- The framer's reset (the ``lvds`` reset), the output FIFO's read reset, its
+  cleared flag (``fifo_cleared``) and the core reset are free after the first
+  cycle, so an ``lvds`` reset can come in any cycle, a move included. A reset
+  is asserted for whole cycles, in which the flops show their reset value,
+  and a stopped ``lvds_sclk`` only removes cycles.
 - Every strobe, strobe count, FIFO word and FIFO flag of the framer is free,
   so strobes closer than the minimum interval are covered too. The framer has
   its default ``PIN_LATENCY`` (1), and the proof runs at 128 and at 136

@@ -199,6 +199,8 @@ if [ "$units" = "units" ]; then
   check_build output_path 0
   expect_row "$out/output_path.md" "taken_count\[5\]" "qualified bus" "ok"
   expect_row "$out/output_path.md" "u_symbol_sequencer\.u_toggle_sync\.meta" "bus flag synchronizer" "ok"
+  expect_row "$out/output_path.md" "u_output_fifo\.u_write_clear_sync\.meta" "synchronizer" "ok"
+  expect_row "$out/output_path.md" "u_output_fifo\.u_read_gray_sync\.meta\[9\]" "Gray synchronizer" "ok"
 
   echo "crossings_test: receive port must pass"
   check_build rx_port 0

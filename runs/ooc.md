@@ -469,3 +469,31 @@ release run of d0dbdc9, with a stage of four cycles, met on all four seeds
 short of the third that out-of-context runs aim for. No fix was tried, since
 splitting the OR would move the pending flag a cycle later against the
 decision that the gating proof covers.
+
+## Output FIFO cleared by the other domain's reset
+
+Each side of the output FIFO now takes the other domain's reset through its
+clear synchronizer, and the framer's landing, head and consume registers clear
+with the read side (`doc/specification.rst`, Reset crossings). `flow/ooc.sh
+output_path core_clk=67,lvds_sclk=200 OUT SEED -G BLOCKS=136` ran on four
+seeds for this change, for 15baeaa before it (the FIFO with three-flop
+pointers and its peer resets tied off), and for a copy that clears only the
+landing and head valid flags, twelve runs side by side. No run had a hold
+violation.
+
+| output_path, clock (target MHz) | LUT4 | flops | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|
+| lvds_sclk (200), 15baeaa | 3,255 | 3,230 | 223.1 | **199.8** | 216.8 | 210.9 |
+| lvds_sclk (200), this change | 3,398 | 3,226 | 218.3 | 208.1 | 212.7 | 207.2 |
+| lvds_sclk (200), valid flags cleared only | 3,255 | 3,226 | 202.8 | 204.9 | 204.4 | 206.5 |
+| core_clk (67), this change | | | 129.0 | 129.5 | 128.6 | 125.8 |
+
+On 15baeaa seeds 1 and 2 end inside the FIFO's read side, six LUT levels of
+the fetch decision, and seed 2 misses by 0.004 ns. With this change seeds 1 and
+2 run from the read side's registers through the word select and the
+landing clear into the framer's landing register, four levels with 3.46 and
+3.69 ns of routing. Seeds 3 and 4 are the mode decision path of
+`framer_mode`, as before. Clearing the 288 data bits of the landing and head
+registers costs 143 LUT4. The copy that clears only the valid flags takes the
+landing path off the critical list but meets at lower figures on all four
+seeds, so the data bits stay cleared.

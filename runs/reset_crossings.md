@@ -25,6 +25,7 @@ otherwise.
 | 5 | same, with `flow/reset_crossings.tsv` | 113 | 52 accepted, 61 open, 0 unlisted, 0 stale; PASS |
 | 6 | same, the script now also following block RAM | 129 | 16 more through the block RAMs of the trace FIFOs and the stream FIFO, all in the open trace paths; 52 accepted, 77 open; PASS |
 | 7 | trim stage of eight cycles, the register port's answer listed as open | 129 | 50 accepted, 79 open; PASS |
+| 8 | each side of the output FIFO cleared on its own edges by the other domain's reset, with the framer's landing and head registers | 127 | 60 accepted, 67 open; PASS. The 12 open framer paths and the overflow event's falls-only path are gone. New are the two clear synchronizers (one flip-flop), the two Gray pointers into their synchronizers and seven sources through the block RAM into the landing register (clear on edges) |
 
 Lines from run 1:
 
@@ -49,11 +50,12 @@ beyond that one's, only releases on a clock edge, and the script now passes
 over it, which gave the 146 of run 1. Runs 1 to 4 printed the names of the first version of the script, so
 their names differ in form from those of run 5.
 
-The 79 open paths are in the trace capture, the trace store and the stream
+The 79 open paths of run 7 are in the trace capture, the trace store and the stream
 FIFO (an `sdram` reset or a core reset alone), in the framer behind the output
 FIFO, the status frame snapshot and the register port's answer (a core
 reset), and in the trace read engine (a loss of `usb_clkout`). They were found by this check and not mended
-here. The README lists them as a known issue.
+here. The README lists them as a known issue. Run 8 mends the framer's paths,
+and the 67 that remain open are the others.
 
 Not run: the check on the 128-block netlist outside the release run, and any
 delay figure, since the check sees structure only.
