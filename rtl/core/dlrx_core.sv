@@ -463,6 +463,7 @@ module dlrx_core
   trace_store u_trace_store (
     .core_clk        (core_clk),
     .core_rst_n      (store_rst_n),
+    .core_por_n      (core_por_n),
     .fifo_write      (trace_fifo_write),
     .fifo_data       (trace_fifo_data),
     .fifo_level      (trace_fifo_level),

@@ -4,6 +4,7 @@ module trace_store (
   // capture FIFO write side, capture control and status, core_clk
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             core_por_n,       // board reset only, for the status kept through a core reset
   input  logic [1:0]       fifo_write,       // lane 1 only with lane 0
   input  logic [1:0][31:0] fifo_data,
   output logic [12:0]      fifo_level,
@@ -40,36 +41,16 @@ module trace_store (
     return value;
   endfunction
 
-  // Either reset clears both sides of the capture FIFO, each released in its
-  // own clock. The status seen in core_clk follows the sdram reset only, so a
-  // core reset leaves it readable.
-  logic fifo_arst_n;
-  logic fifo_write_rst_n;
-  logic fifo_read_rst_n;
-  logic status_rst_n;
-
-  assign fifo_arst_n = core_rst_n && sdram_rst_n;
-
-  dlrx_reset_sync u_fifo_write_reset (
-    .clk(core_clk), .arst_n(fifo_arst_n), .rst_n(fifo_write_rst_n)
-  );
-
-  dlrx_reset_sync u_fifo_read_reset (
-    .clk(sdram_clk), .arst_n(fifo_arst_n), .rst_n(fifo_read_rst_n)
-  );
-
-  dlrx_reset_sync u_status_reset (
-    .clk(core_clk), .arst_n(sdram_rst_n), .rst_n(status_rst_n)
-  );
-
   // Capture FIFO in two banks by word parity, so that each bank takes at
   // most one word a cycle and its pointers cross as ordinary Gray counts
   logic             write_parity;
+  logic             write_cleared;
   logic [1:0]       bank_write;
   logic [1:0][31:0] bank_write_data;
   logic [1:0][11:0] bank_level;
   logic [1:0]       bank_full;
   logic             read_parity;
+  logic             read_cleared;
   logic [1:0]       bank_pop;
   logic [1:0]       bank_valid;
   logic [1:0][31:0] bank_head;
@@ -83,61 +64,69 @@ module trace_store (
     end
   end
 
-  always_ff @(posedge core_clk or negedge fifo_write_rst_n) begin
-    if (!fifo_write_rst_n) write_parity <= 1'b0;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) write_parity <= 1'b0;
+    else if (write_cleared) write_parity <= 1'b0;
     else write_parity <= write_parity ^ fifo_write[0] ^ fifo_write[1];
   end
 
   assign fifo_level = 13'(bank_level[0]) + 13'(bank_level[1]);
 
-  for (genvar b = 0; b < 2; b++) begin : g_bank
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic fifo_write_cleared;
-    logic fifo_read_cleared;
-    /* verilator lint_on UNUSEDSIGNAL */
+  // Each side of a bank takes its own domain's reset, and the other domain's
+  // reset clears it on its own edges. The sdram reset crosses from a flop that
+  // it clears, and not from its own net, which the top level also takes as the
+  // asynchronous reset of the SDRAM clock pin.
+  logic       sdram_up;
+  logic [1:0] bank_write_cleared;
+  logic [1:0] bank_read_cleared;
 
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) sdram_up <= 1'b0;
+    else              sdram_up <= 1'b1;
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
     dlrx_async_fifo #(.DEPTH(2048), .WIDTH(32)) u_fifo (
-      .write_clk    (core_clk),
-      .write_rst_n  (fifo_write_rst_n),
-      .write_peer_rst_n (1'b1),
-      .write_cleared    (fifo_write_cleared),
-      .write_enable (bank_write[b]),
-      .write_data   (bank_write_data[b]),
-      .write_full   (bank_full[b]),
-      .write_level  (bank_level[b]),
-      .read_clk     (sdram_clk),
-      .read_rst_n   (fifo_read_rst_n),
-      .read_peer_rst_n  (1'b1),
-      .read_cleared     (fifo_read_cleared),
-      .read_enable  (bank_pop[b]),
-      .read_data    (bank_head[b]),
-      .read_valid   (bank_valid[b])
+      .write_clk        (core_clk),
+      .write_rst_n      (core_rst_n),
+      .write_peer_rst_n (sdram_up),
+      .write_cleared    (bank_write_cleared[b]),
+      .write_enable     (bank_write[b]),
+      .write_data       (bank_write_data[b]),
+      .write_full       (bank_full[b]),
+      .write_level      (bank_level[b]),
+      .read_clk         (sdram_clk),
+      .read_rst_n       (sdram_rst_n),
+      .read_peer_rst_n  (core_rst_n),
+      .read_cleared     (bank_read_cleared[b]),
+      .read_enable      (bank_pop[b]),
+      .read_data        (bank_head[b]),
+      .read_valid       (bank_valid[b])
     );
   end
 
-  always_ff @(posedge sdram_clk or negedge fifo_read_rst_n) begin
-    if (!fifo_read_rst_n) read_parity <= 1'b0;
+  // The two banks can leave their clear an edge apart, so the parity and the
+  // store follow either one.
+  assign write_cleared = |bank_write_cleared;
+  assign read_cleared  = |bank_read_cleared;
+
+  always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
+    if (!sdram_rst_n) read_parity <= 1'b0;
+    else if (read_cleared) read_parity <= 1'b0;
     else read_parity <= read_parity ^ pop;
   end
 
-  // see the core side of the FIFO through two flops
-  logic fifo_read_live;
-  logic core_up;
+  // Capture request and the total that comes with its fall
+  // A core reset can clear the total and the full flag while the store takes
+  // them. The store therefore uses them only TOTAL_WAIT cycles later, by which
+  // time such a reset has shown in read_cleared and abandoned the capture.
+  localparam logic [2:0] TOTAL_WAIT = 3'd6;
 
-  always_ff @(posedge sdram_clk or negedge fifo_read_rst_n) begin
-    if (!fifo_read_rst_n) fifo_read_live <= 1'b0;
-    else fifo_read_live <= 1'b1;
-  end
-
-  dlrx_sync u_core_up_sync (
-    .clk(sdram_clk), .rst_n(sdram_rst_n), .d(fifo_read_live), .q(core_up)
-  );
-
-  // capture request and the total that comes with its fall
   logic        request_seen;
   logic        request_last;
   logic [23:0] total_held;
   logic [23:0] total_less_one;
+  logic [2:0]  total_wait;
   logic        total_settled;
   logic        full_held;
 
@@ -150,18 +139,22 @@ module trace_store (
       request_last   <= 1'b0;
       total_held     <= '0;
       total_less_one <= '0;
-      total_settled  <= 1'b0;
+      total_wait     <= '0;
       full_held      <= 1'b0;
     end else begin
-      request_last  <= request_seen;
-      total_settled <= !(request_last && !request_seen);
+      request_last <= request_seen;
       if (request_last && !request_seen) begin
         total_held     <= capture_total;
         total_less_one <= capture_total == '0 ? '0 : capture_total - 1'b1;
+        total_wait     <= TOTAL_WAIT;
         full_held      <= capture_full;
+      end else if (total_wait != '0) begin
+        total_wait <= total_wait - 1'b1;
       end
     end
   end
+
+  assign total_settled = total_wait == '0;
 
   // Store
   // Words leave the FIFO into a staging memory of two bursts, so that a
@@ -172,7 +165,10 @@ module trace_store (
   logic        full_flag;
   logic        ready_flag;
   logic        abandon;
+  logic        starting;
   logic [23:0] popped;
+  logic [1:0]  pop_recent;
+  logic [4:0]  popped_old;
   logic [23:0] issued;
   logic [23:0] written;
   logic [23:0] shown;
@@ -199,13 +195,20 @@ module trace_store (
     else              popped_all <= pop ? popped >= total_less_one : popped >= total_held;
   end
 
+  assign starting  = state == IDLE && request_seen && ready_flag && !read_cleared;
   assign staged    = 5'(popped[4:0] - written[4:0]);
-  assign ahead     = 5'(popped[4:0] - issued[4:0]);
+
+  // A word that a core reset writes while it clears the write side can land
+  // on an address that the read side has yet to fetch, and read_cleared can
+  // rise up to two cycles after such a word is popped. Each popped word
+  // therefore waits two cycles before a burst may take it, and the words of
+  // those two cycles are dropped when read_cleared shows.
+  assign ahead     = 5'(popped_old - issued[4:0]);
   assign finishing = state == DRAIN && (abandon || total_settled && popped_all);
   assign last_pull = wr_pull && accepted != '0 && pulls == 3'd7;
   assign ask       = !wr_request && 3'(accepted) + 3'(wr_accept) < 3'd2
-                  && (ahead >= 5'd8 || (finishing && ahead != '0));
-  assign pop       = bank_valid[read_parity] && staged < 5'd16
+                  && (ahead >= 5'd8 || (finishing && pop_recent == '0 && ahead != '0));
+  assign pop       = bank_valid[read_parity] && staged < 5'd16 && !read_cleared
                   && (state == RUN || (state == DRAIN && !abandon && total_settled && !popped_all));
 
   dlrx_ram_lut #(.DEPTH(16), .WIDTH(32)) u_stage (
@@ -228,6 +231,8 @@ module trace_store (
       ready_flag  <= 1'b0;
       abandon     <= 1'b0;
       popped      <= '0;
+      pop_recent  <= '0;
+      popped_old  <= '0;
       issued      <= '0;
       written     <= '0;
       shown       <= '0;
@@ -243,25 +248,35 @@ module trace_store (
     end else begin
       ready_flag <= mem_ready;
       wr_data    <= stage_read_data;
-      if (pop) popped <= popped + 1'b1;
+
+      // hold the words popped in the last two cycles
+      if (read_cleared) begin
+        popped     <= popped - 24'(pop_recent[0]) - 24'(pop_recent[1]);
+        pop_recent <= '0;
+      end else begin
+        if (pop) popped <= popped + 1'b1;
+        pop_recent <= {pop_recent[0], pop};
+        popped_old <= popped_old + 5'(pop_recent[1]);
+      end
 
       // capture
       case (state)
-        IDLE: if (request_seen && ready_flag && core_up) begin
+        IDLE: if (starting) begin
           state       <= RUN;
           acknowledge <= 1'b1;
           full_flag   <= 1'b0;
           abandon     <= 1'b0;
           popped      <= '0;
+          popped_old  <= '0;
           issued      <= '0;
           written     <= '0;
         end
         RUN: begin
-          if (!core_up) abandon <= 1'b1;
-          if (!core_up || !request_seen) state <= DRAIN;
+          if (read_cleared) abandon <= 1'b1;
+          if (read_cleared || !request_seen) state <= DRAIN;
         end
         default: begin
-          if (!core_up) abandon <= 1'b1;
+          if (read_cleared) abandon <= 1'b1;
           if (finishing && staged == '0 && !wr_request && accepted == '0) begin
             state       <= IDLE;
             acknowledge <= 1'b0;
@@ -292,35 +307,52 @@ module trace_store (
 
       // The word count seen in core_clk steps by one, so that its Gray code
       // changes one bit at a time. It restarts at zero with a capture.
-      if (state == IDLE && request_seen && ready_flag && core_up) shown <= '0;
+      if (starting) shown <= '0;
       else if (shown != written) shown <= shown + 1'b1;
-      shown_gray <= to_gray(state == IDLE && request_seen && ready_flag && core_up ? '0
-                            : shown != written ? shown + 1'b1 : shown);
+      shown_gray <= to_gray(starting ? '0 : shown != written ? shown + 1'b1 : shown);
     end
   end
 
-  // status to core_clk
+  // Status to core_clk
+  // The status is kept through a core reset. An sdram reset reaches it through
+  // two flops and clears the word count on core_clk edges. The count
+  // takes a third flop, one more than the clear, so that a count which that
+  // reset splits is cleared before it shows. The single bits need no clear.
+  logic        status_cleared;
   logic [23:0] words_gray_at_core;
+  logic [23:0] words_gray_held;
+
+  dlrx_sync #(.RESET_VALUE(1'b1)) u_status_clear_sync (
+    .clk(core_clk), .rst_n(core_por_n), .d(!sdram_up), .q(status_cleared)
+  );
 
   dlrx_sync u_running_sync (
-    .clk(core_clk), .rst_n(status_rst_n), .d(acknowledge), .q(store_running)
+    .clk(core_clk), .rst_n(core_por_n), .d(acknowledge), .q(store_running)
   );
 
   dlrx_sync u_full_sync (
-    .clk(core_clk), .rst_n(status_rst_n), .d(full_flag), .q(store_full)
+    .clk(core_clk), .rst_n(core_por_n), .d(full_flag), .q(store_full)
   );
 
   dlrx_sync u_ready_sync (
-    .clk(core_clk), .rst_n(status_rst_n), .d(ready_flag), .q(store_ready)
+    .clk(core_clk), .rst_n(core_por_n), .d(ready_flag), .q(store_ready)
   );
 
   dlrx_sync #(.WIDTH(24)) u_words_sync (
-    .clk(core_clk), .rst_n(status_rst_n), .d(shown_gray), .q(words_gray_at_core)
+    .clk(core_clk), .rst_n(core_por_n), .d(shown_gray), .q(words_gray_at_core)
   );
 
-  always_ff @(posedge core_clk or negedge status_rst_n) begin
-    if (!status_rst_n) store_words <= '0;
-    else store_words <= from_gray(words_gray_at_core);
+  always_ff @(posedge core_clk or negedge core_por_n) begin
+    if (!core_por_n) begin
+      words_gray_held <= '0;
+      store_words     <= '0;
+    end else if (status_cleared) begin
+      words_gray_held <= '0;
+      store_words     <= '0;
+    end else begin
+      words_gray_held <= words_gray_at_core;
+      store_words     <= from_gray(words_gray_held);
+    end
   end
 
   logic unused;

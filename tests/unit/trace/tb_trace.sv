@@ -17,12 +17,14 @@ module tb_trace;
   logic core_clk = 1'b0;
   logic sdram_clk = 1'b0;
   logic core_rst_n = 1'b1;
+  logic core_por_n = 1'b1;
   logic sdram_rst_n = 1'b1;
 
-  // make both resets fall after time zero
+  // make every reset fall after time zero
   initial begin
     #1;
     core_rst_n  = 1'b0;
+    core_por_n  = 1'b0;
     sdram_rst_n = 1'b0;
   end
 
@@ -119,7 +121,7 @@ module tb_trace;
   );
 
   trace_store u_store (
-    .core_clk, .core_rst_n,
+    .core_clk, .core_rst_n, .core_por_n,
     .fifo_write, .fifo_data, .fifo_level,
     .capture_request, .capture_full, .capture_total,
     .store_running, .store_full, .store_ready, .store_words,
@@ -978,7 +980,7 @@ module tb_trace;
     wait_cycles(2500);
     @(posedge sdram_clk);
     #1 sdram_rst_n = 1'b0;
-    wait_cycles(2);
+    wait_cycles(3);
     if (status_ready) fail("sdram reset: ready stayed set");
     wait_cycles(40);
     if (int'(status_words) != 0) fail("sdram reset: TRACE_WORDS not cleared");
@@ -1097,6 +1099,7 @@ module tb_trace;
     #1 sdram_rst_n = 1'b1;
     after_edge();
     core_rst_n = 1'b1;
+    core_por_n = 1'b1;
     while (!status_ready) @(posedge core_clk);
     strobes_on = 1'b1;
     scenario_mixed();
