@@ -1837,8 +1837,15 @@ counts it.
      - Status and form
    * - The held mode and codes of the lane trim into the framer's side
      - Accepted, staged and dropped
-   * - Levels and toggles into two-flop synchronizers, and the strobe,
-       ignored, miss, sent and not-normal flags into their own flip-flops
+   * - The capture word total and full flag into the trace store, the words
+       of the capture FIFO into the SDRAM write data, the Gray pointers of
+       the capture FIFO and the trace word count, on a core or ``sdram``
+       reset alone
+     - Accepted, staged and dropped
+   * - Levels and toggles into two-flop synchronizers, among them the trace
+       status bits and the reset states that clear the capture FIFO, and the
+       strobe, ignored, miss, sent and not-normal flags into their own
+       flip-flops
      - Accepted, one flip-flop
    * - The move gate into the lane trim, the output FIFO full flag into the
        overflow event, the transmit side's busy flag into the acknowledge
@@ -1856,9 +1863,6 @@ counts it.
    * - The output FIFO read side into the framer, on a core reset
      - Open
    * - The core state into the status frame snapshot, on a core reset
-     - Open
-   * - The capture FIFO, the trace status synchronizers and the trace store,
-       on a core or ``sdram`` reset alone
      - Open
    * - The stream FIFO read side into the host bridge, on an ``sdram`` reset
        alone

@@ -1299,6 +1299,24 @@ is in the SDRAM. It reaches ``core_clk`` as a Gray count that steps by one, so
 it trails the store by a few hundred nanoseconds at most. It reads 0 from the
 start of a capture until the store has started it.
 
+Capture and resets
+~~~~~~~~~~~~~~~~~~
+
+Each side of the capture FIFO is reset by its own domain, and the reset of the
+other domain clears it on its own edges through two flip-flops (section Reset
+crossings). A core reset can clear the capture's word total and full flag, or
+write a word into the FIFO, while the trace store in ``sdram_clk`` takes them.
+The store therefore uses the total and the full flag 6 ``sdram_clk`` cycles
+after it sees the capture request fall, and a burst takes a word only 2
+cycles after the word has left the FIFO. When the read side shows the core
+reset, the store drops the words of those 2 cycles and writes the words before
+them (section Reset of one domain alone).
+
+The trace status in ``core_clk`` is reset by the board reset only, and an
+``sdram`` reset clears the word count there on ``core_clk`` edges. The count
+passes a third flip-flop, so that a count which the reset has partly cleared
+is cleared again before you can read it.
+
 SDRAM controller
 ----------------
 
@@ -2244,7 +2262,9 @@ release sees.
        output FIFO and of the capture FIFO
      - The speed bridges take no frame and the core reads none. The output
        and capture FIFOs take no word. Register commands get status 1.
-       Strobes are not taken or counted.
+       Strobes are not taken or counted. A capture that is running or still
+       draining stops without the full bit, and the SDRAM then holds its words
+       from word 0 up to ``TRACE_WORDS``, which can end inside a record.
      - A register read in the first cycle returns the reset value. The
        receive sides take the configuration within a few cycles, and a frame
        that they check before that is dropped. The grid store is cleared
@@ -2274,8 +2294,10 @@ release sees.
      - The SDRAM controller, the SDRAM contents, ``TRACE_WORDS``, both sides
        of the capture FIFO and of the trace stream FIFO
      - ``sdram_cke`` is low, the command is NOP and ``sdram_dq`` is released.
-       Trace records are dropped and counted. Trace reads get status 1, and a
-       stream in progress ends with zero words and stream status 1.
+       Trace records are dropped and counted. ``TRACE_WORDS`` reads 0 within
+       four core cycles, with no value between that the store did not count.
+       Trace reads get status 1, and a stream in progress ends with zero words
+       and stream status 1.
      - The SDRAM is initialized (about 200 us), and ``TRACE_STATUS`` bit 2
        then rises. An enabled capture restarts at word 0 with the next record.
    * - ``usb``
@@ -2525,17 +2547,17 @@ settled before it is used.
    * - Capture FIFO pointers
      - ``core_clk``, ``sdram_clk`` and back
      - Two FIFOs of 2,048 words, even and odd words, each with Gray-coded
-       pointers through two flip-flops
+       pointers through three flip-flops
      - 10 ns
-   * - Capture FIFO reset
-     - ``core_clk`` and ``sdram_clk``, both
-     - Asynchronous assertion by either reset, release through two
-       flip-flops in each clock
-     - One period of the destination
+   * - Core reset state to the capture FIFO's read side
+     - ``core_clk``, ``sdram_clk``
+     - Two flip-flops on a single bit. It clears the read side on
+       ``sdram_clk`` edges (section Capture and resets).
+     - 10 ns
    * - ``sdram`` reset state
      - ``sdram_clk``, ``core_clk``
-     - Asynchronous assertion, release through two flip-flops. It clears the
-       status synchronizers below.
+     - Two flip-flops on a single bit. It clears the capture FIFO's write side
+       and the word count below on ``core_clk`` edges.
      - 20 ns
    * - Capture request
      - ``core_clk``, ``sdram_clk``
@@ -2543,8 +2565,8 @@ settled before it is used.
      - 10 ns
    * - Capture word total and full flag
      - ``core_clk``, ``sdram_clk``
-     - Qualified bus, set before the request falls and loaded when the falling
-       request is seen
+     - Qualified bus, set before the request falls, loaded when the falling
+       request is seen and used later (section Capture and resets)
      - 10 ns
    * - ``TRACE_STATUS`` bits 0 to 2
      - ``sdram_clk``, ``core_clk``
@@ -2552,7 +2574,7 @@ settled before it is used.
      - 20 ns
    * - ``TRACE_WORDS``
      - ``sdram_clk``, ``core_clk``
-     - 24-bit Gray-coded count through two flip-flops, stepping by one
+     - 24-bit Gray-coded count through three flip-flops, stepping by one
      - 10 ns
    * - Trace read request
      - ``usb_clk``, ``sdram_clk``
@@ -2634,17 +2656,23 @@ it open.
    * - Clear on edges
      - The reset reaches the logic through two flip-flops of its clock and
        clears it synchronously, so no path is left.
-     - The MAC of each receive port (``rx[p]`` reset, link-loss hold)
+     - The MAC of each receive port (``rx[p]`` reset, link-loss hold), each
+       side of the capture FIFO against the other domain's reset, the trace
+       word count in ``core_clk`` against an ``sdram`` reset
    * - Staged and dropped
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
-     - Trim handshake (eight sclk cycles)
+     - Trim handshake (eight sclk cycles), the capture word total and full
+       flag and the words that the trace store takes from the capture FIFO
+       (section Capture and resets), the capture FIFO pointers and the trace
+       word count (a third flip-flop)
    * - One flip-flop
      - A single flag enters one flip-flop that the reset does not clear, and
        the logic behind takes only that flip-flop, so the reset can drop the
        flag but never split it.
      - Strobe toggle and count, the event counts of the ``lvds`` domain, every
-       two-flop synchronizer of a level or toggle
+       two-flop synchronizer of a level or toggle, among them the trace status
+       bits and the reset states that clear the capture FIFO
    * - Falls only
      - The sampled logic can only fall while its flip-flops clear, so a partly
        cleared value is one that the reset gives a cycle later.
