@@ -25,6 +25,7 @@ otherwise.
 | 5 | same, with `flow/reset_crossings.tsv` | 113 | 52 accepted, 61 open, 0 unlisted, 0 stale; PASS |
 | 6 | same, the script now also following block RAM | 129 | 16 more through the block RAMs of the trace FIFOs and the stream FIFO, all in the open trace paths; 52 accepted, 77 open; PASS |
 | 7 | trim stage of eight cycles, the register port's answer listed as open | 129 | 50 accepted, 79 open; PASS |
+| 8 | each side of the capture FIFO on its own domain's reset, the trace status on the board reset, the capture total and the popped words staged | 103 | No open path left in the trace capture or store; 69 accepted, 34 open; PASS |
 
 Lines from run 1:
 
@@ -54,6 +55,22 @@ FIFO (an `sdram` reset or a core reset alone), in the framer behind the output
 FIFO, the status frame snapshot and the register port's answer (a core
 reset), and in the trace read engine (a loss of `usb_clkout`). They were found by this check and not mended
 here. The README lists them as a known issue.
+
+Run 8 mends the capture side of the trace (specification, section Capture
+and resets). Of the 45 open paths there, 37 went with the combined resets of
+the capture FIFO and the status synchronizers, as did the accepted path of the
+old live flag of the FIFO's core side, and the other 8, the total
+and full flag into the store and the FIFO words into `wr_data`, are staged
+and dropped. The 12 new paths are the Gray pointers and the word count into
+their synchronizers, staged and dropped, and single bits into two-flop
+synchronizers. Lines from run 8:
+
+```
+reset crossings: 27639 clocked elements, 14820 with an asynchronous reset, 113 in reset synchronizers
+reset crossings: accepted u_core.capture_total -> rtl/core/trace_store.sv:137, 24 source bit(s), 25 load(s): Staged and dropped. ...
+reset crossings: 103 reset crossing(s): 69 accepted, 34 open, 0 unlisted, 0 stale row(s)
+reset crossings: PASS: every reset crossing is listed with its reason, 34 of them open
+```
 
 Not run: the check on the 128-block netlist outside the release run, and any
 delay figure, since the check sees structure only.
