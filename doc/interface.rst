@@ -1844,8 +1844,15 @@ counts it.
      - Status and form
    * - The held mode and codes of the lane trim into the framer's side
      - Accepted, staged and dropped
-   * - Levels and toggles into two-flop synchronizers, and the strobe,
-       ignored, miss, sent and not-normal flags into their own flip-flops
+   * - The capture word total and full flag into the trace store, the words
+       of the capture FIFO into the SDRAM write data, the Gray pointers of
+       the capture FIFO and the trace word count, on a core or ``sdram``
+       reset alone
+     - Accepted, staged and dropped
+   * - Levels and toggles into two-flop synchronizers, among them the trace
+       status bits and the reset states that clear the capture FIFO, and the
+       strobe, ignored, miss, sent and not-normal flags into their own
+       flip-flops
      - Accepted, one flip-flop
    * - The output FIFO's Gray pointers into the other side, and its words
        through the block RAM into the framer's landing register, on the
@@ -1865,9 +1872,6 @@ counts it.
        on the board reset
      - Accepted, clock stopped
    * - The core state into the status frame snapshot, on a core reset
-     - Open
-   * - The capture FIFO, the trace status synchronizers and the trace store,
-       on a core or ``sdram`` reset alone
      - Open
    * - The stream FIFO read side into the host bridge, on an ``sdram`` reset
        alone
