@@ -25,15 +25,20 @@ module trace_reader #(
 
   // usb side of the stream FIFO
   input  logic        usb_clk,
+  input  logic        usb_rst_n,
   input  logic        stream_pop,
   output logic [31:0] stream_data,
   output logic        stream_valid
 );
 
   localparam int RESERVE_BITS = AW + 1;
+  localparam int STAGE_CYCLES = 4;
   localparam logic [RESERVE_BITS-1:0] BATCH_WORDS = RESERVE_BITS'(8 * BATCH_BURSTS);
 
   logic                    request_seen;
+  logic                    request_live;
+  logic                    usb_cleared;
+  logic [2:0]              stage_count;
   logic                    take;
   logic [20:0]             bursts_left;
   logic [3:0]              batch_left;
@@ -49,7 +54,8 @@ module trace_reader #(
   logic [31:0]             landing_data;
   logic                    stream_write;
   logic                    stream_full;
-  logic                    usb_stream_rst_n;
+  logic                    fifo_valid;
+  logic                    fifo_read_cleared;
 
   dlrx_sync u_request_sync (
     .clk(sdram_clk), .rst_n(sdram_rst_n), .d(stream_request), .q(request_seen)
@@ -57,12 +63,17 @@ module trace_reader #(
 
   // Words of the FIFO not yet taken or promised to a burst in flight
   assign room = RESERVE_BITS'(STREAM_DEPTH) - RESERVE_BITS'(stream_level) - reserved;
-  assign take = request_seen && !stream_busy && mem_ready;
+
+  // A usb reset counts as the request gone. The write side's clear is the
+  // synchronized usb reset state.
+  assign request_live = request_seen && !usb_cleared;
+  assign take         = request_live && !stream_busy && mem_ready;
 
   // Fetch bursts in batches, each only when the FIFO has room for all of it
   always_ff @(posedge sdram_clk or negedge sdram_rst_n) begin
     if (!sdram_rst_n) begin
       stream_busy <= 1'b0;
+      stage_count <= '0;
       bursts_left <= '0;
       batch_left  <= '0;
       skip_words  <= '0;
@@ -77,9 +88,12 @@ module trace_reader #(
     end else begin
       reserved <= reserved + (rd_accept ? RESERVE_BITS'(8) : '0) - RESERVE_BITS'(landing_valid);
 
-      // take a command
+      // Take a command, and start no burst until the synchronized usb reset
+      // state has caught up with the range. A usb reset can split the range
+      // while the engine loads it, and the range is then dropped below.
       if (take) begin
         stream_busy <= 1'b1;
+        stage_count <= 3'(STAGE_CYCLES);
         rd_burst    <= stream_first[22:3];
         batch_left  <= '0;
         skip_words  <= stream_first[2:0];
@@ -87,10 +101,12 @@ module trace_reader #(
         {first_burst, first_low} <= stream_first[22:0];
         {last_burst, last_low}   <= 23'(stream_first + stream_count - 24'd1);
         bursts_left <= stream_count == '0 ? '0 : 21'((25'(stream_first[2:0]) + 25'(stream_count) + 25'd7) >> 3);
+      end else if (stage_count != '0) begin
+        stage_count <= stage_count - 1'b1;
       end
 
       // Stop fetching when the request drops early, and drop what lands
-      if (stream_busy && !request_seen) begin
+      if (stream_busy && !request_live) begin
         bursts_left <= '0;
         batch_left  <= '0;
         keep_words  <= '0;
@@ -99,16 +115,16 @@ module trace_reader #(
           rd_burst    <= rd_burst + 1'b1;
           bursts_left <= bursts_left - 1'b1;
           batch_left  <= batch_left - 1'b1;
-        end else if (batch_left == '0 && bursts_left != '0 && room >= BATCH_WORDS) begin
+        end else if (stage_count == '0 && batch_left == '0 && bursts_left != '0 && room >= BATCH_WORDS) begin
           batch_left <= 4'(BATCH_BURSTS);
         end
       end
 
       // Hold each request until it is accepted, then show the next burst
       if (rd_request && rd_accept) begin
-        rd_request <= request_seen && batch_left > 4'd1 && bursts_left > 21'd1;
+        rd_request <= request_live && batch_left > 4'd1 && bursts_left > 21'd1;
       end else if (!rd_request) begin
-        rd_request <= stream_busy && request_seen && batch_left != '0 && bursts_left != '0;
+        rd_request <= stream_busy && request_live && batch_left != '0 && bursts_left != '0;
       end
 
       // land the words, skipping those before the first word
@@ -118,7 +134,7 @@ module trace_reader #(
       end
 
       // Free the engine once the request is gone and nothing is in flight
-      if (stream_busy && !request_seen && !rd_request && reserved == '0 && !landing_valid)
+      if (stream_busy && !request_live && !rd_request && reserved == '0 && !landing_valid)
         stream_busy <= 1'b0;
     end
   end
@@ -138,33 +154,30 @@ module trace_reader #(
     end
   end
 
-  // Both sides of the FIFO clear with the sdram domain
-  dlrx_reset_sync u_usb_stream_reset (
-    .clk(usb_clk), .arst_n(sdram_rst_n), .rst_n(usb_stream_rst_n)
-  );
-
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic fifo_write_cleared;
-  logic fifo_read_cleared;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  dlrx_async_fifo #(.DEPTH(STREAM_DEPTH), .WIDTH(32)) u_stream_fifo (
-    .write_clk    (sdram_clk),
-    .write_rst_n  (sdram_rst_n),
-    .write_peer_rst_n (1'b1),
-    .write_cleared    (fifo_write_cleared),
-    .write_enable (stream_write),
-    .write_data   (landing_data),
-    .write_full   (stream_full),
-    .write_level  (stream_level),
-    .read_clk     (usb_clk),
-    .read_rst_n   (usb_stream_rst_n),
-    .read_peer_rst_n  (1'b1),
+  // Each side of the FIFO takes its own domain's reset at once and the
+  // other's through two flip-flops. A word that the sdram reset writes at a
+  // partly cleared address also passes the output register, so it could be
+  // shown only one edge after the read side has seen the reset, and from then
+  // on no word is shown.
+  dlrx_async_fifo #(.DEPTH(STREAM_DEPTH), .WIDTH(32), .OUTPUT_REGISTER(1'b1)) u_stream_fifo (
+    .write_clk        (sdram_clk),
+    .write_rst_n      (sdram_rst_n),
+    .write_peer_rst_n (usb_rst_n),
+    .write_cleared    (usb_cleared),
+    .write_enable     (stream_write),
+    .write_data       (landing_data),
+    .write_full       (stream_full),
+    .write_level      (stream_level),
+    .read_clk         (usb_clk),
+    .read_rst_n       (usb_rst_n),
+    .read_peer_rst_n  (sdram_rst_n),
     .read_cleared     (fifo_read_cleared),
-    .read_enable  (stream_pop),
-    .read_data    (stream_data),
-    .read_valid   (stream_valid)
+    .read_enable      (stream_pop),
+    .read_data        (stream_data),
+    .read_valid       (fifo_valid)
   );
+
+  assign stream_valid = fifo_valid && !fifo_read_cleared;
 
   // words of the burst inside the range, so that no read reaches a word
   // outside it

@@ -126,6 +126,7 @@ module tb_sdram;
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .usb_clk        (usb_clk),
+    .usb_rst_n      (usb_rst_n),
     .stream_pop     (direct ? direct_pop : bridge_pop),
     .stream_data    (stream_data),
     .stream_valid   (stream_valid)
