@@ -1837,6 +1837,9 @@ counts it.
      - Status and form
    * - The held mode and codes of the lane trim into the framer's side
      - Accepted, staged and dropped
+   * - The trace read range into the read engine, the Gray pointers of the
+       stream FIFO both ways, and its words into the host bridge
+     - Accepted, staged and dropped
    * - Levels and toggles into two-flop synchronizers, and the strobe,
        ignored, miss, sent and not-normal flags into their own flip-flops
      - Accepted, one flip-flop
@@ -1859,12 +1862,6 @@ counts it.
      - Open
    * - The capture FIFO, the trace status synchronizers and the trace store,
        on a core or ``sdram`` reset alone
-     - Open
-   * - The stream FIFO read side into the host bridge, on an ``sdram`` reset
-       alone
-     - Open
-   * - The trace read request, first word and count into the read engine, on
-       a loss of ``usb_clkout``
      - Open
    * - The register bus response into the register port, on a core reset
      - Open. The port answers three cycles after it captures the response and

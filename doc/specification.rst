@@ -929,14 +929,14 @@ Memories and multipliers
      - 4,096 words of 32 bits, written two a cycle
      - 8
    * - Trace stream FIFO
-     - 512 x 36
-     - 1
+     - 512 x 32, read through the output register
+     - 2
    * - Host command and response FIFOs
      - 2 x 512 x 9
      - 2
    * - Total
      -
-     - 99 of 208
+     - 100 of 208
 
 The 64 merge queues hold 16 entries of 47 bits each (buffer 2, address 9 and
 the 36-bit word), 48,128 bits of distributed RAM. The phase table (28 x 32) and
@@ -1448,6 +1448,19 @@ stretch limits of the section Command time, a word can take 32 cycles
 such a stretch and its low run move one byte. The reference model holds the
 bus for 533.3 ns a word and 5 us more for the command, the header and the
 trailer.
+
+An ``sdram`` or a ``usb`` reset during a trace read never lets a partly cleared
+word or range through. Each side of the stream FIFO is cleared at once by its
+own domain's reset and, through two flip-flops, on its own edges by the other
+domain's reset. A word that an ``sdram`` reset writes in the cycle in which it
+asserts, whose address may be partly cleared, passes the output register of
+the block RAM and then the register of fetched words before the host bridge
+can take it. That is one ``usb_clk`` edge more than the read side takes to see
+the reset, and the read side shows no word once it has seen it. The read
+engine takes the first word and the count when it sees the request, and
+starts no burst until four ``sdram_clk`` cycles later. If the stream FIFO's
+write side has meanwhile been cleared by the ``usb`` reset, the engine drops
+the range and reads nothing.
 
 Status frames
 -------------
@@ -2275,12 +2288,13 @@ release sees.
        of the capture FIFO and of the trace stream FIFO
      - ``sdram_cke`` is low, the command is NOP and ``sdram_dq`` is released.
        Trace records are dropped and counted. Trace reads get status 1, and a
-       stream in progress ends with zero words and stream status 1.
+       stream in progress sends its remaining words as zero, with stream
+       status 1.
      - The SDRAM is initialized (about 200 us), and ``TRACE_STATUS`` bit 2
        then rises. An enabled capture restarts at word 0 with the next record.
    * - ``usb``
-     - The bus logic, the command being received and every response not yet
-       sent
+     - The bus logic, the command being received, every response not yet
+       sent, both sides of the trace stream FIFO and the trace read request
      - ``usb_oe_n``, ``usb_rd_n`` and ``usb_wr_n`` are high and ``usb_data``
        is released, also after ``usb_clkout`` runs again and until the
        release. A register access in flight completes in the core, and its
@@ -2562,7 +2576,8 @@ settled before it is used.
    * - Trace read first word and count
      - ``usb_clk``, ``sdram_clk``
      - Bus held while the request is high, loaded when the synchronized
-       request is seen
+       request is seen, and dropped if the ``usb`` reset shows before the
+       first burst (section Trace reads)
      - 10 ns
    * - Read engine busy, SDRAM ready
      - ``sdram_clk``, ``usb_clk``
@@ -2570,12 +2585,17 @@ settled before it is used.
      - 16.7 ns
    * - Stream FIFO pointers
      - ``sdram_clk``, ``usb_clk`` and back
-     - Gray code, two flip-flops
+     - Gray code, three flip-flops
      - 10 ns
    * - ``sdram`` reset to the stream FIFO's read side
      - ``sdram_clk``, ``usb_clk``
-     - Asynchronous assertion, release through two flip-flops
+     - Two flip-flops, which clear the read side on ``usb_clk`` edges
      - 16.7 ns
+   * - ``usb`` reset to the stream FIFO's write side and the read engine
+     - ``usb_clk``, ``sdram_clk``
+     - Two flip-flops, which clear the write side on ``sdram_clk`` edges and
+       stop the read engine
+     - 10 ns
    * - ``DOMAIN_RESET`` pulses except ``rx[p]``, PLL lock, board reset, loss
        of ``usb_clkout``
      - Any, every domain
@@ -2634,11 +2654,14 @@ it open.
    * - Clear on edges
      - The reset reaches the logic through two flip-flops of its clock and
        clears it synchronously, so no path is left.
-     - The MAC of each receive port (``rx[p]`` reset, link-loss hold)
+     - The MAC of each receive port (``rx[p]`` reset, link-loss hold), each
+       side of the stream FIFO on the other domain's reset
    * - Staged and dropped
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
-     - Trim handshake (eight sclk cycles)
+     - Trim handshake (eight sclk cycles), trace read range (four
+       ``sdram_clk`` cycles), the pointers and words of the stream FIFO (one
+       edge more than its clear takes)
    * - One flip-flop
      - A single flag enters one flip-flop that the reset does not clear, and
        the logic behind takes only that flip-flop, so the reset can drop the
