@@ -25,6 +25,7 @@ otherwise.
 | 5 | same, with `flow/reset_crossings.tsv` | 113 | 52 accepted, 61 open, 0 unlisted, 0 stale; PASS |
 | 6 | same, the script now also following block RAM | 129 | 16 more through the block RAMs of the trace FIFOs and the stream FIFO, all in the open trace paths; 52 accepted, 77 open; PASS |
 | 7 | trim stage of eight cycles, the register port's answer listed as open | 129 | 50 accepted, 79 open; PASS |
+| 8 | 3686cbb, each side of the stream FIFO on its own domain's reset, trace read range staged | 126 | The 13 open paths of the stream FIFO and the read request became 11 accepted ones, and the bridge's pop into the read side (clock stopped) is gone; 60 accepted, 66 open; PASS |
 
 Lines from run 1:
 
@@ -54,6 +55,35 @@ FIFO (an `sdram` reset or a core reset alone), in the framer behind the output
 FIFO, the status frame snapshot and the register port's answer (a core
 reset), and in the trace read engine (a loss of `usb_clkout`). They were found by this check and not mended
 here. The README lists them as a known issue.
+
+Run 8 mends the stream FIFO and the trace read request. Before it, the read
+side of the stream FIFO was cleared at once by the `sdram` reset while the host
+bridge, on the `usb` reset, sampled its words and flags, and the read engine
+loaded the first word and count that a loss of `usb_clkout` was clearing.
+Now each side of the FIFO takes its own domain's reset at once and the other's
+through two flip-flops, a word that the `sdram` reset writes at a partly
+cleared address reaches the read side's output one edge after the read side
+has seen the reset, and the read engine waits four `sdram_clk` cycles before
+its first burst and drops the range on the `usb` clear (specification, section
+Trace reads). The 11 paths that remain are all accepted:
+
+| Paths | Form |
+|---|---|
+| The write side's pointer, write flags and landing word through the block RAM into the bridge's send buffer (5) | Staged and dropped |
+| The Gray pointers into the other side's synchronizer (2) | Staged and dropped |
+| The bridge's request, first word and count into the read engine (2) | Staged and dropped |
+| Each domain's reset into the other side's clear synchronizer (2) | One flip-flop |
+
+```
+reset crossings: 27616 clocked elements, 14796 with an asynchronous reset, 118 in reset synchronizers
+reset crossings: accepted u_core.trace_first -> rtl/core/trace_reader.sv:73, 46 source bit(s), 46 load(s): Staged and dropped. The read engine starts no burst until four sdram_clk cycles after it takes the range, and drops the range if the write side of the stream FIFO, which the usb reset clears through two flip-flops, has been cleared meanwhile.
+reset crossings: 126 reset crossing(s): 60 accepted, 66 open, 0 unlisted, 0 stale row(s)
+reset crossings: PASS: every reset crossing is listed with its reason, 66 of them open
+```
+
+The registered read of the stream FIFO takes a second block RAM (103 in the
+synthesis report, 102 before). No reset skew test sweeps these paths yet, so
+the one edge of margin and the four-cycle stage rest on the RTL's structure.
 
 Not run: the check on the 128-block netlist outside the release run, and any
 delay figure, since the check sees structure only.
