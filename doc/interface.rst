@@ -1849,8 +1849,11 @@ counts it.
        the capture FIFO and the trace word count, on a core or ``sdram``
        reset alone
      - Accepted, staged and dropped
+   * - The trace read range into the read engine, the Gray pointers of the
+       stream FIFO both ways, and its words into the host bridge
+     - Accepted, staged and dropped
    * - Levels and toggles into two-flop synchronizers, among them the trace
-       status bits and the reset states that clear the capture FIFO, and the
+       status bits and the reset states that clear the FIFO sides, and the
        strobe, ignored, miss, sent and not-normal flags into their own
        flip-flops
      - Accepted, one flip-flop
@@ -1872,12 +1875,6 @@ counts it.
        on the board reset
      - Accepted, clock stopped
    * - The core state into the status frame snapshot, on a core reset
-     - Open
-   * - The stream FIFO read side into the host bridge, on an ``sdram`` reset
-       alone
-     - Open
-   * - The trace read request, first word and count into the read engine, on
-       a loss of ``usb_clkout``
      - Open
    * - The register bus response into the register port, on a core reset
      - Open. The port answers three cycles after it captures the response and
