@@ -7,8 +7,6 @@ module tb_trim_skew;
   localparam int  PAIRS           = 14;
   localparam int  BASE_CODE       = 64;
   localparam int  TEST_MODE       = 3;
-  localparam real CORE_HIGH       = 10.0;
-  localparam real CORE_LOW        = 9.993;
   localparam real SCLK_HIGH       = 3.333;
   localparam real SCLK_LOW        = 3.334;
   localparam int  RESET_CYCLES    = 8;
@@ -20,13 +18,9 @@ module tb_trim_skew;
   localparam int  REGISTER_CYCLES = 24;
 
   // clocks, asynchronous to each other
-  logic core_clk = 1'b0;
-  logic lvds_sclk = 1'b0;
+`include "core_reset.svh"
 
-  always begin
-    #CORE_LOW core_clk = 1'b1;
-    #CORE_HIGH core_clk = 1'b0;
-  end
+  logic lvds_sclk = 1'b0;
 
   always begin
     #SCLK_LOW lvds_sclk = 1'b1;
@@ -34,7 +28,6 @@ module tb_trim_skew;
   end
 
   // device under test
-  logic                  core_rst_n = 1'b0;
   logic                  lvds_por_n = 1'b0;
   logic                  cfg_valid = 1'b0;
   logic [1:0]            cfg_mode = '0;
@@ -112,20 +105,8 @@ module tb_trim_skew;
     end
   end
 
-  // Assert the core reset at the given time, and release it just after an
-  // edge, as its synchronizer would. The register block clears with it.
-  real  assert_time;
-  bit   released;
-  event reset_planned;
-
-  always @(reset_planned) begin
-    #(assert_time - $realtime);
-    core_rst_n = 1'b0;
-    cfg_valid = 1'b0;
-    repeat (RESET_CYCLES) @(posedge core_clk);
-    #1.0 core_rst_n = 1'b1;
-    released = 1'b1;
-  end
+  // clear the register block with the core reset
+  always @(negedge core_rst_n) cfg_valid = 1'b0;
 
   // Wait until every pair has reached the given set.
   task automatic wait_for_set(input int set, input string when);
@@ -151,9 +132,7 @@ module tb_trim_skew;
     new_set = 1 - held_set;
     @(negedge core_clk);
     cfg_codes = set_codes(new_set);
-    assert_time = $realtime + offset / 1000.0;
-    released = 1'b0;
-    -> reset_planned;
+    plan_reset($realtime + offset / 1000.0);
     wait (released);
     repeat (REGISTER_CYCLES) @(negedge core_clk);
 
@@ -190,7 +169,7 @@ module tb_trim_skew;
 
     $display("%s: sweeping the core reset from %0.3f to %0.3f ns after a trim write in steps of %0.3f ns",
              label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_HIGH + CORE_LOW);
+    sweep(CORE_PERIOD);
 
     // The sweep must cross the load: some points see the new set land
     // before the reset and some lose it.
