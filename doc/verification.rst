@@ -1333,9 +1333,10 @@ read from the wrong word (``runs/reset_crossings.md``).
 
 With a byte of value ``3C`` changed in a copy of the MAC, every run fails
 (29 to 32 failed points a run). You can run this part alone with
-``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim`` and
-``run.sh strobe`` run the parts of the next two sections, as ``make unit``
-does. Without a part the script runs all three. It writes to
+``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim``,
+``run.sh strobe`` and ``run.sh status`` run the parts of the next three
+sections, as ``make unit`` does. Without a part the script runs all four. It
+writes to
 ``build/unit/reset_skew`` unless ``UNIT_BUILD`` names another folder, and
 ``SKEW_SEEDS`` chooses the seeds. ``SKEW_RTL`` names a folder whose files
 replace the core sources of the same name, so that you can run a part on an
@@ -1534,6 +1535,121 @@ The failures of each check were seen with copies of the modules that
      - Mode request 2 where 3 was written, at the first write
    * - ``lane_trim`` that applies only its first load
      - Cells that never reach the set written after the reset
+
+Status frame reset skew
+-----------------------
+
+A core reset may drop the status frame of the strobe that it meets, but it
+must never send a frame whose fields come from different states (specification,
+sections Status frames and Reset of one domain alone). One edge after the core
+takes a strobe, ``status_transmit`` loads its held snapshot from the unit
+address, the symbol, the strobe count and the window counts, and raises the
+request to ``tx_clk``. The snapshot has no reset, but its sources, the status
+sequence and the request clear with the core reset, each through its own
+route. A reset that reaches some of them before that edge and others after it
+leaves bits of the snapshot cleared to their reset values while the request
+still rises, and the transmit side sends the mix. The reset crossing check
+lists this path as open.
+
+The status part synthesizes ``status_unit``, a wrapper in the test folder,
+as one netlist with ``status_transmit``. The wrapper holds the sources as the
+core does, each on the core reset: ``cfg_unit_address`` and the next symbol as
+in ``reg_block``, and the take of the strobe toggle with ``strobe_taken``,
+``taken_count`` and ``ctx_symbol`` as in ``symbol_sequencer``. It leaves out
+the minimum strobe interval, so that the second strobe of a point can follow
+the first frame after 2 us, and a run takes about 20 s in place of 3 min.
+``skew_resets.py`` delays the resets with the periods of ``core_clk`` and
+``tx_clk``. This netlist declares wires with a value for the byte select of
+the FCS, which the script takes as continuous assignments.
+
+For each sweep point the Icarus testbench ``tb_status_skew.sv`` writes
+``UNIT_ADDRESS`` A1:B2:C3:D4:E5:F6 and ``SYMBOL_NEXT`` 217 after the release
+of the core reset, and toggles the strobe with count ``0xA4``. It then counts
+37 accepted sections on every port, and 100 core cycles after the first strobe
+it toggles the strobe again with count ``0xA5``. The core takes the second
+strobe, symbol 218, at the rising edge E, the third after the toggle.
+``core_rst_n`` falls at the point's offset after E and rises 1 ns after the
+eighth rising edge that follows. ``tx_rst_n`` stays high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``tx_clk``
+     - 19.993 ns, 8 ns (the phase moves from one point to the next)
+   * - ``core_rst_n`` low
+     - 8 core cycles
+   * - Offsets
+     - 0 to 24 ns after E in steps of 0.25 ns, 97 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 8
+
+The testbench decodes every frame of the four ports from ``tx_enable``,
+``tx_data_rise`` (the low nibble) and ``tx_data_fall``, and checks its length
+of 72 bytes, the preamble, the SFD and the FCS. Every port must send the first
+frame of each point whole: source A1:B2:C3:D4:E5:F6, status sequence 0,
+symbol 217, strobe count ``0xA4`` and every count 0. It may then send the
+frame of the second strobe, and only whole: status sequence 1, symbol 218,
+strobe count ``0xA5``, 37 accepted sections and every other count 0. Any other
+frame fails the point. The run reports the points at which the second frame
+was sent, but requires neither outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Current RTL, points failed
+     - Offsets of the failed points
+   * - Every delay 0
+     - 0 of 97
+     - None
+   * - Seed 1
+     - 3 of 97
+     - 19.25 to 19.75 ns
+   * - Seed 2
+     - 19 of 97
+     - 11.75 to 19.0 ns
+   * - Seed 3
+     - 13 of 97
+     - 15.0 to 19.75 ns
+   * - Seed 4
+     - 11 of 97
+     - 17.0 to 19.5 ns
+   * - Seed 5
+     - 6 of 97
+     - 18.5 to 19.75 ns
+   * - Seed 6
+     - 2 of 97
+     - 18.25 and 19.5 ns
+   * - Seed 7
+     - 2 of 97
+     - 19.5 and 19.75 ns
+   * - Seed 8
+     - 1 of 97
+     - 18.25 ns
+
+The current RTL therefore fails this part, and it will pass once the snapshot
+takes one of the forms of the specification. Every failed point lies in the
+core cycle after E, where the reset reaches some sources before the loading
+edge. All four ports then send a frame with a good FCS whose fields are
+partly cleared, such as the source A1:F2:C3:D0:E5:F6 (bit 6 of the second byte
+and bit 2 of the fourth taken from the reset value), strobe count ``0xA4`` or ``0x80``, symbol 154 or
+90, status sequence 0, or 4 or 36 accepted sections in place of 37. With
+every delay 0 the second frame is sent at 5 points, where the reset follows
+the loading edge and the request reaches ``tx_clk`` before it clears. The
+seeds draw the delays in the order of the flip-flops in the netlist, so a
+change of the sources that renames cells moves the failed points. A list of
+sources with one unused module more gave 3 to 29 failed points a seed. The
+nine runs take 3 to 5 min.
+
+The failures of the other checks were seen with copies of the modules that
+``SKEW_RTL`` names, every delay 0. A ``status_frame`` that sends the FCS
+without its inversion fails on the FCS, one whose SFD is ``D4`` on the
+preamble, a ``status_transmit`` that ends the frame a byte early on its
+length, one that adds 1 to the held status sequence on the fields of the
+first frame, and one that never hands a snapshot over on the first frame of
+every port.
 
 Lane trim gating
 ----------------

@@ -1,14 +1,14 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|trim|strobe|all] (default all)
+# Usage: run.sh [receive|trim|strobe|status|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
 set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | trim | strobe | all) ;;
+  receive | trim | strobe | status | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -137,6 +137,16 @@ if [ "$part" = strobe ] || [ "$part" = all ]; then
   clocks="--clock clk=6.667"
   bench=tb_strobe_skew
   sweep_all strobe
+fi
+
+# core reset across the hand-over of a status frame
+if [ "$part" = status ] || [ "$part" = all ]; then
+  synthesize status_unit rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/rx_crc32.sv \
+    rtl/core/status_frame.sv rtl/core/status_transmit.sv "$here/status_unit.sv"
+  clocks="--clock core_clk=20 --clock tx_clk=8"
+  bench=tb_status_skew
+  seeds=${SKEW_SEEDS-1 2 3 4 5 6 7 8}
+  sweep_all status
 fi
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
