@@ -1334,9 +1334,9 @@ read from the wrong word (``runs/reset_crossings.md``).
 With a byte of value ``3C`` changed in a copy of the MAC, every run fails
 (29 to 32 failed points a run). You can run this part alone with
 ``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim``,
-``run.sh strobe`` and ``run.sh status`` run the parts of the next three
-sections, as ``make unit`` does. Without a part the script runs all four. It
-writes to
+``run.sh strobe``, ``run.sh status`` and ``run.sh register`` run the parts of
+the next four sections, as ``make unit`` does. Without a part the script runs
+all five. It writes to
 ``build/unit/reset_skew`` unless ``UNIT_BUILD`` names another folder, and
 ``SKEW_SEEDS`` chooses the seeds. ``SKEW_RTL`` names a folder whose files
 replace the core sources of the same name, so that you can run a part on an
@@ -1650,6 +1650,87 @@ preamble, a ``status_transmit`` that ends the frame a byte early on its
 length, one that adds 1 to the held status sequence on the fields of the
 first frame, and one that never hands a snapshot over on the first frame of
 every port.
+
+Register port reset skew
+------------------------
+
+A command in flight when the core reset starts must get either its normal
+response or status 1 (specification, section Reset of one domain alone).
+``host_register_port`` runs on the board reset and captures the read data in
+``response_data`` from ``reg_read_data``, which the register block loads and
+the core reset clears. A reset that reaches some bits of the register before
+the capture edge and ``reg_ready`` after it gives a captured value that was
+never written. The port therefore answers three cycles after the capture, and
+with status 1 if its synchronized core state ``core_running`` has fallen
+meanwhile. The test delays each reset route by at most 17 ns, less than a core
+cycle, so ``core_up`` has cleared by the edge after the capture and
+``core_running`` falls before the answer.
+
+The register part synthesizes ``register_unit``, a wrapper in the test folder
+with ``host_register_port`` and the low word of ``cfg_unit_address``, written
+and read at ``0x01C`` as in the register block. ``reg_ready`` and
+``reg_read_data`` load in the cycle after ``reg_valid`` and clear with the core
+reset, as in ``reg_block``. ``core_por_n`` stays high. The Icarus testbench
+``tb_register_skew.sv`` gives each request as the ``usb`` side does. It
+changes the request toggle and the bus together at a ``usb_clk`` edge at least
+1 ns from every core edge, and takes the answer when the acknowledge toggle
+has crossed two ``usb_clk`` flip-flops. A read before the sweep must show the
+data captured at the fourth rising core edge after the one that first samples
+the toggle. For each sweep point the testbench writes ``C3D4E5F6`` to
+``0x01C``, which must be served, and reads it back with ``core_rst_n`` falling
+at the point's offset from the capture edge. The reset is released after 8
+core cycles, and the next point starts 40 core cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``usb_clk``
+     - 19.993 ns, 16.667 ns
+   * - ``core_rst_n`` low
+     - 8 core cycles
+   * - Offsets
+     - -40 to +60 ns from the capture edge in steps of 0.25 ns, 401 points
+   * - Runs
+     - Every delay 0 and seeds 1 to 8, then seeds 1 to 8 on the copy below
+
+A read with ``response_served`` high must return ``C3D4E5F6``, and one with it
+low counts as status 1. The check is made on the port's answer. The bridge also
+gives status 1 once it sees the core reset through its own synchronizer, which
+the testbench leaves out, so that the port is checked alone. A run fails unless
+some reads are served and some get status 1.
+
+The part then makes a copy of ``host_register_port`` with ``sed`` at run time,
+in the folder ``early_answer`` of the build folder, that captures on
+``reg_ready`` and answers in the next cycle. It runs seeds 1 to 8 on that copy
+through ``SKEW_RTL`` and fails unless at least one of them fails, or if
+``sed`` does not change exactly two lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Current RTL, points failed
+     - Copy answering a cycle after the capture, points failed
+   * - Every delay 0
+     - 0 of 401
+     - Not run
+   * - Seeds 1 to 8
+     - 0 of 401 each
+     - 3, 26, 12, 61, 22, 9, 20 and 38 of 401
+
+The current three-cycle wait passes every seed, with 176 to 227 of 401 reads
+served. The copy fails between 16.25 ns and 0.25 ns before the capture edge,
+with values such as ``C2D4A5E2`` served, where the reset has reached some bits
+of the register before the capture and ``reg_ready`` after it. The 17 runs
+take under 40 s.
+
+The failures of the other checks were seen with copies of
+``host_register_port``, every delay 0. A port that captures a cycle late fails
+the check of the capture edge, one that never serves fails on the write of the
+old value, and one that never toggles its acknowledge fails on an answer that
+never comes.
 
 Lane trim gating
 ----------------

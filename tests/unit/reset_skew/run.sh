@@ -1,14 +1,14 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|trim|strobe|status|all] (default all)
+# Usage: run.sh [receive|trim|strobe|status|register|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
 set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | trim | strobe | status | all) ;;
+  receive | trim | strobe | status | register | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -147,6 +147,58 @@ if [ "$part" = status ] || [ "$part" = all ]; then
   bench=tb_status_skew
   seeds=${SKEW_SEEDS-1 2 3 4 5 6 7 8}
   sweep_all status
+fi
+
+# core reset across the capture of a register read
+if [ "$part" = register ] || [ "$part" = all ]; then
+  register_sources="rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/host_register_port.sv
+    $here/register_unit.sv"
+  synthesize register_unit $register_sources
+  clocks="--clock core_clk=20"
+  bench=tb_register_skew
+  seeds=${SKEW_SEEDS-1 2 3 4 5 6 7 8}
+  sweep_all register
+
+  # Make a copy of the port that answers in the cycle after the capture.
+  early="$out/early_answer"
+  rm -rf "$early"
+  mkdir -p "$early"
+  [ -z "${SKEW_RTL:-}" ] || cp "$SKEW_RTL"/* "$early"/
+  port_source=$(sources rtl/core/host_register_port.sv)
+  sed -e 's/if (ready_seen) begin/if (reg_ready) begin/' -e "s/settled <= 1'b0;/settled <= 1'b1;/" \
+    "$port_source" > "$early/host_register_port.sv"
+  changed=$(diff "$port_source" "$early/host_register_port.sv" | grep -c '^>' || true)
+  if [ "$changed" -ne 2 ]; then
+    echo "reset_skew: FAIL, the copy answering after one cycle changed $changed lines of $port_source, not 2"
+    exit 1
+  fi
+
+  # The copy must fail on some seed.
+  chosen_rtl=${SKEW_RTL:-}
+  SKEW_RTL=$early
+  synthesize register_unit $register_sources
+  SKEW_RTL=$chosen_rtl
+  early_failed=0
+  for seed in $seeds; do
+    echo "reset_skew: register_unit answering a cycle after the capture, seed $seed, which should fail"
+    name="register_early_seed$seed"
+    if run_sweep "$name" "$seed" "$spread"; then
+      verdict=passed
+    elif grep -q "^$name: [0-9]* points, [1-9][0-9]* failed" "$out/$name.log"; then
+      verdict="failed as it should"
+      early_failed=$((early_failed + 1))
+    else
+      verdict="FAILED to run"
+      result=FAIL
+    fi
+    summary="$summary
+register_unit answering a cycle after the capture, seed $seed: $verdict, $(counts "$name")"
+  done
+  if [ "$early_failed" -eq 0 ]; then
+    result=FAIL
+    summary="$summary
+register_unit answering a cycle after the capture: FAILED, no seed of '$seeds' caught it"
+  fi
 fi
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
