@@ -932,14 +932,14 @@ Memories and multipliers
      - 4,096 words of 32 bits, written two a cycle
      - 8
    * - Trace stream FIFO
-     - 512 x 32, read through the output register
-     - 2
+     - 512 x 32
+     - 1
    * - Host command and response FIFOs
      - 2 x 512 x 9
      - 2
    * - Total
      -
-     - 100 of 208
+     - 99 of 208
 
 The 64 merge queues hold 16 entries of 47 bits each (buffer 2, address 9 and
 the 36-bit word), 48,128 bits of distributed RAM. The phase table (28 x 32) and
@@ -1473,13 +1473,11 @@ trailer.
 An ``sdram`` or a ``usb`` reset during a trace read never lets a partly cleared
 word or range through. Each side of the stream FIFO is cleared at once by its
 own domain's reset and, through two flip-flops, on its own edges by the other
-domain's reset. A word that an ``sdram`` reset writes in the cycle in which it
-asserts, whose address may be partly cleared, passes the output register of
-the block RAM and then the register of fetched words before the host bridge
-can take it. That is one ``usb_clk`` edge more than the read side takes to see
-the reset, and the read side shows no word once it has seen it. The read
-engine takes the first word and the count when it sees the request, and
-starts no burst until four ``sdram_clk`` cycles later. If the stream FIFO's
+domain's reset, and it shows no word once it has seen an ``sdram`` reset. The
+FIFO writes its RAM from a stage whose enable the write side's reset clears
+within the cycle, so a word that the reset meets is written whole or not at
+all. The read engine takes the first word and the count when it sees the
+request, and starts no burst until four ``sdram_clk`` cycles later. If the stream FIFO's
 write side has meanwhile been cleared by the ``usb`` reset, the engine drops
 the range and reads nothing.
 
@@ -2726,25 +2724,27 @@ it open.
      - The reset asserts only while the destination's clock is stopped.
      - The loss of ``usb_clkout`` into the ``usb`` logic on the board reset
 
-Each side of the output FIFO takes its own domain's reset at once and the
-other domain's reset through two flip-flops of its own clock, so a reset of
-either domain clears both sides. The far side clears on its own edges from the
-third or fourth edge after the reset asserts until the second or third edge
-after it ends, and the framer's landing and head registers clear with the read
-side. Each side also stays cleared for two edges after its own release.
+Each side of the output, capture and stream FIFOs takes its own domain's
+reset at once and the other domain's reset through two flip-flops of its own
+clock, so a reset of either domain clears both sides. The far side clears on
+its own edges from the third or fourth edge after the reset asserts until the
+second or third edge after it ends, and the logic that takes the side's words
+or flags clears with it (the framer's landing and head registers, the trace
+store's read parity, the host bridge's view of the stream). Each side also
+stays cleared for two edges after its own release.
 
 Each Gray pointer crosses through three flip-flops, so a pointer that the far
 domain's reset splits reaches the pointer logic while the side is cleared. The
 side in reset must not sample the far pointer again before the far side has
-cleared it, so a reset of either domain must last at least four core cycles.
-The shortest that the design makes is the 64-cycle pulse of ``DOMAIN_RESET``.
+cleared it, so a reset of either domain must last at least four cycles of the
+slower clock. The shortest that the design makes is the 64-cycle pulse of
+``DOMAIN_RESET``.
 
-A core reset that asserts while the readout writes a word can store it in the
-block RAM with some bits of its address or data cleared, and the read side can
-fetch it before it clears. The readout writes the first word of a symbol more
-than 4 us before the header that takes it (section Grid size), so such a word
-is never taken by a header. It can reach the lanes only as data of the symbol
-that the reset cuts, as in the form Cut output.
+A FIFO writes its RAM one cycle after it takes a word, from a stage whose
+enable the write side's reset clears. A reset that asserts between two edges
+can split the pointer or the data that the next edge loads into the stage, but
+it clears the enable before the following edge, so a word is written whole at
+its own address or not at all, and no unread word is overwritten.
 
 Verification
 ------------

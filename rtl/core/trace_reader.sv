@@ -154,12 +154,8 @@ module trace_reader #(
     end
   end
 
-  // Each side of the FIFO takes its own domain's reset at once and the
-  // other's through two flip-flops. A word that the sdram reset writes at a
-  // partly cleared address also passes the output register, so it could be
-  // shown only one edge after the read side has seen the reset, and from then
-  // on no word is shown.
-  dlrx_async_fifo #(.DEPTH(STREAM_DEPTH), .WIDTH(32), .OUTPUT_REGISTER(1'b1)) u_stream_fifo (
+  // Show no word once the read side has seen an sdram reset.
+  dlrx_async_fifo #(.DEPTH(STREAM_DEPTH), .WIDTH(32)) u_stream_fifo (
     .write_clk        (sdram_clk),
     .write_rst_n      (sdram_rst_n),
     .write_peer_rst_n (usb_rst_n),
