@@ -1307,13 +1307,12 @@ Capture and resets
 
 Each side of the capture FIFO is reset by its own domain, and the reset of the
 other domain clears it on its own edges through two flip-flops (section Reset
-crossings). A core reset can clear the capture's word total and full flag, or
-write a word into the FIFO, while the trace store in ``sdram_clk`` takes them.
-The store therefore uses the total and the full flag 6 ``sdram_clk`` cycles
-after it sees the capture request fall, and a burst takes a word only 2
-cycles after the word has left the FIFO. When the read side shows the core
-reset, the store drops the words of those 2 cycles and writes the words before
-them (section Reset of one domain alone).
+crossings). A core reset can clear the capture's word total and full flag
+while the trace store in ``sdram_clk`` takes them. The store therefore uses
+the total and the full flag 6 ``sdram_clk`` cycles after it sees the capture
+request fall. When the read side shows the core reset, the store writes the
+words that it has taken and abandons the capture (section Reset of one domain
+alone).
 
 The trace status in ``core_clk`` is reset by the board reset only, and an
 ``sdram`` reset clears the word count there on ``core_clk`` edges. The count

@@ -167,8 +167,6 @@ module trace_store (
   logic        abandon;
   logic        starting;
   logic [23:0] popped;
-  logic [1:0]  pop_recent;
-  logic [4:0]  popped_old;
   logic [23:0] issued;
   logic [23:0] written;
   logic [23:0] shown;
@@ -197,17 +195,11 @@ module trace_store (
 
   assign starting  = state == IDLE && request_seen && ready_flag && !read_cleared;
   assign staged    = 5'(popped[4:0] - written[4:0]);
-
-  // A word that a core reset writes while it clears the write side can land
-  // on an address that the read side has yet to fetch, and read_cleared can
-  // rise up to two cycles after such a word is popped. Each popped word
-  // therefore waits two cycles before a burst may take it, and the words of
-  // those two cycles are dropped when read_cleared shows.
-  assign ahead     = 5'(popped_old - issued[4:0]);
+  assign ahead     = 5'(popped[4:0] - issued[4:0]);
   assign finishing = state == DRAIN && (abandon || total_settled && popped_all);
   assign last_pull = wr_pull && accepted != '0 && pulls == 3'd7;
   assign ask       = !wr_request && 3'(accepted) + 3'(wr_accept) < 3'd2
-                  && (ahead >= 5'd8 || (finishing && pop_recent == '0 && ahead != '0));
+                  && (ahead >= 5'd8 || (finishing && ahead != '0));
   assign pop       = bank_valid[read_parity] && staged < 5'd16 && !read_cleared
                   && (state == RUN || (state == DRAIN && !abandon && total_settled && !popped_all));
 
@@ -231,8 +223,6 @@ module trace_store (
       ready_flag  <= 1'b0;
       abandon     <= 1'b0;
       popped      <= '0;
-      pop_recent  <= '0;
-      popped_old  <= '0;
       issued      <= '0;
       written     <= '0;
       shown       <= '0;
@@ -248,16 +238,7 @@ module trace_store (
     end else begin
       ready_flag <= mem_ready;
       wr_data    <= stage_read_data;
-
-      // hold the words popped in the last two cycles
-      if (read_cleared) begin
-        popped     <= popped - 24'(pop_recent[0]) - 24'(pop_recent[1]);
-        pop_recent <= '0;
-      end else begin
-        if (pop) popped <= popped + 1'b1;
-        pop_recent <= {pop_recent[0], pop};
-        popped_old <= popped_old + 5'(pop_recent[1]);
-      end
+      if (pop) popped <= popped + 1'b1;
 
       // capture
       case (state)
@@ -267,7 +248,6 @@ module trace_store (
           full_flag   <= 1'b0;
           abandon     <= 1'b0;
           popped      <= '0;
-          popped_old  <= '0;
           issued      <= '0;
           written     <= '0;
         end
