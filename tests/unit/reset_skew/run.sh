@@ -1,14 +1,16 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|trim|strobe|all] (default all)
+# Usage: run.sh [receive|trim|strobe|framer|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
+# SKEW_PEER_CLEAR=0 builds the framer part with the combined FIFO resets of
+# release 1.5 in place of the peer clear.
 set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | trim | strobe | all) ;;
+  receive | trim | strobe | framer | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -21,6 +23,7 @@ mkdir -p "$out"
 here=tests/unit/reset_skew
 seeds=${SKEW_SEEDS-1 2 3 4}
 spread=0.85
+slang_options=""
 
 # List the sources, each from SKEW_RTL where that folder has a file of its name.
 sources() {
@@ -41,7 +44,7 @@ synthesize() {
   rm -f "$out/${top}_netlist.v" "$out/${top}_async_count.txt"
   async='t:$_DFF_??[01]_ t:$_DFFE_??[01]?_ t:$_DFFSR_* t:$_DFFSRE_* t:$_ALDFF_* t:$_ALDFFE_*'
   yosys -q -l "$out/${top}_yosys.log" -p "
-    read_slang $(sources "$@" | tr '\n' ' ')
+    read_slang $slang_options $(sources "$@" | tr '\n' ' ')
     hierarchy -top $top
     proc
     flatten
@@ -137,6 +140,24 @@ if [ "$part" = strobe ] || [ "$part" = all ]; then
   clocks="--clock clk=6.667"
   bench=tb_strobe_skew
   sweep_all strobe
+fi
+
+# core reset across a symbol that the framer sends
+if [ "$part" = framer ] || [ "$part" = all ]; then
+  seeds=${SKEW_SEEDS-1 2 3 4}
+  case ${SKEW_PEER_CLEAR:-1} in
+    0) echo "reset_skew: framer part with the combined FIFO resets, no peer clear" ;;
+    1) ;;
+    *) echo "reset_skew: SKEW_PEER_CLEAR must be 0 or 1"; echo "reset_skew unit test: FAIL"; exit 1 ;;
+  esac
+  slang_options="-G PEER_CLEAR=${SKEW_PEER_CLEAR:-1}"
+  synthesize framer_skew_unit rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv \
+    rtl/core/cells/dlrx_ram_2clk_reg.sv rtl/core/cells/dlrx_async_fifo.sv rtl/core/framer_mode.sv \
+    rtl/core/framer_lvds.sv "$here/framer_skew_unit.sv"
+  slang_options=""
+  clocks="--clock core_clk=20 --clock lvds_sclk=6.667"
+  bench=tb_framer_skew
+  sweep_all framer
 fi
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
