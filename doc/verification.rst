@@ -1333,9 +1333,9 @@ read from the wrong word (``runs/reset_crossings.md``).
 
 With a byte of value ``3C`` changed in a copy of the MAC, every run fails
 (29 to 32 failed points a run). You can run this part alone with
-``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim`` and
-``run.sh strobe`` run the parts of the next two sections, as ``make unit``
-does. Without a part the script runs all three. It writes to
+``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim``,
+``run.sh strobe`` and ``run.sh framer`` run the parts of the next three
+sections, as ``make unit`` does. Without a part the script runs all four. It writes to
 ``build/unit/reset_skew`` unless ``UNIT_BUILD`` names another folder, and
 ``SKEW_SEEDS`` chooses the seeds. ``SKEW_RTL`` names a folder whose files
 replace the core sources of the same name, so that you can run a part on an
@@ -1534,6 +1534,155 @@ The failures of each check were seen with copies of the modules that
      - Mode request 2 where 3 was written, at the first write
    * - ``lane_trim`` that applies only its first load
      - Cells that never reach the set written after the reset
+
+Framer reset skew
+-----------------
+
+A core reset alone must not put anything on the lanes that the core did not
+write (specification, sections Reset of one domain alone and Word phase and
+misses). The framer runs on ``lvds_sclk`` under the ``lvds`` reset, but it
+reads the output FIFO, and in release 1.5 the core reset cleared the FIFO's
+read side and the framer's landing and head registers at once. A reset that
+lands between two sclk edges clears those flip-flops one by one, so the
+framer can send a data word with some bits cleared, or a header with a symbol
+number that no symbol had. With the peer clear, each side of the FIFO takes
+only the reset of its own domain. The core reset reaches the read side through
+two flip-flops and clears it on sclk edges, and the framer clears its landing
+and head registers on the same edges while ``read_cleared`` is high
+(specification, section Reset crossings, form clear on edges).
+
+The framer part synthesizes ``framer_skew_unit``, a module of the test folder
+that holds the output FIFO as the output path has it (512 words of 144 bits,
+registered RAM output) and ``framer_lvds`` at one block per layer, in normal
+mode with no trim. ``skew_resets.py`` delays its resets with the periods of
+``core_clk`` and ``lvds_sclk``. The unit gives the framer a pin latency of 635
+cycles, which cuts its countdown from 754 to 120 sclk cycles with the same
+parity and shortens each point about fourfold. The Icarus testbench
+``tb_framer_skew.sv`` honours a strobe every 220 sclk cycles as the strobe
+decision does, with a one-cycle ``strobe_honoured`` and the strobe's count on
+``strobe_count``, which then steps. That interval is far below the minimum
+interval, which the framer does not rely on. Slot ``n``, the slot of the
+``n``-th strobe, has symbol number (37 ``n`` + 11) mod 280 and the low six bits
+of its strobe count as sequence count. A writer in ``core_clk`` writes the 12
+FIFO words of the symbol, one a cycle, from 29 core cycles after the strobe,
+so that the last word is written about when the header starts on the lanes,
+as at the full grid, where the readout writes while the symbol is sent. Each
+word's data is drawn from the symbol number and the word's index, so a word
+with bits cleared, a word of another symbol or a word out of place matches
+nothing that the lanes may carry.
+
+A first slot without a reset gives the edge at which the header starts on the
+lanes, 122 sclk cycles after the edge that takes the strobe. Each sweep point
+then has two slots. In the first, ``core_rst_n`` falls at the point's offset
+from that edge and rises 1 ns after the eighth rising ``core_clk`` edge that
+follows, and the writer stops at the reset as the readout does. The second
+slot has no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``lvds_sclk``
+     - 19.993 ns, 6.667 ns (the phase moves from one point to the next)
+   * - ``core_rst_n`` low
+     - 8 core cycles
+   * - Symbol
+     - One block per layer, a header and 16 data words (34 sclk cycles)
+   * - Offsets
+     - -60 to +240 ns from the start of the header in steps of 0.5 ns, 601
+       points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+At every rising ``lvds_sclk`` edge the testbench reads the lanes as a
+receiver does. A word starts where the frame lane rises (``1110`` a header,
+``1100`` data, ``1000`` idle), and a header or data word takes two cycles. An
+idle word has all data lanes 0 and may end after its first cycle. Every word
+belongs to the slot of the last strobe, and in each slot these rules hold:
+
+* There is at most one header. Its sync is ``0xA55A``, its symbol number and
+  strobe count are those of the symbol written for the slot, REs per layer is
+  12 and the reserved fields are 0.
+* Data words come only after the header and before any idle word that follows
+  it, at most 16 of them. Data word ``k`` equals bits ``96k`` to ``96k + 95``
+  of the data of the slot's FIFO words, counted from bit 127 of the first word.
+* The slot is sent whole (a header and 16 data words), cut (a header and fewer
+  data words) or missed (no header). A slot without a reset must be sent
+  whole.
+* The miss count of each header equals that of the previous header, or 0 for
+  the first header, plus one for every missed slot from the previous header's
+  slot to the slot before this one, plus zero or one for every cut slot among
+  them. A cut symbol is sent in part, and the specification counts a miss for
+  a symbol that the framer sends as idle, so the check allows either count
+  for it.
+
+A run fails unless some swept slots were sent whole, some cut and some
+missed, so that the sweep is seen to cross the symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wiring of release 1.5, points failed
+     - Peer clear, points failed
+   * - Every delay 0
+     - 0 of 601
+     - 0 of 601
+   * - Seed 1
+     - 95 of 601
+     - 0 of 601
+   * - Seed 2
+     - 113 of 601
+     - 0 of 601
+   * - Seed 3
+     - 99 of 601
+     - 0 of 601
+   * - Seed 4
+     - 65 of 601
+     - 0 of 601
+   * - Seeds 5 to 8 (``SKEW_SEEDS``)
+     - 34, 90, 53 and 96 of 601
+     - 0 of 601 each
+
+With the wiring of release 1.5 the failed points lie in short windows, 0.5
+to 4 ns wide, spread over the whole symbol, and show data words with some
+bits cleared. In seeds 2 to 8 a few of them also send a header whose symbol
+number has bits cleared. The miss counts were right at every point. With the
+peer clear every run sends 147 swept symbols whole, cuts 400 and misses
+54.
+
+``SKEW_PEER_CLEAR=0`` builds the unit with the wiring of release 1.5. Both
+sides of the FIFO and the framer's landing registers are then reset by the
+AND of the two resets through a reset synchronizer in each clock, the peer
+resets are tied to 1 and ``fifo_cleared`` to 0. The part needs a
+``framer_lvds`` with the ``fifo_cleared`` port, and the results above were
+taken with one that clears its landing and head registers and its release
+flag on every edge at which ``fifo_cleared`` is high. The five runs take
+about 8.5 min of processor time.
+
+Only the core reset is swept, and only across the sending of one symbol. At
+one block a symbol has 12 FIFO words, so the FIFO never holds more than one
+symbol, and the sweep meets only about the last three writes of the symbol.
+
+The checks were seen to fail on these inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Check that failed
+   * - Wiring of release 1.5 (``SKEW_PEER_CLEAR=0``), seeds 1 to 4
+     - Data words and headers that were not written
+   * - ``framer_lvds`` that also counts a miss for every symbol sent whole,
+       every delay 0
+     - Miss count of the header (601 of 601 points)
+   * - ``dlrx_async_fifo`` whose read side ignores ``read_cleared``, every
+       delay 0
+     - Slot without a reset sent as idle, unknown frame bits (601 of 601
+       points)
+   * - Offsets 200 to 240 ns only, every delay 0
+     - The sweep does not cross the symbol
 
 Lane trim gating
 ----------------
