@@ -1580,6 +1580,15 @@ the next boundary. Before this change the path from ``applied_mode`` through
 the decision into the enable of ``trims_opened`` missed lvds_sclk out of
 context on one seed in four (``runs/ooc.md``).
 
+lane_trim also keeps a settled and a pending flop for each group of four
+pairs. A group flop loads from the same next values as the flags of its
+pairs, so it equals their AND or OR in every cycle, and ``pairs_settled_next``
+and ``trims_pending_next`` reduce four group flops instead of fourteen flags.
+The framer sees the same values in every cycle. With the reduction of the
+fourteen flags, the registered decision was six LUT levels behind the
+pending flags and missed lvds_sclk out of context on two seeds in four
+(``runs/ooc.md``).
+
 The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
 rules hold for every input sequence after the board reset. The checker
 ``tests/unit/trim_gating/trim_gating_formal.sv`` instantiates

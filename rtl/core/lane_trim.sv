@@ -163,44 +163,62 @@ module lane_trim #(
   // lvds_sclk still runs and these flops are out of that reset. moves_open
   // therefore reaches the update only through moves_allowed, so that every
   // code flop sees the same decision.
+  localparam int GROUP_PAIRS = 4;
+  localparam int GROUPS      = (PAIRS + GROUP_PAIRS - 1) / GROUP_PAIRS;
+
   logic [PAIRS-1:0][6:0] cell_code_next;
-  logic [PAIRS-1:0]      settled;
-  logic [PAIRS-1:0]      pending;
+  logic [PAIRS-1:0]      settled, settled_next;
+  logic [PAIRS-1:0]      pending, pending_next;
+  logic [GROUPS-1:0]     settled_groups, settled_groups_next;
+  logic [GROUPS-1:0]     pending_groups, pending_groups_next;
   logic [PAIRS-1:0]      update;
   logic                  moves_allowed;
   logic                  moved;
   logic                  pairs_settled;
   logic                  trims_pending;
 
+  // reduce the flags in groups of four pairs
+  // Each group flop loads from the next values of its pairs' flags, so it
+  // always equals their AND or OR. The framer's decision then reduces four
+  // flops, where a reduction of fourteen flags put it six LUT levels behind
+  // the pending flags and missed lvds_sclk.
   always_comb begin
+    settled_groups_next = '1;
+    pending_groups_next = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
       update[pair]         = moves_allowed && settled[pair] && pending[pair];
       cell_code_next[pair] = update[pair] ? requested[pair] : cell_code[pair];
+      settled_next[pair]   = !update[pair] && cell_reached[pair] == cell_code[pair];
+      pending_next[pair]   = requested[pair] != cell_code[pair];
+      settled_groups_next[pair / GROUP_PAIRS] &= settled_next[pair];
+      pending_groups_next[pair / GROUP_PAIRS] |= pending_next[pair];
     end
   end
 
   // The framer registers its decision from the next values of both flags.
-  assign pairs_settled_next = &settled;
-  assign trims_pending_next = |pending;
+  assign pairs_settled_next = &settled_groups;
+  assign trims_pending_next = |pending_groups;
 
   always_ff @(posedge lvds_sclk or negedge lvds_por_n) begin
     if (!lvds_por_n) begin
-      cell_code     <= {PAIRS{7'(BASE_CODE)}};
-      settled       <= '1;
-      pending       <= '0;
-      pairs_settled <= 1'b1;
-      trims_pending <= 1'b0;
-      moves_allowed <= 1'b0;
-      moved         <= 1'b0;
+      cell_code      <= {PAIRS{7'(BASE_CODE)}};
+      settled        <= '1;
+      pending        <= '0;
+      settled_groups <= '1;
+      pending_groups <= '0;
+      pairs_settled  <= 1'b1;
+      trims_pending  <= 1'b0;
+      moves_allowed  <= 1'b0;
+      moved          <= 1'b0;
     end else begin
-      moves_allowed <= moves_open;
-      cell_code     <= cell_code_next;
-      for (int pair = 0; pair < PAIRS; pair++) begin
-        settled[pair] <= !update[pair] && cell_reached[pair] == cell_code[pair];
-        pending[pair] <= requested[pair] != cell_code[pair];
-      end
-      pairs_settled <= pairs_settled_next;
-      trims_pending <= trims_pending_next;
+      moves_allowed  <= moves_open;
+      cell_code      <= cell_code_next;
+      settled        <= settled_next;
+      pending        <= pending_next;
+      settled_groups <= settled_groups_next;
+      pending_groups <= pending_groups_next;
+      pairs_settled  <= pairs_settled_next;
+      trims_pending  <= trims_pending_next;
       if (!pairs_settled_next) moved <= 1'b1;
     end
   end
