@@ -176,7 +176,7 @@ releases 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Out-of-context timing, every unit a third above its clock | 50 of 52 runs met, 74 of 76 clock figures; the output path's lvds_sclk at 226.0, 188.1, 205.8 and 193.2 MHz on seeds 1 to 4 against 200, the misses 25% and 29% above the 150 MHz clock; every other unit as in release 1.4 | The path from a pair's `pending` flag through the OR over the fourteen pairs and the mode decision into the registered decision of `framer_mode`, release 1.4's path, took 0.9 ns more routing after the staged trim load changed the unit's placement. The whole design meets lvds_sclk at 190.8 MHz or more on every seed. Splitting the OR would move the pending flag a cycle against the decision that the gating proof covers, so no fix was tried (`runs/ooc.md`) |
+| Out-of-context timing, every unit a third above its clock | 50 of 52 runs met, 74 of 76 clock figures; the output path's lvds_sclk at 226.0, 188.1, 205.8 and 193.2 MHz on seeds 1 to 4 against 200, the misses 25% and 29% above the 150 MHz clock; every other unit as in release 1.4 | The path from a pair's `pending` flag through the OR over the fourteen pairs and the mode decision into the registered decision of `framer_mode`, release 1.4's path, took 0.9 ns more routing after the staged trim load changed the unit's placement. The whole design meets lvds_sclk at 190.8 MHz or more on every seed. After the release, commit 56a1141 reduces the settled and pending flags in groups of four pairs ahead of their flops, with the same values in every cycle, and the output path alone then meets lvds_sclk at 209.3 to 228.0 MHz on the four seeds. `make ooc` of every unit has not been run on it (`runs/ooc.md`) |
 | LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
 | Each domain's reset alone safe in mid-traffic, with no flip-flop sampling a value that a reset is clearing | Of the 129 reset crossings that `make resets` finds in the synthesized design, 50 take an accepted form and 79 are open: the trace capture, trace store and stream FIFO on a core or `sdram` reset alone, the framer behind the output FIFO, the status frame snapshot and the register port's answer on a core reset, and the trace read engine on a loss of `usb_clkout` (`doc/interface.rst`, Reset crossings in the synthesized design) | The check was written in this release and found these paths; the receive ports, the trim load and the strobe toggle and count were mended, the rest were not analyzed path by path or mended. A partly cleared value there can corrupt a trace record, a status frame or the symbol that the reset cuts, or answer a register read with a cleared value |
 
@@ -586,4 +586,5 @@ Items 1, 35 and 40 are the open targets above.
     on the path from the pending flags of the lane trim into the registered
     mode decision. The release run's place and route of the whole design
     meets lvds_sclk at 190.8 MHz or more on every seed at 136 blocks and
-    184.2 MHz or more at 128.
+    184.2 MHz or more at 128. Since commit 56a1141 the output path meets
+    200 MHz out of context on all four seeds (209.3 to 228.0 MHz).

@@ -469,3 +469,77 @@ release run of d0dbdc9, with a stage of four cycles, met on all four seeds
 short of the third that out-of-context runs aim for. No fix was tried, since
 splitting the OR would move the pending flag a cycle later against the
 decision that the gating proof covers.
+
+## Pending and settled flags in groups of four pairs, commit 56a1141
+
+In the release run of release 1.5 the output path missed lvds_sclk on seeds
+2 and 4. The path ran from a pair's `pending` flag through the OR over the
+fourteen pairs (`trims_pending_next`) and the mode decision into a
+registered term of `framer_mode`. Its 1.48 ns of logic is the clock to
+output and six LUT levels, not five as the section above gives. Commit
+15baeaa, which gives the output FIFO its peer clear, changed the placement
+again. `flow/ooc.sh output_path core_clk=67,lvds_sclk=200 OUT SEED -G
+BLOCKS=136` on seeds 1 to 4, side by side on a machine shared with other
+runs:
+
+| build | LUT4 | flops | lvds_sclk (200), seeds 1 to 4 | core_clk (67), seeds 1 to 4 |
+|---|---|---|---|---|
+| 15baeaa | 2,793 | 3,230 | 223.1, **199.8**, 216.8, 210.9 | 129.7, 122.4, 110.3, 132.5 |
+| One flop for the OR of the pending flags | 2,801 | 3,231 | 207.3, 203.4, **193.9**, 205.8 | 127.6, 130.5, 130.8, 134.3 |
+| Group flops, first form | 2,798 | 3,238 | 209.0, 216.6, 205.7, 213.5 | 128.5, 125.3, 122.5, 127.7 |
+| Group flops, as committed | 2,795 | 3,238 | 209.3, 214.6, 228.0, 216.6 | 118.9, 117.7, 123.1, 129.3 |
+
+No run had a hold violation. On 15baeaa, seeds 3 and 4 still end at the
+registered decision from the pending flags (4.61 and 4.74 ns, five LUT
+levels). Seed 2 misses by 0.16 ns on the output FIFO's read side, from
+`read_gray` through six LUT levels into the enable of `read_pointer`:
+
+    Info:   clk-to-q  0.40  0.40 Source u_output_fifo.read_gray_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  5.00 Source u_output_fifo.read_pointer_TRELLIS_FF_Q_6.CE
+    Info: 1.48 ns logic, 3.53 ns routing
+
+The first attempt gave the OR of the pending flags a flop of its own, loaded
+from the fourteen compares that load the flags. It equals the OR in every
+cycle, but the path only moved in front of the new flop: a cell code through
+the compare and the OR, six levels and 5.16 ns on seed 3.
+
+    Info:   clk-to-q  0.40  0.40 Source u_lane_trim.cell_code_TRELLIS_FF_Q_17.Q
+    Info:      logic  0.18  2.53 Source u_lane_trim.pending_next_LUT4_Z_11.F
+    Info:      setup  0.00  5.16 Source u_lane_trim.trims_pending_next_TRELLIS_FF_Q.DI
+    Info: 1.48 ns logic, 3.68 ns routing
+
+The second attempt, commit 56a1141, splits each reduction at the flops.
+lane_trim keeps a settled and a pending flop for each group of four pairs,
+loaded from the next values of the pairs' flags, and `pairs_settled_next`
+and `trims_pending_next` reduce the four group flops. The framer sees the
+same values in every cycle. In the netlist the registered decision is now
+at most three LUT levels deep, against five. Its first form padded the
+flags to sixteen and sliced them, and the committed form reduces them in the
+loop over the pairs. Both met on every seed. In the committed form, seed 1's
+path runs from `moves_allowed` through a pair's update and settled compare
+into a settled group flop, five levels and 4.78 ns. Seeds 2 and 4 end at the
+framer's sequence compare (4.66 and 4.62 ns) and seed 3 at the lane frame
+registers from the honoured strobe (4.39 ns). The least margin is 9.3 MHz on
+seed 1.
+
+    Info:   clk-to-q  0.40  0.40 Source u_lane_trim.moves_open_TRELLIS_FF_DI.Q
+    Info:      logic  0.18  3.41 Source u_lane_trim.settled_next_LUT4_Z_8.F
+    Info:      setup  0.00  4.78 Source u_framer.u_mode.pairs_settled_next_LUT4_Z_D_TRELLIS_FF_Q_1.DI
+    Info: 1.29 ns logic, 3.48 ns routing
+
+The checks of the change pass on 56a1141. The gating proof holds at 128 and
+136 blocks (38 and 27 s) and its twelve broken copies and the cover without
+the second opening fail as required, in 458 s for the whole unit test on a
+machine loaded about 7 to 10. Two earlier runs on a machine loaded 16 to 44
+hit the 120 s timeout of the sby file. The first stopped in the base case of
+the proof at step 21. The second, beside the same test on 15baeaa, took 100
+s for the proof against 81 s and stopped on the broken copy `close_landing`
+after it had found its counterexample, against 59 s. That copy alone at a
+load of 13 took 48.5 s against 40.5 s for 15baeaa, so the group flops make
+the solver about a fifth slower. The output and lane delay unit tests pass,
+the trim part of the reset skew test passes with every delay 0 and on seeds
+1 to 8 (481 points each, none failed), `make lint` is clean, `make resets`
+lists 129 crossings, 50 accepted and 79 open, none unlisted, and `make sim`
+passes 51 of 51 short cases and the moves window check. `make ooc` of the
+other units was not run again, since their netlists did not change, and the
+whole design was not placed and routed again.
