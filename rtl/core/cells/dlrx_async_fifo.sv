@@ -56,6 +56,8 @@ module dlrx_async_fifo #(
   logic        staged_write;
   logic [AW-1:0]    staged_address;
   logic [WIDTH-1:0] staged_data;
+  logic [AW:0] read_gray_ahead;
+  logic        one_ahead, two_ahead;
   logic        fetch;
   logic [LATENCY-1:0] fetched;
   logic        in_flight;
@@ -134,20 +136,37 @@ module dlrx_async_fifo #(
   assign in_flight   = fetched[LATENCY-1];
   assign outstanding = LATENCY == 2 ? 2'(fetched[0]) + 2'(fetched[LATENCY-1]) : 2'(fetched[0]);
 
-  // Equal pointers have equal Gray codes, so emptiness needs no conversion.
-  assign fetch = write_gray_at_read != read_gray && 3'(count) + 3'(outstanding) < 3'd3;
+  // Compare the pointers a cycle ahead, against the read pointer and the one
+  // after it, so that the fetch decision starts from flops only. A fetch in
+  // the last cycle moved the pointer on by one. Equal pointers have equal
+  // Gray codes, so emptiness needs no conversion.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      {one_ahead, two_ahead} <= '0;
+    end else if (read_cleared) begin
+      {one_ahead, two_ahead} <= '0;
+    end else begin
+      one_ahead <= write_gray_at_read != read_gray;
+      two_ahead <= write_gray_at_read != read_gray && write_gray_at_read != read_gray_ahead;
+    end
+  end
+
+  assign fetch = (fetched[0] ? two_ahead : one_ahead) && 3'(count) + 3'(outstanding) < 3'd3;
   assign pop   = read_enable && read_valid;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       {read_pointer, read_gray, fetched, head, tail, count} <= '0;
+      read_gray_ahead <= (AW+1)'(1);
     end else if (read_cleared) begin
       {read_pointer, read_gray, fetched, head, tail, count} <= '0;
+      read_gray_ahead <= (AW+1)'(1);
     end else begin
       fetched   <= LATENCY == 2 ? LATENCY'({fetched[0], fetch}) : LATENCY'(fetch);
       if (fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= to_gray(read_pointer + 1'b1);
+        read_pointer    <= read_pointer + 1'b1;
+        read_gray       <= read_gray_ahead;
+        read_gray_ahead <= to_gray(read_pointer + (AW+1)'(2));
       end
       if (in_flight) tail <= tail == 2'd2 ? 2'd0 : tail + 1'b1;
       if (pop)       head <= head == 2'd2 ? 2'd0 : head + 1'b1;
