@@ -46,6 +46,7 @@ synthesize() {
     proc
     flatten
     opt
+    bwmuxmap
     memory -nomap
     opt_clean
     techmap t:\$*dff* t:\$*dlatch* t:\$sr

@@ -26,7 +26,7 @@ EDGE = r"(posedge|negedge)\s+(" + SIGNAL + r")\s*"
 ALWAYS = re.compile(r"^\s*always\s*@\((.*)\)\s*(begin)?\s*$")
 ASSIGNMENT = re.compile(r"^(" + SIGNAL + r")\s*<=\s*(.+);$")
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire|reg)\s+(?:signed\s+)?(?:\[(\d+):(\d+)\]\s+)?(" +
-                         IDENTIFIER + r")\s*(\[\d+:\d+\])?\s*;\s*$")
+                         IDENTIFIER + r")\s*(\[\d+:\d+\])?\s*(=[^;]*)?;\s*$")
 SKEW_NAME = "reset_skew_"
 
 
@@ -174,7 +174,9 @@ def skew_module(lines, periods, spread, seed):
         # declarations
         match = DECLARATION.match(line)
         if match:
-            kind, high, low, name, array = match.groups()
+            kind, high, low, name, array, value = match.groups()
+            if value is not None and (kind != "wire" or array is not None or "#" in value):
+                fail(number, "declaration with a value other than an undelayed wire", line)
             width = abs(int(high) - int(low)) + 1 if high is not None else 1
             if kind in ("wire", "reg"):
                 widths[squeeze(name)] = width if array is None else None
