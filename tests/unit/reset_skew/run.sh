@@ -1,14 +1,14 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|trim|strobe|all] (default all)
+# Usage: run.sh [receive|trim|strobe|stream|readrequest|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
 set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | trim | strobe | all) ;;
+  receive | trim | strobe | stream | readrequest | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -84,17 +84,19 @@ counts() {
 result=PASS
 summary=""
 
+# A second argument names the sweep where two parts share a netlist.
 sweep_all() {
   prefix=$1
-  echo "reset_skew: $top, zero skew, every reset at once"
+  title=${2:-$top}
+  echo "reset_skew: $title, zero skew, every reset at once"
   if run_sweep "${prefix}_zero_skew" 0 0; then verdict=passed; else verdict=FAILED; result=FAIL; fi
   summary="$summary
-$top, zero skew: $verdict, $(counts "${prefix}_zero_skew")"
+$title, zero skew: $verdict, $(counts "${prefix}_zero_skew")"
   for seed in $seeds; do
-    echo "reset_skew: $top, seed $seed, delays up to $spread of the clock period"
+    echo "reset_skew: $title, seed $seed, delays up to $spread of the clock period"
     if run_sweep "${prefix}_seed$seed" "$seed" "$spread"; then verdict=passed; else verdict=FAILED; result=FAIL; fi
     summary="$summary
-$top, seed $seed: $verdict, $(counts "${prefix}_seed$seed")"
+$title, seed $seed: $verdict, $(counts "${prefix}_seed$seed")"
   done
 }
 
@@ -139,6 +141,20 @@ if [ "$part" = strobe ] || [ "$part" = all ]; then
   bench=tb_strobe_skew
   sweep_all strobe
 fi
+
+# sdram reset across a trace stream, and a loss of usb_clkout across a trace read request
+for read_part in stream readrequest; do
+  if [ "$part" = $read_part ] || [ "$part" = all ]; then
+    seeds=${SKEW_SEEDS-1 2 3 4}
+    synthesize trace_read_unit rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv \
+      rtl/core/cells/dlrx_ram_2clk.sv rtl/core/cells/dlrx_async_fifo.sv rtl/core/cells/dlrx_input_register.sv \
+      rtl/core/cells/dlrx_output_register.sv rtl/core/host_register_port.sv rtl/core/host_bridge.sv \
+      rtl/core/trace_reader.sv "$here/trace_read_unit.sv"
+    clocks="--clock usb_clk=16.667 --clock sdram_clk=10 --clock core_clk=20"
+    if [ $read_part = stream ]; then bench=tb_stream_skew; else bench=tb_request_skew; fi
+    sweep_all $read_part "$top $read_part"
+  fi
+done
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
 echo "reset_skew unit test: $result"
