@@ -1,14 +1,14 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|trim|strobe|stream|readrequest|all] (default all)
+# Usage: run.sh [receive|trim|strobe|capture|stream|readrequest|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
 set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | trim | strobe | stream | readrequest | all) ;;
+  receive | trim | strobe | capture | stream | readrequest | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -21,6 +21,7 @@ mkdir -p "$out"
 here=tests/unit/reset_skew
 seeds=${SKEW_SEEDS-1 2 3 4}
 spread=0.85
+memory_options=
 
 # List the sources, each from SKEW_RTL where that folder has a file of its name.
 sources() {
@@ -47,7 +48,7 @@ synthesize() {
     flatten
     opt
     bwmuxmap
-    memory -nomap
+    memory -nomap $memory_options
     opt_clean
     techmap t:\$*dff* t:\$*dlatch* t:\$sr
     opt_clean
@@ -140,6 +141,24 @@ if [ "$part" = strobe ] || [ "$part" = all ]; then
   clocks="--clock clk=6.667"
   bench=tb_strobe_skew
   sweep_all strobe
+fi
+
+# core and sdram resets across a trace capture
+if [ "$part" = capture ] || [ "$part" = all ]; then
+  seeds=${SKEW_SEEDS-1 2 3 4}
+
+  # Keep the stage register of the trace store out of the read port of its
+  # memory. Its asynchronous reset would make that port a block that the
+  # rewriter does not take.
+  memory_options=-nordff
+  synthesize trace_capture_unit rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv \
+    rtl/core/cells/dlrx_reset_local.sv rtl/core/cells/dlrx_ram_2clk.sv rtl/core/cells/dlrx_ram_lut.sv \
+    rtl/core/cells/dlrx_async_fifo.sv rtl/fpga/map/dlrx_clock_gate.sv rtl/core/trace_capture.sv \
+    rtl/core/trace_store.sv "$here/trace_capture_unit.sv"
+  memory_options=
+  clocks="--clock core_clk=20 --clock sdram_clk=10"
+  bench=tb_capture_skew
+  sweep_all capture
 fi
 
 # sdram reset across a trace stream, and a loss of usb_clkout across a trace read request
