@@ -1333,9 +1333,10 @@ read from the wrong word (``runs/reset_crossings.md``).
 
 With a byte of value ``3C`` changed in a copy of the MAC, every run fails
 (29 to 32 failed points a run). You can run this part alone with
-``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim`` and
-``run.sh strobe`` run the parts of the next two sections, as ``make unit``
-does. Without a part the script runs all three. It writes to
+``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim``,
+``run.sh strobe``, ``run.sh capture``, ``run.sh stream`` and
+``run.sh readrequest`` run the parts of the sections below, as ``make unit``
+does. Without a part the script runs all six. It writes to
 ``build/unit/reset_skew`` unless ``UNIT_BUILD`` names another folder, and
 ``SKEW_SEEDS`` chooses the seeds. ``SKEW_RTL`` names a folder whose files
 replace the core sources of the same name, so that you can run a part on an
@@ -1534,6 +1535,258 @@ The failures of each check were seen with copies of the modules that
      - Mode request 2 where 3 was written, at the first write
    * - ``lane_trim`` that applies only its first load
      - Cells that never reach the set written after the reset
+
+Trace capture reset skew
+------------------------
+
+A core or sdram reset alone must leave the trace in the SDRAM as whole
+records in their order, and the trace status in ``core_clk`` must show only
+values that the store had (specification, sections Reset of one domain alone
+and Capture control). Either reset clears both sides of the capture FIFO, and
+the sdram reset also clears the status synchronizers in ``core_clk``, each
+flip-flop through its own route while the other domain runs on.
+
+The capture part of ``tests/unit/reset_skew`` synthesizes the wrapper
+``trace_capture_unit.sv``. It holds ``trace_capture`` and ``trace_store``
+with the core reset synchronizer, their two local stages and the sdram reset
+synchronizer, 1,756 flip-flops with an asynchronous control. No frame reaches
+the capture, so every record is a symbol record of six words. Record ``n``
+carries ``n`` in its strobe count and symbol number, and the section
+decisions that the testbench gives all four ports between two strobes fill
+its counts. The Icarus testbench ``tb_capture_skew.sv`` models the write port
+of the SDRAM controller. It accepts a burst 2 to 8 cycles after the last one
+and pulls its eight words 3 to 10 cycles later. An sdram reset stops it at
+once, and it is ready again 100 cycles after the release.
+
+Each point gives 9 strobes, 6 core cycles apart, and asserts the reset at the
+point's offset after the edge that takes the ninth. A core reset lasts 2 core
+cycles and clears the enable, which is written again at the release, so the
+new capture must wait until the store has ended the one that the reset cut.
+An sdram reset lasts 64 core cycles, and the strobes go on until the SDRAM is
+ready again. Once ``TRACE_STATUS`` bit 2 is set, 6 more strobes follow. Each
+point ends by clearing the enable and setting it again 2 cycles later, while
+the store still drains, so that every capture but the first waits for the
+last one to stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``sdram_clk``
+     - 19.993 ns, 10 ns (the phase moves from one point to the next)
+   * - Offsets
+     - 0 to 40 ns in steps of 0.5 ns, 81 points with each reset
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+Every word pulled must be the word of its address in a run that starts at
+word 0 with the first record of the capture. After an sdram reset that is the
+first record that begins once bit 2 is set again, and at least 12 records
+must have been dropped meanwhile. When ``TRACE_STATUS`` bit 0 falls after a
+stop, the SDRAM must hold every record of the capture, and the records and
+dropped records counted must add up to the strobes. At every ``core_clk``
+edge the word count of the store and ``TRACE_WORDS`` may only rise, to at
+most the words of the bursts completed, or return to 0. Both must read 0 from
+40 ns after an sdram reset until the next run starts, and ``TRACE_WORDS``
+must read 0 from the start of a capture until the store has started it. Bits
+0 and 2 must be clear from 40 ns after an sdram reset until the SDRAM is
+ready, the full bits must stay clear, and a capture may start only after bit
+0 was seen clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core reset, points failed
+     - Sdram reset, points failed
+   * - Every delay 0
+     - 0 of 81
+     - 0 of 81
+   * - Seed 1
+     - 9 of 81
+     - 23 of 81
+   * - Seed 2
+     - 0 of 81
+     - 31 of 81
+   * - Seed 3
+     - 0 of 81
+     - 39 of 81
+   * - Seed 4
+     - 1 of 81
+     - 23 of 81
+
+On the current RTL a core reset can clear the read side of a FIFO bank while
+the store pops it, and the store then writes a word of the other bank at the
+next address, such as the first word of a record where its third was due. An
+sdram reset clears the synchronizer and the register of the word count one
+bit at a time, and ``core_clk`` takes counts such as 17 after 24, which the
+store never had. The second fault shows with every seed, the first with
+seeds 1 and 4. The five runs take about 3.5 min.
+
+Trace stream reset skew
+-----------------------
+
+An sdram reset alone must end a trace read in progress with zero words and
+stream status 1 (specification, section Reset of one domain alone, row
+``sdram``). It clears the read side of the stream FIFO in ``usb_clk`` through
+a synchronizer of its own while the host bridge goes on taking words.
+
+The stream part synthesizes the wrapper ``trace_read_unit.sv``. It holds
+``host_bridge`` and ``trace_reader`` with the top level's synchronizers of
+the sdram and ``usb`` resets, 664 flip-flops with an asynchronous control.
+The testbench ``tb_stream_skew.sv`` models the USB bridge chip, which takes a
+byte at every edge, and the read port of the SDRAM controller, which returns
+a burst 9 cycles after it accepts it. Every SDRAM word holds its address and
+a check byte, so no word read is zero. Each point sends a trace read of 96
+words and asserts the sdram reset for 64 core cycles at the point's offset
+after the edge at which the last byte of word 24, 25 or 26 moved, in turn,
+so that the reset meets each of the three head positions of the FIFO's read
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``usb_clk``, ``sdram_clk``
+     - 16.667 ns, 10 ns
+   * - Offsets
+     - 0 to 70 ns in steps of 0.25 ns, 281 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+The header must give status 0 and 96 words. Every word before the cut must
+be the SDRAM word of its address, every word after it must be zero, and the
+cut must fall after the words sent before the reset and before the last
+word. The trailer must give stream status 1, and no byte may follow it.
+Every burst that the read engine reads must lie inside the range asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Points failed
+   * - Every delay 0
+     - 0 of 281
+   * - Seeds 1 to 4
+     - 16, 18, 12 and 10 of 281
+
+On the current RTL the reset can clear the head position of the read side
+before its word count, and the bridge then takes the word of another
+position. The host receives the word of the next address or of the one after
+it where the word due was expected. Every stream is cut at word 27 to 30. The
+five runs take about 4.5 min.
+
+Trace read request reset skew
+-----------------------------
+
+A loss of ``usb_clkout`` asserts the ``usb`` reset between 128 ns and
+0.18 us after the last edge of ``usb_clk`` (specification, section Loss of the
+USB clock). The reset clears the trace read request, the first word and the
+count one flip-flop at a time, and the read engine takes them in
+``sdram_clk``. The engine must never read a word outside the range of a trace
+read that was sent.
+
+The readrequest part runs on the netlist of the stream part. The testbench
+``tb_request_skew.sv`` sends a trace read whose first word and count have
+many bits set and change from point to point, stops ``usb_clkout`` after the
+edge at which the request rises, and raises the clock monitor's flag at the
+point's offset after that edge. The clock runs again 400 ns after its last
+edge, and the flag falls at its fourth edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``usb_clk``, ``sdram_clk``
+     - 16.667 ns, 10 ns
+   * - Offsets
+     - 128 to 184 ns in steps of 0.25 ns, 225 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+Every burst that the engine reads must lie inside the range of the last
+trace read sent. No byte of the lost response may follow the release, and a
+trace read of 16 words sent after it must come back whole with status 0. A
+run fails unless the engine has read bursts of a lost request at some
+points, so that the request is seen to cross before the loss.
+
+Every run passes on the current RTL, 225 of 225 points each, and the engine
+reads about three bursts of each lost request. It takes the range two or
+three ``sdram_clk`` cycles after the request rises, long before a loss can
+clear it. A copy of ``trace_reader`` that takes the range 15 cycles after it
+sees the request, about 170 ns after the request rises, passes with every
+delay 0 and with seed 1 and fails with seeds 2, 3 and 4 (4, 37 and 18 of 225
+points), where it reads words below the first word asked for. The five runs
+take about 1.5 min.
+
+The failures of the other checks of these three parts were seen with the
+following copies, every delay 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Check that failed
+   * - ``trace_store`` whose word count follows the words popped, not those
+       written
+     - Word count above the words of the bursts completed
+   * - ``trace_store`` whose status synchronizers the core reset clears
+     - Word count not 0 after an sdram reset
+   * - ``trace_store`` that sets the full bit at every stop
+     - Full bit set
+   * - ``trace_store`` that keeps its addresses from one capture to the next
+     - A word written out of order
+   * - ``trace_store`` whose first burst is burst 1
+     - A word written before word 0
+   * - ``trace_store`` that writes eight words in every burst
+     - A word past the last record
+   * - ``trace_store`` that stops once its last burst is asked for
+     - SDRAM without every record of the capture when bit 0 falls
+   * - ``trace_store`` that shows bit 2 always, or bit 0 while the SDRAM is
+       not ready
+     - Bit 2, or bit 0, set after an sdram reset
+   * - ``trace_store`` that shows bit 2 only while it is idle, or never
+     - Bit 2 not set once the SDRAM is ready
+   * - ``trace_capture`` that starts while bit 0 is set
+     - Capture started while bit 0 was set
+   * - ``trace_capture`` that starts only while bit 0 is set
+     - Capture never started
+   * - ``trace_capture`` that shows the store's count at once
+     - ``TRACE_WORDS`` not 0 before the store started the capture
+   * - ``trace_capture`` that opens its window only once the store runs
+     - Run that starts with a later record
+   * - ``trace_capture`` that admits records while the SDRAM is not ready
+     - Capture never stopped
+   * - ``trace_capture`` that never counts a dropped record
+     - Records and dropped records that do not add up to the strobes, too
+       few records dropped during an sdram reset
+   * - ``host_bridge`` that never cuts a stream
+     - A word after the cut
+   * - ``host_bridge`` that sends ones in place of the zero words
+     - A word that is no SDRAM word
+   * - ``host_bridge`` that keeps the cut of the last stream
+     - A stream cut before the words sent before the reset, a run with a
+       stream that its reset did not cut
+   * - ``host_bridge`` whose trailer never shows the cut, or always does
+     - Trailer of the stream, or of the read after the release
+   * - ``host_bridge`` that sends the trailer again and again
+     - Bytes after the trailer
+   * - ``host_bridge`` with a wrong byte in the header of a trace read
+     - Header
+   * - ``host_bridge`` that takes no word from the stream FIFO
+     - Stream that stops before the reset
+   * - ``host_bridge`` whose bus logic, or whose stream logic, only the
+       board reset clears
+     - Bytes of the lost response, or a read after the release that never
+       ends
+   * - ``host_bridge`` that never raises the read request
+     - Request never raised
+   * - ``trace_reader`` that takes a range 31 cycles after it sees the
+       request
+     - No lost request read at any point
 
 Lane trim gating
 ----------------
