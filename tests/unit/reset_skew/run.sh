@@ -1,7 +1,7 @@
 #!/bin/sh
 # Reset sweeps on netlists with skewed resets
 #
-# Usage: run.sh [receive|trim|strobe|status|register|framer|all] (default all)
+# Usage: run.sh [receive|trim|strobe|status|register|framer|capture|stream|readrequest|all] (default all)
 # UNIT_BUILD sets the build folder, SKEW_SEEDS the seeds, and SKEW_RTL a
 # folder whose files replace the core sources of the same name.
 # SKEW_PEER_CLEAR=0 builds the framer part with the combined FIFO resets of
@@ -10,7 +10,7 @@ set -eu
 cd "$(dirname "$0")/../../.."
 part=${1:-all}
 case $part in
-  receive | trim | strobe | status | register | framer | all) ;;
+  receive | trim | strobe | status | register | framer | capture | stream | readrequest | all) ;;
   *) echo "reset_skew: no part named $part"; echo "reset_skew unit test: FAIL"; exit 1 ;;
 esac
 if [ -n "${SKEW_RTL:-}" ] && [ ! -d "$SKEW_RTL" ]; then
@@ -24,6 +24,7 @@ here=tests/unit/reset_skew
 seeds=${SKEW_SEEDS-1 2 3 4}
 spread=0.85
 slang_options=""
+memory_options=""
 
 # List the sources, each from SKEW_RTL where that folder has a file of its name.
 sources() {
@@ -49,7 +50,8 @@ synthesize() {
     proc
     flatten
     opt
-    memory -nomap
+    bwmuxmap
+    memory -nomap $memory_options
     opt_clean
     techmap t:\$*dff* t:\$*dlatch* t:\$sr
     opt_clean
@@ -86,17 +88,19 @@ counts() {
 result=PASS
 summary=""
 
+# A second argument names the sweep where two parts share a netlist.
 sweep_all() {
   prefix=$1
-  echo "reset_skew: $top, zero skew, every reset at once"
+  title=${2:-$top}
+  echo "reset_skew: $title, zero skew, every reset at once"
   if run_sweep "${prefix}_zero_skew" 0 0; then verdict=passed; else verdict=FAILED; result=FAIL; fi
   summary="$summary
-$top, zero skew: $verdict, $(counts "${prefix}_zero_skew")"
+$title, zero skew: $verdict, $(counts "${prefix}_zero_skew")"
   for seed in $seeds; do
-    echo "reset_skew: $top, seed $seed, delays up to $spread of the clock period"
+    echo "reset_skew: $title, seed $seed, delays up to $spread of the clock period"
     if run_sweep "${prefix}_seed$seed" "$seed" "$spread"; then verdict=passed; else verdict=FAILED; result=FAIL; fi
     summary="$summary
-$top, seed $seed: $verdict, $(counts "${prefix}_seed$seed")"
+$title, seed $seed: $verdict, $(counts "${prefix}_seed$seed")"
   done
 }
 
@@ -221,6 +225,38 @@ if [ "$part" = framer ] || [ "$part" = all ]; then
   bench=tb_framer_skew
   sweep_all framer
 fi
+
+# core and sdram resets across a trace capture
+if [ "$part" = capture ] || [ "$part" = all ]; then
+  seeds=${SKEW_SEEDS-1 2 3 4}
+
+  # Keep the stage register of the trace store out of the read port of its
+  # memory. Its asynchronous reset would make that port a block that the
+  # rewriter does not take.
+  memory_options=-nordff
+  synthesize trace_capture_unit rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv \
+    rtl/core/cells/dlrx_reset_local.sv rtl/core/cells/dlrx_ram_2clk.sv rtl/core/cells/dlrx_ram_lut.sv \
+    rtl/core/cells/dlrx_async_fifo.sv rtl/fpga/map/dlrx_clock_gate.sv rtl/core/trace_capture.sv \
+    rtl/core/trace_store.sv "$here/trace_capture_unit.sv"
+  memory_options=
+  clocks="--clock core_clk=20 --clock sdram_clk=10"
+  bench=tb_capture_skew
+  sweep_all capture
+fi
+
+# sdram reset across a trace stream, and a loss of usb_clkout across a trace read request
+for read_part in stream readrequest; do
+  if [ "$part" = $read_part ] || [ "$part" = all ]; then
+    seeds=${SKEW_SEEDS-1 2 3 4}
+    synthesize trace_read_unit rtl/core/dlrx_pkg.sv rtl/core/cells/dlrx_sync.sv rtl/core/cells/dlrx_reset_sync.sv \
+      rtl/core/cells/dlrx_ram_2clk.sv rtl/core/cells/dlrx_async_fifo.sv rtl/core/cells/dlrx_input_register.sv \
+      rtl/core/cells/dlrx_output_register.sv rtl/core/host_register_port.sv rtl/core/host_bridge.sv \
+      rtl/core/trace_reader.sv "$here/trace_read_unit.sv"
+    clocks="--clock usb_clk=16.667 --clock sdram_clk=10 --clock core_clk=20"
+    if [ $read_part = stream ]; then bench=tb_stream_skew; else bench=tb_request_skew; fi
+    sweep_all $read_part "$top $read_part"
+  fi
+done
 
 echo "$summary" | sed '/^$/d; s/^/reset_skew: /'
 echo "reset_skew unit test: $result"
