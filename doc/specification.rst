@@ -2312,8 +2312,9 @@ release sees.
      - The SDRAM controller, the SDRAM contents, ``TRACE_WORDS``, both sides
        of the capture FIFO and of the trace stream FIFO
      - ``sdram_cke`` is low, the command is NOP and ``sdram_dq`` is released.
-       Trace records are dropped and counted. ``TRACE_WORDS`` reads 0 within
-       four core cycles, with no value between that the store did not count.
+       Trace records are dropped and counted. ``TRACE_WORDS`` and
+       ``TRACE_STATUS`` bits 0 and 2 read 0 within four core cycles, with no
+       word count between that the store did not count.
        Trace reads get status 1, and a stream in progress sends its remaining
        words as zero, with stream status 1.
      - The SDRAM is initialized (about 200 us), and ``TRACE_STATUS`` bit 2

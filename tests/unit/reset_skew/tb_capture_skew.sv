@@ -12,7 +12,7 @@ module tb_capture_skew;
   localparam int          STROBE_CYCLES      = 6;
   localparam int          LEAD_STROBES       = 8;
   localparam int          TAIL_STROBES       = 6;
-  localparam int          CORE_RESET_CYCLES  = 2;
+  localparam int          CORE_RESET_CYCLES  = 8;
   localparam int          SDRAM_RESET_CYCLES = 64;
   localparam int          INIT_CYCLES        = 100;
   localparam int          WAIT_CYCLES        = 400;
@@ -20,7 +20,7 @@ module tb_capture_skew;
   // TRACE_STATUS bit 2 must fall this long after an sdram reset asserts:
   // the reset synchronizer and the status flip-flops, each up to 0.85 of a
   // core period late.
-  localparam real         READY_FALL         = 2 * CORE_PERIOD;
+  localparam real         STATUS_FALL        = 4 * CORE_PERIOD;
 
   // clocks, asynchronous to each other
   logic core_clk = 1'b0;
@@ -34,6 +34,7 @@ module tb_capture_skew;
   always #SDRAM_HALF sdram_clk = !sdram_clk;
 
   // device under test
+  logic            board_arst_n = 1'b0;
   logic            core_arst_n = 1'b0;
   logic            sdram_arst_n = 1'b0;
   logic [3:0]      ev_section = '0;
@@ -56,7 +57,7 @@ module tb_capture_skew;
   logic [23:0]     status_words;
 
   trace_capture_unit dut (
-    .core_clk(core_clk), .core_arst_n(core_arst_n), .sdram_clk(sdram_clk), .sdram_arst_n(sdram_arst_n),
+    .board_arst_n(board_arst_n), .core_clk(core_clk), .core_arst_n(core_arst_n), .sdram_clk(sdram_clk), .sdram_arst_n(sdram_arst_n),
     .ev_section(ev_section), .ev_outcome(ev_outcome), .strobe_taken(strobe_taken), .taken_count(taken_count),
     .ctx_symbol(ctx_symbol), .cfg_trace_enable(cfg_trace_enable), .mem_ready(mem_ready),
     .wr_request(wr_request), .wr_burst(wr_burst), .wr_count(wr_count), .wr_accept(wr_accept),
@@ -213,7 +214,7 @@ module tb_capture_skew;
     else if (int'(words) > completed_words)
       report_error($sformatf("%s is %0d, and the SDRAM holds %0d words of the capture", name, words,
                              completed_words));
-    else if (words != '0 && !run_open && $realtime - ready_fall_time > READY_FALL)
+    else if (words != '0 && !run_open && $realtime - ready_fall_time > STATUS_FALL)
       report_error($sformatf("%s is %0d after the sdram reset", name, words));
     last = words;
   endtask
@@ -225,10 +226,10 @@ module tb_capture_skew;
       if (store_full !== 1'b0 || status_full !== 1'b0)
         report_error($sformatf("full flag set (store %b, status %b) in a capture far from the capacity",
                                store_full, status_full));
-      if ((store_ready !== 1'b0 || status_ready !== 1'b0) && !mem_ready && $realtime - ready_fall_time > READY_FALL)
+      if ((store_ready !== 1'b0 || status_ready !== 1'b0) && !mem_ready && $realtime - ready_fall_time > STATUS_FALL)
         report_error($sformatf("TRACE_STATUS bit 2 set %0.3f ns after the SDRAM stopped being ready",
                                $realtime - ready_fall_time));
-      if (store_running !== 1'b0 && !mem_ready && $realtime - ready_fall_time > READY_FALL)
+      if (store_running !== 1'b0 && !mem_ready && $realtime - ready_fall_time > STATUS_FALL)
         report_error($sformatf("TRACE_STATUS bit 0 set %0.3f ns after the sdram reset", $realtime - ready_fall_time));
 
       // A capture starts only in a cycle in which the store was seen
@@ -416,6 +417,7 @@ module tb_capture_skew;
 
     // board reset
     repeat (10) @(posedge core_clk);
+    board_arst_n = 1'b1;
     sdram_arst_n = 1'b1;
     #1.0 core_arst_n = 1'b1;
     repeat (INIT_CYCLES) @(negedge core_clk);

@@ -1,6 +1,7 @@
 // Trace capture and store for the reset skew test
 
 module trace_capture_unit (
+  input  logic             board_arst_n,
   input  logic             core_clk,
   input  logic             core_arst_n,
   input  logic             sdram_clk,
@@ -39,12 +40,17 @@ module trace_capture_unit (
 
   // resets as the top level and the core make them
   logic core_rst_n;
+  logic core_por_n;
   logic capture_rst_n;
   logic store_rst_n;
   logic sdram_rst_n;
 
   dlrx_reset_sync u_core_reset (
     .clk(core_clk), .arst_n(core_arst_n), .rst_n(core_rst_n)
+  );
+
+  dlrx_reset_sync u_core_por (
+    .clk(core_clk), .arst_n(board_arst_n), .rst_n(core_por_n)
   );
 
   dlrx_reset_local u_capture_reset (
@@ -103,6 +109,7 @@ module trace_capture_unit (
   trace_store u_trace_store (
     .core_clk        (core_clk),
     .core_rst_n      (store_rst_n),
+    .core_por_n      (core_por_n),
     .fifo_write      (fifo_write),
     .fifo_data       (fifo_data),
     .fifo_level      (fifo_level),

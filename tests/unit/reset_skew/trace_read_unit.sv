@@ -115,6 +115,7 @@ module trace_read_unit (
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .usb_clk        (usb_clk),
+    .usb_rst_n      (usb_rst_n),
     .stream_pop     (stream_pop),
     .stream_data    (stream_data),
     .stream_valid   (stream_valid)
