@@ -1769,6 +1769,13 @@ places and routes the core units ``output_path`` (``core_clk`` 50 MHz,
      - Exit 0
      - Exit 0. 212 endpoints into ``lvds_sclk`` and 237 back, worst delay
        2.13 ns against 6.67 ns
+   * - ``output_path`` with each side of the output FIFO cleared by the
+       other domain's reset
+     - Exit 0, the write side's clear synchronizer listed
+     - Exit 0. 460 endpoints, one synchronizer more into ``core_clk`` than
+       before (the read side's reset into the write side's clear), worst
+       delay 2.73 ns against 6.67 ns. On the FIFO with its peer resets tied
+       off the clear synchronizer is missing, and the test's row for it fails.
    * - ``rx_port``
      - Exit 0
      - Exit 0. The frame and length FIFO pointers and three event counts as
@@ -1839,11 +1846,25 @@ counts it.
        core fields and request of the status frame into the transmit side's
        stage, the register bus response into the register port
      - Accepted, staged and dropped
-   * - Levels and toggles into two-flop synchronizers, and the strobe,
-       ignored, miss, sent and not-normal flags into their own flip-flops
+   * - The capture word total and full flag into the trace store, the words
+       of the capture FIFO into the SDRAM write data, the Gray pointers of
+       the capture FIFO and the trace word count, on a core or ``sdram``
+       reset alone
+     - Accepted, staged and dropped
+   * - The trace read range into the read engine, the Gray pointers of the
+       stream FIFO both ways, and its words into the host bridge
+     - Accepted, staged and dropped
+   * - Levels and toggles into two-flop synchronizers, among them the trace
+       status bits and the reset states that clear the FIFO sides, and the
+       strobe, ignored, miss, sent and not-normal flags into their own
+       flip-flops
      - Accepted, one flip-flop
-   * - The move gate into the lane trim, the output FIFO full flag into the
-       overflow event, the transmit side's busy flag into the acknowledge
+   * - The output FIFO's Gray pointers into the other side, and its words
+       through the block RAM into the framer's landing register, on the
+       other domain's reset
+     - Accepted, clear on edges
+   * - The move gate into the lane trim, the transmit side's busy flag into
+       the acknowledge
      - Accepted, falls only
    * - The applied mode into the lane status snapshot
      - Accepted, refreshed snapshot
@@ -1855,17 +1876,6 @@ counts it.
    * - ``usb`` logic that the loss of ``usb_clkout`` clears into ``usb`` logic
        on the board reset
      - Accepted, clock stopped
-   * - The output FIFO read side into the framer, on a core reset
-     - Open
-   * - The capture FIFO, the trace status synchronizers and the trace store,
-       on a core or ``sdram`` reset alone
-     - Open
-   * - The stream FIFO read side into the host bridge, on an ``sdram`` reset
-       alone
-     - Open
-   * - The trace read request, first word and count into the read engine, on
-       a loss of ``usb_clkout``
-     - Open
 
 The MAC of each receive port clears on ``rx_clk`` edges, so none of its paths
 into the speed bridge appears.

@@ -601,7 +601,10 @@ the rest of the sequence.
 The framer applies a new mode at a word boundary at which no symbol is in
 flight. A symbol is in flight from the sclk cycle in which its strobe is
 honoured until its last word has been sent, or until the framer gives it up
-as a miss. A mode written while a symbol is in flight therefore waits for the
+as a miss. The framer honours a strobe two sclk cycles after the sampling edge
+that first sees it high, and a mode that it applies reaches the pins two sclk
+cycles later, so a strobe takes the mode that the pins show four sclk cycles
+after that edge. A mode written while a symbol is in flight therefore waits for the
 end of that symbol, and a symbol never goes out in part. A return to normal
 mode also waits until no pair is moving and, unless no test mode has been
 applied since an ``lvds`` reset, until every pair holds the code last written
@@ -929,7 +932,7 @@ Memories and multipliers
      - 4,096 words of 32 bits, written two a cycle
      - 8
    * - Trace stream FIFO
-     - 512 x 36
+     - 512 x 32
      - 1
    * - Host command and response FIFOs
      - 2 x 512 x 9
@@ -1299,6 +1302,23 @@ is in the SDRAM. It reaches ``core_clk`` as a Gray count that steps by one, so
 it trails the store by a few hundred nanoseconds at most. It reads 0 from the
 start of a capture until the store has started it.
 
+Capture and resets
+~~~~~~~~~~~~~~~~~~
+
+Each side of the capture FIFO is reset by its own domain, and the reset of the
+other domain clears it on its own edges through two flip-flops (section Reset
+crossings). A core reset can clear the capture's word total and full flag
+while the trace store in ``sdram_clk`` takes them. The store therefore uses
+the total and the full flag 6 ``sdram_clk`` cycles after it sees the capture
+request fall. When the read side shows the core reset, the store writes the
+words that it has taken and abandons the capture (section Reset of one domain
+alone).
+
+The trace status in ``core_clk`` is reset by the board reset only, and an
+``sdram`` reset clears the word count there on ``core_clk`` edges. The count
+passes a third flip-flop, so that a count which the reset has partly cleared
+is cleared again before you can read it.
+
 SDRAM controller
 ----------------
 
@@ -1448,6 +1468,17 @@ stretch limits of the section Command time, a word can take 32 cycles
 such a stretch and its low run move one byte. The reference model holds the
 bus for 533.3 ns a word and 5 us more for the command, the header and the
 trailer.
+
+An ``sdram`` or a ``usb`` reset during a trace read never lets a partly cleared
+word or range through. Each side of the stream FIFO is cleared at once by its
+own domain's reset and, through two flip-flops, on its own edges by the other
+domain's reset, and it shows no word once it has seen an ``sdram`` reset. The
+FIFO writes its RAM from a stage whose enable the write side's reset clears
+within the cycle, so a word that the reset meets is written whole or not at
+all. The read engine takes the first word and the count when it sees the
+request, and starts no burst until four ``sdram_clk`` cycles later. If the stream FIFO's
+write side has meanwhile been cleared by the ``usb`` reset, the engine drops
+the range and reads nothing.
 
 Status frames
 -------------
@@ -2254,11 +2285,17 @@ release sees.
      - The transmit side stays idle.
    * - ``core``
      - Every register, counter, parser, queue and bank pipeline, the port
-       states (to Up), both sides of every speed bridge, both sides of the
-       output FIFO and of the capture FIFO
+       states (to Up), both sides of every speed bridge and of the capture
+       FIFO, and both sides of the output FIFO, the read side with the
+       framer's landing and head registers on ``lvds_sclk`` edges (section
+       Reset crossings)
      - The speed bridges take no frame and the core reads none. The output
        and capture FIFOs take no word. Register commands get status 1.
-       Strobes are not taken or counted.
+       Strobes are not taken or counted. A symbol that the framer is sending
+       stops when the read side clears, and the next symbol header counts it
+       as missed. A capture that is running or still draining stops without
+       the full bit, and the SDRAM then holds its words from word 0 up to
+       ``TRACE_WORDS``, which can end inside a record.
      - A register read in the first cycle returns the reset value. The
        receive sides take the configuration within a few cycles, and a frame
        that they check before that is dropped. The grid store is cleared
@@ -2272,9 +2309,10 @@ release sees.
        or after the ``lvds`` domain leaves reset if it is in reset too.
    * - ``lvds``
      - The strobe decision and its interval count, the framer, the miss count
-       of the symbol header, both sides of the output FIFO, and the LVDS
-       output cells through the clock sequence below. The strobe toggle and
-       sequence count keep their values.
+       of the symbol header, both sides of the output FIFO, the write side on
+       ``core_clk`` edges (section Reset crossings), and the LVDS output cells
+       through the clock sequence below. The strobe toggle and sequence count
+       keep their values.
      - The strobe is not sampled and the lanes are stopped. The output FIFO
        takes no word, so the readout discards its words and goes on reading
        and clearing the store.
@@ -2288,13 +2326,16 @@ release sees.
      - The SDRAM controller, the SDRAM contents, ``TRACE_WORDS``, both sides
        of the capture FIFO and of the trace stream FIFO
      - ``sdram_cke`` is low, the command is NOP and ``sdram_dq`` is released.
-       Trace records are dropped and counted. Trace reads get status 1, and a
-       stream in progress ends with zero words and stream status 1.
+       Trace records are dropped and counted. ``TRACE_WORDS`` and
+       ``TRACE_STATUS`` bits 0 and 2 read 0 within four core cycles, with no
+       word count between that the store did not count.
+       Trace reads get status 1, and a stream in progress sends its remaining
+       words as zero, with stream status 1.
      - The SDRAM is initialized (about 200 us), and ``TRACE_STATUS`` bit 2
        then rises. An enabled capture restarts at word 0 with the next record.
    * - ``usb``
-     - The bus logic, the command being received and every response not yet
-       sent
+     - The bus logic, the command being received, every response not yet
+       sent, both sides of the trace stream FIFO and the trace read request
      - ``usb_oe_n``, ``usb_rd_n`` and ``usb_wr_n`` are high and ``usb_data``
        is released, also after ``usb_clkout`` runs again and until the
        release. A register access in flight completes in the core, and its
@@ -2500,12 +2541,12 @@ settled before it is used.
      - 6.67 ns
    * - Output FIFO pointers
      - Both ways
-     - Gray code, two flip-flops
+     - Gray code, three flip-flops
      - 6.67 ns
-   * - Output FIFO reset
+   * - Output FIFO clear
      - ``core_clk`` and ``lvds_sclk``, both
-     - Asynchronous assertion by either reset, release through two
-       flip-flops in each clock and a local stage on the read side
+     - Each side's reset as a level through two flip-flops into the other
+       side, which it clears on that side's edges (section Reset crossings)
      - One period of the destination
    * - Counter events (ignored, miss, sent, not normal)
      - ``lvds_sclk``, ``core_clk``
@@ -2547,17 +2588,17 @@ settled before it is used.
    * - Capture FIFO pointers
      - ``core_clk``, ``sdram_clk`` and back
      - Two FIFOs of 2,048 words, even and odd words, each with Gray-coded
-       pointers through two flip-flops
+       pointers through three flip-flops
      - 10 ns
-   * - Capture FIFO reset
-     - ``core_clk`` and ``sdram_clk``, both
-     - Asynchronous assertion by either reset, release through two
-       flip-flops in each clock
-     - One period of the destination
+   * - Core reset state to the capture FIFO's read side
+     - ``core_clk``, ``sdram_clk``
+     - Two flip-flops on a single bit. It clears the read side on
+       ``sdram_clk`` edges (section Capture and resets).
+     - 10 ns
    * - ``sdram`` reset state
      - ``sdram_clk``, ``core_clk``
-     - Asynchronous assertion, release through two flip-flops. It clears the
-       status synchronizers below.
+     - Two flip-flops on a single bit. It clears the capture FIFO's write side
+       and the word count below on ``core_clk`` edges.
      - 20 ns
    * - Capture request
      - ``core_clk``, ``sdram_clk``
@@ -2565,8 +2606,8 @@ settled before it is used.
      - 10 ns
    * - Capture word total and full flag
      - ``core_clk``, ``sdram_clk``
-     - Qualified bus, set before the request falls and loaded when the falling
-       request is seen
+     - Qualified bus, set before the request falls, loaded when the falling
+       request is seen and used later (section Capture and resets)
      - 10 ns
    * - ``TRACE_STATUS`` bits 0 to 2
      - ``sdram_clk``, ``core_clk``
@@ -2574,7 +2615,7 @@ settled before it is used.
      - 20 ns
    * - ``TRACE_WORDS``
      - ``sdram_clk``, ``core_clk``
-     - 24-bit Gray-coded count through two flip-flops, stepping by one
+     - 24-bit Gray-coded count through three flip-flops, stepping by one
      - 10 ns
    * - Trace read request
      - ``usb_clk``, ``sdram_clk``
@@ -2584,7 +2625,8 @@ settled before it is used.
    * - Trace read first word and count
      - ``usb_clk``, ``sdram_clk``
      - Bus held while the request is high, loaded when the synchronized
-       request is seen
+       request is seen, and dropped if the ``usb`` reset shows before the
+       first burst (section Trace reads)
      - 10 ns
    * - Read engine busy, SDRAM ready
      - ``sdram_clk``, ``usb_clk``
@@ -2592,12 +2634,17 @@ settled before it is used.
      - 16.7 ns
    * - Stream FIFO pointers
      - ``sdram_clk``, ``usb_clk`` and back
-     - Gray code, two flip-flops
+     - Gray code, three flip-flops
      - 10 ns
    * - ``sdram`` reset to the stream FIFO's read side
      - ``sdram_clk``, ``usb_clk``
-     - Asynchronous assertion, release through two flip-flops
+     - Two flip-flops, which clear the read side on ``usb_clk`` edges
      - 16.7 ns
+   * - ``usb`` reset to the stream FIFO's write side and the read engine
+     - ``usb_clk``, ``sdram_clk``
+     - Two flip-flops, which clear the write side on ``sdram_clk`` edges and
+       stop the read engine
+     - 10 ns
    * - ``DOMAIN_RESET`` pulses except ``rx[p]``, PLL lock, board reset, loss
        of ``usb_clkout``
      - Any, every domain
@@ -2661,25 +2708,37 @@ it open.
      - Used by
    * - Clear on edges
      - The reset reaches the logic through two flip-flops of its clock and
-       clears it synchronously, so no path is left.
-     - The MAC of each receive port (``rx[p]`` reset, link-loss hold)
+       clears it synchronously. A bus that crosses into the cleared logic
+       takes one flip-flop more than the clear, so a value that the reset
+       splits arrives while the logic is cleared.
+     - The MAC of each receive port (``rx[p]`` reset, link-loss hold), each
+       side of the output FIFO and the framer's landing and head registers,
+       each side of the capture FIFO and of the stream FIFO (the other
+       domain's reset), the trace word count in ``core_clk`` against an
+       ``sdram`` reset
    * - Staged and dropped
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
      - Trim handshake (eight sclk cycles), status frame snapshot (eight
        ``tx_clk`` cycles), answer of the register port (five core cycles,
-       status 1 in place of the read data)
+       status 1 in place of the read data), the capture word total and full
+       flag and the words that the trace store takes from the capture FIFO
+       (section Capture and resets), the capture FIFO pointers and the trace
+       word count (a third flip-flop), trace read range (four ``sdram_clk``
+       cycles), the pointers and words of the stream FIFO (one edge more than
+       its clear takes)
    * - One flip-flop
      - A single flag enters one flip-flop that the reset does not clear, and
        the logic behind takes only that flip-flop, so the reset can drop the
        flag but never split it.
      - Strobe toggle and count, the event counts of the ``lvds`` domain, every
-       two-flop synchronizer of a level or toggle
+       two-flop synchronizer of a level or toggle, among them the trace status
+       bits and the reset states that clear the capture FIFO
    * - Falls only
      - The sampled logic can only fall while its flip-flops clear, so a partly
        cleared value is one that the reset gives a cycle later.
-     - The move gate of the lane trim, the output FIFO overflow event, the
-       acknowledge of the status frame handshake
+     - The move gate of the lane trim, the acknowledge of the status frame
+       handshake
    * - Refreshed snapshot
      - A register snapshot that the next handshake takes whole again
      - ``LANE_STATUS`` while an ``lvds`` reset asserts
@@ -2694,6 +2753,28 @@ it open.
    * - Clock stopped
      - The reset asserts only while the destination's clock is stopped.
      - The loss of ``usb_clkout`` into the ``usb`` logic on the board reset
+
+Each side of the output, capture and stream FIFOs takes its own domain's
+reset at once and the other domain's reset through two flip-flops of its own
+clock, so a reset of either domain clears both sides. The far side clears on
+its own edges from the third or fourth edge after the reset asserts until the
+second or third edge after it ends, and the logic that takes the side's words
+or flags clears with it (the framer's landing and head registers, the trace
+store's read parity, the host bridge's view of the stream). Each side also
+stays cleared for two edges after its own release.
+
+Each Gray pointer crosses through three flip-flops, so a pointer that the far
+domain's reset splits reaches the pointer logic while the side is cleared. The
+side in reset must not sample the far pointer again before the far side has
+cleared it, so a reset of either domain must last at least four cycles of the
+slower clock. The shortest that the design makes is the 64-cycle pulse of
+``DOMAIN_RESET``.
+
+A FIFO writes its RAM one cycle after it takes a word, from a stage whose
+enable the write side's reset clears. A reset that asserts between two edges
+can split the pointer or the data that the next edge loads into the stage, but
+it clears the enable before the following edge, so a word is written whole at
+its own address or not at all, and no unread word is overwritten.
 
 Verification
 ------------

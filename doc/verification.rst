@@ -1340,9 +1340,10 @@ read from the wrong word (``runs/reset_crossings.md``).
 
 With a byte of value ``3C`` changed in a copy of the MAC, every run fails
 (29 to 32 failed points a run). You can run this part alone with
-``sh tests/unit/reset_skew/run.sh receive``, and ``run.sh trim`` and
-``run.sh strobe`` run the parts of the next two sections, as ``make unit``
-does. Without a part the script runs all three. It writes to
+``sh tests/unit/reset_skew/run.sh receive``, and each part of the sections
+that follow runs alone in the same way under the name that its section gives,
+as ``make unit`` runs them. Without a part the script runs every part. It
+writes to
 ``build/unit/reset_skew`` unless ``UNIT_BUILD`` names another folder, and
 ``SKEW_SEEDS`` chooses the seeds. ``SKEW_RTL`` names a folder whose files
 replace the core sources of the same name, so that you can run a part on an
@@ -1542,6 +1543,604 @@ The failures of each check were seen with copies of the modules that
    * - ``lane_trim`` that applies only its first load
      - Cells that never reach the set written after the reset
 
+Status frame reset skew
+-----------------------
+
+A core reset may drop the status frame of the strobe that it meets, but it
+must never send a frame whose fields come from different states (specification,
+sections Status frames and Reset of one domain alone). One edge after the core
+takes a strobe, ``status_transmit`` loads its held snapshot from the unit
+address, the symbol, the strobe count and the window counts, and raises the
+request to ``tx_clk``. The snapshot has no reset, but its sources, the status
+sequence and the request clear with the core reset, each through its own
+route. A reset that reaches some of them before that edge and others after it
+leaves bits of the snapshot cleared to their reset values while the request
+still rises, and the transmit side sends the mix. The reset crossing check
+lists this path as open.
+
+The status part synthesizes ``status_unit``, a wrapper in the test folder,
+as one netlist with ``status_transmit``. The wrapper holds the sources as the
+core does, each on the core reset: ``cfg_unit_address`` and the next symbol as
+in ``reg_block``, and the take of the strobe toggle with ``strobe_taken``,
+``taken_count`` and ``ctx_symbol`` as in ``symbol_sequencer``. It leaves out
+the minimum strobe interval, so that the second strobe of a point can follow
+the first frame after 2 us, and a run takes about 20 s in place of 3 min.
+``skew_resets.py`` delays the resets with the periods of ``core_clk`` and
+``tx_clk``. This netlist declares wires with a value for the byte select of
+the FCS, which the script takes as continuous assignments.
+
+For each sweep point the Icarus testbench ``tb_status_skew.sv`` writes
+``UNIT_ADDRESS`` A1:B2:C3:D4:E5:F6 and ``SYMBOL_NEXT`` 217 after the release
+of the core reset, and toggles the strobe with count ``0xA4``. It then counts
+37 accepted sections on every port, and 100 core cycles after the first strobe
+it toggles the strobe again with count ``0xA5``. The core takes the second
+strobe, symbol 218, at the rising edge E, the third after the toggle.
+``core_rst_n`` falls at the point's offset after E and rises 1 ns after the
+eighth rising edge that follows. ``tx_rst_n`` stays high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``tx_clk``
+     - 19.993 ns, 8 ns (the phase moves from one point to the next)
+   * - ``core_rst_n`` low
+     - 8 core cycles
+   * - Offsets
+     - 0 to 24 ns after E in steps of 0.25 ns, 97 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 8
+
+The testbench decodes every frame of the four ports from ``tx_enable``,
+``tx_data_rise`` (the low nibble) and ``tx_data_fall``, and checks its length
+of 72 bytes, the preamble, the SFD and the FCS. Every port must send the first
+frame of each point whole: source A1:B2:C3:D4:E5:F6, status sequence 0,
+symbol 217, strobe count ``0xA4`` and every count 0. It may then send the
+frame of the second strobe, and only whole: status sequence 1, symbol 218,
+strobe count ``0xA5``, 37 accepted sections and every other count 0. Any other
+frame fails the point. The run reports the points at which the second frame
+was sent, but requires neither outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Current RTL, points failed
+     - Offsets of the failed points
+   * - Every delay 0
+     - 0 of 97
+     - None
+   * - Seed 1
+     - 3 of 97
+     - 19.25 to 19.75 ns
+   * - Seed 2
+     - 19 of 97
+     - 11.75 to 19.0 ns
+   * - Seed 3
+     - 13 of 97
+     - 15.0 to 19.75 ns
+   * - Seed 4
+     - 11 of 97
+     - 17.0 to 19.5 ns
+   * - Seed 5
+     - 6 of 97
+     - 18.5 to 19.75 ns
+   * - Seed 6
+     - 2 of 97
+     - 18.25 and 19.5 ns
+   * - Seed 7
+     - 2 of 97
+     - 19.5 and 19.75 ns
+   * - Seed 8
+     - 1 of 97
+     - 18.25 ns
+
+The current RTL therefore fails this part, and it will pass once the snapshot
+takes one of the forms of the specification. Every failed point lies in the
+core cycle after E, where the reset reaches some sources before the loading
+edge. All four ports then send a frame with a good FCS whose fields are
+partly cleared, such as the source A1:F2:C3:D0:E5:F6 (bit 6 of the second byte
+and bit 2 of the fourth taken from the reset value), strobe count ``0xA4`` or ``0x80``, symbol 154 or
+90, status sequence 0, or 4 or 36 accepted sections in place of 37. With
+every delay 0 the second frame is sent at 5 points, where the reset follows
+the loading edge and the request reaches ``tx_clk`` before it clears. The
+seeds draw the delays in the order of the flip-flops in the netlist, so a
+change of the sources that renames cells moves the failed points. A list of
+sources with one unused module more gave 3 to 29 failed points a seed. The
+nine runs take 3 to 5 min.
+
+The failures of the other checks were seen with copies of the modules that
+``SKEW_RTL`` names, every delay 0. A ``status_frame`` that sends the FCS
+without its inversion fails on the FCS, one whose SFD is ``D4`` on the
+preamble, a ``status_transmit`` that ends the frame a byte early on its
+length, one that adds 1 to the held status sequence on the fields of the
+first frame, and one that never hands a snapshot over on the first frame of
+every port.
+
+Register port reset skew
+------------------------
+
+A command in flight when the core reset starts must get either its normal
+response or status 1 (specification, section Reset of one domain alone).
+``host_register_port`` runs on the board reset and captures the read data in
+``response_data`` from ``reg_read_data``, which the register block loads and
+the core reset clears. A reset that reaches some bits of the register before
+the capture edge and ``reg_ready`` after it gives a captured value that was
+never written. The port therefore answers three cycles after the capture, and
+with status 1 if its synchronized core state ``core_running`` has fallen
+meanwhile. The test delays each reset route by at most 17 ns, less than a core
+cycle, so ``core_up`` has cleared by the edge after the capture and
+``core_running`` falls before the answer.
+
+The register part synthesizes ``register_unit``, a wrapper in the test folder
+with ``host_register_port`` and the low word of ``cfg_unit_address``, written
+and read at ``0x01C`` as in the register block. ``reg_ready`` and
+``reg_read_data`` load in the cycle after ``reg_valid`` and clear with the core
+reset, as in ``reg_block``. ``core_por_n`` stays high. The Icarus testbench
+``tb_register_skew.sv`` gives each request as the ``usb`` side does. It
+changes the request toggle and the bus together at a ``usb_clk`` edge at least
+1 ns from every core edge, and takes the answer when the acknowledge toggle
+has crossed two ``usb_clk`` flip-flops. A read before the sweep must show the
+data captured at the fourth rising core edge after the one that first samples
+the toggle. For each sweep point the testbench writes ``C3D4E5F6`` to
+``0x01C``, which must be served, and reads it back with ``core_rst_n`` falling
+at the point's offset from the capture edge. The reset is released after 8
+core cycles, and the next point starts 40 core cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``usb_clk``
+     - 19.993 ns, 16.667 ns
+   * - ``core_rst_n`` low
+     - 8 core cycles
+   * - Offsets
+     - -40 to +60 ns from the capture edge in steps of 0.25 ns, 401 points
+   * - Runs
+     - Every delay 0 and seeds 1 to 8, then seeds 1 to 8 on the copy below
+
+A read with ``response_served`` high must return ``C3D4E5F6``, and one with it
+low counts as status 1. The check is made on the port's answer. The bridge also
+gives status 1 once it sees the core reset through its own synchronizer, which
+the testbench leaves out, so that the port is checked alone. A run fails unless
+some reads are served and some get status 1.
+
+The part then makes a copy of ``host_register_port`` with ``sed`` at run time,
+in the folder ``early_answer`` of the build folder, that captures on
+``reg_ready`` and answers in the next cycle. It runs seeds 1 to 8 on that copy
+through ``SKEW_RTL`` and fails unless at least one of them fails, or if
+``sed`` does not change exactly two lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Current RTL, points failed
+     - Copy answering a cycle after the capture, points failed
+   * - Every delay 0
+     - 0 of 401
+     - Not run
+   * - Seeds 1 to 8
+     - 0 of 401 each
+     - 3, 26, 12, 61, 22, 9, 20 and 38 of 401
+
+The current three-cycle wait passes every seed, with 176 to 227 of 401 reads
+served. The copy fails between 16.25 ns and 0.25 ns before the capture edge,
+with values such as ``C2D4A5E2`` served, where the reset has reached some bits
+of the register before the capture and ``reg_ready`` after it. The 17 runs
+take under 40 s.
+
+The failures of the other checks were seen with copies of
+``host_register_port``, every delay 0. A port that captures a cycle late fails
+the check of the capture edge, one that never serves fails on the write of the
+old value, and one that never toggles its acknowledge fails on an answer that
+never comes.
+
+Framer reset skew
+-----------------
+
+A core reset alone must not put anything on the lanes that the core did not
+write (specification, sections Reset of one domain alone and Word phase and
+misses). The framer runs on ``lvds_sclk`` under the ``lvds`` reset, but it
+reads the output FIFO, and in release 1.5 the core reset cleared the FIFO's
+read side and the framer's landing and head registers at once. A reset that
+lands between two sclk edges clears those flip-flops one by one, so the
+framer can send a data word with some bits cleared, or a header with a symbol
+number that no symbol had. With the peer clear, each side of the FIFO takes
+only the reset of its own domain. The core reset reaches the read side through
+two flip-flops and clears it on sclk edges, and the framer clears its landing
+and head registers on the same edges while ``read_cleared`` is high
+(specification, section Reset crossings, form clear on edges).
+
+The framer part synthesizes ``framer_skew_unit``, a module of the test folder
+that holds the output FIFO as the output path has it (512 words of 144 bits,
+registered RAM output) and ``framer_lvds`` at one block per layer, in normal
+mode with no trim. ``skew_resets.py`` delays its resets with the periods of
+``core_clk`` and ``lvds_sclk``. The unit gives the framer a pin latency of 635
+cycles, which cuts its countdown from 754 to 120 sclk cycles with the same
+parity and shortens each point about fourfold. The Icarus testbench
+``tb_framer_skew.sv`` honours a strobe every 220 sclk cycles as the strobe
+decision does, with a one-cycle ``strobe_honoured`` and the strobe's count on
+``strobe_count``, which then steps. That interval is far below the minimum
+interval, which the framer does not rely on. Slot ``n``, the slot of the
+``n``-th strobe, has symbol number (37 ``n`` + 11) mod 280 and the low six bits
+of its strobe count as sequence count. A writer in ``core_clk`` writes the 12
+FIFO words of the symbol, one a cycle, from 29 core cycles after the strobe,
+so that the last word is written about when the header starts on the lanes,
+as at the full grid, where the readout writes while the symbol is sent. Each
+word's data is drawn from the symbol number and the word's index, so a word
+with bits cleared, a word of another symbol or a word out of place matches
+nothing that the lanes may carry.
+
+A first slot without a reset gives the edge at which the header starts on the
+lanes, 122 sclk cycles after the edge that takes the strobe. Each sweep point
+then has two slots. In the first, ``core_rst_n`` falls at the point's offset
+from that edge and rises 1 ns after the eighth rising ``core_clk`` edge that
+follows, and the writer stops at the reset as the readout does. The second
+slot has no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``lvds_sclk``
+     - 19.993 ns, 6.667 ns (the phase moves from one point to the next)
+   * - ``core_rst_n`` low
+     - 8 core cycles
+   * - Symbol
+     - One block per layer, a header and 16 data words (34 sclk cycles)
+   * - Offsets
+     - -60 to +240 ns from the start of the header in steps of 0.5 ns, 601
+       points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+At every rising ``lvds_sclk`` edge the testbench reads the lanes as a
+receiver does. A word starts where the frame lane rises (``1110`` a header,
+``1100`` data, ``1000`` idle), and a header or data word takes two cycles. An
+idle word has all data lanes 0 and may end after its first cycle. Every word
+belongs to the slot of the last strobe, and in each slot these rules hold:
+
+* There is at most one header. Its sync is ``0xA55A``, its symbol number and
+  strobe count are those of the symbol written for the slot, REs per layer is
+  12 and the reserved fields are 0.
+* Data words come only after the header and before any idle word that follows
+  it, at most 16 of them. Data word ``k`` equals bits ``96k`` to ``96k + 95``
+  of the data of the slot's FIFO words, counted from bit 127 of the first word.
+* The slot is sent whole (a header and 16 data words), cut (a header and fewer
+  data words) or missed (no header). A slot without a reset must be sent
+  whole.
+* The miss count of each header equals that of the previous header, or 0 for
+  the first header, plus one for every missed slot from the previous header's
+  slot to the slot before this one, plus zero or one for every cut slot among
+  them. A cut symbol is sent in part, and the specification counts a miss for
+  a symbol that the framer sends as idle, so the check allows either count
+  for it.
+
+A run fails unless some swept slots were sent whole, some cut and some
+missed, so that the sweep is seen to cross the symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Wiring of release 1.5, points failed
+     - Peer clear, points failed
+   * - Every delay 0
+     - 0 of 601
+     - 0 of 601
+   * - Seed 1
+     - 95 of 601
+     - 0 of 601
+   * - Seed 2
+     - 113 of 601
+     - 0 of 601
+   * - Seed 3
+     - 99 of 601
+     - 0 of 601
+   * - Seed 4
+     - 65 of 601
+     - 0 of 601
+   * - Seeds 5 to 8 (``SKEW_SEEDS``)
+     - 34, 90, 53 and 96 of 601
+     - 0 of 601 each
+
+With the wiring of release 1.5 the failed points lie in short windows, 0.5
+to 4 ns wide, spread over the whole symbol, and show data words with some
+bits cleared. In seeds 2 to 8 a few of them also send a header whose symbol
+number has bits cleared. The miss counts were right at every point. With the
+peer clear every run sends 147 swept symbols whole, cuts 400 and misses
+54.
+
+``SKEW_PEER_CLEAR=0`` builds the unit with the wiring of release 1.5. Both
+sides of the FIFO and the framer's landing registers are then reset by the
+AND of the two resets through a reset synchronizer in each clock, the peer
+resets are tied to 1 and ``fifo_cleared`` to 0. The part needs a
+``framer_lvds`` with the ``fifo_cleared`` port, and the results above were
+taken with one that clears its landing and head registers and its release
+flag on every edge at which ``fifo_cleared`` is high. The five runs take
+about 8.5 min of processor time.
+
+Only the core reset is swept, and only across the sending of one symbol. At
+one block a symbol has 12 FIFO words, so the FIFO never holds more than one
+symbol, and the sweep meets only about the last three writes of the symbol.
+
+The checks were seen to fail on these inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Check that failed
+   * - Wiring of release 1.5 (``SKEW_PEER_CLEAR=0``), seeds 1 to 4
+     - Data words and headers that were not written
+   * - ``framer_lvds`` that also counts a miss for every symbol sent whole,
+       every delay 0
+     - Miss count of the header (601 of 601 points)
+   * - ``dlrx_async_fifo`` whose read side ignores ``read_cleared``, every
+       delay 0
+     - Slot without a reset sent as idle, unknown frame bits (601 of 601
+       points)
+   * - Offsets 200 to 240 ns only, every delay 0
+     - The sweep does not cross the symbol
+
+Trace capture reset skew
+------------------------
+
+A core or sdram reset alone must leave the trace in the SDRAM as whole
+records in their order, and the trace status in ``core_clk`` must show only
+values that the store had (specification, sections Reset of one domain alone
+and Capture control). Either reset clears both sides of the capture FIFO, and
+the sdram reset also clears the status synchronizers in ``core_clk``, each
+flip-flop through its own route while the other domain runs on.
+
+The capture part of ``tests/unit/reset_skew`` synthesizes the wrapper
+``trace_capture_unit.sv``. It holds ``trace_capture`` and ``trace_store``
+with the core reset synchronizer, their two local stages and the sdram reset
+synchronizer, 1,756 flip-flops with an asynchronous control. No frame reaches
+the capture, so every record is a symbol record of six words. Record ``n``
+carries ``n`` in its strobe count and symbol number, and the section
+decisions that the testbench gives all four ports between two strobes fill
+its counts. The Icarus testbench ``tb_capture_skew.sv`` models the write port
+of the SDRAM controller. It accepts a burst 2 to 8 cycles after the last one
+and pulls its eight words 3 to 10 cycles later. An sdram reset stops it at
+once, and it is ready again 100 cycles after the release.
+
+Each point gives 9 strobes, 6 core cycles apart, and asserts the reset at the
+point's offset after the edge that takes the ninth. A core reset lasts 2 core
+cycles and clears the enable, which is written again at the release, so the
+new capture must wait until the store has ended the one that the reset cut.
+An sdram reset lasts 64 core cycles, and the strobes go on until the SDRAM is
+ready again. Once ``TRACE_STATUS`` bit 2 is set, 6 more strobes follow. Each
+point ends by clearing the enable and setting it again 2 cycles later, while
+the store still drains, so that every capture but the first waits for the
+last one to stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``core_clk``, ``sdram_clk``
+     - 19.993 ns, 10 ns (the phase moves from one point to the next)
+   * - Offsets
+     - 0 to 40 ns in steps of 0.5 ns, 81 points with each reset
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+Every word pulled must be the word of its address in a run that starts at
+word 0 with the first record of the capture. After an sdram reset that is the
+first record that begins once bit 2 is set again, and at least 12 records
+must have been dropped meanwhile. When ``TRACE_STATUS`` bit 0 falls after a
+stop, the SDRAM must hold every record of the capture, and the records and
+dropped records counted must add up to the strobes. At every ``core_clk``
+edge the word count of the store and ``TRACE_WORDS`` may only rise, to at
+most the words of the bursts completed, or return to 0. Both must read 0 from
+40 ns after an sdram reset until the next run starts, and ``TRACE_WORDS``
+must read 0 from the start of a capture until the store has started it. Bits
+0 and 2 must be clear from 40 ns after an sdram reset until the SDRAM is
+ready, the full bits must stay clear, and a capture may start only after bit
+0 was seen clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Core reset, points failed
+     - Sdram reset, points failed
+   * - Every delay 0
+     - 0 of 81
+     - 0 of 81
+   * - Seed 1
+     - 9 of 81
+     - 23 of 81
+   * - Seed 2
+     - 0 of 81
+     - 31 of 81
+   * - Seed 3
+     - 0 of 81
+     - 39 of 81
+   * - Seed 4
+     - 1 of 81
+     - 23 of 81
+
+On the current RTL a core reset can clear the read side of a FIFO bank while
+the store pops it, and the store then writes a word of the other bank at the
+next address, such as the first word of a record where its third was due. An
+sdram reset clears the synchronizer and the register of the word count one
+bit at a time, and ``core_clk`` takes counts such as 17 after 24, which the
+store never had. The second fault shows with every seed, the first with
+seeds 1 and 4. The five runs take about 3.5 min.
+
+Trace stream reset skew
+-----------------------
+
+An sdram reset alone must end a trace read in progress with zero words and
+stream status 1 (specification, section Reset of one domain alone, row
+``sdram``). It clears the read side of the stream FIFO in ``usb_clk`` through
+a synchronizer of its own while the host bridge goes on taking words.
+
+The stream part synthesizes the wrapper ``trace_read_unit.sv``. It holds
+``host_bridge`` and ``trace_reader`` with the top level's synchronizers of
+the sdram and ``usb`` resets, 664 flip-flops with an asynchronous control.
+The testbench ``tb_stream_skew.sv`` models the USB bridge chip, which takes a
+byte at every edge, and the read port of the SDRAM controller, which returns
+a burst 9 cycles after it accepts it. Every SDRAM word holds its address and
+a check byte, so no word read is zero. Each point sends a trace read of 96
+words and asserts the sdram reset for 64 core cycles at the point's offset
+after the edge at which the last byte of word 24, 25 or 26 moved, in turn,
+so that the reset meets each of the three head positions of the FIFO's read
+side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``usb_clk``, ``sdram_clk``
+     - 16.667 ns, 10 ns
+   * - Offsets
+     - 0 to 70 ns in steps of 0.25 ns, 281 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+The header must give status 0 and 96 words. Every word before the cut must
+be the SDRAM word of its address, every word after it must be zero, and the
+cut must fall after the words sent before the reset and before the last
+word. The trailer must give stream status 1, and no byte may follow it.
+Every burst that the read engine reads must lie inside the range asked for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Points failed
+   * - Every delay 0
+     - 0 of 281
+   * - Seeds 1 to 4
+     - 16, 18, 12 and 10 of 281
+
+On the current RTL the reset can clear the head position of the read side
+before its word count, and the bridge then takes the word of another
+position. The host receives the word of the next address or of the one after
+it where the word due was expected. Every stream is cut at word 27 to 30. The
+five runs take about 4.5 min.
+
+Trace read request reset skew
+-----------------------------
+
+A loss of ``usb_clkout`` asserts the ``usb`` reset between 128 ns and
+0.18 us after the last edge of ``usb_clk`` (specification, section Loss of the
+USB clock). The reset clears the trace read request, the first word and the
+count one flip-flop at a time, and the read engine takes them in
+``sdram_clk``. The engine must never read a word outside the range of a trace
+read that was sent.
+
+The readrequest part runs on the netlist of the stream part. The testbench
+``tb_request_skew.sv`` sends a trace read whose first word and count have
+many bits set and change from point to point, stops ``usb_clkout`` after the
+edge at which the request rises, and raises the clock monitor's flag at the
+point's offset after that edge. The clock runs again 400 ns after its last
+edge, and the flag falls at its fourth edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+   * - ``usb_clk``, ``sdram_clk``
+     - 16.667 ns, 10 ns
+   * - Offsets
+     - 128 to 184 ns in steps of 0.25 ns, 225 points
+   * - Runs
+     - Every delay 0, then seeds 1 to 4
+
+Every burst that the engine reads must lie inside the range of the last
+trace read sent. No byte of the lost response may follow the release, and a
+trace read of 16 words sent after it must come back whole with status 0. A
+run fails unless the engine has read bursts of a lost request at some
+points, so that the request is seen to cross before the loss.
+
+Every run passes on the current RTL, 225 of 225 points each, and the engine
+reads about three bursts of each lost request. It takes the range two or
+three ``sdram_clk`` cycles after the request rises, long before a loss can
+clear it. A copy of ``trace_reader`` that takes the range 15 cycles after it
+sees the request, about 170 ns after the request rises, passes with every
+delay 0 and with seed 1 and fails with seeds 2, 3 and 4 (4, 37 and 18 of 225
+points), where it reads words below the first word asked for. The five runs
+take about 1.5 min.
+
+The failures of the other checks of these three parts were seen with the
+following copies, every delay 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Check that failed
+   * - ``trace_store`` whose word count follows the words popped, not those
+       written
+     - Word count above the words of the bursts completed
+   * - ``trace_store`` whose status synchronizers the core reset clears
+     - Word count not 0 after an sdram reset
+   * - ``trace_store`` that sets the full bit at every stop
+     - Full bit set
+   * - ``trace_store`` that keeps its addresses from one capture to the next
+     - A word written out of order
+   * - ``trace_store`` whose first burst is burst 1
+     - A word written before word 0
+   * - ``trace_store`` that writes eight words in every burst
+     - A word past the last record
+   * - ``trace_store`` that stops once its last burst is asked for
+     - SDRAM without every record of the capture when bit 0 falls
+   * - ``trace_store`` that shows bit 2 always, or bit 0 while the SDRAM is
+       not ready
+     - Bit 2, or bit 0, set after an sdram reset
+   * - ``trace_store`` that shows bit 2 only while it is idle, or never
+     - Bit 2 not set once the SDRAM is ready
+   * - ``trace_capture`` that starts while bit 0 is set
+     - Capture started while bit 0 was set
+   * - ``trace_capture`` that starts only while bit 0 is set
+     - Capture never started
+   * - ``trace_capture`` that shows the store's count at once
+     - ``TRACE_WORDS`` not 0 before the store started the capture
+   * - ``trace_capture`` that opens its window only once the store runs
+     - Run that starts with a later record
+   * - ``trace_capture`` that admits records while the SDRAM is not ready
+     - Capture never stopped
+   * - ``trace_capture`` that never counts a dropped record
+     - Records and dropped records that do not add up to the strobes, too
+       few records dropped during an sdram reset
+   * - ``host_bridge`` that never cuts a stream
+     - A word after the cut
+   * - ``host_bridge`` that sends ones in place of the zero words
+     - A word that is no SDRAM word
+   * - ``host_bridge`` that keeps the cut of the last stream
+     - A stream cut before the words sent before the reset, a run with a
+       stream that its reset did not cut
+   * - ``host_bridge`` whose trailer never shows the cut, or always does
+     - Trailer of the stream, or of the read after the release
+   * - ``host_bridge`` that sends the trailer again and again
+     - Bytes after the trailer
+   * - ``host_bridge`` with a wrong byte in the header of a trace read
+     - Header
+   * - ``host_bridge`` that takes no word from the stream FIFO
+     - Stream that stops before the reset
+   * - ``host_bridge`` whose bus logic, or whose stream logic, only the
+       board reset clears
+     - Bytes of the lost response, or a read after the release that never
+       ends
+   * - ``host_bridge`` that never raises the read request
+     - Request never raised
+   * - ``trace_reader`` that takes a range 31 cycles after it sees the
+       request
+     - No lost request read at any point
+
+
 Lane trim gating
 ----------------
 
@@ -1586,6 +2185,15 @@ arrives in the current cycle or the one before still defers the return to
 the next boundary. Before this change the path from ``applied_mode`` through
 the decision into the enable of ``trims_opened`` missed lvds_sclk out of
 context on one seed in four (``runs/ooc.md``).
+
+lane_trim also keeps a settled and a pending flop for each group of four
+pairs. A group flop loads from the same next values as the flags of its
+pairs, so it equals their AND or OR in every cycle, and ``pairs_settled_next``
+and ``trims_pending_next`` reduce four group flops instead of fourteen flags.
+The framer sees the same values in every cycle. With the reduction of the
+fourteen flags, the registered decision was six LUT levels behind the
+pending flags and missed lvds_sclk out of context on two seeds in four
+(``runs/ooc.md``).
 
 The unit test ``tests/unit/trim_gating`` proves with SymbiYosys that these
 rules hold for every input sequence after the board reset. The checker
@@ -1675,11 +2283,11 @@ The check rests on these assumptions:
 
 - The board reset is asserted in the first cycle, for lane_trim, the cells
   and the framer together, and never again.
-- The framer's reset (the ``lvds`` reset), the output FIFO's read reset and the
-  core reset are free after the first cycle, so an ``lvds`` reset can come in
-  any cycle, a move included. A reset is asserted for whole cycles, in which
-  the flops show their reset value, and a stopped ``lvds_sclk`` only removes
-  cycles.
+- The framer's reset (the ``lvds`` reset), the output FIFO's read reset, its
+  cleared flag (``fifo_cleared``) and the core reset are free after the first
+  cycle, so an ``lvds`` reset can come in any cycle, a move included. A reset
+  is asserted for whole cycles, in which the flops show their reset value,
+  and a stopped ``lvds_sclk`` only removes cycles.
 - Every strobe, strobe count, FIFO word and FIFO flag of the framer is free,
   so strobes closer than the minimum interval are covered too. The framer has
   its default ``PIN_LATENCY`` (1), and the proof runs at 128 and at 136

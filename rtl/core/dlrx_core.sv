@@ -463,6 +463,7 @@ module dlrx_core
   trace_store u_trace_store (
     .core_clk        (core_clk),
     .core_rst_n      (store_rst_n),
+    .core_por_n      (core_por_n),
     .fifo_write      (trace_fifo_write),
     .fifo_data       (trace_fifo_data),
     .fifo_level      (trace_fifo_level),
@@ -535,6 +536,7 @@ module dlrx_core
     .rd_valid       (rd_valid),
     .rd_data        (rd_data),
     .usb_clk        (usb_clk),
+    .usb_rst_n      (usb_rst_n),
     .stream_pop     (stream_pop),
     .stream_data    (stream_data),
     .stream_valid   (stream_valid)

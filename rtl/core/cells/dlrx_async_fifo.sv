@@ -52,6 +52,12 @@ module dlrx_async_fifo #(
   logic [AW:0] read_pointer, read_gray, read_gray_crossed, read_gray_at_write;
   logic [AW:0] read_pointer_at_write;
   logic [AW:0] write_pointer_next, write_level_next;
+  logic        write_accepted;
+  logic        staged_write;
+  logic [AW-1:0]    staged_address;
+  logic [WIDTH-1:0] staged_data;
+  logic [AW:0] read_gray_ahead;
+  logic        one_ahead, two_ahead;
   logic        fetch;
   logic [LATENCY-1:0] fetched;
   logic        in_flight;
@@ -71,7 +77,8 @@ module dlrx_async_fifo #(
   );
 
   // write side; level and full are registered and may lag a freed entry
-  assign write_pointer_next = write_pointer + (AW+1)'(write_enable && !write_full);
+  assign write_accepted     = write_enable && !write_full;
+  assign write_pointer_next = write_pointer + (AW+1)'(write_accepted);
   assign write_level_next   = write_pointer_next - read_pointer_at_write;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
@@ -81,10 +88,27 @@ module dlrx_async_fifo #(
       {write_pointer, write_gray, read_pointer_at_write, write_level, write_full} <= '0;
     end else begin
       write_pointer         <= write_pointer_next;
-      write_gray            <= to_gray(write_pointer_next);
+      write_gray            <= to_gray(write_pointer);
       read_pointer_at_write <= from_gray(read_gray_at_write);
       write_level           <= write_level_next;
       write_full            <= write_level_next == (AW+1)'(DEPTH);
+    end
+  end
+
+  // Write the RAM a cycle after the word is taken, from a stage whose enable
+  // the write reset clears. A reset between two edges can split the pointer
+  // that the next edge samples, but the enable that goes with that address is
+  // cleared before it reaches the RAM, so no unread word is overwritten. The
+  // Gray pointer follows the RAM write.
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) staged_write <= 1'b0;
+    else              staged_write <= write_accepted && !write_cleared;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_accepted) begin
+      staged_address <= write_pointer[AW-1:0];
+      staged_data    <= write_data;
     end
   end
 
@@ -112,20 +136,37 @@ module dlrx_async_fifo #(
   assign in_flight   = fetched[LATENCY-1];
   assign outstanding = LATENCY == 2 ? 2'(fetched[0]) + 2'(fetched[LATENCY-1]) : 2'(fetched[0]);
 
-  // Equal pointers have equal Gray codes, so emptiness needs no conversion.
-  assign fetch = write_gray_at_read != read_gray && 3'(count) + 3'(outstanding) < 3'd3;
+  // Compare the pointers a cycle ahead, against the read pointer and the one
+  // after it, so that the fetch decision starts from flops only. A fetch in
+  // the last cycle moved the pointer on by one. Equal pointers have equal
+  // Gray codes, so emptiness needs no conversion.
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      {one_ahead, two_ahead} <= '0;
+    end else if (read_cleared) begin
+      {one_ahead, two_ahead} <= '0;
+    end else begin
+      one_ahead <= write_gray_at_read != read_gray;
+      two_ahead <= write_gray_at_read != read_gray && write_gray_at_read != read_gray_ahead;
+    end
+  end
+
+  assign fetch = (fetched[0] ? two_ahead : one_ahead) && 3'(count) + 3'(outstanding) < 3'd3;
   assign pop   = read_enable && read_valid;
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       {read_pointer, read_gray, fetched, head, tail, count} <= '0;
+      read_gray_ahead <= (AW+1)'(1);
     end else if (read_cleared) begin
       {read_pointer, read_gray, fetched, head, tail, count} <= '0;
+      read_gray_ahead <= (AW+1)'(1);
     end else begin
       fetched   <= LATENCY == 2 ? LATENCY'({fetched[0], fetch}) : LATENCY'(fetch);
       if (fetch) begin
-        read_pointer <= read_pointer + 1'b1;
-        read_gray    <= to_gray(read_pointer + 1'b1);
+        read_pointer    <= read_pointer + 1'b1;
+        read_gray       <= read_gray_ahead;
+        read_gray_ahead <= to_gray(read_pointer + (AW+1)'(2));
       end
       if (in_flight) tail <= tail == 2'd2 ? 2'd0 : tail + 1'b1;
       if (pop)       head <= head == 2'd2 ? 2'd0 : head + 1'b1;
@@ -151,9 +192,9 @@ module dlrx_async_fifo #(
   if (OUTPUT_REGISTER) begin : g_registered
     dlrx_ram_2clk_reg #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
       .write_clk(write_clk),
-      .write_enable(write_enable && !write_full && !write_cleared),
-      .write_address(write_pointer[AW-1:0]),
-      .write_data(write_data),
+      .write_enable(staged_write),
+      .write_address(staged_address),
+      .write_data(staged_data),
       .read_clk(read_clk),
       .read_enable(1'b1),
       .read_address(read_pointer[AW-1:0]),
@@ -163,9 +204,9 @@ module dlrx_async_fifo #(
   end else begin : g_plain
     dlrx_ram_2clk #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_ram (
       .write_clk(write_clk),
-      .write_enable(write_enable && !write_full && !write_cleared),
-      .write_address(write_pointer[AW-1:0]),
-      .write_data(write_data),
+      .write_enable(staged_write),
+      .write_address(staged_address),
+      .write_data(staged_data),
       .read_clk(read_clk),
       .read_enable(fetch),
       .read_address(read_pointer[AW-1:0]),

@@ -25,6 +25,9 @@ otherwise.
 | 5 | same, with `flow/reset_crossings.tsv` | 113 | 52 accepted, 61 open, 0 unlisted, 0 stale; PASS |
 | 6 | same, the script now also following block RAM | 129 | 16 more through the block RAMs of the trace FIFOs and the stream FIFO, all in the open trace paths; 52 accepted, 77 open; PASS |
 | 7 | trim stage of eight cycles, the register port's answer listed as open | 129 | 50 accepted, 79 open; PASS |
+| 8 | each side of the output FIFO cleared on its own edges by the other domain's reset, with the framer's landing and head registers | 127 | 60 accepted, 67 open; PASS. The 12 open framer paths and the overflow event's falls-only path are gone. New are the two clear synchronizers (one flip-flop), the two Gray pointers into their synchronizers and seven sources through the block RAM into the landing register (clear on edges) |
+| 9 | each side of the capture FIFO on its own domain's reset, the trace status on the board reset, the capture total and the popped words staged | 103 | No open path left in the trace capture or store; 69 accepted, 34 open; PASS |
+| 10 | 3686cbb, each side of the stream FIFO on its own domain's reset, trace read range staged | 126 | The 13 open paths of the stream FIFO and the read request became 11 accepted ones, and the bridge's pop into the read side (clock stopped) is gone; 60 accepted, 66 open; PASS |
 
 Lines from run 1:
 
@@ -49,11 +52,57 @@ beyond that one's, only releases on a clock edge, and the script now passes
 over it, which gave the 146 of run 1. Runs 1 to 4 printed the names of the first version of the script, so
 their names differ in form from those of run 5.
 
-The 79 open paths are in the trace capture, the trace store and the stream
+The 79 open paths of run 7 are in the trace capture, the trace store and the stream
 FIFO (an `sdram` reset or a core reset alone), in the framer behind the output
 FIFO, the status frame snapshot and the register port's answer (a core
 reset), and in the trace read engine (a loss of `usb_clkout`). They were found by this check and not mended
-here. The README lists them as a known issue.
+here. The README lists them as a known issue. Run 8 mends the framer's paths,
+and the 67 that remain open are the others.
+
+Run 9 mends the capture side of the trace (specification, section Capture
+and resets). Of the 45 open paths there, 37 went with the combined resets of
+the capture FIFO and the status synchronizers, as did the accepted path of the
+old live flag of the FIFO's core side, and the other 8, the total
+and full flag into the store and the FIFO words into `wr_data`, are staged
+and dropped. The 12 new paths are the Gray pointers and the word count into
+their synchronizers, staged and dropped, and single bits into two-flop
+synchronizers. Lines from run 9:
+
+```
+reset crossings: 27639 clocked elements, 14820 with an asynchronous reset, 113 in reset synchronizers
+reset crossings: accepted u_core.capture_total -> rtl/core/trace_store.sv:137, 24 source bit(s), 25 load(s): Staged and dropped. ...
+reset crossings: 103 reset crossing(s): 69 accepted, 34 open, 0 unlisted, 0 stale row(s)
+reset crossings: PASS: every reset crossing is listed with its reason, 34 of them open
+```
+
+Run 10 mends the stream FIFO and the trace read request. Before it, the read
+side of the stream FIFO was cleared at once by the `sdram` reset while the host
+bridge, on the `usb` reset, sampled its words and flags, and the read engine
+loaded the first word and count that a loss of `usb_clkout` was clearing.
+Now each side of the FIFO takes its own domain's reset at once and the other's
+through two flip-flops, a word that the `sdram` reset writes at a partly
+cleared address reaches the read side's output one edge after the read side
+has seen the reset, and the read engine waits four `sdram_clk` cycles before
+its first burst and drops the range on the `usb` clear (specification, section
+Trace reads). The 11 paths that remain are all accepted:
+
+| Paths | Form |
+|---|---|
+| The write side's pointer, write flags and landing word through the block RAM into the bridge's send buffer (5) | Staged and dropped |
+| The Gray pointers into the other side's synchronizer (2) | Staged and dropped |
+| The bridge's request, first word and count into the read engine (2) | Staged and dropped |
+| Each domain's reset into the other side's clear synchronizer (2) | One flip-flop |
+
+```
+reset crossings: 27616 clocked elements, 14796 with an asynchronous reset, 118 in reset synchronizers
+reset crossings: accepted u_core.trace_first -> rtl/core/trace_reader.sv:73, 46 source bit(s), 46 load(s): Staged and dropped. The read engine starts no burst until four sdram_clk cycles after it takes the range, and drops the range if the write side of the stream FIFO, which the usb reset clears through two flip-flops, has been cleared meanwhile.
+reset crossings: 126 reset crossing(s): 60 accepted, 66 open, 0 unlisted, 0 stale row(s)
+reset crossings: PASS: every reset crossing is listed with its reason, 66 of them open
+```
+
+The registered read of the stream FIFO takes a second block RAM (103 in the
+synthesis report, 102 before). No reset skew test sweeps these paths yet, so
+the one edge of margin and the four-cycle stage rest on the RTL's structure.
 
 Not run: the check on the 128-block netlist outside the release run, and any
 delay figure, since the check sees structure only.
