@@ -1555,8 +1555,9 @@ request to ``tx_clk``. The snapshot has no reset, but its sources, the status
 sequence and the request clear with the core reset, each through its own
 route. A reset that reaches some of them before that edge and others after it
 leaves bits of the snapshot cleared to their reset values while the request
-still rises, and the transmit side sends the mix. The reset crossing check
-lists this path as open.
+still rises. In release 1.5 the transmit side sent that mix. It now keeps each
+snapshot in a stage for eight ``tx_clk`` cycles and drops it if the core reset
+state falls meanwhile (specification, section Status frames).
 
 The status part synthesizes ``status_unit``, a wrapper in the test folder,
 as one netlist with ``status_transmit``. The wrapper holds the sources as the
@@ -1606,49 +1607,64 @@ was sent, but requires neither outcome.
    :header-rows: 1
 
    * - Run
-     - Current RTL, points failed
+     - ``status_transmit`` of release 1.5, points failed
      - Offsets of the failed points
+     - Current RTL, points failed
    * - Every delay 0
      - 0 of 97
      - None
+     - 0 of 97
    * - Seed 1
      - 3 of 97
      - 19.25 to 19.75 ns
+     - 0 of 97
    * - Seed 2
      - 19 of 97
      - 11.75 to 19.0 ns
+     - 0 of 97
    * - Seed 3
      - 13 of 97
      - 15.0 to 19.75 ns
+     - 0 of 97
    * - Seed 4
      - 11 of 97
      - 17.0 to 19.5 ns
+     - 0 of 97
    * - Seed 5
      - 6 of 97
      - 18.5 to 19.75 ns
+     - 0 of 97
    * - Seed 6
      - 2 of 97
      - 18.25 and 19.5 ns
+     - 0 of 97
    * - Seed 7
      - 2 of 97
      - 19.5 and 19.75 ns
+     - 0 of 97
    * - Seed 8
      - 1 of 97
      - 18.25 ns
+     - 0 of 97
 
-The current RTL therefore fails this part, and it will pass once the snapshot
-takes one of the forms of the specification. Every failed point lies in the
-core cycle after E, where the reset reaches some sources before the loading
-edge. All four ports then send a frame with a good FCS whose fields are
-partly cleared, such as the source A1:F2:C3:D0:E5:F6 (bit 6 of the second byte
-and bit 2 of the fourth taken from the reset value), strobe count ``0xA4`` or ``0x80``, symbol 154 or
-90, status sequence 0, or 4 or 36 accepted sections in place of 37. With
-every delay 0 the second frame is sent at 5 points, where the reset follows
-the loading edge and the request reaches ``tx_clk`` before it clears. The
-seeds draw the delays in the order of the flip-flops in the netlist, so a
-change of the sources that renames cells moves the failed points. A list of
-sources with one unused module more gave 3 to 29 failed points a seed. The
-nine runs take 3 to 5 min.
+The ``status_transmit`` of release 1.5, which loads the snapshot without a
+stage, runs through ``SKEW_RTL``. Every failed point lies in the core cycle
+after E, where the reset reaches some sources before the loading edge. All
+four ports then send a frame with a good FCS whose fields are partly cleared,
+such as the source A1:F2:C3:D0:E5:F6 (bit 6 of the second byte and bit 2 of
+the fourth taken from the reset value), strobe count ``0xA4`` or ``0x80``,
+symbol 154 or 90, status sequence 0, or 4 or 36 accepted sections in place of
+37. With every delay 0 that copy sends the second frame at 5 points, where the
+reset follows the loading edge and the request reaches ``tx_clk`` before it
+clears. The seeds draw the delays in the order of the flip-flops in the
+netlist, so a change of the sources that renames cells moves the failed
+points. A list of sources with one unused module more gave 3 to 29 failed
+points a seed.
+
+The current RTL passes every run and drops the second frame at all 97 points
+of each, because a reset within 24 ns of E always shows in the stage, which
+ends 100 to 120 ns after E. The sweep therefore never sees the second frame
+sent on the current RTL. The nine runs take 3 to 5 min.
 
 The failures of the other checks were seen with copies of the modules that
 ``SKEW_RTL`` names, every delay 0. A ``status_frame`` that sends the FCS
@@ -1667,11 +1683,14 @@ response or status 1 (specification, section Reset of one domain alone).
 ``response_data`` from ``reg_read_data``, which the register block loads and
 the core reset clears. A reset that reaches some bits of the register before
 the capture edge and ``reg_ready`` after it gives a captured value that was
-never written. The port therefore answers three cycles after the capture, and
+never written. The port therefore answers five cycles after the capture, and
 with status 1 if its synchronized core state ``core_running`` has fallen
-meanwhile. The test delays each reset route by at most 17 ns, less than a core
-cycle, so ``core_up`` has cleared by the edge after the capture and
-``core_running`` falls before the answer.
+meanwhile (specification, section Reset of one domain alone). The test delays
+each reset route by at most 17 ns, less than a core cycle, so ``core_up`` has
+cleared by the edge after the capture and ``core_running`` falls before the
+answer. The two cycles beyond the three that this needs are for a cycle of
+metastability in the synchronizer, which the simulation does not show, and for
+routes up to 40 ns apart.
 
 The register part synthesizes ``register_unit``, a wrapper in the test folder
 with ``host_register_port`` and the low word of ``cfg_unit_address``, written
@@ -1725,13 +1744,19 @@ through ``SKEW_RTL`` and fails unless at least one of them fails, or if
      - Not run
    * - Seeds 1 to 8
      - 0 of 401 each
-     - 3, 26, 12, 61, 22, 9, 20 and 38 of 401
+     - 65, 0, 54, 0, 49, 61, 53 and 49 of 401
 
-The current three-cycle wait passes every seed, with 176 to 227 of 401 reads
-served. The copy fails between 16.25 ns and 0.25 ns before the capture edge,
-with values such as ``C2D4A5E2`` served, where the reset has reached some bits
-of the register before the capture and ``reg_ready`` after it. The 17 runs
-take under 40 s.
+The five-cycle wait passes every seed, with 12 to 61 of 401 reads served, and
+1 with every delay 0. A reset that reaches ``core_up`` less than 60 ns after
+the capture shows in ``core_running`` before the answer at 100 ns, so the
+sweep, which ends 60 ns after the capture, serves only reads whose reset
+reaches ``core_up`` late. The copy fails between 16.25 ns and 0.25 ns before
+the capture edge, with values such as ``00400000`` served, where the reset has
+reached some bits of the register before the capture and ``reg_ready`` after
+it. With the three-cycle wait of release 1.5 the part passed every seed with
+176 to 227 reads served, and its copy failed 3, 26, 12, 61, 22, 9, 20 and 38
+points, since the seeds draw other delays in that netlist. The 17 runs take
+under 40 s.
 
 The failures of the other checks were seen with copies of
 ``host_register_port``, every delay 0. A port that captures a cycle late fails

@@ -28,6 +28,8 @@ otherwise.
 | 8 | each side of the output FIFO cleared on its own edges by the other domain's reset, with the framer's landing and head registers | 127 | 60 accepted, 67 open; PASS. The 12 open framer paths and the overflow event's falls-only path are gone. New are the two clear synchronizers (one flip-flop), the two Gray pointers into their synchronizers and seven sources through the block RAM into the landing register (clear on edges) |
 | 9 | each side of the capture FIFO on its own domain's reset, the trace status on the board reset, the capture total and the popped words staged | 103 | No open path left in the trace capture or store; 69 accepted, 34 open; PASS |
 | 10 | 3686cbb, each side of the stream FIFO on its own domain's reset, trace read range staged | 126 | The 13 open paths of the stream FIFO and the read request became 11 accepted ones, and the bridge's pop into the read side (clock stopped) is gone; 60 accepted, 66 open; PASS |
+| 11 | 87d1b9a, on the RTL of run 7: status snapshot staged for eight `tx_clk` cycles, register port answering five core cycles after the capture | 129 | The 7 snapshot paths and the 2 paths of the register answer are staged and dropped, and the core state into the status transmitter's stage is new (one flip-flop); 60 accepted, 69 open; PASS |
+| 12 | 01c9d33, run 11 merged with runs 8 to 10 | 100 | No open path left; 100 accepted, 0 open; PASS |
 
 Lines from run 1:
 
@@ -103,6 +105,24 @@ reset crossings: PASS: every reset crossing is listed with its reason, 66 of the
 The registered read of the stream FIFO takes a second block RAM (103 in the
 synthesis report, 102 before). No reset skew test sweeps these paths yet, so
 the one edge of margin and the four-cycle stage rest on the RTL's structure.
+
+Run 11 mends the status frame snapshot and the register port's answer, and
+run 12, on that RTL merged with runs 8 to 10, finds no open path. The transmit
+side of the status frames keeps each snapshot in a stage for eight `tx_clk`
+cycles and drops it if the core reset state falls meanwhile, and the register
+port answers five core cycles after it captures the read data instead of three
+(specification, sections Status frames and Reset of one domain alone). The
+status and register parts of the reset skew test pass on this RTL
+(`doc/verification.rst`, Status frame reset skew and Register port reset
+skew). Lines from run 12:
+
+```
+reset crossings: 27990 clocked elements, 14889 with an asynchronous reset, 100 in reset synchronizers
+reset crossings: accepted u_core.reg_read_data -> rtl/core/host_register_port.sv:65, 2 source bit(s), 1 load(s): Staged and dropped. ...
+reset crossings: accepted u_core.u_status_transmit.core_up -> rtl/core/status_transmit.sv:148, 2 source bit(s), 5 load(s): One flip-flop. ...
+reset crossings: 100 reset crossing(s): 100 accepted, 0 open, 0 unlisted, 0 stale row(s)
+reset crossings: PASS: every reset crossing is listed with its reason
+```
 
 Not run: the check on the 128-block netlist outside the release run, and any
 delay figure, since the check sees structure only.
