@@ -18,6 +18,7 @@
 
   // Take the run settings from the command line over the bench's own, in ps.
   task automatic read_settings(input int first, input int last, input int size);
+    $timeformat(-9, 3, " ns", 0);
     first_offset = first;
     last_offset = last;
     step = size;
@@ -29,10 +30,12 @@
 
   // Run the bench's sweep_point at every offset, and report the points of
   // each span of offsets as long as the given period.
-  task automatic sweep(input real period);
+  task automatic sweep(input real period, input string swept, input string place);
     int group_points;
     int group_failed;
     int group_first;
+    $display("%s: sweeping %s from %0.3f to %0.3f ns %s in steps of %0.3f ns", label, swept, first_offset / 1000.0,
+             last_offset / 1000.0, place, step / 1000.0);
     group_points = 0;
     group_failed = 0;
     group_first = first_offset;
@@ -56,8 +59,17 @@
     end
   endtask
 
-  // Give the verdict. A run whose bench saw too little of what it sweeps fails.
-  task automatic finish_run(input bit enough, input string shortfall);
+  // Stop a run that cannot sweep.
+  task automatic stop_run(input string reason);
+    $display("%s: %s", label, reason);
+    $display("%s: FAIL", label);
+    $finish(0);
+  endtask
+
+  // Give the counts and the verdict. A run whose bench saw too little of what
+  // it sweeps fails.
+  task automatic finish_run(input string outcome, input bit enough, input string shortfall);
+    $display("%s: %0d points, %0d failed, %s", label, points, failed, outcome);
     if (points == 0) begin
       $display("%s: no points", label);
       failed++;
@@ -69,3 +81,9 @@
     else $display("%s: PASS", label);
     $finish(0);
   endtask
+
+  // Stop a run that hangs after the bench's RUN_TIMEOUT in ns.
+  initial begin
+    #RUN_TIMEOUT;
+    $fatal(1, "%s: FAIL (timeout)", label);
+  end

@@ -16,6 +16,7 @@ module tb_capture_skew;
   localparam int          SDRAM_RESET_CYCLES = 64;
   localparam int          INIT_CYCLES        = 100;
   localparam int          WAIT_CYCLES        = 400;
+  localparam int          RUN_TIMEOUT        = 10_000_000;
 
   // TRACE_STATUS bit 2 must fall this long after an sdram reset asserts:
   // the reset synchronizer and the status flip-flops, each up to 0.85 of a
@@ -412,7 +413,6 @@ module tb_capture_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(0, 40000, 500);
 
     // board reset
@@ -421,39 +421,25 @@ module tb_capture_skew;
     sdram_arst_n = 1'b1;
     #1.0 core_arst_n = 1'b1;
     repeat (INIT_CYCLES) @(negedge core_clk);
-    if (status_ready !== 1'b1) begin
-      $display("%s: TRACE_STATUS bit 2 did not rise after the board reset", label);
-      $display("%s: FAIL", label);
-      $finish(0);
-    end
+    if (status_ready !== 1'b1) stop_run("TRACE_STATUS bit 2 did not rise after the board reset");
     checking = 1'b1;
     start_capture("after the board reset");
 
     reset_kind = CORE_RESET;
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns after a strobe in steps of %0.3f ns", label,
-             first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
+    sweep(CORE_PERIOD, "the core reset", "after a strobe");
     core_points = points;
     core_failed = failed;
 
     reset_kind = SDRAM_RESET;
-    $display("%s: sweeping the sdram reset from %0.3f to %0.3f ns after a strobe in steps of %0.3f ns", label,
-             first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
+    sweep(CORE_PERIOD, "the sdram reset", "after a strobe");
     give_strobes(TAIL_STROBES);
     stop_capture(1'b0);
 
     $display("%s: core reset %0d points, %0d failed, sdram reset %0d points, %0d failed", label, core_points,
              core_failed, points - core_points, failed - core_failed);
-    $display("%s: %0d points, %0d failed, %0d captures complete in the SDRAM, %0d records dropped during sdram resets",
-             label, points, failed, complete, dropped_during_reset);
-    finish_run(complete == points + 1, "a capture after a reset did not reach the SDRAM whole");
-  end
-
-  // watchdog
-  initial begin
-    #10_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    finish_run($sformatf("%0d captures complete in the SDRAM, %0d records dropped during sdram resets", complete,
+                         dropped_during_reset), complete == points + 1,
+               "a capture after a reset did not reach the SDRAM whole");
   end
 
 endmodule

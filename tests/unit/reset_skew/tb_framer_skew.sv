@@ -13,6 +13,7 @@ module tb_framer_skew;
   localparam real SCLK_LOW       = 3.334;
   localparam real SCLK_PERIOD    = SCLK_HIGH + SCLK_LOW;
   localparam int  RESET_CYCLES   = 8;
+  localparam int  RUN_TIMEOUT    = 100_000_000;
 
   // Start the writer 29 core cycles after a strobe, so that the last word
   // is written about when the header leaves and the sweep meets the last
@@ -311,7 +312,6 @@ module tb_framer_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(-60000, 240000, 500);
 
     // power-on reset of both domains
@@ -326,29 +326,16 @@ module tb_framer_skew;
     send_strobe();
     repeat (STROBE_CYCLES - 2) @(posedge lvds_sclk);
     close_slot();
-    if (!header_seen || data_seen != DATA_WORDS || point_errors != 0) begin
-      $display("%s: the first symbol was not sent whole", label);
-      $display("%s: FAIL", label);
-      $finish(0);
-    end
+    if (!header_seen || data_seen != DATA_WORDS || point_errors != 0) stop_run("the first symbol was not sent whole");
     header_cycles = header_cycle - 2;
     $display("%s: the header starts on the lanes %0d sclk cycles after the strobe", label, header_cycles);
 
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns after the header starts, in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(2 * SCLK_PERIOD);
+    sweep(2 * SCLK_PERIOD, "the core reset", "after the header starts");
 
     // The sweep must cross the symbol: some swept slots are sent whole, some
     // cut and some not started.
-    $display("%s: %0d points, %0d failed, swept symbols sent whole at %0d, cut at %0d and missed at %0d",
-             label, points, failed, whole, cut, idle);
-    finish_run(whole > 0 && cut > 0 && idle > 0, "the sweep does not cross the symbol");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    finish_run($sformatf("swept symbols sent whole at %0d, cut at %0d and missed at %0d", whole, cut, idle),
+               whole > 0 && cut > 0 && idle > 0, "the sweep does not cross the symbol");
   end
 
 endmodule

@@ -13,6 +13,7 @@ module tb_register_skew;
   localparam int          RESET_CYCLES   = 8;
   localparam int          RECOVER_CYCLES = 40;
   localparam int          ANSWER_TIMEOUT = 200;
+  localparam int          RUN_TIMEOUT    = 100_000_000;
 
   // A request toggle is sampled at the first rising core edge after it,
   // crosses the second synchronizer flop, starts the access, and the read
@@ -151,7 +152,6 @@ module tb_register_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(-40000, 60000, 250);
 
     // power-on reset
@@ -162,24 +162,11 @@ module tb_register_skew;
     repeat (RECOVER_CYCLES) @(posedge core_clk);
 
     check_capture_edge();
-    if (point_errors != 0) begin
-      $display("%s: FAIL", label);
-      $finish(0);
-    end
+    if (point_errors != 0) stop_run("the read without a reset failed");
 
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns around the capture of read data in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
-
-    $display("%s: %0d points, %0d failed, %0d reads served and %0d answered with status 1",
-             label, points, failed, served_reads, refused_reads);
-    finish_run(served_reads > 0 && refused_reads > 0, "the sweep does not cross the capture of the read data");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    sweep(CORE_PERIOD, "the core reset", "around the capture of read data");
+    finish_run($sformatf("%0d reads served and %0d answered with status 1", served_reads, refused_reads),
+               served_reads > 0 && refused_reads > 0, "the sweep does not cross the capture of the read data");
   end
 
 endmodule

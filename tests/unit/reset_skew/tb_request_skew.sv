@@ -9,6 +9,7 @@ module tb_request_skew;
   localparam real USB_PERIOD    = USB_HIGH + USB_LOW;
   localparam int  CHECK_WORDS   = 16;
   localparam int  STREAM_CYCLES = 2000;
+  localparam int  RUN_TIMEOUT   = 2_000_000;
 
   // The clock stays stopped this long after the last edge, and the monitor
   // sees it run again at the fourth edge after it restarts.
@@ -108,7 +109,6 @@ module tb_request_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(128000, 184000, 250);
 
     // board reset
@@ -118,19 +118,9 @@ module tb_request_skew;
     tag++;
     check_read(tag, 24'h00_0100, "after the board reset");
 
-    $display("%s: sweeping the loss of usb_clkout from %0.3f to %0.3f ns after the edge of a read request in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(USB_PERIOD);
-
-    $display("%s: %0d points, %0d failed, the engine read %0d bursts of the request that the loss cut at %0d points",
-             label, points, failed, reads_lost, read_points);
-    finish_run(read_points > 0, "the read engine never took a request that the loss cut");
-  end
-
-  // watchdog
-  initial begin
-    #2_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    sweep(USB_PERIOD, "the loss of usb_clkout", "after the edge of a read request");
+    finish_run($sformatf("the engine read %0d bursts of the request that the loss cut at %0d points", reads_lost,
+                         read_points), read_points > 0, "the read engine never took a request that the loss cut");
   end
 
 endmodule

@@ -15,6 +15,7 @@ module tb_reset_skew;
   localparam int          RESET_CYCLES   = 64;
   localparam real         RX_PERIOD      = 8.0;
   localparam real         CORE_HIGH      = 10.0;
+  localparam int          RUN_TIMEOUT    = 100_000_000;
 
   // A core period just short of 20 ns moves the phase of the two clocks from one point to the next.
   localparam real         CORE_LOW       = 9.993;
@@ -284,7 +285,6 @@ module tb_reset_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(-24000, 48000, 500);
 
     // power-on reset
@@ -294,19 +294,9 @@ module tb_reset_skew;
     core_rst_n <= 1'b1;
     repeat (40) @(posedge core_clk);
 
-    $display("%s: sweeping the receive reset from %0.1f to %0.1f ns around the end of a frame in steps of %0.1f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(RX_PERIOD);
-
-    $display("%s: %0d points, %0d failed, %0d frames read, the target frame read at %0d points",
-             label, points, failed, read_frames, read_target);
-    finish_run(read_frames >= 3 * points, "too few frames read");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    sweep(RX_PERIOD, "the receive reset", "around the end of a frame");
+    finish_run($sformatf("%0d frames read, the target frame read at %0d points", read_frames, read_target),
+               read_frames >= 3 * points, "too few frames read");
   end
 
 endmodule

@@ -16,6 +16,7 @@ module tb_status_skew;
   localparam int          FRAME_CYCLES = 100;
   localparam int          WIRE_BYTES   = 72;
   localparam int          DATA_BYTES   = 60;
+  localparam int          RUN_TIMEOUT  = 100_000_000;
 
   // A strobe toggled at a falling edge crosses two flip-flops and is taken at
   // the third rising edge.
@@ -211,7 +212,6 @@ module tb_status_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(0, 24000, 250);
 
     // power-on reset
@@ -221,20 +221,11 @@ module tb_status_skew;
     #1.0 core_rst_n = 1'b1;
     repeat (8) @(posedge core_clk);
 
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns after a taken strobe in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
+    sweep(CORE_PERIOD, "the core reset", "after a taken strobe");
 
     // Either outcome of the second strobe is correct, so neither is required.
-    $display("%s: %0d points, %0d failed, %0d frames read, the second frame sent whole at %0d points and not at %0d",
-             label, points, failed, frames_read, sent, dropped);
-    finish_run(frames_read >= 4 * points, "fewer frames read than first frames");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    finish_run($sformatf("%0d frames read, the second frame sent whole at %0d points and not at %0d", frames_read,
+                         sent, dropped), frames_read >= 4 * points, "fewer frames read than first frames");
   end
 
 endmodule

@@ -10,6 +10,7 @@ module tb_stream_skew;
   localparam int  STREAM_WORDS  = 96;
   localparam int  RESET_CYCLES  = 64;
   localparam int  STREAM_CYCLES = 4000;
+  localparam int  RUN_TIMEOUT   = 5_000_000;
 
   // The reset is placed after 24 to 26 words have reached the host, while
   // the stream FIFO still holds most of the rest. The three counts give the
@@ -106,7 +107,6 @@ module tb_stream_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(0, 70000, 250);
 
     // board reset
@@ -115,20 +115,10 @@ module tb_stream_skew;
     wait (mem_ready);
     repeat (8) @(posedge usb_clk);
 
-    $display("%s: sweeping the sdram reset from %0.3f to %0.3f ns after word %0d, %0d or %0d of a stream in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, CUT_AFTER, CUT_AFTER + 1, CUT_AFTER + 2,
-             step / 1000.0);
-    sweep(USB_PERIOD);
-
-    $display("%s: %0d points, %0d failed, streams cut at words %0d to %0d", label, points, failed, cut_least,
-             cut_most);
-    finish_run(cut_streams == points, "not every stream was cut by its reset");
-  end
-
-  // watchdog
-  initial begin
-    #5_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    sweep(USB_PERIOD, "the sdram reset",
+          $sformatf("after word %0d, %0d or %0d of a stream", CUT_AFTER, CUT_AFTER + 1, CUT_AFTER + 2));
+    finish_run($sformatf("streams cut at words %0d to %0d", cut_least, cut_most), cut_streams == points,
+               "not every stream was cut by its reset");
   end
 
 endmodule

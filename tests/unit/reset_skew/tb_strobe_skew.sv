@@ -11,6 +11,7 @@ module tb_strobe_skew;
   localparam real SCLK_PERIOD    = SCLK_HIGH + SCLK_LOW;
   localparam int  STROBE_CYCLES  = 4;
   localparam int  RESET_CYCLES   = 24;
+  localparam int  RUN_TIMEOUT    = 2_000_000_000;
 
   // A pin edge reaches toggle four or five cycles later, or two or three
   // where toggle loads at the same edge as honoured. The window takes one more.
@@ -159,7 +160,6 @@ module tb_strobe_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(-8000, 48000, 250);
 
     // power-on reset
@@ -172,18 +172,8 @@ module tb_strobe_skew;
     @(posedge clk);
     next_strobe = $realtime + AFTER_RESET;
 
-    $display("%s: sweeping the lvds reset from %0.3f to %0.3f ns around a strobe edge in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(SCLK_PERIOD);
-
-    $display("%s: %0d points, %0d failed, %0d toggles", label, points, failed, toggles);
-    finish_run(toggles >= points, "fewer toggles than points");
-  end
-
-  // watchdog
-  initial begin
-    #2_000_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    sweep(SCLK_PERIOD, "the lvds reset", "around a strobe edge");
+    finish_run($sformatf("%0d toggles", toggles), toggles >= points, "fewer toggles than points");
   end
 
 endmodule

@@ -12,6 +12,7 @@ module tb_trim_skew;
   localparam int  RESET_CYCLES    = 8;
   localparam int  SETTLE_CYCLES   = 6;
   localparam int  MOVE_TIMEOUT    = 200;
+  localparam int  RUN_TIMEOUT     = 100_000_000;
 
   // The register block marks the bus invalid after a core reset until it has
   // taken the cells' codes, at most 24 core cycles after the release.
@@ -148,7 +149,6 @@ module tb_trim_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(0, 240000, 500);
 
     // power-on reset, then the first set
@@ -162,26 +162,14 @@ module tb_trim_skew;
     cfg_mode = 2'(TEST_MODE);
     cfg_codes = set_codes(held_set);
     wait_for_set(held_set, "after the power-on reset");
-    if (point_errors != 0) begin
-      $display("%s: FAIL", label);
-      $finish(0);
-    end
+    if (point_errors != 0) stop_run("errors at the first set, before the sweep");
 
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns after a trim write in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
+    sweep(CORE_PERIOD, "the core reset", "after a trim write");
 
     // The sweep must cross the load: some points see the new set land
     // before the reset and some lose it.
-    $display("%s: %0d points, %0d failed, the new set landed before the reset at %0d and was dropped at %0d",
-             label, points, failed, applied, dropped);
-    finish_run(applied > 0 && dropped > 0, "the sweep does not cross the load of the new set");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    finish_run($sformatf("the new set landed before the reset at %0d and was dropped at %0d", applied, dropped),
+               applied > 0 && dropped > 0, "the sweep does not cross the load of the new set");
   end
 
 endmodule
