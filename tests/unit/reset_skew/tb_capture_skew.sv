@@ -4,9 +4,6 @@
 
 module tb_capture_skew;
 
-  localparam real         CORE_HIGH          = 10.0;
-  localparam real         CORE_LOW           = 9.993;
-  localparam real         CORE_PERIOD        = CORE_HIGH + CORE_LOW;
   localparam real         SDRAM_HALF         = 5.0;
   localparam logic [31:0] SYMBOL_FIRST       = 32'h8000_0006;
   localparam int          STROBE_CYCLES      = 6;
@@ -18,19 +15,10 @@ module tb_capture_skew;
   localparam int          WAIT_CYCLES        = 400;
   localparam int          RUN_TIMEOUT        = 10_000_000;
 
-  // TRACE_STATUS bit 2 must fall this long after an sdram reset asserts:
-  // the reset synchronizer and the status flip-flops, each up to 0.85 of a
-  // core period late.
-  localparam real         STATUS_FALL        = 4 * CORE_PERIOD;
-
   // clocks, asynchronous to each other
-  logic core_clk = 1'b0;
-  logic sdram_clk = 1'b0;
+`include "core_clock.svh"
 
-  always begin
-    #CORE_LOW core_clk = 1'b1;
-    #CORE_HIGH core_clk = 1'b0;
-  end
+  logic sdram_clk = 1'b0;
 
   always #SDRAM_HALF sdram_clk = !sdram_clk;
 
@@ -195,6 +183,11 @@ module tb_capture_skew;
     run_open = 1'b0;
     ready_fall_time = $realtime;
   end
+
+  // TRACE_STATUS bit 2 must fall this long after an sdram reset asserts:
+  // the reset synchronizer and the status flip-flops, each up to 0.85 of a
+  // core period late.
+  localparam real STATUS_FALL = 4 * CORE_PERIOD;
 
   // Status as a flip-flop in core_clk samples it. The store counts its words
   // up by one from zero at the start of a capture, so a word count may only

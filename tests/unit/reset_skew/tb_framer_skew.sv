@@ -7,8 +7,6 @@ module tb_framer_skew;
   localparam int  BLOCKS         = 1;
   localparam int  FIFO_WORDS     = 12 * BLOCKS;
   localparam int  DATA_WORDS     = 16 * BLOCKS;
-  localparam real CORE_HIGH      = 10.0;
-  localparam real CORE_LOW       = 9.993;
   localparam real SCLK_HIGH      = 3.333;
   localparam real SCLK_LOW       = 3.334;
   localparam real SCLK_PERIOD    = SCLK_HIGH + SCLK_LOW;
@@ -31,13 +29,9 @@ module tb_framer_skew;
   localparam logic [3:0] FRAME_DATA   = 4'b1100;
 
   // clocks, asynchronous to each other
-  logic core_clk = 1'b0;
-  logic lvds_sclk = 1'b0;
+`include "core_reset.svh"
 
-  always begin
-    #CORE_LOW core_clk = 1'b1;
-    #CORE_HIGH core_clk = 1'b0;
-  end
+  logic lvds_sclk = 1'b0;
 
   always begin
     #SCLK_LOW lvds_sclk = 1'b1;
@@ -45,7 +39,6 @@ module tb_framer_skew;
   end
 
   // device under test
-  logic             core_rst_n = 1'b0;
   logic             lvds_rst_n = 1'b0;
   logic             write_enable = 1'b0;
   logic [143:0]     write_data = '0;
@@ -275,20 +268,8 @@ module tb_framer_skew;
     end
   end
 
-  // Assert the core reset at the given time, and release it just after an
-  // edge, as its synchronizer would. The readout stops writing with it.
-  real  assert_time;
-  bit   released;
-  event reset_planned;
-
-  always @(reset_planned) begin
-    #(assert_time - $realtime);
-    core_rst_n = 1'b0;
-    write_enable = 1'b0;
-    repeat (RESET_CYCLES) @(posedge core_clk);
-    #1.0 core_rst_n = 1'b1;
-    released = 1'b1;
-  end
+  // stop the readout's writes with the core reset
+  always @(negedge core_rst_n) write_enable = 1'b0;
 
   // One sweep point: a slot whose strobe is followed by a core reset offset
   // ps from the edge at which the header starts on the lanes, then a slot
@@ -298,9 +279,7 @@ module tb_framer_skew;
   task automatic sweep_point(input int offset);
     swept.push_back(1'b1);
     send_strobe();
-    assert_time = strobe_times[$] + header_cycles * SCLK_PERIOD + offset / 1000.0;
-    released = 1'b0;
-    -> reset_planned;
+    plan_reset(strobe_times[$] + header_cycles * SCLK_PERIOD + offset / 1000.0);
     repeat (STROBE_CYCLES - 2) @(posedge lvds_sclk);
     if (!released) report_error("core reset still asserted at the next strobe");
     close_slot();

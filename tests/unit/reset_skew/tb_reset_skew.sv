@@ -14,11 +14,7 @@ module tb_reset_skew;
   localparam int          LINE_GAP       = 12;
   localparam int          RESET_CYCLES   = 64;
   localparam real         RX_PERIOD      = 8.0;
-  localparam real         CORE_HIGH      = 10.0;
   localparam int          RUN_TIMEOUT    = 100_000_000;
-
-  // A core period just short of 20 ns moves the phase of the two clocks from one point to the next.
-  localparam real         CORE_LOW       = 9.993;
 
   // A frame whose RX_DV falls this long before the reset must be read. The
   // RTL commits 3.5 rx_clk cycles after the fall, and the margin allows one
@@ -31,17 +27,13 @@ module tb_reset_skew;
 
   // clocks, asynchronous to each other
   logic rx_clk = 1'b0;
-  logic core_clk = 1'b0;
 
   always begin
     #(RX_PERIOD / 2.0) rx_clk = 1'b1;
     #(RX_PERIOD / 2.0) rx_clk = 1'b0;
   end
 
-  always begin
-    #CORE_LOW core_clk = 1'b1;
-    #CORE_HIGH core_clk = 1'b0;
-  end
+`include "core_clock.svh"
 
   // device under test
   logic        rx_arst_n = 1'b0;
@@ -134,7 +126,7 @@ module tb_reset_skew;
     sent_end.push_back(start + frame_bytes.size() * RX_PERIOD);
     if (plan) begin
       assert_time = start + frame_bytes.size() * RX_PERIOD + offset / 1000.0;
-      release_time = assert_time + RESET_CYCLES * (CORE_HIGH + CORE_LOW);
+      release_time = assert_time + RESET_CYCLES * CORE_PERIOD;
       -> reset_planned;
     end
 
