@@ -94,15 +94,15 @@ module tb_register_skew;
     if (!answered) report_error($sformatf("no answer within %0d usb_clk cycles", ANSWER_TIMEOUT));
   endtask
 
-  // Write the old value, which must be served.
-  task automatic write_old_value();
-    real         first;
+  // Write the old value, which must be served, and open a read of it.
+  task automatic open_read(output real first_edge);
     bit          answered;
     bit          served;
     logic [31:0] data;
-    open_request(1'b1, OLD_VALUE, first);
+    open_request(1'b1, OLD_VALUE, first_edge);
     take_answer(answered, served, data);
     if (answered && !served) report_error("the write of the old value got status 1");
+    open_request(1'b0, '0, first_edge);
   endtask
 
   // One sweep point: the old value written, then read with a core reset
@@ -115,9 +115,7 @@ module tb_register_skew;
     bit          answered;
     bit          served;
     logic [31:0] data;
-    write_old_value();
-
-    open_request(1'b0, '0, first);
+    open_read(first);
     plan_reset(first + CAPTURE_EDGES * CORE_PERIOD + offset / 1000.0);
     take_answer(answered, served, data);
     if (answered && served) begin
@@ -134,14 +132,11 @@ module tb_register_skew;
   // Read without a reset and see the data captured at the expected edge.
   task automatic check_capture_edge();
     real         first;
-    real         capture;
     bit          answered;
     bit          served;
     logic [31:0] data;
-    write_old_value();
-    open_request(1'b0, '0, first);
-    capture = first + CAPTURE_EDGES * CORE_PERIOD;
-    #(capture - 1.0 - $realtime);
+    open_read(first);
+    #(first + CAPTURE_EDGES * CORE_PERIOD - 1.0 - $realtime);
     if (response_data !== '0)
       report_error($sformatf("response data %h before the capture edge, where the write left 0", response_data));
     #2.0;
