@@ -4,9 +4,6 @@
 
 module tb_capture_skew;
 
-  localparam real         CORE_HIGH          = 10.0;
-  localparam real         CORE_LOW           = 9.993;
-  localparam real         CORE_PERIOD        = CORE_HIGH + CORE_LOW;
   localparam real         SDRAM_HALF         = 5.0;
   localparam logic [31:0] SYMBOL_FIRST       = 32'h8000_0006;
   localparam int          STROBE_CYCLES      = 6;
@@ -16,20 +13,12 @@ module tb_capture_skew;
   localparam int          SDRAM_RESET_CYCLES = 64;
   localparam int          INIT_CYCLES        = 100;
   localparam int          WAIT_CYCLES        = 400;
-
-  // TRACE_STATUS bit 2 must fall this long after an sdram reset asserts:
-  // the reset synchronizer and the status flip-flops, each up to 0.85 of a
-  // core period late.
-  localparam real         STATUS_FALL        = 4 * CORE_PERIOD;
+  localparam int          RUN_TIMEOUT        = 10_000_000;
 
   // clocks, asynchronous to each other
-  logic core_clk = 1'b0;
-  logic sdram_clk = 1'b0;
+`include "core_clock.svh"
 
-  always begin
-    #CORE_LOW core_clk = 1'b1;
-    #CORE_HIGH core_clk = 1'b0;
-  end
+  logic sdram_clk = 1'b0;
 
   always #SDRAM_HALF sdram_clk = !sdram_clk;
 
@@ -194,6 +183,11 @@ module tb_capture_skew;
     run_open = 1'b0;
     ready_fall_time = $realtime;
   end
+
+  // TRACE_STATUS bit 2 must fall this long after an sdram reset asserts:
+  // the reset synchronizer and the status flip-flops, each up to 0.85 of a
+  // core period late.
+  localparam real STATUS_FALL = 4 * CORE_PERIOD;
 
   // Status as a flip-flop in core_clk samples it. The store counts its words
   // up by one from zero at the start of a capture, so a word count may only
@@ -412,7 +406,6 @@ module tb_capture_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(0, 40000, 500);
 
     // board reset
@@ -421,39 +414,25 @@ module tb_capture_skew;
     sdram_arst_n = 1'b1;
     #1.0 core_arst_n = 1'b1;
     repeat (INIT_CYCLES) @(negedge core_clk);
-    if (status_ready !== 1'b1) begin
-      $display("%s: TRACE_STATUS bit 2 did not rise after the board reset", label);
-      $display("%s: FAIL", label);
-      $finish(0);
-    end
+    if (status_ready !== 1'b1) stop_run("TRACE_STATUS bit 2 did not rise after the board reset");
     checking = 1'b1;
     start_capture("after the board reset");
 
     reset_kind = CORE_RESET;
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns after a strobe in steps of %0.3f ns", label,
-             first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
+    sweep(CORE_PERIOD, "the core reset", "after a strobe");
     core_points = points;
     core_failed = failed;
 
     reset_kind = SDRAM_RESET;
-    $display("%s: sweeping the sdram reset from %0.3f to %0.3f ns after a strobe in steps of %0.3f ns", label,
-             first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
+    sweep(CORE_PERIOD, "the sdram reset", "after a strobe");
     give_strobes(TAIL_STROBES);
     stop_capture(1'b0);
 
     $display("%s: core reset %0d points, %0d failed, sdram reset %0d points, %0d failed", label, core_points,
              core_failed, points - core_points, failed - core_failed);
-    $display("%s: %0d points, %0d failed, %0d captures complete in the SDRAM, %0d records dropped during sdram resets",
-             label, points, failed, complete, dropped_during_reset);
-    finish_run(complete == points + 1, "a capture after a reset did not reach the SDRAM whole");
-  end
-
-  // watchdog
-  initial begin
-    #10_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    finish_run($sformatf("%0d captures complete in the SDRAM, %0d records dropped during sdram resets", complete,
+                         dropped_during_reset), complete == points + 1,
+               "a capture after a reset did not reach the SDRAM whole");
   end
 
 endmodule

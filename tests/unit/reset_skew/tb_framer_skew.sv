@@ -7,12 +7,11 @@ module tb_framer_skew;
   localparam int  BLOCKS         = 1;
   localparam int  FIFO_WORDS     = 12 * BLOCKS;
   localparam int  DATA_WORDS     = 16 * BLOCKS;
-  localparam real CORE_HIGH      = 10.0;
-  localparam real CORE_LOW       = 9.993;
   localparam real SCLK_HIGH      = 3.333;
   localparam real SCLK_LOW       = 3.334;
   localparam real SCLK_PERIOD    = SCLK_HIGH + SCLK_LOW;
   localparam int  RESET_CYCLES   = 8;
+  localparam int  RUN_TIMEOUT    = 100_000_000;
 
   // Start the writer 29 core cycles after a strobe, so that the last word
   // is written about when the header leaves and the sweep meets the last
@@ -30,13 +29,9 @@ module tb_framer_skew;
   localparam logic [3:0] FRAME_DATA   = 4'b1100;
 
   // clocks, asynchronous to each other
-  logic core_clk = 1'b0;
-  logic lvds_sclk = 1'b0;
+`include "core_reset.svh"
 
-  always begin
-    #CORE_LOW core_clk = 1'b1;
-    #CORE_HIGH core_clk = 1'b0;
-  end
+  logic lvds_sclk = 1'b0;
 
   always begin
     #SCLK_LOW lvds_sclk = 1'b1;
@@ -44,7 +39,6 @@ module tb_framer_skew;
   end
 
   // device under test
-  logic             core_rst_n = 1'b0;
   logic             lvds_rst_n = 1'b0;
   logic             write_enable = 1'b0;
   logic [143:0]     write_data = '0;
@@ -274,20 +268,8 @@ module tb_framer_skew;
     end
   end
 
-  // Assert the core reset at the given time, and release it just after an
-  // edge, as its synchronizer would. The readout stops writing with it.
-  real  assert_time;
-  bit   released;
-  event reset_planned;
-
-  always @(reset_planned) begin
-    #(assert_time - $realtime);
-    core_rst_n = 1'b0;
-    write_enable = 1'b0;
-    repeat (RESET_CYCLES) @(posedge core_clk);
-    #1.0 core_rst_n = 1'b1;
-    released = 1'b1;
-  end
+  // stop the readout's writes with the core reset
+  always @(negedge core_rst_n) write_enable = 1'b0;
 
   // One sweep point: a slot whose strobe is followed by a core reset offset
   // ps from the edge at which the header starts on the lanes, then a slot
@@ -297,9 +279,7 @@ module tb_framer_skew;
   task automatic sweep_point(input int offset);
     swept.push_back(1'b1);
     send_strobe();
-    assert_time = strobe_times[$] + header_cycles * SCLK_PERIOD + offset / 1000.0;
-    released = 1'b0;
-    -> reset_planned;
+    plan_reset(strobe_times[$] + header_cycles * SCLK_PERIOD + offset / 1000.0);
     repeat (STROBE_CYCLES - 2) @(posedge lvds_sclk);
     if (!released) report_error("core reset still asserted at the next strobe");
     close_slot();
@@ -311,7 +291,6 @@ module tb_framer_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(-60000, 240000, 500);
 
     // power-on reset of both domains
@@ -326,29 +305,16 @@ module tb_framer_skew;
     send_strobe();
     repeat (STROBE_CYCLES - 2) @(posedge lvds_sclk);
     close_slot();
-    if (!header_seen || data_seen != DATA_WORDS || point_errors != 0) begin
-      $display("%s: the first symbol was not sent whole", label);
-      $display("%s: FAIL", label);
-      $finish(0);
-    end
+    if (!header_seen || data_seen != DATA_WORDS || point_errors != 0) stop_run("the first symbol was not sent whole");
     header_cycles = header_cycle - 2;
     $display("%s: the header starts on the lanes %0d sclk cycles after the strobe", label, header_cycles);
 
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns after the header starts, in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(2 * SCLK_PERIOD);
+    sweep(2 * SCLK_PERIOD, "the core reset", "after the header starts");
 
     // The sweep must cross the symbol: some swept slots are sent whole, some
     // cut and some not started.
-    $display("%s: %0d points, %0d failed, swept symbols sent whole at %0d, cut at %0d and missed at %0d",
-             label, points, failed, whole, cut, idle);
-    finish_run(whole > 0 && cut > 0 && idle > 0, "the sweep does not cross the symbol");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    finish_run($sformatf("swept symbols sent whole at %0d, cut at %0d and missed at %0d", whole, cut, idle),
+               whole > 0 && cut > 0 && idle > 0, "the sweep does not cross the symbol");
   end
 
 endmodule

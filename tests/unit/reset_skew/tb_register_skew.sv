@@ -13,6 +13,7 @@ module tb_register_skew;
   localparam int          RESET_CYCLES   = 8;
   localparam int          RECOVER_CYCLES = 40;
   localparam int          ANSWER_TIMEOUT = 200;
+  localparam int          RUN_TIMEOUT    = 100_000_000;
 
   // A request toggle is sampled at the first rising core edge after it,
   // crosses the second synchronizer flop, starts the access, and the read
@@ -93,15 +94,15 @@ module tb_register_skew;
     if (!answered) report_error($sformatf("no answer within %0d usb_clk cycles", ANSWER_TIMEOUT));
   endtask
 
-  // Write the old value, which must be served.
-  task automatic write_old_value();
-    real         first;
+  // Write the old value, which must be served, and open a read of it.
+  task automatic open_read(output real first_edge);
     bit          answered;
     bit          served;
     logic [31:0] data;
-    open_request(1'b1, OLD_VALUE, first);
+    open_request(1'b1, OLD_VALUE, first_edge);
     take_answer(answered, served, data);
     if (answered && !served) report_error("the write of the old value got status 1");
+    open_request(1'b0, '0, first_edge);
   endtask
 
   // One sweep point: the old value written, then read with a core reset
@@ -114,9 +115,7 @@ module tb_register_skew;
     bit          answered;
     bit          served;
     logic [31:0] data;
-    write_old_value();
-
-    open_request(1'b0, '0, first);
+    open_read(first);
     plan_reset(first + CAPTURE_EDGES * CORE_PERIOD + offset / 1000.0);
     take_answer(answered, served, data);
     if (answered && served) begin
@@ -133,14 +132,11 @@ module tb_register_skew;
   // Read without a reset and see the data captured at the expected edge.
   task automatic check_capture_edge();
     real         first;
-    real         capture;
     bit          answered;
     bit          served;
     logic [31:0] data;
-    write_old_value();
-    open_request(1'b0, '0, first);
-    capture = first + CAPTURE_EDGES * CORE_PERIOD;
-    #(capture - 1.0 - $realtime);
+    open_read(first);
+    #(first + CAPTURE_EDGES * CORE_PERIOD - 1.0 - $realtime);
     if (response_data !== '0)
       report_error($sformatf("response data %h before the capture edge, where the write left 0", response_data));
     #2.0;
@@ -151,7 +147,6 @@ module tb_register_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(-40000, 60000, 250);
 
     // power-on reset
@@ -162,24 +157,11 @@ module tb_register_skew;
     repeat (RECOVER_CYCLES) @(posedge core_clk);
 
     check_capture_edge();
-    if (point_errors != 0) begin
-      $display("%s: FAIL", label);
-      $finish(0);
-    end
+    if (point_errors != 0) stop_run("the read without a reset failed");
 
-    $display("%s: sweeping the core reset from %0.3f to %0.3f ns around the capture of read data in steps of %0.3f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(CORE_PERIOD);
-
-    $display("%s: %0d points, %0d failed, %0d reads served and %0d answered with status 1",
-             label, points, failed, served_reads, refused_reads);
-    finish_run(served_reads > 0 && refused_reads > 0, "the sweep does not cross the capture of the read data");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    sweep(CORE_PERIOD, "the core reset", "around the capture of read data");
+    finish_run($sformatf("%0d reads served and %0d answered with status 1", served_reads, refused_reads),
+               served_reads > 0 && refused_reads > 0, "the sweep does not cross the capture of the read data");
   end
 
 endmodule

@@ -14,10 +14,7 @@ module tb_reset_skew;
   localparam int          LINE_GAP       = 12;
   localparam int          RESET_CYCLES   = 64;
   localparam real         RX_PERIOD      = 8.0;
-  localparam real         CORE_HIGH      = 10.0;
-
-  // A core period just short of 20 ns moves the phase of the two clocks from one point to the next.
-  localparam real         CORE_LOW       = 9.993;
+  localparam int          RUN_TIMEOUT    = 100_000_000;
 
   // A frame whose RX_DV falls this long before the reset must be read. The
   // RTL commits 3.5 rx_clk cycles after the fall, and the margin allows one
@@ -30,17 +27,13 @@ module tb_reset_skew;
 
   // clocks, asynchronous to each other
   logic rx_clk = 1'b0;
-  logic core_clk = 1'b0;
 
   always begin
     #(RX_PERIOD / 2.0) rx_clk = 1'b1;
     #(RX_PERIOD / 2.0) rx_clk = 1'b0;
   end
 
-  always begin
-    #CORE_LOW core_clk = 1'b1;
-    #CORE_HIGH core_clk = 1'b0;
-  end
+`include "core_clock.svh"
 
   // device under test
   logic        rx_arst_n = 1'b0;
@@ -133,7 +126,7 @@ module tb_reset_skew;
     sent_end.push_back(start + frame_bytes.size() * RX_PERIOD);
     if (plan) begin
       assert_time = start + frame_bytes.size() * RX_PERIOD + offset / 1000.0;
-      release_time = assert_time + RESET_CYCLES * (CORE_HIGH + CORE_LOW);
+      release_time = assert_time + RESET_CYCLES * CORE_PERIOD;
       -> reset_planned;
     end
 
@@ -284,7 +277,6 @@ module tb_reset_skew;
   endtask
 
   initial begin
-    $timeformat(-9, 3, " ns", 0);
     read_settings(-24000, 48000, 500);
 
     // power-on reset
@@ -294,19 +286,9 @@ module tb_reset_skew;
     core_rst_n <= 1'b1;
     repeat (40) @(posedge core_clk);
 
-    $display("%s: sweeping the receive reset from %0.1f to %0.1f ns around the end of a frame in steps of %0.1f ns",
-             label, first_offset / 1000.0, last_offset / 1000.0, step / 1000.0);
-    sweep(RX_PERIOD);
-
-    $display("%s: %0d points, %0d failed, %0d frames read, the target frame read at %0d points",
-             label, points, failed, read_frames, read_target);
-    finish_run(read_frames >= 3 * points, "too few frames read");
-  end
-
-  // watchdog
-  initial begin
-    #100_000_000;
-    $fatal(1, "%s: FAIL (timeout)", label);
+    sweep(RX_PERIOD, "the receive reset", "around the end of a frame");
+    finish_run($sformatf("%0d frames read, the target frame read at %0d points", read_frames, read_target),
+               read_frames >= 3 * points, "too few frames read");
   end
 
 endmodule
