@@ -104,8 +104,8 @@ check. Open means that no test covers the row yet.
      - One decision in ``lvds_sclk``, passed to the core as a toggle with a
        sequence count. The first word of each symbol is marked in the output
        FIFO. The framer starts only on a marked word with the expected count,
-       and otherwise sends idle and counts a miss. Both sides of the FIFO are
-       reset together.
+       and otherwise sends idle and counts a miss. A reset of either domain
+       clears both sides of the FIFO, the far side on its own edges.
      - ``strobe_interval_edges``, ``strobe_min_width``,
        ``core_reset_mid_traffic``, ``lvds_reset_mid_traffic``, with the
        latency checked on every symbol

@@ -147,7 +147,7 @@ module tb_register_skew;
   endtask
 
   initial begin
-    read_settings(-40000, 60000, 250);
+    read_settings(-40000, 120000, 250);
 
     // power-on reset
     repeat (10) @(posedge core_clk);

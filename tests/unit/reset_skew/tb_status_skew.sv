@@ -223,9 +223,16 @@ module tb_status_skew;
 
     sweep(CORE_PERIOD, "the core reset", "after a taken strobe");
 
-    // Either outcome of the second strobe is correct, so neither is required.
+    // Sweep on past the transmit side's stage in coarse steps, so that the
+    // run sees the second frame both dropped and sent.
+    first_offset = last_offset + 4000;
+    last_offset  = 160000;
+    step         = 4000;
+    sweep(CORE_PERIOD, "the core reset", "after a taken strobe, past the stage");
+
     finish_run($sformatf("%0d frames read, the second frame sent whole at %0d points and not at %0d", frames_read,
-                         sent, dropped), frames_read >= 4 * points, "fewer frames read than first frames");
+                         sent, dropped), frames_read >= 4 * points && sent > 0 && dropped > 0,
+               "fewer frames read than first frames, or the second frame never sent or never dropped");
   end
 
 endmodule

@@ -571,3 +571,36 @@ lists 129 crossings, 50 accepted and 79 open, none unlisted, and `make sim`
 passes 51 of 51 short cases and the moves window check. `make ooc` of the
 other units was not run again, since their netlists did not change, and the
 whole design was not placed and routed again.
+
+## Output path after the reset mends, commits bb4edb9 and a32fc3b
+
+`flow/ooc.sh output_path core_clk=67,lvds_sclk=200 OUT SEED -G BLOCKS=136`,
+seeds 1 to 4 side by side, on the merged reset mends (bb4edb9: the FIFO sides
+cleared by the other domain's reset through `*_peer_rst_n`, the staged RAM
+write, the framer's landing and head registers cleared with the read side,
+and the grouped trim flags of 56a1141), and then on a32fc3b, which starts the
+output FIFO's fetch decision from flops only. The machine was also running
+simulations and other units. No run had a hold violation.
+
+| Commit | LUT4 | flops | lvds_sclk (200), seeds 1 to 4 | core_clk (67), seeds 1 to 4 |
+|---|---|---|---|---|
+| bb4edb9 | 2,919 | 3,389 | **185.5**, **185.2**, 214.3, 206.7 | 126.8, 125.3, 122.9, 127.9 |
+| a32fc3b | 2,965 | 3,402 | 233.5, 220.8, 221.3, 217.7 | 132.8, 130.2, 125.8, 126.9 |
+
+On bb4edb9 seeds 1 and 2 end at the clock enable of the output FIFO's read
+pointer, six LUT levels from `read_gray` through the compare with the crossed
+write pointer, the room check and the read side's clear (seed 1, 5.39 ns):
+
+    Info:   clk-to-q  0.40  0.40 Source u_output_fifo.read_gray_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  5.39 Source u_output_fifo.read_pointer_TRELLIS_FF_Q_4.CE
+    Info: 1.29 ns logic, 4.10 ns routing
+
+a32fc3b compares the crossed write pointer one cycle ahead with the read
+pointer and with the one after it, in two flops, and the fetch decision picks
+one of them by the fetch of the last cycle, so it starts from flops only. The
+FIFO is one read cycle slower to see a new word. The paths are now the
+framer's miss logic (seeds 1 and 3), the honoured strobe into the gearbox
+word (seed 2) and the output register enable of the FIFO's block RAM (seed
+4), with at least 17.7 MHz to spare. The cell, output, trace and SDRAM unit
+tests pass on a32fc3b, and the framer part of the reset skew test passed on
+bb4edb9. `make ooc` of every unit runs in the release run.
