@@ -2696,9 +2696,9 @@ A reset that asserts between two clock edges clears its flip-flops one by one,
 each through a route of its own. A flip-flop outside that reset that samples
 them, on the same clock or another, can then take some bits cleared and others
 not, and keep a value that neither the old nor the cleared state gives. Each
-such path takes one of the forms below, or is open. The reset crossing check
-of the interface document finds every such path and gives its form or marks
-it open.
+such path takes one of the forms below. The reset crossing check of the
+interface document finds every such path in the synthesized design and gives
+its form.
 
 .. list-table::
    :header-rows: 1
@@ -2711,34 +2711,38 @@ it open.
        clears it synchronously. A bus that crosses into the cleared logic
        takes one flip-flop more than the clear, so a value that the reset
        splits arrives while the logic is cleared.
-     - The MAC of each receive port (``rx[p]`` reset, link-loss hold), each
-       side of the output FIFO and the framer's landing and head registers,
-       each side of the capture FIFO and of the stream FIFO (the other
-       domain's reset), the trace word count in ``core_clk`` against an
-       ``sdram`` reset
+     - The MAC of each receive port (``rx[p]`` reset, link-loss hold), which
+       therefore leaves no path into the speed bridge. The Gray pointers of
+       the output, capture and stream FIFOs, and the words that each FIFO
+       hands on through its block RAM (into the framer's landing and head
+       registers, the trace store's SDRAM write data and the host bridge), on
+       the other domain's reset. The trace word count into ``TRACE_WORDS`` on
+       an ``sdram`` reset.
    * - Staged and dropped
      - The sample waits until the synchronized state of the reset has caught
        up with it, and is dropped if the reset shows.
-     - Trim handshake (eight sclk cycles), status frame snapshot (eight
-       ``tx_clk`` cycles), answer of the register port (five core cycles,
-       status 1 in place of the read data), the capture word total and full
-       flag and the words that the trace store takes from the capture FIFO
-       (section Capture and resets), the capture FIFO pointers and the trace
-       word count (a third flip-flop), trace read range (four ``sdram_clk``
-       cycles), the pointers and words of the stream FIFO (one edge more than
-       its clear takes)
+     - The held mode and codes of the lane trim and their valid bit (eight
+       sclk cycles), the status frame snapshot and its request (eight
+       ``tx_clk`` cycles), the register port's answer (five core cycles,
+       status 1 in place of the read data), the trace read range (four
+       ``sdram_clk`` cycles), the capture word total and full flag (six
+       ``sdram_clk`` cycles, section Capture and resets)
    * - One flip-flop
      - A single flag enters one flip-flop that the reset does not clear, and
        the logic behind takes only that flip-flop, so the reset can drop the
        flag but never split it.
-     - Strobe toggle and count, the event counts of the ``lvds`` domain, every
-       two-flop synchronizer of a level or toggle, among them the trace status
-       bits and the reset states that clear the capture FIFO
+     - The strobe toggle and count and the event counts of the ``lvds``
+       domain, each behind a flip-flop of its own. Every two-flop
+       synchronizer of a level or toggle, among them the handshakes of the
+       lane trim, the register port, the capture and the trace reads, the
+       trace status bits, the core state into the status transmitter's
+       stage, and the reset states that clear the sides of the three FIFOs
+       and the trace word count.
    * - Falls only
      - The sampled logic can only fall while its flip-flops clear, so a partly
        cleared value is one that the reset gives a cycle later.
-     - The move gate of the lane trim, the acknowledge of the status frame
-       handshake
+     - The move gate of the lane trim, the status transmitter's busy flag
+       into the acknowledge of its handshake
    * - Refreshed snapshot
      - A register snapshot that the next handshake takes whole again
      - ``LANE_STATUS`` while an ``lvds`` reset asserts
@@ -2761,14 +2765,18 @@ its own edges from the third or fourth edge after the reset asserts until the
 second or third edge after it ends, and the logic that takes the side's words
 or flags clears with it (the framer's landing and head registers, the trace
 store's read parity, the host bridge's view of the stream). Each side also
-stays cleared for two edges after its own release.
+stays cleared for two edges after its own release. The write side of the
+capture FIFO takes the ``sdram`` reset from a flip-flop that the reset clears
+at once and that sets on the first ``sdram_clk`` edge after the release, so
+that side is cleared up to one ``sdram_clk`` cycle longer.
 
 Each Gray pointer crosses through three flip-flops, so a pointer that the far
 domain's reset splits reaches the pointer logic while the side is cleared. The
 side in reset must not sample the far pointer again before the far side has
 cleared it, so a reset of either domain must last at least four cycles of the
-slower clock. The shortest that the design makes is the 64-cycle pulse of
-``DOMAIN_RESET``.
+slower clock. A ``DOMAIN_RESET`` pulse lasts 64 core cycles, and a ``usb``
+reset after a loss of ``usb_clkout`` ends only once the clock has run again
+for at least seven cycles (section Loss of the USB clock).
 
 A FIFO writes its RAM one cycle after it takes a word, from a stage whose
 enable the write side's reset clears. A reset that asserts between two edges
