@@ -1842,27 +1842,27 @@ counts it.
 
    * - Paths
      - Status and form
-   * - The held mode and codes of the lane trim into the framer's side, the
-       core fields and request of the status frame into the transmit side's
-       stage, the register bus response into the register port
-     - Accepted, staged and dropped
-   * - The capture word total and full flag into the trace store, the words
-       of the capture FIFO into the SDRAM write data, the Gray pointers of
-       the capture FIFO and the trace word count, on a core or ``sdram``
-       reset alone
-     - Accepted, staged and dropped
-   * - The trace read range into the read engine, the Gray pointers of the
-       stream FIFO both ways, and its words into the host bridge
+   * - The Gray pointers of the output, capture and stream FIFOs into the
+       other side, on the other domain's reset
+     - Accepted, clear on edges
+   * - The words of each FIFO through its block RAM, into the framer's
+       landing and head registers, the SDRAM write data and the host bridge,
+       on the other domain's reset
+     - Accepted, clear on edges
+   * - The trace word count into its synchronizer in ``core_clk``, on an
+       ``sdram`` reset
+     - Accepted, clear on edges
+   * - The held mode and codes of the lane trim and their valid bit into the
+       framer's side, the core fields and request of the status frame into
+       the transmit side's stage, the register bus response into the
+       register port, the trace read range into the read engine, the
+       capture word total and full flag into the trace store
      - Accepted, staged and dropped
    * - Levels and toggles into two-flop synchronizers, among them the trace
-       status bits and the reset states that clear the FIFO sides, and the
-       strobe, ignored, miss, sent and not-normal flags into their own
-       flip-flops
+       status bits, the core state into the status transmitter and the reset
+       states that clear the FIFO sides, and the strobe, ignored, miss, sent
+       and not-normal flags into their own flip-flops
      - Accepted, one flip-flop
-   * - The output FIFO's Gray pointers into the other side, and its words
-       through the block RAM into the framer's landing register, on the
-       other domain's reset
-     - Accepted, clear on edges
    * - The move gate into the lane trim, the transmit side's busy flag into
        the acknowledge
      - Accepted, falls only
@@ -1877,8 +1877,8 @@ counts it.
        on the board reset
      - Accepted, clock stopped
 
-The MAC of each receive port clears on ``rx_clk`` edges, so none of its paths
-into the speed bridge appears.
+No path is open. The MAC of each receive port clears on ``rx_clk`` edges, so
+none of its paths into the speed bridge appears.
 
 Limits
 ~~~~~~
