@@ -1332,23 +1332,37 @@ core cycles. The testbench then resets the core, which clears both sides of the
 bridge, and goes on with the next point. Each run reports its points and failed
 points, and the test fails unless every run passes.
 
-The MAC now clears on ``rx_clk`` edges, and every run passes: 145 of 145
-points with every delay 0 and on each of seeds 1 to 4 (``make test`` of the
-release run). On the RTL of release 1.4, whose MAC cleared at once, seeds 1,
-3 and 4 fail with frames committed at a cut length and the frames after them
-read from the wrong word (``runs/reset_crossings.md``).
+Every run passes on the current RTL, whose MAC clears on ``rx_clk`` edges:
+145 of 145 points with every delay 0 and on each of seeds 1 to 4. The MAC of
+release 1.4 (43a70ce), which cleared at once, fails seeds 1, 3 and 4 at 6, 1
+and 4 points, with frames committed at a cut length and the frames after them
+read from the wrong word. A copy of that MAC with a byte of value ``3C``
+changed fails every run (29 to 32 points a run). The five runs take about
+2.8 min of processor time.
 
-With a byte of value ``3C`` changed in a copy of the MAC, every run fails
-(29 to 32 failed points a run). You can run this part alone with
-``sh tests/unit/reset_skew/run.sh receive``, and each part of the sections
-that follow runs alone in the same way under the name that its section gives,
-as ``make unit`` runs them. Without a part the script runs every part. It
-writes to
-``build/unit/reset_skew`` unless ``UNIT_BUILD`` names another folder, and
-``SKEW_SEEDS`` chooses the seeds. ``SKEW_RTL`` names a folder whose files
-replace the core sources of the same name, so that you can run a part on an
-older copy of a module. The five runs of this part take 2 to 3 min of
-processor time.
+You can run this part alone with ``sh tests/unit/reset_skew/run.sh receive``,
+and each part of the sections that follow in the same way under the name that
+its section gives. Without a name the script runs every part, and ``make
+unit`` runs each part as a job of its own. The results on the current RTL in
+these sections are those of ``make test`` in the release run of 3025a0a, and
+the run record Reset crossings keeps the runs on the RTL before each mend.
+These settings change a run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Effect
+   * - ``UNIT_BUILD``
+     - Build folder, ``build/unit/reset_skew`` by default
+   * - ``SKEW_SEEDS``
+     - Seeds, in place of those of each part
+   * - ``SKEW_RTL``
+     - Folder whose files replace the sources of the same name, so that you
+       can run a part on an older copy of a module
+   * - ``SKEW_PEER_CLEAR=0``
+     - Builds the framer part with the FIFO resets of release 1.5 (section
+       Framer reset skew)
 
 Only the asynchronous controls are delayed. Data and clock paths have no
 delay, so the test shows nothing of setup or hold. Only ``rx_arst_n`` is
@@ -1407,29 +1421,17 @@ second write. A run fails unless the new set landed before the reset at some
 points and was dropped at others, so that the sweep is seen to cross the
 load.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - RTL of release 1.4, points failed
-     - Current RTL, points failed
-   * - Every delay 0
-     - 0 of 481
-     - 0 of 481
-   * - Seeds 1 to 8
-     - 86, 64, 129, 50, 89, 130, 75 and 48 of 481
-     - 0 of 481 each
-
-The RTL of release 1.4 loads the bus in the cycle in which the request
-arrives, and a pair is then given a part of its held code. The current RTL
-lands the new set before the reset at 142 to 174 points of a run, so every
-run crosses the load. A copy of the current RTL with a stage of four cycles
-fails with seeds 5 and 8, at 15 and 2 of 481 points: there the core reset
-reaches ``core_running`` 16.2 and 14.2 ns after the assertion while some bits
-of the bus clear at once, and the synchronized state falls only after the
-shorter stage has applied a load taken with bits already cleared. The stage
-of eight cycles covers routes that differ by up to a core cycle, and the model
-allows 17 ns. The nine runs take about 3 min.
+Every run passes on the current RTL, 481 of 481 points each, and the new set
+lands before the reset at 142 to 174 points of a run, so every run crosses the
+load. The ``lane_trim`` of release 1.4, which loads the bus in the cycle in
+which the request arrives, fails every seed (48 to 130 points), with a pair
+given a part of its held code. The ``lane_trim`` of 7a13525, whose stage
+lasts four cycles, fails seeds 5 and 8 at 15 and 2 points. There the core
+reset reaches ``core_running`` 16.2 and 14.2 ns after some bits of the bus
+have cleared, and the synchronized state falls only after the shorter stage
+has applied a load taken with those bits. The stage of eight cycles covers
+routes that differ by up to a core cycle, and the model allows 17 ns. The nine
+runs take about 3.7 min of processor time.
 
 Strobe reset skew
 -----------------
@@ -1481,38 +1483,16 @@ the first strobe of each point must be. The reset may drop the third strobe
 if it falls less than 7 cycles after its edge. A run fails with fewer toggle
 changes than points.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - RTL of release 1.4, points failed
-     - Current RTL, points failed
-   * - Every delay 0
-     - 0 of 225
-     - 0 of 225
-   * - Seed 1
-     - 1 of 225, 13.75 ns
-     - 0 of 225
-   * - Seed 2
-     - 0 of 225
-     - 0 of 225
-   * - Seed 3
-     - 20 of 225, 13.5 to 17.0, 20.0, 20.25, 26.75, 27.0 and 33.5 ns
-     - 0 of 225
-   * - Seed 4
-     - 0 of 225
-     - 0 of 225
-
-On the RTL of release 1.4 the toggle changes with ``honoured`` cleared when
-the reset reaches ``honoured`` before the edge that takes the strobe but
-reaches the second synchronizer flip-flop after it. In seed 3 the reset also
-clears ``strobe_last`` and sets the interval count while the synchronizer
-still holds the pin high, and the toggle changes again for a strobe that was
-honoured already (5 points). In seeds 2 and 4 the reset reaches ``honoured``
-later than the synchronizer, so neither can happen. A larger spread scales
-every delay of a seed alike and keeps that order, so it does not help there.
-Of seeds 1 to 8, seeds 1, 3, 6 and 7 fail on the RTL of release 1.4, and
-every one passes on the current RTL. The five runs take about 1.5 min.
+Every run passes on the current RTL, 225 of 225 points each. The
+``strobe_decision`` of release 1.4 fails seeds 1 and 3 at 1 and 20 points. Its
+toggle changes with ``honoured`` cleared when the reset reaches ``honoured``
+before the edge that takes the strobe but reaches the second synchronizer
+flip-flop after it. In seed 3 the reset also clears ``strobe_last`` and sets
+the interval count while the synchronizer still holds the pin high, and the
+toggle changes again for a strobe that was honoured already. Seeds 2 and 4
+reach ``honoured`` later than the synchronizer, so neither can happen there. A
+larger spread scales every delay of a seed alike and keeps that order, so it
+does not help. The five runs take about 1.8 min of processor time.
 
 The same sweep cannot show the fault that ``strobe_event_sync`` had, in which
 one event flag enabled every bit of its count. With delays only on the
@@ -1537,7 +1517,7 @@ The failures of each check were seen with copies of the modules that
      - A strobe never honoured, too few toggle changes
    * - ``lane_trim`` that loads the last pair at once and not through the
        stage
-     - Cells holding neither set whole after the reset (15 of 321 points)
+     - Cells holding neither set whole after the reset
    * - ``lane_trim`` that clears bit 0 of the mode
      - Mode request 2 where 3 was written, at the first write
    * - ``lane_trim`` that applies only its first load
@@ -1555,9 +1535,9 @@ request to ``tx_clk``. The snapshot has no reset, but its sources, the status
 sequence and the request clear with the core reset, each through its own
 route. A reset that reaches some of them before that edge and others after it
 leaves bits of the snapshot cleared to their reset values while the request
-still rises. In release 1.5 the transmit side sent that mix. It now keeps each
-snapshot in a stage for eight ``tx_clk`` cycles and drops it if the core reset
-state falls meanwhile (specification, section Status frames).
+still rises. The transmit side therefore keeps each snapshot in a stage for
+eight ``tx_clk`` cycles and drops it if the core reset state falls meanwhile
+(specification, section Status frames).
 
 The status part synthesizes ``status_unit``, a wrapper in the test folder,
 as one netlist with ``status_transmit``. The wrapper holds the sources as the
@@ -1565,7 +1545,7 @@ core does, each on the core reset: ``cfg_unit_address`` and the next symbol as
 in ``reg_block``, and the take of the strobe toggle with ``strobe_taken``,
 ``taken_count`` and ``ctx_symbol`` as in ``symbol_sequencer``. It leaves out
 the minimum strobe interval, so that the second strobe of a point can follow
-the first frame after 2 us, and a run takes about 20 s in place of 3 min.
+the first frame after 2 us, and a run takes under 30 s in place of 3 min.
 ``skew_resets.py`` delays the resets with the periods of ``core_clk`` and
 ``tx_clk``. This netlist declares wires with a value for the byte select of
 the FCS, which the script takes as continuous assignments.
@@ -1603,68 +1583,18 @@ strobe count ``0xA5``, 37 accepted sections and every other count 0. Any other
 frame fails the point. The run reports the points at which the second frame
 was sent, but requires neither outcome.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - ``status_transmit`` of release 1.5, points failed
-     - Offsets of the failed points
-     - Current RTL, points failed
-   * - Every delay 0
-     - 0 of 97
-     - None
-     - 0 of 97
-   * - Seed 1
-     - 3 of 97
-     - 19.25 to 19.75 ns
-     - 0 of 97
-   * - Seed 2
-     - 19 of 97
-     - 11.75 to 19.0 ns
-     - 0 of 97
-   * - Seed 3
-     - 13 of 97
-     - 15.0 to 19.75 ns
-     - 0 of 97
-   * - Seed 4
-     - 11 of 97
-     - 17.0 to 19.5 ns
-     - 0 of 97
-   * - Seed 5
-     - 6 of 97
-     - 18.5 to 19.75 ns
-     - 0 of 97
-   * - Seed 6
-     - 2 of 97
-     - 18.25 and 19.5 ns
-     - 0 of 97
-   * - Seed 7
-     - 2 of 97
-     - 19.5 and 19.75 ns
-     - 0 of 97
-   * - Seed 8
-     - 1 of 97
-     - 18.25 ns
-     - 0 of 97
+Every run passes on the current RTL, 97 of 97 points each, and drops the
+second frame at every point, because a reset within 24 ns of E always shows in
+the stage, which ends 100 to 120 ns after E. The sweep therefore never sees
+the second frame sent. The nine runs take about 4 min of processor time.
 
 The ``status_transmit`` of release 1.5, which loads the snapshot without a
-stage, runs through ``SKEW_RTL``. Every failed point lies in the core cycle
-after E, where the reset reaches some sources before the loading edge. All
-four ports then send a frame with a good FCS whose fields are partly cleared,
-such as the source A1:F2:C3:D0:E5:F6 (bit 6 of the second byte and bit 2 of
-the fourth taken from the reset value), strobe count ``0xA4`` or ``0x80``,
-symbol 154 or 90, status sequence 0, or 4 or 36 accepted sections in place of
-37. With every delay 0 that copy sends the second frame at 5 points, where the
-reset follows the loading edge and the request reaches ``tx_clk`` before it
-clears. The seeds draw the delays in the order of the flip-flops in the
-netlist, so a change of the sources that renames cells moves the failed
-points. A list of sources with one unused module more gave 3 to 29 failed
-points a seed.
-
-The current RTL passes every run and drops the second frame at all 97 points
-of each, because a reset within 24 ns of E always shows in the stage, which
-ends 100 to 120 ns after E. The sweep therefore never sees the second frame
-sent on the current RTL. The nine runs take 3 to 5 min.
+stage, fails seeds 1 to 8 at 3, 19, 13, 11, 6, 2, 2 and 1 points through
+``SKEW_RTL``. Every failed point lies in the core cycle after E, where the
+reset reaches some sources before the loading edge, and all four ports then
+send a frame with a good FCS whose fields are partly cleared. The seeds draw
+the delays in the order of the flip-flops in the netlist, so a change of the
+sources that renames cells moves the failed points.
 
 The failures of the other checks were seen with copies of the modules that
 ``SKEW_RTL`` names, every delay 0. A ``status_frame`` that sends the FCS
@@ -1733,30 +1663,19 @@ in the folder ``early_answer`` of the build folder, that captures on
 through ``SKEW_RTL`` and fails unless at least one of them fails, or if
 ``sed`` does not change exactly two lines.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Current RTL, points failed
-     - Copy answering a cycle after the capture, points failed
-   * - Every delay 0
-     - 0 of 401
-     - Not run
-   * - Seeds 1 to 8
-     - 0 of 401 each
-     - 65, 0, 54, 0, 49, 61, 53 and 49 of 401
-
-The five-cycle wait passes every seed, with 12 to 61 of 401 reads served, and
-1 with every delay 0. A reset that reaches ``core_up`` less than 60 ns after
-the capture shows in ``core_running`` before the answer at 100 ns, so the
-sweep, which ends 60 ns after the capture, serves only reads whose reset
-reaches ``core_up`` late. The copy fails between 16.25 ns and 0.25 ns before
-the capture edge, with values such as ``00400000`` served, where the reset has
-reached some bits of the register before the capture and ``reg_ready`` after
-it. With the three-cycle wait of release 1.5 the part passed every seed with
-176 to 227 reads served, and its copy failed 3, 26, 12, 61, 22, 9, 20 and 38
-points, since the seeds draw other delays in that netlist. The 17 runs take
-under 40 s.
+Every run passes on the current RTL, 401 of 401 points each, with 12 to 61
+reads served on seeds 1 to 8 and 1 with every delay 0. A reset that reaches
+``core_up`` less than 60 ns after the capture shows in ``core_running`` before
+the answer at 100 ns, so the sweep, which ends 60 ns after the capture, serves
+only reads whose reset reaches ``core_up`` late. The copy that answers a cycle
+after the capture fails seeds 1, 3, 5, 6, 7 and 8 at 65, 54, 49, 61, 53 and
+49 points and passes seeds 2 and 4. It fails between 16.25 ns and 0.25 ns
+before the capture edge, with values such as ``00400000`` served, where the
+reset has reached some bits of the register before the capture and
+``reg_ready`` after it. The three-cycle answer of release 1.5 also passes
+this sweep, because the two cycles that the mend adds are for metastability
+and wider routes, which the simulation does not show, so the copy is the
+evidence that the part can fail. The 17 runs take under 40 s.
 
 The failures of the other checks were seen with copies of
 ``host_register_port``, every delay 0. A port that captures a cycle late fails
@@ -1770,15 +1689,16 @@ Framer reset skew
 A core reset alone must not put anything on the lanes that the core did not
 write (specification, sections Reset of one domain alone and Word phase and
 misses). The framer runs on ``lvds_sclk`` under the ``lvds`` reset, but it
-reads the output FIFO, and in release 1.5 the core reset cleared the FIFO's
-read side and the framer's landing and head registers at once. A reset that
-lands between two sclk edges clears those flip-flops one by one, so the
-framer can send a data word with some bits cleared, or a header with a symbol
-number that no symbol had. With the peer clear, each side of the FIFO takes
-only the reset of its own domain. The core reset reaches the read side through
-two flip-flops and clears it on sclk edges, and the framer clears its landing
-and head registers on the same edges while ``read_cleared`` is high
-(specification, section Reset crossings, form clear on edges).
+reads the output FIFO, whose write side the core reset clears. A core reset
+that also cleared the FIFO's read side and the framer's landing and head
+registers at once, as in release 1.5, would clear those flip-flops one by one
+between two sclk edges, and the framer could send a data word with some bits
+cleared, or a header with a symbol number that no symbol had. Each side of the
+FIFO therefore takes only the reset of its own domain. The core reset reaches
+the read side through two flip-flops and clears it on sclk edges, and the
+framer clears its landing and head registers on the same edges while
+``read_cleared`` is high (specification, section Reset crossings, form clear
+on edges).
 
 The framer part synthesizes ``framer_skew_unit``, a module of the test folder
 that holds the output FIFO as the output path has it (512 words of 144 bits,
@@ -1849,46 +1769,18 @@ belongs to the slot of the last strobe, and in each slot these rules hold:
 A run fails unless some swept slots were sent whole, some cut and some
 missed, so that the sweep is seen to cross the symbol.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Wiring of release 1.5, points failed
-     - Peer clear, points failed
-   * - Every delay 0
-     - 0 of 601
-     - 0 of 601
-   * - Seed 1
-     - 95 of 601
-     - 0 of 601
-   * - Seed 2
-     - 113 of 601
-     - 0 of 601
-   * - Seed 3
-     - 99 of 601
-     - 0 of 601
-   * - Seed 4
-     - 65 of 601
-     - 0 of 601
-   * - Seeds 5 to 8 (``SKEW_SEEDS``)
-     - 34, 90, 53 and 96 of 601
-     - 0 of 601 each
-
-With the wiring of release 1.5 the failed points lie in short windows, 0.5
-to 4 ns wide, spread over the whole symbol, and show data words with some
-bits cleared. In seeds 2 to 8 a few of them also send a header whose symbol
-number has bits cleared. The miss counts were right at every point. With the
-peer clear every run sends 147 swept symbols whole, cuts 400 and misses
-54.
+Every run passes on the current RTL, 601 of 601 points each, and sends 147
+swept symbols whole, cuts 400 and misses 54. The five runs take about
+9.3 min of processor time.
 
 ``SKEW_PEER_CLEAR=0`` builds the unit with the wiring of release 1.5. Both
 sides of the FIFO and the framer's landing registers are then reset by the
 AND of the two resets through a reset synchronizer in each clock, the peer
-resets are tied to 1 and ``fifo_cleared`` to 0. The part needs a
-``framer_lvds`` with the ``fifo_cleared`` port, and the results above were
-taken with one that clears its landing and head registers and its release
-flag on every edge at which ``fifo_cleared`` is high. The five runs take
-about 8.5 min of processor time.
+resets are tied to 1 and ``fifo_cleared`` to 0. With the current FIFO that
+wiring passes seed 1 and fails seeds 2, 3 and 4 at 53, 51 and 87 points. The
+failed points lie in short windows spread over the whole symbol and show data
+words with some bits cleared, and at a few points a header whose symbol number
+has bits cleared. The miss counts are right at every point.
 
 Only the core reset is swept, and only across the sending of one symbol. At
 one block a symbol has 12 FIFO words, so the FIFO never holds more than one
@@ -1901,7 +1793,7 @@ The checks were seen to fail on these inputs.
 
    * - Copy
      - Check that failed
-   * - Wiring of release 1.5 (``SKEW_PEER_CLEAR=0``), seeds 1 to 4
+   * - Wiring of release 1.5 (``SKEW_PEER_CLEAR=0``), seeds 2 to 4
      - Data words and headers that were not written
    * - ``framer_lvds`` that also counts a miss for every symbol sent whole,
        every delay 0
@@ -1919,31 +1811,34 @@ Trace capture reset skew
 A core or sdram reset alone must leave the trace in the SDRAM as whole
 records in their order, and the trace status in ``core_clk`` must show only
 values that the store had (specification, sections Reset of one domain alone
-and Capture control). Either reset clears both sides of the capture FIFO, and
-the sdram reset also clears the status synchronizers in ``core_clk``, each
-flip-flop through its own route while the other domain runs on.
+and Capture control). Each side of the capture FIFO takes the reset of its
+own domain at once and the other domain's reset on its own edges, and the
+trace status in ``core_clk`` runs on the board reset, with the sdram reset
+clearing its word count on ``core_clk`` edges behind a third flip-flop
+(specification, section Capture and resets). The sweep checks that a reset
+that clears its flip-flops one by one while the other domain runs on leaves
+no mark in the SDRAM or the status.
 
 The capture part of ``tests/unit/reset_skew`` synthesizes the wrapper
 ``trace_capture_unit.sv``. It holds ``trace_capture`` and ``trace_store``
-with the core reset synchronizer, their two local stages and the sdram reset
-synchronizer, 1,756 flip-flops with an asynchronous control. No frame reaches
-the capture, so every record is a symbol record of six words. Record ``n``
-carries ``n`` in its strobe count and symbol number, and the section
-decisions that the testbench gives all four ports between two strobes fill
-its counts. The Icarus testbench ``tb_capture_skew.sv`` models the write port
+with the synchronizers of the board, core and sdram resets and the two local
+stages of the core reset, 1,808 flip-flops with an asynchronous control. No
+frame reaches the capture, so every record is a symbol record of six words.
+Record ``n`` carries ``n`` in its strobe count and symbol number, and the
+section decisions that the testbench gives all four ports between two strobes
+fill its counts. The Icarus testbench ``tb_capture_skew.sv`` models the write port
 of the SDRAM controller. It accepts a burst 2 to 8 cycles after the last one
 and pulls its eight words 3 to 10 cycles later. An sdram reset stops it at
 once, and it is ready again 100 cycles after the release.
 
 Each point gives 9 strobes, 6 core cycles apart, and asserts the reset at the
-point's offset after the edge that takes the ninth. A core reset lasts 2 core
-cycles and clears the enable, which is written again at the release, so the
-new capture must wait until the store has ended the one that the reset cut.
-An sdram reset lasts 64 core cycles, and the strobes go on until the SDRAM is
-ready again. Once ``TRACE_STATUS`` bit 2 is set, 6 more strobes follow. Each
-point ends by clearing the enable and setting it again 2 cycles later, while
-the store still drains, so that every capture but the first waits for the
-last one to stop.
+point's offset after the edge that takes the ninth. A core reset clears the
+enable, which is written again at the release, so the new capture must wait
+until the store has ended the one that the reset cut. After an sdram reset
+the strobes go on until the SDRAM is ready again. Once ``TRACE_STATUS`` bit 2
+is set, 6 more strobes follow. Each point ends by clearing the enable and
+setting it again 2 cycles later, while the store still drains, so that every
+capture but the first waits for the last one to stop.
 
 .. list-table::
    :header-rows: 1
@@ -1952,6 +1847,8 @@ last one to stop.
      - Value
    * - ``core_clk``, ``sdram_clk``
      - 19.993 ns, 10 ns (the phase moves from one point to the next)
+   * - Reset low
+     - Core reset 8 core cycles, sdram reset 64 core cycles
    * - Offsets
      - 0 to 40 ns in steps of 0.5 ns, 81 points with each reset
    * - Runs
@@ -1959,62 +1856,44 @@ last one to stop.
 
 Every word pulled must be the word of its address in a run that starts at
 word 0 with the first record of the capture. After an sdram reset that is the
-first record that begins once bit 2 is set again, and at least 12 records
+first record that begins once bit 2 is set again, and at least 10 records
 must have been dropped meanwhile. When ``TRACE_STATUS`` bit 0 falls after a
 stop, the SDRAM must hold every record of the capture, and the records and
 dropped records counted must add up to the strobes. At every ``core_clk``
 edge the word count of the store and ``TRACE_WORDS`` may only rise, to at
 most the words of the bursts completed, or return to 0. Both must read 0 from
-40 ns after an sdram reset until the next run starts, and ``TRACE_WORDS``
-must read 0 from the start of a capture until the store has started it. Bits
-0 and 2 must be clear from 40 ns after an sdram reset until the SDRAM is
-ready, the full bits must stay clear, and a capture may start only after bit
-0 was seen clear.
+four core cycles after an sdram reset asserts until the next run starts, and
+``TRACE_WORDS`` must read 0 from the start of a capture until the store has
+started it. Bits 0 and 2 must be clear from four core cycles after an sdram
+reset asserts until the SDRAM is ready, the full bits must stay clear, and a
+capture may start only after bit 0 was seen clear.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Core reset, points failed
-     - Sdram reset, points failed
-   * - Every delay 0
-     - 0 of 81
-     - 0 of 81
-   * - Seed 1
-     - 9 of 81
-     - 23 of 81
-   * - Seed 2
-     - 0 of 81
-     - 31 of 81
-   * - Seed 3
-     - 0 of 81
-     - 39 of 81
-   * - Seed 4
-     - 1 of 81
-     - 23 of 81
-
-On the current RTL a core reset can clear the read side of a FIFO bank while
-the store pops it, and the store then writes a word of the other bank at the
-next address, such as the first word of a record where its third was due. An
-sdram reset clears the synchronizer and the register of the word count one
-bit at a time, and ``core_clk`` takes counts such as 17 after 24, which the
-store never had. The second fault shows with every seed, the first with
-seeds 1 and 4. The five runs take about 3.5 min.
+Every run passes on the current RTL, 81 of 81 points with each reset, and
+every capture after a reset reaches the SDRAM whole. The five runs take about
+3.2 min of processor time. On the RTL of 8ee6507, where either reset cleared
+both sides of the capture FIFO and the sdram reset cleared the status
+synchronizers at once, the part as first written (a core reset of 2 core
+cycles) failed on both resets. The core reset failed seeds 1 and 4 at 9 and 1
+points, with a word of the other FIFO bank written at the next address, and
+the sdram reset failed seeds 1 to 4 at 23, 31, 39 and 23 points, with word
+counts such as 17 after 24 that the store never had.
 
 Trace stream reset skew
 -----------------------
 
 An sdram reset alone must end a trace read in progress with zero words and
 stream status 1 (specification, section Reset of one domain alone, row
-``sdram``). It clears the read side of the stream FIFO in ``usb_clk`` through
-a synchronizer of its own while the host bridge goes on taking words.
+``sdram``). It clears the write side of the stream FIFO at once and the read
+side on ``usb_clk`` edges through two flip-flops, while the host bridge goes
+on taking words. The read side shows no word once it has seen the reset
+(specification, section Trace reads).
 
 The stream part synthesizes the wrapper ``trace_read_unit.sv``. It holds
-``host_bridge`` and ``trace_reader`` with the top level's synchronizers of
-the sdram and ``usb`` resets, 664 flip-flops with an asynchronous control.
-The testbench ``tb_stream_skew.sv`` models the USB bridge chip, which takes a
-byte at every edge, and the read port of the SDRAM controller, which returns
-a burst 9 cycles after it accepts it. Every SDRAM word holds its address and
+``host_bridge`` and ``trace_reader`` with the top level's reset
+synchronizers, 680 flip-flops with an asynchronous control. The testbench
+``tb_stream_skew.sv`` models the USB bridge chip, which takes a byte at every
+edge, and the read port of the SDRAM controller, which returns a burst 9
+cycles after it accepts it. Every SDRAM word holds its address and
 a check byte, so no word read is zero. Each point sends a trace read of 96
 words and asserts the sdram reset for 64 core cycles at the point's offset
 after the edge at which the last byte of word 24, 25 or 26 moved, in turn,
@@ -2039,21 +1918,13 @@ cut must fall after the words sent before the reset and before the last
 word. The trailer must give stream status 1, and no byte may follow it.
 Every burst that the read engine reads must lie inside the range asked for.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Points failed
-   * - Every delay 0
-     - 0 of 281
-   * - Seeds 1 to 4
-     - 16, 18, 12 and 10 of 281
-
-On the current RTL the reset can clear the head position of the read side
-before its word count, and the bridge then takes the word of another
-position. The host receives the word of the next address or of the one after
-it where the word due was expected. Every stream is cut at word 27 to 30. The
-five runs take about 4.5 min.
+Every run passes on the current RTL, 281 of 281 points each, with every
+stream cut at word 28 to 31. The five runs take about 4.1 min of processor
+time. On the RTL of 8ee6507, where the sdram reset cleared the read side at
+once, seeds 1 to 4 fail at 16, 18, 12 and 10 points. There the reset clears
+the head position of the read side before its word count, and the host
+receives the word of the next address or of the one after it where the word
+due was expected.
 
 Trace read request reset skew
 -----------------------------
@@ -2063,7 +1934,9 @@ A loss of ``usb_clkout`` asserts the ``usb`` reset between 128 ns and
 USB clock). The reset clears the trace read request, the first word and the
 count one flip-flop at a time, and the read engine takes them in
 ``sdram_clk``. The engine must never read a word outside the range of a trace
-read that was sent.
+read that was sent, so it starts no burst until four ``sdram_clk`` cycles
+after it takes the range and drops the range if the ``usb`` reset has shown
+meanwhile (specification, section Trace reads).
 
 The readrequest part runs on the netlist of the stream part. The testbench
 ``tb_request_skew.sv`` sends a trace read whose first word and count have
@@ -2091,16 +1964,16 @@ run fails unless the engine has read bursts of a lost request at some
 points, so that the request is seen to cross before the loss.
 
 Every run passes on the current RTL, 225 of 225 points each, and the engine
-reads about three bursts of each lost request. It takes the range two or
-three ``sdram_clk`` cycles after the request rises, long before a loss can
-clear it. A copy of ``trace_reader`` that takes the range 15 cycles after it
-sees the request, about 170 ns after the request rises, passes with every
-delay 0 and with seed 1 and fails with seeds 2, 3 and 4 (4, 37 and 18 of 225
-points), where it reads words below the first word asked for. The five runs
-take about 1.5 min.
+reads 533 to 559 bursts of the lost requests in a run. The five runs take
+about 1.2 min of processor time. The RTL of 8ee6507, which took the range two
+or three ``sdram_clk`` cycles after the request rose and had no stage, passes
+as well, because a loss clears the range long after the engine has taken it.
+A copy of that ``trace_reader`` that takes the range 15 cycles after it sees
+the request, about 170 ns after the request rises, fails seeds 2, 3 and 4 at
+4, 37 and 18 points, where it reads words below the first word asked for.
 
 The failures of the other checks of these three parts were seen with the
-following copies, every delay 0.
+following copies of the RTL of 8ee6507, every delay 0.
 
 .. list-table::
    :header-rows: 1
