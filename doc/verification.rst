@@ -1569,7 +1569,8 @@ eighth rising edge that follows. ``tx_rst_n`` stays high.
    * - ``core_rst_n`` low
      - 8 core cycles
    * - Offsets
-     - 0 to 24 ns after E in steps of 0.25 ns, 97 points
+     - 0 to 24 ns after E in steps of 0.25 ns (97 points), then 28 to 160 ns
+       in steps of 4 ns (34 points)
    * - Runs
      - Every delay 0, then seeds 1 to 8
 
@@ -1580,13 +1581,14 @@ frame of each point whole: source A1:B2:C3:D4:E5:F6, status sequence 0,
 symbol 217, strobe count ``0xA4`` and every count 0. It may then send the
 frame of the second strobe, and only whole: status sequence 1, symbol 218,
 strobe count ``0xA5``, 37 accepted sections and every other count 0. Any other
-frame fails the point. The run reports the points at which the second frame
-was sent, but requires neither outcome.
+frame fails the point. A run also fails unless the second frame is sent at
+some points and dropped at others, so that the sweep crosses the stage.
 
-Every run passes on the current RTL, 97 of 97 points each, and drops the
-second frame at every point, because a reset within 24 ns of E always shows in
-the stage, which ends 100 to 120 ns after E. The sweep therefore never sees
-the second frame sent. The nine runs take about 4 min of processor time.
+Every run passes on the current RTL, 131 of 131 points each. The second frame
+is dropped at every point up to 72 to 84 ns after E and sent whole at every
+point from 76 to 88 ns on (the last 19 to 22 points of a run), where the core
+reset shows only after the stage has ended. The nine runs take about 5 min of
+processor time.
 
 The ``status_transmit`` of release 1.5, which loads the snapshot without a
 stage, fails seeds 1 to 8 at 3, 19, 13, 11, 6, 2, 2 and 1 points through
@@ -1647,7 +1649,7 @@ core cycles, and the next point starts 40 core cycles later.
    * - ``core_rst_n`` low
      - 8 core cycles
    * - Offsets
-     - -40 to +60 ns from the capture edge in steps of 0.25 ns, 401 points
+     - -40 to +120 ns from the capture edge in steps of 0.25 ns, 641 points
    * - Runs
      - Every delay 0 and seeds 1 to 8, then seeds 1 to 8 on the copy below
 
@@ -1663,19 +1665,18 @@ in the folder ``early_answer`` of the build folder, that captures on
 through ``SKEW_RTL`` and fails unless at least one of them fails, or if
 ``sed`` does not change exactly two lines.
 
-Every run passes on the current RTL, 401 of 401 points each, with 12 to 61
-reads served on seeds 1 to 8 and 1 with every delay 0. A reset that reaches
-``core_up`` less than 60 ns after the capture shows in ``core_running`` before
-the answer at 100 ns, so the sweep, which ends 60 ns after the capture, serves
-only reads whose reset reaches ``core_up`` late. The copy that answers a cycle
-after the capture fails seeds 1, 3, 5, 6, 7 and 8 at 65, 54, 49, 61, 53 and
-49 points and passes seeds 2 and 4. It fails between 16.25 ns and 0.25 ns
+Every run passes on the current RTL, 641 of 641 points each, with 241 to 301
+reads served and the others answered with status 1. A reset that reaches
+``core_up`` less than about 60 ns after the capture shows in ``core_running``
+before the answer at 100 ns. The copy that answers a cycle after the capture
+fails seeds 1, 3, 5, 6, 7 and 8 at 65, 54, 49, 61, 53 and 49 points and
+passes seeds 2 and 4. It fails between 16.25 ns and 0.25 ns
 before the capture edge, with values such as ``00400000`` served, where the
 reset has reached some bits of the register before the capture and
 ``reg_ready`` after it. The three-cycle answer of release 1.5 also passes
 this sweep, because the two cycles that the mend adds are for metastability
 and wider routes, which the simulation does not show, so the copy is the
-evidence that the part can fail. The 17 runs take under 40 s.
+evidence that the part can fail. The 17 runs take about 1 min.
 
 The failures of the other checks were seen with copies of
 ``host_register_port``, every delay 0. A port that captures a cycle late fails
