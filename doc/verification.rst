@@ -1585,10 +1585,9 @@ frame fails the point. A run also fails unless the second frame is sent at
 some points and dropped at others, so that the sweep crosses the stage.
 
 Every run passes on the current RTL, 131 of 131 points each. The second frame
-is dropped at every point up to 72 to 84 ns after E and sent whole at every
-point from 76 to 88 ns on (the last 19 to 22 points of a run), where the core
-reset shows only after the stage has ended. The nine runs take about 5 min of
-processor time.
+is dropped at every point from 0 to 24 ns, and sent whole at 19 to 22 of the
+34 points from 28 to 160 ns, where the core reset shows only after the stage
+has ended. The nine runs take about 5 min of processor time.
 
 The ``status_transmit`` of release 1.5, which loads the snapshot without a
 stage, fails seeds 1 to 8 at 3, 19, 13, 11, 6, 2, 2 and 1 points through
