@@ -488,11 +488,11 @@ Timing budgets
 
 Each budget below lists its terms with the source of each figure. A figure
 marked *measured* is a routed delay of nextpnr, read by ``flow/io_timing.py``
-from the release run of release 1.5, commit 6c48708, seed 1, at 136 blocks
+from the release run of release 1.6, commit 3025a0a, seed 1, at 136 blocks
 per layer. The tables of ``io_timing.rst`` of that seed were compared with
-this section and two figures changed from release 1.4 (commit 904611e): the
-routing of ``strobe_in`` (5.47 to 5.77 ns) and the ``sdram_dq`` enable (3.33
-to 4.04 ns) with the lag that follows from it.
+this section and three figures changed from release 1.5 (commit 6c48708): the
+routing of ``strobe_in`` (5.77 to 2.25 ns) and the ``sdram_dq`` enable (4.04
+to 3.48 ns) with the lag that follows from it.
 The table of clock insertion also counts ``phy_rst_n`` under ``core_clk``, the
 clock of its flip-flop in ``mdio_master``, as the report gives it.
 Every other pad and cell figure and every LVDS figure
@@ -1156,7 +1156,7 @@ sampling edge that sees the strobe high.
      - 1 sclk cycle
      - Derived
    * - Routing from the pad to the first flip-flop, without the input buffer
-     - 5.77 ns
+     - 2.25 ns
      - Measured, the release run, seed 1. The same for every edge, so it
        adds latency, not uncertainty.
    * - Clock insertion of that flip-flop, without the PLL and the edge clock
@@ -1248,7 +1248,7 @@ above.
      - Derived
    * - Enable of ``sdram_dq``, from the clock of the fabric flip-flop to the
        enable pin of the pad, worst of 32
-     - 4.04
+     - 3.48
      - Measured, the release run, seed 1
    * - Less the routing from the ODDRX1F to the pad of the data
      - 0.10
@@ -1264,7 +1264,7 @@ above.
        speed grade 8 gives 2.54, 0.74 and 2.19 ns (LVCMOS33), which nextpnr
        does not apply.
    * - Lag of the enable behind the first word, negative when it leads
-     - -6.45
+     - -7.01
      - Derived
    * - Margin of the first word, the smaller of the data margin and the
        data margin less the lag
@@ -1305,14 +1305,14 @@ READ.
      - 5.6
      -
 
-The measured 4.04 ns of the enable path and the enable time of the buffer only
+The measured 3.48 ns of the enable path and the enable time of the buffer only
 add to that margin. With 12 cycles the enable would rise at 110.0 ns, 4.4 ns
 before the SDRAM is sure to have let go. In the other direction the device
 lets go on the internal edge after the last write word, through the same
-4.04 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
+3.48 ns, the turn-off of the buffer and 0.5 ns of board. A READ sent on that
 same edge makes the SDRAM drive no earlier than 28.0 ns later (half a period,
 1.5 ns of output delay with the spread taken off, 0.5 ns of board, two
-periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 24.0 ns less the
+periods and ``tLZ`` of 1.0 ns, *assumed*). That leaves 24.5 ns less the
 turn-off time, for which nextpnr has no figure.
 
 Read data is launched by the SDRAM clock, so its window at the FPGA pins

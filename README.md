@@ -115,27 +115,16 @@ every sign-off run (the case runner, the four-state run and the netlist run)
 prints the size that it ran. Build products go to `build/`, which may be a
 link to a cache folder.
 
-## Status
+{{STATUS}}### Release 1.5, 136 blocks per layer
 
-This is release 1.5: release 1.4 with the reset crossings of the receive
-ports, the lane trim and the strobe decision mended, a check that finds every
-reset crossing of the synthesized design, reset skew tests on netlists, and
-five behaviours and the decision word's count stated in the specification.
-Its figures come from the release run, `make full` and `make regress` of
-commit 6c48708 at 136 blocks in a fresh clone with an empty build folder and
-an empty HOME (`runs/release.md`), unless a row names another run. Every stage
-of that run passed except `make ooc`, where the output path missed its
-out-of-context target on two of four seeds (the first open target below), and
-`make release-sims`, which stopped at the crossing check's own test because
-two of its broken copies of lane_trim no longer applied. Commit 121d4d3 mends
-only that test, and the test and the simulations after it then passed at
-121d4d3 in the same clone. The layout was placed and routed again from the
-changed RTL, with no ECO. Later commits change documents and run records
-only. `RELEASE_NOTES.md` lists
-what each release contains and how to rebuild every result. The figures of
-releases 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
-
-### Met at 136 blocks
+Release 1.5's figures come from its release run, `make full` and `make
+regress` of commit 6c48708 at 136 blocks (`runs/release.md`), and from the
+runs that a row names. They were not taken again and stand for that release
+only, before every reset crossing was mended. `make ooc` of that run missed
+the output path's target on two of four seeds (188.1 and 193.2 MHz against
+200), and `make release-sims` stopped at the crossing check's own test until
+commit 121d4d3. Its open targets were that out-of-context miss, the skew
+between pairs and 79 open reset crossings.
 
 | Target | Figure | Source |
 |---|---|---|
@@ -171,14 +160,6 @@ releases 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks) are kept below as their own.
 | Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI on 904611e (runs 18 and 19) | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
 | The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 6c48708 at 128 blocks, with the output delays, the trim sequencer, the registered mode decision and this release's reset mends, meet every clock with no hold violation (least margin usb_clk at 67.7 MHz against 60 on seed 2), pass the reset crossing, crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 28 (release run) |
 | Continuous integration within 20 minutes, aimed at 15 | `.ci/run` passed 14 of 14 steps in a clean clone of ca9a956 with an empty HOME in 10 min 17 s on a machine that ran nothing else, the reset crossing check and the three parts of the reset skew test among them; `make test` passed 14 of 14 in 13 min 1 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
-
-### Open
-
-| Target | Best figure | Cause |
-|---|---|---|
-| Out-of-context timing, every unit a third above its clock | 50 of 52 runs met, 74 of 76 clock figures; the output path's lvds_sclk at 226.0, 188.1, 205.8 and 193.2 MHz on seeds 1 to 4 against 200, the misses 25% and 29% above the 150 MHz clock; every other unit as in release 1.4 | The path from a pair's `pending` flag through the OR over the fourteen pairs and the mode decision into the registered decision of `framer_mode`, release 1.4's path, took 0.9 ns more routing after the staged trim load changed the unit's placement. The whole design meets lvds_sclk at 190.8 MHz or more on every seed. After the release, commit 56a1141 reduces the settled and pending flags in groups of four pairs ahead of their flops, with the same values in every cycle, and the output path alone then meets lvds_sclk at 209.3 to 228.0 MHz on the four seeds. `make ooc` of every unit has not been run on it (`runs/ooc.md`) |
-| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
-| Each domain's reset alone safe in mid-traffic, with no flip-flop sampling a value that a reset is clearing | Of the 129 reset crossings that `make resets` finds in the synthesized design, 50 take an accepted form and 79 are open: the trace capture, trace store and stream FIFO on a core or `sdram` reset alone, the framer behind the output FIFO, the status frame snapshot and the register port's answer on a core reset, and the trace read engine on a loss of `usb_clkout` (`doc/interface.rst`, Reset crossings in the synthesized design) | The check was written in this release and found these paths; the receive ports, the trim load and the strobe toggle and count were mended, the rest were not analyzed path by path or mended. A partly cleared value there can corrupt a trace record, a status frame or the symbol that the reset cuts, or answer a register read with a cleared value |
 
 ### Release 1.4, 136 blocks per layer
 
@@ -352,7 +333,7 @@ again and stand for that release only.
 | Continuous integration within 20 minutes | `make test` passes 9 of 9 steps in 8 min 21 s in the release run's fresh clone, and took 9 min 45 s in that of 30f3823 on a machine that ran nothing else; `.ci/run` passed on a clean clone with an empty HOME in 10 min 9 s at a load average of 16 to 39 (commit 2f7cfd8) | `runs/ci_time.md` |
 ## Known issues
 
-Items 1, 35 and 40 are the open targets above.
+Item 1 is the open target above.
 
 1. LVDS skew between two pairs is bounded before trimming at 470 ps in one
    bank and 570 ps across banks 2 and 3, above a quarter bit of 417 ps,
@@ -458,7 +439,7 @@ Items 1, 35 and 40 are the open targets above.
     Verilator, unknown in Icarus).
 20. In the `lvds` reset cases only the first of the three reads after the
     reset is the first access; the other two follow about 2 us and 4 us later,
-    because each command may hold the bus for 1.95 us. A MOVES window stays
+    because each command may hold the bus for 2.00 us. A MOVES window stays
     open until a poll sees every pair settled, so an extra move inside that
     span would be excused. The stop of `lvds_sclk` that the model counts
     (1,385 to 1,452 ns) is bounded from the top level's clock sequence and was
@@ -546,45 +527,65 @@ Items 1, 35 and 40 are the open targets above.
 34. The lvds reset request now goes through one flip-flop on `osc_clk`.
     osc_clk fell to 128.9 to 153.8 MHz in run 25 from 136.3 to 173.9 in run
     24, and the release run gave 145.8 to 168.4 against 125.
-35. 79 reset crossings are open (the last open target above). The reset
-    crossing check lists them in `flow/reset_crossings.tsv` with what a
-    partly cleared value can do on each, but they were neither analyzed path
-    by path nor mended. The register port's answer is among them: it waits
-    three core cycles for the synchronized core state, which covers reset
-    routes that differ by less than about a core cycle, and a longer wait
-    would change the command time.
+35. The accepted forms rest on the reset skew model: an asynchronous reset
+    reaches its flip-flops through routes that differ by at most about a core
+    cycle, and a reset taken as data into a synchronizer arrives no later than
+    the clears that it stands for. No check bounds the routes of a reset net.
+    The stages are sized from that model with margin, among them eight
+    `tx_clk` cycles for the status snapshot, five core cycles for the register
+    answer, four `sdram_clk` cycles for the trace read range and one
+    flip-flop more on each FIFO pointer than its clear takes. The simulations
+    show no metastability, so the cycle that the register answer and the
+    status stage keep for it is argued, not shown (`doc/verification.rst`,
+    reset skew sections).
 36. The reset crossing check sees structure, not time. The forms that it
     accepts rest on cycle counts in the RTL and on arguments in
-    `flow/reset_crossings.tsv`, and only the receive port, the lane trim and
-    the strobe decision have a reset skew test. It follows every LUT input,
+    `flow/reset_crossings.tsv`. Each mended path has a reset skew part, but the
+    forms one flip-flop, falls only, refreshed snapshot, cut output, not
+    sampled and clock stopped have none. The check follows every LUT input,
     whether the LUT uses it or not, and names a flip-flop by its net or its
     RTL line, so a rename can make a row stale (`doc/interface.rst`, Reset
     crossings in the synthesized design).
 37. The trim stage of eight sclk cycles covers reset routes to
-    `core_running` and to the held bus that differ by up to a core cycle. No
-    check bounds the routes of an asynchronous reset, so this rests on the
-    reset skew model of the test (up to 0.85 of a period) and on nextpnr
-    timing each reset net against its clock. The gating proof runs lane_trim
-    with a stage of four cycles, because its broken copies ran out of depth at
-    eight (`doc/verification.rst`, Lane trim gating).
+    `core_running` and to the held bus that differ by up to a core cycle. The
+    gating proof runs lane_trim with a stage of four cycles, because its broken
+    copies ran out of depth at eight (`doc/verification.rst`, Lane trim
+    gating), and with the grouped flags the solver takes about a fifth longer,
+    so the proofs may take 600 s in place of 120.
 38. The reset skew tests delay only the asynchronous controls, with one
-    spread per run, and sweep one reset each: `rx_arst_n` (not the link-loss
-    hold or the core reset), the core reset at a trim load, and the lvds
-    reset at a strobe. Receive seed 2 and strobe seeds 2 and 4 never show the
-    fault of release 1.4's RTL. The event count of `strobe_event_sync` is not
-    swept, because with delays on the resets only its flag reaches every count
-    flip-flop at once.
-39. An `rx[p]` reset or a link loss now clears the MAC two or three `rx_clk`
+    spread per run, and sweep one reset each, with ideal models around the
+    unit. The register part also passes release 1.5's three-cycle answer and
+    the read request part release 1.5's read engine, so each shows that it can
+    fail only on a copy made for it. The framer part with release 1.5's FIFO
+    wiring fails seeds 2 to 4 and passes seed 1 with the current FIFO. The
+    capture part drives no frames, so only symbol records are swept. The event
+    count of `strobe_event_sync` is not swept, because with delays on the
+    resets only its flag reaches every count flip-flop at once.
+39. An `rx[p]` reset or a link loss clears the MAC two or three `rx_clk`
     cycles after its request, so a frame that ends in those cycles is still
     committed whole. A trim load reaches the cells eight sclk cycles later,
-    and the core takes a strobe two sclk cycles later, than in release 1.4. The
-    model's nominal strobe take moved with it, so a seed of generator version
-    4 draws a case that can differ slightly from the one that release 1.4
-    drew.
-40. The output path misses its out-of-context target of 200 MHz on lvds_sclk
-    on two of four seeds (188.1 and 193.2 MHz, the first open target above),
-    on the path from the pending flags of the lane trim into the registered
-    mode decision. The release run's place and route of the whole design
-    meets lvds_sclk at 190.8 MHz or more on every seed at 136 blocks and
-    184.2 MHz or more at 128. Since commit 56a1141 the output path meets
-    200 MHz out of context on all four seeds (209.3 to 228.0 MHz).
+    and the core takes a strobe two sclk cycles later, than in release 1.4.
+    The model's nominal strobe take moved with it, so a seed of generator
+    version 4 draws a case that can differ slightly from the one that release
+    1.4 drew.
+40. A reset of either side of an asynchronous FIFO reaches the other side two
+    or three of its clock edges later, and each side stays cleared for two
+    edges after its own release. A reset must last at least four cycles of
+    the slower clock of the FIFO, so that the side that it resets does not
+    sample the far pointer again before the far side has cleared it. The
+    design's resets are longer (the 64-cycle `DOMAIN_RESET` pulse, the loss of
+    `usb_clkout`), but nothing in the documents bounds how long a loss of PLL
+    lock lasts. The output FIFO sees a new word one read cycle later than in
+    release 1.5.
+41. A core reset within about 100 ns after a strobe drops that strobe's status
+    frame, and a status frame now leaves 116 to 124 ns after its strobe in
+    place of 52 to 60 ns. An `sdram` reset clears `TRACE_WORDS` and
+    `TRACE_STATUS` bits 0 and 2 within four core cycles, not at once.
+42. The command time grew from 117 to 120 `usb_clk` cycles with the register
+    answer. Seven case recipes and three model tests that placed a command
+    right behind another moved that command 50 to 100 ns later.
+43. The specification says that nothing but the listed causes drops a trace
+    record, but the RTL drops a symbol record that begins while the previous
+    one is still being written. This was seen only in the capture part of the
+    reset skew test with strobes 5 core cycles apart, which the minimum strobe
+    interval of 1,731 cycles rules out, and was not changed.

@@ -1,5 +1,51 @@
 # Release notes
 
+## Release 1.6
+
+Release 1.6 mends every reset crossing that release 1.5 left open, so that
+the reset crossing check finds 100 paths in the synthesized design and every
+one takes an accepted form. A status frame could go out with fields of no
+strobe, the framer could send a data word or a header that a core reset had
+partly cleared, the trace could write SDRAM words out of order or show word
+counts that the store never had, and the host could receive a stream word of
+the wrong address. Each side of the three asynchronous FIFOs now takes only
+its own domain's reset at once and the other domain's through two
+flip-flops, with its Gray pointers one flip-flop further and its RAM written
+from a stage that a reset clears within the cycle. The status snapshot, the
+register answer, the capture total and the trace read range wait for the
+synchronized reset state and are dropped if it falls. Six more reset skew
+parts sweep these paths, each failing on the RTL without its mend or on a
+copy without its form. The output path meets its out-of-context target
+again, and the command time grows to 2.00 us (120 `usb_clk` cycles). The
+specification states which output mode a strobe takes at the pins. The README
+gives what is met and what is open, each figure with its commit and run
+record, and the known issues. Release 1.5's figures stay as its own.
+
+### Changes from release 1.5
+
+| Change | Where |
+|---|---|
+| Each FIFO side takes its own domain's reset at once and the other domain's through two flip-flops on its own edges (`*_peer_rst_n`, `*_cleared`); each Gray pointer crosses three flip-flops; the RAM is written a cycle after a word is taken from a stage whose enable the write reset clears; the read side's fetch decision starts from flops only | `rtl/core/cells/dlrx_async_fifo.sv`, specification section Reset crossings |
+| The output FIFO's sides on the core and lvds resets alone, the framer's landing and head registers cleared with the read side | `rtl/core/output_path.sv`, `rtl/core/framer_lvds.sv` |
+| The capture FIFO's sides on the core and sdram resets alone, the trace status in core_clk on the board reset with the sdram reset clearing the word count on edges, the capture total and full flag used six sdram_clk cycles after the request falls | `rtl/core/trace_store.sv`, `rtl/core/dlrx_core.sv`, specification section Capture and resets |
+| The stream FIFO's sides on the sdram and usb resets, no word shown once the read side has seen an sdram reset, the trace read range staged four sdram_clk cycles and dropped on a usb reset | `rtl/core/trace_reader.sv`, specification section Trace reads |
+| The status snapshot staged eight tx_clk cycles on the transmit side and dropped if the synchronized core state falls; the first preamble byte leaves 116 to 124 ns after the strobe | `rtl/core/status_transmit.sv`, specification section Status frames |
+| The register port answers five core cycles after it captures the read data, in place of three; the command time is 120 `usb_clk` cycles (2.00 us) in the specification, the model, the testbench and the bench tools | `rtl/core/host_register_port.sv`, `scripts/command_time.py`, `model/`, `bench/`, specification section Command time |
+| The lane trim's settled and pending flags reduced in groups of four pairs ahead of their flops, for the output path's lvds_sclk | `rtl/core/lane_trim.sv` |
+| Reset skew parts status, register, framer, capture, stream and read request, with shared bench includes; the rewriter takes the netlists of the trace read path | `tests/unit/reset_skew/`, verification sections of the same names |
+| Every row of `flow/reset_crossings.tsv` accepted, no open row | `flow/reset_crossings.tsv`, interface document section Reset crossings in the synthesized design |
+| The strobe's mode at the pins: honoured two sclk cycles after its sampling edge, an applied mode at the pins two cycles later | specification section Output modes |
+| The lane trim gating proofs may take 600 s | `tests/unit/trim_gating/*.sby` |
+
+### Rebuilding every result
+
+As for release 1.4 below. `make full` rebuilds every result from the
+committed files, the 128-block place and route among them, and `make regress`
+runs the random regression. The release figures come from `make full` and
+`make regress` of commit 3025a0a in a fresh clone with an empty build folder
+(`runs/release.md`). Later commits widen the sweeps of the status and
+register parts of the reset skew test and change documents and run records.
+
 ## Release 1.5
 
 Release 1.5 mends the reset crossings that release 1.4 left in the receive

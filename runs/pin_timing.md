@@ -272,3 +272,28 @@ moved, and the interface document now takes them from this run:
 Seeds 2, 3 and 4 had the `sdram_dq` enable at 3.43 to 4.35 ns and `strobe_in`
 at 3.71 to 4.10 ns. The margin of the first word stays 2.80 ns on every seed,
 since the enable leads the word.
+
+## Release run of release 1.6, commit 3025a0a
+
+`flow/io_timing.py` in `make pnr` of the release run of 3025a0a
+(`runs/release.md`) passed on every seed at 136 blocks, and in `make
+pnr-b128` on every seed at 128 blocks. At 136 blocks, seed 1:
+
+    io_timing: SDRAM write: 32 sdram_dq enables come from fabric, 3.48 ns to the T pin; the enable lags the first word by -7.01 ns with the assumed buffers, write setup margin 2.80 ns
+    io_timing: PASS: every pin on its I/O register with its delay, the LVDS and SDRAM read budgets hold
+
+A diff of `io_timing.rst` of seed 1 against release 1.5's shows the same
+figures for the pins on I/O registers, the LVDS skew and the SDRAM read round
+trip. The two fabric paths moved again, and the interface document now takes
+them from this run:
+
+| Figure, seed 1 | Release 1.5, 6c48708 | Release 1.6, 3025a0a |
+|---|---|---|
+| `sdram_dq` enable, fabric to pad, worst of 32 | 4.04 ns | 3.48 ns |
+| Lag of the enable behind the first word | -6.45 ns | -7.01 ns |
+| `strobe_in` pad to first flip-flop | 5.77 ns | 2.25 ns |
+
+Seeds 2, 3 and 4 had the `sdram_dq` enable at 3.58 to 4.19 ns and `strobe_in`
+at 2.21 to 3.13 ns. The clock insertion table counts six fabric registers on
+`core_clk` and two on `osc_clk`, against seven and one.
+The margin of the first word stays 2.80 ns on every seed.

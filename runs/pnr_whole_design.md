@@ -1086,3 +1086,47 @@ against 6.67. nextpnr counts 56,457 LUT4 and 26,397 flip-flops at 136 and
 56,218 and 26,374 at 128. The least margin is rx_clk[2] at 133.3 MHz against
 125 on seed 4 at 136 blocks, then core_clk at 59.7 MHz against 50 on seed 1.
 `runs/placement.png` is seed 1 of run 29.
+
+## Runs 30 and 31: release run of release 1.6, commit 3025a0a
+
+`make pnr-b128` at 128 blocks (run 30) and `make pnr` at 136 blocks (run 31)
+as part of `make full` of commit 3025a0a in a fresh clone with an empty build
+folder (`runs/release.md`). The 128-block run started with `make test` and
+the 136-block run after `make ooc`. Each first ran the reset crossing check of
+its own synthesis (100 crossings, 100 accepted, none open, PASS at both
+sizes). Place and route took 28 to 44 min per seed at 128 and 21 to 25 min at
+136, and the stages 3,006 s and 1,818 s with their synthesis. No ECO was
+used.
+
+| 136 blocks, 3025a0a (run 31) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 67.3 | 62.7 | 59.9 | 61.9 |
+| lvds_sclk (150) | 194.1 | 193.8 | 190.0 | 203.1 |
+| osc_clk (125) | 165.9 | 176.4 | 169.9 | 167.8 |
+| rx_clk[0] to rx_clk[3] (125) | 165.2, 173.8, 165.6, 179.8 | 183.9, 170.0, 172.8, 179.1 | 184.1, 168.9, 187.4, 149.3 | 170.6, 157.5, 197.7, 195.3 |
+| sdram_clk_pll (100) | 135.2 | 132.2 | 121.5 | 133.5 |
+| usb_clk (60) | 70.2 | 74.5 | 75.6 | 75.2 |
+
+| 128 blocks, 3025a0a (run 30) | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| core_clk (50) | 63.1 | 70.3 | 66.0 | 67.0 |
+| lvds_sclk (150) | 180.7 | 193.1 | 210.9 | 195.1 |
+| osc_clk (125) | 179.4 | 171.5 | 169.6 | 170.8 |
+| rx_clk[0] to rx_clk[3] (125) | 187.1, 181.5, 188.4, 198.3 | 184.7, 197.2, 152.2, 169.5 | 178.3, 191.5, 165.6, 190.8 | 181.6, 192.9, 190.8, 197.2 |
+| sdram_clk_pll (100) | 145.7 | 124.9 | 135.8 | 124.7 |
+| usb_clk (60) | 73.2 | 73.6 | 72.2 | 70.8 |
+
+    release: seed1 met; others met: seed2, seed3, seed4; unreported: none; PASS   (both runs)
+
+At both sizes every seed meets every clock with no hold violation, routes 9
+of 9 global buffers on global networks, passes the crossing check and the pin
+check with its output-delay rule, and packs a bitstream. The crossing check
+finds 1,687 endpoints in 22 crossings on every seed, against 1,693 in release
+1.5: each FIFO side now takes the other domain's reset through a two-flop
+synchronizer of its own and the combined FIFO reset synchronizers are gone.
+The core_clk to lvds_sclk crossing, the trim handshake among it, has its worst
+delay at 3.24 to 3.72 ns at 136 blocks and 2.84 to 3.73 ns at 128, against
+6.67. nextpnr counts 57,023 LUT4 and 26,874 flip-flops at 136 and 56,690 and
+26,851 at 128. The least margin is usb_clk at 70.2 MHz against 60 on seed 1
+at 136 blocks (17%), then rx_clk[3] at 149.3 MHz against 125 on seed 3.
+`runs/placement.png` is seed 1 of run 31.

@@ -33,6 +33,19 @@ review item R2 and the 6-bit case R3; neither dropped an in-spec section.
 The runs in this section and in the two release sections below are at 128
 blocks per layer.
 
+## Release run of release 1.6, commit 3025a0a, 136 blocks
+
+The same run as part of the release run of 3025a0a (`runs/release.md`), with
+the reset mends of this release in the design. All five cases passed in 17
+to 19 s each, and the summary of `flow/rate_summary.py` equals release 1.5's
+row for row (compared as text with the log of that release run): 6,528 REs
+out on every one of 31 symbols, latency 760, `STORE_OVERRUN` 0, no drop, the
+same sections accepted, RX_DV occupancy and frames put off. The trace read of
+`trace_rate_one_block` moved 4,004 bytes after the header in 80.400 us,
+49.80 MB/s, against 80.233 us, with no record dropped. `make bench-full` then
+passed the output check on the lane captures of `rate_bfp9` and
+`rate_short_sections`.
+
 ## Release run of release 1.5, commit 6c48708, 136 blocks
 
 The same run as part of the release run of 6c48708 (`runs/release.md`), with

@@ -1,5 +1,35 @@
 # Release runs
 
+## Release 1.6, commit 3025a0a, 136 blocks
+
+`make full PYTHON=/usr/bin/python3 BUILD=build` and then `make regress
+PYTHON=/usr/bin/python3 BUILD=build` in a fresh clone of commit 3025a0a at
+`/tmp/release10`, with `build/` a link to an empty folder, an empty HOME and
+only the tool folders on PATH, `BLOCKS` at its default of 136. `make full`
+started at 06:56:18 and ended at 08:08:35, 4,337 s (72 min 17 s) later, with
+`test: 7 passed, 0 failed` and exit 0. `make pnr-b128` ran beside the other
+stages from the start, and two reset skew parts ran on the same machine for a
+while.
+
+| part | result | wall time |
+|---|---|---|
+| `make test` | 14 of 14 steps; 51 of 51 short cases, 49 at 136 blocks and two at 128; the reset crossing check with 100 paths, all accepted; the order case; 5 of 5 random cases of CI; 4 of 4 planted faults caught; 28 of 28 unit test jobs, the reset skew test in its nine parts among them; 5 of 5 bench folders (`runs/ci_time.md`, `runs/reset_crossings.md`, `runs/faults.md`) | 850 s |
+| `make model` | both models pass, nine planted faults caught (`runs/protocol_models.md`) | 101 s |
+| `make ooc` | 52 of 52 runs met, 76 of 76 clock figures, the output path's lvds_sclk at 217.7 to 233.5 MHz against 200 (`runs/ooc.md`) | 354 s |
+| `make pnr` | every seed meets every clock and check and packs a bitstream, release rule met (`runs/pnr_whole_design.md`, run 31, `runs/pin_timing.md`) | 1,818 s with its synthesis |
+| `make pnr-b128` | every seed at 128 blocks meets every clock and check and packs a bitstream, release rule met (run 30) | 3,006 s with its synthesis, beside the stages above |
+| `make bench-full` | the output check passes on the lane captures of `rate_bfp9` and `rate_short_sections` at 136 blocks | 24 s |
+| `make release-sims` | 5 of 5 line-rate cases (`runs/rate_runs.md`); the crossing check's own test; coverage 98.5% of rtl/core over the 51 short cases; the four-state run and the netlist run (`runs/simulation.md`) | 1,190 s |
+
+{{REGRESS}}
+
+After the run, commit 7f02143 widened the status part of the reset skew test
+to 160 ns after the strobe and the register part to 120 ns after the capture,
+so that each sees both outcomes on the mended RTL. Both parts passed by hand
+on it (status 131 points, register 641 points, every delay 0 and seeds 1 to 8,
+and the register part's early copy failing six of the eight seeds). The other
+commits after 3025a0a change documents and run records.
+
 ## Release 1.5, commit 6c48708, 136 blocks
 
 `make full PYTHON=/usr/bin/python3 BUILD=build` and then `make regress

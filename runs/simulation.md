@@ -3,6 +3,21 @@
 Runs of the top-level testbench with `tests/tb/run_cases.py`, Verilator 5.046,
 on a 15-core machine shared with place and route runs.
 
+## Release run of release 1.6, commit 3025a0a, 136 blocks
+
+`make release-sims` of the release run of 3025a0a (`runs/release.md`). The
+short set of `make test` passed 51 of 51 cases, the longest register command
+1.067 us (64 `usb_clk` cycles against the command time of 120) in
+`trace_full`. Coverage of the 51 cases gave 98.5% of rtl/core (2,836 of 2,879
+lines), with `dlrx_async_fifo`, `status_transmit`, `trace_store`,
+`trace_reader`, `framer_lvds` and `lane_trim` at 100% and
+`host_register_port` at 97.9%. The four-state run passed `smoke` (360,665 pin
+changes, none with an unknown pin) and `lane_trim_one_interval` (341,035, and
+2,192 with an unknown on the moving pair inside its two windows), and its
+four planted unknowns gave the required outcomes. The netlist run passed both
+cases with the same bits excused as in release 1.5 (768 and 192), 102
+counters and 52 configuration registers read through the USB pins.
+
 ## Four-state and netlist runs with a mode and a trim, commits 3aa6c04 and ba99ad1, 136 blocks
 
 Design review B5 found that a four-state run with a trim fails by
