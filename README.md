@@ -115,7 +115,68 @@ every sign-off run (the case runner, the four-state run and the netlist run)
 prints the size that it ran. Build products go to `build/`, which may be a
 link to a cache folder.
 
-{{STATUS}}### Release 1.5, 136 blocks per layer
+## Status
+
+This is release 1.6: release 1.5 with every reset crossing of the
+synthesized design in an accepted form, six more parts of the reset skew
+test, the output path's out-of-context target met again, a command time of
+2.00 us and the strobe's output mode stated at the pins. Its figures come from
+the release run, `make full` and `make regress` of commit 3025a0a at 136
+blocks in a fresh clone with an empty build folder and an empty HOME
+(`runs/release.md`), unless a row names another run. Every stage of that run
+passed, and `make regress` after it passed 204 of 204 random cases. The layout
+was placed and routed again from the changed RTL, with no ECO. Later commits
+widen the sweeps of the status and register parts of the reset skew test,
+which passed by hand at 7f02143, and change documents and run records only.
+`RELEASE_NOTES.md` lists what each release contains and how to rebuild every
+result. The figures of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks)
+are kept below as their own.
+
+### Met at 136 blocks
+
+| Target | Figure | Source |
+|---|---|---|
+| Every unit of the requirements at full size | 4 RGMII ports with their status transmitters, 4 parsers and 4 decompressors, the merge store (64 queues, 16 banks, 3 buffers), readout, LVDS framer with its output modes and mode control, lane trim and an output delay per pair, trace capture and store, SDRAM controller, trace reader, host bridge with register bus and counters, MDIO master; 60,315 of 83,640 TRELLIS_COMB, 26,874 flip-flops, 840 LUT RAMs, 102 of 208 block RAMs, 64 of 156 multipliers, 139 I/O | release run, pack step of `make test` |
+| Every clock and hold on the release seed and on at least one other, all four seeds reported | All four seeds meet every clock with no hold violation (release seed 1: core_clk 67.3 MHz against 50, lvds_sclk 194.1 against 150, sdram_clk_pll 135.2 against 100, usb_clk 70.2 against 60, rx_clk 165.2 to 179.8 against 125, osc_clk 165.9 against 125; the least margin on any seed is usb_clk at 70.2 MHz on seed 1, then rx_clk[3] at 149.3 MHz on seed 3); each seed placed and routed in 21 to 25 min | `runs/pnr_whole_design.md`, run 31 (release run) |
+| Every clock on a global network | 9 of 9 global buffers routed on global networks on every seed; every constrained clock without a timed path listed with its reason | `make pnr` summary, release run |
+| Bitstream | Packed from all four seeds after every clock, hold, crossing and pin check passed (not committed) | release run |
+| Clock crossings in the routed design | 1,687 endpoints in 22 crossings on every seed, each synchronized and within its bound, among them the two handshakes of the lane trim (worst 3.24 to 3.72 ns from core_clk into `lvds_sclk` against 6.67), each receive port's `DOMAIN_RESET` request and link-loss hold, and the clear synchronizer by which each FIFO side takes the other domain's reset | release run |
+| Every reset crossing in an accepted form | `make resets` finds 100 paths in the synthesized design on which a reset asserts into logic that a flip-flop outside that reset samples, and each matches a row of `flow/reset_crossings.tsv` in an accepted form (clear on edges, staged and dropped, one flip-flop, falls only, refreshed snapshot, cut output, not sampled, clock stopped), none open, at 136 and at 128 blocks; the check fails on an unlisted path, a stale row, an unknown cell and a bad list | `runs/reset_crossings.md`, run 13; release run, every CI run and before each place and route |
+| Reset skew tests of the mended paths | On netlists whose asynchronous controls each arrive through a delay of their own (up to 0.85 of a period), every run with no failed point: an `rx[p]` reset across the end of a frame (145 points, every delay 0 and seeds 1 to 4), a core reset across a trim load (481, seeds 1 to 8), an lvds reset across a strobe (225, seeds 1 to 4), a core reset across a status snapshot (131, seeds 1 to 8, the frame both dropped and sent whole), across a register read (641, seeds 1 to 8), across a symbol that the framer sends (601, seeds 1 to 4), a core or sdram reset across a trace capture (162, seeds 1 to 4), an sdram reset across a trace stream (281, seeds 1 to 4) and a loss of `usb_clkout` across a trace read request (225, seeds 1 to 4). On release 1.5's RTL the status, framer, capture and stream parts fail; the register and read request parts fail on copies that answer a cycle after the capture or take the range 15 cycles late | `doc/verification.rst`, reset skew sections; `runs/reset_crossings.md`; release run and every CI run; the status and register sweeps of 7f02143 by hand |
+| Every pin on its I/O register, input delay and output delay | Every USB, SDRAM, RGMII and LVDS pin on its I/O registers, the USB inputs on 59 delay taps (zero hold) and the RGMII inputs on 39, and each of the 14 LVDS pairs through its output delay in its IOLOGIC at code 64 with its control pins on `lvds_sclk`, in the routed netlist of every seed | `flow/io_timing.py`, release run; `runs/pin_timing.md` |
+| Every pin has its site and standard | 139 pins placed, LVDS on 14 true pairs in banks 2 and 3 | `make pins`, every CI run |
+| External interface budgets | Every budget of `doc/interface.rst` takes the routed figures that nextpnr gives from the release seed (two fabric paths moved from release 1.5: `strobe_in` 2.25 ns, the `sdram_dq` enable 3.48 ns), the rest marked assumed; each LVDS pair, the frame pair included, within 360 ps of the forwarded clock pair against a quarter bit of 417 ps; SDRAM read capture on the rising edge inside its window | `doc/interface.rst`, `runs/pin_timing.md`, release run, seed 1 |
+| Out-of-context timing, every unit a third above its clock | 52 runs of 13 units on four seeds all met at 136 blocks, 76 of 76 clock figures; the output path's lvds_sclk at 217.7 to 233.5 MHz against 200, the tightest the merge store at 75.2 MHz against 67 | `runs/ooc.md`, release run |
+| Output modes and lane trim (design review L1 to L5, B5) | 13 cases at 136 blocks through the USB pins: release 1.2's eight, and an `lvds` reset in PRBS7 mode in mid-pattern, in mid-move with the move ending after the reset and before normal output resumes (also on the FPGA map with the DELAYF model), and with a code held, each with `OUTPUT_MODE`, `LANE_STATUS` and `TRIM` read right after the reset; a strobe missed in PRBS7 mode with `FRAMER_MISS` at the model's 1; a mode and trim in one strobe interval for the four-state and netlist runs. The pin checks excuse a pair only inside its move window, and fail with the windows opened 2 us late; planted fault F04 is caught | `doc/verification.rst`, Output modes and lane trim; release run, `make test` |
+| Lane trim gating (design review V2) | No pair's code or reached value changes while the applied mode is normal, a return to normal from a test mode applies only with every pair settled and no code pending or landing, and a code held across an `lvds` reset stays held, on lane_trim with the framer's own mode control and both versions of the delay cell, by k-induction at 128 and 136 blocks, with the properties of release 1.3 on the registered decision and lane_trim's load stage at four cycles in place of eight; twelve broken copies each fail, among them one that takes the arrival of a code into the registered decision | `doc/verification.rst`, Lane trim gating; every CI run |
+| Speed bridge pointer conversion | The two-step Gray conversion equals the one-step conversion two `rx_clk` cycles later for every input sequence, at both widths used (13 and 10 bits), and every Gray code that a side sends is that of its own pointer at the pointer's width, by k-induction; five broken copies each fail, the one with the old increment of the length queue by its induction step | `doc/verification.rst`, Speed bridge Gray conversion; every CI run |
+| SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
+| Short top-level cases at 136 blocks, every register access through the USB pins | 51 of 51 pass, 49 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128, among them the 13 cases of the output modes and the lane trim, the cutoff and malformed edges at and one past block 136, bank hammer, symbol wrap, strobe interval edges and trace outcomes; every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.067 us against 2.00 us) | release run, `make test` |
+| Constrained-random regression at the top level (design review V1, V3 to V5) | `make regress`: 200 seeds of 31 symbols of generator version 4, 120 of them at line rate on four ports, and one of 280 symbols at line rate on four ports with the symbol number wrapping, all passing against the model at 136 blocks, with every RE of every symbol, every counter, STORE_OVERRUN and the status frames compared; frames kept 12 core cycles clear of every cutoff and window opening and link events 92 cycles clear, 11.6% of frames moved and 3.7% dropped; every generator bin and every testbench bin reached, four writes to one bank in one cycle in 173 of 204 cases and queue-full stalls on every port in 167; the committed recipes of the three seeds that failed in release 1.4 (two RTL faults and one model fault, all fixed) pass by name; F01 and F02 caught by each CI seed | `runs/regression.md`, release run |
+| Arrival order (design review V7) | One symbol of 76 sections on 299 REs, 174 of them written by several ports and 133 won on the tie order by port, with two hot banks, sent in six orders (reordered within each port, ports interleaved, sections regrouped into frames, start delays and gaps moved by more than a frame time, and all of these at once): every order's LVDS words bit-identical to the others and to the model at 136 blocks; an order with one priority changed and a capture with one bit flipped each fail | `doc/verification.rst`, Arrival order; release run and every CI run |
+| One register map for the model, the host program and the specification | The reference model takes every register address and field from the bench register map, which its test compares with the specification's tables (177 addresses); a copy of the map with `TRIM` moved is caught; the bench package imports nothing of the model | `doc/verification.rst`, Bench tools; every CI run |
+| Host program (design review B4) | A live session over the lock-step pipe at 136 blocks runs the trim procedure in PRBS7 mode while symbols go out and a streamed trace read that decodes to the same records as one whole read; run twice, it gives identical byte logs; a wrong command byte, a wrong tag, a short stream and a silent link each give their own error and exit 3; the register map agrees with the specification's register tables and a changed copy of either fails; the board transport exits 3 with one line when no bridge is attached | `doc/verification.rst`, Bench tools; release run, `make test` |
+| Bench exports (design review B2) | `smoke`, `strobe_interval_edges` and `rate_bfp9` at 136 blocks replay in the testbench from their exported files alone with every RE of every slot exact; `smoke` also with every frame at either end of its window; `link_loss_committed` and seven other cases refused with their reasons | release run, `make test` |
+| Output check (design review B1) | Passes on the testbench's lane captures of four short cases and, in `make full`, of `rate_bfp9` and `rate_short_sections` at 136 blocks; passes with the counts offset by 192 and 1 and on 300 slots; fails on a flipped bit, a dropped symbol and two swapped lanes, each with its report line | release run, `make test` and `make bench-full` |
+| Trace decoder (design review B3) | The bytes of every trace read response of eight cases at the USB pins decode to the model's records, the partial reads of `trace_full` and the stream that `sdram_reset_mid_read` cuts (reported with the trailer's reason) among them; a corrupted record fails | release run, `make test` |
+| Independent tests of the bench tools | 147 tests written from the documents alone, with their own encoders, pass against the four tools | release run, `make test` |
+| Line rate at 136 blocks, four ports, 31 symbols each | 9-bit BFP, 6-bit BFP, 8-bit mu-law, short sections and `trace_rate_one_block` with a trace read running: no drop of an in-spec section, 6,528 REs out on every symbol as counted from the lanes, latency 760 sclk cycles on every symbol, STORE_OVERRUN 0; RX_DV high on 98.0% to 99.1% of each port's line time (frames put off only at the end of the stream, see `runs/rate_runs.md`); every figure of the summary equals release 1.5's | `runs/rate_runs.md`, release run |
+| Trace at line rate with a trace read running (design review R5), trace read rate | `trace_rate_one_block`: one-block sections on the traced port with no record dropped while 1,000 words stream out at 49.80 MB/s with the bridge model's stretches, one byte on every edge at which the bridge takes one | `runs/rate_runs.md`, release run |
+| Line coverage of the RTL | 98.5% of rtl/core (2,836 of 2,879 lines) over the 51 short cases (target 90%), `dlrx_async_fifo`, `lane_trim`, `framer_mode`, `framer_lvds`, `rx_bridge`, `status_transmit`, `trace_store`, `trace_reader`, `strobe_decision` and `strobe_event_sync` 100%, `host_register_port` 97.9%, `rx_mac` 95.9% | `runs/simulation.md`, release run |
+| Four-state run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` whole with every output pin checked: 360,665 and 341,035 pin changes with no unknown outside a move window, 2,192 pin changes with an unknown on a moving pair inside its two windows; PRBS7 and a return to normal with every symbol exact at latency 760; of four planted unknowns, the three outside a window or on a pair that does not move each fail and the one inside passes (Icarus, on the RTL converted at 136 blocks, with the chip models of the delay cells) | `runs/simulation.md`, release run |
+| Netlist run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` pass on the synthesized netlist at 136 blocks, with the DELAYF of every pair and its sequencer: every symbol 6,528 REs at latency 760, PRBS7 with no pattern error and the lanes of the two moving pairs broken only inside their windows (768 and 192 bits excused), 102 counters, STORE_OVERRUN and 52 configuration registers read through the USB pins | `runs/simulation.md`, release run |
+| Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
+| Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI on 904611e (runs 18 and 19) | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
+| The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 3025a0a at 128 blocks, with this release's reset mends, meet every clock with no hold violation (least margin usb_clk at 70.8 MHz against 60 on seed 4), pass the reset crossing check (100 of 100 accepted), the crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 30 (release run) |
+| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` passed 14 of 14 steps in a clean clone of ca9a956 with an empty HOME in 10 min 17 s on a machine that ran nothing else, the reset crossing check and the three parts of the reset skew test among them; `make test` passed 14 of 14 in 13 min 1 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
+
+### Open
+
+| Target | Best figure | Cause |
+|---|---|---|
+| LVDS skew between any two pairs within a quarter bit (417 ps) | Bounded before trimming at 470 ps for two pairs in one bank and 570 ps for a pair in bank 2 against one in bank 3 (`doc/interface.rst`, LVDS output). Release 1.2 adds the test patterns and the trim per pair that a board measurement needs; no board measurement exists | The device data bound each ODDRX2F output only against the clock output, within 160 ps either side, so two lanes can sit 320 ps apart before the package, board and bank terms, and a trim cannot close the bound on device data, because each output can move across the same window with supply and temperature after trimming (design review L2). Only the board procedure of `doc/interface.rst`, LVDS lane trim, can show the target. Each pair is within 360 ps of the forwarded clock |
+
+### Release 1.5, 136 blocks per layer
 
 Release 1.5's figures come from its release run, `make full` and `make
 regress` of commit 6c48708 at 136 blocks (`runs/release.md`), and from the

@@ -40,6 +40,22 @@ the 12 lines of version 1 with the same seed numbers were listed as not run.
 Runs 11 and 12 ran at 097d4f7 while the changes of 9d9c1c5 were made to
 `scripts/regress.py`, which take no effect with `--no-committed`.
 
+## Release run of release 1.6, commit 3025a0a
+
+`make regress PYTHON=/usr/bin/python3 BUILD=build` after `make full` in the
+fresh clone of the release run (`runs/release.md`), 12 jobs, with the machine
+otherwise quiet. It took 714 s: 262 s to draw the 201 seeds of version 4, 41 s
+to expand 204 cases, 65 s to build the `-O2` model and the rest to run the
+cases. It ended `204 passed, 0 failed, 600 not run (another generator
+version)` with exit 0. Every figure of the table of release 1.5 below but the
+run times is the same in this run: 200 of 200 seeds of version 4 passed, 120
+at line rate on four ports, the long seed 1000 passed with the symbol number
+wrapping (256 s), the three committed recipes passed (`random_v2_s1001` in
+249 s), the margins, the frames and link events
+moved and dropped, and every generator and testbench bin with the same
+counts. The reset mends of this release change no case that the generator
+draws, since a random case has no domain reset.
+
 ## Release run of release 1.5, commit 6c48708
 
 `make regress PYTHON=/usr/bin/python3 BUILD=build` after `make full` in the

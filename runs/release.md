@@ -21,7 +21,9 @@ while.
 | `make bench-full` | the output check passes on the lane captures of `rate_bfp9` and `rate_short_sections` at 136 blocks | 24 s |
 | `make release-sims` | 5 of 5 line-rate cases (`runs/rate_runs.md`); the crossing check's own test; coverage 98.5% of rtl/core over the 51 short cases; the four-state run and the netlist run (`runs/simulation.md`) | 1,190 s |
 
-{{REGRESS}}
+`make regress` followed `make full` in the same clone at 08:08:35 and ended at
+08:20:29, 714 s later, with `204 passed, 0 failed, 600 not run (another
+generator version)` and exit 0 (`runs/regression.md`).
 
 After the run, commit 7f02143 widened the status part of the reset skew test
 to 160 ns after the strobe and the register part to 120 ns after the capture,
