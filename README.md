@@ -168,7 +168,7 @@ are kept below as their own.
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
 | Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI on 904611e (runs 18 and 19) | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
 | The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 3025a0a at 128 blocks, with this release's reset mends, meet every clock with no hold violation (least margin usb_clk at 70.8 MHz against 60 on seed 4), pass the reset crossing check (100 of 100 accepted), the crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 30 (release run) |
-| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` passed 14 of 14 steps in a clean clone of ca9a956 with an empty HOME in 10 min 17 s on a machine that ran nothing else, the reset crossing check and the three parts of the reset skew test among them; `make test` passed 14 of 14 in 13 min 1 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
+| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` passed 14 of 14 steps in a clean clone of 5ffd728 with an empty HOME in 10 min 22 s on a machine that ran nothing else, the reset crossing check and the nine parts of the reset skew test among them; `make test` passed 14 of 14 in 14 min 10 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
 
 ### Open
 

@@ -425,6 +425,18 @@ nothing else: 14 of 14 steps passed and it ended with exit 0 after 617 s
 (unit 486 s, sim 119 s) and the third at 612 s (testbench 174 s, bench 282 s,
 faults 156 s).
 
+## .ci/run on commit 5ffd728
+
+`.ci/run` in a fresh clone of 5ffd728, which states release 1.6 and carries
+the wider status and register sweeps of the reset skew test, with an empty
+HOME and only the tool folders on PATH, on a machine that ran nothing else:
+14 of 14 steps passed and it ended with exit 0 after 622 s (10 min 22 s),
+`make test` itself 620 s. The unit step took 527 s with its 28 jobs, the
+framer part of the reset skew test the longest among them, and the other
+lanes ended with `regress-ci` (211 s after synthesis, 203 s) and the planted
+faults (132 s after the bench tests, 250 s). In the release run of 3025a0a
+`make test` took 850 s beside the 128-block place and route.
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held
