@@ -763,9 +763,20 @@ Cases
    * - ``mdio_access``
      - Reads and writes of every PHY, and the PHY reset through
        ``PHY_CONTROL``
+   * - ``mdio_core_reset``
+     - A core reset written to ``DOMAIN_RESET`` after a read frame, with
+       ``MDIO_STATUS`` and ``MDIO_COMMAND`` read before it (read data valid
+       and the data) and after it (0), then a read frame that sets read data
+       valid again
    * - ``trace_outcomes``
      - A record of each outcome and each malformed code, symbol records, a
        trace read compared word for word
+   * - ``trace_short_payloads``
+     - Records of 15-byte sections (a 3-byte payload) whose headers start at
+       each byte of a word. The one that ends its header in byte 0 of a word
+       ends its payload with that word, and a section, 6 bytes of malformed
+       code 3 or the end of the frame follows it. A trace read compared word
+       for word
    * - ``trace_full``
      - A capture that stops full at a capacity of 2,048 words
    * - ``trace_overflow``

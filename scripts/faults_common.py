@@ -19,6 +19,11 @@ OPERATORS = {
     "const-inc": (re.compile(r"(?<![\w'.\[:])(\d+)(?![\w'.\]:])"), lambda match: str(int(match.group(1)) + 1)),
     "slice-shift": (re.compile(r"\[(\d+):(\d+)\]"),
                     lambda match: f"[{int(match.group(1)) + 1}:{int(match.group(2)) + 1}]"),
+    # the statement of the line, up to its semicolon, becomes an empty statement
+    "statement-drop": (re.compile(r"[^\s;].*;"), lambda match: ";"),
+    # the sized constant of the first arm of a conditional operator, plus one
+    "then-const-inc": (re.compile(r"(?<=\? )(\d+)'d(\d+)"),
+                       lambda match: f"{match.group(1)}'d{int(match.group(2)) + 1}"),
     "iotype-swap": (re.compile(r"IO_TYPE=(LVCMOS33|LVCMOS25|LVDS)"),
                     _swap({"IO_TYPE=LVCMOS33": "IO_TYPE=LVCMOS25",
                            "IO_TYPE=LVCMOS25": "IO_TYPE=LVCMOS33",
@@ -26,6 +31,8 @@ OPERATORS = {
 }
 
 RTL_OPERATORS = ["eq-ne", "and-or", "plus-minus", "less-greater", "not-drop", "const-inc", "slice-shift"]
+# operators of rows written by hand, never drawn
+TARGETED_OPERATORS = ["statement-drop", "then-const-inc"]
 CONSTRAINT_OPERATORS = ["iotype-swap"]
 
 

@@ -30,8 +30,12 @@ def plant(row, copy):
     path = copy / row["file"]
     lines = path.read_text().splitlines(keepends=True)
     hits = [index for index, line in enumerate(lines) if line.strip() == row["anchor"]]
+    # An anchor that the file holds more than once is taken at the row's line, and only there.
+    if len(hits) > 1 and row.get("line", "").isdigit() and int(row["line"]) - 1 in hits:
+        hits = [int(row["line"]) - 1]
     if len(hits) != 1:
-        raise RuntimeError(f"{row['id']}: anchor found {len(hits)} times in {row['file']}: {row['anchor']}")
+        raise RuntimeError(f"{row['id']}: anchor found {len(hits)} times in {row['file']}"
+                           f"{' and not at line ' + row['line'] if len(hits) > 1 else ''}: {row['anchor']}")
     before = lines[hits[0]]
     lines[hits[0]] = mutate(row["operator"], before)
     path.write_text("".join(lines))

@@ -300,9 +300,18 @@ class Mdio:
         self.registers.check_stable(PHY_CONTROL, op.start, op.fields["end_hi"], f"MDIO access at {op.t:.0f} ns",
                                     PHY_RESET.mask)
 
+    def _since_reset(self, lo, hi, what):
+        """The accesses since the last core reset before a read; a read that meets a reset is refused."""
+        since = self.registers.epoch_start(lo)
+        if self.registers.epoch_start(hi + 100.0) != since or any(
+                start - 100.0 <= hi and end + 100.0 >= lo for start, end in self.timeline.core_resets):
+            raise Ambiguous(f"{what} read meets a core reset")
+        return [op for op in self.ops if op.start >= since]
+
     def command_register(self, lo, hi):
+        """The last command that started a frame since the last core reset, which clears the register."""
         value = 0
-        for op in self.ops:
+        for op in self._since_reset(lo, hi, "MDIO_COMMAND"):
             if op.start - 100.0 <= hi and op.latest + 100.0 >= lo:
                 raise Ambiguous("MDIO_COMMAND read meets an MDIO access")
             if op.latest < lo:
@@ -310,10 +319,11 @@ class Mdio:
         return value
 
     def status_register(self, lo, hi):
+        """Busy, read data valid and read data; a core reset clears all three."""
         busy = False
         valid = 0
         data = 0
-        for op in self.ops:
+        for op in self._since_reset(lo, hi, "MDIO_STATUS"):
             edges = ((op.start, op.latest), (op.fields["end_lo"], op.fields["end_hi"]))
             if any(a - 100.0 <= hi and b + 100.0 >= lo for a, b in edges):
                 raise Ambiguous("MDIO_STATUS read meets the start or end of an MDIO frame")

@@ -401,6 +401,19 @@ module tb_mdio_master;
     transfer(1'b1, 5'd5, 5'd1, 16'h0000, value);
     if (value != written[1][1]) fail("read in the first cycle after a reset");
 
+    // core reset after a read frame has ended: read data valid and the data clear at once
+    $display("mdio: core reset after a read");
+    if (!read_valid || read_data != written[1][1]) fail("read valid or data not held after the read");
+    repeat (random_range(2, 200)) @(negedge clk);
+    #(real'(random_range(1, 19)));
+    rst_n = 1'b0;
+    #0.1;
+    if (read_valid || read_data != '0 || busy) fail("read valid, data or busy not cleared by a reset after a read");
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
+    if (read_valid || read_data != '0 || busy) fail("read valid, data or busy set after the release");
+
     // PHY reset control
     $display("mdio: PHY reset");
     if (!phy_reset_n) fail("PHY held after reset");

@@ -311,10 +311,11 @@ module tb_trace;
   endfunction
 
   int mixed_count [4] = '{0, 5, 10, 15};
+  int short_payload_frames [4] = '{0, 0, 0, 0};
 
   function automatic void mixed_frame(input int port);
     int kind, sections, bytes_left, id, code, blocks;
-    kind = mixed_count[port] % 20;
+    kind = mixed_count[port] % 21;
     mixed_count[port]++;
     if (kind == 0) begin
       add_good(pick_symbol(0), 2);
@@ -332,6 +333,30 @@ module tb_trace;
       add_section(pick_symbol(0), 1, 6, 0, 1, 12'h007, 0, 0, 0);
       add_short(pick_symbol(1));
       area.push_back(8'($urandom));
+      queue_frame(port, make_frame(port, 8'h10, area.size(), 0));
+      return;
+    end
+    // Sections of 15 bytes (one block, one position at 6 bits, a 3-byte
+    // payload) put their headers at bytes 0, 3, 2 and 1 of a word, or a
+    // 17-byte section puts the first at byte 1. One at byte 1 ends its header
+    // in byte 0 of a word and its payload with that word. A section, the end
+    // of the frame or a remainder below 12 bytes (code 3) follows it.
+    if (kind == 20) begin
+      bit lead;
+      int follow;
+      lead   = short_payload_frames[port] % 2 == 1;
+      follow = short_payload_frames[port] % 3;
+      short_payload_frames[port]++;
+      if (lead) add_short(pick_symbol(0));
+      for (int s = lead ? 3 : 0; s < 4; s++)
+        add_section(pick_symbol($urandom_range(0, 3)), $urandom_range(1, 3), 6, $urandom_range(0, BLOCKS - 1), 1,
+                    1 << $urandom_range(0, 11), 0, 0, 0);
+      if (follow == 0) begin
+        add_good(pick_symbol(1), $urandom_range(1, 3));
+        add_section(pick_symbol(0), 1, 6, 0, 1, 12'h800, 0, 0, 0);
+      end else if (follow == 2) begin
+        for (int i = $urandom_range(1, 11); i > 0; i--) area.push_back(8'($urandom));
+      end
       queue_frame(port, make_frame(port, 8'h10, area.size(), 0));
       return;
     end
@@ -892,6 +917,8 @@ module tb_trace;
     $display("[%0d] mixed: %0d sections of port 1 opened before the start and were left out, %0d third words held",
              cycle, opened_before, deferrals);
     if (deferrals == 0) fail("mixed: no third re-packed word in one cycle");
+    $display("[%0d] mixed: %0d frames of 15-byte sections on port 1", cycle, short_payload_frames[1]);
+    if (short_payload_frames[1] < 3) fail("mixed: fewer than three frames of 15-byte sections on port 1");
     if (opened_before == 0) fail("mixed: the capture did not start inside a section");
   endtask
 
