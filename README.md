@@ -127,7 +127,12 @@ blocks in a fresh clone with an empty build folder and an empty HOME
 passed, and `make regress` after it passed 204 of 204 random cases. The layout
 was placed and routed again from the changed RTL, with no ECO. Later commits
 widen the sweeps of the status and register parts of the reset skew test,
-which passed by hand at 7f02143, and change documents and run records only.
+which passed by hand at 7f02143. Commit 30eaa7f adds the short cases
+`mdio_core_reset` and `trace_short_payloads`, a check to each of the MDIO and
+trace unit tests, and the planted faults F05 and F06, which those cases
+catch. The model now clears `MDIO_STATUS` and `MDIO_COMMAND` on a core reset.
+The RTL is unchanged since 3025a0a. The rows that name 30eaa7f take their
+figures from `.ci/run` of that commit (`runs/ci_time.md`).
 `RELEASE_NOTES.md` lists what each release contains and how to rebuild every
 result. The figures of releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 (128 blocks)
 are kept below as their own.
@@ -151,7 +156,7 @@ are kept below as their own.
 | Lane trim gating (design review V2) | No pair's code or reached value changes while the applied mode is normal, a return to normal from a test mode applies only with every pair settled and no code pending or landing, and a code held across an `lvds` reset stays held, on lane_trim with the framer's own mode control and both versions of the delay cell, by k-induction at 128 and 136 blocks, with the properties of release 1.3 on the registered decision and lane_trim's load stage at four cycles in place of eight; twelve broken copies each fail, among them one that takes the arrival of a code into the registered decision | `doc/verification.rst`, Lane trim gating; every CI run |
 | Speed bridge pointer conversion | The two-step Gray conversion equals the one-step conversion two `rx_clk` cycles later for every input sequence, at both widths used (13 and 10 bits), and every Gray code that a side sends is that of its own pointer at the pointer's width, by k-induction; five broken copies each fail, the one with the old increment of the length queue by its induction step | `doc/verification.rst`, Speed bridge Gray conversion; every CI run |
 | SDRAM command decision from ready flags | Each of the eight ready flags equals the compare that it stands for, for every input after reset (k-induction, depth 2); three broken copies of the controller each fail | `doc/verification.rst`, SDRAM ready flags; every CI run |
-| Short top-level cases at 136 blocks, every register access through the USB pins | 51 of 51 pass, 49 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128, among them the 13 cases of the output modes and the lane trim, the cutoff and malformed edges at and one past block 136, bank hammer, symbol wrap, strobe interval edges and trace outcomes; every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.067 us against 2.00 us) | release run, `make test` |
+| Short top-level cases at 136 blocks, every register access through the USB pins | 51 of 51 pass, 49 at 136 blocks and `smoke_b128` and `cutoff_edges_b128` at 128, among them the 13 cases of the output modes and the lane trim, the cutoff and malformed edges at and one past block 136, bank hammer, symbol wrap, strobe interval edges and trace outcomes; every domain reset with a `DOMAIN_RESET` bit written through it in mid-traffic, the `usb` domain reset by a stop of `usb_clkout`, every register command within the command time (longest 1.067 us against 2.00 us). At 30eaa7f 53 of 53 pass, with `mdio_core_reset` (`MDIO_STATUS` and `MDIO_COMMAND` read 0 after a core reset that follows a read frame) and `trace_short_payloads` (15-byte sections with their headers at every byte of a word, every trace word compared) | release run, `make test`; `.ci/run` of 30eaa7f |
 | Constrained-random regression at the top level (design review V1, V3 to V5) | `make regress`: 200 seeds of 31 symbols of generator version 4, 120 of them at line rate on four ports, and one of 280 symbols at line rate on four ports with the symbol number wrapping, all passing against the model at 136 blocks, with every RE of every symbol, every counter, STORE_OVERRUN and the status frames compared; frames kept 12 core cycles clear of every cutoff and window opening and link events 92 cycles clear, 11.6% of frames moved and 3.7% dropped; every generator bin and every testbench bin reached, four writes to one bank in one cycle in 173 of 204 cases and queue-full stalls on every port in 167; the committed recipes of the three seeds that failed in release 1.4 (two RTL faults and one model fault, all fixed) pass by name; F01 and F02 caught by each CI seed | `runs/regression.md`, release run |
 | Arrival order (design review V7) | One symbol of 76 sections on 299 REs, 174 of them written by several ports and 133 won on the tie order by port, with two hot banks, sent in six orders (reordered within each port, ports interleaved, sections regrouped into frames, start delays and gaps moved by more than a frame time, and all of these at once): every order's LVDS words bit-identical to the others and to the model at 136 blocks; an order with one priority changed and a capture with one bit flipped each fail | `doc/verification.rst`, Arrival order; release run and every CI run |
 | One register map for the model, the host program and the specification | The reference model takes every register address and field from the bench register map, which its test compares with the specification's tables (177 addresses); a copy of the map with `TRIM` moved is caught; the bench package imports nothing of the model | `doc/verification.rst`, Bench tools; every CI run |
@@ -166,9 +171,9 @@ are kept below as their own.
 | Four-state run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` whole with every output pin checked: 360,665 and 341,035 pin changes with no unknown outside a move window, 2,192 pin changes with an unknown on a moving pair inside its two windows; PRBS7 and a return to normal with every symbol exact at latency 760; of four planted unknowns, the three outside a window or on a pair that does not move each fail and the one inside passes (Icarus, on the RTL converted at 136 blocks, with the chip models of the delay cells) | `runs/simulation.md`, release run |
 | Netlist run at 136 blocks (design review B5) | `smoke` and `lane_trim_one_interval` pass on the synthesized netlist at 136 blocks, with the DELAYF of every pair and its sequencer: every symbol 6,528 REs at latency 760, PRBS7 with no pattern error and the lanes of the two moving pairs broken only inside their windows (768 and 192 bits excused), 102 counters, STORE_OVERRUN and 52 configuration registers read through the USB pins | `runs/simulation.md`, release run |
 | Protocol models | Both Murphi models complete without error; nine planted faults each caught | `runs/protocol_models.md`, release run |
-| Planted faults | 4 of 4 caught (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI on 904611e (runs 18 and 19) | `runs/faults.md`, `runs/regression.md`, release run and every CI run |
+| Planted faults | 4 of 4 caught in the release run (three in the RTL, one in the LPF); F01 and F02 also caught by each of the three random seeds of CI on 904611e (runs 18 and 19). At 30eaa7f 6 of 6 caught in 205 s: F05, a reset that leaves the MDIO read valid flag set, by `mdio_core_reset`, and F06, a trace header count one byte off after a section that ends with its word, by `trace_short_payloads` | `runs/faults.md`, `runs/regression.md`, release run and every CI run; `.ci/run` of 30eaa7f |
 | The 128-block grid closes with release 1.0's placement constraints (design review V6) | All four seeds of commit 3025a0a at 128 blocks, with this release's reset mends, meet every clock with no hold violation (least margin usb_clk at 70.8 MHz against 60 on seed 4), pass the reset crossing check (100 of 100 accepted), the crossing and pin checks and pack a bitstream; CI lints the core at 128 and runs `smoke_b128` and `cutoff_edges_b128` | `runs/pnr_whole_design.md`, run 30 (release run) |
-| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` passed 14 of 14 steps in a clean clone of 5ffd728 with an empty HOME in 10 min 22 s on a machine that ran nothing else, the reset crossing check and the nine parts of the reset skew test among them; `make test` passed 14 of 14 in 14 min 10 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
+| Continuous integration within 20 minutes, aimed at 15 | `.ci/run` passed 14 of 14 steps in a clean clone of 30eaa7f with an empty HOME in 9 min 32 s on a machine that ran nothing else, and of 5ffd728 in 10 min 22 s, the reset crossing check and the nine parts of the reset skew test among them; `make test` passed 14 of 14 in 14 min 10 s in the release run beside the 128-block place and route | `runs/ci_time.md` |
 
 ### Open
 
@@ -650,3 +655,10 @@ Item 1 is the open target above.
     one is still being written. This was seen only in the capture part of the
     reset skew test with strobes 5 core cycles apart, which the minimum strobe
     interval of 1,731 cycles rules out, and was not changed.
+44. A planted fault shows only that its own line is checked. F05 and F06
+    passed every check of release 1.6, and nothing measures how many other
+    one-line changes would pass.
+45. No top-level case resets the core during a management frame, because the
+    model refuses an MDIO access that meets a core reset. Only the MDIO unit
+    test cuts frames with a reset (eight, at random points) and checks MDC,
+    MDIO and the read after each.

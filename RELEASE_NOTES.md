@@ -1,5 +1,16 @@
 # Release notes
 
+## After release 1.6
+
+Tests only; the RTL is release 1.6's.
+
+| Change | Where |
+|---|---|
+| Short case `mdio_core_reset`: `MDIO_STATUS` and `MDIO_COMMAND` read 0 after a core reset that follows a read frame; the model clears both registers on a core reset | `tests/cases/`, `model/dlrx_model/host.py` |
+| Short case `trace_short_payloads`: trace records of 15-byte sections with their headers at every byte of a word | `tests/cases/` |
+| The MDIO unit test resets the master after a read frame; the trace unit test's mixed traffic carries 15-byte sections | `tests/unit/mdio/`, `tests/unit/trace/` |
+| Planted faults F05 and F06, the operators `statement-drop` and `then-const-inc`, and a repeated anchor planted at its row's line | `tests/faults/faults.tsv`, `scripts/faults_common.py`, `scripts/plant_faults.py` |
+
 ## Release 1.6
 
 Release 1.6 mends every reset crossing that release 1.5 left open, so that

@@ -437,6 +437,17 @@ lanes ended with `regress-ci` (211 s after synthesis, 203 s) and the planted
 faults (132 s after the bench tests, 250 s). In the release run of 3025a0a
 `make test` took 850 s beside the 128-block place and route.
 
+## .ci/run on commit 30eaa7f
+
+`.ci/run` in a fresh clone of 30eaa7f, which adds the short cases
+`mdio_core_reset` and `trace_short_payloads` and the planted faults F05 and
+F06, with an empty HOME, on a machine that ran nothing else: 14 of 14 steps
+passed and it ended with exit 0 after 572 s (9 min 32 s), `make test` itself
+570 s. The unit step took 486 s (mdio 5 s, trace 10 s), the short cases 84 s
+with 53 of 53 passing, and the planted faults 205 s with 6 of 6 caught, F05
+in 42 s and F06 in 43 s. The first lane ended with `regress-ci` (189 s after
+synthesis, 182 s).
+
 ## Not covered
 
 The unit tests' own Verilator builds use `-j 0` or `-j 4` and so are not held

@@ -52,6 +52,49 @@ release run:
 
 The faults step took 158 s and 482 s of processor time, 4 of 4 caught.
 
+## F05 and F06, two one-line faults that passed make test
+
+On 06bcc94 each of these single-line changes passed every step of `make
+test`. Each changes what the USB pins return: a register read for F05 and the
+trace words for F06.
+
+| row | file | operator | planted change | why nothing saw it |
+|---|---|---|---|---|
+| F05 | rtl/core/mdio_master.sv, line 68 | statement-drop | the reset leaves `read_valid` as it was | No case read `MDIO_STATUS` after a core reset. From power-up the flag starts at 0 in Verilator. The unit test's resets came during a frame, which had cleared the flag, or with the flag set but unchecked until the next command cleared it. |
+| F06 | rtl/core/trace_capture.sv, line 179 | then-const-inc | after a section whose 3-byte payload ends with the word that holds its last header byte, the next header counts from byte 1 instead of 0 | The branch needs a payload of exactly 3 bytes (one block, one position at 6 bits) whose header starts at byte 1 of a word on the traced port. No case recipe asks for such a section, and the random widths and masks of the trace unit test make one rare. |
+
+Added with the rows (30eaa7f):
+
+- `mdio_core_reset` reads `MDIO_STATUS` and `MDIO_COMMAND` before and after a
+  core reset written to `DOMAIN_RESET`, then reads a PHY again. The model now
+  clears both registers on a core reset.
+- `trace_short_payloads` traces 15-byte sections with headers at each byte of
+  a word, the one that ends with its word followed by a section, by 6 bytes
+  of code 3 and by the end of the frame, and compares every word that the
+  trace read returns.
+- The MDIO unit test resets the master after a read frame and requires valid
+  and data to clear at once. The trace unit test's mixed traffic has frames
+  of 15-byte sections in both leads and all three follows, three on the
+  traced port.
+
+`make faults` on the working tree of 30eaa7f, on this machine:
+
+| row | check | result |
+|---|---|---|
+| F01 | short cases | caught in 37 s, `smoke` fails with 12 mismatches |
+| F02 | short cases | caught in 36 s, `smoke` fails with 2,006 mismatches |
+| F03 | pin check | caught at once, rule `lpf-current` |
+| F04 | short cases | caught in 37 s, `lane_trim_one_interval` stops with exit code 1 |
+| F05 | short cases | caught in 41 s, `mdio_core_reset` reads `MDIO_STATUS` 0x40000000 after the reset, against 0 |
+| F06 | short cases | caught in 43 s, `trace_short_payloads` reads `TRACE_WORDS` 0x6F against 0x7D, 108 mismatches in all |
+
+The step took 200 s and 619 s of processor time, 6 of 6 caught. Run by hand
+with each fault copied in, the MDIO unit test fails with 2 errors (valid not
+cleared in the reset and after the release) and the trace unit test with 4 on
+each build of the clock gate (record 30 of the mixed capture differs and one
+record fewer is counted, and the sdram reset scenario misses a record and
+counts 258 records and 12 drops for 272).
+
 ## Release run of release 1.5, commit 6c48708
 
 `make faults` in `make test` of the release run of 6c48708 (`runs/release.md`)
